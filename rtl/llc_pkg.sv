@@ -82,6 +82,18 @@ package llc_pkg;
   localparam logic LINE_WRITEBACK = 1'b0;
   localparam logic LINE_REFILL = 1'b1;
 
+  // Packet jobs from the tag pipeline to the network interface
+  localparam logic [1:0] JOB_RESPONSE = 2'd0;
+  localparam logic [1:0] JOB_EVICT = 2'd1;
+  localparam logic [1:0] JOB_FORWARD = 2'd2;
+  localparam logic [1:0] JOB_SCRUB = 2'd3;
+
+  // Line buffer that drives the data bank's write line
+  localparam logic [1:0] LINE_REFILL_BUFFER = 2'd0;
+  localparam logic [1:0] LINE_WRITEBACK_BUFFER = 2'd1;
+  localparam logic [1:0] LINE_RESPONSE_BUFFER0 = 2'd2;
+  localparam logic [1:0] LINE_RESPONSE_BUFFER1 = 2'd3;
+
   // Register word addresses
   localparam logic [7:0] REG_ID = 8'h00;
   localparam logic [7:0] REG_CONTROL = 8'h01;
@@ -94,6 +106,7 @@ package llc_pkg;
   localparam logic [7:0] REG_ERROR_ADDRESS = 8'h12;
   localparam logic [7:0] REG_ERROR_SYNDROME = 8'h13;
   localparam logic [7:0] REG_ERROR_CLEAR = 8'h14;
+  localparam logic [7:0] REG_SCRUB_DROPS = 8'h15;
   localparam logic [7:0] REG_LINK_STATUS = 8'h18;
   localparam logic [7:0] REG_CLASS_MASK_BASE = 8'h40;
   localparam logic [7:0] REG_CLASS_COUNT_BASE = 8'h50;
