@@ -39,6 +39,11 @@ module cfg_registers
   output logic scrub_drop_clear,
 
   // Other events
+  input  logic tag_error_valid,
+  input  logic tag_error_fatal,
+  input  logic [2:0] tag_error_way,
+  input  logic [SET_WIDTH-1:0] tag_error_set,
+  input  logic [TAG_CHECK_WIDTH-1:0] tag_error_syndrome,
   input  logic head_error_valid,
   input  logic head_error_fatal,
   input  logic head_error_word,
@@ -193,6 +198,11 @@ module cfg_registers
     .line_error_word(line_error_word),
     .line_error_address(line_error_address),
     .line_error_syndrome(line_error_syndrome),
+    .tag_error_valid(tag_error_valid),
+    .tag_error_fatal(tag_error_fatal),
+    .tag_error_way(tag_error_way),
+    .tag_error_set(tag_error_set),
+    .tag_error_syndrome(tag_error_syndrome),
     .head_error_valid(head_error_valid),
     .head_error_fatal(head_error_fatal),
     .head_error_word(head_error_word),

@@ -30,6 +30,13 @@ module error_log
   input  logic [CHECK_WIDTH-1:0] head_error_syndrome,
   input  logic [31:0] head_error_address,
 
+  // Tag slot errors
+  input  logic tag_error_valid,
+  input  logic tag_error_fatal,
+  input  logic [2:0] tag_error_way,
+  input  logic [SET_WIDTH-1:0] tag_error_set,
+  input  logic [TAG_CHECK_WIDTH-1:0] tag_error_syndrome,
+
   // Miss timeouts
   input  logic timeout_valid,
   input  logic [31:0] timeout_address,
@@ -75,6 +82,7 @@ module error_log
   logic [31:0] event_address;
   logic [CHECK_WIDTH-1:0] event_syndrome;
   logic [7:0] event_port;
+  logic event_tag;
 
   logic record_valid;
   logic [2:0] record_kind;
@@ -84,6 +92,7 @@ module error_log
   logic [31:0] record_address;
   logic [CHECK_WIDTH-1:0] record_syndrome;
   logic [7:0] record_port;
+  logic record_tag;
 
   // Add an increment to a count, holding at 255
   function automatic logic [7:0] saturating_add(input logic [7:0] count, input logic [2:0] increment);
@@ -117,6 +126,10 @@ module error_log
     if (line_error_valid) begin
       corrected_increment += {2'd0, !line_error_uncorrectable};
       uncorrected_increment += {2'd0, line_error_uncorrectable};
+    end
+    if (tag_error_valid) begin
+      corrected_increment += {2'd0, !tag_error_fatal};
+      uncorrected_increment += {2'd0, tag_error_fatal};
     end
     if (head_error_valid) begin
       corrected_increment += {2'd0, !head_error_fatal};
@@ -168,6 +181,7 @@ module error_log
     event_address = '0;
     event_syndrome = '0;
     event_port = '0;
+    event_tag = 1'b0;
     if (|link_error_new) begin
       for (int port = LINKS - 1; port >= 0; port--) begin
         if (link_error_new[port]) begin
@@ -183,6 +197,12 @@ module error_log
     end else if (timeout_valid) begin
       event_kind = KIND_TIMEOUT;
       event_address = timeout_address;
+    end else if (tag_error_valid) begin
+      event_kind = tag_error_fatal ? KIND_UNCORRECTED : KIND_CORRECTED;
+      event_way = tag_error_way;
+      event_address = {21'd0, tag_error_way, tag_error_set};
+      event_syndrome = {{(CHECK_WIDTH - TAG_CHECK_WIDTH){1'b0}}, tag_error_syndrome};
+      event_tag = 1'b1;
     end else if (array_error_valid) begin
       event_kind = array_error_kind;
       event_segment = array_error_segment;
@@ -219,12 +239,13 @@ module error_log
       record_address <= event_address;
       record_syndrome <= event_syndrome;
       record_port <= event_port;
+      record_tag <= event_tag;
     end
   end
 
   // Format the registers
   assign error_counts = {fatal_count, hard_count, uncorrected_count, corrected_count};
-  assign error_status = record_valid ? {21'd0, record_way, 1'b0, record_word, record_segment, record_kind, 1'b1} : '0;
+  assign error_status = record_valid ? {21'd0, record_way, record_tag, record_word, record_segment, record_kind, 1'b1} : '0;
   assign error_address = record_valid ? record_address : '0;
   assign error_syndrome = record_valid ? {16'd0, record_port, record_syndrome} : '0;
   assign link_status = {head_error_seen, link_error};

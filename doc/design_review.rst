@@ -1,0 +1,274 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who had only the requirements and the plan. They worked concrete cases
+through it and reported only faults that they could show. Rows 1 to 18 are
+their findings, and the rows after them were found while the specification
+was written. Bench runs are named by their ``+test`` value. Flow runs are
+named by the stage at which they are checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - #
+     - failing case
+     - severity
+     - fix, or the reason for none
+     - covered by
+   * - 1
+     - Read hits sustained only one per 7 cycles at depth 4. Every response
+       went through one local VC1 queue, one VC holds 3 entries per 5-cycle
+       loop, so a response left in slots s, s+1, s+2, s+5 and s+6 and held
+       up the next one.
+     - high
+     - Two local VC1 queues, filled in turn a whole packet at a time. The
+       rates for each depth are stated.
+     - ``workload`` (goal 5.0 cycles per hit, neighbours on a 5-cycle loop),
+       ``link_rate``
+   * - 2
+     - One VC streaming on one link moves 3/5 of a flit per cycle at depth 4
+       and 4/5 at depth 5, not the one flit per cycle asked of each output.
+     - high
+     - None within depths 3 to 5, because registered tile boundaries make
+       the loop 5 cycles. The switch moves one flit per output per cycle,
+       and the specification states the sustained rates and the two ways to
+       line rate (depth 6, or unregistered outputs at depth 5).
+     - ``link_rate``
+   * - 3
+     - A single response register was overwritten. Two hits in consecutive
+       cycles, or a backed-up queue at one hit per 5 cycles, loaded the next
+       line before segments 2 and 3 had left, so the requester got another
+       line's data with valid check bits, and a head landed inside a packet.
+     - high
+     - Two response line buffers. A data read is launched only when one is
+       free, and each packet is written whole into one queue.
+     - ``latency``, ``workload`` (two hits in consecutive cycles, output
+       credits withheld), an assertion of one write per queue per cycle
+   * - 4
+     - The slice did not sink VC1 without condition. A pipeline stalled on
+       injection could not take a refill, and two slices in one mesh row with
+       crossing refills and responses deadlocked.
+     - high
+     - A refill line buffer of its own, refills written into the arrays at
+       top priority, the miss response sent later by a re-read.
+     - ``miss`` (every VC1 output credit held at 0 while 8 refills arrive),
+       message model
+   * - 5
+     - Nothing marked the victim way between victim choice and refill. A
+       writeback to the old dirty line was lost when the refill overwrote
+       it, and pseudo-LRU chose the same way for a second miss (allocate way
+       4, hit ways 5, 6 and 0, miss again and get way 4).
+     - high
+     - The way is pending from victim choice to refill. Victim choice takes
+       pseudo-LRU over the ways that are neither pending nor masked, and a
+       request with no eligible way waits behind the set's pending entry and
+       replays.
+     - ``hazards`` (that sequence and both data-loss sequences), pipeline
+       model
+   * - 6
+     - A tag read-modify-write undid another update of the same macro word.
+       A refill into one way of a word rewrote the other way with the value
+       read before a writeback had marked it dirty, which lost the dirty bit
+       and later the data. Two misses to one line one cycle apart both
+       allocated.
+     - high
+     - A cycle table for every operation, each tag word read and written in
+       one pass, and a stated stall or bypass for a set with a write in
+       flight. The pipeline model has only those.
+     - ``hazards``, pipeline model
+   * - 7
+     - The tags were never initialized, and the kit's macro models OR each
+       write into the stored word. The first lookup after reset read stale or
+       unknown tags, and a clean refill left A OR B in the array.
+     - high
+     - A zero sweep of all 256 sets and of pseudo-LRU after each main reset,
+       with VC0 held. The project's macro models replace the word.
+     - ``resets`` (access in the first cycle after reset), ``miss`` (nine
+       misses to one set, read back), four-state run, gate simulation from
+       all ones at RTL freeze
+   * - 8
+     - A main reset lost credits across tiles, and neighbours whose
+       synchronizers released a cycle apart dropped a first flit.
+     - high
+     - The main reset is mesh-wide, counts start at the neighbour's depth,
+       a tile sends nothing for 4 cycles after release, and every router of
+       the mesh has one depth.
+     - ``resets`` (mid-traffic with the neighbours reset, neighbours
+       released a cycle apart, access in the first cycle after)
+   * - 9
+     - Link errors misrouted or hung the mesh. A flipped destination bit sent
+       a request off the mesh edge, a flipped valid, vc or credit bit forged
+       or lost a flit or credit, and a refill head with two bad bits left its
+       miss waiting for ever.
+     - high
+     - Three destination copies routed by majority. A control or credit
+       parity error stops the link and is logged as fatal, an uncorrectable
+       head is dropped and logged, and a miss times out with a poisoned
+       response.
+     - ``errors`` (each destination, control and credit bit flipped, a
+       double flip on a refill head, the timeout)
+   * - 10
+     - With class masks a miss can find no eligible way, for a mask of one
+       way that is pending or a mask of 0.
+     - medium
+     - Victim choice takes a mask and parks a request with no eligible way.
+       The class-of-service specification defines mask 0, and its model
+       includes the mask.
+     - class-of-service revision's bench and model (one-way mask with two
+       misses to one set, mask 0)
+   * - 11
+     - The register port could acknowledge during a main reset with read
+       data 0, and a ``cfg_rst_n`` that cleared the held address and data let
+       the main domain write 0 to address 0.
+     - medium
+     - ``cfg_ack`` is withheld through the main reset synchronized into
+       ``cfg_clk``, and ``cfg_rst_n`` resets only the handshake. Four-phase
+       handshake with ``cfg_rdata`` valid while ``cfg_ack`` is high, and log
+       records frozen until cleared.
+     - ``resets`` (each reset swept in 1 ns steps around an access),
+       ``registers`` (a log read while a second error arrives)
+   * - 12
+     - There was no address map. A set index from the slice-select bits would
+       use 4 of 256 sets, and a miss had no memory controller node.
+     - medium
+     - Set LA[13:6], tag ``{LA[45:14], LA[5:0]}``, a register table of
+       memory controller nodes, and in-order service per slice in the
+       integration notes.
+     - ``miss`` (destination of each memory read), ``random`` (set
+       coverage)
+   * - 13
+     - The logic band ran at 62 to 80% while the tile is at 44%, and a
+       166.6 um check strip must cover the middle of a 300 um band.
+     - medium
+     - Enable stages in the pin channels and ORing along each row, strips
+       along the band's edges and tags at its ends. The density is budgeted
+       by region and held by the CI floorplan check.
+     - trial placement (band density, global-route overflow at the center)
+   * - 14
+     - Credit accounting between tiles was unstated. Separate per-VC counters
+       starting at the depth let VC0 take the entry reserved for VC1.
+     - medium
+     - The reservation rule and the initial count are stated for both ends of
+       a link.
+     - ``random`` (neighbour models check the rule), ``link_rate`` (VC0
+       stalled while VC1 flows)
+   * - 15
+     - VC1 moves one flit per credit loop through buffers that a stalled VC0
+       has filled, about 25 cycles for a refill.
+     - low
+     - None. The reserved entry guarantees progress, and the rate is stated.
+     - ``miss`` (miss queue full with refills on the same link, refill
+       latency printed)
+   * - 16
+     - The hit table booked cycle 3 twice, and at one hit per 5 cycles a
+       head collided with the previous segment 3.
+     - low
+     - Cycles 0 to 2 relabeled with the buffer written from the pins, and
+       the head written in cycle 6.
+     - ``latency`` (pass-through 3 cycles, first data flit 10)
+   * - 17
+     - The write path was given as 512 bits, with no path for the check
+       bytes.
+     - low
+     - A 576-bit write path.
+     - ``miss`` (refills and writebacks read back exactly as received)
+   * - 18
+     - A hard single-bit error queued scrubs for ever.
+     - low
+     - A scrub's own reads queue no scrub, and a repeat is logged as a hard
+       error.
+     - ``errors`` (a stuck bit gives one scrub and one hard-error record)
+   * - 19
+     - The two local VC1 queues filled in turn reorder packets to one memory
+       controller. A dirty victim's memory writeback waits in one queue
+       behind a busy output while a later miss to the same line puts its
+       memory read in the other queue. Round-robin lets the read go first,
+       and the controller returns the old data.
+     - high
+     - The network interface writes a memory packet into the queue that
+       holds the previous memory packet while that one is still queued. Only
+       responses alternate freely.
+     - ``hazards`` (victim writeback and a miss to the same line with the
+       output held busy), message model
+   * - 20
+     - Over a macro row only M6 runs horizontally, with 1,312 tracks. With
+       ways 0 to 3 in one row, the row's 512-bit read chain and 512-bit write
+       bus need 1,024 of them (78%) before any power strap.
+     - high
+     - The north row holds macro 2w of every way (segments 0 and 1) and the
+       south row macro 2w + 1, each beside its own check strip. A row then
+       carries 256 bits each way, about 530 tracks (40%).
+     - trial placement (global-route overflow over the rows)
+   * - 21
+     - The tag macros at the band's ends block M1 to M4 over 84 of its 87 um,
+       so east and west link pins on M4, and the links on M2 and M4, cannot
+       pass them.
+     - medium
+     - East and west pins on M6 at a 0.128 um pitch (39 um of edge), and the
+       links cross the tags on M6, with about 570 of 1,312 tracks used there.
+     - trial placement (pin placement, overflow at the band's ends)
+   * - 22
+     - At depth 3, which synthesis may choose, one VC moves 2 flits per loop,
+       so a response holds its queue for 11 cycles and two queues give one
+       read hit per 5.5 cycles at best, 6.25 on two alternating links,
+       against the required 5.
+     - medium
+     - None in the design. The specification states that a depth of at least
+       4 is needed for the hit rate, and the depth is chosen with that
+       cost.
+     - ``workload`` at the chosen depth
+   * - 23
+     - The plan said that an access cut off by ``cfg_rst_n`` writes nothing.
+       Once the request has crossed into the main domain, the write happens.
+     - low
+     - The specification states the outcome. The access completes with its
+       own address and data, or not at all.
+     - ``resets`` (``cfg_rst_n`` swept around a write, the register reads
+       back the old or the new value)
+   * - 24
+     - The plan put the ``cfg_clk`` flops in the scan chains without a rule
+       for the crossing. With the two clocks unrelated in shift, a chain
+       that passes from ``cfg_clk`` to ``clk`` flops has no timing relation
+       at that point and can lose or repeat a bit.
+     - low
+     - The ``cfg_clk`` flops sit at the end of one chain behind a lockup
+       latch, and the tester drives both clocks from one source in shift.
+     - scan shift simulation through every chain at RTL freeze
+   * - 25
+     - The hit table addressed the tag macros in cycle 3 without saying
+       whether the set is corrected. With the raw set, a head with a flipped
+       set bit is looked up in the wrong set, and a false miss puts a second
+       copy of the line in the cache.
+     - low
+     - The corrected head drives the tag address in cycle 3.
+     - ``errors`` (single flips of each head bit on reads and writebacks)
+   * - 26
+     - A lookup that finds an uncorrectable tag slot rewrites it as invalid.
+       When the slot held a dirty line, its data is lost, and a later read
+       returns the memory copy with valid check bits. The register map has
+       no count or record kind for tag errors, so nothing shows the loss.
+     - high
+     - Open. Tag errors need a count and a record, an uncorrectable slot
+       counted as fatal with its way and set. The 3-bit record kind is full,
+       so the register map must change, for example with a tag flag in
+       ``ERROR_STATUS`` bit 7.
+     - ``errors`` (double flip in the tag slot of a dirty line, then a read
+       of that line)
+   * - 27
+     - A read request whose head arrives with two flipped bits is dropped and
+       logged, and no response ever reaches its core.
+     - medium
+     - None in the slice, which cannot trust the source field of that head.
+       The integration notes require requesters to time out their own
+       requests, and the fatal record shows the cause.
+     - ``errors`` (double flip on a read head gives a kind 5 record and no
+       response)
+
+These were worked through while the specification was written and found
+sound: the pin count of each edge (at most 424 pins, which take 41 um of a
+300 um edge), the 5-cycle credit loop against the router's registered
+outputs and credit inputs, the hit table against the stages of the tag
+pipeline, the 46.3 um of band height between the check strips, and the link
+outputs and register port through each reset alone.

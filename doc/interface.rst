@@ -1,0 +1,608 @@
+LLC tile interface
+==================
+
+``llc_tile`` meets its four mesh neighbours through 152-bit links, software
+through a register port on its own clock, and the tester through 16 scan
+chains. The behaviour at these ports and at the registers is given here, and
+so are the conditions that the mesh around the tile must meet. The design
+behind the ports is given in the LLC tile specification.
+
+Ports
+-----
+
+A link port is written with its edge ``d``, one of ``north``, ``south``,
+``east`` and ``west``, so each ``d_`` row stands for four ports. A budget is
+the external delay that the neighbour or the top may use, in and out, in
+``func`` mode. In ``shift`` mode all ports have 4 ns. All ports have a minimum
+delay of 0 in both directions, a BUFx4 driver and a 4 fF load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 8 22 36
+
+   * - port
+     - width
+     - dir
+     - clock
+     - budget
+   * - ``clk``
+     - 1
+     - in
+     -
+     - 1.0 GHz in ``func``, 100 MHz in ``shift``
+   * - ``rst_n``
+     - 1
+     - in
+     - ``clk``, synchronized inside
+     - 350 ps
+   * - ``node_x``
+     - 4
+     - in
+     - static strap
+     - 350 ps
+   * - ``node_y``
+     - 4
+     - in
+     - static strap
+     - 350 ps
+   * - ``d_in_flit``
+     - 144
+     - in
+     - ``clk``
+     - link budget
+   * - ``d_in_valid``
+     - 1
+     - in
+     - ``clk``
+     - link budget
+   * - ``d_in_vc``
+     - 1
+     - in
+     - ``clk``
+     - link budget
+   * - ``d_in_head``
+     - 1
+     - in
+     - ``clk``
+     - link budget
+   * - ``d_in_tail``
+     - 1
+     - in
+     - ``clk``
+     - link budget
+   * - ``d_in_parity``
+     - 1
+     - in
+     - ``clk``
+     - link budget
+   * - ``d_in_credit``
+     - 2
+     - in
+     - ``clk``
+     - link budget
+   * - ``d_in_credit_parity``
+     - 1
+     - in
+     - ``clk``
+     - link budget
+   * - ``d_out_flit``
+     - 144
+     - out
+     - ``clk``
+     - link budget
+   * - ``d_out_valid``
+     - 1
+     - out
+     - ``clk``
+     - link budget
+   * - ``d_out_vc``
+     - 1
+     - out
+     - ``clk``
+     - link budget
+   * - ``d_out_head``
+     - 1
+     - out
+     - ``clk``
+     - link budget
+   * - ``d_out_tail``
+     - 1
+     - out
+     - ``clk``
+     - link budget
+   * - ``d_out_parity``
+     - 1
+     - out
+     - ``clk``
+     - link budget
+   * - ``d_out_credit``
+     - 2
+     - out
+     - ``clk``
+     - link budget
+   * - ``d_out_credit_parity``
+     - 1
+     - out
+     - ``clk``
+     - link budget
+   * - ``cfg_clk``
+     - 1
+     - in
+     -
+     - 100 MHz, asynchronous to ``clk``
+   * - ``cfg_rst_n``
+     - 1
+     - in
+     - ``cfg_clk``, synchronized inside
+     - 4 ns
+   * - ``cfg_req``
+     - 1
+     - in
+     - ``cfg_clk``
+     - 4 ns
+   * - ``cfg_we``
+     - 1
+     - in
+     - ``cfg_clk``
+     - 4 ns
+   * - ``cfg_addr``
+     - 8
+     - in
+     - ``cfg_clk``
+     - 4 ns
+   * - ``cfg_wdata``
+     - 32
+     - in
+     - ``cfg_clk``
+     - 4 ns
+   * - ``cfg_ack``
+     - 1
+     - out
+     - ``cfg_clk``
+     - 4 ns
+   * - ``cfg_rdata``
+     - 32
+     - out
+     - ``cfg_clk``
+     - 4 ns
+   * - ``scan_en``
+     - 1
+     - in
+     - ``clk``
+     - 350 ps in ``func``, low in functional operation
+   * - ``scan_in``
+     - 16
+     - in
+     - ``clk``
+     - 4 ns in ``shift``
+   * - ``scan_out``
+     - 16
+     - out
+     - ``clk``
+     - 4 ns in ``shift``
+
+The link budget is 350 ps on the north and south links and 450 ps on the east
+and west links, where the core tiles keep their routers at the far side. Each
+link sits on its own edge, and the register port, clocks, resets, straps and
+scan ports are on the south edge.
+
+Link protocol
+-------------
+
+The fields, the head flit layout, the packet types and the SEC-DED codes are
+given in the LLC tile specification (sections Links, Flits and packets, and
+SEC-DED codes). Each link output of the tile comes straight from a register.
+
+A sender drives a flit with ``valid`` high for one cycle, and the receiver
+writes it into its input buffer at the end of that cycle. ``vc`` stays the
+same for all flits of a packet. A packet's flits may have idle cycles between
+them, and flits of a packet on the other VC may come between them, but no
+other packet on the same VC. A sender may send only within the credit rule of
+the specification (section Link credits), starting from ``BUFFER_DEPTH``
+entries after reset. A receiver pulses ``credit[v]`` for one cycle for each
+entry of VC v that it frees.
+
+The table follows a flit that enters on the west link and leaves on the east
+link, and the credits on both links, with no contention.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - cycle
+     - ports
+   * - 0
+     - ``west_in_valid`` is high with the head flit, which is written into
+       the west buffer and routed.
+   * - 1
+     - The flit wins switch allocation, which frees its entry.
+   * - 2
+     - ``west_out_credit`` returns the flit's credit.
+   * - 3
+     - ``east_out_valid`` is high with the flit.
+   * - 5
+     - The east neighbour returns its credit on ``east_in_credit``, if it
+       grants the flit in cycle 4.
+   * - 6
+     - The tile's east output can grant a flit into the freed entry, which is
+       on ``east_out_flit`` in cycle 8.
+
+The tile returns at most one credit per link in a cycle, and it accepts both
+credit bits high in one cycle. Both parities are checked in each cycle after
+reset. A parity error stops the port until the main reset. Its input takes no
+more flits and returns no more credits, and its output sends no more flits.
+``LINK_STATUS`` shows which port stopped.
+
+While the tile is in reset, and for ``RESET_QUIET_CYCLES`` (4) cycles after,
+it drives ``d_out_valid``, ``d_out_vc``, ``d_out_head``, ``d_out_tail``,
+``d_out_parity``, ``d_out_credit`` and ``d_out_credit_parity`` low.
+``d_out_flit`` is not reset and holds no meaning until the first flit. The
+tile ignores its link inputs while it is in reset and takes flits from the
+first cycle after.
+
+Register port
+-------------
+
+The register port uses a four-phase handshake on ``cfg_clk``.
+
+#. You drive ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and raise ``cfg_req``,
+   and hold all four until ``cfg_ack`` rises.
+#. The tile carries out the access in the main domain and raises ``cfg_ack``.
+   After a read, ``cfg_rdata`` is valid while ``cfg_ack`` is high.
+#. You drop ``cfg_req``.
+#. The tile drops ``cfg_ack``. You may raise the next request after that.
+
+The request and the acknowledge each cross a two-flop synchronizer, so a
+phase takes a few cycles of each clock. Do not rely on a cycle count. The tile
+withholds ``cfg_ack`` while the main domain is in reset. A request raised
+then is carried out once the main domain has left reset.
+
+Register map
+------------
+
+The registers are 32 bits wide at word addresses. Addresses that are not
+listed read 0 and ignore writes, and so do bits that are not listed. Writes to
+read-only registers are ignored. The main reset restores the reset values
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 8 10 14 38
+
+   * - address
+     - register
+     - access
+     - bits
+     - reset
+     - content
+   * - 0x00
+     - ``ID``
+     - RO
+     - 31:0
+     - 0x4C4C0001
+     - Tile identifier.
+   * - 0x01
+     - ``CONTROL``
+     - RW
+     - 0
+     - 1
+     - ``scrub_enable``. A correctable array read error queues a scrub.
+   * -
+     -
+     -
+     - 1
+     - 1
+     - ``timeout_enable``. Misses retire after ``MISS_TIMEOUT``.
+   * - 0x02
+     - ``MISS_TIMEOUT``
+     - RW
+     - 15:0
+     - 4096
+     - ``clk`` cycles that a miss may wait before it retires with a poisoned
+       response.
+   * - 0x03
+     - ``MEMORY_SELECT``
+     - RW
+     - 5:0
+     - 14
+     - Line address bit s at which the 3-bit memory controller index
+       LA[s+2:s] starts. Index bits above LA[45] read as 0.
+   * - 0x04
+     - ``MEMORY_NODE_LOW``
+     - RW
+     - 31:0
+     - 0
+     - Byte k is the node id of memory controller k, for k = 0 to 3.
+   * - 0x05
+     - ``MEMORY_NODE_HIGH``
+     - RW
+     - 31:0
+     - 0
+     - Byte k is the node id of memory controller k + 4.
+   * - 0x10
+     - ``ERROR_COUNTS``
+     - RO
+     - 7:0
+     - 0
+     - Corrected errors.
+   * -
+     -
+     -
+     - 15:8
+     - 0
+     - Uncorrected errors.
+   * -
+     -
+     -
+     - 23:16
+     - 0
+     - Hard errors.
+   * -
+     -
+     -
+     - 31:24
+     - 0
+     - Fatal errors.
+   * - 0x11
+     - ``ERROR_STATUS``
+     - RO
+     - 0
+     - 0
+     - Record valid.
+   * -
+     -
+     -
+     - 3:1
+     - 0
+     - Record kind, below.
+   * -
+     -
+     -
+     - 5:4
+     - 0
+     - Segment of the first failing codeword (kinds 1 to 4).
+   * -
+     -
+     -
+     - 6
+     - 0
+     - Word of the first failing codeword (kinds 1 to 4).
+   * -
+     -
+     -
+     - 10:8
+     - 0
+     - Way (kinds 1 to 3).
+   * - 0x12
+     - ``ERROR_ADDRESS``
+     - RO
+     - 31:0
+     - 0
+     - LA[31:0] for kinds 4 to 6, ``{way, set}`` in bits 10:0 for kinds 1 to
+       3, and 0 for kind 7.
+   * - 0x13
+     - ``ERROR_SYNDROME``
+     - RO
+     - 7:0
+     - 0
+     - Syndrome of the first failing codeword (kinds 1 to 5).
+   * -
+     -
+     -
+     - 15:8
+     - 0
+     - Port (kinds 5 and 7): 0 north, 1 south, 2 east, 3 west, 4 local.
+   * - 0x14
+     - ``ERROR_CLEAR``
+     - WO
+     - 0
+     - 0
+     - Writing 1 clears the record.
+   * -
+     -
+     -
+     - 1
+     - 0
+     - Writing 1 clears the counts and ``LINK_STATUS`` bit 4.
+   * - 0x18
+     - ``LINK_STATUS``
+     - RO
+     - 3:0
+     - 0
+     - Bit p is set when link port p has stopped on a parity error, until
+       the main reset.
+   * -
+     -
+     -
+     - 4
+     - 0
+     - A head with an error, corrected or not, has reached the local port.
+   * - 0x40 to 0x4F
+     - ``CLASS_MASK``
+     - reserved
+     -
+     - 0
+     - Way masks of the class-of-service revision. The base reads 0 and
+       ignores writes.
+   * - 0x50 to 0x5F
+     - ``CLASS_COUNT``
+     - reserved
+     -
+     - 0
+     - Occupancy counts of the class-of-service revision. The base reads 0.
+
+.. list-table:: Record kinds
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - kind
+     - event
+     - count
+   * - 1
+     - correctable array read error
+     - corrected
+   * - 2
+     - uncorrectable array read error
+     - uncorrected
+   * - 3
+     - any error in a verify read (hard error)
+     - hard
+   * - 4
+     - error in an incoming refill or writeback
+     - corrected or uncorrected
+   * - 5
+     - uncorrectable head, or a packet type that does not belong on its VC,
+       packet dropped
+     - fatal
+   * - 6
+     - miss timeout
+     - fatal
+   * - 7
+     - link parity error
+     - fatal
+
+A corrected head error is counted as corrected and sets ``LINK_STATUS`` bit
+4, but it makes no record. A link parity error is counted once, when its port
+stops.
+
+Error log
+---------
+
+Each event adds one to its count, and the counts saturate at 255. Several
+events in one cycle are all counted.
+
+The first event after a reset or a clear of the record fills the record, and
+the record then stays frozen until you clear it with ``ERROR_CLEAR`` bit 0.
+Later events only count. When several events arrive in one cycle, the record
+takes the most severe. A link parity error comes first (the lowest port
+first), then an uncorrectable head, a miss timeout, an array read error and an
+incoming line error. While the record is not valid, ``ERROR_STATUS``,
+``ERROR_ADDRESS`` and ``ERROR_SYNDROME`` read 0.
+
+Resets
+------
+
+``rst_n`` and ``cfg_rst_n`` each pass through a two-flop synchronizer, so the
+tile enters and leaves each reset two cycles of its clock after the pin
+changes. Both clocks must run while a reset is held. Hold each reset low for
+at least three ``cfg_clk`` periods (30 ns), so that the register port also
+sees a main reset. No port accepts a transfer while the logic behind it is in
+reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - port
+     - ``rst_n`` alone
+     - ``cfg_rst_n`` alone
+   * - links
+     - Outputs quiet during reset and for 4 cycles after. Inputs ignored
+       during reset and taken from the first cycle after. Buffers emptied,
+       credit counts back to ``BUFFER_DEPTH``, stopped links restarted.
+     - No effect.
+   * - local port
+     - For 256 cycles after the tile leaves reset the tag macros are swept.
+       Meanwhile the network interface holds up to ``EJECT_DEPTH`` VC0 flits
+       without returning their credits, and further requests wait in the
+       mesh. The first request is served after the sweep.
+     - No effect.
+   * - register port
+     - ``cfg_ack`` withheld. An access in progress or raised during the reset
+       is carried out after the main domain leaves reset, with its held
+       address and data, and then acknowledged.
+     - ``cfg_ack`` low and ``cfg_req`` ignored during reset. After release the
+       port takes requests once the main domain's acknowledge has been low
+       for 8 ``cfg_clk`` cycles, so that the acknowledge of a cut-off access
+       is not taken for a new one. A cut-off access completes in the main
+       domain with its own address and data, or not at all.
+   * - registers
+     - Back to their reset values, the record and counts cleared.
+     - Keep their values.
+
+A write carried out before a main reset can be carried out again after it, if
+``cfg_req`` is still high when the main domain leaves reset. At power-up the
+outputs are defined from the third ``clk`` edge with ``rst_n`` low.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - requests
+     - outcome
+   * - Two inputs contend for one output.
+     - The order is free. Arbitration is round robin at each input and each
+       output, so neither waits indefinitely. On one VC the first packet
+       holds the output VC until its tail, and on different VCs the flits
+       interleave.
+   * - Both local VC1 queues hold a packet.
+     - The local port sends one flit per cycle, and the order between the
+       queues is free. Every queued memory packet is in one queue, so the
+       slice's memory packets leave in the order in which they were written.
+       Responses can pass each other.
+   * - Two packets between the same nodes on the same VC.
+     - They arrive in the order in which they entered the mesh.
+   * - A register write meets a hardware update of the same register.
+     - Only ``ERROR_CLEAR`` meets hardware updates. An event in the cycle of
+       a clear is applied after the clear, so it is counted and becomes the
+       new record.
+   * - A log read meets a new error.
+     - A frozen record does not change, so its three registers agree. Read
+       ``ERROR_STATUS`` first, and if its valid bit was 0, read it again
+       after the others. ``ERROR_COUNTS`` returns all four counts of one
+       cycle, before or after the event. An event between reading a record
+       and clearing it is counted but not recorded.
+   * - Two requests to one line.
+     - They are served in the order in which they reached the tag pipeline.
+       While the first has a miss outstanding, the second waits in the miss
+       queue and replays after the refill, so a read behind a miss hits.
+   * - A writeback meets an outstanding miss to its line.
+     - The writeback waits until the refill has been written, and then
+       writes its data over the refilled line and marks it dirty.
+   * - A refill meets a newer writeback.
+     - The refill is always written first and the newer writeback after it,
+       so the newer data stays. A writeback to a line that is being evicted
+       is sent on to memory behind the victim's memory writeback.
+   * - A scrub races a write.
+     - A writeback or refill that writes the scrubbed way after the scrub's
+       reread cancels the rest of the scrub, so the scrub never writes old
+       data over it.
+   * - A memory read follows a memory writeback of the same line.
+     - The memory read leaves the slice after the writeback, and the memory
+       controller serves them in that order.
+   * - A refill arrives after its miss has timed out.
+     - The refill is dropped, because its miss entry no longer matches its
+       transaction id and line address. The requester has already had a
+       poisoned response.
+
+Integration notes
+-----------------
+
+* Memory controllers must accept memory reads and memory writebacks without
+  condition and must serve one slice's requests in the order in which they
+  arrive. A refill must return the memory read's transaction id and line
+  address unchanged.
+* All endpoints must sink VC1 without condition. The cores sink their
+  responses, and the memory controllers their memory reads and writebacks.
+* A requester must time out its own requests. A request whose head cannot be
+  corrected is dropped and logged as fatal, and it gets no response.
+* All routers of the mesh must be built with the same ``BUFFER_DEPTH``, because
+  each output counts its neighbour's entries from that value.
+* The main reset must be applied to the whole mesh, and each tile must leave
+  it within one cycle of its neighbours. The memory controllers and cores must
+  drop their outstanding transactions with it.
+* A neighbour returns credits on its own registered timing. The tile relies
+  only on their number.
+* ``node_x`` and ``node_y`` must give each tile its own position and must not
+  change after reset.
+* Write ``MEMORY_SELECT``, ``MEMORY_NODE_LOW`` and ``MEMORY_NODE_HIGH`` after
+  each main reset and before the first request. Until then all misses go
+  to node 0. Change them later only while the slice has no miss
+  outstanding.
+* Choose the home slice of a line from line address bits outside LA[13:6],
+  or some sets go unused.
+* Keep ``scan_en`` low in functional operation. In ``shift`` mode drive
+  ``cfg_clk`` and ``clk`` from one source.

@@ -1,0 +1,1612 @@
+Operations
+==========
+
+The slice serves four kinds of work: read requests and writebacks from the
+cores on VC0, refills from the memory controllers on VC1, and scrubs queued by
+the segment checker. The network interface (``net_interface``) takes packets
+off the router's local output, checks their heads and collects their data
+segments in line buffers. The tag pipeline (``tag_pipeline``) looks every
+operation up in the four tag macros, decides it in one cycle, and then drives
+the data bank and hands packet jobs back to the network interface, which
+builds the response, memory-read and memory-writeback packets and writes them
+into the two local VC1 queues of the router.
+
+Unit interfaces
+---------------
+
+Every port below is in the ``clk`` domain. Every flop that holds control state
+is reset synchronously by ``reset_n``. Line buffers, data registers and the
+tag macros have no reset.
+
+The network interface and the tag pipeline meet on eight groups of signals:
+requests, refills, line buffer control, buffer loads, packet jobs, miss queue
+sends, and the write line of the data bank, whose command comes from the tag
+pipeline and whose data comes from a line buffer in the network interface.
+
+net_interface
+~~~~~~~~~~~~~
+
+.. code-block:: systemverilog
+
+   module net_interface
+     import llc_pkg::*;
+   (
+     input  logic clk,
+     input  logic reset_n,
+     input  logic [3:0] node_x,
+     input  logic [3:0] node_y,
+
+     // Configuration
+     input  logic [5:0] memory_select,
+     input  logic [63:0] memory_node,
+
+     // Router ejection
+     input  logic [FLIT_WIDTH-1:0] eject_flit,
+     input  logic eject_valid,
+     input  logic eject_vc,
+     input  logic eject_head,
+     input  logic eject_tail,
+     output logic [1:0] eject_credit,
+
+     // Router injection
+     output logic inject_valid,
+     output logic inject_queue,
+     output logic inject_head,
+     output logic inject_tail,
+     output logic [FLIT_WIDTH-1:0] inject_flit,
+     input  logic [1:0][COUNT_WIDTH-1:0] inject_free,
+
+     // Requests to the tag pipeline
+     output logic request_valid,
+     output logic request_writeback,
+     output logic [LA_WIDTH-1:0] request_address,
+     output logic [NODE_WIDTH-1:0] request_source,
+     output logic [TXN_WIDTH-1:0] request_txn,
+     output logic [CLASS_WIDTH-1:0] request_class,
+     input  logic request_ready,
+
+     // Refills to the tag pipeline
+     output logic refill_valid,
+     output logic [LA_WIDTH-1:0] refill_address,
+     output logic [TXN_WIDTH-1:0] refill_txn,
+     output logic refill_poison,
+     input  logic refill_ready,
+
+     // Line buffer state
+     output logic [1:0] buffer_free,
+     output logic scrub_corrected,
+
+     // Line buffer control from the tag pipeline
+     input  logic load_valid,
+     input  logic load_buffer,
+     input  logic [1:0] line_select,
+     input  logic line_release,
+
+     // Packet jobs from the tag pipeline
+     input  logic job_valid,
+     input  logic [1:0] job_kind,
+     input  logic job_buffer,
+     input  logic [LA_WIDTH-1:0] job_address,
+     input  logic [NODE_WIDTH-1:0] job_node,
+     input  logic [TXN_WIDTH-1:0] job_txn,
+     input  logic [LA_WIDTH-1:0] job_read_address,
+     input  logic [TXN_WIDTH-1:0] job_read_txn,
+
+     // Miss queue sends from the tag pipeline
+     input  logic send_valid,
+     input  logic send_poison,
+     input  logic [LA_WIDTH-1:0] send_address,
+     input  logic [NODE_WIDTH-1:0] send_node,
+     input  logic [TXN_WIDTH-1:0] send_txn,
+     output logic send_ready,
+
+     // Data bank lines
+     input  logic [LINE_WIDTH-1:0] read_line,
+     output logic [LINE_WIDTH-1:0] write_line,
+
+     // Incoming lines to the segment checker
+     output logic line_valid,
+     output logic line_kind,
+     output logic [LA_WIDTH-1:0] line_address,
+     output logic [LINE_WIDTH-1:0] line_data,
+
+     // Head error events to the registers
+     output logic head_error_valid,
+     output logic head_error_fatal,
+     output logic [31:0] head_error_address,
+     output logic [7:0] head_error_syndrome
+   );
+
+tag_pipeline
+~~~~~~~~~~~~
+
+The four ``sram_256x128`` tag macros, the miss queue, the pseudo-LRU array and
+eight ``tag_secded`` decoders are instantiated inside ``tag_pipeline``.
+
+.. code-block:: systemverilog
+
+   module tag_pipeline
+     import llc_pkg::*;
+   (
+     input  logic clk,
+     input  logic reset_n,
+
+     // Configuration
+     input  logic timeout_enable,
+     input  logic [15:0] miss_timeout,
+     input  logic [WAYS-1:0] way_mask,
+     output logic [CLASS_WIDTH-1:0] lookup_class,
+
+     // Requests from the network interface
+     input  logic request_valid,
+     input  logic request_writeback,
+     input  logic [LA_WIDTH-1:0] request_address,
+     input  logic [NODE_WIDTH-1:0] request_source,
+     input  logic [TXN_WIDTH-1:0] request_txn,
+     input  logic [CLASS_WIDTH-1:0] request_class,
+     output logic request_ready,
+
+     // Refills from the network interface
+     input  logic refill_valid,
+     input  logic [LA_WIDTH-1:0] refill_address,
+     input  logic [TXN_WIDTH-1:0] refill_txn,
+     input  logic refill_poison,
+     output logic refill_ready,
+
+     // Line buffer state
+     input  logic [1:0] buffer_free,
+     input  logic scrub_corrected,
+
+     // Line buffer control
+     output logic load_valid,
+     output logic load_buffer,
+     output logic [1:0] line_select,
+     output logic line_release,
+
+     // Packet jobs
+     output logic job_valid,
+     output logic [1:0] job_kind,
+     output logic job_buffer,
+     output logic [LA_WIDTH-1:0] job_address,
+     output logic [NODE_WIDTH-1:0] job_node,
+     output logic [TXN_WIDTH-1:0] job_txn,
+     output logic [LA_WIDTH-1:0] job_read_address,
+     output logic [TXN_WIDTH-1:0] job_read_txn,
+
+     // Miss queue sends
+     output logic send_valid,
+     output logic send_poison,
+     output logic [LA_WIDTH-1:0] send_address,
+     output logic [NODE_WIDTH-1:0] send_node,
+     output logic [TXN_WIDTH-1:0] send_txn,
+     input  logic send_ready,
+
+     // Data bank commands
+     output logic bank_read_enable,
+     output logic [2:0] bank_read_way,
+     output logic [SET_WIDTH-1:0] bank_read_set,
+     output logic bank_write_enable,
+     output logic [2:0] bank_write_way,
+     output logic [SET_WIDTH-1:0] bank_write_set,
+
+     // Array reads to the segment checker
+     output logic check_valid,
+     output logic [1:0] check_kind,
+     output logic [2:0] check_way,
+     output logic [SET_WIDTH-1:0] check_set,
+
+     // Scrub requests from the segment checker
+     input  logic scrub_valid,
+     input  logic [2:0] scrub_way,
+     input  logic [SET_WIDTH-1:0] scrub_set,
+     output logic scrub_ready,
+
+     // Events to the registers
+     output logic timeout_valid,
+     output logic [31:0] timeout_address,
+     output logic tag_error_valid,
+     output logic tag_error_fatal,
+     output logic [2:0] tag_error_way,
+     output logic [SET_WIDTH-1:0] tag_error_set,
+     output logic [TAG_CHECK_WIDTH-1:0] tag_error_syndrome
+   );
+
+miss_queue
+~~~~~~~~~~
+
+.. code-block:: systemverilog
+
+   module miss_queue
+     import llc_pkg::*;
+   (
+     input  logic clk,
+     input  logic reset_n,
+
+     // Timeout
+     input  logic timeout_enable,
+     input  logic [15:0] miss_timeout,
+
+     // Search (stage 1)
+     input  logic [SET_WIDTH-1:0] search_set,
+     input  logic [TAG_WIDTH-1:0] search_tag,
+     input  logic search_replay,
+     input  logic [2:0] search_index,
+     output logic [WAYS-1:0] pending_ways,
+     output logic line_busy,
+     output logic [2:0] free_index,
+     output logic [3:0] free_count,
+
+     // Entry read port (stage 1)
+     input  logic [2:0] read_index,
+     output logic [2:0] read_state,
+     output logic [4:0] read_generation,
+     output logic [SET_WIDTH-1:0] read_set,
+     output logic [TAG_WIDTH-1:0] read_tag,
+     output logic [2:0] read_way,
+
+     // Entry write port (end of stage 1)
+     input  logic write_valid,
+     input  logic [2:0] write_index,
+     input  logic [2:0] write_state,
+     input  logic write_new,
+     input  logic write_miss,
+     input  logic write_writeback,
+     input  logic [SET_WIDTH-1:0] write_set,
+     input  logic [TAG_WIDTH-1:0] write_tag,
+     input  logic [2:0] write_way,
+     input  logic [NODE_WIDTH-1:0] write_source,
+     input  logic [TXN_WIDTH-1:0] write_txn,
+     input  logic [CLASS_WIDTH-1:0] write_class,
+
+     // Wake the parked entries of a set (end of stage 1)
+     input  logic wake_valid,
+     input  logic [SET_WIDTH-1:0] wake_set,
+
+     // Replay (stage 0)
+     output logic replay_valid,
+     output logic [2:0] replay_index,
+     output logic replay_writeback,
+     output logic [LA_WIDTH-1:0] replay_address,
+     output logic [NODE_WIDTH-1:0] replay_source,
+     output logic [TXN_WIDTH-1:0] replay_txn,
+     output logic [CLASS_WIDTH-1:0] replay_class,
+     input  logic replay_take,
+
+     // Sends to the network interface
+     output logic send_valid,
+     output logic send_poison,
+     output logic [LA_WIDTH-1:0] send_address,
+     output logic [NODE_WIDTH-1:0] send_node,
+     output logic [TXN_WIDTH-1:0] send_txn,
+     input  logic send_ready,
+
+     // Timeout event
+     output logic timeout_valid,
+     output logic [LA_WIDTH-1:0] timeout_address
+   );
+
+plru_array
+~~~~~~~~~~
+
+.. code-block:: systemverilog
+
+   module plru_array
+     import llc_pkg::*;
+   (
+     input  logic clk,
+     input  logic [SET_WIDTH-1:0] set,
+     input  logic [WAYS-1:0] eligible,
+     output logic [2:0] victim,
+     output logic victim_found,
+     input  logic touch,
+     input  logic [2:0] touch_way,
+     input  logic clear
+   );
+
+tag_secded
+~~~~~~~~~~
+
+.. code-block:: systemverilog
+
+   module tag_secded
+     import llc_pkg::*;
+   (
+     input  logic [TAG_DATA_WIDTH+TAG_CHECK_WIDTH-1:0] codeword,
+     output logic [TAG_CHECK_WIDTH-1:0] syndrome,
+     output logic error,
+     output logic uncorrectable,
+     output logic [TAG_DATA_WIDTH+TAG_CHECK_WIDTH-1:0] corrected
+   );
+
+Signal meaning
+~~~~~~~~~~~~~~
+
+The signals between the two units have the following meaning. A handshake
+(``valid`` with ``ready``) transfers in the cycle in which both are high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - signal
+     - from
+     - meaning
+   * - ``request_*``
+     - NI
+     - The oldest VC0 packet, with its head corrected. A read is offered from
+       the cycle its head is on the eject port, a writeback only once its four
+       segments are in the writeback line buffer. ``request_ready`` is the
+       issue of that request into the tag pipeline in the same cycle.
+   * - ``refill_*``
+     - NI
+     - A refill whose four segments are in the refill line buffer.
+       ``refill_txn`` is the transaction id of the memory read, ``{generation,
+       entry}``. ``refill_ready`` is the issue of the refill.
+   * - ``buffer_free[b]``
+     - NI
+     - Response line buffer b holds no job. It falls in the cycle after the job
+       is handed over and rises in the cycle after the job's last flit is
+       written into a queue, or after a scrub's rewrite.
+   * - ``scrub_corrected``
+     - NI
+     - The response line buffer that holds a scrub reread has been corrected
+       and can be written back.
+   * - ``load_valid``, ``load_buffer``
+     - TP
+     - ``read_line`` is valid in this cycle and is written into response line
+       buffer ``load_buffer`` at its end.
+   * - ``line_select``
+     - TP
+     - Which line buffer drives ``write_line``: 0 refill, 1 writeback,
+       2 response buffer 0, 3 response buffer 1. It comes from a flop and is
+       valid in every cycle in which ``bank_write_enable`` is high.
+   * - ``line_release``
+     - TP
+     - The buffer named by ``line_select`` is free at the end of this cycle,
+       with or without a write.
+   * - ``job_*``
+     - TP
+     - A packet job for the injector, handed over from stage 2. The kinds are
+       listed below.
+   * - ``send_*``
+     - TP
+     - A miss queue entry that needs a head-only memory read
+       (``send_poison`` low) or a poisoned response (``send_poison`` high).
+       ``send_ready`` is high in the cycle the injector writes that packet's
+       head.
+   * - ``head_error_*``
+     - NI
+     - One-cycle event for a corrected head (``head_error_fatal`` low) or a
+       dropped one (high), with LA[31:0] and the syndrome of the first failing
+       word. The NI cannot tell which link the packet came in on, so the port
+       field of the record is ``PORT_LOCAL``.
+   * - ``timeout_*``
+     - TP
+     - One-cycle event when a miss retires, with LA[31:0].
+   * - ``tag_error_*``
+     - TP
+     - One-cycle event in the stage 2 of a repair, for the lowest failing way
+       of the set, high ``tag_error_fatal`` for an uncorrectable slot.
+
+.. list-table:: Job kinds
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - ``job_kind``
+     - name
+     - packets
+   * - 0
+     - response
+     - Read response from ``job_buffer`` to ``job_node`` with ``job_txn`` and
+       ``job_address``.
+   * - 1
+     - evict
+     - Memory writeback of the victim at ``job_address`` from ``job_buffer``,
+       then the memory read of ``job_read_address`` with ``job_read_txn``, as
+       one job in one queue.
+   * - 2
+     - forward
+     - Memory writeback of ``job_address`` from the writeback line buffer (a
+       writeback miss).
+   * - 3
+     - scrub
+     - No packet. ``job_buffer`` receives the scrub reread and is corrected in
+       place.
+
+The package needs these encodings as named constants (``JOB_RESPONSE``,
+``JOB_EVICT``, ``JOB_FORWARD``, ``JOB_SCRUB`` and ``LINE_REFILL_BUFFER``,
+``LINE_WRITEBACK_BUFFER``, ``LINE_RESPONSE_BUFFER0``,
+``LINE_RESPONSE_BUFFER1``).
+
+``lookup_class`` is the class of the operation in stage 1, and ``way_mask`` is
+applied to that operation's victim choice in the same cycle. The
+class-of-service revision drives ``way_mask`` from its class table.
+
+The remaining connections of the two units are as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - port
+     - connects to
+   * - NI ``eject_*``, ``inject_*``
+     - the router's ports of the same names
+   * - TP ``bank_read_*``, ``bank_write_*``; NI ``write_line``, ``read_line``
+     - ``data_bank`` ``read_*``, ``write_*``, ``write_line``, ``read_line``
+   * - TP ``check_valid``, ``check_kind``, ``check_way``, ``check_set``
+     - ``segment_checker`` ``read_valid``, ``read_kind``, ``read_way``,
+       ``read_set`` (``read_line`` from the data bank)
+   * - NI ``line_*``
+     - ``segment_checker`` ``line_valid``, ``line_kind``, ``line_address``,
+       ``line_data``
+   * - TP ``scrub_*``
+     - ``segment_checker`` ``scrub_*``
+   * - NI ``memory_select``, ``memory_node``; TP ``timeout_enable``,
+       ``miss_timeout``
+     - ``cfg_registers`` outputs of the same names
+   * - NI ``head_error_*``; TP ``timeout_*``, ``tag_error_*``
+     - ``cfg_registers`` event inputs
+   * - TP ``way_mask``
+     - all ones in the base revision
+
+Sub-unit behaviour
+~~~~~~~~~~~~~~~~~~
+
+A tag slot is 64 bits: the tag in bits 37 to 0 (LA[45:14] in bits 37 to 6 and
+LA[5:0] in bits 5 to 0), valid in bit 38, dirty in bit 39, the spare bits 43 to
+40 written 0, the check bits from ``tag_check`` in bits 50 to 44, and bits 63 to
+51 written 0. Way 2m is in bits 63 to 0 of tag macro m and way 2m+1 in bits 127
+to 64. The line address of a slot is {tag[37:6], set, tag[5:0]}.
+
+``tag_secded`` is combinational. ``codeword`` is bits 50 to 0 of a slot.
+``syndrome`` is the recomputed check bits XOR the stored ones, ``error`` is a
+non-zero syndrome, and ``uncorrectable`` is a syndrome that is neither a data
+column nor a single check bit. ``corrected`` is the codeword with the bit that
+the syndrome names inverted, or unchanged when ``error`` is low.
+
+``plru_array`` holds 7 bits for each of 256 sets in flops with no reset.
+``victim`` and ``victim_found`` are combinational from ``set`` and
+``eligible`` by the walk in `Pseudo-LRU`_. At the end of a cycle with ``touch``
+high, the bits of ``set`` are updated for ``touch_way``. With ``clear`` high
+they are written 0 instead, whatever ``touch`` is.
+
+``miss_queue`` behaves as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - ports
+     - behaviour
+   * - ``pending_ways``
+     - One bit for the way of each entry in ``SEND`` or ``WAIT`` with
+       ``miss`` set and the same set as ``search_set``.
+   * - ``line_busy``
+     - An entry that is not ``FREE`` or ``POISON`` has the same set and tag.
+       With ``search_replay`` high, entry ``search_index`` itself and entries
+       younger than it do not count.
+   * - ``free_index``, ``free_count``
+     - The lowest ``FREE`` entry and the number of ``FREE`` entries.
+   * - ``read_*``
+     - The fields of entry ``read_index``, combinational.
+   * - ``write_*``
+     - At the end of the cycle, entry ``write_index`` takes the fields. With
+       ``write_new`` high it becomes younger than every entry that is not
+       ``FREE``. The wait count restarts whenever the port writes ``SEND`` or
+       ``WAIT``. Writing ``WAIT`` to a miss advances its generation by one
+       (an evict job).
+   * - ``replay_*``
+     - The oldest ``READY`` entry with ``miss`` set, else the oldest
+       ``READY`` entry. ``replay_take`` moves it to ``ISSUED``.
+   * - ``send_*``
+     - Entries in ``SEND`` or ``POISON`` in turn. A send carries
+       {generation + 1, index} and the entry's LA for a memory read, and the
+       requester's node, txn and LA for a poisoned response. On
+       ``send_ready`` a ``SEND`` entry moves to ``WAIT`` with its generation
+       advanced, and a ``POISON`` entry becomes ``FREE``.
+   * - ``timeout_*``
+     - See `Miss timeout`_.
+   * - ``wake_valid``, ``wake_set``
+     - At the end of the cycle every ``PARKED`` entry of ``wake_set`` becomes
+       ``READY``. The tag pipeline asserts it in stage 1 whenever it writes an
+       entry ``FREE``, accepts a refill, or retires an entry on a poisoned
+       refill. A timeout wakes the parked entries of its set inside the miss
+       queue. An entry that the write port writes ``PARKED`` in a cycle with a
+       wake of its set becomes ``READY`` instead, so that it cannot miss the
+       event it parks for.
+
+If the write port and a send or a timeout name the same entry in one cycle,
+the write port wins, then the send.
+
+Tag pipeline
+------------
+
+The tag pipeline has four stages. Every operation passes through them in
+order, one operation per stage, and no stage ever holds an operation for a
+second cycle. An operation that cannot finish goes back to the miss queue
+instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - stage
+     - read hit
+     - work
+   * - 0 issue
+     - cycle 3
+     - The arbiter picks one operation. A lookup or refill addresses all four
+       tag macros with its set, so the macros capture the read at the end of
+       the cycle.
+   * - 1 decide
+     - cycle 4
+     - The tag word of every way comes out of the macros. The pipeline
+       compares the tags, checks the eight syndromes, reads the miss queue and
+       pseudo-LRU of the set, chooses a victim and decides the operation. The
+       miss queue and pseudo-LRU are written at the end of this cycle, and the
+       data bank command, tag write and job are registered.
+   * - 2 execute
+     - cycle 5
+     - The data bank command and the tag write are driven from flops. A job
+       for the network interface is handed over.
+   * - 3 return
+     - cycle 6
+     - ``read_line`` is valid, is written into a response line buffer and is
+       seen by the segment checker (``check_valid``).
+
+Because the miss queue and pseudo-LRU are read and written in stage 1 only,
+each operation sees every table update of the operations ahead of it. Only the
+tag macros are written later than they are read, and the rules for that gap
+are given in `Tag read-modify-write`_.
+
+Issue
+~~~~~
+
+In each cycle the arbiter issues the first operation in the list below whose
+conditions hold. Nothing issues while the post-reset sweep runs or while a tag
+write is in stage 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 24 70
+
+   * - order
+     - operation
+     - condition
+   * - 1
+     - refill
+     - ``refill_valid``.
+   * - 2
+     - scrub rewrite or verify read
+     - The scrub in progress is ready for its next step.
+   * - 3
+     - replay
+     - The miss queue offers an entry (``replay_valid``). A read needs a free
+       response line buffer.
+   * - 4
+     - new request
+     - ``request_valid`` and a free miss entry. A read needs a free response
+       line buffer.
+   * - 5
+     - new scrub
+     - ``scrub_valid``, no scrub in progress and a free response line buffer.
+
+A response line buffer counts as free for issue when ``buffer_free`` is high
+for it and it is not claimed. An operation that may read data into a buffer
+(a read, or a scrub reread) claims one at issue and holds the claim through
+stage 2, where the job is handed over. A claim is dropped at the end of stage 1
+if the operation turns out not to need the buffer. A new request needs a free
+miss entry at issue, counting an entry as taken when a new request is in
+stage 1, because every new request may allocate one.
+
+Two more rules hold back reads. A read never issues in the cycle in which a
+refill is in stage 1, and a read that is offered on ``request_valid`` is never
+issued ahead of a writeback that arrived before it (the network interface
+offers VC0 packets in arrival order). Writebacks, refills and scrub steps do
+not wait for a response line buffer.
+
+Decide
+~~~~~~
+
+A lookup (a new request or a replay) is decided from the tag word, the miss
+queue and pseudo-LRU. A way hits when its raw tag equals the request tag and
+its valid bit is set. The decision is taken in this order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - condition
+     - outcome
+   * - any slot of the set has a non-zero syndrome
+     - Repair. Every macro word with an error is rewritten in stage 2 from
+       its corrected value, and an uncorrectable slot is rewritten as the zero
+       word (invalid). The operation goes back to the miss queue as a ready
+       entry and is replayed. ``tag_error_valid`` is asserted in stage 2.
+   * - ``line_busy``: an older entry of the miss queue holds the same line
+     - Park.
+   * - hit on a pending way
+     - Park.
+   * - read hit
+     - Data read (``READ_RESPONSE``) into the claimed buffer in stage 2,
+       response job. Pseudo-LRU is touched.
+   * - writeback hit
+     - Data write from the writeback line buffer in stage 2, which releases
+       it. The tag slot is rewritten with the dirty bit set if it was clean.
+       Pseudo-LRU is touched.
+   * - writeback miss
+     - Forward job: the network interface sends the writeback line buffer to
+       the memory controller as a memory writeback. No tag, data or pseudo-LRU
+       change.
+   * - read miss, no eligible way
+     - Park.
+   * - read miss, victim clean or invalid
+     - Allocate a miss with the victim way. The entry waits for its memory
+       read to be sent (state ``SEND``). Pseudo-LRU is touched.
+   * - read miss, victim valid and dirty
+     - Allocate a miss with the victim way. Data read (``READ_VICTIM``) of the
+       victim into the claimed buffer in stage 2 and an evict job, which sends
+       the memory writeback of the victim and then the memory read. The entry
+       waits for its refill (state ``WAIT``). Pseudo-LRU is touched.
+
+A new request that parks or misses takes the free entry that ``free_index``
+names. A replay keeps its own entry, and is freed when it hits or forwards.
+
+A refill is decided from the entry that its transaction id names. It is
+accepted when that entry is a miss in state ``WAIT`` with the same generation
+and line address. An accepted refill writes its way's tag slot (tag, valid,
+clean) together with the other slot of the macro word as read, writes the data
+from the refill line buffer, releases that buffer, and makes the entry
+``READY``. A refill with the poison bit set writes nothing, releases its buffer and
+retires the entry as a timeout does, with a poisoned response but no timeout
+event. A refill that matches no
+entry is dropped and releases its buffer. A refill also repairs any macro word
+of the set with a tag error, in the same write.
+
+Cycle tables
+------------
+
+Cycle numbers below count from the cycle in which the request head flit is on
+an input port of the tile (cycle 0). They assume that nothing else competes,
+so you add the waits of `Issue`_ and of the injector when traffic meets.
+The router takes cycles 0 to 2 for every packet that it ejects to the network
+interface.
+
+Read hit
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - cycle
+     - read hit
+   * - 3
+     - Head on the eject port. The NI corrects it, offers the request, and the
+       tag pipeline issues it (stage 0).
+   * - 4
+     - Stage 1. Hit, pseudo-LRU touched, data command registered.
+   * - 5
+     - Stage 2. ``bank_read_enable`` for the hit way. Response job handed to the
+       NI.
+   * - 6
+     - ``read_line`` into the response line buffer. The NI writes the response
+       head into a local VC1 queue.
+   * - 7 to 10
+     - Segments 0 to 3 are written into the same queue.
+   * - 9
+     - The response head flit leaves on the output port.
+   * - 10
+     - Segment 0 leaves, within the specification's limit of 11.
+
+The injection port writes one flit a cycle, so one read hit needs five cycles
+of it and the slice sustains one read hit every five cycles. Lookups can issue
+every cycle, so a second read that arrives one cycle behind the first waits
+only for the injector, and its head is written in cycle 11.
+
+Read miss
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - cycle
+     - clean or invalid victim
+     - dirty victim
+   * - 3
+     - Issue.
+     - Issue.
+   * - 4
+     - Miss. Entry allocated in ``SEND``, victim way pending.
+     - Miss. Entry allocated in ``WAIT``, generation advanced, victim way
+       pending.
+   * - 5
+     - The entry offers a send. The NI writes the memory read head into a
+       local queue.
+     - ``READ_VICTIM`` of the victim. Evict job handed to the NI.
+   * - 6
+     - The entry is in ``WAIT``.
+     - Victim line into the buffer. Memory writeback head written into a
+       local queue.
+   * - 7 to 10
+     -
+     - Victim segments 0 to 3 written.
+   * - 11
+     -
+     - Memory read head written into the same queue.
+
+The tag array is not changed on a miss. The victim keeps its tag, valid and
+dirty bits until the refill overwrites them, and a request that hits the
+victim in the meantime parks (see `Same-line ordering`_).
+
+Refill
+~~~~~~
+
+Cycle r is the cycle in which the refill's last segment is on the eject port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - cycle
+     - refill
+   * - r
+     - Last segment written into the refill line buffer.
+   * - r+1
+     - ``refill_valid`` and ``line_valid`` (the segment checker sees the
+       line). The refill issues at top priority.
+   * - r+2
+     - Stage 1. Entry checked, tag word built, entry ``READY``, parked
+       entries of the set woken. No read issues in this cycle.
+   * - r+3
+     - Stage 2. Tag write, data write from the refill line buffer,
+       ``line_release``. Nothing issues (tag write).
+   * - r+4
+     - The entry's replay issues, ahead of every other read.
+   * - r+5 to r+7
+     - Hit, ``READ_RESPONSE``, line into a response line buffer. The response
+       head is written in r+7 and segment 0 in r+8.
+
+A refill waits for nothing but a tag write in stage 2 or the sweep, so it
+issues within two cycles of being offered, and its buffer is released at the
+end of r+3. The next refill's flits wait in the VC1 eject FIFO meanwhile, so VC1 is
+sunk at the eject port without depending on injection.
+
+Writeback
+~~~~~~~~~
+
+Cycle w is the cycle in which the writeback's last segment is on the eject
+port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - cycle
+     - hit
+     - miss
+   * - w+1
+     - Offered and issued. ``line_valid`` to the segment checker.
+     - Offered and issued. ``line_valid`` to the segment checker.
+   * - w+2
+     - Hit. Tag word with dirty set built if the line was clean.
+     - Miss. No state changes.
+   * - w+3
+     - Data write from the writeback line buffer, tag write if needed,
+       ``line_release``.
+     - Forward job handed to the NI.
+   * - w+4
+     -
+     - Memory writeback head written into a local queue, segments in w+5 to
+       w+8. The writeback line buffer is free after the tail.
+
+A writeback miss goes around the slice to memory and is not allocated. A
+writeback is a whole line, so allocating it would need no memory read, but it
+would need a victim and possibly a victim writeback, and it would hold a way
+pending for a line that its core has just given up. Going around keeps every
+victim choice in the read path, where a response line buffer is already
+claimed, and it never parks a writeback for lack of a way. The cost is a
+memory read if the line is read again.
+
+Scrub
+~~~~~
+
+A scrub of (set, way) takes four operations through the pipeline. Cycle s is
+the cycle in which the scrub issues.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - cycle
+     - scrub
+   * - s
+     - Issue, claiming a response line buffer. ``scrub_ready`` is high.
+   * - s+2
+     - ``READ_SCRUB`` of the line. Scrub job handed to the NI.
+   * - s+3
+     - Line into the buffer. The segment checker sees it with kind
+       ``READ_SCRUB`` and queues nothing.
+   * - s+4 to s+7
+     - The NI corrects segments 0 to 3, one per cycle.
+   * - s+8
+     - ``scrub_corrected``. The rewrite issues.
+   * - s+10
+     - Data write of the corrected line from the buffer, ``line_release``.
+   * - s+11
+     - The verify read issues.
+   * - s+13
+     - ``READ_VERIFY``. The segment checker logs any error of this read as a
+       hard error.
+
+A scrub reads no tag and does not check that the way still holds the same
+line. Rewriting whatever the way holds with its corrected value is harmless,
+but rewriting it over a newer write is not. Any data write to the scrubbed way
+after the reread (a writeback hit or a refill) therefore cancels the rest of
+the scrub. The rewrite and the verify read check this in stage 1, where they
+must also count a write to the same way that is in stage 2 in that cycle. A
+cancelled rewrite still releases its buffer. The newer write replaced the
+whole line, so the error is gone with it.
+
+Post-reset sweep
+~~~~~~~~~~~~~~~~
+
+The sweep starts in the first cycle in which ``reset_n`` is high (cycle 0).
+In cycle n, for n from 0 to 255, the tag pipeline writes the zero word into set
+n of all four tag macros and clears the seven pseudo-LRU bits of set n. The
+zero word is a valid codeword of an invalid, clean line. The first operation
+can issue in cycle 256, so the sweep takes exactly 256 cycles. Until then
+``request_ready``, ``refill_ready`` and ``scrub_ready`` stay low, the NI keeps
+VC0 packets in its eject FIFO and returns no VC0 credit for them, and the
+router holds further VC0 flits at the local port. At the tile's pins, cycle 0
+is two cycles after the clock edge at which ``rst_n`` is seen high, through
+``reset_sync``.
+
+Miss timeout
+~~~~~~~~~~~~
+
+Every miss entry counts the cycles since its allocation while it is in
+``SEND`` or ``WAIT``. When ``timeout_enable`` is set and the count reaches
+``miss_timeout``, the entry retires at the end of that cycle: it goes to
+``POISON``, its way is no longer pending, the parked entries of its set are
+woken, and ``timeout_valid`` is high for that cycle with ``timeout_address``
+set to LA[31:0]. A ``POISON`` entry then offers a poisoned response on the send
+port: the requester's head with the poison bit set and four zero segments. The
+entry is free after that head is written. A write of the miss queue in stage 1
+in the same cycle wins over the timeout, so a refill decided in that cycle is
+taken.
+
+A refill can arrive after its miss has retired. Its entry is then free, parked,
+or a newer miss, and the refill is dropped because the state, generation or
+line address does not match. A generation is the count of memory reads sent
+from the entry, kept in 5 bits. It advances when the read's transaction id is
+fixed, which is at the send for a clean victim and at the evict job for a dirty
+victim, and not at allocation. A late refill is therefore taken for a newer
+miss only if it is of the same line and its entry has sent 32 more reads
+before it arrives, each of which also timed out. Memory controllers serve reads
+in order, so a late refill always comes before the refill of any later read
+from the same entry.
+
+Miss queue
+----------
+
+The miss queue has 8 entries. Each entry holds one request that could not be
+finished in its first pass, either a miss waiting for memory or a request
+parked behind one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - field
+     - bits
+     - meaning
+   * - ``state``
+     - 3
+     - ``FREE`` 0, ``SEND`` 1, ``WAIT`` 2, ``READY`` 3, ``PARKED`` 4,
+       ``POISON`` 5, ``ISSUED`` 6
+   * - ``miss``
+     - 1
+     - The entry owns a victim way and a memory read.
+   * - ``writeback``
+     - 1
+     - The request is a writeback. Its line stays in the writeback line
+       buffer.
+   * - ``set``, ``tag``
+     - 8, 38
+     - Line address of the request.
+   * - ``way``
+     - 3
+     - Victim way of a miss.
+   * - ``source``, ``txn``, ``class``
+     - 8, 8, 4
+     - Requester, its transaction id and its class.
+   * - ``generation``
+     - 5
+     - Memory reads sent from this entry. Not reset.
+   * - ``count``
+     - 16
+     - Cycles waited, saturating.
+   * - age
+     - 7
+     - One bit for every other entry, set when that entry is older.
+
+.. list-table:: Entry states
+   :header-rows: 1
+   :widths: 14 86
+
+   * - state
+     - meaning
+   * - ``SEND``
+     - Miss whose memory read the NI has not taken yet. The way is pending.
+   * - ``WAIT``
+     - Miss waiting for its refill. The way is pending.
+   * - ``READY``
+     - Wants a replay. A miss is ``READY`` after its refill is written, a
+       parked entry after it is woken.
+   * - ``PARKED``
+     - Waits for an event of its set.
+   * - ``POISON``
+     - Retired miss whose poisoned response has not been sent.
+   * - ``ISSUED``
+     - Its replay is in the pipeline. Stage 1 writes its next state.
+
+Pending ways are not stored. ``pending_ways`` is decoded from the entries in
+``SEND`` or ``WAIT`` whose set matches, so a way becomes pending at victim
+choice and stops being pending when its refill is written, or when its miss
+retires. Victim choice takes pseudo-LRU over the ways that are neither pending
+nor masked by ``way_mask``. ``way_mask`` is all ones in the base revision.
+
+The miss queue is full when no entry is ``FREE``. New requests then stop
+issuing, the NI stops taking VC0 packets off its eject FIFO, and VC0 backs up
+at the local port. Replays, refills and scrubs go on, so every entry can still
+finish.
+
+A parked entry becomes ``READY`` at the end of any cycle in which an entry of
+the same set is freed, becomes ``READY`` from ``WAIT`` (its refill was
+written) or retires. The miss queue offers one replay at a time: the oldest
+``READY`` miss if there is one, otherwise the oldest ``READY`` entry. When the
+replay issues (``replay_take``), the entry goes to ``ISSUED``.
+
+An entry of a set whose ways are all pending or masked can wait only for a
+miss of that set, and with ``way_mask`` all ones there always is one. A zero
+mask would leave a request with nothing to wait for, and the class-of-service
+revision must define it.
+
+Pseudo-LRU
+~~~~~~~~~~
+
+Each set has a binary tree of 7 bits. Bit 0 chooses between ways 0 to 3 (0) and
+4 to 7 (1), bits 1 and 2 choose a pair within each half, and bits 3 to 6
+choose a way within each pair. Victim choice walks from the root and follows
+each bit unless the side it points to has no eligible way. A touch of way w
+sets the three bits on its path to point away from w. Lookups touch the hit
+way or the victim, and refills do not touch. After the sweep every bit is 0,
+so the first victim of a set is way 0 and eight misses in a row fill all eight
+ways.
+
+Same-line ordering
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - rule
+   * - read or writeback to a line with a miss outstanding
+     - ``line_busy`` matches the miss entry, and the request parks. It is
+       woken when the refill is written and replays after the miss entry's
+       own re-read.
+   * - request to the victim line of a pending miss
+     - It hits a pending way and parks until that miss's refill is written.
+       A writeback to the victim is therefore never written into data that
+       the refill is about to replace.
+   * - requests to a line with an older parked request
+     - ``line_busy`` matches every older entry that is not ``FREE`` or
+       ``POISON``, so requests to one line replay in arrival order.
+   * - read behind a writeback to the same line on VC0
+     - The NI offers VC0 packets in arrival order, so the writeback issues
+       first and the read either hits the written line, parks behind it, or
+       follows its forward to memory.
+   * - refill against a newer writeback
+     - A writeback that arrives while the miss is outstanding parks and is
+       written after the refill. The refill is never written over it.
+   * - memory read behind the writeback of the same victim
+     - The evict job writes the memory writeback and the memory read into one
+       queue, the writeback first.
+   * - memory read behind a forward of the same line
+     - The injector starts a pending forward before any other job, and memory
+       packets keep their order through the local queues (see
+       `Network interface`_).
+   * - two misses to one line one cycle apart
+     - The first allocates at the end of its stage 1, so the second sees it in
+       ``line_busy`` and parks.
+   * - scrub racing a write
+     - A data write to the scrubbed way cancels the rest of the scrub.
+   * - refilled line chosen as a victim before its re-read
+     - Not possible. No read issues while the refill is in stage 1, nothing
+       issues during its tag write, and the refilled miss is the first replay
+       offered. Every operation that can choose a victim is a read, so the
+       re-read passes stage 1 before any other victim choice in the set.
+
+Tag read-modify-write
+---------------------
+
+The tag macros have no write mask. A tag write (refill, writeback hit on a
+clean line, repair) rewrites a whole macro word, both ways, from the word that
+its own operation read in stage 0, with its change applied in stage 1. The
+word is written in stage 2, two cycles after the read. Only these rules cover
+the gap:
+
+#. A tag write in stage 2 uses the macro port, so nothing issues in that cycle.
+#. The operation issued in the cycle after a tag-writing operation reads the
+   macros before the write. In its stage 1, if its set equals the writer's set,
+   it takes the writer's word for the macro that the writer writes, in place of
+   the macro output. This is the only bypass.
+#. An operation issued two or more cycles after a writer reads the macros after
+   the write, since rule 1 leaves the cycle of the write empty.
+
+Pseudo-LRU and the miss queue are read and written in stage 1, so no lookup
+ever meets a write of them in flight and they need no stall or bypass. The
+data bank is read and written in stage 2 only, in operation order, so a read
+that follows a write of the same line sees the new data.
+
+Network interface
+-----------------
+
+Receive
+~~~~~~~
+
+The NI has one eject FIFO of ``EJECT_DEPTH`` flits for each VC. It returns one
+``eject_credit`` pulse for each flit that it removes, in the cycle it removes
+it. A VC0 flit that arrives while its FIFO is empty is visible at the FIFO
+output in its arrival cycle, so that a read head reaches the tag pipeline in
+cycle 3.
+
+Every head is corrected as two (72,64) codewords when it reaches the front of
+its FIFO. A single-bit error in either word is corrected and reported with
+``head_error_valid`` and ``head_error_fatal`` low. A head with an uncorrectable
+word is dropped together with the rest of its packet up to the tail, and is
+reported with ``head_error_fatal`` high. A packet whose type does not belong on
+its VC (anything but a read request or writeback on VC0, anything but a
+refill on VC1) is dropped and reported the same way. ``head_error_address`` is
+LA[31:0] of the corrected head, or of the head as received when it cannot be
+corrected, and ``head_error_syndrome`` is the syndrome of the first failing
+word. Data segments are never decoded or re-encoded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - packet
+     - handling
+   * - read request
+     - Offered on ``request_*`` and removed when ``request_ready`` is high.
+   * - writeback
+     - Waits at the front of the VC0 FIFO until the writeback line buffer is
+       free. The head and four segments are then moved into the buffer, the
+       line is shown to the segment checker (``line_kind`` =
+       ``LINE_WRITEBACK``) and the writeback is offered. The VC0 packet behind
+       it is offered only after the writeback has issued.
+   * - refill
+     - Waits until the refill line buffer is free, then moves in the same way
+       and is offered on ``refill_*`` (``line_kind`` = ``LINE_REFILL``).
+
+The writeback line buffer is freed by ``line_release`` (after a hit's data
+write) or by the NI after the tail of a forward. It stays occupied while its
+writeback is parked. The refill line buffer is freed by ``line_release``. If
+a writeback and a refill complete in the same cycle, the refill is shown to
+the segment checker first and the writeback one cycle later.
+
+Transmit
+~~~~~~~~
+
+The injector writes one packet at a time, one flit a cycle, into one of the
+two local VC1 queues, and writes a flit only when ``inject_free`` shows room in
+that queue. The NI relies on ``inject_free`` counting every write up to the
+previous cycle. A packet is written whole into one queue, with nothing of any
+other packet between its head and its tail.
+
+At the start of each packet the injector chooses, in this order:
+
+#. a forward job, if one is pending;
+#. otherwise the oldest buffer job (response or evict, in the order the jobs
+   were handed over) or the send that the miss queue offers, alternating
+   between the two when both wait.
+
+The queue for a packet is chosen at its head. A memory read or memory
+writeback goes into the queue of the previous memory packet if that queue is
+not empty (``inject_free`` below ``BUFFER_DEPTH``), and otherwise into the
+queue other than the one used by the previous packet. A response always goes
+into the queue other than the previous packet's. An evict job writes its
+memory read directly after its memory writeback. All memory packets that are
+in the local queues are therefore in one queue, and they reach each memory
+controller in the order they were written. Responses alternate, so a response
+that waits for credits on one link does not hold up the next one to another
+link.
+
+.. list-table:: Head flits built by the NI
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - packet
+     - destination
+     - type
+     - txn
+     - LA
+     - poison
+   * - read response
+     - requester
+     - ``TYPE_RESPONSE``
+     - request's
+     - request's
+     - 0
+   * - poisoned response
+     - requester
+     - ``TYPE_RESPONSE``
+     - request's
+     - request's
+     - 1
+   * - memory read
+     - memory node
+     - ``TYPE_MEMORY_READ``
+     - {generation, entry}
+     - missing line
+     - 0
+   * - memory writeback
+     - memory node
+     - ``TYPE_MEMORY_WRITEBACK``
+     - 0
+     - written line
+     - 0
+
+The destination is written into all three copies (``HEAD_DEST0_LSB``,
+``HEAD_DEST1_LSB``, ``HEAD_DEST2_LSB``). The source is {``node_y``,
+``node_x``}, the class field is 0, and every other bit of the 128 is 0. The
+two check bytes are computed with ``word_check``. A data segment is sent as it
+came from the line buffer. The memory node is byte i of ``memory_node``, where
+i is LA[``memory_select`` + 2 : ``memory_select``], and LA bits above 45 read
+as 0. ``memory_select`` and ``memory_node`` must be changed only while the
+slice has no miss outstanding.
+
+Response line buffers
+~~~~~~~~~~~~~~~~~~~~~
+
+There are two response line buffers of 576 bits. A buffer is free when it
+holds no job. A data read launches in stage 2 only into a buffer that its
+operation claimed at issue (the lowest free buffer not already claimed), and
+the buffer is loaded from ``read_line`` in
+stage 3 with no logic between. ``buffer_free`` goes low in the cycle after the
+job is handed over and high again in the cycle after the job's last flit is
+written, or after the ``line_release`` of a scrub. A response job can start
+its head in the cycle after it is handed over, which is the same cycle in
+which its data is loaded, because the head needs no data.
+
+For a scrub job the NI corrects the buffer in place, segment s in the cycle
+s+1 after the load, with two (72,64) decoders, and then holds
+``scrub_corrected`` high until the buffer is released.
+
+Resets
+------
+
+The NI and tag pipeline are reset by the main reset only. While ``reset_n`` is
+low they hold every control flop in its reset state: no miss entry, no job, no
+line buffer occupied, FIFOs empty, and ``eject_credit`` and ``inject_valid``
+low. Everything that was in flight in them is lost, which is why the main
+reset is applied to every tile of the mesh together. After ``reset_n`` rises
+the sweep runs for 256 cycles, and then the slice accepts requests. The
+configuration registers are reset by the main reset too, so the slice restarts
+with their reset values.
+
+A reset of the register port alone (``cfg_rst_n``) does not reach these units.
+The configuration outputs of ``cfg_registers`` keep their values, and traffic
+goes on.
+
+Timing at 1.0 GHz
+-----------------
+
+A cycle leaves 970 ps after the 30 ps setup uncertainty. The macros' liberty
+models give 218 ps from clock to read data and 50 ps setup on every input.
+The long paths, and how each is kept inside one cycle, are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - path
+     - how it fits
+   * - tag read, compare and SEC-DED (stage 1)
+     - The compare uses the raw tags. The eight syndromes are only ORed into
+       one "repair" signal that runs beside the compare, so correction is off
+       the decision path and feeds only the repair write register. The bypass
+       of rule 2 is one 2:1 mux level in front of both. The path is macro
+       output, bypass, 39-bit compare or 51-bit syndrome, decision, and the
+       stage-2, miss queue and pseudo-LRU registers.
+   * - victim choice (stage 1)
+     - It uses pseudo-LRU, pending ways and the mask only, never the tag
+       data, so it starts from the stage-1 set register and runs beside the
+       macro read. Only the final 8:1 selection of the victim's dirty bit and
+       tag meets the macro output.
+   * - macro read through the bank read mux (stage 3)
+     - ``read_line`` goes straight into the response line buffer, whose only
+       extra logic is the load enable from a flop. The segment checker
+       registers the same bus, and nothing else loads it.
+   * - head correction to tag address (stage 0)
+     - Eject register, two (72,64) syndromes and correction, issue arbiter,
+       macro address and enable. The other arbiter inputs come from flops, so
+       only the request path crosses the decoder.
+   * - injection (cycles 6 to 10)
+     - Head fields come from the job register, so only the two check-byte
+       encoders lie between flops and ``inject_flit``. Segments come from a
+       line buffer through the flit multiplexer.
+
+These are design estimates from the structure and the macro models. The
+first synthesis with the slow corner library replaces them.
+
+Model checking
+--------------
+
+Two Murphi models check the rules of this chapter before the RTL is written.
+You run them with ``make model``, which generates a checker for each with
+Rumur, compiles it with ``cc -O2 -mcx16`` and runs it with three threads. Each configuration below
+finished well inside five minutes on three threads, and the times include
+the liveness proof. Lines are a scalarset in the pipeline
+model, and every field of a free entry, an empty channel slot or an idle
+register is undefined, so that states differ only in what matters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 14 10
+
+   * - run
+     - configuration
+     - states
+     - time
+   * - ``messages``
+     - 2 lines, one 1-way set, 2 miss entries, no timeout
+     - 169,757
+     - 2 s
+   * - ``messages_timeout``
+     - as above, misses may time out
+     - 1,413,680
+     - 20 s
+   * - ``pipeline``
+     - 3 lines, one 2-way set, 2 miss entries, 3 reads outstanding, one
+       per line, no scrub
+     - 2,408,833
+     - 67 s
+   * - ``pipeline_shared``
+     - 2 lines, 2 reads of one line at a time, 2 scrubs
+     - 752,685
+     - 13 s
+   * - ``pipeline_scrub``
+     - 3 lines, 1 read outstanding, 1 scrub
+     - 5,715,664
+     - 131 s
+
+Message model
+~~~~~~~~~~~~~
+
+The message model has one core, one slice and one memory controller. The core
+reads a line, may modify it, and writes it back or drops it, with up to two
+reads outstanding. The slice handles one message at a time as the tag
+pipeline decides it, with its tag, miss queue, response line buffers,
+writeback line buffer, injector and the two local VC1 queues, from which the
+router may send either queue's front packet first. Channels hold two messages
+and keep their order, and the memory controller serves its packets in order.
+A refill is taken in every state. A message that its receiver does not expect
+is an error: a response that the core did not ask for, a packet of the wrong
+type, or a refill that matches no miss when no timed-out read is outstanding.
+
+It checks that every read response carries the latest value of its line,
+that no line is allocated twice, that a clean line in the slice equals memory
+or has a memory writeback on its way, that no state is stuck (Rumur's
+stuttering check), and that from every state all reads can still be answered
+(a liveness property).
+
+It leaves out cycle timing, flits and credits, tag and head errors, poisoned
+refills, scrubs, more than one set, the class mask, and other slices. With one slice it cannot
+reach the deadlock between two slices that an unconditional refill sink
+prevents, and making the refill wait for a response line buffer does not fail
+at this size. With timeouts, at most one timed-out read is outstanding and the
+generation has one bit, which is the smallest size at which a late refill can
+meet a reused entry.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+The pipeline model runs the tag pipeline one clock at a time: stage 0 issue in
+the priority order of `Issue`_, stage 1 with the miss queue, pending ways,
+pseudo-LRU and the tag word, stage 2 with the tag write and the data bank, the
+response line buffers with their claims, the writeback and refill line buffers,
+and the scrub steps. It has exactly the stalls and bypass of `Tag
+read-modify-write`_, the refill stall of `Issue`_ and the scrub cancel of
+`Scrub`_, each behind a constant so that it can be switched off. The two ways
+share one macro word, so every tag write rewrites the other way from its read.
+Stage 0 decides from the state at the start of the cycle, as the hardware
+does. The requesters stand for several cores: a line may be read by more than
+one at a time, and only a core that holds it alone modifies and writes it
+back. The injector finishes a job at any time but takes buffer jobs in order
+and a forward first, and memory serves in order.
+
+It checks the data of every read response, that no line is allocated twice,
+that a pending way belongs to one miss, that a clean line equals memory, that
+a data read always finds its claimed buffer and a new request its free entry,
+that the re-read of a refilled miss always hits, and, as a liveness property,
+that all reads can always still be answered. The clock rule is enabled in
+every state, so the liveness property is the deadlock check.
+
+It leaves out miss timeouts and poisoned refills (the message model has them),
+tag and head errors and the repair path, the class mask, the local VC1 queues
+and flit timing, the post-reset sweep (it starts from the swept state), and
+the 8-way tree (one pseudo-LRU bit for two ways). The full configuration with
+two reads of one line at a time ran past five minutes with its liveness proof,
+so that case runs with two lines in ``pipeline_shared``, and scrubs run with
+one read outstanding in ``pipeline_scrub``.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+Each fault below was found by a model run on the design as it then stood. The
+design was changed, and the run now passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 50 44
+
+   * - id
+     - counterexample
+     - change
+   * - M1
+     - A core writes back line 0 and reads it at once. The NI had moved the
+       writeback into its line buffer, and the read behind it reached the tag
+       pipeline first and returned the old data.
+     - The NI offers VC0 packets in arrival order. A read behind a writeback
+       is offered only after the writeback has issued.
+   * - M2
+     - A miss timed out after its memory read was sent. The entry was reused
+       twice, once without sending a read, and the generation advanced at each
+       allocation, so it wrapped. The late refill matched the newest miss of
+       the same line and was written before that miss's own read was sent.
+     - The generation advances when a read's transaction id is fixed, not at
+       allocation. A wrap now needs as many late reads of one entry as the
+       generation has values.
+   * - M3
+     - A miss with a dirty victim timed out before its evict job was sent.
+       The victim line was written again, evicted again, and the second evict
+       job was sent first. The older memory writeback then overwrote the newer
+       one in memory.
+     - Buffer jobs are injected in the order they were handed over.
+   * - P1
+     - A scrub rewrite was in stage 1 while a writeback hit to the same way
+       wrote its data in stage 2. The cancel flag was set at the end of that
+       cycle, after the rewrite had been decided, and the rewrite wrote the old
+       line over the writeback.
+     - The rewrite and the verify read also count a data write to their way
+       that is in stage 2 in the same cycle.
+
+One fault was in the model itself. Its first clock rule let stage 0 see the
+miss queue changes of stage 1 in the same cycle, which the hardware cannot do,
+and with it the refill stall could be removed without any failure. Stage 0 now
+decides first, from the state at the start of the cycle.
+
+Rules checked by removal
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each rule was also switched off in turn to see whether the models need it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - rule removed
+     - run
+     - result
+   * - tag write bypass
+     - ``pipeline``
+     - A refill's tag write is undone by the writeback hit issued behind it,
+       and the re-read of the refilled miss misses.
+   * - no issue during a tag write
+     - ``pipeline``
+     - Same failure as above.
+   * - no read issue with a refill in stage 1
+     - ``pipeline``
+     - A new read chooses the refilled way as its victim before the re-read.
+   * - scrub cancel in stage 1 for a stage-2 write
+     - ``pipeline_scrub``
+     - Stale read data (P1).
+   * - ``line_busy``
+     - ``pipeline_shared``
+     - Two reads of one line both allocate.
+   * - pending ways excluded from victim choice
+     - ``pipeline``
+     - Two misses own one way.
+   * - hit on a pending way parks
+     - ``pipeline``
+     - A writeback to the victim is lost under the refill.
+   * - buffer claims counted at issue
+     - ``pipeline``
+     - A data read launches with no free response line buffer.
+   * - stage-1 new request counted as taking an entry
+     - ``pipeline``
+     - A new request reaches stage 1 with no free entry.
+   * - memory packets follow the previous one's queue
+     - ``messages``
+     - A memory read of line 0 overtakes the forward of line 0 through the
+       other local queue.
+   * - forward before other jobs
+     - ``messages``
+     - Same reordering from the injector.
+   * - VC0 arrival order in the NI
+     - ``messages``
+     - M1.
+   * - buffer jobs in order
+     - ``messages_timeout``
+     - M3.
+   * - generation at the read
+     - ``messages_timeout``
+     - M2.
+   * - parked entries in ``line_busy``
+     - both
+     - No failure at these sizes. It is kept so that requests to one line
+       replay in arrival order when several requesters park on it.
+   * - refilled misses replay first
+     - ``pipeline``
+     - No failure at this size. It keeps a parked request from evicting a
+       refilled line before its re-read, which needs three entries.
+   * - refill waits for nothing
+     - ``messages_timeout``
+     - No failure with one slice. It is kept for the two-slice deadlock.
+
+Decisions
+~~~~~~~~~
+
+The models needed these decisions, which the rest of this chapter follows.
+
+* One core with two reads outstanding stands for the requesters in the
+  message model. Ownership is the core's: it writes back only a line that it
+  holds. The pipeline model adds concurrent reads of one line, because
+  several cores may read a line that one of them is not modifying.
+* A writeback miss goes around the slice (see `Writeback`_).
+* The victim keeps its tag until the refill, and a pending way does not serve
+  hits, so that the victim needs no state in the tag array.
+* The memory controller serves a slice's reads and writebacks in order and
+  sinks them without condition, as the integration notes require.
+* A late refill is dropped without a log record, since the timeout already
+  logged the miss.
+* The re-read of a refilled miss is a normal lookup, and the refill stall
+  makes it hit.
+* Packets are atomic in the message model and jobs finish at any time in the
+  pipeline model, so credit timing is covered by nondeterminism rather than
+  modelled.
+
+Bench tests from the models and the review
+------------------------------------------
+
+Each row is a test of the top-level testbench. Stimulus and outcome are at the
+tile's ports, and neighbour models return credits on a tile's own 5-cycle loop
+unless the row says otherwise. A row named "design review n" covers finding n
+of the design review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - source
+     - stimulus
+     - expected outcome
+   * - M1
+     - A core sends a writeback of line X with new data and, on the next
+       cycle, a read of X, once with X resident and clean and once with X
+       absent.
+     - The read response carries the new data. With X absent, the memory
+       writeback of X leaves before the memory read of X.
+   * - M2
+     - ``MISS_TIMEOUT`` = 64. A read of X misses and its refill is withheld.
+       After the poisoned response, X is read again. The first refill is then
+       delivered with data A, and the second with data B.
+     - A poisoned response and one miss timeout record. The first refill is
+       dropped, and the second read's response carries B.
+   * - M3
+     - ``MISS_TIMEOUT`` = 64 and the memory node's link credits withheld. A
+       miss evicts dirty X and times out. X is read, written back with new
+       data and evicted again. Credits are then returned.
+     - The memory node receives both memory writebacks of X in that order,
+       the second with the new data.
+   * - P1
+     - A single-bit error is forced in line X. X is read (a scrub is queued),
+       and a writeback of X is timed so that its data write lands in the cycle
+       in which the scrub rewrite is decided. The test repeats with the
+       writeback shifted over 8 cycles around that point.
+     - A later read of X returns the written-back data. No hard error is
+       counted.
+   * - tag write bypass
+     - A refill into way 2w and a writeback hit to way 2w+1 of the same set,
+       issued in consecutive cycles. Way 2w+1 is then evicted.
+     - The refilled line is read back from the slice without a memory read,
+       and the memory writeback of the other line carries the written data.
+   * - refill stall
+     - A refill of set S is offered while a read miss of S arrives, with
+       pseudo-LRU pointing at the refilled way.
+     - The miss response carries the refill data, with one memory read for
+       that line.
+   * - design review 1, 2
+     - Throughput workload of read hits whose responses leave on different
+       links. A second run with one link.
+     - 5.0 cycles per hit. The single-link run prints its rate, 3/5 of a flit
+       per cycle at depth 4.
+   * - design review 3
+     - Two read hits in consecutive cycles. A hit stream with all output
+       credits withheld, then released.
+     - Every response carries its own line, heads and segments are contiguous
+       in one queue, and no queue is written twice in a cycle.
+   * - design review 4
+     - All VC1 output credits held at 0 while eight refills arrive.
+     - All eight refills are taken off the link (their credits return), and
+       the responses leave once credits return.
+   * - design review 5
+     - In one set: allocate way 4, hit ways 5, 6 and 0, miss again. Then a
+       writeback of the victim line while its replacing miss is outstanding.
+     - The second miss takes another way. The victim's memory writeback
+       carries its old data, the writeback's data reaches memory after it, and
+       a later read of the victim line returns the new data.
+   * - design review 6
+     - Two reads of one absent line one cycle apart, from two cores.
+     - One memory read. Both responses carry the refill data.
+   * - design review 7
+     - A read in the first cycle after reset. Then all 8 ways of one set
+       filled and a 9th miss read back.
+     - The first read is answered after the 256-cycle sweep. With each
+       refill returned before the next miss, the 9th line evicts the first
+       line filled: a later read of it goes to memory, and reads of the other
+       seven hit.
+   * - design review 8
+     - Main reset in mid-traffic with the neighbour models reset, and with
+       neighbours released a cycle apart. An access in the first cycle after.
+     - No flit is lost or duplicated after reset, and the access is served.
+   * - design review 9
+     - A single flip on each destination, control and credit bit. A double
+       flip in a refill head. ``MISS_TIMEOUT`` = 256.
+     - Single destination flips route correctly. Control and credit flips
+       are logged as link errors. The refill is dropped with a fatal head
+       record, and the miss retires poisoned with a timeout record.
+   * - design review 10
+     - A one-way mask with two misses to one set, and mask 0.
+     - Class-of-service revision only.
+   * - design review 11
+     - Each reset swept in 1 ns steps around a register access. A log read
+       while a second error arrives.
+     - No acknowledge during the main reset, no write from a cut-off access,
+       and the first record stays frozen.
+   * - design review 12
+     - Read misses to lines whose LA bits from ``MEMORY_SELECT`` take all
+       eight values, over all 256 sets.
+     - Each memory read goes to the node in ``MEMORY_NODE_LOW`` or
+       ``MEMORY_NODE_HIGH`` for its index.
+   * - design review 14
+     - VC0 stalled at a neighbour while VC1 flows through the same link.
+     - VC1 keeps moving, and VC0 never takes VC1's reserved entry.
+   * - design review 15
+     - Miss queue full, with refills arriving on the same link as the stalled
+       VC0 traffic.
+     - Every refill is taken. The test prints the refill latency.
+   * - design review 16
+     - One read hit and one pass-through flit on an idle tile.
+     - The pass-through flit leaves in cycle 3 and the first data flit in
+       cycle 10.
+   * - design review 17
+     - Refills and writebacks of known lines, read back.
+     - Each line reads back exactly as received, check bits included.
+   * - design review 18
+     - A stuck bit in one data macro model.
+     - One scrub, one corrected record and one hard-error record.
+   * - miss queue full
+     - Nine misses to distinct lines back to back, refills withheld.
+     - Eight memory reads. The ninth request is served after the first
+       refill.
+
+Finding 13 of the design review (band density) is covered by the placement
+check in CI, not by the bench.

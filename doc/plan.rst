@@ -1,0 +1,871 @@
+======================
+LLC tile specification
+======================
+
+The tile ``llc_tile`` is one of the 64 last-level cache slices of the server
+processor's mesh, which holds 8 MB of cache in all. Each tile holds 128 KB of
+data in 2,048 lines of 64 bytes, organized as 8 ways by 256 sets, and a
+five-port router that carries mesh traffic past it. The cores sit in tiles of
+their own. The tile is built flat, as one sign-off level, in ASAP7 at 1.0 GHz.
+
+A line is stored as four 144-bit segments. Each segment holds 128 data bits
+and 16 check bits, which form two (72,64) SEC-DED codewords. A segment crosses
+the mesh as one flit, exactly as it is stored, and the requester corrects it.
+Nothing along the way recomputes the check bits of a data segment. The tile
+decodes each array read and incoming line only to log errors and to
+queue scrubs, off the datapath.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - unit
+     - modules
+     - function
+   * - router
+     - ``router``, ``router_input``, ``router_allocator``,
+       ``router_crossbar``, ``router_output``, ``rr_arbiter``
+     - Five ports (north, south, east, west, local), XY routing, two virtual
+       channels (VCs), input buffers with one entry reserved per VC, a
+       separable switch allocator and a crossbar.
+   * - network interface
+     - ``net_interface``
+     - Takes packets off the local output, checks their heads and collects
+       their segments in line buffers. Builds response, memory-read and
+       memory-writeback packets and writes them into the two local VC1
+       queues.
+   * - tag pipeline
+     - ``tag_pipeline``, ``miss_queue``, ``plru_array``, ``tag_secded``
+     - Lookup, hit and victim choice, an 8-entry miss queue and pseudo-LRU in
+       flops. Drives the data bank.
+   * - data bank
+     - ``data_bank``, ``bank_read_mux``
+     - The 16 data and 2 check macros with their 576-bit read and write
+       paths.
+   * - segment checker
+     - ``segment_checker``, ``scrub_queue``, ``error_log``
+     - Decodes array reads and incoming lines, logs syndromes and queues
+       scrubs.
+   * - register port
+     - ``cfg_port`` (``cfg_clk``), ``cfg_registers`` (``clk``)
+     - Request/acknowledge access to the registers across the two clocks.
+   * - wrappers
+     - ``sram_256x256``, ``sram_2048x39``, ``sram_256x128``, ``clock_gate``,
+       ``sync_cell``, ``reset_sync``
+     - Macros, clock gates and synchronizers are instantiated only through
+       these.
+
+The sizes are fixed in ``llc_pkg``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - parameter
+     - value
+     - meaning
+   * - ``BUFFER_DEPTH``
+     - 4
+     - Entries of each link input buffer and of each local VC1 queue. The
+       accepted range is 3 to 5, set from the first synthesis.
+   * - ``EJECT_DEPTH``
+     - 4
+     - Entries of the network interface per VC at the ejection port.
+   * - ``MISS_ENTRIES``
+     - 8
+     - Miss queue entries.
+   * - ``RESET_QUIET_CYCLES``
+     - 4
+     - Cycles after the main reset in which the links stay silent.
+   * - ``SCAN_CHAINS``
+     - 16
+     - Scan chains.
+
+Links
+=====
+
+Each of the four links carries 152 bits in each direction. For a link on edge
+``d`` (``north``, ``south``, ``east``, ``west``) the tile drives ``d_out_*``
+and receives ``d_in_*``. The flit wires carry the tile's own flits to the
+neighbour, and the credit wires return credits for the neighbour's flits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 72
+
+   * - field
+     - bits
+     - meaning
+   * - ``flit``
+     - 144
+     - A head flit or a data segment.
+   * - ``valid``
+     - 1
+     - A flit is on the link in this cycle.
+   * - ``vc``
+     - 1
+     - Its virtual channel.
+   * - ``head``, ``tail``
+     - 2
+     - First and last flit of a packet. A one-flit packet has both.
+   * - ``parity``
+     - 1
+     - ``valid ^ vc ^ head ^ tail``, so that the five bits XOR to 0.
+   * - ``credit``
+     - 2
+     - Bit v returns one entry of VC v to the other tile.
+   * - ``credit_parity``
+     - 1
+     - ``credit[0] ^ credit[1]``.
+
+Both parities are checked in each cycle outside reset, whether or not a flit
+is present. A parity bit can detect a flipped control bit but cannot correct
+it, and a flipped ``valid``, ``vc`` or credit bit would create or lose a flit
+or a credit. A parity error is therefore fatal for its link (see `Error
+handling`_).
+
+Flits and packets
+=================
+
+A data flit is a segment as stored. Word k (k = 0, 1) is ``flit[64k+63:64k]``
+and its check byte is ``flit[128+8k+7:128+8k]``. Segment s of a line is
+``line[144s+143:144s]``, and segment 0 is sent first.
+
+A head flit uses the same two codewords. The network interface that builds a
+head computes its check bytes, and the receiving network interface corrects
+it. Reserved bits are sent as 0 and are covered by the check bytes.
+
+.. list-table:: Head flit
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - bits
+     - field
+     - meaning
+   * - 7:0
+     - destination, copy 0
+     - Node id ``{y[3:0], x[3:0]}``. x grows to the east, y to the north.
+   * - 15:8
+     - destination, copy 1
+     -
+   * - 18:16
+     - type
+     - Packet type, below.
+   * - 19
+     - poison
+     - The data of this response cannot be used.
+   * - 23:20
+     - class
+     - Class of service. Carried and ignored in the base revision.
+   * - 31:24
+     - transaction id
+     - Chosen by the sender of a request and returned in its reply.
+   * - 39:32
+     - source
+     - Node id of the sender.
+   * - 63:40
+     - reserved
+     -
+   * - 71:64
+     - destination, copy 2
+     -
+   * - 117:72
+     - line address
+     - LA[45:0], which is bits 51 to 6 of the physical address.
+   * - 127:118
+     - reserved
+     -
+   * - 135:128
+     - check byte of word 0
+     -
+   * - 143:136
+     - check byte of word 1
+     -
+
+The router never decodes the payload. It routes on the bitwise majority of
+the three destination copies, so that a single flipped bit cannot misroute a
+packet.
+
+.. list-table:: Packet types
+   :header-rows: 1
+   :widths: 8 22 20 8 42
+
+   * - type
+     - packet
+     - flits
+     - VC
+     - from, to
+   * - 0
+     - read
+     - head
+     - 0
+     - core to home slice
+   * - 1
+     - writeback
+     - head and 4 segments
+     - 0
+     - core to home slice
+   * - 2
+     - response
+     - head and 4 segments
+     - 1
+     - slice to core
+   * - 3
+     - memory read
+     - head
+     - 1
+     - slice to memory controller
+   * - 4
+     - memory writeback
+     - head and 4 segments
+     - 1
+     - slice to memory controller
+   * - 5
+     - refill
+     - head and 4 segments
+     - 1
+     - memory controller to slice
+
+Types 6 and 7 are reserved. A response carries the transaction id of its
+read. A memory read carries the slice's own transaction id, and the memory
+controller returns it, with the line address, in the refill. A memory
+controller may set the poison bit of a refill, and the slice then answers the
+miss with a poisoned response.
+
+Routes and virtual channels
+---------------------------
+
+Packets are routed XY, along x first. A packet holds its output port and its
+VC from head to tail, so the flits of two packets never interleave on one VC.
+
+Requests travel on VC0 and replies on VC1. All endpoints sink VC1
+without condition, because the resources for each VC1 packet were reserved
+when its request was issued. The slice sinks a refill into a line buffer of
+its own and writes it into the arrays at top priority without waiting on
+injection, and it sends the miss response later by a re-read. The slice may
+stall VC0 at its local port when its miss queue is full. VC1 therefore never
+waits on VC0, XY routing has no cyclic dependence within a VC, and the entry
+reserved for each VC keeps VC1 moving through buffers that VC0 has filled.
+
+Packets between the same two nodes on the same VC arrive in the order in
+which they entered the mesh. Within the slice, its memory packets keep their
+order through the two local queues, while its responses can pass each other
+there (see `Local port`_). A requester matches responses by transaction id.
+
+SEC-DED codes
+=============
+
+Data segments and head flits use a (72,64) code, and tag slots a (51,44) code.
+Both are odd-weight-column codes defined by one rule. Check bit j is the XOR
+of the data bits whose column has bit j set, and the column of check bit j is
+the unit vector with bit j set.
+
+The column of data bit i of a 64-bit word is the i-th 8-bit value of weight 3
+in ascending order, for bits 0 to 55 (``0x07``, ``0x0B``, ``0x0D``, ``0x0E``,
+``0x13`` and so on up to ``0xE0``). Bits 56 to 63 take the first eight 8-bit
+values of weight 5 in ascending order: ``0x1F``, ``0x2F``, ``0x37``, ``0x3B``,
+``0x3D``, ``0x3E``, ``0x4F``, ``0x57``.
+
+The tag code applies the same rule to 7-bit values. Data bits 0 to 34 take the
+35 values of weight 3 (``0x07`` up to ``0x70``), and bits 35 to 43 the first
+nine of weight 5: ``0x1F``, ``0x2F``, ``0x37``, ``0x3B``, ``0x3D``, ``0x3E``,
+``0x4F``, ``0x57``, ``0x5B``.
+
+The syndrome is the stored check bits XOR the check bits computed from the
+stored data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - syndrome
+     - meaning
+   * - 0
+     - No error.
+   * - a single bit j set
+     - Check bit j is flipped. The data is correct as stored.
+   * - equal to the column of data bit i
+     - Data bit i is flipped. Invert it.
+   * - any other value
+     - Two or more bits are flipped, and the word is uncorrectable.
+
+These vectors can be used to check an encoder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - data
+     - code
+     - check bits
+   * - ``64'h0000_0000_0000_0001``
+     - (72,64)
+     - ``8'h07``
+   * - ``64'h8000_0000_0000_0000``
+     - (72,64)
+     - ``8'h57``
+   * - ``64'h0123_4567_89AB_CDEF``
+     - (72,64)
+     - ``8'h42``
+   * - ``64'hFFFF_FFFF_FFFF_FFFF``
+     - (72,64)
+     - ``8'hD8``
+   * - ``44'h001``
+     - (51,44)
+     - ``7'h07``
+   * - ``44'h123_4567_89AB``
+     - (51,44)
+     - ``7'h56``
+   * - ``44'hFFF_FFFF_FFFF``
+     - (51,44)
+     - ``7'h03``
+
+Flow control
+============
+
+Link credits
+------------
+
+The input buffer of each link port holds ``BUFFER_DEPTH`` (D) entries that the
+two VCs share, with one entry reserved for each VC. The flits of one VC leave
+in the order in which they arrived.
+
+The sending tile keeps, for each output, the number of flits U0 and U1 that it
+has sent on VC0 and VC1 and for which no credit has returned. Both are 0 after
+reset, so the sender starts with D free entries. It may send a flit on VC v
+in a cycle only if, before the send,
+
+.. code-block:: text
+
+   U[v] <= D - 2   and   U[0] + U[1] <= D - 1
+
+One VC alone can therefore hold D - 1 entries, and the other VC always finds
+its reserved entry. The receiving buffer never holds more than D - 1 flits of
+one VC or D flits in all. A bench can check both sides against these
+formulas.
+
+The receiver returns a credit for VC v in the cycle after a flit of VC v wins
+switch allocation, because that frees its entry. A flit that arrives in cycle
+c and is granted at once is credited on the link in cycle c + 2. The tile
+returns at most one credit per link in a cycle and accepts both credit bits
+in one cycle. A credit on the link in cycle k can be used by the sender's
+allocator in cycle k + 1, and the flit that uses it is on the link in cycle
+k + 3.
+
+Local port
+----------
+
+The router's local output drives the network interface from a register. The
+network interface holds ``EJECT_DEPTH`` entries for each VC, with no sharing.
+The router counts them from ``EJECT_DEPTH`` after reset, and the network
+interface returns a one-cycle ``eject_credit[v]`` pulse for each entry that it
+frees.
+
+The slice injects only VC1. The local input port holds two VC1 queues of D
+entries each, and it sends at most one flit per cycle from either. The
+network interface writes a whole packet into one queue and the next packet
+into the other, so that a response waiting for credits on one link does not
+block the next response to another link. It reads the free count of each
+queue from a register, so its credit loop is 2 cycles.
+
+The router serves the two queues round robin, so a packet in one queue can
+leave before an older packet in the other. The network interface therefore
+writes a memory read or memory writeback into the queue of the previous memory
+packet while that queue is not empty. The slice's memory packets thus leave in
+the order in which they were written, and a memory read of a line never
+passes an earlier memory writeback of the same line. Responses alternate
+freely (see `Transmit`_).
+
+Router pipeline
+===============
+
+The router has three stages. A flit is written into its input buffer straight
+from the pins, and its route is computed from the head at the end of its
+arrival cycle (BW, cycle 0). It wins switch allocation in the next cycle (SA,
+cycle 1), which arbitrates first at each input and then at each output, round
+robin, and checks output VC ownership and credits. It crosses the crossbar
+into the output register in the cycle after (ST, cycle 2), and it is on the
+output pins in cycle 3. The pass-through latency is therefore 3 cycles, against
+the specification's limit of 4. Credit inputs are registered before they are
+used.
+
+The allocator loop (requests, input and output arbitration, VC ownership,
+credit counts and pointer update) closes in one cycle and cannot be
+pipelined. Adding stages elsewhere buys no slack on it.
+
+Sustained rates
+===============
+
+The credit loop of a link is 5 cycles, from one grant at the sender to the
+next grant that reuses the same entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - cycle
+     - event
+   * - 0
+     - The sender grants a flit.
+   * - 1
+     - The flit crosses into the sender's output register.
+   * - 2
+     - The flit is on the link and is written into the receiver's buffer.
+   * - 3
+     - The receiver grants the flit, which frees its entry.
+   * - 4
+     - The credit is on the link and is registered by the sender.
+   * - 5
+     - The sender grants a flit into the same entry.
+
+One VC alone holds D - 1 entries, so it moves (D - 1)/5 of a flit per cycle on
+one link. Both VCs together move D/5, and an output never moves more than one
+flit per cycle. A single VC reaches one flit per cycle only at a depth of 6,
+or with a 4-cycle loop (unregistered outputs) at a depth of 5, and neither is
+part of this design.
+
+A read response is five flits, and the single injection port moves one flit
+per cycle, so the slice sustains at most one read hit every 5 cycles. It
+reaches that rate when consecutive responses leave on different links. The
+rates below follow for each depth.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 18 27 27
+
+   * - D
+     - one VC, flits per cycle
+     - both VCs, flits per cycle
+     - read hits, responses on alternating links, cycles per hit
+     - read hits, responses on one link, cycles per hit
+   * - 3
+     - 0.4
+     - 0.6
+     - 6.25
+     - 12.5
+   * - 4
+     - 0.6
+     - 0.8
+     - 5
+     - 8.3
+   * - 5
+     - 0.8
+     - 1.0
+     - 5
+     - 6.25
+
+At a depth of 3 a response occupies one queue for 11 cycles, because its link
+moves 2 flits per loop, so even responses spread over three or more links
+come no faster than one every 5.5 cycles. The read-hit rate of the
+specification therefore needs a depth of at least 4.
+
+A VC1 packet that passes through buffers filled by a stalled VC0 moves one
+flit per credit loop, about 25 cycles for a refill on each such link.
+
+Read hit latency
+================
+
+The table follows a read request that arrives on a link and hits, with no
+contention.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - cycle
+     - read hit
+   * - 0
+     - The request head flit is on the input port and is written into the
+       buffer (BW).
+   * - 1, 2
+     - SA and ST to the local output register.
+   * - 3
+     - The network interface corrects the head and addresses the four tag
+       macros with the corrected set.
+   * - 4
+     - Tag data out, tag SEC-DED check, 8-way compare, hit way registered.
+   * - 5
+     - The two data macros of the hit way and both check macros are
+       addressed.
+   * - 6
+     - Macro data out, bank read mux, 576 bits into a free response line
+       buffer. The response head flit is written into a local VC1 queue.
+   * - 7 to 10
+     - Segments 0 to 3 are written into the same queue, one per cycle.
+   * - 7, 8
+     - The head wins SA and crosses. It is on the output port in cycle 9.
+   * - 10
+     - Segment 0, the first data flit, is on the output port.
+
+The first data flit leaves in cycle 10, against the specification's limit of
+11. The read from the farthest data macro through the bank read mux into the
+line buffer takes one cycle (cycle 6), and it sets the hit bound together with
+the allocator loop. The tag pipeline launches a data read only when a response
+line buffer is free.
+
+.. include:: operations.rst
+
+Address map
+===========
+
+The line address LA[45:0] is bits 51 to 6 of the physical address. The set
+index is LA[13:6], and the 38-bit tag is ``{LA[45:14], LA[5:0]}``. All line
+address bits outside the set index are stored, so the slice is correct whatever
+hash the requesters use to choose the home slice. The hash must leave LA[13:6]
+free, or some sets go unused.
+
+The memory controller of a miss is chosen from the line address. With ``s``
+the value of ``MEMORY_SELECT``, the controller index is LA[s+2:s], and the
+node id of controller k is byte k of ``{MEMORY_NODE_HIGH, MEMORY_NODE_LOW}``.
+The interface specification gives these registers.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 8 16 42
+
+   * - role
+     - macro
+     - count
+     - size (um)
+     - organization
+   * - data
+     - ``fakeram7_256x256``
+     - 16
+     - 33.25 x 84.0
+     - Addressed by set. Way w uses macro 2w for segments 0 and 1 and macro
+       2w + 1 for segments 2 and 3, 128 data bits each.
+   * - check bytes
+     - ``fakeram7_2048x39``
+     - 2
+     - 20.33 x 166.6
+     - Addressed by ``{way, set}``. Macro 0 holds the check bytes of segment 0
+       in bits 15:0 and of segment 1 in bits 31:16, and macro 1 those of
+       segments 2 and 3. Bits 38:32 are written 0 and not read.
+   * - tags
+     - ``fakeram_256x128``
+     - 4
+     - 16.72 x 84.0
+     - Addressed by set. Macro m holds way 2m in bits 63:0 and way 2m + 1 in
+       bits 127:64.
+
+A tag slot holds the tag in bits 37:0, valid in bit 38, dirty in bit 39 and
+four spare bits in 43:40, which are written 0 in the base revision. These 44
+bits are covered by the (51,44) code, whose check bits follow in 50:44. Bits
+63:51 are written 0. Pseudo-LRU is a 7-bit tree for each set, 1,792 flops in
+all.
+
+The macros have no write mask. A tag update therefore rewrites both slots of a
+macro word from the values read in the same pass, and each data write is a
+whole line of 576 bits, data and check bytes together. A read and a write
+never share a cycle, because the check macros serve all ways. The macro
+output is unknown in the cycle after a cycle with ``ce_in`` low, so the bank
+read mux selects with way enables registered at the capture edge and never
+with macro outputs. The kit's simulation models OR each write into the stored
+word, and the project's simulations use models of their own that replace it.
+
+Error handling
+==============
+
+The segment checker registers each 576-bit array read and each complete
+incoming line, decodes the eight codewords in the following cycles, and never
+delays or changes the data. Each line gives at most one event, which carries
+the syndrome of its first failing codeword (segment 0, word 0 first).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 14 36
+
+   * - error
+     - count
+     - record kind
+     - action
+   * - correctable, response or victim read
+     - corrected
+     - 1
+     - A scrub of (way, set) is queued when scrubbing is enabled and the
+       queue has room. The data is sent as stored.
+   * - uncorrectable, response or victim read
+     - uncorrected
+     - 2
+     - The line is sent as stored, and the requester sees the error.
+   * - any error in the verify read after a scrub
+     - hard
+     - 3
+     - Nothing more is queued.
+   * - any error in an incoming refill or writeback
+     - corrected or uncorrected
+     - 4
+     - The line is stored as received.
+   * - single-bit error in a head at the local port
+     - corrected
+     - none
+     - The head is corrected and the packet served.
+   * - uncorrectable head, or a packet type that does not belong on its VC
+     - fatal
+     - 5
+     - The packet is dropped.
+   * - tag slot error found by a lookup or refill
+     - none
+     - none
+     - The set's macro words are rewritten corrected, an uncorrectable slot
+       as invalid, and the operation replays (see `Decide`_).
+   * - miss timeout
+     - fatal
+     - 6
+     - The miss retires with a poisoned response.
+   * - link control or credit parity
+     - fatal
+     - 7
+     - The link stops until the next main reset.
+
+A scrub rereads the line, corrects it in a response line buffer and rewrites
+it through the tag pipeline at low priority (see `Scrub`_). The read after
+the rewrite is a verify read. Neither the scrub's reread nor the verify read
+queues a further scrub, so a stuck bit gives one scrub and one hard-error
+record. A miss that
+waits longer than ``MISS_TIMEOUT`` cycles retires with a poisoned response and
+a record, so that no requester waits forever.
+
+A link parity error stops its port. The input accepts no more flits, and the
+output sends no more flits because the credits from that neighbour can no
+longer be trusted. Only a main reset of the mesh recovers the link. The record
+and count rules of the log are given in the interface specification.
+
+Clocks, modes and resets
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 32 34
+
+   * - clock
+     - port
+     - func
+     - shift
+   * - main
+     - ``clk``
+     - 1.0 GHz
+     - 100 MHz
+   * - register port
+     - ``cfg_clk``
+     - 100 MHz, asynchronous to ``clk``
+     - 100 MHz, from the same source as ``clk``
+
+Uncertainty is 30 ps for setup and 8 ps for hold on both clocks. Timing is
+signed off at SS (0.63 V, 100 C) and FF, with 5% OCV, and power and IR drop
+at TT. The modes are ``func`` and ``shift``.
+
+Each domain has its own reset, ``rst_n`` for ``clk`` and ``cfg_rst_n`` for
+``cfg_clk``. Each passes through a two-flop synchronizer in ``reset_sync`` and
+is applied synchronously, in assertion as well as release, because no ASAP7
+scan flop has an asynchronous reset. The clock of a domain must run while its
+reset is held.
+
+The main reset alone resets the router, the network interface, the tag
+pipeline, the segment checker and the registers. While the main domain is in
+reset, the links accept no flit and return no credit. For
+``RESET_QUIET_CYCLES`` (4) cycles after its release the tile sends no flit and
+no credit, so that neighbours released a cycle apart lose no flit. The main
+reset is applied to all tiles of the mesh together, because link credits are
+counted across tiles. After each main reset the tag pipeline writes zeros, a
+valid codeword with valid clear, into all 256 sets of the four tag macros and
+clears pseudo-LRU, while VC0 is held at the local port. The sweep and its
+256 cycles are given in `Post-reset sweep`_.
+
+The register port withholds ``cfg_ack`` while the main domain is in reset,
+which it sees through the main reset synchronized into ``cfg_clk``.
+``cfg_rst_n`` alone resets only the handshake flops of ``cfg_port``, and never
+the held address and data, so that an access that it cuts off completes with
+its own address and data or not at all. The interface specification gives
+what each reset does at the ports.
+
+The configuration registers live in the main domain. ``cfg_port`` captures a
+request on ``cfg_clk`` and holds its address and data. The request level
+passes to ``clk`` through a two-flop synchronizer, and the acknowledge returns
+the same way.
+
+Scan
+----
+
+Full scan uses 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``), shifted at
+100 MHz with ``scan_en`` high. Each clock gate is the ASAP7 ICG cell behind
+``clock_gate``, with ``scan_en`` as its test enable, so that all flops shift.
+The ``cfg_clk`` flops sit at the end of one chain behind a lockup latch, and
+the tester drives ``cfg_clk`` and ``clk`` from one source in shift. The scan
+ports are declared in the RTL, with ``scan_out`` tied low until the chains are
+stitched.
+
+Floorplan
+=========
+
+Utilization is the area of the placed standard cells, taps included and fill
+and decap left out, divided by the core area less the macro footprints. The
+outline is a rectangle of at most 1.2:1, fixed at base RTL freeze so that
+utilization is 44%. The class-of-service revision uses the same outline,
+pins and macro placement and lands near 48%.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - derivation
+   * - data macros
+     - 16 x 33.25 x 84.0 = 44,688 um2
+   * - check macros
+     - 2 x 20.33 x 166.6 = 6,774 um2
+   * - tag macros
+     - 4 x 16.72 x 84.0 = 5,618 um2
+   * - macro area
+     - 57,080 um2
+   * - core for this trial
+     - 300 x 255 um = 76,500 um2, aspect 1.18
+   * - area outside the macros
+     - 76,500 - 57,080 = 19,420 um2
+   * - standard cells at 44%
+     - 8,545 um2
+
+The width is set by the data rows, so the height absorbs the cell area. At
+RTL freeze the core height becomes (57,080 + A / 0.44) / 300 um for a cell
+area A. The aspect limit keeps the height at 250 um or more, which needs
+A >= 7,885 um2. A smaller design narrows the pin channels and margins first,
+down to a width of about 282 um. Each step of ``BUFFER_DEPTH`` adds six queue
+entries of about 150 flops, some 330 um2 of scan flops, which moves the height
+by about 2.5 um.
+
+Macro placement
+---------------
+
+The data macros stand upright in two rows along the north and south edges,
+with their M4 pins on a long side. The north row holds macro 2w of each way
+(segments 0 and 1), and the south row macro 2w + 1 (segments 2 and 3). Within
+a row the macros of ways 2k and 2k + 1 face each other across a 6 um pin
+channel, which holds their enable stage. A row of 300 um holds eight macros
+of 33.25 um, four channels of 6 um, three gaps of 1 um between the backs of
+facing pairs and a 3.5 um margin at each end.
+
+Each channel gates its two macros with the registered way enables and ORs
+them, and the channels of a row are ORed along the row, so that the center
+receives 256 bits from each row. The write data reaches the channels the same
+way, 256 bits to a row. Over a macro only M5 and M7 run vertically and M6
+horizontally, and M6 has 84 / 0.064 = 1,312 tracks across a row. The row's
+read chain, write bus and controls need about 530 of them (40%).
+
+The logic band between the rows is 255 - 2 x 84 = 87 um high. The check macro
+of segments 0 and 1 lies on its side along the band's north edge, below the
+north row, and the other along its south edge, both centered with their pins
+toward the band. Since each is 166.6 um long, they cover the middle 167 um of
+the band and leave 87 - 2 x 20.33 = 46.3 um of band height between them. The
+router sits there, at the center, with the network interface, the line buffers
+and the segment checker beside its local port. The tag macros stand upright
+at the band's ends, two at each end with their pins toward the center, and
+the tag pipeline lies between them and the router. The outer macro of a pair
+faces the back of the inner one across a 5 um channel, and its wires leave
+over the inner macro on M6.
+
+Density
+-------
+
+The band has 26,100 um2, of which the strips take 6,774 um2 and the tag
+macros 5,618 um2, which leaves 13,708 um2 for cells. The eight pin channels
+of the rows (4,032 um2) hold about 640 um2 of enable stages, so the band
+carries about 7,900 um2 of cells and averages 58% while the tile is at 44%.
+The floorplan check in CI holds the band to 60% on average and to 70% in any
+20 by 20 um window.
+
+Routing layers and pins
+-----------------------
+
+The tile routes on M1 to M7. The top keeps a third of the M7 tracks for chip
+wires crossing the tile, so global routing takes a third off M7's capacity
+everywhere, and the tile's M7 straps count against the remaining two thirds.
+Across the 300 um width this leaves the tile about 3,100 of the 4,690 M7
+tracks.
+
+Each link sits near the middle of its own edge. The register port, clocks,
+resets, node straps and scan ports are on the south edge beside the south
+link.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 12 16 50
+
+   * - edge
+     - pins
+     - layer
+     - pitch (um)
+     - span
+   * - north
+     - 304
+     - M5
+     - 0.096
+     - 29 um of 300 um
+   * - south
+     - 424
+     - M5
+     - 0.096
+     - 41 um of 300 um
+   * - east
+     - 304
+     - M6
+     - 0.128
+     - 39 um of 255 um
+   * - west
+     - 304
+     - M6
+     - 0.128
+     - 39 um of 255 um
+
+The east and west edges are covered by the data rows for 168 um and by the
+tag macros for 84 of the band's 87 um, all of which block M1 to M4. Their
+pins are therefore on M6, and the links cross the tag macros on M6 before
+they spread over M2, M4 and M6 in the band. The north and south links cross
+the macro rows and the strips on M5 and M7, near the middle of the tile.
+
+Power grid
+----------
+
+The grid uses M1 and M2 rails along the rows, vertical M5 straps, which also
+pick up the macros' M4 supply pins, horizontal M6 straps, and vertical M7
+straps at most 30 um apart, which are the tile's supply pins. Static IR drop
+must stay within 3% of the supply on each rail, 21 mV at TT (0.70 V). This 3%
+is the tile's own share, measured from its M7 pins, and the top's grid adds
+to it.
+
+For the analysis each macro is read every cycle: 8 mW for each 256x256, 5 mW
+for each 2048x39 and 4 mW for each 256x128, 154 mW or 220 mA in all. The
+densest load is a data macro, 11.4 mA over 2,793 um2. The standard-cell power
+comes from the workload run's activity.
+
+The clock tree hangs the macros on the register tree, so that each macro is
+clocked with the flops that it talks to.
+
+Figures set later
+=================
+
+``BUFFER_DEPTH`` is set from the cell count of the first synthesis, within 3
+to 5, and a depth of 3 costs the read-hit rate given above. The outline is
+fixed at base RTL freeze from 44% utilization, and the scan chain lengths
+follow from the frozen netlist. Macro timing and power come from the kit's
+abstract, typical-only models, and figures that rest on them are
+estimates.
+
+Class-of-service revision
+=========================
+
+The class-of-service revision adds 16 classes, each with an 8-way allocation
+mask and an occupancy counter, enforced in victim selection. It is about 8%
+more logic. The base revision carries the class in the head flit and ignores
+it, keeps the tag spare bits at 0, reads the revision's register ranges as 0,
+and takes a way mask of all ones into victim choice. The revision is applied
+as a patch to a copy of the frozen RTL and is built in the base revision's
+outline.

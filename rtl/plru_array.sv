@@ -1,0 +1,72 @@
+// Tree pseudo-LRU array
+
+module plru_array
+  import llc_pkg::*;
+(
+  input  logic clk,
+  input  logic [SET_WIDTH-1:0] set,
+  input  logic [WAYS-1:0] eligible,
+  output logic [2:0] victim,
+  output logic victim_found,
+  input  logic touch,
+  input  logic [2:0] touch_way,
+  input  logic clear
+);
+
+  // Node 0 is the root, nodes 1 and 2 pick a quarter of their half, nodes 3
+  // to 6 pick a way of their pair. A node at 1 points to its upper half.
+  logic [SETS-1:0][6:0] tree;
+  logic [6:0] node;
+  logic write_pending;
+  logic [SET_WIDTH-1:0] write_set;
+  logic [6:0] write_node;
+  logic [3:0] pair_eligible;
+  logic [3:0] pair_upper;
+  logic [1:0] half_eligible;
+  logic [1:0] half_upper;
+  logic upper;
+  logic [1:0] pair;
+  logic [6:0] touched;
+
+  // Forward the write still in flight to a read of the same set
+  assign node = write_pending && write_set == set ? write_node : tree[set];
+
+  // Walk the tree, steering around subtrees with no eligible way
+  always_comb begin
+    for (int index = 0; index < 4; index++) begin
+      pair_eligible[index] = eligible[2*index] || eligible[2*index+1];
+      pair_upper[index] = eligible[2*index+1] && (!eligible[2*index] || node[3+index]);
+    end
+    for (int index = 0; index < 2; index++) begin
+      half_eligible[index] = pair_eligible[2*index] || pair_eligible[2*index+1];
+      half_upper[index] = pair_eligible[2*index+1] && (!pair_eligible[2*index] || node[1+index]);
+    end
+  end
+
+  assign upper = half_eligible[1] && (!half_eligible[0] || node[0]);
+  assign pair = {upper, half_upper[upper]};
+  assign victim = {pair, pair_upper[pair]};
+  assign victim_found = |eligible;
+
+  // Point every node on the touched way's path away from it
+  assign touched[0] = !touch_way[2];
+  assign touched[1] = touch_way[2] ? node[1] : !touch_way[1];
+  assign touched[2] = touch_way[2] ? !touch_way[1] : node[2];
+
+  for (genvar index = 0; index < 4; index++) begin : g_pair
+    assign touched[3+index] = touch_way[2:1] == 2'(index) ? !touch_way[0] : node[3+index];
+  end
+
+  // Write the addressed set one cycle later
+  // The write is registered so that the fanout to 1,792 flops starts from
+  // flops, not from the victim choice. The forward above hides the delay.
+  always_ff @(posedge clk) begin
+    write_pending <= clear || touch;
+    write_set <= set;
+    write_node <= clear ? '0 : touched;
+    if (write_pending) begin
+      tree[write_set] <= write_node;
+    end
+  end
+
+endmodule

@@ -1,0 +1,625 @@
+// Testbench scoreboard
+
+package bench_scoreboard;
+  import llc_pkg::*;
+  import llc_reference::*;
+  import bench_env::*;
+
+  // ------------------------------------------------------------------
+  // Line history
+
+  // One written value of a line, with the form a scrub leaves if it was sent with a correctable error
+  class line_version;
+    line_t forms[$];
+    logic [511:0] data;
+    word_status_e status;
+
+    function new(input line_t line);
+      line_t corrected;
+      forms.push_back(line);
+      data = line_data(line, status);
+      corrected = encode_line(data);
+      if (status == WORD_CORRECTED && corrected != line) begin
+        forms.push_back(corrected);
+      end
+    endfunction
+
+    function bit has_form(input line_t line);
+      foreach (forms[index]) begin
+        if (forms[index] == line) return 1;
+      end
+      return 0;
+    endfunction
+  endclass
+
+  class line_record;
+    address_t address;
+    line_version versions[$];
+    int observed;
+    int memory_version;
+    int writer;
+    int writer_version;
+
+    function new(input address_t line_address);
+      line_version first;
+      address = line_address;
+      first = new(encode_line(memory_pattern(line_address, 0)));
+      versions.push_back(first);
+      observed = 0;
+      memory_version = 0;
+      writer = -1;
+      writer_version = 0;
+    endfunction
+
+    function int newest();
+      return versions.size() - 1;
+    endfunction
+
+    // Newest version at or above the floor that the line equals, else -1
+    function int find(input line_t line, input int floor);
+      for (int index = versions.size() - 1; index >= floor; index--) begin
+        if (versions[index].has_form(line)) return index;
+      end
+      return -1;
+    endfunction
+  endclass
+
+  line_record lines [address_t];
+
+  // ------------------------------------------------------------------
+  // Register shadow that routing checks need
+
+  int memory_select /* verilator public_flat_rw */;
+  logic [63:0] memory_table /* verilator public_flat_rw */;
+
+  // ------------------------------------------------------------------
+  // Read requests in flight
+
+  typedef enum int {
+    POISON_NEVER = 0,
+    POISON_ALWAYS = 1,
+    POISON_EITHER = 2
+  } poison_rule_e;
+
+  class read_expectation;
+    node_t requester;
+    logic [TXN_WIDTH-1:0] txn;
+    address_t address;
+    int floor;
+    poison_rule_e poison;
+    bit exact;
+    line_t exact_line;
+    packet request;
+    longint issue_cycle;
+  endclass
+
+  read_expectation reads [int];
+  int reads_issued;
+  int reads_completed;
+  int reads_poisoned;
+
+  // Latency of the last response, head in to first data flit out, and its arrival
+  longint last_hit_latency;
+  longint response_cycles[$];
+
+  function automatic int read_key(input node_t requester, input logic [TXN_WIDTH-1:0] txn);
+    return int'(requester) * 256 + int'(txn);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Writebacks from requesters
+
+  int writebacks_issued;
+
+  // ------------------------------------------------------------------
+  // Memory side
+
+  class memory_request;
+    bit write;
+    address_t address;
+    logic [TXN_WIDTH-1:0] txn;
+    node_t controller;
+    line_t line;
+    longint cycle;
+    int port;
+  endclass
+
+  memory_request memory_inbox[$];
+
+  // Reads that the memory controllers hold, each with the data that memory had when it arrived
+  memory_request memory_waiting[$];
+  longint memory_last_ready;
+  longint last_memory_read_cycle;
+
+  // A retired miss leaves its dirty victim in place, which may then be written back twice
+  bit timeouts_seen /* verilator public_flat_rw */;
+  int memory_outstanding [address_t];
+  line_t memory_contents [address_t];
+  int memory_reads;
+  int memory_writebacks;
+  int refills_sent;
+
+  // Exact memory events of a directed step
+  bit strict_memory /* verilator public_flat_rw */;
+  memory_request memory_expected[$];
+
+  // ------------------------------------------------------------------
+  // Pass-through traffic
+
+  class pass_expectation;
+    packet sent;
+    int in_port;
+    int out_port;
+  endclass
+
+  pass_expectation pass_by_head [flit_t];
+  pass_expectation pass_streams [LINKS][VCS][LINKS][$];
+  int passes_issued;
+  int passes_completed;
+  longint last_pass_latency;
+
+  // ------------------------------------------------------------------
+  // Totals
+
+  function automatic bit read_open(input read_expectation expectation);
+    int key;
+    key = read_key(expectation.requester, expectation.txn);
+    return reads.exists(key) && reads[key] == expectation;
+  endfunction
+
+  function automatic int reads_open();
+    return reads.size();
+  endfunction
+
+  function automatic int passes_open();
+    return pass_by_head.size();
+  endfunction
+
+  class scoreboard_checks;
+    function line_record line_of(input address_t address);
+      if (!lines.exists(address)) begin
+        lines[address] = new(address);
+      end
+      return lines[address];
+    endfunction
+
+    function void expect_read(input read_expectation expectation);
+      int key;
+      key = read_key(expectation.requester, expectation.txn);
+      if (reads.exists(key)) begin
+        fail($sformatf("bench reused txn %0d of node %02h", expectation.txn, expectation.requester));
+      end
+      reads[key] = expectation;
+      reads_issued++;
+    endfunction
+
+    // Forget a request the tile must drop, such as one whose head cannot be corrected
+    function void expect_dropped(input node_t requester, input logic [TXN_WIDTH-1:0] txn);
+      int key;
+      key = read_key(requester, txn);
+      if (reads.exists(key)) begin
+        reads.delete(key);
+        reads_issued--;
+      end
+    endfunction
+
+    function int record_writeback(input node_t writer, input address_t address, input line_t line);
+      line_record record;
+      line_version version;
+      record = line_of(address);
+      if (record.writer >= 0 && record.writer != int'(writer)) begin
+        fail($sformatf("bench gave line %h a second writer", address));
+      end
+      version = new(line);
+      record.versions.push_back(version);
+      record.writer = int'(writer);
+      record.writer_version = record.newest();
+      writebacks_issued++;
+      return record.newest();
+    endfunction
+
+    function line_t memory_line(input address_t address);
+      if (!memory_contents.exists(address)) begin
+        memory_contents[address] = encode_line(memory_pattern(address, 0));
+      end
+      return memory_contents[address];
+    endfunction
+
+    function int memory_reads_open();
+      memory_reads_open = 0;
+      foreach (memory_outstanding[address]) begin
+        memory_reads_open += memory_outstanding[address];
+      end
+    endfunction
+
+    function void expect_memory(input bit write, input address_t address, input line_t line);
+      memory_request request;
+      note($sformatf("expect memory %s of line %h", write ? "writeback" : "read", address));
+      request = new();
+      request.write = write;
+      request.address = address;
+      request.line = line;
+      memory_expected.push_back(request);
+    endfunction
+
+    function void check_memory_expected(input string step);
+      foreach (memory_expected[index]) begin
+        fail($sformatf("%s: no memory %s of line %h", step,
+          memory_expected[index].write ? "writeback" : "read", memory_expected[index].address));
+      end
+      memory_expected.delete();
+    endfunction
+
+    function void match_memory_expected(input memory_request request);
+      if (!strict_memory) return;
+      foreach (memory_expected[index]) begin
+        if (memory_expected[index].write == request.write &&
+            memory_expected[index].address == request.address &&
+            (!request.write || memory_expected[index].line == request.line)) begin
+          memory_expected.delete(index);
+          return;
+        end
+      end
+      fail($sformatf("unexpected memory %s of line %h", request.write ? "writeback" : "read", request.address));
+    endfunction
+
+    function void expect_pass(input packet sent, input int in_port, input int out_port);
+      pass_expectation expectation;
+      expectation = new();
+      expectation.sent = sent;
+      expectation.in_port = in_port;
+      expectation.out_port = out_port;
+      if (pass_by_head.exists(sent.flits[0])) begin
+        fail("bench sent two pass-through heads alike");
+      end
+      pass_by_head[sent.flits[0]] = expectation;
+      pass_streams[in_port][sent.vc][out_port].push_back(expectation);
+      passes_issued++;
+    endfunction
+
+    function void check_pass(input int port, input packet received);
+      pass_expectation expectation;
+      if (!pass_by_head.exists(received.flits[0])) begin
+        fail($sformatf("unknown packet left on %s, head %h", port_name(port), received.flits[0]));
+        return;
+      end
+      expectation = pass_by_head[received.flits[0]];
+      pass_by_head.delete(received.flits[0]);
+      if (expectation.out_port != port || expectation.sent.vc != received.vc) begin
+        fail($sformatf("pass-through left on %s VC%0d, expected %s VC%0d", port_name(port), received.vc,
+          port_name(expectation.out_port), expectation.sent.vc));
+        return;
+      end
+      if (pass_streams[expectation.in_port][received.vc][port].size() == 0 ||
+          pass_streams[expectation.in_port][received.vc][port][0] != expectation) begin
+        fail($sformatf("pass-through from %s to %s overtook an earlier packet", port_name(expectation.in_port),
+          port_name(port)));
+      end
+      foreach (pass_streams[expectation.in_port][received.vc][port][index]) begin
+        if (pass_streams[expectation.in_port][received.vc][port][index] == expectation) begin
+          pass_streams[expectation.in_port][received.vc][port].delete(index);
+          break;
+        end
+      end
+      if (received.flits.size() != expectation.sent.flits.size()) begin
+        fail($sformatf("pass-through of %0d flits left with %0d", expectation.sent.flits.size(), received.flits.size()));
+        return;
+      end
+      foreach (received.flits[index]) begin
+        if (received.flits[index] !== expectation.sent.flits[index]) begin
+          fail($sformatf("pass-through flit %0d changed on the way", index));
+        end
+      end
+      last_pass_latency = received.arrival_cycle[0] - expectation.sent.sent_cycle[0];
+      passes_completed++;
+    endfunction
+
+    function bit check_head(input int port, input packet received, input logic [2:0] kind,
+                            input int flits, input bit vc, output head_t head);
+      word_status_e status;
+      head = received.head(status);
+      if (status != WORD_CLEAN) begin
+        fail($sformatf("head made by the tile on %s does not decode clean: %h", port_name(port), received.flits[0]));
+        return 0;
+      end
+      if (head.source != tile_node) begin
+        fail($sformatf("packet of type %0d from the tile names source %02h", kind, head.source));
+      end
+      if (received.vc != vc) begin
+        fail($sformatf("packet of type %0d left on VC%0d", kind, received.vc));
+      end
+      if (received.flits.size() != flits) begin
+        fail($sformatf("packet of type %0d has %0d flits, expected %0d", kind, received.flits.size(), flits));
+        return 0;
+      end
+      if (received.flits[0][HEAD_DEST0_LSB +: 8] != received.flits[0][HEAD_DEST1_LSB +: 8] ||
+          received.flits[0][HEAD_DEST0_LSB +: 8] != received.flits[0][HEAD_DEST2_LSB +: 8]) begin
+        fail("destination copies differ in a head the tile made");
+      end
+      if (received.flits[0][63:40] != '0 || received.flits[0][127:118] != '0 || head.class_of_service != '0) begin
+        fail($sformatf("head of type %0d from the tile has reserved or class bits set: %h", kind, received.flits[0]));
+      end
+      if (head.kind != kind) begin
+        fail($sformatf("packet of type %0d expected, head says %0d", kind, head.kind));
+      end
+      if (head.poison && kind != TYPE_RESPONSE) begin
+        fail($sformatf("packet of type %0d from the tile is poisoned", kind));
+      end
+      return 1;
+    endfunction
+
+    function void check_response(input int port, input packet received);
+      head_t head;
+      read_expectation expectation;
+      line_record record;
+      line_t line;
+      int key;
+      int found;
+      int flits;
+      word_status_e worst;
+      logic [511:0] data;
+
+      flits = 5;
+      if (!check_head(port, received, TYPE_RESPONSE, flits, 1'b1, head)) return;
+      key = read_key(head.destination, head.txn);
+      if (!reads.exists(key)) begin
+        fail($sformatf("response to node %02h txn %0d that nobody awaits", head.destination, head.txn));
+        return;
+      end
+      expectation = reads[key];
+      reads.delete(key);
+      reads_completed++;
+      if (head.address != expectation.address) begin
+        fail($sformatf("response for txn %0d names line %h, request was %h", head.txn, head.address,
+          expectation.address));
+      end
+
+      // Check a poisoned response, whose retired miss frees its line and whose segments are zero
+      if (head.poison) begin
+        reads_poisoned++;
+        timeouts_seen = 1;
+        if (memory_outstanding.exists(expectation.address)) begin
+          memory_outstanding[expectation.address] = 0;
+        end
+        if (expectation.poison == POISON_NEVER) begin
+          fail($sformatf("poisoned response to line %h", expectation.address));
+        end
+        for (int segment = 1; segment <= SEGMENTS; segment++) begin
+          if (received.flits[segment] !== '0) begin
+            fail($sformatf("poisoned response to line %h carries data in segment %0d", expectation.address, segment - 1));
+          end
+        end
+        return;
+      end
+      if (expectation.poison == POISON_ALWAYS) begin
+        fail($sformatf("response to line %h is not poisoned", expectation.address));
+      end
+      // Check data against the line's history
+      for (int segment = 0; segment < SEGMENTS; segment++) begin
+        line[FLIT_WIDTH*segment +: FLIT_WIDTH] = received.flits[1 + segment];
+      end
+      record = line_of(expectation.address);
+      if (expectation.exact) begin
+        if (line !== expectation.exact_line) begin
+          fail($sformatf("read of line %h returned %h, expected %h", expectation.address, line,
+            expectation.exact_line));
+        end
+      end else begin
+        found = record.find(line, expectation.floor);
+        if (found < 0) begin
+          found = record.find(line, 0);
+          fail($sformatf("read of line %h by %02h returned %s (floor %0d of %0d)", expectation.address,
+            expectation.requester, found < 0 ? "a value never written" : $sformatf("stale version %0d", found),
+            expectation.floor, record.newest()));
+        end else if (found > record.observed) begin
+          record.observed = found;
+        end
+      end
+
+      // Correct the line at the requester
+      data = line_data(line, worst);
+      if (worst == WORD_UNCORRECTABLE && record.find(line, 0) >= 0 &&
+          record.versions[record.find(line, 0)].status != WORD_UNCORRECTABLE) begin
+        fail($sformatf("line %h arrived uncorrectable", expectation.address));
+      end
+
+      // Measure the latency from request head in to first data flit out
+      if (expectation.request != null && expectation.request.sent_cycle.size() > 0) begin
+        last_hit_latency = received.arrival_cycle[1] - expectation.request.sent_cycle[0];
+      end
+      response_cycles.push_back(received.arrival_cycle[1]);
+    endfunction
+
+    function void check_memory_packet(input int port, input packet received, input bit write);
+      head_t head;
+      memory_request request;
+      line_record record;
+      node_t controller;
+      line_t line;
+      int found;
+
+      if (!check_head(port, received, write ? TYPE_MEMORY_WRITEBACK : TYPE_MEMORY_READ, write ? 5 : 1, 1'b1, head)) begin
+        return;
+      end
+      controller = memory_node(head.address, memory_select, memory_table);
+      if (head.destination != controller) begin
+        fail($sformatf("memory %s of line %h sent to %02h, table gives %02h", write ? "writeback" : "read",
+          head.address, head.destination, controller));
+      end
+      request = new();
+      request.write = write;
+      request.address = head.address;
+      request.txn = head.txn;
+      request.controller = head.destination;
+      request.cycle = cycle;
+      request.port = port;
+      request.line = '0;
+      record = line_of(head.address);
+
+      if (write) begin
+        line = '0;
+        for (int segment = 0; segment < SEGMENTS; segment++) begin
+          line[FLIT_WIDTH*segment +: FLIT_WIDTH] = received.flits[1 + segment];
+        end
+        request.line = line;
+        memory_contents[head.address] = line;
+        found = record.find(line, 0);
+        if (head.txn != '0) begin
+          fail($sformatf("memory writeback of line %h carries txn %0d", head.address, head.txn));
+        end
+        if (found < 0) begin
+          fail($sformatf("memory writeback of line %h carries a value never written", head.address));
+        end else if (found < record.memory_version || (found == record.memory_version && !timeouts_seen)) begin
+          fail($sformatf("memory writeback of line %h carries version %0d, memory already has %0d", head.address,
+            found, record.memory_version));
+        end else begin
+          record.memory_version = found;
+        end
+        memory_writebacks++;
+      end else begin
+        if (memory_outstanding.exists(head.address) && memory_outstanding[head.address] > 0) begin
+          fail($sformatf("second memory read of line %h before its refill", head.address));
+        end
+        memory_outstanding[head.address] = 1;
+        last_memory_read_cycle = received.arrival_cycle[0];
+        if (memory_reads_open() > MISS_ENTRIES) begin
+          fail($sformatf("%0d memory reads outstanding, more than the miss queue holds", memory_reads_open()));
+        end
+        request.line = memory_line(head.address);
+        memory_reads++;
+      end
+      note($sformatf("memory %s of line %h to %02h on %s", write ? "writeback" : "read", head.address,
+        head.destination, port_name(port)));
+      match_memory_expected(request);
+      memory_inbox.push_back(request);
+    endfunction
+
+    // Sort a packet that a neighbour has taken off a link
+    function void packet_out(input int port, input packet received);
+      word_status_e status;
+      head_t head;
+      node_t destination;
+      destination = voted_destination(received.flits[0]);
+      if (route(tile_node, destination) != port) begin
+        fail($sformatf("packet for node %02h left on %s, XY routing gives %s", destination, port_name(port),
+          port_name(route(tile_node, destination))));
+        return;
+      end
+      head = received.head(status);
+      if (pass_by_head.exists(received.flits[0])) begin
+        check_pass(port, received);
+      end else if (head.kind == TYPE_RESPONSE) begin
+        check_response(port, received);
+      end else if (head.kind == TYPE_MEMORY_READ) begin
+        check_memory_packet(port, received, 0);
+      end else if (head.kind == TYPE_MEMORY_WRITEBACK) begin
+        check_memory_packet(port, received, 1);
+      end else begin
+        fail($sformatf("packet of type %0d left on %s, head %h", head.kind, port_name(port), received.flits[0]));
+      end
+    endfunction
+
+    // Close a refill once its tail is on the link
+    function void packet_in(input int port, input packet sent);
+      head_t head;
+      word_status_e status;
+      head = sent.head(status);
+      if (head.kind == TYPE_REFILL && head.destination == tile_node) begin
+        if (memory_outstanding.exists(head.address)) begin
+          memory_outstanding[head.address] = 0;
+        end
+        refills_sent++;
+      end
+    endfunction
+
+    function void clear();
+      reads_issued -= reads.size();
+      passes_issued -= pass_by_head.size();
+      reads.delete();
+      pass_by_head.delete();
+      for (int in_port = 0; in_port < LINKS; in_port++) begin
+        for (int vc = 0; vc < VCS; vc++) begin
+          for (int out_port = 0; out_port < LINKS; out_port++) begin
+            pass_streams[in_port][vc][out_port].delete();
+          end
+        end
+      end
+      memory_inbox.delete();
+      memory_outstanding.delete();
+      memory_expected.delete();
+    endfunction
+
+    function void report_open(input string step);
+      if (pending_sends() != 0) begin
+        fail($sformatf("%s: %0d packets never entered the tile", step, pending_sends()));
+      end
+      foreach (reads[key]) begin
+        fail($sformatf("%s: no response to node %02h txn %0d for line %h", step, reads[key].requester,
+          reads[key].txn, reads[key].address));
+      end
+      foreach (pass_by_head[head]) begin
+        fail($sformatf("%s: pass-through from %s never left", step, port_name(pass_by_head[head].in_port)));
+      end
+      foreach (memory_outstanding[address]) begin
+        if (memory_outstanding[address] > 0) begin
+          fail($sformatf("%s: memory read of line %h never refilled", step, address));
+        end
+      end
+    endfunction
+  endclass
+
+  scoreboard_checks checks = new();
+
+  function automatic line_record line_of(input address_t address);
+    return checks.line_of(address);
+  endfunction
+
+  function automatic void expect_read(input read_expectation expectation);
+    checks.expect_read(expectation);
+  endfunction
+
+  function automatic void expect_dropped(input node_t requester, input logic [TXN_WIDTH-1:0] txn);
+    checks.expect_dropped(requester, txn);
+  endfunction
+
+  function automatic int record_writeback(input node_t writer, input address_t address, input line_t line);
+    return checks.record_writeback(writer, address, line);
+  endfunction
+
+  function automatic line_t memory_line(input address_t address);
+    return checks.memory_line(address);
+  endfunction
+
+  function automatic int memory_reads_open();
+    return checks.memory_reads_open();
+  endfunction
+
+  function automatic void expect_memory(input bit write, input address_t address, input line_t line);
+    checks.expect_memory(write, address, line);
+  endfunction
+
+  function automatic void check_memory_expected(input string step);
+    checks.check_memory_expected(step);
+  endfunction
+
+  function automatic void expect_pass(input packet sent, input int in_port, input int out_port);
+    checks.expect_pass(sent, in_port, out_port);
+  endfunction
+
+  function automatic void packet_out(input int port, input packet received);
+    checks.packet_out(port, received);
+  endfunction
+
+  function automatic void packet_in(input int port, input packet sent);
+    checks.packet_in(port, sent);
+  endfunction
+
+  function automatic void clear();
+    checks.clear();
+  endfunction
+
+  function automatic void report_open(input string step);
+    checks.report_open(step);
+  endfunction
+
+endpackage

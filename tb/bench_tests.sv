@@ -1,0 +1,1847 @@
+// Test program
+`timescale 1ns / 1ps
+
+package bench_tests;
+  import llc_pkg::*;
+  import llc_reference::*;
+  import bench_env::*;
+  import bench_scoreboard::*;
+  import core_model::*;
+
+  // Requesters whose requests and responses use one link each
+  localparam node_t CORE_WEST = 8'h41;
+  localparam node_t CORE_EAST = 8'h46;
+  localparam node_t CORE_NORTH = 8'h63;
+  localparam node_t CORE_SOUTH = 8'h23;
+
+  // Requesters whose responses leave on another link than their requests came in
+  localparam node_t CORE_SOUTH_EAST = 8'h15;
+  localparam node_t CORE_NORTH_WEST = 8'h61;
+
+  // Memory controllers at the edges, one byte each, controller 0 in the low byte
+  localparam logic [63:0] MEMORY_TABLE = 64'h4570_0777_7340_4700;
+
+  class test_suite;
+    // ------------------------------------------------------------------
+    // Mesh placement
+
+    node_t cores[$];
+
+    // Tags for lines that the tests build by set
+    function address_t line_address(input int set, input int tag);
+      address_t address;
+      address = '0;
+      address[SET_LSB +: SET_WIDTH] = set[7:0];
+      address[5:0] = 6'(tag * 7 + 3);
+      address[LA_WIDTH-1:SET_LSB+SET_WIDTH] = 32'(tag + 1) * 32'h0001_0003;
+      return address;
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Common steps
+
+    cache_model reference;
+    int sweep_cycles;
+    int expected_counts [4];
+
+    function new();
+      reference = new();
+      cores = '{CORE_WEST, CORE_EAST, CORE_NORTH, CORE_SOUTH, CORE_SOUTH_EAST, CORE_NORTH_WEST};
+      sweep_cycles = SETS + 64;
+      for (int kind = 0; kind < 4; kind++) expected_counts[kind] = 0;
+    endfunction
+
+    // Run one test by name
+    task run(input string name);
+      foreach (cores[index]) begin
+        if (cores[index] == tile_node) fail($sformatf("bench placed a requester on the tile's node %02h", tile_node));
+      end
+      for (int index = 0; index < 8; index++) begin
+        if (MEMORY_TABLE[8*index +: 8] == tile_node) fail("bench placed a memory controller on the tile's node");
+      end
+      case (name)
+        "workload": test_workload();
+        "latency": test_latency();
+        "link_rate": test_link_rate();
+        "miss": test_miss();
+        "hazards": test_hazards();
+        "errors": test_errors();
+        "registers": test_registers();
+        "resets": test_resets();
+        "random": test_random();
+        default: fail($sformatf("no test named %s", name));
+      endcase
+    endtask
+
+    task wait_cycles(input int count);
+      repeat (count) @(tick);
+    endtask
+
+    // Carry out one register access through the driver's queue
+    task register_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                         output logic [31:0] read_data, output bit completed);
+      int ticket;
+      ticket = submit_register(write, address, data);
+      wait (registers_finished >= ticket);
+      read_data = register_result[ticket];
+      completed = register_completed[ticket];
+      register_result.delete(ticket);
+      register_completed.delete(ticket);
+    endtask
+
+    task write_register(input logic [7:0] address, input logic [31:0] data);
+      logic [31:0] ignored;
+      bit completed;
+      register_access(1, address, data, ignored, completed);
+      if (!completed) fail($sformatf("register write of %02h did not complete", address));
+      if (address == REG_MEMORY_SELECT) memory_select = int'(data[5:0]);
+      if (address == REG_MEMORY_NODE_LOW) memory_table[31:0] = data;
+      if (address == REG_MEMORY_NODE_HIGH) memory_table[63:32] = data;
+    endtask
+
+    task read_register(input logic [7:0] address, output logic [31:0] data);
+      bit completed;
+      register_access(0, address, 32'h0, data, completed);
+      if (!completed) fail($sformatf("register read of %02h did not complete", address));
+    endtask
+
+    task expect_register(input logic [7:0] address, input logic [31:0] expected, input string what);
+      logic [31:0] data;
+      read_register(address, data);
+      if (data !== expected) begin
+        fail($sformatf("%s: register %02h reads %08h, expected %08h", what, address, data, expected));
+      end
+    endtask
+
+    task configure_memory_map();
+      write_register(REG_MEMORY_SELECT, 32'd14);
+      write_register(REG_MEMORY_NODE_LOW, MEMORY_TABLE[31:0]);
+      write_register(REG_MEMORY_NODE_HIGH, MEMORY_TABLE[63:32]);
+    endtask
+
+    // Wait until no request, refill or pass-through is left in flight
+    task wait_idle(input string step, input int limit);
+      int waited;
+      waited = 0;
+      while ((reads_open() > 0 || passes_open() > 0 || pending_sends() > 0 || memory_waiting.size() > 0 ||
+              memory_inbox.size() > 0) && waited < limit) begin
+        @(tick);
+        waited++;
+      end
+      wait_cycles(30);
+      if (waited >= limit) begin
+        report_open(step);
+        fail($sformatf("%s did not finish within %0d cycles", step, limit));
+        clear();
+        clear_send_queues();
+        memory_waiting.delete();
+      end
+    endtask
+
+    // Main reset of the tile and its neighbours, each neighbour released after its own delay
+    task main_reset(input int low_cycles, input int neighbour_delay[LINKS]);
+      int longest;
+      @(tick);
+      main_reset_n = 0;
+      neighbour_reset_n = '0;
+      wait_cycles(4);
+      forget_traffic();
+      wait_cycles(low_cycles - 4);
+      main_reset_n = 1;
+      longest = 0;
+      for (int port = 0; port < LINKS; port++) begin
+        if (neighbour_delay[port] > longest) longest = neighbour_delay[port];
+      end
+      for (int step = 0; step <= longest; step++) begin
+        for (int port = 0; port < LINKS; port++) begin
+          if (neighbour_delay[port] == step) neighbour_reset_n[port] = 1;
+        end
+        @(tick);
+      end
+    endtask
+
+    // Drop what the reset cut off, and the dirty lines that it lost
+    function void forget_traffic();
+      clear();
+      clear_send_queues();
+      memory_waiting.delete();
+      foreach (lines[address]) begin
+        while (lines[address].versions.size() > lines[address].memory_version + 1) begin
+          void'(lines[address].versions.pop_back());
+        end
+        lines[address].observed = lines[address].memory_version;
+        lines[address].writer_version = lines[address].memory_version;
+      end
+      reference.reset();
+
+      // The registers return to their reset values
+      memory_select = 14;
+      memory_table = '0;
+    endfunction
+
+    task wait_for_sweep();
+      wait_cycles(sweep_cycles);
+    endtask
+
+    // Read a line and wait for its response
+    task read_and_wait(input node_t requester, input address_t address, input string step);
+      void'(issue_read(requester, address));
+      wait_idle(step, 2000);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Tests
+
+    // Sort a list of cycles and give the mean step between two ranks
+    function real mean_interval(input longint times[$], input int first, input int last);
+      times.sort();
+      if (last <= first || last >= times.size()) return 0.0;
+      return real'(times[last] - times[first]) / real'(last - first);
+    endfunction
+
+    // Fill lines into the cache with reads from the given requesters
+    task fill_lines(input address_t addresses[$], input string step);
+      foreach (addresses[index]) begin
+        void'(issue_read(cores[index % 4], addresses[index]));
+      end
+      wait_idle(step, 20000);
+    endtask
+
+    // Sustained read hits whose responses leave on all four links in turn
+    task test_workload();
+      localparam int LINES = 32;
+      localparam int HITS = 400;
+      address_t addresses[$];
+      real interval;
+
+      watchdog_cycles = cycle + 40000;
+      configure_memory_map();
+      for (int index = 0; index < LINES; index++) begin
+        addresses.push_back(line_address((index * 37) % SETS, index));
+      end
+      $display("BENCH workload: filling %0d lines", LINES);
+      fill_lines(addresses, "workload fill");
+
+      $display("BENCH workload: %0d read hits from four directions", HITS);
+      response_cycles.delete();
+      for (int index = 0; index < HITS; index++) begin
+        void'(issue_read(cores[index % 4], addresses[index % LINES]));
+      end
+      wait_idle("workload hits", 20000);
+      if (response_cycles.size() != HITS) begin
+        fail($sformatf("workload completed %0d of %0d hits", response_cycles.size(), HITS));
+      end else begin
+        interval = mean_interval(response_cycles, 50, HITS - 50);
+        $display("FIGURE hit_interval_cycles %0.1f", interval);
+        if (interval > 5.0) begin
+          fail($sformatf("sustained hits take %0.2f cycles each, the limit is 5.0", interval));
+        end
+      end
+    endtask
+
+    // Uncontended latencies of a pass-through flit and a read hit
+    task test_latency();
+      node_t west_node;
+      node_t east_node;
+      node_t north_node;
+      node_t south_node;
+      longint worst_pass;
+      longint worst_hit;
+      address_t address;
+      read_expectation miss;
+      node_t sources[8];
+      node_t destinations[8];
+
+      watchdog_cycles = cycle + 30000;
+      configure_memory_map();
+      west_node = make_node(0, 4);
+      east_node = make_node(7, 4);
+      north_node = make_node(3, 7);
+      south_node = make_node(3, 0);
+
+      // Every legal turn of XY routing, one flit at a time on an idle tile
+      sources[0] = west_node;
+      destinations[0] = east_node;
+      sources[1] = west_node;
+      destinations[1] = make_node(3, 6);
+      sources[2] = west_node;
+      destinations[2] = make_node(3, 1);
+      sources[3] = east_node;
+      destinations[3] = west_node;
+      sources[4] = east_node;
+      destinations[4] = make_node(3, 7);
+      sources[5] = east_node;
+      destinations[5] = make_node(3, 0);
+      sources[6] = south_node;
+      destinations[6] = north_node;
+      sources[7] = north_node;
+      destinations[7] = south_node;
+      worst_pass = 0;
+      for (int vc = 0; vc < VCS; vc++) begin
+        for (int index = 0; index < 8; index++) begin
+          last_pass_latency = -1;
+          void'(issue_pass(sources[index], destinations[index], vc[0], 1));
+          wait_idle("pass-through latency", 200);
+          $display("BENCH latency: pass-through %s to %s VC%0d in %0d cycles",
+            port_name(arrival_port(sources[index], destinations[index])),
+            port_name(route(tile_node, destinations[index])), vc, last_pass_latency);
+          if (last_pass_latency < 0) worst_pass = -1;
+          if (worst_pass >= 0 && last_pass_latency > worst_pass) worst_pass = last_pass_latency;
+        end
+      end
+      if (worst_pass < 0) begin
+        fail("a pass-through flit was not measured");
+      end else begin
+        $display("FIGURE pass_latency_cycles %0d", worst_pass);
+        if (worst_pass > 4) fail($sformatf("pass-through takes %0d cycles, the limit is 4", worst_pass));
+      end
+
+      // A miss to bring each line in, then a hit alone on the tile
+      worst_hit = 0;
+      foreach (cores[index]) begin
+        address = line_address(10 + index, index);
+        miss = issue_read(cores[index], address);
+        wait_idle("latency miss", 2000);
+        $display("BENCH latency: miss from %02h, memory read on the link after %0d cycles, first data flit after %0d",
+          cores[index], last_memory_read_cycle - miss.request.sent_cycle[0], last_hit_latency);
+
+        // The read-miss table writes the memory read head in cycle 5, so it is on the link in cycle 8
+        if (last_memory_read_cycle - miss.request.sent_cycle[0] != 8) begin
+          fail($sformatf("memory read of a clean miss left in cycle %0d, the read-miss table gives 8",
+            last_memory_read_cycle - miss.request.sent_cycle[0]));
+        end
+        last_hit_latency = -1;
+        read_and_wait(cores[index], address, "latency hit");
+        $display("BENCH latency: hit from %02h, first data flit after %0d cycles", cores[index], last_hit_latency);
+        if (last_hit_latency < 0) worst_hit = -1;
+        if (worst_hit >= 0 && last_hit_latency > worst_hit) worst_hit = last_hit_latency;
+      end
+      if (worst_hit < 0) begin
+        fail("a read hit was not measured");
+      end else begin
+        $display("FIGURE hit_latency_cycles %0d", worst_hit);
+        if (worst_hit > 11) fail($sformatf("read hit takes %0d cycles, the limit is 11", worst_hit));
+      end
+    endtask
+
+    // Rate of one VC on one link, for responses and for pass-through
+    task test_link_rate();
+      localparam int LINES = 16;
+      localparam int HITS = 60;
+      address_t addresses[$];
+      real rate;
+      real interval;
+      longint first;
+      longint last;
+
+      watchdog_cycles = cycle + 30000;
+      configure_memory_map();
+      for (int index = 0; index < LINES; index++) begin
+        addresses.push_back(line_address(index * 3, index));
+      end
+      fill_lines(addresses, "link rate fill");
+
+      // Responses that all leave on the west link
+      response_cycles.delete();
+      reset_link_counts();
+      for (int index = 0; index < HITS; index++) begin
+        void'(issue_read(CORE_WEST, addresses[index % LINES]));
+      end
+      wait_idle("single-link hits", 10000);
+      rate = link_rate(PORT_WEST, 1);
+      interval = mean_interval(response_cycles, 10, HITS - 10);
+      $display("FIGURE link_rate_flits_per_cycle %0.2f", rate);
+      $display("FIGURE single_link_hit_interval_cycles %0.1f", interval);
+      if (rate < real'(BUFFER_DEPTH - 1) / 5.0 - 0.02) begin
+        fail($sformatf("one VC on one link moves %0.2f flits a cycle, below (depth - 1)/5", rate));
+      end
+
+      // Long pass-through packets on one VC from west to east
+      reset_link_counts();
+      for (int index = 0; index < 20; index++) begin
+        void'(issue_pass(make_node(0, 4), make_node(7, 4), 1'b0, 5));
+      end
+      wait_idle("single-link pass-through", 5000);
+      rate = link_rate(PORT_EAST, 0);
+      $display("FIGURE pass_link_rate_flits_per_cycle %0.2f", rate);
+      if (rate < real'(BUFFER_DEPTH - 1) / 5.0 - 0.02) begin
+        fail($sformatf("pass-through on one VC moves %0.2f flits a cycle, below (depth - 1)/5", rate));
+      end
+
+      // Both VCs together on the same link
+      reset_link_counts();
+      for (int index = 0; index < 20; index++) begin
+        void'(issue_pass(make_node(0, 4), make_node(7, 4), index[0], 5));
+      end
+      wait_idle("two-VC pass-through", 5000);
+      rate = link_rate(PORT_EAST, 2);
+      $display("FIGURE pass_link_rate_two_vc_flits_per_cycle %0.2f", rate);
+      if (rate < real'(BUFFER_DEPTH) / 5.0 - 0.05) begin
+        fail($sformatf("two VCs on one link move %0.2f flits a cycle, below depth/5", rate));
+      end
+
+      // VC1 keeps moving through an east neighbour whose VC0 entries are all held
+      drain_hold[PORT_EAST][0] = 1;
+      for (int index = 0; index < 6; index++) begin
+        void'(issue_pass(make_node(0, 4), make_node(7, 4), 1'b0, 5));
+      end
+      wait_cycles(60);
+      reset_link_counts();
+      for (int index = 0; index < 8; index++) begin
+        void'(issue_pass(make_node(0, 4), make_node(7, 4), 1'b1, 5));
+      end
+      first = cycle;
+      while ((link_flits[PORT_EAST][1] < 40) && cycle < first + 2000) wait_cycles(1);
+      rate = real'(link_flits[PORT_EAST][1]) / real'(cycle - first);
+      $display("FIGURE vc1_rate_past_stalled_vc0_flits_per_cycle %0.2f", rate);
+      if (link_flits[PORT_EAST][1] < 40) begin
+        fail("VC1 stopped behind a stalled VC0");
+      end else if (rate < 0.19) begin
+        fail($sformatf("VC1 past a stalled VC0 moves %0.2f flits a cycle, below one per credit loop", rate));
+      end
+      drain_hold[PORT_EAST][0] = 0;
+      wait_idle("VC0 released", 3000);
+    endtask
+
+    // Reset values, read and write of every register, and the unused addresses
+    task test_registers();
+      logic [31:0] data;
+      logic [31:0] expected [256];
+      logic [31:0] writable [256];
+      logic [31:0] patterns [4];
+
+      watchdog_cycles = cycle + 200000;
+      for (int address = 0; address < 256; address++) begin
+        expected[address] = 32'h0;
+        writable[address] = 32'h0;
+      end
+      expected[REG_ID] = TILE_ID;
+      expected[REG_CONTROL] = 32'h3;
+      expected[REG_MISS_TIMEOUT] = 32'd4096;
+      expected[REG_MEMORY_SELECT] = 32'd14;
+      writable[REG_CONTROL] = 32'h3;
+      writable[REG_MISS_TIMEOUT] = 32'hFFFF;
+      writable[REG_MEMORY_SELECT] = 32'h3F;
+      writable[REG_MEMORY_NODE_LOW] = 32'hFFFF_FFFF;
+      writable[REG_MEMORY_NODE_HIGH] = 32'hFFFF_FFFF;
+
+      $display("BENCH registers: reset values of all 256 addresses");
+      for (int address = 0; address < 256; address++) begin
+        expect_register(address[7:0], expected[address], "reset value");
+      end
+
+      $display("BENCH registers: patterns in the writable registers");
+      patterns = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5C3_5A3C, 32'h5A3C_A5C3};
+      for (int address = 0; address < 256; address++) begin
+        if (writable[address] != 0) begin
+          foreach (patterns[index]) begin
+            write_register(address[7:0], patterns[index]);
+            expect_register(address[7:0], patterns[index] & writable[address], "read back");
+          end
+          write_register(address[7:0], expected[address]);
+        end
+      end
+
+      $display("BENCH registers: writes to read-only, reserved and unused addresses");
+      for (int address = 0; address < 256; address++) begin
+        if (writable[address] == 0 && address != int'(REG_ERROR_CLEAR)) begin
+          write_register(address[7:0], 32'hFFFF_FFFF);
+        end
+      end
+      for (int address = 0; address < 256; address++) begin
+        expect_register(address[7:0], expected[address], "after writes elsewhere");
+      end
+
+      $display("BENCH registers: clear register with nothing logged");
+      write_register(REG_ERROR_CLEAR, 32'h3);
+      expect_register(REG_ERROR_STATUS, 32'h0, "status after clear");
+      expect_register(REG_ERROR_COUNTS, 32'h0, "counts after clear");
+    endtask
+
+
+    // ------------------------------------------------------------------
+    // Error log
+
+    localparam int COUNT_CORRECTED = 0;
+    localparam int COUNT_UNCORRECTED = 1;
+    localparam int COUNT_HARD = 2;
+    localparam int COUNT_FATAL = 3;
+
+    function void count_event(input int kind, input int events = 1);
+      expected_counts[kind] = (expected_counts[kind] + events > 255) ? 255 : expected_counts[kind] + events;
+    endfunction
+
+    task clear_log();
+      write_register(REG_ERROR_CLEAR, 32'h3);
+      for (int kind = 0; kind < 4; kind++) expected_counts[kind] = 0;
+    endtask
+
+    task check_counts(input string what);
+      expect_register(REG_ERROR_COUNTS, {8'(expected_counts[COUNT_FATAL]), 8'(expected_counts[COUNT_HARD]),
+        8'(expected_counts[COUNT_UNCORRECTED]), 8'(expected_counts[COUNT_CORRECTED])}, what);
+    endtask
+
+    // Compare the frozen record with the fields that its kind defines
+    task check_record(input int kind, input logic [31:0] address, input int segment, input int word,
+                      input int way, input logic [7:0] syndrome, input int port, input string what);
+      logic [31:0] status;
+      logic [31:0] value;
+      read_register(REG_ERROR_STATUS, status);
+      if (status[0] !== 1'b1 || status[3:1] !== 3'(kind)) begin
+        fail($sformatf("%s: record status %08h, expected kind %0d", what, status, kind));
+        return;
+      end
+      if (kind <= 4 && status[5:4] !== 2'(segment)) fail($sformatf("%s: record segment %0d, expected %0d", what, status[5:4], segment));
+      if (kind <= 5 && status[6] !== 1'(word)) fail($sformatf("%s: record word %0d, expected %0d", what, status[6], word));
+      if (kind <= 3 && way >= 0 && status[10:8] !== 3'(way)) fail($sformatf("%s: record way %0d, expected %0d", what, status[10:8], way));
+      if (status[31:11] !== '0 || status[7] !== 1'b0) fail($sformatf("%s: record status %08h has unlisted bits set", what, status));
+      read_register(REG_ERROR_ADDRESS, value);
+      if (kind <= 3) begin
+        if (way < 0) begin
+          if (value[7:0] !== address[7:0] || value[31:11] !== '0) fail($sformatf("%s: record address %08h, expected set %02h", what, value, address[7:0]));
+        end else if (value !== {21'h0, 3'(way), address[7:0]}) begin
+          fail($sformatf("%s: record address %08h, expected way %0d set %02h", what, value, way, address[7:0]));
+        end
+      end else if (kind <= 6 && value !== address) begin
+        fail($sformatf("%s: record address %08h, expected %08h", what, value, address));
+      end
+      read_register(REG_ERROR_SYNDROME, value);
+      if (kind <= 5 && value[7:0] !== syndrome) fail($sformatf("%s: record syndrome %02h, expected %02h", what, value[7:0], syndrome));
+      if ((kind == 5 || kind == 7) && value[15:8] !== 8'(port)) fail($sformatf("%s: record port %0d, expected %0d", what, value[15:8], port));
+    endtask
+
+    task expect_no_record(input string what);
+      expect_register(REG_ERROR_STATUS, 32'h0, {what, ": no record"});
+      expect_register(REG_ERROR_ADDRESS, 32'h0, {what, ": address of no record"});
+      expect_register(REG_ERROR_SYNDROME, 32'h0, {what, ": syndrome of no record"});
+    endtask
+
+    // Syndrome that one flipped bit of a stored 72-bit word gives
+    function logic [7:0] flip_syndrome(input int position);
+      return position < 64 ? column(position) : 8'(1 << (position - 64));
+    endfunction
+
+    // Position in a segment of bit b (0 to 71) of word w
+    function int segment_position(input int word, input int position);
+      return position < 64 ? 64 * word + position : CHECK_BASE + 8 * word + position - 64;
+    endfunction
+
+    // Writer of a line in the error tests, one core per line
+    function node_t owner_of(input int index);
+      return cores[index % 4];
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Directed steps against the reference model
+
+    // Wait until every memory packet that the model expects has arrived
+    task wait_memory_expected(input string step, input int limit);
+      int waited;
+      waited = 0;
+      while (memory_expected.size() > 0 && waited < limit) begin
+        @(tick);
+        waited++;
+      end
+      if (memory_expected.size() > 0) check_memory_expected(step);
+    endtask
+
+    // Expect the memory packets of a model lookup
+    function void expect_lookup(input address_t address, input lookup_t result);
+      if (result.outcome == LOOKUP_MISS) begin
+        if (result.victim_dirty) begin
+          expect_memory(1, result.victim_address, result.victim_line);
+        end
+        expect_memory(0, address, '0);
+      end
+    endfunction
+
+    // Issue a read whose outcome the model decides, without waiting
+    function read_expectation model_read_start(input node_t requester, input address_t address,
+                                               output lookup_t result, input longint ready_cycle = 0);
+      read_expectation expectation;
+      result = reference.read_lookup(address);
+      if (result.outcome == LOOKUP_PARK) begin
+        fail($sformatf("directed read of line %h would park", address));
+      end
+      expect_lookup(address, result);
+      expectation = issue_read(requester, address, ready_cycle);
+      expectation.exact = 1;
+      if (result.outcome == LOOKUP_HIT) begin
+        void'(reference.read_line(address, expectation.exact_line));
+      end else begin
+        expectation.exact_line = memory_line(address);
+      end
+      return expectation;
+    endfunction
+
+    // Wait for the response to one read, with other reads left in flight
+    task wait_read(input read_expectation expectation, input string step, input int limit);
+      int waited;
+      waited = 0;
+      while (read_open(expectation) && waited < limit) begin
+        @(tick);
+        waited++;
+      end
+      if (read_open(expectation)) begin
+        fail($sformatf("%s: no response to node %02h txn %0d for line %h within %0d cycles", step,
+          expectation.requester, expectation.txn, expectation.address, limit));
+      end
+      wait_cycles(20);
+    endtask
+
+    // Read a line, wait for it, and bring the model's refill in
+    task model_read(input node_t requester, input address_t address, input string step);
+      lookup_t result;
+      read_expectation expectation;
+      expectation = model_read_start(requester, address, result);
+      wait_read(expectation, step, 3000);
+      check_memory_expected(step);
+      if (result.outcome == LOOKUP_MISS) begin
+        void'(reference.refill(address, expectation.exact_line));
+        void'(reference.read_lookup(address));
+      end
+    endtask
+
+    // Write a line back and expect a forward to memory if the model misses
+    task model_writeback(input node_t writer, input address_t address, input line_t line, input string step);
+      lookup_t result;
+      result = reference.writeback_lookup(address, line);
+      if (result.outcome == LOOKUP_PARK) begin
+        fail($sformatf("directed writeback of line %h would park", address));
+      end
+      if (result.outcome == LOOKUP_FORWARD) begin
+        expect_memory(1, address, line);
+      end
+      void'(issue_writeback(writer, address, line));
+      wait_idle(step, 3000);
+      check_memory_expected(step);
+    endtask
+
+    // Line held in a way of the model
+    function address_t line_in_way(input int set, input int way);
+      return reference.ways[set][way].address;
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Misses
+
+    task test_miss();
+      address_t addresses[$];
+      int set;
+      longint start;
+
+      watchdog_cycles = cycle + 80000;
+      configure_memory_map();
+      strict_memory = 1;
+
+      // Fill one set, miss a ninth line into it, then read all nine back
+      $display("BENCH miss: nine lines in one set, read back");
+      set = 17;
+      for (int tag = 0; tag < 9; tag++) begin
+        addresses.push_back(line_address(set, tag));
+        model_read(cores[tag % 6], addresses[tag], "miss fill");
+      end
+      foreach (addresses[index]) begin
+        model_read(cores[index % 6], addresses[index], "miss read back");
+      end
+
+      // Dirty every line, so that each later miss writes a victim back
+      $display("BENCH miss: dirty victims");
+      foreach (addresses[index]) begin
+        model_writeback(owner_of(index), addresses[index], new_line_value(addresses[index]), "miss dirty writeback");
+      end
+      for (int tag = 9; tag < 18; tag++) begin
+        addresses.push_back(line_address(set, tag));
+        model_read(cores[tag % 6], addresses[tag], "miss dirty victim");
+      end
+      foreach (addresses[index]) begin
+        model_read(owner_of(index), addresses[index], "miss read back after eviction");
+      end
+      strict_memory = 0;
+
+      // Hold refills while more misses arrive than the miss queue holds, all on the east link
+      $display("BENCH miss: full miss queue with refills on the link that VC0 fills");
+      refill_hold = 1;
+      for (int tag = 0; tag < 16; tag++) begin
+        void'(issue_read(CORE_EAST, line_address(40 + tag, 8 * tag + 1)));
+      end
+      wait_cycles(400);
+      if (memory_reads_open() != MISS_ENTRIES) begin
+        fail($sformatf("with refills held, %0d memory reads are out, the miss queue holds %0d", memory_reads_open(),
+          MISS_ENTRIES));
+      end
+      start = cycle;
+      refill_hold = 0;
+      wait_idle("full miss queue", 8000);
+      $display("FIGURE full_queue_drain_cycles_per_miss %0.1f", real'(cycle - start - 30) / 16.0);
+
+      // Sink refills while every VC1 output credit is held at 0
+      $display("BENCH miss: refills with VC1 output credits held at 0");
+      refill_hold = 1;
+      for (int tag = 0; tag < 8; tag++) begin
+        void'(issue_read(cores[tag % 4], line_address(60 + tag, 200 + tag)));
+      end
+      wait_cycles(200);
+      for (int port = 0; port < LINKS; port++) drain_hold[port][1] = 1;
+      wait_cycles(20);
+      refill_hold = 0;
+      wait_cycles(600);
+      if (pending_sends() != 0 || memory_waiting.size() != 0) begin
+        fail($sformatf("%0d refills were not sunk while the VC1 outputs were held", pending_sends() + memory_waiting.size()));
+      end
+      for (int port = 0; port < LINKS; port++) drain_hold[port][1] = 0;
+      wait_idle("refills with outputs held", 3000);
+
+      // Move the controller index to other address bits
+      $display("BENCH miss: memory controller table");
+      for (int select = 1; select <= 43; select += 7) begin
+        write_register(REG_MEMORY_SELECT, select);
+        for (int tag = 0; tag < 8; tag++) begin
+          void'(issue_read(cores[tag % 6], line_address(80 + select, 300 + 8 * select + tag)));
+        end
+        wait_idle("memory table", 3000);
+      end
+      write_register(REG_MEMORY_SELECT, 14);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Hazards
+
+    task test_hazards();
+      watchdog_cycles = cycle + 90000;
+      configure_memory_map();
+
+      $display("BENCH hazards: allocate way 4, hit 5, 6 and 0, miss again");
+      hazard_pending_victim();
+
+      $display("BENCH hazards: writeback to a victim whose refill is outstanding");
+      hazard_victim_writeback();
+
+      $display("BENCH hazards: read and writeback against an outstanding miss");
+      hazard_same_line();
+
+      $display("BENCH hazards: two misses to one line one cycle apart");
+      hazard_double_miss();
+
+      $display("BENCH hazards: two hits in consecutive cycles");
+      hazard_back_to_back_hits();
+
+      $display("BENCH hazards: hit stream with output credits withheld");
+      hazard_withheld_credits();
+
+      $display("BENCH hazards: refill and writeback hit in one tag word");
+      hazard_tag_word();
+
+      $display("BENCH hazards: memory read behind a forward on a busy output");
+      hazard_forward_order();
+    endtask
+
+    // Fill a set through the model, and dirty every line
+    task fill_dirty_set(input int set, input int first_tag);
+      for (int tag = 0; tag < WAYS; tag++) begin
+        model_read(cores[tag % 4], line_address(set, first_tag + tag), "fill set");
+      end
+      for (int way = 0; way < WAYS; way++) begin
+        model_writeback(owner_of(set + way), line_in_way(set, way), new_line_value(line_in_way(set, way)), "dirty set");
+      end
+    endtask
+
+    task hazard_pending_victim();
+      localparam int SET = 50;
+      lookup_t result;
+      read_expectation first;
+      read_expectation second;
+      address_t way_four_line;
+      int hits;
+
+      strict_memory = 1;
+      for (int tag = 0; tag < WAYS; tag++) begin
+        model_read(cores[tag % 4], line_address(SET, tag), "pending victim fill");
+      end
+
+      // Dirty the set, then hit the current victim until the tree points at way 4
+      for (int way = 0; way < WAYS; way++) begin
+        model_writeback(owner_of(SET + way), line_in_way(SET, way), new_line_value(line_in_way(SET, way)),
+          "dirty the set");
+      end
+      hits = 0;
+      while (reference.victim(SET, '1) != 4 && hits < 16) begin
+        model_read(CORE_WEST, line_in_way(SET, reference.victim(SET, '1)), "steer pseudo-LRU");
+        hits++;
+      end
+      if (reference.victim(SET, '1) != 4) fail("bench could not point pseudo-LRU at way 4");
+      way_four_line = line_in_way(SET, 4);
+
+      // Allocate way 4 and hold its refill
+      refill_hold = 1;
+      first = model_read_start(CORE_EAST, line_address(SET, 20), result);
+      if (result.outcome != LOOKUP_MISS || result.way != 4) fail("model did not allocate way 4");
+      wait_memory_expected("allocate way 4", 500);
+
+      // Hit ways 5, 6 and 0 while way 4 is pending
+      model_read(CORE_NORTH, line_in_way(SET, 5), "hit way 5");
+      model_read(CORE_SOUTH, line_in_way(SET, 6), "hit way 6");
+      model_read(CORE_WEST, line_in_way(SET, 0), "hit way 0");
+
+      // Miss again, which must choose another way and write back way 4's old line only once
+      second = model_read_start(CORE_EAST, line_address(SET, 21), result);
+      $display("BENCH hazards: second miss chose way %0d", result.way);
+      if (result.outcome != LOOKUP_MISS || result.way == 4) fail("model chose the pending way again");
+      wait_memory_expected("second miss", 500);
+      refill_hold = 0;
+      wait_idle("pending victim refills", 3000);
+      void'(reference.refill(first.address, first.exact_line));
+      void'(reference.read_lookup(first.address));
+      void'(reference.refill(second.address, second.exact_line));
+      void'(reference.read_lookup(second.address));
+      check_memory_expected("pending victim");
+
+      // Read back every line the set has held
+      model_read(CORE_WEST, first.address, "first refill read back");
+      model_read(CORE_EAST, second.address, "second refill read back");
+      model_read(owner_of(SET + 4), way_four_line, "way 4's old line read back");
+      strict_memory = 0;
+    endtask
+
+    // A writeback to a dirty victim parks until the refill, then goes around to memory
+    task hazard_victim_writeback();
+      localparam int SET = 51;
+      lookup_t result;
+      read_expectation miss;
+      address_t victim;
+      line_t line;
+
+      strict_memory = 1;
+      fill_dirty_set(SET, 0);
+      refill_hold = 1;
+      miss = model_read_start(CORE_EAST, line_address(SET, 30), result);
+      victim = result.victim_address;
+      wait_memory_expected("evict a dirty victim", 500);
+
+      // Write the victim back while its way is pending, and read it from its writer
+      line = new_line_value(victim);
+      void'(issue_writeback(owner_of(SET + result.way), victim, line));
+      void'(issue_read(owner_of(SET + result.way), victim));
+      wait_cycles(60);
+      refill_hold = 0;
+
+      // The refill lands, the writeback goes around to memory, and the read misses after it
+      void'(reference.refill(miss.address, miss.exact_line));
+      void'(reference.read_lookup(miss.address));
+      expect_memory(1, victim, line);
+      result = reference.read_lookup(victim);
+      expect_lookup(victim, result);
+      wait_idle("writeback to a pending victim", 3000);
+      if (result.outcome == LOOKUP_MISS) begin
+        void'(reference.refill(victim, line));
+        void'(reference.read_lookup(victim));
+      end
+      check_memory_expected("writeback to a pending victim");
+      strict_memory = 0;
+    endtask
+
+    // A read and a writeback of a line whose miss is outstanding park and replay in order
+    task hazard_same_line();
+      localparam int SET = 52;
+      read_expectation miss;
+      read_expectation later;
+      lookup_t result;
+      address_t address;
+      line_t line;
+
+      strict_memory = 1;
+      address = line_address(SET, 1);
+      refill_hold = 1;
+      miss = model_read_start(CORE_EAST, address, result);
+      wait_memory_expected("miss outstanding", 500);
+      line = new_line_value(address);
+      void'(issue_writeback(CORE_WEST, address, line));
+      later = issue_read(CORE_WEST, address);
+      later.exact = 1;
+      later.exact_line = line;
+      void'(issue_read(CORE_NORTH, address));
+      wait_cycles(100);
+      refill_hold = 0;
+      wait_idle("read and writeback against a miss", 3000);
+      void'(reference.refill(address, miss.exact_line));
+      void'(reference.read_lookup(address));
+      void'(reference.writeback_lookup(address, line));
+      void'(reference.read_lookup(address));
+      check_memory_expected("read and writeback against a miss");
+      model_read(CORE_SOUTH, address, "line after the miss");
+      strict_memory = 0;
+    endtask
+
+    // Two reads of one line reach the tag pipeline in consecutive cycles and make one memory read
+    task hazard_double_miss();
+      lookup_t result;
+      address_t address;
+      read_expectation first;
+      read_expectation second;
+      strict_memory = 1;
+      for (int round = 0; round < 4; round++) begin
+        address = line_address(53 + round, 1);
+        first = model_read_start(CORE_EAST, address, result, cycle + 2);
+        second = issue_read(CORE_WEST, address, cycle + 2 + round / 2);
+        second.exact = 1;
+        second.exact_line = first.exact_line;
+        wait_idle("two misses to one line", 3000);
+        check_memory_expected("two misses to one line");
+        void'(reference.refill(address, first.exact_line));
+        void'(reference.read_lookup(address));
+        void'(reference.read_lookup(address));
+
+        // A second copy of the line would show up after a write
+        model_writeback(CORE_EAST, address, new_line_value(address), "write after two misses");
+        for (int index = 0; index < 4; index++) begin
+          model_read(cores[index], address, "line seen from four sides");
+        end
+      end
+      strict_memory = 0;
+    endtask
+
+    task hazard_back_to_back_hits();
+      address_t address;
+      address_t other;
+      address = line_address(57, 1);
+      other = line_address(58, 1);
+      read_and_wait(CORE_WEST, address, "first line");
+      read_and_wait(CORE_EAST, other, "second line");
+      for (int round = 0; round < 8; round++) begin
+        void'(issue_read(CORE_WEST, address, cycle + 2));
+        void'(issue_read(CORE_EAST, other, cycle + 2));
+        void'(issue_read(CORE_NORTH, address, cycle + 2 + round % 2));
+        void'(issue_read(CORE_SOUTH, other, cycle + 2 + round % 3));
+        wait_cycles(1 + round);
+      end
+      wait_idle("two hits in consecutive cycles", 3000);
+    endtask
+
+    task hazard_withheld_credits();
+      address_t address;
+      address_t other;
+      address = line_address(57, 1);
+      other = line_address(58, 1);
+      for (int port = 0; port < LINKS; port++) drain_hold[port][1] = 1;
+      for (int index = 0; index < 24; index++) begin
+        void'(issue_read(cores[index % 4], index[0] ? address : other));
+      end
+      wait_cycles(300);
+      for (int port = 0; port < LINKS; port++) drain_hold[port][1] = 0;
+      wait_idle("hit stream with credits withheld", 3000);
+    endtask
+
+    // A refill into way 1 and a writeback hit on way 0 share a tag word, so sweep their order
+    task hazard_tag_word();
+      int set;
+      lookup_t result;
+      read_expectation miss;
+      address_t neighbour_line;
+      line_t line;
+      longint release_cycle;
+      int touch_order [5];
+
+      touch_order = '{2, 4, 6, 0, 1};
+      strict_memory = 1;
+      for (int offset = -6; offset <= 6; offset++) begin
+        set = 70 + offset + 6;
+        for (int tag = 0; tag < 4; tag++) begin
+          model_read(cores[tag % 4], line_address(set, tag), "tag word fill");
+        end
+        neighbour_line = line_in_way(set, 0);
+
+        // Miss into way 1, the other slot of way 0's tag word
+        refill_hold = 1;
+        miss = model_read_start(CORE_NORTH, line_address(set, 10), result);
+        if (result.way != 1) fail($sformatf("model put the fifth miss of a set in way %0d", result.way));
+        wait_memory_expected("miss into way 1", 500);
+
+        // Release the refill and the writeback around the same cycle
+        line = new_line_value(neighbour_line);
+        release_cycle = cycle + 10;
+        void'(issue_writeback(CORE_WEST, neighbour_line, line, release_cycle + offset));
+        while (cycle < release_cycle) wait_cycles(1);
+        refill_hold = 0;
+        wait_idle("refill beside a writeback", 3000);
+        void'(reference.refill(miss.address, miss.exact_line));
+        void'(reference.read_lookup(miss.address));
+        void'(reference.writeback_lookup(neighbour_line, line));
+
+        // The race leaves the two touches in either order, so hit every valid way in a fixed order
+        foreach (touch_order[index]) begin
+          model_read(cores[index % 4], line_in_way(set, touch_order[index]), "settle pseudo-LRU");
+        end
+
+        // Evict the whole set, which must write way 0 back with the new data
+        for (int tag = 20; tag < 28; tag++) begin
+          model_read(cores[tag % 4], line_address(set, tag), "evict after the race");
+        end
+      end
+      strict_memory = 0;
+    endtask
+
+    // A writeback miss goes to memory behind a busy output, and a read of the same line must not pass it
+    task hazard_forward_order();
+      address_t address;
+      address_t busy_line;
+      read_expectation later;
+      line_t line;
+
+      // Line whose controller is at (7,4), east of the tile
+      address = line_address(90, 0);
+      address[16:14] = 3'd1;
+      busy_line = line_address(91, 1);
+      read_and_wait(CORE_EAST, busy_line, "line for the busy output");
+
+      // Hold the east output with a response that cannot finish
+      drain_hold[PORT_EAST][1] = 1;
+      void'(issue_read(CORE_EAST, busy_line));
+      wait_cycles(40);
+      line = new_line_value(address);
+      void'(issue_writeback(CORE_WEST, address, line));
+      later = issue_read(CORE_WEST, address);
+      later.exact = 1;
+      later.exact_line = line;
+      wait_cycles(80);
+      drain_hold[PORT_EAST][1] = 0;
+      wait_idle("memory read behind a forward", 3000);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Errors
+
+    task test_errors();
+      address_t address;
+      address_t lines_used[$];
+      line_t line;
+      line_t stored;
+      flit_t flips;
+      logic [31:0] value;
+      read_expectation dropped;
+      packet lost;
+      longint start;
+      int word;
+      int position;
+
+      watchdog_cycles = cycle + 90000;
+      configure_memory_map();
+      for (int index = 0; index < 8; index++) begin
+        lines_used.push_back(line_address(20 + index, index));
+        read_and_wait(owner_of(index), lines_used[index], "error test fill");
+      end
+      clear_log();
+
+      // Correct a single flip in every bit of a read head
+      $display("BENCH errors: single flips in read heads");
+      for (int bit_index = 0; bit_index < FLIT_WIDTH; bit_index++) begin
+        flips = '0;
+        flips[bit_index] = 1;
+        void'(issue_read(cores[bit_index % 4], lines_used[bit_index % 8], 0, flips));
+      end
+      wait_idle("read heads with single flips", 5000);
+      count_event(COUNT_CORRECTED, FLIT_WIDTH);
+      check_counts("read heads with single flips");
+      expect_no_record("corrected heads");
+      expect_register(REG_LINK_STATUS, 32'h10, "head error seen");
+
+      // Correct a single flip in every bit of a writeback head
+      $display("BENCH errors: single flips in writeback heads");
+      for (int bit_index = 0; bit_index < FLIT_WIDTH; bit_index++) begin
+        flips = '0;
+        flips[bit_index] = 1;
+        void'(issue_writeback(owner_of(bit_index % 8), lines_used[bit_index % 8],
+          new_line_value(lines_used[bit_index % 8]), 0, flips));
+      end
+      wait_idle("writeback heads with single flips", 5000);
+      foreach (lines_used[index]) void'(issue_read(owner_of(index), lines_used[index]));
+      wait_idle("lines after corrected writebacks", 3000);
+
+      // Check that the corrected count holds at 255
+      count_event(COUNT_CORRECTED, FLIT_WIDTH);
+      check_counts("corrected count saturated");
+      expect_no_record("corrected writeback heads");
+      write_register(REG_ERROR_CLEAR, 32'h1);
+      check_counts("counts kept by a record clear");
+      expect_register(REG_LINK_STATUS, 32'h10, "head error kept by a record clear");
+      clear_log();
+      expect_register(REG_LINK_STATUS, 32'h0, "head error cleared with the counts");
+
+      // Drop a read and a writeback whose heads cannot be corrected
+      $display("BENCH errors: uncorrectable heads");
+      flips = '0;
+      flips[HEAD_TXN_LSB] = 1;
+      flips[HEAD_TXN_LSB + 3] = 1;
+      dropped = issue_read(CORE_EAST, lines_used[0], 0, flips);
+      wait_cycles(200);
+      expect_dropped(dropped.requester, dropped.txn);
+      count_event(COUNT_FATAL);
+      check_record(5, lines_used[0][31:0], 0, 0, -1, column(HEAD_TXN_LSB) ^ column(HEAD_TXN_LSB + 3), 4,
+        "uncorrectable read head");
+      expect_register(REG_LINK_STATUS, 32'h10, "uncorrectable head seen");
+      clear_log();
+      flips = '0;
+      flips[HEAD_LA_LSB + 2] = 1;
+      flips[CHECK_BASE + 8 + 5] = 1;
+      void'(issue_writeback(owner_of(1), lines_used[1], new_line_value(lines_used[1]), 0, flips, 0));
+      wait_cycles(200);
+      read_and_wait(owner_of(1), lines_used[1], "line after a dropped writeback");
+      count_event(COUNT_FATAL);
+      check_record(5, lines_used[1][31:0] ^ 32'(1 << 2), 0, 1, -1, column(HEAD_LA_LSB + 2 - 64) ^ 8'(1 << 5), 4,
+        "uncorrectable writeback head");
+      check_counts("uncorrectable heads");
+      clear_log();
+
+      // Route by majority past one flipped destination bit
+      $display("BENCH errors: destination flips on pass-through");
+      for (int copy = 0; copy < 3; copy++) begin
+        for (int bit_index = 0; bit_index < 8; bit_index++) begin
+          flips = '0;
+          flips[(copy == 0 ? HEAD_DEST0_LSB : copy == 1 ? HEAD_DEST1_LSB : HEAD_DEST2_LSB) + bit_index] = 1;
+          void'(issue_pass(make_node(0, 4), bit_index < 4 ? make_node(3, 5 + copy) : make_node(4 + bit_index % 4, copy),
+            bit_index[0], 3, 0, flips));
+        end
+      end
+      wait_idle("destination flips", 3000);
+      check_counts("pass-through flips are not decoded");
+
+      // Store a line that arrives with a single flip, read it, and let the scrub correct it
+      $display("BENCH errors: correctable stored segments and scrubs");
+      for (int step = 0; step < 4; step++) begin
+        address = lines_used[2 + step];
+        word = step % 2;
+        position = (step == 3) ? 64 + 5 : 7 + 13 * step;
+        line = new_line_value(address);
+        stored = flip_line_bit(line, step, segment_position(word, position));
+        void'(issue_writeback(owner_of(2 + step), address, stored));
+        wait_idle("writeback with a flipped segment", 2000);
+        count_event(COUNT_CORRECTED);
+        check_record(4, address[31:0], step, word, -1, flip_syndrome(position), 0, "incoming line with one flip");
+        clear_log();
+        first_response_exact(owner_of(2 + step), address, stored);
+        count_event(COUNT_CORRECTED);
+        check_record(1, {24'h0, address[13:6]}, step, word, 0, flip_syndrome(position), 0, "array read with one flip");
+        wait_cycles(200);
+        first_response_exact(owner_of(2 + step), address, line);
+        check_counts("one flip, then the scrub");
+        clear_log();
+      end
+
+      // A refill that arrives with one flip is stored as received, and its re-read queues a scrub
+      $display("BENCH errors: refill with a flipped segment");
+      address = line_address(94, 5);
+      line = memory_line(address);
+      stored = flip_line_bit(line, 2, 40);
+      refill_line_flips.push_back(line ^ stored);
+      first_response_exact(CORE_WEST, address, stored);
+      count_event(COUNT_CORRECTED, 2);
+      check_record(4, address[31:0], 2, 0, -1, column(40), 0, "refill with one flip");
+      wait_cycles(200);
+      first_response_exact(CORE_WEST, address, line);
+      check_counts("refill with one flip, then the scrub");
+      clear_log();
+
+      // With scrubbing off the flip stays
+      $display("BENCH errors: scrubbing disabled");
+      write_register(REG_CONTROL, 32'h2);
+      address = lines_used[6];
+      stored = flip_line_bit(new_line_value(address), 1, 100);
+      void'(issue_writeback(owner_of(6), address, stored));
+      wait_idle("writeback with scrubbing off", 2000);
+      for (int round = 0; round < 2; round++) begin
+        first_response_exact(owner_of(6), address, stored);
+      end
+      count_event(COUNT_CORRECTED, 3);
+      check_counts("flip without scrubbing");
+      write_register(REG_CONTROL, 32'h3);
+      clear_log();
+
+      // A double flip is stored, sent as stored and never scrubbed
+      $display("BENCH errors: uncorrectable stored segment");
+      address = lines_used[7];
+      stored = flip_line_bit(flip_line_bit(new_line_value(address), 2, 10), 2, 11);
+      void'(issue_writeback(owner_of(7), address, stored));
+      wait_idle("writeback with two flips", 2000);
+      count_event(COUNT_UNCORRECTED);
+      check_record(4, address[31:0], 2, 0, -1, column(10) ^ column(11), 0, "incoming line with two flips");
+      clear_log();
+      first_response_exact(owner_of(7), address, stored);
+      first_response_exact(owner_of(7), address, stored);
+      count_event(COUNT_UNCORRECTED, 2);
+      check_counts("two flips");
+      clear_log();
+
+      // A writeback to a line whose scrub is under way cancels the scrub, at any point of it
+      $display("BENCH errors: scrub racing a writeback");
+      for (int offset = 0; offset < 24; offset += 2) begin
+        address = line_address(100 + offset, 3);
+        read_and_wait(owner_of(offset), address, "scrub race fill");
+        stored = flip_line_bit(new_line_value(address), 0, 3);
+        void'(issue_writeback(owner_of(offset), address, stored));
+        wait_idle("scrub race flipped line", 2000);
+        line = new_line_value(address);
+        void'(issue_read(CORE_NORTH, address));
+        void'(issue_writeback(owner_of(offset), address, line, cycle + offset));
+        wait_idle("scrub race", 2000);
+        wait_cycles(40);
+        first_response_exact(owner_of(offset), address, line);
+      end
+      clear_log();
+
+      // A refill with the poison bit retires its miss with a poisoned response
+      $display("BENCH errors: poisoned refill");
+      flips = '0;
+      flips[HEAD_POISON_BIT] = 1;
+      flips[CHECK_BASE +: 8] = encode_word(64'(1) << HEAD_POISON_BIT);
+      refill_head_flips.push_back(flips);
+      address = line_address(93, 5);
+      dropped = issue_read(CORE_SOUTH, address);
+      dropped.poison = POISON_ALWAYS;
+      wait_idle("poisoned refill", 2000);
+      read_and_wait(CORE_SOUTH, address, "line after a poisoned refill");
+      clear_log();
+
+      // Packets of a type that does not belong on their VC are dropped whole and logged
+      $display("BENCH errors: packets of the wrong type at the local port");
+      wrong_type_packets();
+
+      // A miss whose refill never comes retires poisoned
+      $display("BENCH errors: miss timeout");
+      write_register(REG_MISS_TIMEOUT, 32'd300);
+      refill_hold = 1;
+      address = line_address(90, 5);
+      dropped = issue_read(CORE_NORTH, address);
+      dropped.poison = POISON_ALWAYS;
+      start = cycle;
+      while (reads_open() > 0 && cycle < start + 1000) wait_cycles(1);
+      if (reads_open() > 0) begin
+        fail("no poisoned response after the miss timeout");
+      end else if (cycle - start < 300) begin
+        fail($sformatf("miss retired after %0d cycles, before its timeout of 300", cycle - start));
+      end
+      $display("BENCH errors: poisoned response after %0d cycles", cycle - start);
+      count_event(COUNT_FATAL);
+      check_record(6, address[31:0], 0, 0, -1, 8'h0, 0, "miss timeout");
+      clear_log();
+      refill_hold = 0;
+      wait_idle("late refill", 2000);
+      read_and_wait(CORE_NORTH, address, "line after a timeout");
+
+      // With the timeout disabled the miss waits as long as its refill takes
+      $display("BENCH errors: miss timeout disabled");
+      write_register(REG_CONTROL, 32'h1);
+      refill_hold = 1;
+      address = line_address(92, 5);
+      dropped = issue_read(CORE_EAST, address);
+      wait_cycles(700);
+      if (!read_open(dropped)) fail("a miss retired with the timeout disabled");
+      refill_hold = 0;
+      wait_idle("miss with the timeout disabled", 2000);
+      write_register(REG_CONTROL, 32'h3);
+      check_counts("no timeout while disabled");
+
+      // A refill head with two flips is dropped, and its miss times out
+      $display("BENCH errors: refill head with two flips");
+      address = line_address(91, 5);
+      flips = '0;
+      flips[HEAD_SOURCE_LSB] = 1;
+      flips[HEAD_SOURCE_LSB + 1] = 1;
+      refill_head_flips.push_back(flips);
+      dropped = issue_read(CORE_WEST, address);
+      dropped.poison = POISON_ALWAYS;
+      wait_idle("refill head with two flips", 2000);
+      count_event(COUNT_FATAL, 2);
+      check_counts("dropped refill and its timeout");
+      check_record(5, address[31:0], 0, 0, -1, column(HEAD_SOURCE_LSB) ^ column(HEAD_SOURCE_LSB + 1), 4,
+        "refill head with two flips");
+      write_register(REG_MISS_TIMEOUT, 32'd4096);
+      read_and_wait(CORE_WEST, address, "line after a dropped refill");
+      clear_log();
+
+      // Read the log while another error arrives
+      $display("BENCH errors: log read while a second error arrives");
+      log_read_race();
+
+      // Parity errors stop one link until the main reset
+      $display("BENCH errors: link control and credit parity");
+      for (int fault = 0; fault < 8; fault++) begin
+        link_parity_fault(fault % LINKS, fault);
+      end
+      link_parity_all_ports();
+    endtask
+
+    // Send the tile a packet of each type that is not its own on each VC, each followed by a good read
+    task wrong_type_packets();
+      head_t head;
+      flit_t flits[$];
+      packet outgoing;
+      logic [2:0] kinds [6];
+      bit lanes [6];
+      int length;
+      kinds = '{TYPE_RESPONSE, TYPE_MEMORY_READ, 3'd6, TYPE_READ, TYPE_WRITEBACK, 3'd7};
+      lanes = '{1'b0, 1'b0, 1'b0, 1'b1, 1'b1, 1'b1};
+      for (int index = 0; index < 6; index++) begin
+        head.destination = tile_node;
+        head.source = CORE_WEST;
+        head.kind = kinds[index];
+        head.txn = 8'(200 + index);
+        head.address = line_address(20, 0);
+        head.class_of_service = 4'h0;
+        head.poison = 0;
+        flits.delete();
+        flits.push_back(encode_head(head));
+        length = (index % 2 == 0) ? 5 : 1;
+        for (int segment = 1; segment < length; segment++) begin
+          flits.push_back(encode_segment({$urandom, $urandom, $urandom, $urandom}));
+        end
+        outgoing = new();
+        outgoing.flits = flits;
+        outgoing.vc = lanes[index];
+        outgoing.port = PORT_WEST;
+        outgoing.ready_cycle = cycle;
+        send_queue[PORT_WEST][lanes[index]].push_back(outgoing);
+        wait_cycles(60);
+        count_event(COUNT_FATAL);
+        if (index == 0) begin
+          check_record(5, line_address(20, 0), 0, 0, -1, 8'h00, 4, "packet of the wrong type");
+        end
+        read_and_wait(CORE_WEST, line_address(20, 0), "read after a dropped packet");
+      end
+      check_counts("packets of the wrong type");
+      clear_log();
+    endtask
+
+    // Read a line and require exactly the given stored value
+    task first_response_exact(input node_t requester, input address_t address, input line_t line);
+      read_expectation expectation;
+      expectation = issue_read(requester, address);
+      expectation.exact = 1;
+      expectation.exact_line = line;
+      wait_idle("exact read", 2000);
+    endtask
+
+    // Freeze a record, then read it repeatedly while more errors arrive
+    task log_read_race();
+      flit_t flips;
+      logic [31:0] status [3];
+      logic [31:0] address [3];
+      logic [31:0] syndrome [3];
+      logic [31:0] counts;
+      logic [31:0] previous_counts;
+      read_expectation dropped;
+
+      flips = '0;
+      flips[HEAD_TXN_LSB + 1] = 1;
+      flips[HEAD_TXN_LSB + 2] = 1;
+      dropped = issue_read(CORE_EAST, line_address(20, 0), 0, flips);
+      wait_cycles(100);
+      expect_dropped(dropped.requester, dropped.txn);
+      count_event(COUNT_FATAL);
+
+      // Queue a second uncorrectable head every 40 cycles while the log is read
+      for (int index = 0; index < 6; index++) begin
+        flips = '0;
+        flips[HEAD_SOURCE_LSB + index] = 1;
+        flips[HEAD_TXN_LSB + index] = 1;
+        dropped = issue_read(cores[index % 4], line_address(21, 0), cycle + 40 * (index + 1), flips);
+        expect_dropped(dropped.requester, dropped.txn);
+        count_event(COUNT_FATAL);
+      end
+      previous_counts = 0;
+      for (int round = 0; round < 3; round++) begin
+        read_register(REG_ERROR_STATUS, status[round]);
+        read_register(REG_ERROR_ADDRESS, address[round]);
+        read_register(REG_ERROR_SYNDROME, syndrome[round]);
+        read_register(REG_ERROR_COUNTS, counts);
+        if (counts[31:24] < previous_counts[31:24]) fail("fatal count went down while the log was read");
+        previous_counts = counts;
+        if (status[round] !== status[0] || address[round] !== address[0] || syndrome[round] !== syndrome[0]) begin
+          fail("frozen record changed while new errors arrived");
+        end
+      end
+      wait_idle("log read race", 2000);
+      check_record(5, line_address(20, 0), 0, 0, -1, column(HEAD_TXN_LSB + 1) ^ column(HEAD_TXN_LSB + 2), 4,
+        "record kept through later errors");
+      check_counts("errors counted while the log was read");
+
+      // A record that fills between the status read and the others
+      clear_log();
+      flips = '0;
+      flips[HEAD_TXN_LSB + 4] = 1;
+      flips[HEAD_TXN_LSB + 6] = 1;
+      read_register(REG_ERROR_STATUS, status[0]);
+      if (status[0][0] !== 1'b0) fail("record valid right after a clear");
+      dropped = issue_read(CORE_SOUTH, line_address(22, 0), 0, flips);
+      expect_dropped(dropped.requester, dropped.txn);
+      count_event(COUNT_FATAL);
+      wait_cycles(60);
+      read_register(REG_ERROR_ADDRESS, address[0]);
+      read_register(REG_ERROR_SYNDROME, syndrome[0]);
+      read_register(REG_ERROR_STATUS, status[1]);
+      if (status[1][0] !== 1'b1 || address[0] !== line_address(22, 0) ||
+          syndrome[0][7:0] !== (column(HEAD_TXN_LSB + 4) ^ column(HEAD_TXN_LSB + 6))) begin
+        fail($sformatf("record filled during a log read reads %08h %08h %08h", status[1], address[0], syndrome[0]));
+      end
+      check_counts("record filled during a read");
+      clear_log();
+    endtask
+
+    // One parity fault on one port, where faults 0 to 4 flip a control bit and 5 to 7 a credit bit or its parity
+    task link_parity_fault(input int port, input int fault);
+      int no_delay[LINKS];
+      $display("BENCH errors: parity fault %0d on %s", fault, port_name(port));
+      if (fault < 5) begin
+        control_fault[port] = 5'(1 << fault);
+      end else begin
+        credit_fault[port] = fault - 4;
+      end
+      wait_cycles(2);
+      link_dead[port] = 1;
+      link_dead_cycle[port] = cycle + 3;
+      wait_cycles(20);
+      count_event(COUNT_FATAL);
+      expect_register(REG_LINK_STATUS, 32'(1 << port), "stopped port");
+      check_record(7, 32'h0, 0, 0, -1, 8'h0, port, "link parity error");
+      check_counts("link parity error");
+
+      // Traffic between two other ports keeps moving
+      if (port == PORT_NORTH || port == PORT_SOUTH) begin
+        void'(issue_pass(make_node(0, 4), make_node(7, 4), 1'b0, 3));
+      end else begin
+        void'(issue_pass(make_node(3, 0), make_node(3, 7), 1'b1, 3));
+      end
+      wait_idle("traffic beside a stopped port", 1000);
+
+      for (int lane = 0; lane < LINKS; lane++) no_delay[lane] = 0;
+      main_reset(32, no_delay);
+      link_dead[port] = 0;
+      wait_for_sweep();
+      for (int kind = 0; kind < 4; kind++) expected_counts[kind] = 0;
+      expect_register(REG_LINK_STATUS, 32'h0, "link restarted by the main reset");
+      configure_memory_map();
+      read_and_wait(port == PORT_WEST ? CORE_EAST : CORE_WEST, line_address(30 + fault, 1), "read after a link restart");
+      void'(issue_pass(make_node(0, 4), make_node(7, 4), 1'b0, 3));
+      void'(issue_pass(make_node(7, 4), make_node(0, 4), 1'b1, 3));
+      void'(issue_pass(make_node(3, 0), make_node(3, 7), 1'b0, 3));
+      void'(issue_pass(make_node(3, 7), make_node(3, 0), 1'b1, 3));
+      wait_idle("all links after restart", 1000);
+    endtask
+
+    // Parity errors on all four ports in one cycle are all counted, and the lowest port is recorded
+    task link_parity_all_ports();
+      int no_delay[LINKS];
+      $display("BENCH errors: parity faults on every port in one cycle");
+      for (int port = 0; port < LINKS; port++) begin
+        control_fault[port] = 5'b00100;
+      end
+      wait_cycles(2);
+      for (int port = 0; port < LINKS; port++) begin
+        link_dead[port] = 1;
+        link_dead_cycle[port] = cycle + 3;
+      end
+      wait_cycles(20);
+      count_event(COUNT_FATAL, 4);
+      expect_register(REG_LINK_STATUS, 32'hF, "all ports stopped");
+      check_record(7, 32'h0, 0, 0, -1, 8'h0, PORT_NORTH, "four parity errors in one cycle");
+      check_counts("four parity errors in one cycle");
+      for (int port = 0; port < LINKS; port++) no_delay[port] = 0;
+      main_reset(32, no_delay);
+      for (int port = 0; port < LINKS; port++) link_dead[port] = 0;
+      wait_for_sweep();
+      expect_register(REG_LINK_STATUS, 32'h0, "links restarted");
+      check_counts_after_reset();
+    endtask
+
+    task check_counts_after_reset();
+      for (int kind = 0; kind < 4; kind++) expected_counts[kind] = 0;
+      check_counts("counts after the main reset");
+      expect_no_record("record after the main reset");
+    endtask
+
+    // ------------------------------------------------------------------
+    // Resets
+
+    task test_resets();
+      watchdog_cycles = cycle + 120000;
+      configure_memory_map();
+
+      $display("BENCH resets: main reset in mid-traffic");
+      reset_in_traffic();
+
+      $display("BENCH resets: neighbours released a cycle apart");
+      reset_with_skew();
+
+      $display("BENCH resets: links ignore flits during reset");
+      reset_with_junk();
+
+      $display("BENCH resets: register port ignores a request during its reset");
+      request_in_port_reset();
+
+      $display("BENCH resets: register-port reset swept around a write");
+      sweep_port_reset();
+
+      $display("BENCH resets: main reset swept around a register access");
+      sweep_main_reset();
+    endtask
+
+    // Start traffic of every kind that a reset can cut
+    task start_mixed_traffic(input int count);
+      address_t address;
+      for (int index = 0; index < count; index++) begin
+        address = line_address(100 + index % 16, index % 5);
+        case (index % 4)
+          0: void'(issue_read(cores[index % 6], address, cycle + index));
+          1: void'(issue_writeback(owner_of(index % 5 + 100 * (index % 16)), address, new_line_value(address), cycle + index));
+          2: void'(issue_pass(make_node(0, 4), make_node(7, 4), 1'(index / 4), 5, cycle + index));
+          default: void'(issue_read(cores[index % 4], line_address(150 + index, 2), cycle + index));
+        endcase
+      end
+    endtask
+
+    // Read every line that traffic may have touched and require the memory's value or a later one
+    task check_after_reset(input string step);
+      configure_memory_map();
+      for (int index = 0; index < 16; index++) begin
+        for (int tag = 0; tag < 5; tag++) begin
+          void'(issue_read(owner_of(tag + 100 * index), line_address(100 + index, tag)));
+        end
+      end
+      wait_idle(step, 5000);
+    endtask
+
+    task reset_in_traffic();
+      int no_delay[LINKS];
+      for (int port = 0; port < LINKS; port++) no_delay[port] = 0;
+      for (int round = 0; round < 3; round++) begin
+        start_mixed_traffic(40);
+        wait_cycles(30 + 37 * round);
+        main_reset(32 + 10 * round, no_delay);
+        wait_for_sweep();
+        check_counts_after_reset();
+        check_after_reset("reads after a reset in traffic");
+      end
+    endtask
+
+    // Release the tile and its neighbours a cycle apart with requests waiting at every neighbour
+    task reset_with_skew();
+      int delays[LINKS];
+      read_expectation miss;
+      longint miss_path;
+      for (int round = 0; round < 2; round++) begin
+        for (int port = 0; port < LINKS; port++) delays[port] = (port + round) % 2;
+        @(tick);
+        main_reset_n = 0;
+        neighbour_reset_n = '0;
+        wait_cycles(4);
+        forget_traffic();
+        wait_cycles(28);
+        for (int index = 0; index < 8; index++) begin
+          void'(issue_read(cores[index % 4], line_address(120 + index, 7)));
+          void'(issue_pass(make_node(0, 4), make_node(7, 4), 1'(index), 2));
+          void'(issue_pass(make_node(3, 7), make_node(3, 0), 1'(index), 2));
+        end
+
+        // Release one set of neighbours a cycle before the tile in the first round, after it in the second
+        if (round == 0) begin
+          for (int port = 0; port < LINKS; port++) if (delays[port] == 1) neighbour_reset_n[port] = 1;
+          @(tick);
+          main_reset_n = 1;
+          for (int port = 0; port < LINKS; port++) neighbour_reset_n[port] = 1;
+        end else begin
+          main_reset_n = 1;
+          for (int port = 0; port < LINKS; port++) if (delays[port] == 0) neighbour_reset_n[port] = 1;
+          @(tick);
+          neighbour_reset_n = '1;
+        end
+        wait_for_sweep();
+        configure_memory_map();
+        wait_idle("requests across a skewed release", 5000);
+      end
+
+      // Measure the miss path on an idle tile, from the request head to the memory read on the link
+      miss = issue_read(CORE_EAST, line_address(131, 7));
+      wait_idle("miss path", 3000);
+      miss_path = last_memory_read_cycle - miss.request.sent_cycle[0];
+
+      // A neighbour that starts four cycles early puts a flit on the link in the tile's first cycle out of reset
+      @(tick);
+      main_reset_n = 0;
+      neighbour_reset_n = '0;
+      wait_cycles(4);
+      forget_traffic();
+      wait_cycles(28);
+      void'(issue_pass(make_node(0, 4), make_node(7, 4), 1'b0, 1));
+      void'(issue_read(CORE_WEST, line_address(130, 7)));
+      neighbour_reset_n[PORT_WEST] = 1;
+      wait_cycles(4);
+      main_reset_n = 1;
+      neighbour_reset_n = '1;
+      wait_cycles(4);
+      if (send_queue[PORT_WEST][0].size() != 0) fail("west neighbour did not send in the tile's first cycle");
+      wait_for_sweep();
+      configure_memory_map();
+      wait_idle("flits in the first cycle after reset", 3000);
+
+      // The read waited at the network interface for the sweep. The tile leaves reset two cycles after the pin,
+      // in the cycle in which it took the flit above, so the read issues 2 + 256 cycles after the pin rose and
+      // its memory read follows after the miss path less the 3 cycles that the router takes.
+      $display("BENCH resets: read waiting at release sent its memory read %0d cycles after rst_n rose",
+        last_memory_read_cycle - tile_release_cycle);
+      if (last_memory_read_cycle != tile_release_cycle + 2 + SETS + miss_path - 3) begin
+        fail($sformatf("read waiting at reset release issued %0d cycles after the tile left reset, the sweep takes %0d",
+          last_memory_read_cycle - tile_release_cycle - 2 - (miss_path - 3), SETS));
+      end
+    endtask
+
+    // Drive junk flits into every input while the tile is in reset
+    task reset_with_junk();
+      @(tick);
+      main_reset_n = 0;
+      neighbour_reset_n = '0;
+      wait_cycles(4);
+      forget_traffic();
+      push_junk[0] = 1;
+      push_junk[1] = 1;
+      push_junk[2] = 1;
+      push_junk[3] = 1;
+      wait_cycles(28);
+      push_junk[0] = 0;
+      push_junk[1] = 0;
+      push_junk[2] = 0;
+      push_junk[3] = 0;
+      @(tick);
+      main_reset_n = 1;
+      neighbour_reset_n = '1;
+      wait_for_sweep();
+      configure_memory_map();
+      read_and_wait(CORE_EAST, line_address(131, 7), "read after junk in reset");
+      for (int index = 0; index < 6; index++) begin
+        void'(issue_pass(make_node(0, 4), make_node(7, 4), 1'(index), 4));
+        void'(issue_pass(make_node(7, 4), make_node(0, 4), 1'(index), 4));
+        void'(issue_pass(make_node(3, 0), make_node(3, 7), 1'(index), 4));
+        void'(issue_pass(make_node(3, 7), make_node(3, 0), 1'(index), 4));
+      end
+      wait_idle("full buffers after junk in reset", 2000);
+    endtask
+
+    // Hold a write request on the port only while cfg_rst_n is low, which must write nothing
+    task request_in_port_reset();
+      @(register_tick);
+      port_reset_n = 0;
+      wait_register_cycles(3);
+      forced_address = REG_MISS_TIMEOUT;
+      forced_data = 32'h0000_1234;
+      forced_request = 1;
+      wait_register_cycles(6);
+      forced_request = 0;
+      wait_register_cycles(2);
+      port_reset_n = 1;
+      expect_register(REG_MISS_TIMEOUT, 32'd4096, "request held during the register-port reset");
+    endtask
+
+    task wait_register_cycles(input int count);
+      repeat (count) @(register_tick);
+    endtask
+
+    // Cut a register write with cfg_rst_n at each 1 ns offset, then access at once
+    task sweep_port_reset();
+      logic [31:0] data;
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      bit completed;
+      int outcome [2];
+      outcome[0] = 0;
+      outcome[1] = 0;
+      for (int offset = 0; offset < 90; offset++) begin
+        old_value = 32'(1000 + offset);
+        new_value = 32'(5000 + offset);
+        write_register(REG_MISS_TIMEOUT, old_value);
+        @(register_tick);
+        fork
+          register_access(1, REG_MISS_TIMEOUT, new_value, data, completed);
+          begin
+            #(real'(offset));
+            port_reset_n = 0;
+            #30.0;
+            port_reset_n = 1;
+          end
+        join
+
+        // Access in the first register-clock cycle after the reset ends
+        read_register(REG_MISS_TIMEOUT, data);
+        if (data === old_value) begin
+          outcome[0]++;
+          if (completed) fail($sformatf("write acknowledged before cfg_rst_n at %0d ns was lost", offset));
+        end else if (data === new_value) begin
+          outcome[1]++;
+        end else begin
+          fail($sformatf("write cut by cfg_rst_n at %0d ns left %08h, neither %08h nor %08h", offset, data, old_value,
+            new_value));
+        end
+        if (offset % 10 == 0) begin
+          expect_register(REG_MEMORY_SELECT, 32'd14, "register beside a cut write");
+          expect_register(REG_CONTROL, 32'd3, "control beside a cut write");
+        end
+      end
+      $display("BENCH resets: cut writes kept the old value %0d times and the new %0d times", outcome[0], outcome[1]);
+      if (outcome[0] == 0 || outcome[1] == 0) fail("the register-port reset sweep did not reach both outcomes");
+      write_register(REG_MISS_TIMEOUT, 32'd4096);
+    endtask
+
+    // Assert rst_n at each 1 ns offset from the start of a write, and check the outcome the held request gives
+    task sweep_main_reset();
+      logic [31:0] data;
+      logic [31:0] written;
+      bit completed;
+      bit held_at_release;
+      bit ambiguous;
+      int outcome [2];
+      outcome[0] = 0;
+      outcome[1] = 0;
+      for (int offset = 0; offset < 90; offset++) begin
+        written = 32'(20 + offset % 20);
+        @(register_tick);
+        held_at_release = 0;
+        ambiguous = 0;
+        fork
+          register_access(1, REG_MEMORY_SELECT, written, data, completed);
+          begin
+            #(real'(offset));
+            main_reset_n = 0;
+            neighbour_reset_n = '0;
+            #40.0;
+            @(tick);
+            main_reset_n = 1;
+            neighbour_reset_n = '1;
+
+            // The main domain leaves reset two edges later and sees the request two edges after that
+            held_at_release = request_level;
+            for (int edge_count = 0; edge_count < 6; edge_count++) begin
+              @(tick);
+              if (request_level !== held_at_release) ambiguous = 1;
+            end
+          end
+        join
+        if (!completed) fail($sformatf("register write with rst_n at %0d ns did not complete", offset));
+        wait_cycles(20);
+        forget_traffic();
+        read_register(REG_MEMORY_SELECT, data);
+        if (data === written) begin
+          outcome[1]++;
+          if (!held_at_release && !ambiguous) begin
+            fail($sformatf("write seen after a main reset at %0d ns although the request had dropped", offset));
+          end
+        end else if (data === 32'd14) begin
+          outcome[0]++;
+          if (held_at_release && !ambiguous) begin
+            fail($sformatf("write held through a main reset at %0d ns was not carried out after it", offset));
+          end
+        end else begin
+          fail($sformatf("register after a main reset at %0d ns reads %08h", offset, data));
+        end
+        if (offset % 10 == 0) check_counts_after_reset();
+      end
+      $display("BENCH resets: main reset left the reset value %0d times and the write %0d times", outcome[0], outcome[1]);
+      if (outcome[0] == 0 || outcome[1] == 0) fail("the main reset sweep did not reach both outcomes");
+      wait_for_sweep();
+      configure_memory_map();
+      read_and_wait(CORE_WEST, line_address(140, 3), "read after the reset sweep");
+    endtask
+
+    // ------------------------------------------------------------------
+    // Random traffic
+
+    task test_random();
+      localparam int OPERATIONS = 1500;
+      address_t pool[$];
+      node_t writers[$];
+      int choice;
+      int index;
+      int sets_used [int];
+
+      watchdog_cycles = cycle + 120000;
+      configure_memory_map();
+
+      // Vary each neighbour and the memory latency
+      for (int port = 0; port < LINKS; port++) begin
+        drain_stall_percent[port] = $urandom_range(40, 0);
+        send_gap_percent[port] = $urandom_range(40, 0);
+        credit_use_delay[port] = $urandom_range(3, 1);
+        drain_both[port] = 1'($urandom);
+      end
+      refill_delay_min = 5;
+      refill_delay_max = $urandom_range(150, 20);
+
+      // Crowd four sets beyond their ways, and spread the rest
+      for (int set = 0; set < 4; set++) begin
+        for (int tag = 0; tag < 12; tag++) begin
+          pool.push_back(line_address(200 + set * 13, tag + 20 * set));
+        end
+      end
+      for (int line = 0; line < 64; line++) begin
+        pool.push_back(line_address($urandom_range(SETS - 1, 0), 500 + line));
+      end
+      foreach (pool[slot]) begin
+        writers.push_back(cores[$urandom_range(cores.size() - 1, 0)]);
+        sets_used[set_of(pool[slot])] = 1;
+      end
+      $display("BENCH random: %0d lines in %0d sets, %0d operations", pool.size(), sets_used.size(), OPERATIONS);
+
+      for (int operation = 0; operation < OPERATIONS; operation++) begin
+        index = $urandom_range(pool.size() - 1, 0);
+        choice = $urandom_range(99, 0);
+        if (choice < 55) begin
+          void'(issue_read(cores[$urandom_range(cores.size() - 1, 0)], pool[index]));
+        end else if (choice < 60) begin
+          void'(issue_read(writers[index], pool[index]));
+        end else if (choice < 85) begin
+          void'(issue_writeback(writers[index], pool[index], new_line_value(pool[index])));
+        end else begin
+          random_pass();
+        end
+        if (operation % 8 == 7) wait_cycles($urandom_range(40, 5));
+      end
+      wait_idle("random traffic", 40000);
+
+      // Read every line back from its writer, who must see its last write
+      $display("BENCH random: reading every line back");
+      foreach (pool[slot]) begin
+        void'(issue_read(writers[slot], pool[slot]));
+      end
+      wait_idle("random read back", 20000);
+
+      // Miss once in every set, and read each line back
+      $display("BENCH random: one line in every set");
+      for (int set = 0; set < SETS; set++) begin
+        void'(issue_read(cores[set % cores.size()], line_address(set, 900 + set % 7)));
+        if (set % 16 == 15) wait_cycles(40);
+      end
+      wait_idle("every set", 20000);
+      for (int set = 0; set < SETS; set += 5) begin
+        void'(issue_read(cores[(set + 1) % cores.size()], line_address(set, 900 + set % 7)));
+      end
+      wait_idle("every set read back", 20000);
+    endtask
+
+    // A pass-through packet on a random legal turn
+    task random_pass();
+      node_t source;
+      node_t destination;
+      int tx;
+      int ty;
+      tx = int'(tile_node[3:0]);
+      ty = int'(tile_node[7:4]);
+      do begin
+        case ($urandom_range(5, 0))
+          0: begin source = make_node($urandom_range(tx - 1, 0), ty); destination = make_node($urandom_range(7, tx), $urandom_range(7, 0)); end
+          1: begin source = make_node($urandom_range(7, tx + 1), ty); destination = make_node($urandom_range(tx, 0), $urandom_range(7, 0)); end
+          2: begin source = make_node($urandom_range(7, 0), $urandom_range(ty - 1, 0)); destination = make_node(tx, $urandom_range(7, ty + 1)); end
+          3: begin source = make_node($urandom_range(7, 0), $urandom_range(7, ty + 1)); destination = make_node(tx, $urandom_range(ty - 1, 0)); end
+          4: begin source = make_node($urandom_range(tx - 1, 0), ty); destination = make_node(tx, $urandom_range(7, 0)); end
+          default: begin source = make_node($urandom_range(7, tx + 1), ty); destination = make_node(tx, $urandom_range(7, 0)); end
+        endcase
+      end while (destination == tile_node || arrival_port(source, destination) == PORT_NONE);
+      void'(issue_pass(source, destination, 1'($urandom), $urandom_range(5, 1)));
+    endtask
+  endclass
+
+endpackage

@@ -1,0 +1,80 @@
+// Memory controllers on the mesh
+
+module memory_controllers
+  import llc_pkg::*;
+  import llc_reference::*;
+  import bench_env::*;
+  import bench_scoreboard::*;
+(
+  input logic clk
+);
+
+  initial begin
+    memory_waiting.delete();
+    memory_last_ready = 0;
+  end
+
+  // Build the refill of one memory read and queue it toward the tile
+  function automatic void send_refill(input memory_request request);
+    head_t head;
+    flit_t flits[$];
+    line_t line;
+    packet outgoing;
+
+    head.destination = tile_node;
+    head.source = request.controller;
+    head.kind = TYPE_REFILL;
+    head.txn = request.txn;
+    head.address = request.address;
+    head.class_of_service = 4'h0;
+    head.poison = 0;
+    flits.push_back(encode_head(head));
+    if (refill_head_flips.size() > 0) begin
+      flits[0] ^= refill_head_flips.pop_front();
+    end
+    line = request.line;
+    if (refill_line_flips.size() > 0) begin
+      line ^= refill_line_flips.pop_front();
+    end
+    for (int segment = 0; segment < SEGMENTS; segment++) begin
+      flits.push_back(line_segment(line, segment));
+    end
+
+    outgoing = new();
+    outgoing.flits = flits;
+    outgoing.vc = 1;
+    outgoing.ready_cycle = cycle;
+    outgoing.port = arrival_port(request.controller, tile_node);
+    if (outgoing.port == PORT_NONE || outgoing.port == PORT_LOCAL) begin
+      fail($sformatf("memory controller %02h cannot reach the tile", request.controller));
+      return;
+    end
+    send_queue[outgoing.port][1].push_back(outgoing);
+    note($sformatf("refill of %h from %02h queued on %s", request.address, request.controller,
+      port_name(outgoing.port)));
+  endfunction
+
+  always @(negedge clk) begin
+    memory_request request;
+    longint ready;
+
+    // Take new requests in arrival order
+    while (memory_inbox.size() > 0) begin
+      request = memory_inbox.pop_front();
+      if (!request.write) begin
+        ready = cycle + longint'($urandom_range(refill_delay_max, refill_delay_min));
+        if (ready > memory_last_ready) begin
+          memory_last_ready = ready;
+        end
+        request.cycle = memory_last_ready;
+        memory_waiting.push_back(request);
+      end
+    end
+
+    // Serve reads in the order they arrived
+    while (!refill_hold && memory_waiting.size() > 0 && memory_waiting[0].cycle <= cycle) begin
+      send_refill(memory_waiting.pop_front());
+    end
+  end
+
+endmodule
