@@ -1,12 +1,12 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and who had only the requirements and the plan. They worked concrete cases
-through it and reported only faults that they could show. Rows 1 to 18 are
-their findings, and the rows after them were found while the specification
-was written. Bench runs are named by their ``+test`` value. Flow runs are
-named by the stage at which they are checked.
+The plan was reviewed before design work by reviewers who had no part in it and
+who had only the requirements and the plan. They worked concrete cases through
+it and reported only faults that they could show. Rows 1 to 18 are their
+findings, rows 19 to 27 were found while the specification was written, and
+rows 28 to 34 when the RTL was compared with it. Bench runs are named by their
+``+test`` value. Flow runs are named by the stage at which they are checked.
 
 .. list-table::
    :header-rows: 1
@@ -124,9 +124,11 @@ named by the stage at which they are checked.
        the main domain write 0 to address 0.
      - medium
      - ``cfg_ack`` is withheld through the main reset synchronized into
-       ``cfg_clk``, and ``cfg_rst_n`` resets only the handshake. Four-phase
-       handshake with ``cfg_rdata`` valid while ``cfg_ack`` is high, and log
-       records frozen until cleared.
+       ``cfg_clk``, a waiting request is withdrawn and offered again after
+       the reset, and the main domain leaves reset waiting for the request to
+       fall. ``cfg_rst_n`` resets only the handshake. Four-phase handshake
+       with ``cfg_rdata`` valid while ``cfg_ack`` is high, and log records
+       frozen until cleared.
      - ``resets`` (each reset swept in 1 ns steps around an access),
        ``registers`` (a log read while a second error arrives)
    * - 12
@@ -197,9 +199,11 @@ named by the stage at which they are checked.
        ways 0 to 3 in one row, the row's 512-bit read chain and 512-bit write
        bus need 1,024 of them (78%) before any power strap.
      - high
-     - The north row holds macro 2w of every way (segments 0 and 1) and the
-       south row macro 2w + 1, each beside its own check strip. A row then
-       carries 256 bits each way, about 530 tracks (40%).
+     - Accepted, and applied in the specification's floorplan. The north
+       row holds macro 2w of every way (segments 0 and 1) and the south row
+       macro 2w + 1, each beside its own check strip. A row then carries 256
+       bits each way, about 530 tracks (40%). Both track counts are estimates
+       from the bus widths.
      - trial placement (global-route overflow over the rows)
    * - 21
      - The tag macros at the band's ends block M1 to M4 over 84 of its 87 um,
@@ -215,16 +219,21 @@ named by the stage at which they are checked.
        read hit per 5.5 cycles at best, 6.25 on two alternating links,
        against the required 5.
      - medium
-     - None in the design. The specification states that a depth of at least
-       4 is needed for the hit rate, and the depth is chosen with that
-       cost.
-     - ``workload`` at the chosen depth
+     - ``BUFFER_DEPTH`` is 4, the depth nearest 50,000 cells that meets the
+       hit rate, set from the first synthesis. At depth 4 the workload run
+       measures 5.0 cycles per read hit, and 8.3 with every response on one
+       link.
+     - ``workload``, ``link_rate``
    * - 23
      - The plan said that an access cut off by ``cfg_rst_n`` writes nothing.
        Once the request has crossed into the main domain, the write happens.
      - low
-     - The specification states the outcome. The access completes with its
-       own address and data, or not at all.
+     - The specification states the outcome. An access whose request has
+       reached the main domain completes there with its own address and
+       data, one cut off before its request left the port writes nothing,
+       and nothing else is ever written. After ``cfg_rst_n`` the port takes
+       a request only when it has seen the main domain's acknowledge low for
+       8 ``cfg_clk`` cycles in a row.
      - ``resets`` (``cfg_rst_n`` swept around a write, the register reads
        back the old or the new value)
    * - 24
@@ -242,7 +251,10 @@ named by the stage at which they are checked.
        set bit is looked up in the wrong set, and a false miss puts a second
        copy of the line in the cache.
      - low
-     - The corrected head drives the tag address in cycle 3.
+     - A head with zero syndromes drives the tag address from its raw bits in
+       cycle 3, and these are then correct. A head with an error is written
+       corrected into the eject FIFO and offered from there one cycle later,
+       which keeps the decoders off the address path.
      - ``errors`` (single flips of each head bit on reads and writebacks)
    * - 26
      - A lookup that finds an uncorrectable tag slot rewrites it as invalid.
@@ -250,10 +262,10 @@ named by the stage at which they are checked.
        returns the memory copy with valid check bits. The register map has
        no count or record kind for tag errors, so nothing shows the loss.
      - high
-     - Open. Tag errors need a count and a record, an uncorrectable slot
-       counted as fatal with its way and set. The 3-bit record kind is full,
-       so the register map must change, for example with a tag flag in
-       ``ERROR_STATUS`` bit 7.
+     - Fixed by tag error logging. A repair is counted as corrected, or as
+       uncorrected when a slot cannot be corrected, and recorded as kind 1
+       or 2 with the tag flag in ``ERROR_STATUS`` bit 7, ``{way, set}`` in
+       ``ERROR_ADDRESS`` and the 7-bit syndrome in ``ERROR_SYNDROME``.
      - ``errors`` (double flip in the tag slot of a dirty line, then a read
        of that line)
    * - 27
@@ -265,6 +277,81 @@ named by the stage at which they are checked.
        requests, and the fatal record shows the cause.
      - ``errors`` (double flip on a read head gives a kind 5 record and no
        response)
+   * - 28
+     - The specification dropped packets at the local port only by type. A
+       read head
+       without its tail bit took the next packet's flits as its own, and a
+       writeback or refill head with its tail bit left the collection of its
+       line waiting for segments that never came, with VC0 or VC1 backed up
+       behind it.
+     - medium
+     - A head whose tail bit does not fit its type is dropped with its packet
+       and logged as kind 5. A head that arrives while a line is being
+       collected abandons the partial line, and a stray segment is
+       discarded.
+     - ``errors`` (packets of the wrong type, a read head without its tail, a
+       writeback head with it)
+   * - 29
+     - The read-miss table wrote the memory read head in the cycle in which
+       the injector took the send. That head was built from the miss
+       queue's entry multiplexer, the memory node lookup and both check-byte
+       encoders in one cycle, and ``send_ready`` waited on the end of the
+       packet being written.
+     - low
+     - The injector takes a send only when it is idle and writes the head
+       from its head register in the next cycle. The memory read of a clean
+       miss is on the link in cycle 9, not 8.
+     - ``latency`` (memory read of a clean miss)
+   * - 30
+     - The scrub queue holds four requests. A correctable read of a fifth line
+       while the queue was full lost its scrub without a trace, so software
+       could not tell that a line kept its error.
+     - low
+     - ``SCRUB_DROPS`` (0x15) counts the lost scrubs and is cleared with the
+       counts.
+     - ``errors`` (five correctable reads of distinct lines in a row)
+   * - 31
+     - A tag repair reports one way. A set with a double flip in the slot of
+       way 1 and a single flip in way 5 is repaired in one pass, way 1 is
+       counted and recorded, and the corrected error of way 5 leaves no
+       count.
+     - low
+     - None. The count is of repairs, and the uncorrectable slot, which can
+       lose a line, is the one reported. The interface specification states it.
+     - ``errors`` (two failing slots in one set)
+   * - 32
+     - A register write that the main domain carries out just before a main
+       reset, while its acknowledge is still crossing to ``cfg_clk``, is
+       withdrawn and offered again after the reset, so it is carried out
+       twice. One that is acknowledged just before the reset is undone by
+       it.
+     - low
+     - None in the design, since the reset restores every register. The
+       interface specification states that such an access is carried out
+       before the reset, after it or both and is acknowledged once, and the
+       integration notes have the configuration written after every main
+       reset.
+     - ``resets`` (main reset swept in 1 ns steps around an access)
+   * - 33
+     - A parity error on the east input in cycle e stops the east output from
+       cycle e + 1. A flit that won the switch toward east in cycle e is
+       discarded, and the rest of its packet and every later packet routed
+       east wait in their input buffers until the main reset.
+     - low
+     - None. The link is already lost, and only a main reset of the mesh
+       recovers it. The specification states the latencies and the
+       behaviour of the stopped port.
+     - ``errors`` (control and credit parity on each port with traffic
+       routed through it)
+   * - 34
+     - The specification said the tile returns at most one credit per link in
+       a cycle. Flits of both VCs that arrive in cycles r and r + 1 after a
+       reset are ejected during the quiet window, and both held credits leave
+       together in cycle r + 4.
+     - low
+     - None. The exception is stated, and a neighbour accepts both credit
+       bits in one cycle.
+     - ``resets`` (flits sent from cycle r)
 
 These were worked through while the specification was written and found
 sound: the pin count of each edge (at most 424 pins, which take 41 um of a

@@ -227,18 +227,28 @@ link, and the credits on both links, with no contention.
      - The tile's east output can grant a flit into the freed entry, which is
        on ``east_out_flit`` in cycle 8.
 
-The tile returns at most one credit per link in a cycle, and it accepts both
-credit bits high in one cycle. Both parities are checked in each cycle after
-reset. A parity error stops the port until the main reset. Its input takes no
-more flits and returns no more credits, and its output sends no more flits.
-``LINK_STATUS`` shows which port stopped.
+The tile accepts both credit bits high in one cycle. It returns at most one
+credit per link in a cycle, except after the quiet window below, when credits
+held through the window leave one per VC per cycle and both bits can be high
+together.
 
-While the tile is in reset, and for ``RESET_QUIET_CYCLES`` (4) cycles after,
-it drives ``d_out_valid``, ``d_out_vc``, ``d_out_head``, ``d_out_tail``,
-``d_out_parity``, ``d_out_credit`` and ``d_out_credit_parity`` low.
-``d_out_flit`` is not reset and holds no meaning until the first flit. The
-tile ignores its link inputs while it is in reset and takes flits from the
-first cycle after.
+Both parities are checked in each cycle after reset. A parity error stops the
+port until the main reset. For an error on the input pins of port p in cycle
+e, a flit in cycle e is still taken if ``vc``, ``head``, ``tail`` and
+``parity`` XOR to 1, and from cycle e + 1 the input takes no flit.
+``LINK_STATUS`` bit p is set from cycle e + 1. Output p sends no flit and no
+credit from cycle e + 2, so the credits of flits already buffered at port p
+are not returned. Packets that the tile would route out of port p wait in its
+buffers until the main reset.
+
+Cycle r, the first cycle after a main reset, begins at the second ``clk``
+edge at which ``rst_n`` is high. The tile ignores its link inputs while it is
+in reset and takes flits from cycle r. In reset and in cycles r to r + 3
+(``RESET_QUIET_CYCLES``) it drives ``d_out_valid``, ``d_out_vc``,
+``d_out_head``, ``d_out_tail``, ``d_out_parity``, ``d_out_credit`` and
+``d_out_credit_parity`` low. The first credit can leave in cycle r + 4 and the
+first flit in cycle r + 5. ``d_out_flit`` is not reset and holds no meaning
+until the first flit.
 
 Register port
 -------------
@@ -253,9 +263,19 @@ The register port uses a four-phase handshake on ``cfg_clk``.
 #. The tile drops ``cfg_ack``. You may raise the next request after that.
 
 The request and the acknowledge each cross a two-flop synchronizer, so a
-phase takes a few cycles of each clock. Do not rely on a cycle count. The tile
-withholds ``cfg_ack`` while the main domain is in reset. A request raised
-then is carried out once the main domain has left reset.
+phase takes a few cycles of each clock. Do not rely on a cycle count.
+``cfg_rdata`` is not reset and is unknown until the first access has been
+acknowledged.
+
+The main domain enters reset at the second ``clk`` edge at which ``rst_n`` is
+low. ``cfg_ack`` is low from the third ``cfg_clk`` edge after that, and stays
+low while the main domain is in reset. A request that is still waiting for its
+acknowledge then is withdrawn, and it is offered again, with the address and
+data that you still hold, once the main domain has left reset. A request
+raised during the reset waits until then. The main domain leaves reset
+waiting for the request to fall, so an access that was acknowledged before
+the reset is not carried out again while you hold ``cfg_req``. The outcome of
+an access that meets a reset is given in `Where requests meet`_.
 
 Register map
 ------------
@@ -360,13 +380,20 @@ below.
      -
      - 5:4
      - 0
-     - Segment of the first failing codeword (kinds 1 to 4).
+     - Segment of the first failing codeword (kinds 1 to 4, 0 in tag
+       records).
    * -
      -
      -
      - 6
      - 0
-     - Word of the first failing codeword (kinds 1 to 4).
+     - Word of the first failing codeword (kinds 1 to 5, 0 in tag records).
+   * -
+     -
+     -
+     - 7
+     - 0
+     - Tag flag. The record (kind 1 or 2) is a tag slot error.
    * -
      -
      -
@@ -385,13 +412,17 @@ below.
      - RO
      - 7:0
      - 0
-     - Syndrome of the first failing codeword (kinds 1 to 5).
+     - Syndrome of the first failing codeword (kinds 1 to 5), or the 7-bit
+       tag syndrome in bits 6:0 of a tag record. It is 0 for a malformed
+       packet whose head has no bit error.
    * -
      -
      -
      - 15:8
      - 0
-     - Port (kinds 5 and 7): 0 north, 1 south, 2 east, 3 west, 4 local.
+     - Port: 0 north, 1 south, 2 east, 3 west for kind 7, and always 4
+       (local) for kind 5, because the network interface cannot tell on
+       which link a packet arrived. 0 for other kinds.
    * - 0x14
      - ``ERROR_CLEAR``
      - WO
@@ -403,7 +434,16 @@ below.
      -
      - 1
      - 0
-     - Writing 1 clears the counts and ``LINK_STATUS`` bit 4.
+     - Writing 1 clears the counts, ``SCRUB_DROPS`` and ``LINK_STATUS``
+       bit 4.
+   * - 0x15
+     - ``SCRUB_DROPS``
+     - RO
+     - 7:0
+     - 0
+     - Scrub requests lost because the scrub queue was full, saturating at
+       255. A request for a way and set already in the queue is dropped
+       without a count.
    * - 0x18
      - ``LINK_STATUS``
      - RO
@@ -416,7 +456,8 @@ below.
      -
      - 4
      - 0
-     - A head with an error, corrected or not, has reached the local port.
+     - A head with an error, corrected or not, or a malformed packet has
+       reached the local port.
    * - 0x40 to 0x4F
      - ``CLASS_MASK``
      - reserved
@@ -439,10 +480,12 @@ below.
      - event
      - count
    * - 1
-     - correctable array read error
+     - correctable array read error, or a tag slot repair in which every
+       error is correctable (tag flag set)
      - corrected
    * - 2
-     - uncorrectable array read error
+     - uncorrectable array read error, or a tag slot repair with an
+       uncorrectable slot (tag flag set)
      - uncorrected
    * - 3
      - any error in a verify read (hard error)
@@ -451,8 +494,9 @@ below.
      - error in an incoming refill or writeback
      - corrected or uncorrected
    * - 5
-     - uncorrectable head, or a packet type that does not belong on its VC,
-       packet dropped
+     - uncorrectable head, or a malformed packet (a type that does not belong
+       on its VC, or a head whose tail bit does not fit its type), packet
+       dropped
      - fatal
    * - 6
      - miss timeout
@@ -463,7 +507,11 @@ below.
 
 A corrected head error is counted as corrected and sets ``LINK_STATUS`` bit
 4, but it makes no record. A link parity error is counted once, when its port
-stops.
+stops. A tag slot repair is one event, even when it rewrites several slots of
+a set. It names the lowest uncorrectable way, or the lowest failing way when
+every error is correctable. A kind 4 record does not say whether the line
+was a refill or a writeback. A refill with the poison bit set is not an event,
+but its segments are checked as an incoming line.
 
 Error log
 ---------
@@ -475,19 +523,21 @@ The first event after a reset or a clear of the record fills the record, and
 the record then stays frozen until you clear it with ``ERROR_CLEAR`` bit 0.
 Later events only count. When several events arrive in one cycle, the record
 takes the most severe. A link parity error comes first (the lowest port
-first), then an uncorrectable head, a miss timeout, an array read error and an
-incoming line error. While the record is not valid, ``ERROR_STATUS``,
-``ERROR_ADDRESS`` and ``ERROR_SYNDROME`` read 0.
+first), then an uncorrectable head or malformed packet, a miss timeout, a tag
+slot repair, an array read error and an incoming line error. While the record
+is not valid, ``ERROR_STATUS``, ``ERROR_ADDRESS`` and ``ERROR_SYNDROME`` read
+0.
 
 Resets
 ------
 
 ``rst_n`` and ``cfg_rst_n`` each pass through a two-flop synchronizer, so the
-tile enters and leaves each reset two cycles of its clock after the pin
-changes. Both clocks must run while a reset is held. Hold each reset low for
-at least three ``cfg_clk`` periods (30 ns), so that the register port also
-sees a main reset. No port accepts a transfer while the logic behind it is in
-reset.
+tile enters and leaves each reset at the second edge of its clock at which the
+pin has its new value. Both clocks must run while a reset is held. Hold
+``rst_n`` low for at least five ``cfg_clk`` periods (50 ns), so that the
+register port sees the main reset and withdraws a waiting request, and
+``cfg_rst_n`` low for at least one ``cfg_clk`` period. No port accepts a
+transfer while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -497,32 +547,34 @@ reset.
      - ``rst_n`` alone
      - ``cfg_rst_n`` alone
    * - links
-     - Outputs quiet during reset and for 4 cycles after. Inputs ignored
-       during reset and taken from the first cycle after. Buffers emptied,
-       credit counts back to ``BUFFER_DEPTH``, stopped links restarted.
+     - Outputs quiet during reset and in cycles r to r + 3. Inputs ignored
+       during reset and taken from cycle r. Buffers emptied, credit counts
+       back to ``BUFFER_DEPTH``, stopped links restarted.
      - No effect.
    * - local port
-     - For 256 cycles after the tile leaves reset the tag macros are swept.
-       Meanwhile the network interface holds up to ``EJECT_DEPTH`` VC0 flits
-       without returning their credits, and further requests wait in the
-       mesh. The first request is served after the sweep.
+     - In cycles r to r + 255 the tag macros are swept. Meanwhile the network
+       interface takes one writeback into its line buffer and returns that
+       packet's credits, holds up to ``EJECT_DEPTH`` further VC0 flits
+       without returning their credits, and leaves further requests waiting
+       in the mesh. The first request issues in cycle r + 256 at the
+       earliest.
      - No effect.
    * - register port
-     - ``cfg_ack`` withheld. An access in progress or raised during the reset
-       is carried out after the main domain leaves reset, with its held
-       address and data, and then acknowledged.
-     - ``cfg_ack`` low and ``cfg_req`` ignored during reset. After release the
-       port takes requests once the main domain's acknowledge has been low
-       for 8 ``cfg_clk`` cycles, so that the acknowledge of a cut-off access
-       is not taken for a new one. A cut-off access completes in the main
-       domain with its own address and data, or not at all.
+     - ``cfg_ack`` withheld, and a waiting request withdrawn and offered
+       again after the reset (see `Register port`_).
+     - ``cfg_ack`` low and ``cfg_req`` ignored during reset. The port leaves
+       reset at the second ``cfg_clk`` edge at which ``cfg_rst_n`` is high.
+       It then takes a request only after it has seen the main domain's
+       acknowledge low for 8 ``cfg_clk`` cycles in a row, so that the
+       acknowledge of a cut-off access is not taken for a new one.
    * - registers
-     - Back to their reset values, the record and counts cleared.
+     - Back to their reset values, the record, the counts and
+       ``SCRUB_DROPS`` cleared.
      - Keep their values.
 
-A write carried out before a main reset can be carried out again after it, if
-``cfg_req`` is still high when the main domain leaves reset. At power-up the
-outputs are defined from the third ``clk`` edge with ``rst_n`` low.
+At power-up the link outputs are defined from the third ``clk`` edge with
+``rst_n`` low, and ``cfg_ack`` from the third ``cfg_clk`` edge with
+``cfg_rst_n`` low.
 
 Where requests meet
 -------------------
@@ -548,7 +600,19 @@ Where requests meet
    * - A register write meets a hardware update of the same register.
      - Only ``ERROR_CLEAR`` meets hardware updates. An event in the cycle of
        a clear is applied after the clear, so it is counted and becomes the
-       new record.
+       new record. The same holds for a lost scrub and ``SCRUB_DROPS``, and
+       for a head error and ``LINK_STATUS`` bit 4.
+   * - A register access meets the start of a main reset.
+     - The access is carried out before the reset, after it, or both, and it
+       is acknowledged once. A write carried out only before the reset is
+       undone by it, like every other register value. An acknowledge that
+       rises within three ``cfg_clk`` cycles after the main domain enters
+       reset can belong to such an access.
+   * - A register access meets ``cfg_rst_n``.
+     - An access whose request has already reached the main domain is
+       carried out there with its own address and data, and one cut off
+       before its request left the port is not. Nothing else is written. A
+       write therefore leaves its register with the old or the new value.
    * - A log read meets a new error.
      - A frozen record does not change, so its three registers agree. Read
        ``ERROR_STATUS`` first, and if its valid bit was 0, read it again
@@ -589,6 +653,12 @@ Integration notes
   responses, and the memory controllers their memory reads and writebacks.
 * A requester must time out its own requests. A request whose head cannot be
   corrected is dropped and logged as fatal, and it gets no response.
+* Senders must keep the packet lengths. A read is a head with its tail bit,
+  and a writeback or refill is a head and four segments. A read head without
+  its tail bit, or a writeback or refill head with it, is dropped as
+  malformed and logged as fatal. A line that ends early is abandoned without
+  a record when the next head arrives, and segments beyond the fourth are
+  discarded.
 * All routers of the mesh must be built with the same ``BUFFER_DEPTH``, because
   each output counts its neighbour's entries from that value.
 * The main reset must be applied to the whole mesh, and each tile must leave

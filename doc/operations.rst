@@ -16,7 +16,7 @@ Unit interfaces
 
 Every port below is in the ``clk`` domain. Every flop that holds control state
 is reset synchronously by ``reset_n``. Line buffers, data registers and the
-tag macros have no reset.
+tag macros have no reset. ``scan_en`` is the test enable of the clock gates.
 
 The network interface and the tag pipeline meet on eight groups of signals:
 requests, refills, line buffer control, buffer loads, packet jobs, miss queue
@@ -33,6 +33,7 @@ net_interface
    (
      input  logic clk,
      input  logic reset_n,
+     input  logic scan_en,
      input  logic [3:0] node_x,
      input  logic [3:0] node_y,
 
@@ -113,6 +114,7 @@ net_interface
      // Head error events to the registers
      output logic head_error_valid,
      output logic head_error_fatal,
+     output logic head_error_word,
      output logic [31:0] head_error_address,
      output logic [7:0] head_error_syndrome
    );
@@ -333,10 +335,12 @@ The signals between the two units have the following meaning. A handshake
      - meaning
    * - ``request_*``
      - NI
-     - The oldest VC0 packet, with its head corrected. A read is offered from
-       the cycle its head is on the eject port, a writeback only once its four
-       segments are in the writeback line buffer. ``request_ready`` is the
-       issue of that request into the tag pipeline in the same cycle.
+     - The oldest VC0 packet. A read with a clean head is offered from the
+       cycle its head is on the eject port, a read whose head needed
+       correction one cycle later (see `Receive`_), and a writeback only once
+       its four segments are in the writeback line buffer.
+       ``request_ready`` is the issue of that request into the tag pipeline
+       in the same cycle.
    * - ``refill_*``
      - NI
      - A refill whose four segments are in the refill line buffer.
@@ -372,21 +376,27 @@ The signals between the two units have the following meaning. A handshake
      - TP
      - A miss queue entry that needs a head-only memory read
        (``send_poison`` low) or a poisoned response (``send_poison`` high).
-       ``send_ready`` is high in the cycle the injector writes that packet's
-       head.
+       ``send_ready`` is high in the cycle in which the injector takes the
+       send, which is one cycle before it writes that packet's head.
    * - ``head_error_*``
      - NI
-     - One-cycle event for a corrected head (``head_error_fatal`` low) or a
-       dropped one (high), with LA[31:0] and the syndrome of the first failing
-       word. The NI cannot tell which link the packet came in on, so the port
-       field of the record is ``PORT_LOCAL``.
+     - One-cycle event in the cycle after a head reaches the eject port, for
+       a corrected head (``head_error_fatal`` low) or a dropped one (high).
+       It carries LA[31:0], the word of the first failing codeword
+       (``head_error_word``, 0 when word 0 fails) and its syndrome, which is
+       0 for a malformed head without a bit error. The NI cannot tell which
+       link the packet came in on, so the port field of the record is
+       ``PORT_LOCAL`` (4).
    * - ``timeout_*``
      - TP
      - One-cycle event when a miss retires, with LA[31:0].
    * - ``tag_error_*``
      - TP
-     - One-cycle event in the stage 2 of a repair, for the lowest failing way
-       of the set, high ``tag_error_fatal`` for an uncorrectable slot.
+     - One-cycle event in stage 2 of a repair, with the set, one way and its
+       7-bit syndrome. The way is the lowest uncorrectable one, or the lowest
+       failing one when every error is correctable, and ``tag_error_fatal``
+       is high for an uncorrectable slot. A repair of several slots gives one
+       event.
 
 .. list-table:: Job kinds
    :header-rows: 1
@@ -413,7 +423,7 @@ The signals between the two units have the following meaning. A handshake
      - No packet. ``job_buffer`` receives the scrub reread and is corrected in
        place.
 
-The package needs these encodings as named constants (``JOB_RESPONSE``,
+The package defines these encodings as named constants (``JOB_RESPONSE``,
 ``JOB_EVICT``, ``JOB_FORWARD``, ``JOB_SCRUB`` and ``LINE_REFILL_BUFFER``,
 ``LINE_WRITEBACK_BUFFER``, ``LINE_RESPONSE_BUFFER0``,
 ``LINE_RESPONSE_BUFFER1``).
@@ -449,6 +459,8 @@ The remaining connections of the two units are as follows.
      - ``cfg_registers`` event inputs
    * - TP ``way_mask``
      - all ones in the base revision
+   * - NI ``scan_en``
+     - the tile's ``scan_en`` pin
 
 Sub-unit behaviour
 ~~~~~~~~~~~~~~~~~~
@@ -500,7 +512,8 @@ they are written 0 instead, whatever ``touch`` is.
      - The oldest ``READY`` entry with ``miss`` set, else the oldest
        ``READY`` entry. ``replay_take`` moves it to ``ISSUED``.
    * - ``send_*``
-     - Entries in ``SEND`` or ``POISON`` in turn. A send carries
+     - The oldest entry in ``SEND`` or ``POISON``. Once offered, the same
+       entry stays offered until it is taken. A send carries
        {generation + 1, index} and the entry's LA for a memory read, and the
        requester's node, txn and LA for a poisoned response. On
        ``send_ready`` a ``SEND`` entry moves to ``WAIT`` with its generation
@@ -511,8 +524,9 @@ they are written 0 instead, whatever ``touch`` is.
      - At the end of the cycle every ``PARKED`` entry of ``wake_set`` becomes
        ``READY``. The tag pipeline asserts it in stage 1 whenever it writes an
        entry ``FREE``, accepts a refill, or retires an entry on a poisoned
-       refill. A timeout wakes the parked entries of its set inside the miss
-       queue. An entry that the write port writes ``PARKED`` in a cycle with a
+       refill. A timeout, and the send of a poisoned response, which frees
+       its entry, wake the parked entries of their set inside the miss queue.
+       An entry that the write port writes ``PARKED`` in a cycle with a
        wake of its set becomes ``READY`` instead, so that it cannot miss the
        event it parks for.
 
@@ -600,11 +614,11 @@ if the operation turns out not to need the buffer. A new request needs a free
 miss entry at issue, counting an entry as taken when a new request is in
 stage 1, because every new request may allocate one.
 
-Two more rules hold back reads. A read never issues in the cycle in which a
-refill is in stage 1, and a read that is offered on ``request_valid`` is never
-issued ahead of a writeback that arrived before it (the network interface
-offers VC0 packets in arrival order). Writebacks, refills and scrub steps do
-not wait for a response line buffer.
+Two more rules hold back reads. A read or a new scrub never issues in the cycle
+in which a refill is in stage 1, and a read that is offered on
+``request_valid`` is never issued ahead of a writeback that arrived before it
+(the network interface offers VC0 packets in arrival order). Writebacks,
+refills and scrub steps do not wait for a response line buffer.
 
 Decide
 ~~~~~~
@@ -623,7 +637,8 @@ its valid bit is set. The decision is taken in this order:
      - Repair. Every macro word with an error is rewritten in stage 2 from
        its corrected value, and an uncorrectable slot is rewritten as the zero
        word (invalid). The operation goes back to the miss queue as a ready
-       entry and is replayed. ``tag_error_valid`` is asserted in stage 2.
+       entry and is replayed. ``tag_error_valid`` is asserted in stage 2,
+       where the repair is counted and logged.
    * - ``line_busy``: an older entry of the miss queue holds the same line
      - Park.
    * - hit on a pending way
@@ -658,11 +673,12 @@ accepted when that entry is a miss in state ``WAIT`` with the same generation
 and line address. An accepted refill writes its way's tag slot (tag, valid,
 clean) together with the other slot of the macro word as read, writes the data
 from the refill line buffer, releases that buffer, and makes the entry
-``READY``. A refill with the poison bit set writes nothing, releases its buffer and
-retires the entry as a timeout does, with a poisoned response but no timeout
-event. A refill that matches no
-entry is dropped and releases its buffer. A refill also repairs any macro word
-of the set with a tag error, in the same write.
+``READY``. It also repairs any macro word of the set with a tag error in the
+same write, and reports the repair as a lookup does. A refill with the poison
+bit set writes nothing, releases its buffer and retires the entry as a timeout
+does, with a poisoned response. It makes no log record and no count, and no
+timeout event. Its segments are still checked as an incoming line. A refill
+that matches no entry is dropped and releases its buffer.
 
 Cycle tables
 ------------
@@ -683,8 +699,9 @@ Read hit
    * - cycle
      - read hit
    * - 3
-     - Head on the eject port. The NI corrects it, offers the request, and the
-       tag pipeline issues it (stage 0).
+     - Head on the eject port. Its syndrome is zero, so the NI offers the
+       request from the raw head bits, and the tag pipeline issues it
+       (stage 0).
    * - 4
      - Stage 1. Hit, pseudo-LRU touched, data command registered.
    * - 5
@@ -703,7 +720,9 @@ Read hit
 The injection port writes one flit a cycle, so one read hit needs five cycles
 of it and the slice sustains one read hit every five cycles. Lookups can issue
 every cycle, so a second read that arrives one cycle behind the first waits
-only for the injector, and its head is written in cycle 11.
+only for the injector, and its head is written in cycle 11. A request head
+with a single-bit error is offered corrected one cycle later, which moves
+every row from cycle 3 on by one cycle. The same holds for the other tables.
 
 Read miss
 ~~~~~~~~~
@@ -723,11 +742,12 @@ Read miss
      - Miss. Entry allocated in ``WAIT``, generation advanced, victim way
        pending.
    * - 5
-     - The entry offers a send. The NI writes the memory read head into a
-       local queue.
+     - The entry offers a send, and the idle injector takes it
+       (``send_ready``).
      - ``READ_VICTIM`` of the victim. Evict job handed to the NI.
    * - 6
-     - The entry is in ``WAIT``.
+     - Memory read head written into a local queue. The entry is in
+       ``WAIT``.
      - Victim line into the buffer. Memory writeback head written into a
        local queue.
    * - 7 to 10
@@ -736,6 +756,12 @@ Read miss
    * - 11
      -
      - Memory read head written into the same queue.
+
+With a clean victim the memory read head is on the output link in cycle 9,
+and with a dirty victim the memory writeback head is. The injector takes a
+send only while it is idle, so a send waits for any packet that is being
+written, and it leaves the injection port idle for one cycle after that
+packet's tail (see `Transmit`_).
 
 The tag array is not changed on a miss. The victim keeps its tag, valid and
 dirty bits until the refill overwrites them, and a request that hits the
@@ -858,11 +884,20 @@ In cycle n, for n from 0 to 255, the tag pipeline writes the zero word into set
 n of all four tag macros and clears the seven pseudo-LRU bits of set n. The
 zero word is a valid codeword of an invalid, clean line. The first operation
 can issue in cycle 256, so the sweep takes exactly 256 cycles. Until then
-``request_ready``, ``refill_ready`` and ``scrub_ready`` stay low, the NI keeps
-VC0 packets in its eject FIFO and returns no VC0 credit for them, and the
-router holds further VC0 flits at the local port. At the tile's pins, cycle 0
-is two cycles after the clock edge at which ``rst_n`` is seen high, through
-``reset_sync``.
+``request_ready``, ``refill_ready`` and ``scrub_ready`` stay low.
+
+During the sweep the NI still moves a writeback into the free writeback line
+buffer, which returns the credits of its five flits, and offers it after the
+sweep. Collection depends only on the line buffer being free, and the
+writeback cannot issue before the sweep ends, so it never meets an unswept
+tag. A refill would be collected the same way. Reads, and any VC0 packet
+behind a collected writeback, wait in the VC0 eject FIFO without returning
+their credits, and the router holds further VC0 flits at the local port.
+
+Cycle 0 of the sweep is also the first cycle in which the links take flits.
+At the tile's pins it is the second cycle after ``rst_n`` rises: if ``rst_n``
+is first sampled high at a clock edge, ``reset_sync`` releases ``reset_n`` at
+the next edge, and cycle 0 begins there.
 
 Miss timeout
 ~~~~~~~~~~~~
@@ -874,9 +909,11 @@ Every miss entry counts the cycles since its allocation while it is in
 woken, and ``timeout_valid`` is high for that cycle with ``timeout_address``
 set to LA[31:0]. A ``POISON`` entry then offers a poisoned response on the send
 port: the requester's head with the poison bit set and four zero segments. The
-entry is free after that head is written. A write of the miss queue in stage 1
-in the same cycle wins over the timeout, so a refill decided in that cycle is
-taken.
+entry is free at the end of the cycle in which the injector takes that send,
+and the head is written in the next cycle. A write of the miss queue in stage
+1 in the same cycle wins over the timeout, so a refill decided in that cycle is
+taken, and so does a send of the same entry, whose memory read then goes
+out.
 
 A refill can arrive after its miss has retired. Its entry is then free, parked,
 or a newer miss, and the refill is dropped because the state, generation or
@@ -1062,20 +1099,41 @@ Receive
 
 The NI has one eject FIFO of ``EJECT_DEPTH`` flits for each VC. It returns one
 ``eject_credit`` pulse for each flit that it removes, in the cycle it removes
-it. A VC0 flit that arrives while its FIFO is empty is visible at the FIFO
-output in its arrival cycle, so that a read head reaches the tag pipeline in
-cycle 3.
+it. A flit that arrives while its FIFO is empty is visible at the FIFO output
+in its arrival cycle, unless it is a head with a non-zero syndrome, so that a
+clean read head reaches the tag pipeline in cycle 3.
 
-Every head is corrected as two (72,64) codewords when it reaches the front of
-its FIFO. A single-bit error in either word is corrected and reported with
-``head_error_valid`` and ``head_error_fatal`` low. A head with an uncorrectable
-word is dropped together with the rest of its packet up to the tail, and is
-reported with ``head_error_fatal`` high. A packet whose type does not belong on
-its VC (anything but a read request or writeback on VC0, anything but a
-refill on VC1) is dropped and reported the same way. ``head_error_address`` is
-LA[31:0] of the corrected head, or of the head as received when it cannot be
-corrected, and ``head_error_syndrome`` is the syndrome of the first failing
-word. Data segments are never decoded or re-encoded.
+Every head is checked as two (72,64) codewords in the cycle in which it is on
+the eject port, and it is written into its FIFO corrected. The decisions of
+the arrival cycle (offer, move into a line buffer, drop) are taken from the
+raw bits of a head whose syndromes are zero, which are then correct, and a
+head with an error is handled from the FIFO in the next cycle. This keeps the
+decoders and the correction multiplexer off the path from the eject register
+to the tag macro address. Only the zero test of the syndromes still gates
+``request_valid``, ``eject_credit`` and the moves into the line buffers.
+
+A single-bit error in either word is corrected and reported with
+``head_error_valid`` high and ``head_error_fatal`` low. A head with an
+uncorrectable word is dropped together with the rest of its packet, up to its
+tail or the next head, and is reported with ``head_error_fatal`` high. A
+malformed packet is dropped and reported the same way, with a syndrome of 0
+when its head has no bit error. A packet is malformed when its type does not
+belong on its VC (anything but a read request or writeback on VC0, anything
+but a refill on VC1), or when the tail bit of its head does not fit its type:
+a read head must carry the tail, and a writeback or refill head must not.
+Without the length check a read head without its tail would claim the next
+packet's flits, and a writeback or refill head with its tail would leave the
+collection of its line waiting for segments that never come.
+``head_error_address`` is LA[31:0] of the corrected head, or of the head as
+received when it cannot be corrected, and ``head_error_syndrome`` is the
+syndrome of the first failing word. Data segments are never decoded or
+re-encoded.
+
+A head that reaches the front of its FIFO while a writeback or refill line is
+being collected abandons that partial line, which is neither offered nor
+logged, and is handled in the next cycle. A segment that arrives outside a
+packet is discarded. Both keep the VC moving when a sender breaks the packet
+format.
 
 .. list-table::
    :header-rows: 1
@@ -1087,10 +1145,10 @@ word. Data segments are never decoded or re-encoded.
      - Offered on ``request_*`` and removed when ``request_ready`` is high.
    * - writeback
      - Waits at the front of the VC0 FIFO until the writeback line buffer is
-       free. The head and four segments are then moved into the buffer, the
-       line is shown to the segment checker (``line_kind`` =
-       ``LINE_WRITEBACK``) and the writeback is offered. The VC0 packet behind
-       it is offered only after the writeback has issued.
+       free, during the post-reset sweep too. The head and four segments are
+       then moved into the buffer, the line is shown to the segment checker
+       (``line_kind`` = ``LINE_WRITEBACK``) and the writeback is offered. The
+       VC0 packet behind it is offered only after the writeback has issued.
    * - refill
      - Waits until the refill line buffer is free, then moves in the same way
        and is offered on ``refill_*`` (``line_kind`` = ``LINE_REFILL``).
@@ -1104,11 +1162,12 @@ the segment checker first and the writeback one cycle later.
 Transmit
 ~~~~~~~~
 
-The injector writes one packet at a time, one flit a cycle, into one of the
-two local VC1 queues, and writes a flit only when ``inject_free`` shows room in
-that queue. The NI relies on ``inject_free`` counting every write up to the
-previous cycle. A packet is written whole into one queue, with nothing of any
-other packet between its head and its tail.
+The injector writes one packet at a time, one flit a cycle, into one of the two
+local VC1 queues, and writes a flit only when ``inject_free`` shows room in
+that queue. The router ignores a write into a full queue. The NI relies on
+``inject_free`` counting every write up to the previous cycle. A packet is
+written whole into one queue, with nothing of any other packet between its head
+and its tail.
 
 At the start of each packet the injector chooses, in this order:
 
@@ -1116,6 +1175,14 @@ At the start of each packet the injector chooses, in this order:
 #. otherwise the oldest buffer job (response or evict, in the order the jobs
    were handed over) or the send that the miss queue offers, alternating
    between the two when both wait.
+
+A job handed over in a cycle can be chosen in that cycle, and its head is
+written in the next. The injector takes a send only while it is idle, so that
+``send_ready`` comes from flops and the miss queue alone and does not depend
+on the end of the packet being written. The send's head is built into the
+head register when it is taken and written from there in the next cycle. When
+a packet ends on the send's turn, the injector therefore stays idle for one
+cycle before the send's head.
 
 The queue for a packet is chosen at its head. A memory read or memory
 writeback goes into the queue of the previous memory packet if that queue is
@@ -1178,8 +1245,9 @@ Response line buffers
 There are two response line buffers of 576 bits. A buffer is free when it
 holds no job. A data read launches in stage 2 only into a buffer that its
 operation claimed at issue (the lowest free buffer not already claimed), and
-the buffer is loaded from ``read_line`` in
-stage 3 with no logic between. ``buffer_free`` goes low in the cycle after the
+the buffer is loaded from ``read_line`` in stage 3 through a 2:1 multiplexer
+whose other input is the scrub correction and whose select comes from flops.
+``buffer_free`` goes low in the cycle after the
 job is handed over and high again in the cycle after the job's last flit is
 written, or after the ``line_release`` of a scrub. A response job can start
 its head in the cycle after it is handed over, which is the same cycle in
@@ -1187,7 +1255,12 @@ which its data is loaded, because the head needs no data.
 
 For a scrub job the NI corrects the buffer in place, segment s in the cycle
 s+1 after the load, with two (72,64) decoders, and then holds
-``scrub_corrected`` high until the buffer is released.
+``scrub_corrected`` high until the buffer is released. Each segment is first
+taken into a 144-bit register, segment 0 straight from ``read_line`` in the
+load cycle and the others from the buffer, and is corrected from that
+register in the next cycle. The decoders thus start from a flop and not from
+the buffer's segment multiplexer. The cost is a second load on 144 bits of
+``read_line`` and the 2:1 multiplexer in front of the buffers.
 
 Resets
 ------
@@ -1197,7 +1270,8 @@ low they hold every control flop in its reset state: no miss entry, no job, no
 line buffer occupied, FIFOs empty, and ``eject_credit`` and ``inject_valid``
 low. Everything that was in flight in them is lost, which is why the main
 reset is applied to every tile of the mesh together. After ``reset_n`` rises
-the sweep runs for 256 cycles, and then the slice accepts requests. The
+the sweep runs for 256 cycles, and then the slice accepts requests. A
+writeback can be collected during the sweep (see `Post-reset sweep`_). The
 configuration registers are reset by the main reset too, so the slice restarts
 with their reset values.
 
@@ -1231,20 +1305,30 @@ The long paths, and how each is kept inside one cycle, are these.
        macro read. Only the final 8:1 selection of the victim's dirty bit and
        tag meets the macro output.
    * - macro read through the bank read mux (stage 3)
-     - ``read_line`` goes straight into the response line buffer, whose only
-       extra logic is the load enable from a flop. The segment checker
-       registers the same bus, and nothing else loads it.
-   * - head correction to tag address (stage 0)
-     - Eject register, two (72,64) syndromes and correction, issue arbiter,
-       macro address and enable. The other arbiter inputs come from flops, so
-       only the request path crosses the decoder.
+     - ``read_line`` goes into the response line buffers through one 2:1
+       multiplexer whose select comes from flops, and the load enable comes
+       from a flop. The segment checker registers the same bus, the scrub
+       correction register takes its first 144 bits, and nothing else loads
+       it.
+   * - head check to tag address (stage 0)
+     - Eject register, two (72,64) syndromes and their zero test,
+       ``request_valid``, issue arbiter, macro enable. The macro address takes
+       the raw set bits through the FIFO output multiplexer, and correction
+       lies off the path (see `Receive`_). The other arbiter inputs come from
+       flops.
    * - injection (cycles 6 to 10)
-     - Head fields come from the job register, so only the two check-byte
-       encoders lie between flops and ``inject_flit``. Segments come from a
-       line buffer through the flit multiplexer.
+     - Head fields come from the head register, which is loaded when a packet
+       is chosen, so only the two check-byte encoders lie between flops and
+       ``inject_flit``. Segments come from a line buffer through the flit
+       multiplexer.
 
 These are design estimates from the structure and the macro models. The
-first synthesis with the slow corner library replaces them.
+syntheses of the units at the slow corner, without wires, estimate that
+``request_valid`` settles about 720 ps into the cycle and that the NI's worst
+register-to-register path with RVT cells, a buffer chain, misses by about
+88 ps. The
+router's allocator loop meets the cycle by 6.5 ps with RVT cells after
+sizing, and by 148 ps with LVT cells.
 
 Model checking
 --------------
@@ -1579,8 +1663,9 @@ of the design review.
    * - design review 11
      - Each reset swept in 1 ns steps around a register access. A log read
        while a second error arrives.
-     - No acknowledge during the main reset, no write from a cut-off access,
-       and the first record stays frozen.
+     - No acknowledge from the third ``cfg_clk`` edge of the main reset on.
+       A write cut off by ``cfg_rst_n`` leaves the old or the new value and
+       writes nothing else. The first record stays frozen.
    * - design review 12
      - Read misses to lines whose LA bits from ``MEMORY_SELECT`` take all
        eight values, over all 256 sets.
@@ -1594,15 +1679,45 @@ of the design review.
        VC0 traffic.
      - Every refill is taken. The test prints the refill latency.
    * - design review 16
-     - One read hit and one pass-through flit on an idle tile.
-     - The pass-through flit leaves in cycle 3 and the first data flit in
-       cycle 10.
+     - One read hit, one read miss with a clean victim and one pass-through
+       flit on an idle tile.
+     - The pass-through flit leaves in cycle 3, the first data flit of the
+       hit in cycle 10 and the memory read head of the miss in cycle 9.
    * - design review 17
      - Refills and writebacks of known lines, read back.
      - Each line reads back exactly as received, check bits included.
    * - design review 18
      - A stuck bit in one data macro model.
      - One scrub, one corrected record and one hard-error record.
+   * - design review 26, 31
+     - A double flip in the tag slot of a dirty line and a single flip in
+       another way of the same set, then a read of the dirty line.
+     - One uncorrected count and a kind 2 record with the tag flag, naming
+       the way of the double flip. The other slot is corrected without a
+       count, and the read goes to memory.
+   * - design review 28
+     - On VC0, a read head without its tail, a writeback head with its tail
+       and a stray segment, each followed by a good read.
+     - Each malformed packet adds a fatal count, and the first gives a kind 5
+       record with port 4 and syndrome 0. The stray segment is discarded
+       without a count. Every good read is served.
+   * - design review 30
+     - Correctable reads of six distinct lines in consecutive cycles.
+     - ``SCRUB_DROPS`` counts the lost scrubs. Reading the six lines again
+       after the scrubs have finished counts one corrected error for each
+       lost scrub and none for the others. ``ERROR_CLEAR`` bit 1 clears
+       ``SCRUB_DROPS``.
+   * - design review 33
+     - A control parity error on each link in turn, with traffic routed
+       through it.
+     - ``LINK_STATUS`` bit p from cycle e + 1, no flit or credit on output p
+       from e + 2, one fatal count and a kind 7 record. Traffic that does
+       not wait behind a packet routed to port p keeps moving.
+   * - design review 34
+     - Flits of both VCs sent in cycles r and r + 1 after a main reset,
+       addressed to the tile.
+     - No flit or credit leaves before cycle r + 4, and both credits leave
+       together in r + 4.
    * - miss queue full
      - Nine misses to distinct lines back to back, refills withheld.
      - Eight memory reads. The ninth request is served after the first

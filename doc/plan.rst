@@ -69,8 +69,9 @@ The sizes are fixed in ``llc_pkg``.
      - meaning
    * - ``BUFFER_DEPTH``
      - 4
-     - Entries of each link input buffer and of each local VC1 queue. The
-       accepted range is 3 to 5, set from the first synthesis.
+     - Entries of each link input buffer and of each local VC1 queue, set
+       from the first synthesis within the accepted 3 to 5 (see `Buffer
+       depth`_).
    * - ``EJECT_DEPTH``
      - 4
      - Entries of the network interface per VC at the ejection port.
@@ -240,6 +241,10 @@ Routes and virtual channels
 
 Packets are routed XY, along x first. A packet holds its output port and its
 VC from head to tail, so the flits of two packets never interleave on one VC.
+The router grants only the turns that XY routing makes. A flit from the north
+or south input never leaves east or west, and no flit leaves by the link it
+came in on. A flit that asks for another turn can only come from a faulty
+neighbour, and it stalls its own VC at that input until the main reset.
 
 Requests travel on VC0 and replies on VC1. All endpoints sink VC1
 without condition, because the resources for each VC1 packet were reserved
@@ -333,27 +338,39 @@ The input buffer of each link port holds ``BUFFER_DEPTH`` (D) entries that the
 two VCs share, with one entry reserved for each VC. The flits of one VC leave
 in the order in which they arrived.
 
-The sending tile keeps, for each output, the number of flits U0 and U1 that it
-has sent on VC0 and VC1 and for which no credit has returned. Both are 0 after
-reset, so the sender starts with D free entries. It may send a flit on VC v
-in a cycle only if, before the send,
+The sending tile keeps two counts for each output: ``free``, the entries of
+the neighbour's buffer that it may still fill (0 to D), and ``held[v]``, the
+entries that VC v occupies there (0 to D - 1). After reset ``free`` is D and
+both ``held`` counts are 0. In cycle t let ``c[v]`` be the credit of VC v
+registered from the link and ``s[v]`` a grant on VC v. VC v may be granted
+only if
 
 .. code-block:: text
 
-   U[v] <= D - 2   and   U[0] + U[1] <= D - 1
+   free + c[0] + c[1] > 0   and   held[v] - c[v] < D - 1
 
-One VC alone can therefore hold D - 1 entries, and the other VC always finds
-its reserved entry. The receiving buffer never holds more than D - 1 flits of
-one VC or D flits in all. A bench can check both sides against these
-formulas.
+and at the end of the cycle
+
+.. code-block:: text
+
+   free'    = free + c[0] + c[1] - s[0] - s[1]
+   held[v]' = held[v] - c[v] + s[v]
+
+An output grants at most one flit per cycle. A credit counts in the grant of
+the cycle in which it is registered, which keeps the loop at 5 cycles. One VC
+alone can therefore hold D - 1 entries, and the other VC always finds its
+reserved entry. The receiving buffer never holds more than D - 1 flits of one
+VC or D flits in all. A bench can check both sides against these formulas.
 
 The receiver returns a credit for VC v in the cycle after a flit of VC v wins
-switch allocation, because that frees its entry. A flit that arrives in cycle
-c and is granted at once is credited on the link in cycle c + 2. The tile
-returns at most one credit per link in a cycle and accepts both credit bits
-in one cycle. A credit on the link in cycle k can be used by the sender's
-allocator in cycle k + 1, and the flit that uses it is on the link in cycle
-k + 3.
+switch allocation, because that frees its entry. A flit that is on an input
+in cycle c is credited on the link in cycle c + 2 at the earliest. A credit
+on the link in cycle m is registered at the end of m, counts in the sender's
+allocation in m + 1, and the flit that reuses the entry is on the link in
+m + 3. The tile accepts both credit bits in one cycle. It returns at most one
+credit per link in a cycle, except that credits held through the quiet
+window after reset leave one per VC per cycle, so both bits can be set
+together then (see `Clocks, modes and resets`_).
 
 Local port
 ----------
@@ -465,6 +482,30 @@ specification therefore needs a depth of at least 4.
 A VC1 packet that passes through buffers filled by a stalled VC0 moves one
 flit per credit loop, about 25 cycles for a refill on each such link.
 
+The workload runs of the testbench at depth 4 measure 5.0 cycles per read hit
+with responses on alternating links and 8.3 on one link, 0.6 flit per cycle
+for one VC on one link, 0.81 for both VCs, and 0.2 for VC1 past a stalled
+VC0.
+
+Buffer depth
+============
+
+``BUFFER_DEPTH`` is 4. The first full synthesis of the tile, the trial
+synthesis run (Yosys, flat, ASAP7 SS library with LVT and RVT cells, before the
+flops were swapped for scan flops), gave 60,496 cells with the 22 macros, among
+them 14,228 flops, 58 clock gates and 2,955 buffers and inverters. The standard
+cells take about 9,416 um2 of liberty area.
+
+A depth of 3 would bring the tile nearer the expected 50,000 cells, but the
+two local VC1 queues would then drain at 2 x (3 - 1)/5 = 0.8 flit per cycle,
+so that a read hit would need 6.25 cycles against the specification's 5. A
+depth of 5 adds six entries of about 150 flops and moves further from 50,000.
+Depth 4 is therefore the depth nearest 50,000 cells that meets the hit rate.
+
+By the rule in `Sizes`_ this cell area puts the core at about 300 by 262 um
+(aspect 1.15). This is an estimate, and the scan flops will raise the area
+before RTL freeze.
+
 Read hit latency
 ================
 
@@ -483,8 +524,8 @@ contention.
    * - 1, 2
      - SA and ST to the local output register.
    * - 3
-     - The network interface corrects the head and addresses the four tag
-       macros with the corrected set.
+     - The network interface checks the head. Its syndromes are zero, so it
+       addresses the four tag macros with the set bits as received.
    * - 4
      - Tag data out, tag SEC-DED check, 8-way compare, hit way registered.
    * - 5
@@ -504,7 +545,9 @@ The first data flit leaves in cycle 10, against the specification's limit of
 11. The read from the farthest data macro through the bank read mux into the
 line buffer takes one cycle (cycle 6), and it sets the hit bound together with
 the allocator loop. The tag pipeline launches a data read only when a response
-line buffer is free.
+line buffer is free. A head with a single-bit error is corrected in the
+network interface and takes one cycle more, so its first data flit leaves in
+cycle 11.
 
 .. include:: operations.rst
 
@@ -589,11 +632,13 @@ the syndrome of its first failing codeword (segment 0, word 0 first).
      - corrected
      - 1
      - A scrub of (way, set) is queued when scrubbing is enabled and the
-       queue has room. The data is sent as stored.
+       queue has room, and a scrub lost to a full queue is counted in
+       ``SCRUB_DROPS``. The data is sent as stored.
    * - uncorrectable, response or victim read
      - uncorrected
      - 2
-     - The line is sent as stored, and the requester sees the error.
+     - The line is sent as stored, and the requester sees the error. No
+       scrub is queued.
    * - any error in the verify read after a scrub
      - hard
      - 3
@@ -606,15 +651,22 @@ the syndrome of its first failing codeword (segment 0, word 0 first).
      - corrected
      - none
      - The head is corrected and the packet served.
-   * - uncorrectable head, or a packet type that does not belong on its VC
+   * - uncorrectable head, or a malformed packet (see `Receive`_)
      - fatal
      - 5
      - The packet is dropped.
    * - tag slot error found by a lookup or refill
-     - none
-     - none
+     - corrected, or uncorrected for an uncorrectable slot
+     - 1 or 2, with the tag flag
      - The set's macro words are rewritten corrected, an uncorrectable slot
-       as invalid, and the operation replays (see `Decide`_).
+       as invalid, and the operation replays (see `Decide`_). A repair gives
+       one event, for the lowest uncorrectable way, or else the lowest
+       failing way.
+   * - refill with the poison bit set
+     - none
+     - none
+     - The miss retires with a poisoned response. The refill's segments are
+       checked as an incoming line.
    * - miss timeout
      - fatal
      - 6
@@ -632,10 +684,24 @@ record. A miss that
 waits longer than ``MISS_TIMEOUT`` cycles retires with a poisoned response and
 a record, so that no requester waits forever.
 
-A link parity error stops its port. The input accepts no more flits, and the
-output sends no more flits because the credits from that neighbour can no
-longer be trusted. Only a main reset of the mesh recovers the link. The record
-and count rules of the log are given in the interface specification.
+A link parity error stops its port until the main reset of the mesh, which
+alone recovers the link. For an error on the pins of port p in cycle e:
+
+* A flit in cycle e is still taken if its own control bits pass (``vc``,
+  ``head``, ``tail`` and ``parity`` XOR to 1), so a credit parity error alone
+  does not drop a good flit. From cycle e + 1 the input takes nothing.
+* ``link_error[p]``, and with it ``LINK_STATUS`` bit p, is set from cycle
+  e + 1. The error is counted once as fatal.
+* Flits already in the buffer of port p are still forwarded, but their
+  credits are no longer returned.
+* Output p sends no flit and no credit from cycle e + 2, because the credits
+  from that neighbour can no longer be trusted. A flit that won the switch
+  toward port p in cycle e is discarded.
+* Packets routed to output p wait in their input buffers, and a packet cut
+  off at input p keeps the output VC that its head took.
+
+The record and count rules of the log are given in the interface
+specification.
 
 Clocks, modes and resets
 ========================
@@ -669,21 +735,30 @@ reset is held.
 
 The main reset alone resets the router, the network interface, the tag
 pipeline, the segment checker and the registers. While the main domain is in
-reset, the links accept no flit and return no credit. For
-``RESET_QUIET_CYCLES`` (4) cycles after its release the tile sends no flit and
-no credit, so that neighbours released a cycle apart lose no flit. The main
-reset is applied to all tiles of the mesh together, because link credits are
-counted across tiles. After each main reset the tag pipeline writes zeros, a
-valid codeword with valid clear, into all 256 sets of the four tag macros and
-clears pseudo-LRU, while VC0 is held at the local port. The sweep and its
-256 cycles are given in `Post-reset sweep`_.
+reset, the links accept no flit and return no credit. Cycle r, the first
+cycle out of reset, is the second cycle after ``rst_n`` rises at the pins, and
+the links take flits from it. In cycles r to r + 3 (``RESET_QUIET_CYCLES``)
+the tile sends no flit and no credit, so that neighbours released a cycle
+apart lose no flit. The first credit can leave in cycle r + 4 and the first
+flit in r + 5. Credits for entries freed during the window are held and
+returned after it. The local queues show the network interface no free entry
+in cycle r and ``BUFFER_DEPTH`` from r + 1. The main reset is applied to all
+tiles of the mesh together, because link credits are counted across tiles.
+After each main reset the tag pipeline writes zeros, a valid codeword with
+valid clear, into all 256 sets of the four tag macros and clears pseudo-LRU,
+while VC0 is held at the local port. The sweep runs in cycles r to r + 255,
+as given in `Post-reset sweep`_.
 
-The register port withholds ``cfg_ack`` while the main domain is in reset,
-which it sees through the main reset synchronized into ``cfg_clk``.
-``cfg_rst_n`` alone resets only the handshake flops of ``cfg_port``, and never
-the held address and data, so that an access that it cuts off completes with
-its own address and data or not at all. The interface specification gives
-what each reset does at the ports.
+``cfg_port`` passes the main domain's synchronized reset through a
+synchronizer of its own into ``cfg_clk`` and withholds ``cfg_ack`` while the
+main domain is in reset. A request that is waiting when the main reset starts
+is withdrawn and offered again after it, and the main domain leaves reset
+waiting for the request to fall, so that an access that was acknowledged
+before the reset is not repeated. ``cfg_rst_n`` alone resets only the
+handshake flops of ``cfg_port``, and never the held address and data, so that
+an access that it cuts off completes with its own address and data or not at
+all. The interface specification gives what each reset does at the ports,
+with its cycle counts.
 
 The configuration registers live in the main domain. ``cfg_port`` captures a
 request on ``cfg_clk`` and holds its address and data. The request level
@@ -757,8 +832,14 @@ Each channel gates its two macros with the registered way enables and ORs
 them, and the channels of a row are ORed along the row, so that the center
 receives 256 bits from each row. The write data reaches the channels the same
 way, 256 bits to a row. Over a macro only M5 and M7 run vertically and M6
-horizontally, and M6 has 84 / 0.064 = 1,312 tracks across a row. The row's
-read chain, write bus and controls need about 530 of them (40%).
+horizontally, and M6 has 84 / 0.064 = 1,312 tracks across a row.
+
+This split of each way between the rows replaces the first assignment, which
+put ways 0 to 3 in the north row and ways 4 to 7 in the south row. A row then
+carried a 512-bit read chain and a 512-bit write bus, which need 1,024 of the
+1,312 tracks (78%) before any power strap. With the halves split, the row's
+read chain, write bus and controls need about 530 tracks (40%). Both figures
+are estimates from the bus widths, not from a routed design.
 
 The logic band between the rows is 255 - 2 x 84 = 87 um high. The check macro
 of segments 0 and 1 lies on its side along the band's north edge, below the
@@ -852,11 +933,9 @@ clocked with the flops that it talks to.
 Figures set later
 =================
 
-``BUFFER_DEPTH`` is set from the cell count of the first synthesis, within 3
-to 5, and a depth of 3 costs the read-hit rate given above. The outline is
-fixed at base RTL freeze from 44% utilization, and the scan chain lengths
-follow from the frozen netlist. Macro timing and power come from the kit's
-abstract, typical-only models, and figures that rest on them are
+The outline is fixed at base RTL freeze from 44% utilization, and the scan
+chain lengths follow from the frozen netlist. Macro timing and power come from
+the kit's abstract, typical-only models, and figures that rest on them are
 estimates.
 
 Class-of-service revision
