@@ -94,6 +94,15 @@ package llc_pkg;
   localparam logic [1:0] LINE_RESPONSE_BUFFER0 = 2'd2;
   localparam logic [1:0] LINE_RESPONSE_BUFFER1 = 2'd3;
 
+  // Miss queue entry states
+  localparam logic [2:0] MISS_FREE = 3'd0;
+  localparam logic [2:0] MISS_SEND = 3'd1;
+  localparam logic [2:0] MISS_WAIT = 3'd2;
+  localparam logic [2:0] MISS_READY = 3'd3;
+  localparam logic [2:0] MISS_PARKED = 3'd4;
+  localparam logic [2:0] MISS_POISON = 3'd5;
+  localparam logic [2:0] MISS_ISSUED = 3'd6;
+
   // Register word addresses
   localparam logic [7:0] REG_ID = 8'h00;
   localparam logic [7:0] REG_CONTROL = 8'h01;

@@ -326,8 +326,23 @@ module miss_queue
   end
 
   // Store entry fields
+  // A new request's fields and age are written into the free entry whether or
+  // not stage 1 allocates it. A free entry's fields are never read, and this
+  // keeps the late stage 1 decision off the enables of about 900 flops.
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
+      if (write_new && write_index == 3'(e)) begin
+        writeback[e] <= write_writeback;
+        set[e] <= write_set;
+        tag[e] <= write_tag;
+        source[e] <= write_source;
+        txn[e] <= write_txn;
+        class_of_service[e] <= write_class;
+        for (int f = 0; f < ENTRIES; f++) begin
+          older[e][f] <= 1'b0;
+          older[f][e] <= 1'b1;
+        end
+      end
       if (written[e]) begin
         // A ready write keeps the miss bit, so a refilled miss that is sent
         // back for a tag repair is still offered first.
@@ -335,26 +350,6 @@ module miss_queue
           miss[e] <= write_miss;
         end
         way[e] <= write_way;
-        if (write_new) begin
-          writeback[e] <= write_writeback;
-          set[e] <= write_set;
-          tag[e] <= write_tag;
-          source[e] <= write_source;
-          txn[e] <= write_txn;
-          class_of_service[e] <= write_class;
-        end
-      end
-    end
-  end
-
-  // Order entries by allocation
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      if (written[e] && write_new) begin
-        for (int f = 0; f < ENTRIES; f++) begin
-          older[e][f] <= 1'b0;
-          older[f][e] <= 1'b1;
-        end
       end
     end
   end

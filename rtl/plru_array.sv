@@ -13,7 +13,7 @@ module plru_array
   input  logic clear
 );
 
-  // Node 0 is the root, nodes 1 and 2 pick a quarter of their half, nodes 3
+  // Node 0 is the root, nodes 1 and 2 pick a pair within their half, nodes 3
   // to 6 pick a way of their pair. A node at 1 points to its upper half.
   logic [SETS-1:0][6:0] tree;
   logic [6:0] node;

@@ -1004,7 +1004,11 @@ module tag_pipeline_tb;
     logic [LINE_WIDTH-1:0] data;
     int writeback_issue;
     int refill_issue;
-    $display("test refill and writeback to one tag word, %s first", refill_first ? "refill" : "writeback");
+    if (refill_first) begin
+      $display("test refill and writeback to one tag word, refill first");
+    end else begin
+      $display("test refill and writeback to one tag word, writeback first");
+    end
     fill_set(set, 300, lines);
 
     // Make way 3 the victim and leave its refill waiting
