@@ -81,6 +81,7 @@
       "+test=errors",
       "+test=registers",
       "+test=resets",
+      "+test=malformed",
       "+test=random +seed=1",
       "+test=random +seed=2 +tile_x=5 +tile_y=2"
     ],

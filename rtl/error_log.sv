@@ -53,6 +53,72 @@ module error_log
   output logic [4:0] link_status
 );
 
+  // Register the events, so that the tag and checker decodes stay out of the count adders
+  logic array_error_event_valid;
+  logic [2:0] array_error_event_kind;
+  logic [1:0] array_error_event_segment;
+  logic array_error_event_word;
+  logic [2:0] array_error_event_way;
+  logic [SET_WIDTH-1:0] array_error_event_set;
+  logic [CHECK_WIDTH-1:0] array_error_event_syndrome;
+  logic line_error_event_valid;
+  logic line_error_event_uncorrectable;
+  logic [1:0] line_error_event_segment;
+  logic line_error_event_word;
+  logic [31:0] line_error_event_address;
+  logic [CHECK_WIDTH-1:0] line_error_event_syndrome;
+  logic head_error_event_valid;
+  logic head_error_event_fatal;
+  logic head_error_event_word;
+  logic [CHECK_WIDTH-1:0] head_error_event_syndrome;
+  logic [31:0] head_error_event_address;
+  logic tag_error_event_valid;
+  logic tag_error_event_fatal;
+  logic [2:0] tag_error_event_way;
+  logic [SET_WIDTH-1:0] tag_error_event_set;
+  logic [TAG_CHECK_WIDTH-1:0] tag_error_event_syndrome;
+  logic timeout_event_valid;
+  logic [31:0] timeout_event_address;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      array_error_event_valid <= 1'b0;
+      line_error_event_valid <= 1'b0;
+      head_error_event_valid <= 1'b0;
+      tag_error_event_valid <= 1'b0;
+      timeout_event_valid <= 1'b0;
+    end else begin
+      array_error_event_valid <= array_error_valid;
+      line_error_event_valid <= line_error_valid;
+      head_error_event_valid <= head_error_valid;
+      tag_error_event_valid <= tag_error_valid;
+      timeout_event_valid <= timeout_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    array_error_event_kind <= array_error_kind;
+    array_error_event_segment <= array_error_segment;
+    array_error_event_word <= array_error_word;
+    array_error_event_way <= array_error_way;
+    array_error_event_set <= array_error_set;
+    array_error_event_syndrome <= array_error_syndrome;
+    line_error_event_uncorrectable <= line_error_uncorrectable;
+    line_error_event_segment <= line_error_segment;
+    line_error_event_word <= line_error_word;
+    line_error_event_address <= line_error_address;
+    line_error_event_syndrome <= line_error_syndrome;
+    head_error_event_fatal <= head_error_fatal;
+    head_error_event_word <= head_error_word;
+    head_error_event_syndrome <= head_error_syndrome;
+    head_error_event_address <= head_error_address;
+    tag_error_event_fatal <= tag_error_fatal;
+    tag_error_event_way <= tag_error_way;
+    tag_error_event_set <= tag_error_set;
+    tag_error_event_syndrome <= tag_error_syndrome;
+    timeout_event_address <= timeout_address;
+  end
+
   localparam logic [2:0] KIND_CORRECTED = 3'd1;
   localparam logic [2:0] KIND_UNCORRECTED = 3'd2;
   localparam logic [2:0] KIND_HARD = 3'd3;
@@ -118,24 +184,24 @@ module error_log
     uncorrected_increment = 3'd0;
     hard_increment = 3'd0;
     fatal_increment = 3'd0;
-    if (array_error_valid) begin
-      corrected_increment += {2'd0, array_error_kind == KIND_CORRECTED};
-      uncorrected_increment += {2'd0, array_error_kind == KIND_UNCORRECTED};
-      hard_increment += {2'd0, array_error_kind == KIND_HARD};
+    if (array_error_event_valid) begin
+      corrected_increment += {2'd0, array_error_event_kind == KIND_CORRECTED};
+      uncorrected_increment += {2'd0, array_error_event_kind == KIND_UNCORRECTED};
+      hard_increment += {2'd0, array_error_event_kind == KIND_HARD};
     end
-    if (line_error_valid) begin
-      corrected_increment += {2'd0, !line_error_uncorrectable};
-      uncorrected_increment += {2'd0, line_error_uncorrectable};
+    if (line_error_event_valid) begin
+      corrected_increment += {2'd0, !line_error_event_uncorrectable};
+      uncorrected_increment += {2'd0, line_error_event_uncorrectable};
     end
-    if (tag_error_valid) begin
-      corrected_increment += {2'd0, !tag_error_fatal};
-      uncorrected_increment += {2'd0, tag_error_fatal};
+    if (tag_error_event_valid) begin
+      corrected_increment += {2'd0, !tag_error_event_fatal};
+      uncorrected_increment += {2'd0, tag_error_event_fatal};
     end
-    if (head_error_valid) begin
-      corrected_increment += {2'd0, !head_error_fatal};
-      fatal_increment += {2'd0, head_error_fatal};
+    if (head_error_event_valid) begin
+      corrected_increment += {2'd0, !head_error_event_fatal};
+      fatal_increment += {2'd0, head_error_event_fatal};
     end
-    if (timeout_valid) begin
+    if (timeout_event_valid) begin
       fatal_increment += 3'd1;
     end
     for (int port = 0; port < LINKS; port++) begin
@@ -167,7 +233,7 @@ module error_log
     if (!reset_n) begin
       head_error_seen <= 1'b0;
     end else begin
-      head_error_seen <= (head_error_seen && !clear_counts) || head_error_valid;
+      head_error_seen <= (head_error_seen && !clear_counts) || head_error_event_valid;
     end
   end
 
@@ -188,34 +254,34 @@ module error_log
           event_port = 8'(port);
         end
       end
-    end else if (head_error_valid && head_error_fatal) begin
+    end else if (head_error_event_valid && head_error_event_fatal) begin
       event_kind = KIND_HEAD;
-      event_word = head_error_word;
-      event_address = head_error_address;
-      event_syndrome = head_error_syndrome;
+      event_word = head_error_event_word;
+      event_address = head_error_event_address;
+      event_syndrome = head_error_event_syndrome;
       event_port = PORT_LOCAL[7:0];
-    end else if (timeout_valid) begin
+    end else if (timeout_event_valid) begin
       event_kind = KIND_TIMEOUT;
-      event_address = timeout_address;
-    end else if (tag_error_valid) begin
-      event_kind = tag_error_fatal ? KIND_UNCORRECTED : KIND_CORRECTED;
-      event_way = tag_error_way;
-      event_address = {21'd0, tag_error_way, tag_error_set};
-      event_syndrome = {{(CHECK_WIDTH - TAG_CHECK_WIDTH){1'b0}}, tag_error_syndrome};
+      event_address = timeout_event_address;
+    end else if (tag_error_event_valid) begin
+      event_kind = tag_error_event_fatal ? KIND_UNCORRECTED : KIND_CORRECTED;
+      event_way = tag_error_event_way;
+      event_address = {21'd0, tag_error_event_way, tag_error_event_set};
+      event_syndrome = {{(CHECK_WIDTH - TAG_CHECK_WIDTH){1'b0}}, tag_error_event_syndrome};
       event_tag = 1'b1;
-    end else if (array_error_valid) begin
-      event_kind = array_error_kind;
-      event_segment = array_error_segment;
-      event_word = array_error_word;
-      event_way = array_error_way;
-      event_address = {21'd0, array_error_way, array_error_set};
-      event_syndrome = array_error_syndrome;
-    end else if (line_error_valid) begin
+    end else if (array_error_event_valid) begin
+      event_kind = array_error_event_kind;
+      event_segment = array_error_event_segment;
+      event_word = array_error_event_word;
+      event_way = array_error_event_way;
+      event_address = {21'd0, array_error_event_way, array_error_event_set};
+      event_syndrome = array_error_event_syndrome;
+    end else if (line_error_event_valid) begin
       event_kind = KIND_LINE;
-      event_segment = line_error_segment;
-      event_word = line_error_word;
-      event_address = line_error_address;
-      event_syndrome = line_error_syndrome;
+      event_segment = line_error_event_segment;
+      event_word = line_error_event_word;
+      event_address = line_error_event_address;
+      event_syndrome = line_error_event_syndrome;
     end else begin
       event_valid = 1'b0;
     end

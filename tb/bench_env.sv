@@ -143,6 +143,8 @@ package bench_env;
   // ------------------------------------------------------------------
   // Packets on the links
 
+  // A packet as a sender puts it on a link. A malformed one can leave out the head bit of its first flit or
+  // the tail bit of its last.
   class packet;
     flit_t flits[$];
     bit vc;
@@ -150,11 +152,15 @@ package bench_env;
     longint ready_cycle;
     longint sent_cycle[$];
     longint arrival_cycle[$];
+    bit no_head;
+    bit no_tail;
 
     function new();
       vc = 0;
       port = PORT_NONE;
       ready_cycle = 0;
+      no_head = 0;
+      no_tail = 0;
     endfunction
 
     function head_t head(output word_status_e status);
@@ -189,6 +195,11 @@ package bench_env;
   // Drive junk flits regardless of credits or reset, to show that a tile in reset takes none
   bit push_junk [LINKS] /* verilator public_flat_rw */;
 
+  // Register clock cycles that the register port master holds cfg_req after cfg_ack rises, and whether it has
+  // seen cfg_ack rise for the access under way
+  int request_hold_cycles /* verilator public_flat_rw */;
+  bit request_acknowledged /* verilator public_flat_rw */;
+
   // Fault on a neighbour's next cycle, flipping bits of {parity, tail, head, vc, valid}
   logic [4:0] control_fault [LINKS] /* verilator public_flat_rw */;
 
@@ -202,6 +213,13 @@ package bench_env;
   bit refill_hold /* verilator public_flat_rw */;
   flit_t refill_head_flips[$];
   line_t refill_line_flips[$];
+
+  // Refills to send first as a head and two segments, as a sender that breaks off a packet would
+  int refill_short_count /* verilator public_flat_rw */;
+
+  // First credit that each link returned after the tile's last reset, and its cycle
+  longint first_credit_cycle [LINKS];
+  logic [1:0] first_credit [LINKS];
 
   // Flits each neighbour took from the tile per VC, with the first and last cycle
   longint link_flits [LINKS][VCS];
@@ -231,6 +249,7 @@ package bench_env;
     refill_hold = 0;
     refill_head_flips.delete();
     refill_line_flips.delete();
+    refill_short_count = 0;
     for (int port = 0; port < LINKS; port++) begin
       for (int vc = 0; vc < VCS; vc++) begin
         drain_hold[port][vc] = 0;

@@ -91,6 +91,7 @@ package bench_scoreboard;
     line_t exact_line;
     packet request;
     longint issue_cycle;
+    int serial;
   endclass
 
   read_expectation reads [int];
@@ -105,6 +106,18 @@ package bench_scoreboard;
   function automatic int read_key(input node_t requester, input logic [TXN_WIDTH-1:0] txn);
     return int'(requester) * 256 + int'(txn);
   endfunction
+
+  // Versions of a line returned to one requester, by the order of its reads. A requester's reads enter on
+  // one link and VC, so they reach the tag pipeline in that order and may not see the line go back in time.
+  typedef logic [NODE_WIDTH+LA_WIDTH-1:0] stream_key_t;
+
+  class returned_version;
+    int serial;
+    int version;
+  endclass
+
+  returned_version returned [stream_key_t][$];
+  int read_serial;
 
   // ------------------------------------------------------------------
   // Writebacks from requesters
@@ -189,8 +202,32 @@ package bench_scoreboard;
       if (reads.exists(key)) begin
         fail($sformatf("bench reused txn %0d of node %02h", expectation.txn, expectation.requester));
       end
+      read_serial++;
+      expectation.serial = read_serial;
       reads[key] = expectation;
       reads_issued++;
+    endfunction
+
+    // Hold the versions that one requester sees of one line to the order of its reads
+    function void check_read_order(input read_expectation expectation, input int version);
+      stream_key_t key;
+      returned_version entry;
+      returned_version earlier[$];
+      key = {expectation.requester, expectation.address};
+      if (returned.exists(key)) earlier = returned[key];
+      foreach (earlier[index]) begin
+        entry = earlier[index];
+        if ((entry.serial < expectation.serial && entry.version > version) ||
+            (entry.serial > expectation.serial && entry.version < version)) begin
+          fail($sformatf("node %02h read line %h twice and saw version %0d after version %0d", expectation.requester,
+            expectation.address, entry.serial < expectation.serial ? version : entry.version,
+            entry.serial < expectation.serial ? entry.version : version));
+        end
+      end
+      entry = new();
+      entry.serial = expectation.serial;
+      entry.version = version;
+      returned[key].push_back(entry);
     endfunction
 
     // Forget a request the tile must drop, such as one whose head cannot be corrected
@@ -415,6 +452,8 @@ package bench_scoreboard;
           record.observed = found;
         end
       end
+      found = record.find(line, 0);
+      if (found >= 0) check_read_order(expectation, found);
 
       // Correct the line at the requester
       data = line_data(line, worst);
@@ -428,6 +467,15 @@ package bench_scoreboard;
         last_hit_latency = received.arrival_cycle[1] - expectation.request.sent_cycle[0];
       end
       response_cycles.push_back(received.arrival_cycle[1]);
+    endfunction
+
+    // Whether an open read of the line must time out, which frees the line for a new miss before its
+    // poisoned response reaches the requester
+    function bit retiring(input address_t address);
+      foreach (reads[key]) begin
+        if (reads[key].address == address && reads[key].poison == POISON_ALWAYS) return 1;
+      end
+      return 0;
     endfunction
 
     function void check_memory_packet(input int port, input packet received, input bit write);
@@ -477,7 +525,8 @@ package bench_scoreboard;
         end
         memory_writebacks++;
       end else begin
-        if (memory_outstanding.exists(head.address) && memory_outstanding[head.address] > 0) begin
+        if (memory_outstanding.exists(head.address) && memory_outstanding[head.address] > 0 &&
+            !retiring(head.address)) begin
           fail($sformatf("second memory read of line %h before its refill", head.address));
         end
         memory_outstanding[head.address] = 1;
@@ -523,6 +572,7 @@ package bench_scoreboard;
     function void packet_in(input int port, input packet sent);
       head_t head;
       word_status_e status;
+      if (sent.no_head) return;
       head = sent.head(status);
       if (head.kind == TYPE_REFILL && head.destination == tile_node) begin
         if (memory_outstanding.exists(head.address)) begin
@@ -547,6 +597,7 @@ package bench_scoreboard;
       memory_inbox.delete();
       memory_outstanding.delete();
       memory_expected.delete();
+      returned.delete();
     endfunction
 
     function void report_open(input string step);

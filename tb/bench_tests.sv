@@ -69,6 +69,7 @@ package bench_tests;
         "registers": test_registers();
         "resets": test_resets();
         "random": test_random();
+        "malformed": test_malformed();
         default: fail($sformatf("no test named %s", name));
       endcase
     endtask
@@ -305,9 +306,10 @@ package bench_tests;
         $display("BENCH latency: miss from %02h, memory read on the link after %0d cycles, first data flit after %0d",
           cores[index], last_memory_read_cycle - miss.request.sent_cycle[0], last_hit_latency);
 
-        // The read-miss table writes the memory read head in cycle 5, so it is on the link in cycle 8
-        if (last_memory_read_cycle - miss.request.sent_cycle[0] != 8) begin
-          fail($sformatf("memory read of a clean miss left in cycle %0d, the read-miss table gives 8",
+        // Expect the memory read on the link in cycle 9. The read-miss table of the Operations chapter (Cycle
+        // tables, Read miss) takes the send in cycle 5 and writes the head from its register in cycle 6.
+        if (last_memory_read_cycle - miss.request.sent_cycle[0] != 9) begin
+          fail($sformatf("memory read of a clean miss left in cycle %0d, the read-miss table gives 9",
             last_memory_read_cycle - miss.request.sent_cycle[0]));
         end
         last_hit_latency = -1;
@@ -430,7 +432,9 @@ package bench_tests;
         expect_register(address[7:0], expected[address], "reset value");
       end
 
-      $display("BENCH registers: patterns in the writable registers");
+      // Hold cfg_req a few cycles past the acknowledge in this part
+      $display("BENCH registers: patterns in the writable registers, request held past the acknowledge");
+      request_hold_cycles = 2;
       patterns = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5C3_5A3C, 32'h5A3C_A5C3};
       for (int address = 0; address < 256; address++) begin
         if (writable[address] != 0) begin
@@ -441,6 +445,7 @@ package bench_tests;
           write_register(address[7:0], expected[address]);
         end
       end
+      request_hold_cycles = 0;
 
       $display("BENCH registers: writes to read-only, reserved and unused addresses");
       for (int address = 0; address < 256; address++) begin
@@ -854,11 +859,16 @@ package bench_tests;
       refill_hold = 1;
       miss = model_read_start(CORE_EAST, address, result);
       wait_memory_expected("miss outstanding", 500);
+
+      // Read from the north on each side of the writeback, whose second read may not see an older line
+      void'(issue_read(CORE_NORTH, address));
+      wait_cycles(8);
       line = new_line_value(address);
       void'(issue_writeback(CORE_WEST, address, line));
       later = issue_read(CORE_WEST, address);
       later.exact = 1;
       later.exact_line = line;
+      wait_cycles(16);
       void'(issue_read(CORE_NORTH, address));
       wait_cycles(100);
       refill_hold = 0;
@@ -1204,6 +1214,18 @@ package bench_tests;
       $display("BENCH errors: packets of the wrong type at the local port");
       wrong_type_packets();
 
+      // Heads whose tail bit does not fit their type, a stray segment, and lines broken off
+      $display("BENCH errors: malformed packets and broken-off lines");
+      malformed_packets();
+
+      // Scrub requests beyond the queue's four entries are lost and counted, and repeats are not
+      $display("BENCH errors: scrub requests beyond the queue");
+      scrub_drops();
+
+      // A scrub that finds response line buffer 0 taken uses buffer 1
+      $display("BENCH errors: scrubs beside a competing read");
+      scrub_beside_read();
+
       // A miss whose refill never comes retires poisoned
       $display("BENCH errors: miss timeout");
       write_register(REG_MISS_TIMEOUT, 32'd300);
@@ -1257,9 +1279,22 @@ package bench_tests;
       read_and_wait(CORE_WEST, address, "line after a dropped refill");
       clear_log();
 
+      // A request parks on a miss in the cycle that miss times out, and must still be served
+      $display("BENCH errors: park in the cycle of a miss timeout");
+      park_meets_timeout();
+
+      // A refill that comes after its miss timed out is dropped, and a newer miss of the line takes its own
+      $display("BENCH errors: late refill beside a newer miss of its line");
+      late_refill();
+
       // Read the log while another error arrives
       $display("BENCH errors: log read while a second error arrives");
       log_read_race();
+
+      // Clear the log while another error arrives, stepping the error a cycle at a time across the clear
+      $display("BENCH errors: second error lined up with ERROR_CLEAR");
+      log_clear_race(32'h3);
+      log_clear_race(32'h1);
 
       // Parity errors stop one link until the main reset
       $display("BENCH errors: link control and credit parity");
@@ -1307,6 +1342,279 @@ package bench_tests;
         read_and_wait(CORE_WEST, line_address(20, 0), "read after a dropped packet");
       end
       check_counts("packets of the wrong type");
+      clear_log();
+    endtask
+
+    // Put a packet on a link as given, with the head bit of its first flit or the tail bit of its last left out
+    task send_raw(input int port, input bit vc, input flit_t flits[$], input bit no_head, input bit no_tail);
+      packet outgoing;
+      outgoing = new();
+      outgoing.flits = flits;
+      outgoing.vc = vc;
+      outgoing.port = port;
+      outgoing.ready_cycle = cycle;
+      outgoing.no_head = no_head;
+      outgoing.no_tail = no_tail;
+      send_queue[port][vc].push_back(outgoing);
+    endtask
+
+    // Read heads without their tail, writeback heads with it and a stray segment are each dropped and logged
+    // (the stray segment without a count), and a writeback or refill broken off by the next head is dropped
+    // without a trace. A good read follows each.
+    task malformed_packets();
+      head_t head;
+      flit_t flits[$];
+      address_t address;
+      address_t resident;
+      read_expectation miss;
+
+      resident = line_address(20, 0);
+      clear_log();
+      head.destination = tile_node;
+      head.source = CORE_WEST;
+      head.txn = 8'd220;
+      head.class_of_service = 4'h0;
+      head.poison = 0;
+
+      // Writeback head with its tail
+      head.kind = TYPE_WRITEBACK;
+      head.address = line_address(25, 2);
+      flits.delete();
+      flits.push_back(encode_head(head));
+      send_raw(PORT_WEST, 1'b0, flits, 0, 0);
+      read_and_wait(CORE_WEST, resident, "read behind a writeback head with its tail");
+      count_event(COUNT_FATAL);
+      check_record(5, head.address[31:0], 0, 0, -1, 8'h00, 4, "writeback head with its tail");
+      check_counts("writeback head with its tail");
+      expect_register(REG_LINK_STATUS, 32'h10, "malformed packet seen");
+
+      // Stray segment, then a stray segment between two reads
+      flits.delete();
+      flits.push_back(encode_segment({$urandom, $urandom, $urandom, $urandom}));
+      send_raw(PORT_WEST, 1'b0, flits, 1, 0);
+      read_and_wait(CORE_WEST, resident, "read behind a stray segment");
+      void'(issue_read(CORE_WEST, resident));
+      send_raw(PORT_WEST, 1'b0, flits, 1, 1);
+      void'(issue_read(CORE_WEST, resident));
+      wait_idle("reads around a stray segment", 2000);
+      check_counts("stray segments");
+      check_record(5, line_address(25, 2), 0, 0, -1, 8'h00, 4, "record kept after stray segments");
+      clear_log();
+
+      // Writeback broken off after two segments by the next read head, which leaves the line as it was
+      head.kind = TYPE_WRITEBACK;
+      head.address = resident;
+      flits.delete();
+      flits.push_back(encode_head(head));
+      flits.push_back(line_segment(new_line_value(resident), 0));
+      flits.push_back(line_segment(new_line_value(resident), 1));
+      send_raw(PORT_WEST, 1'b0, flits, 0, 0);
+      read_and_wait(CORE_WEST, resident, "read behind a broken-off writeback");
+      check_counts("broken-off writeback");
+      expect_no_record("broken-off writeback");
+
+      // Refill broken off after two segments by its own full copy
+      address = line_address(26, 3);
+      refill_short_count = 1;
+      miss = issue_read(CORE_NORTH, address);
+      miss.exact = 1;
+      miss.exact_line = memory_line(address);
+      wait_idle("refill behind a broken-off copy", 2000);
+      if (refill_short_count != 0) fail("no refill was broken off");
+      check_counts("broken-off refill");
+      expect_no_record("broken-off refill");
+      expect_register(REG_LINK_STATUS, 32'h0, "broken-off lines are not head errors");
+    endtask
+
+    // A read head without its tail bit is dropped and logged, and a good read behind it is served
+    task test_malformed();
+      head_t head;
+      flit_t flits[$];
+      address_t resident;
+
+      watchdog_cycles = cycle + 20000;
+      configure_memory_map();
+      resident = line_address(20, 0);
+      read_and_wait(CORE_WEST, resident, "malformed fill");
+      clear_log();
+
+      $display("BENCH malformed: read head without its tail, then a good read on the same link");
+      head.destination = tile_node;
+      head.source = CORE_WEST;
+      head.kind = TYPE_READ;
+      head.txn = 8'd220;
+      head.address = line_address(25, 1);
+      head.class_of_service = 4'h0;
+      head.poison = 0;
+      flits.push_back(encode_head(head));
+      send_raw(PORT_WEST, 1'b0, flits, 0, 1);
+      read_and_wait(CORE_WEST, resident, "read behind a read head without its tail");
+      count_event(COUNT_FATAL);
+      check_record(5, head.address[31:0], 0, 0, -1, 8'h00, 4, "read head without its tail");
+      check_counts("read head without its tail");
+      expect_register(REG_LINK_STATUS, 32'h10, "malformed read head seen");
+
+      $display("BENCH malformed: a good read on another link");
+      read_and_wait(CORE_EAST, line_address(21, 0), "read from another link after a read head without its tail");
+    endtask
+
+    // Correctable reads of six distinct lines in a row, with repeats of the first two while the scrub queue has
+    // room and of the first four once it is full. Reads go ahead of new scrubs and one is always waiting, so no
+    // scrub starts before the last read. The queue then holds the first four lines, a repeat never takes an
+    // entry or a count, and the scrubs of the last two lines are lost and counted.
+    task scrub_drops();
+      localparam int LINES = 6;
+      localparam int QUEUED = 4;
+      address_t flipped[$];
+      line_t stored[$];
+      line_t clean[$];
+      address_t address;
+      logic [31:0] drops;
+      logic [31:0] counts_before;
+      logic [31:0] counts_after;
+      int order[$];
+
+      for (int index = 0; index < LINES; index++) begin
+        address = line_address(160 + 3 * index, 4);
+        read_and_wait(CORE_EAST, address, "scrub drop fill");
+        clean.push_back(new_line_value(address));
+        stored.push_back(flip_line_bit(clean[index], index % 4, 9 + 17 * index));
+        void'(issue_writeback(CORE_EAST, address, stored[index]));
+        flipped.push_back(address);
+      end
+      wait_idle("scrub drop lines", 2000);
+      clear_log();
+
+      order = '{0, 0, 1, 1, 2, 3, 4, 5, 0, 1, 2, 3};
+      foreach (order[index]) void'(issue_read(CORE_EAST, flipped[order[index]]));
+      wait_idle("scrub drop reads", 3000);
+      wait_cycles(300);
+      read_register(REG_SCRUB_DROPS, drops);
+      read_register(REG_ERROR_COUNTS, counts_before);
+      $display("BENCH errors: %0d scrubs lost, %0d corrected reads", drops, counts_before[7:0]);
+      if (drops !== LINES - QUEUED) begin
+        fail($sformatf("%0d scrubs counted as lost, expected %0d", drops, LINES - QUEUED));
+      end
+
+      // Read each line back alone, which finds the flip only where the scrub was lost
+      for (int index = 0; index < LINES; index++) begin
+        first_response_exact(CORE_EAST, flipped[index], index < QUEUED ? clean[index] : stored[index]);
+        wait_cycles(40);
+      end
+      read_register(REG_ERROR_COUNTS, counts_after);
+      if (counts_after[7:0] - counts_before[7:0] != drops[7:0]) begin
+        fail($sformatf("%0d scrubs counted as lost, but %0d lines still held their flip", drops,
+          counts_after[7:0] - counts_before[7:0]));
+      end
+      if (counts_after[23:8] != counts_before[23:8]) begin
+        fail($sformatf("scrub drops changed other counts: %08h to %08h", counts_before, counts_after));
+      end
+      expect_register(REG_SCRUB_DROPS, drops, "scrub drops after the read back");
+
+      // Clear the record alone, then the counts
+      write_register(REG_ERROR_CLEAR, 32'h1);
+      expect_register(REG_SCRUB_DROPS, drops, "scrub drops kept by a record clear");
+      write_register(REG_ERROR_CLEAR, 32'h2);
+      expect_register(REG_SCRUB_DROPS, 32'h0, "scrub drops cleared with the counts");
+      clear_log();
+    endtask
+
+    // Store a flipped line, read it, and send a read of another line at each offset around the scrub's issue,
+    // so that some scrub finds the first response line buffer claimed. Each scrub must correct the line.
+    task scrub_beside_read();
+      address_t address;
+      address_t other;
+      line_t line;
+      line_t stored;
+      address = line_address(170, 4);
+      other = line_address(171, 4);
+      read_and_wait(CORE_EAST, address, "scrub beside a read fill");
+      read_and_wait(CORE_WEST, other, "scrub beside a read other line");
+      clear_log();
+      for (int offset = 0; offset < 16; offset++) begin
+        line = new_line_value(address);
+        stored = flip_line_bit(line, offset % 4, 30 + offset);
+        void'(issue_writeback(CORE_EAST, address, stored));
+        wait_idle("flipped line beside a read", 2000);
+        clear_log();
+        first_response_start(CORE_EAST, address, stored);
+        void'(issue_read(CORE_WEST, other, cycle + offset));
+        wait_idle("scrub beside a read", 2000);
+        wait_cycles(60);
+        first_response_exact(CORE_EAST, address, line);
+        count_event(COUNT_CORRECTED);
+        check_counts("scrub beside a read");
+        expect_register(REG_SCRUB_DROPS, 32'h0, "no scrub lost beside a read");
+      end
+      clear_log();
+    endtask
+
+    // Read a line without waiting, and require exactly the given stored value
+    function void first_response_start(input node_t requester, input address_t address, input line_t line);
+      read_expectation expectation;
+      expectation = issue_read(requester, address);
+      expectation.exact = 1;
+      expectation.exact_line = line;
+    endfunction
+
+    // A miss times out while a second read of its line arrives, stepped a cycle at a time across the timeout.
+    // A read that parks in the cycle of the timeout must be woken like one that parked earlier.
+    task park_meets_timeout();
+      localparam int TIMEOUT = 64;
+      address_t address;
+      read_expectation first;
+      read_expectation second;
+      longint start;
+      write_register(REG_MISS_TIMEOUT, TIMEOUT);
+      for (int offset = -6; offset <= 6; offset++) begin
+        address = line_address(180 + offset + 6, 9);
+        refill_hold = 1;
+        first = issue_read(CORE_EAST, address);
+        first.poison = POISON_ALWAYS;
+        while (first.request.sent_cycle.size() == 0) wait_cycles(1);
+        start = first.request.sent_cycle[0];
+        second = issue_read(CORE_WEST, address, start + TIMEOUT + offset);
+        while (cycle < start + TIMEOUT + 16) wait_cycles(1);
+        refill_hold = 0;
+        wait_idle("park in the cycle of a timeout", 2000);
+        count_event(COUNT_FATAL);
+      end
+      check_counts("timeouts met by parked reads");
+      write_register(REG_MISS_TIMEOUT, 32'd4096);
+      clear_log();
+    endtask
+
+    // Time a miss out with its refill held, then change the line in memory by a writeback that goes around the
+    // slice and miss again. The held refill carries the old data and must be dropped, so that the second read
+    // returns the new data.
+    task late_refill();
+      address_t address;
+      read_expectation first;
+      read_expectation second;
+      line_t line;
+      longint start;
+      address = line_address(95, 6);
+      write_register(REG_MISS_TIMEOUT, 32'd64);
+      refill_hold = 1;
+      first = issue_read(CORE_NORTH, address);
+      first.poison = POISON_ALWAYS;
+      start = cycle;
+      while (read_open(first) && cycle < start + 1000) wait_cycles(1);
+      if (read_open(first)) fail("no poisoned response to a miss whose refill is held");
+      write_register(REG_MISS_TIMEOUT, 32'd4096);
+      count_event(COUNT_FATAL);
+      check_record(6, address[31:0], 0, 0, -1, 8'h0, 0, "timeout before a late refill");
+
+      line = new_line_value(address);
+      void'(issue_writeback(CORE_SOUTH, address, line));
+      wait_cycles(60);
+      second = issue_read(CORE_SOUTH, address);
+      second.exact = 1;
+      second.exact_line = line;
+      wait_cycles(40);
+      refill_hold = 0;
+      wait_idle("late refill beside a newer miss", 2000);
+      check_counts("late refill dropped without a count");
       clear_log();
     endtask
 
@@ -1382,6 +1690,101 @@ package bench_tests;
         fail($sformatf("record filled during a log read reads %08h %08h %08h", status[1], address[0], syndrome[0]));
       end
       check_counts("record filled during a read");
+      clear_log();
+    endtask
+
+    // Freeze a record, then clear it while a second uncorrectable head arrives at each cycle of a window that
+    // covers the clear. The second error lands wholly before the clear or wholly after it, so the record, the
+    // fatal count and the head error flag must agree, and the outcome may change only once along the window.
+    task log_clear_race(input logic [31:0] clear_bits);
+      localparam int WINDOW = 30;
+      flit_t flips;
+      read_expectation dropped;
+      address_t first_line;
+      address_t second_line;
+      logic [31:0] status;
+      logic [31:0] address;
+      logic [31:0] syndrome;
+      logic [31:0] counts;
+      logic [31:0] link_status;
+      logic [7:0] second_syndrome;
+      longint start;
+      int ticket;
+      int kept_count;
+      bit after;
+      int outcome [2];
+      int first_after;
+
+      outcome[0] = 0;
+      outcome[1] = 0;
+      first_after = -1;
+      for (int offset = 0; offset < WINDOW; offset++) begin
+        clear_log();
+
+        // Freeze the first record
+        first_line = line_address(23, offset);
+        flips = '0;
+        flips[HEAD_TXN_LSB] = 1;
+        flips[HEAD_TXN_LSB + 5] = 1;
+        dropped = issue_read(CORE_EAST, first_line, 0, flips);
+        expect_dropped(dropped.requester, dropped.txn);
+        wait_cycles(40);
+
+        // Clear, with the second error on the link a set number of cycles after the clear is raised
+        second_line = line_address(24, offset);
+        flips = '0;
+        flips[HEAD_SOURCE_LSB + offset % 8] = 1;
+        flips[HEAD_TXN_LSB + (offset + 3) % 8] = 1;
+        second_syndrome = column(HEAD_SOURCE_LSB + offset % 8) ^ column(HEAD_TXN_LSB + (offset + 3) % 8);
+        @(register_tick);
+        start = cycle;
+        dropped = issue_read(CORE_WEST, second_line, start + offset, flips);
+        expect_dropped(dropped.requester, dropped.txn);
+        ticket = submit_register(1, REG_ERROR_CLEAR, clear_bits);
+        wait (registers_finished >= ticket);
+        if (!register_completed[ticket]) fail("clear during an arriving error did not complete");
+        register_result.delete(ticket);
+        register_completed.delete(ticket);
+        while (cycle < start + offset + 40) wait_cycles(1);
+
+        // Read the log and sort the outcome
+        read_register(REG_ERROR_STATUS, status);
+        read_register(REG_ERROR_ADDRESS, address);
+        read_register(REG_ERROR_SYNDROME, syndrome);
+        read_register(REG_ERROR_COUNTS, counts);
+        read_register(REG_LINK_STATUS, link_status);
+        after = status[0];
+        kept_count = clear_bits[1] ? 0 : 1;
+        if (after) begin
+          if (status !== {28'h0, 3'd5, 1'b1} || address !== second_line[31:0] ||
+              syndrome !== {16'h0, 8'(PORT_LOCAL), second_syndrome}) begin
+            fail($sformatf("clear %0d with an error %0d cycles behind: record %08h %08h %08h, expected the second head",
+              clear_bits, offset, status, address, syndrome));
+          end
+          if (counts !== {8'(kept_count + 1), 24'h0} || link_status !== 32'h10) begin
+            fail($sformatf("clear %0d with an error %0d cycles behind: recorded the error, counts %08h, link status %08h",
+              clear_bits, offset, counts, link_status));
+          end
+        end else begin
+          if (status !== '0 || address !== '0 || syndrome !== '0) begin
+            fail($sformatf("clear %0d with an error %0d cycles behind: record %08h %08h %08h, expected none", clear_bits,
+              offset, status, address, syndrome));
+          end
+          if (counts !== {8'(clear_bits[1] ? 0 : 2), 24'h0} || link_status !== (clear_bits[1] ? 32'h0 : 32'h10)) begin
+            fail($sformatf("clear %0d with an error %0d cycles behind: no record, counts %08h, link status %08h",
+              clear_bits, offset, counts, link_status));
+          end
+        end
+        outcome[after]++;
+        if (after && first_after < 0) first_after = offset;
+        if (!after && first_after >= 0) begin
+          fail($sformatf("clear %0d: an error %0d cycles behind was cleared, one %0d cycles behind was kept", clear_bits,
+            offset, first_after));
+        end
+      end
+      $display("BENCH errors: clear %0d kept the second error from %0d cycles behind, cleared it %0d times", clear_bits,
+        first_after, outcome[0]);
+      if (outcome[0] == 0 || outcome[1] == 0) fail($sformatf("clear %0d sweep did not reach both outcomes", clear_bits));
       clear_log();
     endtask
 
@@ -1470,6 +1873,9 @@ package bench_tests;
       $display("BENCH resets: neighbours released a cycle apart");
       reset_with_skew();
 
+      $display("BENCH resets: flits of both VCs in the first cycles after reset");
+      credits_after_quiet();
+
       $display("BENCH resets: links ignore flits during reset");
       reset_with_junk();
 
@@ -1481,6 +1887,40 @@ package bench_tests;
 
       $display("BENCH resets: main reset swept around a register access");
       sweep_main_reset();
+
+      $display("BENCH resets: main reset while an acknowledged request is held");
+      request_held_through_reset();
+    endtask
+
+    // Hold cfg_req after its acknowledge through a main reset. The acknowledge must fall in the reset, and the
+    // write, done before the reset and undone by it, must not be carried out again while the request is held.
+    task request_held_through_reset();
+      logic [31:0] data;
+      bit completed;
+      write_register(REG_MEMORY_SELECT, 32'd33);
+      request_hold_cycles = 12;
+      request_acknowledged = 0;
+      fork
+        register_access(1, REG_MEMORY_SELECT, 32'd21, data, completed);
+        begin
+          wait (request_acknowledged);
+          @(tick);
+          main_reset_n = 0;
+          neighbour_reset_n = '0;
+          wait_cycles(40);
+          main_reset_n = 1;
+          neighbour_reset_n = '1;
+        end
+      join
+      request_hold_cycles = 0;
+      if (!completed) fail("register write held through a main reset did not complete");
+      wait_cycles(20);
+      forget_traffic();
+      expect_register(REG_MEMORY_SELECT, 32'd14, "write acknowledged before a main reset, request held through it");
+      check_counts_after_reset();
+      wait_for_sweep();
+      configure_memory_map();
+      read_and_wait(CORE_SOUTH, line_address(141, 3), "read after a held request");
     endtask
 
     // Start traffic of every kind that a reset can cut
@@ -1590,6 +2030,48 @@ package bench_tests;
         fail($sformatf("read waiting at reset release issued %0d cycles after the tile left reset, the sweep takes %0d",
           last_memory_read_cycle - tile_release_cycle - 2 - (miss_path - 3), SETS));
       end
+    endtask
+
+    // Send a VC0 read and a VC1 refill that matches no miss from the west in the tile's first cycles out of
+    // reset. Their credits are held through the quiet window and leave together in its first cycle after.
+    task credits_after_quiet();
+      head_t head;
+      flit_t flits[$];
+      @(tick);
+      main_reset_n = 0;
+      neighbour_reset_n = '0;
+      wait_cycles(4);
+      forget_traffic();
+      wait_cycles(28);
+      void'(issue_read(CORE_WEST, line_address(132, 7)));
+      head.destination = tile_node;
+      head.source = make_node(0, 4);
+      head.kind = TYPE_REFILL;
+      head.txn = 8'h5A;
+      head.address = line_address(133, 7);
+      head.class_of_service = 4'h0;
+      head.poison = 0;
+      flits.push_back(encode_head(head));
+      for (int segment = 0; segment < SEGMENTS; segment++) begin
+        flits.push_back(encode_segment({$urandom, $urandom, $urandom, $urandom}));
+      end
+      send_raw(PORT_WEST, 1'b1, flits, 0, 0);
+      neighbour_reset_n[PORT_WEST] = 1;
+      wait_cycles(4);
+      main_reset_n = 1;
+      neighbour_reset_n = '1;
+      wait_cycles(16);
+      $display("BENCH resets: first west credit %b in cycle r + %0d", first_credit[PORT_WEST],
+        first_credit_cycle[PORT_WEST] - tile_release_cycle - 2);
+      if (first_credit_cycle[PORT_WEST] != tile_release_cycle + 2 + RESET_QUIET_CYCLES ||
+          first_credit[PORT_WEST] != 2'b11) begin
+        fail($sformatf("first credits after reset were %b in cycle r + %0d, expected both in r + %0d",
+          first_credit[PORT_WEST], first_credit_cycle[PORT_WEST] - tile_release_cycle - 2, RESET_QUIET_CYCLES));
+      end
+      wait_for_sweep();
+      configure_memory_map();
+      wait_idle("flits of both VCs after reset", 3000);
+      check_counts_after_reset();
     endtask
 
     // Drive junk flits into every input while the tile is in reset

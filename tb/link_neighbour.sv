@@ -124,13 +124,24 @@ module link_neighbour
       fail($sformatf("%s credit parity from the tile is wrong", port_name(PORT)));
     end
 
+    // Note the first credit after the tile's reset
+    if (tile_in_reset) begin
+      first_credit_cycle[PORT] = -1;
+      first_credit[PORT] = 2'b00;
+    end else if (first_credit_cycle[PORT] < 0 && tile_credit != 2'b00) begin
+      first_credit_cycle[PORT] = cycle;
+      first_credit[PORT] = tile_credit;
+    end
+
     // Hold the tile silent in reset and for its quiet cycles after release
     quiet = tile_in_reset || (cycle - tile_release_cycle < 2 + RESET_QUIET_CYCLES);
     if (quiet && (tile_valid || tile_credit != 2'b00)) begin
       fail($sformatf("tile drove %s link during reset or its quiet cycles", port_name(PORT)));
       return;
     end
-    if (tile_credit == 2'b11) begin
+    // Allow both credit bits together only where credits held through the quiet window leave
+    if (tile_credit == 2'b11 && (cycle - tile_release_cycle < 2 + RESET_QUIET_CYCLES ||
+                                 cycle - tile_release_cycle >= 2 + RESET_QUIET_CYCLES + BUFFER_DEPTH)) begin
       fail($sformatf("tile returned two credits in one cycle on %s", port_name(PORT)));
     end
 
@@ -276,7 +287,8 @@ module link_neighbour
     send_turn = (chosen + 1) % VCS;
 
     outgoing = current[chosen];
-    control = {1'b0, position[chosen] == outgoing.flits.size() - 1, position[chosen] == 0, chosen[0], 1'b1};
+    control = {1'b0, position[chosen] == outgoing.flits.size() - 1 && !outgoing.no_tail,
+               position[chosen] == 0 && !outgoing.no_head, chosen[0], 1'b1};
     control[4] = ^control[3:0];
     flit <= outgoing.flits[position[chosen]];
     valid <= control[0];

@@ -49,6 +49,18 @@ module memory_controllers
       fail($sformatf("memory controller %02h cannot reach the tile", request.controller));
       return;
     end
+
+    // Send a broken-off copy ahead of the refill if asked
+    if (refill_short_count > 0) begin
+      packet broken;
+      broken = new();
+      broken.flits = flits[0:2];
+      broken.vc = 1;
+      broken.ready_cycle = cycle;
+      broken.port = outgoing.port;
+      send_queue[outgoing.port][1].push_back(broken);
+      refill_short_count--;
+    end
     send_queue[outgoing.port][1].push_back(outgoing);
     note($sformatf("refill of %h from %02h queued on %s", request.address, request.controller,
       port_name(outgoing.port)));

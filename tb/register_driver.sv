@@ -24,6 +24,8 @@ module register_driver
 
   initial begin
     ack_timeout = 100;
+    request_hold_cycles = 0;
+    request_acknowledged = 0;
     forced_request = 0;
     forced_address = 8'h00;
     forced_data = 32'h0;
@@ -48,6 +50,7 @@ module register_driver
   task automatic access(input bit write, input logic [7:0] address, input logic [31:0] data,
                         output logic [31:0] read_data, output bit completed);
     int waited;
+    bit reset_during_hold;
     completed = 0;
     read_data = 32'h0;
     @(negedge cfg_clk);
@@ -76,8 +79,22 @@ module register_driver
       return;
     end
     read_data = cfg_rdata;
+    request_acknowledged = 1;
     if (!write && $isunknown(cfg_rdata)) begin
       fail($sformatf("register read of %02h returned unknown bits", address));
+    end
+
+    // Hold the request a while after the acknowledge, which must then stay up with the same read data
+    reset_during_hold = 0;
+    for (int held = 0; held < request_hold_cycles && cfg_rst_n; held++) begin
+      @(negedge cfg_clk);
+      if (!rst_n) reset_during_hold = 1;
+      if (!reset_during_hold && cfg_rst_n && cfg_ack !== 1'b1) begin
+        fail($sformatf("acknowledge of %02h fell while the request was held", address));
+      end
+      if (!reset_during_hold && !write && cfg_rdata !== read_data) begin
+        fail($sformatf("read data of %02h changed while the request was held", address));
+      end
     end
     cfg_req <= 0;
     idle_fields();
