@@ -1,0 +1,74 @@
+# LLC tile, functional mode
+
+# Main clock
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Register port clock
+create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
+set_clock_uncertainty -setup 30 [get_clocks cfg_clk]
+set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
+
+# Hold scan off
+# The tester drives scan_en only in the shift mode. Holding it low here makes
+# every scan flop take D and every clock gate follow its functional enable.
+set_case_analysis 0 [get_ports scan_en]
+
+# Port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The macros have a typical view only, so their delays get twice the margin
+set macro_cells [get_lib_cells {*/fakeram7_256x256 */fakeram7_2048x39 */fakeram_256x128}]
+set_timing_derate -early 0.90 -cell_delay $macro_cells
+set_timing_derate -late 1.10 -cell_delay $macro_cells
+
+# Budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set clk_arrival [at_mean_arrival clk]
+set cfg_arrival [at_mean_arrival cfg_clk]
+
+# North and south links
+set_input_delay {*}$clk_arrival -max 350 [get_ports {north_in_* south_in_*}]
+set_input_delay {*}$clk_arrival -min 0 [get_ports {north_in_* south_in_*}]
+set_output_delay {*}$clk_arrival -max 350 [get_ports {north_out_* south_out_*}]
+set_output_delay {*}$clk_arrival -min 0 [get_ports {north_out_* south_out_*}]
+
+# East and west links
+set_input_delay {*}$clk_arrival -max 450 [get_ports {east_in_* west_in_*}]
+set_input_delay {*}$clk_arrival -min 0 [get_ports {east_in_* west_in_*}]
+set_output_delay {*}$clk_arrival -max 450 [get_ports {east_out_* west_out_*}]
+set_output_delay {*}$clk_arrival -min 0 [get_ports {east_out_* west_out_*}]
+
+# Reset, position straps and scan
+set_input_delay {*}$clk_arrival -max 350 [get_ports {rst_n node_x* node_y* scan_en scan_in*}]
+set_input_delay {*}$clk_arrival -min 0 [get_ports {rst_n node_x* node_y* scan_en scan_in*}]
+set_output_delay {*}$clk_arrival -max 350 [get_ports {scan_out*}]
+set_output_delay {*}$clk_arrival -min 0 [get_ports {scan_out*}]
+
+# Register port
+set_input_delay {*}$cfg_arrival -max 4000 [get_ports {cfg_rst_n cfg_req cfg_we cfg_addr* cfg_wdata*}]
+set_input_delay {*}$cfg_arrival -min 0 [get_ports {cfg_rst_n cfg_req cfg_we cfg_addr* cfg_wdata*}]
+set_output_delay {*}$cfg_arrival -max 4000 [get_ports {cfg_ack cfg_rdata*}]
+set_output_delay {*}$cfg_arrival -min 0 [get_ports {cfg_ack cfg_rdata*}]
+
+# Crossings between clk and cfg_clk
+# The clocks are asynchronous. Each crossing is a request, an acknowledge or a
+# reset level into a two-flop synchronizer, or address and data that stay
+# stable until the synchronized handshake samples them.
+
+# Bound the main-to-port crossings by one main clock period
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+# Asynchronous clocks have no hold relation
+set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
+# Bound the port-to-main crossings by one main clock period
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+# Asynchronous clocks have no hold relation
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]

@@ -1,0 +1,24 @@
+# Resizing and repair
+source [file dirname [info script]]/kit.tcl
+read_db $run/5_global_place.odb
+set_dont_use $dont_use_cells
+read_sdc $::env(SDC_FUNC)
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Give each tied pin a tie cell of its own
+repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_R/L
+repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_R/H
+
+# Repair slew, capacitance and fanout, then setup
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100
+
+report_worst_slack -max
+report_tns
+
+# Join the new cells to the supplies
+global_connect
+
+write_db $run/6_resize.odb
