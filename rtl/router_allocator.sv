@@ -25,14 +25,13 @@ module router_allocator
 
   // Output VC ownership, head to tail
   logic [VCS-1:0][PORTS-1:0] owned;
+  logic [PORTS-1:0][1:0][PORTS-1:0] held;
   logic [VCS-1:0][PORTS-1:0] ready_output;
-  logic [VCS-1:0][PORTS-1:0] free_output;
 
   for (genvar channel = 0; channel < VCS; channel++) begin : g_channel
     for (genvar out = 0; out < PORTS; out++) begin : g_out
       assign ready_output[channel][out] = credit_ready[out][channel];
     end
-    assign free_output[channel] = ready_output[channel] & ~owned[channel];
   end
 
   // List the turns that XY routing makes
@@ -53,6 +52,7 @@ module router_allocator
   for (genvar port = 0; port < PORTS; port++) begin : g_requester
     for (genvar slot = 0; slot < 2; slot++) begin : g_slot
       localparam int CHANNEL = (port == PORT_LOCAL) ? 1 : slot;
+      logic [PORTS-1:0] free_output;
       logic head_ready;
       logic body_ready;
 
@@ -60,8 +60,13 @@ module router_allocator
       // come from a faulty neighbour, and it stalls its own VC alone.
       assign legal_route[port][slot] = front_route[port][slot] & turns_from(port);
 
+      // Let a head also take an output VC that its own input VC still holds.
+      // A head without a tail must not hold an output VC until reset, so the
+      // next head of the same input VC ends that packet.
+      assign free_output = ready_output[CHANNEL] & ~(owned[CHANNEL] & ~held[port][slot]);
+
       // A body flit follows its head onto the output VC that the head holds
-      assign head_ready = |(legal_route[port][slot] & free_output[CHANNEL]);
+      assign head_ready = |(legal_route[port][slot] & free_output);
       assign body_ready = |(legal_route[port][slot] & ready_output[CHANNEL]);
       assign eligible[port][slot] = front_valid[port][slot] && (front_head[port][slot] ? head_ready : body_ready);
     end
@@ -127,6 +132,36 @@ module router_allocator
     assign winner_tail[port] = |(input_winner[port] & front_tail[port]);
   end
 
+  // Release the output VC of a packet cut short by the next head
+  logic [2*PORTS-1:0][VCS-1:0][PORTS-1:0] dropped;
+  logic [VCS-1:0][PORTS-1:0] abandoned;
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_held
+    for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+      localparam int CHANNEL = (port == PORT_LOCAL) ? 1 : slot;
+
+      assign dropped[2*port + slot][CHANNEL] = (grant[port][slot] && front_head[port][slot]) ? held[port][slot] : '0;
+      assign dropped[2*port + slot][1 - CHANNEL] = '0;
+
+      always_ff @(posedge clk) begin
+        if (!reset_n) begin
+          held[port][slot] <= '0;
+        end else if (grant[port][slot] && front_tail[port][slot]) begin
+          held[port][slot] <= '0;
+        end else if (grant[port][slot] && front_head[port][slot]) begin
+          held[port][slot] <= legal_route[port][slot];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    abandoned = '0;
+    for (int requester = 0; requester < 2 * PORTS; requester++) begin
+      abandoned = abandoned | dropped[requester];
+    end
+  end
+
   // Claim and release output VCs
   logic [VCS-1:0][PORTS-1:0] opened;
   logic [VCS-1:0][PORTS-1:0] closed;
@@ -149,7 +184,7 @@ module router_allocator
       switch_valid <= '0;
       switch_select <= '0;
     end else begin
-      owned <= (owned & ~closed) | opened;
+      owned <= (owned & ~closed & ~abandoned) | opened;
       for (int out = 0; out < PORTS; out++) begin
         switch_valid[out] <= |output_grant[out];
       end

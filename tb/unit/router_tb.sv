@@ -160,6 +160,7 @@ module router_tb;
   // Test knobs, set by the sequence on the rising edge
   int source_load [LINKS];
   bit source_hold [LINKS];
+  bit source_cut [LINKS];
   int source_vc_mask [LINKS];
   int forced_destination [LINKS];
   int source_length;
@@ -260,8 +261,15 @@ module router_tb;
       fail($sformatf("output %0d stream %0d: sequence %0d head %0b tail %0b vc %0b, expected sequence %0d head %0b tail %0b vc %0b", out, stream, record.flit[139:124], record.head, record.tail, record.vc, front.flit[139:124], front.head, front.tail, front.vc));
     end
     if (record.head) begin
-      if (owner[out][channel] != -1) begin
+      if (owner[out][channel] != -1 && owner[out][channel] != stream) begin
         fail($sformatf("output %0d VC %0d: head of stream %0d inside a packet of stream %0d", out, channel, stream, owner[out][channel]));
+      end
+
+      // End a packet of this stream that never saw its tail, on any output
+      for (int other = 0; other < PORTS; other++) begin
+        if (owner[other][channel] == stream) begin
+          owner[other][channel] = -1;
+        end
       end
       owner[out][channel] = record.tail ? -1 : stream;
     end else begin
@@ -451,6 +459,10 @@ module router_tb;
       end else begin
         destination = pick_destination(port);
       end
+      // Send a head without its tail when asked, then go on as if it had ended
+      if (source_cut[port]) begin
+        length = 1;
+      end
       open_left[port][choice] = length;
       open_destination[port][choice] = destination;
       open_output[port][choice] = expected_port(destination);
@@ -458,7 +470,10 @@ module router_tb;
     end else begin
       head = 1'b0;
     end
-    tail = open_left[port][choice] == 1;
+    tail = open_left[port][choice] == 1 && !(head && source_cut[port]);
+    if (head && source_cut[port]) begin
+      source_cut[port] = 1'b0;
+    end
     flit = make_flit(stream, head, open_destination[port][choice]);
     drive_link(port, flit, 1'b1, vc, head, tail, ^{1'b1, vc, head, tail});
     source_free[port]--;
@@ -752,6 +767,7 @@ module router_tb;
     for (int port = 0; port < LINKS; port++) begin
       source_load[port] = load;
       source_hold[port] = 1'b0;
+      source_cut[port] = 1'b0;
       source_vc_mask[port] = 3;
       forced_destination[port] = -1;
     end
@@ -997,6 +1013,95 @@ module router_tb;
     $display("[%0d] full injection queue: %0d writes refused, the rest delivered", cycle, inject_refused);
   endtask
 
+  // Count flits of other input VCs that left an output on one VC
+  function automatic int others_delivered(input int out, input int channel, input int skip_stream);
+    int total;
+    total = 0;
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      if (stream != skip_stream && (stream >= 2 * LINKS ? 1 : stream % 2) == channel) begin
+        total += expected_read[out][stream];
+      end
+    end
+    return total;
+  endfunction
+
+  // Send a head without its tail, then a good packet on the same input VC.
+  // The cut packet keeps its output VC until that next head is granted, and
+  // then every input must get through to both outputs again.
+  task automatic check_cut_packet(input int source, input int channel, input logic [7:0] first_destination, input logic [7:0] second_destination, input int blocked_source);
+    int stream;
+    int blocked_stream;
+    int first_output;
+    int second_output;
+    int first_before;
+    int second_before;
+    int first_passed;
+    int second_passed;
+    string name;
+
+    stream = 2 * source + channel;
+    blocked_stream = 2 * blocked_source + channel;
+    first_output = expected_port(first_destination);
+    second_output = expected_port(second_destination);
+    name = $sformatf("cut packet from input %0d VC %0d to outputs %0d then %0d", source, channel, first_output, second_output);
+    apply_reset(3);
+    set_traffic(0, 0);
+    stop_traffic();
+    source_length = 5;
+
+    // Send the head without its tail
+    source_vc_mask[source] = 1 << channel;
+    forced_destination[source] = first_destination;
+    source_cut[source] = 1'b1;
+    source_hold[source] = 1'b0;
+    @(posedge clk);
+    source_hold[source] = 1'b1;
+    repeat (20) begin
+      @(posedge clk);
+    end
+    if (expected_write[first_output][stream] != 1 || expected_read[first_output][stream] != 1) begin
+      fail($sformatf("%s: head without its tail not delivered", name));
+    end
+
+    // Check that the cut packet still holds its output VC
+    source_vc_mask[blocked_source] = 1 << channel;
+    forced_destination[blocked_source] = first_destination;
+    source_hold[blocked_source] = 1'b0;
+    @(posedge clk);
+    source_hold[blocked_source] = 1'b1;
+    repeat (30) begin
+      @(posedge clk);
+    end
+    if (expected_write[first_output][blocked_stream] == 0 || expected_read[first_output][blocked_stream] != 0) begin
+      fail($sformatf("%s: input %0d passed while the cut packet held output %0d VC %0d", name, blocked_source, first_output, channel));
+    end
+
+    // Send a good packet behind it, which ends the cut packet
+    forced_destination[source] = second_destination;
+    source_hold[source] = 1'b0;
+    @(posedge clk);
+    source_hold[source] = 1'b1;
+    drain(name);
+    if (expected_read[second_output][stream] != (first_output == second_output ? 6 : 5)) begin
+      fail($sformatf("%s: good packet not delivered", name));
+    end
+
+    // Run traffic from every input and check both outputs carry other input VCs
+    first_before = others_delivered(first_output, channel, stream);
+    second_before = others_delivered(second_output, channel, stream);
+    set_traffic(70, 20);
+    repeat (600) begin
+      @(posedge clk);
+    end
+    drain(name);
+    first_passed = others_delivered(first_output, channel, stream) - first_before;
+    second_passed = others_delivered(second_output, channel, stream) - second_before;
+    if (first_passed == 0 || second_passed == 0) begin
+      fail($sformatf("%s: other inputs passed %0d and %0d flits on VC %0d", name, first_passed, second_passed, channel));
+    end
+    $display("[%0d] %s: %0d and %0d flits from other inputs afterwards", cycle, name, first_passed, second_passed);
+  endtask
+
   // Fault on one control or credit bit of one port. With busy set, traffic
   // runs to the faulty port's output up to the fault, and flits stuck behind
   // it are not waited for.
@@ -1172,6 +1277,12 @@ module router_tb;
 
     // Writes into a full injection queue
     check_full_queue();
+
+    // Heads without tails, to the same output and to another one
+    check_cut_packet(PORT_WEST, 0, {4'(NODE_Y), 4'(NODE_X)}, {4'(NODE_Y), 4'(NODE_X)}, PORT_NORTH);
+    check_cut_packet(PORT_WEST, 0, {4'(NODE_Y), 4'(NODE_X)}, {4'(NODE_Y + 2), 4'(NODE_X)}, PORT_NORTH);
+    check_cut_packet(PORT_EAST, 1, {4'(NODE_Y + 2), 4'(NODE_X)}, {4'(NODE_Y + 2), 4'(NODE_X)}, PORT_SOUTH);
+    check_cut_packet(PORT_EAST, 1, {4'(NODE_Y + 2), 4'(NODE_X)}, {4'(NODE_Y), 4'(NODE_X)}, PORT_SOUTH);
 
     // Parity faults on every control and credit bit of every port
     for (int port = 0; port < LINKS; port++) begin
