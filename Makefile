@@ -97,11 +97,12 @@ picture: $(RUN)/7_detail_place.odb
 	PICTURE_ODB=$(RUN)/7_detail_place.odb $(OPENROAD) flow/picture.tcl
 	PICTURE_PNG=$(RUN)/layout.png klayout -zz -r flow/picture.py
 
-# Every landing: sign-off's source checks, the flow to global placement,
+# Every landing: sign-off's checks of the sources, the flow to global placement,
 # sign-off's early checks on the placed design, and the floorplan check
+CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
 ci:
-	@echo "ci: sign-off lock, design and bench"
-	signoff run signoff/llc_tile.toml --only lock,design,bench,mutants
+	@echo "ci: sign-off $(CI_SIGNOFF_CHECKS)"
+	signoff run signoff/llc_tile.toml --only $(CI_SIGNOFF_CHECKS)
 	@echo "ci: flow through global placement"
 	$(MAKE) ci-flow
 	@echo "ci: early sign-off on the placed design"

@@ -288,9 +288,14 @@ rows 28 to 34 when the RTL was compared with it. Bench runs are named by their
      - A head whose tail bit does not fit its type is dropped with its packet
        and logged as kind 5. A head that arrives while a line is being
        collected abandons the partial line, and a stray segment is
-       discarded.
+       discarded. In the router a head ends the packet that its input VC
+       still has open: it may take an output VC that is free or held by its
+       own input VC, and its grant releases the output VC that the open
+       packet held, so a head without a tail no longer holds an output VC
+       until the main reset.
      - ``errors`` (packets of the wrong type, a read head without its tail, a
-       writeback head with it)
+       writeback head with it), ``malformed`` (a read head without its tail,
+       then good reads on the same link and on another)
    * - 29
      - The read-miss table wrote the memory read head in the cycle in which
        the injector took the send. That head was built from the miss

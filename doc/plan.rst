@@ -241,6 +241,10 @@ Routes and virtual channels
 
 Packets are routed XY, along x first. A packet holds its output port and its
 VC from head to tail, so the flits of two packets never interleave on one VC.
+A head also ends any packet that its own input VC still has open: it may take
+an output VC that is free or held by its own input VC, and its grant releases
+the output VC of the open packet. A sender that breaks off a packet without a
+tail therefore blocks nothing beyond its next head.
 The router grants only the turns that XY routing makes. A flit from the north
 or south input never leaves east or west, and no flit leaves by the link it
 came in on. A flit that asks for another turn can only come from a faulty

@@ -7,7 +7,9 @@ source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Legalize
-detailed_placement
+# Cells that global placement leaves over a macro must reach the nearest free
+# row, which can be half a macro away, so the search reaches 54 um.
+detailed_placement -max_displacement {1000 200}
 optimize_mirroring
 check_placement -verbose
 

@@ -89,11 +89,13 @@ proc height_of {master} {
 }
 
 # Data macros
-# Way w has macros 2w and 2w+1, ways 0 to 3 in the north row and 4 to 7 in
-# the south row, west to east. The two macros of a way face each other across
-# a pin channel, and neighbouring ways stand back to back. The north row is
-# mirrored top to bottom, so that the address and control pins of both rows
-# lie towards the logic band.
+# Way w has macros 2w (segments 0 and 1) and 2w+1 (segments 2 and 3). Every
+# way's macro 2w stands in the north row and its macro 2w+1 in the south row,
+# so that each row's read and write buses carry 256 bits each and not 512.
+# Ways 2k and 2k+1 face each other across the pin channel of slot k, west to
+# east, and neighbouring slots stand back to back. The north row is mirrored
+# top to bottom, so that the address and control pins of both rows lie
+# towards the logic band.
 set data [macros_of fakeram7_256x256]
 set data_width [width_of fakeram7_256x256]
 set data_height [height_of fakeram7_256x256]
@@ -102,14 +104,14 @@ set orientations {north {R180 MX} south {MY R0}}
 foreach inst $data {
   set index [lsearch $data $inst]
   set way [expr {$index / 2}]
-  set half [expr {$index % 2}]
-  set row [expr {$way < 4 ? "north" : "south"}]
-  set slot [expr {$way % 4}]
-  set x [expr {$half == 0 ? $core_x0 + $slot * $way_pitch : $core_x0 + ($slot + 1) * $way_pitch - $data_width}]
+  set row [expr {$index % 2 == 0 ? "north" : "south"}]
+  set slot [expr {$way / 2}]
+  set side [expr {$way % 2}]
+  set x [expr {$side == 0 ? $core_x0 + $slot * $way_pitch : $core_x0 + ($slot + 1) * $way_pitch - $data_width}]
   if {$row eq "north"} {
-    place_macro_at $inst $x [expr {$core_y1 - $data_height}] [lindex [dict get $orientations north] $half] 1 -1
+    place_macro_at $inst $x [expr {$core_y1 - $data_height}] [lindex [dict get $orientations north] $side] 1 -1
   } else {
-    place_macro_at $inst $x $core_y0 [lindex [dict get $orientations south] $half] 1 1
+    place_macro_at $inst $x $core_y0 [lindex [dict get $orientations south] $side] 1 1
   }
 }
 

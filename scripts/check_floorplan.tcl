@@ -192,22 +192,21 @@ verdict pin_edges [expr {$count > 0 && ![llength $misplaced]}] \
   "$count pins, [llength $misplaced] misplaced[expr {[llength $misplaced] ? ", first [lindex $misplaced 0]" : ""}]"
 
 # Macro orientations and pin sides
-# Way w holds data macros 2w and 2w+1, ways 0 to 3 in the north row from west
-# to east and 4 to 7 in the south row. Each way's pins face its channel, the
+# Way w holds data macros 2w in the north row and 2w+1 in the south row, in
+# slot w/2 from west to east. Each macro's pins face its channel, the
 # check-byte strips' pins and the tag macros' pins face the middle of the band.
 set wrong {}
 set center_x [expr {([$core xMin] + [$core xMax]) / 2}]
 foreach inst $data {
   set index [lsearch $data $inst]
   set way [expr {$index / 2}]
-  set half [expr {$index % 2}]
-  set row [expr {$way < 4 ? "north" : "south"}]
-  set orient [lindex [dict get {north {R180 MX} south {MY R0}} $row] $half]
-  set side [expr {$half ? "west" : "east"}]
+  set row [expr {$index % 2 == 0 ? "north" : "south"}]
+  set orient [lindex [dict get {north {R180 MX} south {MY R0}} $row] [expr {$way % 2}]]
+  set side [expr {$way % 2 ? "west" : "east"}]
   set box [$inst getBBox]
   set in_row [expr {$row eq "north" ? [$box yMin] > $middle : [$box yMax] < $middle}]
   set slot [expr {int((([$box xMin] + [$box xMax]) / 2 - [$core xMin]) * 4 / ([$core xMax] - [$core xMin]))}]
-  if {[$inst getOrient] ne $orient || [pin_side $inst] ne $side || !$in_row || $slot != $way % 4} {
+  if {[$inst getOrient] ne $orient || [pin_side $inst] ne $side || !$in_row || $slot != $way / 2} {
     lappend wrong "[$inst getName] [$inst getOrient] pins [pin_side $inst]"
   }
 }

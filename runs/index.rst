@@ -1,0 +1,48 @@
+Runs
+====
+
+Each row is one run of the flow. WNS and TNS are setup slack in the ``func`` mode at the SS corner, with ideal clocks and placement parasitics until a clock tree exists. Area is the standard-cell area with taps, macros left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - first full synthesis
+     - before 2a2d9c0
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - 9,416 um2 (Liberty)
+     - :doc:`trial_synthesis`
+   * - first trial placement
+     - ba701b5 with the 8d9f461 miss queue
+     - detailed placement
+     - -162 ps
+     - -10.6 ns
+     - not timed
+     - not routed
+     - not routed
+     - not measured
+     - :doc:`trial_place_1`
+   * - landing check
+     - fa7b7f5
+     - global placement
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 12,439 um2
+     - :doc:`landing_check_1`
