@@ -46,3 +46,13 @@ Each row is one run of the flow. WNS and TNS are setup slack in the ``func`` mod
      - not routed
      - 12,439 um2
      - :doc:`landing_check_1`
+   * - second landing check, split data rows
+     - 1cfcc9c
+     - global placement
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 12,179 um2
+     - :doc:`landing_check_1`

@@ -22,3 +22,12 @@ The flow's own checks passed: no unconstrained endpoint, every SDC object found 
 The placed design has 79,068 cells (timing-driven placement's repair adds buffers), 79.4% LVT, 20.6% RVT and no SLVT. The standard cells need 12,439 um2 with taps, where the plan estimated about 8,500 um2, so the trial outline of 300 by 255 um gives 64% utilization and the logic band runs at 80%. Both misses are listed in ``signoff/pending``. The outline is set for 44% utilization at RTL freeze, from the placed area of the frozen RTL, and the band's density then falls with it.
 
 Global placement at 24 minutes takes most of the landing time. Not checked in this run: timing (the early checks judge constraints only), hold, and routing.
+
+Second landing check
+--------------------
+
+The same checks on a clean clone of commit 1cfcc9c, with the project's locked limits beside it and the data rows split by segment half, passed in about 35 minutes. Signoff's lock, design, bench (15 of 15 items) and mutants checks passed, and so did the flow's own checks and signoff's early checks. The floorplan check found the new macro orientations as planned and left its two misses pending::
+
+    FAIL utilization: 62.9% (12179 of 19376 um2), bar 40 to 50%
+    FAIL band_density: 78.8% (9071 of 11516 um2 of rows from y 86.2 to 173.0), budget 70%
+    check_floorplan: 0 failed, 2 pending

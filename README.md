@@ -20,7 +20,7 @@ The RTL is complete at full size and has been placed on the trial floorplan. It 
 | hold at FF | met | not measured yet | |
 | SLVT share | at most 25% of cells | 0% (79.4% LVT, 20.6% RVT) | landing check, global placement |
 | cells | about 50,000 | 61,120 with the macros | synthesis of fa7b7f5 |
-| utilization | outline from 44% at RTL freeze | 64.2% on the trial 300 by 255 um core | landing check, global placement |
+| utilization | outline from 44% at RTL freeze | 62.9% on the trial 300 by 255 um core | second landing check, global placement |
 | static IR drop | at most 3% per rail | not measured yet | |
 | mutants | 26 of 30, 14 of 20 in control logic | passed | signoff mutants |
 | coverage | 90% of lines and branches | 99.0% and 98.97% (with the malformed run left out) | signoff coverage |
@@ -28,7 +28,7 @@ The RTL is complete at full size and has been placed on the trial floorplan. It 
 Open items are listed in `signoff/pending`, and each stands in the table above. The main ones:
 
 - Placed setup timing is 162 ps short of the 1.0 GHz period, against the 50 ps that the trial allows, in the tag pipeline's miss queue and pseudo-LRU and in the network interface's memory-node lookup. The error log's share of it is fixed.
-- The placed standard cells need 12,439 um2 against the plan's estimate of about 8,500 um2, so the trial outline runs at 64% utilization and the logic band at 80%. The outline is set for 44% at RTL freeze.
+- The placed standard cells need 12,179 um2 against the plan's estimate of about 8,500 um2, so the trial outline runs at 63% utilization and the logic band at 79%. The outline is set for 44% at RTL freeze.
 - Clock tree, routing, GDS, sign-off in both modes, hold at FF and static IR drop are not done.
 - The tile has about 61,000 cells against the specification's 50,000. The locked limits plan 100,000 cells, which is looser than the specification.
 
