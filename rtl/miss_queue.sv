@@ -19,6 +19,7 @@ module miss_queue
   output logic line_busy,
   output logic [2:0] free_index,
   output logic [3:0] free_count,
+  output logic [4:0] free_generation,
 
   // Entry read port (stage 1)
   input  logic [2:0] read_index,
@@ -30,6 +31,8 @@ module miss_queue
 
   // Entry write port (end of stage 1)
   input  logic write_valid,
+  input  logic write_repair,
+  input  logic write_refill,
   input  logic [2:0] write_index,
   input  logic [2:0] write_state,
   input  logic write_new,
@@ -71,15 +74,7 @@ module miss_queue
 
   localparam int ENTRIES = MISS_ENTRIES;
   localparam int RECORD_WIDTH = 1 + LA_WIDTH + NODE_WIDTH + TXN_WIDTH + CLASS_WIDTH;
-
-  // Entry states, shared with the tag pipeline
-  localparam logic [2:0] STATE_FREE = 3'd0;
-  localparam logic [2:0] STATE_SEND = 3'd1;
-  localparam logic [2:0] STATE_WAIT = 3'd2;
-  localparam logic [2:0] STATE_READY = 3'd3;
-  localparam logic [2:0] STATE_PARKED = 3'd4;
-  localparam logic [2:0] STATE_POISON = 3'd5;
-  localparam logic [2:0] STATE_ISSUED = 3'd6;
+  localparam int SEND_WIDTH = LA_WIDTH + NODE_WIDTH + TXN_WIDTH + 5;
 
   // Entry fields
   logic [ENTRIES-1:0][2:0] state;
@@ -102,26 +97,32 @@ module miss_queue
   logic [ENTRIES-1:0] ready;
   logic [ENTRIES-1:0] ready_miss;
   logic [ENTRIES-1:0] sendable;
+  logic [ENTRIES-1:0] poisoned;
   logic [ENTRIES-1:0] expired;
   logic [ENTRIES-1:0] oldest_ready;
   logic [ENTRIES-1:0] oldest_ready_miss;
   logic [ENTRIES-1:0] replay_pick;
   logic [ENTRIES-1:0][RECORD_WIDTH-1:0] record;
+  logic [ENTRIES-1:0][LA_WIDTH-1:0] address_record;
+  logic [ENTRIES-1:0][SEND_WIDTH-1:0] send_record;
   logic [ENTRIES-1:0] oldest_sendable;
-  logic [ENTRIES-1:0] written;
-  logic [ENTRIES-1:0] woken;
-  logic [ENTRIES-1:0] write_woken;
   logic [ENTRIES-1:0] send_taken;
   logic [ENTRIES-1:0] timeout_pick;
-  logic [ENTRIES-1:0][2:0] kept_state;
+  logic [ENTRIES-1:0] write_target;
+  logic [ENTRIES-1:0] wake_match;
+  logic [ENTRIES-1:0] write_match;
+  logic [ENTRIES-1:0] same_set [ENTRIES];
+  logic [2:0] next_state [2][ENTRIES];
 
   logic send_locked;
-  logic [2:0] send_locked_index;
-  logic [2:0] send_pick_index;
+  logic [ENTRIES-1:0] send_locked_select;
+  logic [ENTRIES-1:0] send_pick;
+  logic [ENTRIES-1:0] send_select;
   logic [2:0] send_index;
+  logic [TXN_WIDTH-1:0] send_txn_poisoned;
+  logic [4:0] send_generation;
   logic send_free;
   logic timeout_fire;
-  logic [2:0] timeout_index;
 
   function automatic logic [LA_WIDTH-1:0] line_address(input logic [SET_WIDTH-1:0] index, input logic [TAG_WIDTH-1:0] value);
     line_address = {value[TAG_WIDTH-1:SET_LSB], index, value[SET_LSB-1:0]};
@@ -133,6 +134,16 @@ module miss_queue
     for (int e = 0; e < ENTRIES; e++) begin
       if (pick[e]) begin
         select_record = select_record | records[e];
+      end
+    end
+  endfunction
+
+  function automatic logic [SEND_WIDTH-1:0] select_send(input logic [ENTRIES-1:0] pick,
+                                                       input logic [ENTRIES-1:0][SEND_WIDTH-1:0] records);
+    select_send = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (pick[e]) begin
+        select_send = select_send | records[e];
       end
     end
   endfunction
@@ -149,11 +160,12 @@ module miss_queue
   // Classify entries
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      free[e] = state[e] == STATE_FREE;
-      pending[e] = (state[e] == STATE_SEND || state[e] == STATE_WAIT) && miss[e];
-      ready[e] = state[e] == STATE_READY;
+      free[e] = state[e] == MISS_FREE;
+      pending[e] = (state[e] == MISS_SEND || state[e] == MISS_WAIT) && miss[e];
+      ready[e] = state[e] == MISS_READY;
       ready_miss[e] = ready[e] && miss[e];
-      sendable[e] = state[e] == STATE_SEND || state[e] == STATE_POISON;
+      sendable[e] = state[e] == MISS_SEND || state[e] == MISS_POISON;
+      poisoned[e] = state[e] == MISS_POISON;
       expired[e] = timeout_enable && pending[e] && waited[e] >= miss_timeout;
     end
   end
@@ -166,7 +178,7 @@ module miss_queue
       if (pending[e] && set[e] == search_set) begin
         pending_ways[way[e]] = 1'b1;
       end
-      if (!free[e] && state[e] != STATE_POISON
+      if (!free[e] && state[e] != MISS_POISON
           && (!search_replay || (3'(e) != search_index && older[e][search_index]))
           && set[e] == search_set && tag[e] == search_tag) begin
         line_busy = 1'b1;
@@ -185,6 +197,7 @@ module miss_queue
   end
 
   assign free_count = 4'($countones(free));
+  assign free_generation = generation[free_index];
 
   // Read one entry
   assign read_state = state[read_index];
@@ -222,20 +235,24 @@ module miss_queue
   // Select the offered entry with the one-hot pick, which reaches the tag
   // macro address in stage 0
   for (genvar e = 0; e < ENTRIES; e++) begin : g_record
-    assign record[e] = {writeback[e], line_address(set[e], tag[e]), source[e], txn[e], class_of_service[e]};
+    assign address_record[e] = line_address(set[e], tag[e]);
+    assign record[e] = {writeback[e], address_record[e], source[e], txn[e], class_of_service[e]};
+    assign send_record[e] = {address_record[e], source[e], txn[e], generation[e]};
   end
 
   assign {replay_writeback, replay_address, replay_source, replay_txn, replay_class} = select_record(replay_pick, record);
 
   // Hold an offered send until the injector takes it
-  assign send_pick_index = encode(oldest_sendable);
-  assign send_index = send_locked ? send_locked_index : send_pick_index;
+  // Entry 0 is shown while nothing is offered.
+  assign send_pick = |sendable ? oldest_sendable : ENTRIES'(1);
+  assign send_select = send_locked ? send_locked_select : send_pick;
+  assign send_index = encode(send_select);
   assign send_valid = send_locked || |sendable;
-  assign send_poison = state[send_index] == STATE_POISON;
-  assign send_address = line_address(set[send_index], tag[send_index]);
-  assign send_node = source[send_index];
-  assign send_txn = send_poison ? txn[send_index] : {generation[send_index] + 5'd1, send_index};
+  assign send_poison = |(send_select & poisoned);
+  assign {send_address, send_node, send_txn_poisoned, send_generation} = select_send(send_select, send_record);
+  assign send_txn = send_poison ? send_txn_poisoned : {send_generation + 5'd1, send_index};
   assign send_free = send_valid && send_ready && send_poison;
+  assign send_taken = send_valid && send_ready ? send_select : '0;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -243,7 +260,7 @@ module miss_queue
     end else begin
       send_locked <= send_valid && !send_ready;
     end
-    send_locked_index <= send_index;
+    send_locked_select <= send_select;
   end
 
   // Retire one expired miss a cycle, the lowest entry first
@@ -257,66 +274,99 @@ module miss_queue
     end
   end
 
-  // A stage 1 write or a send of the same entry in this cycle wins over the timeout
-  assign timeout_index = encode(timeout_pick);
-  assign timeout_fire = |expired && !(|(timeout_pick & (written | send_taken)));
+  // Let a refill's write or a send of the same entry win over the timeout
+  // Only a refill writes an entry that is waiting for memory, so the late
+  // lookup outcomes of stage 1 are left out of the retirement.
+  assign timeout_fire = |expired && !(|(timeout_pick & (send_taken | (write_refill ? write_target : '0))));
 
-  // Wake parked entries of the sets that stage 1, a timeout or a poisoned send released
+  // Compare the sets of every pair of entries, and of each entry and stage 1
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      written[e] = write_valid && write_index == 3'(e);
-      send_taken[e] = send_valid && send_ready && send_index == 3'(e);
-      woken[e] = (wake_valid && set[e] == wake_set)
-                 || (timeout_fire && set[e] == set[timeout_index])
-                 || (send_free && set[e] == set[send_index]);
-      write_woken[e] = written[e] && write_state == STATE_PARKED
-                       && ((wake_valid && write_set == wake_set)
-                           || (timeout_fire && write_set == set[timeout_index])
-                           || (send_free && write_set == set[send_index]));
-    end
-  end
-
-  // Find each entry's next state without stage 1, whose write arrives last
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      kept_state[e] = state[e];
-      if (replay_take && replay_pick[e]) begin
-        kept_state[e] = STATE_ISSUED;
-      end else if (send_taken[e]) begin
-        kept_state[e] = state[e] == STATE_POISON ? STATE_FREE : STATE_WAIT;
-      end else if (timeout_pick[e] && timeout_fire) begin
-        kept_state[e] = STATE_POISON;
-      end else if (state[e] == STATE_PARKED && woken[e]) begin
-        kept_state[e] = STATE_READY;
+      write_target[e] = write_index == 3'(e);
+      wake_match[e] = set[e] == wake_set;
+      write_match[e] = set[e] == write_set;
+      for (int f = 0; f < ENTRIES; f++) begin
+        same_set[e][f] = set[e] == set[f];
       end
     end
   end
+
+  // Find the next state of every entry for both outcomes of stage 1
+  // A tag repair in stage 1 settles last in the cycle. Both outcomes are
+  // therefore worked out in full, and write_repair selects one at the flops.
+  // Outcome 0 takes the write port as given, outcome 1 is the repair, which
+  // writes entry write_index as READY and wakes nothing itself.
+  always_comb begin
+    for (int outcome = 0; outcome < 2; outcome++) begin
+      logic valid;
+      logic [2:0] new_state;
+      logic wake;
+      valid = outcome == 1 || write_valid;
+      new_state = outcome == 1 ? MISS_READY : write_state;
+      wake = outcome == 0 && wake_valid;
+
+      for (int e = 0; e < ENTRIES; e++) begin
+        logic written;
+        logic woken;
+        logic write_woken;
+        logic [2:0] kept;
+        written = valid && write_target[e];
+
+        // Wake parked entries of the sets that stage 1, a timeout or a poisoned send released
+        woken = (wake && wake_match[e])
+                || (timeout_fire && |(timeout_pick & same_set[e]))
+                || (send_free && |(send_select & same_set[e]));
+
+        // A park that meets a wake of its own set replays instead, so that it
+        // cannot miss the event it parks for
+        write_woken = written && new_state == MISS_PARKED
+                      && ((wake && write_set == wake_set)
+                          || (timeout_fire && |(timeout_pick & write_match))
+                          || (send_free && |(send_select & write_match)));
+
+        kept = state[e];
+        if (replay_take && replay_pick[e]) begin
+          kept = MISS_ISSUED;
+        end else if (send_taken[e]) begin
+          kept = state[e] == MISS_POISON ? MISS_FREE : MISS_WAIT;
+        end else if (timeout_pick[e] && timeout_fire) begin
+          kept = MISS_POISON;
+        end else if (state[e] == MISS_PARKED && woken) begin
+          kept = MISS_READY;
+        end
+
+        if (write_woken) begin
+          next_state[outcome][e] = MISS_READY;
+        end else if (written) begin
+          next_state[outcome][e] = new_state;
+        end else begin
+          next_state[outcome][e] = kept;
+        end
+      end
+    end
+  end
+
 
   // Update entry state
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       for (int e = 0; e < ENTRIES; e++) begin
-        state[e] <= STATE_FREE;
+        state[e] <= MISS_FREE;
         generation[e] <= '0;
         waited[e] <= '0;
       end
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
-        // A park that meets a wake of its own set replays instead, so that it
-        // cannot miss the event it parks for
-        if (write_woken[e]) begin
-          state[e] <= STATE_READY;
-        end else begin
-          state[e] <= written[e] ? write_state : kept_state[e];
-        end
+        state[e] <= write_repair ? next_state[1][e] : next_state[0][e];
 
         // Advance the generation when a memory read's transaction id is fixed
-        if ((written[e] && write_state == STATE_WAIT && write_miss) || (send_taken[e] && state[e] == STATE_SEND)) begin
+        if ((write_valid && !write_repair && write_target[e] && write_state == MISS_WAIT && write_miss)
+            || (send_taken[e] && state[e] == MISS_SEND)) begin
           generation[e] <= generation[e] + 5'd1;
         end
 
         // Count the cycles since allocation
-        if (written[e]) begin
+        if ((write_valid || write_repair) && write_target[e]) begin
           waited[e] <= 16'd1;
         end else if (pending[e] && waited[e] != '1) begin
           waited[e] <= waited[e] + 16'd1;
@@ -331,7 +381,7 @@ module miss_queue
   // keeps the late stage 1 decision off the enables of about 900 flops.
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
-      if (write_new && write_index == 3'(e)) begin
+      if (write_new && write_target[e]) begin
         writeback[e] <= write_writeback;
         set[e] <= write_set;
         tag[e] <= write_tag;
@@ -343,11 +393,11 @@ module miss_queue
           older[f][e] <= 1'b1;
         end
       end
-      if (written[e]) begin
+      if ((write_valid || write_repair) && write_target[e]) begin
         // A ready write keeps the miss bit, so a refilled miss that is sent
         // back for a tag repair is still offered first.
-        if (write_new || write_state != STATE_READY) begin
-          miss[e] <= write_miss;
+        if (write_new || (!write_repair && write_state != MISS_READY)) begin
+          miss[e] <= write_miss && !write_repair;
         end
         way[e] <= write_way;
       end
@@ -355,7 +405,25 @@ module miss_queue
   end
 
   // Report a retired miss in the cycle it retires
+  // The address is chosen by halves, each select high when the lower half
+  // holds an expired entry, so that no priority chain lies between the
+  // count compare and the output. Entry 0 is shown when none has expired.
+  always_comb begin
+    logic [3:0][LA_WIDTH-1:0] pair_address;
+    logic [3:0] pair_expired;
+    logic [1:0][LA_WIDTH-1:0] quad_address;
+    logic [1:0] quad_expired;
+    for (int pair = 0; pair < 4; pair++) begin
+      pair_address[pair] = expired[2*pair] || !expired[2*pair+1] ? address_record[2*pair] : address_record[2*pair+1];
+      pair_expired[pair] = expired[2*pair] || expired[2*pair+1];
+    end
+    for (int quad = 0; quad < 2; quad++) begin
+      quad_address[quad] = pair_expired[2*quad] || !pair_expired[2*quad+1] ? pair_address[2*quad] : pair_address[2*quad+1];
+      quad_expired[quad] = pair_expired[2*quad] || pair_expired[2*quad+1];
+    end
+    timeout_address = quad_expired[0] || !quad_expired[1] ? quad_address[0] : quad_address[1];
+  end
+
   assign timeout_valid = timeout_fire;
-  assign timeout_address = line_address(set[timeout_index], tag[timeout_index]);
 
 endmodule

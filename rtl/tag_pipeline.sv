@@ -94,14 +94,6 @@ module tag_pipeline
     (TAG_SLOT_WIDTH'(1) << TAG_DIRTY_BIT)
     | (TAG_SLOT_WIDTH'(TAG_COLUMN[TAG_CHECK_WIDTH*TAG_DIRTY_BIT +: TAG_CHECK_WIDTH]) << TAG_DATA_WIDTH);
 
-  // Miss queue entry states
-  localparam logic [2:0] STATE_FREE = 3'd0;
-  localparam logic [2:0] STATE_SEND = 3'd1;
-  localparam logic [2:0] STATE_WAIT = 3'd2;
-  localparam logic [2:0] STATE_READY = 3'd3;
-  localparam logic [2:0] STATE_PARKED = 3'd4;
-  localparam logic [2:0] STATE_POISON = 3'd5;
-
   // Operations in stage 1
   localparam logic [2:0] OP_NONE = 3'd0;
   localparam logic [2:0] OP_LOOKUP = 3'd1;
@@ -150,6 +142,16 @@ module tag_pipeline
   logic [NODE_WIDTH-1:0] s1_source;
   logic [TXN_WIDTH-1:0] s1_txn;
   logic [CLASS_WIDTH-1:0] s1_class;
+  logic s1_address_loaded;
+  logic s1_fields_loaded;
+  logic [LA_WIDTH-1:0] s1_kept_address;
+  logic [NODE_WIDTH-1:0] s1_kept_source;
+  logic [TXN_WIDTH-1:0] s1_kept_txn;
+  logic [CLASS_WIDTH-1:0] s1_kept_class;
+  logic [LA_WIDTH-1:0] last_address;
+  logic [NODE_WIDTH-1:0] last_source;
+  logic [TXN_WIDTH-1:0] last_txn;
+  logic [CLASS_WIDTH-1:0] last_class;
   logic s1_claim;
 
   // Stage 2 registers
@@ -167,13 +169,17 @@ module tag_pipeline
   logic s2_verify;
   logic s2_tag_write;
   logic [MACROS-1:0] s2_tag_enable;
-  logic [2*TAG_SLOT_WIDTH-1:0] s2_tag_word [MACROS];
+  logic [CODEWORD_WIDTH-1:0] s2_slot_word [WAYS];
+  logic [WAYS-1:0] s2_slot_clear;
+  logic [WAYS-1:0] s2_slot_flip;
+  logic [TAG_SLOT_WIDTH-1:0] s2_slot [WAYS];
   logic s2_job_valid;
   logic [WAYS-1:0] s2_slot_error;
   logic [WAYS-1:0] s2_slot_fatal;
   logic [TAG_CHECK_WIDTH-1:0] s2_slot_syndrome [WAYS];
   logic [1:0] s2_job_kind;
-  logic [LA_WIDTH-1:0] s2_job_address;
+  logic s2_job_evict;
+  logic [LA_WIDTH-1:0] s2_victim_address;
   logic [NODE_WIDTH-1:0] s2_job_node;
   logic [TXN_WIDTH-1:0] s2_job_txn;
   logic [LA_WIDTH-1:0] s2_job_read_address;
@@ -199,7 +205,7 @@ module tag_pipeline
   logic line_busy;
   logic [2:0] free_index;
   logic [3:0] free_count;
-  logic [2:0] read_index;
+  logic [4:0] free_generation;
   logic [2:0] read_state;
   logic [4:0] read_generation;
   logic [SET_WIDTH-1:0] read_set;
@@ -221,8 +227,8 @@ module tag_pipeline
   logic [LA_WIDTH-1:0] timeout_line;
 
   // Pseudo-LRU connections
-  logic [SET_WIDTH-1:0] plru_set;
   logic [2:0] victim;
+  logic [WAYS-1:0] victim_select;
   logic victim_found;
   logic touch;
   logic [2:0] touch_way;
@@ -238,8 +244,15 @@ module tag_pipeline
   logic replay_issue;
   logic request_issue;
   logic scrub_read_issue;
-  logic lookup_issue;
+  logic scrub_write_ready;
+  logic scrub_verify_ready;
+  logic replay_wants;
+  logic request_wants;
+  logic issue_open;
   logic [SET_WIDTH-1:0] issue_set;
+  logic [SET_WIDTH-1:0] other_set;
+  logic request_addressed;
+  logic [SET_WIDTH-1:0] lookup_set;
 
   // Tag macros
   logic [MACROS-1:0] macro_enable;
@@ -251,14 +264,15 @@ module tag_pipeline
   // Stage 1 lookup
   logic [SET_WIDTH-1:0] s1_set;
   logic [TAG_WIDTH-1:0] s1_tag;
+  logic [SET_WIDTH-1:0] s1_macro_address;
   logic [MACROS-1:0] bypass;
-  logic [2*TAG_SLOT_WIDTH-1:0] word [MACROS];
   logic [TAG_SLOT_WIDTH-1:0] slot [WAYS];
   logic [TAG_CHECK_WIDTH-1:0] slot_syndrome [WAYS];
   logic [WAYS-1:0] slot_error;
   logic [WAYS-1:0] slot_fatal;
   logic [CODEWORD_WIDTH-1:0] slot_corrected [WAYS];
   logic [WAYS-1:0] hit_ways;
+  logic [WAYS-1:0] hit_first;
   logic hit;
   logic [2:0] hit_way;
   logic hit_dirty;
@@ -277,9 +291,8 @@ module tag_pipeline
   logic [2:0] entry_index;
 
   // Stage 1 decision
-  logic [TAG_SLOT_WIDTH-1:0] kept_slot [WAYS];
-  logic [TAG_SLOT_WIDTH-1:0] new_slot [WAYS];
-  logic [TAG_SLOT_WIDTH-1:0] refill_slot;
+  logic [CODEWORD_WIDTH-1:0] refill_codeword;
+  logic sweep_next;
   logic n_read;
   logic [1:0] n_read_kind;
   logic n_load;
@@ -297,8 +310,20 @@ module tag_pipeline
   logic [MACROS-1:0] refill_macro;
   logic n_job_valid;
   logic [1:0] n_job_kind;
-  logic [LA_WIDTH-1:0] n_job_address;
   logic n_tag_error;
+  logic normal_read;
+  logic [1:0] normal_read_kind;
+  logic normal_load;
+  logic normal_write;
+  logic [1:0] normal_line_select;
+  logic normal_release;
+  logic [2:0] normal_way;
+  logic [MACROS-1:0] normal_tag_enable;
+  logic normal_job_valid;
+  logic [1:0] normal_job_kind;
+  logic normal_tag_error;
+  logic normal_touch;
+  logic [2:0] normal_touch_way;
 
   // Issue in priority order: refill, scrub rewrite and verify, replay, new
   // request, new scrub. Nothing issues while stage 2 writes the tag macros.
@@ -310,39 +335,40 @@ module tag_pipeline
   // the refilled way as its victim before the refilled miss replays.
   assign read_ok = free_buffers > claims && s1_op != OP_REFILL;
 
+  assign scrub_write_ready = scrub_state == SCRUB_LOADED && scrub_corrected;
+  assign scrub_verify_ready = scrub_state == SCRUB_REWRITTEN;
+  assign replay_wants = replay_valid && (replay_writeback || read_ok);
+  assign request_wants = request_valid && free_count > 4'(s1_op == OP_LOOKUP) && (request_writeback || read_ok);
+  assign issue_open = !tag_port_busy && !refill_valid && !scrub_write_ready && !scrub_verify_ready;
+
   assign refill_issue = !tag_port_busy && refill_valid;
-  assign scrub_write_issue = !tag_port_busy && !refill_issue
-                             && scrub_state == SCRUB_LOADED && scrub_corrected;
-  assign scrub_verify_issue = !tag_port_busy && !refill_issue && scrub_state == SCRUB_REWRITTEN;
-  assign replay_issue = !tag_port_busy && !refill_issue && !scrub_write_issue && !scrub_verify_issue
-                        && replay_valid && (replay_writeback || read_ok);
-  assign request_issue = !tag_port_busy && !refill_issue && !scrub_write_issue && !scrub_verify_issue
-                         && !replay_issue && request_valid
-                         && free_count > 4'(s1_op == OP_LOOKUP)
-                         && (request_writeback || read_ok);
-  assign scrub_read_issue = !tag_port_busy && !refill_issue && !scrub_write_issue && !scrub_verify_issue
-                            && !replay_issue && !request_issue
+  assign scrub_write_issue = !tag_port_busy && !refill_valid && scrub_write_ready;
+  assign scrub_verify_issue = !tag_port_busy && !refill_valid && !scrub_write_ready && scrub_verify_ready;
+  assign replay_issue = issue_open && replay_wants;
+  assign request_issue = issue_open && !replay_wants && request_wants;
+  assign scrub_read_issue = issue_open && !replay_wants && !request_wants
                             && scrub_state == SCRUB_IDLE && scrub_valid && read_ok;
-  assign lookup_issue = refill_issue || replay_issue || request_issue;
 
   assign request_ready = request_issue;
   assign refill_ready = refill_issue;
   assign scrub_ready = scrub_read_issue;
 
-  // Address the tag macros
+  // Address the tag macros and pseudo-LRU
   // The request address comes last through a single select, because it
-  // arrives late from the head correction in the network interface.
+  // arrives late from the network interface.
   assign issue_set = refill_issue ? set_of(refill_address) : set_of(replay_address);
+  assign other_set = sweeping ? sweep_set : s2_tag_write ? s2_set : issue_set;
+  assign request_addressed = !sweeping && !s2_tag_write && !refill_issue && !replay_issue;
+  assign macro_address = request_addressed ? set_of(request_address) : other_set;
+  assign lookup_set = refill_issue || replay_issue ? issue_set : set_of(request_address);
 
-  assign macro_address = sweeping ? sweep_set
-                         : s2_tag_write ? s2_set
-                         : refill_issue || replay_issue ? issue_set
-                         : set_of(request_address);
-
+  // Read the macros in every cycle without a tag write, whether or not a
+  // lookup issues, so that the late request valid stays off their enables.
+  // A read changes no state, and the result of an unused one is never acted on.
   for (genvar macro = 0; macro < MACROS; macro++) begin : g_macro
     assign macro_write[macro] = sweeping || (s2_tag_write && s2_tag_enable[macro]);
-    assign macro_enable[macro] = macro_write[macro] || (!s2_tag_write && lookup_issue);
-    assign macro_write_data[macro] = sweeping ? '0 : s2_tag_word[macro];
+    assign macro_enable[macro] = macro_write[macro] || !s2_tag_write;
+    assign macro_write_data[macro] = {s2_slot[2*macro+1], s2_slot[2*macro]};
 
     sram_256x128 u_tags (
       .clk(clk),
@@ -380,6 +406,11 @@ module tag_pipeline
     end
   end
 
+  // Load the fields of the issued operation in every cycle
+  // Stage 1 works on these, which leaves the late request valid off the
+  // enables of 66 flops. The stage 2 outputs show the fields of the last
+  // operation that issued, so they are kept apart and chosen by a
+  // registered select.
   always_ff @(posedge clk) begin
     if (refill_issue) begin
       s1_writeback <= 1'b0;
@@ -391,56 +422,105 @@ module tag_pipeline
       s1_writeback <= replay_writeback;
       s1_address <= replay_address;
       s1_entry <= replay_index;
-      s1_source <= replay_source;
-      s1_txn <= replay_txn;
-      s1_class <= replay_class;
-    end else if (request_issue) begin
+    end else begin
       s1_writeback <= request_writeback;
       s1_address <= request_address;
-      s1_source <= request_source;
-      s1_txn <= request_txn;
-      s1_class <= request_class;
     end
+    s1_source <= replay_issue ? replay_source : request_source;
+    s1_txn <= replay_issue ? replay_txn : request_txn;
+    s1_class <= replay_issue ? replay_class : request_class;
+    s1_address_loaded <= refill_issue || replay_issue || request_issue;
+    s1_fields_loaded <= replay_issue || request_issue;
+    s1_kept_address <= last_address;
+    s1_kept_source <= last_source;
+    s1_kept_txn <= last_txn;
+    s1_kept_class <= last_class;
   end
+
+  assign last_address = s1_address_loaded ? s1_address : s1_kept_address;
+  assign last_source = s1_fields_loaded ? s1_source : s1_kept_source;
+  assign last_txn = s1_fields_loaded ? s1_txn : s1_kept_txn;
+  assign last_class = s1_fields_loaded ? s1_class : s1_kept_class;
 
   // Read the set in stage 1
   // A stage 1 lookup read its macros before the stage 2 write of the same
-  // set landed, so it takes the written word from stage 2 instead. The
-  // select is registered at the end of stage 0, because it drives 512 bits
-  // and must settle before the macro data.
+  // set landed, so it takes the written word from stage 2 instead. The set
+  // compare is made here between flops, and not on the late macro address.
   assign s1_set = set_of(s1_address);
   assign s1_tag = tag_of(s1_address);
 
   always_ff @(posedge clk) begin
-    bypass <= n_tag_enable & {MACROS{s1_set == macro_address}};
+    s1_macro_address <= macro_address;
   end
 
-  for (genvar macro = 0; macro < MACROS; macro++) begin : g_bypass
-    assign word[macro] = bypass[macro] ? s2_tag_word[macro] : macro_read_data[macro];
+  assign bypass = s2_tag_enable & {MACROS{s2_set == s1_macro_address}};
+
+  // Check and compare the macro output directly, and apply the bypass to the
+  // results. Every word that stage 2 writes is a valid codeword, so a
+  // bypassed slot has a zero syndrome and needs no check of its own.
+  for (genvar way = 0; way < WAYS; way++) begin : g_way
+    localparam int MACRO = way / 2;
+    localparam int BASE = TAG_SLOT_WIDTH * (way % 2);
+
+    logic [TAG_SLOT_WIDTH-1:0] read_slot;
+    logic [TAG_SLOT_WIDTH-1:0] written_slot;
+    logic [TAG_CHECK_WIDTH-1:0] read_syndrome;
+    logic read_error;
+    logic read_fatal;
+    logic [CODEWORD_WIDTH-1:0] read_corrected;
+    logic read_hit;
+    logic written_hit;
+
+    assign read_slot = macro_read_data[MACRO][BASE +: TAG_SLOT_WIDTH];
+    assign written_slot = s2_slot[way];
+
+    tag_secded u_check (
+      .codeword(read_slot[CODEWORD_WIDTH-1:0]),
+      .syndrome(read_syndrome),
+      .error(read_error),
+      .uncorrectable(read_fatal),
+      .corrected(read_corrected)
+    );
+
+    assign slot[way] = bypass[MACRO] ? written_slot : read_slot;
+    assign slot_syndrome[way] = bypass[MACRO] ? '0 : read_syndrome;
+    assign slot_error[way] = !bypass[MACRO] && read_error;
+    assign slot_fatal[way] = !bypass[MACRO] && read_fatal;
+    assign slot_corrected[way] = bypass[MACRO] ? written_slot[CODEWORD_WIDTH-1:0] : read_corrected;
+
+    // Compare the raw tag, and leave correction to the rewrite
+    // The stage 2 dirty bit leaves tag and valid as registered, so the
+    // written slot is compared before its clear and dirty bit are applied.
+    assign read_hit = read_slot[TAG_VALID_BIT] && read_slot[TAG_WIDTH-1:0] == s1_tag;
+    assign written_hit = !s2_slot_clear[way] && s2_slot_word[way][TAG_VALID_BIT]
+                         && s2_slot_word[way][TAG_WIDTH-1:0] == s1_tag;
+    assign hit_ways[way] = lookup && (bypass[MACRO] ? written_hit : read_hit);
+  end
+
+  for (genvar macro = 0; macro < MACROS; macro++) begin : g_macro_error
     assign macro_error[macro] = slot_error[2*macro] || slot_error[2*macro+1];
   end
 
-  for (genvar way = 0; way < WAYS; way++) begin : g_way
-    assign slot[way] = word[way/2][TAG_SLOT_WIDTH*(way%2) +: TAG_SLOT_WIDTH];
-
-    tag_secded u_check (
-      .codeword(slot[way][CODEWORD_WIDTH-1:0]),
-      .syndrome(slot_syndrome[way]),
-      .error(slot_error[way]),
-      .uncorrectable(slot_fatal[way]),
-      .corrected(slot_corrected[way])
-    );
-
-    // Compare the raw tag, and leave correction to the rewrite
-    assign hit_ways[way] = lookup && slot[way][TAG_VALID_BIT] && slot[way][TAG_WIDTH-1:0] == s1_tag;
-  end
-
+  // Take the dirty bit of the first hit way and of the victim with one-hot selects
   assign hit = |hit_ways;
   assign hit_way = first_way(hit_ways);
-  assign hit_dirty = slot[hit_way][TAG_DIRTY_BIT];
+  assign hit_first = hit_ways & ~(hit_ways - WAYS'(1));
   assign hit_macro = MACROS'(1) << hit_way[2:1];
   assign refill_macro = MACROS'(1) << read_way[2:1];
-  assign victim_slot = slot[victim];
+
+  always_comb begin
+    hit_dirty = 1'b0;
+    victim_slot = '0;
+    for (int way = 0; way < WAYS; way++) begin
+      if (hit_first[way]) begin
+        hit_dirty = hit_dirty | slot[way][TAG_DIRTY_BIT];
+      end
+      if (victim_select[way]) begin
+        victim_slot = victim_slot | slot[way];
+      end
+    end
+  end
+
   assign victim_dirty = victim_slot[TAG_VALID_BIT] && victim_slot[TAG_DIRTY_BIT];
   assign victim_address = {victim_slot[TAG_WIDTH-1:SET_LSB], s1_set, victim_slot[SET_LSB-1:0]};
 
@@ -448,13 +528,11 @@ module tag_pipeline
   assign lookup = s1_op == OP_LOOKUP || s1_op == OP_REPLAY;
   assign replay = s1_op == OP_REPLAY;
   assign entry_index = s1_op == OP_LOOKUP ? free_index : s1_entry;
-  assign read_index = entry_index;
   assign tag_error = lookup && |slot_error;
   assign park = line_busy || |(hit_ways & pending_ways) || (!hit && !s1_writeback && !victim_found);
-  assign refill_match = read_state == STATE_WAIT && read_generation == s1_generation
+  assign refill_match = read_state == MISS_WAIT && read_generation == s1_generation
                         && read_set == s1_set && read_tag == s1_tag;
-  assign lookup_class = s1_class;
-  assign plru_set = sweeping ? sweep_set : s1_set;
+  assign lookup_class = last_class;
 
   // Cancel the scrub's rewrite and verify after a newer write to its line
   assign scrub_stale_now = scrub_stale
@@ -465,146 +543,129 @@ module tag_pipeline
   assign buffer_open = buffer_free & ~(s2_load ? (2'b01 << s2_buffer) : 2'b00);
   assign buffer_choice = !buffer_open[0];
 
-  // Build the rewritten tag slots
-  assign refill_slot = {{(TAG_SLOT_WIDTH-CODEWORD_WIDTH){1'b0}},
-                        tag_check({4'b0000, 1'b0, 1'b1, s1_tag}), 4'b0000, 1'b0, 1'b1, s1_tag};
+  // Encode the refill's slot
+  assign refill_codeword = {tag_check({4'b0000, 1'b0, 1'b1, s1_tag}), 4'b0000, 1'b0, 1'b1, s1_tag};
 
-  // Repair every slot on the way: correct it, or clear it when it cannot be corrected
-  for (genvar way = 0; way < WAYS; way++) begin : g_rewrite
-    assign kept_slot[way] = slot_fatal[way] ? '0 : {{(TAG_SLOT_WIDTH-CODEWORD_WIDTH){1'b0}}, slot_corrected[way]};
-    assign new_slot[way] = s1_op == OP_REFILL && read_way == 3'(way) ? refill_slot
-                           : hit_ways[way] && !tag_error ? kept_slot[way] ^ DIRTY_FLIP
-                           : kept_slot[way];
-  end
-
-  // Decide the operation in stage 1
+  // Decide the operation in stage 1 as if no slot had a tag error
   always_comb begin
-    n_read = 1'b0;
-    n_read_kind = READ_RESPONSE;
-    n_load = 1'b0;
-    n_write = 1'b0;
-    n_line_select = LINE_REFILL_BUFFER;
-    n_release = 1'b0;
-    n_way = hit_way;
-    n_set = s1_set;
+    normal_read = 1'b0;
+    normal_read_kind = READ_RESPONSE;
+    normal_load = 1'b0;
+    normal_write = 1'b0;
+    normal_line_select = LINE_REFILL_BUFFER;
+    normal_release = 1'b0;
+    normal_way = hit_way;
+    n_set = set_of(last_address);
     n_scrub_loaded = 1'b0;
     n_release_scrub = 1'b0;
     n_verify = 1'b0;
-    n_tag_enable = '0;
-    n_job_valid = 1'b0;
-    n_job_kind = JOB_RESPONSE;
-    n_job_address = s1_address;
-    n_tag_error = 1'b0;
+    normal_tag_enable = '0;
+    normal_job_valid = 1'b0;
+    normal_job_kind = JOB_RESPONSE;
+    normal_tag_error = 1'b0;
     write_valid = 1'b0;
-    write_state = STATE_FREE;
+    write_state = MISS_FREE;
     write_new = 1'b0;
     write_miss = 1'b0;
     write_way = victim;
     wake_valid = 1'b0;
-    touch = 1'b0;
-    touch_way = hit_way;
+    normal_touch = 1'b0;
+    normal_touch_way = hit_way;
 
     case (s1_op)
       OP_LOOKUP, OP_REPLAY: begin
         write_new = !replay;
-        if (tag_error) begin
-          // Rewrite the corrected words, then look up again
-          n_tag_error = 1'b1;
-          n_tag_enable = macro_error;
+        if (park) begin
           write_valid = 1'b1;
-          write_state = STATE_READY;
-        end else if (park) begin
-          write_valid = 1'b1;
-          write_state = STATE_PARKED;
+          write_state = MISS_PARKED;
         end else if (hit) begin
-          touch = 1'b1;
+          normal_touch = 1'b1;
           if (s1_writeback) begin
-            n_write = 1'b1;
-            n_line_select = LINE_WRITEBACK_BUFFER;
-            n_release = 1'b1;
-            n_tag_enable = hit_dirty ? '0 : hit_macro;
+            normal_write = 1'b1;
+            normal_line_select = LINE_WRITEBACK_BUFFER;
+            normal_release = 1'b1;
+            normal_tag_enable = hit_dirty ? '0 : hit_macro;
           end else begin
-            n_read = 1'b1;
-            n_read_kind = READ_RESPONSE;
-            n_load = 1'b1;
-            n_job_valid = 1'b1;
-            n_job_kind = JOB_RESPONSE;
+            normal_read = 1'b1;
+            normal_read_kind = READ_RESPONSE;
+            normal_load = 1'b1;
+            normal_job_valid = 1'b1;
+            normal_job_kind = JOB_RESPONSE;
           end
           write_valid = replay;
-          write_state = STATE_FREE;
+          write_state = MISS_FREE;
           wake_valid = replay;
         end else if (s1_writeback) begin
-          n_job_valid = 1'b1;
-          n_job_kind = JOB_FORWARD;
+          normal_job_valid = 1'b1;
+          normal_job_kind = JOB_FORWARD;
           write_valid = replay;
-          write_state = STATE_FREE;
+          write_state = MISS_FREE;
           wake_valid = replay;
         end else begin
-          touch = 1'b1;
-          touch_way = victim;
+          normal_touch = 1'b1;
+          normal_touch_way = victim;
           write_valid = 1'b1;
           write_miss = 1'b1;
           write_way = victim;
-          n_way = victim;
+          normal_way = victim;
           if (victim_dirty) begin
-            write_state = STATE_WAIT;
-            n_read = 1'b1;
-            n_read_kind = READ_VICTIM;
-            n_load = 1'b1;
-            n_job_valid = 1'b1;
-            n_job_kind = JOB_EVICT;
-            n_job_address = victim_address;
+            write_state = MISS_WAIT;
+            normal_read = 1'b1;
+            normal_read_kind = READ_VICTIM;
+            normal_load = 1'b1;
+            normal_job_valid = 1'b1;
+            normal_job_kind = JOB_EVICT;
           end else begin
-            write_state = STATE_SEND;
+            write_state = MISS_SEND;
           end
         end
       end
 
       OP_REFILL: begin
-        n_line_select = LINE_REFILL_BUFFER;
-        n_release = 1'b1;
-        n_way = read_way;
+        normal_line_select = LINE_REFILL_BUFFER;
+        normal_release = 1'b1;
+        normal_way = read_way;
         if (refill_match) begin
           write_valid = 1'b1;
           write_miss = 1'b1;
           write_way = read_way;
           wake_valid = 1'b1;
           if (s1_poison) begin
-            write_state = STATE_POISON;
+            write_state = MISS_POISON;
           end else begin
-            write_state = STATE_READY;
-            n_write = 1'b1;
-            n_tag_error = |macro_error;
-            n_tag_enable = macro_error | refill_macro;
+            write_state = MISS_READY;
+            normal_write = 1'b1;
+            normal_tag_error = |macro_error;
+            normal_tag_enable = macro_error | refill_macro;
           end
         end
       end
 
       OP_SCRUB_READ: begin
-        n_read = 1'b1;
-        n_read_kind = READ_SCRUB;
-        n_load = 1'b1;
-        n_way = scrub_target_way;
+        normal_read = 1'b1;
+        normal_read_kind = READ_SCRUB;
+        normal_load = 1'b1;
+        normal_way = scrub_target_way;
         n_set = scrub_target_set;
         n_scrub_loaded = 1'b1;
-        n_job_valid = 1'b1;
-        n_job_kind = JOB_SCRUB;
+        normal_job_valid = 1'b1;
+        normal_job_kind = JOB_SCRUB;
       end
 
       OP_SCRUB_WRITE: begin
-        n_way = scrub_target_way;
+        normal_way = scrub_target_way;
         n_set = scrub_target_set;
-        n_line_select = scrub_buffer ? LINE_RESPONSE_BUFFER1 : LINE_RESPONSE_BUFFER0;
-        n_release = 1'b1;
-        n_write = !scrub_stale_now;
+        normal_line_select = scrub_buffer ? LINE_RESPONSE_BUFFER1 : LINE_RESPONSE_BUFFER0;
+        normal_release = 1'b1;
+        normal_write = !scrub_stale_now;
         n_release_scrub = 1'b1;
       end
 
       OP_SCRUB_VERIFY: begin
-        n_way = scrub_target_way;
+        normal_way = scrub_target_way;
         n_set = scrub_target_set;
-        n_read = !scrub_stale_now;
-        n_read_kind = READ_VERIFY;
+        normal_read = !scrub_stale_now;
+        normal_read_kind = READ_VERIFY;
         n_verify = 1'b1;
       end
 
@@ -612,6 +673,23 @@ module tag_pipeline
       end
     endcase
   end
+
+  // Apply a tag repair, which settles last
+  // A lookup that finds a tag error rewrites the corrected words and goes
+  // back to the miss queue, which takes tag_error as write_repair.
+  assign n_read = normal_read && !tag_error;
+  assign n_read_kind = tag_error ? READ_RESPONSE : normal_read_kind;
+  assign n_load = normal_load && !tag_error;
+  assign n_write = normal_write && !tag_error;
+  assign n_line_select = tag_error ? LINE_REFILL_BUFFER : normal_line_select;
+  assign n_release = normal_release && !tag_error;
+  assign n_way = tag_error ? hit_way : normal_way;
+  assign n_tag_enable = tag_error ? macro_error : normal_tag_enable;
+  assign n_job_valid = normal_job_valid && !tag_error;
+  assign n_job_kind = tag_error ? JOB_RESPONSE : normal_job_kind;
+  assign n_tag_error = tag_error || normal_tag_error;
+  assign touch = normal_touch && !tag_error;
+  assign touch_way = normal_touch_way;
 
   miss_queue u_miss_queue (
     .clk(clk),
@@ -626,13 +704,16 @@ module tag_pipeline
     .line_busy(line_busy),
     .free_index(free_index),
     .free_count(free_count),
-    .read_index(read_index),
+    .free_generation(free_generation),
+    .read_index(s1_entry),
     .read_state(read_state),
     .read_generation(read_generation),
     .read_set(read_set),
     .read_tag(read_tag),
     .read_way(read_way),
     .write_valid(write_valid),
+    .write_repair(tag_error),
+    .write_refill(s1_op == OP_REFILL && refill_match),
     .write_index(entry_index),
     .write_state(write_state),
     .write_new(write_new),
@@ -668,9 +749,12 @@ module tag_pipeline
 
   plru_array u_plru (
     .clk(clk),
-    .set(plru_set),
+    .read_set(lookup_set),
+    .set(s1_set),
+    .clear_set(sweep_set),
     .eligible(~pending_ways & way_mask),
     .victim(victim),
+    .victim_select(victim_select),
     .victim_found(victim_found),
     .touch(touch),
     .touch_way(touch_way),
@@ -711,21 +795,38 @@ module tag_pipeline
     s2_way <= n_way;
     s2_set <= n_set;
     s2_tag_enable <= n_tag_enable;
-    for (int macro = 0; macro < MACROS; macro++) begin
-      s2_tag_word[macro] <= {new_slot[2*macro+1], new_slot[2*macro]};
+    for (int way = 0; way < WAYS; way++) begin
+      s2_slot_word[way] <= s1_op == OP_REFILL && read_way == 3'(way) ? refill_codeword : slot_corrected[way];
+      s2_slot_clear[way] <= sweep_next || (slot_fatal[way] && !(s1_op == OP_REFILL && read_way == 3'(way)));
+      s2_slot_flip[way] <= hit_ways[way] && !macro_error[way/2];
     end
     s2_job_kind <= n_job_kind;
-    s2_job_address <= n_job_address;
-    s2_job_node <= s1_source;
-    s2_job_txn <= s1_txn;
-    s2_job_read_address <= s1_address;
+    s2_job_evict <= n_job_kind == JOB_EVICT;
+    s2_victim_address <= victim_address;
+    s2_job_node <= last_source;
+    s2_job_txn <= last_txn;
+    s2_job_read_address <= last_address;
     // Carry the generation that the miss queue advances with this allocation
-    s2_job_read_txn <= {read_generation + 5'd1, entry_index};
+    s2_job_read_txn <= {(s1_op == OP_LOOKUP ? free_generation : read_generation) + 5'd1, entry_index};
     s2_slot_error <= slot_error;
     s2_slot_fatal <= slot_fatal;
     for (int way = 0; way < WAYS; way++) begin
       s2_slot_syndrome[way] <= slot_syndrome[way];
     end
+  end
+
+  // Finish the tag words in stage 2
+  // Stage 1 registers each slot corrected, or the refill's new slot, and
+  // leaves the clear of an uncorrectable slot and the dirty bit of a
+  // writeback hit to this stage. The dirty bit is held back by an error in
+  // its own macro rather than by tag_error, because only the words of
+  // written macros are used. The sweep writes its zeros through the clear.
+  assign sweep_next = !reset_n || (sweeping && sweep_set != SET_WIDTH'(SETS - 1));
+
+  for (genvar way = 0; way < WAYS; way++) begin : g_slot
+    assign s2_slot[way] = s2_slot_clear[way] ? '0
+                          : {{(TAG_SLOT_WIDTH-CODEWORD_WIDTH){1'b0}},
+                             s2_slot_word[way] ^ (s2_slot_flip[way] ? DIRTY_FLIP[CODEWORD_WIDTH-1:0] : CODEWORD_WIDTH'(0))};
   end
 
   // Report the repair from stage 2
@@ -749,7 +850,7 @@ module tag_pipeline
   assign job_valid = s2_job_valid;
   assign job_kind = s2_job_kind;
   assign job_buffer = s2_buffer;
-  assign job_address = s2_job_address;
+  assign job_address = s2_job_evict ? s2_victim_address : s2_job_read_address;
   assign job_node = s2_job_node;
   assign job_txn = s2_job_txn;
   assign job_read_address = s2_job_read_address;

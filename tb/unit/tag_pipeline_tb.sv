@@ -819,6 +819,15 @@ module tag_pipeline_tb;
     count_reads = memory_reads.exists(address) ? memory_reads[address] : 0;
   endfunction
 
+  function automatic int poisoned_count(input logic [LA_WIDTH-1:0] address);
+    poisoned_count = 0;
+    foreach (log_send[index]) begin
+      if (log_send[index].flag && log_send[index].address == address) begin
+        poisoned_count++;
+      end
+    end
+  endfunction
+
   task automatic release_held(input logic [LA_WIDTH-1:0] address);
     foreach (refill_hold[index]) begin
       if (refill_hold[index].address == address) begin
@@ -1253,6 +1262,42 @@ module tag_pipeline_tb;
     $display("  retired %0d cycles after allocation, late refill dropped, unsent miss and poisoned refill retired", retired);
   endtask
 
+  task automatic test_timeout_order();
+    logic [LA_WIDTH-1:0] first;
+    logic [LA_WIDTH-1:0] older;
+    logic [LA_WIDTH-1:0] younger;
+    $display("test two misses that expire together retire lowest entry first");
+    first = line_address(64, 3);
+    older = line_address(65, 3);
+    younger = line_address(66, 3);
+
+    // Leave the older miss in entry 1 and the younger one in entry 0
+    held_lines.push_back(older);
+    held_lines.push_back(younger);
+    push_read(first);
+    push_read(older);
+    wait_quiet("older miss");
+    push_read(younger);
+    wait_quiet("younger miss");
+
+    // Lower the limit below both counts, so that both expire in one cycle
+    clear_logs();
+    miss_timeout = 16'd5;
+    step(4);
+    miss_timeout = 16'd4096;
+    if (log_timeout.size() != 2 || log_timeout[0].address[31:0] != younger[31:0]
+        || log_timeout[1].address[31:0] != older[31:0] || log_timeout[1].cycle != log_timeout[0].cycle + 1) begin
+      fail("expired misses did not retire lowest entry first, one a cycle");
+    end
+    release_held(older);
+    release_held(younger);
+    wait_quiet("expired together");
+    if (poisoned_count(older) != 1 || poisoned_count(younger) != 1) begin
+      fail("expired misses were not answered poisoned");
+    end
+    $display("  entry 0 retired in cycle %0d and entry 1 in the next", log_timeout.size() > 0 ? log_timeout[0].cycle : -1);
+  endtask
+
   task automatic test_scrub();
     logic [LA_WIDTH-1:0] address;
     logic [LINE_WIDTH-1:0] stored;
@@ -1412,6 +1457,7 @@ module tag_pipeline_tb;
     test_tag_word(30, 1'b0);
     test_tag_word(31, 1'b1);
     test_timeout();
+    test_timeout_order();
     test_scrub();
     test_tag_repair();
     test_random();
