@@ -5,7 +5,10 @@ The plan was reviewed before design work by reviewers who had no part in it and
 who had only the requirements and the plan. They worked concrete cases through
 it and reported only faults that they could show. Rows 1 to 18 are their
 findings, rows 19 to 27 were found while the specification was written, and
-rows 28 to 34 when the RTL was compared with it. Bench runs are named by their
+rows 28 to 34 when the RTL was compared with it. Rows 35 to 39 are the findings
+of a second review of the plan, which checked three of its cases against the
+RTL as well. A row whose severity is "none" is a case that was worked through
+and holds. Bench runs are named by their
 ``+test`` value. Flow runs are named by the stage at which they are checked.
 
 .. list-table::
@@ -357,6 +360,78 @@ rows 28 to 34 when the RTL was compared with it. Bench runs are named by their
      - None. The exception is stated, and a neighbour accepts both credit
        bits in one cycle.
      - ``resets`` (flits sent from cycle r)
+   * - 35
+     - A core writes back line X with the poison bit set, because its copy
+       had an uncorrectable error. A tag slot has no room for the flag, so
+       a hit wrote the line into the arrays. The next read of X hit, its
+       response head had the poison bit clear, every codeword decoded
+       cleanly, and the core used corrupt data. An eviction would also have
+       sent the line to memory without the flag.
+     - high
+     - A poisoned line is never kept in the slice. A poisoned writeback goes
+       to memory with the poison bit set in its memory writeback head, on a
+       miss as before and on a hit, where its tag write also invalidates the
+       way through the normal read-modify-write of the macro word. A read
+       behind it misses, and its memory read follows the forward in the same
+       local queue. The integration notes make the memory controller keep
+       the flag with the line until a clean writeback replaces it.
+     - ``errors`` (poisoned writebacks on a clean hit, a dirty hit and a
+       miss, each with a read of the line in the next cycle, then a clean
+       writeback)
+   * - 36
+     - A read of X misses and its refill is written into way 0, which then
+       stops being pending, while the response waits for a re-read. Both
+       response line buffers are held by responses on a congested link.
+       Writeback hits on ways 1, 2 and 4 point pseudo-LRU back at way 0, and
+       a read of another line Y of the set could take way 0 and evict X
+       before its re-read.
+     - none
+     - None needed. Only a read chooses a victim, and a read, a replay
+       included, issues only with a free response line buffer. The refilled
+       miss is the first replay offered, and a replay issues ahead of every
+       new request, so X's re-read passes stage 1 before Y's. Writeback
+       misses go around the slice, parked entries replay after refilled
+       misses, and scrubs choose no victim.
+     - ``hazards`` (that sequence, with the credits of two links withheld)
+   * - 37
+     - A miss of X times out and its way stops being pending. Its refill
+       arrives later, when its entry is free, parked, a newer miss of another
+       line, or a newer miss of X whose memory read has not been sent.
+     - none
+     - None needed. A refill is accepted only by a ``WAIT`` entry with its
+       generation and line address, and the generation advances when a
+       memory read's transaction id is fixed, so the late refill is dropped
+       in each of these states. A miss never changes the tag array, so the
+       released way still holds the victim's valid tag. A dirty victim whose
+       memory writeback has already left stays dirty, which only costs a
+       second memory writeback of the same data when it is evicted again.
+     - ``errors`` (late refills beside a newer miss of the same line, after
+       the set changed, and a refill head that cannot be corrected),
+       ``messages_timeout`` model run
+   * - 38
+     - At a ``BUFFER_DEPTH`` of 5 a whole memory writeback fits into one
+       local VC1 queue. A memory read of the same line written into the
+       other queue could leave first, because the router serves the two
+       queues round robin.
+     - none
+     - None needed. At every depth from 3 to 5 the network interface writes
+       a memory packet into the queue of the previous memory packet while
+       ``inject_free`` shows that queue below ``BUFFER_DEPTH``, which counts
+       every write up to the previous cycle. An evict job writes its memory
+       read into the queue of its memory writeback, and a send after a
+       forward follows the same rule. Once that queue is empty, the previous
+       packet has won switch allocation, and its output keeps the order.
+     - ``hazards`` (memory read behind a writeback held by a through
+       packet), also run once at depth 5
+   * - 39
+     - The plan laid both 166.6 um check-byte strips on their side (R90)
+       along the band. ASAP7 has one gate and fin direction, so a rotated
+       SRAM cannot be manufactured, and its M4 pins and internal metal would
+       run against the preferred directions.
+     - high
+     - Every macro is placed in R0, R180, MX or MY, and the floorplan is
+       redrawn with both strips upright.
+     - floorplan check in CI (macro orientation)
 
 These were worked through while the specification was written and found
 sound: the pin count of each edge (at most 424 pins, which take 41 um of a

@@ -38,12 +38,12 @@ delay of 0 in both directions, a BUFx4 driver and a 4 fF load.
    * - ``node_x``
      - 4
      - in
-     - static strap
+     - ``clk``, static strap
      - 350 ps
    * - ``node_y``
      - 4
      - in
-     - static strap
+     - ``clk``, static strap
      - 350 ps
    * - ``d_in_flit``
      - 144
@@ -510,8 +510,8 @@ A corrected head error is counted as corrected and sets ``LINK_STATUS`` bit
 stops. A tag slot repair is one event, even when it rewrites several slots of
 a set. It names the lowest uncorrectable way, or the lowest failing way when
 every error is correctable. A kind 4 record does not say whether the line
-was a refill or a writeback. A refill with the poison bit set is not an event,
-but its segments are checked as an incoming line.
+was a refill or a writeback. A refill or writeback with the poison bit set is
+not an event, but its segments are checked as an incoming line.
 
 Error log
 ---------
@@ -637,6 +637,13 @@ Where requests meet
    * - A memory read follows a memory writeback of the same line.
      - The memory read leaves the slice after the writeback, and the memory
        controller serves them in that order.
+   * - A writeback with the poison bit set meets its line in the slice.
+     - The slice keeps no poisoned line. The writeback goes to the memory
+       controller as a memory writeback with the poison bit set, whether it
+       hits or misses, and a hit invalidates the slice's copy, clean or
+       dirty. A read of the line that reaches the tag pipeline after the
+       writeback misses, and its memory read leaves after that memory
+       writeback. Its response is poisoned when the refill is.
    * - A refill arrives after its miss has timed out.
      - The refill is dropped, because its miss entry no longer matches its
        transaction id and line address. The requester has already had a
@@ -649,6 +656,10 @@ Integration notes
   condition and must serve one slice's requests in the order in which they
   arrive. A refill must return the memory read's transaction id and line
   address unchanged.
+* A memory controller must keep the poison bit of a memory writeback with its
+  line and set it in the refill of every later read of that line, until a
+  memory writeback without the bit replaces the line. The slice does not keep
+  poisoned lines, so the memory controller alone holds the flag.
 * All endpoints must sink VC1 without condition. The cores sink their
   responses, and the memory controllers their memory reads and writebacks.
 * A requester must time out its own requests. A request whose head cannot be
@@ -666,8 +677,10 @@ Integration notes
   drop their outstanding transactions with it.
 * A neighbour returns credits on its own registered timing. The tile relies
   only on their number.
-* ``node_x`` and ``node_y`` must give each tile its own position and must not
-  change after reset.
+* ``node_x`` and ``node_y`` must give each tile its own position. The tile
+  registers them at every ``clk`` edge and routes with the registered value,
+  so they must be settled at the edge that begins cycle r (the second edge at
+  which ``rst_n`` is high) and must not change until the next main reset.
 * Write ``MEMORY_SELECT``, ``MEMORY_NODE_LOW`` and ``MEMORY_NODE_HIGH`` after
   each main reset and before the first request. Until then all misses go
   to node 0. Change them later only while the slice has no miss

@@ -76,6 +76,7 @@ net_interface
      // Line buffer state
      output logic [1:0] buffer_free,
      output logic scrub_corrected,
+     output logic writeback_poison,
 
      // Line buffer control from the tag pipeline
      input  logic load_valid,
@@ -158,6 +159,7 @@ eight ``tag_secded`` decoders are instantiated inside ``tag_pipeline``.
      // Line buffer state
      input  logic [1:0] buffer_free,
      input  logic scrub_corrected,
+     input  logic writeback_poison,
 
      // Line buffer control
      output logic load_valid,
@@ -237,6 +239,7 @@ miss_queue
      output logic line_busy,
      output logic [2:0] free_index,
      output logic [3:0] free_count,
+     output logic [4:0] free_generation,
 
      // Entry read port (stage 1)
      input  logic [2:0] read_index,
@@ -248,6 +251,8 @@ miss_queue
 
      // Entry write port (end of stage 1)
      input  logic write_valid,
+     input  logic write_repair,
+     input  logic write_refill,
      input  logic [2:0] write_index,
      input  logic [2:0] write_state,
      input  logic write_new,
@@ -296,13 +301,18 @@ plru_array
      import llc_pkg::*;
    (
      input  logic clk,
+     input  logic [SET_WIDTH-1:0] read_set,
+     input  logic [SET_WIDTH-1:0] request_set,
+     input  logic read_request,
      input  logic [SET_WIDTH-1:0] set,
      input  logic [WAYS-1:0] eligible,
      output logic [2:0] victim,
+     output logic [WAYS-1:0] victim_select,
      output logic victim_found,
      input  logic touch,
      input  logic [2:0] touch_way,
-     input  logic clear
+     input  logic clear,
+     input  logic [SET_WIDTH-1:0] clear_set
    );
 
 tag_secded
@@ -355,6 +365,13 @@ The signals between the two units have the following meaning. A handshake
      - NI
      - The response line buffer that holds a scrub reread has been corrected
        and can be written back.
+   * - ``writeback_poison``
+     - NI
+     - The poison bit of the head of the writeback in the writeback line
+       buffer. It is valid from the cycle in which the writeback is offered
+       until the buffer is freed. The buffer holds one writeback at a time,
+       so stage 1 reads the bit here for a new writeback and for a replayed
+       one alike, and the miss queue does not store it.
    * - ``load_valid``, ``load_buffer``
      - TP
      - ``read_line`` is valid in this cycle and is written into response line
@@ -477,11 +494,20 @@ non-zero syndrome, and ``uncorrectable`` is a syndrome that is neither a data
 column nor a single check bit. ``corrected`` is the codeword with the bit that
 the syndrome names inverted, or unchanged when ``error`` is low.
 
-``plru_array`` holds 7 bits for each of 256 sets in flops with no reset.
-``victim`` and ``victim_found`` are combinational from ``set`` and
-``eligible`` by the walk in `Pseudo-LRU`_. At the end of a cycle with ``touch``
-high, the bits of ``set`` are updated for ``touch_way``. With ``clear`` high
-they are written 0 instead, whatever ``touch`` is.
+``plru_array`` holds 7 bits for each of 256 sets in flops with no reset. It
+registers the set of the operation in stage 0 as a one-hot row, ``read_set``
+for a refill or replay and ``request_set`` for a new request, which
+``read_request`` chooses. It decodes both sets before the choice, which is the
+latest of the three inputs. In stage 1 it selects that set's bits, where
+``set`` names the same set.
+``victim``, the same way one-hot (``victim_select``) and ``victim_found`` are
+combinational from those bits and ``eligible``, by the walk in
+`Pseudo-LRU`_. At the end of a cycle with ``touch`` high, the bits of ``set``
+updated for ``touch_way`` are registered, and they are written into the array
+at the end of the next cycle. A stage 1 read of the same set in that cycle
+takes the registered bits, so every operation sees the touch of the one ahead
+of it. With ``clear`` high the bits of ``clear_set`` are written 0 in the same
+way, whatever ``touch`` is. The sweep clears through this port.
 
 ``miss_queue`` behaves as follows.
 
@@ -498,16 +524,31 @@ they are written 0 instead, whatever ``touch`` is.
      - An entry that is not ``FREE`` or ``POISON`` has the same set and tag.
        With ``search_replay`` high, entry ``search_index`` itself and entries
        younger than it do not count.
-   * - ``free_index``, ``free_count``
-     - The lowest ``FREE`` entry and the number of ``FREE`` entries.
+   * - ``free_index``, ``free_count``, ``free_generation``
+     - The lowest ``FREE`` entry, the number of ``FREE`` entries and the
+       generation of the entry that ``free_index`` names.
    * - ``read_*``
      - The fields of entry ``read_index``, combinational.
    * - ``write_*``
-     - At the end of the cycle, entry ``write_index`` takes the fields. With
-       ``write_new`` high it becomes younger than every entry that is not
-       ``FREE``. The wait count restarts whenever the port writes ``SEND`` or
-       ``WAIT``. Writing ``WAIT`` to a miss advances its generation by one
+     - With ``write_valid`` high, entry ``write_index`` takes
+       ``write_state`` and ``write_way`` at the end of the cycle, and
+       ``write_miss`` unless the state is ``READY``, which keeps the miss
+       bit. With ``write_new`` high, the request's set, tag, writeback flag,
+       source, txn and class are written into entry ``write_index``, which
+       becomes younger than every other entry. The tag pipeline raises
+       ``write_new`` for every new request in stage 1 and names the free
+       entry, so that the fields are written whether or not the request is
+       allocated. Writing ``WAIT`` to a miss advances its generation by one
        (an evict job).
+   * - ``write_repair``
+     - Stage 1 found a tag error. Entry ``write_index`` becomes ``READY``
+       whatever ``write_valid`` and ``write_state`` are. Its way is written,
+       a new request's miss bit is cleared and a replay's is kept, the
+       generation does not advance, and ``wake_valid`` is ignored.
+   * - ``write_refill``
+     - The write port carries an accepted refill. It is the only write of
+       an entry in ``SEND`` or ``WAIT``, and it holds back a timeout of the
+       same entry in that cycle.
    * - ``replay_*``
      - The oldest ``READY`` entry with ``miss`` set, else the oldest
        ``READY`` entry. ``replay_take`` moves it to ``ISSUED``.
@@ -531,7 +572,9 @@ they are written 0 instead, whatever ``touch`` is.
        event it parks for.
 
 If the write port and a send or a timeout name the same entry in one cycle,
-the write port wins, then the send.
+the write port wins, then the send. The wait count of an entry restarts in
+every cycle in which it is not in ``SEND`` or ``WAIT``, which gives the count
+since allocation, because an entry enters those states only through a write.
 
 Tag pipeline
 ------------
@@ -646,14 +689,19 @@ its valid bit is set. The decision is taken in this order:
    * - read hit
      - Data read (``READ_RESPONSE``) into the claimed buffer in stage 2,
        response job. Pseudo-LRU is touched.
+   * - writeback hit, poison bit set
+     - Invalidate and forward. The hit way's tag slot is rewritten in stage 2
+       as the zero word (invalid, clean), with the other slot of the macro
+       word as read, and a forward job sends the line to memory with the
+       poison bit set. No data write, and pseudo-LRU is not touched.
    * - writeback hit
      - Data write from the writeback line buffer in stage 2, which releases
        it. The tag slot is rewritten with the dirty bit set if it was clean.
        Pseudo-LRU is touched.
    * - writeback miss
      - Forward job: the network interface sends the writeback line buffer to
-       the memory controller as a memory writeback. No tag, data or pseudo-LRU
-       change.
+       the memory controller as a memory writeback, with the writeback's
+       poison bit. No tag, data or pseudo-LRU change.
    * - read miss, no eligible way
      - Park.
    * - read miss, victim clean or invalid
@@ -667,6 +715,16 @@ its valid bit is set. The decision is taken in this order:
 
 A new request that parks or misses takes the free entry that ``free_index``
 names. A replay keeps its own entry, and is freed when it hits or forwards.
+
+The poison bit of a writeback is not carried with the request. Stage 1 reads
+it from ``writeback_poison``, which the network interface keeps with the
+writeback line buffer until the buffer is freed. A poisoned writeback parks
+like any other writeback, so it invalidates a line only once every older
+request to that line has finished and no miss is refilling its way. The data
+arrays keep the old line under the invalid slot, and nothing reads it again.
+A scrub of the invalidated way goes on. Its rewrite puts the corrected old
+data under an invalid slot or under a pending way whose refill has not been
+written yet, and the refill's data write cancels the rest of the scrub.
 
 A refill is decided from the entry that its transaction id names. It is
 accepted when that entry is a miss in state ``WAIT`` with the same generation
@@ -808,25 +866,30 @@ port.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 45 45
+   :widths: 10 30 30 30
 
    * - cycle
      - hit
      - miss
+     - hit, poison bit set
    * - w+1
+     - Offered and issued. ``line_valid`` to the segment checker.
      - Offered and issued. ``line_valid`` to the segment checker.
      - Offered and issued. ``line_valid`` to the segment checker.
    * - w+2
      - Hit. Tag word with dirty set built if the line was clean.
      - Miss. No state changes.
+     - Hit. Tag word with the hit slot cleared built.
    * - w+3
      - Data write from the writeback line buffer, tag write if needed,
        ``line_release``.
      - Forward job handed to the NI.
+     - Tag write. Forward job handed to the NI.
    * - w+4
      -
      - Memory writeback head written into a local queue, segments in w+5 to
        w+8. The writeback line buffer is free after the tail.
+     - As for a miss, with the poison bit set in the head.
 
 A writeback miss goes around the slice to memory and is not allocated. A
 writeback is a whole line, so allocating it would need no memory read, but it
@@ -835,6 +898,13 @@ pending for a line that its core has just given up. Going around keeps every
 victim choice in the read path, where a response line buffer is already
 claimed, and it never parks a writeback for lack of a way. The cost is a
 memory read if the line is read again.
+
+A writeback with the poison bit set goes around the slice in the same way,
+on a hit as well as on a miss, and its memory writeback carries the poison
+bit. On a hit its tag write invalidates the way, so the line's stale copy,
+clean or dirty, is dropped and the next read of the line misses. That read
+is served from memory, which returns the line with the poison bit set until
+a clean writeback replaces it.
 
 Scrub
 ~~~~~
@@ -962,10 +1032,10 @@ parked behind one.
      - Requester, its transaction id and its class.
    * - ``generation``
      - 5
-     - Memory reads sent from this entry. Not reset.
+     - Memory reads sent from this entry, modulo 32. Reset to 0.
    * - ``count``
      - 16
-     - Cycles waited, saturating.
+     - Cycles since allocation while in ``SEND`` or ``WAIT``, saturating.
    * - age
      - 7
      - One bit for every other entry, set when that entry is older.
@@ -1058,6 +1128,13 @@ Same-line ordering
      - The injector starts a pending forward before any other job, and memory
        packets keep their order through the local queues (see
        `Network interface`_).
+   * - read behind a poisoned writeback of the same line
+     - A read issued in the cycle after the writeback takes the cleared
+       slot through the bypass of `Tag read-modify-write`_, nothing issues
+       in the cycle of the tag write, and later reads find the slot
+       invalid, so every read behind the writeback misses. Its memory read
+       follows the poisoned forward, as in the row above, and the memory
+       controller returns the line poisoned.
    * - two misses to one line one cycle apart
      - The first allocates at the end of its stage 1, so the second sees it in
        ``line_busy`` and parks.
@@ -1073,9 +1150,10 @@ Tag read-modify-write
 ---------------------
 
 The tag macros have no write mask. A tag write (refill, writeback hit on a
-clean line, repair) rewrites a whole macro word, both ways, from the word that
-its own operation read in stage 0, with its change applied in stage 1. The
-word is written in stage 2, two cycles after the read. Only these rules cover
+clean line, poisoned writeback hit, repair) rewrites a whole macro word, both
+ways, from the word that its own operation read in stage 0, with its change
+applied in stage 1. The word is written in stage 2, two cycles after the
+read. Only these rules cover
 the gap:
 
 #. A tag write in stage 2 uses the macro port, so nothing issues in that cycle.
@@ -1147,7 +1225,8 @@ format.
      - Waits at the front of the VC0 FIFO until the writeback line buffer is
        free, during the post-reset sweep too. The head and four segments are
        then moved into the buffer, the line is shown to the segment checker
-       (``line_kind`` = ``LINE_WRITEBACK``) and the writeback is offered. The
+       (``line_kind`` = ``LINE_WRITEBACK``) and the writeback is offered.
+       The head's poison bit stays with the buffer (``writeback_poison``). The
        VC0 packet behind it is offered only after the writeback has issued.
    * - refill
      - Waits until the refill line buffer is free, then moves in the same way
@@ -1228,7 +1307,7 @@ link.
      - ``TYPE_MEMORY_WRITEBACK``
      - 0
      - written line
-     - 0
+     - the writeback's for a forward, 0 for an evict
 
 The destination is written into all three copies (``HEAD_DEST0_LSB``,
 ``HEAD_DEST1_LSB``, ``HEAD_DEST2_LSB``). The source is {``node_y``,
@@ -1298,7 +1377,10 @@ The long paths, and how each is kept inside one cycle, are these.
        the decision path and feeds only the repair write register. The bypass
        of rule 2 is one 2:1 mux level in front of both. The path is macro
        output, bypass, 39-bit compare or 51-bit syndrome, decision, and the
-       stage-2, miss queue and pseudo-LRU registers.
+       stage-2, miss queue and pseudo-LRU registers. The miss queue searches
+       a register of its own that holds a copy of the lookup address, so its
+       eight line compares do not load the stage-1 address register, and
+       the wait counts do not depend on the decision.
    * - victim choice (stage 1)
      - It uses pseudo-LRU, pending ways and the mask only, never the tag
        data, so it starts from the stage-1 set register and runs beside the
@@ -1310,6 +1392,14 @@ The long paths, and how each is kept inside one cycle, are these.
        from a flop. The segment checker registers the same bus, the scrub
        correction register takes its first 144 bits, and nothing else loads
        it.
+   * - issue to pseudo-LRU row (stage 0)
+     - Both candidate sets are decoded before the issue choice, so the late
+       replay issue drives one 2:1 select per row instead of eight set lines
+       into 256 decoders.
+   * - position straps
+     - ``node_x`` and ``node_y`` are registered at the top in every cycle, so
+       the route computation of each input and the source field of the NI's
+       heads start from flops and not from pins with a 350 ps input budget.
    * - head check to tag address (stage 0)
      - Eject register, two (72,64) syndromes and their zero test,
        ``request_valid``, issue arbiter, macro enable. The macro address takes
@@ -1326,9 +1416,13 @@ These are design estimates from the structure and the macro models. The
 syntheses of the units at the slow corner, without wires, estimate that
 ``request_valid`` settles about 720 ps into the cycle and that the NI's worst
 register-to-register path with RVT cells, a buffer chain, misses by about
-88 ps. The
-router's allocator loop meets the cycle by 6.5 ps with RVT cells after
-sizing, and by 148 ps with LVT cells.
+88 ps. The router's allocator loop meets the cycle by 6.5 ps with RVT cells
+after sizing, and by 148 ps with LVT cells. A placement of the network
+interface and tag pipeline as one block, without SLVT cells, gives a worst
+slack of -95 ps. Its worst paths run from a tag macro through the syndromes
+and the repair signal into the miss queue state, and from the miss queue's
+send choice through the memory node lookup into the injector's head
+register.
 
 Model checking
 --------------
@@ -1392,10 +1486,10 @@ stuttering check), and that from every state all reads can still be answered
 (a liveness property).
 
 It leaves out cycle timing, flits and credits, tag and head errors, poisoned
-refills, scrubs, more than one set, the class mask, and other slices. With one slice it cannot
-reach the deadlock between two slices that an unconditional refill sink
-prevents, and making the refill wait for a response line buffer does not fail
-at this size. With timeouts, at most one timed-out read is outstanding and the
+refills and writebacks, scrubs, more than one set, the class mask, and other
+slices. With one slice it cannot reach the deadlock between two slices that
+an unconditional refill sink prevents, and making the refill wait for a
+response line buffer does not fail at this size. With timeouts, at most one timed-out read is outstanding and the
 generation has one bit, which is the smallest size at which a late refill can
 meet a reused entry.
 
@@ -1424,9 +1518,9 @@ that all reads can always still be answered. The clock rule is enabled in
 every state, so the liveness property is the deadlock check.
 
 It leaves out miss timeouts and poisoned refills (the message model has them),
-tag and head errors and the repair path, the class mask, the local VC1 queues
-and flit timing, the post-reset sweep (it starts from the swept state), and
-the 8-way tree (one pseudo-LRU bit for two ways). The full configuration with
+poisoned writebacks, tag and head errors and the repair path, the class
+mask, the local VC1 queues and flit timing, the post-reset sweep (it starts
+from the swept state), and the 8-way tree (one pseudo-LRU bit for two ways). The full configuration with
 two reads of one line at a time ran past five minutes with its liveness proof,
 so that case runs with two lines in ``pipeline_shared``, and scrubs run with
 one read outstanding in ``pipeline_scrub``.

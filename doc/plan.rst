@@ -157,7 +157,8 @@ it. Reserved bits are sent as 0 and are covered by the check bytes.
      - Packet type, below.
    * - 19
      - poison
-     - The data of this response cannot be used.
+     - The data of this packet cannot be used. It is meaningful in
+       responses, writebacks, memory writebacks and refills.
    * - 23:20
      - class
      - Class of service. Carried and ignored in the base revision.
@@ -235,6 +236,15 @@ read. A memory read carries the slice's own transaction id, and the memory
 controller returns it, with the line address, in the refill. A memory
 controller may set the poison bit of a refill, and the slice then answers the
 miss with a poisoned response.
+
+A core sets the poison bit of a writeback when its copy of the line had an
+uncorrectable error. A tag slot has no bit in which the slice could keep the
+flag, so the slice never keeps a poisoned line. It sends the writeback on to
+the memory controller as a memory writeback with the poison bit set, and it
+invalidates its own copy of the line if it holds one. The memory controller
+keeps the flag with the line and sets it in the refill of every later read,
+until a writeback without the flag replaces the line. Poison therefore stays
+with the line until clean data replaces it.
 
 Routes and virtual channels
 ---------------------------
@@ -671,6 +681,12 @@ the syndrome of its first failing codeword (segment 0, word 0 first).
      - none
      - The miss retires with a poisoned response. The refill's segments are
        checked as an incoming line.
+   * - writeback with the poison bit set
+     - none
+     - none
+     - The line goes to memory in a memory writeback with the poison bit
+       set, and a copy held in the slice is invalidated (see `Decide`_). The
+       writeback's segments are checked as an incoming line.
    * - miss timeout
      - fatal
      - 6

@@ -425,8 +425,9 @@ package llc_reference;
       return result;
     endfunction
 
-    // Park a writeback like a read, write a hit, and send a miss around to memory
-    function lookup_t writeback_lookup(input address_t address, input line_t line);
+    // Park a writeback like a read, write a hit, and send a miss around to memory. A poisoned
+    // writeback is never kept, and its hit invalidates the way and goes to memory like a miss.
+    function lookup_t writeback_lookup(input address_t address, input line_t line, input bit poison = 0);
       lookup_t result;
       int set;
       set = set_of(address);
@@ -447,6 +448,12 @@ package llc_reference;
       if (ways[set][result.way].pending) begin
         return result;
       end
+      if (poison) begin
+        result.outcome = LOOKUP_FORWARD;
+        ways[set][result.way].valid = 0;
+        ways[set][result.way].dirty = 0;
+        return result;
+      end
       result.outcome = LOOKUP_HIT;
       ways[set][result.way].dirty = 1;
       ways[set][result.way].line = line;
@@ -454,18 +461,21 @@ package llc_reference;
       return result;
     endfunction
 
-    // Install a refill in the way that its miss holds, without a touch
-    function int refill(input address_t address, input line_t line);
+    // Install a refill in the way that its miss holds, without a touch. A poisoned refill writes
+    // nothing and retires its miss.
+    function int refill(input address_t address, input line_t line, input bit poison = 0);
       int set;
       int way;
       set = set_of(address);
       way = find_miss(address);
       if (way >= 0) begin
         ways[set][way].pending = 0;
-        ways[set][way].valid = 1;
-        ways[set][way].dirty = 0;
-        ways[set][way].address = address;
-        ways[set][way].line = line;
+        if (!poison) begin
+          ways[set][way].valid = 1;
+          ways[set][way].dirty = 0;
+          ways[set][way].address = address;
+          ways[set][way].line = line;
+        end
       end
       return way;
     endfunction
@@ -589,6 +599,19 @@ package llc_reference;
     if (model.victim(3, '1) != 4) failures++;
     model.ways[3][4].pending = 1;
     if (model.victim(3, '1) == 4) failures++;
+
+    // A poisoned writeback hit leaves the line absent, and a poisoned refill installs nothing
+    model.reset();
+    address = '0;
+    address[SET_LSB +: SET_WIDTH] = 8'd5;
+    result = model.read_lookup(address);
+    void'(model.refill(address, '1));
+    result = model.writeback_lookup(address, '0, 1);
+    if (result.outcome != LOOKUP_FORWARD || model.find(address) >= 0) failures++;
+    result = model.read_lookup(address);
+    if (result.outcome != LOOKUP_MISS) failures++;
+    void'(model.refill(address, '1, 1));
+    if (model.find(address) >= 0 || model.find_miss(address) >= 0) failures++;
     return failures;
   endfunction
 

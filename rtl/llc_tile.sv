@@ -106,6 +106,18 @@ module llc_tile
     .reset_out_n(reset_n)
   );
 
+  // Register the position straps
+  // The straps are static and are taken in every cycle without a reset, so
+  // they hold the tile's position from the first cycle out of reset. This
+  // takes the pins off the route computation of every input.
+  logic [3:0] position_x;
+  logic [3:0] position_y;
+
+  always_ff @(posedge clk) begin
+    position_x <= node_x;
+    position_y <= node_y;
+  end
+
   // Link bundles
   logic [LINKS-1:0][FLIT_WIDTH-1:0] link_in_flit;
   logic [LINKS-1:0] link_in_valid;
@@ -188,8 +200,8 @@ module llc_tile
     .clk(clk),
     .reset_n(reset_n),
     .scan_en(scan_en),
-    .node_x(node_x),
-    .node_y(node_y),
+    .node_x(position_x),
+    .node_y(position_y),
     .link_in_flit(link_in_flit),
     .link_in_valid(link_in_valid),
     .link_in_vc(link_in_vc),
@@ -243,6 +255,7 @@ module llc_tile
   logic refill_ready;
   logic [1:0] buffer_free;
   logic scrub_corrected;
+  logic writeback_poison;
   logic load_valid;
   logic load_buffer;
   logic [1:0] line_select;
@@ -320,8 +333,8 @@ module llc_tile
     .clk(clk),
     .reset_n(reset_n),
     .scan_en(scan_en),
-    .node_x(node_x),
-    .node_y(node_y),
+    .node_x(position_x),
+    .node_y(position_y),
     .memory_select(memory_select),
     .memory_node(memory_node),
     .eject_flit(eject_flit),
@@ -350,6 +363,7 @@ module llc_tile
     .refill_ready(refill_ready),
     .buffer_free(buffer_free),
     .scrub_corrected(scrub_corrected),
+    .writeback_poison(writeback_poison),
     .load_valid(load_valid),
     .load_buffer(load_buffer),
     .line_select(line_select),
@@ -405,6 +419,7 @@ module llc_tile
     .refill_ready(refill_ready),
     .buffer_free(buffer_free),
     .scrub_corrected(scrub_corrected),
+    .writeback_poison(writeback_poison),
     .load_valid(load_valid),
     .load_buffer(load_buffer),
     .line_select(line_select),

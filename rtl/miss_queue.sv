@@ -353,7 +353,6 @@ module miss_queue
       for (int e = 0; e < ENTRIES; e++) begin
         state[e] <= MISS_FREE;
         generation[e] <= '0;
-        waited[e] <= '0;
       end
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
@@ -364,13 +363,21 @@ module miss_queue
             || (send_taken[e] && state[e] == MISS_SEND)) begin
           generation[e] <= generation[e] + 5'd1;
         end
+      end
+    end
+  end
 
-        // Count the cycles since allocation
-        if ((write_valid || write_repair) && write_target[e]) begin
-          waited[e] <= 16'd1;
-        end else if (pending[e] && waited[e] != '1) begin
-          waited[e] <= waited[e] + 16'd1;
-        end
+  // Count the cycles since allocation
+  // An entry becomes pending only through a write from a state that is not
+  // pending. Restarting the count in every cycle outside SEND and WAIT
+  // therefore gives the same count as restarting it at that write, and it
+  // keeps the late stage 1 decision off the 128 count flops.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (!pending[e]) begin
+        waited[e] <= 16'd1;
+      end else if (waited[e] != '1) begin
+        waited[e] <= waited[e] + 16'd1;
       end
     end
   end

@@ -48,6 +48,7 @@ module net_interface
   // Line buffer state
   output logic [1:0] buffer_free,
   output logic scrub_corrected,
+  output logic writeback_poison,
 
   // Line buffer control from the tag pipeline
   input  logic load_valid,
@@ -130,6 +131,7 @@ module net_interface
     .refill_poison(refill_poison),
     .refill_ready(refill_ready),
     .writeback_line(writeback_line),
+    .writeback_poison(writeback_poison),
     .writeback_release(writeback_release),
     .refill_line(refill_line),
     .refill_release(refill_release),
@@ -174,6 +176,7 @@ module net_interface
     .send_ready(send_ready),
     .response_line(response_line),
     .writeback_line(writeback_line),
+    .writeback_poison(writeback_poison),
     .response_done(response_done),
     .forward_done(forward_done)
   );

@@ -41,6 +41,7 @@ module net_interface_inject
   // Line buffers that packets read
   input  logic [1:0][LINE_WIDTH-1:0] response_line,
   input  logic [LINE_WIDTH-1:0] writeback_line,
+  input  logic writeback_poison,
 
   // Jobs whose last flit is written in this cycle
   output logic [1:0] response_done,
@@ -295,7 +296,7 @@ module net_interface_inject
     if (pick_forward) begin
       picked_node = forward_pending ? forward_node : job_target;
       picked_type = TYPE_MEMORY_WRITEBACK;
-      picked_poison = 1'b0;
+      picked_poison = writeback_poison;
       picked_txn = '0;
       picked_address = forward_pending ? forward_address : job_address;
     end else if (pick_buffer && record_candidate) begin

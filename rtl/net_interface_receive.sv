@@ -33,6 +33,7 @@ module net_interface_receive
 
   // Collected lines and their release
   output logic [LINE_WIDTH-1:0] writeback_line,
+  output logic writeback_poison,
   input  logic writeback_release,
   output logic [LINE_WIDTH-1:0] refill_line,
   input  logic refill_release,
@@ -321,6 +322,7 @@ module net_interface_receive
       writeback_source <= front_flit[0][HEAD_SOURCE_LSB +: NODE_WIDTH];
       writeback_txn <= front_flit[0][HEAD_TXN_LSB +: TXN_WIDTH];
       writeback_class <= front_flit[0][HEAD_CLASS_LSB +: CLASS_WIDTH];
+      writeback_poison <= front_flit[0][HEAD_POISON_BIT];
     end
   end
 

@@ -5,6 +5,8 @@ module plru_array
 (
   input  logic clk,
   input  logic [SET_WIDTH-1:0] read_set,
+  input  logic [SET_WIDTH-1:0] request_set,
+  input  logic read_request,
   input  logic [SET_WIDTH-1:0] set,
   input  logic [WAYS-1:0] eligible,
   output logic [2:0] victim,
@@ -37,9 +39,16 @@ module plru_array
   // The set arrives too late in stage 0 to select its bits there, so only
   // its one-hot row is registered. Stage 1 then selects with flops that
   // drive seven loads each, instead of fanning the set out to the 1,792
-  // bits of the array.
+  // bits of the array. Both candidate sets are decoded before the issue
+  // choice, which is the latest input, selects between the two rows.
+  logic [SETS-1:0] read_row;
+  logic [SETS-1:0] request_row;
+
+  assign read_row = SETS'(1) << read_set;
+  assign request_row = SETS'(1) << request_set;
+
   always_ff @(posedge clk) begin
-    row <= SETS'(1) << read_set;
+    row <= read_request ? request_row : read_row;
   end
 
   // Select the set's bits in stage 1

@@ -31,6 +31,7 @@ module tag_pipeline
   // Line buffer state
   input  logic [1:0] buffer_free,
   input  logic scrub_corrected,
+  input  logic writeback_poison,
 
   // Line buffer control
   output logic load_valid,
@@ -136,6 +137,7 @@ module tag_pipeline
   logic [2:0] s1_op;
   logic s1_writeback;
   logic [LA_WIDTH-1:0] s1_address;
+  logic [LA_WIDTH-1:0] s1_search_address;
   logic [2:0] s1_entry;
   logic [4:0] s1_generation;
   logic s1_poison;
@@ -252,7 +254,6 @@ module tag_pipeline
   logic [SET_WIDTH-1:0] issue_set;
   logic [SET_WIDTH-1:0] other_set;
   logic request_addressed;
-  logic [SET_WIDTH-1:0] lookup_set;
 
   // Tag macros
   logic [MACROS-1:0] macro_enable;
@@ -273,6 +274,7 @@ module tag_pipeline
   logic [CODEWORD_WIDTH-1:0] slot_corrected [WAYS];
   logic [WAYS-1:0] hit_ways;
   logic [WAYS-1:0] hit_first;
+  logic poisoned_writeback;
   logic hit;
   logic [2:0] hit_way;
   logic hit_dirty;
@@ -360,7 +362,6 @@ module tag_pipeline
   assign other_set = sweeping ? sweep_set : s2_tag_write ? s2_set : issue_set;
   assign request_addressed = !sweeping && !s2_tag_write && !refill_issue && !replay_issue;
   assign macro_address = request_addressed ? set_of(request_address) : other_set;
-  assign lookup_set = refill_issue || replay_issue ? issue_set : set_of(request_address);
 
   // Read the macros in every cycle without a tag write, whether or not a
   // lookup issues, so that the late request valid stays off their enables.
@@ -426,6 +427,13 @@ module tag_pipeline
       s1_writeback <= request_writeback;
       s1_address <= request_address;
     end
+
+    // The miss queue searches a copy of the lookup address, so that its
+    // compare with eight entries does not load s1_address on the decision
+    // path. The copy leaves out refills, whose search result is not used,
+    // and therefore stays a register of its own in synthesis.
+    s1_search_address <= replay_issue ? replay_address : request_address;
+
     s1_source <= replay_issue ? replay_source : request_source;
     s1_txn <= replay_issue ? replay_txn : request_txn;
     s1_class <= replay_issue ? replay_class : request_class;
@@ -529,6 +537,7 @@ module tag_pipeline
   assign replay = s1_op == OP_REPLAY;
   assign entry_index = s1_op == OP_LOOKUP ? free_index : s1_entry;
   assign tag_error = lookup && |slot_error;
+  assign poisoned_writeback = s1_writeback && writeback_poison;
   assign park = line_busy || |(hit_ways & pending_ways) || (!hit && !s1_writeback && !victim_found);
   assign refill_match = read_state == MISS_WAIT && read_generation == s1_generation
                         && read_set == s1_set && read_tag == s1_tag;
@@ -579,8 +588,15 @@ module tag_pipeline
           write_valid = 1'b1;
           write_state = MISS_PARKED;
         end else if (hit) begin
-          normal_touch = 1'b1;
-          if (s1_writeback) begin
+          normal_touch = !poisoned_writeback;
+
+          // A tag slot has no room for the poison bit, so a poisoned
+          // writeback invalidates the line and goes on to memory.
+          if (poisoned_writeback) begin
+            normal_tag_enable = hit_macro;
+            normal_job_valid = 1'b1;
+            normal_job_kind = JOB_FORWARD;
+          end else if (s1_writeback) begin
             normal_write = 1'b1;
             normal_line_select = LINE_WRITEBACK_BUFFER;
             normal_release = 1'b1;
@@ -696,8 +712,8 @@ module tag_pipeline
     .reset_n(reset_n),
     .timeout_enable(timeout_enable),
     .miss_timeout(miss_timeout),
-    .search_set(s1_set),
-    .search_tag(s1_tag),
+    .search_set(set_of(s1_search_address)),
+    .search_tag(tag_of(s1_search_address)),
     .search_replay(replay),
     .search_index(s1_entry),
     .pending_ways(pending_ways),
@@ -749,7 +765,9 @@ module tag_pipeline
 
   plru_array u_plru (
     .clk(clk),
-    .read_set(lookup_set),
+    .read_set(issue_set),
+    .request_set(set_of(request_address)),
+    .read_request(!refill_issue && !replay_issue),
     .set(s1_set),
     .clear_set(sweep_set),
     .eligible(~pending_ways & way_mask),
@@ -797,7 +815,8 @@ module tag_pipeline
     s2_tag_enable <= n_tag_enable;
     for (int way = 0; way < WAYS; way++) begin
       s2_slot_word[way] <= s1_op == OP_REFILL && read_way == 3'(way) ? refill_codeword : slot_corrected[way];
-      s2_slot_clear[way] <= sweep_next || (slot_fatal[way] && !(s1_op == OP_REFILL && read_way == 3'(way)));
+      s2_slot_clear[way] <= sweep_next || (slot_fatal[way] && !(s1_op == OP_REFILL && read_way == 3'(way)))
+                            || (poisoned_writeback && hit_ways[way] && !macro_error[way/2]);
       s2_slot_flip[way] <= hit_ways[way] && !macro_error[way/2];
     end
     s2_job_kind <= n_job_kind;
@@ -817,10 +836,11 @@ module tag_pipeline
 
   // Finish the tag words in stage 2
   // Stage 1 registers each slot corrected, or the refill's new slot, and
-  // leaves the clear of an uncorrectable slot and the dirty bit of a
-  // writeback hit to this stage. The dirty bit is held back by an error in
-  // its own macro rather than by tag_error, because only the words of
-  // written macros are used. The sweep writes its zeros through the clear.
+  // leaves the clear of an uncorrectable slot or of a poisoned writeback's
+  // hit, and the dirty bit of a writeback hit, to this stage. The dirty bit
+  // and the poisoned clear are held back by an error in their own macro
+  // rather than by tag_error, because only the words of written macros are
+  // used. The sweep writes its zeros through the clear.
   assign sweep_next = !reset_n || (sweeping && sweep_set != SET_WIDTH'(SETS - 1));
 
   for (genvar way = 0; way < WAYS; way++) begin : g_slot

@@ -1,4 +1,7 @@
 // Tag macro model
+`ifndef SYNTHESIS
+`include "sim/macro_faults.sv"
+`endif
 
 module fakeram_256x128 (
   output reg [127:0] rd_out,
@@ -8,6 +11,15 @@ module fakeram_256x128 (
   input  clk,
   input  ce_in
 );
+
+  // Fault controls are left out of a synthesis read
+`ifndef SYNTHESIS
+  import macro_faults::*;
+`endif
+
+  // Tag and valid bit of a slot
+  localparam int TAG_BITS = 38;
+  localparam int VALID_BIT = 38;
 
   reg [127:0] memory [0:255];
 
@@ -28,6 +40,16 @@ module fakeram_256x128 (
     end else begin
       rd_out <= 'x;
     end
+
+    // Flip stored bits of one tag slot once, in the macro that holds the slot
+`ifndef SYNTHESIS
+    if (flip_armed && memory[flip_address][64*flip_half + VALID_BIT] === 1'b1 &&
+        memory[flip_address][64*flip_half +: TAG_BITS] === flip_tag) begin
+      memory[flip_address] <= memory[flip_address] ^ flip_mask;
+      flip_armed = 1'b0;
+      flip_done++;
+    end
+`endif
   end
 
 endmodule

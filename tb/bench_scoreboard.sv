@@ -13,9 +13,11 @@ package bench_scoreboard;
     line_t forms[$];
     logic [511:0] data;
     word_status_e status;
+    bit poisoned;
 
-    function new(input line_t line);
+    function new(input line_t line, input bit poison = 0);
       line_t corrected;
+      poisoned = poison;
       forms.push_back(line);
       data = line_data(line, status);
       corrected = encode_line(data);
@@ -129,6 +131,7 @@ package bench_scoreboard;
 
   class memory_request;
     bit write;
+    bit poison;
     address_t address;
     logic [TXN_WIDTH-1:0] txn;
     node_t controller;
@@ -148,6 +151,10 @@ package bench_scoreboard;
   bit timeouts_seen /* verilator public_flat_rw */;
   int memory_outstanding [address_t];
   line_t memory_contents [address_t];
+  bit memory_poison [address_t];
+
+  // Transaction id of the last memory read of each line
+  logic [TXN_WIDTH-1:0] memory_read_txn [address_t];
   int memory_reads;
   int memory_writebacks;
   int refills_sent;
@@ -186,6 +193,14 @@ package bench_scoreboard;
 
   function automatic int passes_open();
     return pass_by_head.size();
+  endfunction
+
+  // Name of a memory packet for messages
+  function automatic string memory_packet_name(input bit write, input bit poison);
+    string name;
+    name = write ? "writeback" : "read";
+    if (poison) name = {"poisoned ", name};
+    return name;
   endfunction
 
   class scoreboard_checks;
@@ -240,14 +255,15 @@ package bench_scoreboard;
       end
     endfunction
 
-    function int record_writeback(input node_t writer, input address_t address, input line_t line);
+    function int record_writeback(input node_t writer, input address_t address, input line_t line,
+                                  input bit poison = 0);
       line_record record;
       line_version version;
       record = line_of(address);
       if (record.writer >= 0 && record.writer != int'(writer)) begin
         fail($sformatf("bench gave line %h a second writer", address));
       end
-      version = new(line);
+      version = new(line, poison);
       record.versions.push_back(version);
       record.writer = int'(writer);
       record.writer_version = record.newest();
@@ -262,6 +278,21 @@ package bench_scoreboard;
       return memory_contents[address];
     endfunction
 
+    function bit memory_poisoned(input address_t address);
+      return memory_poison.exists(address) && memory_poison[address];
+    endfunction
+
+    // Store a memory writeback, or fill a memory read with the line as memory holds it now
+    function void serve_memory(input memory_request request);
+      if (request.write) begin
+        memory_contents[request.address] = request.line;
+        memory_poison[request.address] = request.poison;
+      end else begin
+        request.line = memory_line(request.address);
+        request.poison = memory_poisoned(request.address);
+      end
+    endfunction
+
     function int memory_reads_open();
       memory_reads_open = 0;
       foreach (memory_outstanding[address]) begin
@@ -269,11 +300,12 @@ package bench_scoreboard;
       end
     endfunction
 
-    function void expect_memory(input bit write, input address_t address, input line_t line);
+    function void expect_memory(input bit write, input address_t address, input line_t line, input bit poison = 0);
       memory_request request;
-      note($sformatf("expect memory %s of line %h", write ? "writeback" : "read", address));
+      note($sformatf("expect memory %s of line %h", memory_packet_name(write, poison), address));
       request = new();
       request.write = write;
+      request.poison = poison;
       request.address = address;
       request.line = line;
       memory_expected.push_back(request);
@@ -282,22 +314,34 @@ package bench_scoreboard;
     function void check_memory_expected(input string step);
       foreach (memory_expected[index]) begin
         fail($sformatf("%s: no memory %s of line %h", step,
-          memory_expected[index].write ? "writeback" : "read", memory_expected[index].address));
+          memory_packet_name(memory_expected[index].write, memory_expected[index].poison),
+          memory_expected[index].address));
       end
       memory_expected.delete();
     endfunction
 
+    // Match a memory packet to the slice's expected packets. A memory read of a line whose memory writeback
+    // the slice sent earlier must not arrive before that writeback, or memory would answer with stale data.
     function void match_memory_expected(input memory_request request);
       if (!strict_memory) return;
       foreach (memory_expected[index]) begin
         if (memory_expected[index].write == request.write &&
             memory_expected[index].address == request.address &&
-            (!request.write || memory_expected[index].line == request.line)) begin
+            (!request.write || (memory_expected[index].line == request.line &&
+                                memory_expected[index].poison == request.poison))) begin
+          for (int earlier = 0; earlier < index; earlier++) begin
+            if (!request.write && memory_expected[earlier].write &&
+                memory_expected[earlier].address == request.address) begin
+              fail($sformatf("memory read of line %h arrived before the memory writeback of the line sent ahead of it",
+                request.address));
+            end
+          end
           memory_expected.delete(index);
           return;
         end
       end
-      fail($sformatf("unexpected memory %s of line %h", request.write ? "writeback" : "read", request.address));
+      fail($sformatf("unexpected memory %s of line %h", memory_packet_name(request.write, request.poison),
+        request.address));
     endfunction
 
     function void expect_pass(input packet sent, input int in_port, input int out_port);
@@ -379,7 +423,7 @@ package bench_scoreboard;
       if (head.kind != kind) begin
         fail($sformatf("packet of type %0d expected, head says %0d", kind, head.kind));
       end
-      if (head.poison && kind != TYPE_RESPONSE) begin
+      if (head.poison && kind != TYPE_RESPONSE && kind != TYPE_MEMORY_WRITEBACK) begin
         fail($sformatf("packet of type %0d from the tile is poisoned", kind));
       end
       return 1;
@@ -454,6 +498,10 @@ package bench_scoreboard;
       end
       found = record.find(line, 0);
       if (found >= 0) check_read_order(expectation, found);
+      if (found >= 0 && record.versions[found].poisoned) begin
+        fail($sformatf("read of line %h returned the data of a poisoned writeback without the poison bit",
+          expectation.address));
+      end
 
       // Correct the line at the requester
       data = line_data(line, worst);
@@ -491,11 +539,12 @@ package bench_scoreboard;
       end
       controller = memory_node(head.address, memory_select, memory_table);
       if (head.destination != controller) begin
-        fail($sformatf("memory %s of line %h sent to %02h, table gives %02h", write ? "writeback" : "read",
+        fail($sformatf("memory %s of line %h sent to %02h, table gives %02h", memory_packet_name(write, 0),
           head.address, head.destination, controller));
       end
       request = new();
       request.write = write;
+      request.poison = write && head.poison;
       request.address = head.address;
       request.txn = head.txn;
       request.controller = head.destination;
@@ -510,13 +559,15 @@ package bench_scoreboard;
           line[FLIT_WIDTH*segment +: FLIT_WIDTH] = received.flits[1 + segment];
         end
         request.line = line;
-        memory_contents[head.address] = line;
         found = record.find(line, 0);
         if (head.txn != '0) begin
           fail($sformatf("memory writeback of line %h carries txn %0d", head.address, head.txn));
         end
         if (found < 0) begin
           fail($sformatf("memory writeback of line %h carries a value never written", head.address));
+        end else if (record.versions[found].poisoned != head.poison) begin
+          fail($sformatf("memory writeback of line %h has poison bit %0d, its writer sent %0d", head.address,
+            head.poison, record.versions[found].poisoned));
         end else if (found < record.memory_version || (found == record.memory_version && !timeouts_seen)) begin
           fail($sformatf("memory writeback of line %h carries version %0d, memory already has %0d", head.address,
             found, record.memory_version));
@@ -530,14 +581,14 @@ package bench_scoreboard;
           fail($sformatf("second memory read of line %h before its refill", head.address));
         end
         memory_outstanding[head.address] = 1;
+        memory_read_txn[head.address] = head.txn;
         last_memory_read_cycle = received.arrival_cycle[0];
         if (memory_reads_open() > MISS_ENTRIES) begin
           fail($sformatf("%0d memory reads outstanding, more than the miss queue holds", memory_reads_open()));
         end
-        request.line = memory_line(head.address);
         memory_reads++;
       end
-      note($sformatf("memory %s of line %h to %02h on %s", write ? "writeback" : "read", head.address,
+      note($sformatf("memory %s of line %h to %02h on %s", memory_packet_name(write, request.poison), head.address,
         head.destination, port_name(port)));
       match_memory_expected(request);
       memory_inbox.push_back(request);
@@ -594,6 +645,11 @@ package bench_scoreboard;
           end
         end
       end
+
+      // Writebacks that have reached a memory controller stay in memory
+      foreach (memory_inbox[index]) begin
+        if (memory_inbox[index].write) serve_memory(memory_inbox[index]);
+      end
       memory_inbox.delete();
       memory_outstanding.delete();
       memory_expected.delete();
@@ -633,20 +689,30 @@ package bench_scoreboard;
     checks.expect_dropped(requester, txn);
   endfunction
 
-  function automatic int record_writeback(input node_t writer, input address_t address, input line_t line);
-    return checks.record_writeback(writer, address, line);
+  function automatic int record_writeback(input node_t writer, input address_t address, input line_t line,
+                                          input bit poison = 0);
+    return checks.record_writeback(writer, address, line, poison);
   endfunction
 
   function automatic line_t memory_line(input address_t address);
     return checks.memory_line(address);
   endfunction
 
+  function automatic bit memory_poisoned(input address_t address);
+    return checks.memory_poisoned(address);
+  endfunction
+
+  function automatic void serve_memory(input memory_request request);
+    checks.serve_memory(request);
+  endfunction
+
   function automatic int memory_reads_open();
     return checks.memory_reads_open();
   endfunction
 
-  function automatic void expect_memory(input bit write, input address_t address, input line_t line);
-    checks.expect_memory(write, address, line);
+  function automatic void expect_memory(input bit write, input address_t address, input line_t line,
+                                        input bit poison = 0);
+    checks.expect_memory(write, address, line, poison);
   endfunction
 
   function automatic void check_memory_expected(input string step);

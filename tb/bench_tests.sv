@@ -7,6 +7,7 @@ package bench_tests;
   import bench_env::*;
   import bench_scoreboard::*;
   import core_model::*;
+  import macro_faults::*;
 
   // Requesters whose requests and responses use one link each
   localparam node_t CORE_WEST = 8'h41;
@@ -488,7 +489,8 @@ package bench_tests;
 
     // Compare the frozen record with the fields that its kind defines
     task check_record(input int kind, input logic [31:0] address, input int segment, input int word,
-                      input int way, input logic [7:0] syndrome, input int port, input string what);
+                      input int way, input logic [7:0] syndrome, input int port, input string what,
+                      input bit tag_flag = 0);
       logic [31:0] status;
       logic [31:0] value;
       read_register(REG_ERROR_STATUS, status);
@@ -499,7 +501,9 @@ package bench_tests;
       if (kind <= 4 && status[5:4] !== 2'(segment)) fail($sformatf("%s: record segment %0d, expected %0d", what, status[5:4], segment));
       if (kind <= 5 && status[6] !== 1'(word)) fail($sformatf("%s: record word %0d, expected %0d", what, status[6], word));
       if (kind <= 3 && way >= 0 && status[10:8] !== 3'(way)) fail($sformatf("%s: record way %0d, expected %0d", what, status[10:8], way));
-      if (status[31:11] !== '0 || status[7] !== 1'b0) fail($sformatf("%s: record status %08h has unlisted bits set", what, status));
+      if (status[31:11] !== '0 || status[7] !== tag_flag) begin
+        fail($sformatf("%s: record status %08h, expected tag flag %0d and no unlisted bits", what, status, tag_flag));
+      end
       read_register(REG_ERROR_ADDRESS, value);
       if (kind <= 3) begin
         if (way < 0) begin
@@ -575,8 +579,42 @@ package bench_tests;
         void'(reference.read_line(address, expectation.exact_line));
       end else begin
         expectation.exact_line = memory_line(address);
+        if (memory_poisoned(address)) expectation.poison = POISON_ALWAYS;
       end
       return expectation;
+    endfunction
+
+    // Bring the refill of a model miss in, or retire the miss if memory returned the line poisoned
+    function void model_refill(input read_expectation expectation);
+      if (expectation.poison == POISON_ALWAYS) begin
+        void'(reference.refill(expectation.address, '0, 1));
+      end else begin
+        void'(reference.refill(expectation.address, expectation.exact_line));
+        void'(reference.read_lookup(expectation.address));
+      end
+    endfunction
+
+    // Read a line that the model holds, and wait for this response alone
+    task model_hit(input node_t requester, input address_t address, input string step);
+      lookup_t result;
+      read_expectation expectation;
+      expectation = model_read_start(requester, address, result);
+      if (result.outcome != LOOKUP_HIT) fail($sformatf("%s: model did not hit line %h", step, address));
+      wait_read(expectation, step, 3000);
+    endtask
+
+    // Write a line back without waiting, expecting a forward to memory if the model misses
+    function void model_writeback_start(input node_t writer, input address_t address, input line_t line,
+                                        input bit poison = 0);
+      lookup_t result;
+      result = reference.writeback_lookup(address, line, poison);
+      if (result.outcome == LOOKUP_PARK) begin
+        fail($sformatf("directed writeback of line %h would park", address));
+      end
+      if (result.outcome == LOOKUP_FORWARD) begin
+        expect_memory(1, address, line, poison);
+      end
+      void'(issue_writeback(writer, address, line, 0, '0, 1, poison));
     endfunction
 
     // Wait for the response to one read, with other reads left in flight
@@ -601,23 +639,13 @@ package bench_tests;
       expectation = model_read_start(requester, address, result);
       wait_read(expectation, step, 3000);
       check_memory_expected(step);
-      if (result.outcome == LOOKUP_MISS) begin
-        void'(reference.refill(address, expectation.exact_line));
-        void'(reference.read_lookup(address));
-      end
+      if (result.outcome == LOOKUP_MISS) model_refill(expectation);
     endtask
 
     // Write a line back and expect a forward to memory if the model misses
-    task model_writeback(input node_t writer, input address_t address, input line_t line, input string step);
-      lookup_t result;
-      result = reference.writeback_lookup(address, line);
-      if (result.outcome == LOOKUP_PARK) begin
-        fail($sformatf("directed writeback of line %h would park", address));
-      end
-      if (result.outcome == LOOKUP_FORWARD) begin
-        expect_memory(1, address, line);
-      end
-      void'(issue_writeback(writer, address, line));
+    task model_writeback(input node_t writer, input address_t address, input line_t line, input string step,
+                         input bit poison = 0);
+      model_writeback_start(writer, address, line, poison);
       wait_idle(step, 3000);
       check_memory_expected(step);
     endtask
@@ -739,6 +767,12 @@ package bench_tests;
 
       $display("BENCH hazards: memory read behind a forward on a busy output");
       hazard_forward_order();
+
+      $display("BENCH hazards: refilled way turned back to victim before its re-read");
+      hazard_refill_before_reread();
+
+      $display("BENCH hazards: memory read behind a writeback held by a through packet");
+      hazard_writeback_order();
     endtask
 
     // Fill a set through the model, and dirty every line
@@ -1017,6 +1051,183 @@ package bench_tests;
       wait_idle("memory read behind a forward", 3000);
     endtask
 
+    // Line of a set whose memory controller is the given entry of the table
+    function address_t line_for_controller(input int set, input int tag, input int controller);
+      address_t address;
+      address = line_address(set, tag);
+      address[16:14] = 3'(controller);
+      return address;
+    endfunction
+
+    // A refilled line waits for its re-read while responses on two congested links hold both response line
+    // buffers. Writeback hits then point pseudo-LRU back at the refilled way, a writeback miss goes around, and
+    // a read of another line of the set waits beside the re-read. The re-read must go first and hit.
+    task hazard_refill_before_reread();
+      localparam int SET = 110;
+      lookup_t result;
+      read_expectation refilled;
+      read_expectation later;
+      address_t missing;
+      address_t absent;
+      address_t forwarded;
+      address_t resident [2];
+      address_t written [3];
+      int turned [3];
+      int steps;
+
+      strict_memory = 1;
+      for (int tag = 0; tag < WAYS; tag++) begin
+        model_read(cores[tag % 4], line_address(SET, tag), "refill before re-read fill");
+      end
+      resident[0] = line_address(SET + 2, 1);
+      resident[1] = line_address(SET + 3, 1);
+      model_read(CORE_WEST, resident[0], "line for the west link");
+      model_read(CORE_EAST, resident[1], "line for the east link");
+
+      // Point pseudo-LRU at way 0 and miss into it with the refill held
+      steps = 0;
+      while (reference.victim(SET, '1) != 0 && steps < 16) begin
+        model_read(CORE_WEST, line_in_way(SET, reference.victim(SET, '1)), "steer pseudo-LRU to way 0");
+        steps++;
+      end
+      missing = line_address(SET, 20);
+      refill_hold = 1;
+      refilled = model_read_start(CORE_NORTH, missing, result);
+      if (result.outcome != LOOKUP_MISS || result.way != 0) fail("model did not put the miss in way 0");
+      wait_memory_expected("miss into way 0", 500);
+
+      // Withhold the VC1 credits of the west and east links and send two responses on each. The first of each
+      // pair fills its link, and the second stops inside its queue, so both buffers stay taken.
+      drain_hold[PORT_WEST][1] = 1;
+      drain_hold[PORT_EAST][1] = 1;
+      for (int index = 0; index < 4; index++) begin
+        void'(model_read_start(index[0] ? CORE_EAST : CORE_WEST, resident[index % 2], result));
+        wait_cycles(4);
+      end
+      wait_cycles(80);
+
+      // Let the refill in, which the slice writes without a free response line buffer
+      refill_hold = 0;
+      void'(reference.refill(missing, refilled.exact_line));
+      wait_cycles(100);
+      if (!read_open(refilled)) fail("re-read was answered while both response line buffers were held");
+
+      // Writeback hits on ways 1, 2 and 4 point pseudo-LRU back at way 0
+      turned = '{1, 2, 4};
+      foreach (turned[index]) begin
+        written[index] = line_in_way(SET, turned[index]);
+        model_writeback_start(owner_of(SET + turned[index]), written[index], new_line_value(written[index]));
+        wait_cycles(40);
+      end
+      if (reference.victim(SET, '1) != 0) fail("writeback hits did not point pseudo-LRU back at way 0");
+
+      // A writeback of an absent line goes around, and a read of another absent line waits behind it
+      forwarded = line_address(SET, 21);
+      model_writeback_start(owner_of(SET + 21), forwarded, new_line_value(forwarded));
+      wait_cycles(30);
+      result = reference.read_lookup(missing);
+      if (result.outcome != LOOKUP_HIT) fail("model did not hit the refilled line on its re-read");
+      absent = line_address(SET, 22);
+      later = model_read_start(CORE_SOUTH, absent, result);
+      $display("BENCH hazards: read of another line takes way %0d after the re-read", result.way);
+      if (result.way == 0) fail("model let the other read take the refilled way");
+      wait_cycles(60);
+      if (!read_open(refilled) || !read_open(later)) fail("a read was answered before the credits were returned");
+
+      // Return the credits and read everything back
+      drain_hold[PORT_WEST][1] = 0;
+      drain_hold[PORT_EAST][1] = 0;
+      wait_idle("refill before its re-read", 3000);
+      check_memory_expected("refill before its re-read");
+      model_refill(later);
+      model_read(CORE_NORTH, missing, "refilled line read back");
+      foreach (written[index]) model_read(owner_of(SET + turned[index]), written[index], "written line read back");
+      model_read(owner_of(SET + 21), forwarded, "forwarded line read back");
+      model_read(CORE_SOUTH, absent, "other line read back");
+      strict_memory = 0;
+    endtask
+
+    // A dirty line is evicted while a through packet holds VC1 of the link toward its memory controller, and
+    // its writer reads it at once. Then a writeback miss goes around while the injector is stopped, with a read
+    // of the line on the next cycle. Memory must see each writeback before the read of its line and return the
+    // new data.
+    task hazard_writeback_order();
+      localparam int SET = 111;
+      localparam int FORWARD_SET = 114;
+      localparam int EAST_CONTROLLER = 1;
+      lookup_t result;
+      read_expectation miss;
+      read_expectation reread;
+      address_t evicted;
+      address_t incoming;
+      line_t line;
+      int way;
+      int steps;
+
+      strict_memory = 1;
+      for (int tag = 0; tag < WAYS; tag++) begin
+        model_read(cores[tag % 4], line_for_controller(SET, tag, EAST_CONTROLLER), "writeback order fill");
+      end
+      evicted = line_for_controller(SET, 0, EAST_CONTROLLER);
+      line = new_line_value(evicted);
+      model_writeback(owner_of(SET), evicted, line, "dirty line to evict");
+      way = reference.find(evicted);
+      steps = 0;
+      while (reference.victim(SET, '1) != way && steps < 16) begin
+        model_read(CORE_WEST, line_in_way(SET, reference.victim(SET, '1)), "steer pseudo-LRU to the dirty line");
+        steps++;
+      end
+
+      // Hold VC1 of the east output with a through packet that cannot finish
+      drain_hold[PORT_EAST][1] = 1;
+      void'(issue_pass(make_node(0, 4), make_node(7, 4), 1'b1, 6));
+      wait_cycles(30);
+
+      // Evict the dirty line and read it back from its writer
+      incoming = line_for_controller(SET, 20, EAST_CONTROLLER);
+      miss = model_read_start(CORE_NORTH, incoming, result);
+      if (result.outcome != LOOKUP_MISS || result.victim_address != evicted || !result.victim_dirty) begin
+        fail("model did not evict the dirty line");
+      end
+      wait_cycles(20);
+      reread = issue_read(owner_of(SET), evicted);
+      reread.exact = 1;
+      reread.exact_line = line;
+      wait_cycles(60);
+
+      // The read parks on the pending way and misses once the refill is in
+      model_refill(miss);
+      result = reference.read_lookup(evicted);
+      if (result.outcome != LOOKUP_MISS) fail("model did not miss the evicted line");
+      expect_lookup(evicted, result);
+      drain_hold[PORT_EAST][1] = 0;
+      wait_idle("read of an evicted line", 3000);
+      check_memory_expected("read of an evicted line");
+      model_refill(reread);
+      model_read(owner_of(SET), evicted, "evicted line read back");
+
+      // Stop the injector inside a response on the held west link, with one response line buffer left free, so
+      // that the forward and the memory read of the same line wait for it together
+      incoming = line_for_controller(FORWARD_SET, 3, EAST_CONTROLLER);
+      drain_hold[PORT_WEST][1] = 1;
+      for (int index = 0; index < (BUFFER_DEPTH >= 5 ? 3 : 2); index++) begin
+        void'(model_read_start(CORE_WEST, evicted, result));
+        wait_cycles(4);
+      end
+      wait_cycles(60);
+      line = new_line_value(incoming);
+      model_writeback_start(CORE_SOUTH, incoming, line);
+      reread = model_read_start(CORE_SOUTH, incoming, result);
+      reread.exact_line = line;
+      wait_cycles(80);
+      drain_hold[PORT_WEST][1] = 0;
+      wait_idle("read behind a writeback miss with the injector busy", 3000);
+      check_memory_expected("read behind a writeback miss with the injector busy");
+      model_refill(reread);
+      model_read(CORE_SOUTH, incoming, "forwarded line read back");
+      strict_memory = 0;
+    endtask
+
     // ------------------------------------------------------------------
     // Errors
 
@@ -1210,6 +1421,10 @@ package bench_tests;
       read_and_wait(CORE_SOUTH, address, "line after a poisoned refill");
       clear_log();
 
+      // A poisoned writeback goes to memory and leaves the line absent, and the poison comes back in a refill
+      $display("BENCH errors: poisoned writebacks");
+      poisoned_writebacks();
+
       // Packets of a type that does not belong on their VC are dropped whole and logged
       $display("BENCH errors: packets of the wrong type at the local port");
       wrong_type_packets();
@@ -1225,6 +1440,14 @@ package bench_tests;
       // A scrub that finds response line buffer 0 taken uses buffer 1
       $display("BENCH errors: scrubs beside a competing read");
       scrub_beside_read();
+
+      // A stuck data bit gives one scrub and one hard error for each read that finds it
+      $display("BENCH errors: stuck data bit");
+      stuck_bit_scrub();
+
+      // An uncorrectable tag slot of a dirty line beside a correctable slot in another tag macro
+      $display("BENCH errors: tag slot errors");
+      tag_slot_errors();
 
       // A miss whose refill never comes retires poisoned
       $display("BENCH errors: miss timeout");
@@ -1279,6 +1502,10 @@ package bench_tests;
       read_and_wait(CORE_WEST, address, "line after a dropped refill");
       clear_log();
 
+      // Requests parked behind a miss whose refill was dropped replay after its timeout
+      $display("BENCH errors: requests parked behind a dropped refill");
+      dropped_refill_waiters();
+
       // A request parks on a miss in the cycle that miss times out, and must still be served
       $display("BENCH errors: park in the cycle of a miss timeout");
       park_meets_timeout();
@@ -1286,6 +1513,10 @@ package bench_tests;
       // A refill that comes after its miss timed out is dropped, and a newer miss of the line takes its own
       $display("BENCH errors: late refill beside a newer miss of its line");
       late_refill();
+
+      // A late refill after its set has changed and its miss entry holds a newer miss of another line
+      $display("BENCH errors: late refill after the set changed");
+      late_refill_after_set_change();
 
       // Read the log while another error arrives
       $display("BENCH errors: log read while a second error arrives");
@@ -1549,6 +1780,156 @@ package bench_tests;
       clear_log();
     endtask
 
+    // A data bit stuck at 0 in one data macro. A writeback stores a 1 there, a read finds the bit correctable and
+    // queues a scrub, and the verify read after the rewrite finds it again. Responses on the held west link keep
+    // the scrub waiting while the log is cleared, so that its hard error makes the record.
+    task stuck_bit_scrub();
+      localparam int SET = 214;
+      localparam int SEGMENT = 1;
+      localparam int POSITION = 77;
+      lookup_t result;
+      read_expectation read;
+      address_t address;
+      address_t others [3];
+      logic [511:0] data;
+      line_t line;
+      line_t stored;
+      logic [7:0] syndrome;
+      int way;
+
+      strict_memory = 1;
+      address = line_address(SET, 1);
+      model_read(CORE_NORTH, address, "stuck bit fill");
+      for (int index = 0; index < 3; index++) begin
+        others[index] = line_address(SET, 2 + index);
+        model_read(CORE_NORTH, others[index], "stuck bit neighbours");
+      end
+      way = reference.find(address);
+
+      // Store a 1 over the stuck bit in segment 1, and a 0 at the same place in segment 3, which shares the
+      // other macro of the way
+      data = memory_pattern(address, 31);
+      data[128 * SEGMENT + POSITION] = 1'b1;
+      data[128 * (SEGMENT + 2) + POSITION] = 1'b0;
+      line = encode_line(data);
+      stored = flip_line_bit(line, SEGMENT, POSITION);
+      syndrome = flip_syndrome(POSITION % 64);
+      stuck_address = SET;
+      stuck_bit = 128 + POSITION;
+      stuck_value = 1'b0;
+      stuck_taken = 1'b0;
+      stuck_armed = 1'b1;
+      model_writeback(owner_of(SET), address, line, "writeback over a stuck bit");
+      if (!stuck_taken) fail("no data macro took the stuck bit");
+      clear_log();
+
+      // Read the line on the held west link, with responses behind it that take both response line buffers
+      drain_hold[PORT_WEST][1] = 1;
+      read = model_read_start(CORE_WEST, address, result);
+      read.exact_line = stored;
+      for (int index = 0; index < (BUFFER_DEPTH >= 5 ? 3 : 2); index++) begin
+        void'(model_read_start(CORE_WEST, others[index], result));
+      end
+      wait_cycles(60);
+      count_event(COUNT_CORRECTED);
+      check_record(1, {21'h0, 3'(way), 8'(SET)}, SEGMENT, POSITION / 64, way, syndrome, 0, "read of a stuck bit");
+      check_counts("read of a stuck bit before its scrub");
+      clear_log();
+
+      // Let the scrub run, which finds the bit again in its verify read
+      drain_hold[PORT_WEST][1] = 0;
+      wait_idle("scrub of a stuck bit", 3000);
+      wait_cycles(300);
+      count_event(COUNT_HARD);
+      check_record(3, {21'h0, 3'(way), 8'(SET)}, SEGMENT, POSITION / 64, way, syndrome, 0, "verify read of a stuck bit");
+      check_counts("one scrub and one hard error");
+      expect_register(REG_SCRUB_DROPS, 32'h0, "no scrub lost for a stuck bit");
+
+      // Another read gives one more scrub and one more hard error, and nothing follows on its own
+      first_response_exact(CORE_NORTH, address, stored);
+      wait_cycles(300);
+      count_event(COUNT_CORRECTED);
+      count_event(COUNT_HARD);
+      check_counts("second read of a stuck bit");
+      wait_cycles(500);
+      check_counts("no scrub without a read");
+
+      // Free the bit and write the line clean again
+      stuck_armed = 1'b0;
+      model_writeback(owner_of(SET), address, new_line_value(address), "writeback after the stuck bit");
+      model_read(CORE_NORTH, address, "line after the stuck bit");
+      check_counts("clean line after the stuck bit");
+      clear_log();
+      strict_memory = 0;
+    endtask
+
+    // Flip bits of one tag slot in the tag macro that holds it
+    task flip_tag_slot(input int set, input int way, input address_t address, input logic [63:0] mask);
+      int done;
+      done = flip_done;
+      flip_address = set;
+      flip_half = way % 2;
+      flip_tag = tag_of(address);
+      flip_mask = '0;
+      flip_mask[64 * (way % 2) +: 64] = mask;
+      flip_armed = 1'b1;
+      wait_cycles(4);
+      if (flip_done != done + 1) begin
+        fail($sformatf("no tag macro held the slot of way %0d in set %0d", way, set));
+        flip_armed = 1'b0;
+      end
+    endtask
+
+    // Flip two tag bits in the slot of a dirty line and one in a slot of another tag macro, then read the dirty
+    // line. The repair gives one uncorrected count and a kind 2 record with the tag flag that names the way of
+    // the double flip, rewrites that slot as invalid and corrects the other without a count. The read then goes
+    // to memory, because the dirty data is lost with its tag.
+    task tag_slot_errors();
+      localparam int SET = 215;
+      lookup_t result;
+      read_expectation read;
+      address_t dirty;
+      address_t single;
+      logic [6:0] syndrome;
+      int dirty_way;
+      int single_way;
+
+      strict_memory = 1;
+      for (int tag = 0; tag < WAYS; tag++) begin
+        model_read(cores[tag % 4], line_address(SET, tag), "tag error fill");
+      end
+      // Put the single flip in a lower way than the double flip, so that the record must pick the uncorrectable
+      dirty = line_address(SET, 1);
+      dirty_way = reference.find(dirty);
+      single_way = (dirty_way + 4) % WAYS;
+      if (single_way > dirty_way) fail("bench put the dirty line in a low way");
+      single = line_in_way(SET, single_way);
+      model_writeback(owner_of(SET), dirty, new_line_value(dirty), "dirty line for a tag error");
+      clear_log();
+
+      flip_tag_slot(SET, dirty_way, dirty, (64'(1) << 3) | (64'(1) << 17));
+      flip_tag_slot(SET, single_way, single, 64'(1) << 5);
+      syndrome = TAG_COLUMN[7 * 3 +: 7] ^ TAG_COLUMN[7 * 17 +: 7];
+
+      // The repair leaves the dirty way invalid, so the replayed read misses and memory answers
+      reference.ways[SET][dirty_way].valid = 0;
+      reference.ways[SET][dirty_way].dirty = 0;
+      read = model_read_start(CORE_SOUTH_EAST, dirty, result);
+      if (result.outcome != LOOKUP_MISS) fail("model did not miss the line of the repaired slot");
+      wait_idle("read after a tag repair", 3000);
+      check_memory_expected("read after a tag repair");
+      model_refill(read);
+      count_event(COUNT_UNCORRECTED);
+      check_record(2, {21'h0, 3'(dirty_way), 8'(SET)}, 0, 0, dirty_way, {1'b0, syndrome}, 0, "tag slot repair", 1);
+      check_counts("tag slot repair");
+
+      // The corrected slot still hits, with no further repair
+      model_read(CORE_NORTH_WEST, single, "line of the corrected slot");
+      check_counts("slot corrected without a count");
+      clear_log();
+      strict_memory = 0;
+    endtask
+
     // Read a line without waiting, and require exactly the given stored value
     function void first_response_start(input node_t requester, input address_t address, input line_t line);
       read_expectation expectation;
@@ -1616,6 +1997,171 @@ package bench_tests;
       wait_idle("late refill beside a newer miss", 2000);
       check_counts("late refill dropped without a count");
       clear_log();
+    endtask
+
+    // Time a miss out with its refill held, change the set, and let a newer miss of another line take the freed
+    // miss entry before the late refill arrives. The late refill must write nothing and answer nobody. In the
+    // first round a writeback hits the way that the miss had chosen, and in the second a new miss takes that way.
+    task late_refill_after_set_change();
+      localparam int TIMEOUT = 64;
+      lookup_t result;
+      read_expectation timed_out;
+      read_expectation newer;
+      address_t missing;
+      address_t victim;
+      address_t other;
+      logic [TXN_WIDTH-1:0] first_txn;
+      int set;
+      int way;
+      int steps;
+
+      strict_memory = 1;
+      for (int round = 0; round < 2; round++) begin
+        set = 210 + round;
+        for (int tag = 0; tag < WAYS; tag++) begin
+          model_read(cores[tag % 4], line_address(set, tag), "late refill fill");
+        end
+
+        // Time a miss out with its refill held
+        write_register(REG_MISS_TIMEOUT, TIMEOUT);
+        missing = line_address(set, 20);
+        refill_hold = 1;
+        timed_out = model_read_start(CORE_NORTH, missing, result);
+        timed_out.poison = POISON_ALWAYS;
+        way = result.way;
+        victim = result.victim_address;
+        wait_memory_expected("miss that times out", 500);
+        first_txn = memory_read_txn[missing];
+        wait_read(timed_out, "miss that times out", 1000);
+        void'(reference.refill(missing, '0, 1));
+        write_register(REG_MISS_TIMEOUT, 32'd4096);
+        count_event(COUNT_FATAL);
+
+        // Change the set: write the line still in the chosen way, or steer the next victim to that way
+        if (round == 0) begin
+          model_writeback_start(owner_of(set + way), victim, new_line_value(victim));
+          wait_cycles(40);
+        end else begin
+          steps = 0;
+          while (reference.victim(set, '1) != way && steps < 16) begin
+            model_hit(CORE_WEST, line_in_way(set, reference.victim(set, '1)), "steer pseudo-LRU to the released way");
+            steps++;
+          end
+        end
+
+        // Miss on another line, which reuses the free miss entry, with its refill held behind the late one
+        other = line_address(set, 21);
+        newer = model_read_start(CORE_SOUTH, other, result);
+        if (round == 1 && result.way != way) fail("model did not put the newer miss in the released way");
+        wait_memory_expected("newer miss", 500);
+        $display("BENCH errors: late refill txn %02h, newer miss txn %02h in way %0d", first_txn, memory_read_txn[other],
+          result.way);
+        if (memory_read_txn[other][2:0] != first_txn[2:0] || memory_read_txn[other] == first_txn) begin
+          fail("newer miss did not take the timed-out miss entry with a new generation");
+        end
+        refill_hold = 0;
+        wait_idle("late refill after a set change", 3000);
+        check_memory_expected("late refill after a set change");
+        model_refill(newer);
+
+        // Every line of the set reads back as the model holds it, and the timed-out line comes from memory
+        for (int index = 0; index < WAYS; index++) begin
+          model_read(cores[index % 4], line_in_way(set, index), "set after a late refill");
+        end
+        model_read(CORE_NORTH, missing, "timed-out line after its late refill");
+      end
+      check_counts("late refills dropped without a count");
+      clear_log();
+      strict_memory = 0;
+    endtask
+
+    // A refill whose head cannot be corrected is dropped, so its miss times out. A second read of the line and a
+    // read of the victim line park behind the miss, and both must replay after the timeout.
+    task dropped_refill_waiters();
+      localparam int SET = 212;
+      lookup_t result;
+      read_expectation first;
+      read_expectation same_line;
+      read_expectation victim_read;
+      address_t missing;
+      address_t victim;
+      flit_t flips;
+
+      strict_memory = 1;
+      for (int tag = 0; tag < WAYS; tag++) begin
+        model_read(cores[tag % 4], line_address(SET, tag), "dropped refill fill");
+      end
+      clear_log();
+      write_register(REG_MISS_TIMEOUT, 32'd256);
+      missing = line_address(SET, 20);
+      flips = '0;
+      flips[HEAD_SOURCE_LSB + 2] = 1;
+      flips[HEAD_SOURCE_LSB + 5] = 1;
+      refill_head_flips.push_back(flips);
+      first = model_read_start(CORE_EAST, missing, result);
+      first.poison = POISON_ALWAYS;
+      victim = result.victim_address;
+      wait_memory_expected("miss whose refill is dropped", 500);
+
+      // Park a read of the line, then a read of the victim line in the pending way
+      same_line = issue_read(CORE_WEST, missing);
+      victim_read = issue_read(CORE_SOUTH, victim, cycle + 10);
+
+      // After the timeout the second read misses again and the victim line still hits
+      void'(reference.refill(missing, '0, 1));
+      result = reference.read_lookup(missing);
+      if (result.outcome != LOOKUP_MISS) fail("model did not miss the line again after its timeout");
+      expect_lookup(missing, result);
+      same_line.exact = 1;
+      same_line.exact_line = memory_line(missing);
+      result = reference.read_lookup(victim);
+      if (result.outcome != LOOKUP_HIT) fail("model did not hit the victim line after the timeout");
+      victim_read.exact = 1;
+      void'(reference.read_line(victim, victim_read.exact_line));
+      wait_idle("requests behind a dropped refill", 3000);
+      check_memory_expected("requests behind a dropped refill");
+      model_refill(same_line);
+      write_register(REG_MISS_TIMEOUT, 32'd4096);
+      count_event(COUNT_FATAL, 2);
+      check_counts("dropped refill and its timeout");
+      clear_log();
+      model_read(CORE_WEST, missing, "line after its waiters replayed");
+      strict_memory = 0;
+    endtask
+
+    // A poisoned writeback is never kept. It goes to memory with its poison bit whether it hits a clean line,
+    // hits a dirty line or misses, and a hit invalidates the way. A read of the line on the next cycle misses
+    // behind it and gets the poison back from memory, and a clean writeback afterwards clears it.
+    task poisoned_writebacks();
+      localparam int SET = 213;
+      lookup_t result;
+      read_expectation reread;
+      address_t address;
+      string cases [3];
+
+      cases = '{"clean hit", "dirty hit", "miss"};
+      strict_memory = 1;
+      for (int round = 0; round < 3; round++) begin
+        $display("BENCH errors: poisoned writeback, %s", cases[round]);
+        address = line_address(SET, round);
+        if (round < 2) model_read(owner_of(round), address, "line for a poisoned writeback");
+        if (round == 1) model_writeback(owner_of(round), address, new_line_value(address), "dirty the line");
+
+        // Poisoned writeback, then a read from the same core on the next cycle
+        model_writeback_start(owner_of(round), address, new_line_value(address), 1);
+        reread = model_read_start(owner_of(round), address, result);
+        if (result.outcome != LOOKUP_MISS) fail("model kept a poisoned line");
+        reread.poison = POISON_ALWAYS;
+        wait_idle("poisoned writeback", 3000);
+        check_memory_expected("poisoned writeback");
+        model_refill(reread);
+
+        // A clean writeback goes around and clears the poison
+        model_writeback(owner_of(round), address, new_line_value(address), "clean writeback after a poisoned one");
+        model_read(owner_of(round), address, "line after the poison is cleared");
+      end
+      check_counts("poisoned writebacks are not errors");
+      strict_memory = 0;
     endtask
 
     // Read a line and require exactly the given stored value

@@ -88,11 +88,12 @@ package core_model;
       return expectation;
     endfunction
 
-    // Writeback of a whole line, as given, with optional head flips
+    // Writeback of a whole line, as given, with optional head flips and the poison bit
     function packet issue_writeback(input node_t writer, input address_t address, input line_t line,
                                     input longint ready_cycle = 0,
                                     input flit_t head_flips = '0,
-                                    input bit record = 1);
+                                    input bit record = 1,
+                                    input bit poison = 0);
       head_t head;
       flit_t flits[$];
       head.destination = tile_node;
@@ -101,13 +102,13 @@ package core_model;
       head.txn = take_txn(writer);
       head.address = address;
       head.class_of_service = 4'h0;
-      head.poison = 0;
+      head.poison = poison;
       flits.push_back(encode_head(head) ^ head_flips);
       for (int segment = 0; segment < SEGMENTS; segment++) begin
         flits.push_back(line_segment(line, segment));
       end
       if (record) begin
-        void'(record_writeback(writer, address, line));
+        void'(record_writeback(writer, address, line, poison));
       end
       return queue_packet(writer, tile_node, 1'b0, flits, ready_cycle);
     endfunction
@@ -164,8 +165,9 @@ package core_model;
   function automatic packet issue_writeback(input node_t writer, input address_t address, input line_t line,
                                             input longint ready_cycle = 0,
                                             input flit_t head_flips = '0,
-                                            input bit record = 1);
-    return requesters.issue_writeback(writer, address, line, ready_cycle, head_flips, record);
+                                            input bit record = 1,
+                                            input bit poison = 0);
+    return requesters.issue_writeback(writer, address, line, ready_cycle, head_flips, record, poison);
   endfunction
 
   function automatic line_t new_line_value(input address_t address);

@@ -27,7 +27,7 @@ module memory_controllers
     head.txn = request.txn;
     head.address = request.address;
     head.class_of_service = 4'h0;
-    head.poison = 0;
+    head.poison = request.poison;
     flits.push_back(encode_head(head));
     if (refill_head_flips.size() > 0) begin
       flits[0] ^= refill_head_flips.pop_front();
@@ -70,9 +70,11 @@ module memory_controllers
     memory_request request;
     longint ready;
 
-    // Take new requests in arrival order
+    // Serve each packet in arrival order. A writeback stores its line with its poison bit, and a read takes the
+    // line as memory holds it then.
     while (memory_inbox.size() > 0) begin
       request = memory_inbox.pop_front();
+      serve_memory(request);
       if (!request.write) begin
         ready = cycle + longint'($urandom_range(refill_delay_max, refill_delay_min));
         if (ready > memory_last_ready) begin

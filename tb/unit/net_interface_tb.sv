@@ -63,6 +63,7 @@ module net_interface_tb;
   logic refill_ready;
   logic [1:0] buffer_free;
   logic scrub_corrected;
+  logic writeback_poison;
   logic load_valid;
   logic load_buffer;
   logic [1:0] line_select;
@@ -133,6 +134,7 @@ module net_interface_tb;
     .refill_ready(refill_ready),
     .buffer_free(buffer_free),
     .scrub_corrected(scrub_corrected),
+    .writeback_poison(writeback_poison),
     .load_valid(load_valid),
     .load_buffer(load_buffer),
     .line_select(line_select),
@@ -1274,7 +1276,7 @@ module net_interface_tb;
     logic [LA_WIDTH-1:0] address [3];
     packet_record packet;
     int job_cycle;
-    $display("test: forward job, priority and writeback buffer release");
+    $display("test: forward job, priority, poison and writeback buffer release");
     packets.delete();
     requests.delete();
     lines.delete();
@@ -1285,13 +1287,14 @@ module net_interface_tb;
       address[index] = random_address();
     end
 
-    // Collect a writeback, then a second one that waits for the buffer
+    // Collect a writeback, then a poisoned one that waits for the buffer
     queue_packet(0, make_head(TILE_NODE, TYPE_WRITEBACK, 1'b0, 4'd0, 8'hB0, 8'h50, address[0]), line[0],
                  1'b1, 800);
-    queue_packet(0, make_head(TILE_NODE, TYPE_WRITEBACK, 1'b0, 4'd0, 8'hB1, 8'h50, address[1]), line[1],
+    queue_packet(0, make_head(TILE_NODE, TYPE_WRITEBACK, 1'b1, 4'd0, 8'hB1, 8'h50, address[1]), line[1],
                  1'b1, 810);
     wait_requests(1, 40);
     wait_cycles(6);
+    if (writeback_poison !== 1'b0) fail("clean writeback shows the poison bit");
 
     // A response occupies the injector, then a pending response job and a
     // forward are handed over; the forward goes first
@@ -1332,7 +1335,19 @@ module net_interface_tb;
     line_select = LINE_WRITEBACK_BUFFER;
     step();
     expect_equal("second writeback after forward", write_line, line[1]);
-    release_line(LINE_WRITEBACK_BUFFER);
+    if (writeback_poison !== 1'b1) fail("poisoned writeback does not show its poison bit");
+
+    // Forward the poisoned writeback, whose memory writeback head carries the bit
+    put_job(JOB_FORWARD, 1'b0, address[1], 8'hEE, 8'hEE, '0, '0);
+    step();
+    clear_job();
+    wait_packets(1, 40);
+    if (packets.size() == 1) begin
+      packet = packets.pop_front();
+      check_head(packet, memory_target(address[1]), TYPE_MEMORY_WRITEBACK, 1'b1, 8'h00, address[1],
+                 "poisoned forward");
+      check_data(packet, line[1], "poisoned forward");
+    end
     lines.delete();
     wait_cycles(4);
   endtask

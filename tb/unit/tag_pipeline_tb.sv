@@ -11,6 +11,7 @@ module tag_pipeline_tb;
 
   typedef struct {
     logic writeback;
+    logic poison;
     logic [LA_WIDTH-1:0] address;
     logic [NODE_WIDTH-1:0] source;
     logic [TXN_WIDTH-1:0] txn;
@@ -85,6 +86,7 @@ module tag_pipeline_tb;
   logic refill_ready;
   logic [1:0] buffer_free;
   logic scrub_corrected;
+  logic writeback_poison;
   logic load_valid;
   logic load_buffer;
   logic [1:0] line_select;
@@ -146,6 +148,7 @@ module tag_pipeline_tb;
     .refill_ready(refill_ready),
     .buffer_free(buffer_free),
     .scrub_corrected(scrub_corrected),
+    .writeback_poison(writeback_poison),
     .load_valid(load_valid),
     .load_buffer(load_buffer),
     .line_select(line_select),
@@ -256,6 +259,7 @@ module tag_pipeline_tb;
   logic writeback_taken = 1'b0;
   logic [LA_WIDTH-1:0] writeback_address;
   logic [LINE_WIDTH-1:0] writeback_data;
+  logic writeback_poisoned = 1'b0;
 
   logic [1:0] response_busy = 2'b00;
   logic [1:0] response_loaded = 2'b00;
@@ -329,6 +333,7 @@ module tag_pipeline_tb;
   assign refill_txn = refill_buffer.txn;
   assign refill_poison = refill_buffer.poison;
   assign buffer_free = ~response_busy;
+  assign writeback_poison = writeback_poisoned;
 
   // Data bank model
   logic [LINE_WIDTH-1:0] array_data [WAYS][SETS];
@@ -514,6 +519,7 @@ module tag_pipeline_tb;
             writeback_taken <= 1'b0;
             writeback_address <= request_queue[0].address;
             writeback_data <= request_queue[0].data;
+            writeback_poisoned <= request_queue[0].poison;
             offer <= request_queue.pop_front();
             offer_valid <= 1'b1;
           end
@@ -752,12 +758,17 @@ module tag_pipeline_tb;
   endfunction
 
   task automatic push_read(input logic [LA_WIDTH-1:0] address);
-    request_queue.push_back('{writeback: 1'b0, address: address, source: NODE_WIDTH'($urandom),
+    request_queue.push_back('{writeback: 1'b0, poison: 1'b0, address: address, source: NODE_WIDTH'($urandom),
                               txn: take_txn(), data: '0});
   endtask
 
   task automatic push_writeback(input logic [LA_WIDTH-1:0] address, input logic [LINE_WIDTH-1:0] data);
-    request_queue.push_back('{writeback: 1'b1, address: address, source: NODE_WIDTH'($urandom),
+    request_queue.push_back('{writeback: 1'b1, poison: 1'b0, address: address, source: NODE_WIDTH'($urandom),
+                              txn: 0, data: data});
+  endtask
+
+  task automatic push_poisoned_writeback(input logic [LA_WIDTH-1:0] address, input logic [LINE_WIDTH-1:0] data);
+    request_queue.push_back('{writeback: 1'b1, poison: 1'b1, address: address, source: NODE_WIDTH'($urandom),
                               txn: 0, data: data});
   endtask
 
@@ -1164,6 +1175,45 @@ module tag_pipeline_tb;
     $display("  hit written in w+3, miss forwarded in w+3 and read back from memory");
   endtask
 
+  task automatic test_poisoned_writebacks();
+    logic [LA_WIDTH-1:0] address;
+    int issue;
+    int reads;
+    $display("test poisoned writeback on a clean hit, a dirty hit and a miss");
+    for (int round = 0; round < 3; round++) begin
+      address = line_address(44, 2 + round);
+
+      // Bring the line in, and dirty it in the second round
+      if (round < 2) begin
+        push_read(address);
+        wait_quiet("line for a poisoned writeback");
+      end
+      if (round == 1) begin
+        push_writeback(address, random_line());
+        wait_quiet("dirty the line");
+      end
+
+      // The poisoned writeback is forwarded without a data write
+      reads = count_reads(address);
+      clear_logs();
+      push_poisoned_writeback(address, random_line());
+      wait_quiet("poisoned writeback");
+      issue = request_cycle(address, 0);
+      if (log_job.size() != 1 || log_job[0].cycle != issue + 2 || log_job[0].kind != JOB_FORWARD
+          || log_job[0].address != address || log_write.size() != 0 || log_release.size() != 0) begin
+        fail($sformatf("poisoned writeback, round %0d, was not forwarded in w+3 without a write", round));
+      end
+
+      // The line is gone, so a read goes to memory and gets the forwarded data
+      push_read(address);
+      wait_quiet("read after a poisoned writeback");
+      if (count_reads(address) != reads + 1) begin
+        fail($sformatf("poisoned writeback, round %0d, left the line in the slice", round));
+      end
+    end
+    $display("  forwarded in w+3 without a write, and the line read back from memory");
+  endtask
+
   task automatic test_timeout();
     logic [LA_WIDTH-1:0] address;
     logic [LA_WIDTH-1:0] unsent;
@@ -1443,7 +1493,7 @@ module tag_pipeline_tb;
     scrub_way = '0;
     scrub_set = '0;
     scrub_corrected = 1'b0;
-    offer = '{writeback: 1'b0, address: '0, source: '0, txn: '0, data: '0};
+    offer = '{writeback: 1'b0, poison: 1'b0, address: '0, source: '0, txn: '0, data: '0};
     refill_buffer = '{address: '0, txn: '0, poison: 1'b0, data: '0};
     repeat (8) @(negedge clk);
     reset_n = 1'b1;
@@ -1453,6 +1503,7 @@ module tag_pipeline_tb;
     test_fill_and_plru();
     test_same_line_misses();
     test_writebacks();
+    test_poisoned_writebacks();
     test_refill_victim();
     test_tag_word(30, 1'b0);
     test_tag_word(31, 1'b1);
