@@ -25,6 +25,19 @@ package macro_faults;
   logic [127:0] flip_mask /* verilator public_flat_rw */ = '0;
   int flip_done /* verilator public_flat_rw */ = 0;
 
+  // Stuck bit of one tag macro word. While tag_stuck_armed is set, the first tag
+  // macro whose slot tag_stuck_half of word tag_stuck_address holds tag
+  // tag_stuck_tag with its valid bit set takes the fault. Bit tag_stuck_bit of
+  // that stored word then holds tag_stuck_value, whatever is written, until
+  // tag_stuck_armed is cleared.
+  bit tag_stuck_armed /* verilator public_flat_rw */ = 1'b0;
+  bit tag_stuck_taken /* verilator public_flat_rw */ = 1'b0;
+  int tag_stuck_address /* verilator public_flat_rw */ = 0;
+  int tag_stuck_half /* verilator public_flat_rw */ = 0;
+  logic [37:0] tag_stuck_tag /* verilator public_flat_rw */ = '0;
+  int tag_stuck_bit /* verilator public_flat_rw */ = 0;
+  bit tag_stuck_value /* verilator public_flat_rw */ = 1'b0;
+
 endpackage
 
 `endif

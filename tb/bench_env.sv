@@ -217,6 +217,9 @@ package bench_env;
   // Refills to send first as a head and two segments, as a sender that breaks off a packet would
   int refill_short_count /* verilator public_flat_rw */;
 
+  // Refills of each line that the memory controllers lose next, as a fault in the mesh would
+  int refill_lost [address_t];
+
   // First credit that each link returned after the tile's last reset, and its cycle
   longint first_credit_cycle [LINKS];
   logic [1:0] first_credit [LINKS];
@@ -250,6 +253,7 @@ package bench_env;
     refill_head_flips.delete();
     refill_line_flips.delete();
     refill_short_count = 0;
+    refill_lost.delete();
     for (int port = 0; port < LINKS; port++) begin
       for (int vc = 0; vc < VCS; vc++) begin
         drain_hold[port][vc] = 0;

@@ -71,6 +71,7 @@ package bench_tests;
         "resets": test_resets();
         "random": test_random();
         "malformed": test_malformed();
+        "tag_hard_error": test_tag_hard_error();
         default: fail($sformatf("no test named %s", name));
       endcase
     endtask
@@ -1244,7 +1245,7 @@ package bench_tests;
       int word;
       int position;
 
-      watchdog_cycles = cycle + 90000;
+      watchdog_cycles = cycle + 110000;
       configure_memory_map();
       for (int index = 0; index < 8; index++) begin
         lines_used.push_back(line_address(20 + index, index));
@@ -1449,6 +1450,10 @@ package bench_tests;
       $display("BENCH errors: tag slot errors");
       tag_slot_errors();
 
+      // A replay that finds a tag error and then misses must still time out, in every miss entry
+      $display("BENCH errors: parked read repaired on its replay, then a miss that times out");
+      parked_repair_then_timeout();
+
       // A miss whose refill never comes retires poisoned
       $display("BENCH errors: miss timeout");
       write_register(REG_MISS_TIMEOUT, 32'd300);
@@ -1509,6 +1514,10 @@ package bench_tests;
       // A request parks on a miss in the cycle that miss times out, and must still be served
       $display("BENCH errors: park in the cycle of a miss timeout");
       park_meets_timeout();
+
+      // Two misses in one pair of miss entries time out, with the lower entries holding other lines
+      $display("BENCH errors: timeouts in one pair of miss entries");
+      timeout_pair_record();
 
       // A refill that comes after its miss timed out is dropped, and a newer miss of the line takes its own
       $display("BENCH errors: late refill beside a newer miss of its line");
@@ -1961,6 +1970,111 @@ package bench_tests;
         count_event(COUNT_FATAL);
       end
       check_counts("timeouts met by parked reads");
+      write_register(REG_MISS_TIMEOUT, 32'd4096);
+      clear_log();
+    endtask
+
+    // Misses in the two entries of one pair time out a cycle or two apart, while every lower entry holds a miss
+    // of another line whose refill comes back. The record must name the line of the miss that retired first. The
+    // pair is entries 2 and 3, then 6 and 7.
+    task timeout_pair_record();
+      localparam int TIMEOUT = 300;
+      address_t refilled[$];
+      address_t lost [2];
+      read_expectation waiting [2];
+
+      write_register(REG_MISS_TIMEOUT, TIMEOUT);
+      refill_delay_min = 60;
+      refill_delay_max = 60;
+      for (int pair = 1; pair < MISS_ENTRIES / 2; pair += 2) begin
+        clear_log();
+        refilled.delete();
+        for (int entry = 0; entry < 2 * pair; entry++) begin
+          refilled.push_back(line_address(230 + entry, 40 + pair));
+        end
+
+        // Send every read on one link, so that the reads take the free entries from 0 up in this order
+        foreach (refilled[index]) begin
+          void'(issue_read(CORE_EAST, refilled[index]));
+        end
+        for (int index = 0; index < 2; index++) begin
+          lost[index] = line_address(238 + index, 40 + pair);
+          refill_lost[lost[index]] = 1;
+          waiting[index] = issue_read(CORE_EAST, lost[index]);
+          waiting[index].poison = POISON_ALWAYS;
+        end
+        wait_idle("timeouts in one pair of entries", 3000);
+        count_event(COUNT_FATAL, 2);
+        check_counts("timeouts in one pair of entries");
+        check_record(6, lost[0][31:0], 0, 0, -1, 8'h0, 0,
+          $sformatf("first of the timeouts in entries %0d and %0d", 2 * pair, 2 * pair + 1));
+      end
+      refill_delay_min = 20;
+      refill_delay_max = 20;
+      write_register(REG_MISS_TIMEOUT, 32'd4096);
+      clear_log();
+    endtask
+
+    // A read of line X parks behind a miss of X whose refill is lost, and one tag slot of the set takes a single
+    // flip while it waits. The miss times out and wakes the parked read, which finds the error on its replay and
+    // goes back after the repair. Its next replay misses, with the refill lost again, and must time out in turn.
+    // Each round puts the parked read in the next miss entry, with misses of other lines below it.
+    task parked_repair_then_timeout();
+      localparam int SET = 216;
+      localparam int TAG_BIT = 9;
+      localparam int TIMEOUT = 200;
+      read_expectation early;
+      read_expectation first;
+      read_expectation parked;
+      read_expectation filler;
+      address_t resident;
+      address_t missing;
+      address_t address;
+      int resident_way;
+
+      strict_memory = 1;
+      resident = line_address(SET, 1);
+      model_read(CORE_NORTH, resident, "resident line of the repaired set");
+      resident_way = reference.find(resident);
+      strict_memory = 0;
+      write_register(REG_MISS_TIMEOUT, TIMEOUT);
+
+      for (int target = 0; target < MISS_ENTRIES; target++) begin
+        clear_log();
+        missing = line_address(SET, 10 + target);
+
+        // Take entry 0 for a while with a miss that completes, so that the first round parks in entry 0
+        if (target == 0) begin
+          early = issue_read(CORE_EAST, line_address(SET + 1, 10));
+        end
+        refill_lost[missing] = 2;
+        first = issue_read(CORE_EAST, missing);
+        first.poison = POISON_ALWAYS;
+        for (int index = 1; index < target; index++) begin
+          address = line_address(SET + 1 + index, 10 + target);
+          refill_lost[address] = 1;
+          filler = issue_read(CORE_EAST, address);
+          filler.poison = POISON_ALWAYS;
+        end
+        if (target == 0) begin
+          wait_read(early, "miss ahead of the first parked read", 500);
+        end
+
+        // Park the second read of the line, then flip a tag bit of the other line in the set
+        parked = issue_read(CORE_WEST, missing, cycle + 20);
+        parked.poison = POISON_ALWAYS;
+        wait_cycles(40);
+        flip_tag_slot(SET, resident_way, resident, 64'(1) << TAG_BIT);
+        wait_read(parked, $sformatf("read parked in miss entry %0d, repaired on its replay, then missed", target),
+          2 * TIMEOUT + 400);
+        wait_idle("parked read repaired on its replay", 1000);
+        count_event(COUNT_CORRECTED);
+        count_event(COUNT_FATAL, target == 0 ? 2 : target + 1);
+        check_counts($sformatf("repair and timeouts with the parked read in entry %0d", target));
+
+        // Check that the first miss timed out before the repair, so that the repair came from a replay
+        check_record(6, missing[31:0], 0, 0, -1, 8'h0, 0, $sformatf("first timeout of round %0d", target));
+      end
       write_register(REG_MISS_TIMEOUT, 32'd4096);
       clear_log();
     endtask
@@ -2869,6 +2983,137 @@ package bench_tests;
         endcase
       end while (destination == tile_node || arrival_port(source, destination) == PORT_NONE);
       void'(issue_pass(source, destination, 1'($urandom), $urandom_range(5, 1)));
+    endtask
+
+    // ------------------------------------------------------------------
+    // Hard tag error
+
+    // One tag bit stuck in a valid slot. Each lookup of the set finds a correctable slot, rewrites the set
+    // corrected and replays, and the stuck bit spoils every rewrite. The specification gives the repair and the
+    // replay but no limit on repeats and no hard-error rule for tags. The test checks what it does give: a kind 1
+    // record with the tag flag for the slot, corrected counts and no other count (the read never becomes a miss,
+    // so nothing times out), a read of another set served while the first read repeats its repair, and every
+    // read answered once the bit is freed. It prints what happens to the read of the stuck set, and to further
+    // reads of that set and of the other set.
+    task test_tag_hard_error();
+      localparam int SET = 236;
+      localparam int OTHER_SET = 237;
+      localparam int TAG_BIT = 9;
+      localparam int HOLD_CYCLES = 3000;
+      lookup_t result;
+      read_expectation stuck_read;
+      read_expectation other_read;
+      read_expectation crowd[$];
+      read_expectation late_read;
+      longint answered[$];
+      address_t stuck_line;
+      address_t other_line;
+      logic [31:0] counts;
+      logic [31:0] status;
+      longint start;
+      int way;
+
+      watchdog_cycles = cycle + 40000;
+      configure_memory_map();
+      write_register(REG_MISS_TIMEOUT, 32'd256);
+      strict_memory = 1;
+      stuck_line = line_address(SET, 1);
+      other_line = line_address(OTHER_SET, 1);
+      model_read(CORE_NORTH, stuck_line, "stuck set fill");
+      model_read(CORE_NORTH, other_line, "other set fill");
+      way = reference.find(stuck_line);
+      clear_log();
+
+      // Stick one tag bit of the slot at the opposite of its stored value
+      $display("BENCH tag_hard_error: tag bit %0d of way %0d in set %0d stuck", TAG_BIT, way, SET);
+      tag_stuck_address = SET;
+      tag_stuck_half = way % 2;
+      tag_stuck_tag = tag_of(stuck_line);
+      tag_stuck_bit = 64 * (way % 2) + TAG_BIT;
+      tag_stuck_value = !tag_stuck_tag[TAG_BIT];
+      tag_stuck_taken = 1'b0;
+      tag_stuck_armed = 1'b1;
+      wait_cycles(4);
+      if (!tag_stuck_taken) fail("no tag macro took the stuck bit");
+
+      // Read the line of the stuck slot, then a line of another set
+      stuck_read = issue_read(CORE_NORTH, stuck_line);
+      stuck_read.exact = 1;
+      void'(reference.read_line(stuck_line, stuck_read.exact_line));
+      start = cycle;
+      wait_cycles(100);
+      other_read = model_read_start(CORE_WEST, other_line, result);
+      if (result.outcome != LOOKUP_HIT) fail("model did not hit the line of the other set");
+      wait_read(other_read, "read of another set beside a stuck tag bit", 2000);
+      if (!read_open(other_read)) begin
+        $display("BENCH tag_hard_error: other set answered in %0d cycles, head in to first data flit out",
+          last_hit_latency);
+      end
+      read_register(REG_ERROR_COUNTS, counts);
+      $display("BENCH tag_hard_error: %0d repairs counted %0d cycles after the read of the stuck set", counts[7:0],
+        cycle - start);
+
+      // Hold the bit and watch the read of the stuck set
+      while (read_open(stuck_read) && cycle < start + HOLD_CYCLES) wait_cycles(1);
+      if (read_open(stuck_read)) begin
+        $display("BENCH tag_hard_error: read of the stuck set unanswered after %0d cycles", cycle - start);
+      end else begin
+        $display("BENCH tag_hard_error: read of the stuck set answered after %0d cycles with the bit stuck",
+          cycle - start);
+      end
+      read_register(REG_ERROR_COUNTS, counts);
+      $display("BENCH tag_hard_error: counts corrected %0d uncorrected %0d hard %0d fatal %0d", counts[7:0],
+        counts[15:8], counts[23:16], counts[31:24]);
+      if (counts[7:0] == 8'd0) fail("no corrected count for the tag repair");
+      if (counts[31:8] != '0) fail($sformatf("counts %08h beyond corrected for a correctable tag slot", counts));
+      check_record(1, {21'h0, 3'(way), 8'(SET)}, 0, 0, way, {1'b0, TAG_COLUMN[7 * TAG_BIT +: 7]}, 0,
+        "first repair of a stuck tag bit", 1);
+      strict_memory = 0;
+
+      // Crowd the stuck set with reads of lines that it does not hold, then read the other set again
+      $display("BENCH tag_hard_error: %0d more reads of the stuck set, then the other set", MISS_ENTRIES);
+      for (int index = 0; index < MISS_ENTRIES; index++) begin
+        crowd.push_back(issue_read(cores[index % 4], line_address(SET, 20 + index)));
+      end
+      start = cycle;
+      for (int index = 0; index <= MISS_ENTRIES; index++) answered.push_back(-1);
+      while (cycle < start + 1000) begin
+        wait_cycles(1);
+        foreach (crowd[index]) begin
+          if (answered[index] < 0 && !read_open(crowd[index])) answered[index] = cycle - start;
+        end
+        if (answered[MISS_ENTRIES] < 0 && !read_open(stuck_read)) answered[MISS_ENTRIES] = cycle - start;
+      end
+      foreach (crowd[index]) begin
+        $display("BENCH tag_hard_error: crowding read %0d %s", index,
+          answered[index] < 0 ? "unanswered after 1000 cycles" : $sformatf("answered after %0d cycles", answered[index]));
+      end
+      $display("BENCH tag_hard_error: first read of the stuck set %s", answered[MISS_ENTRIES] < 0 ?
+        "still unanswered" : $sformatf("answered %0d cycles into the crowding", answered[MISS_ENTRIES]));
+      late_read = issue_read(CORE_WEST, other_line);
+      start = cycle;
+      while (read_open(late_read) && cycle < start + 1000) wait_cycles(1);
+      if (read_open(late_read)) begin
+        $display("BENCH tag_hard_error: other set unanswered after %0d cycles", cycle - start);
+      end else begin
+        $display("BENCH tag_hard_error: other set answered after %0d cycles", cycle - start);
+      end
+      read_register(REG_ERROR_STATUS, status);
+      read_register(REG_ERROR_COUNTS, counts);
+      $display("BENCH tag_hard_error: record status %08h, counts %08h", status, counts);
+      if (counts[31:8] != '0) fail($sformatf("counts %08h beyond corrected while the set is crowded", counts));
+
+      // Free the bit, after which one more repair holds and every read is answered
+      $display("BENCH tag_hard_error: bit freed");
+      tag_stuck_armed = 1'b0;
+      start = cycle;
+      wait_idle("reads after the stuck tag bit is freed", 5000);
+      $display("BENCH tag_hard_error: all reads answered %0d cycles after the bit was freed", cycle - start - 30);
+      model_read(CORE_NORTH, other_line, "other set after the stuck bit");
+      clear_log();
+      read_and_wait(CORE_SOUTH, stuck_line, "stuck set after the bit is freed");
+      check_counts("no repair once the bit is freed");
+      write_register(REG_MISS_TIMEOUT, 32'd4096);
     endtask
   endclass
 

@@ -21,6 +21,13 @@ module memory_controllers
     line_t line;
     packet outgoing;
 
+    // Lose the refill of a line that the test names
+    if (refill_lost.exists(request.address) && refill_lost[request.address] > 0) begin
+      refill_lost[request.address]--;
+      note($sformatf("refill of %h from %02h lost", request.address, request.controller));
+      return;
+    end
+
     head.destination = tile_node;
     head.source = request.controller;
     head.kind = TYPE_REFILL;
