@@ -79,6 +79,7 @@
       "+test=miss",
       "+test=hazards",
       "+test=errors",
+      "+test=tag_hard_error",
       "+test=registers",
       "+test=resets",
       "+test=malformed",

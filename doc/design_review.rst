@@ -7,9 +7,10 @@ it and reported only faults that they could show. Rows 1 to 18 are their
 findings, rows 19 to 27 were found while the specification was written, and
 rows 28 to 34 when the RTL was compared with it. Rows 35 to 39 are the findings
 of a second review of the plan, which checked three of its cases against the
-RTL as well. A row whose severity is "none" is a case that was worked through
-and holds. Bench runs are named by their
-``+test`` value. Flow runs are named by the stage at which they are checked.
+RTL as well. Row 40 was found by a bench run with a stuck bit in a tag macro.
+A row whose severity is "none" is a case that was worked through and holds.
+Bench runs are named by their ``+test`` value. Flow runs are named by the
+stage at which they are checked.
 
 .. list-table::
    :header-rows: 1
@@ -391,7 +392,9 @@ and holds. Bench runs are named by their
        miss is the first replay offered, and a replay issues ahead of every
        new request, so X's re-read passes stage 1 before Y's. Writeback
        misses go around the slice, parked entries replay after refilled
-       misses, and scrubs choose no victim.
+       misses, and scrubs choose no victim. Only the replay of a tag repair
+       is offered ahead of X (row 40). If it takes way 0, X's re-read misses
+       and fetches the line again.
      - ``hazards`` (that sequence, with the credits of two links withheld)
    * - 37
      - A miss of X times out and its way stops being pending. Its refill
@@ -432,6 +435,23 @@ and holds. Bench runs are named by their
      - Every macro is placed in R0, R180, MX or MY, and the floorplan is
        redrawn with both strips upright.
      - floorplan check in CI (macro orientation)
+   * - 40
+     - A tag bit of a valid slot in set S is stuck at the opposite of its
+       stored value. A lone read of S finds a correctable error, the set is
+       rewritten corrected, and the read replays, reads the bit again and
+       repairs again. The read was never answered (46 repairs in 187
+       cycles, still open after 3,000 cycles), and since it never became a
+       miss, the miss timeout could not end it.
+     - high
+     - A repair keeps the words that it writes in a repair hold, the miss
+       queue offers the repaired entry first, and its replay takes the held
+       words in place of the macro output, so it is decided on the
+       corrected slots. A lookup that meets a tag error while the hold is
+       taken goes back without a write. A held slot that fails again is
+       logged as a hard error (kind 3 with the tag flag). Each lookup of S
+       costs one repair.
+     - ``tag_hard_error`` (a read of the stuck set beside a read of another
+       set, then eight more reads of the stuck set)
 
 These were worked through while the specification was written and found
 sound: the pin count of each edge (at most 424 pins, which take 41 um of a

@@ -488,7 +488,8 @@ below.
        uncorrectable slot (tag flag set)
      - uncorrected
    * - 3
-     - any error in a verify read (hard error)
+     - any error in a verify read, or in a tag slot read by the replay of its
+       own repair (tag flag set), a hard error
      - hard
    * - 4
      - error in an incoming refill or writeback
@@ -509,8 +510,11 @@ A corrected head error is counted as corrected and sets ``LINK_STATUS`` bit
 4, but it makes no record. A link parity error is counted once, when its port
 stops. A tag slot repair is one event, even when it rewrites several slots of
 a set. It names the lowest uncorrectable way, or the lowest failing way when
-every error is correctable. A kind 4 record does not say whether the line
-was a refill or a writeback. A refill or writeback with the poison bit set is
+every error is correctable. A stuck tag bit gives a kind 1 or 2 event for the
+repair and then a kind 3 event for the same way when the replay of the repair
+reads it again. The kind 3 event is left out when that replay repairs an
+uncorrectable slot of another macro, which is recorded instead. A kind 4
+record does not say whether the line was a refill or a writeback. A refill or writeback with the poison bit set is
 not an event, but its segments are checked as an incoming line.
 
 Error log
@@ -524,7 +528,7 @@ the record then stays frozen until you clear it with ``ERROR_CLEAR`` bit 0.
 Later events only count. When several events arrive in one cycle, the record
 takes the most severe. A link parity error comes first (the lowest port
 first), then an uncorrectable head or malformed packet, a miss timeout, a tag
-slot repair, an array read error and an incoming line error. While the record
+slot event, an array read error and an incoming line error. While the record
 is not valid, ``ERROR_STATUS``, ``ERROR_ADDRESS`` and ``ERROR_SYNDROME`` read
 0.
 

@@ -210,6 +210,7 @@ eight ``tag_secded`` decoders are instantiated inside ``tag_pipeline``.
      output logic [31:0] timeout_address,
      output logic tag_error_valid,
      output logic tag_error_fatal,
+     output logic tag_error_hard,
      output logic [2:0] tag_error_way,
      output logic [SET_WIDTH-1:0] tag_error_set,
      output logic [TAG_CHECK_WIDTH-1:0] tag_error_syndrome
@@ -278,6 +279,8 @@ miss_queue
      output logic [TXN_WIDTH-1:0] replay_txn,
      output logic [CLASS_WIDTH-1:0] replay_class,
      input  logic replay_take,
+     input  logic first_valid,
+     input  logic [2:0] first_index,
 
      // Sends to the network interface
      output logic send_valid,
@@ -409,11 +412,13 @@ The signals between the two units have the following meaning. A handshake
      - One-cycle event when a miss retires, with LA[31:0].
    * - ``tag_error_*``
      - TP
-     - One-cycle event in stage 2 of a repair, with the set, one way and its
-       7-bit syndrome. The way is the lowest uncorrectable one, or the lowest
-       failing one when every error is correctable, and ``tag_error_fatal``
-       is high for an uncorrectable slot. A repair of several slots gives one
-       event.
+     - One-cycle event in stage 2 of a repair, or of a held replay that
+       reads a repeated error (see `Repair and replay`_), with the set, one
+       way and its 7-bit syndrome. The way is the lowest uncorrectable one,
+       else the lowest one with a repeated error, else the lowest failing
+       one. ``tag_error_fatal`` is high for an uncorrectable slot and
+       ``tag_error_hard`` for a repeated error. A pass that rewrites several
+       slots gives one event.
 
 .. list-table:: Job kinds
    :header-rows: 1
@@ -550,8 +555,12 @@ way, whatever ``touch`` is. The sweep clears through this port.
        an entry in ``SEND`` or ``WAIT``, and it holds back a timeout of the
        same entry in that cycle.
    * - ``replay_*``
-     - The oldest ``READY`` entry with ``miss`` set, else the oldest
-       ``READY`` entry. ``replay_take`` moves it to ``ISSUED``.
+     - Entry ``first_index`` while ``first_valid`` is high and the entry is
+       ``READY``, else the oldest ``READY`` entry with ``miss`` set, else the
+       oldest ``READY`` entry. ``replay_take`` moves it to ``ISSUED``.
+   * - ``first_valid``, ``first_index``
+     - The entry whose replay the repair hold waits for (see `Repair and
+       replay`_).
    * - ``send_*``
      - The oldest entry in ``SEND`` or ``POISON``. Once offered, the same
        entry stays offered until it is taken. A send carries
@@ -680,8 +689,10 @@ its valid bit is set. The decision is taken in this order:
      - Repair. Every macro word with an error is rewritten in stage 2 from
        its corrected value, and an uncorrectable slot is rewritten as the zero
        word (invalid). The operation goes back to the miss queue as a ready
-       entry and is replayed. ``tag_error_valid`` is asserted in stage 2,
-       where the repair is counted and logged.
+       entry and is replayed with the rewritten words (see `Repair and
+       replay`_). ``tag_error_valid`` is asserted in stage 2, where the
+       repair is counted and logged. While another repair holds its words,
+       the operation goes back without a write or an event.
    * - ``line_busy``: an older entry of the miss queue holds the same line
      - Park.
    * - hit on a pending way
@@ -737,6 +748,102 @@ bit set writes nothing, releases its buffer and retires the entry as a timeout
 does, with a poisoned response. It makes no log record and no count, and no
 timeout event. Its segments are still checked as an incoming line. A refill
 that matches no entry is dropped and releases its buffer.
+
+Repair and replay
+~~~~~~~~~~~~~~~~~
+
+A repair rewrites the set's macro words, but a stuck bit in a tag macro spoils
+every rewrite. A replay that read the macros again would find the same error
+and repair again without end. The replay of a repair therefore takes the
+rewritten words from a repair hold in the tag pipeline instead of from the
+macros, in the same way as the bypass of `Tag read-modify-write`_. A hard bit
+then costs one repair for each lookup that meets it, and the replay is decided
+on the corrected slots. Deciding a repeated error on the corrected slots in
+stage 1 would also end the loop, but it would put the correction in front of
+the tag compare on the tile's critical stage, whereas the hold is selected by
+flops and adds no logic level there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 74
+
+   * - field
+     - bits
+     - meaning
+   * - valid
+     - 1
+     - The hold waits for the replay of its entry.
+   * - entry
+     - 3
+     - Miss queue entry of the repaired lookup.
+   * - set
+     - 8
+     - The repaired set.
+   * - macros
+     - 4
+     - Tag macros whose words are held.
+   * - slots
+     - 8 x 51
+     - Codeword of each slot of the held macros, as last written.
+   * - errors
+     - 8
+     - Slots that the repair corrected or cleared.
+
+The hold follows these rules.
+
+#. A lookup repair takes the hold in stage 2, with the words that it writes,
+   when the hold is free. A refill repairs in its own tag write and needs no
+   replay, so it never takes the hold.
+#. While the hold is valid, every tag write to its set also writes the held
+   words of the macros that it writes, so the hold always contains what
+   those macros should contain.
+#. The miss queue offers the held entry ahead of every other replay
+   (``first_valid``). In stage 1 that replay takes the held words in place of
+   the output of the held macros, and the hold is free at the end of the
+   cycle, whatever the decision. A write of the same macro in stage 2 takes
+   precedence through the bypass of `Tag read-modify-write`_, since its word
+   is newer.
+#. Any other lookup that finds a tag error while the hold is valid, or while
+   the repair that takes it is in stage 2, goes back to the miss queue as a
+   repair does, but it writes nothing and gives no event. It is repaired in a
+   later pass, once the hold is free.
+#. If the held replay finds an error in a macro that is not held, it repairs
+   that macro and takes the hold again, keeping the macros already held. Each
+   pass therefore either decides or adds a macro to the hold.
+#. If the held replay reads an error in a slot that its repair corrected or
+   cleared, the slot has failed again straight after its rewrite. Stage 2
+   reports it as a hard error (``tag_error_hard``) with the way and the new
+   syndrome, unless the same pass repairs an uncorrectable slot, which is
+   reported instead. Nothing is rewritten, so the next lookup of the set
+   meets the bit again and repairs it once more.
+
+An uncorrectable slot is held as the zero word, so its replay finds the slot
+invalid and fetches the line from memory, as it would without the hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - cycle
+     - lookup that meets a correctable tag error, issued in cycle c
+   * - c+1
+     - Stage 1. Repair, entry ``READY``.
+   * - c+2
+     - Stage 2. Tag write and ``tag_error_valid``. The hold is taken at the
+       end of the cycle. Nothing issues.
+   * - c+3
+     - The held entry's replay issues, at the earliest.
+   * - c+4
+     - Stage 1 with the held words. The replay is decided, and the hold is
+       free at the end of the cycle.
+   * - c+5
+     - Stage 2 of the replay. ``tag_error_valid`` and ``tag_error_hard`` if
+       a held slot failed again.
+
+A read hit that meets a correctable tag error is therefore answered three
+cycles later than in `Read hit`_. A lookup that meets no error is never held
+back by the hold, except that its replay waits while the held entry is
+offered.
 
 Cycle tables
 ------------
@@ -1073,9 +1180,10 @@ finish.
 
 A parked entry becomes ``READY`` at the end of any cycle in which an entry of
 the same set is freed, becomes ``READY`` from ``WAIT`` (its refill was
-written) or retires. The miss queue offers one replay at a time: the oldest
-``READY`` miss if there is one, otherwise the oldest ``READY`` entry. When the
-replay issues (``replay_take``), the entry goes to ``ISSUED``.
+written) or retires. The miss queue offers one replay at a time: the entry
+that the repair hold waits for, then the oldest ``READY`` miss, and otherwise
+the oldest ``READY`` entry. When the replay issues (``replay_take``), the
+entry goes to ``ISSUED``.
 
 An entry of a set whose ways are all pending or masked can wait only for a
 miss of that set, and with ``way_mask`` all ones there always is one. A zero
@@ -1141,10 +1249,13 @@ Same-line ordering
    * - scrub racing a write
      - A data write to the scrubbed way cancels the rest of the scrub.
    * - refilled line chosen as a victim before its re-read
-     - Not possible. No read issues while the refill is in stage 1, nothing
-       issues during its tag write, and the refilled miss is the first replay
-       offered. Every operation that can choose a victim is a read, so the
-       re-read passes stage 1 before any other victim choice in the set.
+     - Not possible without a tag error. No read issues while the refill is
+       in stage 1, nothing issues during its tag write, and the refilled miss
+       is the first replay offered. Every operation that can choose a victim
+       is a read, so the re-read passes stage 1 before any other victim
+       choice in the set. Only the held replay of a repair is offered ahead
+       of it, and if that read misses in the same set and takes the refilled
+       way, the re-read misses and fetches the line again.
 
 Tag read-modify-write
 ---------------------
@@ -1160,7 +1271,8 @@ the gap:
 #. The operation issued in the cycle after a tag-writing operation reads the
    macros before the write. In its stage 1, if its set equals the writer's set,
    it takes the writer's word for the macro that the writer writes, in place of
-   the macro output. This is the only bypass.
+   the macro output. Apart from the repair hold of `Repair and replay`_, this
+   is the only bypass.
 #. An operation issued two or more cycles after a writer reads the macros after
    the write, since rule 1 leaves the cycle of the write empty.
 
@@ -1375,7 +1487,8 @@ The long paths, and how each is kept inside one cycle, are these.
      - The compare uses the raw tags. The eight syndromes are only ORed into
        one "repair" signal that runs beside the compare, so correction is off
        the decision path and feeds only the repair write register. The bypass
-       of rule 2 is one 2:1 mux level in front of both. The path is macro
+       of rule 2 and the repair hold share one 2:1 mux level in front of
+       both, whose select and other input come from flops. The path is macro
        output, bypass, 39-bit compare or 51-bit syndrome, decision, and the
        stage-2, miss queue and pseudo-LRU registers. The miss queue searches
        a register of its own that holds a copy of the lookup address, so its

@@ -673,9 +673,14 @@ the syndrome of its first failing codeword (segment 0, word 0 first).
      - corrected, or uncorrected for an uncorrectable slot
      - 1 or 2, with the tag flag
      - The set's macro words are rewritten corrected, an uncorrectable slot
-       as invalid, and the operation replays (see `Decide`_). A repair gives
-       one event, for the lowest uncorrectable way, or else the lowest
-       failing way.
+       as invalid, and a lookup replays with the rewritten words (see
+       `Repair and replay`_). A repair gives one event, for the lowest
+       uncorrectable way, or else the lowest failing way.
+   * - error in a tag slot read by the replay of its own repair
+     - hard
+     - 3, with the tag flag
+     - The replay is decided on the rewritten words, and the macro keeps
+       the bit. The event names the lowest such way and its new syndrome.
    * - refill with the poison bit set
      - none
      - none
@@ -700,7 +705,8 @@ A scrub rereads the line, corrects it in a response line buffer and rewrites
 it through the tag pipeline at low priority (see `Scrub`_). The read after
 the rewrite is a verify read. Neither the scrub's reread nor the verify read
 queues a further scrub, so a stuck bit gives one scrub and one hard-error
-record. A miss that
+record. A stuck bit in a tag macro costs each lookup of its set one repair,
+one replay and one hard error in the counts. A miss that
 waits longer than ``MISS_TIMEOUT`` cycles retires with a poisoned response and
 a record, so that no requester waits forever.
 

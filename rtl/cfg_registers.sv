@@ -41,6 +41,7 @@ module cfg_registers
   // Other events
   input  logic tag_error_valid,
   input  logic tag_error_fatal,
+  input  logic tag_error_hard,
   input  logic [2:0] tag_error_way,
   input  logic [SET_WIDTH-1:0] tag_error_set,
   input  logic [TAG_CHECK_WIDTH-1:0] tag_error_syndrome,
@@ -200,6 +201,7 @@ module cfg_registers
     .line_error_syndrome(line_error_syndrome),
     .tag_error_valid(tag_error_valid),
     .tag_error_fatal(tag_error_fatal),
+    .tag_error_hard(tag_error_hard),
     .tag_error_way(tag_error_way),
     .tag_error_set(tag_error_set),
     .tag_error_syndrome(tag_error_syndrome),

@@ -33,6 +33,7 @@ module error_log
   // Tag slot errors
   input  logic tag_error_valid,
   input  logic tag_error_fatal,
+  input  logic tag_error_hard,
   input  logic [2:0] tag_error_way,
   input  logic [SET_WIDTH-1:0] tag_error_set,
   input  logic [TAG_CHECK_WIDTH-1:0] tag_error_syndrome,
@@ -74,6 +75,7 @@ module error_log
   logic [31:0] head_error_event_address;
   logic tag_error_event_valid;
   logic tag_error_event_fatal;
+  logic tag_error_event_hard;
   logic [2:0] tag_error_event_way;
   logic [SET_WIDTH-1:0] tag_error_event_set;
   logic [TAG_CHECK_WIDTH-1:0] tag_error_event_syndrome;
@@ -113,6 +115,7 @@ module error_log
     head_error_event_syndrome <= head_error_syndrome;
     head_error_event_address <= head_error_address;
     tag_error_event_fatal <= tag_error_fatal;
+    tag_error_event_hard <= tag_error_hard;
     tag_error_event_way <= tag_error_way;
     tag_error_event_set <= tag_error_set;
     tag_error_event_syndrome <= tag_error_syndrome;
@@ -194,8 +197,9 @@ module error_log
       uncorrected_increment += {2'd0, line_error_event_uncorrectable};
     end
     if (tag_error_event_valid) begin
-      corrected_increment += {2'd0, !tag_error_event_fatal};
+      corrected_increment += {2'd0, !tag_error_event_fatal && !tag_error_event_hard};
       uncorrected_increment += {2'd0, tag_error_event_fatal};
+      hard_increment += {2'd0, tag_error_event_hard};
     end
     if (head_error_event_valid) begin
       corrected_increment += {2'd0, !head_error_event_fatal};
@@ -264,7 +268,7 @@ module error_log
       event_kind = KIND_TIMEOUT;
       event_address = timeout_event_address;
     end else if (tag_error_event_valid) begin
-      event_kind = tag_error_event_fatal ? KIND_UNCORRECTED : KIND_CORRECTED;
+      event_kind = tag_error_event_fatal ? KIND_UNCORRECTED : tag_error_event_hard ? KIND_HARD : KIND_CORRECTED;
       event_way = tag_error_event_way;
       event_address = {21'd0, tag_error_event_way, tag_error_event_set};
       event_syndrome = {{(CHECK_WIDTH - TAG_CHECK_WIDTH){1'b0}}, tag_error_event_syndrome};

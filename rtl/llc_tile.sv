@@ -309,6 +309,7 @@ module llc_tile
   logic [31:0] timeout_address;
   logic tag_error_valid;
   logic tag_error_fatal;
+  logic tag_error_hard;
   logic [2:0] tag_error_way;
   logic [SET_WIDTH-1:0] tag_error_set;
   logic [TAG_CHECK_WIDTH-1:0] tag_error_syndrome;
@@ -456,6 +457,7 @@ module llc_tile
     .timeout_address(timeout_address),
     .tag_error_valid(tag_error_valid),
     .tag_error_fatal(tag_error_fatal),
+    .tag_error_hard(tag_error_hard),
     .tag_error_way(tag_error_way),
     .tag_error_set(tag_error_set),
     .tag_error_syndrome(tag_error_syndrome)
@@ -567,6 +569,7 @@ module llc_tile
     .scrub_drop_clear(scrub_drop_clear),
     .tag_error_valid(tag_error_valid),
     .tag_error_fatal(tag_error_fatal),
+    .tag_error_hard(tag_error_hard),
     .tag_error_way(tag_error_way),
     .tag_error_set(tag_error_set),
     .tag_error_syndrome(tag_error_syndrome),

@@ -58,6 +58,8 @@ module miss_queue
   output logic [TXN_WIDTH-1:0] replay_txn,
   output logic [CLASS_WIDTH-1:0] replay_class,
   input  logic replay_take,
+  input  logic first_valid,
+  input  logic [2:0] first_index,
 
   // Sends to the network interface
   output logic send_valid,
@@ -101,6 +103,8 @@ module miss_queue
   logic [ENTRIES-1:0] expired;
   logic [ENTRIES-1:0] oldest_ready;
   logic [ENTRIES-1:0] oldest_ready_miss;
+  logic [ENTRIES-1:0] first_select;
+  logic first_ready;
   logic [ENTRIES-1:0] replay_pick;
   logic [ENTRIES-1:0][RECORD_WIDTH-1:0] record;
   logic [ENTRIES-1:0][LA_WIDTH-1:0] address_record;
@@ -228,7 +232,10 @@ module miss_queue
     end
   end
 
-  assign replay_pick = |ready_miss ? oldest_ready_miss : oldest_ready;
+  // Offer the entry of a held tag repair ahead of the others
+  assign first_select = ENTRIES'(1) << first_index;
+  assign first_ready = first_valid && |(first_select & ready);
+  assign replay_pick = first_ready ? first_select : |ready_miss ? oldest_ready_miss : oldest_ready;
   assign replay_valid = |ready;
   assign replay_index = encode(replay_pick);
 

@@ -82,6 +82,7 @@ module tag_pipeline
   output logic [31:0] timeout_address,
   output logic tag_error_valid,
   output logic tag_error_fatal,
+  output logic tag_error_hard,
   output logic [2:0] tag_error_way,
   output logic [SET_WIDTH-1:0] tag_error_set,
   output logic [TAG_CHECK_WIDTH-1:0] tag_error_syndrome
@@ -155,6 +156,7 @@ module tag_pipeline
   logic [TXN_WIDTH-1:0] last_txn;
   logic [CLASS_WIDTH-1:0] last_class;
   logic s1_claim;
+  logic s1_held;
 
   // Stage 2 registers
   logic s2_read;
@@ -178,7 +180,11 @@ module tag_pipeline
   logic s2_job_valid;
   logic [WAYS-1:0] s2_slot_error;
   logic [WAYS-1:0] s2_slot_fatal;
+  logic [WAYS-1:0] s2_slot_hard;
   logic [TAG_CHECK_WIDTH-1:0] s2_slot_syndrome [WAYS];
+  logic s2_repair;
+  logic s2_held;
+  logic [2:0] s2_entry;
   logic [1:0] s2_job_kind;
   logic s2_job_evict;
   logic [LA_WIDTH-1:0] s2_victim_address;
@@ -194,6 +200,15 @@ module tag_pipeline
   logic s3_buffer;
   logic [2:0] s3_way;
   logic [SET_WIDTH-1:0] s3_set;
+
+  // Repair hold
+  logic held_valid;
+  logic [2:0] held_entry;
+  logic [SET_WIDTH-1:0] held_set;
+  logic [MACROS-1:0] held_macros;
+  logic [CODEWORD_WIDTH-1:0] held_slot [WAYS];
+  logic [WAYS-1:0] held_error;
+  logic [MACROS-1:0] held_load;
 
   // Scrub registers
   logic [2:0] scrub_state;
@@ -266,11 +281,14 @@ module tag_pipeline
   logic [SET_WIDTH-1:0] s1_set;
   logic [TAG_WIDTH-1:0] s1_tag;
   logic [SET_WIDTH-1:0] s1_macro_address;
+  logic [MACROS-1:0] write_bypass;
+  logic [MACROS-1:0] held_bypass;
   logic [MACROS-1:0] bypass;
   logic [TAG_SLOT_WIDTH-1:0] slot [WAYS];
-  logic [TAG_CHECK_WIDTH-1:0] slot_syndrome [WAYS];
+  logic [TAG_CHECK_WIDTH-1:0] read_syndrome [WAYS];
   logic [WAYS-1:0] slot_error;
   logic [WAYS-1:0] slot_fatal;
+  logic [WAYS-1:0] slot_hard;
   logic [CODEWORD_WIDTH-1:0] slot_corrected [WAYS];
   logic [WAYS-1:0] hit_ways;
   logic [WAYS-1:0] hit_first;
@@ -285,6 +303,8 @@ module tag_pipeline
   logic lookup;
   logic replay;
   logic tag_error;
+  logic hold_busy;
+  logic repair;
   logic park;
   logic refill_match;
   logic scrub_stale_now;
@@ -386,6 +406,7 @@ module tag_pipeline
     if (!reset_n) begin
       s1_op <= OP_NONE;
       s1_claim <= 1'b0;
+      s1_held <= 1'b0;
     end else begin
       if (refill_issue) begin
         s1_op <= OP_REFILL;
@@ -404,6 +425,11 @@ module tag_pipeline
       end
       s1_claim <= (replay_issue && !replay_writeback) || (request_issue && !request_writeback)
                   || scrub_read_issue;
+
+      // The held entry is offered ahead of every other replay, so a replay
+      // that issues while the hold waits is the held one, unless the held
+      // replay is already in stage 1.
+      s1_held <= replay_issue && held_valid && !s1_held;
     end
   end
 
@@ -461,47 +487,58 @@ module tag_pipeline
     s1_macro_address <= macro_address;
   end
 
-  assign bypass = s2_tag_enable & {MACROS{s2_set == s1_macro_address}};
+  // Take the held words for the replay of a repair, and a stage 2 write of
+  // the same macro ahead of them, since it is newer
+  assign write_bypass = s2_tag_enable & {MACROS{s2_set == s1_macro_address}};
+  assign held_bypass = held_macros & {MACROS{s1_held}};
+  assign bypass = write_bypass | held_bypass;
 
   // Check and compare the macro output directly, and apply the bypass to the
-  // results. Every word that stage 2 writes is a valid codeword, so a
-  // bypassed slot has a zero syndrome and needs no check of its own.
+  // results. Every word that stage 2 writes or the hold keeps is a valid
+  // codeword, so a bypassed slot has a zero syndrome and needs no check of
+  // its own.
   for (genvar way = 0; way < WAYS; way++) begin : g_way
     localparam int MACRO = way / 2;
     localparam int BASE = TAG_SLOT_WIDTH * (way % 2);
 
     logic [TAG_SLOT_WIDTH-1:0] read_slot;
     logic [TAG_SLOT_WIDTH-1:0] written_slot;
-    logic [TAG_CHECK_WIDTH-1:0] read_syndrome;
     logic read_error;
     logic read_fatal;
     logic [CODEWORD_WIDTH-1:0] read_corrected;
     logic read_hit;
+    logic stage_hit;
+    logic held_hit;
     logic written_hit;
 
     assign read_slot = macro_read_data[MACRO][BASE +: TAG_SLOT_WIDTH];
-    assign written_slot = s2_slot[way];
+    assign written_slot = write_bypass[MACRO] ? s2_slot[way]
+                          : {{(TAG_SLOT_WIDTH-CODEWORD_WIDTH){1'b0}}, held_slot[way]};
 
     tag_secded u_check (
       .codeword(read_slot[CODEWORD_WIDTH-1:0]),
-      .syndrome(read_syndrome),
+      .syndrome(read_syndrome[way]),
       .error(read_error),
       .uncorrectable(read_fatal),
       .corrected(read_corrected)
     );
 
     assign slot[way] = bypass[MACRO] ? written_slot : read_slot;
-    assign slot_syndrome[way] = bypass[MACRO] ? '0 : read_syndrome;
     assign slot_error[way] = !bypass[MACRO] && read_error;
     assign slot_fatal[way] = !bypass[MACRO] && read_fatal;
     assign slot_corrected[way] = bypass[MACRO] ? written_slot[CODEWORD_WIDTH-1:0] : read_corrected;
+
+    // Find a slot that fails again right after its repair rewrote it
+    assign slot_hard[way] = held_bypass[MACRO] && held_error[way] && read_error;
 
     // Compare the raw tag, and leave correction to the rewrite
     // The stage 2 dirty bit leaves tag and valid as registered, so the
     // written slot is compared before its clear and dirty bit are applied.
     assign read_hit = read_slot[TAG_VALID_BIT] && read_slot[TAG_WIDTH-1:0] == s1_tag;
-    assign written_hit = !s2_slot_clear[way] && s2_slot_word[way][TAG_VALID_BIT]
-                         && s2_slot_word[way][TAG_WIDTH-1:0] == s1_tag;
+    assign stage_hit = !s2_slot_clear[way] && s2_slot_word[way][TAG_VALID_BIT]
+                       && s2_slot_word[way][TAG_WIDTH-1:0] == s1_tag;
+    assign held_hit = held_slot[way][TAG_VALID_BIT] && held_slot[way][TAG_WIDTH-1:0] == s1_tag;
+    assign written_hit = write_bypass[MACRO] ? stage_hit : held_hit;
     assign hit_ways[way] = lookup && (bypass[MACRO] ? written_hit : read_hit);
   end
 
@@ -537,6 +574,10 @@ module tag_pipeline
   assign replay = s1_op == OP_REPLAY;
   assign entry_index = s1_op == OP_LOOKUP ? free_index : s1_entry;
   assign tag_error = lookup && |slot_error;
+
+  // Send a lookup back without a write while another repair holds its words
+  assign hold_busy = (held_valid && !s1_held) || s2_repair;
+  assign repair = tag_error && !hold_busy;
   assign poisoned_writeback = s1_writeback && writeback_poison;
   assign park = line_busy || |(hit_ways & pending_ways) || (!hit && !s1_writeback && !victim_found);
   assign refill_match = read_state == MISS_WAIT && read_generation == s1_generation
@@ -692,7 +733,8 @@ module tag_pipeline
 
   // Apply a tag repair, which settles last
   // A lookup that finds a tag error rewrites the corrected words and goes
-  // back to the miss queue, which takes tag_error as write_repair.
+  // back to the miss queue, which takes tag_error as write_repair. A
+  // deferred one goes back the same way and writes nothing.
   assign n_read = normal_read && !tag_error;
   assign n_read_kind = tag_error ? READ_RESPONSE : normal_read_kind;
   assign n_load = normal_load && !tag_error;
@@ -700,10 +742,10 @@ module tag_pipeline
   assign n_line_select = tag_error ? LINE_REFILL_BUFFER : normal_line_select;
   assign n_release = normal_release && !tag_error;
   assign n_way = tag_error ? hit_way : normal_way;
-  assign n_tag_enable = tag_error ? macro_error : normal_tag_enable;
+  assign n_tag_enable = tag_error ? macro_error & {MACROS{!hold_busy}} : normal_tag_enable;
   assign n_job_valid = normal_job_valid && !tag_error;
   assign n_job_kind = tag_error ? JOB_RESPONSE : normal_job_kind;
-  assign n_tag_error = tag_error || normal_tag_error;
+  assign n_tag_error = repair || normal_tag_error;
   assign touch = normal_touch && !tag_error;
   assign touch_way = normal_touch_way;
 
@@ -751,6 +793,8 @@ module tag_pipeline
     .replay_txn(replay_txn),
     .replay_class(replay_class),
     .replay_take(replay_issue),
+    .first_valid(held_valid),
+    .first_index(held_entry),
     .send_valid(send_valid),
     .send_poison(send_poison),
     .send_address(send_address),
@@ -791,6 +835,7 @@ module tag_pipeline
       s2_verify <= 1'b0;
       s2_tag_write <= 1'b0;
       s2_job_valid <= 1'b0;
+      s2_repair <= 1'b0;
       tag_error_valid <= 1'b0;
     end else begin
       s2_read <= n_read;
@@ -802,7 +847,8 @@ module tag_pipeline
       s2_verify <= n_verify;
       s2_tag_write <= |n_tag_enable;
       s2_job_valid <= n_job_valid;
-      tag_error_valid <= n_tag_error;
+      s2_repair <= repair;
+      tag_error_valid <= n_tag_error || |slot_hard;
     end
   end
 
@@ -829,9 +875,12 @@ module tag_pipeline
     s2_job_read_txn <= {(s1_op == OP_LOOKUP ? free_generation : read_generation) + 5'd1, entry_index};
     s2_slot_error <= slot_error;
     s2_slot_fatal <= slot_fatal;
+    s2_slot_hard <= slot_hard;
     for (int way = 0; way < WAYS; way++) begin
-      s2_slot_syndrome[way] <= slot_syndrome[way];
+      s2_slot_syndrome[way] <= read_syndrome[way];
     end
+    s2_held <= s1_held;
+    s2_entry <= entry_index;
   end
 
   // Finish the tag words in stage 2
@@ -850,13 +899,50 @@ module tag_pipeline
   end
 
   // Report the repair from stage 2
-  // An uncorrectable slot is reported ahead of a corrected one, so that no
-  // cleared line goes uncounted. The choice is made here, off the stage 1 path.
-  assign error_way = |s2_slot_fatal ? first_way(s2_slot_fatal) : first_way(s2_slot_error);
+  // An uncorrectable slot is reported ahead of a repeated error, and that
+  // ahead of a corrected one, so that no cleared line goes uncounted. The
+  // choice is made here, off the stage 1 path.
+  assign error_way = |s2_slot_fatal ? first_way(s2_slot_fatal)
+                     : |s2_slot_hard ? first_way(s2_slot_hard)
+                     : first_way(s2_slot_error);
   assign tag_error_fatal = s2_slot_fatal[error_way];
+  assign tag_error_hard = !(|s2_slot_fatal) && |s2_slot_hard;
   assign tag_error_way = error_way;
   assign tag_error_set = s2_set;
   assign tag_error_syndrome = s2_slot_syndrome[error_way];
+
+  // Hold the words of a lookup repair until its replay has passed stage 1
+  // Every later tag write of the held set updates the held words of its
+  // macros, so the hold always matches what those macros should contain. A
+  // held replay that repairs another macro keeps the macros already held.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      held_valid <= 1'b0;
+    end else if (s2_repair) begin
+      held_valid <= 1'b1;
+    end else if (s1_held) begin
+      held_valid <= 1'b0;
+    end
+  end
+
+  assign held_load = s2_tag_enable & {MACROS{s2_repair || (held_valid && s2_set == held_set)}};
+
+  always_ff @(posedge clk) begin
+    if (s2_repair) begin
+      held_entry <= s2_entry;
+      held_set <= s2_set;
+      held_macros <= s2_tag_enable | (s2_held ? held_macros : '0);
+      for (int way = 0; way < WAYS; way++) begin
+        held_error[way] <= s2_tag_enable[way/2] ? s2_slot_error[way] || s2_slot_fatal[way]
+                           : s2_held && held_error[way];
+      end
+    end
+    for (int way = 0; way < WAYS; way++) begin
+      if (held_load[way/2]) begin
+        held_slot[way] <= s2_slot[way][CODEWORD_WIDTH-1:0];
+      end
+    end
+  end
 
   // Drive the data bank and the line buffers from stage 2
   assign bank_read_enable = s2_read;

@@ -3057,6 +3057,7 @@ package bench_tests;
       while (read_open(stuck_read) && cycle < start + HOLD_CYCLES) wait_cycles(1);
       if (read_open(stuck_read)) begin
         $display("BENCH tag_hard_error: read of the stuck set unanswered after %0d cycles", cycle - start);
+        fail("a read of a set with a stuck tag bit was not answered");
       end else begin
         $display("BENCH tag_hard_error: read of the stuck set answered after %0d cycles with the bit stuck",
           cycle - start);
@@ -3065,7 +3066,10 @@ package bench_tests;
       $display("BENCH tag_hard_error: counts corrected %0d uncorrected %0d hard %0d fatal %0d", counts[7:0],
         counts[15:8], counts[23:16], counts[31:24]);
       if (counts[7:0] == 8'd0) fail("no corrected count for the tag repair");
-      if (counts[31:8] != '0) fail($sformatf("counts %08h beyond corrected for a correctable tag slot", counts));
+      if (counts[15:8] != 8'd0 || counts[31:24] != 8'd0) begin
+        fail($sformatf("counts %08h show an uncorrected or fatal error for a correctable tag slot", counts));
+      end
+      if (counts[23:16] == 8'd0) fail("no hard-error count for a tag slot that failed again after its repair");
       check_record(1, {21'h0, 3'(way), 8'(SET)}, 0, 0, way, {1'b0, TAG_COLUMN[7 * TAG_BIT +: 7]}, 0,
         "first repair of a stuck tag bit", 1);
       strict_memory = 0;
@@ -3087,6 +3091,7 @@ package bench_tests;
       foreach (crowd[index]) begin
         $display("BENCH tag_hard_error: crowding read %0d %s", index,
           answered[index] < 0 ? "unanswered after 1000 cycles" : $sformatf("answered after %0d cycles", answered[index]));
+        if (answered[index] < 0) fail("a read crowding the stuck set was not answered");
       end
       $display("BENCH tag_hard_error: first read of the stuck set %s", answered[MISS_ENTRIES] < 0 ?
         "still unanswered" : $sformatf("answered %0d cycles into the crowding", answered[MISS_ENTRIES]));
@@ -3095,13 +3100,16 @@ package bench_tests;
       while (read_open(late_read) && cycle < start + 1000) wait_cycles(1);
       if (read_open(late_read)) begin
         $display("BENCH tag_hard_error: other set unanswered after %0d cycles", cycle - start);
+        fail("a read of another set was not answered while the stuck set was crowded");
       end else begin
         $display("BENCH tag_hard_error: other set answered after %0d cycles", cycle - start);
       end
       read_register(REG_ERROR_STATUS, status);
       read_register(REG_ERROR_COUNTS, counts);
       $display("BENCH tag_hard_error: record status %08h, counts %08h", status, counts);
-      if (counts[31:8] != '0) fail($sformatf("counts %08h beyond corrected while the set is crowded", counts));
+      if (counts[15:8] != 8'd0 || counts[31:24] != 8'd0) begin
+        fail($sformatf("counts %08h show an uncorrected or fatal error while the set is crowded", counts));
+      end
 
       // Free the bit, after which one more repair holds and every read is answered
       $display("BENCH tag_hard_error: bit freed");

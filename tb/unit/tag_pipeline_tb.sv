@@ -123,6 +123,7 @@ module tag_pipeline_tb;
   logic [31:0] timeout_address;
   logic tag_error_valid;
   logic tag_error_fatal;
+  logic tag_error_hard;
   logic [2:0] tag_error_way;
   logic [SET_WIDTH-1:0] tag_error_set;
   logic [TAG_CHECK_WIDTH-1:0] tag_error_syndrome;
@@ -185,6 +186,7 @@ module tag_pipeline_tb;
     .timeout_address(timeout_address),
     .tag_error_valid(tag_error_valid),
     .tag_error_fatal(tag_error_fatal),
+    .tag_error_hard(tag_error_hard),
     .tag_error_way(tag_error_way),
     .tag_error_set(tag_error_set),
     .tag_error_syndrome(tag_error_syndrome)
@@ -474,6 +476,7 @@ module tag_pipeline_tb;
         entry.way = tag_error_way;
         entry.set = tag_error_set;
         entry.flag = tag_error_fatal;
+        entry.kind = 2'(tag_error_hard);
         entry.extra = SET_WIDTH'(tag_error_syndrome);
         log_tag_error.push_back(entry);
       end
@@ -1442,6 +1445,184 @@ module tag_pipeline_tb;
     $display("  corrected error repaired and replayed, uncorrectable slot cleared and refetched");
   endtask
 
+  // Check one tag event
+  function automatic logic tag_event_is(input event_t entry, input int at, input int set, input int way,
+                                        input logic hard);
+    tag_event_is = entry.cycle == at && entry.set == SET_WIDTH'(set) && entry.way == 3'(way) && !entry.flag
+                   && entry.kind == 2'(hard);
+  endfunction
+
+  task automatic test_tag_hard_error();
+    logic [LA_WIDTH-1:0] address;
+    logic [LA_WIDTH-1:0] neighbour;
+    logic [LA_WIDTH-1:0] other;
+    logic [TAG_WIDTH-1:0] tag;
+    int lines [WAYS];
+    int other_lines [WAYS];
+    int issue;
+    $display("test a stuck tag bit, and a second set's error behind its repair");
+    fill_set(92, 800, lines);
+    fill_set(93, 900, other_lines);
+    address = line_address(92, lines[5]);
+    tag = {address[LA_WIDTH-1:SET_LSB+SET_WIDTH], address[SET_LSB-1:0]};
+
+    // Stick tag bit 9 of the way 5 slot (macro 2, upper slot) at its opposite
+    macro_faults::tag_stuck_address = 92;
+    macro_faults::tag_stuck_half = 1;
+    macro_faults::tag_stuck_tag = tag;
+    macro_faults::tag_stuck_bit = 64 + 9;
+    macro_faults::tag_stuck_value = !tag[9];
+    macro_faults::tag_stuck_taken = 1'b0;
+    macro_faults::tag_stuck_armed = 1'b1;
+    step(2);
+    if (!macro_faults::tag_stuck_taken) begin
+      fail("no tag macro took the stuck bit");
+    end
+
+    // Read the line of the stuck slot twice, one repair and one repeat each
+    for (int pass = 0; pass < 2; pass++) begin
+      clear_logs();
+      push_read(address);
+      wait_quiet("stuck tag bit");
+      issue = request_cycle(address, 0);
+      if (log_tag_error.size() != 2 || !tag_event_is(log_tag_error[0], issue + 2, 92, 5, 1'b0)
+          || !tag_event_is(log_tag_error[1], issue + 5, 92, 5, 1'b1)
+          || log_tag_error[1].extra != SET_WIDTH'(TAG_COLUMN[TAG_CHECK_WIDTH*9 +: TAG_CHECK_WIDTH])) begin
+        fail($sformatf("pass %0d: %0d tag events, not a repair in stage 2 and a repeat three cycles later",
+                       pass, log_tag_error.size()));
+      end
+      if (log_read.size() != 1 || log_read[0].cycle != issue + 5 || log_read[0].way != 5 || count_reads(address) != 1) begin
+        fail($sformatf("pass %0d: stuck line not read from way 5 by the replay of its repair", pass));
+      end
+    end
+
+    // Flip a bit of way 2 in set 93, and read its way 4 in the cycle after a read of the stuck set
+    neighbour = line_address(92, lines[1]);
+    other = line_address(93, other_lines[4]);
+    dut.g_macro[1].u_tags.u_macro.memory[93][20] = ~dut.g_macro[1].u_tags.u_macro.memory[93][20];
+    clear_logs();
+    push_read(neighbour);
+    push_read(other);
+    wait_quiet("error behind a held repair");
+    issue = request_cycle(neighbour, 0);
+    if (request_cycle(other, 0) != issue + 1) begin
+      fail("reads of the two sets not issued one cycle apart");
+    end
+    if (log_tag_error.size() != 3 || !tag_event_is(log_tag_error[0], issue + 2, 92, 5, 1'b0)
+        || !tag_event_is(log_tag_error[1], issue + 5, 92, 5, 1'b1)
+        || !tag_event_is(log_tag_error[2], issue + 6, 93, 2, 1'b0)) begin
+      fail($sformatf("%0d tag events, not the stuck set's repair and repeat and one later repair of set 93",
+                     log_tag_error.size()));
+    end
+    if (log_read.size() != 2 || log_read[0].cycle != issue + 5 || log_read[1].cycle != issue + 9
+        || log_read[1].way != 4 || count_reads(other) != 1) begin
+      fail("deferred read not repaired on its next pass and read from way 4");
+    end
+
+    // Flip a bit of way 0 while the stuck set is held, so that the held replay repairs again
+    clear_logs();
+    push_read(address);
+    while (log_request.size() == 0) begin
+      step(1);
+    end
+    issue = log_request[0].cycle;
+    while (cycle < issue + 3) begin
+      step(1);
+    end
+    dut.g_macro[0].u_tags.u_macro.memory[92][20] = ~dut.g_macro[0].u_tags.u_macro.memory[92][20];
+    wait_quiet("new error during the hold");
+    if (log_tag_error.size() != 3 || !tag_event_is(log_tag_error[0], issue + 2, 92, 5, 1'b0)
+        || !tag_event_is(log_tag_error[1], issue + 5, 92, 5, 1'b1)
+        || !tag_event_is(log_tag_error[2], issue + 8, 92, 5, 1'b1)) begin
+      fail($sformatf("%0d tag events, not a repair and two repeats for a new error in the held replay",
+                     log_tag_error.size()));
+    end
+    if (log_read.size() != 1 || log_read[0].cycle != issue + 8 || log_read[0].way != 5) begin
+      fail("held replay that repaired a new error was not decided in its next pass");
+    end
+
+    // Free the bit, after which one repair holds
+    macro_faults::tag_stuck_armed = 1'b0;
+    clear_logs();
+    push_read(address);
+    wait_quiet("freed bit");
+    push_read(address);
+    wait_quiet("freed bit, second read");
+    if (log_tag_error.size() != 1 || log_tag_error[0].kind != 2'd0) begin
+      fail($sformatf("%0d tag events after the bit was freed, not one repair", log_tag_error.size()));
+    end
+    $display("  each read repaired once and decided in its replay, repeat reported, error behind the hold deferred");
+  endtask
+
+  // A refill writes the held tag word between a repair and its replay
+  task automatic test_tag_hard_error_refill();
+    logic [LA_WIDTH-1:0] missing;
+    logic [LA_WIDTH-1:0] written;
+    logic [LINE_WIDTH-1:0] data;
+    logic [TAG_WIDTH-1:0] tag;
+    int lines [WAYS];
+    int writeback_issue;
+    $display("test a refill into the held tag word of a stuck bit");
+    fill_set(94, 1000, lines);
+
+    // Make way 4 the victim and leave its refill waiting
+    hit_ways(94, lines, '{5, 6, 0});
+    missing = line_address(94, 1100);
+    held_lines.push_back(missing);
+    push_read(missing);
+    step(30);
+    refill_gate = 1'b0;
+    release_held(missing);
+    step(60);
+    if (!refill_busy || refill_taken || refill_buffer.address != missing) begin
+      fail("held refill is not in the refill buffer");
+    end
+
+    // Stick tag bit 9 of way 5, in the same macro word as way 4
+    written = line_address(94, lines[5]);
+    tag = {written[LA_WIDTH-1:SET_LSB+SET_WIDTH], written[SET_LSB-1:0]};
+    macro_faults::tag_stuck_address = 94;
+    macro_faults::tag_stuck_half = 1;
+    macro_faults::tag_stuck_tag = tag;
+    macro_faults::tag_stuck_bit = 64 + 9;
+    macro_faults::tag_stuck_value = !tag[9];
+    macro_faults::tag_stuck_taken = 1'b0;
+    macro_faults::tag_stuck_armed = 1'b1;
+    step(2);
+
+    // Write back way 5 and offer the refill of way 4 in the next cycle
+    data = random_line();
+    clear_logs();
+    push_writeback(written, data);
+    while (log_request.size() == 0) begin
+      step(1);
+    end
+    refill_gate = 1'b1;
+    wait_quiet("refill beside a held repair");
+    writeback_issue = request_cycle(written, 0);
+    if (log_refill.size() != 1 || log_refill[0].cycle != writeback_issue + 1 || refill_way(missing) != 4) begin
+      fail("refill of way 4 not issued in the cycle after the writeback");
+    end
+    if (log_write.size() != 2 || log_write[1].cycle != writeback_issue + 6 || log_write[1].way != 5
+        || log_write[1].kind != LINE_WRITEBACK_BUFFER) begin
+      fail("held writeback not written in its first replay, ahead of the refilled miss");
+    end
+    if (count_reads(missing) != 1 || log_read.size() != 1 || log_read[0].way != 4) begin
+      fail("refilled tag lost by the held writeback's tag write");
+    end
+
+    // Read both lines back with the bit freed
+    macro_faults::tag_stuck_armed = 1'b0;
+    push_read(written);
+    push_read(missing);
+    wait_quiet("held word reread");
+    if (count_reads(missing) != 1 || count_reads(written) != 1) begin
+      fail("line of the held word read from memory");
+    end
+    $display("  writeback %0d written in %0d, refilled tag kept in the held word", writeback_issue,
+             writeback_issue + 6);
+  endtask
+
   task automatic test_random();
     int sets [3] = '{120, 121, 122};
     logic [LA_WIDTH-1:0] address;
@@ -1479,6 +1660,100 @@ module tag_pipeline_tb;
              responses - answered, kinds[JOB_EVICT], kinds[JOB_FORWARD], kinds[JOB_SCRUB]);
   endtask
 
+  // Reach one tag macro word by a macro number
+  function automatic logic [2*TAG_SLOT_WIDTH-1:0] tag_word(input int macro, input int set);
+    case (macro)
+      0: tag_word = dut.g_macro[0].u_tags.u_macro.memory[set];
+      1: tag_word = dut.g_macro[1].u_tags.u_macro.memory[set];
+      2: tag_word = dut.g_macro[2].u_tags.u_macro.memory[set];
+      default: tag_word = dut.g_macro[3].u_tags.u_macro.memory[set];
+    endcase
+  endfunction
+
+  task automatic flip_tag_bit(input int macro, input int set, input int bit_index);
+    case (macro)
+      0: dut.g_macro[0].u_tags.u_macro.memory[set][bit_index] = ~dut.g_macro[0].u_tags.u_macro.memory[set][bit_index];
+      1: dut.g_macro[1].u_tags.u_macro.memory[set][bit_index] = ~dut.g_macro[1].u_tags.u_macro.memory[set][bit_index];
+      2: dut.g_macro[2].u_tags.u_macro.memory[set][bit_index] = ~dut.g_macro[2].u_tags.u_macro.memory[set][bit_index];
+      default: dut.g_macro[3].u_tags.u_macro.memory[set][bit_index] = ~dut.g_macro[3].u_tags.u_macro.memory[set][bit_index];
+    endcase
+  endtask
+
+  // Random traffic over three sets, one with a stuck tag bit and the others with single flips
+  task automatic test_random_tag_errors();
+    int sets [3] = '{120, 121, 122};
+    logic [LA_WIDTH-1:0] address;
+    logic [2*TAG_SLOT_WIDTH-1:0] word;
+    logic [TAG_SLOT_WIDTH-1:0] slot;
+    int answered;
+    int stuck_way;
+    int flips;
+    int set;
+    int way;
+    int bit_index;
+    $display("test random reads and writebacks with a stuck tag bit in set 121 and single flips in sets 120 and 122");
+
+    // Stick tag bit 3 of the first valid slot of set 121
+    stuck_way = -1;
+    for (int candidate = WAYS - 1; candidate >= 0; candidate--) begin
+      word = tag_word(candidate / 2, 121);
+      if (word[TAG_SLOT_WIDTH * (candidate % 2) + TAG_VALID_BIT]) begin
+        stuck_way = candidate;
+      end
+    end
+    if (stuck_way < 0) begin
+      fail("set 121 holds no valid slot");
+      return;
+    end
+    word = tag_word(stuck_way / 2, 121);
+    macro_faults::tag_stuck_address = 121;
+    macro_faults::tag_stuck_half = stuck_way % 2;
+    macro_faults::tag_stuck_tag = word[TAG_SLOT_WIDTH * (stuck_way % 2) +: TAG_WIDTH];
+    macro_faults::tag_stuck_bit = TAG_SLOT_WIDTH * (stuck_way % 2) + 3;
+    macro_faults::tag_stuck_value = !word[TAG_SLOT_WIDTH * (stuck_way % 2) + 3];
+    macro_faults::tag_stuck_taken = 1'b0;
+    macro_faults::tag_stuck_armed = 1'b1;
+    step(2);
+    if (!macro_faults::tag_stuck_taken) begin
+      fail("no tag macro took the stuck bit");
+    end
+
+    inject_random_stall = 1'b1;
+    answered = responses;
+    flips = 0;
+    clear_logs();
+    for (int request = 0; request < RANDOM_REQUESTS / 3; request++) begin
+      address = line_address(sets[$urandom_range(2)], $urandom_range(11));
+      if ($urandom_range(99) < 25) begin
+        push_writeback(address, random_line());
+      end else begin
+        push_read(address);
+      end
+
+      // Flip one tag bit of a clean slot in set 120 or 122 now and then, so that no slot gets two
+      if ($urandom_range(20) == 0) begin
+        set = $urandom_range(1) == 0 ? 120 : 122;
+        way = $urandom_range(WAYS - 1);
+        word = tag_word(way / 2, set);
+        slot = word[TAG_SLOT_WIDTH * (way % 2) +: TAG_SLOT_WIDTH];
+        if (slot[TAG_DATA_WIDTH +: TAG_CHECK_WIDTH] == tag_check(slot[TAG_DATA_WIDTH-1:0])) begin
+          bit_index = TAG_SLOT_WIDTH * (way % 2) + $urandom_range(TAG_DATA_WIDTH + TAG_CHECK_WIDTH - 1);
+          flip_tag_bit(way / 2, set, bit_index);
+          flips++;
+        end
+      end
+      while (request_queue.size() > 6 || outstanding.size() > 40) begin
+        step(1);
+      end
+      step($urandom_range(2));
+    end
+    wait_quiet("random with tag errors");
+    inject_random_stall = 1'b0;
+    macro_faults::tag_stuck_armed = 1'b0;
+    $display("  %0d responses checked against the latest data, %0d flips, %0d tag events", responses - answered,
+             flips, log_tag_error.size());
+  endtask
+
   initial begin
     int seed;
     trace = $test$plusargs("trace");
@@ -1511,7 +1786,10 @@ module tag_pipeline_tb;
     test_timeout_order();
     test_scrub();
     test_tag_repair();
+    test_tag_hard_error();
+    test_tag_hard_error_refill();
     test_random();
+    test_random_tag_errors();
 
     if (outstanding.size() != 0 || refill_hold.size() != 0) begin
       fail("reads left unanswered at the end");
