@@ -17,7 +17,7 @@ YOSYS ?= yosys
 OPENROAD ?= openroad -exit -no_init -no_splash -threads $(THREADS)
 
 .DEFAULT_GOAL := place
-.PHONY: synth floorplan pdn tapcell global-place resize place ci ci-flow check-floorplan ir picture clean-flow FORCE
+.PHONY: synth floorplan pdn tapcell global-place resize place ci ci-flow check-floorplan four-state ir picture clean-flow FORCE
 
 -include model/model.mk
 
@@ -89,6 +89,10 @@ CHECK_ODB ?= $(RUN)/5_global_place.odb
 check-floorplan: $(CHECK_ODB)
 	CHECK_ODB=$(CHECK_ODB) $(OPENROAD) scripts/check_floorplan.tcl
 
+# Four-state reset check of the RTL, or of a netlist named by FOUR_STATE_NETLIST
+four-state:
+	FOUR_STATE_WORK=$(RUN)/four_state scripts/four_state.sh
+
 # Static IR drop and a picture of the placed design
 ir: $(RUN)/7_detail_place.odb
 	$(call stage,ir,IR_ODB=$(RUN)/7_detail_place.odb $(OPENROAD) flow/ir.tcl)
@@ -103,13 +107,15 @@ CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
 ci:
 	@echo "ci: sign-off $(CI_SIGNOFF_CHECKS)"
 	signoff run signoff/llc_tile.toml --only $(CI_SIGNOFF_CHECKS)
+	@echo "ci: four-state reset check"
+	$(MAKE) four-state
 	@echo "ci: flow through global placement"
 	$(MAKE) ci-flow
 	@echo "ci: early sign-off on the placed design"
 	signoff run signoff/llc_tile.toml --early $(RUN)/5_global_place.odb
 	@echo "ci: floorplan check"
 	$(MAKE) check-floorplan
-	@echo "ci: 4 passed, 0 failed"
+	@echo "ci: 5 passed, 0 failed"
 
 clean-flow:
 	rm -rf $(RUN)

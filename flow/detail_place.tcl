@@ -8,8 +8,8 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Legalize
 # Cells that global placement leaves over a macro must reach the nearest free
-# row, which can be half a macro away, so the search reaches 54 um.
-detailed_placement -max_displacement {1000 200}
+# row, which can be half a macro away, so the search reaches 60 um.
+detailed_placement -max_displacement {60 60}
 optimize_mirroring
 check_placement -verbose
 

@@ -15,10 +15,13 @@ set_dont_use $dont_use_cells
 read_sdc $::env(SDC_FUNC)
 
 # Size the outline
-# The core is the trial one of 300 by 255 um, snapped to whole sites and rows.
+# The core holds 57,080 um2 of macros and the placed cells at 44% of the rest.
+# With 12,600 um2 of cells that is 57,080 + 12,600 / 0.44 = 85,716 um2. At the
+# aspect limit of 1.2 the height is 267.3 um (990 rows), and the width is the
+# area over the height rounded up to whole sites, 320.706 um (5,939 sites).
+set core_width 320.706
+set core_height 267.3
 set margin 2.16
-set core_width 300.0
-set core_height 255.0
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
@@ -32,6 +35,7 @@ set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
+set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
 
 # Find the macros of one master, in the order of their index in the RTL
 proc macros_of {master} {
@@ -44,38 +48,26 @@ proc macros_of {master} {
   return [lmap pair [lsort -dictionary -index 0 $found] {lindex $pair 1}]
 }
 
-# Place a macro and move it by less than a pitch, so that its pins sit on M4
-# tracks, and for a macro on its side also on the M5 tracks that reach them
-proc place_macro_at {inst x y orient shift_x shift_y} {
-  global block tech dbu
+# Place a macro on whole sites, rounded down so that a macro at the east edge
+# stays inside the core, then move it up or down by less than an M4 pitch so
+# that its pins sit on M4 tracks
+proc place_macro_at {inst x y orient shift_y} {
+  global block tech dbu core_x0 site_width
+  set x [expr {$core_x0 + floor(($x - $core_x0) / $site_width + 1e-6) * $site_width}]
   $inst setOrient $orient
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   set pin [[$inst findITerm clk] getBBox]
-  set box [$inst getBBox]
-  snap_axis $inst y M4 [expr {([$pin yMin] + [$pin yMax]) / 2}] $shift_y
-  if {[$pin yMin] == [$box yMin] || [$pin yMax] == [$box yMax]} {
-    snap_axis $inst x M5 [expr {([$pin xMin] + [$pin xMax]) / 2}] $shift_x
-  }
-  $inst setPlacementStatus FIRM
-}
-
-proc snap_axis {inst axis layer center direction} {
-  global block tech
-  set grid [$block findTrackGrid [$tech findLayer $layer]]
-  set lines [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+  set grid [$block findTrackGrid [$tech findLayer M4]]
+  set lines [$grid getGridY]
   set origin [lindex $lines 0]
   set step [expr {[lindex $lines 1] - $origin}]
-  set offset [expr {($center - $origin) % $step}]
-  if {$offset == 0} {
-    return
+  set offset [expr {(([$pin yMin] + [$pin yMax]) / 2 - $origin) % $step}]
+  if {$offset != 0} {
+    lassign [$inst getLocation] x_dbu y_dbu
+    set shift [expr {$shift_y > 0 ? $step - $offset : -$offset}]
+    $inst setLocation $x_dbu [expr {$y_dbu + $shift}]
   }
-  set shift [expr {$direction > 0 ? $step - $offset : -$offset}]
-  lassign [$inst getLocation] x y
-  if {$axis eq "x"} {
-    $inst setLocation [expr {$x + $shift}] $y
-  } else {
-    $inst setLocation $x [expr {$y + $shift}]
-  }
+  $inst setPlacementStatus FIRM
 }
 
 proc width_of {master} {
@@ -88,74 +80,98 @@ proc height_of {master} {
   return [expr {[[[ord::get_db] findMaster $master] getHeight] / double($dbu)}]
 }
 
-# Data macros
-# Way w has macros 2w (segments 0 and 1) and 2w+1 (segments 2 and 3). Every
-# way's macro 2w stands in the north row and its macro 2w+1 in the south row,
-# so that each row's read and write buses carry 256 bits each and not 512.
-# Ways 2k and 2k+1 face each other across the pin channel of slot k, west to
-# east, and neighbouring slots stand back to back. The north row is mirrored
-# top to bottom, so that the address and control pins of both rows lie
-# towards the logic band.
+# Sizes
+# A check-byte strip is taller than the logic band, so each strip stands at
+# one end of the core and spans its own data row and most of the band. The
+# strip of macro 1, which serves the south row, stands at the west edge from
+# the south edge up, and that of macro 0 at the east edge from the north edge
+# down. Each row then holds its eight macros in the core width less one strip,
+# and the five pin channels of a row (four slots and the strip's) share what
+# is left. Macro widths are rounded up to whole sites, so that every macro
+# starts on a site and macros standing back to back never overlap.
 set data [macros_of fakeram7_256x256]
 set data_width [width_of fakeram7_256x256]
 set data_height [height_of fakeram7_256x256]
-set way_pitch [expr {($core_x1 - $core_x0) / 4}]
+set check [macros_of fakeram7_2048x39]
+set check_width [width_of fakeram7_2048x39]
+set check_height [height_of fakeram7_2048x39]
+set data_step [expr {ceil($data_width / $site_width - 1e-6) * $site_width}]
+set channel [expr {floor(($core_x1 - $core_x0 - $check_width - 8 * $data_step) / 5 / $site_width) * $site_width}]
+set slot_pitch [expr {2 * $data_step + $channel}]
+puts [format "floorplan: core %.3f x %.3f um, pin channels %.3f um" \
+  [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $channel]
+
+# Data macros
+# Way w has macros 2w (segments 0 and 1) in the north row and 2w+1 (segments
+# 2 and 3) in the south row. Ways 2k and 2k+1 face each other across the pin
+# channel of slot k, west to east, and neighbouring slots stand back to back.
+# The north row starts at the west edge and the south row ends at the east
+# edge. The north row is mirrored top to bottom, so that the address and
+# control pins of both rows lie towards the logic band.
 set orientations {north {R180 MX} south {MY R0}}
 foreach inst $data {
   set index [lsearch $data $inst]
   set way [expr {$index / 2}]
-  set row [expr {$index % 2 == 0 ? "north" : "south"}]
   set slot [expr {$way / 2}]
   set side [expr {$way % 2}]
-  set x [expr {$side == 0 ? $core_x0 + $slot * $way_pitch : $core_x0 + ($slot + 1) * $way_pitch - $data_width}]
-  if {$row eq "north"} {
-    place_macro_at $inst $x [expr {$core_y1 - $data_height}] [lindex [dict get $orientations north] $side] 1 -1
+  if {$index % 2 == 0} {
+    set x [expr {$core_x0 + $slot * $slot_pitch + $side * ($data_step + $channel)}]
+    place_macro_at $inst $x [expr {$core_y1 - $data_height}] [lindex [dict get $orientations north] $side] -1
   } else {
-    place_macro_at $inst $x $core_y0 [lindex [dict get $orientations south] $side] 1 1
+    set x [expr {$core_x1 - (4 - $slot) * $slot_pitch + $side * ($data_step + $channel)}]
+    place_macro_at $inst $x $core_y0 [lindex [dict get $orientations south] $side] 1
   }
 }
 
 # Logic band between the rows
-set band_y0 [expr {$core_y0 + $data_height}]
+set band_y0 $core_y0
 set band_y1 $core_y1
 foreach inst $data {
   set box [$inst getBBox]
-  if {[$box yMin] / double($dbu) > ($core_y0 + $core_y1) / 2} {
+  if {[lsearch $data $inst] % 2 == 0} {
     set band_y1 [expr {min($band_y1, [$box yMin] / double($dbu))}]
+  } else {
+    set band_y0 [expr {max($band_y0, [$box yMax] / double($dbu))}]
   }
 }
 
 # Check-byte strips
-# They lie on their side over the middle third of the band, against the data
-# rows, with their pins towards the router: macro 0 under the north row with
-# its pins down, macro 1 over the south row with its pins up. On its side a
-# strip's rd_out[0] lies 24 nm from the end of a VSS bar, where the router
-# finds no access point, so that bit must stay unread.
-set check [macros_of fakeram7_2048x39]
-set check_length [height_of fakeram7_2048x39]
-set check_depth [width_of fakeram7_2048x39]
-set check_x [expr {($core_x0 + $core_x1 - $check_length) / 2}]
-place_macro_at [lindex $check 0] $check_x [expr {$band_y1 - $check_depth}] R90 1 -1
-place_macro_at [lindex $check 1] $check_x $band_y0 R270 1 1
+# Both face the core. The rd_out pins lie on the lower 67.6 um of an upright
+# strip, so the west strip is turned by 180 degrees to bring them up from its
+# data row into the band, and the east strip stays upright with them already
+# low in the band. The 32 check bits of a read then leave each strip inside
+# the band.
+place_macro_at [lindex $check 1] $core_x0 $core_y0 R180 1
+place_macro_at [lindex $check 0] [expr {$core_x1 - $check_width}] [expr {$core_y1 - $check_height}] R0 -1
 
 # Tag macros
-# Two stand at each end of the band, with their pins towards the center. The
-# outer macro's pins face the back of the inner one across a narrow channel.
+# The four stand together in the west half of the band as two facing pairs,
+# 0 with 1 and 2 with 3, centered in the band's height. Two tags at each end
+# of the band made stage 1 of the tag pipeline cross the band twice. The
+# group starts two channels east of the west strip, which leaves the strip's
+# read pins a channel of rows, and the tag pipeline and the network interface
+# fill the band from there to the router at the center.
 set tags [macros_of fakeram_256x128]
 set tag_width [width_of fakeram_256x128]
 set tag_height [height_of fakeram_256x128]
-set tag_channel 6.48
+set tag_step [expr {ceil($tag_width / $site_width - 1e-6) * $site_width}]
+set tag_x [expr {$core_x0 + floor(($check_width + 2 * $channel) / $site_width) * $site_width}]
 set tag_y [expr {($band_y0 + $band_y1 - $tag_height) / 2}]
-place_macro_at [lindex $tags 0] $core_x0 $tag_y MY 1 1
-place_macro_at [lindex $tags 1] [expr {$core_x0 + $tag_width + $tag_channel}] $tag_y MY 1 1
-place_macro_at [lindex $tags 2] [expr {$core_x1 - 2 * $tag_width - $tag_channel}] $tag_y R0 -1 1
-place_macro_at [lindex $tags 3] [expr {$core_x1 - $tag_width}] $tag_y R0 -1 1
+foreach inst $tags orient {MY R0 MY R0} offset {0 1 2 3} {
+  set pair [expr {$offset / 2}]
+  set x [expr {$tag_x + $pair * (2 * $tag_step + $channel) + ($offset % 2) * ($tag_step + $channel)}]
+  place_macro_at $inst $x $tag_y $orient 1
+}
 
 # Keep rows clear around the macros
-# The keep-out leaves room for the pin escapes on M4 and for the well taps at
-# the row ends. Rows shorter than a tap spacing would hold only end caps.
+# The keep-out leaves room for the pin escapes on M4. A pin channel leaves
+# 4.644 um of rows between its keep-outs, which hold the enable stage and the
+# pin buffers of its macros, so rows down to that width are kept. The M5
+# strap pairs of the power grid stand close enough that each such row gets one.
+# cut_rows drops a row unless it is two sites longer than its minimum width,
+# hence 4.536.
 set keep_out 1.08
-cut_rows -halo_width_x $keep_out -halo_width_y $keep_out -row_min_width 5.4
+cut_rows -halo_width_x $keep_out -halo_width_y $keep_out -row_min_width 4.536
 
 # Reserve a third of M7 for the top
 # Full-height obstructions, each 100 tracks wide, keep the tracks under them

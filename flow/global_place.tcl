@@ -11,15 +11,22 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 
 # Density
 # The macros cover three quarters of the core, so nearly all logic lands in
-# the band between the rows. The target caps every bin of the band.
-set density 0.70
+# the band between the rows. The target caps every bin, and timing-driven
+# buffering raises it by about 5 points, which keeps the densest 20 um window
+# of the band near the plan's 70%. A target of 0.70 gave 79% there.
+set density 0.60
 
 # Place the cells, then the pins next to them, then both again with timing
 # Routability-driven placement is left off: its cell inflation did not lower
-# the global router's overflow in the band, and it doubled the run time.
-global_placement -skip_io -density $density
+# the global router's overflow in the band, and it doubled the run time. A
+# grid of 256 bins a side (1.25 by 1.04 um) takes a third less time than the
+# default 512 and leaves the wirelength within 0.3%. Timing-driven placement
+# repairs the nets once, at 30% overflow. After the default second repair at
+# 20%, the placement diverged and stopped at 20% overflow.
+global_placement -skip_io -density $density -bin_grid_count 256
 source [file dirname [info script]]/pins.tcl
-global_placement -timing_driven -density $density
+global_placement -timing_driven -density $density -bin_grid_count 256 \
+  -timing_driven_net_reweight_overflow {30}
 
 # Join the new cells to the supplies
 global_connect

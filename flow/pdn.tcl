@@ -14,14 +14,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails, straps and the M7 supply pins
 # M5 and M6 straps cross the macros, whose supply pins are M4 bars across
-# their full width. The M7 straps, which are the block's supply pins, sit in
-# the middle of the free tracks between the obstructions kept for the top.
+# their full width. The M5 pairs stand 4.32 um apart, so that every row of a
+# pin channel, 4.644 um or longer, holds a whole pair and its rails are
+# joined. At 5.4 um some channel rows were left unconnected. The M7 straps,
+# which are the block's supply pins, sit in the middle of the free tracks
+# between the obstructions kept for the top.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
+# Put the M7 straps between the kept tracks
 set reserved {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
@@ -47,26 +51,10 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 
-# Upright macros, joined from their M4 supply bars to the M5 straps
+# Macros, joined from their M4 supply bars to the M5 straps
 define_pdn_grid -name macros -macro -cells $macro_masters -orient {R0 R180 MX MY} -voltage_domains CORE \
   -halo {1.08 1.08 1.08 1.08}
 add_pdn_connect -grid macros -layers {M4 M5}
-
-# Check-byte strips
-# On its side a strip's supply bars run north-south on M4, parallel to M5.
-# M5 straps of the layer's smallest wide width are laid along every seventh
-# pair of bars, and joined over their whole length. In the LEF the VSS bars
-# lie every 0.768 um from the macro's edge and the VDD bars 0.384 um after
-# them, so the first VDD bar lies 0.232 um in when the pins face down and
-# 0.384 um in when they face up. Their halo is half the row keep-out, so the
-# core grid still reaches the last rail under a strip.
-foreach {name orient offset} {strips_down R90 0.220 strips_up R270 0.372} {
-  define_pdn_grid -name $name -macro -cells fakeram7_2048x39 -orient $orient -voltage_domains CORE \
-    -halo {0.54 0.54 0.54 0.54}
-  add_pdn_stripe -grid $name -layer M5 -width 0.12 -spacing 0.264 -pitch 5.376 -offset $offset -starts_with POWER
-  add_pdn_connect -grid $name -layers {M4 M5}
-  add_pdn_connect -grid $name -layers {M5 M6}
-}
 
 pdngen
 

@@ -1,7 +1,8 @@
 # Pin regions
 # Each link sits on its own edge around the middle. The south edge also holds
 # the register port to the west of its link and the clock, reset, position
-# straps and scan to the east.
+# straps and scan to the east. The east and west link pins lie over the
+# check-byte strips, and their wires leave on M6, which crosses a macro.
 set die [[ord::get_db_block] getDieArea]
 set die_dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set middle_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $die_dbu}]

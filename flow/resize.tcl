@@ -11,8 +11,14 @@ repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_R/H
 
 # Repair slew, capacitance and fanout, then setup
+# The functional constraints hold scan_en low, and repair leaves a constant
+# net unbuffered, so the enable is freed while slew and load are repaired.
+# It is held again for setup repair, because its own paths count only in the
+# shift mode, with 4 ns at the port.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100
 
 report_worst_slack -max

@@ -10,10 +10,12 @@ set failures 0
 
 # Bars
 # The outline is set for 44% at the base RTL freeze, and the class-of-service
-# revision lands near 48% in the same outline. The band's budget is the
-# placement density target.
+# revision lands near 48% in the same outline. The band is held to 60% on
+# average and to 70% in any 20 by 20 um window.
 set utilization_range {40.0 50.0}
-set band_budget 70.0
+set band_budget 60.0
+set window_budget 70.0
+set window 20.0
 set keep_out 1.08
 set link_span 40.0
 set m7_share_min [expr {1.0 / 3}]
@@ -136,6 +138,82 @@ verdict band_density [expr {$band_density <= $band_budget}] \
   [format "%.1f%% (%.0f of %.0f um2 of rows from y %.1f to %.1f), budget %.0f%%" \
      $band_density $band_cells $row_area [expr {$band_low / $dbu}] [expr {$band_high / $dbu}] $band_budget]
 
+# Densest window of the band
+# Row and cell areas are binned on a 2 um grid, and every window of 20 by 20 um
+# that lies within the band's height and is at least half rows is measured.
+set bin [expr {round(2.0 * $dbu)}]
+set columns [expr {([$core xMax] - [$core xMin] + $bin - 1) / $bin}]
+set lines [expr {([$core yMax] - [$core yMin] + $bin - 1) / $bin}]
+set row_bins [lrepeat [expr {$columns * $lines}] 0.0]
+set cell_bins [lrepeat [expr {$columns * $lines}] 0.0]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set line [expr {([$box yMin] - [$core yMin]) / $bin}]
+  set height [expr {([$box yMax] - [$box yMin]) / $dbu}]
+  for {set column [expr {([$box xMin] - [$core xMin]) / $bin}]} {$column < $columns} {incr column} {
+    set low [expr {max([$box xMin], [$core xMin] + $column * $bin)}]
+    set high [expr {min([$box xMax], [$core xMin] + ($column + 1) * $bin)}]
+    if {$high <= $low} {
+      break
+    }
+    set index [expr {$line * $columns + $column}]
+    lset row_bins $index [expr {[lindex $row_bins $index] + ($high - $low) / $dbu * $height}]
+  }
+}
+foreach inst $cells {
+  set box [$inst getBBox]
+  set column [expr {(([$box xMin] + [$box xMax]) / 2 - [$core xMin]) / $bin}]
+  set line [expr {(([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / $bin}]
+  if {$column >= 0 && $column < $columns && $line >= 0 && $line < $lines} {
+    set index [expr {$line * $columns + $column}]
+    lset cell_bins $index [expr {[lindex $cell_bins $index] + [area_of $box]}]
+  }
+}
+proc prefix_sums {values columns lines} {
+  set sums [lrepeat [expr {($columns + 1) * ($lines + 1)}] 0.0]
+  for {set line 0} {$line < $lines} {incr line} {
+    for {set column 0} {$column < $columns} {incr column} {
+      set here [expr {($line + 1) * ($columns + 1) + $column + 1}]
+      lset sums $here [expr {[lindex $values [expr {$line * $columns + $column}]]
+        + [lindex $sums [expr {$here - 1}]] + [lindex $sums [expr {$here - $columns - 1}]]
+        - [lindex $sums [expr {$here - $columns - 2}]]}]
+    }
+  }
+  return $sums
+}
+proc window_sum {sums columns column line span} {
+  set width [expr {$columns + 1}]
+  return [expr {[lindex $sums [expr {($line + $span) * $width + $column + $span}]]
+    - [lindex $sums [expr {$line * $width + $column + $span}]]
+    - [lindex $sums [expr {($line + $span) * $width + $column}]]
+    + [lindex $sums [expr {$line * $width + $column}]]}]
+}
+set row_sums [prefix_sums $row_bins $columns $lines]
+set cell_sums [prefix_sums $cell_bins $columns $lines]
+set span [expr {round($window * $dbu / $bin)}]
+set densest 0.0
+set densest_at {}
+for {set line 0} {$line + $span <= $lines} {incr line} {
+  set window_low [expr {[$core yMin] + $line * $bin}]
+  if {$window_low < $band_low || $window_low + $span * $bin > $band_high} {
+    continue
+  }
+  for {set column 0} {$column + $span <= $columns} {incr column} {
+    set rows_here [window_sum $row_sums $columns $column $line $span]
+    if {$rows_here < $window * $window / 2} {
+      continue
+    }
+    set density [expr {100.0 * [window_sum $cell_sums $columns $column $line $span] / $rows_here}]
+    if {$density > $densest} {
+      set densest $density
+      set densest_at [list [expr {([$core xMin] + $column * $bin) / $dbu}] [expr {([$core yMin] + $line * $bin) / $dbu}]]
+    }
+  }
+}
+verdict band_window [expr {$densest <= $window_budget}] \
+  [format "%.1f%% in the densest %.0f um window of the band, at x %.0f y %.0f, budget %.0f%%" \
+     $densest $window {*}[expr {[llength $densest_at] ? $densest_at : {0 0}}] $window_budget]
+
 # Keep-outs
 # No row may come within the keep-out of a macro.
 set margin [expr {round($keep_out * $dbu) - 1}]
@@ -191,38 +269,116 @@ foreach bterm [$block getBTerms] {
 verdict pin_edges [expr {$count > 0 && ![llength $misplaced]}] \
   "$count pins, [llength $misplaced] misplaced[expr {[llength $misplaced] ? ", first [lindex $misplaced 0]" : ""}]"
 
-# Macro orientations and pin sides
-# Way w holds data macros 2w in the north row and 2w+1 in the south row, in
-# slot w/2 from west to east. Each macro's pins face its channel, the
-# check-byte strips' pins and the tag macros' pins face the middle of the band.
+# Upright macros
+# ASAP7 has one gate and fin direction, so a macro may only be flipped or
+# turned by 180 degrees, never laid on its side.
+set turned {}
+foreach inst $macros {
+  if {[$inst getOrient] ni {R0 R180 MX MY}} {
+    lappend turned "[$inst getName] [$inst getOrient]"
+  }
+}
+verdict macro_upright [expr {[llength $macros] == 22 && ![llength $turned]}] \
+  "[expr {[llength $macros] - [llength $turned]}] of [llength $macros] upright[expr {[llength $turned] ? ", first [lindex $turned 0]" : ""}]"
+
+# Pin channels
+# Every macro's pins must face rows, which hold its pin buffers and, in a data
+# row, the enable stage. Rows must start within the keep-out and a site of the
+# pin edge and cover at least 90% of its length.
+set reach [expr {round(($keep_out + 0.108) * $dbu)}]
+set row_boxes [lmap row [$block getRows] {$row getBBox}]
+set blocked {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set side [pin_side $inst]
+  set covered 0
+  foreach rect $row_boxes {
+    switch $side {
+      east {set near [expr {[$rect xMin] >= [$box xMax] && [$rect xMin] <= [$box xMax] + $reach}]}
+      west {set near [expr {[$rect xMax] <= [$box xMin] && [$rect xMax] >= [$box xMin] - $reach}]}
+      default {set near 0}
+    }
+    if {$near} {
+      incr covered [expr {max(0, min([$rect yMax], [$box yMax]) - max([$rect yMin], [$box yMin]))}]
+    }
+  }
+  set share [expr {double($covered) / ([$box yMax] - [$box yMin])}]
+  if {$share < 0.9} {
+    lappend blocked [format "%s pins %s, %.0f%% faced by rows" [$inst getName] $side [expr {100 * $share}]]
+  }
+}
+verdict pin_channels [expr {[llength $macros] == 22 && ![llength $blocked]}] \
+  "[llength $macros] macros, [llength $blocked] without rows in front of their pins[expr {[llength $blocked] ? ", first [lindex $blocked 0]" : ""}]"
+
+# Macro orientations and places
+# Way w holds data macro 2w in the north row and 2w+1 in the south row, and
+# each row holds its macros in way order from west to east, ways 2k and 2k+1
+# facing each other. The check-byte strips stand at the ends of the core,
+# macro 0 at the east edge from the north edge down and macro 1 at the west
+# edge from the south edge up, with their pins towards the core and their
+# read data pins within the band. The tag macros stand in the band, as two
+# facing pairs on one side of the center.
 set wrong {}
 set center_x [expr {([$core xMin] + [$core xMax]) / 2}]
-foreach inst $data {
-  set index [lsearch $data $inst]
-  set way [expr {$index / 2}]
-  set row [expr {$index % 2 == 0 ? "north" : "south"}]
-  set orient [lindex [dict get {north {R180 MX} south {MY R0}} $row] [expr {$way % 2}]]
-  set side [expr {$way % 2 ? "west" : "east"}]
+foreach row {north south} parity {0 1} orients {{R180 MX} {MY R0}} {
+  set members {}
+  foreach inst $data {
+    if {[lsearch $data $inst] % 2 == $parity} {
+      lappend members [list [[$inst getBBox] xMin] $inst]
+    }
+  }
+  set order [lmap pair [lsort -integer -index 0 $members] {lindex $pair 1}]
+  foreach inst $order {
+    set way [expr {[lsearch $data $inst] / 2}]
+    set position [lsearch $order $inst]
+    set box [$inst getBBox]
+    set in_row [expr {$row eq "north" ? [$box yMin] >= $band_high : [$box yMax] <= $band_low}]
+    set side [expr {$way % 2 ? "west" : "east"}]
+    if {$position != $way || !$in_row || [$inst getOrient] ne [lindex $orients [expr {$way % 2}]]
+        || [pin_side $inst] ne $side} {
+      lappend wrong "[$inst getName] [$inst getOrient] pins [pin_side $inst]"
+    }
+  }
+}
+foreach inst [macros_of fakeram7_2048x39] orient {R0 R180} side {west east} edge {east west} {
   set box [$inst getBBox]
-  set in_row [expr {$row eq "north" ? [$box yMin] > $middle : [$box yMax] < $middle}]
-  set slot [expr {int((([$box xMin] + [$box xMax]) / 2 - [$core xMin]) * 4 / ([$core xMax] - [$core xMin]))}]
-  if {[$inst getOrient] ne $orient || [pin_side $inst] ne $side || !$in_row || $slot != $way / 2} {
+  set at_edge [expr {$edge eq "east" ? [$core xMax] - [$box xMax] < $keep_out * $dbu && [$core yMax] - [$box yMax] < $keep_out * $dbu
+                     : [$box xMin] - [$core xMin] < $keep_out * $dbu && [$box yMin] - [$core yMin] < $keep_out * $dbu}]
+  set read_low [$die yMax]
+  set read_high [$die yMin]
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[string match {rd_out*} [$mterm getName]]} {
+      set pin [[$inst findITerm [$mterm getName]] getBBox]
+      set read_low [expr {min($read_low, [$pin yMin])}]
+      set read_high [expr {max($read_high, [$pin yMax])}]
+    }
+  }
+  set in_band [expr {$read_low < $read_high && $read_low >= $band_low && $read_high <= $band_high}]
+  if {[$inst getOrient] ne $orient || [pin_side $inst] ne $side || !$at_edge || !$in_band} {
+    lappend wrong [format "%s %s pins %s, read pins from y %.1f to %.1f" [$inst getName] [$inst getOrient] \
+      [pin_side $inst] [expr {$read_low / $dbu}] [expr {$read_high / $dbu}]]
+  }
+}
+set tags [macros_of fakeram_256x128]
+set tag_sides {}
+foreach inst $tags orient {MY R0 MY R0} side {east west east west} {
+  set box [$inst getBBox]
+  lappend tag_sides [expr {[$box xMax] <= $center_x ? "west" : ([$box xMin] >= $center_x ? "east" : "center")}]
+  set in_band [expr {[$box yMin] >= $band_low && [$box yMax] <= $band_high}]
+  if {[$inst getOrient] ne $orient || [pin_side $inst] ne $side || !$in_band} {
     lappend wrong "[$inst getName] [$inst getOrient] pins [pin_side $inst]"
   }
 }
-foreach inst [macros_of fakeram7_2048x39] orient {R90 R270} side {south north} {
-  if {[$inst getOrient] ne $orient || [pin_side $inst] ne $side} {
-    lappend wrong "[$inst getName] [$inst getOrient] pins [pin_side $inst]"
+foreach {first second} $tags {
+  if {[[$second getBBox] xMin] <= [[$first getBBox] xMax]} {
+    lappend wrong "[$second getName] not east of [$first getName]"
   }
 }
-foreach inst [macros_of fakeram_256x128] orient {MY MY R0 R0} side {east east west west} {
-  set west [expr {[[$inst getBBox] xMax] < $center_x}]
-  if {[$inst getOrient] ne $orient || [pin_side $inst] ne $side || $west != ($side eq "east")} {
-    lappend wrong "[$inst getName] [$inst getOrient] pins [pin_side $inst]"
-  }
+if {[llength [lsort -unique $tag_sides]] != 1 || "center" in $tag_sides} {
+  lappend wrong "tag macros on sides $tag_sides of the center"
 }
 verdict macro_orientations [expr {[llength $macros] == 22 && ![llength $wrong]}] \
-  "[expr {22 - [llength $wrong]}] of 22 as planned[expr {[llength $wrong] ? ", first [lindex $wrong 0]" : ""}]"
+  "[expr {[llength $wrong] ? "[llength $wrong] misplaced, first [lindex $wrong 0]" : "22 of 22 as planned"}]"
 
 # Routing layers
 # Signals route on M1 to M7, and nothing of the tile's own lies above M7.

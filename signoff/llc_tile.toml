@@ -40,3 +40,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after placement, and scan_out is tied low in the RTL"
+
+# Faults that the project's own checks must catch
+[[fault]]
+patch = "tests/faults/credit_count_unreset.patch"
+command = "make four-state"
+says = "four_state: FAIL"
+
+[[fault]]
+patch = "tests/faults/check_strip_rotated.patch"
+command = "make check-floorplan"
+says = "FAIL macro_upright"
