@@ -148,9 +148,10 @@ stage at which they are checked.
      - The logic band ran at 62 to 80% while the tile is at 44%, and a
        166.6 um check strip must cover the middle of a 300 um band.
      - medium
-     - Enable stages in the pin channels and ORing along each row, strips
-       along the band's edges and tags at its ends. The density is budgeted
-       by region and held by the CI floorplan check.
+     - Enable stages in the pin channels and ORing along each row. The
+       strips, first laid along the band's edges, now stand upright at the
+       core's ends (row 39), and the tags stand together in the band. The
+       density is budgeted by region and held by the CI floorplan check.
      - trial placement (band density, global-route overflow at the center)
    * - 14
      - Credit accounting between tiles was unstated. Separate per-VC counters
@@ -214,8 +215,10 @@ stage at which they are checked.
        so east and west link pins on M4, and the links on M2 and M4, cannot
        pass them.
      - medium
-     - East and west pins on M6 at a 0.128 um pitch (39 um of edge), and the
-       links cross the tags on M6, with about 570 of 1,312 tracks used there.
+     - East and west pins on M6 at a 0.128 um pitch (39 um of edge). Since
+       the upright check strips (row 39) cover the middle of the east and
+       west edges, the links cross a strip on M6 before they spread over the
+       band.
      - trial placement (pin placement, overflow at the band's ends)
    * - 22
      - At depth 3, which synthesis may choose, one VC moves 2 flits per loop,
@@ -457,5 +460,5 @@ These were worked through while the specification was written and found
 sound: the pin count of each edge (at most 424 pins, which take 41 um of a
 300 um edge), the 5-cycle credit loop against the router's registered
 outputs and credit inputs, the hit table against the stages of the tag
-pipeline, the 46.3 um of band height between the check strips, and the link
+pipeline, the 99.3 um height of the band between the data rows, and the link
 outputs and register port through each reset alone.

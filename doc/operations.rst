@@ -1925,6 +1925,41 @@ of the design review.
        addressed to the tile.
      - No flit or credit leaves before cycle r + 4, and both credits leave
        together in r + 4.
+   * - design review 35
+     - Poisoned writebacks that hit a clean line and a dirty line and one
+       that misses, each followed by a read of the line, then a clean
+       writeback.
+     - Each poisoned line leaves in a memory writeback with the poison bit
+       set, the read misses and gets a poisoned response, and the clean
+       writeback clears it.
+   * - design review 36
+     - A refill of X written while both response line buffers are held on
+       congested links, then writeback hits that point pseudo-LRU back at
+       X's way, a writeback miss and a read of another line of the set.
+     - X's requester gets X, and no other read takes X's way before X's
+       re-read.
+   * - design review 37
+     - A miss that times out, a change in its set (a writeback hit, a newer
+       miss taking the way), then the late refill. Also a refill head that
+       cannot be corrected, with parked reads of the line and of the victim.
+     - The late refill writes nothing and sends nothing. The parked reads
+       are answered after the time-out.
+   * - design review 38
+     - A dirty eviction whose memory writeback waits behind a through
+       packet on VC1, then a read of the evicted line.
+     - The memory controller sees the writeback before the read and returns
+       the written data.
+   * - design review 40
+     - A stuck bit in one valid tag slot, a read of that set beside a read
+       of another set, then eight more reads of the stuck set.
+     - Every read is answered. The first record is the corrected repair,
+       and a hard tag error is counted.
+   * - miss time-out records
+     - Two misses of one entry pair whose refills are lost, timing out one
+       or two cycles apart, and for every entry a parked read that is
+       repaired on its replay and then misses.
+     - The record names the first miss to retire, and each such miss times
+       out.
    * - miss queue full
      - Nine misses to distinct lines back to back, refills withheld.
      - Eight memory reads. The ninth request is served after the first

@@ -828,75 +828,89 @@ Sizes
      - 4 x 16.72 x 84.0 = 5,618 um2
    * - macro area
      - 57,080 um2
-   * - core for this trial
-     - 300 x 255 um = 76,500 um2, aspect 1.18
+   * - standard cells, trial estimate
+     - 12,600 um2 (placed cells of the tag-pipeline retiming, rounded up)
+   * - core at 44%
+     - 57,080 + 12,600 / 0.44 = 85,716 um2
+   * - trial core
+     - 320.706 x 267.3 um (5,939 sites by 990 rows), aspect 1.20
    * - area outside the macros
-     - 76,500 - 57,080 = 19,420 um2
-   * - standard cells at 44%
-     - 8,545 um2
+     - 85,725 - 57,080 = 28,645 um2
 
-The width is set by the data rows, so the height absorbs the cell area. At
-RTL freeze the core height becomes (57,080 + A / 0.44) / 300 um for a cell
-area A. The aspect limit keeps the height at 250 um or more, which needs
-A >= 7,885 um2. A smaller design narrows the pin channels and margins first,
-down to a width of about 282 um. Each step of ``BUFFER_DEPTH`` adds six queue
-entries of about 150 flops, some 330 um2 of scan flops, which moves the height
-by about 2.5 um.
+At the aspect limit the height is the square root of the core area over 1.2,
+rounded to whole rows, and the width is the area over the height, rounded up
+to whole sites. The trial core uses the estimate above, and RTL freeze sets
+the final one from the placed standard-cell area in the same way. Every macro
+position in ``flow/floorplan.tcl`` is found from the core and the macro sizes,
+so a new outline changes only the two core dimensions.
 
 Macro placement
 ---------------
 
-The data macros stand upright in two rows along the north and south edges,
-with their M4 pins on a long side. The north row holds macro 2w of each way
-(segments 0 and 1), and the south row macro 2w + 1 (segments 2 and 3). Within
-a row the macros of ways 2k and 2k + 1 face each other across a 6 um pin
-channel, which holds their enable stage. A row of 300 um holds eight macros
-of 33.25 um, four channels of 6 um, three gaps of 1 um between the backs of
-facing pairs and a 3.5 um margin at each end.
+Every macro is placed upright, in R0, R180, MX or MY. ASAP7 has one gate and
+fin direction, so a macro turned by 90 degrees cannot be built, and its M4
+pins and internal wires would run against the preferred directions.
+
+The data macros stand in two rows along the north and south edges, with their
+M4 pins on a long side. The north row holds macro 2w of each way (segments 0
+and 1), and the south row macro 2w + 1 (segments 2 and 3). Within a row the
+macros of ways 2k and 2k + 1 face each other across a pin channel, which holds
+their enable stage and pin buffers, and neighbouring pairs stand back to back.
+The north row is mirrored top to bottom, so that the address and control pins
+of both rows lie towards the logic band.
+
+A check-byte macro is 166.6 um tall, which is more than the band between the
+rows, so each strip stands at one end of the core and spans one data row and
+most of the band. The strip of macro 1, which serves the south row, stands at
+the west edge from the south edge up, turned by 180 degrees. The strip of
+macro 0 stands at the east edge from the north edge down. The south row
+therefore starts east of the west strip and runs to the east edge, and the
+north row starts at the west edge and ends west of the east strip. Each row
+holds eight macros of 33.25 um in the core width less one strip, which leaves
+five pin channels a row: four of 6.804 um for the pairs and one of about
+7.0 um beside the strip. Both strips face the core, and each strip's read pins (the lower
+67.6 um of an upright strip) lie inside the band, so the 32 check bits of a
+read reach the bank read mux over the band.
+
+The logic band between the rows is 267.3 - 2 x 84 = 99.3 um high. The router
+sits at its center, with the network interface, the line buffers and the
+segment checker beside its local port. The four tag macros stand together in
+the west half of the band as two facing pairs, centered in its height, and
+the tag pipeline lies between them and the network interface. Keeping the
+four together keeps the tag pipeline's first stage within one region: with
+two tag macros at each end of the band that stage crossed the band twice.
 
 Each channel gates its two macros with the registered way enables and ORs
 them, and the channels of a row are ORed along the row, so that the center
 receives 256 bits from each row. The write data reaches the channels the same
 way, 256 bits to a row. Over a macro only M5 and M7 run vertically and M6
-horizontally, and M6 has 84 / 0.064 = 1,312 tracks across a row.
-
-This split of each way between the rows replaces the first assignment, which
-put ways 0 to 3 in the north row and ways 4 to 7 in the south row. A row then
-carried a 512-bit read chain and a 512-bit write bus, which need 1,024 of the
-1,312 tracks (78%) before any power strap. With the halves split, the row's
-read chain, write bus and controls need about 530 tracks (40%). Both figures
-are estimates from the bus widths, not from a routed design.
-
-The logic band between the rows is 255 - 2 x 84 = 87 um high. The check macro
-of segments 0 and 1 lies on its side along the band's north edge, below the
-north row, and the other along its south edge, both centered with their pins
-toward the band. Since each is 166.6 um long, they cover the middle 167 um of
-the band and leave 87 - 2 x 20.33 = 46.3 um of band height between them. The
-router sits there, at the center, with the network interface, the line buffers
-and the segment checker beside its local port. The tag macros stand upright
-at the band's ends, two at each end with their pins toward the center, and
-the tag pipeline lies between them and the router. The outer macro of a pair
-faces the back of the inner one across a 5 um channel, and its wires leave
-over the inner macro on M6.
+horizontally, and M6 has 84 / 0.064 = 1,312 tracks across a row. A row's read
+chain, write bus and controls need about 530 of them (40%), an estimate from
+the bus widths.
 
 Density
 -------
 
-The band has 26,100 um2, of which the strips take 6,774 um2 and the tag
-macros 5,618 um2, which leaves 13,708 um2 for cells. The eight pin channels
-of the rows (4,032 um2) hold about 640 um2 of enable stages, so the band
-carries about 7,900 um2 of cells and averages 58% while the tile is at 44%.
-The floorplan check in CI holds the band to 60% on average and to 70% in any
-20 by 20 um window.
+The band holds about 21,160 um2 of rows between the data rows, with the tag
+macros and the strips' share of the band left out. In the trial placement the
+band averaged 54.8% at global placement and 56.1% after detailed placement,
+while the tile was at 44.4% and 45.4%. The floorplan check in CI holds the
+band to 60% on average and to 70% in any 20 by 20 um window, and global
+placement runs at a target density of 0.60. A target of 0.70 let the densest
+window reach 79%.
+
+Each pin channel is 6.804 um wide and keeps one 4.644 um column of rows
+between the keep-outs of its two macros. These rows must stay: without them
+global placement put the channel logic over the macros, and legalization then
+added 23% of wirelength.
 
 Routing layers and pins
 -----------------------
 
 The tile routes on M1 to M7. The top keeps a third of the M7 tracks for chip
-wires crossing the tile, so global routing takes a third off M7's capacity
-everywhere, and the tile's M7 straps count against the remaining two thirds.
-Across the 300 um width this leaves the tile about 3,100 of the 4,690 M7
-tracks.
+wires crossing the tile, as full-height obstructions 100 tracks wide, so the
+tile's wires and M7 straps use the remaining two thirds. Of the 5,079 M7
+tracks across the trial core, 1,700 (33.5%) are kept.
 
 Each link sits near the middle of its own edge. The register port, clocks,
 resets, node straps and scan ports are on the south edge beside the south
@@ -915,38 +929,39 @@ link.
      - 304
      - M5
      - 0.096
-     - 29 um of 300 um
+     - 29 um of 321 um
    * - south
      - 424
      - M5
      - 0.096
-     - 41 um of 300 um
+     - 41 um of 321 um
    * - east
      - 304
      - M6
      - 0.128
-     - 39 um of 255 um
+     - 39 um of 267 um
    * - west
      - 304
      - M6
      - 0.128
-     - 39 um of 255 um
+     - 39 um of 267 um
 
-The east and west edges are covered by the data rows for 168 um and by the
-tag macros for 84 of the band's 87 um, all of which block M1 to M4. Their
-pins are therefore on M6, and the links cross the tag macros on M6 before
-they spread over M2, M4 and M6 in the band. The north and south links cross
-the macro rows and the strips on M5 and M7, near the middle of the tile.
+The east and west edges are covered by a data row and a check strip, which
+block M1 to M4, so the east and west pins are on M6. Their wires cross the
+strip on M6 and then spread over M2, M4 and M6 in the band. The north and
+south links cross the macro rows on M5 and M7, near the middle of the tile.
 
 Power grid
 ----------
 
-The grid uses M1 and M2 rails along the rows, vertical M5 straps, which also
-pick up the macros' M4 supply pins, horizontal M6 straps, and vertical M7
-straps at most 30 um apart, which are the tile's supply pins. Static IR drop
-must stay within 3% of the supply on each rail, 21 mV at TT (0.70 V). This 3%
-is the tile's own share, measured from its M7 pins, and the top's grid adds
-to it.
+The grid uses M1 and M2 rails along the rows, vertical M5 strap pairs every
+4.32 um, which also pick up the macros' M4 supply pins, horizontal M6 straps
+every 5.4 um, and vertical M7 straps between the M7 tracks kept for the top,
+which are the tile's supply pins. The M5 pitch is the widest that still puts
+a whole strap pair over every 4.644 um row of a pin channel, and it takes
+7.2% of the M5 tracks. Static IR drop must stay within 3% of the supply on
+each rail, 21 mV at TT (0.70 V). This 3% is the tile's own share, measured
+from its M7 pins, and the top's grid adds to it.
 
 For the analysis each macro is read every cycle: 8 mW for each 256x256, 5 mW
 for each 2048x39 and 4 mW for each 256x128, 154 mW or 220 mA in all. The

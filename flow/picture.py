@@ -30,5 +30,6 @@ while not layer.at_end():
 
 view.set_config("background-color", "#ffffff")
 view.zoom_fit()
-view.save_image(os.environ["PICTURE_PNG"], 1600, 1400)
+width = int(os.environ.get("PICTURE_WIDTH", "1600"))
+view.save_image(os.environ["PICTURE_PNG"], width, width * 7 // 8)
 print(f"picture: {os.environ['PICTURE_PNG']}")

@@ -56,3 +56,23 @@ Each row is one run of the flow. WNS and TNS are setup slack in the ``func`` mod
      - not routed
      - 12,179 um2
      - :doc:`landing_check_1`
+   * - upright floorplan, final
+     - scripts of 82fc619, RTL of 9f232ad without its hard-error connection
+     - detailed placement
+     - -21.2 ps
+     - -0.30 ns
+     - not timed
+     - not routed
+     - not routed
+     - 12,704 um2
+     - :doc:`place_upright`
+   * - landing check, upright floorplan
+     - 82fc619
+     - global placement
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 12,681 um2
+     - :doc:`place_upright`
