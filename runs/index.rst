@@ -76,3 +76,13 @@ Each row is one run of the flow. WNS and TNS are setup slack in the ``func`` mod
      - not routed
      - 12,681 um2
      - :doc:`place_upright`
+   * - upright floorplan, landed RTL
+     - 9f232ad RTL, scripts of 82fc619, four threads
+     - detailed placement
+     - -45.5 ps
+     - -1.92 ns
+     - not timed
+     - not routed
+     - not routed
+     - 12,646 um2
+     - :doc:`place_upright`

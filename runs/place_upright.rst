@@ -117,6 +117,27 @@ TT, with the specification's macro power and the cells at an activity of 0.2.
 At an M5 pitch of 5.4 um, 34 cells in the 4.644 um channel rows were left
 without a strap, so 4.32 um is the widest pitch that reaches every such row.
 
+Landed RTL
+----------
+
+A last run placed the RTL of commit 9f232ad, with its hard-error connection,
+on the scripts of 82fc619, with four threads::
+
+    cells 78339, without buffers 63545, taps 10345, macros 22
+    cell area 12646.0 um2, macro area 57079.9 um2
+    Vt SL   1138 cells,   1.5%
+    worst slack max -45.5
+    tns max -1924.1
+
+Its worst path starts at the tag pipeline's stage-1 search address, goes
+through the miss queue's eight line compares and its next-state logic, and
+ends in the entry generation (974 ps of arrival against 929 ps required). The
+hard-error event adds a term to that stage, and the run's different thread
+count gave a different placement, so the two runs differ by 24 ps. Both are
+within the trial's bar of -50 ps, and -45.5 ps is the figure of the landed
+RTL. The stage-1 compare into the miss queue is the first path to take up at
+RTL freeze.
+
 Checks
 ------
 

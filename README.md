@@ -16,9 +16,9 @@ The RTL is complete at full size and placed on the upright floorplan within the 
 | read hit latency, head in to first data flit out | at most 11 cycles | 10 | bench `+test=latency` |
 | pass-through latency | at most 4 cycles | 3 | bench `+test=latency` |
 | one VC on one link | stated rate (BUFFER_DEPTH-1)/5 | 0.60 flit per cycle | bench `+test=link_rate` |
-| main clock at SS, setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | -21.2 ps, TNS -0.30 ns (placement estimate, ideal clock) | upright floorplan, final placement |
+| main clock at SS, setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | -45.5 ps, TNS -1.92 ns on the RTL of 9f232ad (-21.2 ps just before its hard-error connection); placement estimate, ideal clock | upright floorplan, landed RTL |
 | hold at FF | met | not measured yet | |
-| SLVT share | at most 25% of cells | 0.8% (76.7% LVT, 22.6% RVT) | upright floorplan, final placement |
+| SLVT share | at most 25% of cells | 1.5% (76.0% LVT, 22.5% RVT) | upright floorplan, landed RTL |
 | cells | about 50,000 | 63,450 with the macros | synthesis of 9f232ad |
 | utilization | outline from 44% at RTL freeze | 44.4% on the trial 320.7 by 267.3 um core (45.4% after detailed placement) | upright floorplan, final placement |
 | macro orientation | buildable in ASAP7 | every macro R0, R180, MX or MY | floorplan check |
@@ -29,7 +29,7 @@ The RTL is complete at full size and placed on the upright floorplan within the 
 Open items are listed in `signoff/pending`, and each stands in the table above. The main ones:
 
 - Scan stitching, clock tree, routing, GDS, sign-off in both modes, hold at FF and the freeze of the RTL and outline are not done.
-- The placement figures are estimates: ideal clocks, placement parasitics and the macros' typical-only timing views.
+- The placement figures are estimates: ideal clocks, placement parasitics and the macros' typical-only timing views. The stage-1 compare of the tag pipeline into the miss queue leaves 4.5 ps of the 50 ps that the trial allows.
 - The tile has about 63,000 cells against the specification's 50,000. The locked limits plan 100,000 cells, which is looser than the specification, and this stands in the pending list as `lock_cells`.
 - The tag-repair hold that ends the livelock on a stuck tag bit (commit 9f232ad) adds about 440 flops, and the Murphi pipeline model does not cover the repair path.
 
