@@ -103,7 +103,7 @@ picture: $(RUN)/7_detail_place.odb
 
 # Every landing: sign-off's checks of the sources, the flow to global placement,
 # sign-off's early checks on the placed design, and the floorplan check
-CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 ci:
 	@echo "ci: sign-off $(CI_SIGNOFF_CHECKS)"
 	signoff run signoff/llc_tile.toml --only $(CI_SIGNOFF_CHECKS)

@@ -736,6 +736,62 @@ package bench_tests;
         wait_idle("memory table", 3000);
       end
       write_register(REG_MEMORY_SELECT, 14);
+
+      $display("BENCH miss: miss held past the 16-bit wait count with the timeout off");
+      miss_past_count_range();
+    endtask
+
+    // Hold a refill for longer than the 16-bit wait count spans while the timeout is off, then turn the timeout
+    // on. The miss has waited far beyond MISS_TIMEOUT and must retire at once. A count that wrapped would hold
+    // it for most of another MISS_TIMEOUT.
+    task miss_past_count_range();
+      localparam longint HELD_CYCLES = 65536 + 1500;
+      address_t address;
+      read_expectation held;
+      longint start;
+      longint enabled;
+
+      address = line_address(77, 11);
+      watchdog_cycles = cycle + HELD_CYCLES + 10000;
+      clear_log();
+      write_register(REG_CONTROL, 32'h1);
+      refill_hold = 1;
+      held = issue_read(CORE_NORTH, address);
+      held.poison = POISON_ALWAYS;
+      while (held.request.sent_cycle.size() == 0) wait_cycles(1);
+      start = held.request.sent_cycle[0];
+
+      // Wait with the timeout off
+      while (cycle < start + HELD_CYCLES) begin
+        wait_cycles(1000);
+        if (!read_open(held)) begin
+          fail($sformatf("miss answered after %0d cycles with the timeout off and its refill held", cycle - start));
+          break;
+        end
+      end
+      check_counts("miss held with the timeout off");
+      expect_no_record("miss held with the timeout off");
+
+      // Turn the timeout on and require the poisoned response within the register access and a short path
+      enabled = cycle;
+      write_register(REG_CONTROL, 32'h3);
+      while (read_open(held) && cycle < enabled + 400) wait_cycles(1);
+      $display("BENCH miss: poisoned response %0d cycles after the timeout was turned on, %0d after the request",
+        cycle - enabled, cycle - start);
+      if (read_open(held)) begin
+        fail($sformatf("miss held %0d cycles did not retire within 400 cycles of the timeout being turned on",
+          cycle - start));
+      end
+      count_event(COUNT_FATAL);
+      check_counts("miss retired when the timeout was turned on");
+      check_record(6, address[31:0], 0, 0, -1, 8'h0, 0, "miss retired when the timeout was turned on");
+
+      // Release the late refill, which must be dropped, and read the line again
+      refill_hold = 0;
+      wait_idle("late refill of a retired miss", 2000);
+      read_and_wait(CORE_NORTH, address, "read after a retired miss");
+      check_counts("late refill dropped without a count");
+      clear_log();
     endtask
 
     // ------------------------------------------------------------------
@@ -2550,6 +2606,9 @@ package bench_tests;
 
       $display("BENCH resets: main reset while an acknowledged request is held");
       request_held_through_reset();
+
+      $display("BENCH resets: one-period register-port reset swept around a write");
+      sweep_short_port_reset();
     endtask
 
     // Hold cfg_req after its acknowledge through a main reset. The acknowledge must fall in the reset, and the
@@ -2826,6 +2885,75 @@ package bench_tests;
       end
       $display("BENCH resets: cut writes kept the old value %0d times and the new %0d times", outcome[0], outcome[1]);
       if (outcome[0] == 0 || outcome[1] == 0) fail("the register-port reset sweep did not reach both outcomes");
+      write_register(REG_MISS_TIMEOUT, 32'd4096);
+    endtask
+
+    // Cut a register write with a cfg_rst_n pulse of one register-clock period, the shortest allowed. The port
+    // then leaves reset while the acknowledge of the cut write may still be high. The read that follows at once
+    // must get its own data, and its acknowledge must wait for the port's quiet window: the port leaves reset at
+    // the second edge with cfg_rst_n high and sees the acknowledge low at the next eight edges, so cfg_ack can
+    // rise at the twelfth edge at the earliest.
+    task sweep_short_port_reset();
+      localparam int EARLIEST_ACK_TICKS = 12;
+      logic [31:0] data;
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      bit completed;
+      int ticks;
+      int fewest_ticks;
+      int outcome [2];
+      outcome[0] = 0;
+      outcome[1] = 0;
+      fewest_ticks = 1000;
+      for (int offset = 0; offset < 90; offset++) begin
+        old_value = 32'(2000 + offset);
+        new_value = 32'(7000 + offset);
+        write_register(REG_MISS_TIMEOUT, old_value);
+        @(register_tick);
+        fork
+          register_access(1, REG_MISS_TIMEOUT, new_value, data, completed);
+          begin
+            #(real'(offset) + 0.5);
+            port_reset_n = 0;
+            #10.0;
+            port_reset_n = 1;
+          end
+        join
+
+        // Read another register in the first register-clock cycle after the reset ends, counting the ticks to its
+        // acknowledge
+        request_acknowledged = 0;
+        ticks = 0;
+        fork
+          expect_register(REG_MEMORY_SELECT, 32'd14, $sformatf("read after a write cut by cfg_rst_n at %0d ns", offset));
+          while (!request_acknowledged && ticks < 200) begin
+            @(register_tick);
+            ticks++;
+          end
+        join
+        if (ticks < fewest_ticks) fewest_ticks = ticks;
+        if (ticks < EARLIEST_ACK_TICKS) begin
+          fail($sformatf("read acknowledged %0d register cycles after a short cfg_rst_n at %0d ns, before the quiet window",
+            ticks, offset));
+        end
+
+        // Check that the cut write left the old or the new value
+        read_register(REG_MISS_TIMEOUT, data);
+        if (data === old_value) begin
+          outcome[0]++;
+          if (completed) fail($sformatf("write acknowledged before a short cfg_rst_n at %0d ns was lost", offset));
+        end else if (data === new_value) begin
+          outcome[1]++;
+        end else begin
+          fail($sformatf("write cut by a short cfg_rst_n at %0d ns left %08h, neither %08h nor %08h", offset, data,
+            old_value, new_value));
+        end
+      end
+      $display("BENCH resets: writes cut by a short port reset kept the old value %0d times and the new %0d times",
+        outcome[0], outcome[1]);
+      $display("BENCH resets: first read after a short port reset acknowledged %0d register cycles after the pin at the soonest",
+        fewest_ticks);
+      if (outcome[0] == 0 || outcome[1] == 0) fail("the short register-port reset sweep did not reach both outcomes");
       write_register(REG_MISS_TIMEOUT, 32'd4096);
     endtask
 
