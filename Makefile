@@ -77,6 +77,82 @@ $(RUN)/7_detail_place.stamp: $(RUN)/6_resize.odb $(SCRIPTS) $(SDC_FUNC) flow/det
 $(RUN)/7_detail_place.odb: $(RUN)/7_detail_place.stamp
 	$(call stage,7_detail_place,$(OPENROAD) flow/detail_place.tcl)
 
+# Stages from scan stitching to GDS
+# Each OpenROAD stage after placement also prints its peak memory in its log.
+.PHONY: scan cts global-route detail-route finish eco gds clock-report
+scan: $(RUN)/8_scan_stitch.odb
+cts: $(RUN)/9_cts.odb
+global-route: $(RUN)/10_global_route.odb
+detail-route: $(RUN)/11_detail_route.odb
+finish: $(RUN)/12_finish.odb
+eco: $(RUN)/final.odb
+gds: $(RUN)/final.gds
+
+MEASURE ?= /usr/bin/time -f "peak memory %M kB"
+CORNER_SCRIPTS = flow/corners.tcl
+
+$(RUN)/8_scan_stitch.stamp: $(RUN)/7_detail_place.odb $(SCRIPTS) $(SDC_FUNC) flow/scan_stitch.tcl FORCE ; $(stamp)
+$(RUN)/8_scan_stitch.odb: $(RUN)/8_scan_stitch.stamp
+	$(call stage,8_scan_stitch,$(MEASURE) $(OPENROAD) flow/scan_stitch.tcl)
+
+$(RUN)/9_cts.stamp: $(RUN)/8_scan_stitch.odb $(CORNER_SCRIPTS) $(SDC_FUNC) flow/cts.tcl FORCE ; $(stamp)
+$(RUN)/9_cts.odb: $(RUN)/9_cts.stamp
+	$(call stage,9_cts,$(MEASURE) $(OPENROAD) flow/cts.tcl)
+
+$(RUN)/10_global_route.stamp: $(RUN)/9_cts.odb $(CORNER_SCRIPTS) $(SDC_FUNC) flow/global_route.tcl FORCE ; $(stamp)
+$(RUN)/10_global_route.odb: $(RUN)/10_global_route.stamp
+	$(call stage,10_global_route,$(MEASURE) $(OPENROAD) flow/global_route.tcl)
+
+$(RUN)/11_detail_route.stamp: $(RUN)/10_global_route.odb $(CORNER_SCRIPTS) $(SDC_FUNC) flow/detail_route.tcl FORCE ; $(stamp)
+$(RUN)/11_detail_route.odb: $(RUN)/11_detail_route.stamp
+	$(call stage,11_detail_route,$(MEASURE) $(OPENROAD) flow/detail_route.tcl)
+
+$(RUN)/12_finish.stamp: $(RUN)/11_detail_route.odb $(CORNER_SCRIPTS) $(SDC_FUNC) flow/finish.tcl FORCE ; $(stamp)
+$(RUN)/12_finish.odb: $(RUN)/12_finish.stamp
+	$(call stage,12_finish,$(MEASURE) $(OPENROAD) flow/finish.tcl)
+
+# The ECO round writes the final database, DEF and netlist
+$(RUN)/13_eco.stamp: $(RUN)/12_finish.odb $(CORNER_SCRIPTS) $(SDC_FUNC) flow/eco.tcl FORCE ; $(stamp)
+$(RUN)/final.odb: $(RUN)/13_eco.stamp
+	$(call stage,13_eco,$(MEASURE) $(OPENROAD) flow/eco.tcl)
+
+$(RUN)/14_gds.stamp: $(RUN)/final.odb flow/gds.py FORCE ; $(stamp)
+$(RUN)/final.gds: $(RUN)/14_gds.stamp
+	$(call stage,14_gds,$(MEASURE) klayout -zz -r flow/gds.py)
+
+# Hand-off views: GDS, abstract, netlist, timing models, SPEF and SDC
+.PHONY: views
+views: $(RUN)/final.gds flow/views.tcl
+	for corner in SS TT FF; do \
+	  VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; \
+	done 2>&1 | tee $(RUN)/logs/views.log
+
+# Clock arrival at the registers and at the macros, for each corner
+# Each corner has a session of its own, and a failed corner stops none of the others.
+CLOCK_ODB ?= $(RUN)/final.odb
+clock-report: $(CLOCK_ODB)
+	@mkdir -p $(RUN)/reports
+	{ failed=0; \
+	  for corner in SS TT FF; do \
+	    CLOCK_ODB=$(CLOCK_ODB) CLOCK_CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl || failed=1; \
+	  done; \
+	  exit $$failed; } 2>&1 | tee $(RUN)/reports/clock_report.txt
+
+# Full sign-off: the tile from a clean checkout to GDS, the sign-off command and
+# the project's own checks of the routed tile. Every check runs, and the target
+# fails at the end if any of them failed.
+.PHONY: signoff
+SIGNOFF_CONFIG ?= signoff/llc_tile.toml
+signoff: $(RUN)/final.gds
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) || failed="$$failed signoff"; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(RUN)/final.v || failed="$$failed scan-shift"; \
+	$(MAKE) four-state FOUR_STATE_NETLIST=$(RUN)/final.v || failed="$$failed four-state"; \
+	$(MAKE) check-floorplan CHECK_ODB=$(RUN)/final.odb CHECK_ROUTED=1 || failed="$$failed check-floorplan"; \
+	$(MAKE) clock-report || failed="$$failed clock-report"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every check passed"
+
 # Checks for every landing
 # The flow stops at global placement. The checks fail on an unconstrained
 # endpoint, a constraint that matches nothing, an illegal macro or an
@@ -92,6 +168,13 @@ check-floorplan: $(CHECK_ODB)
 # Four-state reset check of the RTL, or of a netlist named by FOUR_STATE_NETLIST
 four-state:
 	FOUR_STATE_WORK=$(RUN)/four_state scripts/four_state.sh
+
+# Scan shift simulation of a stitched netlist through every chain
+.PHONY: scan-shift
+SCAN_NETLIST ?= $(RUN)/final.v
+SCAN_CHAINS ?= $(RUN)/scan_chains.tsv
+scan-shift:
+	SCAN_SHIFT_WORK=$(RUN)/scan_shift scripts/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS)
 
 # Static IR drop and a picture of the placed design
 ir: $(RUN)/7_detail_place.odb

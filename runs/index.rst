@@ -86,3 +86,13 @@ Each row is one run of the flow. WNS and TNS are setup slack in the ``func`` mod
      - not routed
      - 12,646 um2
      - :doc:`place_upright`
+   * - first pass past placement
+     - 9f232ad RTL placed by the scripts of 82fc619, later stages of this commit
+     - global routing (stopped)
+     - -129 ps after the clock tree
+     - -23.7 ns
+     - +8 ps at FF (estimate, 10 ps margin)
+     - 45,835 (probe, adjustment 0.10)
+     - not routed
+     - not measured
+     - :doc:`first_pass_route`

@@ -1,0 +1,28 @@
+# ASAP7 timing views at the slow and fast corners
+set run $::env(RUN)
+set platform $::env(PLATFORM_DIR)
+set lib_dir $platform/lib/NLDM
+set macro_masters {fakeram7_256x256 fakeram7_2048x39 fakeram_256x128}
+set_thread_count $::env(THREADS)
+
+# Quiet the kit's known Liberty warning
+source $platform/liberty_suppressions.tcl
+
+# Read both corners, sequential RVT first so that units are ps and fF
+# Setup is signed off at SS and hold at FF, so repair after the tree must see
+# both. The macros have one typical view, which serves both corners.
+define_corners ss ff
+foreach {corner name} {ss SS ff FF} {
+  foreach vt {RVT LVT SLVT} {
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${name}_nldm_220123.lib
+    foreach family {AO_%s_%s_nldm_211120 INVBUF_%s_%s_nldm_220122 OA_%s_%s_nldm_211120 SIMPLE_%s_%s_nldm_211120} {
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_[format $family $vt $name].lib.gz
+    }
+  }
+  foreach master $macro_masters {
+    read_liberty -corner $corner $lib_dir/$master.lib
+  }
+}
+
+# Cells that repair must not pick, as in the single-corner stages
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDF*_ASAP7_75t_L SDF*_ASAP7_75t_SL ICG* TIE*}

@@ -1,0 +1,103 @@
+# Global route
+source [file dirname [info script]]/corners.tcl
+read_db $run/9_cts.odb
+set_dont_use $dont_use_cells
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Layer capacity
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# Route and report the overflow of each layer
+global_route -congestion_report_file $run/reports/congestion.rpt -verbose
+
+# Draw the congestion map
+# Each congested GCell of the report is painted red, darker with more
+# overflow, over the macros in grey, at two pixels a micron.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set scale 2.0
+set width [expr {int(ceil([$die dx] * $scale / $dbu))}]
+set height [expr {int(ceil([$die dy] * $scale / $dbu))}]
+set pixels [lrepeat [expr {$width * $height}] {255 255 255}]
+proc paint {x0 y0 x1 y1 color} {
+  global pixels width height scale
+  set left [expr {max(0, int($x0 * $scale))}]
+  set right [expr {min($width - 1, int($x1 * $scale))}]
+  set bottom [expr {max(0, int($y0 * $scale))}]
+  set top [expr {min($height - 1, int($y1 * $scale))}]
+  for {set y $bottom} {$y <= $top} {incr y} {
+    set row [expr {($height - 1 - $y) * $width}]
+    for {set x $left} {$x <= $right} {incr x} {
+      lset pixels [expr {$row + $x}] $color
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    paint [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}] {200 200 200}
+  }
+}
+set markers 0
+set overflow 0
+set report [open $run/reports/congestion.rpt]
+while {[gets $report line] >= 0} {
+  regexp {overflow:\s*([0-9]+)} $line -> overflow
+  if {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x0 y0 x1 y1]} {
+    set shade [expr {max(0, 200 - 40 * $overflow)}]
+    paint $x0 $y0 $x1 $y1 [list 255 $shade $shade]
+    incr markers
+  }
+}
+close $report
+set image [open $run/reports/congestion.ppm wb]
+puts -nonewline $image "P6 $width $height 255\n"
+puts -nonewline $image [binary format c* [concat {*}$pixels]]
+close $image
+exec convert $run/reports/congestion.ppm $run/reports/congestion.png
+puts "global_route: $markers congested GCells drawn in [file tail $run/reports/congestion.png]"
+
+# Repair with global route parasitics
+# Each repair moves cells, so the nets that detailed placement touches are
+# routed again incrementally.
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement -max_displacement {60 60}
+global_route -end_incremental -congestion_report_file $run/reports/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 0 -skip_last_gasp -max_passes 2
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 10
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement -max_displacement {60 60}
+global_route -end_incremental -congestion_report_file $run/reports/congestion_repair_timing.rpt
+check_placement -verbose
+
+# Check antennas
+# The kit's technology LEF has no antenna rules, so nothing is expected.
+check_antennas -report_file $run/reports/antenna_global_route.txt
+global_connect
+
+write_db $run/10_global_route.odb
+
+# Report timing at global route
+estimate_parasitics -global_routing
+utl::redirectFileBegin $run/reports/global_route.txt
+report_worst_slack -max
+report_tns -max
+report_checks -path_delay max -scenes ss -group_path_count 5 -format end
+unset_case_analysis [get_ports scan_en]
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay min -scenes ff -group_path_count 5 -format end
+utl::redirectFileEnd
+puts [exec cat $run/reports/global_route.txt]

@@ -1,0 +1,50 @@
+# Hand-off views of one corner
+# Each corner is written in an OpenROAD session of its own. With several
+# corners loaded, the fast timing model takes the slow corner's clock to
+# output and hides hold misses at the top.
+set run $::env(RUN)
+set platform $::env(PLATFORM_DIR)
+set lib_dir $platform/lib/NLDM
+set corner $::env(VIEW_CORNER)
+set views $run/views
+set_thread_count $::env(THREADS)
+file mkdir $views
+
+# Read the corner's Liberty
+source $platform/liberty_suppressions.tcl
+foreach vt {RVT LVT SLVT} {
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  foreach family {AO_%s_%s_nldm_211120 INVBUF_%s_%s_nldm_220122 OA_%s_%s_nldm_211120 SIMPLE_%s_%s_nldm_211120} {
+    read_liberty $lib_dir/asap7sc7p5t_[format $family $vt $corner].lib.gz
+  }
+}
+foreach master {fakeram7_256x256 fakeram7_2048x39 fakeram_256x128} {
+  read_liberty $lib_dir/$master.lib
+}
+read_db $run/final.odb
+
+# Read the functional constraints without port drivers
+# The top drives the tile's inputs with its own cells, and a driver in the
+# SDC would be counted into every arc of the model.
+set ::clock_tree_built 1
+set ::timing_model_view 1
+read_sdc $::env(SDC_FUNC)
+source $platform/setRC.tcl
+
+# Extract the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $views/llc_tile_$corner.spef
+
+# Write the timing model
+write_timing_model -library_name llc_tile_[string tolower $corner] -cell_name llc_tile $views/llc_tile_[string tolower $corner].lib
+
+# Write the corner-free views once, with the slow corner
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $views/llc_tile.lef
+  file copy -force $run/final.v $views/llc_tile.v
+  file copy -force $::env(SDC_FUNC) $views/llc_tile_func.sdc
+  file copy -force $::env(SDC_SHIFT) $views/llc_tile_shift.sdc
+  file copy -force $run/final.gds $views/llc_tile.gds
+}
+puts "views: corner $corner written to $views"
