@@ -22,6 +22,7 @@
     "rtl/net_interface_receive.sv",
     "rtl/net_interface_inject.sv",
     "rtl/net_interface.sv",
+    "rtl/read_mux_stage.sv",
     "rtl/bank_read_mux.sv",
     "rtl/data_bank.sv",
     "rtl/segment_checker.sv",

@@ -455,6 +455,30 @@ stage at which they are checked.
        costs one repair.
      - ``tag_hard_error`` (a read of the stuck set beside a read of another
        set, then eight more reads of the stuck set)
+   * - 41
+     - The plan budgets the band's routing but not the read buses over the
+       macro rows. Global routing of the first pass left 45,835 overflow,
+       nearly all horizontal on M4 and M6 over the two central macro pairs
+       of each row: the bank read mux was one AND-OR tree per bit, placed in
+       the central pin channels, so each macro's 256-bit bus crossed every
+       macro between it and the center on M6.
+     - high
+     - The read mux is a chain along each row. The cells of each pin channel
+       take the two ways that face it and the bus from the channel outside
+       it, so one bus crosses each macro, and the cells are instantiated so
+       that synthesis keeps the chain.
+     - global routing of the next pass (overflow)
+   * - 42
+     - The clock gate copies are clocked up to 175 ps before their
+       registers, because the tree builder puts two buffer levels below each
+       copy and balances the registers. An enable that comes from the link
+       pins (the router's entry gates) then misses setup by up to 166 ps
+       before repair.
+     - medium
+     - Open. A gate copy that drives its registers without buffers needs the
+       tree builder to balance it as a sink with its own delay, which it
+       does not do. Moving gates between nets after the tree did not settle.
+     - clock-tree runs of the first pass
 
 These were worked through while the specification was written and found
 sound: the pin count of each edge (at most 424 pins, which take 41 um of a

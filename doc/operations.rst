@@ -231,7 +231,7 @@ miss_queue
      input  logic timeout_enable,
      input  logic [15:0] miss_timeout,
 
-     // Search (stage 1)
+     // Search (request address in stage 0, result in stage 1)
      input  logic [SET_WIDTH-1:0] search_set,
      input  logic [TAG_WIDTH-1:0] search_tag,
      input  logic search_replay,
@@ -522,11 +522,19 @@ way, whatever ``touch`` is. The sweep clears through this port.
 
    * - ports
      - behaviour
+   * - ``search_set``, ``search_tag``
+     - The request address in stage 0. The queue registers its compare with
+       every entry and with the fields that the write port writes in that
+       cycle. A replay is searched with a line match of every pair of entries
+       that the queue keeps. With ``write_new`` high, ``write_set`` and
+       ``write_tag`` must equal ``search_set`` and ``search_tag`` of the cycle
+       before.
    * - ``pending_ways``
      - One bit for the way of each entry in ``SEND`` or ``WAIT`` with
-       ``miss`` set and the same set as ``search_set``.
+       ``miss`` set and the same set as the stage 1 lookup.
    * - ``line_busy``
-     - An entry that is not ``FREE`` or ``POISON`` has the same set and tag.
+     - An entry that is not ``FREE`` or ``POISON`` has the same set and tag
+       as the stage 1 lookup.
        With ``search_replay`` high, entry ``search_index`` itself and entries
        younger than it do not count.
    * - ``free_index``, ``free_count``, ``free_generation``

@@ -828,21 +828,22 @@ Sizes
      - 4 x 16.72 x 84.0 = 5,618 um2
    * - macro area
      - 57,080 um2
-   * - standard cells, trial estimate
-     - 12,600 um2 (placed cells of the tag-pipeline retiming, rounded up)
+   * - standard cells at RTL freeze
+     - 12,700 um2 (placed cells of the frozen RTL at global placement)
    * - core at 44%
-     - 57,080 + 12,600 / 0.44 = 85,716 um2
-   * - trial core
-     - 320.706 x 267.3 um (5,939 sites by 990 rows), aspect 1.20
+     - 57,080 + 12,700 / 0.44 = 85,944 um2
+   * - frozen core
+     - 320.922 x 267.84 um (5,943 sites by 992 rows), aspect 1.198
    * - area outside the macros
-     - 85,725 - 57,080 = 28,645 um2
+     - 85,956 - 57,080 = 28,876 um2, 44.0% for 12,700 um2
 
 At the aspect limit the height is the square root of the core area over 1.2,
-rounded to whole rows, and the width is the area over the height, rounded up
-to whole sites. The trial core uses the estimate above, and RTL freeze sets
-the final one from the placed standard-cell area in the same way. Every macro
-position in ``flow/floorplan.tcl`` is found from the core and the macro sizes,
-so a new outline changes only the two core dimensions.
+rounded up to whole rows, and the width is the area over the height, rounded
+up to whole sites. The square root of 85,944 / 1.2 is 267.62 um, or 991.2
+rows, so the core has 992 rows. Every macro position in
+``flow/floorplan.tcl`` is found from the core and the macro sizes, so the
+outline changes only the two core dimensions. The trial core before freeze
+was 320.706 x 267.3 um, from an estimate of 12,600 um2.
 
 Macro placement
 ---------------
@@ -872,7 +873,17 @@ five pin channels a row: four of 6.804 um for the pairs and one of about
 67.6 um of an upright strip) lie inside the band, so the 32 check bits of a
 read reach the bank read mux over the band.
 
-The logic band between the rows is 267.3 - 2 x 84 = 99.3 um high. The router
+The bank read mux is built as a chain along each row, so that the read buses
+do not cross the row side by side. The cells of each pair's pin channel take
+the two ways that face it and the bus from the channel outside it, the two
+chains of a row meet at its center, and so one 256-bit bus crosses each
+macro. As one AND-OR tree per bit, placed in the central pin channels, the
+mux drew up to four buses over each central macro on M6, the one horizontal
+layer over a macro, and the first pass's global routing overflowed there.
+The chain's cells are instantiated from the kit (``rtl/read_mux_stage.sv``),
+because synthesis would otherwise merge the stages into one tree.
+
+The logic band between the rows is 267.84 - 2 x 84 = 99.84 um high. The router
 sits at its center, with the network interface, the line buffers and the
 segment checker beside its local port. The four tag macros stand together in
 the west half of the band as two facing pairs, centered in its height, and
@@ -968,16 +979,35 @@ for each 2048x39 and 4 mW for each 256x128, 154 mW or 220 mA in all. The
 densest load is a data macro, 11.4 mA over 2,793 um2. The standard-cell power
 comes from the workload run's activity.
 
-The clock tree hangs the macros on the register tree, so that each macro is
-clocked with the flops that it talks to.
+Clock tree
+----------
 
-Figures set later
-=================
+Each clock gate of the RTL is copied so that no copy drives more than 24
+registers, split along the longer side of their spread, and each copy is
+placed at the center of its group. The tree builder then builds ``clk`` and
+``cfg_clk`` from LVT buffers, in leaf clusters of at most 12 sinks within
+20 um, and balances the gated registers against the ungated ones. The macros
+are taken off the clock before the tree is built, because the tree builder
+would give them a tree of their own, clocked well before the registers. Each
+macro is hung on the nearest leaf of the register tree afterwards, a macro
+whose pin lies more than 30 um from that leaf gets a buffer of its own at the
+pin, and in up to four rounds each macro moves to the net of the tree whose
+measured arrival is nearest to the register mean.
 
-The outline is fixed at base RTL freeze from 44% utilization, and the scan
-chain lengths follow from the frozen netlist. Macro timing and power come from
-the kit's abstract, typical-only models, and figures that rest on them are
-estimates.
+The gate copies are clocked about two buffer delays before their registers,
+so a gate's enable must arrive that much earlier than a register's data.
+
+RTL freeze
+==========
+
+The base RTL is frozen with the chained bank read mux and the miss queue's
+search compare in stage 0, at the commit that the README names. Its placed standard-cell area is 12,700 um2 at global placement
+(12,965 um2 after timing repair and legalization, both in the trial core),
+and the frozen outline is 320.922 x 267.84 um, derived in `Sizes`_. From
+freeze on, the floorplan uses this outline, and an RTL change needs a reason
+from a report, a review or a failing test. The scan chain lengths follow from
+the frozen netlist. Macro timing and power come from the kit's abstract,
+typical-only models, and figures that rest on them are estimates.
 
 Class-of-service revision
 =========================

@@ -16,11 +16,12 @@ read_sdc $::env(SDC_FUNC)
 
 # Size the outline
 # The core holds 57,080 um2 of macros and the placed cells at 44% of the rest.
-# With 12,600 um2 of cells that is 57,080 + 12,600 / 0.44 = 85,716 um2. At the
-# aspect limit of 1.2 the height is 267.3 um (990 rows), and the width is the
-# area over the height rounded up to whole sites, 320.706 um (5,939 sites).
-set core_width 320.706
-set core_height 267.3
+# The frozen RTL places 12,700 um2 of cells, so the core is
+# 57,080 + 12,700 / 0.44 = 85,944 um2. At the aspect limit of 1.2 the height
+# is 267.84 um (992 rows, rounded up), and the width is the area over the
+# height rounded up to whole sites, 320.922 um (5,943 sites).
+set core_width 320.922
+set core_height 267.84
 set margin 2.16
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \

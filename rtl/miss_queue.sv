@@ -10,7 +10,7 @@ module miss_queue
   input  logic timeout_enable,
   input  logic [15:0] miss_timeout,
 
-  // Search (stage 1)
+  // Search (request address in stage 0, result in stage 1)
   input  logic [SET_WIDTH-1:0] search_set,
   input  logic [TAG_WIDTH-1:0] search_tag,
   input  logic search_replay,
@@ -77,10 +77,13 @@ module miss_queue
   localparam int ENTRIES = MISS_ENTRIES;
   localparam int RECORD_WIDTH = 1 + LA_WIDTH + NODE_WIDTH + TXN_WIDTH + CLASS_WIDTH;
   localparam int SEND_WIDTH = LA_WIDTH + NODE_WIDTH + TXN_WIDTH + 5;
+  localparam int TAG_PARTS = (TAG_WIDTH + 7) / 8;
 
   // Entry fields
   logic [ENTRIES-1:0][2:0] state;
   logic [ENTRIES-1:0][4:0] generation;
+  logic [ENTRIES-1:0][4:0] stored_generation;
+  logic [ENTRIES-1:0] generation_step;
   logic [ENTRIES-1:0][15:0] waited;
   logic [ENTRIES-1:0] miss;
   logic [ENTRIES-1:0] writeback;
@@ -116,6 +119,17 @@ module miss_queue
   logic [ENTRIES-1:0] wake_match;
   logic [ENTRIES-1:0] write_match;
   logic [ENTRIES-1:0] same_set [ENTRIES];
+  logic [ENTRIES-1:0] same_line [ENTRIES];
+  logic [ENTRIES-1:0] request_set_match;
+  logic [ENTRIES-1:0][TAG_PARTS-1:0] request_tag_parts;
+  logic written;
+  logic [2:0] written_index;
+  logic written_set_match;
+  logic [TAG_PARTS-1:0] written_tag_parts;
+  logic [ENTRIES-1:0] lookup_set_match;
+  logic [ENTRIES-1:0] lookup_line_match;
+  logic [ENTRIES-1:0] search_set_match;
+  logic [ENTRIES-1:0] search_line_match;
   logic [2:0] next_state [2][ENTRIES];
 
   logic send_locked;
@@ -152,6 +166,15 @@ module miss_queue
     end
   endfunction
 
+  function automatic logic [TAG_PARTS-1:0] tag_parts(input logic [TAG_WIDTH-1:0] left,
+                                                    input logic [TAG_WIDTH-1:0] right);
+    logic [8*TAG_PARTS-1:0] same;
+    same = {{(8*TAG_PARTS-TAG_WIDTH){1'b1}}, ~(left ^ right)};
+    for (int part = 0; part < TAG_PARTS; part++) begin
+      tag_parts[part] = &same[8*part +: 8];
+    end
+  endfunction
+
   function automatic logic [2:0] encode(input logic [ENTRIES-1:0] onehot);
     encode = '0;
     for (int e = 0; e < ENTRIES; e++) begin
@@ -174,17 +197,68 @@ module miss_queue
     end
   end
 
+  // Compare the request of stage 0 with every entry in parts
+  // Stage 1 only joins the registered parts, which keeps the address compare
+  // off the lookup decision, and parts of eight bits keep the compare short
+  // behind the late request address. The fields that stage 1 writes in this
+  // cycle are compared as well, and in the next cycle they stand in for the
+  // compare of their entry.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      request_set_match[e] <= set[e] == search_set;
+      request_tag_parts[e] <= tag_parts(tag[e], search_tag);
+    end
+    written <= write_new;
+    written_index <= write_index;
+    written_set_match <= write_set == search_set;
+    written_tag_parts <= tag_parts(write_tag, search_tag);
+  end
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (written && written_index == 3'(e)) begin
+        lookup_set_match[e] = written_set_match;
+        lookup_line_match[e] = written_set_match && &written_tag_parts;
+      end else begin
+        lookup_set_match[e] = request_set_match[e];
+        lookup_line_match[e] = request_set_match[e] && &request_tag_parts[e];
+      end
+    end
+  end
+
+  // Keep the line match of every pair of entries
+  // A new request's fields are written in the cycle in which stage 1 holds
+  // its compare, so that compare becomes its row and column. A replay then
+  // searches with its own column and needs no compare.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (write_new && write_target[e]) begin
+        for (int f = 0; f < ENTRIES; f++) begin
+          same_line[e][f] <= lookup_line_match[f];
+          same_line[f][e] <= lookup_line_match[f];
+        end
+      end
+    end
+  end
+
   // Search the set and line of stage 1
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      search_set_match[e] = search_replay ? same_set[e][search_index] : lookup_set_match[e];
+      search_line_match[e] = search_replay ? same_line[e][search_index] : lookup_line_match[e];
+    end
+  end
+
   always_comb begin
     pending_ways = '0;
     line_busy = 1'b0;
     for (int e = 0; e < ENTRIES; e++) begin
-      if (pending[e] && set[e] == search_set) begin
+      if (pending[e] && search_set_match[e]) begin
         pending_ways[way[e]] = 1'b1;
       end
       if (!free[e] && state[e] != MISS_POISON
           && (!search_replay || (3'(e) != search_index && older[e][search_index]))
-          && set[e] == search_set && tag[e] == search_tag) begin
+          && search_line_match[e]) begin
         line_busy = 1'b1;
       end
     end
@@ -359,19 +433,26 @@ module miss_queue
     if (!reset_n) begin
       for (int e = 0; e < ENTRIES; e++) begin
         state[e] <= MISS_FREE;
-        generation[e] <= '0;
+        stored_generation[e] <= '0;
+        generation_step[e] <= 1'b0;
       end
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
         state[e] <= write_repair ? next_state[1][e] : next_state[0][e];
+        stored_generation[e] <= generation[e];
 
         // Advance the generation when a memory read's transaction id is fixed
-        if ((write_valid && !write_repair && write_target[e] && write_state == MISS_WAIT && write_miss)
-            || (send_taken[e] && state[e] == MISS_SEND)) begin
-          generation[e] <= generation[e] + 5'd1;
-        end
+        generation_step[e] <= (write_valid && !write_repair && write_target[e] && write_state == MISS_WAIT && write_miss)
+                              || (send_taken[e] && state[e] == MISS_SEND);
       end
     end
+  end
+
+  // Add the advance one cycle late
+  // The advance settles last in stage 1, so only its flop waits for it, and
+  // the sum is read from the next cycle on as before.
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_generation
+    assign generation[e] = stored_generation[e] + 5'(generation_step[e]);
   end
 
   // Count the cycles since allocation

@@ -138,7 +138,6 @@ module tag_pipeline
   logic [2:0] s1_op;
   logic s1_writeback;
   logic [LA_WIDTH-1:0] s1_address;
-  logic [LA_WIDTH-1:0] s1_search_address;
   logic [2:0] s1_entry;
   logic [4:0] s1_generation;
   logic s1_poison;
@@ -454,12 +453,6 @@ module tag_pipeline
       s1_address <= request_address;
     end
 
-    // The miss queue searches a copy of the lookup address, so that its
-    // compare with eight entries does not load s1_address on the decision
-    // path. The copy leaves out refills, whose search result is not used,
-    // and therefore stays a register of its own in synthesis.
-    s1_search_address <= replay_issue ? replay_address : request_address;
-
     s1_source <= replay_issue ? replay_source : request_source;
     s1_txn <= replay_issue ? replay_txn : request_txn;
     s1_class <= replay_issue ? replay_class : request_class;
@@ -754,8 +747,8 @@ module tag_pipeline
     .reset_n(reset_n),
     .timeout_enable(timeout_enable),
     .miss_timeout(miss_timeout),
-    .search_set(set_of(s1_search_address)),
-    .search_tag(tag_of(s1_search_address)),
+    .search_set(set_of(request_address)),
+    .search_tag(tag_of(request_address)),
     .search_replay(replay),
     .search_index(s1_entry),
     .pending_ways(pending_ways),

@@ -17,7 +17,7 @@ if [[ -n "${FOUR_STATE_NETLIST:-}" ]]; then
   sources+=(rtl/llc_pkg.sv "$FOUR_STATE_NETLIST" "$cells"/*.v)
 else
   echo "four_state: RTL of design.json"
-  sources+=(sim/ICGx1_ASAP7_75t_R.sv)
+  sources+=(sim/ICGx1_ASAP7_75t_R.sv sim/AO22x2_ASAP7_75t_L.sv sim/AO221x2_ASAP7_75t_L.sv)
   mapfile -t rtl < <(echo 'package require json; puts [join [dict get [json::json2dict [read [open design.json]]] files] \n]' | tclsh)
   sources+=("${rtl[@]}")
 fi
