@@ -4,8 +4,7 @@ read_db $run/10_global_route.odb
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Route on M2 to M7, with M1 for pin access only
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-  -output_drc $run/reports/route_drc.rpt -verbose 1
+detailed_route -output_drc $run/reports/route_drc.rpt -verbose 1
 
 # Check antennas
 # The kit's technology LEF has no antenna rules, so a repair would add nothing.

@@ -96,8 +96,7 @@ puts "eco: $rerouted nets to route again"
 
 # Route the changed nets
 if {$rerouted} {
-  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-    -output_drc $run/reports/eco_drc.rpt -verbose 1
+  detailed_route -output_drc $run/reports/eco_drc.rpt -verbose 1
   check_antennas -report_file $run/reports/antenna_eco.txt
 }
 

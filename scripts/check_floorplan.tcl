@@ -48,6 +48,21 @@ proc verdict {item ok detail} {
   }
 }
 
+# Items that need a routed database say N/A on an unrouted one, and fail
+# there only when the routed checks are asked for (CHECK_ROUTED=1)
+set routed_checks [expr {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED) eq "1"}]
+set unmeasured 0
+
+proc not_measured {item detail} {
+  global routed_checks unmeasured
+  if {$routed_checks} {
+    verdict $item 0 $detail
+  } else {
+    puts [format "%-4s %s: %s" N/A $item $detail]
+    incr unmeasured
+  }
+}
+
 proc area_of {box} {
   global dbu
   return [expr {([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin]) / $dbu / $dbu}]
@@ -81,6 +96,21 @@ proc pin_side {inst} {
 
 puts "check_floorplan: [$block getName] from $::env(CHECK_ODB)"
 
+# Outline
+# Die and core are rectangles no longer than 1.2 to 1.
+set outline_ok [[$block getDieAreaPolygon] isRect]
+set outline_detail {}
+foreach name {die core} box [list $die $core] {
+  set long [expr {max([$box dx], [$box dy])}]
+  set short [expr {min([$box dx], [$box dy])}]
+  if {$short <= 0 || 5 * $long > 6 * $short} {
+    set outline_ok 0
+  }
+  lappend outline_detail [format "%s %.3f x %.3f um (%.3f:1)" $name [expr {[$box dx] / $dbu}] [expr {[$box dy] / $dbu}] \
+    [expr {$short > 0 ? double($long) / $short : 0.0}]]
+}
+verdict outline $outline_ok "[join $outline_detail {, }][expr {[[$block getDieAreaPolygon] isRect] ? "" : ", die not a rectangle"}], limit 1.2:1"
+
 # Utilization
 # Placed cells with taps, fill and decap left out, over the core less the macros
 set cell_area 0.0
@@ -103,6 +133,35 @@ set utilization [expr {100.0 * $cell_area / $free_area}]
 lassign $utilization_range low high
 verdict utilization [expr {$utilization >= $low && $utilization <= $high}] \
   [format "%.1f%% (%.0f of %.0f um2), bar %.0f to %.0f%%" $utilization $cell_area $free_area $low $high]
+
+# SLVT share
+# Every standard cell with a signal pin counts, tie cells too. Taps, fill and
+# decap are left out because they carry no logic and their number follows the
+# white space, not the netlist.
+set logic_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set signal 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      set signal 1
+      break
+    }
+  }
+  if {$signal} {
+    incr logic_cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt_cells
+    }
+  }
+}
+set slvt_share [expr {$logic_cells ? 100.0 * $slvt_cells / $logic_cells : 100.0}]
+verdict slvt_share [expr {$logic_cells > 0 && $slvt_share <= 25.0}] \
+  [format "%d of %d cells SLVT (%.2f%%), limit 25%%" $slvt_cells $logic_cells $slvt_share]
 
 # Density of the logic band
 # The band lies between the two rows of data macros, over the full width.
@@ -341,6 +400,10 @@ foreach row {north south} parity {0 1} orients {{R180 MX} {MY R0}} {
   }
 }
 foreach inst [macros_of fakeram7_2048x39] orient {R0 R180} side {west east} edge {east west} {
+  if {$inst eq ""} {
+    lappend wrong "check-byte macro missing"
+    continue
+  }
   set box [$inst getBBox]
   set at_edge [expr {$edge eq "east" ? [$core xMax] - [$box xMax] < $keep_out * $dbu && [$core yMax] - [$box yMax] < $keep_out * $dbu
                      : [$box xMin] - [$core xMin] < $keep_out * $dbu && [$box yMin] - [$core yMin] < $keep_out * $dbu}]
@@ -362,6 +425,10 @@ foreach inst [macros_of fakeram7_2048x39] orient {R0 R180} side {west east} edge
 set tags [macros_of fakeram_256x128]
 set tag_sides {}
 foreach inst $tags orient {MY R0 MY R0} side {east west east west} {
+  if {$inst eq ""} {
+    lappend wrong "tag macro missing"
+    continue
+  }
   set box [$inst getBBox]
   lappend tag_sides [expr {[$box xMax] <= $center_x ? "west" : ([$box xMin] >= $center_x ? "east" : "center")}]
   set in_band [expr {[$box yMin] >= $band_low && [$box yMax] <= $band_high}]
@@ -370,7 +437,7 @@ foreach inst $tags orient {MY R0 MY R0} side {east west east west} {
   }
 }
 foreach {first second} $tags {
-  if {[[$second getBBox] xMin] <= [[$first getBBox] xMax]} {
+  if {$second ne "" && [[$second getBBox] xMin] <= [[$first getBBox] xMax]} {
     lappend wrong "[$second getName] not east of [$first getName]"
   }
 }
@@ -380,10 +447,63 @@ if {[llength [lsort -unique $tag_sides]] != 1 || "center" in $tag_sides} {
 verdict macro_orientations [expr {[llength $macros] == 22 && ![llength $wrong]}] \
   "[expr {[llength $wrong] ? "[llength $wrong] misplaced, first [lindex $wrong 0]" : "22 of 22 as planned"}]"
 
+# Routed wires
+# Walk every signal wire once. Keep the nets that reach above M7 and the x
+# span of every M7 shape, via enclosures included.
+set m7 [$tech findLayer M7]
+set m7_spans {}
+set wired_high {}
+set routed_nets 0
+set unrouted_nets 0
+set path_iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+
+proc via_spans {via x layer} {
+  set spans {}
+  foreach box [$via getBoxes] {
+    if {[$box getTechLayer] eq $layer} {
+      lappend spans [list [expr {$x + [$box xMin]}] [expr {$x + [$box xMax]}]]
+    }
+  }
+  return $spans
+}
+
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unrouted_nets
+    }
+    continue
+  }
+  incr routed_nets
+  $path_iterator begin $wire
+  while {[$path_iterator getNextPath $path]} {
+    while {[$path_iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+        if {[[$via getTopLayer] getRoutingLevel] > 7} {
+          lappend wired_high [$net getName]
+        }
+        lappend m7_spans {*}[via_spans $via [lindex [$shape getViaXY] 0] $m7]
+      } elseif {[$shape getTechLayer] eq $m7} {
+        lappend m7_spans [list [$shape xMin] [$shape xMax]]
+      } elseif {[[$shape getTechLayer] getRoutingLevel] > 7} {
+        lappend wired_high [$net getName]
+      }
+    }
+  }
+}
+
 # Routing layers
 # Signals route on M1 to M7, and nothing of the tile's own lies above M7.
 set top_layer [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
-set high {}
+set high $wired_high
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
@@ -407,8 +527,7 @@ verdict routing_layers [expr {$top_layer eq "M7" && [$block getMinRoutingLayer] 
 
 # Share of M7 left to the top
 # A track counts as kept when its whole wire width lies in an M7 obstruction,
-# and a kept track must carry none of the tile's straps.
-set m7 [$tech findLayer M7]
+# and a kept track must carry none of the tile's straps or signal wires.
 set half_width [expr {[$m7 getWidth] / 2}]
 set kept {}
 foreach obstruction [$block getObstructions] {
@@ -442,9 +561,98 @@ foreach net [$block getNets] {
     }
   }
 }
+set wired 0
+foreach span $m7_spans {
+  foreach kept_span $kept {
+    if {[lindex $span 0] < [lindex $kept_span 1] && [lindex $span 1] > [lindex $kept_span 0]} {
+      incr wired
+    }
+  }
+}
 set share [expr {double($kept_tracks) / [llength $tracks]}]
-verdict m7_share [expr {$share >= $m7_share_min && !$crossing}] \
-  [format "%d of %d tracks kept (%.1f%%), %d straps in them" $kept_tracks [llength $tracks] [expr {100 * $share}] $crossing]
+verdict m7_share [expr {$share >= $m7_share_min && !$crossing && !$wired}] \
+  [format "%d of %d tracks kept (%.1f%%), %d straps and %d signal wire crossings in them" \
+     $kept_tracks [llength $tracks] [expr {100 * $share}] $crossing $wired]
 
-puts "check_floorplan: $failures failed, $open_items pending"
+# M7 tracks free of the tile's own shapes
+# A track over the core is free when no shape of the tile on M7 (signal wire,
+# via enclosure, strap, pin) overlaps its wire width anywhere along the tile.
+# A cell with M7 geometry of its own blocks every track over it.
+foreach swire_net [$block getNets] {
+  foreach swire [$swire_net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+        lappend m7_spans {*}[via_spans $via [lindex [$sbox getViaXY] 0] $m7]
+      } elseif {[$sbox getTechLayer] eq $m7} {
+        lappend m7_spans [list [$sbox xMin] [$sbox xMax]]
+      }
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box getTechLayer] eq $m7} {
+        lappend m7_spans [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+set m7_masters {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set boxes [$master getObstructions]
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        lappend boxes {*}[$mpin getGeometry]
+      }
+    }
+    foreach box $boxes {
+      if {[$box getTechLayer] eq $m7} {
+        lappend m7_masters $master
+        break
+      }
+    }
+  }
+}
+if {[llength $m7_masters]} {
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] in $m7_masters} {
+      set box [$inst getBBox]
+      lappend m7_spans [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+
+# Mark the tracks that each span overlaps
+set core_tracks {}
+foreach x $tracks {
+  if {$x >= [$core xMin] && $x <= [$core xMax]} {
+    lappend core_tracks $x
+  }
+}
+set taken [lrepeat [llength $core_tracks] 0]
+foreach span $m7_spans {
+  lassign $span low high
+  set first [expr {[lsearch -sorted -integer -bisect $core_tracks [expr {$low - $half_width}]] + 1}]
+  set last [lsearch -sorted -integer -bisect $core_tracks [expr {$high + $half_width - 1}]]
+  for {set index $first} {$index <= $last} {incr index} {
+    lset taken $index 1
+  }
+}
+set free_tracks [expr {[llength $core_tracks] - [tcl::mathop::+ 0 {*}$taken]}]
+set free_share [expr {[llength $core_tracks] ? double($free_tracks) / [llength $core_tracks] : 0.0}]
+set free_detail [format "%d of %d tracks over the core free (%.1f%%), %d routed nets, %d nets unrouted" \
+  $free_tracks [llength $core_tracks] [expr {100 * $free_share}] $routed_nets $unrouted_nets]
+if {!$routed_nets} {
+  not_measured m7_tracks [format "no signal net is routed, and the straps alone leave %d of %d tracks free" \
+    $free_tracks [llength $core_tracks]]
+} elseif {$routed_checks && $unrouted_nets} {
+  verdict m7_tracks 0 $free_detail
+} else {
+  verdict m7_tracks [expr {$free_share >= $m7_share_min}] $free_detail
+}
+
+puts "check_floorplan: $failures failed, $open_items pending, $unmeasured not measured"
 exit [expr {$failures ? 1 : 0}]
