@@ -101,14 +101,41 @@ then sends its 256-bit bus across the macros between it and the center, on
 M6, the one horizontal layer over a macro. Near the center that is up to
 1,024 wires a row, against about 1,000 M6 tracks over an 84 um macro.
 
-Fix
----
+Fix and the frozen RTL
+----------------------
 
-The next pass chains the bank read mux along each row: the cells of each pin
-channel take the two ways that face it and the bus from the channel outside
-it, so one 256-bit bus crosses each macro. The cells are instantiated so that
-synthesis keeps the chain. The clock gates' lead over their registers and the
-miss-queue path are the next timing work.
+The frozen RTL (commit fec4a75) chains the bank read mux along each row: the
+cells of each pin channel take the two ways that face it and the bus from
+the channel outside it, so one 256-bit bus crosses each macro. The cells are
+instantiated so that synthesis keeps the chain. It also moves the miss
+queue's search compare to stage 0. Placed in the trial core with four
+threads, it gave WNS -19.3 ps and TNS -0.32 ns at SS (ideal clock), against
+-45.5 ps and -1.92 ns before, and 12,700 um2 of cells at global placement.
+
+The same scan, clock-tree and global-routing scripts then ran on it. Setup
+was -166 ps before repair and -122 ps (TNS -24.6 ns) after the two limited
+passes, and hold repair added 3,703 buffers and left +5.3 ps. The register
+arrivals spread from 409 to 590 ps, wider than in the first tree, and the
+clock tree is now the largest timing loss. A global-routing probe with two
+congestion iterations at the flow's adjustment of 0.25 ended with 2,310
+overflow, against 45,835 before at the easier adjustment of 0.10, and 1.53
+against 1.75 m of wire.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M4              821521        361937           44.06%             3 /  0 / 617
+   M6             1434005        647661           45.16%             3 /  0 / 1472
+   Total          6446417       2302917           35.72%            11 /  8 / 2310
+
+.. image:: pictures/frozen_congestion.png
+   :width: 600
+
+What is left lies over the four tag macros in the west of the band, where
+their read and write data cross the macros, and in the gap between the
+central macro pairs, where the two chains of each row meet and the line goes
+into the band. The flow's own global routing of this database, with its full
+overflow iterations, was still running when this record was written.
 
 Not run
 -------

@@ -87,7 +87,7 @@ Each row is one run of the flow. WNS and TNS are setup slack in the ``func`` mod
      - 12,646 um2
      - :doc:`place_upright`
    * - first pass past placement
-     - 9f232ad RTL placed by the scripts of 82fc619, later stages of this commit
+     - 9f232ad RTL placed by the scripts of 82fc619, later stages of 1c4361e
      - global routing (stopped)
      - -129 ps after the clock tree
      - -23.7 ns
@@ -95,4 +95,14 @@ Each row is one run of the flow. WNS and TNS are setup slack in the ``func`` mod
      - 45,835 (probe, adjustment 0.10)
      - not routed
      - not measured
+     - :doc:`first_pass_route`
+   * - frozen RTL, trial core
+     - fec4a75 RTL, scripts of 1c4361e, four threads
+     - detailed placement
+     - -19.3 ps
+     - -0.32 ns
+     - not timed
+     - not routed
+     - not routed
+     - 12,663 um2 (12,965 with taps)
      - :doc:`first_pass_route`
