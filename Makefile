@@ -187,18 +187,29 @@ picture: $(RUN)/7_detail_place.odb
 # Every landing: sign-off's checks of the sources, the flow to global placement,
 # sign-off's early checks on the placed design, and the floorplan check
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
+CI_SOURCES_OUT ?= build/signoff/sources
 ci:
-	@echo "ci: sign-off $(CI_SIGNOFF_CHECKS)"
-	signoff run signoff/llc_tile.toml --only $(CI_SIGNOFF_CHECKS)
-	@echo "ci: four-state reset check"
-	$(MAKE) four-state
-	@echo "ci: flow through global placement"
-	$(MAKE) ci-flow
-	@echo "ci: early sign-off on the placed design"
-	signoff run signoff/llc_tile.toml --early $(RUN)/5_global_place.odb
-	@echo "ci: floorplan check"
-	$(MAKE) check-floorplan
-	@echo "ci: 5 passed, 0 failed"
+	@mkdir -p $(CI_SOURCES_OUT)
+	@echo "ci: sign-off $(CI_SIGNOFF_CHECKS) beside the flow, log in $(CI_SOURCES_OUT).log"
+	@failed=""; \
+	signoff run signoff/llc_tile.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_SOURCES_OUT) \
+	  > $(CI_SOURCES_OUT).log 2>&1 & sources=$$!; \
+	echo "ci: four-state reset check"; \
+	$(MAKE) four-state || failed="$$failed four-state"; \
+	echo "ci: flow through global placement"; \
+	if $(MAKE) ci-flow; then \
+	  echo "ci: early sign-off on the placed design"; \
+	  signoff run signoff/llc_tile.toml --early $(RUN)/5_global_place.odb || failed="$$failed early"; \
+	  echo "ci: floorplan check"; \
+	  $(MAKE) check-floorplan || failed="$$failed check-floorplan"; \
+	else \
+	  failed="$$failed flow"; \
+	fi; \
+	wait $$sources || failed="$$failed sources"; \
+	echo "ci: sign-off $(CI_SIGNOFF_CHECKS):"; \
+	cat $(CI_SOURCES_OUT).log; \
+	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; \
+	echo "ci: every check passed"
 
 clean-flow:
 	rm -rf $(RUN)

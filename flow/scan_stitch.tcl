@@ -11,6 +11,7 @@ set dbu [$block getDbUnitsPerMicron]
 set chain_count 16
 set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
 
 # Find the clock port behind a clock pin, through buffers and clock gates
 proc clock_port {iterm} {
@@ -281,6 +282,7 @@ proc port_center {port} {
 }
 
 # Stitch each chain from its scan input to its scan output
+set scan_enable [input_net scan_en]
 set table_rows {}
 set report {}
 set lockups {}
@@ -347,7 +349,19 @@ for {set index 0} {$index < $chain_count} {incr index} {
     incr position
     set launch $inst
   }
-  [output_pin $scan_out] connect $net
+
+  # Gate the scan output with scan_en
+  # The last flop of a chain may have no reset, so the gate holds scan_out low
+  # outside shift, as the RTL ties it, and no unknown leaves the tile.
+  set pin [output_pin $scan_out]
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
+  $gate setLocation {*}[[$pin getInst] getLocation]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $scan_enable
+  set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+  [$gate findITerm Y] connect $gated
+  $pin connect $gated
   set length [expr {$length + [distance $previous [port_center $scan_out]]}]
   lappend report [list $index $flop_count $latch_count $flop_count $length]
 }

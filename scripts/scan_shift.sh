@@ -6,7 +6,6 @@ cd "$(dirname "$0")/.."
 netlist=${1:-${SCAN_NETLIST:-build/llc_tile/final.v}}
 chains=${2:-${SCAN_CHAINS:-build/llc_tile/scan_chains.tsv}}
 work=${SCAN_SHIFT_WORK:-build/scan_shift}
-kit=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}/verilog/stdcell
 
 fail() {
   echo "scan_shift: FAIL $*"
@@ -14,7 +13,7 @@ fail() {
 }
 
 # Check the inputs and tools
-for file in "$netlist" "$chains" "$kit"/asap7sc7p5t_SEQ_RVT_TT_220101.v; do
+for file in "$netlist" "$chains"; do
   [[ -s $file ]] || fail "cannot read $file"
 done
 for tool in iverilog vvp tclsh; do
@@ -25,20 +24,7 @@ echo "scan_shift: netlist $netlist"
 echo "scan_shift: chain table $chains"
 
 # Build the cell models
-# The kit has Verilog for the R flavor only, so the L and SL cells get renamed
-# copies without the shared primitives. Flop and latch outputs get 20 ps, so
-# that a flop that sits more gates deep in the clock tree than its
-# predecessor can never take the predecessor's new bit in a zero-delay race.
-cat "$kit"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_201020.v "$kit"/empty.v > "$work/cells_R.v"
-sed -E 's/^(\s*)buf \((QN?), (int_fwire_IQN?)\);/\1buf #(0.02) (\2, \3);/' \
-  "$kit"/asap7sc7p5t_SEQ_RVT_TT_220101.v >> "$work/cells_R.v"
-delayed=$(grep -c 'buf #(0.02)' "$work/cells_R.v")
-(( delayed > 0 )) || fail "no flop output found in the kit's sequential models"
-for flavor in L SL; do
-  sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_${flavor}/g" \
-    "$work/cells_R.v" > "$work/cells_$flavor.v"
-done
-echo "scan_shift: cell models from $kit, 20 ps on the outputs of $delayed flop and latch models"
+scripts/cell_models.sh "$work" || fail "cannot build the cell models"
 
 # Check the chains in the netlist and write the testbench taps
 tclsh tb/scan_shift_chains.tcl "$netlist" "$chains" "$work/scan_chains.svh" | tee "$work/chains.log"

@@ -221,23 +221,25 @@ module four_state_tb;
     cfg_wdata = 32'h0;
 
     // Both resets from power-up, through the tag sweep
-    rst_n = 1'b0;
-    cfg_rst_n = 1'b0;
+    // Each reset changes after the clock edge that it follows, as a flop would
+    // drive it.
+    rst_n <= 1'b0;
+    cfg_rst_n <= 1'b0;
     repeat (20) @(posedge cfg_clk);
-    rst_n = 1'b1;
-    cfg_rst_n = 1'b1;
+    rst_n <= 1'b1;
+    cfg_rst_n <= 1'b1;
     check_after("power-up reset", 400);
 
     // Main reset alone
-    rst_n = 1'b0;
+    rst_n <= 1'b0;
     repeat (10) @(posedge clk);
-    rst_n = 1'b1;
+    rst_n <= 1'b1;
     check_after("main reset alone", 400);
 
     // Register-port reset alone
-    cfg_rst_n = 1'b0;
+    cfg_rst_n <= 1'b0;
     repeat (3) @(posedge cfg_clk);
-    cfg_rst_n = 1'b1;
+    cfg_rst_n <= 1'b1;
     check_after("register-port reset alone", 50);
 
     if (checked_cycles == 0) begin

@@ -116,6 +116,22 @@ proc source_of {net} {
   return [list $net $inversions]
 }
 
+# Follow a scan output back through its scan_en gate to the chain's end
+proc scan_out_source {chain} {
+  global driver connection cell_of
+  lassign [source_of "scan_out\[$chain\]"] gate_pin inversions
+  lassign [split $gate_pin /] instance pin
+  if {![dict exists $cell_of $instance] || ![string match AND2* [dict get $cell_of $instance]]} {
+    return [list "$gate_pin, not a scan_en gate" $inversions]
+  }
+  lassign [source_of $connection($instance,B)] enable
+  if {$enable ne "scan_en"} {
+    return [list "$gate_pin, gated by $enable and not scan_en" $inversions]
+  }
+  lassign [source_of $connection($instance,A)] source more
+  return [list $source [expr {$inversions + $more}]]
+}
+
 # Follow a clock pin back through the tree and its gates to a port
 proc clock_of {net} {
   global driver connection cell_of
@@ -193,7 +209,7 @@ dict for {chain elements} $chains {
     }
     set expected_source "$instance/[output_pin $instance]"
   }
-  lassign [source_of "scan_out\[$chain\]"] source inversions
+  lassign [scan_out_source $chain] source inversions
   if {$source ne $expected_source || $inversions % 2} {
     mismatch "chain $chain: scan_out\[$chain\] is driven by $source through $inversions inverters, the table ends on $expected_source"
   }
