@@ -217,8 +217,9 @@ stage at which they are checked.
      - medium
      - East and west pins on M6 at a 0.128 um pitch (39 um of edge). Since
        the upright check strips (row 39) cover the middle of the east and
-       west edges, the links cross a strip on M6 before they spread over the
-       band.
+       west edges, the east link crosses its strip on M6 before it spreads
+       over the band. The west link stands over the north row's first macro,
+       above the tag macros, whose M6 tracks the tag data already fill.
      - trial placement (pin placement, overflow at the band's ends)
    * - 22
      - At depth 3, which synthesis may choose, one VC moves 2 flits per loop,

@@ -891,6 +891,14 @@ the tag pipeline lies between them and the network interface. Keeping the
 four together keeps the tag pipeline's first stage within one region: with
 two tag macros at each end of the band that stage crossed the band twice.
 
+The group starts one pin channel east of the west strip. The tag macros fill
+84 of the band's 99.84 um, and over them only M6 runs horizontally, so every
+wire between the west end of the band and the rest of the tile crosses them
+on M6. With two channels there, global placement filled the gap with link
+and tag logic, and 1,411 of the 2,310 overflow of the first routing probe of
+the frozen RTL lay over the tag macros. One channel holds only the strip's
+read pin buffers.
+
 Each channel gates its two macros with the registered way enables and ORs
 them, and the channels of a row are ORed along the row, so that the center
 receives 256 bits from each row. The write data reaches the channels the same
@@ -923,9 +931,8 @@ wires crossing the tile, as full-height obstructions 100 tracks wide, so the
 tile's wires and M7 straps use the remaining two thirds. Of the 5,079 M7
 tracks across the trial core, 1,700 (33.5%) are kept.
 
-Each link sits near the middle of its own edge. The register port, clocks,
-resets, node straps and scan ports are on the south edge beside the south
-link.
+Each link sits on its own edge. The register port, clocks, resets, node
+straps and scan ports are on the south edge beside the south link.
 
 .. list-table::
    :header-rows: 1
@@ -935,32 +942,43 @@ link.
      - pins
      - layer
      - pitch (um)
-     - span
+     - place
    * - north
      - 304
      - M5
      - 0.096
-     - 29 um of 321 um
+     - 44 um centered on the seam of data macros 6 and 8
    * - south
      - 424
      - M5
      - 0.096
-     - 41 um of 321 um
+     - the link in 44 um centered on the seam of data macros 7 and 9, the
+       register port west of the middle and the clocks, resets, straps and
+       scan east of it
    * - east
      - 304
      - M6
      - 0.128
-     - 39 um of 267 um
+     - 64 um at the middle of the edge, over the east check strip
    * - west
      - 304
      - M6
      - 0.128
-     - 39 um of 267 um
+     - 64 um from 4 um above the north row's lower edge, over data macro 0
 
 The east and west edges are covered by a data row and a check strip, which
-block M1 to M4, so the east and west pins are on M6. Their wires cross the
-strip on M6 and then spread over M2, M4 and M6 in the band. The north and
-south links cross the macro rows on M5 and M7, near the middle of the tile.
+block M1 to M4, so the east and west pins are on M6. The east link crosses
+its strip on M6 and spreads over M2, M4 and M6 in the band. The west link
+stands above the tag macros' height and crosses the north row's first macro,
+where the read chain has only begun, so that its 304 wires do not join the
+tag data on the M6 tracks over the tag macros. The north and south links
+cross the macro rows on M5 and M7 over the seam of two macros that stand back
+to back, more than 10 um from any pin channel. Their port buffers then go to
+the band. Centered on the middle, the north link reached the central pin
+channel of its row, whose rows and M4 tracks the macro pins and the join of
+the read chain already fill, and its buffers there doubled the overflow at
+that channel (858 against 352 at detailed placement, two congestion
+iterations).
 
 Power grid
 ----------

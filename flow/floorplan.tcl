@@ -149,14 +149,16 @@ place_macro_at [lindex $check 0] [expr {$core_x1 - $check_width}] [expr {$core_y
 # The four stand together in the west half of the band as two facing pairs,
 # 0 with 1 and 2 with 3, centered in the band's height. Two tags at each end
 # of the band made stage 1 of the tag pipeline cross the band twice. The
-# group starts two channels east of the west strip, which leaves the strip's
-# read pins a channel of rows, and the tag pipeline and the network interface
-# fill the band from there to the router at the center.
+# group starts one channel east of the west strip, which holds the strip's
+# read pin buffers. Over a tag macro only M6 runs horizontally, so any wider
+# gap there fills with logic whose wires cross the whole group (1,411 of the
+# global-route overflow of the first frozen run). The tag pipeline and the
+# network interface fill the band from the group to the router at the center.
 set tags [macros_of fakeram_256x128]
 set tag_width [width_of fakeram_256x128]
 set tag_height [height_of fakeram_256x128]
 set tag_step [expr {ceil($tag_width / $site_width - 1e-6) * $site_width}]
-set tag_x [expr {$core_x0 + floor(($check_width + 2 * $channel) / $site_width) * $site_width}]
+set tag_x [expr {$core_x0 + floor(($check_width + $channel) / $site_width) * $site_width}]
 set tag_y [expr {($band_y0 + $band_y1 - $tag_height) / 2}]
 foreach inst $tags orient {MY R0 MY R0} offset {0 1 2 3} {
   set pair [expr {$offset / 2}]

@@ -17,7 +17,7 @@ set band_budget 60.0
 set window_budget 70.0
 set window 20.0
 set keep_out 1.08
-set link_span 40.0
+set link_span 64.0
 set m7_share_min [expr {1.0 / 3}]
 
 # Misses that stand in the pending list, a row each: check_floorplan.ITEM and the reason
@@ -291,10 +291,11 @@ verdict keep_outs [expr {[llength $macros] == 22 && ![llength $intruders]}] \
   "[llength $macros] macros, [llength $intruders] rows within $keep_out um[expr {[llength $intruders] ? ", first [lindex $intruders 0]" : ""}]"
 
 # Pin edges
-# Each link lies on its own edge within the stated span of its middle, and
-# every other signal pin on the south edge. The supply pins are the M7 straps.
+# Each link lies on its own edge, bundled within the stated span, and every
+# other signal pin on the south edge. The supply pins are the M7 straps.
 set misplaced {}
 set count 0
+set link_extent {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
@@ -316,14 +317,26 @@ foreach bterm [$block getBTerms] {
   if {[$box xMin] == [$die xMin]} {
     lappend edges west
   }
-  if {![regexp {^(north|south|east|west)_} $name -> wanted]} {
+  if {[regexp {^(north|south|east|west)_} $name -> wanted]} {
+    dict lappend link_extent $wanted [expr {$wanted in {north south} ? $x : $y}]
+  } else {
     set wanted south
   }
-  set offset [expr {$wanted in {north south} ? $x - ([$die xMin] + [$die xMax]) / 2.0 : $y - ([$die yMin] + [$die yMax]) / 2.0}]
-  if {$edges ne $wanted || ([regexp {^(north|south|east|west)_} $name] && abs($offset) > $link_span * $dbu)} {
+  if {$edges ne $wanted} {
     lappend misplaced "$name on [expr {$edges eq "" ? "no edge" : $edges}]"
   }
   incr count
+}
+foreach link {north south east west} {
+  if {![dict exists $link_extent $link]} {
+    lappend misplaced "no $link link pin"
+    continue
+  }
+  set places [dict get $link_extent $link]
+  set extent [expr {([tcl::mathfunc::max {*}$places] - [tcl::mathfunc::min {*}$places]) / $dbu}]
+  if {$extent > $link_span} {
+    lappend misplaced [format "%s link spread over %.1f um" $link $extent]
+  }
 }
 verdict pin_edges [expr {$count > 0 && ![llength $misplaced]}] \
   "$count pins, [llength $misplaced] misplaced[expr {[llength $misplaced] ? ", first [lindex $misplaced 0]" : ""}]"
