@@ -9,9 +9,18 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Layer capacity
-set_global_routing_layer_adjustment M2-M7 0.25
+# M2 to M4 keep a quarter or a fifth of their tracks for pin access. Over the
+# macros, where the buses run, only M5 to M7 are free and no pin is reached
+# from them, so they keep a tenth. At 0.25 on every layer the overflow over
+# the tag macros and the central pin channels did not clear in 15 congestion
+# iterations.
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4 0.20
+set_global_routing_layer_adjustment M5-M7 0.10
 
 # Route and report the overflow of each layer
+file delete -force $run/reports/congestion.rpt
 global_route -congestion_report_file $run/reports/congestion.rpt -verbose
 
 # Draw the congestion map
@@ -44,18 +53,22 @@ foreach inst [$block getInsts] {
       [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}] {200 200 200}
   }
 }
+# The router writes no report when nothing overflows, and without
+# -allow_congestion it stops on any overflow, so a missing report means none.
 set markers 0
 set overflow 0
-set report [open $run/reports/congestion.rpt]
-while {[gets $report line] >= 0} {
-  regexp {overflow:\s*([0-9]+)} $line -> overflow
-  if {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x0 y0 x1 y1]} {
-    set shade [expr {max(0, 200 - 40 * $overflow)}]
-    paint $x0 $y0 $x1 $y1 [list 255 $shade $shade]
-    incr markers
+if {[file exists $run/reports/congestion.rpt]} {
+  set report [open $run/reports/congestion.rpt]
+  while {[gets $report line] >= 0} {
+    regexp {overflow:\s*([0-9]+)} $line -> overflow
+    if {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x0 y0 x1 y1]} {
+      set shade [expr {max(0, 200 - 40 * $overflow)}]
+      paint $x0 $y0 $x1 $y1 [list 255 $shade $shade]
+      incr markers
+    }
   }
+  close $report
 }
-close $report
 set image [open $run/reports/congestion.ppm wb]
 puts -nonewline $image "P6 $width $height 255\n"
 puts -nonewline $image [binary format c* [concat {*}$pixels]]
