@@ -87,6 +87,13 @@ global_route -end_incremental -congestion_report_file $run/reports/congestion_re
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 0 -skip_last_gasp -max_passes 2
+
+# Repair hold on placement parasitics
+# With global-route parasitics each hold buffer routes its nets again, and
+# 1,672 endpoints had not finished after 40 minutes. This pass catches what
+# the setup repair broke, and the ECO round repairs the misses that only the
+# routed wires show, on extracted parasitics.
+estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10
 set_case_analysis 0 [get_ports scan_en]
