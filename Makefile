@@ -34,7 +34,7 @@ place: $(RUN)/7_detail_place.odb
 # when they change, so a stage reruns on new content and never on a new date.
 define stamp
 @mkdir -p $(RUN)/logs $(RUN)/reports
-@{ sha256sum $(filter-out FORCE,$^); echo "THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)"; } > $@.new
+@{ sha256sum $(filter-out FORCE,$^); echo "$(strip THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) $(STAMP_EXTRA))"; } > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
 endef
 
@@ -89,6 +89,13 @@ eco: $(RUN)/final.odb
 gds: $(RUN)/final.gds
 
 MEASURE ?= /usr/bin/time -f "peak memory %M kB"
+
+# Detailed routing takes most of the run and scales with threads, so it has a
+# count of its own. Each stamp records its count, since routes repeat exactly
+# only at a fixed one.
+ROUTE_THREADS ?= $(THREADS)
+OPENROAD_ROUTE = openroad -exit -no_init -no_splash -threads $(ROUTE_THREADS)
+$(RUN)/11_detail_route.stamp $(RUN)/13_eco.stamp: STAMP_EXTRA = ROUTE_THREADS=$(ROUTE_THREADS)
 CORNER_SCRIPTS = flow/corners.tcl
 
 $(RUN)/8_scan_stitch.stamp: $(RUN)/7_detail_place.odb $(SCRIPTS) $(SDC_FUNC) flow/scan_stitch.tcl FORCE ; $(stamp)
@@ -105,7 +112,7 @@ $(RUN)/10_global_route.odb: $(RUN)/10_global_route.stamp
 
 $(RUN)/11_detail_route.stamp: $(RUN)/10_global_route.odb $(CORNER_SCRIPTS) $(SDC_FUNC) flow/detail_route.tcl FORCE ; $(stamp)
 $(RUN)/11_detail_route.odb: $(RUN)/11_detail_route.stamp
-	$(call stage,11_detail_route,$(MEASURE) $(OPENROAD) flow/detail_route.tcl)
+	$(call stage,11_detail_route,THREADS=$(ROUTE_THREADS) $(MEASURE) $(OPENROAD_ROUTE) flow/detail_route.tcl)
 
 $(RUN)/12_finish.stamp: $(RUN)/11_detail_route.odb $(CORNER_SCRIPTS) $(SDC_FUNC) flow/finish.tcl FORCE ; $(stamp)
 $(RUN)/12_finish.odb: $(RUN)/12_finish.stamp
@@ -114,7 +121,7 @@ $(RUN)/12_finish.odb: $(RUN)/12_finish.stamp
 # The ECO round writes the final database, DEF and netlist
 $(RUN)/13_eco.stamp: $(RUN)/12_finish.odb $(CORNER_SCRIPTS) $(SDC_FUNC) flow/eco.tcl FORCE ; $(stamp)
 $(RUN)/final.odb: $(RUN)/13_eco.stamp
-	$(call stage,13_eco,$(MEASURE) $(OPENROAD) flow/eco.tcl)
+	$(call stage,13_eco,THREADS=$(ROUTE_THREADS) $(MEASURE) $(OPENROAD_ROUTE) flow/eco.tcl)
 
 $(RUN)/14_gds.stamp: $(RUN)/final.odb flow/gds.py FORCE ; $(stamp)
 $(RUN)/final.gds: $(RUN)/14_gds.stamp
