@@ -92,12 +92,14 @@ repair_timing -setup -repair_tns 0 -skip_last_gasp -max_passes 2
 # With global-route parasitics each hold buffer routes its nets again, and
 # 1,672 endpoints had not finished after 40 minutes. This pass catches what
 # the setup repair broke, and the ECO round repairs the misses that only the
-# routed wires show, on extracted parasitics.
+# routed wires show, on extracted parasitics. The incremental router must be
+# running before the buffers are added: nets that it has not seen crash it
+# when placement moves their cells (signal 11 in addDirtyNet).
+global_route -start_incremental
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10
 set_case_analysis 0 [get_ports scan_en]
-global_route -start_incremental
 detailed_placement -max_displacement {60 60}
 global_route -end_incremental -congestion_report_file $run/reports/congestion_repair_timing.rpt
 check_placement -verbose
