@@ -106,3 +106,33 @@ Each row is one run of the flow. WNS and TNS are setup slack in the ``func`` mod
      - not routed
      - 12,663 um2 (12,965 with taps)
      - :doc:`first_pass_route`
+   * - floorplan probe, tag group one channel from the strip, west link raised
+     - a240e83 with that floorplan, six threads
+     - detailed placement, global-route probe
+     - -35.2 ps
+     - -0.86 ns
+     - not timed
+     - 1,892 (probe, two iterations, adjustment 0.25)
+     - not routed
+     - 12,678 um2
+     - :doc:`frozen_route`
+   * - floorplan probe, as above with a wider gap between the tag pairs
+     - a240e83 with that floorplan, six threads
+     - detailed placement, global-route probe
+     - -7.2 ps
+     - -0.05 ns
+     - not timed
+     - 3,899 (probe, two iterations, adjustment 0.25)
+     - not routed
+     - 12,696 um2
+     - :doc:`frozen_route`
+   * - frozen RTL, ``make signoff`` in a clean checkout
+     - checkout of 4581765, global routing at d19f9cd, six threads
+     - detailed routing, first pass (not converged)
+     - -107.1 ps at global routing (-23.1 ps at placement, -74.7 ps after the clock tree)
+     - -9.69 ns
+     - -38.9 ps at FF at global routing, before the ECO (estimate)
+     - 0 (global routing, 9 iterations)
+     - 45,873 router violations after the first pass
+     - 12,677 um2 at placement
+     - :doc:`frozen_route`
