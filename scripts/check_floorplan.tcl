@@ -515,7 +515,13 @@ foreach net [$block getNets] {
 
 # Routing layers
 # Signals route on M1 to M7, and nothing of the tile's own lies above M7.
-set top_layer [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
+set top_level [$block getMaxRoutingLayer]
+if {$top_level < 1} {
+  # A database from before placement carries no routing layers yet
+  set top_layer "unset"
+} else {
+  set top_layer [[$tech findRoutingLayer $top_level] getName]
+}
 set high $wired_high
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {

@@ -48,6 +48,8 @@ command = "make four-state"
 says = "four_state: FAIL"
 
 [[fault]]
-patch = "tests/faults/check_strip_rotated.patch"
+name = "check_strip_rotated"
+build = "openroad -exit -no_init -no_splash tests/faults/rotate_strip.tcl"
+needs = ["build/llc_tile/1_synth.v", "build/llc_tile/2_floorplan.odb", "build/llc_tile/3_pdn.odb", "build/llc_tile/4_tapcell.odb", "build/llc_tile/5_global_place.odb"]
 command = "make check-floorplan"
 says = "FAIL macro_upright"
