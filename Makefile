@@ -150,9 +150,11 @@ clock-report: $(CLOCK_ODB)
 # fails at the end if any of them failed.
 .PHONY: signoff
 SIGNOFF_CONFIG ?= signoff/llc_tile.toml
+# --record renews runs/signoff.csv after a change that moves the main figures
+SIGNOFF_ARGS ?=
 signoff: $(RUN)/final.gds
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(RUN)/final.v || failed="$$failed scan-shift"; \
 	$(MAKE) four-state FOUR_STATE_NETLIST=$(RUN)/final.v || failed="$$failed four-state"; \
 	$(MAKE) check-floorplan CHECK_ODB=$(RUN)/final.odb CHECK_ROUTED=1 || failed="$$failed check-floorplan"; \
