@@ -95,7 +95,11 @@ MEASURE ?= /usr/bin/time -f "peak memory %M kB"
 # only at a fixed one.
 ROUTE_THREADS ?= $(THREADS)
 OPENROAD_ROUTE = openroad -exit -no_init -no_splash -threads $(ROUTE_THREADS)
-$(RUN)/11_detail_route.stamp $(RUN)/13_eco.stamp: private STAMP_EXTRA = ROUTE_THREADS=$(ROUTE_THREADS)
+$(RUN)/11_detail_route.stamp: private STAMP_EXTRA = ROUTE_THREADS=$(ROUTE_THREADS)
+# ECO_REPAIR=0 writes the final views from the routed database without edits
+ECO_REPAIR ?= 1
+export ECO_REPAIR
+$(RUN)/13_eco.stamp: private STAMP_EXTRA = ROUTE_THREADS=$(ROUTE_THREADS) ECO_REPAIR=$(ECO_REPAIR)
 CORNER_SCRIPTS = flow/corners.tcl
 
 $(RUN)/8_scan_stitch.stamp: $(RUN)/7_detail_place.odb $(SCRIPTS) $(SDC_FUNC) flow/scan_stitch.tcl FORCE ; $(stamp)

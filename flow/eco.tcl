@@ -27,77 +27,86 @@ proc report_slack {title} {
 }
 report_slack "before the edits"
 
-# Record each net's pins and each cell's master before the edits
-proc net_pins {} {
-  global block
-  set pins {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
+# Repair, unless the final views are asked for as routed
+# ECO_REPAIR=0 writes the routed database unchanged, so that sign-off can
+# judge the routed tile before the edits.
+set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"}]
+if {$repair} {
+  # Record each net's pins and each cell's master before the edits
+  proc net_pins {} {
+    global block
+    set pins {}
+    foreach net [$block getNets] {
+      if {[$net isSpecial]} {
+        continue
+      }
+      set entries {}
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend entries [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]]
+      }
+      dict set pins [$net getName] [lsort $entries]
+    }
+    return $pins
+  }
+  set pins_before [net_pins]
+  set masters_before {}
+  foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  }
+
+  # Repair what is left, setup first and then hold with scan_en free
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -setup -repair_tns 0 -skip_last_gasp -max_passes 2
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin 5
+  set_case_analysis 0 [get_ports scan_en]
+
+  # Legalize only the new and resized cells
+  # Every other cell is locked meanwhile, so that its wires stay valid.
+  set locked {}
+  set edited 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      incr edited
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "eco: $edited new or resized cells"
+
+  # Take the wires off every net whose pins changed or moved
+  set rerouted 0
+  dict for {name entries} [net_pins] {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $entries} {
       continue
     }
-    set entries {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend entries [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]]
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
-    dict set pins [$net getName] [lsort $entries]
+    incr rerouted
   }
-  return $pins
-}
-set pins_before [net_pins]
-set masters_before {}
-foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
+  global_route -end_incremental -congestion_report_file $run/reports/congestion_eco.rpt
+  puts "eco: $rerouted nets to route again"
 
-# Repair what is left, setup first and then hold with scan_en free
-remove_fillers
-global_route -start_incremental
-repair_timing -setup -repair_tns 0 -skip_last_gasp -max_passes 2
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5
-set_case_analysis 0 [get_ports scan_en]
-
-# Legalize only the new and resized cells
-# Every other cell is locked meanwhile, so that its wires stay valid.
-set locked {}
-set edited 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
-    incr edited
+  # Route the changed nets
+  if {$rerouted} {
+    detailed_route -output_drc $run/reports/eco_drc.rpt -verbose 1
+    check_antennas -report_file $run/reports/antenna_eco.txt
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-puts "eco: $edited new or resized cells"
-
-# Take the wires off every net whose pins changed or moved
-set rerouted 0
-dict for {name entries} [net_pins] {
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $entries} {
-    continue
-  }
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr rerouted
-}
-global_route -end_incremental -congestion_report_file $run/reports/congestion_eco.rpt
-puts "eco: $rerouted nets to route again"
-
-# Route the changed nets
-if {$rerouted} {
-  detailed_route -output_drc $run/reports/eco_drc.rpt -verbose 1
-  check_antennas -report_file $run/reports/antenna_eco.txt
+} else {
+  remove_fillers
+  puts "eco: no edits, ECO_REPAIR=0"
 }
 
 # Fill again and write the final views
