@@ -38,7 +38,25 @@ read_slang {*}$include_args {*}$files --top $top
 hierarchy -check -top $top
 
 # Elaborate and optimize flat
-synth -top $top -flatten -noabc
+yosys proc
+flatten
+opt_expr
+opt_clean
+opt -nodffe -nosdff
+opt
+wreduce
+peepopt
+opt_clean
+alumacc
+share
+opt
+
+# Keep state encodings and memory words as written, so that every flop takes
+# the name and bit of its RTL register. FSM recoding and port widening would
+# renumber them, and the sign-off RTL comparison pairs flops by name.
+memory -nomap -nowiden
+opt_clean
+synth -top $top -noabc -run fine:check
 opt_clean -purge
 
 # Name flops after their outputs, for equivalence
