@@ -9,14 +9,16 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Layer capacity
-# M2 to M4 keep a quarter or a fifth of their tracks for pin access. Over the
-# macros, where the buses run, only M5 to M7 are free and no pin is reached
-# from them, so they keep a tenth. At 0.25 on every layer the overflow over
-# the tag macros and the central pin channels did not clear in 15 congestion
-# iterations.
-set_global_routing_layer_adjustment M2 0.25
-set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4 0.20
+# M2 and M3 keep most of their tracks for pin access, since detailed routing
+# left most of its violations there (M2 end-of-line keep-outs above all) and
+# took over an hour a pass. M4 carries the macro pins and keeps a third.
+# Over the macros, where the buses run, only M5 to M7 are free and no pin is
+# reached from them, so they keep a tenth. At 0.25 on every layer the
+# overflow over the tag macros and the central pin channels did not clear in
+# 15 congestion iterations.
+set_global_routing_layer_adjustment M2 0.65
+set_global_routing_layer_adjustment M3 0.50
+set_global_routing_layer_adjustment M4 0.30
 set_global_routing_layer_adjustment M5-M7 0.10
 
 # Route and report the overflow of each layer

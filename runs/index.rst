@@ -136,3 +136,13 @@ Each row is one run of the flow. WNS and TNS are setup slack in the ``func`` mod
      - 45,873 router violations after the first pass
      - 12,677 um2 at placement
      - :doc:`frozen_route`
+   * - frozen RTL, detailed routing continued
+     - the same checkout and database, ``ROUTE_THREADS`` 12
+     - detailed routing, third pass (stopped)
+     - -107.1 ps at global routing
+     - -9.69 ns
+     - -38.9 ps at FF at global routing (estimate)
+     - 0 (global routing)
+     - 45,873 after the first pass, 10,575 after the second, 8,891 at 70% of the third
+     - 12,677 um2 at placement
+     - :doc:`detail_route_1`

@@ -8,7 +8,7 @@ The data macros stand in two rows along the north and south edges, each check-by
 
 ## Status
 
-The RTL is frozen at commit fec4a75 (chained bank read mux, miss-queue search in stage 0), with the outline derived from its placed cell area: 320.922 by 267.84 um, 44.0% for 12,700 um2 of cells. The tile is not signed off. The frozen RTL now goes through global routing with no overflow, after the tag group and the link pins moved off the crowded M6 tracks (a1d4216) and the global router's reserve on M5 to M7 fell to a tenth (4581765): 1,464,128 um of wire after 9 congestion iterations, with setup at -107 ps (TNS -9.69 ns) and hold at -38.9 ps at FF before the ECO round, on global-route parasitics (`runs/frozen_route.rst`, `make signoff` at d19f9cd). Detailed routing finished its first pass in 84 minutes at ten threads with 45,873 violations, most of them on M2, and had not converged when these figures were taken. The GDS, the ECO round, the hand-off views and the full sign-off run have not been made yet. Bench, coverage and mutant figures come from a sign-off run of the frozen RTL, and the placement and routing figures from the runs named in the table, which `runs/index.rst` lists with their commits.
+The RTL is frozen at commit fec4a75 (chained bank read mux, miss-queue search in stage 0), with the outline derived from its placed cell area: 320.922 by 267.84 um, 44.0% for 12,700 um2 of cells. The tile is not signed off, and it is not routed in detail yet. The frozen RTL goes through global routing with no overflow (1,464,128 um after 9 congestion iterations), with setup at -107 ps (TNS -9.69 ns) and hold at -38.9 ps at FF before the ECO round, on global-route parasitics (`runs/frozen_route.rst`, `make signoff` at d19f9cd). Detailed routing of that database at twelve threads left 45,873 violations after its first pass (77 minutes) and 10,575 after its second (105 minutes), and was stopped in its third (`runs/detail_route_1.rst`). The GDS, the ECO round, the hand-off views and the full sign-off run have not been made yet. A preview of sign-off's checks on the global-route database found unlisted lockup latches and crossings, now listed, and an RTL comparison that failed because synthesis renamed flops, now fixed in the synthesis script (4135d6a) and passing on a floorplanned database of the new netlist; that netlist has been through the landing check but not yet through the rest of the flow. Bench, coverage and mutant figures come from a sign-off run of the frozen RTL, and the placement and routing figures from the runs named in the table, which `runs/index.rst` lists with their commits.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -23,7 +23,7 @@ The RTL is frozen at commit fec4a75 (chained bank read mux, miss-queue search in
 | utilization | outline from 44% at RTL freeze | 44.0% at global placement in the frozen 320.922 by 267.84 um core (12,704 of 28,876 um2) | landing check of a1d4216 |
 | macro orientation | buildable in ASAP7 | every macro R0, R180, MX or MY | floorplan check |
 | static IR drop | at most 3% per rail | 1.24% VDD, 1.17% VSS (estimate at TT, activity 0.2, RTL before freeze) | upright floorplan, `flow/ir.tcl` |
-| routing on M1 to M7, a third of M7 kept | no overflow, 33.3% of M7 tracks | no overflow at global routing (9 congestion iterations); detailed routing not finished, 45,873 violations after its first pass; 1,700 of 5,082 M7 tracks kept by obstructions | `make signoff` at d19f9cd; landing check of a1d4216 |
+| routing on M1 to M7, a third of M7 kept | no overflow, 33.3% of M7 tracks | no overflow at global routing (9 congestion iterations); detailed routing not finished, 10,575 violations after its second pass; 1,700 of 5,082 M7 tracks kept by obstructions | `make signoff` at d19f9cd (`runs/detail_route_1.rst`); landing check of 4135d6a |
 | scan | 16 chains, every flop | 16 chains of 960 or 961 flops, 0 flops off a chain, each scan output gated by `scan_en`; shift simulation passes on the stitched netlist | `make signoff` at d19f9cd, `make scan-shift` |
 | control outputs after reset | known | no unknown in 1,148 checked cycles after each reset, on the RTL and on the stitched netlist | `make four-state` |
 | mutants | 85% of 30, 70% of 20 in control logic | 30 of 30 and 20 of 20 caught | signoff mutants on the frozen RTL |
@@ -31,12 +31,13 @@ The RTL is frozen at commit fec4a75 (chained bank read mux, miss-queue search in
 
 Open items are listed in `signoff/pending`, and each stands in the table above. The main ones:
 
-- Detailed routing has not finished. Its first pass left 45,873 violations (14,286 of them end-of-line keep-out on M2) after 84 minutes at ten threads, and whether it converges is not known. The GDS, the ECO round, the hand-off views, the full sign-off run in both modes and the end of `make signoff` have not run.
+- Detailed routing has not finished. Each of its passes took 77 to 105 minutes at twelve threads (45,873 violations after the first, 10,575 after the second, most on M2 and M3), so routing, the ECO round and the sign-off run do not fit one working session, and the router leaves no database or violation map when it is stopped. Where the violations lie, and what in the placement or the global router's layer reserve makes each pass so slow, is not known yet. The GDS, the ECO round, the hand-off views, the full sign-off run in both modes and the end of `make signoff` have not run.
+- The synthesis script of 4135d6a keeps state encodings and memory words as the RTL writes them, so that sign-off's RTL comparison can pair every flop. Its netlist has passed the landing check, but has not been timed or routed.
 - Setup misses by about 107 ps at global routing. The clock tree costs most of it: macro clock pins hung on upper tree nets make about 400 tag-pipeline registers late, and each clock gate copy is clocked about 80 ps before its registers (review row 42). A reworked tree (gate copies driving at most 16 registers directly, each macro through buffers of its own) gave -62.3 ps after the clock tree's repair on this floorplan (against -74.7 ps) and 413 hold buffers (against 2,480), but -136.5 ps at global routing (against -107.1 ps), so it is not in the flow.
 - Hold repair at global routing runs on placement parasitics, because with global-route parasitics it routed the nets of every new buffer again and did not finish. The ECO round repairs the rest on extracted parasitics and has not run.
 - The placement, clock-tree and global-routing figures are estimates: placement or global-route parasitics, and the macros' typical-only timing views.
 - The tile has about 64,000 cells without repair buffers against the specification's 50,000. The locked limits plan 100,000 cells, which is looser than the specification, and this stands in the pending list as `lock_cells`.
-- The landing checks take about 28 minutes against the 20-minute aim (27.9 minutes for a1d4216), with sign-off's source checks beside the flow. Global placement takes 19 minutes of it.
+- The landing checks take about 30 minutes against the 20-minute aim (31.4 minutes for 4135d6a on a loaded machine), with sign-off's source checks beside the flow. Global placement takes 19 to 22 minutes of it.
 - The tag-repair hold that ends the livelock on a stuck tag bit adds about 440 flops, and the Murphi pipeline model does not cover the repair path.
 
 ## Using the repository
