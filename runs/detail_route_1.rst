@@ -164,6 +164,18 @@ more wire, which goes mostly to M5 and M6 (used 20.5% and 34.6% before). The
 shortens the detailed router's passes, and whether the repair passes at
 global routing still fit, is not measured yet.
 
+A ``make signoff`` of 91b898f (new netlist, new reserves, six threads) was
+started in a clean checkout late in the session. At detailed placement it
+read -57.7 ps and TNS -1.71 ns with an ideal clock (the frozen netlist:
+-23.1 ps and -0.27 ns), with 76,964 cells and 12,658 um2. Its worst paths
+end in the miss queue's entry state (``u_miss_queue.state``), one of the
+registers that ``fsm`` had recoded to one-hot, so the one-hot codes were
+worth about 35 ps there. Sign-off's RTL comparison is documented to accept
+recoded state machines, so whether ``fsm`` can stay, with only
+``memory -nowiden``, is the next thing to test. The run reached the clock
+tree (162 hold buffers, hold not met within its margin at
+``south_out_flit[119]``) when the session ended.
+
 Not run
 -------
 

@@ -32,7 +32,7 @@ The RTL is frozen at commit fec4a75 (chained bank read mux, miss-queue search in
 Open items are listed in `signoff/pending`, and each stands in the table above. The main ones:
 
 - Detailed routing has not finished. Each of its passes took 77 to 105 minutes at twelve threads (45,873 violations after the first, 10,575 after the second, most on M2 and M3), so routing, the ECO round and the sign-off run do not fit one working session, and the router leaves no database or violation map when it is stopped. Where the violations lie, and what in the placement or the global router's layer reserve makes each pass so slow, is not known yet. The GDS, the ECO round, the hand-off views, the full sign-off run in both modes and the end of `make signoff` have not run.
-- The synthesis script of 4135d6a keeps state encodings and memory words as the RTL writes them, so that sign-off's RTL comparison can pair every flop. Its netlist has passed the landing check, but has not been timed or routed.
+- The synthesis script of 4135d6a keeps state encodings and memory words as the RTL writes them, so that sign-off's RTL comparison can pair every flop. Its netlist has passed the landing check, and at detailed placement reads -57.7 ps (TNS -1.71 ns) against -23.1 ps for the frozen netlist, with the worst paths in the miss queue's entry state, which was one-hot before. Whether state recoding can stay with only the memory words kept is not tested yet.
 - Setup misses by about 107 ps at global routing. The clock tree costs most of it: macro clock pins hung on upper tree nets make about 400 tag-pipeline registers late, and each clock gate copy is clocked about 80 ps before its registers (review row 42). A reworked tree (gate copies driving at most 16 registers directly, each macro through buffers of its own) gave -62.3 ps after the clock tree's repair on this floorplan (against -74.7 ps) and 413 hold buffers (against 2,480), but -136.5 ps at global routing (against -107.1 ps), so it is not in the flow.
 - Hold repair at global routing runs on placement parasitics, because with global-route parasitics it routed the nets of every new buffer again and did not finish. The ECO round repairs the rest on extracted parasitics and has not run.
 - The placement, clock-tree and global-routing figures are estimates: placement or global-route parasitics, and the macros' typical-only timing views.
