@@ -95,7 +95,10 @@ MEASURE ?= /usr/bin/time -f "peak memory %M kB"
 # only at a fixed one.
 ROUTE_THREADS ?= $(THREADS)
 OPENROAD_ROUTE = openroad -exit -no_init -no_splash -threads $(ROUTE_THREADS)
-$(RUN)/11_detail_route.stamp: private STAMP_EXTRA = ROUTE_THREADS=$(ROUTE_THREADS)
+# ROUTE_END_ITER bounds the router's passes, empty for the router's own limit
+ROUTE_END_ITER ?=
+export ROUTE_END_ITER
+$(RUN)/11_detail_route.stamp: private STAMP_EXTRA = ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_END_ITER=$(ROUTE_END_ITER)
 # ECO_REPAIR=0 writes the final views from the routed database without edits
 ECO_REPAIR ?= 1
 export ECO_REPAIR

@@ -4,7 +4,17 @@ read_db $run/10_global_route.odb
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Route on M2 to M7, with M1 for pin access only
-detailed_route -output_drc $run/reports/route_drc.rpt -verbose 1
+# ROUTE_END_ITER bounds the router's passes (0 runs the first pass only).
+# The router cannot continue from a saved database in a new session (a net
+# that has wires stops it with DRT-0415), so a bounded run is the only way to
+# get a routed database and a marker map within a session. Each pass after
+# the first writes its markers to route_drc.rpt-<pass>.rpt.
+set route_args {}
+if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
+  lappend route_args -droute_end_iter $::env(ROUTE_END_ITER)
+}
+file delete -force {*}[glob -nocomplain $run/reports/route_drc.rpt*]
+detailed_route -output_drc $run/reports/route_drc.rpt -drc_report_iter_step 1 -verbose 1 {*}$route_args
 
 # Check antennas
 # The kit's technology LEF has no antenna rules, so a repair would add nothing.
