@@ -17,7 +17,7 @@ YOSYS ?= yosys
 OPENROAD ?= openroad -exit -no_init -no_splash -threads $(THREADS)
 
 .DEFAULT_GOAL := place
-.PHONY: synth floorplan pdn tapcell global-place resize place ci ci-flow check-floorplan four-state ir picture clean-flow FORCE
+.PHONY: synth floorplan pdn tapcell global-place resize place ci ci-flow check-floorplan four-state ir picture route-markers clean-flow FORCE
 
 -include model/model.mk
 
@@ -191,6 +191,12 @@ SCAN_NETLIST ?= $(RUN)/final.v
 SCAN_CHAINS ?= $(RUN)/scan_chains.tsv
 scan-shift:
 	SCAN_SHIFT_WORK=$(RUN)/scan_shift scripts/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS)
+
+# Map of the detailed router's markers, of its last pass or of MARKER_REPORT
+MARKER_REPORT ?= $(RUN)/reports/route_drc.rpt
+route-markers: $(RUN)/11_detail_route.odb
+	MARKER_ODB=$(RUN)/11_detail_route.odb MARKER_REPORT=$(MARKER_REPORT) MARKER_PNG=$(RUN)/reports/route_markers.png \
+	  $(OPENROAD) scripts/route_markers.tcl | tee $(RUN)/reports/route_markers.txt
 
 # Static IR drop and a picture of the placed design
 ir: $(RUN)/7_detail_place.odb
