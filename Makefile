@@ -79,13 +79,12 @@ $(RUN)/7_detail_place.odb: $(RUN)/7_detail_place.stamp
 
 # Stages from scan stitching to GDS
 # Each OpenROAD stage after placement also prints its peak memory in its log.
-.PHONY: scan cts global-route detail-route finish eco gds clock-report
+.PHONY: scan cts global-route detail-route finish gds clock-report
 scan: $(RUN)/8_scan_stitch.odb
 cts: $(RUN)/9_cts.odb
 global-route: $(RUN)/10_global_route.odb
 detail-route: $(RUN)/11_detail_route.odb
-finish: $(RUN)/12_finish.odb
-eco: $(RUN)/final.odb
+finish: $(RUN)/final.odb
 gds: $(RUN)/final.gds
 
 MEASURE ?= /usr/bin/time -f "peak memory %M kB"
@@ -95,14 +94,14 @@ MEASURE ?= /usr/bin/time -f "peak memory %M kB"
 # only at a fixed one.
 ROUTE_THREADS ?= $(THREADS)
 OPENROAD_ROUTE = openroad -exit -no_init -no_splash -threads $(ROUTE_THREADS)
-# ROUTE_END_ITER bounds the router's passes, empty for the router's own limit
+# ROUTE_END_ITER and ECO_END_ITER bound the router's passes before and after
+# the ECO edits, empty for the router's own limit. ECO_REPAIR=0 leaves the
+# routed tile without edits.
 ROUTE_END_ITER ?=
-export ROUTE_END_ITER
-$(RUN)/11_detail_route.stamp: private STAMP_EXTRA = ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_END_ITER=$(ROUTE_END_ITER)
-# ECO_REPAIR=0 writes the final views from the routed database without edits
+ECO_END_ITER ?=
 ECO_REPAIR ?= 1
-export ECO_REPAIR
-$(RUN)/13_eco.stamp: private STAMP_EXTRA = ROUTE_THREADS=$(ROUTE_THREADS) ECO_REPAIR=$(ECO_REPAIR)
+export ROUTE_END_ITER ECO_END_ITER ECO_REPAIR
+$(RUN)/11_detail_route.stamp: private STAMP_EXTRA = ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_END_ITER=$(ROUTE_END_ITER) ECO_REPAIR=$(ECO_REPAIR) ECO_END_ITER=$(ECO_END_ITER)
 CORNER_SCRIPTS = flow/corners.tcl
 
 $(RUN)/8_scan_stitch.stamp: $(RUN)/7_detail_place.odb $(SCRIPTS) $(SDC_FUNC) flow/scan_stitch.tcl FORCE ; $(stamp)
@@ -117,22 +116,17 @@ $(RUN)/10_global_route.stamp: $(RUN)/9_cts.odb $(CORNER_SCRIPTS) $(SDC_FUNC) flo
 $(RUN)/10_global_route.odb: $(RUN)/10_global_route.stamp
 	$(call stage,10_global_route,$(MEASURE) $(OPENROAD) flow/global_route.tcl)
 
-$(RUN)/11_detail_route.stamp: $(RUN)/10_global_route.odb $(CORNER_SCRIPTS) $(SDC_FUNC) flow/detail_route.tcl FORCE ; $(stamp)
+$(RUN)/11_detail_route.stamp: $(RUN)/10_global_route.odb $(CORNER_SCRIPTS) $(SDC_FUNC) flow/detail_route.tcl flow/eco.tcl FORCE ; $(stamp)
 $(RUN)/11_detail_route.odb: $(RUN)/11_detail_route.stamp
 	$(call stage,11_detail_route,THREADS=$(ROUTE_THREADS) $(MEASURE) $(OPENROAD_ROUTE) flow/detail_route.tcl)
 
 $(RUN)/12_finish.stamp: $(RUN)/11_detail_route.odb $(CORNER_SCRIPTS) $(SDC_FUNC) flow/finish.tcl FORCE ; $(stamp)
-$(RUN)/12_finish.odb: $(RUN)/12_finish.stamp
+$(RUN)/final.odb: $(RUN)/12_finish.stamp
 	$(call stage,12_finish,$(MEASURE) $(OPENROAD) flow/finish.tcl)
 
-# The ECO round writes the final database, DEF and netlist
-$(RUN)/13_eco.stamp: $(RUN)/12_finish.odb $(CORNER_SCRIPTS) $(SDC_FUNC) flow/eco.tcl FORCE ; $(stamp)
-$(RUN)/final.odb: $(RUN)/13_eco.stamp
-	$(call stage,13_eco,THREADS=$(ROUTE_THREADS) $(MEASURE) $(OPENROAD_ROUTE) flow/eco.tcl)
-
-$(RUN)/14_gds.stamp: $(RUN)/final.odb flow/gds.py FORCE ; $(stamp)
-$(RUN)/final.gds: $(RUN)/14_gds.stamp
-	$(call stage,14_gds,$(MEASURE) klayout -zz -r flow/gds.py)
+$(RUN)/13_gds.stamp: $(RUN)/final.odb flow/gds.py FORCE ; $(stamp)
+$(RUN)/final.gds: $(RUN)/13_gds.stamp
+	$(call stage,13_gds,$(MEASURE) klayout -zz -r flow/gds.py)
 
 # Hand-off views: GDS, abstract, netlist, timing models, SPEF and SDC
 .PHONY: views

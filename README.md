@@ -51,7 +51,7 @@ You need the tools of the `chip` machine image on your PATH: Yosys with `read_sl
 | `make ci-flow` | the flow through global placement with its constraint and supply checks |
 | `make check-floorplan` | holds the placed design to the floorplan targets |
 | `make four-state` | the four-state Icarus reset check of the RTL (or of a netlist named by `FOUR_STATE_NETLIST`, with the kit's cell models renamed for every threshold voltage) |
-| `make scan cts global-route detail-route finish eco gds` | the stages after placement, each from the one before: scan stitching, clock tree, global and detailed routing, fill, the ECO round and the GDS |
+| `make scan cts global-route detail-route finish gds` | the stages after placement, each from the one before: scan stitching, clock tree, global routing, detailed routing with the ECO round in the router's session (`ROUTE_END_ITER`, `ECO_END_ITER` and `ECO_REPAIR=0` bound or skip them), fill with the final database, netlist and SPEF, and the GDS |
 | `make views` | the hand-off views: GDS, abstract LEF, netlist, Liberty and SPEF for SS, TT and FF, and the SDC of both modes |
 | `make scan-shift` | shifts patterns through every scan chain of a stitched netlist (`SCAN_NETLIST`, `SCAN_CHAINS`) |
 | `make clock-report` | clock insertion delay and skew per clock and corner on the routed database |
