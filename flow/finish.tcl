@@ -7,10 +7,12 @@ read_sdc $::env(SDC_FUNC)
 source $platform/setRC.tcl
 
 # Fill the rows
-# Filler cells carry only the rails. The decap cells have M1 shapes of their
-# own, which can break spacing to the pin-access wires that are already
-# routed, and the supply limit is on static drop, which decap does not lower.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# A gap takes the filler of its neighbours' threshold voltage, so each
+# voltage needs its own (DPL-0050 otherwise). Filler cells carry only the
+# rails. The decap cells have M1 shapes of their own, which can break spacing
+# to the pin-access wires that are already routed, and the supply limit is on
+# static drop, which decap does not lower.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 
