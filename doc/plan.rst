@@ -914,9 +914,18 @@ The band holds about 21,160 um2 of rows between the data rows, with the tag
 macros and the strips' share of the band left out. In the trial placement the
 band averaged 54.8% at global placement and 56.1% after detailed placement,
 while the tile was at 44.4% and 45.4%. The floorplan check in CI holds the
-band to 60% on average and to 70% in any 20 by 20 um window, and global
-placement runs at a target density of 0.60. A target of 0.70 let the densest
-window reach 79%.
+band to 60% on average and to 70% in any 20 by 20 um window. A target of
+0.70 let the densest window reach 79%.
+
+Global placement runs at a target density of 0.55, which its timing-driven
+buffering raises to about 0.60. The clock tree and its hold buffers add about
+10% of cell area after detailed placement, most of it where the registers
+are densest. From a target of 0.60, 46 squares of 10 by 10 um in the band
+then held more than 70% of cell area and up to 86%, and those squares held
+most of the markers of the first detailed-routing pass
+(``runs/detail_route_2.rst``). Hold repair uses the kit's delay cells
+(``HB1xp67`` to ``HB4xp67``), which need about 40% fewer cells than
+``BUFx2`` for the same repair.
 
 Each pin channel is 6.804 um wide and keeps one 4.644 um column of rows
 between the keep-outs of its two macros. These rows must stay: without them

@@ -26,3 +26,9 @@ foreach {corner name} {ss SS ff FF} {
 
 # Cells that repair must not pick, as in the single-corner stages
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDF*_ASAP7_75t_L SDF*_ASAP7_75t_SL ICG* TIE*}
+
+# Delay cells that only hold repair may pick
+# One HB4xp67 stands for several BUFx2 on a hold path. On the clock-tree
+# database they fixed hold with 3,197 cells where BUFx2 needed 5,466, and
+# left 36 ps instead of 568 ps of hold TNS at the same area.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}

@@ -355,7 +355,9 @@ report_worst_slack -min
 # Sign-off holds scan_en by case analysis in each mode.
 repair_timing -setup -repair_tns 0 -skip_last_gasp -max_passes 2
 unset_case_analysis [get_ports scan_en]
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 10
+set_dont_use $hold_cells
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement -max_displacement {60 60}
 check_placement -verbose

@@ -51,7 +51,9 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -setup -repair_tns 0 -skip_last_gasp -max_passes 2 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5
+set_dont_use $hold_cells
 set_case_analysis 0 [get_ports scan_en]
 
 # Legalize only the new and resized cells

@@ -12,9 +12,12 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 # Density
 # The macros cover three quarters of the core, so nearly all logic lands in
 # the band between the rows. The target caps every bin, and timing-driven
-# buffering raises it by about 5 points, which keeps the densest 20 um window
-# of the band near the plan's 70%. A target of 0.70 gave 79% there.
-set density 0.60
+# buffering raises it, to 0.647 from 0.60 and to 0.602 from 0.55. At 0.60
+# the clock tree and its hold buffers then took 46 squares of 10 um above 70%,
+# and the first pass of detailed routing left most of its markers there. At
+# 0.55 no square is above 70% at detailed placement (4 at 0.60). A target of
+# 0.70 gave 79% in the densest 20 um window.
+set density 0.55
 
 # Place the cells, then the pins next to them, then both again with timing
 # Routability-driven placement is left off: its cell inflation did not lower

@@ -100,7 +100,9 @@ repair_timing -setup -repair_tns 0 -skip_last_gasp -max_passes 2
 global_route -start_incremental
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 10
+set_dont_use $hold_cells
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement -max_displacement {60 60}
 global_route -end_incremental -congestion_report_file $run/reports/congestion_repair_timing.rpt
