@@ -194,7 +194,7 @@ proc input_net {port} {
   while {1} {
     set loads [$net getITerms]
     if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-      set net [[[lindex $loads 0] getInst] findITerm Y] getNet]
+      set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
     } else {
       break
     }
