@@ -146,3 +146,13 @@ Each row is one run of the flow. WNS and TNS are setup slack in the ``func`` mod
      - 45,873 after the first pass, 10,575 after the second, 8,891 at 70% of the third
      - 12,677 um2 at placement
      - :doc:`detail_route_1`
+   * - netlist of 4135d6a, first routed database and GDS
+     - checkout of e0cc6e8 with the fill fix of 2eeabb0, clock tree of the 91b898f run, six threads, ``ROUTE_THREADS`` 12
+     - GDS (detailed routing bounded to its first pass, no ECO round); sign-off run cut off
+     - -219.4 ps extracted (-214.7 ps at global routing)
+     - -42.07 ns
+     - -78.97 ps at FF, TNS -17.83 ns (extracted)
+     - 0 (global routing, 16 iterations)
+     - 32,813 router violations after the first pass
+     - not measured
+     - :doc:`detail_route_2`
