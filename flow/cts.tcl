@@ -87,9 +87,13 @@ foreach gate [$block getInsts] {
 puts "cts: $copies clock gate copies"
 
 # Buffer the enables of the copies and legalize them
+# scan_en is freed for the repair, since the copies' SE pins hang on its
+# net and repair leaves a constant net unbuffered.
 global_connect
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement -max_displacement {60 60}
 
 # Build the trees of clk and cfg_clk

@@ -82,7 +82,9 @@ puts "global_route: $markers congested GCells drawn in [file tail $run/reports/c
 # Each repair moves cells, so the nets that detailed placement touches are
 # routed again incrementally.
 estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement -max_displacement {60 60}
 global_route -end_incremental -congestion_report_file $run/reports/congestion_repair_design.rpt

@@ -201,12 +201,15 @@ proc input_net {port} {
   }
 
   # Give a port that has no buffer yet one of its own beside the pin
+  # The new names leave out the port's brackets, because the parasitics of an
+  # instance named scan_in[0]_buffer were not matched to it on reading back.
   if {[llength [$net getBTerms]]} {
     set pin [[$block findBTerm $port] getBBox]
-    set buffer [odb::dbInst_create $block $buffer_master "${port}_buffer"]
+    set base [string map {[ _ ] {}} $port]
+    set buffer [odb::dbInst_create $block $buffer_master "${base}_buffer"]
     $buffer setLocation [$pin xMin] [expr {[$pin yMax] + $dbu}]
     $buffer setPlacementStatus PLACED
-    set buffered [odb::dbNet_create $block "${port}_buffered"]
+    set buffered [odb::dbNet_create $block "${base}_buffered"]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $buffered
     set net $buffered
@@ -376,8 +379,11 @@ foreach inst [$block getInsts] {
 }
 
 # Repair the new wires, then legalize the latches and port buffers
+# scan_en is freed for the repair, which leaves a constant net unbuffered.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement -max_displacement {60 60}
 check_placement -verbose
 global_connect
