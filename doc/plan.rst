@@ -6,7 +6,9 @@ The tile ``llc_tile`` is one of the 64 last-level cache slices of the server
 processor's mesh, which holds 8 MB of cache in all. Each tile holds 128 KB of
 data in 2,048 lines of 64 bytes, organized as 8 ways by 256 sets, and a
 five-port router that carries mesh traffic past it. The cores sit in tiles of
-their own. The tile is built flat, as one sign-off level, in ASAP7 at 1.0 GHz.
+their own. The tile is built flat, as one sign-off level, in ASAP7 at 1.0 GHz,
+so its sign-off timing is its flat timing and no separate flat analysis
+across a hierarchy is needed.
 
 A line is stored as four 144-bit segments. Each segment holds 128 data bits
 and 16 check bits, which form two (72,64) SEC-DED codewords. A segment crosses

@@ -156,3 +156,13 @@ Each row is one run of the flow. WNS and TNS are setup slack in the ``func`` mod
      - 32,813 router violations after the first pass
      - not measured
      - :doc:`detail_route_2`
+   * - netlist of 4135d6a, first full sign-off, both modes
+     - ``make signoff`` in a clean checkout of 596ce63, eight threads, ``ROUTE_THREADS`` 12
+     - GDS (detailed routing bounded to its first pass, no ECO round), sign-off FAIL
+     - -197.3 ps (sign-off, extracted); -172.8 ps at global routing
+     - -32.13 ns
+     - -38.1 ps at FF, 147 endpoints (sign-off)
+     - 0 (global routing, 13 iterations)
+     - 32,771 router violations after the first pass; 17 of 20 deck rules fail
+     - 14,002 um2 (sign-off), 14,304 um2 with taps
+     - :doc:`signoff_1`

@@ -20,12 +20,16 @@ set keep_out 1.08
 set link_span 64.0
 set m7_share_min [expr {1.0 / 3}]
 
-# Misses that stand in the pending list, a row each: check_floorplan.ITEM and the reason
+# Misses that stand in the pending list, a row each: check_floorplan.ITEM and
+# the reason for the placed design, check_floorplan_routed.ITEM for the
+# routed one, since an item can pass at placement and miss after routing
+set routed_checks [expr {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED) eq "1"}]
+set pending_prefix [expr {$routed_checks ? "check_floorplan_routed" : "check_floorplan"}]
 set pending {}
 if {[file exists signoff/pending]} {
   set file [open signoff/pending]
   foreach line [split [read $file] \n] {
-    if {[regexp {^check_floorplan\.(\S+)\s+(.*)$} $line -> item reason]} {
+    if {[regexp "^${pending_prefix}\\.(\\S+)\\s+(.*)\$" $line -> item reason]} {
       dict set pending $item $reason
     }
   }
@@ -50,7 +54,6 @@ proc verdict {item ok detail} {
 
 # Items that need a routed database say N/A on an unrouted one, and fail
 # there only when the routed checks are asked for (CHECK_ROUTED=1)
-set routed_checks [expr {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED) eq "1"}]
 set unmeasured 0
 
 proc not_measured {item detail} {

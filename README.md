@@ -2,42 +2,47 @@
 
 `llc_tile` is one of the 64 last-level cache slices of the PERILLA server mesh: 128 KB of data in 8 ways by 256 sets of 64-byte lines, a tag pipeline with an 8-entry miss queue, a segment checker that logs and scrubs SEC-DED errors, a register port on its own clock, and a five-port router (four 152-bit links and the local port) that carries mesh traffic past the slice. It holds 22 SRAM macros (sixteen `fakeram7_256x256`, two `fakeram7_2048x39`, four `fakeram_256x128`) and is built flat in ASAP7 for 1.0 GHz at the SS corner.
 
-![Tile at global routing](runs/pictures/frozen_global_route.png)
+![Routed tile, first detailed-routing pass, make signoff of 596ce63](runs/pictures/signoff_1_route.png)
 
 The data macros stand in two rows along the north and south edges, each check-byte strip stands upright at one end of the core across its own data row and most of the logic band, and the four tag macros stand together in the west half of the band, beside the router at its center. The specification is `doc/plan.rst` (with the operations chapter `doc/operations.rst`), the port and register reference is `doc/interface.rst`, and the review table is `doc/design_review.rst`.
 
 ## Status
 
-The RTL is frozen at commit fec4a75 (chained bank read mux, miss-queue search in stage 0), with the outline derived from its placed cell area: 320.922 by 267.84 um, 44.0% for 12,700 um2 of cells. The tile is not signed off, and it is not routed in detail yet. The frozen RTL goes through global routing with no overflow (1,464,128 um after 9 congestion iterations), with setup at -107 ps (TNS -9.69 ns) and hold at -38.9 ps at FF before the ECO round, on global-route parasitics (`runs/frozen_route.rst`, `make signoff` at d19f9cd). Detailed routing of that database at twelve threads left 45,873 violations after its first pass (77 minutes) and 10,575 after its second (105 minutes), and was stopped in its third (`runs/detail_route_1.rst`). The GDS, the ECO round, the hand-off views and the full sign-off run have not been made yet. A preview of sign-off's checks on the global-route database found unlisted lockup latches and crossings, now listed, and an RTL comparison that failed because synthesis renamed flops, now fixed in the synthesis script (4135d6a) and passing on a floorplanned database of the new netlist; that netlist has been through the landing check but not yet through the rest of the flow. Bench, coverage and mutant figures come from a sign-off run of the frozen RTL, and the placement and routing figures from the runs named in the table, which `runs/index.rst` lists with their commits.
+The tile is not signed off. The RTL is frozen at commit fec4a75 (chained bank read mux, miss-queue search in stage 0), with the outline derived from its placed cell area: 320.922 by 267.84 um, 44.0% for 12,700 um2 of cells. `make signoff` of 596ce63 rebuilt the tile from a clean checkout to a GDS, with detailed routing bounded to its first pass and without the ECO round, and ran the whole sign-off in both modes at SS, TT and FF on extracted parasitics (`runs/signoff_1.rst`). Its verdict is SIGNOFF FAIL: 20 checks pass (among them bench, coverage, mutants, equivalence, the RTL comparison, gate-level simulation, crossings, structure, placement, grid and macros), routing is open, and power, IR drop, DRC, LVS, parasitics, slack, clocks and electrical fail. Every miss stands in `signoff/pending`. The project's own checks of the routed tile passed for scan shift and four-state reset, and the floorplan check of the routed tile lists two misses. The figures below come from that run unless the table names another, and `runs/index.rst` lists every run with its commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained read hits | at most 5.0 cycles per hit | 5.0 | bench `+test=workload` |
+| sustained read hits | at most 5.0 cycles per hit | 5.0 | bench `+test=workload`, sign-off of 596ce63 |
 | read hit latency, head in to first data flit out | at most 11 cycles | 10 | bench `+test=latency` |
 | pass-through latency | at most 4 cycles | 3 | bench `+test=latency` |
 | one VC on one link | stated rate (BUFFER_DEPTH-1)/5 | 0.60 flit per cycle | bench `+test=link_rate` |
-| main clock at SS, setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | -23.1 ps, TNS -0.27 ns at detailed placement (ideal clock); -74.7 ps, TNS -11.8 ns after the clock tree and two repair passes; -107 ps, TNS -9.69 ns at global routing after two more; estimates with placement or global-route parasitics | `make signoff` at d19f9cd |
-| hold at FF | met | +6.2 ps after the clock tree's hold repair with a 10 ps margin (placement parasitics); -38.9 ps, TNS -1.15 ns at global routing (global-route parasitics), left to the ECO round; estimates | `make signoff` at d19f9cd |
-| SLVT share | at most 25% of cells | 0.6% at detailed placement | `make signoff` at d19f9cd |
-| cells | about 50,000 | 77,043 placed with taps and repair buffers (64,348 without buffers) | `make signoff` at d19f9cd |
-| utilization | outline from 44% at RTL freeze | 44.0% at global placement in the frozen 320.922 by 267.84 um core (12,704 of 28,876 um2) | landing check of a1d4216 |
+| main clock at SS, setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | -197.3 ps, TNS -32.13 ns, 674 endpoints (extracted, first-pass routing); -75.7 ps at detailed placement (ideal clock), -73.3 ps after the clock tree, -172.8 ps at global routing | `make signoff` at 596ce63 |
+| output budgets at SS | met | -124.1 ps at `west_out_flit`, 19 of 641 outputs | `make signoff` at 596ce63 |
+| hold | met at every corner | -38.1 ps at FF (147 endpoints, tag macro 0), -32.9 ps at TT, -41.7 ps at SS, before the ECO round | `make signoff` at 596ce63 |
+| clock skew at port registers | at most 50 ps | 90.9 ps at SS, 90 of 3,226 port registers over | `make signoff` at 596ce63 |
+| clock pin slew | at most 60 ps | 141.4 ps at TT, 77 of 15,327 pins over | `make signoff` at 596ce63 |
+| signal slew | at most 0.32 ns | 331 pins over at SS, worst 0.92 ns at clock gate SE pins (repair fixed in 422b2ac, not yet signed off) | `make signoff` at 596ce63 |
+| SLVT share | at most 25% of cells | 2.4% of 85,202 cells on the routed tile | `make check-floorplan CHECK_ROUTED=1` at 596ce63 |
+| cells | about 50,000 | 64,206 at synthesis; 77,748 placed with taps and repair buffers (64,323 without buffers) | `make signoff` at 596ce63 |
+| utilization | outline from 44% at RTL freeze | 49.5% on the routed tile (14,304 of 28,876 um2); 44.0% at global placement of the frozen RTL | `make check-floorplan CHECK_ROUTED=1` at 596ce63; landing check of a1d4216 |
 | macro orientation | buildable in ASAP7 | every macro R0, R180, MX or MY | floorplan check |
-| static IR drop | at most 3% per rail | 1.24% VDD, 1.17% VSS (estimate at TT, activity 0.2, RTL before freeze) | upright floorplan, `flow/ir.tcl` |
-| routing on M1 to M7, a third of M7 kept | no overflow, 33.3% of M7 tracks | no overflow at global routing (9 congestion iterations); detailed routing not finished, 10,575 violations after its second pass; 1,700 of 5,082 M7 tracks kept by obstructions | `make signoff` at d19f9cd (`runs/detail_route_1.rst`); landing check of 4135d6a |
-| scan | 16 chains, every flop | 16 chains of 960 or 961 flops, 0 flops off a chain, each scan output gated by `scan_en`; shift simulation passes on the stitched netlist | `make signoff` at d19f9cd, `make scan-shift` |
-| control outputs after reset | known | no unknown in 1,148 checked cycles after each reset, on the RTL and on the stitched netlist | `make four-state` |
-| mutants | 85% of 30, 70% of 20 in control logic | 30 of 30 and 20 of 20 caught | signoff mutants on the frozen RTL |
-| coverage | 90% of lines and branches | 100% of 1,572 lines and 661 branches | signoff coverage on the frozen RTL |
+| static IR drop | at most 3% per rail | not measured by sign-off (its run stopped on a scan buffer name, fixed in 422b2ac); 1.24% VDD, 1.17% VSS at placement before freeze (estimate at TT, activity 0.2) | upright floorplan, `flow/ir.tcl` |
+| routing on M1 to M7, a third of M7 kept | no overflow, clean, 33.3% of M7 tracks | no overflow at global routing (13 extra iterations); 32,771 violations after the first detailed pass; 1,700 of 5,082 M7 tracks kept, crossed by 18 signal wires | `make signoff` at 596ce63 |
+| DRC and LVS | clean | 17 of 20 deck rules fail, 1,294 shorts, on the first-pass routing | `make signoff` at 596ce63 |
+| scan | 16 chains, every flop | 16 chains of 957 or 958 flops and 2 lockup latches, 0 flops off a chain; shift simulation passes on the routed netlist (23,277,431 bits in 1,996 cycles) | `make signoff` at 596ce63 (`make scan-shift`) |
+| control outputs after reset | known | no unknown in 1,148 checked cycles after each reset, on the routed netlist | `make signoff` at 596ce63 (`make four-state`) |
+| mutants | 85% of 30, 70% of 20 in control logic | 30 of 30 and 20 of 20 caught | sign-off of 596ce63 |
+| coverage | 90% of lines and branches | 100% of 1,572 lines and 661 branches | sign-off of 596ce63 |
 
-Open items are listed in `signoff/pending`, and each stands in the table above. The main ones:
+The open items, each with its row in `signoff/pending`:
 
-- Detailed routing has not finished. Each of its passes took 77 to 105 minutes at twelve threads (45,873 violations after the first, 10,575 after the second, most on M2 and M3), so routing, the ECO round and the sign-off run do not fit one working session, and the router leaves no database or violation map when it is stopped. Where the violations lie, and what in the placement or the global router's layer reserve makes each pass so slow, is not known yet. The GDS, the ECO round, the hand-off views, the full sign-off run in both modes and the end of `make signoff` have not run.
-- The synthesis script of 4135d6a keeps state encodings and memory words as the RTL writes them, so that sign-off's RTL comparison can pair every flop. Its netlist has passed the landing check, and at detailed placement reads -57.7 ps (TNS -1.71 ns) against -23.1 ps for the frozen netlist, with the worst paths in the miss queue's entry state, which was one-hot before. Whether state recoding can stay with only the memory words kept is not tested yet.
-- Setup misses by about 107 ps at global routing. The clock tree costs most of it: macro clock pins hung on upper tree nets make about 400 tag-pipeline registers late, and each clock gate copy is clocked about 80 ps before its registers (review row 42). A reworked tree (gate copies driving at most 16 registers directly, each macro through buffers of its own) gave -62.3 ps after the clock tree's repair on this floorplan (against -74.7 ps) and 413 hold buffers (against 2,480), but -136.5 ps at global routing (against -107.1 ps), so it is not in the flow.
-- Hold repair at global routing runs on placement parasitics, because with global-route parasitics it routed the nets of every new buffer again and did not finish. The ECO round repairs the rest on extracted parasitics and has not run.
-- The placement, clock-tree and global-routing figures are estimates: placement or global-route parasitics, and the macros' typical-only timing views.
-- The tile has about 64,000 cells without repair buffers against the specification's 50,000. The locked limits plan 100,000 cells, which is looser than the specification, and this stands in the pending list as `lock_cells`.
-- The landing checks take about 30 minutes against the 20-minute aim (31.4 minutes for 4135d6a on a loaded machine), with sign-off's source checks beside the flow. Global placement takes 19 to 22 minutes of it.
+- Detailed routing does not finish within a working session. Its first pass takes 82 minutes at twelve threads and leaves 32,771 violations, mostly on M2 and M3 over the logic band, and a later pass of the frozen RTL took 105 minutes. The router cannot continue from a saved database (DRT-0415), so routing to the end, the ECO round and sign-off must run in one session. The DRC, LVS, routing and M7 crossing misses follow from the unfinished routing.
+- Setup misses by 197 ps, and the cause is the register tree more than the logic: the worst path has 994 ps of cells and wire, but its launch register is clocked 160 ps after its capture register, and the tree reports 249 ps of setup skew. The same tree gives 91 ps of skew at port registers and 141 ps of slew at some clock pins.
+- Hold misses by 38 ps at tag macro 0, whose clock pin the flow hangs on a tree net over a 252 ps wire, so the macro is clocked about 170 ps after the registers that feed it. The ECO round, which repairs hold on the routed wires, has not run on the tile.
+- The clock gate SE pins missed the slew limit, and sign-off's parasitics, power and IR drop checks stopped on the stitched scan input buffers' names. Both are fixed in 422b2ac, which has been run through the clock tree and global routing only.
+- The routed tile fills the densest 20 um window of the logic band to 74% against a 70% budget. The clock tree adds about 1,280 um2 of cells there, most of it clock buffers below the clock gates.
+- The tile has about 64,000 cells against the specification's 50,000. The locked limits plan 100,000 cells, which is looser than the specification, and this stands in the pending list as `lock_cells`.
+- The flow's own finish report read its SPEF back with 236 warnings, all on the same scan input buffer names, so its extracted figures left those nets out until 422b2ac.
 - The tag-repair hold that ends the livelock on a stuck tag bit adds about 440 flops, and the Murphi pipeline model does not cover the repair path.
 
 ## Using the repository
@@ -49,7 +54,7 @@ You need the tools of the `chip` machine image on your PATH: Yosys with `read_sl
 | `bash .ci/run` | the landing checks, and the project's test command |
 | `make place` | synthesis, floorplan, power grid, taps, global placement, repair and detailed placement into `build/llc_tile/` |
 | `make ci-flow` | the flow through global placement with its constraint and supply checks |
-| `make check-floorplan` | holds the placed design to the floorplan targets |
+| `make check-floorplan` | holds the placed design to the floorplan targets (`CHECK_ROUTED=1` adds the routed items; its pending rows are `check_floorplan.ITEM` and `check_floorplan_routed.ITEM`) |
 | `make four-state` | the four-state Icarus reset check of the RTL (or of a netlist named by `FOUR_STATE_NETLIST`, with the kit's cell models renamed for every threshold voltage) |
 | `make scan cts global-route detail-route finish gds` | the stages after placement, each from the one before: scan stitching, clock tree, global routing, detailed routing with the ECO round in the router's session (`ROUTE_END_ITER`, `ECO_END_ITER` and `ECO_REPAIR=0` bound or skip them), fill with the final database, netlist and SPEF, and the GDS |
 | `make views` | the hand-off views: GDS, abstract LEF, netlist, Liberty and SPEF for SS, TT and FF, and the SDC of both modes |
@@ -59,6 +64,6 @@ You need the tools of the `chip` machine image on your PATH: Yosys with `read_sl
 | `make model` | the Murphi models of the message protocol and the tag pipeline |
 | `signoff run signoff/llc_tile.toml --only lock,design,bench,mutants,coverage` | sign-off's source checks |
 
-The test command is `bash .ci/run`. It runs `signoff run signoff/llc_tile.toml --only lock,design,bench,mutants,coverage` in `build/signoff/sources`, and beside it the four-state reset check, the flow through global placement, `signoff run --early` on the placed database and `make check-floorplan`.
+The test command is `bash .ci/run`. It runs `signoff run signoff/llc_tile.toml --only lock,design,bench,mutants,coverage` in `build/signoff/sources`, and beside it the four-state reset check, the flow through global placement, `signoff run --early` on the placed database and `make check-floorplan`. A clean run took 19 minutes on this machine at 0ceafeb.
 
 Unit benches of the router, data bank, segment checker, register port, network interface and tag pipeline are in `tb/unit/`. Run records are in `runs/`.
