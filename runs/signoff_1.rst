@@ -167,8 +167,8 @@ The slew misses at the clock gate SE pins and the scan buffer names are
 faults of the flow, fixed in 422b2ac and not yet run through routing: the
 gate copies hang on ``scan_en``, which the repairs after placement skipped
 while case analysis held it at 0, and the stitched port buffers were named
-with the port's brackets. A rerun of stages 8 and 9 of 422b2ac is recorded
-below. The routing, DRC and LVS faults follow from the unfinished routing.
+with the port's brackets. A rerun of stages 8 to 10 of 422b2ac is
+recorded below. The routing, DRC and LVS faults follow from the unfinished routing.
 
 The run wrote its figures to ``runs/signoff.csv`` (``--record``), which is
 committed as the command wrote it.
@@ -212,6 +212,24 @@ Utilization as the plan defines it is 49.5% on the routed tile (14,304 of
 28,876 um2), and the SLVT share 2.4% of 85,202 cells. The floorplan check's
 pending rows are now keyed ``check_floorplan_routed.ITEM`` for the routed
 tile, since the same items pass on the placed design in CI.
+
+Rerun of the scan and repair fixes
+----------------------------------
+
+Stages 8 to 10 of 422b2ac were run again from this run's detailed placement
+(eight threads). The stitched port buffers are now named
+``scan_in_0_buffer`` and so on. With ``scan_en`` freed for every repair, 40
+SE pins stayed above 0.32 ns after the clock tree (worst 0.359 ns), against
+78 (worst 0.462 ns) in this run, both with placement parasitics and
+``scan_en`` free. Global routing then read setup at -132.8 ps (TNS
+-20.06 ns) against -172.75 ps, but hold at -186.6 ps (TNS -39.45 ns) at the
+inputs of data macro 2, against -57.2 ps. Hold repair there runs on
+placement parasitics and found only 15 endpoints, so the global-route
+parasitics of that macro's clock wire add about 180 ps that the placement
+estimate did not show. The macro's clock pin moves between tree nets with
+every change upstream of the clock tree, which makes its hold a matter of
+chance until the macros get a clock hookup of their own. This rerun was not
+routed or signed off.
 
 Clock tree study
 ----------------

@@ -38,7 +38,7 @@ The open items, each with its row in `signoff/pending`:
 
 - Detailed routing does not finish within a working session. Its first pass takes 82 minutes at twelve threads and leaves 32,771 violations, mostly on M2 and M3 over the logic band, and a later pass of the frozen RTL took 105 minutes. The router cannot continue from a saved database (DRT-0415), so routing to the end, the ECO round and sign-off must run in one session. The DRC, LVS, routing and M7 crossing misses follow from the unfinished routing.
 - Setup misses by 197 ps, and the cause is the register tree more than the logic: the worst path has 994 ps of cells and wire, but its launch register is clocked 160 ps after its capture register, and the tree reports 249 ps of setup skew. The same tree gives 91 ps of skew at port registers and 141 ps of slew at some clock pins.
-- Hold misses by 38 ps at tag macro 0, whose clock pin the flow hangs on a tree net over a 252 ps wire, so the macro is clocked about 170 ps after the registers that feed it. The ECO round, which repairs hold on the routed wires, has not run on the tile.
+- Hold misses by 38 ps at tag macro 0, whose clock pin the flow hangs on a tree net over a 252 ps wire, so the macro is clocked about 170 ps after the registers that feed it. The macro's tree net changes with every change ahead of the clock tree: the rerun of 422b2ac put data macro 2 at -186.6 ps of hold at global routing. The ECO round, which repairs hold on the routed wires, has not run on the tile.
 - The clock gate SE pins missed the slew limit, and sign-off's parasitics, power and IR drop checks stopped on the stitched scan input buffers' names. Both are fixed in 422b2ac, which has been run through the clock tree and global routing only.
 - The routed tile fills the densest 20 um window of the logic band to 74% against a 70% budget. The clock tree adds about 1,280 um2 of cells there, most of it clock buffers below the clock gates.
 - The tile has about 64,000 cells against the specification's 50,000. The locked limits plan 100,000 cells, which is looser than the specification, and this stands in the pending list as `lock_cells`.
