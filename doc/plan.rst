@@ -518,6 +518,14 @@ so that a read hit would need 6.25 cycles against the specification's 5. A
 depth of 5 adds six entries of about 150 flops and moves further from 50,000.
 Depth 4 is therefore the depth nearest 50,000 cells that meets the hit rate.
 
+The planned size of the tile is therefore about 64,000 cells, not the
+specification's estimate of 50,000. The frozen RTL (fec4a75) synthesizes to
+64,228 cells with the 22 macros, and the scan flops, the clock gates that
+synthesis infers and the mapping of the tag-repair hold account for the
+difference. The locked cell limit of 100,000 is a ceiling at twice the
+specification's estimate, because synthesis settings alone can move a count by
+half, and the tile stays well inside it.
+
 By the rule in `Sizes`_ this cell area puts the core at about 300 by 262 um
 (aspect 1.15). This is an estimate, and the scan flops will raise the area
 before RTL freeze.

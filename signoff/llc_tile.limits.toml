@@ -98,3 +98,8 @@ max = 11
 [[goal]]
 figure = "bench_pass_latency_cycles"
 max = 4
+
+# Outline fixed at base RTL freeze: a core of 320.922 x 267.84 um (44% utilization) inside a 2.16 um margin
+[[goal]]
+figure = "die_area_um2"
+max = 88520
