@@ -93,7 +93,7 @@ Synthesis now runs the coarse steps itself, without ``fsm`` and with
 netlist, ``rtl`` passed (641 of 641 outputs, 15,439 of 15,500 registers
 proved and 61 left to 64 random runs with no difference, 4,934 of 4,934
 macro inputs), in 754 s. Synthesis gives 64,228 cells and 66,256.8 um2
-(was 64,252 and 66,281.2) and 15,325 flops (was 15,362). The landing check
+(was 64,252 and 66,281.2) and 15,325 flops (was 15,362). The CI run
 of 4135d6a passed with it: 44.0% utilization, band 53.6%, densest window
 68.2% (was 67.9%). The new netlist has not been placed past global
 placement, timed or routed yet.

@@ -11,8 +11,8 @@ their content stamps held. The command was::
    make signoff THREADS=6 ROUTE_THREADS=12 ROUTE_END_ITER=0 ECO_REPAIR=0 SIGNOFF_ARGS=--record
 
 ``ROUTE_END_ITER=0`` stops the detailed router after its first pass, so that
-a routed database, a marker map, the GDS and the sign-off run fit one
-working session. The ECO round was left out (``ECO_REPAIR=0``), since a
+a routed database, a marker map, the GDS and the sign-off run fit six
+hours. The ECO round was left out (``ECO_REPAIR=0``), since a
 second detailed route over tens of thousands of violations would not end in
 that session either. The build folder, the logs and the databases of this
 run were lost with the machine it ran on; the figures below were read from

@@ -36,7 +36,7 @@ Each row is one run of the flow. WNS and TNS are setup slack in the ``func`` mod
      - not routed
      - not measured
      - :doc:`trial_place_1`
-   * - landing check
+   * - CI run
      - fa7b7f5
      - global placement
      - not timed
@@ -45,8 +45,8 @@ Each row is one run of the flow. WNS and TNS are setup slack in the ``func`` mod
      - not routed
      - not routed
      - 12,439 um2
-     - :doc:`landing_check_1`
-   * - second landing check, split data rows
+     - :doc:`ci_run_1`
+   * - second CI run, split data rows
      - 1cfcc9c
      - global placement
      - not timed
@@ -55,7 +55,7 @@ Each row is one run of the flow. WNS and TNS are setup slack in the ``func`` mod
      - not routed
      - not routed
      - 12,179 um2
-     - :doc:`landing_check_1`
+     - :doc:`ci_run_1`
    * - upright floorplan, final
      - scripts of 82fc619, RTL of 9f232ad without its hard-error connection
      - detailed placement
@@ -66,7 +66,7 @@ Each row is one run of the flow. WNS and TNS are setup slack in the ``func`` mod
      - not routed
      - 12,704 um2
      - :doc:`place_upright`
-   * - landing check, upright floorplan
+   * - CI run, upright floorplan
      - 82fc619
      - global placement
      - not timed

@@ -9,7 +9,7 @@ FF. The command was::
 
 Detailed routing was bounded to its first pass and the ECO round was left
 out, as in ``runs/detail_route_2.rst``, so that the GDS and the sign-off run
-fit one working session. The first attempt, at 0ceafeb, stopped in scan
+fit the time of one build. The first attempt, at 0ceafeb, stopped in scan
 stitching (``wrong # args`` in the walk past a port buffer): placing at 0.55
 gave ``scan_en`` a single buffer load for the first time, and that branch of
 ``flow/scan_stitch.tcl`` had a bracket missing. 596ce63 fixes it, and the run

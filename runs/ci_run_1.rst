@@ -1,7 +1,7 @@
-First landing check
-===================
+First CI run
+============
 
-The landing checks (``bash .ci/run``) ran on a clean clone of commit fa7b7f5 with an empty home folder and six threads. They took about 37 minutes: synthesis 124 s, floorplan 18 s, power grid 17 s, taps 13 s, global placement 1,450 s, the constraint and supply checks 57 s, signoff's early checks about 3 minutes.
+The CI checks (``bash .ci/run``) ran on a clean clone of commit fa7b7f5 with an empty home folder and six threads. They took about 37 minutes: synthesis 124 s, floorplan 18 s, power grid 17 s, taps 13 s, global placement 1,450 s, the constraint and supply checks 57 s, signoff's early checks about 3 minutes.
 
 Signoff's source checks passed the design check and left the bench and mutants open on the malformed-packet run, which commit 0b2c6f8 then fixed. On commit a0cf7ec the same checks give::
 
@@ -21,10 +21,10 @@ The flow's own checks passed: no unconstrained endpoint, every SDC object found 
 
 The placed design has 79,068 cells (timing-driven placement's repair adds buffers), 79.4% LVT, 20.6% RVT and no SLVT. The standard cells need 12,439 um2 with taps, where the plan estimated about 8,500 um2, so the trial outline of 300 by 255 um gives 64% utilization and the logic band runs at 80%. Both misses are listed in ``signoff/pending``. The outline is set for 44% utilization at RTL freeze, from the placed area of the frozen RTL, and the band's density then falls with it.
 
-Global placement at 24 minutes takes most of the landing time. Not checked in this run: timing (the early checks judge constraints only), hold, and routing.
+Global placement at 24 minutes takes most of the CI time. Not checked in this run: timing (the early checks judge constraints only), hold, and routing.
 
-Second landing check
---------------------
+Second CI run
+-------------
 
 The same checks on a clean clone of commit 1cfcc9c, with the project's locked limits beside it and the data rows split by segment half, passed in about 35 minutes. Signoff's lock, design, bench (15 of 15 items) and mutants checks passed, and so did the flow's own checks and signoff's early checks. The floorplan check found the new macro orientations as planned and left its two misses pending::
 

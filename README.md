@@ -24,7 +24,7 @@ The tile is not signed off. The RTL is frozen at commit fec4a75 (chained bank re
 | signal slew | at most 0.32 ns | 331 pins over at SS, worst 0.92 ns at clock gate SE pins (repair fixed in 422b2ac, not yet signed off) | `make signoff` at 596ce63 |
 | SLVT share | at most 25% of cells | 2.4% of 85,202 cells on the routed tile | `make check-floorplan CHECK_ROUTED=1` at 596ce63 |
 | cells | about 64,000 planned (`doc/plan.rst`, Buffer depth), ceiling 100,000 | 64,206 at synthesis; 77,748 placed with taps and repair buffers (64,323 without buffers) | `make signoff` at 596ce63 |
-| utilization | outline from 44% at RTL freeze | 49.5% on the routed tile (14,304 of 28,876 um2); 44.0% at global placement of the frozen RTL | `make check-floorplan CHECK_ROUTED=1` at 596ce63; landing check of a1d4216 |
+| utilization | outline from 44% at RTL freeze | 49.5% on the routed tile (14,304 of 28,876 um2); 44.0% at global placement of the frozen RTL | `make check-floorplan CHECK_ROUTED=1` at 596ce63; CI run of a1d4216 |
 | macro orientation | buildable in ASAP7 | every macro R0, R180, MX or MY | floorplan check |
 | static IR drop | at most 3% per rail | not measured by sign-off (its run stopped on a scan buffer name, fixed in 422b2ac); 1.24% VDD, 1.17% VSS at placement before freeze (estimate at TT, activity 0.2) | upright floorplan, `flow/ir.tcl` |
 | routing on M1 to M7, a third of M7 kept | no overflow, clean, 33.3% of M7 tracks | no overflow at global routing (13 extra iterations); 32,771 violations after the first detailed pass; 1,700 of 5,082 M7 tracks kept, crossed by 18 signal wires | `make signoff` at 596ce63 |
@@ -36,7 +36,7 @@ The tile is not signed off. The RTL is frozen at commit fec4a75 (chained bank re
 
 The open items, each with its row in `signoff/pending`:
 
-- Detailed routing does not finish within a working session. Its first pass takes 82 minutes at twelve threads and leaves 32,771 violations, mostly on M2 and M3 over the logic band, and a later pass of the frozen RTL took 105 minutes. The router cannot continue from a saved database (DRT-0415), so routing to the end, the ECO round and sign-off must run in one session. The DRC, LVS, routing and M7 crossing misses follow from the unfinished routing.
+- Detailed routing does not finish within the time of one build. Its first pass takes 82 minutes at twelve threads and leaves 32,771 violations, mostly on M2 and M3 over the logic band, and a later pass of the frozen RTL took 105 minutes. The router cannot continue from a saved database (DRT-0415), so routing to the end, the ECO round and sign-off must run in one session. The DRC, LVS, routing and M7 crossing misses follow from the unfinished routing.
 - Setup misses by 197 ps, and the cause is the register tree more than the logic: the worst path has 994 ps of cells and wire, but its launch register is clocked 160 ps after its capture register, and the tree reports 249 ps of setup skew. The same tree gives 91 ps of skew at port registers and 141 ps of slew at some clock pins.
 - Hold misses by 38 ps at tag macro 0, whose clock pin the flow hangs on a tree net over a 252 ps wire, so the macro is clocked about 170 ps after the registers that feed it. The macro's tree net changes with every change ahead of the clock tree: the rerun of 422b2ac put data macro 2 at -186.6 ps of hold at global routing. The ECO round, which repairs hold on the routed wires, has not run on the tile.
 - The clock gate SE pins missed the slew limit, and sign-off's parasitics, power and IR drop checks stopped on the stitched scan input buffers' names. Both are fixed in 422b2ac, which has been run through the clock tree and global routing only.
@@ -46,11 +46,11 @@ The open items, each with its row in `signoff/pending`:
 
 ## Using the repository
 
-You need the tools of the `chip` machine image on your PATH: Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog, KLayout, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`. The project's sign-off is the installed `signoff` command, which is required. `make model` also needs Debian's `rumur`.
+You need these tools on your PATH, at these versions or later: Yosys 0.69 with `read_slang` built in, OpenROAD 26Q2 (with its `sta`), Verilator 5.046, Icarus Verilog 13.0, KLayout 0.30.8, GNU Make 4.4, Tcl 8.6 with tcllib (its `json` package), and ImageMagick's `convert` for the congestion map. The ASAP7 platform of OpenROAD-flow-scripts must lie in `$FLOW_HOME/platforms/asap7` (the cells, the fakeram macros and their views). The project's sign-off is the `signoff` command, version 1.6d, which is required and which `make signoff` and the CI checks call. `make model` also needs Debian's `rumur`.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the landing checks, and the project's test command |
+| `bash .ci/run` | the CI checks, and the project's test command |
 | `make place` | synthesis, floorplan, power grid, taps, global placement, repair and detailed placement into `build/llc_tile/` |
 | `make ci-flow` | the flow through global placement with its constraint and supply checks |
 | `make check-floorplan` | holds the placed design to the floorplan targets (`CHECK_ROUTED=1` adds the routed items; its pending rows are `check_floorplan.ITEM` and `check_floorplan_routed.ITEM`) |
