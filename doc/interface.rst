@@ -693,3 +693,124 @@ Integration notes
   or some sets go unused.
 * Keep ``scan_en`` low in functional operation. In ``shift`` mode drive
   ``cfg_clk`` and ``clk`` from one source.
+
+Class of service
+----------------
+
+This section applies to the class-of-service revision ``llc_tile_cos`` alone.
+Its ports are the base's, and victim choice under a mask, occupancy and mask
+changes are given in the class-of-service specification.
+
+Class field
+~~~~~~~~~~~
+
+The class of a request is head flit bits 23:20 (the class field), a class
+number from 0 to 15. The tile uses it only in read requests (type 0). In a
+writeback or a refill it is carried and ignored, and every head that the tile
+builds carries class 0. A requester that has no class of its own sends 0. The
+field is covered by the head's check bytes, so a single flipped bit in it is
+corrected, and a head with an uncorrectable error is dropped, as in the base.
+
+Class registers
+~~~~~~~~~~~~~~~
+
+The revision fills the two ranges that the base reserves. Every other
+register is as in `Register map`_.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 8 10 14 36
+
+   * - address
+     - register
+     - access
+     - bits
+     - reset
+     - content
+   * - 0x40 + c
+     - ``CLASS_MASK`` c, for c = 0 to 15
+     - RW
+     - 7:0
+     - 0xFF
+     - Bit w allows a read miss of class c to take way w as its victim. A
+       write whose bits 7:0 are all 0 is ignored, and the mask keeps its
+       value.
+   * - 0x50 + c
+     - ``CLASS_COUNT`` c, for c = 0 to 15
+     - RO
+     - 11:0
+     - 0
+     - Valid lines owned by class c, stopping at 0 and 4,095.
+
+The base reads 0 at address 0x40 and the revision never does, so software can
+tell the two revisions apart by reading ``CLASS_MASK`` 0.
+
+A mask can be written at any time, with traffic running. The write is carried
+out in the main domain before ``cfg_ack`` rises, and every read whose head
+flit enters the tile after ``cfg_ack`` has risen decides with the new mask. A
+write of 0 is acknowledged like any other write. Read the mask back if you
+need to know whether a write took effect. A count read returns the count of
+one cycle, but the 16 counts take 16 accesses, so while traffic runs they do
+not come from one cycle.
+
+Resets with class of service
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - item
+     - ``rst_n`` alone
+     - ``cfg_rst_n`` alone
+   * - masks
+     - Back to 0xFF. A mask write that meets the start of the reset follows
+       `Where requests meet`_, so a write carried out only before the reset
+       is undone.
+     - Keep their values. A mask write that the reset cuts off leaves the
+       old or the new mask.
+   * - counts
+     - 0, and the sweep leaves every line invalid.
+     - Keep their values and go on counting with the traffic.
+   * - first access after the reset
+     - A mask reads 0xFF and a count 0. Masks written during the sweep
+       (cycles r to r + 255) apply to the first request, which issues in
+       cycle r + 256 at the earliest.
+     - Reads return the values held, and a write takes effect as usual.
+
+Where class-of-service requests meet
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - requests
+     - outcome
+   * - A mask write meets a read of its class.
+     - A read that reaches stage 1 after the write has been carried out
+       uses the new mask. A read whose head entered the tile before
+       ``cfg_ack`` rose may use either mask.
+   * - A count read meets a fill or an eviction of its class.
+     - The read returns the count before or after the change.
+   * - Reads of two classes miss in one set in consecutive cycles.
+     - Each takes its victim from its own mask, in the order in which they
+       reach stage 1. The second sees the first's way pending and the
+       first's pseudo-LRU touch.
+   * - A read hits a line that another class owns, in a way outside the
+       read's mask.
+     - It hits and touches pseudo-LRU. The owner and the counts do not
+       change.
+   * - A read whose mask ways are all pending meets the refill of one of
+       them.
+     - The read parks and is woken when the refill is accepted. The refilled
+       miss is read again first, and the parked read then decides with its
+       mask, so it may take the way whose refill has just been read.
+
+Integration notes for class of service
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Write the masks after each main reset, as you write ``MEMORY_SELECT``.
+  Until then every class may allocate in every way.
+* Give each requester that needs its own share of the slice its own class,
+  and have it send that class in the head of every read.
