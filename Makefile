@@ -20,6 +20,7 @@ OPENROAD ?= openroad -exit -no_init -no_splash -threads $(THREADS)
 .PHONY: synth floorplan pdn tapcell global-place resize place ci ci-flow check-floorplan four-state ir picture route-markers clean-flow FORCE
 
 -include model/model.mk
+-include eco/cos.mk
 
 # Stages and checkpoints
 synth: $(RUN)/1_synth.v
