@@ -32,18 +32,35 @@ place: $(RUN)/7_detail_place.odb
 
 # A stamp holds the content hashes of a stage's inputs and is rewritten only
 # when they change, so a stage reruns on new content and never on a new date.
+# It is also rewritten when its stage has no line in logs/times.txt: a stage
+# that was cut off may have left its database behind, and must run again.
 define stamp
 @mkdir -p $(RUN)/logs $(RUN)/reports
 @{ sha256sum $(filter-out FORCE,$^); echo "$(strip THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) $(STAMP_EXTRA))"; } > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
+@if [ ! -e $@ ]; then \
+  mv $@.new $@; \
+elif ! grep -qs '^stage: $(basename $(@F)) took ' $(RUN)/logs/times.txt; then \
+  mv $@.new $@; echo "stamp: $(@F) renewed, its stage did not finish"; \
+elif cmp -s $@.new $@; then \
+  rm $@.new; \
+else \
+  mv $@.new $@; echo "stamp: $(@F) changed"; \
+fi
 endef
 
 # Run one stage with its log and time
+# logs/times.txt keeps one line for each finished stage, in stage order. A
+# stage drops its line when it starts and writes it again when it ends
+# without error.
 define stage
 @echo "stage: $(1)"
+@mkdir -p $(RUN)/logs
+@touch $(RUN)/logs/times.txt; sed -i '/^stage: $(1) took /d' $(RUN)/logs/times.txt
 @start=$$(date +%s); \
   $(2) 2>&1 | tee $(RUN)/logs/$(1).log; \
-  echo "stage: $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(RUN)/logs/times.txt
+  line="stage: $(1) took $$(( $$(date +%s) - start )) s"; \
+  echo "$$line" | tee -a $(RUN)/logs/times.txt; \
+  sort -V -o $(RUN)/logs/times.txt $(RUN)/logs/times.txt
 endef
 
 RTL_FILES = $(shell echo 'package require json; puts [join [dict get [json::json2dict [read [open $(DESIGN_JSON)]]] files]]' | tclsh)
