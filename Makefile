@@ -96,29 +96,33 @@ $(RUN)/7_detail_place.odb: $(RUN)/7_detail_place.stamp
 
 # Stages from scan stitching to GDS
 # Each OpenROAD stage after placement also prints its peak memory in its log.
-.PHONY: scan cts global-route detail-route finish gds clock-report
+.PHONY: scan cts global-route detail-route eco finish gds clock-report
 scan: $(RUN)/8_scan_stitch.odb
 cts: $(RUN)/9_cts.odb
 global-route: $(RUN)/10_global_route.odb
-detail-route: $(RUN)/11_detail_route.odb
+detail-route: $(RUN)/11_route.odb
+eco: $(RUN)/12_eco.odb
 finish: $(RUN)/final.odb
 gds: $(RUN)/final.gds
 
 MEASURE ?= /usr/bin/time -f "peak memory %M kB"
 
 # Detailed routing takes most of the run and scales with threads, so it has a
-# count of its own. Each stamp records its count, since routes repeat exactly
-# only at a fixed one.
+# count of its own, which the ECO's route shares. Each stamp records its
+# count, since routes repeat exactly only at a fixed one.
 ROUTE_THREADS ?= $(THREADS)
 OPENROAD_ROUTE = openroad -exit -no_init -no_splash -threads $(ROUTE_THREADS)
-# ROUTE_END_ITER and ECO_END_ITER bound the router's passes before and after
-# the ECO edits, empty for the router's own limit. ECO_REPAIR=0 leaves the
-# routed tile without edits.
+# ROUTE_END_ITER and ECO_END_ITER bound the router's passes in the route and
+# ECO stages, empty for the router's own limit. ECO_HOLD_MARGIN is the hold
+# margin of the ECO's repair in ps. ECO_REPAIR=0 passes the routed tile on
+# without edits.
 ROUTE_END_ITER ?=
 ECO_END_ITER ?=
+ECO_HOLD_MARGIN ?= 5
 ECO_REPAIR ?= 1
-export ROUTE_END_ITER ECO_END_ITER ECO_REPAIR
-$(RUN)/11_detail_route.stamp: private STAMP_EXTRA = ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_END_ITER=$(ROUTE_END_ITER) ECO_REPAIR=$(ECO_REPAIR) ECO_END_ITER=$(ECO_END_ITER)
+export ROUTE_END_ITER ECO_END_ITER ECO_HOLD_MARGIN ECO_REPAIR
+$(RUN)/11_detail_route.stamp: private STAMP_EXTRA = ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_END_ITER=$(ROUTE_END_ITER)
+$(RUN)/12_eco.stamp: private STAMP_EXTRA = ROUTE_THREADS=$(ROUTE_THREADS) ECO_REPAIR=$(ECO_REPAIR) ECO_END_ITER=$(ECO_END_ITER) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 CORNER_SCRIPTS = flow/corners.tcl
 
 $(RUN)/8_scan_stitch.stamp: $(RUN)/7_detail_place.odb $(SCRIPTS) $(SDC_FUNC) flow/scan_stitch.tcl FORCE ; $(stamp)
@@ -133,17 +137,22 @@ $(RUN)/10_global_route.stamp: $(RUN)/9_cts.odb $(CORNER_SCRIPTS) $(SDC_FUNC) flo
 $(RUN)/10_global_route.odb: $(RUN)/10_global_route.stamp
 	$(call stage,10_global_route,$(MEASURE) $(OPENROAD) flow/global_route.tcl)
 
-$(RUN)/11_detail_route.stamp: $(RUN)/10_global_route.odb $(CORNER_SCRIPTS) $(SDC_FUNC) flow/detail_route.tcl flow/eco.tcl FORCE ; $(stamp)
-$(RUN)/11_detail_route.odb: $(RUN)/11_detail_route.stamp
+# The route stage also writes 11_route.spef, which the ECO stage reads.
+$(RUN)/11_detail_route.stamp: $(RUN)/10_global_route.odb $(CORNER_SCRIPTS) $(SDC_FUNC) flow/detail_route.tcl FORCE ; $(stamp)
+$(RUN)/11_route.odb: $(RUN)/11_detail_route.stamp
 	$(call stage,11_detail_route,THREADS=$(ROUTE_THREADS) $(MEASURE) $(OPENROAD_ROUTE) flow/detail_route.tcl)
 
-$(RUN)/12_finish.stamp: $(RUN)/11_detail_route.odb $(CORNER_SCRIPTS) $(SDC_FUNC) flow/finish.tcl FORCE ; $(stamp)
-$(RUN)/final.odb: $(RUN)/12_finish.stamp
-	$(call stage,12_finish,$(MEASURE) $(OPENROAD) flow/finish.tcl)
+$(RUN)/12_eco.stamp: $(RUN)/11_route.odb $(CORNER_SCRIPTS) $(SDC_FUNC) flow/eco.tcl FORCE ; $(stamp)
+$(RUN)/12_eco.odb: $(RUN)/12_eco.stamp
+	$(call stage,12_eco,THREADS=$(ROUTE_THREADS) $(MEASURE) $(OPENROAD_ROUTE) flow/eco.tcl)
 
-$(RUN)/13_gds.stamp: $(RUN)/final.odb flow/gds.py FORCE ; $(stamp)
-$(RUN)/final.gds: $(RUN)/13_gds.stamp
-	$(call stage,13_gds,$(MEASURE) klayout -zz -r flow/gds.py)
+$(RUN)/13_finish.stamp: $(RUN)/12_eco.odb $(CORNER_SCRIPTS) $(SDC_FUNC) flow/finish.tcl FORCE ; $(stamp)
+$(RUN)/final.odb: $(RUN)/13_finish.stamp
+	$(call stage,13_finish,$(MEASURE) $(OPENROAD) flow/finish.tcl)
+
+$(RUN)/14_gds.stamp: $(RUN)/final.odb flow/gds.py FORCE ; $(stamp)
+$(RUN)/final.gds: $(RUN)/14_gds.stamp
+	$(call stage,14_gds,$(MEASURE) klayout -zz -r flow/gds.py)
 
 # Hand-off views: GDS, abstract, netlist, timing models, SPEF and SDC
 .PHONY: views
@@ -204,9 +213,10 @@ scan-shift:
 	SCAN_SHIFT_WORK=$(RUN)/scan_shift scripts/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS)
 
 # Map of the detailed router's markers, of its last pass or of MARKER_REPORT
+# (reports/eco_drc.rpt for the ECO's route)
 MARKER_REPORT ?= $(RUN)/reports/route_drc.rpt
-route-markers: $(RUN)/11_detail_route.odb
-	MARKER_ODB=$(RUN)/11_detail_route.odb MARKER_REPORT=$(MARKER_REPORT) MARKER_PNG=$(RUN)/reports/route_markers.png \
+route-markers: $(RUN)/11_route.odb
+	MARKER_ODB=$(RUN)/11_route.odb MARKER_REPORT=$(MARKER_REPORT) MARKER_PNG=$(RUN)/reports/route_markers.png \
 	  $(OPENROAD) scripts/route_markers.tcl | tee $(RUN)/reports/route_markers.txt
 
 # Static IR drop and a picture of the placed design

@@ -1,4 +1,4 @@
-# Detailed route and ECO
+# Detailed route
 source [file dirname [info script]]/corners.tcl
 read_db $run/10_global_route.odb
 set_dont_use $dont_use_cells
@@ -9,11 +9,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Route on M2 to M7, with M1 for pin access only
 # ROUTE_END_ITER bounds the router's passes (0 runs the first pass only).
-# The router cannot continue from a saved database in a new session (a net
-# that has wires stops it with DRT-0415), so a bounded run is the only way to
-# get a routed database and a marker map within a session, and the ECO
-# below runs in this session for the same reason. Each pass after the first
-# writes its markers to route_drc.rpt-<pass>.rpt.
+# Each pass after the first writes its markers to route_drc.rpt-<pass>.rpt.
 set route_args {}
 if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
   lappend route_args -droute_end_iter $::env(ROUTE_END_ITER)
@@ -26,21 +22,17 @@ detailed_route -output_drc $run/reports/route_drc.rpt -drc_report_iter_step 1 -v
 check_antennas -report_file $run/reports/antenna_detail_route.txt
 
 # Count the router's remaining markers
-proc count_markers {report} {
-  if {![file exists $report]} {
-    return 0
-  }
-  return [regexp -all -line {^violation type} [exec cat $report]]
+set markers 0
+if {[file exists $run/reports/route_drc.rpt]} {
+  set markers [regexp -all -line {^violation type} [exec cat $run/reports/route_drc.rpt]]
 }
-puts "detail_route: [count_markers $run/reports/route_drc.rpt] markers left in route_drc.rpt"
+puts "detail_route: $markers markers left in route_drc.rpt"
 write_db $run/11_route.odb
 
-# Repair timing on the routed wires, unless ECO_REPAIR=0
-set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"}]
-if {$repair} {
-  source [file dirname [info script]]/eco.tcl
-} else {
-  puts "detail_route: no ECO, ECO_REPAIR=0"
-}
-
-write_db $run/11_detail_route.odb
+# Extract the routed wires for the ECO
+# Extraction orders and annotates every wire in the database, and the router
+# reads such wires wrongly (thousands of false markers, then DRT-0206), so
+# the database is written first and the ECO reads the parasitics from here.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $run/11_route.spef

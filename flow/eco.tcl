@@ -1,13 +1,29 @@
 # Timing ECO on the routed tile
-# Sourced by detail_route.tcl after routing, in the router's own session.
+source [file dirname [info script]]/corners.tcl
+read_db $run/11_route.odb
+set_dont_use $dont_use_cells
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 
-# Time both corners on extracted wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $run/11_eco_start.spef
-read_spef -corner ss $run/11_eco_start.spef
-read_spef -corner ff $run/11_eco_start.spef
+# Pass the routed tile on unchanged, with ECO_REPAIR=0
+if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "0"} {
+  puts "eco: no edits, ECO_REPAIR=0"
+  write_db $run/12_eco.odb
+  exit
+}
+remove_fillers
+
+# Time both corners on the extracted wires of the route stage
+# The global routes are estimated first, from the guides in the database, so
+# that a net that repair changes gets an estimate while every other net keeps
+# its extracted parasitics. The database must not be extracted in this
+# session before the router runs (see detail_route.tcl).
+estimate_parasitics -global_routing
+read_spef -corner ss $run/11_route.spef
+read_spef -corner ff $run/11_route.spef
 
 proc report_slack {title} {
   puts "eco: $title"
@@ -20,7 +36,7 @@ proc report_slack {title} {
 }
 report_slack "before the edits"
 
-# Record each net's pins and each cell's master before the edits
+# Record each net's pins and each cell's master and place before the edits
 proc net_pins {} {
   global block
   set pins {}
@@ -38,77 +54,200 @@ proc net_pins {} {
   return $pins
 }
 set pins_before [net_pins]
-set masters_before {}
+set cells_before {}
 foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# Repair setup first, then hold with scan_en free
-# Setup is repaired by sizing only. The global router's routes no longer
-# match the routed nets, and a buffer built from them stops repair (RSZ-0074).
+# Repair slew, setup and hold, with scan_en free for slew and hold
 # The incremental router must be running before any edit, or a changed net
-# crashes it (signal 11 in addDirtyNet).
+# crashes it (signal 11 in addDirtyNet). Setup is repaired by sizing only. A
+# changed net falls from extracted parasitics to the more pessimistic global
+# route estimate, and pin swaps judged that way lost slack on a small block.
 global_route -start_incremental
-repair_timing -setup -repair_tns 0 -skip_last_gasp -max_passes 2 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -repair_tns 0 -skip_last_gasp -max_passes 2 -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
 unset_case_analysis [get_ports scan_en]
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
 set_case_analysis 0 [get_ports scan_en]
 
 # Legalize only the new and resized cells
-# Every other cell is locked meanwhile, so that its wires stay valid.
-set locked {}
-set edited 0
+# Every other cell is locked meanwhile, so that its wires stay valid. Where
+# the rows near an edited cell have no gap left, the unchanged cells in its
+# 3 um square and then in the eight squares around it may move as well, and
+# their nets are routed again.
+set edited {}
+set unchanged {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+      lappend unchanged $inst
     }
   } else {
-    incr edited
+    lappend edited $inst
   }
 }
-detailed_placement
-foreach inst $locked {
+puts "eco: [llength $edited] new or resized cells"
+set dbu [$block getDbUnitsPerMicron]
+set bin [expr {3 * $dbu}]
+set near {}
+foreach inst $edited {
+  set box [$inst getBBox]
+  dict set near [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}] 1
+}
+set placed 0
+foreach reach {-1 0 1} {
+  if {$placed} {
+    continue
+  }
+  set freed 0
+  foreach inst $unchanged {
+    set box [$inst getBBox]
+    set x [expr {[$box xMin] / $bin}]
+    set y [expr {[$box yMin] / $bin}]
+    set free 0
+    for {set dx [expr {-$reach}]} {$dx <= $reach && !$free} {incr dx} {
+      for {set dy [expr {-$reach}]} {$dy <= $reach && !$free} {incr dy} {
+        set free [dict exists $near [expr {$x + $dx}],[expr {$y + $dy}]]
+      }
+    }
+    $inst setPlacementStatus [expr {$free ? "PLACED" : "LOCKED"}]
+    incr freed $free
+  }
+  puts "eco: legalizing with $freed unchanged cells free to move"
+  set placed [expr {![catch {detailed_placement} message]}]
+  if {!$placed} {
+    puts "eco: $message"
+  }
+}
+foreach inst $unchanged {
   $inst setPlacementStatus PLACED
 }
-puts "eco: $edited new or resized cells"
+if {!$placed} {
+  error "eco: the new and resized cells could not be legalized"
+}
+check_placement -verbose
 
-# Take the wires off every net whose pins changed or moved
-set rerouted 0
+# Find the cells that abut a new, resized or moved cell in its row
+# Their pin access is chosen together with the edited cell's, and a pin of
+# an untouched net there can lose its access point, which stops the router
+# with DRT-1231. Their nets are routed again as well.
+set left_edges {}
+set right_edges {}
+set changed {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    dict set left_edges [$box yMin],[$box xMin] $inst
+    dict set right_edges [$box yMin],[$box xMax] $inst
+  } else {
+    lappend changed $inst
+  }
+}
+set neighbours {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  foreach key [list [$box yMin],[$box xMin] [$box yMin],[$box xMax]] edges [list $right_edges $left_edges] {
+    if {[dict exists $edges $key]} {
+      lappend neighbours [dict get $edges $key]
+    }
+  }
+}
+set neighbour_nets {}
+foreach inst $neighbours {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set neighbour_nets [$net getName] 1
+    }
+  }
+}
+puts "eco: [llength $changed] cells changed or moved, [llength $neighbours] cells beside them"
+
+# Take the wires off every net whose pins changed or moved, and the nets of
+# the cells beside them
+set rerouted {}
 dict for {name entries} [net_pins] {
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $entries} {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $entries && ![dict exists $neighbour_nets $name]} {
     continue
   }
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  incr rerouted
+  lappend rerouted $name
 }
 global_route -end_incremental -congestion_report_file $run/reports/congestion_eco.rpt
-puts "eco: $rerouted nets to route again"
+puts "eco: [llength $rerouted] nets to route again"
 
 # Route the changed nets
-# The router keeps the wires it wrote in this session and starts its pass
-# schedule again, so ECO_END_ITER bounds these passes as well.
-if {$rerouted} {
-  set eco_args {}
-  if {[info exists ::env(ECO_END_ITER)] && $::env(ECO_END_ITER) ne ""} {
-    lappend eco_args -droute_end_iter $::env(ECO_END_ITER)
-  }
-  file delete -force {*}[glob -nocomplain $run/reports/eco_drc.rpt*]
-  detailed_route -output_drc $run/reports/eco_drc.rpt -verbose 1 {*}$eco_args
-  check_antennas -report_file $run/reports/antenna_eco.txt
-  puts "eco: [count_markers $run/reports/eco_drc.rpt] markers left in eco_drc.rpt"
+file delete -force {*}[glob -nocomplain $run/reports/eco_drc.rpt*]
+set eco_args {}
+if {[info exists ::env(ECO_END_ITER)] && $::env(ECO_END_ITER) ne ""} {
+  lappend eco_args -droute_end_iter $::env(ECO_END_ITER)
 }
+if {[llength $rerouted]} {
+  set start [clock seconds]
+  detailed_route -output_drc $run/reports/eco_drc.rpt -verbose 1 {*}$eco_args
+  puts "eco: detailed route took [expr {[clock seconds] - $start}] s"
+  check_antennas -report_file $run/reports/antenna_eco.txt
+} else {
+  puts "eco: no net to route again"
+}
+global_connect
+write_db $run/12_eco.odb
+
+# Count the markers, and those on the nets routed again
+# The ECO fails when its own nets have a marker, or when the tile has more
+# markers than the route stage left.
+proc count_markers {report nets} {
+  set total 0
+  set own 0
+  if {[file exists $report]} {
+    set file [open $report]
+    while {[gets $file line] >= 0} {
+      if {[regexp {^violation type} $line]} {
+        incr total
+      } elseif {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+        foreach source [split [string trim $sources] " "] {
+          if {[dict exists $nets [regsub {^net:} $source {}]]} {
+            incr own
+            break
+          }
+        }
+      }
+    }
+    close $file
+  }
+  return [list $total $own]
+}
+set routed_again {}
+foreach name $rerouted {
+  dict set routed_again $name 1
+}
+lassign [count_markers $run/reports/route_drc.rpt {}] before
+set after $before
+set own 0
+if {[llength $rerouted]} {
+  lassign [count_markers $run/reports/eco_drc.rpt $routed_again] after own
+}
+puts "eco: $after markers after the ECO, $own of them on its own nets, $before after the route stage"
 
 # Time the result
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $run/11_eco_end.spef
-read_spef -corner ss $run/11_eco_end.spef
-read_spef -corner ff $run/11_eco_end.spef
+write_spef $run/12_eco.spef
+read_spef -corner ss $run/12_eco.spef
+read_spef -corner ff $run/12_eco.spef
 report_slack "after the edits"
+
+if {$own > 0 || $after > $before} {
+  error "eco: $own markers on the nets routed again, $after in all against $before before"
+}

@@ -1,6 +1,6 @@
 # Fill and final views
 source [file dirname [info script]]/corners.tcl
-read_db $run/11_detail_route.odb
+read_db $run/12_eco.odb
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
