@@ -24,3 +24,120 @@ model-cos: $(COS_MODEL)/patched
 cos-reference: $(COS_MODEL)/patched
 	@echo "cos: linting the patched reference model"
 	verilator --lint-only -Wno-fatal rtl/llc_pkg.sv $(COS_MODEL)/llc_reference.sv
+
+# ----------------------------------------------------------------------
+# Class-of-service testbench
+
+COS_BENCH := $(COS_BUILD)/bench
+COS_BENCH_THREADS ?= 2
+COS_BENCH_SEED ?= 1
+COS_RTL_PATCH ?= eco/cos_rtl.patch
+COS_TB_FILES := tb/bench_env.sv tb/bench_scoreboard.sv tb/link_neighbour.sv tb/core_model.sv \
+  tb/memory_controllers.sv tb/register_driver.sv tb/bench_tests.sv tb/llc_tile_tb.sv
+COS_CELL_MODELS := sim/ICGx1_ASAP7_75t_R.sv sim/AO22x2_ASAP7_75t_L.sv sim/AO221x2_ASAP7_75t_L.sv
+COS_MACRO_MODELS := sim/fakeram7_256x256.sv sim/fakeram7_2048x39.sv sim/fakeram_256x128.sv
+
+# Runs of the revision's bench. Verilator and sign-off take at most twelve, so
+# the short base tests share runs, each test after a main reset of its own.
+COS_BENCH_RUNS := \
+  "+test=workload" \
+  "+test=latency,link_rate,malformed,tag_hard_error" \
+  "+test=miss" \
+  "+test=hazards" \
+  "+test=errors" \
+  "+test=registers" \
+  "+test=resets" \
+  "+test=random +seed=1" \
+  "+test=random +seed=2 +tile_x=5 +tile_y=2" \
+  "+test=cos_zero_mask,cos_mixed_classes,cos_one_way_mask" \
+  "+test=cos_occupancy,cos_mask_change,cos_random" \
+  "+test=cos_resets"
+
+.PHONY: cos-bench cos-bench-copy cos-bench-design
+
+# Note the RTL patch in use, so that naming another one patches the copies again
+$(COS_BUILD)/bench_rtl_patch: FORCE
+	@mkdir -p $(@D)
+	@echo "$(COS_RTL_PATCH) $(wildcard $(COS_RTL_PATCH))" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Copy the RTL, the models and the bench, then apply the revision's patches
+# in order: models, RTL if it has come, bench. The base's files stay as they are.
+$(COS_BENCH)/patched: $(wildcard rtl/*.sv) model/pipeline.m model/llc_reference.sv $(COS_TB_FILES) \
+    eco/cos_model.patch eco/cos_tb.patch $(wildcard $(COS_RTL_PATCH)) $(COS_BUILD)/bench_rtl_patch
+	@echo "cos bench: patching copies of the RTL, models and bench"
+	rm -rf $(COS_BENCH)
+	mkdir -p $(COS_BENCH)/rtl $(COS_BENCH)/model $(COS_BENCH)/tb
+	cp rtl/*.sv $(COS_BENCH)/rtl/
+	cp model/pipeline.m model/llc_reference.sv $(COS_BENCH)/model/
+	cp $(COS_TB_FILES) $(COS_BENCH)/tb/
+	patch -d $(COS_BENCH) -p1 --quiet --no-backup-if-mismatch < eco/cos_model.patch
+	if [ -f $(COS_RTL_PATCH) ]; then \
+	  echo "cos bench: applying $(COS_RTL_PATCH)"; \
+	  patch -d $(COS_BENCH) -p1 --quiet --no-backup-if-mismatch < $(COS_RTL_PATCH); \
+	else \
+	  echo "cos bench: no $(COS_RTL_PATCH), so the bench runs on the base RTL"; \
+	fi
+	patch -d $(COS_BENCH) -p1 --quiet --no-backup-if-mismatch < eco/cos_tb.patch
+	touch $@
+
+cos-bench-copy: $(COS_BENCH)/patched
+
+# Design list for the revision's sign-off: the patched RTL with its new files
+# after the package, the patched bench and model, and the revision's runs
+COS_BENCH_DESIGN := $(COS_BENCH)/design.json
+cos-bench-design: $(COS_BENCH_DESIGN)
+$(COS_BENCH_DESIGN): design.json $(COS_BENCH)/patched
+	@echo "cos bench: writing $@"
+	base=$$(echo 'package require json; puts [join [dict get [json::json2dict [read [open design.json]]] files] \n]' | tclsh); \
+	added=$$(cd $(COS_BENCH) && ls rtl/*.sv | grep -vxF $$(printf -- '-e %s ' $$base) || true); \
+	runs=$$(for run in $(COS_BENCH_RUNS); do printf '      "%s",\n' "$$run"; done | sed '$$ s/,$$//'); \
+	sed -e 's#"rtl/#"$(COS_BENCH)/rtl/#' -e 's#"tb/#"$(COS_BENCH)/tb/#' -e 's#"model/#"$(COS_BENCH)/model/#' \
+	  -e 's#"spec": "doc/plan.rst"#"spec": "doc/cos.rst"#' \
+	  -e '/"plusargs": \[/,/\]/{/"plusargs": \[/!{/\]/!d}}' design.json \
+	  | awk -v added="$$added" -v runs="$$runs" -v bench='$(COS_BENCH)' ' \
+	      { print } \
+	      /rtl\/llc_pkg.sv"/ { n = split(added, files, " "); for (i = 1; i <= n; i++) printf "    \"%s/%s\",\n", bench, files[i] } \
+	      /tb\/bench_tests.sv"/ { printf "      \"%s/tb/class_tests.sv\",\n", bench } \
+	      /"plusargs": \[/ { print runs }' > $@
+	echo 'package require json; json::json2dict [read [open $@]]' | tclsh
+
+# Build the bench as sign-off does, with the package first and the top last
+$(COS_BENCH)/obj/bench: $(COS_BENCH)/patched $(COS_CELL_MODELS) $(COS_MACRO_MODELS)
+	@echo "cos bench: building with Verilator"
+	base=$$(echo 'package require json; puts [join [dict get [json::json2dict [read [open design.json]]] files] \n]' | tclsh \
+	  | grep -v llc_pkg.sv); \
+	added=$$(cd $(COS_BENCH) && ls rtl/*.sv | grep -vxF -e rtl/llc_pkg.sv $$(printf -- '-e %s ' $$base) || true); \
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j $(COS_BENCH_THREADS) \
+	  --Mdir $(COS_BENCH)/obj --top-module llc_tile_tb -o bench -I. \
+	  $(COS_BENCH)/rtl/llc_pkg.sv $(COS_BENCH)/model/llc_reference.sv \
+	  $(COS_BENCH)/tb/bench_env.sv $(COS_BENCH)/tb/bench_scoreboard.sv $(COS_BENCH)/tb/core_model.sv \
+	  $(COS_MACRO_MODELS) $(COS_BENCH)/tb/bench_tests.sv $(COS_BENCH)/tb/class_tests.sv $(COS_CELL_MODELS) \
+	  $$(for file in $$added $$base; do echo $(COS_BENCH)/$$file; done) \
+	  $(COS_BENCH)/tb/link_neighbour.sv $(COS_BENCH)/tb/memory_controllers.sv \
+	  $(COS_BENCH)/tb/register_driver.sv $(COS_BENCH)/tb/llc_tile_tb.sv \
+	  > $(COS_BENCH)/build.log 2>&1 || { tail -40 $(COS_BENCH)/build.log; exit 1; }
+
+# Run every entry of COS_BENCH_RUNS, or those that COS_TESTS names, and list
+# each verdict. A run passes only on a last verdict of BENCH PASS with no
+# mismatch or error in its log.
+COS_TESTS ?=
+cos-bench: $(COS_BENCH)/obj/bench
+	@mkdir -p $(COS_BENCH)/logs
+	@failed=0; \
+	for run in $(COS_BENCH_RUNS); do \
+	  name=$$(echo "$$run" | sed 's/^+//; s/ +/,/g'); \
+	  if [ -n "$(COS_TESTS)" ] && ! echo "$$run" | grep -qE "$(COS_TESTS)"; then continue; fi; \
+	  echo "cos bench: run $$name"; \
+	  log="$(COS_BENCH)/logs/$$name.log"; \
+	  start=$$(date +%s); \
+	  $(COS_BENCH)/obj/bench +verilator+seed+$(COS_BENCH_SEED) $$run +period_ns=1 > "$$log" 2>&1 || true; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' "$$log" | tail -1); \
+	  [ -n "$$verdict" ] || verdict="no verdict"; \
+	  if grep -qE '^MISMATCH|^%Error' "$$log"; then verdict="$$verdict, with errors"; fi; \
+	  echo "cos bench: $$name: $$verdict ($$(( $$(date +%s) - start )) s)"; \
+	  if [ "$$verdict" != "BENCH PASS" ]; then failed=$$((failed + 1)); grep -m 5 -E 'MISMATCH|%Error|Assertion' "$$log" || true; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "cos bench: $$failed runs failed"; exit 1; fi; \
+	echo "cos bench: every run passed"
