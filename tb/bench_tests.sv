@@ -830,6 +830,9 @@ package bench_tests;
 
       $display("BENCH hazards: memory read behind a writeback held by a through packet");
       hazard_writeback_order();
+
+      $display("BENCH hazards: read miss behind a writeback miss of the same line, with nothing parked");
+      hazard_miss_behind_forward();
     endtask
 
     // Fill a set through the model, and dirty every line
@@ -1282,6 +1285,65 @@ package bench_tests;
       check_memory_expected("read behind a writeback miss with the injector busy");
       model_refill(reread);
       model_read(CORE_SOUTH, incoming, "forwarded line read back");
+      strict_memory = 0;
+    endtask
+
+    // A writeback miss goes around the slice and a read of the same line then misses, so nothing parks and only
+    // the injector's queue choice keeps the memory read behind the forward. A through packet holds VC1 of the east
+    // output, toward the line's memory controller. A response to the held north link leaves its tail in one local
+    // queue and a response to the west link drains from the other, so the local port last sends from the forward's
+    // queue, and a memory read in the other queue would leave first. At a BUFFER_DEPTH of 4 the forward cannot fit
+    // in one queue and takes the output before the read is written, so only a depth of 5 tells the queue rule apart.
+    task hazard_miss_behind_forward();
+      localparam int FIRST_SET = 120;
+      localparam int EAST_CONTROLLER = 1;
+      lookup_t result;
+      read_expectation reread;
+      address_t held_line;
+      address_t passing_line;
+      address_t forwarded;
+      line_t line;
+
+      strict_memory = 1;
+      held_line = line_address(FIRST_SET, 1);
+      passing_line = line_address(FIRST_SET + 1, 1);
+      model_read(CORE_NORTH, held_line, "line for the held link");
+      model_read(CORE_WEST, passing_line, "line for the free link");
+
+      // Run twice, which puts the forward in each local queue once
+      for (int round = 0; round < 2; round++) begin
+        forwarded = line_for_controller(FIRST_SET + 2 + round, 4, EAST_CONTROLLER);
+        if (reference.find(forwarded) >= 0) fail("bench chose a resident line to forward");
+
+        // Hold VC1 of the east output with a through packet that cannot finish
+        drain_hold[PORT_EAST][1] = 1;
+        void'(issue_pass(make_node(0, 4), make_node(7, 4), 1'b1, 6));
+        wait_cycles(30);
+
+        // Leave a response tail in one queue and send another response through the other
+        drain_hold[PORT_NORTH][1] = 1;
+        void'(model_read_start(CORE_NORTH, held_line, result));
+        wait_cycles(40);
+        void'(model_read_start(CORE_WEST, passing_line, result));
+        wait_cycles(40);
+
+        // Write the line back while it is absent, and read it at once from the same core
+        line = new_line_value(forwarded);
+        model_writeback_start(CORE_SOUTH, forwarded, line);
+        reread = model_read_start(CORE_SOUTH, forwarded, result);
+        if (result.outcome != LOOKUP_MISS || result.victim_dirty) fail("model did not miss into a clean way");
+        reread.exact_line = line;
+        wait_cycles(60);
+
+        // Free the north link, then the east link
+        drain_hold[PORT_NORTH][1] = 0;
+        wait_cycles(60);
+        drain_hold[PORT_EAST][1] = 0;
+        wait_idle("read miss behind a writeback miss", 3000);
+        check_memory_expected("read miss behind a writeback miss");
+        model_refill(reread);
+        model_read(CORE_SOUTH, forwarded, "forwarded line read back");
+      end
       strict_memory = 0;
     endtask
 
