@@ -204,23 +204,48 @@ picture: $(RUN)/7_detail_place.odb
 # sign-off's early checks on the placed design, and the floorplan check
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 CI_SOURCES_OUT ?= build/signoff/sources
+
+# Start one check in the background, with its log and its time
+define ci_check
+{ start=$$(date +%s); status=0; \
+  $(2) > $(RUN)/logs/$(1).log 2>&1 || status=$$?; \
+  echo "stage: $(1) took $$(( $$(date +%s) - start )) s" >> $(RUN)/logs/times.txt; \
+  exit $$status; } &
+endef
+
+# The checks of the placed design read the database side by side, each
+# session on one thread, because none of them needs more. They call the tools
+# directly, since two makes walking the same stamps at once would race on them.
+OPENROAD_CHECK = openroad -exit -no_init -no_splash -threads 1
+CI_PLACED = $(RUN)/5_global_place.odb
 ci:
-	@mkdir -p $(CI_SOURCES_OUT)
-	@echo "ci: sign-off $(CI_SIGNOFF_CHECKS) beside the flow, log in $(CI_SOURCES_OUT).log"
+	@mkdir -p $(CI_SOURCES_OUT) $(RUN)/logs
+	@echo "ci: sign-off $(CI_SIGNOFF_CHECKS) and the four-state reset check beside the flow"
 	@failed=""; \
 	signoff run signoff/llc_tile.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_SOURCES_OUT) \
 	  > $(CI_SOURCES_OUT).log 2>&1 & sources=$$!; \
-	echo "ci: four-state reset check"; \
-	$(MAKE) four-state || failed="$$failed four-state"; \
+	FOUR_STATE_WORK=$(RUN)/four_state scripts/four_state.sh > $(RUN)/logs/four_state.log 2>&1 & four_state=$$!; \
 	echo "ci: flow through global placement"; \
-	if $(MAKE) ci-flow; then \
-	  echo "ci: early sign-off on the placed design"; \
-	  signoff run signoff/llc_tile.toml --early $(RUN)/5_global_place.odb || failed="$$failed early"; \
-	  echo "ci: floorplan check"; \
-	  $(MAKE) check-floorplan || failed="$$failed check-floorplan"; \
+	if $(MAKE) global-place; then \
+	  echo "ci: constraint and supply checks, early sign-off and floorplan check of the placed design"; \
+	  $(call ci_check,ci_checks_func,CHECK_MODE=func THREADS=1 $(OPENROAD_CHECK) flow/ci_checks.tcl) func=$$!; \
+	  $(call ci_check,ci_checks_shift,CHECK_MODE=shift THREADS=1 $(OPENROAD_CHECK) flow/ci_checks.tcl) shift_mode=$$!; \
+	  $(call ci_check,early,signoff run signoff/llc_tile.toml --early $(CI_PLACED)) early=$$!; \
+	  $(call ci_check,check_floorplan,CHECK_ODB=$(CI_PLACED) $(OPENROAD_CHECK) scripts/check_floorplan.tcl) floorplan=$$!; \
+	  wait $$func || failed="$$failed ci_checks_func"; \
+	  wait $$shift_mode || failed="$$failed ci_checks_shift"; \
+	  wait $$early || failed="$$failed early"; \
+	  wait $$floorplan || failed="$$failed check-floorplan"; \
+	  for check in ci_checks_func ci_checks_shift early check_floorplan; do \
+	    echo "ci: $$check:"; \
+	    cat $(RUN)/logs/$$check.log; \
+	  done; \
 	else \
 	  failed="$$failed flow"; \
 	fi; \
+	wait $$four_state || failed="$$failed four-state"; \
+	echo "ci: four-state reset check:"; \
+	cat $(RUN)/logs/four_state.log; \
 	wait $$sources || failed="$$failed sources"; \
 	echo "ci: sign-off $(CI_SIGNOFF_CHECKS):"; \
 	cat $(CI_SOURCES_OUT).log; \
