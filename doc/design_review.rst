@@ -429,7 +429,9 @@ stage at which they are checked.
        forward follows the same rule. Once that queue is empty, the previous
        packet has won switch allocation, and its output keeps the order.
      - ``hazards`` (memory read behind a writeback held by a through
-       packet), also run once at depth 5
+       packet, and a read miss behind a writeback miss of the same line with
+       nothing parked, once through each local queue), also run at depth 5,
+       where the second case fails with the queue rule removed
    * - 39
      - The plan laid both 166.6 um check-byte strips on their side (R90)
        along the band. ASAP7 has one gate and fin direction, so a rotated
