@@ -1002,19 +1002,66 @@ iterations).
 Power grid
 ----------
 
-The grid uses M1 and M2 rails along the rows, vertical M5 strap pairs every
-4.32 um, which also pick up the macros' M4 supply pins, horizontal M6 straps
-every 5.4 um, and vertical M7 straps between the M7 tracks kept for the top,
-which are the tile's supply pins. The M5 pitch is the widest that still puts
-a whole strap pair over every 4.644 um row of a pin channel, and it takes
-7.2% of the M5 tracks. Static IR drop must stay within 3% of the supply on
-each rail, 21 mV at TT (0.70 V). This 3% is the tile's own share, measured
-from its M7 pins, and the top's grid adds to it.
+The grid uses M1 and M2 rails along the rows, vertical M5 strap pairs,
+horizontal M6 straps every 5.4 um, and vertical M7 straps between the M7
+tracks kept for the top, which are the tile's supply pins. Static IR drop
+must stay within 3% of the supply on each rail, 21 mV at TT (0.70 V). This
+3% is the tile's own share, measured from its M7 pins, and the top's grid
+adds to it.
+
+Every M5 pair joins the M2 rails below it with a stack of vias through M3
+and M4, which takes pin access and M3 and M4 tracks from the cells under it.
+The M5 pitch is therefore set region by region:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - region
+     - M5 pitch (um)
+     - derivation
+   * - band and pin channels
+     - 9.18
+     - the slot pitch of 73.37 um over eight, rounded to sites
+   * - rows narrower than the pitch
+     - one pair
+     - at the center of the rows beside each check-byte strip and between
+       tag macros 2 and 3
+   * - over each macro
+     - 4.32
+     - a grid of its own that picks up the M4 supply bars
+
+The pin channels of a row repeat at the slot pitch, and the two rows are
+offset by 27.37 um, within 0.15 um of three eighths of it. A pair therefore
+stands within 0.25 um of the center of every one of the eight pin channels,
+each 4.644 um of rows wide. Between the rows the band's rails reach a pair
+within 4.6 um, and the band has about 40% fewer via stacks to M2 than at the
+earlier pitch of 4.32 um over the whole core. Rows that no pair of the pitch
+crosses are found from the rows themselves and get a pair at their center.
 
 For the analysis each macro is read every cycle: 8 mW for each 256x256, 5 mW
 for each 2048x39 and 4 mW for each 256x128, 154 mW or 220 mA in all. The
-densest load is a data macro, 11.4 mA over 2,793 um2. The standard-cell power
-comes from the workload run's activity.
+densest load is a data macro, 11.4 mA over 2,793 um2. With the cells at a
+toggle rate of 0.2 (``flow/ir.tcl``), the drop is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - VDD
+     - VSS
+   * - placed, before the clock tree
+     - 1.96%
+     - 1.95%
+   * - clock tree built (that of the first sign-off run, with this grid)
+     - 1.15%
+     - 1.11%
+
+Before the clock tree, each clock gate drives its whole gated clock net
+alone, and the worst drop sits at clock gates such as the segment checker's,
+which drives 609 clock pins. The tree spreads that current over its
+buffers. The standard-cell power for sign-off comes from the workload run's
+activity.
 
 Clock tree
 ----------
