@@ -920,22 +920,72 @@ the bus widths.
 Density
 -------
 
-The band holds about 21,160 um2 of rows between the data rows, with the tag
-macros and the strips' share of the band left out. In the trial placement the
-band averaged 54.8% at global placement and 56.1% after detailed placement,
-while the tile was at 44.4% and 45.4%. The floorplan check in CI holds the
-band to 60% on average and to 70% in any 20 by 20 um window. A target of
-0.70 let the densest window reach 79%.
+The band holds 21,340 um2 of rows between the data rows, the rows beside the
+tag macros included, of the tile's 25,340 um2 of rows. In the trial
+placement the band averaged 54.8% at global placement and 56.1% after
+detailed placement, while the tile was at 44.4% and 45.4%. The floorplan
+check in CI holds the band to 60% on average and to 70% in any 20 by 20 um
+window. A target of 0.70 let the densest window reach 79%.
 
 Global placement runs at a target density of 0.55, which its timing-driven
-buffering raises to about 0.60. The clock tree and its hold buffers add about
-10% of cell area after detailed placement, most of it where the registers
-are densest. From a target of 0.60, 46 squares of 10 by 10 um in the band
-then held more than 70% of cell area and up to 86%, and those squares held
-most of the markers of the first detailed-routing pass
-(``runs/detail_route_2.rst``). Hold repair uses the kit's delay cells
-(``HB1xp67`` to ``HB4xp67``), which need about 40% fewer cells than
-``BUFx2`` for the same repair.
+buffering raises to about 0.60. The band then averages 54% after detailed
+placement, 64.6% in its densest 20 um window. A target of 0.51, just above
+what the cells fill, spread the band's logic into the pin channels (40% of
+their rows instead of 32%) and lowered the band to 51.7%, but it lengthened
+the wires by 5%, and global routing needed 16 extra iterations instead of 7
+and 9% more wire. The clock tree and its hold buffers add about 10% of cell
+area after detailed placement, most of it where the registers are densest.
+From a target of 0.60, 46 squares of 10 by 10 um in the band then held more
+than 70% of cell area and up to 86%, and those squares held most of the
+markers of the first detailed-routing pass (``runs/detail_route_2.rst``).
+Hold repair uses the kit's delay cells (``HB1xp67`` to ``HB4xp67``), which
+need about 40% fewer cells than ``BUFx2`` for the same repair.
+
+The timing-driven placement repairs slew, load and wire length once, at 30%
+overflow, and keeps its 11,200 buffers, which are then placed with the rest.
+The placed tile has 13,425 buffers, and they serve these nets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - nets
+     - buffers
+     - cause
+   * - ports
+     - 1,704
+     - a buffer at each switching port, which sign-off asks for, and the
+       repair of the port nets
+   * - ``scan_en``
+     - 626
+     - 15,383 scan enables, repaired for slew while free of case analysis
+   * - inputs of the macros
+     - 2,807
+     - each write data bit reaches eight macros along a row, about 260 um
+   * - nets with 64 loads or more
+     - 1,453
+     - read-mux way selects (512 loads), injection selects (up to 1,217),
+       PLRU write nodes and the synchronized reset
+   * - nets whose pins all lie within 20 um
+     - 2,064
+     - buffered at 30% overflow, before the cells converged
+   * - other nets
+     - 4,771
+     - slew and load of nets with 5 to 63 loads, and wire length
+
+Synthesis maps without buffering, so a register that drives 300 to 1,200
+loads reaches placement as one net, and the placement repair builds its
+tree. The buffers on short nets stay. With the 2,822 buffers whose input
+and output nets lie within 20 um removed before the resize step, that
+step's repair buffered only 201 nets again, but setup began at -358 ps
+instead of -228 ps. Undone in global placement and left to the resize step,
+the repair inserted as many buffers (11,130) and setup began at -774 ps.
+
+Detailed placement keeps a site free on each side of every cell, so that
+neighbouring pins leave room for M2 pin access, and repairs setup once more
+on the legal placement. Legalization moves the cells that global placement
+leaves over the macros, about 1,600 of them by 14 um on average, and the
+second repair takes setup from -76.9 ps to -32.8 ps.
 
 Each pin channel is 6.804 um wide and keeps one 4.644 um column of rows
 between the keep-outs of its two macros. These rows must stay: without them

@@ -16,7 +16,10 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 # the clock tree and its hold buffers then took 46 squares of 10 um above 70%,
 # and the first pass of detailed routing left most of its markers there. At
 # 0.55 no square is above 70% at detailed placement (4 at 0.60). A target of
-# 0.70 gave 79% in the densest 20 um window.
+# 0.70 gave 79% in the densest 20 um window. A target of 0.51, just above
+# what the cells fill, lowered the band from 53% to 51% but lengthened the
+# wires by 5%, and global routing then needed 16 extra iterations instead of
+# 7 and 9% more wire.
 set density 0.55
 
 # Place the cells, then the pins next to them, then both again with timing
@@ -24,8 +27,11 @@ set density 0.55
 # the global router's overflow in the band, and it doubled the run time. A
 # grid of 256 bins a side (1.25 by 1.04 um) takes a third less time than the
 # default 512 and leaves the wirelength within 0.3%. Timing-driven placement
-# repairs the nets once, at 30% overflow. After the default second repair at
-# 20%, the placement diverged and stopped at 20% overflow.
+# repairs the nets once, at 30% overflow, and keeps its buffers, which are
+# then placed with the rest. After the default second repair at 20%, the
+# placement diverged and stopped at 20% overflow. With the buffers undone, at
+# a target of 0.52, the resize step inserted as many (11,130) and its setup
+# repair began at -774 ps instead of -228 ps.
 global_placement -skip_io -density $density -bin_grid_count 256
 source [file dirname [info script]]/pins.tcl
 global_placement -timing_driven -density $density -bin_grid_count 256 \

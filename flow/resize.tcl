@@ -11,6 +11,8 @@ repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_R/H
 
 # Repair slew, capacitance and fanout, then setup
+# The placement's buffers stay, also the 2,822 whose input and output nets
+# lie within 20 um. Removed, they cost setup 130 ps before repair (-358 ps).
 # The functional constraints hold scan_en low, and repair leaves a constant
 # net unbuffered, so the enable is freed while slew and load are repaired.
 # It is held again for setup repair, because its own paths count only in the
