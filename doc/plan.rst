@@ -1101,6 +1101,9 @@ toggle rate of 0.2 (``flow/ir.tcl``), the drop is:
      - VDD
      - VSS
    * - placed, before the clock tree
+     - 3.04%
+     - 2.78%
+   * - placed at a target density of 0.51, before the clock tree
      - 1.96%
      - 1.95%
    * - clock tree built (that of the first sign-off run, with this grid)
@@ -1108,9 +1111,11 @@ toggle rate of 0.2 (``flow/ir.tcl``), the drop is:
      - 1.11%
 
 Before the clock tree, each clock gate drives its whole gated clock net
-alone, and the worst drop sits at clock gates such as the segment checker's,
-which drives 609 clock pins. The tree spreads that current over its
-buffers. The standard-cell power for sign-off comes from the workload run's
+alone, and the worst drop sits at a cluster of clock gates beside the
+segment checker, one of which drives 609 clock pins. The tree spreads that
+current over its buffers, so the last row is the one that stands for the
+routed tile. The placed figure is still above 3%, and the band's pitch must
+be reviewed if a routed tile shows the same. The standard-cell power for sign-off comes from the workload run's
 activity.
 
 Clock tree
