@@ -920,22 +920,72 @@ the bus widths.
 Density
 -------
 
-The band holds about 21,160 um2 of rows between the data rows, with the tag
-macros and the strips' share of the band left out. In the trial placement the
-band averaged 54.8% at global placement and 56.1% after detailed placement,
-while the tile was at 44.4% and 45.4%. The floorplan check in CI holds the
-band to 60% on average and to 70% in any 20 by 20 um window. A target of
-0.70 let the densest window reach 79%.
+The band holds 21,340 um2 of rows between the data rows, the rows beside the
+tag macros included, of the tile's 25,340 um2 of rows. In the trial
+placement the band averaged 54.8% at global placement and 56.1% after
+detailed placement, while the tile was at 44.4% and 45.4%. The floorplan
+check in CI holds the band to 60% on average and to 70% in any 20 by 20 um
+window. A target of 0.70 let the densest window reach 79%.
 
 Global placement runs at a target density of 0.55, which its timing-driven
-buffering raises to about 0.60. The clock tree and its hold buffers add about
-10% of cell area after detailed placement, most of it where the registers
-are densest. From a target of 0.60, 46 squares of 10 by 10 um in the band
-then held more than 70% of cell area and up to 86%, and those squares held
-most of the markers of the first detailed-routing pass
-(``runs/detail_route_2.rst``). Hold repair uses the kit's delay cells
-(``HB1xp67`` to ``HB4xp67``), which need about 40% fewer cells than
-``BUFx2`` for the same repair.
+buffering raises to about 0.60. The band then averages 54% after detailed
+placement, 64.6% in its densest 20 um window. A target of 0.51, just above
+what the cells fill, spread the band's logic into the pin channels (40% of
+their rows instead of 32%) and lowered the band to 51.7%, but it lengthened
+the wires by 5%, and global routing needed 16 extra iterations instead of 7
+and 9% more wire. The clock tree and its hold buffers add about 10% of cell
+area after detailed placement, most of it where the registers are densest.
+From a target of 0.60, 46 squares of 10 by 10 um in the band then held more
+than 70% of cell area and up to 86%, and those squares held most of the
+markers of the first detailed-routing pass (``runs/detail_route_2.rst``).
+Hold repair uses the kit's delay cells (``HB1xp67`` to ``HB4xp67``), which
+need about 40% fewer cells than ``BUFx2`` for the same repair.
+
+The timing-driven placement repairs slew, load and wire length once, at 30%
+overflow, and keeps its 11,200 buffers, which are then placed with the rest.
+The placed tile has 13,425 buffers, and they serve these nets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - nets
+     - buffers
+     - cause
+   * - ports
+     - 1,704
+     - a buffer at each switching port, which sign-off asks for, and the
+       repair of the port nets
+   * - ``scan_en``
+     - 626
+     - 15,383 scan enables, repaired for slew while free of case analysis
+   * - inputs of the macros
+     - 2,807
+     - each write data bit reaches eight macros along a row, about 260 um
+   * - nets with 64 loads or more
+     - 1,453
+     - read-mux way selects (512 loads), injection selects (up to 1,217),
+       PLRU write nodes and the synchronized reset
+   * - nets whose pins all lie within 20 um
+     - 2,064
+     - buffered at 30% overflow, before the cells converged
+   * - other nets
+     - 4,771
+     - slew and load of nets with 5 to 63 loads, and wire length
+
+Synthesis maps without buffering, so a register that drives 300 to 1,200
+loads reaches placement as one net, and the placement repair builds its
+tree. The buffers on short nets stay. With the 2,822 buffers whose input
+and output nets lie within 20 um removed before the resize step, that
+step's repair buffered only 201 nets again, but setup began at -358 ps
+instead of -228 ps. Undone in global placement and left to the resize step,
+the repair inserted as many buffers (11,130) and setup began at -774 ps.
+
+Detailed placement keeps a site free on each side of every cell, so that
+neighbouring pins leave room for M2 pin access, and repairs setup once more
+on the legal placement. Legalization moves the cells that global placement
+leaves over the macros, about 1,600 of them by 14 um on average, and the
+second repair takes setup from -76.9 ps to -32.8 ps.
 
 Each pin channel is 6.804 um wide and keeps one 4.644 um column of rows
 between the keep-outs of its two macros. These rows must stay: without them
@@ -1002,19 +1052,71 @@ iterations).
 Power grid
 ----------
 
-The grid uses M1 and M2 rails along the rows, vertical M5 strap pairs every
-4.32 um, which also pick up the macros' M4 supply pins, horizontal M6 straps
-every 5.4 um, and vertical M7 straps between the M7 tracks kept for the top,
-which are the tile's supply pins. The M5 pitch is the widest that still puts
-a whole strap pair over every 4.644 um row of a pin channel, and it takes
-7.2% of the M5 tracks. Static IR drop must stay within 3% of the supply on
-each rail, 21 mV at TT (0.70 V). This 3% is the tile's own share, measured
-from its M7 pins, and the top's grid adds to it.
+The grid uses M1 and M2 rails along the rows, vertical M5 strap pairs,
+horizontal M6 straps every 5.4 um, and vertical M7 straps between the M7
+tracks kept for the top, which are the tile's supply pins. Static IR drop
+must stay within 3% of the supply on each rail, 21 mV at TT (0.70 V). This
+3% is the tile's own share, measured from its M7 pins, and the top's grid
+adds to it.
+
+Every M5 pair joins the M2 rails below it with a stack of vias through M3
+and M4, which takes pin access and M3 and M4 tracks from the cells under it.
+The M5 pitch is therefore set region by region:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - region
+     - M5 pitch (um)
+     - derivation
+   * - band and pin channels
+     - 9.18
+     - the slot pitch of 73.37 um over eight, rounded to sites
+   * - rows narrower than the pitch
+     - one pair
+     - at the center of the rows beside each check-byte strip and between
+       tag macros 2 and 3
+   * - over each macro
+     - 4.32
+     - a grid of its own that picks up the M4 supply bars
+
+The pin channels of a row repeat at the slot pitch, and the two rows are
+offset by 27.37 um, within 0.15 um of three eighths of it. A pair therefore
+stands within 0.25 um of the center of every one of the eight pin channels,
+each 4.644 um of rows wide. Between the rows the band's rails reach a pair
+within 4.6 um, and the band has about 40% fewer via stacks to M2 than at the
+earlier pitch of 4.32 um over the whole core. Rows that no pair of the pitch
+crosses are found from the rows themselves and get a pair at their center.
 
 For the analysis each macro is read every cycle: 8 mW for each 256x256, 5 mW
 for each 2048x39 and 4 mW for each 256x128, 154 mW or 220 mA in all. The
-densest load is a data macro, 11.4 mA over 2,793 um2. The standard-cell power
-comes from the workload run's activity.
+densest load is a data macro, 11.4 mA over 2,793 um2. With the cells at a
+toggle rate of 0.2 (``flow/ir.tcl``), the drop is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - VDD
+     - VSS
+   * - placed, before the clock tree
+     - 3.04%
+     - 2.78%
+   * - placed at a target density of 0.51, before the clock tree
+     - 1.96%
+     - 1.95%
+   * - clock tree built (that of the first sign-off run, with this grid)
+     - 1.15%
+     - 1.11%
+
+Before the clock tree, each clock gate drives its whole gated clock net
+alone, and the worst drop sits at a cluster of clock gates beside the
+segment checker, one of which drives 609 clock pins. The tree spreads that
+current over its buffers, so the last row is the one that stands for the
+routed tile. The placed figure is still above 3%, and the band's pitch must
+be reviewed if a routed tile shows the same. The standard-cell power for sign-off comes from the workload run's
+activity.
 
 Clock tree
 ----------
