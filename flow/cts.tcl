@@ -1,6 +1,9 @@
 # Clock tree
 source [file dirname [info script]]/corners.tcl
 read_db $run/8_scan_stitch.odb
+
+# Keep the padding of detailed placement
+set_placement_padding -global -left 1 -right 1
 set_dont_use $dont_use_cells
 read_sdc $::env(SDC_FUNC)
 source $platform/setRC.tcl

@@ -9,6 +9,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Keep a site free on each side of every cell
 # The first routing pass left most of its markers at M2 pin access (9,606
 # end-of-line keep-outs), where neighbouring cells' pins crowd each other.
+# Every later stage that legalizes sets the same padding.
 set_placement_padding -global -left 1 -right 1
 
 # Legalize

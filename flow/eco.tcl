@@ -1,6 +1,9 @@
 # Timing ECO on the routed tile
 source [file dirname [info script]]/corners.tcl
 read_db $run/11_route.odb
+
+# Keep the padding of detailed placement
+set_placement_padding -global -left 1 -right 1
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)

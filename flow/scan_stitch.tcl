@@ -1,6 +1,9 @@
 # Scan chains
 source [file dirname [info script]]/kit.tcl
 read_db $run/7_detail_place.odb
+
+# Keep the padding of detailed placement
+set_placement_padding -global -left 1 -right 1
 set_dont_use $dont_use_cells
 read_sdc $::env(SDC_FUNC)
 source $platform/setRC.tcl
