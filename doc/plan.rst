@@ -1019,20 +1019,135 @@ comes from the workload run's activity.
 Clock tree
 ----------
 
-Each clock gate of the RTL is copied so that no copy drives more than 24
-registers, split along the longer side of their spread, and each copy is
-placed at the center of its group. The tree builder then builds ``clk`` and
-``cfg_clk`` from LVT buffers, in leaf clusters of at most 12 sinks within
-20 um, and balances the gated registers against the ungated ones. The macros
-are taken off the clock before the tree is built, because the tree builder
-would give them a tree of their own, clocked well before the registers. Each
-macro is hung on the nearest leaf of the register tree afterwards, a macro
-whose pin lies more than 30 um from that leaf gets a buffer of its own at the
-pin, and in up to four rounds each macro moves to the net of the tree whose
-measured arrival is nearest to the register mean.
+``flow/cts.tcl`` builds both clocks from the stitched database. It finds
+every place it uses by query (the clock pins, the macros, the registers and
+the clock gates), so the tree follows a change of floorplan or placement
+without edits.
 
-The gate copies are clocked about two buffer delays before their registers,
-so a gate's enable must arrive that much earlier than a register's data.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - stage
+     - cells
+     - place
+   * - root
+     - one ``BUFx16f``
+     - the free row nearest the clock pin. The ``clk`` pin lies over data
+       macro 9, so the root stands at the foot of the pin channel east of it.
+   * - trunk
+     - a ``BUFx12f`` every 60 um
+     - on the line from the root to the tap
+   * - tap
+     - one ``BUFx12f``
+     - the middle of the leaf drivers
+   * - branches
+     - ``BUFx8`` and ``BUFx12f``, six or seven deep
+     - built by the tree builder on the tap net alone, in clusters of at most
+       12 leaf drivers within 40 um
+   * - leaf drivers
+     - a gate copy (``ICGx2`` to ``ICGx5``) or a leaf buffer (``BUFx2`` to
+       ``BUFx12f``) for each group of at most 20 registers within 24 um
+     - the middle of the group
+   * - macro drivers
+     - one ``BUFx6f`` to ``BUFx24`` for each macro
+     - just outside the macro edge that holds its clock pin, on the nearest
+       branch net that drives leaf drivers
+
+Each clock gate of the RTL is split into one copy for each group of its
+registers, and the copy drives its group directly. A gated register
+therefore lies exactly as deep in the tree as an ungated one, and its gate
+copy is clocked one leaf-driver delay (about 35 ps at TT) before it. The
+tile has 58 clock gates, which become 842 copies, and 584 leaf buffers drive
+the 6,077 ungated registers. The tree builder sees only the tap nets, so it
+leaves the trunk, the leaf groups and the macro drivers as they are.
+
+A ``BUFx5`` and an ``ICGx4`` take the same 34 ps at TT into the 20 fF of a
+leaf group, and both start at those sizes. Groups still differ in load and
+spread, so the leaf and macro drivers are then trimmed to the register mean:
+in three rounds, every driver whose registers lie more than 4 ps off the mean
+at SS moves one size larger when late and one smaller when early, unless its
+pins already see 70 ps of slew at SS.
+
+``cfg_clk`` is built the same way, from its own pin west of the middle. Its
+87 flops and lockup latch form 20 leaf groups under two branch levels.
+
+Macro arrival
+~~~~~~~~~~~~~
+
+A macro's clock arrival moves two paths against each other. Clocking a macro
+earlier gives its read path (macro clock to register, 218 ps of access time)
+more time and its input hold more margin, and takes the same time from its
+input setup (register to macro). The kit's macros need 50 ps of hold at every
+corner.
+
+The worst slack of each kind, with an ideal clock on the stitched database of
+422b2ac:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - macros
+     - read, setup at SS (ps)
+     - inputs, setup at SS (ps)
+     - inputs, hold at FF (ps)
+   * - tag macros 0 to 3
+     - -3.8 to 8.9
+     - -5.3 to 11.2
+     - -3.4 to 7.0
+   * - data macros 0 to 15
+     - 230.8 to 427.7
+     - 78.1 to 216.5
+     - 23.0 to 111.3
+   * - check macros 0 and 1
+     - 391.6 to 592.9
+     - 97.0 to 236.1
+     - 18.1 to 120.5
+
+The tag macros set the arrival. Their read and input setup slacks are equal
+within a few picoseconds, so any offset from the registers costs one of them
+as much as it gives the other. Every macro is therefore clocked at the mean
+register arrival, within 10 ps at SS. The data and check macros could move
+from 18 ps later to 78 ps earlier without a miss, and share the tag macros'
+rule so that one hookup serves all 22. The few tag inputs that are short of
+hold at FF get delay cells from hold repair.
+
+Skew budgets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - budget
+     - limit
+     - reason
+   * - registers on port paths, from the mean
+     - 50 ps
+     - the specification's limit, at every corner. The scan inputs reach a
+       first flop of every chain anywhere in the band, so the whole register
+       spread is held to it.
+   * - register spread at SS
+     - 100 ps
+     - follows from the line above, with the mean in the middle
+   * - launch after capture on one path, at SS
+     - 30 ps
+     - the worst path with an ideal clock misses by 75.7 ps after placement,
+       so skew may cost setup no more than the uncertainty
+   * - skew between neighbouring leaf groups, at FF
+     - 15 ps
+     - a scan shift hop (``QN`` to the next ``SI``) has about 25 ps of data
+       delay at FF against 10 ps of hold and uncertainty
+   * - macro from the register mean, at SS
+     - 10 ps
+     - derived above
+   * - clock-pin slew at TT
+     - 60 ps
+     - the specification's limit for ASAP7
+
+Port budgets count from the mean register arrival, so the SDC is read again
+once the tree stands, on the tree's own wire estimate.
 
 RTL freeze
 ==========

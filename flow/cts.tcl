@@ -10,353 +10,462 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # platform's average of all layers, which is 2.7 times as resistive
 set_wire_rc -clock -layer M5
 
+set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
 
-# Take the macros off the clock nets
-# The tree builder would put all 22 macros on a macro tree of their own and
-# clock them well before their registers. They are hung on the register tree
-# once it is built.
-set hung {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set pin [$inst findITerm clk]
-    dict set hung $inst [list $pin [$pin getNet]]
-    $pin disconnect
-  }
-}
+# Tree cells, all LVT
+# A BUFx5 and an ICGx4 take the same 34 ps at TT into the 20 fF of a leaf
+# group, so gated and ungated registers arrive together. The macro clock pin
+# loads 25 fF, and a BUFx12f drives it in about the time of a leaf driver.
+set root_master [$db findMaster BUFx16f_ASAP7_75t_L]
+set trunk_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set leaf_master [$db findMaster BUFx5_ASAP7_75t_L]
+set gate_master [$db findMaster ICGx4_ASAP7_75t_L]
+set macro_master [$db findMaster BUFx12f_ASAP7_75t_L]
 
-# Split each clock gate by the places of its registers
-# A gate of a 144-bit register drives flops across the band. The registers
-# are halved along the longer side until no group holds more than 24, and
-# each group gets its own copy of the gate, an LVT ICGx2 near them. Its
-# subtree is then two buffers deep, and the tree builder balances the gated
-# registers against the ungated ones.
-set group_size 24
-set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
-proc split_groups {sinks} {
-  global group_size
-  if {[llength $sinks] <= $group_size} {
-    return [list $sinks]
-  }
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]]] [split_groups [lrange $sorted $half end]]]
-}
+# Leaf groups hold at most 20 clock pins within 24 um
+set group_size 20
+set group_span [expr {24 * $dbu}]
 
-set copies 0
-foreach gate [$block getInsts] {
-  if {![string match ICG* [[$gate getMaster] getName]]} {
-    continue
-  }
-  set gated [[$gate findITerm GCLK] getNet]
-  set sinks {}
-  foreach iterm [$gated getITerms] {
-    if {[$iterm isInputSignal]} {
-      set box [[$iterm getInst] getBBox]
-      lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
-  }
-  set index 0
-  foreach group [split_groups $sinks] {
-    set copy $gate
-    if {$index > 0} {
-      set copy [odb::dbInst_create $block $gate_master "[$gate getName]_copy_$index"]
-      foreach pin {CLK ENA SE} {
-        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-      }
-      set net [odb::dbNet_create $block "[$gated getName]_copy_$index"]
-      [$copy findITerm GCLK] connect $net
-      foreach sink $group {
-        [lindex $sink 0] disconnect
-        [lindex $sink 0] connect $net
-      }
-      incr copies
-    }
-    $copy swapMaster $gate_master
-    set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
-    $copy setLocation $x $y
-    $copy setPlacementStatus PLACED
-    incr index
-  }
-}
-puts "cts: $copies clock gate copies"
-
-# Buffer the enables of the copies and legalize them
-# scan_en is freed for the repair, since the copies' SE pins hang on its
-# net and repair leaves a constant net unbuffered.
-global_connect
-estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
-detailed_placement -max_displacement {60 60}
-
-# Build the trees of clk and cfg_clk
-# LVT buffers keep the insertion delay down. Small leaf clusters keep the
-# clock pins within the clock slew limit.
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 20 -repair_clock_nets
-
-# Find the leaf nets of a tree, below its root through buffers only
-proc leaf_nets {root} {
-  set leaves {}
-  set pending [list $root]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set registers 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[string match BUF* [$master getName]]} {
-        # Dummy loads that balance the tree drive nothing
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL"} {
-          lappend pending $output
-        }
-      } elseif {[regexp {^(SDFH|DFF|DHL|DLL)} [$master getName]]} {
-        incr registers
-      }
-    }
-    if {$registers} {
-      lappend leaves $net
-    }
-  }
-  return $leaves
-}
-
-proc pin_center {iterm} {
-  set box [$iterm getBBox]
+proc center_of {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Hang each macro on the nearest leaf of the register tree
-# Every leaf of the tree is balanced to the register arrival, so the macro is
-# clocked with the registers that launch its inputs and capture its outputs.
-set leaves {}
-dict for {inst entry} $hung {
-  lassign $entry pin root
-  if {![dict exists $leaves $root]} {
-    dict set leaves $root [leaf_nets $root]
-  }
-  lassign [pin_center $pin] x y
-  set best $root
-  set best_distance -1
-  foreach net [dict get $leaves $root] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    lassign [pin_center $driver] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best_distance < 0 || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  $pin connect $best
-  puts [format "cts: %s on %s, %.1f um from its driver" [$inst getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+proc span_of {items} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
 }
 
-# Legalize the tree
-estimate_parasitics -placement
-detailed_placement -max_displacement {60 60}
-
-# Time against the built tree
-# The SDC counts the port budgets from the mean register arrival once the
-# tree is built, so it is read again here.
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
-estimate_parasitics -placement
-
-proc pin_name {iterm} {
-  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
-proc arrival {iterm} {
-  return [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
+# Midpoint of the bounding box, which evens out the wires to the far pins
+proc middle_of {items} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  return [list [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]]
 }
 
 proc mean_of {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# Nets of the clk tree with the place and arrival of their driver
-set root [[$block findBTerm clk] getNet]
-set tree {}
-set tree_nets [list $root]
-set pending [list $root]
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set output [[$iterm getInst] findITerm Y]
-      if {[$output getNet] ne "NULL"} {
-        lappend pending [$output getNet]
-        lappend tree_nets [$output getNet]
-        lassign [$output getAvgXY] found x y
-        lappend tree [list [$output getNet] $x $y [arrival $output]]
-      }
+# Halve a list of {pin x y} across its longer side, at the median
+proc halve {items} {
+  lassign [span_of $items] width height
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
+
+# Split clock pins into groups of at most group_size within group_span
+proc leaf_groups {items} {
+  global group_size group_span
+  lassign [span_of $items] width height
+  if {[llength $items] <= $group_size && max($width, $height) <= $group_span} {
+    return [list $items]
+  }
+  lassign [halve $items] first second
+  return [concat [leaf_groups $first] [leaf_groups $second]]
+}
+
+proc output_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
     }
   }
 }
 
-# Mean arrival at the registers of clk
-set times {}
-foreach pin [all_registers -clock clk -clock_pins] {
-  if {![string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    lappend times [get_property $pin arrival_max_rise]
+proc place_at {inst x y} {
+  global core
+  set master [$inst getMaster]
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $x - [$master getWidth] / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], $y - [$master getHeight] / 2))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# Add a clock cell at a point, with a clock net of its own on its output
+proc clock_cell {master name x y} {
+  global block
+  set inst [odb::dbInst_create $block $master $name]
+  place_at $inst $x $y
+  set net [odb::dbNet_create $block "${name}_clk"]
+  $net setSigType CLOCK
+  [output_pin $inst] connect $net
+  return $inst
+}
+
+proc move_pins {items net} {
+  foreach item $items {
+    set pin [lindex $item 0]
+    $pin disconnect
+    $pin connect $net
   }
 }
-set target [mean_of $times]
-puts [format "cts: %d registers of clk arrive at %.1f ps on average, from %.1f to %.1f ps" [llength $times] $target \
-  [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 
-# Macro clock pins to trim and the pins whose arrival they set
-set trimmed {}
+proc pin_item {pin} {
+  lassign [center_of [[$pin getInst] getBBox]] x y
+  return [list $pin $x $y]
+}
+
+# Find the free spot nearest a pin on the south edge
+# A clock pin over a macro has rows in the pin channels on either side of the
+# macro and in the band above it, and the root buffer takes the nearest.
+proc beside_pin {x y} {
+  global block dbu
+  set spots [list [list $x $y]]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && $x >= [$box xMin] && $x <= [$box xMax] && $y <= [$box yMin] + $dbu} {
+      set spots [list [list [expr {[$box xMin] - 2 * $dbu}] [expr {[$box yMin] + $dbu}]] \
+        [list [expr {[$box xMax] + 2 * $dbu}] [expr {[$box yMin] + $dbu}]] [list $x [expr {[$box yMax] + $dbu}]]]
+    }
+  }
+  set free {}
+  foreach spot $spots {
+    lassign $spot spot_x spot_y
+    set covered 0
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[[$inst getMaster] isBlock] && $spot_x >= [$box xMin] && $spot_x <= [$box xMax] && $spot_y >= [$box yMin] && $spot_y <= [$box yMax]} {
+        set covered 1
+      }
+    }
+    if {!$covered} {
+      lappend free [list [expr {abs($spot_x - $x) + abs($spot_y - $y)}] $spot_x $spot_y]
+    }
+  }
+  return [lrange [lindex [lsort -integer -index 0 $free] 0] 1 2]
+}
+
+# Buffer a trunk from a root to a tap
+# Repeaters stand every 60 um along the straight line between them, so that
+# no trunk wire loads its driver with more than about 15 fF.
+proc trunk {port root tap} {
+  global trunk_master dbu
+  lassign [center_of [$root getBBox]] x0 y0
+  lassign [center_of [$tap getBBox]] x1 y1
+  set count [expr {int((abs($x1 - $x0) + abs($y1 - $y0)) / (60.0 * $dbu))}]
+  set driver $root
+  for {set index 1} {$index <= $count} {incr index} {
+    set fraction [expr {double($index) / ($count + 1)}]
+    set repeater [clock_cell $trunk_master ${port}_trunk_$index \
+      [expr {round($x0 + $fraction * ($x1 - $x0))}] [expr {round($y0 + $fraction * ($y1 - $y0))}]]
+    [$repeater findITerm A] connect [[output_pin $driver] getNet]
+    set driver $repeater
+  }
+  [$tap findITerm A] connect [[output_pin $driver] getNet]
+  return $count
+}
+
+# Bring one clock from its port to a tap among its leaf drivers
+# A root buffer stands beside the port, and its trunk runs to the tap in the
+# middle of the leaf drivers, which then hang on the tap's net.
+proc tap_clock {port items} {
+  global block root_master trunk_master
+  set tap [clock_cell $trunk_master ${port}_tap {*}[middle_of $items]]
+  move_pins $items [[output_pin $tap] getNet]
+  set pin [$block findBTerm $port]
+  set root [clock_cell $root_master ${port}_root {*}[beside_pin {*}[center_of [$pin getBBox]]]]
+  [$root findITerm A] connect [$pin getNet]
+  set repeaters [trunk $port $root $tap]
+  puts "cts: $port enters a root buffer beside its pin and reaches its tap through $repeaters trunk repeaters"
+  return [[output_pin $tap] getNet]
+}
+
+# Take the macros off the clock
+# Each macro gets a driver of its own beside its clock pin once the tree
+# stands.
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
+    [$inst findITerm clk] disconnect
     lappend macros $inst
-    set clock_pin [$inst findITerm clk]
-    dict set trimmed $inst [list $clock_pin [list $clock_pin] 0]
   }
 }
 
-proc measure {inst} {
-  global trimmed
-  return [mean_of [lmap iterm [lindex [dict get $trimmed $inst] 1] {arrival $iterm}]]
-}
-
-# Buffer the long stubs of the macros
-# A macro whose clock pin lies far from its leaf, such as a check-byte
-# strip's, gets a buffer of its own beside the pin, so that the long wire is
-# driven by a strong cell.
-set tolerance 10.0
-set stub_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-foreach inst $macros {
-  set clock_pin [$inst findITerm clk]
-  lassign [$clock_pin getAvgXY] found x y
-  lassign [[[$clock_pin getNet] getFirstOutput] getAvgXY] found driver_x driver_y
-  if {abs([arrival $clock_pin] - $target) > $tolerance && abs($driver_x - $x) + abs($driver_y - $y) > 30 * $dbu} {
-    set stub [odb::dbInst_create $block $stub_master "[$inst getName]_clock_buffer"]
-    $stub setLocation $x $y
-    $stub setPlacementStatus PLACED
-    set stub_net [odb::dbNet_create $block "[$inst getName]_clock"]
-    $stub_net setSigType CLOCK
-    set source_net [$clock_pin getNet]
-    $clock_pin disconnect
-    $clock_pin connect $stub_net
-    [$stub findITerm Y] connect $stub_net
-    [$stub findITerm A] connect $source_net
-    dict set trimmed $inst [list [$stub findITerm A] [list $clock_pin] 0]
+# Split each clock gate into copies beside their registers
+# Every copy drives its group directly, so a gated register lies one gate
+# below the tree, as an ungated one lies one leaf buffer below.
+set leaves {}
+set gate_copies 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set clock_net [[$gate findITerm CLK] getNet]
+  set gated [[$gate findITerm GCLK] getNet]
+  $gated setSigType CLOCK
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks [pin_item $iterm]
+    }
+  }
+  set index 0
+  foreach group [leaf_groups $sinks] {
+    if {$index == 0} {
+      $gate swapMaster $gate_master
+      set copy $gate
+    } else {
+      set copy [clock_cell $gate_master "[$gate getName]_copy_$index" 0 0]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      move_pins $group [[output_pin $copy] getNet]
+      incr gate_copies
+    }
+    place_at $copy {*}[middle_of $group]
+    dict lappend leaves [[lindex [$clock_net getBTerms] 0] getName] [pin_item [$copy findITerm CLK]]
+    incr index
   }
 }
+puts "cts: $gate_copies clock gate copies"
+
+# Give each group of ungated registers a leaf buffer
+set leaf_count 0
+foreach port {clk cfg_clk} {
+  set net [[$block findBTerm $port] getNet]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend sinks [pin_item $iterm]
+    }
+  }
+  foreach group [leaf_groups $sinks] {
+    set buffer [clock_cell $leaf_master "${port}_leaf_$leaf_count" {*}[middle_of $group]]
+    move_pins $group [[output_pin $buffer] getNet]
+    dict lappend leaves $port [pin_item [$buffer findITerm A]]
+    incr leaf_count
+  }
+}
+puts "cts: $leaf_count leaf buffers"
+
+# Build the branches from each tap to the leaf drivers
+# The tree builder treats the gate copies' and leaf buffers' clock inputs as
+# its sinks and balances them. It sees only the tap nets, so it leaves the
+# trunk and the leaf groups as they are.
+set tap_nets [lmap port {clk cfg_clk} {tap_clock $port [dict get $leaves $port]}]
+global_connect
+detailed_placement -max_displacement {60 60}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -sink_clustering_enable -sink_clustering_size 12 \
+  -sink_clustering_max_diameter 40
+
+# Give each macro a driver beside its clock pin
+# The driver stands just outside the macro edge that holds the pin, and
+# hangs on the nearest net that drives leaf drivers, so that the macro is
+# clocked about when the registers are.
+proc nearest_net {nets x y} {
+  set best ""
+  set best_distance -1
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      lassign [center_of [[$iterm getInst] getBBox]] pin_x pin_y
+      set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
+set clk_leaves [lmap item [dict get $leaves clk] {lindex $item 0}]
+set leaf_nets {}
+foreach pin $clk_leaves {
+  dict set leaf_nets [[$pin getNet] getName] [$pin getNet]
+}
+set leaf_nets [dict values $leaf_nets]
+set macro_drivers {}
+foreach macro $macros {
+  set pin [$macro findITerm clk]
+  lassign [$pin getAvgXY] found x y
+  set box [$macro getBBox]
+  set gap [expr {$dbu + [$macro_master getWidth]}]
+  if {abs($y - [$box yMax]) < $dbu} {
+    set y [expr {[$box yMax] + $gap}]
+  } elseif {abs($y - [$box yMin]) < $dbu} {
+    set y [expr {[$box yMin] - $gap}]
+  } elseif {abs($x - [$box xMax]) < $dbu} {
+    set x [expr {[$box xMax] + $gap}]
+  } else {
+    set x [expr {[$box xMin] - $gap}]
+  }
+  set name [string map {\\ {} [ _ ] {} . _} [$macro getName]]
+  set driver [clock_cell $macro_master ${name}_clock_driver $x $y]
+  $pin connect [[output_pin $driver] getNet]
+  [$driver findITerm A] connect [nearest_net $leaf_nets $x $y]
+  dict set macro_drivers $macro $driver
+}
+
+# Legalize the tree
+global_connect
+detailed_placement -max_displacement {60 60}
+
+# Estimate the tree
+# An ideal clock net gets no wire estimate, so the clocks are propagated
+# first.
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Bring the macros to the register mean
-# In rounds, each macro that is still off the mean moves to the untried net
-# of the tree whose predicted arrival is nearest, and a move that measures
-# worse is taken back. The prediction adds the wire from the net's driver at
-# the rate seen on the present connection.
-set tried {}
-for {set round 1} {$round <= 4} {incr round} {
-  set moves {}
-  dict for {inst entry} $trimmed {
-    lassign $entry sink registers reach
-    set measured [measure $inst]
-    if {abs($measured - $target) <= $tolerance} {
+proc arrival {iterm} {
+  return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+}
+
+proc spread {label times} {
+  puts [format "cts: %-28s %5d pins, %6.1f to %6.1f ps, mean %6.1f ps" $label [llength $times] \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [mean_of $times]]
+}
+
+proc sta_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Register clock pins below each leaf and macro driver of the clk tree
+set below {}
+foreach pin $clk_leaves {
+  set pins {}
+  foreach sink [[[output_pin [$pin getInst]] getNet] getITerms] {
+    if {[$sink isInputSignal]} {
+      lappend pins [sta_pin $sink]
+    }
+  }
+  dict set below leaf [$pin getInst] $pins
+}
+dict for {macro driver} $macro_drivers {
+  dict set below macro $driver [list [sta_pin [$macro findITerm clk]]]
+}
+
+proc register_mean {} {
+  global below
+  set times {}
+  dict for {inst pins} [dict get $below leaf] {
+    foreach pin $pins {
+      lappend times [get_property $pin arrival_max_rise]
+    }
+  }
+  return [mean_of $times]
+}
+
+proc spread_of {kind} {
+  global below
+  set times {}
+  dict for {inst pins} [dict get $below $kind] {
+    foreach pin $pins {
+      lappend times [get_property $pin arrival_max_rise]
+    }
+  }
+  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [mean_of $times]]
+}
+
+# Trim the drivers to the register mean
+# The tree builder balances the inputs of the leaf drivers, while their
+# groups differ in load and spread. In each round every leaf driver whose
+# registers are more than the tolerance off the mean at SS moves one size
+# along its ladder, larger when late and smaller when early, and so does
+# every macro driver. A driver is not made smaller once its pins reach 70 ps
+# of slew at SS, to keep within the clock slew limit at TT. A resized cell's
+# nets lose their wire estimate, so each round estimates them again.
+set ladders {
+  buffer {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f}
+  gate {ICGx2 ICGx3 ICGx4 ICGx5}
+  macro {BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+}
+set tolerance 4.0
+proc trim {kind} {
+  global below ladders tolerance db
+  estimate_parasitics -placement
+  set target [register_mean]
+  set moved 0
+  dict for {inst pins} [dict get $below $kind] {
+    set times [lmap pin $pins {get_property $pin arrival_max_rise}]
+    set late [expr {[mean_of $times] - $target}]
+    if {abs($late) <= $tolerance} {
       continue
     }
-    lassign [$sink getAvgXY] found x y
-    set driver [[$sink getNet] getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    lassign [$driver getAvgXY] found driver_x driver_y
-    set length [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    set driver_arrival [arrival $driver]
-    set rate [expr {$length > 0 ? max(0.0, ([arrival $sink] - $driver_arrival) / $length) : 0.0}]
-    set best ""
-    set best_error [expr {abs($measured - $target)}]
-    foreach candidate $tree {
-      lassign $candidate net net_x net_y net_arrival
-      set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
-      if {($reach > 0 && $distance > $reach) || ([dict exists $tried $inst] && $net in [dict get $tried $inst])} {
+    set master [[$inst getMaster] getName]
+    set ladder [expr {$kind eq "macro" ? "macro" : ([string match ICG* $master] ? "gate" : "buffer")}]
+    set sizes [dict get $ladders $ladder]
+    set index [lsearch -exact $sizes [regsub {_ASAP7.*} $master {}]]
+    if {$late > 0} {
+      incr index
+    } else {
+      set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max_rise}]]
+      if {$slew > 70.0} {
         continue
       }
-      set predicted [expr {$measured - $driver_arrival + $net_arrival + $rate * ($distance - $length)}]
-      if {abs($predicted - $target) < $best_error} {
-        set best $net
-        set best_error [expr {abs($predicted - $target)}]
-      }
+      incr index -1
     }
-    if {$best ne ""} {
-      dict lappend tried $inst $best
-      lappend moves [list $inst [$sink getNet] [expr {abs($measured - $target)}]]
-      $sink disconnect
-      $sink connect $best
+    if {$index < 0 || $index >= [llength $sizes]} {
+      continue
     }
+    $inst swapMaster [$db findMaster [lindex $sizes $index]_ASAP7_75t_L]
+    incr moved
   }
-  if {![llength $moves]} {
-    break
-  }
-  estimate_parasitics -placement
+  return $moved
+}
 
-  # Take back the moves that measure worse
-  set undone 0
-  foreach move $moves {
-    lassign $move inst previous error
-    if {abs([measure $inst] - $target) > $error} {
-      set sink [lindex [dict get $trimmed $inst] 0]
-      $sink disconnect
-      $sink connect $previous
-      incr undone
-    }
-  }
-  if {$undone} {
+foreach {kind rounds} {leaf 3 macro 2} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set moved [trim $kind]
     estimate_parasitics -placement
-  }
-  puts "cts: round $round, [llength $moves] macros moved, $undone moves taken back"
-}
-
-# Report what is still off the mean
-set off 0
-dict for {inst entry} $trimmed {
-  set late [expr {[measure $inst] - $target}]
-  if {abs($late) > $tolerance} {
-    incr off
-  }
-  if {[lsearch -exact $macros $inst] >= 0} {
-    puts [format "cts: %s clock %.1f ps from the mean" [$inst getName] $late]
+    lassign [spread_of leaf] low high mean
+    puts [format "cts: %s trim round %d, %d drivers resized, registers %.1f to %.1f ps, mean %.1f ps" $kind $round $moved $low $high $mean]
   }
 }
-puts "cts: $off of [dict size $trimmed] macros more than $tolerance ps from the mean"
 
-# Legalize the stub buffers and keep the tree
+# Report the arrival at SS by kind of leaf driver
+spread "leaf driver inputs" [lmap pin $clk_leaves {arrival $pin}]
+set kinds {}
+dict for {inst pins} [dict get $below leaf] {
+  set kind [expr {[string match ICG* [[$inst getMaster] getName]] ? "gated" : "ungated"}]
+  dict lappend kinds $kind {*}[lmap pin $pins {get_property $pin arrival_max_rise}]
+}
+dict for {kind times} $kinds {
+  spread "$kind registers" $times
+}
+set register_mean [register_mean]
+dict for {macro driver} $macro_drivers {
+  puts [format "cts: %s clock %.1f ps from the register mean" [$macro getName] [expr {[arrival [$macro findITerm clk]] - $register_mean}]]
+}
+
+# Legalize the resized drivers
+detailed_placement -max_displacement {60 60}
+estimate_parasitics -placement
+
+# Buffer the enables of the gate copies and legalize
+# scan_en is freed for the repair, since the copies' SE pins hang on its
+# net and repair leaves a constant net unbuffered.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement -max_displacement {60 60}
 global_connect
 write_db $run/9_cts_tree.odb
-estimate_parasitics -placement
 
+# Time against the built tree
+# The SDC counts the port budgets from the mean register arrival once the
+# tree is built, so it is read again here, on the tree's wire estimate.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 
 # Repair setup with scan held off, then hold with scan_en free
 # Leaving scan_en free times the shift paths from each flop's QN to the next
-# SI in the same session, at both corners, so that they get hold repair too.
-# Sign-off holds scan_en by case analysis in each mode.
+# SI, and the scan inputs to the first flops, in the same session at both
+# corners, so that they get hold repair too. Sign-off holds scan_en by case
+# analysis in each mode.
 repair_timing -setup -repair_tns 0 -skip_last_gasp -max_passes 2
 unset_case_analysis [get_ports scan_en]
 unset_dont_use $hold_cells
