@@ -1,5 +1,5 @@
 # Clock arrival report
-# Run once for each corner (CLOCK_CORNER = SS, TT or FF) on a routed database.
+# Run once for each corner (CLOCK_CORNER = SS, TT or FF).
 set run $::env(RUN)
 set platform $::env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
@@ -45,34 +45,50 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 puts "clock_report: corner $corner, [[ord::get_db_block] getName] from $::env(CLOCK_ODB)"
 
-# Refuse a database without routed wires
-# Extraction would then return nothing, and the report would rest on no
-# parasitics at all.
+# Annotate the wires as far as the database has them
+# A routed tile is extracted. Before detailed routing, the global route's
+# guides give the wire estimate, and before global routing the placement
+# does, with clock wires on M5 as the flow estimates them.
 set routed 0
+set guided 0
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
     incr routed
+  } elseif {[llength [$net getGuides]]} {
+    incr guided
   }
 }
-if {!$routed} {
-  fail "extraction: no signal net of $::env(CLOCK_ODB) is routed"
-  finish
-}
-
-# Extract the routed wires and annotate them
 file mkdir $run/reports
-set spef $run/reports/clock_report_$corner.spef
-define_process_corner -ext_model_index 0 X
-if {[catch {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef
-  read_spef $spef
-} message]} {
-  fail "extraction: $message"
-  finish
+if {$routed} {
+  set spef $run/reports/clock_report_$corner.spef
+  define_process_corner -ext_model_index 0 X
+  if {[catch {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+  } message]} {
+    fail "extraction: $message"
+    finish
+  }
+  file delete $spef
+  puts "clock_report: $routed routed nets extracted"
+} elseif {$guided} {
+  set_wire_rc -clock -layer M5
+  if {[catch {
+    estimate_parasitics -global_routing
+  } message]} {
+    fail "global route estimate: $message"
+    finish
+  }
+  puts "clock_report: no routed wires, $guided nets estimated from their global route"
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  puts "clock_report: no routed wires and no global route, nets estimated from the placement"
 }
-file delete $spef
-puts "clock_report: $routed routed nets extracted"
 
 # Latency of a clock pin, midway between its early and late rising arrival
 # Times count from the clock's edge at its source, the port's driving cell
@@ -86,7 +102,9 @@ proc latency {pin} {
   return [expr {($early + $late) / 2.0}]
 }
 
-proc summary {clock kind pins} {
+# One line of the table: the pins' latencies, and the farthest from the
+# reference, the clock's mean register arrival
+proc summary {clock kind pins reference} {
   set times {}
   set slews {}
   set missing {}
@@ -104,13 +122,35 @@ proc summary {clock kind pins} {
     fail "$clock $kind: no arrival at [llength $missing] of [llength $pins] clock pins, first [lindex $missing 0]"
   }
   if {![llength $times]} {
-    return
+    return {}
   }
   set low [tcl::mathfunc::min {*}$times]
   set high [tcl::mathfunc::max {*}$times]
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  puts [format "%-8s %-7s %6d %8.1f %8.1f %8.1f %8.1f %8.1f" $clock $kind [llength $times] $low $high $mean \
-    [expr {$high - $low}] [tcl::mathfunc::max {*}$slews]]
+  puts [format "%-8s %-7s %6d %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f" $clock $kind [llength $times] $low $high $mean \
+    [expr {$high - $low}] [tcl::mathfunc::max {*}$slews] [expr {max($high - $reference, $reference - $low)}]]
+  return $mean
+}
+
+# Registers that a port reaches or that reach a port
+# Ports held by case analysis (scan_en in the functional mode) start no
+# timed path, so they are left out.
+proc port_registers {} {
+  set cells {}
+  set limit 100000
+  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count $limit -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {![catch {get_cells -of_objects $pin} cell]} {
+      dict set cells [get_full_name $cell] 1
+    }
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count $limit -endpoint_path_count 1] {
+    set pin [get_property $path startpoint]
+    if {![catch {get_cells -of_objects $pin} cell]} {
+      dict set cells [get_full_name $cell] 1
+    }
+  }
+  return $cells
 }
 
 # Nets of a clock network, from the sinks' nets up through buffers and gates
@@ -144,8 +184,11 @@ proc network_nets {sinks} {
   return [dict values $found]
 }
 
-# Report the flops, latches and macros of each clock apart
-puts [format "%-8s %-7s %6s %8s %8s %8s %8s %8s  (ps)" clock sinks count min max mean skew slew]
+# Report the flops, latches, port registers and macros of each clock apart
+# The column off gives the pin farthest from the mean of the clock's flops
+# and latches, which port budgets count from.
+set on_ports [port_registers]
+puts [format "%-8s %-7s %6s %8s %8s %8s %8s %8s %8s  (ps)" clock sinks count min max mean skew slew off]
 foreach clock {clk cfg_clk} {
   set flops {}
   set macros {}
@@ -179,10 +222,11 @@ foreach clock {clk cfg_clk} {
     fail "$clock: $on_port register clock pins hang on the port's net, so no clock tree is built"
   }
 
-  # Check that every net of the clock network carries parasitics
+  # Check that every net of the clock network carries extracted parasitics
+  # An estimate is not annotated, so the check needs a routed database.
   set nets [network_nets [concat $flops $macros $latches]]
   set bare {}
-  foreach net $nets {
+  foreach net [expr {$routed ? $nets : {}}] {
     set drivers [get_pins -of_objects $net -filter "direction == output"]
     if {![llength $drivers]} {
       set drivers [get_property [get_clocks $clock] sources]
@@ -198,9 +242,33 @@ foreach clock {clk cfg_clk} {
     fail "$clock: [llength $bare] of [llength $nets] clock nets without parasitics, first [lindex $bare 0]"
   }
 
-  summary $clock flops $flops
-  summary $clock latches $latches
-  summary $clock macros $macros
+  set registers [concat $flops $latches]
+  set times [lmap pin $registers {latency $pin}]
+  set times [lsearch -all -inline -not -exact $times {}]
+  set mean [expr {[llength $times] ? [tcl::mathop::+ {*}$times] / [llength $times] : 0.0}]
+  summary $clock flops $flops $mean
+  summary $clock latches $latches $mean
+  set ports {}
+  foreach pin $registers {
+    if {[dict exists $on_ports [get_full_name [get_cells -of_objects $pin]]]} {
+      lappend ports $pin
+    }
+  }
+  summary $clock ports $ports $mean
+  summary $clock macros $macros $mean
+
+  # Count the cells that drive the clock network
+  set kinds {}
+  set area 0.0
+  foreach net $nets {
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      set master [$inst getMaster]
+      dict incr kinds [expr {[string match ICG* [$master getName]] ? "gates" : "buffers"}]
+      set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+    }
+  }
+  puts [format "%-8s tree cells: %s, %.1f um2" $clock [join [lmap {kind count} $kinds {list $count $kind}] ", "] $area]
 }
 
 finish
