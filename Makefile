@@ -220,6 +220,16 @@ route-markers: $(RUN)/11_route.odb
 	MARKER_ODB=$(RUN)/11_route.odb MARKER_REPORT=$(MARKER_REPORT) MARKER_PNG=$(RUN)/reports/route_markers.png \
 	  $(OPENROAD) scripts/route_markers.tcl | tee $(RUN)/reports/route_markers.txt
 
+# Routing probe: the detailed router's first pass on a window of a placed or
+# globally routed database (PROBE_ODB, PROBE_WINDOW as x0 y0 x1 y1 in um)
+PROBE_ODB ?= $(RUN)/10_global_route.odb
+PROBE_WINDOW ?= 150 90 210 150
+.PHONY: route-probe
+route-probe: $(PROBE_ODB)
+	@mkdir -p $(RUN)/reports
+	PROBE_ODB=$(PROBE_ODB) PROBE_WINDOW="$(PROBE_WINDOW)" PROBE_REPORT=$(RUN)/reports/route_probe_drc.rpt \
+	  $(OPENROAD) scripts/route_probe.tcl 2>&1 | tee $(RUN)/reports/route_probe.txt
+
 # Static IR drop and a picture of the placed design
 ir: $(RUN)/7_detail_place.odb
 	$(call stage,ir,IR_ODB=$(RUN)/7_detail_place.odb $(OPENROAD) flow/ir.tcl)
