@@ -166,3 +166,13 @@ Each row is one run of the flow. WNS and TNS are setup slack in the ``func`` mod
      - 32,771 router violations after the first pass; 17 of 20 deck rules fail
      - 14,002 um2 (sign-off), 14,304 um2 with taps
      - :doc:`signoff_1`
+   * - routing probes of one 60 um window of the band (eight probes)
+     - databases of rel4, fix1 and the floorplan and clock branches, ``scripts/route_probe.tcl`` of 5f5cd01, four threads
+     - first detailed-routing pass on the window
+     - not timed
+     - not timed
+     - not timed
+     - not measured
+     - 4,171 markers with the old tree's non-default rules, 3,562 with the designed tree, 2,912 on the padded placement
+     - not measured
+     - :doc:`route_probe_1`
