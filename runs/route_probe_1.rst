@@ -55,7 +55,7 @@ Probes
      - 34 min 24 s
      - 11 min 1 s
    * - designed clock tree (cts branch) at global route, placement of fix1
-     - 14,111
+     - 13,428
      - 0
      - 3,562
      - 36 min 19 s
