@@ -176,3 +176,13 @@ Each row is one run of the flow. WNS and TNS are setup slack in the ``func`` mod
      - 4,171 markers with the old tree's non-default rules, 3,562 with the designed tree, 2,912 on the padded placement
      - not measured
      - :doc:`route_probe_1`
+   * - class-of-service revision on the base's floorplan
+     - ``eco/cos_rtl.patch`` of 920a894 on the databases of the 596ce63 sign-off, four threads
+     - global routing
+     - -147.1 ps at global routing (-29.2 ps at detailed placement)
+     - -24.55 ns
+     - -43.7 ps at FF at global routing
+     - 0 (13 iterations)
+     - not routed
+     - 13,600 um2 at detailed placement (47.1%)
+     - :doc:`cos_place_1`
