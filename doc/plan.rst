@@ -1045,14 +1045,18 @@ without edits.
      - ``BUFx8`` and ``BUFx12f``, six or seven deep
      - built by the tree builder on the tap net alone, in clusters of at most
        12 leaf drivers within 40 um
+   * - split buffers
+     - one ``BUFx12f`` for each part of a long branch net
+     - the middle of each part of at most 50 um, on every branch net that
+       spans more than 100 um
    * - leaf drivers
-     - a gate copy (``ICGx2`` to ``ICGx5``) or a leaf buffer (``BUFx2`` to
+     - a gate copy (``ICGx4`` or ``ICGx5``) or a leaf buffer (``BUFx5`` to
        ``BUFx12f``) for each group of at most 20 registers within 24 um
      - the middle of the group
    * - macro drivers
-     - one ``BUFx6f`` to ``BUFx24`` for each macro
-     - just outside the macro edge that holds its clock pin, on the nearest
-       branch net that drives leaf drivers
+     - one ``BUFx12f`` or ``BUFx16f`` for each macro
+     - just outside the macro edge that holds its clock pin, on the branch
+       net within 50 um whose arrival suits the macro
 
 Each clock gate of the RTL is split into one copy for each group of its
 registers, and the copy drives its group directly. A gated register
@@ -1063,11 +1067,31 @@ the 6,077 ungated registers. The tree builder sees only the tap nets, so it
 leaves the trunk, the leaf groups and the macro drivers as they are.
 
 A ``BUFx5`` and an ``ICGx4`` take the same 34 ps at TT into the 20 fF of a
-leaf group, and both start at those sizes. Groups still differ in load and
-spread, so the leaf and macro drivers are then trimmed to the register mean:
-in three rounds, every driver whose registers lie more than 4 ps off the mean
-at SS moves one size larger when late and one smaller when early, unless its
-pins already see 70 ps of slew at SS.
+leaf group, and both start at those sizes. They are never made smaller:
+shrunk to ``BUFx2`` under twelve registers, a leaf group already had 79 ps
+of slew at SS, and it came out far later on the global route's wires than
+on the placement estimate.
+
+The branch nets that the tree builder leaves differ by up to 70 ps at SS,
+and a net with long wires across the macros is late once it is routed. A
+branch net that spans more than 100 um is therefore split into parts of at
+most 50 um, each behind a buffer of its own. The leaf drivers are then
+balanced on the register mean at SS in two rounds:
+
+#. Every driver whose registers lie more than 10 ps off the mean moves its
+   input to the branch net within 30 um whose arrival brings them closest
+   to the mean. A branch net takes at most three new drivers, so that its
+   own arrival barely moves.
+#. Every driver whose registers are still more than 4 ps late moves one size
+   up its ladder.
+
+The macro drivers follow in the same way, within 50 um, so that a macro's
+net is chosen by its measured arrival and not by its distance.
+
+Only the trunk nets, from each root buffer to its tap, carry a non-default
+rule (double spacing). The tree builder adds none, because the detailed
+router's first pass over the band slows several times with a rule on every
+clock net.
 
 ``cfg_clk`` is built the same way, from its own pin west of the middle. Its
 87 flops and lockup latch form 20 leaf groups under two branch levels.

@@ -256,12 +256,63 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -sink_clustering_enable -sink_clustering_size 12 \
-  -sink_clustering_max_diameter 40
+  -sink_clustering_max_diameter 40 -apply_ndr none
+
+# Give the trunk nets double spacing
+# Only the trunks get a non-default rule. On the first tree 1,030 clock nets
+# had one, and the detailed router's first pass on a window of the band took
+# 2.8 times as long as without them.
+create_ndr -name clock_trunk -spacing {*2} -width {*1}
+foreach net [$block getNets] {
+  if {[string match *_root_clk [$net getName]] || [string match *_trunk_*_clk [$net getName]]} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
+}
+
+# Split the long branch nets
+# A branch net that spans more than 100 um (width plus height) gets a
+# BUFx12f in the middle of each part of its sinks within 50 um. On the first
+# tree one such net spread 8 leaf buffers over 108 x 83 um across the tag
+# macros: its 79 ps of slew at SS grew to 298 ps with the global route's
+# detours, which clocked tag macros 0 and 1 and 150 registers 110 ps late.
+set split_span [expr {100 * $dbu}]
+set split_count 0
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]]} {
+    continue
+  }
+  set items {}
+  set ends {}
+  foreach iterm [$net getITerms] {
+    set item [pin_item $iterm]
+    lappend ends $item
+    if {[$iterm isInputSignal]} {
+      lappend items $item
+    }
+  }
+  lassign [span_of $ends] width height
+  if {[llength $items] < 2 || $width + $height <= $split_span} {
+    continue
+  }
+  set group_size 1000
+  set group_span [expr {50 * $dbu}]
+  set index 0
+  foreach group [leaf_groups $items] {
+    set buffer [clock_cell $trunk_master "[$net getName]_split_$index" {*}[middle_of $group]]
+    move_pins $group [[output_pin $buffer] getNet]
+    [$buffer findITerm A] connect $net
+    incr index
+  }
+  incr split_count $index
+}
+set group_size 20
+set group_span [expr {24 * $dbu}]
+puts "cts: $split_count buffers split long branch nets"
 
 # Give each macro a driver beside its clock pin
 # The driver stands just outside the macro edge that holds the pin, and
-# hangs on the nearest net that drives leaf drivers, so that the macro is
-# clocked about when the registers are.
+# hangs first on the nearest net that drives leaf drivers. Its final net is
+# chosen by arrival once the tree is estimated.
 proc nearest_net {nets x y} {
   set best ""
   set best_distance -1
@@ -366,18 +417,85 @@ proc spread_of {kind} {
   return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [mean_of $times]]
 }
 
-# Trim the drivers to the register mean
-# The tree builder balances the inputs of the leaf drivers, while their
-# groups differ in load and spread. In each round every leaf driver whose
-# registers are more than the tolerance off the mean at SS moves one size
-# along its ladder, larger when late and smaller when early, and so does
-# every macro driver. A driver is not made smaller once its pins reach 70 ps
-# of slew at SS, to keep within the clock slew limit at TT. A resized cell's
-# nets lose their wire estimate, so each round estimates them again.
+# Rehook drivers by measured arrival
+# The branch nets that the tree builder leaves spread by about 70 ps at SS,
+# and the nearest one is often a late one. Every driver whose registers lie
+# more than 10 ps off the register mean moves its input to the branch net
+# within reach whose arrival brings them closest to the mean. A branch net
+# takes at most three new drivers, so that its own arrival barely moves.
+proc clock_input {inst} {
+  return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+}
+
+proc branch_nets {} {
+  global clk_leaves
+  set pins {}
+  foreach pin $clk_leaves {
+    dict lappend pins [[$pin getNet] getName] $pin
+  }
+  set branches {}
+  dict for {name members} $pins {
+    set net [[lindex $members 0] getNet]
+    set points [lmap pin $members {lrange [pin_item $pin] 1 2}]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend points [lrange [pin_item $iterm] 1 2]
+      }
+    }
+    dict set branches $name [list $net [mean_of [lmap pin $members {arrival $pin}]] $points]
+  }
+  return $branches
+}
+
+proc rehook {kind reach} {
+  global below dbu
+  estimate_parasitics -placement
+  set target [register_mean]
+  set branches [branch_nets]
+  set taken {}
+  set moved 0
+  dict for {inst pins} [dict get $below $kind] {
+    set late [expr {[mean_of [lmap pin $pins {get_property $pin arrival_max_rise}]] - $target}]
+    if {abs($late) <= 10.0} {
+      continue
+    }
+    set input [clock_input $inst]
+    set wanted [expr {[arrival $input] - $late}]
+    lassign [center_of [$inst getBBox]] x y
+    set best ""
+    set best_error [expr {abs($late) - 5.0}]
+    dict for {name branch} $branches {
+      lassign $branch net time points
+      if {$net eq [$input getNet] || ([dict exists $taken $name] && [dict get $taken $name] >= 3)} {
+        continue
+      }
+      set distance [tcl::mathfunc::min {*}[lmap point $points {
+        expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}}]]
+      set error [expr {abs($time - $wanted)}]
+      if {$distance <= $reach * $dbu && $error < $best_error} {
+        set best $name
+        set best_error $error
+      }
+    }
+    if {$best ne ""} {
+      $input disconnect
+      $input connect [lindex [dict get $branches $best] 0]
+      dict incr taken $best
+      incr moved
+    }
+  }
+  return $moved
+}
+
+# Size late drivers up towards the register mean
+# A driver is only ever made larger. Shrunk to BUFx2 under twelve registers,
+# the early groups of the first tree already had 79 ps of slew at SS, and
+# with global-route wires they came out up to 140 ps late. Early groups are
+# left to the rehook above.
 set ladders {
-  buffer {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f}
-  gate {ICGx2 ICGx3 ICGx4 ICGx5}
-  macro {BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+  buffer {BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f}
+  gate {ICGx4 ICGx5}
+  macro {BUFx12f BUFx16f}
 }
 set tolerance 4.0
 proc trim {kind} {
@@ -386,25 +504,15 @@ proc trim {kind} {
   set target [register_mean]
   set moved 0
   dict for {inst pins} [dict get $below $kind] {
-    set times [lmap pin $pins {get_property $pin arrival_max_rise}]
-    set late [expr {[mean_of $times] - $target}]
-    if {abs($late) <= $tolerance} {
+    set late [expr {[mean_of [lmap pin $pins {get_property $pin arrival_max_rise}]] - $target}]
+    if {$late <= $tolerance} {
       continue
     }
     set master [[$inst getMaster] getName]
     set ladder [expr {$kind eq "macro" ? "macro" : ([string match ICG* $master] ? "gate" : "buffer")}]
     set sizes [dict get $ladders $ladder]
-    set index [lsearch -exact $sizes [regsub {_ASAP7.*} $master {}]]
-    if {$late > 0} {
-      incr index
-    } else {
-      set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max_rise}]]
-      if {$slew > 70.0} {
-        continue
-      }
-      incr index -1
-    }
-    if {$index < 0 || $index >= [llength $sizes]} {
+    set index [expr {[lsearch -exact $sizes [regsub {_ASAP7.*} $master {}]] + 1}]
+    if {$index < 1 || $index >= [llength $sizes]} {
       continue
     }
     $inst swapMaster [$db findMaster [lindex $sizes $index]_ASAP7_75t_L]
@@ -413,14 +521,20 @@ proc trim {kind} {
   return $moved
 }
 
-foreach {kind rounds} {leaf 3 macro 2} {
-  for {set round 1} {$round <= $rounds} {incr round} {
-    set moved [trim $kind]
-    estimate_parasitics -placement
-    lassign [spread_of leaf] low high mean
-    puts [format "cts: %s trim round %d, %d drivers resized, registers %.1f to %.1f ps, mean %.1f ps" $kind $round $moved $low $high $mean]
-  }
+proc report_round {label moved} {
+  estimate_parasitics -placement
+  lassign [spread_of leaf] low high mean
+  puts [format "cts: %s, %d drivers changed, registers %.1f to %.1f ps, mean %.1f ps" $label $moved $low $high $mean]
 }
+
+# Balance the leaf drivers, then the macro drivers
+report_round "leaf rehook 1" [rehook leaf 30]
+report_round "leaf trim 1" [trim leaf]
+report_round "leaf rehook 2" [rehook leaf 30]
+report_round "leaf trim 2" [trim leaf]
+report_round "macro rehook" [rehook macro 50]
+report_round "macro trim 1" [trim macro]
+report_round "macro trim 2" [trim macro]
 
 # Report the arrival at SS by kind of leaf driver
 spread "leaf driver inputs" [lmap pin $clk_leaves {arrival $pin}]

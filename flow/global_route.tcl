@@ -82,6 +82,12 @@ puts "global_route: $markers congested GCells drawn in [file tail $run/reports/c
 # Each repair moves cells, so the nets that detailed placement touches are
 # routed again incrementally.
 estimate_parasitics -global_routing
+
+# Read the constraints again on the routed clock
+# The port budgets count from a register picked at the mean arrival when the
+# SDC is read, and before any parasitics exist that pick rests on clock
+# wires of zero length.
+read_sdc $::env(SDC_FUNC)
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
