@@ -420,12 +420,15 @@ proc spread_of {kind} {
   return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [mean_of $times]]
 }
 
-# Rehook drivers by measured arrival
+# Rehook macro drivers by measured arrival
 # The branch nets that the tree builder leaves spread by about 70 ps at SS,
-# and the nearest one is often a late one. Every driver whose registers lie
-# more than 10 ps off the register mean moves its input to the branch net
-# within reach whose arrival brings them closest to the mean. A branch net
-# takes at most three new drivers, so that its own arrival barely moves.
+# and the nearest one is often a late one. Every macro driver more than 10 ps
+# off the register mean moves its input to the branch net within reach whose
+# arrival brings the macro closest to the mean. A branch net takes at most
+# three new drivers, so that its own arrival barely moves. Leaf drivers stay
+# on the branches the tree builder gave them: rehooked as well, they moved
+# by hundreds a round without settling, neighbouring groups landed on
+# unrelated branches, and hold repair then added 3,670 delay cells.
 proc clock_input {inst} {
   return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
 }
@@ -531,9 +534,7 @@ proc report_round {label moved} {
 }
 
 # Balance the leaf drivers, then the macro drivers
-report_round "leaf rehook 1" [rehook leaf 30]
 report_round "leaf trim 1" [trim leaf]
-report_round "leaf rehook 2" [rehook leaf 30]
 report_round "leaf trim 2" [trim leaf]
 report_round "macro rehook" [rehook macro 50]
 report_round "macro trim 1" [trim macro]
