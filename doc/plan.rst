@@ -1177,18 +1177,19 @@ on the placement estimate.
 The branch nets that the tree builder leaves differ by up to 70 ps at SS,
 and a net with long wires across the macros is late once it is routed. A
 branch net that spans more than 100 um is therefore split into parts of at
-most 50 um, each behind a buffer of its own. The leaf drivers are then
-balanced on the register mean at SS in two rounds:
+most 50 um, each behind a buffer of its own. The leaf drivers then stay on
+the branch nets that the tree builder gave them, and in two rounds every
+driver whose registers are more than 4 ps later than the mean at SS moves
+one size up its ladder. Moving leaf drivers between branch nets by their
+arrival did not settle: about 300 moved in each round, neighbouring groups
+landed on unrelated branches, and hold repair then needed 3,670 delay cells.
 
-#. Every driver whose registers lie more than 10 ps off the mean moves its
-   input to the branch net within 30 um whose arrival brings them closest
-   to the mean. A branch net takes at most three new drivers, so that its
-   own arrival barely moves.
-#. Every driver whose registers are still more than 4 ps late moves one size
-   up its ladder.
-
-The macro drivers follow in the same way, within 50 um, so that a macro's
-net is chosen by its measured arrival and not by its distance.
+Each macro driver whose macro lies more than 10 ps off the mean moves its
+input to the branch net within 50 um whose arrival brings the macro closest
+to the mean, so that a macro's net is chosen by its measured arrival and
+not by its distance. A branch net takes at most three new drivers, so that
+its own arrival barely moves. The macro drivers are then sized up in the
+same way as the leaf drivers.
 
 Only the trunk nets, from each root buffer to its tap, carry a non-default
 rule (double spacing). The tree builder adds none, because the detailed
