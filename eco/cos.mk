@@ -194,8 +194,13 @@ $(COS_RUN)/1_synth.v: $(COS_DESIGN_JSON) flow/synth.tcl
 
 # Take the base's outline, rows, tracks, pins, macros, obstructions and grid
 # COS_BASE_ODB names the base's database after its power grid, and
-# COS_PIN_ODB one after its global placement, which places its pins.
-$(COS_RUN)/3_pdn.odb: $(COS_RUN)/1_synth.v $(COS_BASE_ODB) $(COS_PIN_ODB) flow/kit.tcl eco/cos_floorplan.tcl flow/scan_swap.tcl
+# COS_PIN_ODB one after its global placement, which places its pins. They are
+# not prerequisites: the base is built by its own make at its own thread
+# count, and a rule here would rebuild it at the revision's.
+$(COS_RUN)/3_pdn.odb: $(COS_RUN)/1_synth.v flow/kit.tcl eco/cos_floorplan.tcl flow/scan_swap.tcl
+	@for base in $(COS_BASE_ODB) $(COS_PIN_ODB); do \
+	  [ -f $$base ] || { echo "cos: $$base is missing, build the base first"; exit 1; }; \
+	done
 	$(call stage,3_pdn,$(OPENROAD) eco/cos_floorplan.tcl)
 
 # Run the base's stages after the grid on the new netlist
