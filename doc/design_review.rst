@@ -8,6 +8,8 @@ findings, rows 19 to 27 were found while the specification was written, and
 rows 28 to 34 when the RTL was compared with it. Rows 35 to 39 are the findings
 of a second review of the plan, which checked three of its cases against the
 RTL as well. Row 40 was found by a bench run with a stuck bit in a tag macro.
+Rows 43 to 49 are the findings of a review of the revised floorplan, power
+grid and clock tree, by a reader who had only the requirements and the plan.
 A row whose severity is "none" is a case that was worked through and holds.
 Bench runs are named by their ``+test`` value. Flow runs are named by the
 stage at which they are checked.
@@ -478,10 +480,104 @@ stage at which they are checked.
        pins (the router's entry gates) then misses setup by up to 166 ps
        before repair.
      - medium
-     - Open. A gate copy that drives its registers without buffers needs the
-       tree builder to balance it as a sink with its own delay, which it
-       does not do. Moving gates between nets after the tree did not settle.
-     - clock-tree runs of the first pass
+     - Each gate copy now drives its group of at most 20 registers
+       directly, and the tree builder balances the copies' clock inputs with
+       the ungated leaf buffers (``flow/cts.tcl``), so a copy is clocked one
+       leaf-driver delay before its registers instead of two buffer levels.
+       Open: that delay is 72 ps at SS (row 44), and the leaf-driver inputs
+       still spread by about 70 ps at SS.
+     - clock-tree runs of the first pass; clock reports of the designed tree
+       after the tree and at global routing
+   * - 43
+     - The tag macros leave no clock arrival at which both of their setup
+       paths pass. With an ideal clock at SS the worst tag read slack is
+       -3.8 ps and the worst tag input slack -5.3 ps, and the two are equal
+       within a few picoseconds for each macro, so the best arrival leaves
+       about -4.5 ps on each. The 10 ps macro arrival budget then allows
+       -13.8 ps on the read path or -15.3 ps on the inputs, and 5% OCV on the
+       drivers that the two paths do not share (70.9 and 71.8 ps at SS)
+       costs at least 7 ps more. The access time is a typical-only figure.
+     - high
+     - Open. The RTL is frozen, so the two paths must gain their margin in
+       placement and sizing of the tag group and its pipeline, and each tag
+       macro's arrival is set from its own measured slacks.
+     - sign-off setup at SS of the tag read and input paths
+   * - 44
+     - Every gate copy captures its enable one leaf delay before its
+       registers launch it: an ``ICGx4`` into the 20 fF of a full group takes
+       72.6 ps at SS and a ``BUFx5`` 71.8 ps, against the plan's 34 ps at TT.
+       The enable setup of ``ICGx4`` at SS is 59 to 76 ps, against 18 to
+       37 ps for the D pin of ``SDFHx1``, so an enable path has about 110 ps
+       less than a register path, which the placement repair, timed with an
+       ideal clock, cannot see.
+     - high
+     - Open. Proposed: time the enables with their tree arrival from
+       placement on (a clock latency of minus one leaf delay on the gate
+       pins in the constraints before the tree, stated as an exception with
+       its reason), and duplicate an enable register for each cluster that
+       its net reaches.
+     - clock gating setup checks at SS after the tree, on every copy
+   * - 45
+     - The skew budgets leave out OCV. Two registers whose branches part at
+       the tap have 272 to 541 ps of unshared latency at SS (six or seven
+       branch buffers and the leaf driver), so 5% OCV takes 27 to 54 ps of
+       setup beside the 30 ps skew budget, and 13 to 25 ps of hold at FF. A
+       scan hop across the first split ends between +2 and -10 ps of hold.
+     - medium
+     - Open. Proposed: add the OCV of the unshared latency to the clock
+       budget and to the placement repair's setup margin, and build fewer,
+       stronger levels. Hold repair fixes the scan hops.
+     - setup and hold at SS and FF with 5% OCV after the tree
+   * - 46
+     - The sizing trim assumed that a larger driver is earlier. At SS into
+       20 fF a ``BUFx4`` is later than a ``BUFx3``, and so are ``BUFx5``
+       after ``BUFx4f``, ``BUFx8`` after ``BUFx6f`` and ``BUFx12`` after
+       ``BUFx10``. Into 3 fF an ``ICGx2`` takes 40.3 ps and an ``ICGx5``
+       45.5 ps, so shrinking an early copy makes it earlier. Four of the
+       other steps are 12 to 23 ps wide against a 4 ps window.
+     - medium
+     - The trim now only sizes up, along ladders that leave out the slower
+       sizes (``BUFx5``, ``BUFx6f``, ``BUFx8``, ``BUFx10``, ``BUFx12f`` and
+       ``ICGx4``, ``ICGx5``), and never shrinks a driver. Choosing each size
+       from its computed delay at its own load is still open.
+     - clock report after the tree, by leaf driver
+   * - 47
+     - When a gate's registers are spread over the band, some copies drive
+       very few registers. A copy that drives 2 registers (about 3 fF) takes
+       40 to 46 ps at SS, a full copy at its fastest 70.4 ps, so the two are
+       at least 24.9 ps apart at SS and 10.8 ps at FF whatever their sizes,
+       83% of the 30 ps budget at SS before any branch skew.
+     - medium
+     - Open. Proposed: merge a gate's sparse registers into groups of about
+       8 or more within 40 um, or put a delay stage ahead of a light copy.
+     - skew report by leaf group after the tree, for copies of fewer than 5
+       registers
+   * - 48
+     - The IR drop limit is not shared with the top. The drops of the
+       levels of a hierarchy add, and the plan gives the tile the whole 3%
+       from its M7 pins. The placed database reads 3.04% on VDD before the
+       clock tree.
+     - none
+     - The locked limits give the tile 3% per rail as a block, and the
+       project holds no other level, so its share is the whole limit. The
+       placed figure has each clock gate drive its whole net alone (one
+       drives 609 clock pins); with a tree the same grid reads 1.15%. The
+       integration notes give the tile's drop so that the top can budget
+       its own.
+     - sign-off IR drop on the routed tile
+   * - 49
+     - The density target leaves no margin for the clock tree. The band's
+       densest 20 um window is 64.6% after detailed placement, and the tree
+       and hold cells add about 10% of cell area, mostly where the
+       registers are densest, which gives at least 71% against the 70%
+       budget. CI measures the window only at global placement.
+     - low
+     - Open. The floorplan check measures the window again on the routed
+       tile (``check_floorplan_routed.band_window``, pending at 74.0%). The
+       designed tree adds fewer cells (372 um2 of clock cells against
+       651 um2, 92 dummy loads against 746), and its hold cells are still
+       to be measured on a routed tile.
+     - ``make check-floorplan CHECK_ROUTED=1`` on the routed tile
 
 These were worked through while the specification was written and found
 sound: the pin count of each edge (at most 424 pins, which take 41 um of a
