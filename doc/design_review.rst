@@ -536,10 +536,11 @@ stage at which they are checked.
        45.5 ps, so shrinking an early copy makes it earlier. Four of the
        other steps are 12 to 23 ps wide against a 4 ps window.
      - medium
-     - The trim now only sizes up, along ladders that leave out the slower
-       sizes (``BUFx5``, ``BUFx6f``, ``BUFx8``, ``BUFx10``, ``BUFx12f`` and
-       ``ICGx4``, ``ICGx5``), and never shrinks a driver. Choosing each size
-       from its computed delay at its own load is still open.
+     - Partly fixed. The trim now only sizes up, from ``BUFx5`` and
+       ``ICGx4``, and never shrinks a driver. Its buffer ladder still holds
+       the step from ``BUFx6f`` to ``BUFx8``, which is later at SS into
+       20 fF, so choosing each size from its computed delay at its own load
+       is still open.
      - clock report after the tree, by leaf driver
    * - 47
      - When a gate's registers are spread over the band, some copies drive
