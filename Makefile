@@ -225,7 +225,8 @@ route-markers: $(RUN)/11_route.odb
 PROBE_ODB ?= $(RUN)/10_global_route.odb
 PROBE_WINDOW ?= 150 90 210 150
 .PHONY: route-probe
-route-probe: $(PROBE_ODB)
+route-probe:
+	@[ -f $(PROBE_ODB) ] || { echo "route-probe: $(PROBE_ODB) is missing"; exit 1; }
 	@mkdir -p $(RUN)/reports
 	PROBE_ODB=$(PROBE_ODB) PROBE_WINDOW="$(PROBE_WINDOW)" PROBE_REPORT=$(RUN)/reports/route_probe_drc.rpt \
 	  $(OPENROAD) scripts/route_probe.tcl 2>&1 | tee $(RUN)/reports/route_probe.txt

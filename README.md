@@ -55,14 +55,18 @@ You need these tools on your PATH, at these versions or later: Yosys 0.69 with `
 | `make ci-flow` | the flow through global placement with its constraint and supply checks |
 | `make check-floorplan` | holds the placed design to the floorplan targets (`CHECK_ROUTED=1` adds the routed items; its pending rows are `check_floorplan.ITEM` and `check_floorplan_routed.ITEM`) |
 | `make four-state` | the four-state Icarus reset check of the RTL (or of a netlist named by `FOUR_STATE_NETLIST`, with the kit's cell models renamed for every threshold voltage) |
-| `make scan cts global-route detail-route finish gds` | the stages after placement, each from the one before: scan stitching, clock tree, global routing, detailed routing with the ECO round in the router's session (`ROUTE_END_ITER`, `ECO_END_ITER` and `ECO_REPAIR=0` bound or skip them), fill with the final database, netlist and SPEF, and the GDS |
+| `make scan cts global-route detail-route eco finish gds` | the stages after placement, each from the one before: scan stitching, clock tree, global routing, detailed routing (`ROUTE_END_ITER` bounds its passes), the timing ECO on the saved routed database with an incremental route of the nets it touches (`ECO_END_ITER`, `ECO_HOLD_MARGIN`, and `ECO_REPAIR=0` to skip it), fill with the final database, netlist and SPEF, and the GDS. A build that is cut off resumes from its last finished stage |
 | `make views` | the hand-off views: GDS, abstract LEF, netlist, Liberty and SPEF for SS, TT and FF, and the SDC of both modes |
 | `make scan-shift` | shifts patterns through every scan chain of a stitched netlist (`SCAN_NETLIST`, `SCAN_CHAINS`) |
-| `make clock-report` | clock insertion delay and skew per clock and corner on the routed database |
-| `make signoff` | the tile to GDS, then `signoff run signoff/llc_tile.toml` and the project's own checks of the routed tile (`THREADS` for every stage, `ROUTE_THREADS` for detailed routing and the ECO round; a run repeats exactly only at the same counts) |
+| `make clock-report` | clock arrival, register and port-register skew, clock-pin slew and macro arrival per corner, after the tree, at global routing or on the routed database (`CLOCK_ODB`) |
+| `make route-probe` | the detailed router's first pass on a window (`PROBE_ODB`, `PROBE_WINDOW`), the routability figure of a placement |
+| `make signoff` | the tile to GDS, then `signoff run signoff/llc_tile.toml` and the project's own checks of the routed tile (`THREADS` for every stage, `ROUTE_THREADS` for detailed routing and the ECO stage; a run repeats exactly only at the same counts) |
 | `make model` | the Murphi models of the message protocol and the tag pipeline |
+| `make cos-bench` | the class-of-service revision's bench: the patches of `eco/` applied to copies of the RTL, models and bench, and its twelve runs |
+| `make model-cos` | the Murphi pipeline model of the class-of-service revision |
+| `make cos-global-route` | the class-of-service revision from the patched RTL to global routing, on the base's outline, pins, macros and grid (`COS_BASE_ODB`, `COS_PIN_ODB`; build the base first) |
 | `signoff run signoff/llc_tile.toml --only lock,design,bench,mutants,coverage` | sign-off's source checks |
 
-The test command is `bash .ci/run`. It runs `signoff run signoff/llc_tile.toml --only lock,design,bench,mutants,coverage` in `build/signoff/sources`, and beside it the four-state reset check, the flow through global placement, `signoff run --early` on the placed database and `make check-floorplan`. A clean run took 19 minutes on this machine at 0ceafeb.
+The test command is `bash .ci/run`. It runs `signoff run signoff/llc_tile.toml --only lock,design,bench,mutants,coverage` in `build/signoff/sources`, and beside it the four-state reset check, the flow through global placement, `signoff run --early` on the placed database and `make check-floorplan`. A clean run took 25.5 minutes on this machine at c7bc0ee (1,533 s), most of it in global placement's timing repair, which runs on one thread for about 13 minutes. CI aims at 20 minutes.
 
 Unit benches of the router, data bank, segment checker, register port, network interface and tag pipeline are in `tb/unit/`. Run records are in `runs/`.
