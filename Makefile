@@ -164,8 +164,11 @@ views: $(RUN)/final.gds flow/views.tcl
 
 # Clock arrival at the registers and at the macros, for each corner
 # Each corner has a session of its own, and a failed corner stops none of the others.
+# The database is not a prerequisite, so that a report at another thread
+# count never rebuilds the stages before it.
 CLOCK_ODB ?= $(RUN)/final.odb
-clock-report: $(CLOCK_ODB)
+clock-report:
+	@[ -f $(CLOCK_ODB) ] || { echo "clock-report: $(CLOCK_ODB) is missing"; exit 1; }
 	@mkdir -p $(RUN)/reports
 	{ failed=0; \
 	  for corner in SS TT FF; do \
