@@ -186,3 +186,13 @@ Each row is one run of the flow. WNS and TNS are setup slack in the ``func`` mod
      - not routed
      - 13,600 um2 at detailed placement (47.1%)
      - :doc:`cos_place_1`
+   * - padded placement, regional grid, designed clock tree
+     - flow scripts of fe33e60, eight threads
+     - global routing
+     - -193.4 ps at global routing (-32.8 ps at detailed placement, -89.5 ps after the tree)
+     - -22.01 ns
+     - -22.4 ps at FF at global routing
+     - 0 (14 iterations)
+     - not routed; probe of the band window 3,249 markers
+     - 12,809 um2 at detailed placement
+     - :doc:`closure_1`
