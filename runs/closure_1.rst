@@ -26,8 +26,8 @@ Results
      - this run
      - rel4 (596ce63)
    * - cells and area after detailed placement
-     - 77,753, 12,809 um2
-     - 77,748, 12,800 um2
+     - 77,753, 12,809.1 um2
+     - 77,748, 12,807.5 um2
    * - setup after detailed placement (SS, ideal clock)
      - -32.8 ps, TNS -0.38 ns
      - -75.7 ps, TNS -1.59 ns
