@@ -4,7 +4,7 @@
 
 ![Routed tile, first detailed-routing pass, make signoff of 596ce63](runs/pictures/signoff_1_route.png)
 
-The data macros stand in two rows along the north and south edges, each check-byte strip stands upright at one end of the core across its own data row and most of the logic band, and the four tag macros stand together in the west half of the band, beside the router at its center. The specification is `doc/plan.rst` (with the operations chapter `doc/operations.rst`), the port and register reference is `doc/interface.rst`, and the review table is `doc/design_review.rst`.
+The data macros stand in two rows along the north and south edges, each check-byte strip stands upright at one end of the core across its own data row and most of the logic band, and the four tag macros stand together in the west half of the band, beside the router at its center. The specification is `doc/plan.rst` (with the operations chapter `doc/operations.rst`), the port and register reference is `doc/interface.rst`, and the review table is `doc/design_review.rst`. A second revision, `llc_tile_cos`, adds class-of-service way partitioning in the same outline (`doc/cos.rst`); it is built from the frozen design by the patches and scripts in `eco/`.
 
 ## Status
 
@@ -34,15 +34,26 @@ The tile is not signed off. The RTL is frozen at commit fec4a75 (chained bank re
 | mutants | 85% of 30, 70% of 20 in control logic | 30 of 30 and 20 of 20 caught | sign-off of 596ce63 |
 | coverage | 90% of lines and branches | 100% of 1,572 lines and 661 branches | sign-off of 596ce63 |
 
+The work since that run has not yet been through `make signoff`. Its figures come from runs of the flow scripts of fe33e60 to global routing (`runs/closure_1.rst`) and from routing probes of one window of the band (`runs/route_probe_1.rst`):
+
+- The clock tree is now designed in `flow/cts.tcl`: a root beside the clock pin, a trunk to a tap among the leaf drivers, branches built by the tree builder from the tap, every clock gate split into copies that drive their register groups directly, a leaf buffer for each group of ungated registers, and a driver beside each macro's clock pin, rehooked by its measured arrival. At global routing the register skew is 88.6 ps at SS (180 ps with the old tree), the port registers lie within 28.6 ps of the mean (limit 50 ps), and the clock-pin slew is 57.0 ps at TT (limit 60 ps). Hold at global routing is -22.4 ps (was -57.2 ps). The macros still lie up to 52 ps from the register mean at SS.
+- The old tree gave 1,030 clock nets a non-default rule, and the probes showed that this made the detailed router's first pass 2.8 times slower. The new tree leaves a rule on the 7 trunk nets, and the probe of the same window takes a quarter of the old processor time with 22% fewer markers.
+- Every cell is padded by one site at each legalization, setup is repaired again after detailed placement (-32.8 ps there, was -75.7 ps), and the M5 straps stand 9.18 um apart between the macros, with a pair in every narrow run of rows and 4.32 um over the macros (40% fewer via stacks to M2).
+- The timing ECO is now a stage of its own (`make eco`) on the saved routed database, with an incremental route of the nets it touches. The earlier failure of a route from a saved database came from extracting parasitics before routing, which the stage avoids. It has run on the platform's small `gcd` design only.
+
 The open items, each with its row in `signoff/pending`:
 
-- Detailed routing does not finish within the time of one build. Its first pass takes 82 minutes at twelve threads and leaves 32,771 violations, mostly on M2 and M3 over the logic band, and a later pass of the frozen RTL took 105 minutes. The router cannot continue from a saved database (DRT-0415), so routing to the end, the ECO round and sign-off must run in one session. The DRC, LVS, routing and M7 crossing misses follow from the unfinished routing.
-- Setup misses by 197 ps, and the cause is the register tree more than the logic: the worst path has 994 ps of cells and wire, but its launch register is clocked 160 ps after its capture register, and the tree reports 249 ps of setup skew. The same tree gives 91 ps of skew at port registers and 141 ps of slew at some clock pins.
-- Hold misses by 38 ps at tag macro 0, whose clock pin the flow hangs on a tree net over a 252 ps wire, so the macro is clocked about 170 ps after the registers that feed it. The macro's tree net changes with every change ahead of the clock tree: the rerun of 422b2ac put data macro 2 at -186.6 ps of hold at global routing. The ECO round, which repairs hold on the routed wires, has not run on the tile.
-- The clock gate SE pins missed the slew limit, and sign-off's parasitics, power and IR drop checks stopped on the stitched scan input buffers' names. Both are fixed in 422b2ac, which has been run through the clock tree and global routing only.
-- The routed tile fills the densest 20 um window of the logic band to 74% against a 70% budget. The clock tree adds about 1,280 um2 of cells there, most of it clock buffers below the clock gates.
-- The flow's own finish report read its SPEF back with 236 warnings, all on the same scan input buffer names, so its extracted figures left those nets out until 422b2ac.
+- Setup at global routing is -193.4 ps (TNS -22.0 ns, about 500 endpoints). The worst paths are the west link's inputs, whose 325 ps wire runs from the west pins across the tag group to the route logic beside the router, and the tag pipeline's PLRU, victim and miss-queue paths. Setup falls from -32.8 ps at detailed placement to -89.5 ps after the tree and -193.4 ps at global routing, so a whole-tile route has not been started: the next change places each link's input and output logic nearer its pins. The output budget of `west_out_flit` (-124 ps at sign-off) has the same cause.
+- Detailed routing of the new flow has not run on the whole tile. The last whole-tile route (make signoff of 596ce63) was bounded to its first pass, which took 82 minutes at twelve threads and left 32,771 violations. DRC, LVS, routing, M7 crossings, parasitics, power and IR drop of the routed tile follow from that run.
+- Hold misses by 38 ps at FF at sign-off of 596ce63, and by 22.4 ps at global routing of the new flow (the router's link inputs from the ports). The ECO stage has not run on the tile.
+- The routed tile of 596ce63 fills the densest 20 um window of the band to 74% against a 70% budget; the new tree adds 379 um2 of clock cells against 651 um2, and fewer hold cells (2,202 at global routing against 3,475 on the old routed tile).
+- The review of the revised floorplan and clock plan (`doc/design_review.rst`, rows 43 to 49) leaves open the tag macros' arrival, whose read and input paths both lack about 5 ps at an ideal clock, the enable timing of gate copies clocked one leaf delay (72 ps at SS) before their registers, OCV in the skew budgets, light gate copies, and the sizing trim's ladder.
+- CI takes 25.5 minutes against its 20-minute aim, most of it in global placement's single-threaded timing repair.
 - The tag-repair hold that ends the livelock on a stuck tag bit adds about 440 flops, and the Murphi pipeline model does not cover the repair path.
+
+### Class-of-service revision
+
+`doc/cos.rst` and the class-of-service section of `doc/interface.rst` specify the revision: 16 classes whose mask and occupancy registers load through the register port, the class in head-flit bits 23:20, victim choice restricted to the class's mask, a zero-mask write ignored, and occupancy through fills, evictions and poisoned writebacks. The reference model and the Murphi pipeline model follow it as patches (`eco/cos_model.patch`), and `make model-cos` passes both of its runs (1,841,496 and 940,255 states). The RTL is `eco/cos_rtl.patch` (370 flops more, 67,019 cells at synthesis), and the bench is `eco/cos_tb.patch`, written from the specification: `make cos-bench` passes all twelve runs, the base's runs among them, with 5.0 cycles per hit. Placed on the first sign-off run's floorplan it reaches 47.1% utilization at detailed placement and routes globally without overflow (`runs/cos_place_1.rst`); on the revised floorplan it is also at 47.1% after detailed placement. The occupancy counter's update misses setup by 61 ps after the tree, and `signoff/llc_tile_cos.toml` is a draft that has not run beyond the design and bench checks.
 
 ## Using the repository
 
