@@ -48,7 +48,7 @@ The open items, each with its row in `signoff/pending`:
 - Hold misses by 38 ps at FF at sign-off of 596ce63, and by 22.4 ps at global routing of the new flow (the router's link inputs from the ports). The ECO stage has not run on the tile.
 - The routed tile of 596ce63 fills the densest 20 um window of the band to 74% against a 70% budget; the new tree adds 379 um2 of clock cells against 651 um2, and fewer hold cells (2,202 at global routing against 3,475 on the old routed tile).
 - The review of the revised floorplan and clock plan (`doc/design_review.rst`, rows 43 to 49) leaves open the tag macros' arrival, whose read and input paths both lack about 5 ps at an ideal clock, the enable timing of gate copies clocked one leaf delay (72 ps at SS) before their registers, OCV in the skew budgets, light gate copies, and the sizing trim's ladder.
-- CI takes 25.5 minutes against its 20-minute aim, most of it in global placement's single-threaded timing repair.
+- CI took 19.2 minutes at 3cd2561 but 25.5 minutes on a loaded machine, against its 20-minute aim, because global placement's timing repair runs on one thread.
 - The tag-repair hold that ends the livelock on a stuck tag bit adds about 440 flops, and the Murphi pipeline model does not cover the repair path.
 
 ### Class-of-service revision
@@ -78,6 +78,6 @@ You need these tools on your PATH, at these versions or later: Yosys 0.69 with `
 | `make cos-global-route` | the class-of-service revision from the patched RTL to global routing, on the base's outline, pins, macros and grid (`COS_BASE_ODB`, `COS_PIN_ODB`; build the base first) |
 | `signoff run signoff/llc_tile.toml --only lock,design,bench,mutants,coverage` | sign-off's source checks |
 
-The test command is `bash .ci/run`. It runs `signoff run signoff/llc_tile.toml --only lock,design,bench,mutants,coverage` in `build/signoff/sources`, and beside it the four-state reset check, the flow through global placement, `signoff run --early` on the placed database and `make check-floorplan`. A clean run took 25.5 minutes on this machine at c7bc0ee (1,533 s), most of it in global placement's timing repair, which runs on one thread for about 13 minutes. CI aims at 20 minutes.
+The test command is `bash .ci/run`. It runs `signoff run signoff/llc_tile.toml --only lock,design,bench,mutants,coverage` in `build/signoff/sources`, and beside it the four-state reset check, the flow through global placement, `signoff run --early` on the placed database and `make check-floorplan`. A clean run took 19.2 minutes (1,152 s) at 3cd2561 and 25.5 minutes at c7bc0ee on a more loaded machine. Most of it is global placement's timing repair, which runs on one thread for about 13 minutes. CI aims at 20 minutes.
 
 Unit benches of the router, data bank, segment checker, register port, network interface and tag pipeline are in `tb/unit/`. Run records are in `runs/`.
