@@ -55,6 +55,9 @@ Results
    * - routing probe of the band window (``make route-probe``, clock tree database)
      - 3,249 markers, 22 min 24 s of processor time at six threads
      - 4,171 markers, 93 min 46 s at four threads (global-route database)
+   * - floorplan check at global routing (``scripts/check_floorplan.tcl``)
+     - utilization 48.0%, band 57.6%, densest 20 um window 68.7%
+     - 49.5%, 59.6% and 74.0% on the routed tile
    * - stage times
      - global placement 821 s, clock tree 888 s, global routing 1,459 s
      - 789 s, 1,027 s, 1,430 s

@@ -71,6 +71,50 @@ Stage times: synthesis 138 s, global placement 1,330 s, resize 283 s,
 detailed placement 128 s, scan 74 s, clock tree 1,709 s, global routing
 2,655 s.
 
+Revised floorplan
+-----------------
+
+The same patch was then built on the database of ``runs/closure_1.rst``
+(padded placement, regional grid, designed clock tree), with the flow
+scripts of fe33e60 at four threads. The base's pins came from a global
+placement of that floorplan at four threads, so they can differ from those
+of the eight-thread base build, and the run is not the final hand-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - class of service
+     - base, same scripts
+   * - utilization at detailed placement
+     - 47.1% (13,602 of 28,876 um2), band 56.2%, densest window 65.2%
+     - not measured at this stage
+   * - setup at detailed placement
+     - -0.1 ps
+     - -32.8 ps
+   * - setup after the clock tree
+     - -56.3 ps, TNS -6.97 ns
+     - -89.5 ps, TNS -7.84 ns
+   * - global-route overflow
+     - 0 after 16 extra iterations, 1,637,561 um
+     - 0 after 14, 1,566,159 um
+   * - setup at global routing (SS)
+     - -160.5 ps, TNS -36.30 ns, worst at the miss queue's state
+     - -193.4 ps, TNS -22.01 ns
+   * - hold at global routing (FF)
+     - -34.0 ps, TNS -4.20 ns
+     - -22.4 ps, TNS -1.75 ns
+   * - floorplan check at global routing
+     - utilization 49.7%, band 59.1%, densest 20 um window 69.2%
+     - 48.0%, 57.6% and 68.7%
+   * - clock tree and global routing times
+     - 1,123 s and 2,364 s
+     - 888 s and 1,459 s (eight threads)
+
+The revision stays inside the floorplan check's bars at global routing, but
+with 0.3 points of utilization and 0.8 points of the densest window left,
+before detailed routing, fill of the ECO's cells and any further repair.
+
 Checks
 ------
 

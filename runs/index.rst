@@ -196,3 +196,13 @@ Each row is one run of the flow. WNS and TNS are setup slack in the ``func`` mod
      - not routed; probe of the band window 3,249 markers
      - 12,809 um2 at detailed placement
      - :doc:`closure_1`
+   * - class-of-service revision on the revised floorplan
+     - ``eco/cos_rtl.patch`` of 920a894, flow scripts of fe33e60, four threads
+     - global routing
+     - -160.5 ps at global routing (-0.1 ps at detailed placement)
+     - -36.30 ns
+     - -34.0 ps at FF at global routing
+     - 0 (16 iterations)
+     - not routed
+     - 49.7% utilization at global routing
+     - :doc:`cos_place_1`

@@ -53,7 +53,7 @@ The open items, each with its row in `signoff/pending`:
 
 ### Class-of-service revision
 
-`doc/cos.rst` and the class-of-service section of `doc/interface.rst` specify the revision: 16 classes whose mask and occupancy registers load through the register port, the class in head-flit bits 23:20, victim choice restricted to the class's mask, a zero-mask write ignored, and occupancy through fills, evictions and poisoned writebacks. The reference model and the Murphi pipeline model follow it as patches (`eco/cos_model.patch`), and `make model-cos` passes both of its runs (1,841,496 and 940,255 states). The RTL is `eco/cos_rtl.patch` (370 flops more, 67,019 cells at synthesis), and the bench is `eco/cos_tb.patch`, written from the specification: `make cos-bench` passes all twelve runs, the base's runs among them, with 5.0 cycles per hit. Placed on the first sign-off run's floorplan it reaches 47.1% utilization at detailed placement and routes globally without overflow (`runs/cos_place_1.rst`); on the revised floorplan it is also at 47.1% after detailed placement. The occupancy counter's update misses setup by 61 ps after the tree, and `signoff/llc_tile_cos.toml` is a draft that has not run beyond the design and bench checks.
+`doc/cos.rst` and the class-of-service section of `doc/interface.rst` specify the revision: 16 classes whose mask and occupancy registers load through the register port, the class in head-flit bits 23:20, victim choice restricted to the class's mask, a zero-mask write ignored, and occupancy through fills, evictions and poisoned writebacks. The reference model and the Murphi pipeline model follow it as patches (`eco/cos_model.patch`), and `make model-cos` passes both of its runs (1,841,496 and 940,255 states). The RTL is `eco/cos_rtl.patch` (370 flops more, 67,019 cells at synthesis), and the bench is `eco/cos_tb.patch`, written from the specification: `make cos-bench` passes all twelve runs, the base's runs among them, with 5.0 cycles per hit. Placed on the first sign-off run's floorplan it reaches 47.1% utilization at detailed placement and routes globally without overflow (`runs/cos_place_1.rst`); on the revised floorplan it is at 47.1% after detailed placement and 49.7% at global routing, without overflow, with setup at -160.5 ps there. The occupancy counter's update misses setup by 61 ps after the tree, and `signoff/llc_tile_cos.toml` is a draft that has not run beyond the design and bench checks.
 
 ## Using the repository
 
