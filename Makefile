@@ -83,7 +83,7 @@ $(RUN)/4_tapcell.stamp: $(RUN)/3_pdn.odb $(SCRIPTS) flow/tapcell.tcl FORCE ; $(s
 $(RUN)/4_tapcell.odb: $(RUN)/4_tapcell.stamp
 	$(call stage,4_tapcell,$(OPENROAD) flow/tapcell.tcl)
 
-$(RUN)/5_global_place.stamp: $(RUN)/4_tapcell.odb $(SCRIPTS) $(SDC_FUNC) flow/global_place.tcl flow/pins.tcl FORCE ; $(stamp)
+$(RUN)/5_global_place.stamp: $(RUN)/4_tapcell.odb $(SCRIPTS) $(SDC_FUNC) flow/global_place.tcl flow/pins.tcl flow/link_place.tcl FORCE ; $(stamp)
 $(RUN)/5_global_place.odb: $(RUN)/5_global_place.stamp
 	$(call stage,5_global_place,$(OPENROAD) flow/global_place.tcl)
 

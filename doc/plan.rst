@@ -895,7 +895,9 @@ because synthesis would otherwise merge the stages into one tree.
 
 The logic band between the rows is 267.84 - 2 x 84 = 99.84 um high. The router
 sits at its center, with the network interface, the line buffers and the
-segment checker beside its local port. The four tag macros stand together in
+segment checker beside its local port, and each link's control and output
+registers stand at the band's edge next to that link's pins (see `Link
+registers`_). The four tag macros stand together in
 the west half of the band as two facing pairs, centered in its height, and
 the tag pipeline lies between them and the network interface. Keeping the
 four together keeps the tag pipeline's first stage within one region: with
@@ -916,6 +918,40 @@ way, 256 bits to a row. Over a macro only M5 and M7 run vertically and M6
 horizontally, and M6 has 84 / 0.064 = 1,312 tracks across a row. A row's read
 chain, write bus and controls need about 530 of them (40%), an estimate from
 the bus widths.
+
+Link registers
+~~~~~~~~~~~~~~
+
+A link's input pins reach the route computation and the entry state of its
+input unit through logic, within the 550 ps that the east and west input
+budgets leave, and its output registers drive the pins within the same time.
+Left to itself, global placement pulled the router's registers to the east of
+the band's center (x = 250 to 300 um), since the crossbar and the allocator
+tie a link's registers together far more than the pins tie them to their
+edge. The west pins are at x = 0, so the west link's route computation drew
+280 um of wire across the tag group: -193 ps of setup at global routing, and
+the output budget miss at ``west_out_flit`` (-124 ps) of the first sign-off.
+
+``flow/link_place.tcl`` therefore places each link's control registers (the
+entry state, routes and queue heads of its input unit and the credit state of
+its output unit) and its output registers in a box at the band's edge next to
+its pins before the timing-driven placement, and holds them there while it
+runs. The box has the registers' area at half density, a depth of 8.64 um
+(north, south, west) or 12 um (east), and is centered on the pins along the
+edge. About 250 registers go to each box. The 576 entry flit registers of
+each input unit stay with the placer, because the pins reach them through a
+two-input mux only.
+
+The west box cannot stand at the west edge. The allocator loop (see `Router
+pipeline`_) runs from every input unit's queue heads through arbitration and
+back in one cycle, and with the west box in the corner above the west strip,
+200 um from the allocator, that loop missed by 490 ps at global routing
+before repair. The west box therefore stands at the top of the band just
+east of the tag group, which splits the distance between the west pins and
+the allocator.
+
+Exclusive placement fences in the same boxes stopped global placement, whose
+density penalty inside each fence grew without bound with 40% overflow left.
 
 Density
 -------

@@ -207,7 +207,7 @@ $(COS_RUN)/3_pdn.odb: $(COS_RUN)/1_synth.v flow/kit.tcl eco/cos_floorplan.tcl fl
 $(COS_RUN)/4_tapcell.odb: $(COS_RUN)/3_pdn.odb flow/kit.tcl flow/tapcell.tcl
 	$(call stage,4_tapcell,$(OPENROAD) flow/tapcell.tcl)
 
-$(COS_RUN)/5_global_place.odb: $(COS_RUN)/4_tapcell.odb flow/kit.tcl $(SDC_FUNC) flow/global_place.tcl eco/cos_global_place.tcl
+$(COS_RUN)/5_global_place.odb: $(COS_RUN)/4_tapcell.odb flow/kit.tcl $(SDC_FUNC) flow/global_place.tcl flow/link_place.tcl eco/cos_global_place.tcl
 	$(call stage,5_global_place,$(OPENROAD) eco/cos_global_place.tcl)
 
 $(COS_RUN)/6_resize.odb: $(COS_RUN)/5_global_place.odb flow/kit.tcl $(SDC_FUNC) flow/resize.tcl

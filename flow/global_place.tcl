@@ -34,8 +34,10 @@ set density 0.55
 # repair began at -774 ps instead of -228 ps.
 global_placement -skip_io -density $density -bin_grid_count 256
 source [file dirname [info script]]/pins.tcl
+source [file dirname [info script]]/link_place.tcl
 global_placement -timing_driven -density $density -bin_grid_count 256 \
   -timing_driven_net_reweight_overflow {30}
+link_place_release
 
 # Join the new cells to the supplies
 global_connect
