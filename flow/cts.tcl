@@ -563,7 +563,7 @@ estimate_parasitics -placement
 # scan_en is freed for the repair, since the copies' SE pins hang on its
 # net and repair leaves a constant net unbuffered.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -max_wire_length 100
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement -max_displacement {60 60}
 global_connect
@@ -583,13 +583,11 @@ report_worst_slack -min
 # Leaving scan_en free times the shift paths from each flop's QN to the next
 # SI, and the scan inputs to the first flops, in the same session at both
 # corners, so that they get hold repair too. Sign-off holds scan_en by case
-# analysis in each mode.
-repair_timing -setup -repair_tns 0 -skip_last_gasp -max_passes 2
-unset_case_analysis [get_ports scan_en]
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 10
-set_dont_use $hold_cells
-set_case_analysis 0 [get_ports scan_en]
+# analysis in each mode. Setup repair works on every failing endpoint: with
+# the worst path only (two passes), setup fell from -32.8 ps at detailed
+# placement to -89.5 ps here and -193.4 ps at global routing.
+repair_timing -setup -repair_tns 100
+repair_hold 10
 detailed_placement -max_displacement {60 60}
 check_placement -verbose
 global_connect

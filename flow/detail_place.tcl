@@ -20,11 +20,13 @@ detailed_placement -max_displacement {60 60}
 # Repair setup again on the legal placement
 # Legalization moves the cells that global placement leaves over the macros,
 # about 1,600 of them by 14 um on average, which took setup from +0.5 ps
-# after repair to -75.7 ps.
+# after repair to -75.7 ps. The repair keeps 40 ps for the clock tree: with
+# none, 720 endpoints failed once the tree was built (-105 ps), and their
+# repair there, at both corners on a propagated clock, ran over an hour.
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin 40
 detailed_placement -max_displacement {60 60}
 optimize_mirroring
 check_placement -verbose
