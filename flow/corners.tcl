@@ -32,3 +32,20 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDF*_ASAP7_75t_L SDF*_ASAP7_75
 # database they fixed hold with 3,197 cells where BUFx2 needed 5,466, and
 # left 36 ps instead of 568 ps of hold TNS at the same area.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Repair hold with scan_en free and the input port nets held
+# A hold buffer on an input port's own net delays every path from that port.
+# On a link input it also delayed the route computation: a HB4xp67 chosen at
+# FF took 220 ps at SS there, and setup after the tree fell to -115.8 ps.
+# With the port nets held, the buffer goes on the branch that misses hold.
+proc repair_hold {margin} {
+  global hold_cells
+  set port_nets [get_nets -quiet [lmap port [all_inputs -no_clocks] {get_full_name $port}]]
+  set_dont_touch $port_nets
+  unset_case_analysis [get_ports scan_en]
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $hold_cells
+  set_case_analysis 0 [get_ports scan_en]
+  unset_dont_touch $port_nets
+}

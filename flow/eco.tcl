@@ -73,11 +73,7 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 0 -skip_last_gasp -max_passes 2 -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
-unset_case_analysis [get_ports scan_en]
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_cells
-set_case_analysis 0 [get_ports scan_en]
+repair_hold $hold_margin
 
 # Legalize only the new and resized cells
 # Every other cell is locked meanwhile, so that its wires stay valid. Where

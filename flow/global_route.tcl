@@ -25,8 +25,12 @@ set_global_routing_layer_adjustment M4 0.30
 set_global_routing_layer_adjustment M5-M7 0.10
 
 # Route and report the overflow of each layer
+# Layer assignment weighs each net's resistance, so that long nets take the
+# upper layers. Without it the wires between the link registers and the
+# allocator stayed low, and setup before repair read -489 ps instead of
+# -86 ps on the same clock tree database, for 1.6 times the routing time.
 file delete -force $run/reports/congestion.rpt
-global_route -congestion_report_file $run/reports/congestion.rpt -verbose
+global_route -resistance_aware -congestion_report_file $run/reports/congestion.rpt -verbose
 
 # Draw the congestion map
 # Each congested GCell of the report is painted red, darker with more
@@ -92,7 +96,7 @@ estimate_parasitics -global_routing
 # wires of zero length.
 read_sdc $::env(SDC_FUNC)
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -max_wire_length 100
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement -max_displacement {60 60}
@@ -110,11 +114,7 @@ repair_timing -setup -repair_tns 0 -skip_last_gasp -max_passes 2
 # when placement moves their cells (signal 11 in addDirtyNet).
 global_route -start_incremental
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 10
-set_dont_use $hold_cells
-set_case_analysis 0 [get_ports scan_en]
+repair_hold 10
 detailed_placement -max_displacement {60 60}
 global_route -end_incremental -congestion_report_file $run/reports/congestion_repair_timing.rpt
 check_placement -verbose

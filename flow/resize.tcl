@@ -19,7 +19,7 @@ repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_R/H
 # shift mode, with 4 ns at the port.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -max_wire_length 100
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100
 
