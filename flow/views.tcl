@@ -36,7 +36,17 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $views/llc_tile_$corner.spef
 
-# Write the timing model
+# Read the extracted wires back into the timer
+# Extraction fills the database only, and a model written without this
+# step sees no wire at all (cfg_clk insertion 71 ps instead of 144 ps at SS).
+read_spef $views/llc_tile_$corner.spef
+
+# Write the timing model without derates
+# The model carries nominal timing, and the top applies its own derates to
+# it. write_timing_model leaves the SDC's derates out of the setup and hold
+# figures but keeps part of them in the clock to output, so they are removed
+# first.
+unset_timing_derate
 write_timing_model -library_name llc_tile_[string tolower $corner] -cell_name llc_tile $views/llc_tile_[string tolower $corner].lib
 
 # Write the corner-free views once, with the slow corner
