@@ -1,0 +1,73 @@
+# Hand-off checks
+
+.PHONY: floorplan-identity floorplan-identity-fault check-views check-views-fault check-abstract-fault check-model-fault
+
+# Floorplan identity of the two revisions
+# The databases are not prerequisites, so that the check never rebuilds a
+# revision at another thread count. The script fails on a missing one.
+IDENTITY_A ?= $(RUN)/final.odb
+IDENTITY_B ?= $(COS_RUN)/final.odb
+
+floorplan-identity:
+	@mkdir -p $(RUN)/reports
+	IDENTITY_A=$(IDENTITY_A) IDENTITY_B=$(IDENTITY_B) $(OPENROAD) scripts/floorplan_identity.tcl \
+	  | tee $(RUN)/reports/floorplan_identity.txt
+
+# Hand-off views against the routed database
+# VIEWS_CHECKS picks the parts: the abstract and each corner's timing model,
+# each in a session of its own. Every part runs, and the target fails at the
+# end if any of them failed.
+VIEWS_DIR ?= $(RUN)/views
+VIEWS_ODB ?= $(RUN)/final.odb
+VIEWS_CHECKS ?= abstract SS TT FF
+
+check-views:
+	@mkdir -p $(RUN)/reports
+	{ failed=""; \
+	  for part in $(VIEWS_CHECKS); do \
+	    VIEWS_DIR=$(VIEWS_DIR) VIEWS_ODB=$(VIEWS_ODB) VIEWS_CHECK=$$part $(OPENROAD) scripts/check_views.tcl \
+	      || failed="$$failed $$part"; \
+	  done; \
+	  if [ -n "$$failed" ]; then echo "check_views: FAIL$$failed"; exit 1; fi; \
+	  echo "check_views: PASS"; } 2>&1 | tee $(RUN)/reports/check_views.txt
+
+# Damaged inputs that each check must fail on
+# Each damaged copy is built in a folder of its own under the run, which is
+# removed afterwards. A target passes only when its check fails on exactly
+# the damage.
+define expect_failure
+if $(1) 2>&1 | tee $$work/check.log; then \
+  echo "$@: the damaged input passed"; exit 1; \
+fi; \
+grep -q $(2) $$work/check.log || { echo "$@: the check failed, but not on the damage"; exit 1; }; \
+echo "$@: the damaged input failed, as it must"
+endef
+
+floorplan-identity-fault:
+	@work=$$(mktemp -d $(RUN)/identity_fault.XXXXXX); trap 'rm -rf $$work' EXIT; \
+	echo "$@: moving one macro in a copy of $(IDENTITY_B)"; \
+	FAULT_ODB=$(IDENTITY_B) FAULT_ODB_OUT=$$work/moved.odb $(OPENROAD) tests/faults/move_macro.tcl; \
+	$(call expect_failure,IDENTITY_A=$(IDENTITY_A) IDENTITY_B=$$work/moved.odb $(OPENROAD) scripts/floorplan_identity.tcl,\
+	  -x 'floorplan_identity: FAIL macros')
+
+# Copy the views as links, with the damaged file in place of its own
+define damaged_views
+for file in $(VIEWS_DIR)/*; do ln -s $$(realpath $$file) $$work/; done; \
+rm $$work/$(1)
+endef
+
+check-abstract-fault:
+	@work=$$(mktemp -d $(RUN)/abstract_fault.XXXXXX); trap 'rm -rf $$work' EXIT; \
+	$(call damaged_views,llc_tile.lef); \
+	FAULT_LEF=$(VIEWS_DIR)/llc_tile.lef FAULT_LEF_OUT=$$work/llc_tile.lef tclsh tests/faults/shift_lef_pin.tcl; \
+	$(call expect_failure,VIEWS_DIR=$$work VIEWS_ODB=$(VIEWS_ODB) VIEWS_CHECK=abstract $(OPENROAD) scripts/check_views.tcl,\
+	  -e '^FAIL abstract: pin clk shape')
+
+check-model-fault:
+	@work=$$(mktemp -d $(RUN)/model_fault.XXXXXX); trap 'rm -rf $$work' EXIT; \
+	$(call damaged_views,llc_tile_ss.lib); \
+	FAULT_LIBERTY=$(VIEWS_DIR)/llc_tile_ss.lib FAULT_LIBERTY_OUT=$$work/llc_tile_ss.lib tclsh tests/faults/scale_liberty_arc.tcl; \
+	$(call expect_failure,VIEWS_DIR=$$work VIEWS_ODB=$(VIEWS_ODB) VIEWS_CHECK=SS $(OPENROAD) scripts/check_views.tcl,\
+	  -e '^FAIL SS: clock_to_output cfg_ack cfg_clk rising_edge cell_rise')
+
+check-views-fault: check-abstract-fault check-model-fault
