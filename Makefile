@@ -21,6 +21,7 @@ OPENROAD ?= openroad -exit -no_init -no_splash -threads $(THREADS)
 
 -include model/model.mk
 -include eco/cos.mk
+-include scripts/views.mk
 
 # Stages and checkpoints
 synth: $(RUN)/1_synth.v
