@@ -936,9 +936,12 @@ the output budget miss at ``west_out_flit`` (-124 ps) of the first sign-off.
 entry state, routes and queue heads of its input unit and the credit state of
 its output unit) and its output registers in a box at the band's edge next to
 its pins before the timing-driven placement, and holds them there while it
-runs. The box has the registers' area at half density, a depth of 8.64 um
+runs. The box has the registers' area at a density of 0.35, a depth of 8.64 um
 (north, south, west) or 12 um (east), and is centered on the pins along the
-edge. About 250 registers go to each box. The 576 entry flit registers of
+edge. At a density of 0.5 the placer filled the gaps in the east box, and
+the densest 20 um window of the band reached 70.9% at global placement
+against the 70% budget (67.0% at 0.35). About 250 registers go to each box.
+The 576 entry flit registers of
 each input unit stay with the placer, because the pins reach them through a
 two-input mux only.
 

@@ -20,8 +20,10 @@
 # registers. Paths that leave the group go register to register through the
 # allocator and the crossbar, with the whole cycle.
 #
-# The registers fill a box at half density, at a fixed depth into the band
-# from its edge next to the pins and centered on the pins along that edge.
+# The registers fill a box at a density of 0.35, at a fixed depth into the
+# band from its edge next to the pins and centered on the pins along that
+# edge. At 0.5 the placer filled the east box's gaps, and the densest 20 um
+# window of the band reached 70.9% at global placement (budget 70%).
 # The west box stands at the top of the band just east of the tag group, and
 # not at the west edge: the allocator loop runs from every input unit's queue
 # heads through arbitration back to them in one cycle, and with the west box
@@ -38,7 +40,7 @@
 
 set link_block [ord::get_db_block]
 set link_dbu [$link_block getDbUnitsPerMicron]
-set link_density 0.5
+set link_density 0.35
 set link_keep_out 1.08
 set link_gap 0.54
 
