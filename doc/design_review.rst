@@ -9,7 +9,9 @@ rows 28 to 34 when the RTL was compared with it. Rows 35 to 39 are the findings
 of a second review of the plan, which checked three of its cases against the
 RTL as well. Row 40 was found by a bench run with a stuck bit in a tag macro.
 Rows 43 to 49 are the findings of a review of the revised floorplan, power
-grid and clock tree, by a reader who had only the requirements and the plan.
+grid and clock tree, by a reader who had only the requirements and the plan,
+and rows 50 to 57 those of the same kind of review of the link registers'
+placement (Link registers in the plan).
 A row whose severity is "none" is a case that was worked through and holds.
 Bench runs are named by their ``+test`` value. Flow runs are named by the
 stage at which they are checked.
@@ -579,6 +581,141 @@ stage at which they are checked.
        651 um2, 92 dummy loads against 746), and its hold cells are still
        to be measured on a routed tile.
      - ``make check-floorplan CHECK_ROUTED=1`` on the routed tile
+   * - 50
+     - The east box stands at the band's east edge against the check strip,
+       at x = 288.6 to 300.6 um, which is 128 to 140 um from the band's
+       center (x = 160.5 um), where the router sits. The west box, now just
+       east of the tag group, is about 85 to 100 um from the center, so the
+       east box is the farthest from the allocator, and the plan gives no
+       loop slack for it. The west box was moved because it stood 200 um
+       away, where the loop missed by 490 ps. XY routing sends west input
+       flits straight out east, so one cycle carries the east box's credit
+       counts through the east output's arbitration into the west box's
+       pointer update. That path crosses the 180 to 220 um between the two
+       boxes wherever the allocator is placed.
+     - high
+     - Open. The east box now lies 8.64 um deep at the east end of the band
+       (x = 292.5 to 301.1 um). The loop slack of each box and of the path
+       between the west and east boxes is to be reported at global routing
+       before the floorplan is fixed.
+     - global routing timing, then setup at SS in sign-off
+   * - 51
+     - The section gives the east and west input paths 550 ps, but 1000 -
+       450 ps leaves 520 ps after the 30 ps setup uncertainty, and 470 ps
+       at a port register that is 50 ps early within its skew limit. The
+       west pins lie at x = 0 and y = 187.8 to 251.8 um, and the west box
+       at the top of the band from about x = 108 um, so a destination bit
+       near the top of the pin span is 176 to 205 um from a route register
+       in the box. The route path measured before took 713 ps over 280 um
+       (-193 ps against 520 ps). Its logic does not shrink with the wire,
+       so a buffered route path needs at least 713 ps times its share of
+       280 um. That passes 470 ps beyond 185 um and 520 ps beyond 204 um.
+     - medium
+     - Open. The plan now states 520 ps at the mean register arrival. The
+       order of the west pins (route bits at the lower end of the span) is
+       not changed, since both revisions share the pins and the reviewed
+       pin plan; the west input slack is reported at global routing.
+     - global routing timing, port budgets in sign-off
+   * - 52
+     - The 576 entry flit registers of each input unit are left to the
+       placer because the pins reach them through a two-input mux only.
+       That answers the logic depth but not the wire. The plan found that
+       the crossbar ties a link's registers far more than the pins do, and
+       that the placer pulled them to x = 250 to 300 um. From there
+       ``west_out_flit`` missed its budget by 124 ps on a path with no
+       logic. If the west entry registers land there again, the input flit
+       path is that path reversed with a mux added and misses by about as
+       much. The plan gives no figure for where they land with the boxes
+       in place.
+     - medium
+     - Open. The west entry flit registers are left to the placer, and the
+       slack of ``west_in_flit`` at global routing decides whether they are
+       held as well.
+     - global routing timing, port budgets in sign-off
+   * - 53
+     - The west box has no stated position along the top edge, because the
+       rule of centering a box on its pins cannot apply to it. With the
+       tag group's two pair channels as wide as the data rows' 6.804 um,
+       the group ends near x = 108 um (7 um east of the 20.33 um strip,
+       then four macros of 16.72 um). The north box is centered on the
+       north pins at x = 146.6 um on the same edge with the same 8.64 um
+       depth. The two fit side by side only if each is at most 25.9 um
+       long, or 224 um2 holding 78 um2 of registers, which is 0.31 um2 for
+       each of about 250. The kit's DFFHQNx1 alone takes 0.29 um2 and a
+       scan flop takes more, so the boxes meet or overlap. An overlap seeds
+       registers at 0.70, above the 0.5 at which the east box's window
+       reached 70.9%.
+     - medium
+     - Fixed. The west box is 12 um deep from the tag group's east edge
+       (x = 111.6 to 134.1 um) and ends short of the north box (from
+       x = 141.8 um). ``flow/link_place.tcl`` stops placement when two boxes
+       overlap, which CI's global placement runs, and was seen to stop with
+       the west box 8.64 um deep.
+     - floorplan check in CI at global placement
+   * - 54
+     - The densest 20 um window of the band, at the east box, holds 67.0%
+       at global placement, 3 points under the 70% budget. The clock tree
+       and hold buffers then add about 10% of cell area, most of it where
+       the registers are densest, and the boxes are the densest register
+       groups by design. Spread evenly, that already gives 67.0 x 1.10 =
+       73.7%, and after a target of 0.60 the squares above 70% held most
+       of the markers of the first detailed-routing pass. The window also
+       lies in front of the east strip's read pins (y = 101.2 to 168.8 um).
+       The CI check runs only through global placement, so it passes the
+       window at 67.0%.
+     - medium
+     - Partly fixed. The east box is 8.64 um deep like the north and south
+       boxes, and the window is measured again at global routing and on the
+       routed tile by the floorplan check.
+     - density after clock tree and hold repair, detailed routing DRC
+   * - 55
+     - Routing layers and pins still says that the west link crosses only
+       the north row's first macro, where the read chain has only begun.
+       With the west box at the top of the band from about x = 108 um, its
+       304 wires run on M6 over north macros 0, 2 and 4 (x = 0 to 106.6 um)
+       before they drop into the band, because the 7.92 um of rows above
+       the tag macros hold only 123 M6 tracks. Over macros 2 and 4 the read
+       chain, write bus and controls take about 530 of the 1,312 tracks, and
+       the link brings them to about 834 (64%). That fits, but the stated
+       reason for the pin place no longer holds.
+     - low
+     - Fixed in Routing layers and pins.
+     - global routing congestion over the north row
+   * - 56
+     - North, south and east pins to their boxes, and the credit loop. A
+       north or south pin reaches its box across the 84 um row and at most
+       46 um more, 130 um in all, against 620 ps (1000 - 350 - 30). An east
+       pin crosses the 20.33 um strip and at most 44 um more, 65 um in all,
+       against 520 ps. The credit loop stays at 5 cycles, because the boxes
+       move registers and add no stage.
+     - none
+     - Against the west route path (713 ps over 280 um), the north path is
+       150 um shorter with 100 ps more and holds once wire costs 0.62 ps a
+       micron. The east path is 215 um shorter and holds from 0.90 ps a
+       micron. With a register 50 ps early the thresholds are 0.95 and
+       1.13. The ``west_out_flit`` path gives at least 1.16 ps a micron
+       (644 ps, less at most 100 ps of clock to output and port buffer,
+       over at most 468 um).
+     - global routing timing, port budgets in sign-off
+   * - 57
+     - Clock tree, scan, hold and the class-of-service revision with the
+       boxes in place. A box of about 250 registers forms at least 13 leaf
+       groups of at most 20 within 24 um, each with its gate copy or leaf
+       buffer in the middle of the group, in a box that its registers fill
+       to 0.35. The box registers are port registers held to 50 ps from the
+       mean. The revision adds about 1,016 um2 (8% of 12,700 um2) and takes
+       the band from 54% to at most 58.8% of its 21,340 um2 of rows.
+     - none
+     - The 50 ps limit already holds the whole register spread because scan
+       reaches a first flop anywhere in the band, and the placer had put
+       router registers at the band's east end before. The shortest new
+       paths lie within a box, between registers of one leaf group or of
+       neighbours held to 15 ps at FF. The boxes hold only router
+       registers, which the revision leaves as they are, so the same boxes
+       are placed, the floorplans stay identical, and the band stays under
+       its 60% average.
+     - clock tree skew at SS and FF, scan shift simulation, floorplan
+       check in CI for both revisions
 
 These were worked through while the specification was written and found
 sound: the pin count of each edge (at most 424 pins, which take 41 um of a

@@ -923,8 +923,9 @@ Link registers
 ~~~~~~~~~~~~~~
 
 A link's input pins reach the route computation and the entry state of its
-input unit through logic, within the 550 ps that the east and west input
-budgets leave, and its output registers drive the pins within the same time.
+input unit through logic, within the 520 ps that the east and west input
+budgets leave at the mean register arrival after the 30 ps setup
+uncertainty, and its output registers drive the pins within the same time.
 Left to itself, global placement pulled the router's registers to the east of
 the band's center (x = 250 to 300 um), since the crossbar and the allocator
 tie a link's registers together far more than the pins tie them to their
@@ -936,9 +937,10 @@ the output budget miss at ``west_out_flit`` (-124 ps) of the first sign-off.
 entry state, routes and queue heads of its input unit and the credit state of
 its output unit) and its output registers in a box at the band's edge next to
 its pins before the timing-driven placement, and holds them there while it
-runs. The box has the registers' area at a density of 0.35, a depth of 8.64 um
-(north, south, west) or 12 um (east), and is centered on the pins along the
-edge. At a density of 0.5 the placer filled the gaps in the east box, and
+runs. The box has the registers' area at a density of 0.35 and a depth of
+8.64 um, and is centered on the pins along the edge. The west box is 12 um
+deep and starts at the tag group's east edge, so that it ends short of the
+north box on the same edge, and the script stops if two boxes overlap. At a density of 0.5 the placer filled the gaps in the east box, and
 the densest 20 um window of the band reached 70.9% at global placement
 against the 70% budget (67.0% at 0.35). About 250 registers go to each box.
 The 576 entry flit registers of
@@ -1079,7 +1081,11 @@ block M1 to M4, so the east and west pins are on M6. The east link crosses
 its strip on M6 and spreads over M2, M4 and M6 in the band. The west link
 stands above the tag macros' height and crosses the north row's first macro,
 where the read chain has only begun, so that its 304 wires do not join the
-tag data on the M6 tracks over the tag macros. The north and south links
+tag data on the M6 tracks over the tag macros. Its registers stand at the top
+of the band east of the tag group (see `Link registers`_), so the wires run
+on M6 over north macros 0, 2 and 4 before they drop into the band. Over
+macros 2 and 4 the read chain, write bus and controls take about 530 of the
+1,312 M6 tracks, and the link brings them to about 834 (64%). The north and south links
 cross the macro rows on M5 and M7 over the seam of two macros that stand back
 to back, more than 10 um from any pin channel. Their port buffers then go to
 the band. Centered on the middle, the north link reached the central pin

@@ -24,8 +24,8 @@
 # band from its edge next to the pins and centered on the pins along that
 # edge. At 0.5 the placer filled the east box's gaps, and the densest 20 um
 # window of the band reached 70.9% at global placement (budget 70%).
-# The west box stands at the top of the band just east of the tag group, and
-# not at the west edge: the allocator loop runs from every input unit's queue
+# The west box stands at the top of the band just east of the tag group, 12 um
+# deep so that it ends short of the north box, and not at the west edge: the allocator loop runs from every input unit's queue
 # heads through arbitration back to them in one cycle, and with the west box
 # in the corner above the west strip, 200 um from the allocator, that loop
 # missed by 490 ps at global routing before repair. They stand on whole
@@ -174,7 +174,8 @@ proc link_fill {name box members from_top} {
 
 # The links, their depth into the band, and their edge
 set link_placed {}
-foreach {link direction depth} {0 north 8.64 1 south 8.64 2 east 12.0 3 west 8.64} {
+set link_boxes {}
+foreach {link direction depth} {0 north 8.64 1 south 8.64 2 east 8.64 3 west 12.0} {
   set members [link_members $link $direction]
   if {[llength $members] == 0} {
     error "link_place: no registers for the $direction link"
@@ -205,6 +206,14 @@ foreach {link direction depth} {0 north 8.64 1 south 8.64 2 east 12.0 3 west 8.6
       set from_top 1
     }
   }
+  foreach {other other_box} $link_boxes {
+    lassign $box x0 y0 x1 y1
+    lassign $other_box ox0 oy0 ox1 oy1
+    if {$x0 < $ox1 && $ox0 < $x1 && $y0 < $oy1 && $oy0 < $y1} {
+      error "link_place: the $direction box overlaps the $other box"
+    }
+  }
+  lappend link_boxes $direction $box
   link_fill $direction $box $members $from_top
   lappend link_placed {*}$members
 }
