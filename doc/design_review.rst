@@ -594,8 +594,8 @@ stage at which they are checked.
        pointer update. That path crosses the 180 to 220 um between the two
        boxes wherever the allocator is placed.
      - high
-     - Open. The east box now lies 8.64 um deep at the east end of the band
-       (x = 292.5 to 301.1 um). The loop slack of each box and of the path
+     - Open. The east box lies 12 um deep at the east end of the band
+       (x = 289.1 to 301.1 um). The loop slack of each box and of the path
        between the west and east boxes is to be reported at global routing
        before the floorplan is fixed.
      - global routing timing, then setup at SS in sign-off
@@ -664,9 +664,11 @@ stage at which they are checked.
        The CI check runs only through global placement, so it passes the
        window at 67.0%.
      - medium
-     - Partly fixed. The east box is 8.64 um deep like the north and south
-       boxes, and the window is measured again at global routing and on the
-       routed tile by the floorplan check.
+     - Open. At 8.64 um deep the east box put 71.1% into the densest window
+       at global placement, against 68.2% at 12 um, so it stays 12 um deep
+       and the boxes seed at 0.35 instead of 0.5. The window is measured
+       again at global routing and on the routed tile by the floorplan
+       check.
      - density after clock tree and hold repair, detailed routing DRC
    * - 55
      - Routing layers and pins still says that the west link crosses only

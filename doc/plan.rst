@@ -938,9 +938,11 @@ entry state, routes and queue heads of its input unit and the credit state of
 its output unit) and its output registers in a box at the band's edge next to
 its pins before the timing-driven placement, and holds them there while it
 runs. The box has the registers' area at a density of 0.35 and a depth of
-8.64 um, and is centered on the pins along the edge. The west box is 12 um
-deep and starts at the tag group's east edge, so that it ends short of the
-north box on the same edge, and the script stops if two boxes overlap. At a density of 0.5 the placer filled the gaps in the east box, and
+8.64 um (north, south) or 12 um (east, west), and is centered on the pins
+along the edge. The west box starts at the tag group's east edge and ends
+short of the north box on the same edge, and the script stops if two boxes
+overlap. An east box 8.64 um deep put 71.1% into the densest 20 um window at
+global placement, and 12 um deep 68.2%. At a density of 0.5 the placer filled the gaps in the east box, and
 the densest 20 um window of the band reached 70.9% at global placement
 against the 70% budget (67.0% at 0.35). About 250 registers go to each box.
 The 576 entry flit registers of

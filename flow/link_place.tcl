@@ -23,7 +23,8 @@
 # The registers fill a box at a density of 0.35, at a fixed depth into the
 # band from its edge next to the pins and centered on the pins along that
 # edge. At 0.5 the placer filled the east box's gaps, and the densest 20 um
-# window of the band reached 70.9% at global placement (budget 70%).
+# window of the band reached 70.9% at global placement (budget 70%); with
+# the east box 8.64 um deep instead of 12 um it read 71.1%.
 # The west box stands at the top of the band just east of the tag group, 12 um
 # deep so that it ends short of the north box, and not at the west edge: the allocator loop runs from every input unit's queue
 # heads through arbitration back to them in one cycle, and with the west box
@@ -175,7 +176,7 @@ proc link_fill {name box members from_top} {
 # The links, their depth into the band, and their edge
 set link_placed {}
 set link_boxes {}
-foreach {link direction depth} {0 north 8.64 1 south 8.64 2 east 8.64 3 west 12.0} {
+foreach {link direction depth} {0 north 8.64 1 south 8.64 2 east 12.0 3 west 12.0} {
   set members [link_members $link $direction]
   if {[llength $members] == 0} {
     error "link_place: no registers for the $direction link"
