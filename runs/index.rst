@@ -206,3 +206,23 @@ Each row is one run of the flow. WNS and TNS are setup slack in the ``func`` mod
      - not routed
      - 49.7% utilization at global routing
      - :doc:`cos_place_1`
+   * - link registers by their pins, full repair after the tree, resistance-aware global routing (run F2)
+     - flow scripts of a460113 with the link boxes of c018bfa, four threads
+     - global routing
+     - -133.0 ps at global routing (+41.5 ps at detailed placement with a 40 ps margin, -16.4 ps after the tree)
+     - -5.42 ns
+     - -8.8 ps at FF at global routing
+     - 0
+     - not routed
+     - 49.7% utilization at global routing
+     - :doc:`closure_2`
+   * - exclusive fences around the link registers, runs F1 and F3 to F7, experiments E1 and E2
+     - c018bfa to b471e4f, four threads
+     - global placement to global routing
+     - F1 -159.7 ps at global routing; F3 -30.3 ps after the tree before repair
+     - F1 -22.66 ns
+     - F1 -16.0 ps at FF
+     - 0 (F1)
+     - not routed
+     - see the record
+     - :doc:`closure_2`

@@ -34,21 +34,24 @@ The tile is not signed off. The RTL is frozen at commit fec4a75 (chained bank re
 | mutants | 85% of 30, 70% of 20 in control logic | 30 of 30 and 20 of 20 caught | sign-off of 596ce63 |
 | coverage | 90% of lines and branches | 100% of 1,572 lines and 661 branches | sign-off of 596ce63 |
 
-The work since that run has not yet been through `make signoff`. Its figures come from runs of the flow scripts of fe33e60 to global routing (`runs/closure_1.rst`) and from routing probes of one window of the band (`runs/route_probe_1.rst`):
+The work since that run has not yet been through `make signoff`. Its figures come from runs of the flow to global routing (`runs/closure_1.rst` with the scripts of fe33e60, `runs/closure_2.rst` with those of a460113 and 361e56f) and from routing probes of one window of the band (`runs/route_probe_1.rst`):
 
-- The clock tree is now designed in `flow/cts.tcl`: a root beside the clock pin, a trunk to a tap among the leaf drivers, branches built by the tree builder from the tap, every clock gate split into copies that drive their register groups directly, a leaf buffer for each group of ungated registers, and a driver beside each macro's clock pin, rehooked by its measured arrival. At global routing the register skew is 88.6 ps at SS (180 ps with the old tree), the port registers lie within 28.6 ps of the mean (limit 50 ps), and the clock-pin slew is 57.0 ps at TT (limit 60 ps). Hold at global routing is -22.4 ps (was -57.2 ps). The macros still lie up to 52 ps from the register mean at SS.
-- The old tree gave 1,030 clock nets a non-default rule, and the probes showed that this made the detailed router's first pass 2.8 times slower. The new tree leaves a rule on the 7 trunk nets, and the probe of the same window takes a quarter of the old processor time with 22% fewer markers.
-- Every cell is padded by one site at each legalization, setup is repaired again after detailed placement (-32.8 ps there, was -75.7 ps), and the M5 straps stand 9.18 um apart between the macros, with a pair in every narrow run of rows and 4.32 um over the macros (40% fewer via stacks to M2).
-- The timing ECO is now a stage of its own (`make eco`) on the saved routed database, with an incremental route of the nets it touches. The earlier failure of a route from a saved database came from extracting parasitics before routing, which the stage avoids. It has run on the platform's small `gcd` design only.
+- The clock tree is designed in `flow/cts.tcl`: a root beside the clock pin, a trunk to a tap among the leaf drivers, branches built by the tree builder from the tap, every clock gate split into copies that drive their register groups directly, a leaf buffer for each group of ungated registers, and a driver beside each macro's clock pin, rehooked by its measured arrival. At global routing of closure 1 the register skew is 88.6 ps at SS (180 ps with the old tree), the port registers lie within 28.6 ps of the mean (limit 50 ps), and the clock-pin slew is 57.0 ps at TT (limit 60 ps). The macros still lie up to 52 ps from the register mean at SS. The probe of a band window with this tree takes a quarter of the old tree's processor time with 22% fewer markers.
+- Each link's control and output registers are placed next to its pins before timing-driven placement (`flow/link_place.tcl`, Link registers in `doc/plan.rst`). Setup after detailed placement went from -32.8 ps to +1.9 ps at an ideal clock, and the west input paths, which crossed the tag group, no longer fail. Detailed placement now keeps 40 ps for the tree, the tree stage repairs every failing endpoint (-16.4 ps after it, was -89.5 ps), hold repair leaves the input port nets alone, and global routing assigns layers by resistance (on the same database, -86.2 ps before repair against -489.4 ps).
+- The best run at global routing (F2 of `runs/closure_2.rst`) has setup at -133.0 ps with TNS -5.42 ns (closure 1: -193.4 ps, -22.01 ns), hold at -8.8 ps, and no overflow. Its failing paths are the allocator loop to the west link's registers, which that run placed 200 um from the allocator; the flow now places them beside the tag group.
+- Every cell is padded by one site at each legalization, and the M5 straps stand 9.18 um apart between the macros, with a pair in every narrow run of rows and 4.32 um over the macros.
+- The timing ECO is a stage of its own (`make eco`) on the saved routed database, with an incremental route of the nets it touches. It has run on the platform's small `gcd` design only.
+- `make views` now reads each corner's extracted wires back before it writes the timing model, and writes it without derates; `make check-views` compares the views with the routed tile and `make floorplan-identity` the two revisions' floorplans, each with a target that must see a damaged copy fail (`scripts/views.mk`). On the 596ce63 tile the abstract matches every pin shape, and the models agree with the tile within 7.2 ps (clock to output) and 0.001 ps (setup and hold).
 
 The open items, each with its row in `signoff/pending`:
 
-- Setup at global routing is -193.4 ps (TNS -22.0 ns, about 500 endpoints). The worst paths are the west link's inputs, whose 325 ps wire runs from the west pins across the tag group to the route logic beside the router, and the tag pipeline's PLRU, victim and miss-queue paths. Setup falls from -32.8 ps at detailed placement to -89.5 ps after the tree and -193.4 ps at global routing, so a whole-tile route has not been started: the next change places each link's input and output logic nearer its pins. The output budget of `west_out_flit` (-124 ps at sign-off) has the same cause.
+- Setup at global routing is -133.0 ps at best (F2), far from the -30 ps at which a whole-tile route is started. The allocator loop, which closes in one cycle, runs from every link's queue heads to the allocator and back, so the link boxes trade pin paths against that loop (review rows 50 to 52 of `doc/design_review.rst`). The run with the west box beside the tag group reached -30.3 ps after the tree before repair; its global routing had not finished when these figures were taken.
+- The tree stage's full setup repair takes 25 to 45 minutes at both corners, and the slew repair with a 100 um wire limit at global routing took most of F2's 93-minute global-route stage. Both must shrink for `make signoff` to fit six hours.
+- The densest 20 um window of the band is 76.2% at global routing of F2 (budget 70%), at the south box; the boxes now seed at a density of 0.35 (67.0% at global placement).
 - Detailed routing of the new flow has not run on the whole tile. The last whole-tile route (make signoff of 596ce63) was bounded to its first pass, which took 82 minutes at twelve threads and left 32,771 violations. DRC, LVS, routing, M7 crossings, parasitics, power and IR drop of the routed tile follow from that run.
-- Hold misses by 38 ps at FF at sign-off of 596ce63, and by 22.4 ps at global routing of the new flow (the router's link inputs from the ports). The ECO stage has not run on the tile.
-- The routed tile of 596ce63 fills the densest 20 um window of the band to 74% against a 70% budget; the new tree adds 379 um2 of clock cells against 651 um2, and fewer hold cells (2,202 at global routing against 3,475 on the old routed tile).
-- The review of the revised floorplan and clock plan (`doc/design_review.rst`, rows 43 to 49) leaves open the tag macros' arrival, whose read and input paths both lack about 5 ps at an ideal clock, the enable timing of gate copies clocked one leaf delay (72 ps at SS) before their registers, OCV in the skew budgets, light gate copies, and the sizing trim's ladder.
-- CI took 19.2 minutes at 3cd2561 but 25.5 minutes on a loaded machine, against its 20-minute aim, because global placement's timing repair runs on one thread.
+- The review of the revised floorplan and clock plan (`doc/design_review.rst`, rows 43 to 49) leaves open the tag macros' arrival, the enable timing of gate copies clocked one leaf delay before their registers (the worst endpoint after the tree in every run of closure 2), OCV in the skew budgets, light gate copies and the sizing trim's ladder. The review of the link boxes (rows 50 to 57) leaves open the east box's distance from the allocator, the order of the west pins and the west entry flit registers.
+- The timing models are written without derates, so a top that applies only its cell-delay derate reads the tile's input setup up to 47 ps too optimistically at SS, and the models hold no early clock to output (the tile's is up to 26.6 ps below its late one at SS). `doc/integration.rst` is not written.
+- CI aims at 20 minutes. A clean run took 19.2 minutes at 3cd2561; a dry run of a460113 on a machine loaded with three flow runs took 25.4 minutes and failed the floorplan check (band window 70.9% at the east box), which 361e56f fixed.
 - The tag-repair hold that ends the livelock on a stuck tag bit adds about 440 flops, and the Murphi pipeline model does not cover the repair path.
 
 ### Class-of-service revision
@@ -68,6 +71,8 @@ You need these tools on your PATH, at these versions or later: Yosys 0.69 with `
 | `make four-state` | the four-state Icarus reset check of the RTL (or of a netlist named by `FOUR_STATE_NETLIST`, with the kit's cell models renamed for every threshold voltage) |
 | `make scan cts global-route detail-route eco finish gds` | the stages after placement, each from the one before: scan stitching, clock tree, global routing, detailed routing (`ROUTE_END_ITER` bounds its passes), the timing ECO on the saved routed database with an incremental route of the nets it touches (`ECO_END_ITER`, `ECO_HOLD_MARGIN`, and `ECO_REPAIR=0` to skip it), fill with the final database, netlist and SPEF, and the GDS. A build that is cut off resumes from its last finished stage |
 | `make views` | the hand-off views: GDS, abstract LEF, netlist, Liberty and SPEF for SS, TT and FF, and the SDC of both modes |
+| `make check-views` | the abstract's pins against the routed database and each corner's timing model against the tile's own timing (`make check-views-fault` must see damaged copies fail) |
+| `make floorplan-identity` | outline, macros and pins of the base and the class-of-service revision compared (`IDENTITY_A`, `IDENTITY_B`; `make floorplan-identity-fault` must see a moved macro fail) |
 | `make scan-shift` | shifts patterns through every scan chain of a stitched netlist (`SCAN_NETLIST`, `SCAN_CHAINS`) |
 | `make clock-report` | clock arrival, register and port-register skew, clock-pin slew and macro arrival per corner, after the tree, at global routing or on the routed database (`CLOCK_ODB`) |
 | `make route-probe` | the detailed router's first pass on a window (`PROBE_ODB`, `PROBE_WINDOW`), the routability figure of a placement |
