@@ -60,6 +60,16 @@ Runs
    * - F4
      - F3 without a west box
      - after the tree -117.2 ps on 340 endpoints before repair; stopped
+   * - F5
+     - F3 with the boxes seeded at a density of 0.35 (west box 8.64 um deep)
+     - band window 67.0% at global placement; detailed placement +39.3 ps;
+       after the tree -41.0 ps on 170 endpoints before repair, -3.0 ps
+       (TNS -0.01 ns) and hold +9.5 ps after repair, 1,911 hold buffers,
+       stage 2,025 s; stopped in global routing at this record
+   * - F6, F7
+     - F5's placement with the east box 8.64 um deep and the west box 12 um
+       deep (F6), and both 12 um deep (F7), to global placement
+     - band window 71.1% (F6, fails the 70% budget) and 68.2% (F7)
 
 F2 at global routing
 --------------------
@@ -153,6 +163,7 @@ uses.
 
 Not run: detailed routing (setup at global routing is far from the -30 ps
 at which a whole-tile route is started), the clock report at global routing,
-sign-off, and the class-of-service revision with the boxes. F3 and F5 (the
-seeding at 0.35) were still in global routing and the tree when this record
-was written; their figures go to the next record.
+sign-off, and the class-of-service revision with the boxes. F3 was in its
+28th extra iteration of global routing after 85 minutes, and F5 had just
+started global routing, when this record was written, and both were stopped;
+their global routing is the first thing to finish next.
