@@ -51,7 +51,7 @@ The open items, each with its row in `signoff/pending`:
 - Detailed routing of the new flow has not run on the whole tile. The last whole-tile route (make signoff of 596ce63) was bounded to its first pass, which took 82 minutes at twelve threads and left 32,771 violations. DRC, LVS, routing, M7 crossings, parasitics, power and IR drop of the routed tile follow from that run.
 - The review of the revised floorplan and clock plan (`doc/design_review.rst`, rows 43 to 49) leaves open the tag macros' arrival, the enable timing of gate copies clocked one leaf delay before their registers (the worst endpoint after the tree in every run of closure 2), OCV in the skew budgets, light gate copies and the sizing trim's ladder. The review of the link boxes (rows 50 to 57) leaves open the east box's distance from the allocator, the order of the west pins and the west entry flit registers.
 - The timing models are written without derates, so a top that applies only its cell-delay derate reads the tile's input setup up to 47 ps too optimistically at SS, and the models hold no early clock to output (the tile's is up to 26.6 ps below its late one at SS). `doc/integration.rst` is not written.
-- CI aims at 20 minutes. A clean run took 19.2 minutes at 3cd2561; a dry run of a460113 on a machine loaded with three flow runs took 25.4 minutes and failed the floorplan check (band window 70.9% at the east box), which 361e56f fixed.
+- CI aims at 20 minutes. A clean run of 4752820 passed in 20.3 minutes with two flow runs beside it on the machine (band window 68.2% at global placement); a run of a460113 had failed the floorplan check (band window 70.9% at the east box), which 361e56f fixed.
 - The tag-repair hold that ends the livelock on a stuck tag bit adds about 440 flops, and the Murphi pipeline model does not cover the repair path.
 
 ### Class-of-service revision
@@ -83,6 +83,6 @@ You need these tools on your PATH, at these versions or later: Yosys 0.69 with `
 | `make cos-global-route` | the class-of-service revision from the patched RTL to global routing, on the base's outline, pins, macros and grid (`COS_BASE_ODB`, `COS_PIN_ODB`; build the base first) |
 | `signoff run signoff/llc_tile.toml --only lock,design,bench,mutants,coverage` | sign-off's source checks |
 
-The test command is `bash .ci/run`. It runs `signoff run signoff/llc_tile.toml --only lock,design,bench,mutants,coverage` in `build/signoff/sources`, and beside it the four-state reset check, the flow through global placement, `signoff run --early` on the placed database and `make check-floorplan`. A clean run took 19.2 minutes (1,152 s) at 3cd2561 and 25.5 minutes at c7bc0ee on a more loaded machine. Most of it is global placement's timing repair, which runs on one thread for about 13 minutes. CI aims at 20 minutes.
+The test command is `bash .ci/run`. It runs `signoff run signoff/llc_tile.toml --only lock,design,bench,mutants,coverage` in `build/signoff/sources`, and beside it the four-state reset check, the flow through global placement, `signoff run --early` on the placed database and `make check-floorplan`. A clean run took 19.2 minutes (1,152 s) at 3cd2561, 25.5 minutes at c7bc0ee on a more loaded machine, and 20.3 minutes at 4752820 beside two flow runs. Most of it is global placement's timing repair, which runs on one thread for about 13 minutes. CI aims at 20 minutes.
 
 Unit benches of the router, data bank, segment checker, register port, network interface and tag pipeline are in `tb/unit/`. Run records are in `runs/`.
