@@ -243,48 +243,80 @@ picture: $(RUN)/7_detail_place.odb
 	PICTURE_ODB=$(RUN)/7_detail_place.odb $(OPENROAD) flow/picture.tcl
 	PICTURE_PNG=$(RUN)/layout.png klayout -zz -r flow/picture.py
 
-# Every landing: sign-off's checks of the sources, the flow to global placement,
-# sign-off's early checks on the placed design, and the floorplan check
+# Every landing, for the base and for the class-of-service revision: sign-off's
+# checks of the sources, the flow to global placement, sign-off's early checks
+# on the placed design, and the floorplan check
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
+CI_SIGNOFF_JOBS ?= 2
 CI_SOURCES_OUT ?= build/signoff/sources
+CI_COS_SOURCES_OUT ?= build/signoff/cos_sources
+CI_COS_THREADS ?= $(THREADS)
 
-# Start one check in the background, with its log and its time
+# Start one check in the background, with its log and its time in a run folder
 define ci_check
 { start=$$(date +%s); status=0; \
-  $(2) > $(RUN)/logs/$(1).log 2>&1 || status=$$?; \
-  echo "stage: $(1) took $$(( $$(date +%s) - start )) s" >> $(RUN)/logs/times.txt; \
+  $(3) > $(1)/logs/$(2).log 2>&1 || status=$$?; \
+  echo "stage: $(2) took $$(( $$(date +%s) - start )) s" >> $(1)/logs/times.txt; \
   exit $$status; } &
 endef
 
-# The checks of the placed design read the database side by side, each
-# session on one thread, because none of them needs more. They call the tools
+# The checks of a placed design read the database side by side, each session
+# on one thread, because none of them needs more. They call the tools
 # directly, since two makes walking the same stamps at once would race on them.
 OPENROAD_CHECK = openroad -exit -no_init -no_splash -threads 1
-CI_PLACED = $(RUN)/5_global_place.odb
+define ci_placed
+$(call ci_check,$(1),ci_checks_func,CHECK_MODE=func RUN=$(1) THREADS=1 $(OPENROAD_CHECK) flow/ci_checks.tcl) func=$$!; \
+$(call ci_check,$(1),ci_checks_shift,CHECK_MODE=shift RUN=$(1) THREADS=1 $(OPENROAD_CHECK) flow/ci_checks.tcl) shift_mode=$$!; \
+$(call ci_check,$(1),early,signoff run $(2) --early $(1)/5_global_place.odb) early=$$!; \
+$(call ci_check,$(1),check_floorplan,CHECK_ODB=$(1)/5_global_place.odb $(OPENROAD_CHECK) scripts/check_floorplan.tcl) floorplan=$$!; \
+wait $$func || failed="$$failed $(3)ci_checks_func"; \
+wait $$shift_mode || failed="$$failed $(3)ci_checks_shift"; \
+wait $$early || failed="$$failed $(3)early"; \
+wait $$floorplan || failed="$$failed $(3)check-floorplan"; \
+for check in ci_checks_func ci_checks_shift early check_floorplan; do \
+  echo "ci: $(3)$$check:"; \
+  cat $(1)/logs/$$check.log; \
+done
+endef
+
+# The revision's floorplan takes the base's pins from 5_pins.odb, which the
+# base's global placement writes before its timing-driven pass, so the two
+# placements overlap. The file counts only once it is newer than the start of
+# this run, or once the base's flow has ended, because an older one may come
+# from sources that have changed since.
+CI_COS_PINS = $(RUN)/5_pins.odb
 ci:
-	@mkdir -p $(CI_SOURCES_OUT) $(RUN)/logs
-	@echo "ci: sign-off $(CI_SIGNOFF_CHECKS) and the four-state reset check beside the flow"
+	@mkdir -p $(CI_SOURCES_OUT) $(CI_COS_SOURCES_OUT) $(RUN)/logs $(COS_RUN)/logs
+	@rm -f $(RUN)/logs/ci_flow_done
+	@touch $(RUN)/logs/ci_start
+	@echo "ci: sign-off $(CI_SIGNOFF_CHECKS) of both revisions and the four-state reset check beside the flows"
 	@failed=""; \
-	signoff run signoff/llc_tile.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_SOURCES_OUT) \
+	signoff run signoff/llc_tile.toml --only $(CI_SIGNOFF_CHECKS) -j $(CI_SIGNOFF_JOBS) --out $(CI_SOURCES_OUT) \
 	  > $(CI_SOURCES_OUT).log 2>&1 & sources=$$!; \
+	{ $(MAKE) cos-bench-design && \
+	  signoff run signoff/llc_tile_cos.toml --only $(CI_SIGNOFF_CHECKS) -j $(CI_SIGNOFF_JOBS) --out $(CI_COS_SOURCES_OUT); } \
+	  > $(CI_COS_SOURCES_OUT).log 2>&1 & cos_sources=$$!; \
 	FOUR_STATE_WORK=$(RUN)/four_state scripts/four_state.sh > $(RUN)/logs/four_state.log 2>&1 & four_state=$$!; \
-	echo "ci: flow through global placement"; \
-	if $(MAKE) global-place; then \
+	echo "ci: flow through global placement, and the class-of-service flow once the base's pins are placed"; \
+	{ status=0; $(MAKE) global-place || status=$$?; touch $(RUN)/logs/ci_flow_done; exit $$status; } & flow=$$!; \
+	{ $(MAKE) cos-synth THREADS=$(CI_COS_THREADS); \
+	  until [ $(CI_COS_PINS) -nt $(RUN)/logs/ci_start ] || [ -e $(RUN)/logs/ci_flow_done ]; do sleep 5; done; \
+	  $(MAKE) $(COS_RUN)/5_global_place.odb THREADS=$(CI_COS_THREADS) COS_PIN_ODB=$(CI_COS_PINS); } \
+	  > $(COS_RUN)/logs/ci_flow.log 2>&1 & cos_flow=$$!; \
+	if wait $$flow; then \
 	  echo "ci: constraint and supply checks, early sign-off and floorplan check of the placed design"; \
-	  $(call ci_check,ci_checks_func,CHECK_MODE=func THREADS=1 $(OPENROAD_CHECK) flow/ci_checks.tcl) func=$$!; \
-	  $(call ci_check,ci_checks_shift,CHECK_MODE=shift THREADS=1 $(OPENROAD_CHECK) flow/ci_checks.tcl) shift_mode=$$!; \
-	  $(call ci_check,early,signoff run signoff/llc_tile.toml --early $(CI_PLACED)) early=$$!; \
-	  $(call ci_check,check_floorplan,CHECK_ODB=$(CI_PLACED) $(OPENROAD_CHECK) scripts/check_floorplan.tcl) floorplan=$$!; \
-	  wait $$func || failed="$$failed ci_checks_func"; \
-	  wait $$shift_mode || failed="$$failed ci_checks_shift"; \
-	  wait $$early || failed="$$failed early"; \
-	  wait $$floorplan || failed="$$failed check-floorplan"; \
-	  for check in ci_checks_func ci_checks_shift early check_floorplan; do \
-	    echo "ci: $$check:"; \
-	    cat $(RUN)/logs/$$check.log; \
-	  done; \
+	  $(call ci_placed,$(RUN),signoff/llc_tile.toml,); \
 	else \
 	  failed="$$failed flow"; \
+	fi; \
+	cos_placed=0; wait $$cos_flow || cos_placed=$$?; \
+	echo "ci: class-of-service flow through global placement:"; \
+	cat $(COS_RUN)/logs/ci_flow.log; \
+	if [ $$cos_placed -eq 0 ]; then \
+	  echo "ci: the same checks of the placed class-of-service design"; \
+	  $(call ci_placed,$(COS_RUN),signoff/llc_tile_cos.toml,cos-); \
+	else \
+	  failed="$$failed cos-flow"; \
 	fi; \
 	wait $$four_state || failed="$$failed four-state"; \
 	echo "ci: four-state reset check:"; \
@@ -292,6 +324,9 @@ ci:
 	wait $$sources || failed="$$failed sources"; \
 	echo "ci: sign-off $(CI_SIGNOFF_CHECKS):"; \
 	cat $(CI_SOURCES_OUT).log; \
+	wait $$cos_sources || failed="$$failed cos-sources"; \
+	echo "ci: class-of-service sign-off $(CI_SIGNOFF_CHECKS):"; \
+	cat $(CI_COS_SOURCES_OUT).log; \
 	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; \
 	echo "ci: every check passed"
 

@@ -34,6 +34,14 @@ set density 0.55
 # repair began at -774 ps instead of -228 ps.
 global_placement -skip_io -density $density -bin_grid_count 256
 source [file dirname [info script]]/pins.tcl
+
+# Save the final pins for the class-of-service revision
+# Its floorplan copies them from here, so that its placement can start while
+# the timing-driven pass below runs. The file is renamed once complete,
+# because CI starts the revision as soon as it appears.
+write_db $run/5_pins.odb.part
+file rename -force $run/5_pins.odb.part $run/5_pins.odb
+
 source [file dirname [info script]]/link_place.tcl
 global_placement -timing_driven -density $density -bin_grid_count 256 \
   -timing_driven_net_reweight_overflow {30}
