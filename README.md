@@ -64,7 +64,7 @@ You need these tools on your PATH, at these versions or later: Yosys 0.69 with `
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the CI checks, and the project's test command |
+| `bash .ci/run` | the CI checks of both revisions, and the project's test command |
 | `make place` | synthesis, floorplan, power grid, taps, global placement, repair and detailed placement into `build/llc_tile/` |
 | `make ci-flow` | the flow through global placement with its constraint and supply checks |
 | `make check-floorplan` | holds the placed design to the floorplan targets (`CHECK_ROUTED=1` adds the routed items; its pending rows are `check_floorplan.ITEM` and `check_floorplan_routed.ITEM`) |
@@ -82,7 +82,8 @@ You need these tools on your PATH, at these versions or later: Yosys 0.69 with `
 | `make model-cos` | the Murphi pipeline model of the class-of-service revision |
 | `make cos-global-route` | the class-of-service revision from the patched RTL to global routing, on the base's outline, pins, macros and grid (`COS_BASE_ODB`, `COS_PIN_ODB`; build the base first) |
 | `signoff run signoff/llc_tile.toml --only lock,design,bench,mutants,coverage` | sign-off's source checks |
+| `make cos-bench-design`, then `signoff run signoff/llc_tile_cos.toml --only lock,design,bench,mutants,coverage` | the class-of-service revision's source checks, on the patched copies of the RTL, bench and model that `make cos-bench-design` lists |
 
-The test command is `bash .ci/run`. It runs `signoff run signoff/llc_tile.toml --only lock,design,bench,mutants,coverage` in `build/signoff/sources`, and beside it the four-state reset check, the flow through global placement, `signoff run --early` on the placed database and `make check-floorplan`. A clean run took 19.2 minutes (1,152 s) at 3cd2561, 25.5 minutes at c7bc0ee on a more loaded machine, and 20.3 minutes at 4752820 beside two flow runs. Most of it is global placement's timing repair, which runs on one thread for about 13 minutes. CI aims at 20 minutes.
+The test command is `bash .ci/run`. For the base it runs `signoff run signoff/llc_tile.toml --only lock,design,bench,mutants,coverage` in `build/signoff/sources`, the four-state reset check, the flow through global placement with its constraint and supply checks, `signoff run --early` on the placed database and `make check-floorplan`. For the class-of-service revision it runs `signoff run signoff/llc_tile_cos.toml --only lock,design,bench,mutants,coverage` in `build/signoff/cos_sources`, its flow through global placement in `build/cos/llc_tile`, and the same checks of its placed database. Each source check runs at two jobs (`-j 2`) beside the flows. The base's global placement writes its placed pins to `5_pins.odb` before its timing-driven pass, and the revision's floorplan takes them from there, so the two placements run side by side. A clean run of d35c9b8 passed in 25.7 minutes (1,543 s) with two four-thread flow runs beside it on the machine. The base's pins were placed after 4.2 minutes, its global placement took 988 s and the revision's 1,083 s, and the revision's early sign-off then took 170 s, while both source checks had ended after 12.5 minutes. Most of the time is global placement's timing repair, which runs on one thread. Runs of the base alone took 19.2 minutes (1,152 s) at 3cd2561, 25.5 minutes at c7bc0ee on a more loaded machine, and 20.3 minutes at 4752820 beside two flow runs. CI aims at 20 minutes.
 
 Unit benches of the router, data bank, segment checker, register port, network interface and tag pipeline are in `tb/unit/`. Run records are in `runs/`.
