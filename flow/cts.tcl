@@ -563,7 +563,7 @@ estimate_parasitics -placement
 # scan_en is freed for the repair, since the copies' SE pins hang on its
 # net and repair leaves a constant net unbuffered.
 unset_case_analysis [get_ports scan_en]
-repair_design -max_wire_length 100
+repair_design
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement -max_displacement {60 60}
 global_connect

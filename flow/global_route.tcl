@@ -96,7 +96,7 @@ estimate_parasitics -global_routing
 # wires of zero length.
 read_sdc $::env(SDC_FUNC)
 unset_case_analysis [get_ports scan_en]
-repair_design -max_wire_length 100
+repair_design
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement -max_displacement {60 60}

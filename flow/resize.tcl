@@ -19,7 +19,12 @@ repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_R/H
 # shift mode, with 4 ns at the port.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
-repair_design -max_wire_length 100
+
+# Repair slew and load without a wire length limit
+# A 100 um limit here and after the tree put about 300 buffers into the south
+# pin channel, on the read chain and the south link nets that run through it,
+# and global routing then did not clear its overflow in 32 extra iterations.
+repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100
 
