@@ -226,3 +226,13 @@ Each row is one run of the flow. WNS and TNS are setup slack in the ``func`` mod
      - not routed
      - see the record
      - :doc:`closure_2`
+   * - no wire limit in the slew repairs, whole-tile detailed route
+     - ``make signoff`` in a clean checkout of 758272e, four threads, ``ROUTE_THREADS`` 12
+     - detailed routing (the ECO stage stopped)
+     - -59.52 ps on the extracted route (-8.87 ps at global routing)
+     - -3.48 ns
+     - -29.70 ps at FF on the extracted route
+     - 0 (17 iterations)
+     - 0 violations in 2,365 s
+     - 47.8% utilization at global routing
+     - :doc:`closure_3`

@@ -2,7 +2,7 @@
 
 `llc_tile` is one of the 64 last-level cache slices of the PERILLA server mesh: 128 KB of data in 8 ways by 256 sets of 64-byte lines, a tag pipeline with an 8-entry miss queue, a segment checker that logs and scrubs SEC-DED errors, a register port on its own clock, and a five-port router (four 152-bit links and the local port) that carries mesh traffic past the slice. It holds 22 SRAM macros (sixteen `fakeram7_256x256`, two `fakeram7_2048x39`, four `fakeram_256x128`) and is built flat in ASAP7 for 1.0 GHz at the SS corner.
 
-![Routed tile, first detailed-routing pass, make signoff of 596ce63](runs/pictures/signoff_1_route.png)
+![Routed tile, zero routing violations, make signoff of 758272e](runs/pictures/closure_3_route.png)
 
 The data macros stand in two rows along the north and south edges, each check-byte strip stands upright at one end of the core across its own data row and most of the logic band, and the four tag macros stand together in the west half of the band, beside the router at its center. The specification is `doc/plan.rst` (with the operations chapter `doc/operations.rst`), the port and register reference is `doc/interface.rst`, and the review table is `doc/design_review.rst`. For chip integration, `doc/integration.rst` gives the pins, the M7 tracks kept for the top, the supply, the port timing of the hand-off views, and the reset and scan protocols. A second revision, `llc_tile_cos`, adds class-of-service way partitioning in the same outline (`doc/cos.rst`); it is built from the frozen design by the patches and scripts in `eco/`.
 
@@ -34,7 +34,9 @@ The tile is not signed off. The RTL is frozen at commit fec4a75 (chained bank re
 | mutants | 85% of 30, 70% of 20 in control logic | 30 of 30 and 20 of 20 caught | sign-off of 596ce63 |
 | coverage | 90% of lines and branches | 100% of 1,572 lines and 661 branches | sign-off of 596ce63 |
 
-The work since that run has not yet been through `make signoff`. Its figures come from runs of the flow to global routing (`runs/closure_1.rst` with the scripts of fe33e60, `runs/closure_2.rst` with those of a460113 and 361e56f) and from routing probes of one window of the band (`runs/route_probe_1.rst`):
+`make signoff` of 758272e (`runs/closure_3.rst`) routed the tile to zero violations in 39 minutes at twelve threads (first pass 4,018 violations, against 32,771 in the first sign-off), with setup at -8.87 ps and no overflow at global routing, and -59.52 ps (TNS -3.48 ns) and hold -29.70 ps at FF on the extracted route. Its ECO stage then stopped (`RSZ-0074`, a net whose guides no longer reach every pin), so that run wrote no GDS and `signoff run` did not start. At its global routing the clock report passes at every corner (port registers within 27.2 ps of their mean at SS, clock-pin slew 52.6 ps at TT), and the floorplan check passes except the band window (73.2% against 70%).
+
+The work before that run has not been through `make signoff` either. Its figures come from runs of the flow to global routing (`runs/closure_1.rst` with the scripts of fe33e60, `runs/closure_2.rst` with those of a460113 and 361e56f) and from routing probes of one window of the band (`runs/route_probe_1.rst`):
 
 - The clock tree is designed in `flow/cts.tcl`: a root beside the clock pin, a trunk to a tap among the leaf drivers, branches built by the tree builder from the tap, every clock gate split into copies that drive their register groups directly, a leaf buffer for each group of ungated registers, and a driver beside each macro's clock pin, rehooked by its measured arrival. At global routing of closure 1 the register skew is 88.6 ps at SS (180 ps with the old tree), the port registers lie within 28.6 ps of the mean (limit 50 ps), and the clock-pin slew is 57.0 ps at TT (limit 60 ps). The macros still lie up to 52 ps from the register mean at SS. The probe of a band window with this tree takes a quarter of the old tree's processor time with 22% fewer markers.
 - Each link's control and output registers are placed next to its pins before timing-driven placement (`flow/link_place.tcl`, Link registers in `doc/plan.rst`). Setup after detailed placement went from -32.8 ps to +1.9 ps at an ideal clock, and the west input paths, which crossed the tag group, no longer fail. Detailed placement now keeps 40 ps for the tree, the tree stage repairs every failing endpoint (-16.4 ps after it, was -89.5 ps), hold repair leaves the input port nets alone, and global routing assigns layers by resistance (on the same database, -86.2 ps before repair against -489.4 ps).
@@ -45,13 +47,13 @@ The work since that run has not yet been through `make signoff`. Its figures com
 
 The open items, each with its row in `signoff/pending`:
 
-- Setup at global routing is -133.0 ps at best (F2), far from the -30 ps at which a whole-tile route is started. The allocator loop, which closes in one cycle, runs from every link's queue heads to the allocator and back, so the link boxes trade pin paths against that loop (review rows 50 to 52 of `doc/design_review.rst`). The run with the west box beside the tag group reached -30.3 ps after the tree before repair; its global routing had not finished when these figures were taken.
+- Setup is -59.52 ps (TNS -3.48 ns) and hold -29.70 ps on the extracted route of `runs/closure_3.rst`, for the ECO stage to repair once it runs on the routed tile. Earlier, setup at global routing was -133.0 ps at best (F2). The allocator loop, which closes in one cycle, runs from every link's queue heads to the allocator and back, so the link boxes trade pin paths against that loop (review rows 50 to 52 of `doc/design_review.rst`). The run with the west box beside the tag group reached -30.3 ps after the tree before repair; its global routing had not finished when these figures were taken.
 - The tree stage's full setup repair takes 25 to 45 minutes at both corners, and the slew repair with a 100 um wire limit at global routing took most of F2's 93-minute global-route stage. Both must shrink for `make signoff` to fit six hours.
 - The densest 20 um window of the band is 76.2% at global routing of F2 (budget 70%), at the south box; the boxes now seed at a density of 0.35 (67.0% at global placement).
-- Detailed routing of the new flow has not run on the whole tile. The last whole-tile route (make signoff of 596ce63) was bounded to its first pass, which took 82 minutes at twelve threads and left 32,771 violations. DRC, LVS, routing, M7 crossings, parasitics, power and IR drop of the routed tile follow from that run.
+- The ECO stage stops on the routed tile of `runs/closure_3.rst` at its first repair (`RSZ-0074`), so the tile has no GDS from the current flow. DRC, LVS, M7 crossings, parasitics, power and IR drop in `signoff/pending` still come from the first sign-off (make signoff of 596ce63), whose route was bounded to its first pass.
 - The review of the revised floorplan and clock plan (`doc/design_review.rst`, rows 43 to 49) leaves open the tag macros' arrival, the enable timing of gate copies clocked one leaf delay before their registers (the worst endpoint after the tree in every run of closure 2), OCV in the skew budgets, light gate copies and the sizing trim's ladder. The review of the link boxes (rows 50 to 57) leaves open the east box's distance from the allocator, the order of the west pins and the west entry flit registers.
-- The timing models are written without derates, so a top that applies only its cell-delay derate reads the tile's input setup up to 47 ps too optimistically at SS, and the models hold no early clock to output (the tile's is up to 26.6 ps below its late one at SS). `doc/integration.rst` is not written.
-- CI aims at 20 minutes. A clean run of 4752820 passed in 20.3 minutes with two flow runs beside it on the machine (band window 68.2% at global placement); a run of a460113 had failed the floorplan check (band window 70.9% at the east box), which 361e56f fixed.
+- The timing models are written without derates, so a top that applies only its cell-delay derate reads the tile's input setup up to 47 ps too optimistically at SS, and the models hold no early clock to output (the tile's is up to 26.6 ps below its late one at SS).
+- CI aims at 20 minutes. A clean run of 758272e, which also runs the class-of-service revision's source checks and flow through global placement, passed in 11.4 minutes (686 s) on this machine with a `make signoff` beside it; the same commit's parent d35c9b8 had taken 25.7 minutes on an earlier machine.
 - The tag-repair hold that ends the livelock on a stuck tag bit adds about 440 flops, and the Murphi pipeline model does not cover the repair path.
 
 ### Class-of-service revision
