@@ -807,8 +807,12 @@ Scan
 Full scan uses 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``), shifted at
 100 MHz with ``scan_en`` high. Each clock gate is the ASAP7 ICG cell behind
 ``clock_gate``, with ``scan_en`` as its test enable, so that all flops shift.
-The ``cfg_clk`` flops sit at the end of one chain behind a lockup latch, and
-the tester drives ``cfg_clk`` and ``clk`` from one source in shift. The scan
+The ``cfg_clk`` flops stand together inside chain 0, between a lockup latch
+on the way in (``scan_lockup_into_cfg_clk``) and one on the way out
+(``scan_lockup_into_clk``), so that no chain starts or ends in the
+``cfg_clk`` domain. The tester drives ``cfg_clk`` and ``clk`` from one source
+in shift, so the two hops through the latches are timed as synchronous paths
+in the ``shift`` mode. The scan
 ports are declared in the RTL, with ``scan_out`` tied low until the chains are
 stitched.
 
