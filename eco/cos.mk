@@ -148,12 +148,13 @@ COS_RUN := $(COS_BUILD)/llc_tile
 COS_DESIGN_JSON := $(COS_BUILD)/design.json
 COS_NEW_RTL := class_counters.sv
 COS_BASE_RUN := $(RUN)
-COS_BASE_ODB ?= $(COS_BASE_RUN)/3_pdn.odb
 COS_PIN_ODB ?= $(COS_BASE_RUN)/5_global_place.odb
-export COS_BASE_ODB COS_PIN_ODB
+COS_START_ODB := $(COS_BASE_RUN)/frozen_start.odb
+export COS_PIN_ODB COS_START_ODB
 
-.PHONY: cos-rtl cos-lint cos-synth cos-floorplan cos-place cos-cts cos-global-route
+.PHONY: cos-start cos-rtl cos-lint cos-synth cos-floorplan cos-place cos-cts cos-global-route
 
+cos-start: $(COS_START_ODB)
 cos-rtl: $(COS_DESIGN_JSON)
 cos-synth: $(COS_RUN)/1_synth.v
 cos-floorplan: $(COS_RUN)/3_pdn.odb
@@ -192,15 +193,26 @@ $(COS_RUN)/1_synth.v: $(COS_DESIGN_JSON) flow/synth.tcl
 	@mkdir -p $(COS_RUN)/logs $(COS_RUN)/reports
 	$(call stage,1_synth,$(YOSYS) -c flow/synth.tcl)
 
-# Take the base's outline, rows, tracks, pins, macros, obstructions and grid
-# COS_BASE_ODB names the base's database after its power grid, and
-# COS_PIN_ODB one after its global placement, which places its pins. They are
-# not prerequisites: the base is built by its own make at its own thread
-# count, and a rule here would rebuild it at the revision's.
-$(COS_RUN)/3_pdn.odb: $(COS_RUN)/1_synth.v flow/kit.tcl eco/cos_floorplan.tcl flow/scan_swap.tcl
-	@for base in $(COS_BASE_ODB) $(COS_PIN_ODB); do \
-	  [ -f $$base ] || { echo "cos: $$base is missing, build the base first"; exit 1; }; \
-	done
+# Start database: the base's outline, rows, tracks, macros, obstructions,
+# grid and final pins, with no standard cell
+# COS_PIN_ODB names a base database after its pins are placed: 5_pins.odb,
+# which the base's global placement writes before its timing-driven pass, or
+# 5_global_place.odb. It is not a prerequisite, because the base is built by
+# its own make at its own thread count, and a rule here would rebuild it at
+# the revision's. The start is also the [frozen] start of the revision's
+# sign-off, so every database of the revision is built from it.
+$(COS_BUILD)/start_source: FORCE
+	@mkdir -p $(@D)
+	@echo "$(COS_PIN_ODB)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(COS_START_ODB): $(wildcard $(COS_PIN_ODB)) $(COS_BUILD)/start_source eco/cos_start.tcl
+	@[ -f $(COS_PIN_ODB) ] || { echo "cos: $(COS_PIN_ODB) is missing, build the base first"; exit 1; }
+	@mkdir -p $(@D) $(COS_RUN)/logs
+	COS_PIN_ODB=$(COS_PIN_ODB) COS_START_ODB=$@ $(OPENROAD) eco/cos_start.tcl 2>&1 | tee $(COS_RUN)/logs/0_start.log
+
+# Take the start's floorplan, grid and pins for the new netlist
+$(COS_RUN)/3_pdn.odb: $(COS_RUN)/1_synth.v $(COS_START_ODB) flow/kit.tcl eco/cos_floorplan.tcl flow/scan_swap.tcl
 	$(call stage,3_pdn,$(OPENROAD) eco/cos_floorplan.tcl)
 
 # Run the base's stages after the grid on the new netlist

@@ -13,22 +13,19 @@ read_verilog $run/1_synth.v
 link_design llc_tile
 set block [ord::get_db_block]
 
-# Open the base's database beside it
-set base_path $::env(COS_BASE_ODB)
-puts "cos_floorplan: floorplan and grid from $base_path"
+# Open the start database beside it
+# It holds the base's outline, rows, tracks, macros, obstructions, grid and
+# final pins, and no standard cell (eco/cos_start.tcl).
+set start_path $::env(COS_START_ODB)
+puts "cos_floorplan: floorplan, grid and pins from $start_path"
 set base_db [odb::dbDatabase_create]
-odb::read_db $base_db $base_path
+odb::read_db $base_db $start_path
 set base_block [[$base_db getChip] getBlock]
-
-# Drop the base's standard cells, so that only the macros carry over
-set dropped 0
 foreach inst [$base_block getInsts] {
   if {![[$inst getMaster] isBlock]} {
-    odb::dbInst_destroy $inst
-    incr dropped
+    error "cos_floorplan: $start_path holds standard cell [$inst getName]"
   }
 }
-puts "cos_floorplan: $dropped standard cells of the base left out"
 
 # Write the base's floorplan without its nets
 # The netlists differ, so the signal nets are cut from the DEF. The outline,
@@ -66,16 +63,11 @@ foreach {name type} {VDD POWER VSS GROUND} {
 # Take the base's floorplan
 read_def -floorplan_initialize $def_path
 
-# Take the pins from the base's placed database
+# Fix the pins where the base has them
 # The base places its pins again during global placement, next to the cells
-# that they drive, so its final pins are those of a database after that stage.
-set pin_path $::env(COS_PIN_ODB)
-puts "cos_floorplan: pins from $pin_path"
-set pin_db [odb::dbDatabase_create]
-odb::read_db $pin_db $pin_path
-set pin_block [[$pin_db getChip] getBlock]
+# that they drive, so the start takes them from a database after that pass.
 set moved 0
-foreach base_term [$pin_block getBTerms] {
+foreach base_term [$base_block getBTerms] {
   set term [$block findBTerm [$base_term getName]]
   if {$term eq "NULL"} {
     error "cos_floorplan: pin [$base_term getName] of the base is not in the netlist"

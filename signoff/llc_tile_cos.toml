@@ -11,9 +11,9 @@ gds = "build/cos/llc_tile/final.gds"
 
 # Outline, pins and macro placement of the base
 [frozen]
-start = "build/llc_tile/3_pdn.odb"
+start = "build/llc_tile/frozen_start.odb"
 keep = ["outline", "pins", "pin_order", "placement"]
-reason = "the revision is built from the base's database after its power grid, which holds the outline, the pins and the placed macros and no placed standard cell"
+reason = "make cos-start writes the base's database after its pins are placed with every standard cell dropped, taps and port buffers too, so that it holds the outline, the final pins, the placed macros and the grid, and the revision's floorplan is built from it"
 
 # Modes
 [[mode]]
