@@ -226,3 +226,13 @@ Each row is one run of the flow. WNS and TNS are setup slack in the ``func`` mod
      - not routed
      - see the record
      - :doc:`closure_2`
+   * - class-of-service revision from the frozen start database
+     - this record's commit, release build's pins, three threads
+     - global routing
+     - -31.68 ps at global routing (+25.3 ps at detailed placement)
+     - -0.13 ns
+     - -13.72 ps at global routing
+     - 0
+     - not routed
+     - 49.7% utilization at global routing
+     - :doc:`cos_place_2`
