@@ -81,8 +81,7 @@ Results
 
 The densest window fails the floorplan check's 70% already at detailed
 placement (x 288 um, y 118 um) and reaches 73.0% at global routing
-(x 280 um, y 156 um), in the east half of the band, where most of the revision's 4,123
-added cells at detailed placement are likely to land. The cause was not traced.
+(x 280 um, y 156 um), in the east half of the band. The cause was not traced.
 
 Not checked
 -----------
