@@ -58,7 +58,7 @@ The open items, each with its row in `signoff/pending`:
 
 ### Class-of-service revision
 
-`doc/cos.rst` and the class-of-service section of `doc/interface.rst` specify the revision: 16 classes whose mask and occupancy registers load through the register port, the class in head-flit bits 23:20, victim choice restricted to the class's mask, a zero-mask write ignored, and occupancy through fills, evictions and poisoned writebacks. The reference model and the Murphi pipeline model follow it as patches (`eco/cos_model.patch`), and `make model-cos` passes both of its runs (1,841,496 and 940,255 states). The RTL is `eco/cos_rtl.patch` (370 flops more, 67,019 cells at synthesis), and the bench is `eco/cos_tb.patch`, written from the specification: `make cos-bench` passes all twelve runs, the base's runs among them, with 5.0 cycles per hit. Placed on the first sign-off run's floorplan it reaches 47.1% utilization at detailed placement and routes globally without overflow (`runs/cos_place_1.rst`); on the revised floorplan it is at 47.1% after detailed placement and 49.7% at global routing, without overflow, with setup at -160.5 ps there. The occupancy counter's update misses setup by 61 ps after the tree, and `signoff/llc_tile_cos.toml` is a draft that has not run beyond the design and bench checks.
+`doc/cos.rst` and the class-of-service section of `doc/interface.rst` specify the revision: 16 classes whose mask and occupancy registers load through the register port, the class in head-flit bits 23:20, victim choice restricted to the class's mask, a zero-mask write ignored, and occupancy through fills, evictions and poisoned writebacks. The reference model and the Murphi pipeline model follow it as patches (`eco/cos_model.patch`), and `make model-cos` passes both of its runs (1,841,496 and 940,255 states). The RTL is `eco/cos_rtl.patch` (370 flops more, 67,019 cells at synthesis), and the bench is `eco/cos_tb.patch`, written from the specification: `make cos-bench` passes all twelve runs, the base's runs among them, with 5.0 cycles per hit. Placed on the first sign-off run's floorplan it reaches 47.1% utilization at detailed placement and routes globally without overflow (`runs/cos_place_1.rst`); on the revised floorplan it is at 47.1% after detailed placement and 49.7% at global routing, without overflow, with setup at -160.5 ps there. The occupancy counter's update misses setup by 61 ps after the tree, and `signoff/llc_tile_cos.toml` is a draft that has not run beyond the design and bench checks. Built from the start database of the base's final pins (`make cos-start`) on the floorplan of `runs/closure_3.rst`, it reaches 49.7% utilization and -31.68 ps at global routing without overflow, and its densest band window is 73.0% there against the 70% budget, a miss whose cause has not been traced (`runs/cos_place_2.rst`). Sign-off's frozen check passes on its scan-stitched database and fails on a start with one macro moved; CI does not run that check.
 
 ## Using the repository
 
@@ -82,7 +82,7 @@ You need these tools on your PATH, at these versions or later: Yosys 0.69 with `
 | `make model` | the Murphi models of the message protocol and the tag pipeline |
 | `make cos-bench` | the class-of-service revision's bench: the patches of `eco/` applied to copies of the RTL, models and bench, and its twelve runs |
 | `make model-cos` | the Murphi pipeline model of the class-of-service revision |
-| `make cos-global-route` | the class-of-service revision from the patched RTL to global routing, on the base's outline, pins, macros and grid (`COS_BASE_ODB`, `COS_PIN_ODB`; build the base first) |
+| `make cos-global-route` | the class-of-service revision from the patched RTL to global routing, on the base's outline, pins, macros and grid, taken from the start database that `make cos-start` writes from the base's `COS_PIN_ODB` (build the base first) |
 | `signoff run signoff/llc_tile.toml --only lock,design,bench,mutants,coverage` | sign-off's source checks |
 | `make cos-bench-design`, then `signoff run signoff/llc_tile_cos.toml --only lock,design,bench,mutants,coverage` | the class-of-service revision's source checks, on the patched copies of the RTL, bench and model that `make cos-bench-design` lists |
 
