@@ -54,6 +54,7 @@ The open items, each with its row in `signoff/pending`:
 - The review of the revised floorplan and clock plan (`doc/design_review.rst`, rows 43 to 49) leaves open the tag macros' arrival, the enable timing of gate copies clocked one leaf delay before their registers (the worst endpoint after the tree in every run of closure 2), OCV in the skew budgets, light gate copies and the sizing trim's ladder. The review of the link boxes (rows 50 to 57) leaves open the east box's distance from the allocator, the order of the west pins and the west entry flit registers.
 - The timing models are written without derates, so a top that applies only its cell-delay derate reads the tile's input setup up to 47 ps too optimistically at SS, and the models hold no early clock to output (the tile's is up to 26.6 ps below its late one at SS).
 - CI aims at 20 minutes. A clean run of 758272e, which also runs the class-of-service revision's source checks and flow through global placement, passed in 11.4 minutes (686 s) on this machine with a `make signoff` beside it; the same commit's parent d35c9b8 had taken 25.7 minutes on an earlier machine.
+- The hand-off views have open faults: the abstract LEF covers the M7 tracks kept for the top (its occupied layers are bloated and the keep obstructions are written out), the hand-off SDC sources the sign-off command's own file instead of being written out resolved, the timing models cover function mode only, and the shift-mode SDC leaves the lockup-latch hops between `clk` and `cfg_clk` without a hold check. Timing those hops in shift (70.45 ps and 101.40 ps of hold at SS on the routed tile of `runs/closure_3.rst`) also times the functional crossings' D pins, because the scan flops' D checks do not depend on `SE`, and those fail hold by up to 29.44 ps, so that change needs an exception for those D pins first.
 - The tag-repair hold that ends the livelock on a stuck tag bit adds about 440 flops, and the Murphi pipeline model does not cover the repair path.
 
 ### Class-of-service revision
