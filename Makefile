@@ -20,7 +20,6 @@ OPENROAD ?= openroad -exit -no_init -no_splash -threads $(THREADS)
 .PHONY: synth floorplan pdn tapcell global-place resize place ci ci-flow check-floorplan four-state ir picture route-markers clean-flow FORCE
 
 -include model/model.mk
--include eco/cos.mk
 -include scripts/views.mk
 
 # Stages and checkpoints
@@ -113,7 +112,10 @@ MEASURE ?= /usr/bin/time -f "peak memory %M kB"
 # count of its own, which the ECO's route shares. Each stamp records its
 # count, since routes repeat exactly only at a fixed one.
 ROUTE_THREADS ?= $(THREADS)
-OPENROAD_ROUTE = openroad -exit -no_init -no_splash -threads $(ROUTE_THREADS)
+# A lock lets one route of either revision run at a time, since two at twelve
+# threads do not fit the machine's memory; a stage's time includes its wait.
+ROUTE_LOCK ?= build/route.lock
+OPENROAD_ROUTE = flock $(ROUTE_LOCK) openroad -exit -no_init -no_splash -threads $(ROUTE_THREADS)
 # ROUTE_END_ITER and ECO_END_ITER bound the router's passes in the route and
 # ECO stages, empty for the router's own limit. ECO_HOLD_MARGIN is the hold
 # margin of the ECO's repair in ps. ECO_REPAIR=0 passes the routed tile on
@@ -123,38 +125,48 @@ ECO_END_ITER ?=
 ECO_HOLD_MARGIN ?= 5
 ECO_REPAIR ?= 1
 export ROUTE_END_ITER ECO_END_ITER ECO_HOLD_MARGIN ECO_REPAIR
-$(RUN)/11_detail_route.stamp: private STAMP_EXTRA = ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_END_ITER=$(ROUTE_END_ITER)
-$(RUN)/12_eco.stamp: private STAMP_EXTRA = ROUTE_THREADS=$(ROUTE_THREADS) ECO_REPAIR=$(ECO_REPAIR) ECO_END_ITER=$(ECO_END_ITER) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 CORNER_SCRIPTS = flow/corners.tcl
 
-$(RUN)/8_scan_stitch.stamp: $(RUN)/7_detail_place.odb $(SCRIPTS) $(SDC_FUNC) flow/scan_stitch.tcl FORCE ; $(stamp)
-$(RUN)/8_scan_stitch.odb: $(RUN)/8_scan_stitch.stamp
-	$(call stage,8_scan_stitch,$(MEASURE) $(OPENROAD) flow/scan_stitch.tcl)
+# The stages from scan stitching to GDS, for a run folder ($(1)). The
+# class-of-service revision (eco/cos.mk) builds its own folder with the same
+# rules.
+define late_stages
+$(1)/8_scan_stitch.stamp: $(1)/7_detail_place.odb $$(SCRIPTS) $$(SDC_FUNC) flow/scan_stitch.tcl FORCE ; $$(stamp)
+$(1)/8_scan_stitch.odb: $(1)/8_scan_stitch.stamp
+	$$(call stage,8_scan_stitch,$$(MEASURE) $$(OPENROAD) flow/scan_stitch.tcl)
 
-$(RUN)/9_cts.stamp: $(RUN)/8_scan_stitch.odb $(CORNER_SCRIPTS) $(SDC_FUNC) flow/cts.tcl FORCE ; $(stamp)
-$(RUN)/9_cts.odb: $(RUN)/9_cts.stamp
-	$(call stage,9_cts,$(MEASURE) $(OPENROAD) flow/cts.tcl)
+$(1)/9_cts.stamp: $(1)/8_scan_stitch.odb $$(CORNER_SCRIPTS) $$(SDC_FUNC) flow/cts.tcl FORCE ; $$(stamp)
+$(1)/9_cts.odb: $(1)/9_cts.stamp
+	$$(call stage,9_cts,$$(MEASURE) $$(OPENROAD) flow/cts.tcl)
 
-$(RUN)/10_global_route.stamp: $(RUN)/9_cts.odb $(CORNER_SCRIPTS) $(SDC_FUNC) flow/global_route.tcl FORCE ; $(stamp)
-$(RUN)/10_global_route.odb: $(RUN)/10_global_route.stamp
-	$(call stage,10_global_route,$(MEASURE) $(OPENROAD) flow/global_route.tcl)
+$(1)/10_global_route.stamp: $(1)/9_cts.odb $$(CORNER_SCRIPTS) $$(SDC_FUNC) flow/global_route.tcl FORCE ; $$(stamp)
+$(1)/10_global_route.odb: $(1)/10_global_route.stamp
+	$$(call stage,10_global_route,$$(MEASURE) $$(OPENROAD) flow/global_route.tcl)
 
 # The route stage also writes 11_route.spef, which the ECO stage reads.
-$(RUN)/11_detail_route.stamp: $(RUN)/10_global_route.odb $(CORNER_SCRIPTS) $(SDC_FUNC) flow/detail_route.tcl FORCE ; $(stamp)
-$(RUN)/11_route.odb: $(RUN)/11_detail_route.stamp
-	$(call stage,11_detail_route,THREADS=$(ROUTE_THREADS) $(MEASURE) $(OPENROAD_ROUTE) flow/detail_route.tcl)
+$(1)/11_detail_route.stamp: $(1)/10_global_route.odb $$(CORNER_SCRIPTS) $$(SDC_FUNC) flow/detail_route.tcl FORCE ; $$(stamp)
+$(1)/11_route.odb: $(1)/11_detail_route.stamp
+	$$(call stage,11_detail_route,THREADS=$$(ROUTE_THREADS) $$(MEASURE) $$(OPENROAD_ROUTE) flow/detail_route.tcl)
 
-$(RUN)/12_eco.stamp: $(RUN)/11_route.odb $(CORNER_SCRIPTS) $(SDC_FUNC) flow/eco.tcl FORCE ; $(stamp)
-$(RUN)/12_eco.odb: $(RUN)/12_eco.stamp
-	$(call stage,12_eco,THREADS=$(ROUTE_THREADS) $(MEASURE) $(OPENROAD_ROUTE) flow/eco.tcl)
+$(1)/12_eco.stamp: $(1)/11_route.odb $$(CORNER_SCRIPTS) $$(SDC_FUNC) flow/eco.tcl FORCE ; $$(stamp)
+$(1)/12_eco.odb: $(1)/12_eco.stamp
+	$$(call stage,12_eco,THREADS=$$(ROUTE_THREADS) $$(MEASURE) $$(OPENROAD_ROUTE) flow/eco.tcl)
 
-$(RUN)/13_finish.stamp: $(RUN)/12_eco.odb $(CORNER_SCRIPTS) $(SDC_FUNC) flow/finish.tcl FORCE ; $(stamp)
-$(RUN)/final.odb: $(RUN)/13_finish.stamp
-	$(call stage,13_finish,$(MEASURE) $(OPENROAD) flow/finish.tcl)
+$(1)/13_finish.stamp: $(1)/12_eco.odb $$(CORNER_SCRIPTS) $$(SDC_FUNC) flow/finish.tcl FORCE ; $$(stamp)
+$(1)/final.odb: $(1)/13_finish.stamp
+	$$(call stage,13_finish,$$(MEASURE) $$(OPENROAD) flow/finish.tcl)
 
-$(RUN)/14_gds.stamp: $(RUN)/final.odb flow/gds.py FORCE ; $(stamp)
-$(RUN)/final.gds: $(RUN)/14_gds.stamp
-	$(call stage,14_gds,$(MEASURE) klayout -zz -r flow/gds.py)
+$(1)/14_gds.stamp: $(1)/final.odb flow/gds.py FORCE ; $$(stamp)
+$(1)/final.gds: $(1)/14_gds.stamp
+	$$(call stage,14_gds,$$(MEASURE) klayout -zz -r flow/gds.py)
+
+$(1)/11_detail_route.stamp: private STAMP_EXTRA = ROUTE_THREADS=$$(ROUTE_THREADS) ROUTE_END_ITER=$$(ROUTE_END_ITER)
+$(1)/12_eco.stamp: private STAMP_EXTRA = ROUTE_THREADS=$$(ROUTE_THREADS) ECO_REPAIR=$$(ECO_REPAIR) ECO_END_ITER=$$(ECO_END_ITER) ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN)
+endef
+$(eval $(call late_stages,$(RUN)))
+
+# The class-of-service revision, whose stages use the rules above
+-include eco/cos.mk
 
 # Hand-off views: GDS, abstract, netlist, timing models, SPEF and SDC
 .PHONY: views
@@ -177,22 +189,55 @@ clock-report:
 	  done; \
 	  exit $$failed; } 2>&1 | tee $(RUN)/reports/clock_report.txt
 
-# Full sign-off: the tile from a clean checkout to GDS, the sign-off command and
-# the project's own checks of the routed tile. Every check runs, and the target
-# fails at the end if any of them failed.
-.PHONY: signoff
+# Full sign-off of both revisions from a clean checkout: each to GDS, the
+# sign-off command and the project's own checks of its routed tile, and the
+# two floorplans compared. The revision's flow starts once the base's pins are
+# placed and runs beside the base's; the route lock lets one detailed route
+# run at a time. Every check runs, and the target fails at the end if any of
+# them failed.
+.PHONY: signoff signoff-base signoff-cos
 SIGNOFF_CONFIG ?= signoff/llc_tile.toml
+SIGNOFF_COS_CONFIG ?= signoff/llc_tile_cos.toml
+SIGNOFF_OUT ?= build/signoff/llc_tile
+SIGNOFF_COS_OUT ?= build/signoff/llc_tile_cos
 # --record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_ARGS ?=
-signoff: $(RUN)/final.gds
+
+# The checks of one routed revision: run folder, configuration, sign-off
+# folder and the name in the verdict. The project's checks call their scripts
+# directly, so that they never walk the stages' stamps of the other revision.
+define signoff_checks
+failed=""; \
+signoff run $(2) $(SIGNOFF_ARGS) --out $(3) || failed="$$failed $(4)signoff"; \
+SCAN_SHIFT_WORK=$(1)/scan_shift scripts/scan_shift.sh $(1)/final.v $(1)/scan_chains.tsv || failed="$$failed $(4)scan-shift"; \
+FOUR_STATE_WORK=$(1)/four_state FOUR_STATE_NETLIST=$(1)/final.v scripts/four_state.sh || failed="$$failed $(4)four-state"; \
+RUN=$(1) CHECK_ODB=$(1)/final.odb CHECK_ROUTED=1 $(OPENROAD) scripts/check_floorplan.tcl || failed="$$failed $(4)check-floorplan"; \
+{ status=0; for corner in SS TT FF; do \
+    RUN=$(1) CLOCK_ODB=$(1)/final.odb CLOCK_CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl || status=1; \
+  done; exit $$status; } 2>&1 | tee $(1)/reports/clock_report.txt || failed="$$failed $(4)clock-report"; \
+if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+echo "signoff: every check of $(4)$(1) passed"
+endef
+
+signoff-base: $(RUN)/final.gds
+	@$(call signoff_checks,$(RUN),$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),)
+
+signoff-cos: $(COS_RUN)/final.gds $(COS_BENCH_DESIGN)
+	@$(call signoff_checks,$(COS_RUN),$(SIGNOFF_COS_CONFIG),$(SIGNOFF_COS_OUT),cos-)
+
+signoff:
+	@mkdir -p $(COS_RUN)/logs
+	$(MAKE) $(RUN)/5_global_place.odb
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
-	$(MAKE) scan-shift SCAN_NETLIST=$(RUN)/final.v || failed="$$failed scan-shift"; \
-	$(MAKE) four-state FOUR_STATE_NETLIST=$(RUN)/final.v || failed="$$failed four-state"; \
-	$(MAKE) check-floorplan CHECK_ODB=$(RUN)/final.odb CHECK_ROUTED=1 || failed="$$failed check-floorplan"; \
-	$(MAKE) clock-report || failed="$$failed clock-report"; \
+	echo "signoff: the class-of-service revision builds beside the base (log $(COS_RUN)/logs/make.log)"; \
+	$(MAKE) cos-gds > $(COS_RUN)/logs/make.log 2>&1 & cos=$$!; \
+	$(MAKE) signoff-base || failed="$$failed base"; \
+	wait $$cos || failed="$$failed cos-flow"; \
+	tail -20 $(COS_RUN)/logs/make.log; \
+	$(MAKE) signoff-cos || failed="$$failed cos"; \
+	$(MAKE) floorplan-identity || failed="$$failed floorplan-identity"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every check passed"
+	echo "signoff: every check of both revisions passed"
 
 # Checks for every landing
 # The flow stops at global placement. The checks fail on an unconstrained

@@ -152,7 +152,7 @@ COS_PIN_ODB ?= $(COS_BASE_RUN)/5_global_place.odb
 COS_START_ODB := $(COS_BASE_RUN)/frozen_start.odb
 export COS_PIN_ODB COS_START_ODB
 
-.PHONY: cos-start cos-rtl cos-lint cos-synth cos-floorplan cos-place cos-cts cos-global-route
+.PHONY: cos-start cos-rtl cos-lint cos-synth cos-floorplan cos-place cos-cts cos-global-route cos-detail-route cos-eco cos-finish cos-gds
 
 cos-start: $(COS_START_ODB)
 cos-rtl: $(COS_DESIGN_JSON)
@@ -161,6 +161,10 @@ cos-floorplan: $(COS_RUN)/3_pdn.odb
 cos-place: $(COS_RUN)/7_detail_place.odb
 cos-cts: $(COS_RUN)/9_cts.odb
 cos-global-route: $(COS_RUN)/10_global_route.odb
+cos-detail-route: $(COS_RUN)/11_route.odb
+cos-eco: $(COS_RUN)/12_eco.odb
+cos-finish: $(COS_RUN)/final.odb
+cos-gds: $(COS_RUN)/final.gds
 
 # Every stage of the revision runs with its own run folder and design list
 $(COS_BUILD)/%: RUN = $(COS_RUN)
@@ -189,8 +193,10 @@ cos-lint: $(COS_DESIGN_JSON)
 	  $$(echo 'package require json; puts [join [dict get [json::json2dict [read [open $(COS_DESIGN_JSON)]]] files]]' | tclsh)
 
 # Synthesize the copy with the base's script
-$(COS_RUN)/1_synth.v: $(COS_DESIGN_JSON) flow/synth.tcl
-	@mkdir -p $(COS_RUN)/logs $(COS_RUN)/reports
+# Each stage of the revision has a stamp of its inputs' content, as the base's
+# stages have, so that it reruns on new content and never on a new date.
+$(COS_RUN)/1_synth.stamp: $(COS_DESIGN_JSON) $(COS_BUILD)/rtl/patched $(wildcard rtl/*.sv) eco/cos_rtl.patch flow/synth.tcl FORCE ; $(stamp)
+$(COS_RUN)/1_synth.v: $(COS_RUN)/1_synth.stamp
 	$(call stage,1_synth,$(YOSYS) -c flow/synth.tcl)
 
 # Start database: the base's outline, rows, tracks, macros, obstructions,
@@ -198,41 +204,44 @@ $(COS_RUN)/1_synth.v: $(COS_DESIGN_JSON) flow/synth.tcl
 # COS_PIN_ODB names a base database after its pins are placed: 5_pins.odb,
 # which the base's global placement writes before its timing-driven pass, or
 # 5_global_place.odb. It is not a prerequisite, because the base is built by
-# its own make at its own thread count, and a rule here would rebuild it at
-# the revision's. The start is also the [frozen] start of the revision's
+# its own rules at its own thread count, and a rule here would rebuild it at
+# the revision's; its path and the hash of its content stand in a file of
+# their own instead. The start is also the [frozen] start of the revision's
 # sign-off, so every database of the revision is built from it.
 $(COS_BUILD)/start_source: FORCE
 	@mkdir -p $(@D)
-	@echo "$(COS_PIN_ODB)" > $@.new
+	@[ -f $(COS_PIN_ODB) ] || { echo "cos: $(COS_PIN_ODB) is missing, build the base first"; exit 1; }
+	@echo "$(COS_PIN_ODB) $$(sha256sum < $(COS_PIN_ODB))" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(COS_START_ODB): $(wildcard $(COS_PIN_ODB)) $(COS_BUILD)/start_source eco/cos_start.tcl
-	@[ -f $(COS_PIN_ODB) ] || { echo "cos: $(COS_PIN_ODB) is missing, build the base first"; exit 1; }
-	@mkdir -p $(@D) $(COS_RUN)/logs
-	COS_PIN_ODB=$(COS_PIN_ODB) COS_START_ODB=$@ $(OPENROAD) eco/cos_start.tcl 2>&1 | tee $(COS_RUN)/logs/0_start.log
+# The start is written into the base's folder, and its stamp, log and time
+# into the revision's.
+$(COS_RUN)/frozen_start.stamp: $(COS_BUILD)/start_source eco/cos_start.tcl FORCE ; $(stamp)
+$(COS_START_ODB): RUN = $(COS_RUN)
+$(COS_START_ODB): $(COS_RUN)/frozen_start.stamp
+	$(call stage,frozen_start,COS_PIN_ODB=$(COS_PIN_ODB) COS_START_ODB=$@ $(OPENROAD) eco/cos_start.tcl)
 
 # Take the start's floorplan, grid and pins for the new netlist
-$(COS_RUN)/3_pdn.odb: $(COS_RUN)/1_synth.v $(COS_START_ODB) flow/kit.tcl eco/cos_floorplan.tcl flow/scan_swap.tcl
+$(COS_RUN)/3_pdn.stamp: $(COS_RUN)/1_synth.v $(COS_START_ODB) flow/kit.tcl eco/cos_floorplan.tcl flow/scan_swap.tcl FORCE ; $(stamp)
+$(COS_RUN)/3_pdn.odb: $(COS_RUN)/3_pdn.stamp
 	$(call stage,3_pdn,$(OPENROAD) eco/cos_floorplan.tcl)
 
 # Run the base's stages after the grid on the new netlist
-$(COS_RUN)/4_tapcell.odb: $(COS_RUN)/3_pdn.odb flow/kit.tcl flow/tapcell.tcl
+$(COS_RUN)/4_tapcell.stamp: $(COS_RUN)/3_pdn.odb flow/kit.tcl flow/tapcell.tcl FORCE ; $(stamp)
+$(COS_RUN)/4_tapcell.odb: $(COS_RUN)/4_tapcell.stamp
 	$(call stage,4_tapcell,$(OPENROAD) flow/tapcell.tcl)
 
-$(COS_RUN)/5_global_place.odb: $(COS_RUN)/4_tapcell.odb flow/kit.tcl $(SDC_FUNC) flow/global_place.tcl flow/link_place.tcl eco/cos_global_place.tcl
+$(COS_RUN)/5_global_place.stamp: $(COS_RUN)/4_tapcell.odb flow/kit.tcl $(SDC_FUNC) flow/global_place.tcl flow/link_place.tcl eco/cos_global_place.tcl FORCE ; $(stamp)
+$(COS_RUN)/5_global_place.odb: $(COS_RUN)/5_global_place.stamp
 	$(call stage,5_global_place,$(OPENROAD) eco/cos_global_place.tcl)
 
-$(COS_RUN)/6_resize.odb: $(COS_RUN)/5_global_place.odb flow/kit.tcl $(SDC_FUNC) flow/resize.tcl
+$(COS_RUN)/6_resize.stamp: $(COS_RUN)/5_global_place.odb flow/kit.tcl $(SDC_FUNC) flow/resize.tcl FORCE ; $(stamp)
+$(COS_RUN)/6_resize.odb: $(COS_RUN)/6_resize.stamp
 	$(call stage,6_resize,$(OPENROAD) flow/resize.tcl)
 
-$(COS_RUN)/7_detail_place.odb: $(COS_RUN)/6_resize.odb flow/kit.tcl $(SDC_FUNC) flow/detail_place.tcl flow/report.tcl
+$(COS_RUN)/7_detail_place.stamp: $(COS_RUN)/6_resize.odb flow/kit.tcl $(SDC_FUNC) flow/detail_place.tcl flow/report.tcl FORCE ; $(stamp)
+$(COS_RUN)/7_detail_place.odb: $(COS_RUN)/7_detail_place.stamp
 	$(call stage,7_detail_place,$(OPENROAD) flow/detail_place.tcl)
 
-$(COS_RUN)/8_scan_stitch.odb: $(COS_RUN)/7_detail_place.odb flow/kit.tcl $(SDC_FUNC) flow/scan_stitch.tcl
-	$(call stage,8_scan_stitch,$(MEASURE) $(OPENROAD) flow/scan_stitch.tcl)
-
-$(COS_RUN)/9_cts.odb: $(COS_RUN)/8_scan_stitch.odb flow/corners.tcl $(SDC_FUNC) flow/cts.tcl
-	$(call stage,9_cts,$(MEASURE) $(OPENROAD) flow/cts.tcl)
-
-$(COS_RUN)/10_global_route.odb: $(COS_RUN)/9_cts.odb flow/corners.tcl $(SDC_FUNC) flow/global_route.tcl
-	$(call stage,10_global_route,$(MEASURE) $(OPENROAD) flow/global_route.tcl)
+# Scan stitching to GDS: the base's rules
+$(eval $(call late_stages,$(COS_RUN)))

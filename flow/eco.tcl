@@ -20,11 +20,14 @@ if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "0"} {
 remove_fillers
 
 # Time both corners on the extracted wires of the route stage
-# The global routes are estimated first, from the guides in the database, so
-# that a net that repair changes gets an estimate while every other net keeps
-# its extracted parasitics. The database must not be extracted in this
-# session before the router runs (see detail_route.tcl).
-estimate_parasitics -global_routing
+# Every net is estimated from placement first, so that a net that repair
+# changes gets an estimate while every other net keeps its extracted
+# parasitics. The estimate from global routes served a small block, but on
+# the routed tile the guides no longer reach every pin of the scan-enable
+# nets after detailed routing (EST-0026), and repair_design then stops on
+# such a net (RSZ-0074). The database must not be extracted in this session
+# before the router runs (see detail_route.tcl).
+estimate_parasitics -placement
 read_spef -corner ss $run/11_route.spef
 read_spef -corner ff $run/11_route.spef
 
@@ -65,8 +68,8 @@ foreach inst [$block getInsts] {
 # Repair slew, setup and hold, with scan_en free for slew and hold
 # The incremental router must be running before any edit, or a changed net
 # crashes it (signal 11 in addDirtyNet). Setup is repaired by sizing only. A
-# changed net falls from extracted parasitics to the more pessimistic global
-# route estimate, and pin swaps judged that way lost slack on a small block.
+# changed net falls from extracted parasitics to an estimate, and pin swaps
+# judged that way lost slack on a small block.
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design
