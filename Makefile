@@ -124,7 +124,10 @@ ROUTE_END_ITER ?=
 ECO_END_ITER ?=
 ECO_HOLD_MARGIN ?= 5
 ECO_REPAIR ?= 1
-export ROUTE_END_ITER ECO_END_ITER ECO_HOLD_MARGIN ECO_REPAIR
+# ECO_ROUNDS bounds the ECO's rounds, each a session of its own that repairs
+# on the wires that the one before extracted, until setup and hold are met.
+ECO_ROUNDS ?= 2
+export ROUTE_END_ITER ECO_END_ITER ECO_HOLD_MARGIN ECO_REPAIR ECO_ROUNDS
 CORNER_SCRIPTS = flow/corners.tcl
 
 # The stages from scan stitching to GDS, for a run folder ($(1)). The
@@ -148,9 +151,9 @@ $(1)/11_detail_route.stamp: $(1)/10_global_route.odb $$(CORNER_SCRIPTS) $$(SDC_F
 $(1)/11_route.odb: $(1)/11_detail_route.stamp
 	$$(call stage,11_detail_route,THREADS=$$(ROUTE_THREADS) $$(MEASURE) $$(OPENROAD_ROUTE) flow/detail_route.tcl)
 
-$(1)/12_eco.stamp: $(1)/11_route.odb $$(CORNER_SCRIPTS) $$(SDC_FUNC) flow/eco.tcl FORCE ; $$(stamp)
+$(1)/12_eco.stamp: $(1)/11_route.odb $$(CORNER_SCRIPTS) $$(SDC_FUNC) flow/eco.tcl flow/eco_rounds.sh FORCE ; $$(stamp)
 $(1)/12_eco.odb: $(1)/12_eco.stamp
-	$$(call stage,12_eco,THREADS=$$(ROUTE_THREADS) $$(MEASURE) $$(OPENROAD_ROUTE) flow/eco.tcl)
+	$$(call stage,12_eco,THREADS=$$(ROUTE_THREADS) $$(MEASURE) flow/eco_rounds.sh $$(OPENROAD_ROUTE))
 
 $(1)/13_finish.stamp: $(1)/12_eco.odb $$(CORNER_SCRIPTS) $$(SDC_FUNC) flow/finish.tcl FORCE ; $$(stamp)
 $(1)/final.odb: $(1)/13_finish.stamp
@@ -161,7 +164,7 @@ $(1)/final.gds: $(1)/14_gds.stamp
 	$$(call stage,14_gds,$$(MEASURE) klayout -zz -r flow/gds.py)
 
 $(1)/11_detail_route.stamp: private STAMP_EXTRA = ROUTE_THREADS=$$(ROUTE_THREADS) ROUTE_END_ITER=$$(ROUTE_END_ITER)
-$(1)/12_eco.stamp: private STAMP_EXTRA = ROUTE_THREADS=$$(ROUTE_THREADS) ECO_REPAIR=$$(ECO_REPAIR) ECO_END_ITER=$$(ECO_END_ITER) ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN)
+$(1)/12_eco.stamp: private STAMP_EXTRA = ROUTE_THREADS=$$(ROUTE_THREADS) ECO_REPAIR=$$(ECO_REPAIR) ECO_END_ITER=$$(ECO_END_ITER) ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN) ECO_ROUNDS=$$(ECO_ROUNDS)
 endef
 $(eval $(call late_stages,$(RUN)))
 
@@ -263,7 +266,7 @@ scan-shift:
 	SCAN_SHIFT_WORK=$(RUN)/scan_shift scripts/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS)
 
 # Map of the detailed router's markers, of its last pass or of MARKER_REPORT
-# (reports/eco_drc.rpt for the ECO's route)
+# (reports/eco_drc_1.rpt for the ECO's route)
 MARKER_REPORT ?= $(RUN)/reports/route_drc.rpt
 route-markers: $(RUN)/11_route.odb
 	MARKER_ODB=$(RUN)/11_route.odb MARKER_REPORT=$(MARKER_REPORT) MARKER_PNG=$(RUN)/reports/route_markers.png \

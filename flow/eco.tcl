@@ -1,6 +1,25 @@
 # Timing ECO on the routed tile
 source [file dirname [info script]]/corners.tcl
-read_db $run/11_route.odb
+
+# Start from the route, or from the round before
+# Extraction in a session spoils the router's reading of the wires (see
+# detail_route.tcl), so each round is a session of its own that starts from
+# the database and SPEF that the one before wrote.
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$round == 1} {
+  set source_db $run/11_route.odb
+  set source_spef $run/11_route.spef
+  set source_markers $run/reports/route_drc.rpt
+} else {
+  set source_db $run/12_eco_[expr {$round - 1}].odb
+  set source_spef $run/12_eco_[expr {$round - 1}].spef
+  set source_markers $run/reports/eco_drc_[expr {$round - 1}].rpt
+}
+set eco_db $run/12_eco_$round.odb
+set eco_spef $run/12_eco_$round.spef
+set eco_markers $run/reports/eco_drc_$round.rpt
+puts "eco: round $round from $source_db"
+read_db $source_db
 
 # Keep the padding of detailed placement
 set_placement_padding -global -left 1 -right 1
@@ -14,7 +33,14 @@ set block [ord::get_db_block]
 # Pass the routed tile on unchanged, with ECO_REPAIR=0
 if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "0"} {
   puts "eco: no edits, ECO_REPAIR=0"
-  write_db $run/12_eco.odb
+  write_db $eco_db
+  file copy -force $source_spef $eco_spef
+  if {[file exists $source_markers]} {
+    file copy -force $source_markers $eco_markers
+  }
+  set file [open $run/12_eco_$round.status w]
+  puts $file "stop"
+  close $file
   exit
 }
 remove_fillers
@@ -28,8 +54,8 @@ remove_fillers
 # such a net (RSZ-0074). The database must not be extracted in this session
 # before the router runs (see detail_route.tcl).
 estimate_parasitics -placement
-read_spef -corner ss $run/11_route.spef
-read_spef -corner ff $run/11_route.spef
+read_spef -corner ss $source_spef
+read_spef -corner ff $source_spef
 
 proc report_slack {title} {
   puts "eco: $title"
@@ -74,7 +100,7 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -repair_tns 0 -skip_last_gasp -max_passes 2 -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
+repair_timing -setup -repair_tns 100 -skip_last_gasp -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
 repair_hold $hold_margin
 
@@ -190,21 +216,21 @@ global_route -end_incremental -congestion_report_file $run/reports/congestion_ec
 puts "eco: [llength $rerouted] nets to route again"
 
 # Route the changed nets
-file delete -force {*}[glob -nocomplain $run/reports/eco_drc.rpt*]
+file delete -force {*}[glob -nocomplain $eco_markers*]
 set eco_args {}
 if {[info exists ::env(ECO_END_ITER)] && $::env(ECO_END_ITER) ne ""} {
   lappend eco_args -droute_end_iter $::env(ECO_END_ITER)
 }
 if {[llength $rerouted]} {
   set start [clock seconds]
-  detailed_route -output_drc $run/reports/eco_drc.rpt -verbose 1 {*}$eco_args
+  detailed_route -output_drc $eco_markers -verbose 1 {*}$eco_args
   puts "eco: detailed route took [expr {[clock seconds] - $start}] s"
   check_antennas -report_file $run/reports/antenna_eco.txt
 } else {
   puts "eco: no net to route again"
 }
 global_connect
-write_db $run/12_eco.odb
+write_db $eco_db
 
 # Count the markers, and those on the nets routed again
 # The ECO fails when its own nets have a marker, or when the tile has more
@@ -234,21 +260,32 @@ set routed_again {}
 foreach name $rerouted {
   dict set routed_again $name 1
 }
-lassign [count_markers $run/reports/route_drc.rpt {}] before
+lassign [count_markers $source_markers {}] before
 set after $before
 set own 0
 if {[llength $rerouted]} {
-  lassign [count_markers $run/reports/eco_drc.rpt $routed_again] after own
+  lassign [count_markers $eco_markers $routed_again] after own
+} elseif {[file exists $source_markers]} {
+  file copy -force $source_markers $eco_markers
 }
 puts "eco: $after markers after the ECO, $own of them on its own nets, $before after the route stage"
 
 # Time the result
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $run/12_eco.spef
-read_spef -corner ss $run/12_eco.spef
-read_spef -corner ff $run/12_eco.spef
+write_spef $eco_spef
+read_spef -corner ss $eco_spef
+read_spef -corner ff $eco_spef
 report_slack "after the edits"
+
+# Ask for another round while setup or hold fails
+unset_case_analysis [get_ports scan_en]
+set hold_slack [sta::worst_slack_cmd min]
+set_case_analysis 0 [get_ports scan_en]
+set setup_slack [sta::worst_slack_cmd max]
+set file [open $run/12_eco_$round.status w]
+puts $file [expr {$setup_slack < 0 || $hold_slack < 0 ? "again" : "stop"}]
+close $file
 
 if {$own > 0 || $after > $before} {
   error "eco: $own markers on the nets routed again, $after in all against $before before"
