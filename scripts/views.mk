@@ -1,6 +1,6 @@
 # Hand-off checks
 
-.PHONY: floorplan-identity floorplan-identity-fault check-views check-views-fault check-abstract-fault check-model-fault
+.PHONY: floorplan-identity floorplan-identity-fault floorplan-picture check-views check-views-fault check-abstract-fault check-model-fault
 
 # Floorplan identity of the two revisions
 # The databases are not prerequisites, so that the check never rebuilds a
@@ -12,6 +12,21 @@ floorplan-identity:
 	@mkdir -p $(RUN)/reports
 	IDENTITY_A=$(IDENTITY_A) IDENTITY_B=$(IDENTITY_B) $(OPENROAD) scripts/floorplan_identity.tcl \
 	  | tee $(RUN)/reports/floorplan_identity.txt
+
+# Both floorplans side by side, base on the left
+FLOORPLAN_PICTURE ?= $(RUN)/reports/floorplan_identity.png
+floorplan-picture:
+	@mkdir -p $(RUN)/reports
+	@work=$$(mktemp -d $(RUN)/floorplan_picture.XXXXXX); trap 'rm -rf $$work' EXIT; \
+	for side in A B; do \
+	  odb=$$([ $$side = A ] && echo $(IDENTITY_A) || echo $(IDENTITY_B)); \
+	  mkdir -p $$work/$$side; \
+	  echo "floorplan-picture: drawing $$odb"; \
+	  PICTURE_ODB=$$odb RUN=$$work/$$side $(OPENROAD) flow/picture.tcl > $$work/$$side.log 2>&1 || { cat $$work/$$side.log; exit 1; }; \
+	  PICTURE_PNG=$$work/$$side.png PICTURE_WIDTH=800 RUN=$$work/$$side klayout -zz -r flow/picture.py || exit 1; \
+	done; \
+	convert $$work/A.png $$work/B.png -bordercolor white -border 10 +append $(FLOORPLAN_PICTURE); \
+	echo "floorplan-picture: $(FLOORPLAN_PICTURE)"
 
 # Hand-off views against the routed database
 # VIEWS_CHECKS picks the parts: the abstract and each corner's timing model,
