@@ -245,3 +245,11 @@ $(COS_RUN)/7_detail_place.odb: $(COS_RUN)/7_detail_place.stamp
 
 # Scan stitching to GDS: the base's rules
 $(eval $(call late_stages,$(COS_RUN)))
+
+# Bound the revision's detailed route
+# Its first route came down to two markers in ten passes, then spent 40
+# passes of up to five minutes each moving one or two M6 shorts beside tag
+# macro 3 without removing them. The ECO stage routes the nets of the
+# markers that the route leaves again.
+COS_ROUTE_END_ITER ?= 16
+$(COS_RUN)/11_detail_route.stamp $(COS_RUN)/11_route.odb: ROUTE_END_ITER = $(COS_ROUTE_END_ITER)

@@ -199,11 +199,30 @@ foreach inst $neighbours {
 }
 puts "eco: [llength $changed] cells changed or moved, [llength $neighbours] cells beside them"
 
-# Take the wires off every net whose pins changed or moved, and the nets of
-# the cells beside them
+# Find the nets of the markers that the route left
+# The router can end with a marker or two that its last passes move about
+# without removing, so those nets are routed again here as well.
+set marker_nets {}
+if {[file exists $source_markers]} {
+  set file [open $source_markers]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+      foreach source [split [string trim $sources] " "] {
+        if {[regsub {^net:} $source {} name]} {
+          dict set marker_nets $name 1
+        }
+      }
+    }
+  }
+  close $file
+}
+puts "eco: [dict size $marker_nets] nets with a marker from the route"
+
+# Take the wires off every net whose pins changed or moved, the nets of the
+# cells beside them, and the nets with a marker
 set rerouted {}
 dict for {name entries} [net_pins] {
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $entries && ![dict exists $neighbour_nets $name]} {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $entries && ![dict exists $neighbour_nets $name] && ![dict exists $marker_nets $name]} {
     continue
   }
   set net [$block findNet $name]
@@ -233,8 +252,9 @@ global_connect
 write_db $eco_db
 
 # Count the markers, and those on the nets routed again
-# The ECO fails when its own nets have a marker, or when the tile has more
-# markers than the route stage left.
+# The ECO fails when a net that it edited has a marker, or when the tile has
+# more markers than the route stage left. A net that had a marker before
+# counts only in the total.
 proc count_markers {report nets} {
   set total 0
   set own 0
@@ -258,7 +278,9 @@ proc count_markers {report nets} {
 }
 set routed_again {}
 foreach name $rerouted {
-  dict set routed_again $name 1
+  if {![dict exists $marker_nets $name]} {
+    dict set routed_again $name 1
+  }
 }
 lassign [count_markers $source_markers {}] before
 set after $before
