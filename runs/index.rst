@@ -246,3 +246,13 @@ Each row is one run of the flow. WNS and TNS are setup slack in the ``func`` mod
      - not routed
      - 49.7% utilization at global routing
      - :doc:`cos_place_2`
+   * - class-of-service revision, first detailed route
+     - e0f03c9, beside the base in ``make signoff``
+     - detailed routing, stopped after 54 passes
+     - -31.68 ps at global routing
+     - -0.13 ns
+     - -13.72 ps at global routing
+     - 0
+     - 1 to 3 markers from pass 8 on, M6 beside tag macro 3
+     - 49.7% utilization at global routing
+     - :doc:`cos_route_1`
