@@ -170,10 +170,11 @@ $(eval $(call late_stages,$(RUN)))
 
 # Hand-off views: GDS, abstract, netlist, timing models, SPEF and SDC
 .PHONY: views
-views: $(RUN)/final.gds flow/views.tcl
-	for corner in SS TT FF; do \
-	  VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; \
-	done 2>&1 | tee $(RUN)/logs/views.log
+views: $(RUN)/final.gds flow/views.tcl flow/views_abstract.tcl
+	{ $(OPENROAD) flow/views_abstract.tcl; \
+	  for corner in SS TT FF; do \
+	    VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl; \
+	  done; } 2>&1 | tee $(RUN)/logs/views.log
 
 # Clock arrival at the registers and at the macros, for each corner
 # Each corner has a session of its own, and a failed corner stops none of the others.

@@ -30,8 +30,9 @@ Hand-off views
 ==============
 
 ``make views`` writes the views of a routed tile into ``build/llc_tile/views``
-from ``final.odb``, in one OpenROAD session for each corner
-(``flow/views.tcl``). The corner-free files are written in the SS session.
+from ``final.odb``. The abstract is written by ``flow/views_abstract.tcl``,
+and the other views in one OpenROAD session for each corner
+(``flow/views.tcl``), where the corner-free files come from the SS session.
 
 .. list-table::
    :header-rows: 1
@@ -42,8 +43,9 @@ from ``final.odb``, in one OpenROAD session for each corner
    * - ``llc_tile.gds``
      - The routed tile with fill.
    * - ``llc_tile.lef``
-     - The abstract: size, signal pins, the VDD and VSS straps and the
-       obstructions.
+     - The abstract: size, signal pins, the VDD and VSS straps, obstructions
+       over M1 to M6, and M7 obstructions that leave the kept tracks open
+       (`M7 tracks kept for the top`_).
    * - ``llc_tile.v``
      - The routed netlist, scan chains included.
    * - ``llc_tile_ss.lib``, ``llc_tile_tt.lib``, ``llc_tile_ff.lib``
@@ -218,18 +220,26 @@ whole die height.
        CHECK_ROUTED=1``)
 
 The 18 wires are a miss of the first routing pass, pending as
-``check_floorplan_routed.m7_share``, and the top must not route over them
-until a routed tile is clean.
+``check_floorplan_routed.m7_share``. The abstract of such a tile shows each
+of them as an M7 obstruction, so the top does not route over them.
 
-The abstract does not show the kept tracks as free. The obstructions that
-keep the tile's router off them are part of the routed database, and
-``write_abstract_lef`` writes them into the abstract as M7 obstructions like
-any other shape. ``flow/views.tcl`` also writes it with
-``-bloat_occupied_layers``, which puts one obstruction over the whole die on
-every layer that the tile uses, M7 included. A top router that reads this
-abstract therefore sees no free M7 track over the tile. Until the abstract
-leaves the kept tracks open, replace its M7 obstruction with one over the
-rest of the die, outside the 17 ranges above.
+The abstract leaves the kept tracks open. The obstructions that keep the
+tile's router off them are part of the routed database, but they are not
+written into the abstract. ``flow/views_abstract.tcl`` takes the kept tracks
+to be those whose whole wire width lies under one of them, and replaces the
+M7 obstruction of ``write_abstract_lef`` with these:
+
+* one rectangle over each run of the tile's own tracks, over the whole die
+  height, from the die edge or the outer edge of the run's first wire to the
+  outer edge of its last, so that a top wire on the outermost kept track
+  keeps exactly the minimum spacing (0.032 um) to it;
+* each M7 shape of the tile (signal wire, via enclosure, strap, pin or cell)
+  that reaches beyond those runs, as it stands.
+
+M1 to M6 are obstructed over the whole die, because the top routes over the
+tile on M7 alone. The M7 rectangles of the abstract therefore lie outside
+the 17 kept ranges, apart from tile shapes that reach into them, and a top
+router sees every kept track free except where a tile wire lies on it.
 
 Power
 =====
