@@ -67,15 +67,20 @@ covers the ``shift`` mode.
 Two checks hold the views to the routed database:
 
 * ``make check-views`` compares every pin shape of the abstract with the
-  database to one database unit, and its size with the die. For each corner
+  database to one database unit, and its size with the die. It checks the
+  kept M7 tracks of the abstract: each kept track that no shape of the tile
+  comes within the minimum spacing of must be free of every M7 rectangle of
+  the abstract, with that spacing on both sides, and every M7 shape of the
+  tile must lie under one. For each corner
   it compares the model's clock to output, setup, hold and clock insertion
   with the tile's own nominal timing on the same SPEF
   (``scripts/check_views.tcl``). The margins are 1 ps for setup, hold and
   insertion and 8 ps for clock to output, whose table is anchored up to
   5 fF above the load that a top presents.
-* ``make check-views-fault`` must see two damaged copies fail: an abstract
-  with the ``clk`` pin moved 0.1 um, and an SS model with the ``cfg_ack``
-  clock to output scaled by 1.05.
+* ``make check-views-fault`` must see three damaged copies fail: an abstract
+  with the ``clk`` pin moved 0.1 um, an abstract with an M7 obstruction one
+  wire wide and 1 um tall over the middle of a kept range, and an SS model
+  with the ``cfg_ack`` clock to output scaled by 1.05.
 
 ``make floorplan-identity`` compares the outline, the macros and the pins of
 the two revisions, and ``make floorplan-identity-fault`` must see a moved

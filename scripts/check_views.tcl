@@ -168,6 +168,210 @@ if {$part eq "abstract"} {
   finish
 }
 
+# Kept M7 tracks of the abstract
+if {$part eq "tracks"} {
+  set lef $views/llc_tile.lef
+  puts "check_views: kept M7 tracks of $lef against $odb"
+  if {[catch {
+    read_db $odb
+    set text [read_text $lef]
+  } message]} {
+    fail "tracks: $message"
+    finish
+  }
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set m7 [$tech findLayer M7]
+  set half_width [expr {[$m7 getWidth] / 2}]
+  set spacing [$m7 getSpacing]
+
+  # Read every M7 rectangle of the abstract, pins and obstructions alike
+  set origin {0 0}
+  set layer ""
+  set rects {}
+  set number 0
+  foreach line [split $text \n] {
+    incr number
+    set line [string trim $line]
+    if {[regexp {^ORIGIN\s+(\S+)\s+(\S+)\s*;} $line -> x y]} {
+      set origin [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+    } elseif {[regexp {^LAYER\s+(\S+)\s*;} $line -> layer]} {
+    } elseif {[regexp {^(END|PIN|OBS|MACRO)(\s|$)} $line]} {
+      set layer ""
+    } elseif {$layer eq "M7"} {
+      if {[regexp {^RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+        lassign $origin dx dy
+        lappend rects [list [expr {round($x0 * $dbu) + $dx + [$die xMin]}] [expr {round($y0 * $dbu) + $dy + [$die yMin]}] \
+          [expr {round($x1 * $dbu) + $dx + [$die xMin]}] [expr {round($y1 * $dbu) + $dy + [$die yMin]}]]
+      } elseif {![regexp {^(PORT|DIRECTION|USE|SHAPE)(\s|$)} $line]} {
+        fail "tracks: line $number on M7 not understood: $line"
+      }
+    }
+  }
+
+  # Kept tracks of the database
+  # A track is kept when its whole wire width lies under a full-height M7
+  # obstruction of the floorplan.
+  set keeps {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $m7 && [$box yMin] <= [$die yMin] && [$box yMax] >= [$die yMax]} {
+      lappend keeps [list [$box xMin] [$box xMax]]
+    }
+  }
+  set kept {}
+  foreach x [[$block findTrackGrid $m7] getGridX] {
+    foreach span $keeps {
+      if {$x - $half_width >= [lindex $span 0] && $x + $half_width <= [lindex $span 1]} {
+        lappend kept $x
+        break
+      }
+    }
+  }
+  if {![llength $kept]} {
+    fail "tracks: no M7 track of $odb lies under a full-height M7 obstruction"
+    finish
+  }
+
+  # The tile's own M7 shapes: signal wires with their via enclosures, special
+  # wires, pins and cells with M7 geometry
+  set shapes {}
+  proc via_boxes {via x y layer} {
+    set boxes {}
+    foreach box [$via getBoxes] {
+      if {[$box getTechLayer] eq $layer} {
+        lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+          [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+      }
+    }
+    return $boxes
+  }
+  set path_iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      $path_iterator begin $wire
+      while {[$path_iterator getNextPath $path]} {
+        while {[$path_iterator getNextShape $path_shape]} {
+          set shape [$path_shape cget -shape]
+          if {[$shape isVia]} {
+            set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+            lappend shapes {*}[via_boxes $via {*}[$shape getViaXY] $m7]
+          } elseif {[$shape getTechLayer] eq $m7} {
+            lappend shapes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          }
+        }
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+          lappend shapes {*}[via_boxes $via {*}[$sbox getViaXY] $m7]
+        } elseif {[$sbox getTechLayer] eq $m7} {
+          lappend shapes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        }
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box getTechLayer] eq $m7} {
+          lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  set m7_masters {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set boxes [$master getObstructions]
+      foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+          lappend boxes {*}[$mpin getGeometry]
+        }
+      }
+      foreach box $boxes {
+        if {[$box getTechLayer] eq $m7} {
+          lappend m7_masters $master
+          break
+        }
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] in $m7_masters} {
+      set outline [$inst getBBox]
+      lappend shapes [list [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]]
+    }
+  }
+  set shapes [lsort -unique $shapes]
+
+  # Tracks that a rectangle takes: those whose wire, widened by the minimum
+  # spacing on each side, it overlaps
+  proc taken_tracks {x0 x1} {
+    global kept half_width spacing
+    set reach [expr {$half_width + $spacing}]
+    set first [expr {[lsearch -sorted -integer -bisect $kept [expr {$x0 - $reach}]] + 1}]
+    set last [lsearch -sorted -integer -bisect $kept [expr {$x1 + $reach - 1}]]
+    return [lrange $kept $first $last]
+  }
+
+  # Every kept track that the tile leaves free must be free in the abstract
+  set by_tile {}
+  foreach shape $shapes {
+    foreach x [taken_tracks [lindex $shape 0] [lindex $shape 2]] {
+      dict set by_tile $x 1
+    }
+  }
+  set by_abstract {}
+  foreach rect $rects {
+    lassign $rect x0 y0 x1 y1
+    set wrong {}
+    foreach x [taken_tracks $x0 $x1] {
+      dict set by_abstract $x 1
+      if {![dict exists $by_tile $x]} {
+        lappend wrong $x
+      }
+    }
+    if {[llength $wrong]} {
+      fail [format "tracks: M7 rectangle %s (dbu) of the abstract covers %d kept tracks that the tile leaves free, the first at x = %.3f um" \
+        $rect [llength $wrong] [expr {[lindex $wrong 0] / double($dbu)}]]
+    }
+  }
+
+  # Every M7 shape of the tile must lie under an M7 rectangle of the abstract
+  set uncovered 0
+  foreach shape $shapes {
+    lassign $shape x0 y0 x1 y1
+    set covered 0
+    foreach rect $rects {
+      if {$x0 >= [lindex $rect 0] - 1 && $y0 >= [lindex $rect 1] - 1 && $x1 <= [lindex $rect 2] + 1 && $y1 <= [lindex $rect 3] + 1} {
+        set covered 1
+        break
+      }
+    }
+    if {!$covered} {
+      incr uncovered
+      if {$uncovered <= 10} {
+        fail "tracks: M7 shape $shape (dbu) of the tile is not covered by the abstract"
+      }
+    }
+  }
+  if {$uncovered > 10} {
+    fail "tracks: [expr {$uncovered - 10}] more M7 shapes of the tile are not covered by the abstract"
+  }
+  set free [expr {[llength $kept] - [dict size $by_abstract]}]
+  puts [format "tracks: %d kept M7 tracks, %d free in the abstract, %d taken by the tile's own shapes; %d M7 shapes of the tile, %d M7 rectangles in the abstract" \
+    [llength $kept] $free [dict size $by_tile] [llength $shapes] [llength $rects]]
+  finish
+}
+
 # Timing model of one corner against the block
 set corner $part
 set platform $::env(PLATFORM_DIR)

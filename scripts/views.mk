@@ -1,6 +1,6 @@
 # Hand-off checks
 
-.PHONY: floorplan-identity floorplan-identity-fault check-views check-views-fault check-abstract-fault check-model-fault
+.PHONY: floorplan-identity floorplan-identity-fault check-views check-views-fault check-abstract-fault check-tracks-fault check-model-fault
 
 # Floorplan identity of the two revisions
 # The databases are not prerequisites, so that the check never rebuilds a
@@ -14,12 +14,12 @@ floorplan-identity:
 	  | tee $(RUN)/reports/floorplan_identity.txt
 
 # Hand-off views against the routed database
-# VIEWS_CHECKS picks the parts: the abstract and each corner's timing model,
-# each in a session of its own. Every part runs, and the target fails at the
+# VIEWS_CHECKS picks the parts: the abstract's pins, its kept M7 tracks and
+# each corner's timing model, each in a session of its own. Every part runs, and the target fails at the
 # end if any of them failed.
 VIEWS_DIR ?= $(RUN)/views
 VIEWS_ODB ?= $(RUN)/final.odb
-VIEWS_CHECKS ?= abstract SS TT FF
+VIEWS_CHECKS ?= abstract tracks SS TT FF
 
 check-views:
 	@mkdir -p $(RUN)/reports
@@ -63,6 +63,13 @@ check-abstract-fault:
 	$(call expect_failure,VIEWS_DIR=$$work VIEWS_ODB=$(VIEWS_ODB) VIEWS_CHECK=abstract $(OPENROAD) scripts/check_views.tcl,\
 	  -e '^FAIL abstract: pin clk shape')
 
+check-tracks-fault:
+	@work=$$(mktemp -d $(RUN)/tracks_fault.XXXXXX); trap 'rm -rf $$work' EXIT; \
+	$(call damaged_views,llc_tile.lef); \
+	FAULT_LEF=$(VIEWS_DIR)/llc_tile.lef FAULT_LEF_OUT=$$work/llc_tile.lef tclsh tests/faults/block_kept_track.tcl; \
+	$(call expect_failure,VIEWS_DIR=$$work VIEWS_ODB=$(VIEWS_ODB) VIEWS_CHECK=tracks $(OPENROAD) scripts/check_views.tcl,\
+	  -e '^FAIL tracks: M7 rectangle .* covers [0-9]* kept tracks that the tile leaves free')
+
 check-model-fault:
 	@work=$$(mktemp -d $(RUN)/model_fault.XXXXXX); trap 'rm -rf $$work' EXIT; \
 	$(call damaged_views,llc_tile_ss.lib); \
@@ -70,4 +77,4 @@ check-model-fault:
 	$(call expect_failure,VIEWS_DIR=$$work VIEWS_ODB=$(VIEWS_ODB) VIEWS_CHECK=SS $(OPENROAD) scripts/check_views.tcl,\
 	  -e '^FAIL SS: clock_to_output cfg_ack cfg_clk rising_edge cell_rise')
 
-check-views-fault: check-abstract-fault check-model-fault
+check-views-fault: check-abstract-fault check-tracks-fault check-model-fault
