@@ -170,10 +170,14 @@ $(eval $(call late_stages,$(RUN)))
 
 # Hand-off views: GDS, abstract, netlist, timing models, SPEF and SDC
 .PHONY: views
-views: $(RUN)/final.gds flow/views.tcl flow/views_abstract.tcl
+# The constraints are written last, on the SPEF of every corner.
+views: $(RUN)/final.gds flow/views.tcl flow/views_abstract.tcl flow/views_sdc.tcl
 	{ $(OPENROAD) flow/views_abstract.tcl; \
 	  for corner in SS TT FF; do \
 	    VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl; \
+	  done; \
+	  for mode in func shift; do \
+	    VIEW_MODE=$$mode $(OPENROAD) flow/views_sdc.tcl; \
 	  done; } 2>&1 | tee $(RUN)/logs/views.log
 
 # Clock arrival at the registers and at the macros, for each corner

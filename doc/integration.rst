@@ -55,11 +55,14 @@ and the other views in one OpenROAD session for each corner
      - Extracted parasitics of each corner, which the timing models are
        written on.
    * - ``llc_tile_func.sdc``, ``llc_tile_shift.sdc``
-     - The tile's own constraints of both modes.
+     - The tile's constraints of each mode as signed off, written back by
+       ``write_sdc`` on the routed tile (``flow/views_sdc.tcl``).
 
-The SDC files source ``/opt/signoff/sdc.tcl`` of the sign-off installation to
-find the tile's mean clock arrival, so you can read them only where that file
-is installed. The timing models hold no port driver, because the top drives
+The SDC files are resolved, so they read in any SDC reader. Every port budget
+names the register that it counts from (``-reference_pin``), the one nearest
+the mean clock arrival at SS, TT and FF together, and every exception names
+its pins. They keep the port drivers and loads of the tile's own sign-off.
+The timing models hold no port driver, because the top drives
 the tile's inputs from its own cells. They are written in the ``func`` mode
 alone, so ``scan_en`` and ``scan_out`` have no arc in them, and no model
 covers the ``shift`` mode.

@@ -52,8 +52,6 @@ write_timing_model -library_name llc_tile_[string tolower $corner] -cell_name ll
 # Write the corner-free views once, with the slow corner
 if {$corner eq "SS"} {
   file copy -force $run/final.v $views/llc_tile.v
-  file copy -force $::env(SDC_FUNC) $views/llc_tile_func.sdc
-  file copy -force $::env(SDC_SHIFT) $views/llc_tile_shift.sdc
   file copy -force $run/final.gds $views/llc_tile.gds
 }
 puts "views: corner $corner written to $views"
