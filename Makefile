@@ -169,16 +169,29 @@ $(eval $(call late_stages,$(RUN)))
 -include eco/cos.mk
 
 # Hand-off views: GDS, abstract, netlist, timing models, SPEF and SDC
-.PHONY: views
-# The constraints are written last, on the SPEF of every corner.
-views: $(RUN)/final.gds flow/views.tcl flow/views_abstract.tcl flow/views_sdc.tcl
-	{ $(OPENROAD) flow/views_abstract.tcl; \
-	  for corner in SS TT FF; do \
-	    VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl; \
-	  done; \
-	  for mode in func shift; do \
-	    VIEW_MODE=$$mode $(OPENROAD) flow/views_sdc.tcl; \
-	  done; } 2>&1 | tee $(RUN)/logs/views.log
+# Each corner and mode has a session of its own, the functional mode first,
+# because it extracts the SPEF that the shift mode and the SDC read. The
+# class-of-service revision's views come from the same scripts (cos-views).
+VIEW_SCRIPTS = flow/views.tcl flow/views_abstract.tcl flow/views_sdc.tcl
+define hand_off_views
+@mkdir -p $(1)/logs
+{ RUN=$(1) $(OPENROAD) flow/views_abstract.tcl; \
+  for corner in SS TT FF; do \
+    for mode in func shift; do \
+      RUN=$(1) VIEW_CORNER=$$corner VIEW_MODE=$$mode $(OPENROAD) flow/views.tcl; \
+    done; \
+  done; \
+  for mode in func shift; do \
+    RUN=$(1) VIEW_MODE=$$mode $(OPENROAD) flow/views_sdc.tcl; \
+  done; } 2>&1 | tee $(1)/logs/views.log
+endef
+
+.PHONY: views cos-views
+views: $(RUN)/final.gds $(VIEW_SCRIPTS)
+	$(call hand_off_views,$(RUN))
+
+cos-views: $(COS_RUN)/final.gds $(VIEW_SCRIPTS)
+	$(call hand_off_views,$(COS_RUN))
 
 # Clock arrival at the registers and at the macros, for each corner
 # Each corner has a session of its own, and a failed corner stops none of the others.

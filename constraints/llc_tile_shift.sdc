@@ -16,7 +16,11 @@ set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
 set_case_analysis 1 [get_ports scan_en]
 
 # Port drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing model is written without the drivers, which the top
+# supplies from its own cells.
+if {![info exists ::timing_model_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # Derates

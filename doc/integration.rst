@@ -30,9 +30,11 @@ Hand-off views
 ==============
 
 ``make views`` writes the views of a routed tile into ``build/llc_tile/views``
-from ``final.odb``. The abstract is written by ``flow/views_abstract.tcl``,
-and the other views in one OpenROAD session for each corner
-(``flow/views.tcl``), where the corner-free files come from the SS session.
+from ``final.odb``, and ``make cos-views`` those of the class-of-service
+revision into ``build/cos/llc_tile/views`` with the same scripts. The
+abstract is written by ``flow/views_abstract.tcl``, each timing model in an
+OpenROAD session of its own for its corner and mode (``flow/views.tcl``),
+and the constraints of each mode by ``flow/views_sdc.tcl``.
 
 .. list-table::
    :header-rows: 1
@@ -48,24 +50,30 @@ and the other views in one OpenROAD session for each corner
        (`M7 tracks kept for the top`_).
    * - ``llc_tile.v``
      - The routed netlist, scan chains included.
-   * - ``llc_tile_ss.lib``, ``llc_tile_tt.lib``, ``llc_tile_ff.lib``
-     - Timing models of cell ``llc_tile`` in ps and fF, one per corner, in
-       the ``func`` mode.
+   * - ``llc_tile_func_ss.lib``, ``llc_tile_func_tt.lib``,
+       ``llc_tile_func_ff.lib``
+     - Timing models of cell ``llc_tile`` in ps and fF in the ``func`` mode,
+       one per corner.
+   * - ``llc_tile_shift_ss.lib``, ``llc_tile_shift_tt.lib``,
+       ``llc_tile_shift_ff.lib``
+     - Timing models of the same cell in the ``shift`` mode.
    * - ``llc_tile_SS.spef``, ``llc_tile_TT.spef``, ``llc_tile_FF.spef``
-     - Extracted parasitics of each corner, which the timing models are
-       written on.
+     - Extracted parasitics of each corner, which the timing models and the
+       SDC are written on.
    * - ``llc_tile_func.sdc``, ``llc_tile_shift.sdc``
      - The tile's constraints of each mode as signed off, written back by
-       ``write_sdc`` on the routed tile (``flow/views_sdc.tcl``).
+       ``write_sdc`` on the routed tile.
 
 The SDC files are resolved, so they read in any SDC reader. Every port budget
 names the register that it counts from (``-reference_pin``), the one nearest
 the mean clock arrival at SS, TT and FF together, and every exception names
 its pins. They keep the port drivers and loads of the tile's own sign-off.
-The timing models hold no port driver, because the top drives
-the tile's inputs from its own cells. They are written in the ``func`` mode
-alone, so ``scan_en`` and ``scan_out`` have no arc in them, and no model
-covers the ``shift`` mode.
+The timing models hold no port driver, because the top drives the tile's
+inputs from its own cells and ``write_timing_model`` would count a driver
+into every arc. The ``shift`` models hold ``scan_en`` high, so ``scan_en``
+has no arc in them, and ``scan_in`` and ``scan_out`` carry the shift timing.
+Time your shift mode with the ``shift`` models and your functional mode with
+the ``func`` models.
 
 Two checks hold the views to the routed database:
 
@@ -74,16 +82,17 @@ Two checks hold the views to the routed database:
   kept M7 tracks of the abstract: each kept track that no shape of the tile
   comes within the minimum spacing of must be free of every M7 rectangle of
   the abstract, with that spacing on both sides, and every M7 shape of the
-  tile must lie under one. For each corner
-  it compares the model's clock to output, setup, hold and clock insertion
-  with the tile's own nominal timing on the same SPEF
-  (``scripts/check_views.tcl``). The margins are 1 ps for setup, hold and
-  insertion and 8 ps for clock to output, whose table is anchored up to
-  5 fF above the load that a top presents.
+  tile must lie under one. For each mode and corner it compares the model's
+  clock to output, setup, hold and clock insertion with the tile's own
+  nominal timing on the same SPEF (``scripts/check_views.tcl``). The margins
+  are 1 ps for setup, hold and insertion and 8 ps for clock to output, whose
+  table is anchored up to 5 fF above the load that a top presents.
+  ``make cos-check-views`` runs the same checks on the class-of-service
+  revision.
 * ``make check-views-fault`` must see three damaged copies fail: an abstract
   with the ``clk`` pin moved 0.1 um, an abstract with an M7 obstruction one
-  wire wide and 1 um tall over the middle of a kept range, and an SS model
-  with the ``cfg_ack`` clock to output scaled by 1.05.
+  wire wide and 1 um tall over the middle of a kept range, and a ``func`` SS
+  model with the ``cfg_ack`` clock to output scaled by 1.05.
 
 ``make floorplan-identity`` compares the outline, the macros and the pins of
 the two revisions, and ``make floorplan-identity-fault`` must see a moved

@@ -372,14 +372,17 @@ if {$part eq "tracks"} {
   finish
 }
 
-# Timing model of one corner against the block
-set corner $part
+# Timing model of one mode and corner against the block
+if {![regexp {^(func|shift)/(SS|TT|FF)$} $part -> mode corner]} {
+  fail "no check named $part"
+  finish
+}
 set platform $::env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
-set liberty $views/llc_tile_[string tolower $corner].lib
+set liberty $views/llc_tile_${mode}_[string tolower $corner].lib
 set spef $views/llc_tile_$corner.spef
 set_thread_count $::env(THREADS)
-puts "check_views: $corner model $liberty against $odb with $spef"
+puts "check_views: $part model $liberty against $odb with $spef"
 
 # Margins in ps
 # The model's setup, hold and clock insertion are the block's own figures,
@@ -518,15 +521,15 @@ if {[catch {
   read_db $odb
   set ::clock_tree_built 1
   set ::timing_model_view 1
-  read_sdc $::env(SDC_FUNC)
+  read_sdc [dict get [dict create func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)] $mode]
   read_spef $spef
   lassign [read_model $liberty] units cell model_pins
 } message]} {
-  fail "$corner: $message"
+  fail "$part: $message"
   finish
 }
 if {$cell ne "llc_tile" || [lsort -stride 2 $units] ne {capacitance 1,fF time 1ps}} {
-  fail "$corner: expected cell llc_tile in ps and fF, found cell '$cell' with units '$units'"
+  fail "$part: expected cell llc_tile in ps and fF, found cell '$cell' with units '$units'"
   finish
 }
 
@@ -553,12 +556,12 @@ foreach pin [dict keys $model_pins] {
 set ports [lsort -dictionary [lmap port [get_ports *] {get_full_name $port}]]
 foreach port $ports {
   if {![dict exists $model_pins $port]} {
-    fail "$corner: port $port has no pin in the model"
+    fail "$part: port $port has no pin in the model"
   }
 }
 foreach pin [dict keys $model_pins] {
   if {$pin ni $ports} {
-    fail "$corner: model pin $pin is not a port of the block"
+    fail "$part: model pin $pin is not a port of the block"
   }
 }
 
@@ -566,24 +569,24 @@ foreach pin [dict keys $model_pins] {
 set largest {}
 set counts {}
 proc compare {kind port label block modelled} {
-  global corner margins largest counts
+  global part margins largest counts
   set difference [expr {$modelled - $block}]
   dict incr counts $kind
   if {![dict exists $largest $kind] || abs($difference) > abs([lindex [dict get $largest $kind] 0])} {
     dict set largest $kind [list $difference $port $label]
   }
   if {abs($difference) > [dict get $margins $kind]} {
-    fail [format "%s: %s %s %s: model %.2f ps, block %.2f ps, difference %.2f ps" $corner $kind $port $label $modelled $block $difference]
+    fail [format "%s: %s %s %s: model %.2f ps, block %.2f ps, difference %.2f ps" $part $kind $port $label $modelled $block $difference]
   }
 }
 
 # Mark a model arc as compared, and fail on one that is missing
 set compared {}
 proc model_arc {port related type table block} {
-  global model compared corner
+  global model compared part
   dict set compared [list $port $related $type $table] 1
   if {![dict exists $model $port $related $type $table]} {
-    fail [format "%s: %s has no %s %s %s arc in the model, block %.2f ps" $corner $port $related $type $table $block]
+    fail [format "%s: %s has no %s %s %s arc in the model, block %.2f ps" $part $port $related $type $table $block]
     return ""
   }
   return [dict get $model $port $related $type $table]
@@ -686,7 +689,7 @@ foreach port_object [all_inputs] {
     }
   }
 }
-puts "check_views: $corner inputs timed in [expr {[clock seconds] - $started}] s"
+puts "check_views: $part inputs timed in [expr {[clock seconds] - $started}] s"
 
 # Clock insertion
 # The model gives the earliest and latest clock arrival over every register
@@ -709,7 +712,7 @@ foreach clock [all_clocks] {
     }
     foreach type {min_clock_tree_path max_clock_tree_path} arrivals [list $earliest $latest] function {min max} {
       if {![llength $arrivals]} {
-        fail "$corner: no register of $source has a clock arrival"
+        fail "$part: no register of $source has a clock arrival"
         continue
       }
       set block [tcl::mathfunc::$function {*}$arrivals]
@@ -727,7 +730,7 @@ dict for {port arcs} $model {
     dict for {type tables} $types {
       foreach table [dict keys $tables] {
         if {$table ni {rise_transition fall_transition} && ![dict exists $compared [list $port $related $type $table]]} {
-          fail "$corner: model arc $related $type $table of $port has no path in the block"
+          fail "$part: model arc $related $type $table of $port has no path in the block"
         }
       }
     }
@@ -737,19 +740,19 @@ dict for {port arcs} $model {
 # Summary
 foreach kind {clock_to_output setup hold clock_tree} {
   if {![dict exists $counts $kind]} {
-    fail "$corner: no $kind arc compared"
+    fail "$part: no $kind arc compared"
     continue
   }
   lassign [dict get $largest $kind] difference port label
   puts [format "check_views: %s %s: %d arcs, largest difference %.3f ps at %s %s, margin %.1f ps" \
-    $corner $kind [dict get $counts $kind] $difference $port $label [dict get $margins $kind]]
+    $part $kind [dict get $counts $kind] $difference $port $label [dict get $margins $kind]]
 }
 dict for {label count} $unread {
-  puts "check_views: $corner not compared: $count $label tables"
+  puts "check_views: $part not compared: $count $label tables"
 }
 puts [format "check_views: %s not compared: the model has no early clock to output, which lies up to %.1f ps below the late one (%s)" \
-  $corner {*}$early_gap]
+  $part {*}$early_gap]
 if {[dict size $path_delays] || [dict size $outputs_reached]} {
-  puts "check_views: $corner not compared: [dict size $path_delays] inputs with a path delay, [dict size $outputs_reached] inputs that reach an output"
+  puts "check_views: $part not compared: [dict size $path_delays] inputs with a path delay, [dict size $outputs_reached] inputs that reach an output"
 }
 finish

@@ -1,6 +1,7 @@
 # Hand-off checks
 
-.PHONY: floorplan-identity floorplan-identity-fault check-views check-views-fault check-abstract-fault check-tracks-fault check-model-fault
+.PHONY: floorplan-identity floorplan-identity-fault check-views check-views-fault check-abstract-fault check-tracks-fault \
+  check-model-fault cos-check-views
 
 # Floorplan identity of the two revisions
 # The databases are not prerequisites, so that the check never rebuilds a
@@ -14,22 +15,30 @@ floorplan-identity:
 	  | tee $(RUN)/reports/floorplan_identity.txt
 
 # Hand-off views against the routed database
-# VIEWS_CHECKS picks the parts: the abstract's pins, its kept M7 tracks and
-# each corner's timing model, each in a session of its own. Every part runs, and the target fails at the
-# end if any of them failed.
+# VIEWS_CHECKS picks the parts: the abstract's pins, its kept M7 tracks, and
+# each mode's timing model at each corner, each in a session of its own.
+# Every part runs, and the target fails at the end if any of them failed.
 VIEWS_DIR ?= $(RUN)/views
 VIEWS_ODB ?= $(RUN)/final.odb
-VIEWS_CHECKS ?= abstract tracks SS TT FF
+VIEWS_CHECKS ?= abstract tracks func/SS func/TT func/FF shift/SS shift/TT shift/FF
+
+# The checks of one revision: views folder, database and report folder
+define check_views
+@mkdir -p $(3)
+{ failed=""; \
+  for part in $(VIEWS_CHECKS); do \
+    VIEWS_DIR=$(1) VIEWS_ODB=$(2) VIEWS_CHECK=$$part $(OPENROAD) scripts/check_views.tcl \
+      || failed="$$failed $$part"; \
+  done; \
+  if [ -n "$$failed" ]; then echo "check_views: FAIL$$failed"; exit 1; fi; \
+  echo "check_views: PASS"; } 2>&1 | tee $(3)/check_views.txt
+endef
 
 check-views:
-	@mkdir -p $(RUN)/reports
-	{ failed=""; \
-	  for part in $(VIEWS_CHECKS); do \
-	    VIEWS_DIR=$(VIEWS_DIR) VIEWS_ODB=$(VIEWS_ODB) VIEWS_CHECK=$$part $(OPENROAD) scripts/check_views.tcl \
-	      || failed="$$failed $$part"; \
-	  done; \
-	  if [ -n "$$failed" ]; then echo "check_views: FAIL$$failed"; exit 1; fi; \
-	  echo "check_views: PASS"; } 2>&1 | tee $(RUN)/reports/check_views.txt
+	$(call check_views,$(VIEWS_DIR),$(VIEWS_ODB),$(RUN)/reports)
+
+cos-check-views:
+	$(call check_views,$(COS_RUN)/views,$(COS_RUN)/final.odb,$(COS_RUN)/reports)
 
 # Damaged inputs that each check must fail on
 # Each damaged copy is built in a folder of its own under the run, which is
@@ -72,9 +81,10 @@ check-tracks-fault:
 
 check-model-fault:
 	@work=$$(mktemp -d $(RUN)/model_fault.XXXXXX); trap 'rm -rf $$work' EXIT; \
-	$(call damaged_views,llc_tile_ss.lib); \
-	FAULT_LIBERTY=$(VIEWS_DIR)/llc_tile_ss.lib FAULT_LIBERTY_OUT=$$work/llc_tile_ss.lib tclsh tests/faults/scale_liberty_arc.tcl; \
-	$(call expect_failure,VIEWS_DIR=$$work VIEWS_ODB=$(VIEWS_ODB) VIEWS_CHECK=SS $(OPENROAD) scripts/check_views.tcl,\
-	  -e '^FAIL SS: clock_to_output cfg_ack cfg_clk rising_edge cell_rise')
+	$(call damaged_views,llc_tile_func_ss.lib); \
+	FAULT_LIBERTY=$(VIEWS_DIR)/llc_tile_func_ss.lib FAULT_LIBERTY_OUT=$$work/llc_tile_func_ss.lib tclsh tests/faults/scale_liberty_arc.tcl; \
+	$(call expect_failure,VIEWS_DIR=$$work VIEWS_ODB=$(VIEWS_ODB) VIEWS_CHECK=func/SS $(OPENROAD) scripts/check_views.tcl,\
+	  -e '^FAIL func/SS: clock_to_output cfg_ack cfg_clk rising_edge cell_rise')
 
 check-views-fault: check-abstract-fault check-tracks-fault check-model-fault
+

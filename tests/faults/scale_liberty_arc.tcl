@@ -3,7 +3,7 @@
 # and scripts/check_views.tcl must fail on that arc. Without
 # FAULT_LIBERTY_OUT the fault damages the model in place, so that the check
 # reads it without a rebuild of the views.
-set source [expr {[info exists ::env(FAULT_LIBERTY)] ? $::env(FAULT_LIBERTY) : "build/llc_tile/views/llc_tile_ss.lib"}]
+set source [expr {[info exists ::env(FAULT_LIBERTY)] ? $::env(FAULT_LIBERTY) : "build/llc_tile/views/llc_tile_func_ss.lib"}]
 set target [expr {[info exists ::env(FAULT_LIBERTY_OUT)] ? $::env(FAULT_LIBERTY_OUT) : $source}]
 set file [open $source]
 set lines [split [read $file] \n]
