@@ -56,15 +56,26 @@ set_output_delay {*}$cfg_arrival -max 4000 $cfg_outputs
 set_output_delay {*}$cfg_arrival -min 0 $cfg_outputs
 
 # Crossings between clk and cfg_clk
-# The clocks are asynchronous. Each crossing is a request, an acknowledge or a
-# reset level into a two-flop synchronizer, or address and data that stay
-# stable until the synchronized handshake samples them.
+# The tester drives both clocks from one source, so every path between them,
+# the two lockup-latch hops of chain 0 among them, is timed as a synchronous
+# path at the tester rate.
 
-# Bound the main-to-port crossings by one functional clock period
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
-# Asynchronous clocks have no hold relation
-set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
-# Bound the port-to-main crossings by one functional clock period
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
-# Asynchronous clocks have no hold relation
-set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
+# Leave the functional crossings' D pins without a hold check
+# With scan_en high every scan flop captures SI, and the D pins below, which
+# sample the other clock's request, acknowledge, reset, access or read data,
+# capture nothing. Their hold checks in the cell's Liberty do not depend on SE,
+# so they are timed anyway and would fail on paths that never shift.
+
+# Main-to-port D pins: acknowledge and reset synchronizers, read data
+set_false_path -hold -from [get_clocks clk] -to [get_pins {
+  u_cfg_port.u_acknowledge_sync.first_stage*/D
+  u_cfg_port.u_main_reset_sync.first_stage*/D
+  cfg_rdata*/D
+}]
+# Port-to-main D pins: request synchronizer and access registers
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_pins {
+  u_cfg_registers.u_request_sync.first_stage*/D
+  u_cfg_registers.access_write*/D
+  u_cfg_registers.access_address*/D
+  u_cfg_registers.access_data*/D
+}]

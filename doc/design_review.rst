@@ -256,7 +256,9 @@ stage at which they are checked.
      - low
      - The ``cfg_clk`` flops sit at the end of one chain behind a lockup
        latch, and the tester drives both clocks from one source in shift.
-     - scan shift simulation through every chain at RTL freeze
+     - scan shift simulation through every chain at RTL freeze; the hold
+       check of both hops in the ``shift`` mode (``make
+       check-shift-crossings``)
    * - 25
      - The hit table addressed the tag macros in cycle 3 without saying
        whether the set is corrected. With the raw set, a head with a flipped

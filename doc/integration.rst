@@ -737,13 +737,26 @@ lengths and polarities from that file of the delivered netlist.
    * - shift simulation of the routed netlist (``make scan-shift``)
      - passed, 23,277,431 bits checked in 1,996 cycles
 
+The ``shift`` mode times every path between ``clk`` and ``cfg_clk`` as a
+synchronous path at the tester rate, since the tester drives both clocks
+from one source. This includes the two hops of chain 0 between the domains,
+from each lockup latch to the first flop after it. The one exception is the
+hold check at the D pins of the functional crossings (the request,
+acknowledge and reset synchronizers' first stages, the access registers and
+``cfg_rdata``). These pins capture nothing while ``scan_en`` is high, but
+the scan flop's hold check at D does not depend on ``SE``. ``make
+check-shift-crossings`` finds every crossing endpoint with the clocks alone,
+and shows that after the ``shift`` constraints exactly these D pins have no
+hold check and both hops keep theirs (``scripts/check_shift_crossings.tcl``,
+at SS and FF). ``make check-shift-crossings-fault`` must see it fail on
+constraints that take the hold checks off between the whole clocks.
+
 A capture cycle runs the functional logic with ``scan_en`` low. The project
-times the ``func`` and ``shift`` modes only, and both declare the paths
-between ``clk`` and ``cfg_clk`` free of hold checks, because the two clocks
-are asynchronous in functional operation. With both clocks from one source in
-capture, those paths have no hold check. During the shift the two hops of chain 0
-between the domains rely on their lockup latches, which hold each bit for half
-a cycle. No test patterns or fault coverage are delivered.
+times the ``func`` and ``shift`` modes only. The ``func`` mode declares the
+paths between ``clk`` and ``cfg_clk`` free of hold checks, because the two
+clocks are asynchronous in functional operation, so with both clocks from one
+source in capture those paths have no hold check. No test patterns or fault
+coverage are delivered.
 
 Register map
 ============

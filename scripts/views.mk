@@ -1,7 +1,7 @@
 # Hand-off checks
 
 .PHONY: floorplan-identity floorplan-identity-fault check-views check-views-fault check-abstract-fault check-tracks-fault \
-  check-model-fault cos-check-views
+  check-model-fault cos-check-views check-shift-crossings check-shift-crossings-fault
 
 # Floorplan identity of the two revisions
 # The databases are not prerequisites, so that the check never rebuilds a
@@ -39,6 +39,25 @@ check-views:
 
 cos-check-views:
 	$(call check_views,$(COS_RUN)/views,$(COS_RUN)/final.odb,$(COS_RUN)/reports)
+
+# Shift-mode crossings between clk and cfg_clk, at the slow and fast corners
+# The lockup-latch hops must keep their hold check and the functional
+# crossings' D pins must be exactly the ones without it. The SPEF is that of
+# make views, read when it exists.
+CROSSINGS_ODB ?= $(RUN)/final.odb
+CROSSINGS_SPEF_DIR ?= $(RUN)/views
+CROSSINGS_CORNERS ?= SS FF
+
+check-shift-crossings:
+	@mkdir -p $(RUN)/reports
+	{ failed=""; \
+	  for corner in $(CROSSINGS_CORNERS); do \
+	    spef=$(CROSSINGS_SPEF_DIR)/llc_tile_$$corner.spef; [ -f $$spef ] || spef=""; \
+	    CROSSINGS_ODB=$(CROSSINGS_ODB) CROSSINGS_CORNER=$$corner CROSSINGS_SPEF=$$spef \
+	      $(OPENROAD) scripts/check_shift_crossings.tcl || failed="$$failed $$corner"; \
+	  done; \
+	  if [ -n "$$failed" ]; then echo "shift_crossings: FAIL$$failed"; exit 1; fi; \
+	  echo "shift_crossings: PASS"; } 2>&1 | tee $(RUN)/reports/shift_crossings.txt
 
 # Damaged inputs that each check must fail on
 # Each damaged copy is built in a folder of its own under the run, which is
@@ -88,3 +107,9 @@ check-model-fault:
 
 check-views-fault: check-abstract-fault check-tracks-fault check-model-fault
 
+check-shift-crossings-fault:
+	@work=$$(mktemp -d $(RUN)/crossings_fault.XXXXXX); trap 'rm -rf $$work' EXIT; \
+	FAULT_SDC=$(SDC_SHIFT) FAULT_SDC_OUT=$$work/llc_tile_shift.sdc tclsh tests/faults/shift_clock_hold_false_path.tcl; \
+	$(call expect_failure,SDC_SHIFT=$$work/llc_tile_shift.sdc CROSSINGS_ODB=$(CROSSINGS_ODB) CROSSINGS_CORNER=SS CROSSINGS_SPEF= \
+	  $(OPENROAD) scripts/check_shift_crossings.tcl,\
+	  -e '^FAIL crossing endpoint .*scan\|^FAIL crossing endpoint .* has no hold check')
