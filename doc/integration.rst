@@ -72,6 +72,11 @@ The timing models hold no port driver, because the top drives the tile's
 inputs from its own cells and ``write_timing_model`` would count a driver
 into every arc. The ``shift`` models hold ``scan_en`` high, so ``scan_en``
 has no arc in them, and ``scan_in`` and ``scan_out`` carry the shift timing.
+Because OpenSTA passes no clock edge through a clock gate whose ``SE`` is
+held at 1, the ``shift`` sessions hold the scan flops' own ``SE`` pins high
+instead and leave the clock gates open (``flow/shift_gates.tcl``). Without
+this, the registers behind the clock gates were unclocked, and the ``shift``
+model of the routed tile had no check at 9 of the 16 scan inputs.
 Time your shift mode with the ``shift`` models and your functional mode with
 the ``func`` models.
 

@@ -31,6 +31,9 @@ read_db $run/final.odb
 set ::clock_tree_built 1
 set ::timing_model_view 1
 read_sdc [dict get [dict create func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)] $mode]
+if {$mode eq "shift"} {
+  source [file dirname [info script]]/shift_gates.tcl
+}
 source $platform/setRC.tcl
 
 # Extract the routed wires once a corner

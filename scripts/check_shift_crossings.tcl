@@ -60,13 +60,14 @@ if {$spef eq ""} {
 }
 
 # Find every crossing endpoint with the clocks alone
-# Both clocks at the shift rate, scan_en high, and no exception: each
-# endpoint reached from the other clock is a crossing, split into the D pins
-# of scan flops and the rest.
+# Both clocks at the shift rate, scan_en high with the clock gates open, and
+# no exception: each endpoint reached from the other clock is a crossing,
+# split into the D pins of scan flops and the rest.
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 set_propagated_clock [all_clocks]
 set_case_analysis 1 [get_ports scan_en]
+source [file dirname [info script]]/../flow/shift_gates.tcl
 set crossing_d {}
 set crossing_other {}
 foreach {from to} {clk cfg_clk cfg_clk clk} {
@@ -98,27 +99,10 @@ if {[catch {read_sdc $sdc} message]} {
   finish
 }
 
-# The D pins lose their hold check, and every other crossing keeps it
-set checked {}
-foreach {from to} {clk cfg_clk cfg_clk clk} {
-  set checked [dict merge $checked [hold_ends $from $to]]
-}
-dict for {pin from} $crossing_d {
-  if {[dict exists $checked $pin]} {
-    fail "crossing D pin $pin from $from still has a hold check"
-  }
-}
-dict for {pin from} $crossing_other {
-  if {![dict exists $checked $pin]} {
-    fail "crossing endpoint $pin from $from has no hold check"
-  } else {
-    puts [format "shift_crossings: hold at %s from %s: %.2f ps" $pin $from [dict get $checked $pin]]
-  }
-}
-
 # The exceptions name exactly the crossing D pins
 # The constraints are written back by the timer, and the pins of every
-# false path are compared with the crossing D pins.
+# false path are compared with the crossing D pins. The cut from scan_en that
+# opens the clock gates is left out.
 close [file tempfile written .sdc]
 write_sdc -no_timestamp $written
 set file [open $written]
@@ -127,8 +111,12 @@ close $file
 file delete $written
 set excepted {}
 foreach statement [regexp -all -inline {set_false_path[^\n]*(?:\\\n[^\n]*)*} $text] {
-  if {![string match "*-hold*" $statement]} {
-    fail "a false path that is not for hold alone: [string range $statement 0 80]"
+  set statement [regsub -all {\\\n\s*} $statement " "]
+  if {[string match {*-from \[get_ports {scan_en}\]*} $statement]} {
+    continue
+  }
+  if {![string match "*-hold*" $statement] || ![string match "*get_pins*" $statement]} {
+    fail "a false path that does not name pins for hold alone: [string range $statement 0 120]"
     continue
   }
   foreach {-> names} [regexp -all -inline {get_pins \{([^\}]*)\}} $statement] {
@@ -148,6 +136,27 @@ foreach pin [dict keys $crossing_d] {
   }
 }
 puts "shift_crossings: the hold false paths name [dict size $excepted] pins"
+
+# Open the clock gates again, as after the clocks alone
+source [file dirname [info script]]/../flow/shift_gates.tcl
+
+# The D pins lose their hold check, and every other crossing keeps it
+set checked {}
+foreach {from to} {clk cfg_clk cfg_clk clk} {
+  set checked [dict merge $checked [hold_ends $from $to]]
+}
+dict for {pin from} $crossing_d {
+  if {[dict exists $checked $pin]} {
+    fail "crossing D pin $pin from $from still has a hold check"
+  }
+}
+dict for {pin from} $crossing_other {
+  if {![dict exists $checked $pin]} {
+    fail "crossing endpoint $pin from $from has no hold check"
+  } else {
+    puts [format "shift_crossings: hold at %s from %s: %.2f ps" $pin $from [dict get $checked $pin]]
+  }
+}
 
 # Show the hops through the lockup latches
 foreach latch {scan_lockup_into_cfg_clk scan_lockup_into_clk} {

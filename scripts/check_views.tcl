@@ -522,6 +522,9 @@ if {[catch {
   set ::clock_tree_built 1
   set ::timing_model_view 1
   read_sdc [dict get [dict create func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)] $mode]
+  if {$mode eq "shift"} {
+    source [file dirname [info script]]/../flow/shift_gates.tcl
+  }
   read_spef $spef
   lassign [read_model $liberty] units cell model_pins
 } message]} {
