@@ -103,6 +103,46 @@ Two checks hold the views to the routed database:
 the two revisions, and ``make floorplan-identity-fault`` must see a moved
 macro fail (``scripts/views.mk``).
 
+The views of the current scripts have been written and checked on the
+detail-routed tile of a ``make signoff`` run of e0f03c9 (``11_route.odb``,
+before its ECO stage), with a netlist and a GDS that were not part of that
+database, so those two files were not produced.
+
+.. list-table:: e0f03c9 before the ECO, view checks
+   :header-rows: 1
+   :widths: 22 78
+
+   * - check
+     - result
+   * - abstract
+     - Size equal to the die. 1,338 pins, 1,368 shapes compared, largest
+       offset 0 dbu.
+   * - kept M7 tracks
+     - 1,700 of 5,082 tracks kept, all 1,700 free in the abstract and none
+       taken by a tile shape. The 33,536 M7 shapes of the tile lie under the
+       50 M7 rectangles of the abstract (18 obstructions and the 32 straps).
+       ``write_abstract_lef -bloat_occupied_layers`` on the same database
+       left none free.
+   * - ``func`` models
+     - Clock to output within 5.82 ps at SS and 7.24 ps at TT, and 8.21 ps
+       at FF (``north_out_flit[14]``), which fails the 8 ps margin. Setup
+       and hold within 0.002 ps (1,352 arcs each), insertion within
+       0.001 ps.
+   * - ``shift`` models
+     - 1,314 clock to output arcs (``scan_out`` included) with the same
+       differences as the ``func`` models, FF failing at the same port.
+       Setup and hold within 0.002 ps, insertion within 0.001 ps.
+   * - SDC
+     - With the resolved ``func`` SDC the tile reads -59.52 ps of setup
+       and -18.00 ps of hold at SS, against -59.52 ps and -18.09 ps with
+       ``constraints/llc_tile_func.sdc`` in the same session. In ``shift``
+       the hold is 16.23 ps against 17.58 ps. The differences come from the
+       reference pin, which the resolved file takes from all three corners.
+   * - damaged copies
+     - The small M7 obstruction failed the track check (2 tracks), the
+       shifted ``clk`` pin failed the abstract check, and the scaled
+       ``cfg_ack`` arc failed by 19.96 ps.
+
 .. list-table:: 596ce63, view checks (``make views`` and ``make check-views`` with the scripts of e07e2b9)
    :header-rows: 1
    :widths: 22 78
@@ -124,8 +164,9 @@ macro fail (``scripts/views.mk``).
      - The shifted ``clk`` pin failed the abstract check, and the scaled
        ``cfg_ack`` arc failed by 11.18 ps against the 8 ps margin.
 
-The class-of-service revision has been built to global routing only, so it
-has no views yet.
+The class-of-service revision has not been routed, so it has no views yet.
+On its global-routing database the abstract and its checks pass (1,700 kept
+tracks free).
 
 Pins
 ====
@@ -755,6 +796,33 @@ and shows that after the ``shift`` constraints exactly these D pins have no
 hold check and both hops keep theirs (``scripts/check_shift_crossings.tcl``,
 at SS and FF). ``make check-shift-crossings-fault`` must see it fail on
 constraints that take the hold checks off between the whole clocks.
+
+.. list-table:: e0f03c9 before the ECO, shift-mode hold between the clocks (ps)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - check
+     - SS
+     - FF
+   * - hop from ``scan_lockup_into_cfg_clk`` to its ``cfg_clk`` flop
+     - 5,121.12
+     - 5,048.42
+   * - hop from ``scan_lockup_into_clk`` to its ``clk`` flop
+     - 5,090.74
+     - 5,054.15
+   * - ``scan_lockup_into_cfg_clk`` D, from its ``clk`` flop
+     - 101.40
+     - 41.11
+   * - ``scan_lockup_into_clk`` D, from its ``cfg_clk`` flop
+     - 70.45
+     - 28.05
+   * - crossing D pins without a hold check
+     - 76
+     - 76
+
+Each latch is transparent while its clock is low, so a hop launches at the
+falling edge and has about half a period of hold. The checks at the latches'
+D pins are on one clock and were timed before this mode changed.
 
 A capture cycle runs the functional logic with ``scan_en`` low. The project
 times the ``func`` and ``shift`` modes only. The ``func`` mode declares the

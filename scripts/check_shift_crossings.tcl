@@ -159,7 +159,13 @@ dict for {pin from} $crossing_other {
 }
 
 # Show the hops through the lockup latches
+# The hold check at each latch's D, from the last flop of the launching
+# domain, is on one clock and was timed before too, so it is only printed.
 foreach latch {scan_lockup_into_cfg_clk scan_lockup_into_clk} {
+  foreach end [find_timing_paths -to [get_pins $latch/D] -path_delay min] {
+    puts [format "shift_crossings: hold at %s/D from %s: %.2f ps" $latch \
+      [get_full_name [[[$end path] start_path] pin]] [expr {[$end slack] * 1e12}]]
+  }
   set paths [find_timing_paths -through [get_pins $latch/Q] -path_delay min]
   if {![llength $paths] || ![[lindex $paths 0] is_check]} {
     fail "no hold check through $latch"

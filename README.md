@@ -54,7 +54,8 @@ The open items, each with its row in `signoff/pending`:
 - The review of the revised floorplan and clock plan (`doc/design_review.rst`, rows 43 to 49) leaves open the tag macros' arrival, the enable timing of gate copies clocked one leaf delay before their registers (the worst endpoint after the tree in every run of closure 2), OCV in the skew budgets, light gate copies and the sizing trim's ladder. The review of the link boxes (rows 50 to 57) leaves open the east box's distance from the allocator, the order of the west pins and the west entry flit registers.
 - The timing models are written without derates, so a top that applies only its cell-delay derate reads the tile's input setup up to 47 ps too optimistically at SS, and the models hold no early clock to output (the tile's is up to 26.6 ps below its late one at SS).
 - CI aims at 20 minutes. A clean run of 758272e, which also runs the class-of-service revision's source checks and flow through global placement, passed in 11.4 minutes (686 s) on this machine with a `make signoff` beside it; the same commit's parent d35c9b8 had taken 25.7 minutes on an earlier machine.
-- The hand-off views have open faults: the abstract LEF covers the M7 tracks kept for the top (its occupied layers are bloated and the keep obstructions are written out), the hand-off SDC sources the sign-off command's own file instead of being written out resolved, the timing models cover function mode only, and the shift-mode SDC leaves the lockup-latch hops between `clk` and `cfg_clk` without a hold check. Timing those hops in shift (70.45 ps and 101.40 ps of hold at SS on the routed tile of `runs/closure_3.rst`) also times the functional crossings' D pins, because the scan flops' D checks do not depend on `SE`, and those fail hold by up to 29.44 ps, so that change needs an exception for those D pins first.
+- The hand-off views leave the kept M7 tracks open in the abstract, write each mode's SDC resolved by `write_sdc`, and include timing models of the shift mode (`doc/integration.rst`, Hand-off views). On the detail-routed tile of `make signoff` at e0f03c9, before its ECO stage, the abstract leaves all 1,700 kept tracks free (the former abstract left none), and every part of `make check-views` passes except the clock to output at FF, where both modes' models lie 8.21 ps below the tile at `north_out_flit[14]` against the 8 ps margin. No view has been written from a final database, because that run's ECO stage did not finish.
+- The shift mode checks hold on the two lockup-latch hops between `clk` and `cfg_clk` (5,121.12 ps and 5,090.74 ps at SS, since each latch launches at the falling edge) and exempts exactly the 76 D pins of the functional crossings (`make check-shift-crossings`). The 70.45 ps and 101.40 ps that were quoted for the hops are the hold checks at the latches' own D pins, which are on one clock and were always timed (28.05 ps and 41.11 ps at FF).
 - The tag-repair hold that ends the livelock on a stuck tag bit adds about 440 flops, and the Murphi pipeline model does not cover the repair path.
 
 ### Class-of-service revision
@@ -73,8 +74,9 @@ You need these tools on your PATH, at these versions or later: Yosys 0.69 with `
 | `make check-floorplan` | holds the placed design to the floorplan targets (`CHECK_ROUTED=1` adds the routed items; its pending rows are `check_floorplan.ITEM` and `check_floorplan_routed.ITEM`) |
 | `make four-state` | the four-state Icarus reset check of the RTL (or of a netlist named by `FOUR_STATE_NETLIST`, with the kit's cell models renamed for every threshold voltage) |
 | `make scan cts global-route detail-route eco finish gds` | the stages after placement, each from the one before: scan stitching, clock tree, global routing, detailed routing (`ROUTE_END_ITER` bounds its passes), the timing ECO on the saved routed database with an incremental route of the nets it touches (`ECO_END_ITER`, `ECO_HOLD_MARGIN`, and `ECO_REPAIR=0` to skip it), fill with the final database, netlist and SPEF, and the GDS. A build that is cut off resumes from its last finished stage |
-| `make views` | the hand-off views: GDS, abstract LEF, netlist, Liberty and SPEF for SS, TT and FF, and the SDC of both modes |
-| `make check-views` | the abstract's pins against the routed database and each corner's timing model against the tile's own timing (`make check-views-fault` must see damaged copies fail) |
+| `make views` | the hand-off views: GDS, abstract LEF with the kept M7 tracks open, netlist, Liberty of both modes and SPEF for SS, TT and FF, and the resolved SDC of both modes (`make cos-views` for the class-of-service revision) |
+| `make check-views` | the abstract's pins and kept M7 tracks against the routed database, and each mode's and corner's timing model against the tile's own timing (`make check-views-fault` must see damaged copies fail; `make cos-check-views` for the class-of-service revision) |
+| `make check-shift-crossings` | the shift-mode hold checks between `clk` and `cfg_clk` at SS and FF: both lockup-latch hops checked, exactly the functional crossings' D pins exempt (`make check-shift-crossings-fault` must see clock-wide false paths fail) |
 | `make floorplan-identity` | outline, macros and pins of the base and the class-of-service revision compared (`IDENTITY_A`, `IDENTITY_B`; `make floorplan-identity-fault` must see a moved macro fail) |
 | `make scan-shift` | shifts patterns through every scan chain of a stitched netlist (`SCAN_NETLIST`, `SCAN_CHAINS`) |
 | `make clock-report` | clock arrival, register and port-register skew, clock-pin slew and macro arrival per corner, after the tree, at global routing or on the routed database (`CLOCK_ODB`) |
