@@ -127,4 +127,4 @@ check-shift-crossings-fault:
 	FAULT_SDC=$(SDC_SHIFT) FAULT_SDC_OUT=$$work/llc_tile_shift.sdc tclsh tests/faults/shift_clock_hold_false_path.tcl; \
 	$(call expect_failure,SDC_SHIFT=$$work/llc_tile_shift.sdc CROSSINGS_ODB=$(CROSSINGS_ODB) CROSSINGS_CORNER=SS CROSSINGS_SPEF= \
 	  $(OPENROAD) scripts/check_shift_crossings.tcl,\
-	  -e '^FAIL crossing endpoint .*scan\|^FAIL crossing endpoint .* has no hold check')
+	  -e '^FAIL crossing endpoint .* has no hold check')
