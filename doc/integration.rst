@@ -30,8 +30,11 @@ Hand-off views
 ==============
 
 ``make views`` writes the views of a routed tile into ``build/llc_tile/views``
-from ``final.odb``, in one OpenROAD session for each corner
-(``flow/views.tcl``). The corner-free files are written in the SS session.
+from ``final.odb``, and ``make cos-views`` those of the class-of-service
+revision into ``build/cos/llc_tile/views`` with the same scripts. The
+abstract is written by ``flow/views_abstract.tcl``, each timing model in an
+OpenROAD session of its own for its corner and mode (``flow/views.tcl``),
+and the constraints of each mode by ``flow/views_sdc.tcl``.
 
 .. list-table::
    :header-rows: 1
@@ -42,42 +45,103 @@ from ``final.odb``, in one OpenROAD session for each corner
    * - ``llc_tile.gds``
      - The routed tile with fill.
    * - ``llc_tile.lef``
-     - The abstract: size, signal pins, the VDD and VSS straps and the
-       obstructions.
+     - The abstract: size, signal pins, the VDD and VSS straps, obstructions
+       over M1 to M6, and M7 obstructions that leave the kept tracks open
+       (`M7 tracks kept for the top`_).
    * - ``llc_tile.v``
      - The routed netlist, scan chains included.
-   * - ``llc_tile_ss.lib``, ``llc_tile_tt.lib``, ``llc_tile_ff.lib``
-     - Timing models of cell ``llc_tile`` in ps and fF, one per corner, in
-       the ``func`` mode.
+   * - ``llc_tile_func_ss.lib``, ``llc_tile_func_tt.lib``,
+       ``llc_tile_func_ff.lib``
+     - Timing models of cell ``llc_tile`` in ps and fF in the ``func`` mode,
+       one per corner.
+   * - ``llc_tile_shift_ss.lib``, ``llc_tile_shift_tt.lib``,
+       ``llc_tile_shift_ff.lib``
+     - Timing models of the same cell in the ``shift`` mode.
    * - ``llc_tile_SS.spef``, ``llc_tile_TT.spef``, ``llc_tile_FF.spef``
-     - Extracted parasitics of each corner, which the timing models are
-       written on.
+     - Extracted parasitics of each corner, which the timing models and the
+       SDC are written on.
    * - ``llc_tile_func.sdc``, ``llc_tile_shift.sdc``
-     - The tile's own constraints of both modes.
+     - The tile's constraints of each mode as signed off, written back by
+       ``write_sdc`` on the routed tile.
 
-The SDC files source ``/opt/signoff/sdc.tcl`` of the sign-off installation to
-find the tile's mean clock arrival, so you can read them only where that file
-is installed. The timing models hold no port driver, because the top drives
-the tile's inputs from its own cells. They are written in the ``func`` mode
-alone, so ``scan_en`` and ``scan_out`` have no arc in them, and no model
-covers the ``shift`` mode.
+The SDC files are resolved, so they read in any SDC reader. Every port budget
+names the register that it counts from (``-reference_pin``), the one nearest
+the mean clock arrival at SS, TT and FF together, and every exception names
+its pins. They keep the port drivers and loads of the tile's own sign-off.
+The timing models hold no port driver, because the top drives the tile's
+inputs from its own cells and ``write_timing_model`` would count a driver
+into every arc. The ``shift`` models hold ``scan_en`` high, so ``scan_en``
+has no arc in them, and ``scan_in`` and ``scan_out`` carry the shift timing.
+Because OpenSTA passes no clock edge through a clock gate whose ``SE`` is
+held at 1, the ``shift`` sessions hold the scan flops' own ``SE`` pins high
+instead and leave the clock gates open (``flow/shift_gates.tcl``). Without
+this, the registers behind the clock gates were unclocked, and the ``shift``
+model of the routed tile had no check at 9 of the 16 scan inputs.
+Time your shift mode with the ``shift`` models and your functional mode with
+the ``func`` models.
 
 Two checks hold the views to the routed database:
 
 * ``make check-views`` compares every pin shape of the abstract with the
-  database to one database unit, and its size with the die. For each corner
-  it compares the model's clock to output, setup, hold and clock insertion
-  with the tile's own nominal timing on the same SPEF
-  (``scripts/check_views.tcl``). The margins are 1 ps for setup, hold and
-  insertion and 8 ps for clock to output, whose table is anchored up to
-  5 fF above the load that a top presents.
-* ``make check-views-fault`` must see two damaged copies fail: an abstract
-  with the ``clk`` pin moved 0.1 um, and an SS model with the ``cfg_ack``
-  clock to output scaled by 1.05.
+  database to one database unit, and its size with the die. It checks the
+  kept M7 tracks of the abstract: each kept track that no shape of the tile
+  comes within the minimum spacing of must be free of every M7 rectangle of
+  the abstract, with that spacing on both sides, and every M7 shape of the
+  tile must lie under one. For each mode and corner it compares the model's
+  clock to output, setup, hold and clock insertion with the tile's own
+  nominal timing on the same SPEF (``scripts/check_views.tcl``). The margins
+  are 1 ps for setup, hold and insertion and 8 ps for clock to output, whose
+  table is anchored up to 5 fF above the load that a top presents.
+  ``make cos-check-views`` runs the same checks on the class-of-service
+  revision.
+* ``make check-views-fault`` must see three damaged copies fail: an abstract
+  with the ``clk`` pin moved 0.1 um, an abstract with an M7 obstruction one
+  wire wide and 1 um tall over the middle of a kept range, and a ``func`` SS
+  model with the ``cfg_ack`` clock to output scaled by 1.05.
 
 ``make floorplan-identity`` compares the outline, the macros and the pins of
 the two revisions, and ``make floorplan-identity-fault`` must see a moved
 macro fail (``scripts/views.mk``).
+
+The views of the current scripts have been written and checked on the
+detail-routed tile of a ``make signoff`` run of e0f03c9 (``11_route.odb``,
+before its ECO stage), with a netlist and a GDS that were not part of that
+database, so those two files were not produced.
+
+.. list-table:: e0f03c9 before the ECO, view checks
+   :header-rows: 1
+   :widths: 22 78
+
+   * - check
+     - result
+   * - abstract
+     - Size equal to the die. 1,338 pins, 1,368 shapes compared, largest
+       offset 0 dbu.
+   * - kept M7 tracks
+     - 1,700 of 5,082 tracks kept, all 1,700 free in the abstract and none
+       taken by a tile shape. The 33,536 M7 shapes of the tile lie under the
+       50 M7 rectangles of the abstract (18 obstructions and the 32 straps).
+       ``write_abstract_lef -bloat_occupied_layers`` on the same database
+       left none free.
+   * - ``func`` models
+     - Clock to output within 5.82 ps at SS and 7.24 ps at TT, and 8.21 ps
+       at FF (``north_out_flit[14]``), which fails the 8 ps margin. Setup
+       and hold within 0.002 ps (1,352 arcs each), insertion within
+       0.001 ps.
+   * - ``shift`` models
+     - 1,314 clock to output arcs (``scan_out`` included) with the same
+       differences as the ``func`` models, FF failing at the same port.
+       Setup and hold within 0.002 ps, insertion within 0.001 ps.
+   * - SDC
+     - With the resolved ``func`` SDC the tile reads -59.52 ps of setup
+       and -18.00 ps of hold at SS, against -59.52 ps and -18.09 ps with
+       ``constraints/llc_tile_func.sdc`` in the same session. In ``shift``
+       the hold is 16.23 ps against 17.58 ps. The differences come from the
+       reference pin, which the resolved file takes from all three corners.
+   * - damaged copies
+     - The small M7 obstruction failed the track check (2 tracks), the
+       shifted ``clk`` pin failed the abstract check, and the scaled
+       ``cfg_ack`` arc failed by 19.96 ps.
 
 .. list-table:: 596ce63, view checks (``make views`` and ``make check-views`` with the scripts of e07e2b9)
    :header-rows: 1
@@ -100,8 +164,9 @@ macro fail (``scripts/views.mk``).
      - The shifted ``clk`` pin failed the abstract check, and the scaled
        ``cfg_ack`` arc failed by 11.18 ps against the 8 ps margin.
 
-The class-of-service revision has been built to global routing only, so it
-has no views yet.
+The class-of-service revision has not been routed, so it has no views yet.
+On its global-routing database the abstract and its checks pass (1,700 kept
+tracks free).
 
 Pins
 ====
@@ -218,18 +283,26 @@ whole die height.
        CHECK_ROUTED=1``)
 
 The 18 wires are a miss of the first routing pass, pending as
-``check_floorplan_routed.m7_share``, and the top must not route over them
-until a routed tile is clean.
+``check_floorplan_routed.m7_share``. The abstract of such a tile shows each
+of them as an M7 obstruction, so the top does not route over them.
 
-The abstract does not show the kept tracks as free. The obstructions that
-keep the tile's router off them are part of the routed database, and
-``write_abstract_lef`` writes them into the abstract as M7 obstructions like
-any other shape. ``flow/views.tcl`` also writes it with
-``-bloat_occupied_layers``, which puts one obstruction over the whole die on
-every layer that the tile uses, M7 included. A top router that reads this
-abstract therefore sees no free M7 track over the tile. Until the abstract
-leaves the kept tracks open, replace its M7 obstruction with one over the
-rest of the die, outside the 17 ranges above.
+The abstract leaves the kept tracks open. The obstructions that keep the
+tile's router off them are part of the routed database, but they are not
+written into the abstract. ``flow/views_abstract.tcl`` takes the kept tracks
+to be those whose whole wire width lies under one of them, and replaces the
+M7 obstruction of ``write_abstract_lef`` with these:
+
+* one rectangle over each run of the tile's own tracks, over the whole die
+  height, from the die edge or the outer edge of the run's first wire to the
+  outer edge of its last, so that a top wire on the outermost kept track
+  keeps exactly the minimum spacing (0.032 um) to it;
+* each M7 shape of the tile (signal wire, via enclosure, strap, pin or cell)
+  that reaches beyond those runs, as it stands.
+
+M1 to M6 are obstructed over the whole die, because the top routes over the
+tile on M7 alone. The M7 rectangles of the abstract therefore lie outside
+the 17 kept ranges, apart from tile shapes that reach into them, and a top
+router sees every kept track free except where a tile wire lies on it.
 
 Power
 =====
@@ -710,13 +783,53 @@ lengths and polarities from that file of the delivered netlist.
    * - shift simulation of the routed netlist (``make scan-shift``)
      - passed, 23,277,431 bits checked in 1,996 cycles
 
+The ``shift`` mode times every path between ``clk`` and ``cfg_clk`` as a
+synchronous path at the tester rate, since the tester drives both clocks
+from one source. This includes the two hops of chain 0 between the domains,
+from each lockup latch to the first flop after it. The one exception is the
+hold check at the D pins of the functional crossings (the request,
+acknowledge and reset synchronizers' first stages, the access registers and
+``cfg_rdata``). These pins capture nothing while ``scan_en`` is high, but
+the scan flop's hold check at D does not depend on ``SE``. ``make
+check-shift-crossings`` finds every crossing endpoint with the clocks alone,
+and shows that after the ``shift`` constraints exactly these D pins have no
+hold check and both hops keep theirs (``scripts/check_shift_crossings.tcl``,
+at SS and FF). ``make check-shift-crossings-fault`` must see it fail on
+constraints that take the hold checks off between the whole clocks.
+
+.. list-table:: e0f03c9 before the ECO, shift-mode hold between the clocks (ps)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - check
+     - SS
+     - FF
+   * - hop from ``scan_lockup_into_cfg_clk`` to its ``cfg_clk`` flop
+     - 5,121.12
+     - 5,048.42
+   * - hop from ``scan_lockup_into_clk`` to its ``clk`` flop
+     - 5,090.74
+     - 5,054.15
+   * - ``scan_lockup_into_cfg_clk`` D, from its ``clk`` flop
+     - 101.40
+     - 41.11
+   * - ``scan_lockup_into_clk`` D, from its ``cfg_clk`` flop
+     - 70.45
+     - 28.05
+   * - crossing D pins without a hold check
+     - 76
+     - 76
+
+Each latch is transparent while its clock is low, so a hop launches at the
+falling edge and has about half a period of hold. The checks at the latches'
+D pins are on one clock and were timed before this mode changed.
+
 A capture cycle runs the functional logic with ``scan_en`` low. The project
-times the ``func`` and ``shift`` modes only, and both declare the paths
-between ``clk`` and ``cfg_clk`` free of hold checks, because the two clocks
-are asynchronous in functional operation. With both clocks from one source in
-capture, those paths have no hold check. During the shift the two hops of chain 0
-between the domains rely on their lockup latches, which hold each bit for half
-a cycle. No test patterns or fault coverage are delivered.
+times the ``func`` and ``shift`` modes only. The ``func`` mode declares the
+paths between ``clk`` and ``cfg_clk`` free of hold checks, because the two
+clocks are asynchronous in functional operation, so with both clocks from one
+source in capture those paths have no hold check. No test patterns or fault
+coverage are delivered.
 
 Register map
 ============

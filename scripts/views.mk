@@ -1,6 +1,7 @@
 # Hand-off checks
 
-.PHONY: floorplan-identity floorplan-identity-fault floorplan-picture check-views check-views-fault check-abstract-fault check-model-fault
+.PHONY: floorplan-identity floorplan-identity-fault floorplan-picture check-views check-views-fault check-abstract-fault \
+  check-tracks-fault check-model-fault cos-check-views check-shift-crossings check-shift-crossings-fault
 
 # Floorplan identity of the two revisions
 # The databases are not prerequisites, so that the check never rebuilds a
@@ -29,22 +30,49 @@ floorplan-picture:
 	echo "floorplan-picture: $(FLOORPLAN_PICTURE)"
 
 # Hand-off views against the routed database
-# VIEWS_CHECKS picks the parts: the abstract and each corner's timing model,
-# each in a session of its own. Every part runs, and the target fails at the
-# end if any of them failed.
+# VIEWS_CHECKS picks the parts: the abstract's pins, its kept M7 tracks, and
+# each mode's timing model at each corner, each in a session of its own.
+# Every part runs, and the target fails at the end if any of them failed.
 VIEWS_DIR ?= $(RUN)/views
 VIEWS_ODB ?= $(RUN)/final.odb
-VIEWS_CHECKS ?= abstract SS TT FF
+VIEWS_CHECKS ?= abstract tracks func/SS func/TT func/FF shift/SS shift/TT shift/FF
+
+# The checks of one revision: views folder, database and report folder
+define check_views
+@mkdir -p $(3)
+{ failed=""; \
+  for part in $(VIEWS_CHECKS); do \
+    VIEWS_DIR=$(1) VIEWS_ODB=$(2) VIEWS_CHECK=$$part $(OPENROAD) scripts/check_views.tcl \
+      || failed="$$failed $$part"; \
+  done; \
+  if [ -n "$$failed" ]; then echo "check_views: FAIL$$failed"; exit 1; fi; \
+  echo "check_views: PASS"; } 2>&1 | tee $(3)/check_views.txt
+endef
 
 check-views:
+	$(call check_views,$(VIEWS_DIR),$(VIEWS_ODB),$(RUN)/reports)
+
+cos-check-views:
+	$(call check_views,$(COS_RUN)/views,$(COS_RUN)/final.odb,$(COS_RUN)/reports)
+
+# Shift-mode crossings between clk and cfg_clk, at the slow and fast corners
+# The lockup-latch hops must keep their hold check and the functional
+# crossings' D pins must be exactly the ones without it. The SPEF is that of
+# make views, read when it exists.
+CROSSINGS_ODB ?= $(RUN)/final.odb
+CROSSINGS_SPEF_DIR ?= $(RUN)/views
+CROSSINGS_CORNERS ?= SS FF
+
+check-shift-crossings:
 	@mkdir -p $(RUN)/reports
 	{ failed=""; \
-	  for part in $(VIEWS_CHECKS); do \
-	    VIEWS_DIR=$(VIEWS_DIR) VIEWS_ODB=$(VIEWS_ODB) VIEWS_CHECK=$$part $(OPENROAD) scripts/check_views.tcl \
-	      || failed="$$failed $$part"; \
+	  for corner in $(CROSSINGS_CORNERS); do \
+	    spef=$(CROSSINGS_SPEF_DIR)/llc_tile_$$corner.spef; [ -f $$spef ] || spef=""; \
+	    CROSSINGS_ODB=$(CROSSINGS_ODB) CROSSINGS_CORNER=$$corner CROSSINGS_SPEF=$$spef \
+	      $(OPENROAD) scripts/check_shift_crossings.tcl || failed="$$failed $$corner"; \
 	  done; \
-	  if [ -n "$$failed" ]; then echo "check_views: FAIL$$failed"; exit 1; fi; \
-	  echo "check_views: PASS"; } 2>&1 | tee $(RUN)/reports/check_views.txt
+	  if [ -n "$$failed" ]; then echo "shift_crossings: FAIL$$failed"; exit 1; fi; \
+	  echo "shift_crossings: PASS"; } 2>&1 | tee $(RUN)/reports/shift_crossings.txt
 
 # Damaged inputs that each check must fail on
 # Each damaged copy is built in a folder of its own under the run, which is
@@ -78,11 +106,25 @@ check-abstract-fault:
 	$(call expect_failure,VIEWS_DIR=$$work VIEWS_ODB=$(VIEWS_ODB) VIEWS_CHECK=abstract $(OPENROAD) scripts/check_views.tcl,\
 	  -e '^FAIL abstract: pin clk shape')
 
+check-tracks-fault:
+	@work=$$(mktemp -d $(RUN)/tracks_fault.XXXXXX); trap 'rm -rf $$work' EXIT; \
+	$(call damaged_views,llc_tile.lef); \
+	FAULT_LEF=$(VIEWS_DIR)/llc_tile.lef FAULT_LEF_OUT=$$work/llc_tile.lef tclsh tests/faults/block_kept_track.tcl; \
+	$(call expect_failure,VIEWS_DIR=$$work VIEWS_ODB=$(VIEWS_ODB) VIEWS_CHECK=tracks $(OPENROAD) scripts/check_views.tcl,\
+	  -e '^FAIL tracks: M7 rectangle .* covers [0-9]* kept tracks that the tile leaves free')
+
 check-model-fault:
 	@work=$$(mktemp -d $(RUN)/model_fault.XXXXXX); trap 'rm -rf $$work' EXIT; \
-	$(call damaged_views,llc_tile_ss.lib); \
-	FAULT_LIBERTY=$(VIEWS_DIR)/llc_tile_ss.lib FAULT_LIBERTY_OUT=$$work/llc_tile_ss.lib tclsh tests/faults/scale_liberty_arc.tcl; \
-	$(call expect_failure,VIEWS_DIR=$$work VIEWS_ODB=$(VIEWS_ODB) VIEWS_CHECK=SS $(OPENROAD) scripts/check_views.tcl,\
-	  -e '^FAIL SS: clock_to_output cfg_ack cfg_clk rising_edge cell_rise')
+	$(call damaged_views,llc_tile_func_ss.lib); \
+	FAULT_LIBERTY=$(VIEWS_DIR)/llc_tile_func_ss.lib FAULT_LIBERTY_OUT=$$work/llc_tile_func_ss.lib tclsh tests/faults/scale_liberty_arc.tcl; \
+	$(call expect_failure,VIEWS_DIR=$$work VIEWS_ODB=$(VIEWS_ODB) VIEWS_CHECK=func/SS $(OPENROAD) scripts/check_views.tcl,\
+	  -e '^FAIL func/SS: clock_to_output cfg_ack cfg_clk rising_edge cell_rise')
 
-check-views-fault: check-abstract-fault check-model-fault
+check-views-fault: check-abstract-fault check-tracks-fault check-model-fault
+
+check-shift-crossings-fault:
+	@work=$$(mktemp -d $(RUN)/crossings_fault.XXXXXX); trap 'rm -rf $$work' EXIT; \
+	FAULT_SDC=$(SDC_SHIFT) FAULT_SDC_OUT=$$work/llc_tile_shift.sdc tclsh tests/faults/shift_clock_hold_false_path.tcl; \
+	$(call expect_failure,SDC_SHIFT=$$work/llc_tile_shift.sdc CROSSINGS_ODB=$(CROSSINGS_ODB) CROSSINGS_CORNER=SS CROSSINGS_SPEF= \
+	  $(OPENROAD) scripts/check_shift_crossings.tcl,\
+	  -e '^FAIL crossing endpoint .* has no hold check')
