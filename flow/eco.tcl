@@ -240,9 +240,35 @@ set eco_args {}
 if {[info exists ::env(ECO_END_ITER)] && $::env(ECO_END_ITER) ne ""} {
   lappend eco_args -droute_end_iter $::env(ECO_END_ITER)
 }
+# The router can stop with DRT-1231 on a pin of a net that the ECO did not
+# touch, as on the tile of e0f03c9 twenty minutes in. The wires of each such
+# pin's net are taken off as well, and the route starts again, three times
+# at most. The router's output is collected to find the pins, and printed.
 if {[llength $rerouted]} {
   set start [clock seconds]
-  detailed_route -output_drc $eco_markers -verbose 1 {*}$eco_args
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    utl::redirectStringBegin
+    set failed [catch {detailed_route -output_drc $eco_markers -verbose 1 {*}$eco_args} message]
+    set output [utl::redirectStringEnd]
+    puts $output
+    if {!$failed} {
+      break
+    }
+    set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $output]
+    if {![llength $pins] || $attempt == 3} {
+      error "eco: detailed route failed: $message"
+    }
+    foreach {line pin} $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend rerouted [$net getName]
+      puts "eco: $pin has no access point, its net [$net getName] is routed again"
+    }
+  }
   puts "eco: detailed route took [expr {[clock seconds] - $start}] s"
   check_antennas -report_file $run/reports/antenna_eco.txt
 } else {
