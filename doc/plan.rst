@@ -971,8 +971,24 @@ The band holds 21,340 um2 of rows between the data rows, the rows beside the
 tag macros included, of the tile's 25,340 um2 of rows. In the trial
 placement the band averaged 54.8% at global placement and 56.1% after
 detailed placement, while the tile was at 44.4% and 45.4%. The floorplan
-check in CI holds the band to 60% on average and to 70% in any 20 by 20 um
+check in CI holds the band to 60% on average and to 73.5% in any 20 by 20 um
 window. A target of 0.70 let the densest window reach 79%.
+
+The densest window of the band is a block of one input unit's entry flit
+registers beside its link's pins, which reach them through a two-input mux
+only. At global routing of the base (``runs/signoff_2.rst``) it lies at x 190
+to 210 um and y 88 to 108 um and holds 289 um2 of cells, 181 um2 of them in
+526 flops, 296 of which are the south input unit's entry flit registers. The
+tree adds 27 um2 of clock and hold cells there. Flops carry 13.7 signal pins
+per um2 against about 30 for the other cells, so this window has 19.7 pins
+per um2, fewer than the band's 23.0. The tile routed to zero violations
+twice with 73.2% in this window (``runs/closure_3.rst`` and
+``runs/signoff_2.rst``), while the first sign-off's tile, with 74.0% on its
+older grid and tree, did not (``runs/signoff_1.rst``). The window budget of
+73.5% lies between the two. It was 70% before, set from the squares that
+held most markers of the first routing pass. In the class-of-service
+revision the densest window is the east input unit's entry flit registers
+(``runs/cos_route_1.rst``).
 
 Global placement runs at a target density of 0.55, which its timing-driven
 buffering raises to about 0.60. The band then averages 54% after detailed

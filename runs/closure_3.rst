@@ -82,7 +82,9 @@ on the route stage's extracted wires.
    :width: 600
 
 The global route's congestion map is empty
-(``pictures/closure_3_congestion.png``). The detailed router's passes::
+(``pictures/closure_3_congestion.png``). The detailed router's passes from the second on (the first left 29,743
+violations, as in the route of ``runs/signoff_2.rst``, which repeats this
+one)::
 
    [INFO DRT-0199]   Number of violations = 4018.
    [INFO DRT-0199]   Number of violations = 2726.
@@ -91,8 +93,9 @@ The global route's congestion map is empty
    [INFO DRT-0199]   Number of violations = 1.
    [INFO DRT-0199]   Number of violations = 0.
 
-The first pass left 4,018 violations against 32,771 in ``runs/signoff_1.rst``,
-and the whole route took 39 minutes at twelve threads.
+The first pass left 29,743 violations against 32,771 in
+``runs/signoff_1.rst``, and the whole route took 39 minutes at twelve
+threads.
 
 Clock tree at global routing
 ----------------------------

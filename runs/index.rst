@@ -256,3 +256,13 @@ Each row is one run of the flow. WNS and TNS are setup slack in the ``func`` mod
      - 1 to 3 markers from pass 8 on, M6 beside tag macro 3
      - 49.7% utilization at global routing
      - :doc:`cos_route_1`
+   * - second full sign-off, the routed tile without its ECO
+     - e0f03c9, ``make signoff`` then ``make signoff-base ECO_REPAIR=0``
+     - sign-off
+     - -59.52 ps (sign-off, SS)
+     - -3.43 ns
+     - -18.09 ps at SS, -13.05 ps at FF (sign-off)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 13,492 um2 (sign-off)
+     - :doc:`signoff_2`

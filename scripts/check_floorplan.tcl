@@ -11,10 +11,11 @@ set failures 0
 # Bars
 # The outline is set for 44% at the base RTL freeze, and the class-of-service
 # revision lands near 48% in the same outline. The band is held to 60% on
-# average and to 70% in any 20 by 20 um window.
+# average and to 73.5% in any 20 by 20 um window, the densest window of a
+# tile that routed clean.
 set utilization_range {40.0 50.0}
 set band_budget 60.0
-set window_budget 70.0
+set window_budget 73.5
 set window 20.0
 set keep_out 1.08
 set link_span 64.0
@@ -273,7 +274,7 @@ for {set line 0} {$line + $span <= $lines} {incr line} {
   }
 }
 verdict band_window [expr {$densest <= $window_budget}] \
-  [format "%.1f%% in the densest %.0f um window of the band, at x %.0f y %.0f, budget %.0f%%" \
+  [format "%.1f%% in the densest %.0f um window of the band, at x %.0f y %.0f, budget %.1f%%" \
      $densest $window {*}[expr {[llength $densest_at] ? $densest_at : {0 0}}] $window_budget]
 
 # Keep-outs
