@@ -366,10 +366,14 @@ second row is the one that stands for a routed tile.
 
 The analysis draws 154 mW (220 mA) from the macros, each read in every cycle
 at the specification's figures (8 mW for a 256x256, 5 mW for a 2048x39 and
-4 mW for a 256x128). The IR drop and the power of a routed tile have not been
-measured, because the power and IR runs of the 596ce63 sign-off stopped on a
-scan buffer name that 422b2ac has since fixed. Until they run, budget the
-tile at its full 3% and take no power figure from this document.
+4 mW for a 256x128). The sign-off of the routed tile of e0f03c9, without its
+timing ECO (run record *Sign-off of the whole routed tile, without its ECO*),
+reads a static drop of 5.5 mV (0.79%) at the workload's power, with both
+rails fed over their 16 M7 pin shapes as ideal supplies, and 240.96 mW at TT
+on the workload, 216.11 mW of it in the macros. Both figures are estimates,
+since the SRAM views are typical only. Budget the tile at 0.79% of drop
+within the chip's budget, on top of the drop of the top's own grid to the
+tile's pins.
 
 Clocks
 ======
@@ -929,9 +933,12 @@ insertion arcs do.
 What was not run
 ================
 
-No routed tile of the current flow exists, so its IR drop, power, DRC, LVS,
-later detailed-routing passes and timing ECO have not run. On the 596ce63
-tile DRC and LVS failed on the first routing pass (1,294 shorts), and its
-power and IR runs stopped. The models of the
-596ce63 tile were checked as above, but no top has read them. The
+The routed tile of e0f03c9 passed sign-off's routing, DRC, LVS, power, IR
+drop and parasitics checks, but its timing ECO did not finish, so it misses
+setup (-59.52 ps at SS), hold (-18.09 ps at SS on input port paths) and
+slew, and no view of a tile after its ECO exists. The views of that tile's
+final database, written without the ECO, pass the abstract, kept-track and
+functional SS and TT parts of ``make check-views``, and fail the FF clock to
+output by the same 8.21 ps at ``north_out_flit[14]`` as the detail-routed
+tile (see Hand-off views). No top has read any model. The
 class-of-service revision has no routed tile and no views.
