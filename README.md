@@ -43,7 +43,7 @@ The open items, each with its row in `signoff/pending` where sign-off or a proje
 - Seven clock pins are over 60 ps of slew at TT (63.2 ps), and 333 signal pins over 0.32 ns at SS, the worst on the read-mux nets of data row 1. The ECO's slew repair found 54 nets over on the same tile.
 - The ECO stage needs about half an hour a round on this tile, since its incremental route works over the whole die (4,738 violations after its first pass, 213 after its second). With the base's and the revision's detailed routes and ECOs serialized by the route lock, `make signoff` of both revisions does not yet fit six hours.
 - The class-of-service revision's detailed route holds one to three M6 shorts beside tag macro 3 for 46 passes. ee934da bounds its route to 16 passes and has the ECO route the marker nets again; not yet run. Its sign-off, floorplan identity on routed databases and views are not yet run.
-- The hand-off views leave the kept M7 tracks open in the abstract, write each mode's SDC resolved by `write_sdc`, and include timing models of the shift mode (`doc/integration.rst`, Hand-off views). On the detail-routed tile of e0f03c9 the abstract leaves all 1,700 kept tracks free, and every part of `make check-views` passes except the clock to output at FF, where both modes' models lie 8.21 ps below the tile at `north_out_flit[14]` against the 8 ps margin.
+- The hand-off views leave the kept M7 tracks open in the abstract, write each mode's SDC resolved by `write_sdc`, and include timing models of the shift mode (`doc/integration.rst`, Hand-off views). On the detail-routed tile of e0f03c9 the abstract leaves all 1,700 kept tracks free, and every part of `make check-views` passes except the clock to output at FF, where both modes' models lie 8.21 ps below the tile at `north_out_flit[14]` against the 8 ps margin. Views written from the final database of that run, without its ECO, pass the abstract, kept-track and functional SS and TT parts and fail the functional FF part by the same 8.21 ps.
 - The shift mode checks hold on the two lockup-latch hops between `clk` and `cfg_clk` (5,121.12 ps and 5,090.74 ps at SS, since each latch launches at the falling edge) and exempts exactly the 76 D pins of the functional crossings (`make check-shift-crossings`). The sign-off of `runs/signoff_2.rst` ran with the earlier shift SDC, whose clock-wide hold exceptions left the hops untimed.
 - The review of the revised floorplan and clock plan (`doc/design_review.rst`, rows 43 to 49) leaves open the tag macros' arrival, the enable timing of gate copies clocked one leaf delay before their registers, OCV in the skew budgets, light gate copies and the sizing trim's ladder. The review of the link boxes (rows 50 to 57) leaves open the east box's distance from the allocator, the order of the west pins and the west entry flit registers.
 - The timing models are written without derates, so a top that applies only its cell-delay derate reads the tile's input setup up to 47 ps too optimistically at SS, and the models hold no early clock to output.
