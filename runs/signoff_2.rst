@@ -124,8 +124,14 @@ then stopped::
 
 That net was not among those the ECO touched. ``signoff help closing``
 describes the same stop on another block, cured by taking the wires off that
-net too. eb7949f does this and routes again, three times at most; it has not
-run on the tile yet. The stop of the ECO of ``runs/closure_3.rst``
+net too. eb7949f does this and routes again, three times at most. A round of
+the ECO of eb7949f on a copy of this tile's routed database, at ten threads,
+repeated the same repairs, met the same stop, and went on::
+
+   eco: u_router.g_link\[3\].u_input.entry_flit\[181\]$_DFF_P_/SI has no access point, its net _014044_ is routed again
+
+Its second route had not finished when the session ended, so whether it
+converges is not known. The stop of the ECO of ``runs/closure_3.rst``
 (``RSZ-0074``) did not recur: the changed nets are now estimated from
 placement, and ``repair_design`` ran through.
 

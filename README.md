@@ -38,7 +38,7 @@ The base column comes from the sign-off of `runs/signoff_2.rst` and the project'
 
 The open items, each with its row in `signoff/pending` where sign-off or a project check reports it:
 
-- Setup at SS is -59.52 ps on the routed tile. The ECO's first round took it to -25.13 ps by sizing alone (its own estimate on extracted wires) and inserted 105 hold cells, and its detailed route then stopped with `DRT-1231` on a net that it had not touched. eb7949f takes the wires off such a net and routes again, as `signoff help closing` describes; it has not run on the tile. The allocator loop, which closes in one cycle, runs from every link's queue heads to the allocator and back, so the link boxes trade pin paths against that loop (review rows 50 to 52 of `doc/design_review.rst`).
+- Setup at SS is -59.52 ps on the routed tile. The ECO's first round took it to -25.13 ps by sizing alone (its own estimate on extracted wires) and inserted 105 hold cells, and its detailed route then stopped with `DRT-1231` on a net that it had not touched. eb7949f takes the wires off such a net and routes again, as `signoff help closing` describes. On a copy of the routed tile it met the same stop and started its second route, which had not finished when these figures were taken. The allocator loop, which closes in one cycle, runs from every link's queue heads to the allocator and back, so the link boxes trade pin paths against that loop (review rows 50 to 52 of `doc/design_review.rst`).
 - Hold fails on input port paths (`north_in_flit[38]` to the north entry flit registers, -18.09 ps at SS), which the flow's hold repair leaves alone. The flow times hold with `scan_en` free so that shift paths get repair, and its worst hold endpoint is then a scan enable pin, which sign-off never times. The ECO's round decision reads that figure, so it always asks for a second round.
 - Seven clock pins are over 60 ps of slew at TT (63.2 ps), and 333 signal pins over 0.32 ns at SS, the worst on the read-mux nets of data row 1. The ECO's slew repair found 54 nets over on the same tile.
 - The ECO stage needs about half an hour a round on this tile, since its incremental route works over the whole die (4,738 violations after its first pass, 213 after its second). With the base's and the revision's detailed routes and ECOs serialized by the route lock, `make signoff` of both revisions does not yet fit six hours.
