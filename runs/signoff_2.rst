@@ -130,7 +130,7 @@ repeated the same repairs, met the same stop, and went on::
 
    eco: u_router.g_link\[3\].u_input.entry_flit\[181\]$_DFF_P_/SI has no access point, its net _014044_ is routed again
 
-Its second route had not finished when the session ended, so whether it
+Its second route had not finished when this record was written, so whether it
 converges is not known. The stop of the ECO of ``runs/closure_3.rst``
 (``RSZ-0074``) did not recur: the changed nets are now estimated from
 placement, and ``repair_design`` ran through.
