@@ -118,16 +118,20 @@ ROUTE_LOCK ?= build/route.lock
 OPENROAD_ROUTE = flock $(ROUTE_LOCK) openroad -exit -no_init -no_splash -threads $(ROUTE_THREADS)
 # ROUTE_END_ITER and ECO_END_ITER bound the router's passes in the route and
 # ECO stages, empty for the router's own limit. ECO_HOLD_MARGIN is the hold
-# margin of the ECO's repair in ps. ECO_REPAIR=0 passes the routed tile on
-# without edits.
+# margin of the ECO's repair in ps, ECO_SLEW_MARGIN its slew margin in
+# percent, and ECO_CLOCK_SLEW the clock pin slew at SS in ps above which it
+# strengthens a clock driver. ECO_REPAIR=0 passes the routed tile on without
+# edits.
 ROUTE_END_ITER ?=
 ECO_END_ITER ?=
 ECO_HOLD_MARGIN ?= 5
+ECO_SLEW_MARGIN ?= 20
+ECO_CLOCK_SLEW ?= 74
 ECO_REPAIR ?= 1
 # ECO_ROUNDS bounds the ECO's rounds, each a session of its own that repairs
 # on the wires that the one before extracted, until setup and hold are met.
 ECO_ROUNDS ?= 2
-export ROUTE_END_ITER ECO_END_ITER ECO_HOLD_MARGIN ECO_REPAIR ECO_ROUNDS
+export ROUTE_END_ITER ECO_END_ITER ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CLOCK_SLEW ECO_REPAIR ECO_ROUNDS
 CORNER_SCRIPTS = flow/corners.tcl
 
 # The stages from scan stitching to GDS, for a run folder ($(1)). The
@@ -164,7 +168,7 @@ $(1)/final.gds: $(1)/14_gds.stamp
 	$$(call stage,14_gds,$$(MEASURE) klayout -zz -r flow/gds.py)
 
 $(1)/11_detail_route.stamp: private STAMP_EXTRA = ROUTE_THREADS=$$(ROUTE_THREADS) ROUTE_END_ITER=$$(ROUTE_END_ITER)
-$(1)/12_eco.stamp: private STAMP_EXTRA = ROUTE_THREADS=$$(ROUTE_THREADS) ECO_REPAIR=$$(ECO_REPAIR) ECO_END_ITER=$$(ECO_END_ITER) ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN) ECO_ROUNDS=$$(ECO_ROUNDS)
+$(1)/12_eco.stamp: private STAMP_EXTRA = ROUTE_THREADS=$$(ROUTE_THREADS) ECO_REPAIR=$$(ECO_REPAIR) ECO_END_ITER=$$(ECO_END_ITER) ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$$(ECO_SLEW_MARGIN) ECO_CLOCK_SLEW=$$(ECO_CLOCK_SLEW) ECO_ROUNDS=$$(ECO_ROUNDS)
 endef
 $(eval $(call late_stages,$(RUN)))
 

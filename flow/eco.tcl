@@ -57,18 +57,59 @@ estimate_parasitics -placement
 read_spef -corner ss $source_spef
 read_spef -corner ff $source_spef
 
+# Sign-off's two modes, on the functional constraints
+# Sign-off holds scan_en at 0 in the functional mode and at 1 in the shift
+# mode, so the paths from scan_en to the scan-enable pins are never timed.
+# With scan_en free, hold repair spent itself on those pins (RSZ-0064) and
+# left 91 input port paths at -18.09 ps on the tile of e0f03c9; with the
+# modes apart it met every hold check of the same tile. The shift mode is the
+# one of the hand-off views (shift_gates.tcl): OpenSTA passes no clock through
+# a clock gate whose SE is held at 1, so the constant goes on the scan flops'
+# SE pins instead.
+proc func_mode {} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+proc shift_mode {} {
+  source [file join $::flow_dir shift_gates.tcl]
+}
+proc leave_shift_mode {} {
+  unset_case_analysis [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
+  func_mode
+}
+set ::flow_dir [file dirname [info script]]
 proc report_slack {title} {
   puts "eco: $title"
   report_worst_slack -max
   report_tns -max
-  unset_case_analysis [get_ports scan_en]
+  puts "eco: hold in the functional mode"
   report_worst_slack -min
   report_tns -min
-  set_case_analysis 0 [get_ports scan_en]
+  shift_mode
+  puts "eco: hold in the shift mode"
+  report_worst_slack -min
+  report_tns -min
+  leave_shift_mode
+}
+# Repair hold in each mode, with the input port nets held as in the stages
+# before (repair_hold in corners.tcl)
+proc repair_mode_hold {margin} {
+  global hold_cells
+  set port_nets [get_nets -quiet [lmap port [all_inputs -no_clocks] {get_full_name $port}]]
+  set_dont_touch $port_nets
+  unset_dont_use $hold_cells
+  func_mode
+  repair_timing -hold -hold_margin $margin
+  shift_mode
+  repair_timing -hold -hold_margin $margin
+  leave_shift_mode
+  set_dont_use $hold_cells
+  unset_dont_touch $port_nets
 }
 report_slack "before the edits"
 
 # Record each net's pins and each cell's master and place before the edits
+# A pin counts as changed when its cell takes another master as well, since
+# the new master's pin shapes need not meet the old wire.
 proc net_pins {} {
   global block
   set pins {}
@@ -79,7 +120,7 @@ proc net_pins {} {
     set entries {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend entries [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]]
+      lappend entries [list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]]
     }
     dict set pins [$net getName] [lsort $entries]
   }
@@ -91,18 +132,96 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# Repair slew, setup and hold, with scan_en free for slew and hold
+# Repair slew, setup and hold
 # The incremental router must be running before any edit, or a changed net
-# crashes it (signal 11 in addDirtyNet). Setup is repaired by sizing only. A
-# changed net falls from extracted parasitics to an estimate, and pin swaps
-# judged that way lost slack on a small block.
+# crashes it (signal 11 in addDirtyNet).
 global_route -start_incremental
+
+# Clock pin slew
+# Sign-off limits the clock pins' slew to 60 ps at TT. On the tile of e0f03c9
+# it read 63.19 ps at TT where this session read 83.26 ps at SS on the same
+# pin, behind a clock gate copy that drives 18 registers, and eight drivers
+# had a pin over 74 ps at SS. A driver with a pin over ECO_CLOCK_SLEW ps at
+# SS takes the next stronger cell of its family, at most three times; a
+# driver with no stronger cell is named and left.
+set clock_slew_limit [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 74}]
+set drive_steps {
+  {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx5p33DC ICGx6p67DC ICGx8DC}
+  {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+}
+proc stronger_master {master} {
+  global drive_steps
+  if {![regexp {^(.*)_(ASAP7_75t_[A-Z]+)$} $master -> base flavor]} {
+    return ""
+  }
+  foreach steps $drive_steps {
+    set index [lsearch -exact $steps $base]
+    for {set next [expr {$index + 1}]} {$index >= 0 && $next < [llength $steps]} {incr next} {
+      set name [lindex $steps $next]_$flavor
+      if {[llength [get_lib_cells -quiet */$name]]} {
+        return $name
+      }
+    }
+  }
+  return ""
+}
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set slow {}
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $clock_slew_limit} {
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set cell [get_full_name [get_cells -of_objects $driver]]
+        if {![dict exists $slow $cell] || [dict get $slow $cell] < $slew} {
+          dict set slow $cell $slew
+        }
+      }
+    }
+  }
+  puts "eco: clock pass $pass, [dict size $slow] clock drivers with a pin over $clock_slew_limit ps"
+  set changed 0
+  dict for {name slew} $slow {
+    set cell [get_cells $name]
+    set master [get_property $cell ref_name]
+    set next [stronger_master $master]
+    if {$next eq ""} {
+      puts "eco: clock driver $name ($master, [format %.1f $slew] ps) has no stronger cell"
+      continue
+    }
+    puts "eco: clock driver $name from $master to $next ([format %.1f $slew] ps)"
+    replace_cell $cell $next
+    incr changed
+  }
+  if {!$changed} {
+    break
+  }
+  # replace_cell bypasses the parasitics' bookkeeping, and repair_design then
+  # stops (EST-0104), so the wires are estimated and read again.
+  estimate_parasitics -placement
+  read_spef -corner ss $source_spef
+  read_spef -corner ff $source_spef
+}
+
+# Slew with scan_en free, since sign-off judges the slew of the scan-enable
+# pins in both modes. Sign-off read 0.395 ns at the read mux's A2 pins where
+# this session read 0.320 ns on the same wires (a BUFx10 that drives 186
+# select pins along a 40 um column, tile of e0f03c9), so repair aims
+# ECO_SLEW_MARGIN percent under the limit. At 20% it added 233 buffers in 240
+# nets on that tile.
+set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 20}]
 unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
+repair_design -slew_margin $slew_margin -cap_margin 10
+func_mode
+
+# Setup by sizing, then by buffering where sizing fell short
+# A changed net falls from extracted parasitics to an estimate, and pin swaps
+# judged that way lost slack on a small block, so pins are never swapped. On
+# the tile of e0f03c9 sizing took the estimate from -59.52 ps to -25.13 ps,
+# and buffering after it to -22.44 ps with three buffers.
 repair_timing -setup -repair_tns 100 -skip_last_gasp -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
+repair_timing -setup -repair_tns 100 -skip_last_gasp -skip_pin_swap -skip_gate_cloning
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
-repair_hold $hold_margin
+repair_mode_hold $hold_margin
 
 # Legalize only the new and resized cells
 # Every other cell is locked meanwhile, so that its wires stay valid. Where
@@ -129,8 +248,16 @@ foreach inst $edited {
   set box [$inst getBBox]
   dict set near [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}] 1
 }
+# A new or resized cell may move 10 um along its row and 5 um across rows
+# (185 sites and 18 rows) at first. The dry run of this script on the tile of e0f03c9 legalized with
+# every unchanged cell locked and moved a cell 45.2 um, so the unchanged
+# cells nearby are freed before the limit is lifted.
+set edited_places {}
+foreach inst $edited {
+  dict set edited_places [$inst getName] [$inst getLocation]
+}
 set placed 0
-foreach reach {-1 0 1} {
+foreach {reach limit} {-1 {10 5} 0 {10 5} 1 {10 5} 1 {}} {
   if {$placed} {
     continue
   }
@@ -148,8 +275,9 @@ foreach reach {-1 0 1} {
     $inst setPlacementStatus [expr {$free ? "PLACED" : "LOCKED"}]
     incr freed $free
   }
-  puts "eco: legalizing with $freed unchanged cells free to move"
-  set placed [expr {![catch {detailed_placement} message]}]
+  set limit_args [expr {[llength $limit] ? [list -max_displacement $limit] : {}}]
+  puts "eco: legalizing with $freed unchanged cells free to move, displacement limit [expr {[llength $limit] ? $limit : {none}}]"
+  set placed [expr {![catch {detailed_placement {*}$limit_args} message]}]
   if {!$placed} {
     puts "eco: $message"
   }
@@ -160,6 +288,18 @@ foreach inst $unchanged {
 if {!$placed} {
   error "eco: the new and resized cells could not be legalized"
 }
+set far 0
+dict for {name place} $edited_places {
+  set inst [$block findInst $name]
+  lassign $place x0 y0
+  lassign [$inst getLocation] x1 y1
+  set moved [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+  if {$moved > 5} {
+    puts "eco: [$inst getName] ([[$inst getMaster] getName]) moved [format %.1f $moved] um"
+    incr far
+  }
+}
+puts "eco: $far new or resized cells moved over 5 um"
 check_placement -verbose
 
 # Find the cells that abut a new, resized or moved cell in its row
@@ -326,11 +466,14 @@ read_spef -corner ss $eco_spef
 read_spef -corner ff $eco_spef
 report_slack "after the edits"
 
-# Ask for another round while setup or hold fails
-unset_case_analysis [get_ports scan_en]
-set hold_slack [sta::worst_slack_cmd min]
-set_case_analysis 0 [get_ports scan_en]
+# Ask for another round while setup or hold fails in either mode
+func_mode
 set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+shift_mode
+set hold_slack [expr {min($hold_slack, [sta::worst_slack_cmd min])}]
+leave_shift_mode
+puts "eco: setup [format %.2f [expr {$setup_slack * 1e12}]] ps, hold [format %.2f [expr {$hold_slack * 1e12}]] ps in the two modes"
 set file [open $run/12_eco_$round.status w]
 puts $file [expr {$setup_slack < 0 || $hold_slack < 0 ? "again" : "stop"}]
 close $file
