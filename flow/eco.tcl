@@ -29,6 +29,7 @@ read_sdc $::env(SDC_FUNC)
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # Pass the routed tile on unchanged, with ECO_REPAIR=0
 if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "0"} {
@@ -220,6 +221,82 @@ func_mode
 # and buffering after it to -22.44 ps with three buffers.
 repair_timing -setup -repair_tns 100 -skip_last_gasp -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -setup -repair_tns 100 -skip_last_gasp -skip_pin_swap -skip_gate_cloning
+
+# Useful skew for the setup misses that sizing leaves
+# The worst misses of the tile of e0f03c9 are clock arrivals: the path into
+# u_tag_pipeline.s2_victim_address[17] (-59.52 ps) starts at a register that
+# its clock reaches 100 ps after the capturing one, and the misses that
+# sizing left (-25.13 ps) end at the miss queue's state and link 3's route
+# registers. A failing register whose own paths out have the slack to give,
+# and whose input has the hold slack to give, gets a clock buffer ahead of
+# its clock pin, which delays its capture edge. Registers on port paths keep
+# their arrival, since sign-off holds those within 50 ps of the mean. Each
+# pass adds at most one buffer a register, three passes at most; hold repair
+# follows.
+set skew_cell BUFx4f_ASAP7_75t_L
+# get_property gives slack in ps. A buffer delays the clock by about
+# skew_step ps at SS, and a register takes one when its paths out and its
+# input's hold both keep skew_margin beyond that.
+set skew_step 20.0
+set skew_margin 5.0
+set port_inputs [get_ports -quiet [lsearch -all -inline -not -regexp [lmap port [all_inputs -no_clocks] {get_full_name $port}] {^(scan_en|scan_in.*)$}]]
+set port_registers {}
+foreach path [find_timing_paths -from $port_inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  dict set port_registers [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
+}
+foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 50 -unique_paths_to_endpoint] {
+  set start [get_property $path startpoint]
+  if {[get_property $start direction] ne "input" || ![llength [get_ports -quiet [get_full_name $start]]]} {
+    dict set port_registers [get_full_name [get_cells -of_objects $start]] 1
+  }
+}
+puts "eco: [dict size $port_registers] registers on port paths keep their clock"
+set skew_buffers 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set groups {}
+  # The paths are read out first, since each later search frees them
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    lappend ends [get_property $path endpoint] [get_property $path slack]
+  }
+  foreach {end_pin slack} $ends {
+    set cell [get_cells -of_objects $end_pin]
+    set name [get_full_name $cell]
+    set clock_pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]
+    if {![llength $clock_pin] || ![string match SDF* [get_property $cell ref_name]]} {
+      continue
+    }
+    if {[dict exists $port_registers $name]} {
+      continue
+    }
+    set out_slack [get_property [get_pins -of_objects $cell -filter "lib_pin_name == QN"] slack_max]
+    set hold_slack [get_property $end_pin slack_min]
+    if {$out_slack < $skew_step + $skew_margin || $hold_slack < $skew_step + $skew_margin} {
+      puts "eco: $name keeps its clock ($slack ps, out $out_slack ps, hold $hold_slack ps)"
+      continue
+    }
+    set net [get_full_name [get_nets -of_objects $clock_pin]]
+    dict lappend groups $net $clock_pin
+  }
+  if {![dict size $groups]} {
+    break
+  }
+  dict for {net pins} $groups {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] px py
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+    }
+    set x [expr {$x / [llength $pins] / $dbu}]
+    set y [expr {$y / [llength $pins] / $dbu}]
+    incr skew_buffers
+    insert_buffer -buffer_cell $skew_cell -load_pins $pins -location [list $x $y] -buffer_name eco_skew_${round}_$skew_buffers -net_name eco_skew_net_${round}_$skew_buffers
+    puts "eco: pass $pass, eco_skew_${round}_$skew_buffers delays the clock of [llength $pins] registers on $net"
+  }
+}
+puts "eco: $skew_buffers clock buffers for useful skew"
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
 repair_mode_hold $hold_margin
 
@@ -241,7 +318,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [llength $edited] new or resized cells"
-set dbu [$block getDbUnitsPerMicron]
 set bin [expr {3 * $dbu}]
 set near {}
 foreach inst $edited {
