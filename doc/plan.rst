@@ -1343,6 +1343,46 @@ Skew budgets
 Port budgets count from the mean register arrival, so the SDC is read again
 once the tree stands, on the tree's own wire estimate.
 
+Timing ECO
+~~~~~~~~~~
+
+The routed tile is repaired by ``flow/eco.tcl`` in rounds (``ECO_ROUNDS``),
+each a session of its own on the database and extracted wires of the round
+before. A round works in this order:
+
+1. Clock-pin slew. A clock driver with a register pin over 74 ps at SS
+   (``ECO_CLOCK_SLEW``, about 56 ps at TT by the ratio of 63.19 ps at TT to
+   83.26 ps at SS that sign-off and the flow read on the same pin) takes the
+   next stronger cell of its family: ``ICGx4`` to ``ICGx5``, then the
+   ``ICGx5p33DC``, ``ICGx6p67DC`` and ``ICGx8DC`` gates, which have the same
+   pins and function; leaf buffers step up the ``BUFx`` ladder.
+2. Signal slew and capacitance, with ``scan_en`` free, 20% under the limit
+   (``ECO_SLEW_MARGIN``), since sign-off read 0.395 ns at the read-mux
+   selects where the flow read 0.320 ns on the same extracted wires.
+3. Setup by sizing, then by buffering. Pins are never swapped and gates
+   never cloned: a changed net is timed on a placement estimate, and a repair
+   with every move, those two among them, stopped the incremental global
+   router on the routed tile of e0f03c9 (GRT-0703).
+4. Useful skew. A register that still misses setup, whose own paths out and
+   whose input hold each keep 25 ps, gets a ``BUFx4f`` ahead of its clock
+   pin, which delays its capture edge by about 20 ps at SS; three passes at
+   most, so at most three buffers a register. A register on a port path keeps
+   its arrival, since the port registers must stay within 50 ps of the mean.
+   This deliberately exceeds the tree's budget of 30 ps for launch after
+   capture on those registers' incoming paths, and only where their outgoing
+   paths have been measured to absorb it.
+5. Hold, in the functional mode (``scan_en`` at 0) and then in the shift mode
+   (the constant on the scan flops' SE pins, as in the hand-off views), each
+   to 5 ps (``ECO_HOLD_MARGIN``). With ``scan_en`` free instead, hold repair
+   spent itself on scan-enable pins that sign-off never times and left the
+   input port paths at -18.09 ps.
+
+The new and resized cells are legalized with every other cell locked, within
+10 um along and 5 um across rows, and the unchanged cells nearby are freed
+when that fails. Every net whose pins changed, moved or took a new master is
+routed again, with the nets that the route's markers name, by the detailed
+router in incremental mode.
+
 RTL freeze
 ==========
 
