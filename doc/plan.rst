@@ -1369,8 +1369,8 @@ before. A round works in this order:
    most, so at most three buffers a register. A register on a port path keeps
    its arrival, since the port registers must stay within 50 ps of the mean.
    This deliberately exceeds the tree's budget of 30 ps for launch after
-   capture on those registers' incoming paths, and only where their outgoing
-   paths have been measured to absorb it.
+   capture on the paths out of those registers, which now launch later, and
+   only where those paths have been measured to absorb it.
 5. Hold, in the functional mode (``scan_en`` at 0) and then in the shift mode
    (the constant on the scan flops' SE pins, as in the hand-off views), each
    to 5 ps (``ECO_HOLD_MARGIN``). With ``scan_en`` free instead, hold repair
