@@ -10,8 +10,9 @@ of a second review of the plan, which checked three of its cases against the
 RTL as well. Row 40 was found by a bench run with a stuck bit in a tag macro.
 Rows 43 to 49 are the findings of a review of the revised floorplan, power
 grid and clock tree, by a reader who had only the requirements and the plan,
-and rows 50 to 57 those of the same kind of review of the link registers'
-placement (Link registers in the plan).
+rows 50 to 57 those of the same kind of review of the link registers'
+placement (Link registers in the plan), and rows 58 to 70 those of a review
+of the timing ECO (Timing ECO and Skew budgets in the plan).
 A row whose severity is "none" is a case that was worked through and holds.
 Bench runs are named by their ``+test`` value. Flow runs are named by the
 stage at which they are checked.
@@ -720,6 +721,198 @@ stage at which they are checked.
        its 60% average.
      - clock tree skew at SS and FF, scan shift simulation, floorplan
        check in CI for both revisions
+   * - 58
+     - Useful skew on the paths out of a delayed register. A buffer ahead of
+       a register's clock pin delays its capture edge, which gives setup to
+       the paths into the register and takes the same time from the paths
+       out of it, because it now launches them later. Three buffers of about
+       20 ps at SS add about 60 ps of launch after capture on those paths, on
+       top of the 30 ps that the tree allows. Timing ECO said that the 30 ps
+       budget is exceeded on the incoming paths, which gain setup.
+     - medium
+     - Fixed in Timing ECO, which now names the paths out. The guard was
+       already on the right paths. A buffer goes in only where the paths out
+       still keep 25 ps, and the test is made before each pass, so a path out
+       keeps 25 ps less one buffer's delay, about 5 ps at SS, however many
+       passes its register takes.
+     - sign-off setup at SS and FF, ``make clock-report``
+   * - 59
+     - Hold into a delayed register. Each buffer takes its delay from the
+       hold of every path into the register. In the shift mode one of them is
+       the scan hop from the register's predecessor in its chain, which has
+       about 25 ps of data delay at FF against 10 ps of hold and
+       uncertainty. That is 15 ps of slack for two registers clocked
+       together, and none when the register is already 15 ps later, within
+       the neighbour budget of Skew budgets. If step 4 required 25 ps of input
+       hold in the shift mode too, only a register whose predecessor is
+       clocked at least 10 ps later could take a buffer. If it checks the
+       functional mode alone, each delayed register loses the buffer's delay
+       at FF on its hop.
+     - low
+     - Resolved by the order of the round, because step 5 repairs hold in the
+       shift mode after step 4 and puts delay cells on the broken hops. Open
+       in the text, which should say that step 4 checks functional hold and
+       at which corners, and that the ECO exceeds the 15 ps neighbour budget
+       as well as the 30 ps one.
+     - sign-off hold at SS, TT and FF in the shift mode, ``make scan-shift``
+   * - 60
+     - Port registers whose own clock stays as it is still move against the
+       mean, at each corner by a different amount. Port budgets and the macro
+       arrivals count from the mean register arrival. Useful skew moves that
+       mean later (every 240 registers that take three buffers move it about 1
+       ps among the 14,228 flops of the trial synthesis), and the text sets no
+       bound on how many registers take them. Step 1 resizes any gate copy or
+       leaf buffer with a pin over 74 ps, the drivers of port register groups
+       included. A larger cell changes its own delay and the load on the branch
+       net that it shares with other leaf drivers, and step 1 reads only SS.
+       Legalization may also move the leaf driver of a port group when it frees
+       nearby cells.
+     - medium
+     - Open. Excluding port registers from step 4 is not enough for the
+       50 ps at every corner. The text should say that the port registers are
+       measured from the mean at SS, TT and FF after each round, and what the
+       round does with a port group whose driver step 1 must resize.
+     - sign-off clocks port skew at SS, TT and FF, ``make clock-report``
+   * - 61
+     - Which registers are on port paths. Skew budgets holds the whole register
+       spread to 50 ps from the mean because the scan inputs reach a first flop
+       of each chain anywhere in the band. The text does not say in which mode
+       step 4 finds the registers on port paths, and step 4 can only work in
+       the functional mode (row 59). If it takes them from that mode, with
+       ``scan_en`` at 0, a first flop that ``scan_in`` reaches only in the
+       shift mode can be delayed by about 60 ps. A register already 50 ps after
+       the mean can also end 110 ps after it, beyond the register spread of 100
+       ps at SS, which the text does not mention.
+     - medium
+     - Open. The text should say that the registers on port paths of both
+       modes keep their arrival, the first flops of the chains among them,
+       and Skew budgets should say that the ECO exceeds the register spread
+       for the registers that are on no port path.
+     - sign-off clocks port skew in the shift mode, ``make clock-report``
+   * - 62
+     - Gate copies stepped up to ``ICGx5p33DC``, ``ICGx6p67DC`` or
+       ``ICGx8DC``. A gate copy is clocked one leaf-driver delay (about
+       35 ps at TT) before its registers, so its enable, launched by
+       registers at leaf depth, already reaches it late. The larger cell has
+       the same pins and function, but its enable pin may load the enable
+       net more, which drives all the copies of one RTL gate (842 copies of
+       58 gates), and its enable setup may differ.
+     - none
+     - Resolved by the text. The arrival at the copy's own clock pin changes
+       only by the load on its branch net, and its registers come earlier,
+       which is what step 1 is for. Step 1 comes before the slew, setup and
+       hold steps of the same round, so the enable nets and the enable setup
+       and hold of the resized copies are repaired and timed with the rest.
+       The clock-pin slew at TT of the copies is row 63.
+     - sign-off setup and hold at SS and FF, equivalence
+   * - 63
+     - The clock-pin slew threshold of step 1 comes from the ratio of one pin
+       (63.19 ps at TT to 83.26 ps at SS, 0.759). It turns 74 ps at SS into
+       56.2 ps at TT, 3.8 ps under the 60 ps limit. A pin whose slew falls
+       less from SS to TT passes step 1 and fails at TT once its ratio is
+       above 60 / 74 = 0.81, and the text gives no spread of the ratio over
+       the tile's clock pins. The ladders end at ``ICGx8DC`` and the largest
+       ``BUFx``, and the text does not say what a pin that still misses at
+       the top gets.
+     - medium
+     - Open. Step 1 should read the slew at TT itself, or the text should
+       give the largest ratio over the clock pins of a routed tile, and say
+       how a group that misses at the largest driver is split.
+     - sign-off clocks slew at TT
+   * - 64
+     - The 20% slew margin covers the one pin it was taken from. The flow
+       read 0.320 ns where sign-off read 0.395 ns on the same wires, 19% less.
+       A net that the flow leaves at 80% of the limit therefore reads about
+       98.7% in sign-off at that pin, 1.3% under, and more on a net where the
+       two differ more. The text does not say at which corners step 2
+       repairs, while sign-off checks slew at each corner against that
+       corner's limits, and it gives no reason for the same margin on
+       capacitance.
+     - medium
+     - Open. The text should give the ratio of sign-off to flow slew over the
+       nets of a routed tile, at each corner that step 2 repairs, and set the
+       margin above the largest.
+     - sign-off electrical slew at SS, TT and FF
+   * - 65
+     - Area of the slew margin. Every net between 80% and 100% of the limit is
+       repaired, ``scan_en`` included (15,383 enables, already 626 buffers),
+       and the text gives no count, area or place for the cells that this
+       adds. The band's densest 20 um window is budgeted at 73.5% on the
+       routed tile, and the tree and hold cells already add about 10% of cell
+       area where the registers are densest.
+     - low
+     - Open. The text should give the cells and area that the margin adds in
+       a round, and the band window is to be measured on the ECO's database.
+     - ``make check-floorplan CHECK_ROUTED=1`` (band window), sign-off
+       placement
+   * - 66
+     - Legalization of new and resized cells. The text keeps them within
+       10 um along and 5 um across rows and frees the unchanged cells nearby
+       when that fails, but it does not say what the round does when the
+       freed cells do not make room either. It does not say that the ECO
+       keeps the free site on each side of every cell that detailed
+       placement keeps for M2 pin access. The freed cells may include gate
+       copies, leaf buffers and the buffers of step 4, whose moves change
+       clock arrivals that steps 1 and 4 measured.
+     - medium
+     - Open. The text should say whether the round stops, undoes the change
+       or lifts the limit when legalization fails, that the padding of
+       detailed placement is kept, and whether clock cells may be freed.
+     - sign-off placement, routing and DRC, ``make clock-report``
+   * - 67
+     - Rerouting of the changed nets. Nets of the cells that legalization
+       moves are covered, since every net whose pins moved is routed again.
+       The text names only the detailed router in incremental mode, while the
+       new buffers of steps 2 to 4 and the delay cells of step 5 bring nets
+       that have no global route, and step 3 refers to the incremental global
+       router without placing it in the round. The text names no antenna
+       repair on the rerouted nets.
+     - medium
+     - Open. The text should say that the changed nets are globally routed
+       in incremental mode before the detailed route, and how their antennas
+       are repaired.
+     - sign-off routing, antenna and DRC
+   * - 68
+     - Hold repair per mode. With the constant on the scan flops' SE pins,
+       as in the hand-off views, the repair no longer works on scan-enable
+       paths that sign-off does not time, and it reaches the input port paths
+       (-18.09 ps with ``scan_en`` free). The text names no corner for the
+       repair, though hold is signed off at the slow and the fast corner.
+       ``scan_en`` is also the test enable of the 842 gate copies (Scan), and
+       the text does not say how the shift mode treats them, held or cut off
+       from ``scan_en``, or that the gated registers are clocked in it.
+     - medium
+     - Resolved by the text for the split of the modes. Open for the corners
+       of the repair and for the gate copies in the shift mode, which the
+       text should state. The delay cells on input port paths take time from
+       the input budgets (row 69).
+     - sign-off hold at SS, TT and FF in both modes
+   * - 69
+     - What the last round is judged on. A round repairs setup in step 3,
+       then adds the clock buffers of step 4 and the delay cells of step 5,
+       and a changed net is timed on a placement estimate until the next
+       round extracts it. The last round therefore ends with hold cells that
+       no later setup repair sees, some of them on input port paths whose
+       budget is already short on the west link (row 51), and with every
+       changed net on an estimate.
+       The text gives neither the number of rounds (``ECO_ROUNDS``) nor a
+       rule to stop.
+     - medium
+     - Open. The text should say how many rounds run or what stops them, and
+       that the ECO ends with setup and hold in both modes at SS and FF on
+       the extracted wires of its last route.
+     - sign-off setup and hold at SS and FF on extracted parasitics
+   * - 70
+     - Threshold voltage in setup sizing. Step 3 sizes cells for setup and
+       does not say whether a cell may move to a lower threshold voltage.
+       The requirements allow SLVT for at most 25% of cells, and the plan
+       states neither that limit nor how the flow keeps to it (the trial
+       synthesis used LVT and RVT cells).
+     - low
+     - Open. The text should say which threshold voltages ECO sizing may use
+       and state the SLVT limit once.
+     - SLVT share of the floorplan check on the final database
+       (``make check-floorplan CHECK_ROUTED=1``)
 
 These were worked through while the specification was written and found
 sound: the pin count of each edge (at most 424 pins, which take 41 um of a
