@@ -210,6 +210,10 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 # ECO_SLEW_MARGIN percent under the limit. At 20% it added 233 buffers in 240
 # nets on that tile.
 set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 20}]
+# Wide buffers are left out of every repair. In the first ECO of the tile of
+# e0f03c9, 63 of the 117 new cells that legalization moved over 10 um were
+# BUFx12f and BUFx16f, and their long new wires cost up to 570 ps.
+set_dont_use [get_lib_cells {*/BUFx12_* */BUFx12f_* */BUFx16f_* */BUFx24_*}]
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin -cap_margin 10
 func_mode
@@ -229,10 +233,10 @@ repair_timing -setup -repair_tns 100 -skip_last_gasp -skip_pin_swap -skip_gate_c
 # sizing left (-25.13 ps) end at the miss queue's state and link 3's route
 # registers. A failing register whose own paths out have the slack to give,
 # and whose input has the hold slack to give, gets a clock buffer ahead of
-# its clock pin, which delays its capture edge. Registers on port paths keep
-# their arrival, since sign-off holds those within 50 ps of the mean. Each
-# pass adds at most one buffer a register, three passes at most; hold repair
-# follows.
+# its clock pin, which delays its capture edge. A register on a port path
+# takes one only while it stays near the mean arrival of the port registers,
+# since sign-off holds those within 50 ps of the mean. Each pass adds at most
+# one buffer a register, three passes at most; hold repair follows.
 set skew_cell BUFx4f_ASAP7_75t_L
 # get_property gives slack in ps. A buffer delays the clock by about
 # skew_step ps at SS, and a register takes one when its paths out and its
@@ -242,15 +246,42 @@ set skew_margin 5.0
 set port_inputs [get_ports -quiet [lsearch -all -inline -not -regexp [lmap port [all_inputs -no_clocks] {get_full_name $port}] {^(scan_en|scan_in.*)$}]]
 set port_registers {}
 foreach path [find_timing_paths -from $port_inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-  dict set port_registers [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
+  set cell [get_cells -of_objects [get_property $path endpoint]]
+  dict set port_registers [get_full_name $cell] $cell
 }
 foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 50 -unique_paths_to_endpoint] {
   set start [get_property $path startpoint]
   if {[get_property $start direction] ne "input" || ![llength [get_ports -quiet [get_full_name $start]]]} {
-    dict set port_registers [get_full_name [get_cells -of_objects $start]] 1
+    set cell [get_cells -of_objects $start]
+    dict set port_registers [get_full_name $cell] $cell
   }
 }
-puts "eco: [dict size $port_registers] registers on port paths keep their clock"
+
+# The mean clock arrival of clk's port registers at SS and FF
+# A port register may take a buffer too while its arrival stays within
+# port_window ps above the mean at both corners (sign-off allows 50 ps).
+set port_window 30.0
+proc clock_arrivals {cell} {
+  set pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]
+  if {![llength $pin] || "clk" ni [lmap clock [get_property $pin clocks] {get_property $clock name}]} {
+    return {}
+  }
+  return [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+}
+set sum_ss 0.0
+set sum_ff 0.0
+set count 0
+dict for {name cell} $port_registers {
+  set arrivals [clock_arrivals $cell]
+  if {[llength $arrivals]} {
+    set sum_ss [expr {$sum_ss + [lindex $arrivals 0]}]
+    set sum_ff [expr {$sum_ff + [lindex $arrivals 1]}]
+    incr count
+  }
+}
+set mean_ss [expr {$sum_ss / max($count, 1)}]
+set mean_ff [expr {$sum_ff / max($count, 1)}]
+puts "eco: [dict size $port_registers] registers on port paths, $count of clk with a mean arrival of [format %.1f $mean_ss] ps at SS and [format %.1f $mean_ff] ps at FF"
 set skew_buffers 0
 for {set pass 1} {$pass <= 3} {incr pass} {
   set groups {}
@@ -267,7 +298,11 @@ for {set pass 1} {$pass <= 3} {incr pass} {
       continue
     }
     if {[dict exists $port_registers $name]} {
-      continue
+      set arrivals [clock_arrivals $cell]
+      if {![llength $arrivals] || [lindex $arrivals 0] + $skew_step > $mean_ss + $port_window || [lindex $arrivals 1] + $skew_step > $mean_ff + $port_window} {
+        puts "eco: $name is on a port path and keeps its clock (arrival $arrivals)"
+        continue
+      }
     }
     set out_slack [get_property [get_pins -of_objects $cell -filter "lib_pin_name == QN"] slack_max]
     set hold_slack [get_property $end_pin slack_min]
@@ -377,6 +412,7 @@ dict for {name place} $edited_places {
 }
 puts "eco: $far new or resized cells moved over 5 um"
 check_placement -verbose
+report_slack "after legalization, new wires estimated"
 
 # Find the cells that abut a new, resized or moved cell in its row
 # Their pin access is chosen together with the edited cell's, and a pin of
