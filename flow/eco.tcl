@@ -218,13 +218,13 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin -cap_margin 10
 func_mode
 
-# Setup by sizing, then by buffering where sizing fell short
+# Setup by sizing alone
 # A changed net falls from extracted parasitics to an estimate, and pin swaps
-# judged that way lost slack on a small block, so pins are never swapped. On
-# the tile of e0f03c9 sizing took the estimate from -59.52 ps to -25.13 ps,
-# and buffering after it to -22.44 ps with three buffers.
+# judged that way lost slack on a small block. On the tile of e0f03c9 sizing
+# took the estimate from -59.52 ps to -25.13 ps. A buffering pass after it
+# gained 2.7 ps once and stopped the incremental global router (GRT-0703) in
+# b3e29e8, so useful skew takes the rest.
 repair_timing -setup -repair_tns 100 -skip_last_gasp -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
-repair_timing -setup -repair_tns 100 -skip_last_gasp -skip_pin_swap -skip_gate_cloning
 
 # Useful skew for the setup misses that sizing leaves
 # The worst misses of the tile of e0f03c9 are clock arrivals: the path into
