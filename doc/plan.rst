@@ -1359,10 +1359,12 @@ before. A round works in this order:
 2. Signal slew and capacitance, with ``scan_en`` free, 20% under the limit
    (``ECO_SLEW_MARGIN``), since sign-off read 0.395 ns at the read-mux
    selects where the flow read 0.320 ns on the same extracted wires.
-3. Setup by sizing, then by buffering. Pins are never swapped and gates
-   never cloned: a changed net is timed on a placement estimate, and a repair
-   with every move, those two among them, stopped the incremental global
-   router on the routed tile of e0f03c9 (GRT-0703).
+3. Setup by sizing alone, toward faster Vt and larger cells. Pins are never
+   swapped, gates never cloned and no buffer added: a changed net is timed
+   on a placement estimate, and on the routed tile of e0f03c9 both a repair
+   with every move and a buffering pass stopped the incremental global
+   router (GRT-0703). Buffers wider than ``BUFx10`` are left out of every
+   repair, since they found no site near their nets in the band.
 4. Useful skew. A register that still misses setup, whose own paths out and
    whose input hold each keep 25 ps, gets a ``BUFx4f`` ahead of its clock
    pin, which delays its capture edge by about 20 ps at SS; three passes at
