@@ -266,3 +266,33 @@ Each row is one run of the flow. WNS and TNS are setup slack in the ``func`` mod
      - 0 router violations, DRC and LVS pass
      - 13,492 um2 (sign-off)
      - :doc:`signoff_2`
+   * - class-of-service revision, second detailed route
+     - 414bf5d on the global route of e0f03c9
+     - detailed routing, 16 passes
+     - -75.83 ps (ECO's reading of the routed tile)
+     - -8.05 ns
+     - -18.71 ps (ECO's reading)
+     - 0
+     - 2 shorts at the east edge of tag macro 3
+     - 49.7% utilization at global routing
+     - :doc:`cos_route_2`
+   * - first complete ECO round of the base
+     - bcc3d2a on the route of e0f03c9
+     - ECO, failed on its marker check
+     - -427.97 ps (flow, extracted)
+     - -37.83 ns
+     - -4.81 ps (flow, both modes)
+     - 0
+     - 329 router markers, 311 on rerouted nets
+     - not measured
+     - :doc:`eco_1`
+   * - second complete ECO round of the base
+     - b4e6ad6 on the route of e0f03c9
+     - ECO, failed on its marker check
+     - -389.45 ps (flow, extracted); -11.69 ps estimated after legalization
+     - -40.28 ns
+     - -9.98 ps (flow, both modes)
+     - 0
+     - 483 router markers, 465 on rerouted nets
+     - not measured
+     - :doc:`eco_2`
