@@ -487,6 +487,8 @@ global_route -end_incremental -congestion_report_file $run/reports/congestion_ec
 puts "eco: [llength $rerouted] nets to route again"
 
 # Route the changed nets
+# The edited database is kept, so that the route can be tried again alone.
+write_db $run/12_eco_${round}_edits.odb
 file delete -force {*}[glob -nocomplain $eco_markers*]
 set eco_args {}
 if {[info exists ::env(ECO_END_ITER)] && $::env(ECO_END_ITER) ne ""} {
