@@ -82,3 +82,7 @@ The tile of this round was not finished or signed off, since its route
 left markers. A round that takes off the wires of every net that the stopped
 route touched, and one that legalizes the slew buffers before the route with
 their nets timed again, were not run.
+
+7b15c89 keeps each round's edited database (``12_eco_N_edits.odb``) before
+its route, so that the route can be tried again alone, in a session of its
+own, with the wires of ``_014044_`` taken off before the first pass.
