@@ -131,7 +131,10 @@ ECO_REPAIR ?= 1
 # ECO_ROUNDS bounds the ECO's rounds, each a session of its own that repairs
 # on the wires that the one before extracted, until setup and hold are met.
 ECO_ROUNDS ?= 2
-export ROUTE_END_ITER ECO_END_ITER ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CLOCK_SLEW ECO_REPAIR ECO_ROUNDS
+# ECO_ROUTE=full routes every net of the tile again from its guides after the
+# edits, and ECO_ROUTE=changed only the nets that the edits changed.
+ECO_ROUTE ?= full
+export ROUTE_END_ITER ECO_END_ITER ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CLOCK_SLEW ECO_REPAIR ECO_ROUNDS ECO_ROUTE
 CORNER_SCRIPTS = flow/corners.tcl
 
 # The stages from scan stitching to GDS, for a run folder ($(1)). The
@@ -168,7 +171,7 @@ $(1)/final.gds: $(1)/14_gds.stamp
 	$$(call stage,14_gds,$$(MEASURE) klayout -zz -r flow/gds.py)
 
 $(1)/11_detail_route.stamp: private STAMP_EXTRA = ROUTE_THREADS=$$(ROUTE_THREADS) ROUTE_END_ITER=$$(ROUTE_END_ITER)
-$(1)/12_eco.stamp: private STAMP_EXTRA = ROUTE_THREADS=$$(ROUTE_THREADS) ECO_REPAIR=$$(ECO_REPAIR) ECO_END_ITER=$$(ECO_END_ITER) ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$$(ECO_SLEW_MARGIN) ECO_CLOCK_SLEW=$$(ECO_CLOCK_SLEW) ECO_ROUNDS=$$(ECO_ROUNDS)
+$(1)/12_eco.stamp: private STAMP_EXTRA = ROUTE_THREADS=$$(ROUTE_THREADS) ECO_REPAIR=$$(ECO_REPAIR) ECO_END_ITER=$$(ECO_END_ITER) ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$$(ECO_SLEW_MARGIN) ECO_CLOCK_SLEW=$$(ECO_CLOCK_SLEW) ECO_ROUNDS=$$(ECO_ROUNDS) ECO_ROUTE=$$(ECO_ROUTE)
 endef
 $(eval $(call late_stages,$(RUN)))
 

@@ -484,7 +484,27 @@ dict for {name entries} [net_pins] {
   lappend rerouted $name
 }
 global_route -end_incremental -congestion_report_file $run/reports/congestion_eco.rpt
-puts "eco: [llength $rerouted] nets to route again"
+puts "eco: [llength $rerouted] nets with new guides"
+
+# Take the wires off every other signal net as well, with ECO_ROUTE=full
+# Routed from their old wires, the changed nets of the tile of e0f03c9 held
+# 329 and 483 markers for about 60 passes in two rounds (runs/eco_1.rst,
+# runs/eco_2.rst), where the route stage takes the whole tile from its guides
+# to no marker in about 40 minutes. Every net keeps its guides, so the router
+# starts the whole tile afresh on the old guides and the ECO's new ones.
+set eco_route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "full"}]
+if {$eco_route eq "full" && [llength $rerouted]} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      lappend rerouted [$net getName]
+    }
+  }
+  set rerouted [lsort -unique $rerouted]
+} elseif {$eco_route ni {full changed}} {
+  error "eco: ECO_ROUTE is $eco_route, not full or changed"
+}
+puts "eco: [llength $rerouted] nets to route again ($eco_route)"
 
 # Route the changed nets
 # The edited database is kept, so that the route can be tried again alone.
