@@ -158,7 +158,7 @@ $(1)/11_detail_route.stamp: $(1)/10_global_route.odb $$(CORNER_SCRIPTS) $$(SDC_F
 $(1)/11_route.odb: $(1)/11_detail_route.stamp
 	$$(call stage,11_detail_route,THREADS=$$(ROUTE_THREADS) $$(MEASURE) $$(OPENROAD_ROUTE) flow/detail_route.tcl)
 
-$(1)/12_eco.stamp: $(1)/11_route.odb $$(CORNER_SCRIPTS) $$(SDC_FUNC) flow/eco.tcl flow/eco_rounds.sh FORCE ; $$(stamp)
+$(1)/12_eco.stamp: $(1)/11_route.odb $$(CORNER_SCRIPTS) $$(SDC_FUNC) flow/eco.tcl flow/shift_gates.tcl flow/eco_rounds.sh FORCE ; $$(stamp)
 $(1)/12_eco.odb: $(1)/12_eco.stamp
 	$$(call stage,12_eco,THREADS=$$(ROUTE_THREADS) $$(MEASURE) flow/eco_rounds.sh $$(OPENROAD_ROUTE))
 
