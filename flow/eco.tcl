@@ -27,6 +27,7 @@ set_dont_use $dont_use_cells
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -494,6 +495,16 @@ puts "eco: [llength $rerouted] nets with new guides"
 # starts the whole tile afresh on the old guides and the ECO's new ones.
 set eco_route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "full"}]
 if {$eco_route eq "full" && [llength $rerouted]} {
+  # Route the tile globally again, with the layer capacity and the
+  # resistance-aware layer assignment of the route stage
+  # The incremental router assigns layers without weighing resistance. On
+  # the tile of e0f03c9 its guides for the ECO's new nets read -422.03 ps at
+  # global route, and the tile routed on them -359.24 ps, with 330 ps of wire
+  # on one new net of the write data to the data macros.
+  set_global_routing_layer_adjustment M2 0.65
+  set_global_routing_layer_adjustment M3 0.50
+  set_global_routing_layer_adjustment M4 0.30
+  set_global_routing_layer_adjustment M5-M7 0.10
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -501,6 +512,9 @@ if {$eco_route eq "full" && [llength $rerouted]} {
     }
   }
   set rerouted [lsort -unique $rerouted]
+  global_route -resistance_aware -congestion_report_file $run/reports/congestion_eco_$round.rpt
+  estimate_parasitics -global_routing
+  report_slack "at global route, every net on new guides"
 } elseif {$eco_route ni {full changed}} {
   error "eco: ECO_ROUTE is $eco_route, not full or changed"
 }
