@@ -114,6 +114,7 @@ MEASURE ?= /usr/bin/time -f "peak memory %M kB"
 ROUTE_THREADS ?= $(THREADS)
 # A lock lets one route of either revision run at a time, since two at twelve
 # threads do not fit the machine's memory; a stage's time includes its wait.
+# The ECO stage takes it only around its detailed route (flow/eco.tcl).
 ROUTE_LOCK ?= build/route.lock
 OPENROAD_ROUTE = flock $(ROUTE_LOCK) openroad -exit -no_init -no_splash -threads $(ROUTE_THREADS)
 # ROUTE_END_ITER and ECO_END_ITER bound the router's passes in the route and
@@ -160,7 +161,7 @@ $(1)/11_route.odb: $(1)/11_detail_route.stamp
 
 $(1)/12_eco.stamp: $(1)/11_route.odb $$(CORNER_SCRIPTS) $$(SDC_FUNC) flow/eco.tcl flow/shift_gates.tcl flow/eco_rounds.sh FORCE ; $$(stamp)
 $(1)/12_eco.odb: $(1)/12_eco.stamp
-	$$(call stage,12_eco,THREADS=$$(ROUTE_THREADS) $$(MEASURE) flow/eco_rounds.sh $$(OPENROAD_ROUTE))
+	$$(call stage,12_eco,ROUTE_LOCK=$$(ROUTE_LOCK) THREADS=$$(ROUTE_THREADS) $$(MEASURE) flow/eco_rounds.sh openroad -exit -no_init -no_splash -threads $$(ROUTE_THREADS))
 
 $(1)/13_finish.stamp: $(1)/12_eco.odb $$(CORNER_SCRIPTS) $$(SDC_FUNC) flow/finish.tcl FORCE ; $$(stamp)
 $(1)/final.odb: $(1)/13_finish.stamp

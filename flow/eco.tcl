@@ -533,6 +533,17 @@ if {[info exists ::env(ECO_END_ITER)] && $::env(ECO_END_ITER) ne ""} {
 # pin's net are taken off as well, and the route starts again, three times
 # at most. The router's output is collected to find the pins, and printed.
 if {[llength $rerouted]} {
+  # Wait for the route lock
+  # One detailed route of either revision runs at a time, since two at
+  # twelve threads do not fit the machine's memory, while the repairs and the
+  # global route run beside the other's route. The lock is held by a flock
+  # child that ends when this session closes its pipe or exits.
+  if {[info exists ::env(ROUTE_LOCK)] && $::env(ROUTE_LOCK) ne ""} {
+    puts "eco: waiting for the route lock $::env(ROUTE_LOCK)"
+    set route_lock [open "|flock $::env(ROUTE_LOCK) sh -c {echo locked; exec cat}" r+]
+    gets $route_lock
+    puts "eco: route lock taken"
+  }
   set start [clock seconds]
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
     utl::redirectStringBegin
@@ -559,6 +570,10 @@ if {[llength $rerouted]} {
   }
   puts "eco: detailed route took [expr {[clock seconds] - $start}] s"
   check_antennas -report_file $run/reports/antenna_eco.txt
+  if {[info exists route_lock]} {
+    close $route_lock
+    puts "eco: route lock released"
+  }
 } else {
   puts "eco: no net to route again"
 }
