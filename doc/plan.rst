@@ -1357,8 +1357,12 @@ before. A round works in this order:
    ``ICGx5p33DC``, ``ICGx6p67DC`` and ``ICGx8DC`` gates, which have the same
    pins and function; leaf buffers step up the ``BUFx`` ladder.
 2. Signal slew and capacitance, with ``scan_en`` free, 20% under the limit
-   (``ECO_SLEW_MARGIN``), since sign-off read 0.395 ns at the read-mux
-   selects where the flow read 0.320 ns on the same extracted wires.
+   (``ECO_SLEW_MARGIN``). The margin was set when the flow was thought to read
+   0.320 ns at the read-mux selects where sign-off read 0.395 ns. A later
+   session with the flow's two corners read 0.419 ns at SS there, on the
+   route stage's own SPEF and on sign-off's alike, so that reason does not
+   hold, and the margin stands only as an allowance for new nets, which
+   repair times on a placement estimate.
 3. Setup by sizing alone, toward faster Vt and larger cells. Pins are never
    swapped, gates never cloned and no buffer added: a changed net is timed
    on a placement estimate, and on the routed tile of e0f03c9 both a repair
@@ -1381,9 +1385,17 @@ before. A round works in this order:
 
 The new and resized cells are legalized with every other cell locked, within
 10 um along and 5 um across rows, and the unchanged cells nearby are freed
-when that fails. Every net whose pins changed, moved or took a new master is
-routed again, with the nets that the route's markers name, by the detailed
-router in incremental mode.
+when that fails. The nets whose pins changed, moved or took a new master get
+new guides from the incremental global router. With ``ECO_ROUTE=full`` (the
+default) the wires of every signal net are then taken off, the tile is routed
+globally again with the route stage's layer adjustments and resistance-aware
+layer assignment, and the detailed router routes the whole tile from those
+guides. Routed from their old wires, the changed nets had held hundreds of
+markers (``runs/eco_2.rst``), and on the incremental router's guides, whose
+layers ignore resistance, a new net of the data macros' write data took
+330 ps of wire (``runs/eco_3.rst``). ``ECO_ROUTE=changed`` routes only the
+changed nets from their old wires. The stage holds the route lock only
+around its detailed route.
 
 RTL freeze
 ==========

@@ -296,3 +296,13 @@ Each row is one run of the flow. WNS and TNS are setup slack in the ``func`` mod
      - 483 router markers, 465 on rerouted nets
      - not measured
      - :doc:`eco_2`
+   * - third ECO round of the base, whole tile routed again
+     - b9fe55f on the route of e0f03c9
+     - ECO, stopped in its second round
+     - -359.24 ps (flow, extracted); -6.74 ps on new resistance-aware guides
+     - -32.79 ns
+     - -9.64 ps (flow, both modes)
+     - 0
+     - 0 router markers
+     - not measured
+     - :doc:`eco_3`
