@@ -114,7 +114,8 @@ MEASURE ?= /usr/bin/time -f "peak memory %M kB"
 ROUTE_THREADS ?= $(THREADS)
 # A lock lets one route of either revision run at a time, since two at twelve
 # threads do not fit the machine's memory; a stage's time includes its wait.
-# The ECO stage takes it only around its detailed route (flow/eco.tcl).
+# The ECO stage takes it from its detailed route to the end of its session
+# (flow/eco.tcl).
 ROUTE_LOCK ?= build/route.lock
 OPENROAD_ROUTE = flock $(ROUTE_LOCK) openroad -exit -no_init -no_splash -threads $(ROUTE_THREADS)
 # ROUTE_END_ITER and ECO_END_ITER bound the router's passes in the route and

@@ -136,7 +136,12 @@ foreach inst [$block getInsts] {
 
 # Repair slew, setup and hold
 # The incremental router must be running before any edit, or a changed net
-# crashes it (signal 11 in addDirtyNet).
+# crashes it (signal 11 in addDirtyNet). Its layer capacity is the route
+# stage's.
+set_global_routing_layer_adjustment M2 0.65
+set_global_routing_layer_adjustment M3 0.50
+set_global_routing_layer_adjustment M4 0.30
+set_global_routing_layer_adjustment M5-M7 0.10
 global_route -start_incremental
 
 # Clock pin slew
@@ -484,7 +489,16 @@ dict for {name entries} [net_pins] {
   }
   lappend rerouted $name
 }
-global_route -end_incremental -congestion_report_file $run/reports/congestion_eco.rpt
+# Give the changed nets new guides, with the layer assignment of the route
+# stage, which weighs each net's resistance
+# Without it a new net of the data macros' write data took 345 guide boxes
+# on M1 to M7 and 330 ps of wire on the tile of e0f03c9 (runs/eco_3.rst). A
+# probe that buffered the same net took guides of 252 um without it and
+# 169 um with it, and the slew at the far buffer fell from 146 ps to 88 ps.
+# Routing the whole tile globally again instead gave every net new guides,
+# and the tile routed on them read -114.43 ps of setup against -11.69 ps
+# estimated after legalization (runs/eco_4.rst).
+global_route -end_incremental -resistance_aware -congestion_report_file $run/reports/congestion_eco.rpt
 puts "eco: [llength $rerouted] nets with new guides"
 
 # Take the wires off every other signal net as well, with ECO_ROUTE=full
@@ -495,16 +509,6 @@ puts "eco: [llength $rerouted] nets with new guides"
 # starts the whole tile afresh on the old guides and the ECO's new ones.
 set eco_route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "full"}]
 if {$eco_route eq "full" && [llength $rerouted]} {
-  # Route the tile globally again, with the layer capacity and the
-  # resistance-aware layer assignment of the route stage
-  # The incremental router assigns layers without weighing resistance. On
-  # the tile of e0f03c9 its guides for the ECO's new nets read -422.03 ps at
-  # global route, and the tile routed on them -359.24 ps, with 330 ps of wire
-  # on one new net of the write data to the data macros.
-  set_global_routing_layer_adjustment M2 0.65
-  set_global_routing_layer_adjustment M3 0.50
-  set_global_routing_layer_adjustment M4 0.30
-  set_global_routing_layer_adjustment M5-M7 0.10
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -512,9 +516,6 @@ if {$eco_route eq "full" && [llength $rerouted]} {
     }
   }
   set rerouted [lsort -unique $rerouted]
-  global_route -resistance_aware -congestion_report_file $run/reports/congestion_eco_$round.rpt
-  estimate_parasitics -global_routing
-  report_slack "at global route, every net on new guides"
 } elseif {$eco_route ni {full changed}} {
   error "eco: ECO_ROUTE is $eco_route, not full or changed"
 }
@@ -537,7 +538,9 @@ if {[llength $rerouted]} {
   # One detailed route of either revision runs at a time, since two at
   # twelve threads do not fit the machine's memory, while the repairs and the
   # global route run beside the other's route. The lock is held by a flock
-  # child that ends when this session closes its pipe or exits.
+  # child that ends when this session exits: the session keeps the router's
+  # memory after the route, and a revision's route that started beside the
+  # extraction in 8c80838 ran the machine out of memory.
   if {[info exists ::env(ROUTE_LOCK)] && $::env(ROUTE_LOCK) ne ""} {
     puts "eco: waiting for the route lock $::env(ROUTE_LOCK)"
     set route_lock [open "|flock $::env(ROUTE_LOCK) sh -c {echo locked; exec cat}" r+]
@@ -570,10 +573,6 @@ if {[llength $rerouted]} {
   }
   puts "eco: detailed route took [expr {[clock seconds] - $start}] s"
   check_antennas -report_file $run/reports/antenna_eco.txt
-  if {[info exists route_lock]} {
-    close $route_lock
-    puts "eco: route lock released"
-  }
 } else {
   puts "eco: no net to route again"
 }
