@@ -1386,16 +1386,18 @@ before. A round works in this order:
 The new and resized cells are legalized with every other cell locked, within
 10 um along and 5 um across rows, and the unchanged cells nearby are freed
 when that fails. The nets whose pins changed, moved or took a new master get
-new guides from the incremental global router. With ``ECO_ROUTE=full`` (the
-default) the wires of every signal net are then taken off, the tile is routed
-globally again with the route stage's layer adjustments and resistance-aware
-layer assignment, and the detailed router routes the whole tile from those
+new guides from the incremental global router, with the route stage's layer
+adjustments and resistance-aware layer assignment, and every other net keeps
+its guides. With ``ECO_ROUTE=full`` (the default) the wires of every signal
+net are then taken off and the detailed router routes the whole tile from the
 guides. Routed from their old wires, the changed nets had held hundreds of
-markers (``runs/eco_2.rst``), and on the incremental router's guides, whose
-layers ignore resistance, a new net of the data macros' write data took
-330 ps of wire (``runs/eco_3.rst``). ``ECO_ROUTE=changed`` routes only the
-changed nets from their old wires. The stage holds the route lock only
-around its detailed route.
+markers (``runs/eco_2.rst``). On incremental guides whose layers ignored
+resistance, a new net of the data macros' write data took 330 ps of wire
+(``runs/eco_3.rst``), and a global route of the whole tile re-rolled every
+net and left -114.43 ps (``runs/eco_4.rst``). ``ECO_ROUTE=changed`` routes
+only the changed nets from their old wires. The stage holds the route lock
+from its detailed route until its session ends, since the session keeps the
+router's memory.
 
 RTL freeze
 ==========

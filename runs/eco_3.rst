@@ -81,7 +81,9 @@ In 7a1121d the ECO routes the tile globally again before its full detailed
 route, with the layer adjustments and the resistance-aware assignment of
 ``flow/global_route.tcl``, and reports timing on the new guides. In 8c80838
 it takes the route lock only around its detailed route, so that one
-revision's repairs and global route run beside the other's route.
+revision's repairs and global route run beside the other's route. Both
+changed again after ``runs/eco_4.rst``: the global route of the whole tile
+cost setup of its own, and the lock must be held until the session ends.
 
 Not done
 --------

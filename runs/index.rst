@@ -306,3 +306,13 @@ Each row is one run of the flow. WNS and TNS are setup slack in the ``func`` mod
      - 0 router markers
      - not measured
      - :doc:`eco_3`
+   * - fourth ECO round of the base, whole tile routed globally again
+     - 8c80838 on the route of e0f03c9
+     - ECO, stopped out of memory after its report
+     - -114.43 ps (flow, extracted)
+     - -4.84 ns
+     - -20.27 ps (flow, both modes)
+     - 0
+     - 0 router markers
+     - not measured
+     - :doc:`eco_4`
