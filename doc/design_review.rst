@@ -831,7 +831,10 @@ stage at which they are checked.
      - medium
      - Open. The text should give the ratio of sign-off to flow slew over the
        nets of a routed tile, at each corner that step 2 repairs, and set the
-       margin above the largest.
+       margin above the largest. A later session with the flow's two corners
+       read 0.419 ns at SS at the same pin, on the route stage's SPEF and on
+       sign-off's alike, so the flow does not read less there, and the ratio
+       over the tile's nets is still not given.
      - sign-off electrical slew at SS, TT and FF
    * - 65
      - Area of the slew margin. Every net between 80% and 100% of the limit is
