@@ -64,6 +64,75 @@ as faster than its routed wire. The gain that sizing showed on those nets
 still miss are the network interface's response segments (19), the router's
 links (18), the miss queue (26) and ``s2_victim_address`` (9).
 
+Sign-off
+--------
+
+The same ``make signoff`` finished the tile (fill, netlist, SPEF, GDS) and
+ran ``signoff run signoff/llc_tile.toml`` (signoff 1.6d) and the project's
+checks of it::
+
+   OPEN  slack        29 of 36 items passed, 480 s
+         fail setup/func/SS: -0.046648 ns (at least 0), bank_read_set[2]$_DFF_P_/QN to u_tag_pipeline.s2_victim_address[17]$_DFF_P_/D; 90 of 36319 endpoints miss, by 0.8042 ns in all
+         fail hold/func/FF: -0.010145 ns (at least 0), north_in_flit[55] to u_router.g_link[0].u_input.entry_flit[199]$_DFF_P_/D; 25 of 36314 endpoints miss, by 0.08784 ns in all
+   OPEN  electrical   7 of 13 items passed, 475 s
+         fail slew/func/SS: 20 pins over; worst u_router.g_link[3].u_input.entry_flit[461]$_DFF_P_/D 0.365 ns (at most 0.32)
+   FAIL  clocks       16 of 17 items passed, 1792 s
+         fail pending/slew/*: nothing fails under the pending row llc_tile:clocks:slew/*: remove the row
+   FAIL  record       22 of 24 items passed, 0 s
+         fail excepted_endpoints: 232, recorded as 312 (within 0.02)
+         fail exceptions: 8, recorded as 10 (within 0.02)
+   SIGNOFF FAIL llc_tile (not signed off): 26 passed; failed: clocks, record; open: slack, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - without the ECO (``runs/signoff_2.rst``)
+     - after this round
+   * - setup at SS, TT, FF
+     - -59.52 ps (194 endpoints, TNS -3.43 ns), +106.1 ps, +174.6 ps
+     - -46.65 ps (90 endpoints, TNS -0.80 ns), +104.5 ps, +174.2 ps
+   * - hold at SS, TT, FF
+     - -18.09 ps, -13.54 ps, -13.05 ps
+     - -9.80 ps, -8.33 ps, -10.15 ps (15, 11 and 25 endpoints, input port paths)
+   * - clock-pin slew at TT
+     - 63.2 ps, 7 pins over 60 ps
+     - 58.3 ps, none over
+   * - signal slew over 0.32 ns at SS, TT, FF
+     - 333, 247 and 337 pins
+     - 20, 3 and 6 pins
+   * - port registers from their mean, register skew at SS
+     - 34.8 ps, 104.5 ps
+     - 34.9 ps, 102.4 ps
+   * - routing, DRC, LVS
+     - 0 violations, 1,371,205 um; clean; every pin on its net
+     - 0 violations, 1,365,667 um and 1,111,272 vias; clean (104,043 markers in 16 rules that stock blocks break, not judged); every pin on its net
+   * - static IR drop, power at TT
+     - 0.79%, 240.96 mW
+     - 0.79% (5.56 mV), 241.12 mW (216.11 mW in the macros, estimate)
+   * - cells placed, utilization by the plan's definition
+     - 82,263, 47.8%
+     - 82,641, 48.0% (13,855 of 28,876 um2)
+
+The clocks check now fails only on its pending row, which this record's
+commit removes. The record check fails because the exception count of the
+constraints changed after e0f03c9 (the shift mode's clock-wide hold
+exceptions were replaced), and ``runs/signoff.csv`` still holds the figures of
+``runs/signoff_2.rst``; a run with ``--record`` was not made. The project's
+checks of the tile pass: ``scan-shift`` (16 chains, 23,277,445 bits in 1,996
+cycles), ``four-state`` (1,148 cycles), ``check-floorplan`` (the band's
+densest 20 um window at 73.5% against its budget of 73.5%) and
+``clock-report`` at every corner.
+
+Memory
+------
+
+The revision's ECO took the route lock after the base's ECO ended and routed
+beside the base's sign-off. Sign-off's parallel checks and the router did
+not fit the machine together, and the kernel stopped the revision's ECO in its
+route (exit 137, 28.5 GB at its peak). ``make signoff`` then began the
+revision's ECO again.
+
 Not done
 --------
 

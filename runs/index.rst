@@ -316,3 +316,13 @@ Each row is one run of the flow. WNS and TNS are setup slack in the ``func`` mod
      - 0 router markers
      - not measured
      - :doc:`eco_4`
+   * - fifth ECO round of the base, resistance-aware guides for the changed nets, and its sign-off
+     - ce288a5 on the route of e0f03c9
+     - sign-off (SIGNOFF FAIL)
+     - -46.65 ps (sign-off)
+     - -0.80 ns
+     - -10.15 ps at FF (sign-off)
+     - 0
+     - 0 router violations; DRC and LVS clean
+     - 48.0% utilization (13,855 um2)
+     - :doc:`eco_5`

@@ -2,13 +2,13 @@
 
 `llc_tile` is one of the 64 last-level cache slices of the PERILLA server mesh: 128 KB of data in 8 ways by 256 sets of 64-byte lines, a tag pipeline with an 8-entry miss queue, a segment checker that logs and scrubs SEC-DED errors, a register port on its own clock, and a five-port router (four 152-bit links and the local port) that carries mesh traffic past the slice. It holds 22 SRAM macros (sixteen `fakeram7_256x256`, two `fakeram7_2048x39`, four `fakeram_256x128`) and is built flat in ASAP7 for 1.0 GHz at the SS corner.
 
-![Routed tile, zero routing violations, make signoff of e0f03c9](runs/pictures/signoff_2_route.png)
+![Routed tile after one ECO round, zero routing violations, make signoff at ce288a5](runs/pictures/eco_5_route.png)
 
 The data macros stand in two rows along the north and south edges, each check-byte strip stands upright at one end of the core across its own data row and most of the logic band, and the four tag macros stand together in the west half of the band, beside the router at its center. The specification is `doc/plan.rst` (with the operations chapter `doc/operations.rst`), the port and register reference is `doc/interface.rst`, and the review table is `doc/design_review.rst`. For chip integration, `doc/integration.rst` gives the pins, the M7 tracks kept for the top, the supply, the port timing of the hand-off views, and the reset and scan protocols. A second revision, `llc_tile_cos`, adds class-of-service way partitioning in the same outline (`doc/cos.rst`); it is built from the frozen design by the patches and scripts in `eco/`.
 
 ## Status
 
-Neither revision is signed off. The RTL is frozen at commit fec4a75, with the outline derived from its placed cell area: 320.922 by 267.84 um, 44.0% for 12,700 um2 of cells. The base's figures come from its second full sign-off (`runs/signoff_2.rst`). A clean checkout of e0f03c9 was built by `make signoff THREADS=4 ROUTE_THREADS=12` and routed to zero violations. Its ECO stage then stopped in its own detailed route (`DRT-1231`), so the tile was finished without the ECO by `make signoff-base ECO_REPAIR=0` and signed off as routed. The verdict is SIGNOFF FAIL. Routing, DRC, LVS, power, IR drop and parasitics pass on the routed tile for the first time (in that run each of them failed only on a stale pending row, which is now removed). Setup, hold, clock-pin slew and signal slew fail, each with its row in `signoff/pending`. The class-of-service revision was routed to two shorts at the east edge of tag macro 3 in 16 passes (`runs/cos_route_2.rst`) and has no ECO, finished tile or sign-off run. Two complete rounds of the ECO stage ran on the base's routed tile (`runs/eco_1.rst`, `runs/eco_2.rst`). The second reached -11.69 ps of setup and met every hold check after legalization, on estimated wires for the changed nets, but in both rounds the incremental route stopped on `DRT-1231`, held hundreds of markers after routing again and left the tile far worse, so the figures below still come from the tile without its ECO. `runs/index.rst` lists every run with its commit.
+Neither revision is signed off. The RTL is frozen at commit fec4a75, with the outline derived from its placed cell area: 320.922 by 267.84 um, 44.0% for 12,700 um2 of cells. The base's figures come from the sign-off of its tile after one ECO round (`runs/eco_5.rst`): `make signoff THREADS=4 ROUTE_THREADS=12 ECO_ROUNDS=1` at ce288a5, in a build whose stages up to detailed routing had run from a clean checkout of e0f03c9 and were kept, because their inputs have not changed since. The routed tile was clean in seven passes, and the ECO routed it again to zero violations. The verdict is SIGNOFF FAIL. Routing, DRC, LVS, power, IR drop, parasitics, clock skew and clock-pin slew pass, and the project's checks of the tile pass. Setup misses by 46.65 ps and hold by 10.15 ps, 20 pins are over the slew limit at SS, and the record check fails because `runs/signoff.csv` still holds the exception counts of the constraints before the shift mode's exceptions changed. The class-of-service revision was routed to two shorts at the east edge of tag macro 3 in 16 passes (`runs/cos_route_2.rst`) and has no finished tile or sign-off run yet. `runs/index.rst` lists every run with its commit.
 
 | target | specification | base, `llc_tile` | class of service, `llc_tile_cos` |
 |---|---|---|---|
@@ -16,36 +16,37 @@ Neither revision is signed off. The RTL is frozen at commit fec4a75, with the ou
 | read hit latency, head in to first data flit out | at most 11 cycles | 10 | 10 (CI run of eb7949f) |
 | pass-through latency | at most 4 cycles | 3 | 3 (CI run of eb7949f) |
 | one VC on one link | stated rate (BUFFER_DEPTH-1)/5 | 0.60 flit per cycle | 0.60 flit per cycle (CI run of eb7949f) |
-| main clock at SS, setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | -59.52 ps, 194 of 36,319 endpoints, TNS -3.43 ns; +106.1 ps at TT, +174.6 ps at FF | -31.68 ps at global routing |
+| main clock at SS, setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | -46.65 ps, 90 of 36,319 endpoints, TNS -0.80 ns; +104.5 ps at TT, +174.2 ps at FF | -31.68 ps at global routing |
 | output budgets | met | met at every corner | not timed after the tree |
-| hold | met at every corner | -18.09 ps at SS, -13.54 ps at TT, -13.05 ps at FF, input port paths | -13.72 ps at global routing (flow, `scan_en` free) |
-| clock skew at port registers | at most 50 ps from the mean | 34.8 ps at SS | not measured |
-| clock pin slew | at most 60 ps at TT | 63.2 ps, 7 of 15,327 pins over | not measured |
-| signal slew | at most 0.32 ns | 333 pins over at SS, worst 0.395 ns | not measured |
-| static IR drop | at most 3% per rail | 0.79% (5.5 mV) at the workload's power | not measured |
-| power | reported | 240.96 mW at TT on the workload, 216.11 mW in the macros (estimate, typical-only SRAM views) | not measured |
-| routing on M2 to M7, a third of M7 kept | no overflow, clean, 33.3% of M7 tracks | no overflow, 0 violations in seven passes, 1,371,205 um; 1,700 of 5,082 M7 tracks kept, no signal wire in them | no overflow at global routing; 2 shorts at tag macro 3 after 16 passes (`runs/cos_route_2.rst`) |
-| DRC and LVS | clean | 0 violations beyond the 15 rule classes that stock blocks break; every pin on its net | not run |
-| densest 20 um window of the band | at most 73.5% (`doc/plan.rst`, Density) | 73.2% | 73.0% at global routing |
-| utilization, the plan's definition | 44% at RTL freeze; near 48% for the revision | 47.8% on the routed tile (13,794 of 28,876 um2) | 49.7% at global routing (14,348 of 28,876 um2), bar 46 to 50% |
-| cells | base about 64,000 planned, ceiling 100,000; revision ceiling 108,000 | 64,206 at synthesis, 82,263 placed | 67,019 at synthesis, 82,353 after detailed placement |
-| SLVT share | at most 25% of cells | 2.65% | not measured |
+| hold | met at every corner | -9.80 ps at SS, -8.33 ps at TT, -10.15 ps at FF, input port paths | -13.72 ps at global routing (flow, `scan_en` free) |
+| clock skew at port registers | at most 50 ps from the mean | 34.9 ps at SS | not measured |
+| clock pin slew | at most 60 ps at TT | 58.3 ps | not measured |
+| signal slew | at most 0.32 ns | 20 pins over at SS (worst 0.365 ns), 3 at TT, 6 at FF | not measured |
+| static IR drop | at most 3% per rail | 0.79% (5.56 mV) at the workload's power | not measured |
+| power | reported | 241.12 mW at TT on the workload, 216.11 mW in the macros (estimate, typical-only SRAM views) | not measured |
+| routing on M2 to M7, a third of M7 kept | no overflow, clean, 33.3% of M7 tracks | 0 violations, 1,365,667 um; 1,700 of 5,082 M7 tracks kept, no signal wire in them | no overflow at global routing; 2 shorts at tag macro 3 after 16 passes (`runs/cos_route_2.rst`) |
+| DRC and LVS | clean | 0 violations beyond the 16 rule classes that stock blocks break; every pin on its net | not run |
+| densest 20 um window of the band | at most 73.5% (`doc/plan.rst`, Density) | 73.5% | 73.0% at global routing |
+| utilization, the plan's definition | 44% at RTL freeze; near 48% for the revision | 48.0% on the routed tile (13,855 of 28,876 um2) | 49.7% at global routing (14,348 of 28,876 um2), bar 46 to 50% |
+| cells | base about 64,000 planned, ceiling 100,000; revision ceiling 108,000 | 64,206 at synthesis, 82,641 placed | 67,019 at synthesis, 82,353 after detailed placement |
+| SLVT share | at most 25% of cells | 2.85% | not measured |
 | scan | 16 chains, every flop | 16 chains of 957 or 958 flops and 2 lockup latches; shift passes on the routed netlist (23,277,445 bits in 1,996 cycles) | not run on a routed netlist |
 | control outputs after reset | known | no unknown in 1,148 checked cycles after each reset, on the routed netlist | not run on a routed netlist |
 | mutants and coverage | 85% of 30 and 70% of 20; 90% of lines and branches | 100%, 100%; 100% of lines and branches | pass (CI run of eb7949f) |
 
-The base column comes from the sign-off of `runs/signoff_2.rst` and the project's checks of the same routed tile, except the band window, which that run's floorplan check held to the old budget of 70% (`doc/plan.rst`, Density, gives the budget now). The class-of-service column comes from `runs/cos_route_1.rst`, `runs/cos_route_2.rst` and `runs/cos_place_2.rst`, and its bench figures from the revision's sign-off of `lock,design,bench,mutants,coverage` in a CI run of eb7949f.
+The base column comes from the sign-off of `runs/eco_5.rst` and the project's checks of the same finished tile. The class-of-service column comes from `runs/cos_route_1.rst`, `runs/cos_route_2.rst` and `runs/cos_place_2.rst`, and its bench figures from the revision's sign-off of `lock,design,bench,mutants,coverage` in a CI run of eb7949f.
 
 The open items, each with its row in `signoff/pending` where sign-off or a project check reports it:
 
-- Setup at SS is -59.52 ps on the routed tile, and its worst misses are clock arrivals (the launch of the worst path is clocked 100 ps after its capture). The ECO now repairs setup by sizing and then gives a failing register a clock buffer ahead of its clock pin where its paths out and its input hold have the slack (`doc/plan.rst`, Timing ECO). On the routed tile of e0f03c9 that reached -11.69 ps after legalization, on estimated wires for the changed nets (`runs/eco_2.rst`).
-- Hold fails on input port paths (-18.09 ps at SS). With `scan_en` free, the flow's hold repair spent itself on scan-enable pins that sign-off never times. The ECO now repairs hold in the functional and the shift mode apart, and met every hold check with 136 delay cells on estimated wires.
-- Seven clock pins are over 60 ps of slew at TT (63.2 ps), and 333 signal pins over 0.32 ns at SS, the worst on a read-mux select net that the flow reads at 0.320 ns and sign-off at 0.395 ns. The ECO steps up the ten clock drivers with a pin over 74 ps at SS and repairs signal slew 20% under the limit (229 buffers).
-- None of these ECO repairs has reached sign-off. In both complete rounds the incremental route stopped on `DRT-1231` at a pin of a net that the ECO had not touched (the same pin as in the previous build), routed again after taking off that net's wires, and then held 329 and 483 markers for about 60 passes. The tiles ended at -427.97 ps and -389.45 ps. Legalization moved over a hundred new buffers more than 5 um from their nets, since the band has little room left. Which of the two causes the stall is not settled (`runs/eco_2.rst`).
-- An ECO round takes about 20 minutes of repair and 50 to 60 minutes of incremental route on this tile (3,084 s and 3,572 s with the `DRT-1231` restart), since the route works over the whole die. With the base's and the revision's detailed routes and ECOs serialized by the route lock, `make signoff` of both revisions does not yet fit six hours.
-- The class-of-service revision's detailed route, bounded to 16 passes, leaves two shorts at the east edge of tag macro 3, where the band's rows start 1.1 um from the macro (`runs/cos_route_2.rst`). Its ECO reads -75.83 ps of setup on the routed tile and was not run to its end. Its sign-off, floorplan identity on routed databases and views are not yet run.
-- The hand-off views leave the kept M7 tracks open in the abstract, write each mode's SDC resolved by `write_sdc`, and include timing models of the shift mode (`doc/integration.rst`, Hand-off views). On the detail-routed tile of e0f03c9 the abstract leaves all 1,700 kept tracks free, and every part of `make check-views` passes except the clock to output at FF, where both modes' models lie 8.21 ps below the tile at `north_out_flit[14]` against the 8 ps margin. Views written from the final database of that run, without its ECO, pass the abstract, kept-track and functional SS and TT parts and fail the functional FF part by the same 8.21 ps.
-- The shift mode checks hold on the two lockup-latch hops between `clk` and `cfg_clk` (5,121.12 ps and 5,090.74 ps at SS, since each latch launches at the falling edge) and exempts exactly the 76 D pins of the functional crossings (`make check-shift-crossings`). The sign-off of `runs/signoff_2.rst` ran with the earlier shift SDC, whose clock-wide hold exceptions left the hops untimed.
+- Setup at SS is -46.65 ps after one ECO round, on the worst path of the tile before it (`bank_read_set[2]` to `u_tag_pipeline.s2_victim_address[17]`, whose launch is clocked 96 ps after its capture). The ECO estimated -11.69 ps after legalization, but it judges sizing on placement estimates of the resized cells' nets, which read a large net as faster than its routed wire, so most of that gain did not survive the route (`runs/eco_5.rst`). A second round on the round's extracted wires was not run.
+- Hold misses by up to 10.15 ps on input port paths such as `north_in_flit[55]`, where the ECO's repair read +5.03 ps on estimated wires.
+- 20 signal pins are over 0.32 ns at SS (333 before the ECO), the worst on link 3's entry flit registers, and 3 at TT and 6 at FF on clock gate SE pins. The ECO's slew margin of 20% was set when the flow was thought to read the read-mux selects 19% below sign-off; a later reading with the flow's corners gave 0.419 ns there against sign-off's 0.395 ns, so the margin has no measured basis (`doc/design_review.rst`, row 64).
+- Sign-off's record check fails until `signoff run --record` renews `runs/signoff.csv`: its exception figures (10 exceptions, 312 endpoints) come from the constraints of e0f03c9, and the shift mode's exceptions have changed since (8 and 232).
+- The ECO's route took four attempts to work (`runs/eco_2.rst` to `runs/eco_5.rst`). Routed from their old wires, the changed nets held hundreds of markers. With every wire taken off, the route is clean in about 36 to 40 minutes, but only on guides that keep the unchanged nets' layers and give the changed nets resistance-aware ones: the incremental router's plain guides cost -359.24 ps and a global route of the whole tile -114.43 ps.
+- `make signoff` of both revisions does not fit six hours. The ECO stage took 2,938 s for one round of the base. Sign-off's checks beside the revision's ECO route ran the machine out of memory, and the kernel stopped that route (`runs/eco_5.rst`, Memory).
+- The class-of-service revision's detailed route, bounded to 16 passes, leaves two shorts at the east edge of tag macro 3, where the band's rows start 1.1 um from the macro (`runs/cos_route_2.rst`). Its ECO estimated -32.01 ps after legalization and was stopped twice, once by hand and once out of memory. Its sign-off, floorplan identity on routed databases and views are not yet run.
+- The hand-off views leave the kept M7 tracks open in the abstract, write each mode's SDC resolved by `write_sdc`, and include timing models of the shift mode (`doc/integration.rst`, Hand-off views). On the detail-routed tile of e0f03c9 the abstract leaves all 1,700 kept tracks free, and every part of `make check-views` passes except the clock to output at FF, where both modes' models lie 8.21 ps below the tile at `north_out_flit[14]` against the 8 ps margin. No view has been written from a tile after its ECO.
+- The shift mode checks hold on the two lockup-latch hops between `clk` and `cfg_clk` (5,121.12 ps and 5,090.74 ps at SS, since each latch launches at the falling edge) and exempts exactly the 76 D pins of the functional crossings (`make check-shift-crossings`).
 - The review of the revised floorplan and clock plan (`doc/design_review.rst`, rows 43 to 49) leaves open the tag macros' arrival, the enable timing of gate copies clocked one leaf delay before their registers, OCV in the skew budgets, light gate copies and the sizing trim's ladder. The review of the link boxes (rows 50 to 57) leaves open the east box's distance from the allocator, the order of the west pins and the west entry flit registers. The review of the timing ECO (rows 58 to 70) leaves open, among others, the paths out of registers that take useful skew and their scan hops, the port registers' drift from the mean, the margin of the clock-slew threshold and the ECO's area in the band.
 - The timing models are written without derates, so a top that applies only its cell-delay derate reads the tile's input setup up to 47 ps too optimistically at SS, and the models hold no early clock to output.
 - CI aims at 20 minutes. A clean run of eb7949f passed in 15.7 minutes (943 s) on this machine with the sign-off of `runs/signoff_2.rst` beside it.
@@ -68,7 +69,7 @@ You need these tools on your PATH, at these versions or later: Yosys 0.69 with `
 | `make ci-flow` | the flow through global placement with its constraint and supply checks |
 | `make check-floorplan` | holds the placed design to the floorplan targets (`CHECK_ROUTED=1` adds the routed items; its pending rows are `check_floorplan.ITEM` and `check_floorplan_routed.ITEM`) |
 | `make four-state` | the four-state Icarus reset check of the RTL (or of a netlist named by `FOUR_STATE_NETLIST`, with the kit's cell models renamed for every threshold voltage) |
-| `make scan cts global-route detail-route eco finish gds` | the stages after placement, each from the one before: scan stitching, clock tree, global routing, detailed routing (`ROUTE_END_ITER` bounds its passes), the timing ECO on the saved routed database with an incremental route of the nets it touches (`ECO_END_ITER`, `ECO_HOLD_MARGIN`, `ECO_SLEW_MARGIN`, `ECO_CLOCK_SLEW`, and `ECO_REPAIR=0` to skip it), fill with the final database, netlist and SPEF, and the GDS. A build that is cut off resumes from its last finished stage |
+| `make scan cts global-route detail-route eco finish gds` | the stages after placement, each from the one before: scan stitching, clock tree, global routing, detailed routing (`ROUTE_END_ITER` bounds its passes), the timing ECO on the saved routed database, with resistance-aware guides for the nets it changes and a detailed route of the whole tile (`ECO_ROUTE=changed` routes only the changed nets; `ECO_END_ITER`, `ECO_HOLD_MARGIN`, `ECO_SLEW_MARGIN`, `ECO_CLOCK_SLEW`, and `ECO_REPAIR=0` to skip it), fill with the final database, netlist and SPEF, and the GDS. A build that is cut off resumes from its last finished stage |
 | `make views` | the hand-off views: GDS, abstract LEF with the kept M7 tracks open, netlist, Liberty of both modes and SPEF for SS, TT and FF, and the resolved SDC of both modes (`make cos-views` for the class-of-service revision) |
 | `make check-views` | the abstract's pins and kept M7 tracks against the routed database, and each mode's and corner's timing model against the tile's own timing (`make check-views-fault` must see damaged copies fail; `make cos-check-views` for the class-of-service revision) |
 | `make check-shift-crossings` | the shift-mode hold checks between `clk` and `cfg_clk` at SS and FF: both lockup-latch hops checked, exactly the functional crossings' D pins exempt (`make check-shift-crossings-fault` must see clock-wide false paths fail) |
