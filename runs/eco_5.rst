@@ -131,7 +131,10 @@ The revision's ECO took the route lock after the base's ECO ended and routed
 beside the base's sign-off. Sign-off's parallel checks and the router did
 not fit the machine together, and the kernel stopped the revision's ECO in its
 route (exit 137, 28.5 GB at its peak). ``make signoff`` then began the
-revision's ECO again.
+revision's ECO again. That start repaired as before and then spent 35
+minutes, without output, in the incremental global route of its changed
+nets (``-resistance_aware``), which took seconds on the base. It was stopped
+there, so the revision has no ECO'd tile.
 
 Not done
 --------

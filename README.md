@@ -44,7 +44,7 @@ The open items, each with its row in `signoff/pending` where sign-off or a proje
 - Sign-off's record check fails until `signoff run --record` renews `runs/signoff.csv`: its exception figures (10 exceptions, 312 endpoints) come from the constraints of e0f03c9, and the shift mode's exceptions have changed since (8 and 232).
 - The ECO's route took four attempts to work (`runs/eco_2.rst` to `runs/eco_5.rst`). Routed from their old wires, the changed nets held hundreds of markers. With every wire taken off, the route is clean in about 36 to 40 minutes, but only on guides that keep the unchanged nets' layers and give the changed nets resistance-aware ones: the incremental router's plain guides cost -359.24 ps and a global route of the whole tile -114.43 ps.
 - `make signoff` of both revisions does not fit six hours. The ECO stage took 2,938 s for one round of the base. Sign-off's checks beside the revision's ECO route ran the machine out of memory, and the kernel stopped that route (`runs/eco_5.rst`, Memory).
-- The class-of-service revision's detailed route, bounded to 16 passes, leaves two shorts at the east edge of tag macro 3, where the band's rows start 1.1 um from the macro (`runs/cos_route_2.rst`). Its ECO estimated -32.01 ps after legalization and was stopped twice, once by hand and once out of memory. Its sign-off, floorplan identity on routed databases and views are not yet run.
+- The class-of-service revision's detailed route, bounded to 16 passes, leaves two shorts at the east edge of tag macro 3, where the band's rows start 1.1 um from the macro (`runs/cos_route_2.rst`). Its ECO estimated -32.01 ps after legalization and was stopped three times: by hand, out of memory beside the base's sign-off, and, in its third start, by the end of the working time after it had spent 35 minutes in the incremental global route of its changed nets with no output. Its sign-off, floorplan identity on routed databases and views are not yet run.
 - The hand-off views leave the kept M7 tracks open in the abstract, write each mode's SDC resolved by `write_sdc`, and include timing models of the shift mode (`doc/integration.rst`, Hand-off views). On the detail-routed tile of e0f03c9 the abstract leaves all 1,700 kept tracks free, and every part of `make check-views` passes except the clock to output at FF, where both modes' models lie 8.21 ps below the tile at `north_out_flit[14]` against the 8 ps margin. No view has been written from a tile after its ECO.
 - The shift mode checks hold on the two lockup-latch hops between `clk` and `cfg_clk` (5,121.12 ps and 5,090.74 ps at SS, since each latch launches at the falling edge) and exempts exactly the 76 D pins of the functional crossings (`make check-shift-crossings`).
 - The review of the revised floorplan and clock plan (`doc/design_review.rst`, rows 43 to 49) leaves open the tag macros' arrival, the enable timing of gate copies clocked one leaf delay before their registers, OCV in the skew budgets, light gate copies and the sizing trim's ladder. The review of the link boxes (rows 50 to 57) leaves open the east box's distance from the allocator, the order of the west pins and the west entry flit registers. The review of the timing ECO (rows 58 to 70) leaves open, among others, the paths out of registers that take useful skew and their scan hops, the port registers' drift from the mean, the margin of the clock-slew threshold and the ECO's area in the band.
