@@ -1,6 +1,6 @@
 diff -ruN a/rtl/cfg_registers.sv b/rtl/cfg_registers.sv
---- a/rtl/cfg_registers.sv
-+++ b/rtl/cfg_registers.sv
+--- a/rtl/cfg_registers.sv	2026-12-23 21:39:17.641490768 +0000
++++ b/rtl/cfg_registers.sv	2026-12-23 21:39:17.636602139 +0000
 @@ -20,6 +20,7 @@
    output logic [15:0] miss_timeout,
    output logic [5:0] memory_select,
@@ -89,8 +89,8 @@ diff -ruN a/rtl/cfg_registers.sv b/rtl/cfg_registers.sv
    end
  
 diff -ruN a/rtl/class_counters.sv b/rtl/class_counters.sv
---- a/rtl/class_counters.sv
-+++ b/rtl/class_counters.sv
+--- a/rtl/class_counters.sv	1970-01-01 00:00:00.000000000 +0000
++++ b/rtl/class_counters.sv	2026-12-23 21:39:17.636849042 +0000
 @@ -0,0 +1,42 @@
 +// Class occupancy counters
 +
@@ -135,8 +135,8 @@ diff -ruN a/rtl/class_counters.sv b/rtl/class_counters.sv
 +
 +endmodule
 diff -ruN a/rtl/llc_pkg.sv b/rtl/llc_pkg.sv
---- a/rtl/llc_pkg.sv
-+++ b/rtl/llc_pkg.sv
+--- a/rtl/llc_pkg.sv	2026-12-23 21:39:17.641921325 +0000
++++ b/rtl/llc_pkg.sv	2026-12-23 21:39:17.636976040 +0000
 @@ -44,6 +44,7 @@
    localparam int NODE_WIDTH = 8;
    localparam int TXN_WIDTH = 8;
@@ -146,8 +146,8 @@ diff -ruN a/rtl/llc_pkg.sv b/rtl/llc_pkg.sv
    // Head flit fields, bit positions in the 144-bit flit
    localparam int HEAD_DEST0_LSB = 0;
 diff -ruN a/rtl/llc_tile.sv b/rtl/llc_tile.sv
---- a/rtl/llc_tile.sv
-+++ b/rtl/llc_tile.sv
+--- a/rtl/llc_tile.sv	2026-12-23 21:39:17.641972922 +0000
++++ b/rtl/llc_tile.sv	2026-12-23 21:39:17.653266694 +0000
 @@ -239,6 +239,7 @@
    logic [15:0] miss_timeout;
    logic [5:0] memory_select;
@@ -156,7 +156,7 @@ diff -ruN a/rtl/llc_tile.sv b/rtl/llc_tile.sv
  
    // Network interface to tag pipeline
    logic request_valid;
-@@ -396,16 +397,19 @@
+@@ -397,16 +398,19 @@
      .head_error_syndrome(head_error_syndrome)
    );
  
@@ -180,7 +180,7 @@ diff -ruN a/rtl/llc_tile.sv b/rtl/llc_tile.sv
      .request_valid(request_valid),
      .request_writeback(request_writeback),
      .request_address(request_address),
-@@ -460,7 +464,11 @@
+@@ -462,7 +466,11 @@
      .tag_error_hard(tag_error_hard),
      .tag_error_way(tag_error_way),
      .tag_error_set(tag_error_set),
@@ -193,7 +193,7 @@ diff -ruN a/rtl/llc_tile.sv b/rtl/llc_tile.sv
    );
  
    // Data bank
-@@ -552,6 +560,7 @@
+@@ -555,6 +563,7 @@
      .miss_timeout(miss_timeout),
      .memory_select(memory_select),
      .memory_node(memory_node),
@@ -201,7 +201,7 @@ diff -ruN a/rtl/llc_tile.sv b/rtl/llc_tile.sv
      .array_error_valid(array_error_valid),
      .array_error_kind(array_error_kind),
      .array_error_segment(array_error_segment),
-@@ -580,7 +589,11 @@
+@@ -583,7 +592,11 @@
      .head_error_address(head_error_address),
      .timeout_valid(timeout_valid),
      .timeout_address(timeout_address),
@@ -215,27 +215,27 @@ diff -ruN a/rtl/llc_tile.sv b/rtl/llc_tile.sv
  
    // Scan outputs stay low until the chains are stitched
 diff -ruN a/rtl/miss_queue.sv b/rtl/miss_queue.sv
---- a/rtl/miss_queue.sv
-+++ b/rtl/miss_queue.sv
-@@ -28,6 +28,7 @@
-   output logic [SET_WIDTH-1:0] read_set,
+--- a/rtl/miss_queue.sv	2026-12-23 21:39:17.642054485 +0000
++++ b/rtl/miss_queue.sv	2026-12-23 21:39:50.081253317 +0000
+@@ -29,6 +29,7 @@
    output logic [TAG_WIDTH-1:0] read_tag,
    output logic [2:0] read_way,
+   output logic read_owed,
 +  output logic [CLASS_WIDTH-1:0] read_class,
  
    // Entry write port (end of stage 1)
    input  logic write_valid,
-@@ -283,6 +284,7 @@
-   assign read_set = set[read_index];
+@@ -297,6 +298,7 @@
    assign read_tag = tag[read_index];
    assign read_way = way[read_index];
+   assign read_owed = owed_next[read_index];
 +  assign read_class = class_of_service[read_index];
  
    // Pick the oldest refilled miss, else the oldest ready entry
    always_comb begin
 diff -ruN a/rtl/tag_pipeline.sv b/rtl/tag_pipeline.sv
---- a/rtl/tag_pipeline.sv
-+++ b/rtl/tag_pipeline.sv
+--- a/rtl/tag_pipeline.sv	2026-12-23 21:39:17.644148933 +0000
++++ b/rtl/tag_pipeline.sv	2026-12-23 21:39:50.081999316 +0000
 @@ -9,8 +9,7 @@
    // Configuration
    input  logic timeout_enable,
@@ -246,7 +246,7 @@ diff -ruN a/rtl/tag_pipeline.sv b/rtl/tag_pipeline.sv
  
    // Requests from the network interface
    input  logic request_valid,
-@@ -85,7 +84,13 @@
+@@ -86,7 +85,13 @@
    output logic tag_error_hard,
    output logic [2:0] tag_error_way,
    output logic [SET_WIDTH-1:0] tag_error_set,
@@ -261,7 +261,7 @@ diff -ruN a/rtl/tag_pipeline.sv b/rtl/tag_pipeline.sv
  );
  
    localparam int MACROS = WAYS / 2;
-@@ -149,11 +154,9 @@
+@@ -150,11 +155,9 @@
    logic [LA_WIDTH-1:0] s1_kept_address;
    logic [NODE_WIDTH-1:0] s1_kept_source;
    logic [TXN_WIDTH-1:0] s1_kept_txn;
@@ -273,7 +273,7 @@ diff -ruN a/rtl/tag_pipeline.sv b/rtl/tag_pipeline.sv
    logic s1_claim;
    logic s1_held;
  
-@@ -191,6 +194,11 @@
+@@ -192,6 +195,11 @@
    logic [TXN_WIDTH-1:0] s2_job_txn;
    logic [LA_WIDTH-1:0] s2_job_read_address;
    logic [TXN_WIDTH-1:0] s2_job_read_txn;
@@ -285,15 +285,15 @@ diff -ruN a/rtl/tag_pipeline.sv b/rtl/tag_pipeline.sv
  
    // Stage 3 registers
    logic s3_read;
-@@ -227,6 +235,7 @@
-   logic [SET_WIDTH-1:0] read_set;
+@@ -229,6 +237,7 @@
    logic [TAG_WIDTH-1:0] read_tag;
    logic [2:0] read_way;
+   logic read_owed;
 +  logic [CLASS_WIDTH-1:0] read_class;
    logic write_valid;
    logic [2:0] write_state;
    logic write_new;
-@@ -248,6 +257,7 @@
+@@ -250,6 +259,7 @@
    logic victim_found;
    logic touch;
    logic [2:0] touch_way;
@@ -301,7 +301,7 @@ diff -ruN a/rtl/tag_pipeline.sv b/rtl/tag_pipeline.sv
  
    // Stage 0 issue
    logic tag_port_busy;
-@@ -310,6 +320,11 @@
+@@ -312,6 +322,11 @@
    logic [1:0] buffer_open;
    logic buffer_choice;
    logic [2:0] entry_index;
@@ -313,7 +313,7 @@ diff -ruN a/rtl/tag_pipeline.sv b/rtl/tag_pipeline.sv
  
    // Stage 1 decision
    logic [CODEWORD_WIDTH-1:0] refill_codeword;
-@@ -461,13 +476,11 @@
+@@ -463,13 +478,11 @@
      s1_kept_address <= last_address;
      s1_kept_source <= last_source;
      s1_kept_txn <= last_txn;
@@ -327,7 +327,7 @@ diff -ruN a/rtl/tag_pipeline.sv b/rtl/tag_pipeline.sv
  
    // Read the set in stage 1
    // A stage 1 lookup read its macros before the stage 2 write of the same
-@@ -545,6 +558,7 @@
+@@ -547,6 +560,7 @@
    assign hit_first = hit_ways & ~(hit_ways - WAYS'(1));
    assign hit_macro = MACROS'(1) << hit_way[2:1];
    assign refill_macro = MACROS'(1) << read_way[2:1];
@@ -335,7 +335,7 @@ diff -ruN a/rtl/tag_pipeline.sv b/rtl/tag_pipeline.sv
  
    always_comb begin
      hit_dirty = 1'b0;
-@@ -559,6 +573,18 @@
+@@ -561,6 +575,18 @@
      end
    end
  
@@ -354,15 +354,15 @@ diff -ruN a/rtl/tag_pipeline.sv b/rtl/tag_pipeline.sv
    assign victim_dirty = victim_slot[TAG_VALID_BIT] && victim_slot[TAG_DIRTY_BIT];
    assign victim_address = {victim_slot[TAG_WIDTH-1:SET_LSB], s1_set, victim_slot[SET_LSB-1:0]};
  
-@@ -575,7 +601,6 @@
-   assign park = line_busy || |(hit_ways & pending_ways) || (!hit && !s1_writeback && !victim_found);
+@@ -577,7 +603,6 @@
+   assign park = line_busy || |(hit_ways & pending_ways) || (!hit && !s1_writeback && (!victim_found || (replay && read_owed)));
    assign refill_match = read_state == MISS_WAIT && read_generation == s1_generation
                          && read_set == s1_set && read_tag == s1_tag;
 -  assign lookup_class = last_class;
  
-   // Cancel the scrub's rewrite and verify after a newer write to its line
-   assign scrub_stale_now = scrub_stale
-@@ -586,8 +611,13 @@
+   // Cancel the scrub's rewrite and verify after a newer write to its line,
+   // or when its reread could not be corrected
+@@ -589,8 +614,13 @@
    assign buffer_open = buffer_free & ~(s2_load ? (2'b01 << s2_buffer) : 2'b00);
    assign buffer_choice = !buffer_open[0];
  
@@ -378,7 +378,7 @@ diff -ruN a/rtl/tag_pipeline.sv b/rtl/tag_pipeline.sv
  
    // Decide the operation in stage 1 as if no slot had a tag error
    always_comb begin
-@@ -742,6 +772,10 @@
+@@ -745,6 +775,10 @@
    assign touch = normal_touch && !tag_error;
    assign touch_way = normal_touch_way;
  
@@ -389,15 +389,15 @@ diff -ruN a/rtl/tag_pipeline.sv b/rtl/tag_pipeline.sv
    miss_queue u_miss_queue (
      .clk(clk),
      .reset_n(reset_n),
-@@ -762,6 +796,7 @@
-     .read_set(read_set),
+@@ -766,6 +800,7 @@
      .read_tag(read_tag),
      .read_way(read_way),
+     .read_owed(read_owed),
 +    .read_class(read_class),
      .write_valid(write_valid),
      .write_repair(tag_error),
      .write_refill(s1_op == OP_REFILL && refill_match),
-@@ -807,7 +842,7 @@
+@@ -813,7 +848,7 @@
      .read_request(!refill_issue && !replay_issue),
      .set(s1_set),
      .clear_set(sweep_set),
@@ -406,7 +406,7 @@ diff -ruN a/rtl/tag_pipeline.sv b/rtl/tag_pipeline.sv
      .victim(victim),
      .victim_select(victim_select),
      .victim_found(victim_found),
-@@ -829,6 +864,8 @@
+@@ -835,6 +870,8 @@
        s2_tag_write <= 1'b0;
        s2_job_valid <= 1'b0;
        s2_repair <= 1'b0;
@@ -415,7 +415,7 @@ diff -ruN a/rtl/tag_pipeline.sv b/rtl/tag_pipeline.sv
        tag_error_valid <= 1'b0;
      end else begin
        s2_read <= n_read;
-@@ -841,6 +878,8 @@
+@@ -847,6 +884,8 @@
        s2_tag_write <= |n_tag_enable;
        s2_job_valid <= n_job_valid;
        s2_repair <= repair;
@@ -424,7 +424,7 @@ diff -ruN a/rtl/tag_pipeline.sv b/rtl/tag_pipeline.sv
        tag_error_valid <= n_tag_error || |slot_hard;
      end
    end
-@@ -874,6 +913,8 @@
+@@ -880,6 +919,8 @@
      end
      s2_held <= s1_held;
      s2_entry <= entry_index;
@@ -433,7 +433,7 @@ diff -ruN a/rtl/tag_pipeline.sv b/rtl/tag_pipeline.sv
    end
  
    // Finish the tag words in stage 2
-@@ -954,6 +995,22 @@
+@@ -960,6 +1001,22 @@
    assign job_txn = s2_job_txn;
    assign job_read_address = s2_job_read_address;
    assign job_read_txn = s2_job_read_txn;

@@ -255,6 +255,7 @@ module llc_tile
   logic refill_ready;
   logic [1:0] buffer_free;
   logic scrub_corrected;
+  logic scrub_uncorrectable;
   logic writeback_poison;
   logic load_valid;
   logic load_buffer;
@@ -420,6 +421,7 @@ module llc_tile
     .refill_ready(refill_ready),
     .buffer_free(buffer_free),
     .scrub_corrected(scrub_corrected),
+    .scrub_uncorrectable(scrub_uncorrectable),
     .writeback_poison(writeback_poison),
     .load_valid(load_valid),
     .load_buffer(load_buffer),
@@ -497,6 +499,7 @@ module llc_tile
     .scrub_ready(scrub_ready),
     .scrub_drop_clear(scrub_drop_clear),
     .scrub_drop_count(scrub_drop_count),
+    .scrub_uncorrectable(scrub_uncorrectable),
     .array_error_valid(array_error_valid),
     .array_error_kind(array_error_kind),
     .array_error_segment(array_error_segment),

@@ -28,6 +28,7 @@ module miss_queue
   output logic [SET_WIDTH-1:0] read_set,
   output logic [TAG_WIDTH-1:0] read_tag,
   output logic [2:0] read_way,
+  output logic read_owed,
 
   // Entry write port (end of stage 1)
   input  logic write_valid,
@@ -48,6 +49,10 @@ module miss_queue
   // Wake the parked entries of a set (end of stage 1)
   input  logic wake_valid,
   input  logic [SET_WIDTH-1:0] wake_set,
+
+  // Refill that matched no entry (end of stage 1)
+  input  logic late_valid,
+  input  logic [2:0] late_index,
 
   // Replay (stage 0)
   output logic replay_valid,
@@ -93,11 +98,17 @@ module miss_queue
   logic [ENTRIES-1:0][NODE_WIDTH-1:0] source;
   logic [ENTRIES-1:0][TXN_WIDTH-1:0] txn;
   logic [ENTRIES-1:0][CLASS_WIDTH-1:0] class_of_service;
+  logic [ENTRIES-1:0][5:0] owed_count;
+  logic [ENTRIES-1:0][4:0] owed_oldest;
+  logic [ENTRIES-1:0] owed_next;
+  logic [ENTRIES-1:0] owe;
+  logic [ENTRIES-1:0] repaid;
 
   // Row f, bit e is set when entry f was allocated before entry e
   logic [ENTRIES-1:0] older [ENTRIES];
 
   logic [ENTRIES-1:0] free;
+  logic [ENTRIES-1:0] open;
   logic [ENTRIES-1:0] pending;
   logic [ENTRIES-1:0] ready;
   logic [ENTRIES-1:0] ready_miss;
@@ -194,6 +205,8 @@ module miss_queue
       sendable[e] = state[e] == MISS_SEND || state[e] == MISS_POISON;
       poisoned[e] = state[e] == MISS_POISON;
       expired[e] = timeout_enable && pending[e] && waited[e] >= miss_timeout;
+      owed_next[e] = owed_count[e] != '0 && generation[e] + 5'd1 == owed_oldest[e];
+      open[e] = free[e] && !owed_next[e];
     end
   end
 
@@ -264,17 +277,17 @@ module miss_queue
     end
   end
 
-  // Find a free entry
+  // Find a free entry whose next read id is not owed
   always_comb begin
     free_index = '0;
     for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (free[e]) begin
+      if (open[e]) begin
         free_index = 3'(e);
       end
     end
   end
 
-  assign free_count = 4'($countones(free));
+  assign free_count = 4'($countones(open));
   assign free_generation = generation[free_index];
 
   // Read one entry
@@ -283,6 +296,7 @@ module miss_queue
   assign read_set = set[read_index];
   assign read_tag = tag[read_index];
   assign read_way = way[read_index];
+  assign read_owed = owed_next[read_index];
 
   // Pick the oldest refilled miss, else the oldest ready entry
   always_comb begin
@@ -393,8 +407,10 @@ module miss_queue
         logic [2:0] kept;
         written = valid && write_target[e];
 
-        // Wake parked entries of the sets that stage 1, a timeout or a poisoned send released
+        // Wake parked entries of the sets that stage 1, a timeout or a poisoned send released,
+        // and an entry parked on an owed read id when a late refill of it arrives
         woken = (wake && wake_match[e])
+                || (outcome == 0 && late_valid && late_index == 3'(e))
                 || (timeout_fire && |(timeout_pick & same_set[e]))
                 || (send_free && |(send_select & same_set[e]));
 
@@ -453,6 +469,39 @@ module miss_queue
   // the sum is read from the next cycle on as before.
   for (genvar e = 0; e < ENTRIES; e++) begin : g_generation
     assign generation[e] = stored_generation[e] + 5'(generation_step[e]);
+  end
+
+  // Count the reads that timed out and are not yet answered
+  // Memory answers every read, late or not, so the id {generation, entry} of
+  // a timed-out read stays in use until its refill arrives. The generation
+  // of the first one is kept, and the entry sends no read with that id again
+  // until every owed read is answered. Later owed reads follow it in
+  // generation order, so they cannot come round before it.
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      owe[e] = timeout_fire && timeout_pick[e] && state[e] == MISS_WAIT;
+      repaid[e] = late_valid && late_index == 3'(e) && owed_count[e] != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        owed_count[e] <= '0;
+      end
+    end else begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        owed_count[e] <= owed_count[e] + 6'(owe[e]) - 6'(repaid[e]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (owe[e] && owed_count[e] == '0) begin
+        owed_oldest[e] <= generation[e];
+      end
+    end
   end
 
   // Count the cycles since allocation

@@ -28,6 +28,7 @@ module segment_checker
   input  logic scrub_ready,
   input  logic scrub_drop_clear,
   output logic [7:0] scrub_drop_count,
+  output logic scrub_uncorrectable,
 
   // Array read errors
   output logic array_error_valid,
@@ -174,13 +175,17 @@ module segment_checker
   end
 
   // Register the array event
+  // A scrub reread that holds an uncorrectable codeword is flagged without an
+  // event, so that the tag pipeline cancels a rewrite that could not correct it.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       array_error_valid <= 1'b0;
       scrub_push <= 1'b0;
+      scrub_uncorrectable <= 1'b0;
     end else begin
       array_error_valid <= array_valid_1 && array_report;
       scrub_push <= array_valid_1 && array_scrub;
+      scrub_uncorrectable <= array_valid_1 && array_kind_1 == READ_SCRUB && array_any_uncorrectable;
     end
   end
 

@@ -31,6 +31,7 @@ module tag_pipeline
   // Line buffer state
   input  logic [1:0] buffer_free,
   input  logic scrub_corrected,
+  input  logic scrub_uncorrectable,
   input  logic writeback_poison,
 
   // Line buffer control
@@ -227,6 +228,7 @@ module tag_pipeline
   logic [SET_WIDTH-1:0] read_set;
   logic [TAG_WIDTH-1:0] read_tag;
   logic [2:0] read_way;
+  logic read_owed;
   logic write_valid;
   logic [2:0] write_state;
   logic write_new;
@@ -572,12 +574,13 @@ module tag_pipeline
   assign hold_busy = (held_valid && !s1_held) || s2_repair;
   assign repair = tag_error && !hold_busy;
   assign poisoned_writeback = s1_writeback && writeback_poison;
-  assign park = line_busy || |(hit_ways & pending_ways) || (!hit && !s1_writeback && !victim_found);
+  assign park = line_busy || |(hit_ways & pending_ways) || (!hit && !s1_writeback && (!victim_found || (replay && read_owed)));
   assign refill_match = read_state == MISS_WAIT && read_generation == s1_generation
                         && read_set == s1_set && read_tag == s1_tag;
   assign lookup_class = last_class;
 
-  // Cancel the scrub's rewrite and verify after a newer write to its line
+  // Cancel the scrub's rewrite and verify after a newer write to its line,
+  // or when its reread could not be corrected
   assign scrub_stale_now = scrub_stale
                            || (s2_write && (s2_line_select == LINE_WRITEBACK_BUFFER || s2_line_select == LINE_REFILL_BUFFER)
                                && s2_way == scrub_target_way && s2_set == scrub_target_set);
@@ -762,6 +765,7 @@ module tag_pipeline
     .read_set(read_set),
     .read_tag(read_tag),
     .read_way(read_way),
+    .read_owed(read_owed),
     .write_valid(write_valid),
     .write_repair(tag_error),
     .write_refill(s1_op == OP_REFILL && refill_match),
@@ -778,6 +782,8 @@ module tag_pipeline
     .write_class(s1_class),
     .wake_valid(wake_valid),
     .wake_set(s1_set),
+    .late_valid(s1_op == OP_REFILL && !refill_match),
+    .late_index(s1_entry),
     .replay_valid(replay_valid),
     .replay_index(replay_index),
     .replay_writeback(replay_writeback),
@@ -1001,7 +1007,7 @@ module tag_pipeline
 
       if (s2_scrub_loaded || scrub_state == SCRUB_IDLE) begin
         scrub_stale <= 1'b0;
-      end else if (scrub_state != SCRUB_READING && scrub_stale_now) begin
+      end else if ((scrub_state != SCRUB_READING && scrub_stale_now) || scrub_uncorrectable) begin
         scrub_stale <= 1'b1;
       end
     end
