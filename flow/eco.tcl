@@ -338,7 +338,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   }
 }
 puts "eco: $skew_buffers clock buffers for useful skew"
-set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 20}]
 repair_mode_hold $hold_margin
 
 # Legalize only the new and resized cells
