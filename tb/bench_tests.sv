@@ -52,8 +52,39 @@ package bench_tests;
       for (int kind = 0; kind < 4; kind++) expected_counts[kind] = 0;
     endfunction
 
+    // Run each test of a comma-separated list, each after a main reset of its own
+    task run_list(input string names);
+      int start;
+      bit first;
+      start = 0;
+      first = 1;
+      for (int index = 0; index <= names.len(); index++) begin
+        if (index == names.len() || names.substr(index, index) == ",") begin
+          if (!first) restart(names.substr(start, index - 1));
+          run(names.substr(start, index - 1));
+          first = 0;
+          start = index + 1;
+        end
+      end
+    endtask
+
+    // Reset the tile and its neighbours between two tests of one run
+    virtual task restart(input string name);
+      int no_delay[LINKS];
+      watchdog_cycles = cycle + 30000;
+      wait_idle({"traffic ahead of ", name}, 20000);
+      $display("BENCH %s: main reset ahead of the test", name);
+      reset_knobs();
+      strict_memory = 0;
+      request_hold_cycles = 0;
+      for (int port = 0; port < LINKS; port++) no_delay[port] = 0;
+      main_reset(60, no_delay);
+      wait_for_sweep();
+      for (int kind = 0; kind < 4; kind++) expected_counts[kind] = 0;
+    endtask
+
     // Run one test by name
-    task run(input string name);
+    virtual task run(input string name);
       foreach (cores[index]) begin
         if (cores[index] == tile_node) fail($sformatf("bench placed a requester on the tile's node %02h", tile_node));
       end
@@ -72,6 +103,8 @@ package bench_tests;
         "random": test_random();
         "malformed": test_malformed();
         "tag_hard_error": test_tag_hard_error();
+        "late_refill_wrap": test_late_refill_wrap();
+        "scrub_queued_write": test_scrub_queued_write();
         default: fail($sformatf("no test named %s", name));
       endcase
     endtask
@@ -3312,6 +3345,257 @@ package bench_tests;
       read_and_wait(CORE_SOUTH, stuck_line, "stuck set after the bit is freed");
       check_counts("no repair once the bit is freed");
       write_register(REG_MISS_TIMEOUT, 32'd4096);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Late refills after a generation wrap
+
+    // Reads of one line that the memory controllers hold unanswered
+    function int held_reads(input address_t address);
+      held_reads = 0;
+      foreach (memory_waiting[index]) begin
+        if (!memory_waiting[index].write && memory_waiting[index].address == address) held_reads++;
+      end
+    endfunction
+
+    // Check that no held read of a line repeats the transaction id of an earlier one that is still held
+    function void check_held_ids(input address_t address, input string step);
+      memory_request earlier[$];
+      foreach (memory_waiting[index]) begin
+        if (!memory_waiting[index].write && memory_waiting[index].address == address) begin
+          foreach (earlier[position]) begin
+            if (earlier[position].txn == memory_waiting[index].txn) begin
+              fail($sformatf("%s: memory read %0d of line %h carries id %02h, which read %0d still awaits", step,
+                earlier.size() + 1, address, memory_waiting[index].txn, position + 1));
+            end
+          end
+          earlier.push_back(memory_waiting[index]);
+        end
+      end
+    endfunction
+
+    // Generation of each miss entry, as the reads of the test advance it
+    localparam int GENERATIONS = 32;
+    int entry_generation [MISS_ENTRIES];
+
+    // Check the id of every held read of a line against the allocation rule. Each retry takes the lowest
+    // entry whose next read id is not owed, so entry 0 sends one read of every generation, and only when its
+    // next generation comes round to its first owed read does the retry go to entry 1.
+    function void check_held_order(input address_t address, input string step);
+      logic [TXN_WIDTH-1:0] expected;
+      int position;
+      int entry;
+      position = 0;
+      foreach (memory_waiting[index]) begin
+        if (!memory_waiting[index].write && memory_waiting[index].address == address) begin
+          entry = position < GENERATIONS ? 0 : 1;
+          entry_generation[entry] = (entry_generation[entry] + 1) % GENERATIONS;
+          expected = TXN_WIDTH'(entry_generation[entry] * MISS_ENTRIES + entry);
+          if (memory_waiting[index].txn != expected) begin
+            fail($sformatf("%s: memory read %0d of line %h carries id %02h, expected %02h (entry %0d, generation %0d)",
+              step, position + 1, address, memory_waiting[index].txn, expected, entry, entry_generation[entry]));
+          end
+          position++;
+        end
+      end
+    endfunction
+
+    // A slow memory controller holds the first memory read of a line and everything behind it. The read
+    // times out, the core writes the line back around the slice, and it retries after each poisoned response
+    // until the slice has sent 33 reads of the line, one more than the 5-bit generation spans. Memory then answers
+    // every read in order, the first with the data from before the writeback. Each retry must be poisoned
+    // or carry the new data, and the slice must never hold the old data. The second round sends the
+    // writeback with the poison bit, so that every read behind it must be poisoned.
+    task test_late_refill_wrap();
+      watchdog_cycles = cycle + 30000;
+      configure_memory_map();
+      refill_delay_min = 0;
+      refill_delay_max = 0;
+
+      // Start from the reset generations, because every test follows a main reset
+      for (int entry = 0; entry < MISS_ENTRIES; entry++) entry_generation[entry] = 0;
+      for (int round = 0; round < 2; round++) begin
+        late_refill_round(line_address(120 + round, 7), round == 1);
+      end
+      refill_delay_min = 20;
+      refill_delay_max = 20;
+    endtask
+
+    task late_refill_round(input address_t address, input bit poisoned_writeback);
+      localparam int TIMEOUT = 30;
+      localparam int RETRIES = 32;
+      read_expectation first;
+      read_expectation retry;
+      line_t stale;
+      line_t line;
+      longint start;
+      int poisoned;
+      int sent_reads;
+      string step;
+
+      step = poisoned_writeback ? "late refill after a poisoned writeback" : "late refill after a writeback";
+      $display("BENCH late_refill_wrap: %s of line %h", step, address);
+      clear_log();
+      write_register(REG_MISS_TIMEOUT, TIMEOUT);
+
+      // Time the first read out with its memory read held
+      stale = memory_line(address);
+      refill_hold = 1;
+      poisoned = reads_poisoned;
+      first = issue_read(CORE_NORTH, address);
+      first.poison = POISON_ALWAYS;
+      wait_read(first, "first read with its memory read held", 500);
+      if (held_reads(address) != 1) fail($sformatf("%s: %0d memory reads held, expected 1", step, held_reads(address)));
+
+      // Write the line back around the slice, behind the held read
+      line = new_line_value(address);
+      void'(issue_writeback(CORE_NORTH, address, line, 0, '0, 1, poisoned_writeback));
+      start = cycle;
+      while (memory_line(address) != line && cycle < start + 500) wait_cycles(1);
+      if (memory_line(address) != line) fail($sformatf("%s: the writeback did not reach memory", step));
+
+      // Retry after each poisoned response, with every memory read held
+      for (int index = 1; index <= RETRIES; index++) begin
+        retry = issue_read(CORE_NORTH, address);
+        retry.poison = poisoned_writeback ? POISON_ALWAYS : POISON_EITHER;
+        retry.exact = 1;
+        retry.exact_line = line;
+        if (index < RETRIES) begin
+          wait_read(retry, "retry with its memory read held", 500);
+        end
+      end
+      start = cycle;
+      while (held_reads(address) < RETRIES + 1 && read_open(retry) && cycle < start + 200) wait_cycles(1);
+      if (held_reads(address) > 0) begin
+        $display("BENCH late_refill_wrap: %0d memory reads held, first id %02h, last id %02h", held_reads(address),
+          memory_waiting[0].txn, memory_read_txn[address]);
+      end
+      if (held_reads(address) != RETRIES + 1) begin
+        fail($sformatf("%s: %0d memory reads held, expected %0d", step, held_reads(address), RETRIES + 1));
+      end
+      check_held_ids(address, step);
+      check_held_order(address, step);
+
+      // Answer every read in order, the first with the data from before the writeback
+      if (memory_waiting.size() == 0 || memory_waiting[0].line != stale || memory_waiting[0].poison) begin
+        fail($sformatf("%s: the first held read does not carry the line from before the writeback", step));
+      end
+      refill_hold = 0;
+      wait_read(retry, "last retry after the held reads are answered", 1000);
+      start = cycle;
+      while ((memory_waiting.size() > 0 || pending_sends() > 0) && cycle < start + 1000) wait_cycles(1);
+      wait_cycles(40);
+
+      // Every read sent while memory was held timed out, the last behind the refills of all the others
+      poisoned = reads_poisoned - poisoned;
+      $display("BENCH late_refill_wrap: %0d of %0d reads poisoned", poisoned, RETRIES + 1);
+      if (poisoned != RETRIES + 1) begin
+        fail($sformatf("%s: %0d of %0d reads sent while memory was held were poisoned", step, poisoned, RETRIES + 1));
+      end
+      count_event(COUNT_FATAL, RETRIES + 1);
+      check_counts({step, ": one timeout for each read, none for a late refill"});
+      check_record(6, address[31:0], 0, 0, -1, 8'h0, 0, {step, ": first timeout"});
+
+      // Read the line again with a long timeout. It must carry the new data, or the poison from memory.
+      // Every owed read has been answered, so each miss takes entry 0 again.
+      write_register(REG_MISS_TIMEOUT, 32'd4096);
+      for (int index = 0; index < 3; index++) begin
+        sent_reads = memory_reads;
+        retry = issue_read(CORE_NORTH, address);
+        retry.poison = poisoned_writeback ? POISON_ALWAYS : POISON_NEVER;
+        retry.exact = 1;
+        retry.exact_line = line;
+        wait_read(retry, {step, ": read after the late refills"}, 1000);
+        if (memory_reads != sent_reads) begin
+          entry_generation[0] = (entry_generation[0] + 1) % GENERATIONS;
+          if (memory_read_txn[address] != TXN_WIDTH'(entry_generation[0] * MISS_ENTRIES)) begin
+            fail($sformatf("%s: read after the late refills sent id %02h, expected %02h", step, memory_read_txn[address],
+              TXN_WIDTH'(entry_generation[0] * MISS_ENTRIES)));
+          end
+        end
+      end
+      check_counts({step, ": reads after the late refills"});
+      clear_log();
+    endtask
+
+    // ------------------------------------------------------------------
+    // Scrub queued ahead of a write
+
+    // A read finds a correctable word and queues a scrub, and a writeback of the line with two flips in one word
+    // follows on the same link, so that its data write reaches the way before the scrub's reread. The scrub must
+    // not count a hard error for a line that it could not correct, and the line stays as written. In the first
+    // rounds reads of two other lines just ahead of it, with their responses held on the stopped west link, keep
+    // the scrub waiting while the record is cleared. In the last rounds it runs at once.
+    task test_scrub_queued_write();
+      localparam int POSITION = 21;
+      address_t address;
+      address_t others[2];
+      read_expectation read;
+      packet writeback;
+      line_t stored;
+      line_t uncorrectable;
+      int set;
+
+      watchdog_cycles = cycle + 30000;
+      configure_memory_map();
+      for (int round = 0; round < 7; round++) begin
+        set = 140 + 3 * round;
+        address = line_address(set, 5);
+        others = '{line_address(set + 1, 5), line_address(set + 2, 5)};
+        $display("BENCH scrub_queued_write: writeback queued %0d cycles after the read, %0s", round % 4,
+          round < 3 ? "scrub held" : "scrub free to run");
+        read_and_wait(CORE_WEST, address, "scrub queued write fill");
+        if (round < 3) begin
+          foreach (others[index]) read_and_wait(CORE_NORTH_WEST, others[index], "scrub queued write other lines");
+        end
+        clear_log();
+
+        // Store a line with one flip in segment 0, word 0
+        stored = flip_line_bit(new_line_value(address), 0, segment_position(0, POSITION));
+        void'(issue_writeback(CORE_WEST, address, stored));
+        wait_idle("writeback with one flip", 2000);
+        count_event(COUNT_CORRECTED);
+        check_record(4, address[31:0], 0, 0, -1, flip_syndrome(POSITION), 0, "incoming line with one flip");
+        write_register(REG_ERROR_CLEAR, 32'h1);
+
+        // Read it, which queues a scrub, and write it back on the same link with two flips in one word
+        if (round < 3) begin
+          drain_hold[PORT_WEST][1] = 1;
+          foreach (others[index]) void'(issue_read(CORE_NORTH_WEST, others[index]));
+        end
+        uncorrectable = flip_line_bit(flip_line_bit(new_line_value(address), 1, segment_position(1, 10)), 1,
+          segment_position(1, 40));
+        read = issue_read(CORE_WEST, address, cycle + 2);
+        read.exact = 1;
+        read.exact_line = stored;
+        writeback = issue_writeback(CORE_WEST, address, uncorrectable, cycle + 2 + round % 4);
+        wait_cycles(80);
+        if (read.request.sent_cycle.size() > 0 && writeback.sent_cycle.size() > 0) begin
+          $display("BENCH scrub_queued_write: writeback head %0d cycles after the read head",
+            writeback.sent_cycle[0] - read.request.sent_cycle[0]);
+        end
+        count_event(COUNT_CORRECTED);
+        count_event(COUNT_UNCORRECTED);
+        check_counts("read and uncorrectable writeback");
+        check_record(1, {24'h0, 8'(set)}, 0, 0, -1, flip_syndrome(POSITION), 0, "read that queued the scrub");
+
+        // Let the scrub run, which must log nothing for a reread that it cannot correct
+        if (round < 3) begin
+          write_register(REG_ERROR_CLEAR, 32'h1);
+          drain_hold[PORT_WEST][1] = 0;
+        end
+        wait_idle("scrub after an uncorrectable writeback", 2000);
+        wait_cycles(100);
+        check_counts("scrub after an uncorrectable writeback");
+        if (round < 3) expect_no_record("scrub after an uncorrectable writeback");
+        expect_register(REG_SCRUB_DROPS, 32'h0, "no scrub lost");
+
+        // The line stays as written, and a read of it counts one uncorrected error
+        first_response_exact(CORE_WEST, address, uncorrectable);
+        count_event(COUNT_UNCORRECTED);
+        check_counts("read of the uncorrectable line after the scrub");
+        clear_log();
+      end
     endtask
   endclass
 

@@ -289,7 +289,7 @@ module llc_tile_tb;
     neighbour_reset_n = '1;
     suite.wait_for_sweep();
 
-    suite.run(test_name);
+    suite.run_list(test_name);
     finish_run();
   end
 
