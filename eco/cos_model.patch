@@ -248,13 +248,13 @@ index 4262fd8..71bb390 100644
 +
  endpackage
 diff --git a/model/pipeline.m b/model/pipeline.m
-index 507d482..fbae83a 100644
+index caca6c2..022d07d 100644
 --- a/model/pipeline.m
 +++ b/model/pipeline.m
-@@ -13,13 +13,20 @@ const
-   WRITE_BYPASS: 1;
-   REFILL_READ_STALL: 1;
+@@ -15,13 +15,20 @@ const
    STALE_BYPASS: 1;
+   UNCORRECTABLE_LINES: 0;
+   UNCORRECTABLE_CANCEL: 1;
 +  CLASS_COUNT: 2;
 +  MASK_WRITES: 1;
 +  ZERO_MASK_IGNORED: 1;
@@ -273,7 +273,7 @@ index 507d482..fbae83a 100644
    RequestCount: 0..REQUEST_SLOTS;
    RequestSlot: 0..REQUEST_SLOTS-1;
    MemoryCount: 0..MEMORY_SLOTS;
-@@ -33,6 +40,7 @@ type
+@@ -35,6 +42,7 @@ type
      kind: Kind;
      line: Line;
      value: Value;
@@ -281,7 +281,7 @@ index 507d482..fbae83a 100644
    end;
  
    MemoryPacket: record
-@@ -53,16 +61,18 @@ type
+@@ -56,16 +64,18 @@ type
      valid: boolean;
      dirty: boolean;
      line: Line;
@@ -301,15 +301,15 @@ index 507d482..fbae83a 100644
    end;
  
    -- Stage 0 to stage 1
-@@ -73,6 +83,7 @@ type
-     line: Line;
+@@ -77,6 +87,7 @@ type
      entry: Entry;
      value: Value;
+     uncorrectable: boolean;
 +    class: Class;
      claim: boolean;
      word: TagWord;
    end;
-@@ -94,6 +105,10 @@ type
+@@ -99,6 +110,10 @@ type
      forward: boolean;
      tag_write: boolean;
      word: TagWord;
@@ -320,8 +320,8 @@ index 507d482..fbae83a 100644
    end;
  
    ResponseBuffer: record
-@@ -128,6 +143,10 @@ var
-   data: array [Way] of Value;
+@@ -134,6 +149,10 @@ var
+   data_uncorrectable: array [Way] of boolean;
    lru: Way;
  
 +  -- class table
@@ -331,15 +331,15 @@ index 507d482..fbae83a 100644
    -- miss queue
    entry: array [Entry] of MissEntry;
    older: array [Entry] of array [Entry] of boolean;
-@@ -162,6 +181,7 @@ begin
-   undefine s.line;
+@@ -171,6 +190,7 @@ begin
    undefine s.entry;
    undefine s.value;
+   undefine s.uncorrectable;
 +  undefine s.class;
    undefine s.word;
  end;
  
-@@ -172,6 +192,10 @@ begin
+@@ -181,6 +201,10 @@ begin
    s.release_scrub := false;
    s.forward := false;
    s.tag_write := false;
@@ -350,7 +350,7 @@ index 507d482..fbae83a 100644
    undefine s.way;
    undefine s.buffer;
    undefine s.line;
-@@ -206,10 +230,16 @@ begin
+@@ -217,10 +241,16 @@ begin
    end;
  end;
  
@@ -368,7 +368,7 @@ index 507d482..fbae83a 100644
      & (!replay | (f != self & older[f][self]))
    end;
  end;
-@@ -275,6 +305,7 @@ begin
+@@ -286,6 +316,7 @@ begin
    undefine entry[e].kind;
    undefine entry[e].line;
    undefine entry[e].way;
@@ -376,7 +376,7 @@ index 507d482..fbae83a 100644
    for f: Entry do
      undefine older[e][f];
      undefine older[f][e];
-@@ -343,14 +374,16 @@ begin
+@@ -354,14 +385,16 @@ begin
      end;
    end;
  
@@ -400,7 +400,7 @@ index 507d482..fbae83a 100644
    end;
  
    if replay then
-@@ -371,11 +404,32 @@ begin
+@@ -382,11 +415,32 @@ begin
      entry[slot].miss := false;
      entry[slot].kind := s.kind;
      entry[slot].line := s.line;
@@ -433,7 +433,7 @@ index 507d482..fbae83a 100644
    elsif hit then
      lru := 1 - hit_way;
      next.way := hit_way;
-@@ -413,6 +467,7 @@ begin
+@@ -424,6 +478,7 @@ begin
      entry[slot].kind := READ;
      entry[slot].line := s.line;
      entry[slot].way := victim;
@@ -441,7 +441,7 @@ index 507d482..fbae83a 100644
      if word[victim].valid & word[victim].dirty then
        entry[slot].state := WAIT;
        next.data := READ_VICTIM;
-@@ -432,11 +487,24 @@ procedure DecideRefill(s: Stage1; word: TagWord; var next: Stage2);
+@@ -443,11 +498,24 @@ procedure DecideRefill(s: Stage1; word: TagWord; var next: Stage2);
  begin
    alias target: entry[s.entry] do
      assert target.state = WAIT & target.miss & target.line = s.line "refill matches no miss";
@@ -466,7 +466,7 @@ index 507d482..fbae83a 100644
      next.data := WRITE_REFILL;
      next.way := target.way;
      next.value := s.value;
-@@ -453,6 +521,12 @@ begin
+@@ -465,6 +533,12 @@ begin
    if stage2.tag_write then
      tag := stage2.word;
    end;
@@ -479,7 +479,7 @@ index 507d482..fbae83a 100644
  
    switch stage2.data
    case READ_RESPONSE:
-@@ -549,22 +623,25 @@ begin
+@@ -568,22 +642,25 @@ begin
    request_count := request_count - 1;
  end;
  
@@ -508,7 +508,7 @@ index 507d482..fbae83a 100644
      core[l] := MODIFIED;
    end;
  
-@@ -583,6 +660,17 @@ ruleset l: Line do
+@@ -602,6 +679,17 @@ ruleset l: Line do
      core[l] := IDLE;
    end;
  
@@ -526,7 +526,7 @@ index 507d482..fbae83a 100644
  end;
  
  -- Memory controller, in order
-@@ -678,6 +766,31 @@ ruleset e: Entry do
+@@ -707,6 +795,31 @@ ruleset e: Entry do
      PushMemory(true, entry[e].line, 0, e);
      entry[e].state := WAIT;
    end;
@@ -558,7 +558,7 @@ index 507d482..fbae83a 100644
  end;
  
  ruleset w: Way do
-@@ -772,6 +885,9 @@ begin
+@@ -802,6 +915,9 @@ begin
          next1.line := entry[candidate].line;
          next1.entry := candidate;
          next1.claim := entry[candidate].kind = READ;
@@ -568,7 +568,7 @@ index 507d482..fbae83a 100644
          entry[candidate].state := ISSUED;
          issued := true;
        end;
-@@ -788,6 +904,7 @@ begin
+@@ -818,6 +934,7 @@ begin
          next1.op := LOOKUP;
          next1.kind := READ;
          next1.line := request[0].line;
@@ -576,12 +576,13 @@ index 507d482..fbae83a 100644
          next1.claim := true;
          PopRequest();
          issued := true;
-@@ -867,9 +984,16 @@ begin
+@@ -898,10 +1015,17 @@ begin
      tag[w].valid := false;
      tag[w].dirty := false;
      undefine tag[w].line;
 +    undefine tag[w].owner;
      data[w] := 0;
+     data_uncorrectable[w] := false;
    end;
    lru := 0;
 +  for c: Class do
@@ -593,7 +594,7 @@ index 507d482..fbae83a 100644
  
    for e: Entry do
      entry[e].state := FREE;
-@@ -877,6 +1001,7 @@ begin
+@@ -909,6 +1033,7 @@ begin
      undefine entry[e].kind;
      undefine entry[e].line;
      undefine entry[e].way;
@@ -601,7 +602,7 @@ index 507d482..fbae83a 100644
    end;
    undefine older;
  
-@@ -938,3 +1063,25 @@ invariant "a valid clean line matches memory"
+@@ -971,3 +1096,25 @@ invariant "a valid clean line matches memory"
  
  liveness "every read can be answered"
    forall l: Line do reading[l] = 0 end;

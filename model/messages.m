@@ -8,13 +8,14 @@ const
   CHANNEL_SLOTS: 2;
   QUEUE_SLOTS: 2;
   TIMEOUT_ENABLED: 0;
-  LATE_LIMIT: 1;
+  LATE_LIMIT: 2;
 
 type
   Line: 0..LINE_COUNT-1;
   Value: 0..1;
   Entry: 0..ENTRY_COUNT-1;
   Generation: 0..GENERATION_COUNT-1;
+  OwedCount: 0..GENERATION_COUNT;
   Queue: 0..1;
   Buffer: 0..1;
   ChannelCount: 0..CHANNEL_SLOTS;
@@ -39,6 +40,7 @@ type
     poison: boolean;
     entry: Entry;
     generation: Generation;
+    late: boolean;
   end;
 
   -- VC1, memory to slice
@@ -47,6 +49,7 @@ type
     value: Value;
     entry: Entry;
     generation: Generation;
+    late: boolean;
   end;
 
   RequestChannel: record
@@ -88,6 +91,7 @@ type
     read_line: Line;
     read_entry: Entry;
     read_generation: Generation;
+    read_late: boolean;
   end;
 
   WritebackBuffer: record
@@ -119,11 +123,12 @@ var
   tag: TagSlot;
   entry: array [Entry] of MissEntry;
   generation: array [Entry] of Generation;
+  owed: array [Entry] of OwedCount;
+  owed_generation: array [Entry] of Generation;
   older: array [Entry] of array [Entry] of boolean;
   response_buffer: array [Buffer] of ResponseBuffer;
   older_buffer: Buffer;
   writeback_buffer: WritebackBuffer;
-  late_reads: 0..LATE_LIMIT;
 
 -- Channel operations
 
@@ -193,6 +198,80 @@ begin
   local_queue[q].count := local_queue[q].count + 1;
 end;
 
+-- Late reads
+
+-- Mark every read of the entry that memory has yet to answer. The mark
+-- exists only in the model, to check that a refill is taken only by the
+-- read that it answers.
+procedure MarkLate(e: Entry);
+begin
+  for b: Buffer do
+    if response_buffer[b].job = EVICT_JOB & response_buffer[b].read_entry = e then
+      response_buffer[b].read_late := true;
+    end;
+  end;
+  for q: Queue do
+    for i: QueueSlot do
+      if i < local_queue[q].count & local_queue[q].slot[i].kind = MEMORY_READ
+         & local_queue[q].slot[i].entry = e then
+        local_queue[q].slot[i].late := true;
+      end;
+    end;
+  end;
+  for i: ChannelSlot do
+    if i < slice_to_memory.count & slice_to_memory.slot[i].kind = MEMORY_READ
+       & slice_to_memory.slot[i].entry = e then
+      slice_to_memory.slot[i].late := true;
+    end;
+    if i < memory_to_slice.count & memory_to_slice.slot[i].entry = e then
+      memory_to_slice.slot[i].late := true;
+    end;
+  end;
+end;
+
+function OwedReads(): 0..ENTRY_COUNT*GENERATION_COUNT;
+var
+  count: 0..ENTRY_COUNT*GENERATION_COUNT;
+begin
+  count := 0;
+  for e: Entry do
+    count := count + owed[e];
+  end;
+  return count;
+end;
+
+function LateReads(e: Entry): 0..2*CHANNEL_SLOTS+2*QUEUE_SLOTS+2;
+var
+  count: 0..2*CHANNEL_SLOTS+2*QUEUE_SLOTS+2;
+begin
+  count := 0;
+  for b: Buffer do
+    if response_buffer[b].job = EVICT_JOB & response_buffer[b].read_entry = e
+       & response_buffer[b].read_late then
+      count := count + 1;
+    end;
+  end;
+  for q: Queue do
+    for i: QueueSlot do
+      if i < local_queue[q].count & local_queue[q].slot[i].kind = MEMORY_READ
+         & local_queue[q].slot[i].entry = e & local_queue[q].slot[i].late then
+        count := count + 1;
+      end;
+    end;
+  end;
+  for i: ChannelSlot do
+    if i < slice_to_memory.count & slice_to_memory.slot[i].kind = MEMORY_READ
+       & slice_to_memory.slot[i].entry = e & slice_to_memory.slot[i].late then
+      count := count + 1;
+    end;
+    if i < memory_to_slice.count & memory_to_slice.slot[i].entry = e
+       & memory_to_slice.slot[i].late then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
 -- Slice tables
 
 -- An older request to the same line, in any state but retired
@@ -211,9 +290,20 @@ begin
   end;
 end;
 
-function FreeEntryExists(): boolean;
+-- The entry's next read id is still owed to a timed-out read
+function OwedNext(e: Entry): boolean;
 begin
-  return exists e: Entry do entry[e].state = FREE end;
+  return owed[e] != 0 & (generation[e] + 1) % GENERATION_COUNT = owed_generation[e];
+end;
+
+function Allocatable(e: Entry): boolean;
+begin
+  return entry[e].state = FREE & !OwedNext(e);
+end;
+
+function AllocatableEntryExists(): boolean;
+begin
+  return exists e: Entry do Allocatable(e) end;
 end;
 
 function FreeBufferExists(): boolean;
@@ -327,12 +417,12 @@ begin
   else
     found := false;
     for f: Entry do
-      if !found & entry[f].state = FREE then
+      if !found & Allocatable(f) then
         slot := f;
         found := true;
       end;
     end;
-    assert found "new request issued without a free miss entry";
+    assert found "new request issued without an allocatable miss entry";
   end;
 
   if LineBusy(line, replay, slot) | (hit & WayPending()) then
@@ -372,8 +462,8 @@ begin
       FreeEntry(slot);
     end;
 
-  elsif WayPending() then
-    -- no eligible way
+  elsif WayPending() | OwedNext(slot) then
+    -- no eligible way, or the read id is owed
     if !replay then
       AllocateEntry(slot);
     end;
@@ -403,6 +493,7 @@ begin
       response_buffer[chosen].read_line := line;
       response_buffer[chosen].read_entry := slot;
       response_buffer[chosen].read_generation := generation[slot];
+      response_buffer[chosen].read_late := false;
       entry[slot].state := WAIT;
     else
       entry[slot].state := SEND;
@@ -518,6 +609,7 @@ begin
     memory_to_slice.slot[memory_to_slice.count].value := memory[packet.line];
     memory_to_slice.slot[memory_to_slice.count].entry := packet.entry;
     memory_to_slice.slot[memory_to_slice.count].generation := packet.generation;
+    memory_to_slice.slot[memory_to_slice.count].late := packet.late;
     memory_to_slice.count := memory_to_slice.count + 1;
   end;
 end;
@@ -557,6 +649,7 @@ begin
   alias target: entry[refill.entry] do
     if target.state = WAIT & target.miss
        & target.generation = refill.generation & target.line = refill.line then
+      assert !refill.late "refill taken by a read that it does not answer";
       tag.valid := true;
       tag.dirty := false;
       tag.line := refill.line;
@@ -564,8 +657,14 @@ begin
       target.state := READY;
       WakeParked();
     else
-      assert late_reads > 0 "refill matches no miss";
-      late_reads := late_reads - 1;
+      assert refill.late & owed[refill.entry] > 0 "refill matches no miss";
+      owed[refill.entry] := owed[refill.entry] - 1;
+      if owed[refill.entry] = 0 then
+        undefine owed_generation[refill.entry];
+      end;
+      if target.state = PARKED then
+        target.state := READY;
+      end;
     end;
   end;
 end;
@@ -576,7 +675,7 @@ rule "slice takes read"
   core_to_slice.count > 0
   & core_to_slice.slot[0].kind = READ
   & !writeback_buffer.offered
-  & FreeEntryExists()
+  & AllocatableEntryExists()
   & FreeBufferExists()
   & !ReplayWins()
 ==>
@@ -602,7 +701,7 @@ begin
 end;
 
 rule "slice takes writeback"
-  writeback_buffer.offered & FreeEntryExists() & !ReplayWins()
+  writeback_buffer.offered & AllocatableEntryExists() & !ReplayWins()
 ==>
 begin
   Lookup(WRITEBACK, writeback_buffer.line, false, 0);
@@ -619,13 +718,20 @@ ruleset e: Entry do
     Lookup(entry[e].writeback ? WRITEBACK : READ, entry[e].line, true, e);
   end;
 
+  -- A miss in WAIT times out only while fewer than LATE_LIMIT reads are
+  -- owed in all, which keeps the run short. Two are enough for one entry's
+  -- next read id to come round to an owed one.
   rule "miss times out"
     TIMEOUT_ENABLED = 1
-    & (entry[e].state = SEND | (entry[e].state = WAIT & late_reads < LATE_LIMIT))
+    & (entry[e].state = SEND | (entry[e].state = WAIT & OwedReads() < LATE_LIMIT))
   ==>
   begin
     if entry[e].state = WAIT then
-      late_reads := late_reads + 1;
+      if owed[e] = 0 then
+        owed_generation[e] := entry[e].generation;
+      end;
+      owed[e] := owed[e] + 1;
+      MarkLate(e);
     end;
     entry[e].state := POISON;
     WakeParked();
@@ -683,6 +789,7 @@ ruleset b: Buffer do
         packet.line := buffer.read_line;
         packet.entry := buffer.read_entry;
         packet.generation := buffer.read_generation;
+        packet.late := buffer.read_late;
         PushQueue(q, packet);
         NotePacket(q, true);
       end;
@@ -692,6 +799,7 @@ ruleset b: Buffer do
       undefine buffer.read_line;
       undefine buffer.read_entry;
       undefine buffer.read_generation;
+      undefine buffer.read_late;
     end;
   end;
 end;
@@ -715,6 +823,7 @@ ruleset e: Entry do
       packet.poison := false;
       packet.entry := e;
       packet.generation := entry[e].generation;
+      packet.late := false;
       PushQueue(q, packet);
       NotePacket(q, true);
       entry[e].state := WAIT;
@@ -760,6 +869,8 @@ begin
     undefine entry[e].line;
     undefine entry[e].generation;
     generation[e] := 0;
+    owed[e] := 0;
+    undefine owed_generation[e];
   end;
   undefine older;
   for b: Buffer do
@@ -769,10 +880,10 @@ begin
     undefine response_buffer[b].read_line;
     undefine response_buffer[b].read_entry;
     undefine response_buffer[b].read_generation;
+    undefine response_buffer[b].read_late;
   end;
   older_buffer := 0;
   ReleaseWriteback();
-  late_reads := 0;
 end;
 
 -- Properties
@@ -808,6 +919,9 @@ invariant "a clean line in the slice matches memory"
           & slice_to_memory.slot[i].kind = MEMORY_WRITEBACK
           & slice_to_memory.slot[i].line = tag.line
         end);
+
+invariant "an entry owes exactly its late reads"
+  forall e: Entry do owed[e] = LateReads(e) end;
 
 liveness "every core request can be answered"
   forall l: Line do core[l] != READING end;

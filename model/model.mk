@@ -34,5 +34,5 @@ model-messages:
 # by its liveness property instead.
 model-pipeline:
 	$(call model_check,pipeline,model/pipeline.m,,off)
-	$(call model_check,pipeline_shared,model/pipeline.m,LINE_COUNT=2 READS_PER_LINE=2 SCRUB_COUNT=2,off)
+	$(call model_check,pipeline_shared,model/pipeline.m,LINE_COUNT=2 READS_PER_LINE=2 SCRUB_COUNT=2 UNCORRECTABLE_LINES=1,off)
 	$(call model_check,pipeline_scrub,model/pipeline.m,READS_OUTSTANDING=1 SCRUB_COUNT=1,off)

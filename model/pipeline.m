@@ -13,6 +13,8 @@ const
   WRITE_BYPASS: 1;
   REFILL_READ_STALL: 1;
   STALE_BYPASS: 1;
+  UNCORRECTABLE_LINES: 0;
+  UNCORRECTABLE_CANCEL: 1;
 
 type
   Line: scalarset(LINE_COUNT);
@@ -45,6 +47,7 @@ type
   Refill: record
     line: Line;
     value: Value;
+    uncorrectable: boolean;
     entry: Entry;
   end;
 
@@ -73,6 +76,7 @@ type
     line: Line;
     entry: Entry;
     value: Value;
+    uncorrectable: boolean;
     claim: boolean;
     word: TagWord;
   end;
@@ -90,6 +94,7 @@ type
     read_line: Line;
     read_entry: Entry;
     value: Value;
+    uncorrectable: boolean;
     release_scrub: boolean;
     forward: boolean;
     tag_write: boolean;
@@ -126,6 +131,7 @@ var
   -- arrays
   tag: TagWord;
   data: array [Way] of Value;
+  data_uncorrectable: array [Way] of boolean;
   lru: Way;
 
   -- miss queue
@@ -144,6 +150,7 @@ var
   writeback_forward: boolean;
   writeback_line: Line;
   writeback_value: Value;
+  writeback_uncorrectable: boolean;
 
   -- scrub
   scrub: ScrubState;
@@ -151,6 +158,7 @@ var
   scrub_way: Way;
   scrub_buffer: Buffer;
   scrub_stale: boolean;
+  scrub_uncorrectable: boolean;
 
 -- Tables and buffers
 
@@ -162,6 +170,7 @@ begin
   undefine s.line;
   undefine s.entry;
   undefine s.value;
+  undefine s.uncorrectable;
   undefine s.word;
 end;
 
@@ -178,6 +187,7 @@ begin
   undefine s.read_line;
   undefine s.read_entry;
   undefine s.value;
+  undefine s.uncorrectable;
   undefine s.word;
 end;
 
@@ -197,6 +207,7 @@ begin
   writeback_forward := false;
   undefine writeback_line;
   undefine writeback_value;
+  undefine writeback_uncorrectable;
 end;
 
 function Pending(w: Way): boolean;
@@ -440,6 +451,7 @@ begin
     next.data := WRITE_REFILL;
     next.way := target.way;
     next.value := s.value;
+    next.uncorrectable := s.uncorrectable;
     target.state := READY;
     WakeParked();
   end;
@@ -475,19 +487,27 @@ begin
     response_buffer[b].value := data[stage2.way];
     scrub_buffer := b;
     scrub := SCRUB_LOADED;
-    scrub_stale := false;
+
+    -- cancel the rewrite and verify of a reread that cannot be corrected
+    scrub_uncorrectable := data_uncorrectable[stage2.way];
+    scrub_stale := UNCORRECTABLE_CANCEL = 1 & scrub_uncorrectable;
   case READ_VERIFY:
+    assert !data_uncorrectable[stage2.way] "verify read finds an error that no stuck bit explains";
     scrub := SCRUB_IDLE;
     undefine scrub_way;
     undefine scrub_buffer;
     scrub_stale := false;
+    undefine scrub_uncorrectable;
   case WRITE_WRITEBACK:
     data[stage2.way] := writeback_value;
+    data_uncorrectable[stage2.way] := writeback_uncorrectable;
     ReleaseWriteback();
   case WRITE_REFILL:
     data[stage2.way] := stage2.value;
+    data_uncorrectable[stage2.way] := stage2.uncorrectable;
   case WRITE_SCRUB:
     data[stage2.way] := response_buffer[scrub_buffer].value;
+    data_uncorrectable[stage2.way] := scrub_uncorrectable;
   end;
 
   -- any other write to the scrubbed way makes the scrub's copy stale
@@ -505,6 +525,7 @@ begin
       undefine scrub_way;
       undefine scrub_buffer;
       scrub_stale := false;
+      undefine scrub_uncorrectable;
     else
       scrub := SCRUB_REWRITTEN;
     end;
@@ -600,41 +621,51 @@ begin
   memory_count := memory_count + 1;
 end;
 
-rule "memory serves oldest packet"
-  memory_count > 0 & (!memory_queue[0].read | refill_count < REFILL_SLOTS)
-==>
-var
-  packet: MemoryPacket;
-begin
-  packet := memory_queue[0];
-  for i: MemorySlot do
-    if i < memory_count - 1 then
-      memory_queue[i] := memory_queue[i + 1];
+-- A refill, like a writeback, may bring an uncorrectable word, which the
+-- slice stores as received.
+ruleset broken: boolean do
+  rule "memory serves oldest packet"
+    memory_count > 0 & (!memory_queue[0].read | refill_count < REFILL_SLOTS)
+    & (!broken | (UNCORRECTABLE_LINES = 1 & memory_queue[0].read))
+  ==>
+  var
+    packet: MemoryPacket;
+  begin
+    packet := memory_queue[0];
+    for i: MemorySlot do
+      if i < memory_count - 1 then
+        memory_queue[i] := memory_queue[i + 1];
+      end;
     end;
-  end;
-  undefine memory_queue[memory_count - 1];
-  memory_count := memory_count - 1;
-  if packet.read then
-    refill[refill_count].line := packet.line;
-    refill[refill_count].value := memory[packet.line];
-    refill[refill_count].entry := packet.entry;
-    refill_count := refill_count + 1;
-  else
-    memory[packet.line] := packet.value;
+    undefine memory_queue[memory_count - 1];
+    memory_count := memory_count - 1;
+    if packet.read then
+      refill[refill_count].line := packet.line;
+      refill[refill_count].value := memory[packet.line];
+      refill[refill_count].uncorrectable := broken;
+      refill[refill_count].entry := packet.entry;
+      refill_count := refill_count + 1;
+    else
+      memory[packet.line] := packet.value;
+    end;
   end;
 end;
 
 -- Network interface
 
-rule "network interface collects writeback"
-  request_count > 0 & request[0].kind = WRITEBACK & !writeback_busy
-==>
-begin
-  writeback_busy := true;
-  writeback_offered := true;
-  writeback_line := request[0].line;
-  writeback_value := request[0].value;
-  PopRequest();
+ruleset broken: boolean do
+  rule "network interface collects writeback"
+    request_count > 0 & request[0].kind = WRITEBACK & !writeback_busy
+    & (!broken | UNCORRECTABLE_LINES = 1)
+  ==>
+  begin
+    writeback_busy := true;
+    writeback_offered := true;
+    writeback_line := request[0].line;
+    writeback_value := request[0].value;
+    writeback_uncorrectable := broken;
+    PopRequest();
+  end;
 end;
 
 -- The injector takes a forward first, then the oldest buffer job or a send.
@@ -734,6 +765,7 @@ begin
       next1.op := REFILL;
       next1.line := refill[0].line;
       next1.value := refill[0].value;
+      next1.uncorrectable := refill[0].uncorrectable;
       next1.entry := refill[0].entry;
       for i: RefillSlot do
         if i < refill_count - 1 then
@@ -830,6 +862,7 @@ begin
       undefine scrub_way;
       undefine scrub_buffer;
       scrub_stale := false;
+      undefine scrub_uncorrectable;
     else
       next2.data := READ_VERIFY;
       next2.way := scrub_way;
@@ -868,6 +901,7 @@ begin
     tag[w].dirty := false;
     undefine tag[w].line;
     data[w] := 0;
+    data_uncorrectable[w] := false;
   end;
   lru := 0;
 
@@ -891,6 +925,7 @@ begin
   undefine scrub_way;
   undefine scrub_buffer;
   scrub_stale := false;
+  undefine scrub_uncorrectable;
   scrubs_left := SCRUB_COUNT;
 end;
 
