@@ -12,7 +12,8 @@ Rows 43 to 49 are the findings of a review of the revised floorplan, power
 grid and clock tree, by a reader who had only the requirements and the plan,
 rows 50 to 57 those of the same kind of review of the link registers'
 placement (Link registers in the plan), and rows 58 to 70 those of a review
-of the timing ECO (Timing ECO and Skew budgets in the plan).
+of the timing ECO (Timing ECO and Skew budgets in the plan). Rows 71 and 72
+are defects of the slice's RTL and their mends.
 A row whose severity is "none" is a case that was worked through and holds.
 Bench runs are named by their ``+test`` value. Flow runs are named by the
 stage at which they are checked.
@@ -916,6 +917,49 @@ stage at which they are checked.
        and state the SLVT limit once.
      - SLVT share of the floorplan check on the final database
        (``make check-floorplan CHECK_ROUTED=1``)
+   * - 71
+     - ``MISS_TIMEOUT`` = 30. A read of A misses in entry 0 and sends memory
+       read 0x08 (generation 1), which a slow memory controller holds while
+       it serves the slice in order. The miss times out, the core writes A
+       back with new data V1 and retries the read after each poisoned
+       response. Every retry takes entry 0, and the 32nd read from it carries
+       0x08 again. The refill of the first read then matched that retry
+       (``WAIT``, generation 1, line A) and was accepted, so the retry got
+       the old data V0, and A stayed in the slice with V0 while memory held
+       V1. After a poisoned writeback the slice kept a copy without poison.
+     - high
+     - A miss that times out in ``WAIT`` leaves its read owed. Each entry
+       counts its owed reads and keeps the generation of the first, and a
+       late refill takes one from the count. A free entry whose next read id
+       is owed is not allocated and is left out of ``free_count``, and a
+       replay of such an entry that would miss parks until a late refill of
+       the entry wakes it. A read id is therefore never fixed, at the send of
+       a clean victim or the evict job of a dirty one, while a read with the
+       same id is outstanding, and a refill is accepted only by the read that
+       it answers. A refill head that cannot be corrected leaves its read
+       owed until the main reset, so its entry stops being allocated after at
+       most 31 further reads.
+     - ``tag_hard_error,late_refill_wrap,scrub_queued_write`` (``late_refill_wrap``)
+   * - 72
+     - Scrubbing enabled, line A in the slice. A writeback of A with one
+       flipped bit is stored as received (kind 4, corrected), and a read of A
+       finds the correctable word (kind 1) and queues a scrub. Up to 2 cycles
+       after the read's head, a writeback of A with two flipped bits in one
+       word hits (kind 4, uncorrected), and its data write lands before the
+       scrub's reread. The scrub could not correct the reread, rewrote it
+       unchanged, and its verify read counted a hard error, so
+       ``ERROR_COUNTS`` read 0x00010102 instead of 0x00000102. A refill of an
+       uncorrectable line into a victim way whose scrub was queued did the
+       same.
+     - medium
+     - The segment checker flags a scrub reread with an uncorrectable
+       codeword (``scrub_uncorrectable``, in cycle s+6), and the tag pipeline
+       cancels the rewrite and the verify read, which then write, log and
+       count nothing. A line written before the reread is otherwise scrubbed
+       as it stands, and a write after the reread cancels the scrub, so a
+       hard error means that a line the scrub could correct failed its
+       verify read.
+     - ``tag_hard_error,late_refill_wrap,scrub_queued_write`` (``scrub_queued_write``, writeback case only; the refill case is not run)
 
 These were worked through while the specification was written and found
 sound: the pin count of each edge (at most 424 pins, which take 41 um of a

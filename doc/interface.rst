@@ -200,7 +200,8 @@ them, and flits of a packet on the other VC may come between them, but no
 other packet on the same VC. A sender may send only within the credit rule of
 the specification (section Link credits), starting from ``BUFFER_DEPTH``
 entries after reset. A receiver pulses ``credit[v]`` for one cycle for each
-entry of VC v that it frees.
+entry of VC v that it frees. A sender may use a credit from the cycle after it
+is on the link.
 
 The table follows a flit that enters on the west link and leaves on the east
 link, and the credits on both links, with no contention.
@@ -241,14 +242,14 @@ credit from cycle e + 2, so the credits of flits already buffered at port p
 are not returned. Packets that the tile would route out of port p wait in its
 buffers until the main reset.
 
-Cycle r, the first cycle after a main reset, begins at the second ``clk``
-edge at which ``rst_n`` is high. The tile ignores its link inputs while it is
-in reset and takes flits from cycle r. In reset and in cycles r to r + 3
-(``RESET_QUIET_CYCLES``) it drives ``d_out_valid``, ``d_out_vc``,
-``d_out_head``, ``d_out_tail``, ``d_out_parity``, ``d_out_credit`` and
-``d_out_credit_parity`` low. The first credit can leave in cycle r + 4 and the
-first flit in cycle r + 5. ``d_out_flit`` is not reset and holds no meaning
-until the first flit.
+Cycle r, the first cycle after a main reset, begins at the second ``clk`` edge
+at which ``rst_n`` is high. The tile ignores its link inputs while it is in
+reset and takes flits from cycle r. From the third ``clk`` edge at which
+``rst_n`` is low, through cycle r + 3 (``RESET_QUIET_CYCLES``), it drives
+``d_out_valid``, ``d_out_vc``, ``d_out_head``, ``d_out_tail``,
+``d_out_parity``, ``d_out_credit`` and ``d_out_credit_parity`` low. The first
+credit can leave in cycle r + 4 and the first flit in cycle r + 5.
+``d_out_flit`` is not reset and holds no meaning until the first flit.
 
 Register port
 -------------
@@ -274,16 +275,18 @@ acknowledge then is withdrawn, and it is offered again, with the address and
 data that you still hold, once the main domain has left reset. A request
 raised during the reset waits until then. The main domain leaves reset
 waiting for the request to fall, so an access that was acknowledged before
-the reset is not carried out again while you hold ``cfg_req``. The outcome of
-an access that meets a reset is given in `Where requests meet`_.
+the reset is not carried out again while you hold ``cfg_req``. If you still
+hold ``cfg_req`` then, ``cfg_ack`` rises again without a second access, and
+falls after you drop ``cfg_req``. The outcome of an access that meets a reset
+is given in `Where requests meet`_.
 
 Register map
 ------------
 
 The registers are 32 bits wide at word addresses. Addresses that are not
 listed read 0 and ignore writes, and so do bits that are not listed. Writes to
-read-only registers are ignored. The main reset restores the reset values
-below.
+read-only registers are ignored. Write-only registers read 0. The main reset
+restores the reset values below.
 
 .. list-table::
    :header-rows: 1
@@ -319,7 +322,12 @@ below.
      - 15:0
      - 4096
      - ``clk`` cycles that a miss may wait before it retires with a poisoned
-       response.
+       response. A miss retires once its wait is at least this value, so a
+       miss that has already waited longer retires at once when you lower
+       the value or set ``timeout_enable`` again. With no contention, the
+       poisoned response head is on the link ``MISS_TIMEOUT`` + 9 cycles
+       after the request head, and 11 cycles after it for a
+       ``MISS_TIMEOUT`` of 0 or 1, whose memory read leaves first.
    * - 0x03
      - ``MEMORY_SELECT``
      - RW
@@ -449,8 +457,8 @@ below.
      - RO
      - 3:0
      - 0
-     - Bit p is set when link port p has stopped on a parity error, until
-       the main reset.
+     - Bit p is set when link port p (0 north, 1 south, 2 east, 3 west) has
+       stopped on a parity error, until the main reset.
    * -
      -
      -
@@ -506,16 +514,18 @@ below.
      - link parity error
      - fatal
 
-A corrected head error is counted as corrected and sets ``LINK_STATUS`` bit
-4, but it makes no record. A link parity error is counted once, when its port
-stops. A tag slot repair is one event, even when it rewrites several slots of
-a set. It names the lowest uncorrectable way, or the lowest failing way when
-every error is correctable. A stuck tag bit gives a kind 1 or 2 event for the
-repair and then a kind 3 event for the same way when the replay of the repair
-reads it again. The kind 3 event is left out when that replay repairs an
-uncorrectable slot of another macro, which is recorded instead. A kind 4
-record does not say whether the line was a refill or a writeback. A refill or writeback with the poison bit set is
-not an event, but its segments are checked as an incoming line.
+A corrected head error is counted as corrected and sets ``LINK_STATUS`` bit 4,
+but it makes no record. A malformed head with a single-bit error is one fatal
+event with that bit's syndrome, and it is not counted as corrected. A link
+parity error is counted once, when its port stops. A tag slot repair is one
+event, even when it rewrites several slots of a set. It names the lowest
+uncorrectable way, or the lowest failing way when every error is correctable. A
+stuck tag bit gives a kind 1 or 2 event for the repair and then a kind 3 event
+for the same way when the replay of the repair reads it again. The kind 3 event
+is left out when that replay repairs an uncorrectable slot of another macro,
+which is recorded instead. A kind 4 record does not say whether the line was a
+refill or a writeback. A refill or writeback with the poison bit set is not an
+event, but its segments are checked as an incoming line.
 
 Error log
 ---------
@@ -557,11 +567,12 @@ transfer while the logic behind it is in reset.
      - No effect.
    * - local port
      - In cycles r to r + 255 the tag macros are swept. Meanwhile the network
-       interface takes one writeback into its line buffer and returns that
-       packet's credits, holds up to ``EJECT_DEPTH`` further VC0 flits
-       without returning their credits, and leaves further requests waiting
-       in the mesh. The first request issues in cycle r + 256 at the
-       earliest.
+       interface takes one writeback into its line buffer, and up to
+       ``EJECT_DEPTH`` further VC0 flits move into its eject FIFO. The link
+       credits of these flits are returned as they move, 9 in all (5 for the
+       writeback and 4 for the FIFO). Further VC0 flits wait in the router's
+       buffers without their credits. The first request issues in cycle
+       r + 256 at the earliest.
      - No effect.
    * - register port
      - ``cfg_ack`` withheld, and a waiting request withdrawn and offered
@@ -637,7 +648,10 @@ Where requests meet
    * - A scrub races a write.
      - A writeback or refill that writes the scrubbed way after the scrub's
        reread cancels the rest of the scrub, so the scrub never writes old
-       data over it.
+       data over it. One that writes the way before the reread is scrubbed
+       in place of the old line. A clean line is rewritten unchanged and a
+       correctable one corrected, and a line with an uncorrectable codeword
+       cancels the scrub, which then logs and counts nothing.
    * - A memory read follows a memory writeback of the same line.
      - The memory read leaves the slice after the writeback, and the memory
        controller serves them in that order.
@@ -651,7 +665,10 @@ Where requests meet
    * - A refill arrives after its miss has timed out.
      - The refill is dropped, because its miss entry no longer matches its
        transaction id and line address. The requester has already had a
-       poisoned response.
+       poisoned response. The slice does not reuse the memory read's
+       transaction id until this refill has arrived, so the refill is never
+       taken for a newer read, even of the same line. A refill whose head
+       cannot be corrected keeps its id out of use until the main reset.
 
 Integration notes
 -----------------

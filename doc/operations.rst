@@ -159,6 +159,7 @@ eight ``tag_secded`` decoders are instantiated inside ``tag_pipeline``.
      // Line buffer state
      input  logic [1:0] buffer_free,
      input  logic scrub_corrected,
+     input  logic scrub_uncorrectable,
      input  logic writeback_poison,
 
      // Line buffer control
@@ -249,6 +250,7 @@ miss_queue
      output logic [SET_WIDTH-1:0] read_set,
      output logic [TAG_WIDTH-1:0] read_tag,
      output logic [2:0] read_way,
+     output logic read_owed,
 
      // Entry write port (end of stage 1)
      input  logic write_valid,
@@ -269,6 +271,10 @@ miss_queue
      // Wake the parked entries of a set (end of stage 1)
      input  logic wake_valid,
      input  logic [SET_WIDTH-1:0] wake_set,
+
+     // Refill that matched no entry (end of stage 1)
+     input  logic late_valid,
+     input  logic [2:0] late_index,
 
      // Replay (stage 0)
      output logic replay_valid,
@@ -473,7 +479,8 @@ The remaining connections of the two units are as follows.
      - ``segment_checker`` ``line_valid``, ``line_kind``, ``line_address``,
        ``line_data``
    * - TP ``scrub_*``
-     - ``segment_checker`` ``scrub_*``
+     - ``segment_checker`` ``scrub_*``, including ``scrub_uncorrectable``,
+       the flag of a scrub reread that cannot be corrected (see `Scrub`_)
    * - NI ``memory_select``, ``memory_node``; TP ``timeout_enable``,
        ``miss_timeout``
      - ``cfg_registers`` outputs of the same names
@@ -538,10 +545,13 @@ way, whatever ``touch`` is. The sweep clears through this port.
        With ``search_replay`` high, entry ``search_index`` itself and entries
        younger than it do not count.
    * - ``free_index``, ``free_count``, ``free_generation``
-     - The lowest ``FREE`` entry, the number of ``FREE`` entries and the
-       generation of the entry that ``free_index`` names.
+     - The lowest entry that can be allocated, the number of such entries
+       and the generation of the entry that ``free_index`` names. An entry
+       can be allocated when it is ``FREE`` and its next read id is not owed
+       (see `Miss timeout`_).
    * - ``read_*``
-     - The fields of entry ``read_index``, combinational.
+     - The fields of entry ``read_index``, combinational. ``read_owed`` is
+       high when that entry's next read id is owed.
    * - ``write_*``
      - With ``write_valid`` high, entry ``write_index`` takes
        ``write_state`` and ``write_way`` at the end of the cycle, and
@@ -587,6 +597,11 @@ way, whatever ``touch`` is. The sweep clears through this port.
        An entry that the write port writes ``PARKED`` in a cycle with a
        wake of its set becomes ``READY`` instead, so that it cannot miss the
        event it parks for.
+   * - ``late_valid``, ``late_index``
+     - A refill in stage 1 that matched no entry, and the entry that its
+       transaction id names. At the end of the cycle that entry's
+       ``owed_count`` drops by one unless it is 0, and the entry becomes
+       ``READY`` if it is ``PARKED``.
 
 If the write port and a send or a timeout name the same entry in one cycle,
 the write port wins, then the send. The wait count of an entry restarts in
@@ -660,8 +675,8 @@ write is in stage 2.
        response line buffer.
    * - 4
      - new request
-     - ``request_valid`` and a free miss entry. A read needs a free response
-       line buffer.
+     - ``request_valid`` and a miss entry that can be allocated
+       (``free_count``). A read needs a free response line buffer.
    * - 5
      - new scrub
      - ``scrub_valid``, no scrub in progress and a free response line buffer.
@@ -670,9 +685,9 @@ A response line buffer counts as free for issue when ``buffer_free`` is high
 for it and it is not claimed. An operation that may read data into a buffer
 (a read, or a scrub reread) claims one at issue and holds the claim through
 stage 2, where the job is handed over. A claim is dropped at the end of stage 1
-if the operation turns out not to need the buffer. A new request needs a free
-miss entry at issue, counting an entry as taken when a new request is in
-stage 1, because every new request may allocate one.
+if the operation turns out not to need the buffer. A new request needs a miss
+entry that can be allocated at issue, counting an entry as taken when a new
+request is in stage 1, because every new request may allocate one.
 
 Two more rules hold back reads. A read or a new scrub never issues in the cycle
 in which a refill is in stage 1, and a read that is offered on
@@ -721,7 +736,8 @@ its valid bit is set. The decision is taken in this order:
      - Forward job: the network interface sends the writeback line buffer to
        the memory controller as a memory writeback, with the writeback's
        poison bit. No tag, data or pseudo-LRU change.
-   * - read miss, no eligible way
+   * - read miss, no eligible way, or a replay's read miss whose entry's
+       next read id is owed (``read_owed``)
      - Park.
    * - read miss, victim clean or invalid
      - Allocate a miss with the victim way. The entry waits for its memory
@@ -755,7 +771,9 @@ same write, and reports the repair as a lookup does. A refill with the poison
 bit set writes nothing, releases its buffer and retires the entry as a timeout
 does, with a poisoned response. It makes no log record and no count, and no
 timeout event. Its segments are still checked as an incoming line. A refill
-that matches no entry is dropped and releases its buffer.
+that matches no entry is a late refill. It is dropped and releases its
+buffer, and it settles an owed read of the entry that its id names (see
+`Miss timeout`_).
 
 Repair and replay
 ~~~~~~~~~~~~~~~~~
@@ -1039,9 +1057,12 @@ the cycle in which the scrub issues.
      - ``READ_SCRUB`` of the line. Scrub job handed to the NI.
    * - s+3
      - Line into the buffer. The segment checker sees it with kind
-       ``READ_SCRUB`` and queues nothing.
+       ``READ_SCRUB`` and neither counts, records nor queues anything.
    * - s+4 to s+7
-     - The NI corrects segments 0 to 3, one per cycle.
+     - The NI corrects segments 0 to 3, one per cycle. The segment checker
+       classifies the reread in s+5, and in s+6 it raises
+       ``scrub_uncorrectable`` for one cycle if any codeword is
+       uncorrectable, which cancels the rewrite and the verify read.
    * - s+8
      - ``scrub_corrected``. The rewrite issues.
    * - s+10
@@ -1053,13 +1074,18 @@ the cycle in which the scrub issues.
        hard error.
 
 A scrub reads no tag and does not check that the way still holds the same
-line. Rewriting whatever the way holds with its corrected value is harmless,
-but rewriting it over a newer write is not. Any data write to the scrubbed way
-after the reread (a writeback hit or a refill) therefore cancels the rest of
-the scrub. The rewrite and the verify read check this in stage 1, where they
-must also count a write to the same way that is in stage 2 in that cycle. A
-cancelled rewrite still releases its buffer. The newer write replaced the
-whole line, so the error is gone with it.
+line. A data write to the scrubbed way (a writeback hit or a refill) that
+lands before the reread is scrubbed with the way. A clean line is rewritten
+unchanged and verifies clean, and a line with correctable words is corrected
+and rewritten like any scrub. A line with an uncorrectable word cancels the
+rewrite and the verify read. The cancelled rewrite writes nothing and
+releases its buffer, and nothing is logged or counted for the reread, so the
+line keeps its error and its next read reports it. A rewrite over a newer
+write would lose that write, so any data write to the scrubbed way after the
+reread cancels the rest of the scrub in the same way. The rewrite and the
+verify read check this in stage 1, where they must also count a write to the
+same way that is in stage 2 in that cycle. The newer write replaced the whole
+line, so the error is gone with it.
 
 Post-reset sweep
 ~~~~~~~~~~~~~~~~
@@ -1088,7 +1114,7 @@ Miss timeout
 ~~~~~~~~~~~~
 
 Every miss entry counts the cycles since its allocation while it is in
-``SEND`` or ``WAIT``. When ``timeout_enable`` is set and the count reaches
+``SEND`` or ``WAIT``. When ``timeout_enable`` is set and the count is at least
 ``miss_timeout``, the entry retires at the end of that cycle: it goes to
 ``POISON``, its way is no longer pending, the parked entries of its set are
 woken, and ``timeout_valid`` is high for that cycle with ``timeout_address``
@@ -1100,16 +1126,36 @@ and the head is written in the next cycle. A write of the miss queue in stage
 taken, and so does a send of the same entry, whose memory read then goes
 out.
 
-A refill can arrive after its miss has retired. Its entry is then free, parked,
-or a newer miss, and the refill is dropped because the state, generation or
-line address does not match. A generation is the count of memory reads sent
-from the entry, kept in 5 bits. It advances when the read's transaction id is
-fixed, which is at the send for a clean victim and at the evict job for a dirty
-victim, and not at allocation. A late refill is therefore taken for a newer
-miss only if it is of the same line and its entry has sent 32 more reads
-before it arrives, each of which also timed out. Memory controllers serve reads
-in order, so a late refill always comes before the refill of any later read
-from the same entry.
+An entry fixes the transaction id of its memory read at the send for a clean
+victim and at the evict job for a dirty victim, and not at allocation. Its
+5-bit generation then advances by one, and the id is {generation, entry} with
+the advanced generation.
+
+A miss that times out in ``WAIT`` leaves its memory read owed, because memory
+still answers it later. Each entry counts its owed reads in ``owed_count`` and
+keeps in ``owed_oldest`` the generation of the first read owed since
+``owed_count`` was last 0. The main reset clears ``owed_count``, since the
+memory controllers drop their outstanding transactions with it. A late refill
+takes one from ``owed_count`` of the entry that its id names, unless it is 0.
+While an entry's ``owed_count`` is not 0 and its next generation
+(generation + 1) equals ``owed_oldest``, its next read id is owed. A ``FREE``
+entry is then not allocated, and ``free_count`` leaves it out, so a new
+request waits when no entry can be allocated. A replay of an entry already
+allocated that would miss, and so fix a read id, parks instead, and the next
+late refill of that entry wakes it. An entry is held back in this way at most
+once in 32 of its reads, and only until its owed reads have all been answered.
+
+An entry therefore never sends a read id while an earlier read with the same
+id is still outstanding, so a refill is accepted only by the read that it
+answers. The later owed reads of an entry follow the first in generation
+order, so the generation comes round to the first before any of them. A
+refill whose head cannot be corrected is dropped as fatal before it reaches
+the tag pipeline and takes nothing from ``owed_count``. Its read stays owed
+until the next main reset, so its entry is no longer allocated once its
+generation comes round, after at most 31 further reads of it. Such a fault in
+every entry stops the slice, hits included, until the main reset. A replay parked
+on such an entry then stays parked until the main reset, and later requests
+to its line wait behind it, so the requesters' own timeouts end them.
 
 Miss queue
 ----------
@@ -1151,6 +1197,13 @@ parked behind one.
    * - ``count``
      - 16
      - Cycles since allocation while in ``SEND`` or ``WAIT``, saturating.
+   * - ``owed_count``
+     - 6
+     - Memory reads of this entry that timed out in ``WAIT`` and have not
+       been answered. Reset to 0.
+   * - ``owed_oldest``
+     - 5
+     - Generation of the first owed read since ``owed_count`` was last 0.
    * - age
      - 7
      - One bit for every other entry, set when that entry is older.
@@ -1181,17 +1234,17 @@ choice and stops being pending when its refill is written, or when its miss
 retires. Victim choice takes pseudo-LRU over the ways that are neither pending
 nor masked by ``way_mask``. ``way_mask`` is all ones in the base revision.
 
-The miss queue is full when no entry is ``FREE``. New requests then stop
-issuing, the NI stops taking VC0 packets off its eject FIFO, and VC0 backs up
-at the local port. Replays, refills and scrubs go on, so every entry can still
-finish.
+The miss queue is full when no entry can be allocated, which is when every
+entry is in use or owes its next read id. New requests then stop issuing, the
+NI stops taking VC0 packets off its eject FIFO, and VC0 backs up at the local
+port. Replays, refills and scrubs go on, so every entry can still finish.
 
 A parked entry becomes ``READY`` at the end of any cycle in which an entry of
-the same set is freed, becomes ``READY`` from ``WAIT`` (its refill was
-written) or retires. The miss queue offers one replay at a time: the entry
-that the repair hold waits for, then the oldest ``READY`` miss, and otherwise
-the oldest ``READY`` entry. When the replay issues (``replay_take``), the
-entry goes to ``ISSUED``.
+the same set is freed, becomes ``READY`` from ``WAIT`` (its refill was written)
+or retires, and in a cycle in which a late refill names the entry itself. The
+miss queue offers one replay at a time: the entry that the repair hold waits
+for, then the oldest ``READY`` miss, and otherwise the oldest ``READY`` entry.
+When the replay issues (``replay_take``), the entry goes to ``ISSUED``.
 
 An entry of a set whose ways are all pending or masked can wait only for a
 miss of that set, and with ``way_mask`` all ones there always is one. A zero
@@ -1255,7 +1308,9 @@ Same-line ordering
      - The first allocates at the end of its stage 1, so the second sees it in
        ``line_busy`` and parks.
    * - scrub racing a write
-     - A data write to the scrubbed way cancels the rest of the scrub.
+     - A data write to the scrubbed way after the reread cancels the rest of
+       the scrub. A line written before the reread is scrubbed, and the
+       scrub is cancelled if the line cannot be corrected.
    * - refilled line chosen as a victim before its re-read
      - Not possible without a tag error. No read issues while the refill is
        in stage 1, nothing issues during its tag write, and the refilled miss
@@ -1551,8 +1606,8 @@ Model checking
 Two Murphi models check the rules of this chapter before the RTL is written.
 You run them with ``make model``, which generates a checker for each with
 Rumur, compiles it with ``cc -O2 -mcx16`` and runs it with three threads. Each configuration below
-finished well inside five minutes on three threads, and the times include
-the liveness proof. Lines are a scalarset in the pipeline
+finished inside five minutes on two threads, and the times include the
+liveness proof. Lines are a scalarset in the pipeline
 model, and every field of a free entry, an empty channel slot or an idle
 register is undefined, so that states differ only in what matters.
 
@@ -1567,24 +1622,25 @@ register is undefined, so that states differ only in what matters.
    * - ``messages``
      - 2 lines, one 1-way set, 2 miss entries, no timeout
      - 169,757
-     - 2 s
+     - 3 s
    * - ``messages_timeout``
-     - as above, misses may time out
-     - 1,413,680
-     - 20 s
+     - as above, misses may time out, at most 2 reads owed
+     - 10,773,376
+     - 213 s
    * - ``pipeline``
      - 3 lines, one 2-way set, 2 miss entries, 3 reads outstanding, one
        per line, no scrub
      - 2,408,833
-     - 67 s
+     - 66 s
    * - ``pipeline_shared``
-     - 2 lines, 2 reads of one line at a time, 2 scrubs
-     - 752,685
-     - 13 s
+     - 2 lines, 2 reads of one line at a time, 2 scrubs, uncorrectable
+       lines
+     - 3,133,624
+     - 54 s
    * - ``pipeline_scrub``
      - 3 lines, 1 read outstanding, 1 scrub
      - 5,715,664
-     - 131 s
+     - 128 s
 
 Message model
 ~~~~~~~~~~~~~
@@ -1598,9 +1654,11 @@ router may send either queue's front packet first. Channels hold two messages
 and keep their order, and the memory controller serves its packets in order.
 A refill is taken in every state. A message that its receiver does not expect
 is an error: a response that the core did not ask for, a packet of the wrong
-type, or a refill that matches no miss when no timed-out read is outstanding.
+type, or a refill that matches no miss and answers no owed read.
 
-It checks that every read response carries the latest value of its line,
+It checks that every read response carries the latest value of its line, that a
+refill is taken only by the read that it answers, that each entry's owed
+count equals its owed reads,
 that no line is allocated twice, that a clean line in the slice equals memory
 or has a memory writeback on its way, that no state is stuck (Rumur's
 stuttering check), and that from every state all reads can still be answered
@@ -1610,9 +1668,11 @@ It leaves out cycle timing, flits and credits, tag and head errors, poisoned
 refills and writebacks, scrubs, more than one set, the class mask, and other
 slices. With one slice it cannot reach the deadlock between two slices that
 an unconditional refill sink prevents, and making the refill wait for a
-response line buffer does not fail at this size. With timeouts, at most one timed-out read is outstanding and the
-generation has one bit, which is the smallest size at which a late refill can
-meet a reused entry.
+response line buffer does not fail at this size. With timeouts the
+generation has one bit and at most two reads are owed, which is the smallest
+size at which one entry's id comes round while an earlier read with it is
+owed. An allocation fixes at most one read id at this size, so the park of a
+replay whose next id is owed is never reached.
 
 Pipeline model
 ~~~~~~~~~~~~~~
@@ -1639,12 +1699,17 @@ that all reads can always still be answered. The clock rule is enabled in
 every state, so the liveness property is the deadlock check.
 
 It leaves out miss timeouts and poisoned refills (the message model has them),
-poisoned writebacks, tag and head errors and the repair path, the class
-mask, the local VC1 queues and flit timing, the post-reset sweep (it starts
-from the swept state), and the 8-way tree (one pseudo-LRU bit for two ways). The full configuration with
-two reads of one line at a time ran past five minutes with its liveness proof,
-so that case runs with two lines in ``pipeline_shared``, and scrubs run with
-one read outstanding in ``pipeline_scrub``.
+poisoned writebacks, tag and head errors and the repair path. Data errors
+are whole lines only: with ``UNCORRECTABLE_LINES`` a writeback or refill may
+bring an uncorrectable word, which is stored as received, and a scrub reread
+of it cancels the rewrite and verify in the same step, so the model does not
+check that the s+6 flag comes before the rewrite's decision. It checks that a
+verify read never finds an uncorrectable word. It also leaves out the class mask, the local VC1 queues and flit
+timing, the post-reset sweep (it starts from the swept state), and the 8-way
+tree (one pseudo-LRU bit for two ways). The full configuration with two reads
+of one line at a time ran past five minutes with its liveness proof, so that
+case runs with two lines in ``pipeline_shared``, and scrubs run with one read
+outstanding in ``pipeline_scrub``.
 
 Counterexamples
 ~~~~~~~~~~~~~~~
@@ -1671,8 +1736,17 @@ design was changed, and the run now passes.
        allocation, so it wrapped. The late refill matched the newest miss of
        the same line and was written before that miss's own read was sent.
      - The generation advances when a read's transaction id is fixed, not at
-       allocation. A wrap now needs as many late reads of one entry as the
-       generation has values.
+       allocation.
+   * - M4
+     - Two reads of one entry timed out, lines 0 and 1, with their refills
+       waiting in the channel. A new read of line 0 took the late refill of
+       the first, which was harmless. Line 0 was then modified, written back
+       and evicted by a read of line 1 whose id took the second late refill.
+       The next read of line 0 reused the first id again, took the refill of
+       the earlier read of line 0, and kept the old value as a clean line
+       while memory held the new one.
+     - An entry whose next id is owed is not allocated (`Miss timeout`_). A
+       refill is checked to be taken only by the read that it answers.
    * - M3
      - A miss with a dirty victim timed out before its evict job was sent.
        The victim line was written again, evicted again, and the second evict
@@ -1686,6 +1760,13 @@ design was changed, and the run now passes.
        line over the writeback.
      - The rewrite and the verify read also count a data write to their way
        that is in stage 2 in the same cycle.
+   * - P2
+     - A miss allocated way 0 while a scrub of way 0 was queued. Its refill
+       brought an uncorrectable word and was written before the scrub's
+       reread, and the rewrite put the word back unchanged, so the verify
+       read found it.
+     - A scrub reread with an uncorrectable word cancels the rewrite and
+       verify.
 
 One fault was in the model itself. Its first clock rule let stage 0 see the
 miss queue changes of stage 1 in the same cycle, which the hardware cannot do,
@@ -1748,6 +1829,12 @@ Each rule was also switched off in turn to see whether the models need it.
    * - generation at the read
      - ``messages_timeout``
      - M2.
+   * - owed ids held back
+     - ``messages_timeout``
+     - A refill is taken by a read that it does not answer (M4).
+   * - scrub cancel on an uncorrectable reread
+     - ``pipeline_shared``
+     - A verify read finds an uncorrectable word (P2).
    * - parked entries in ``line_busy``
      - both
      - No failure at these sizes. It is kept so that requests to one line
@@ -1962,6 +2049,24 @@ of the design review.
        of another set, then eight more reads of the stuck set.
      - Every read is answered. The first record is the corrected repair,
        and a hard tag error is counted.
+   * - design review 71
+     - ``MISS_TIMEOUT`` = 30. A read of X misses, and the memory controller
+       holds its memory read and serves everything behind it in order. X is
+       written back with new data, and the read is retried after each
+       poisoned response until 33 reads are held, one more than the entry has
+       ids. The held refills are then answered, the first with the old data.
+       A second round writes X back with the poison bit set.
+     - No held read reuses the id of an earlier held read, every retry gets
+       the written-back data or a poisoned response, and later reads of X
+       return the written-back data, or poison after the poisoned writeback.
+   * - design review 72
+     - A writeback of X with one flipped bit and a read of X, which queues a
+       scrub, behind two reads whose responses are held so that the scrub
+       waits. 1 or 2 cycles after the read's head, on the same link, a
+       writeback of X with two flipped bits in one word.
+     - ``ERROR_COUNTS`` reads 0x00000102 (two corrected, one uncorrected)
+       before and after the scrub, no record follows the scrub, and X reads
+       back as written.
    * - miss time-out records
      - Two misses of one entry pair whose refills are lost, timing out one
        or two cycles apart, and for every entry a parked read that is

@@ -642,7 +642,8 @@ Error handling
 The segment checker registers each 576-bit array read and each complete
 incoming line, decodes the eight codewords in the following cycles, and never
 delays or changes the data. Each line gives at most one event, which carries
-the syndrome of its first failing codeword (segment 0, word 0 first).
+the syndrome of its first failing codeword (segment 0, word 0 first), and the
+event counts as uncorrectable, with no scrub, if any codeword is uncorrectable.
 
 .. list-table::
    :header-rows: 1
@@ -711,12 +712,15 @@ the syndrome of its first failing codeword (segment 0, word 0 first).
      - 7
      - The link stops until the next main reset.
 
-A scrub rereads the line, corrects it in a response line buffer and rewrites
-it through the tag pipeline at low priority (see `Scrub`_). The read after
-the rewrite is a verify read. Neither the scrub's reread nor the verify read
-queues a further scrub, so a stuck bit gives one scrub and one hard-error
-record. A stuck bit in a tag macro costs each lookup of its set one repair,
-one replay and one hard error in the counts. A miss that
+A scrub rereads the line, corrects it in a response line buffer and rewrites it
+through the tag pipeline at low priority (see `Scrub`_). The read after the
+rewrite is a verify read. Neither the scrub's reread nor the verify read queues
+a further scrub, so a stuck bit gives one scrub and one hard-error record. A
+reread with an uncorrectable codeword, which a data write to the way ahead of
+the reread can leave, cancels the rewrite and the verify read without an event.
+A hard error in the data arrays is therefore found only by the verify read of a
+line that the scrub could correct. A stuck bit in a tag macro costs each lookup
+of its set one repair, one replay and one hard error in the counts. A miss that
 waits longer than ``MISS_TIMEOUT`` cycles retires with a poisoned response and
 a record, so that no requester waits forever.
 
