@@ -3379,8 +3379,8 @@ package bench_tests;
     int entry_generation [MISS_ENTRIES];
 
     // Check the id of every held read of a line against the allocation rule. Each retry takes the lowest
-    // entry whose next read id is not owed, so entry 0 sends one read of every generation, and only when its
-    // next generation comes round to its first owed read does the retry go to entry 1.
+    // entry whose next read id is not owed. An entry therefore sends one read of every generation until its
+    // next generation comes round to its first owed read, and the retries then move on to the next entry.
     function void check_held_order(input address_t address, input string step);
       logic [TXN_WIDTH-1:0] expected;
       int position;
@@ -3388,7 +3388,12 @@ package bench_tests;
       position = 0;
       foreach (memory_waiting[index]) begin
         if (!memory_waiting[index].write && memory_waiting[index].address == address) begin
-          entry = position < GENERATIONS ? 0 : 1;
+          entry = position / GENERATIONS;
+          if (entry >= MISS_ENTRIES) begin
+            fail($sformatf("%s: memory read %0d of line %h carries id %02h after every id was used", step,
+              position + 1, address, memory_waiting[index].txn));
+            return;
+          end
           entry_generation[entry] = (entry_generation[entry] + 1) % GENERATIONS;
           expected = TXN_WIDTH'(entry_generation[entry] * MISS_ENTRIES + entry);
           if (memory_waiting[index].txn != expected) begin
@@ -3400,14 +3405,24 @@ package bench_tests;
       end
     endfunction
 
+    // Check that a miss took entry 0 with its next generation
+    function void check_entry_zero(input address_t address, input string step);
+      entry_generation[0] = (entry_generation[0] + 1) % GENERATIONS;
+      if (memory_read_txn[address] != TXN_WIDTH'(entry_generation[0] * MISS_ENTRIES)) begin
+        fail($sformatf("%s sent id %02h, expected %02h", step, memory_read_txn[address],
+          TXN_WIDTH'(entry_generation[0] * MISS_ENTRIES)));
+      end
+    endfunction
+
     // A slow memory controller holds the first memory read of a line and everything behind it. The read
     // times out, the core writes the line back around the slice, and it retries after each poisoned response
-    // until the slice has sent 33 reads of the line, one more than the 5-bit generation spans. Memory then answers
-    // every read in order, the first with the data from before the writeback. Each retry must be poisoned
-    // or carry the new data, and the slice must never hold the old data. The second round sends the
-    // writeback with the poison bit, so that every read behind it must be poisoned.
+    // until every miss entry has sent one read of each generation. One more read must then wait, because
+    // no entry can be allocated. Memory then answers every read in order, the first with the data from
+    // before the writeback. Each read after the writeback must be poisoned or carry the new data, and the
+    // slice must never hold the old data. The second round sends the writeback with the poison bit, so that
+    // every read behind it must be poisoned.
     task test_late_refill_wrap();
-      watchdog_cycles = cycle + 30000;
+      watchdog_cycles = cycle + 90000;
       configure_memory_map();
       refill_delay_min = 0;
       refill_delay_max = 0;
@@ -3423,14 +3438,17 @@ package bench_tests;
 
     task late_refill_round(input address_t address, input bit poisoned_writeback);
       localparam int TIMEOUT = 30;
-      localparam int RETRIES = 32;
+      localparam int HELD = MISS_ENTRIES * GENERATIONS;
+      localparam int WAITING_CYCLES = 400;
       read_expectation first;
       read_expectation retry;
+      read_expectation waiting;
       line_t stale;
       line_t line;
       longint start;
       int poisoned;
       int sent_reads;
+      int delivered;
       string step;
 
       step = poisoned_writeback ? "late refill after a poisoned writeback" : "late refill after a writeback";
@@ -3455,46 +3473,87 @@ package bench_tests;
       if (memory_line(address) != line) fail($sformatf("%s: the writeback did not reach memory", step));
 
       // Retry after each poisoned response, with every memory read held
-      for (int index = 1; index <= RETRIES; index++) begin
+      start = cycle;
+      for (int index = 1; index < HELD; index++) begin
         retry = issue_read(CORE_NORTH, address);
         retry.poison = poisoned_writeback ? POISON_ALWAYS : POISON_EITHER;
         retry.exact = 1;
         retry.exact_line = line;
-        if (index < RETRIES) begin
-          wait_read(retry, "retry with its memory read held", 500);
+        wait_read(retry, "retry with its memory read held", 500);
+        if (read_open(retry)) break;
+        if ((index + 1) % GENERATIONS == 0) begin
+          $display("BENCH late_refill_wrap: %0d memory reads held after %0d cycles, last id %02h", held_reads(address),
+            cycle - start, memory_read_txn[address]);
         end
       end
-      start = cycle;
-      while (held_reads(address) < RETRIES + 1 && read_open(retry) && cycle < start + 200) wait_cycles(1);
-      if (held_reads(address) > 0) begin
-        $display("BENCH late_refill_wrap: %0d memory reads held, first id %02h, last id %02h", held_reads(address),
-          memory_waiting[0].txn, memory_read_txn[address]);
-      end
-      if (held_reads(address) != RETRIES + 1) begin
-        fail($sformatf("%s: %0d memory reads held, expected %0d", step, held_reads(address), RETRIES + 1));
+      if (held_reads(address) != HELD) begin
+        fail($sformatf("%s: %0d memory reads held, expected %0d", step, held_reads(address), HELD));
       end
       check_held_ids(address, step);
       check_held_order(address, step);
+
+      // Every read sent while memory was held timed out, and the fatal count saturates
+      poisoned = reads_poisoned - poisoned;
+      $display("BENCH late_refill_wrap: %0d of %0d held reads poisoned", poisoned, held_reads(address));
+      if (poisoned != HELD) begin
+        fail($sformatf("%s: %0d of %0d reads sent while memory was held were poisoned", step, poisoned, HELD));
+      end
+      count_event(COUNT_FATAL, HELD);
+      check_counts({step, ": one timeout for each held read"});
+      check_record(6, address[31:0], 0, 0, -1, 8'h0, 0, {step, ": first timeout"});
+
+      // Clear the log, so that the counts show any event of a late refill
+      clear_log();
+
+      // Read once more, which must wait while every entry's next read id is owed
+      sent_reads = memory_reads;
+      if (read_open(retry)) begin
+        waiting = retry;
+      end else begin
+        waiting = issue_read(CORE_NORTH, address);
+        waiting.poison = poisoned_writeback ? POISON_ALWAYS : POISON_EITHER;
+        waiting.exact = 1;
+        waiting.exact_line = line;
+      end
+
+      // Stop at its first memory read, so that a held refill with the same id would reach it before its timeout
+      start = cycle;
+      while (read_open(waiting) && memory_reads == sent_reads && cycle < start + WAITING_CYCLES) wait_cycles(1);
+      if (!read_open(waiting)) fail($sformatf("%s: a read was answered while every read id was owed", step));
+      if (memory_reads != sent_reads) begin
+        fail($sformatf("%s: a memory read with id %02h left while every read id was owed", step, memory_read_txn[address]));
+      end
+      if (read_open(waiting) && memory_reads == sent_reads) begin
+        $display("BENCH late_refill_wrap: read unanswered after %0d cycles with every read id owed, no memory read sent",
+          cycle - start);
+      end
 
       // Answer every read in order, the first with the data from before the writeback
       if (memory_waiting.size() == 0 || memory_waiting[0].line != stale || memory_waiting[0].poison) begin
         fail($sformatf("%s: the first held read does not carry the line from before the writeback", step));
       end
-      refill_hold = 0;
-      wait_read(retry, "last retry after the held reads are answered", 1000);
+      poisoned = reads_poisoned;
+      delivered = refills_sent;
       start = cycle;
-      while ((memory_waiting.size() > 0 || pending_sends() > 0) && cycle < start + 1000) wait_cycles(1);
-      wait_cycles(40);
-
-      // Every read sent while memory was held timed out, the last behind the refills of all the others
-      poisoned = reads_poisoned - poisoned;
-      $display("BENCH late_refill_wrap: %0d of %0d reads poisoned", poisoned, RETRIES + 1);
-      if (poisoned != RETRIES + 1) begin
-        fail($sformatf("%s: %0d of %0d reads sent while memory was held were poisoned", step, poisoned, RETRIES + 1));
+      refill_hold = 0;
+      if (read_open(waiting)) begin
+        wait_read(waiting, "waiting read after the held reads are released", 3000);
+        $display("BENCH late_refill_wrap: waiting read answered %0d cycles after the release, %0s", cycle - start - 20,
+          reads_poisoned > poisoned ? "poisoned" : "with data");
       end
-      count_event(COUNT_FATAL, RETRIES + 1);
-      check_counts({step, ": one timeout for each read, none for a late refill"});
-      check_record(6, address[31:0], 0, 0, -1, 8'h0, 0, {step, ": first timeout"});
+      poisoned = reads_poisoned - poisoned;
+      if (memory_reads != sent_reads + 1) begin
+        fail($sformatf("%s: the waiting read sent %0d memory reads, expected 1", step, memory_reads - sent_reads));
+      end else begin
+        check_entry_zero(address, {step, ": waiting read"});
+      end
+      while ((memory_waiting.size() > 0 || pending_sends() > 0) && cycle < start + 3000) wait_cycles(1);
+      if (memory_waiting.size() > 0 || pending_sends() > 0) fail($sformatf("%s: refills still queued", step));
+      wait_cycles(40);
+      $display("BENCH late_refill_wrap: %0d refills delivered within %0d cycles of the release", refills_sent - delivered,
+        cycle - start);
+      count_event(COUNT_FATAL, poisoned);
+      check_counts({step, ": no event for a late refill"});
 
       // Read the line again with a long timeout. It must carry the new data, or the poison from memory.
       // Every owed read has been answered, so each miss takes entry 0 again.
@@ -3506,13 +3565,7 @@ package bench_tests;
         retry.exact = 1;
         retry.exact_line = line;
         wait_read(retry, {step, ": read after the late refills"}, 1000);
-        if (memory_reads != sent_reads) begin
-          entry_generation[0] = (entry_generation[0] + 1) % GENERATIONS;
-          if (memory_read_txn[address] != TXN_WIDTH'(entry_generation[0] * MISS_ENTRIES)) begin
-            fail($sformatf("%s: read after the late refills sent id %02h, expected %02h", step, memory_read_txn[address],
-              TXN_WIDTH'(entry_generation[0] * MISS_ENTRIES)));
-          end
-        end
+        if (memory_reads != sent_reads) check_entry_zero(address, {step, ": read after the late refills"});
       end
       check_counts({step, ": reads after the late refills"});
       clear_log();
