@@ -126,7 +126,7 @@ OPENROAD_ROUTE = flock $(ROUTE_LOCK) openroad -exit -no_init -no_splash -threads
 # edits.
 ROUTE_END_ITER ?=
 ECO_END_ITER ?=
-ECO_HOLD_MARGIN ?= 20
+ECO_HOLD_MARGIN ?= 5
 ECO_SLEW_MARGIN ?= 20
 ECO_CLOCK_SLEW ?= 74
 ECO_REPAIR ?= 1

@@ -1383,12 +1383,12 @@ before. A round works in this order:
    only where those paths have been measured to absorb it.
 5. Hold, in the functional mode (``scan_en`` at 0) and then in the shift mode
    (the constant on the scan flops' SE pins, as in the hand-off views), each
-   to 20 ps (``ECO_HOLD_MARGIN``). The margin covers the gap between the
-   repair's estimated wires and the route: with 5 ps, the input port paths
-   read +5.03 ps after legalization and -10.15 ps at FF after the route
-   (``runs/eco_5.rst``). With ``scan_en`` free instead, hold repair spent
-   itself on scan-enable pins that sign-off never times and left the input
-   port paths at -18.09 ps.
+   to 5 ps (``ECO_HOLD_MARGIN``). The input port paths then read +5.03 ps
+   after legalization and -10.15 ps at FF after the route
+   (``runs/eco_5.rst``). A margin of 20 ps put 4,363 hold buffers into the
+   tile of f49ac55, which legalized only with every cell free to move. With
+   ``scan_en`` free instead, hold repair spent itself on scan-enable pins
+   that sign-off never times and left the input port paths at -18.09 ps.
 
 The new and resized cells are legalized with every other cell locked, within
 10 um along and 5 um across rows, and the unchanged cells nearby are freed

@@ -338,7 +338,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   }
 }
 puts "eco: $skew_buffers clock buffers for useful skew"
-set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 20}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
 repair_mode_hold $hold_margin
 
 # Legalize only the new and resized cells
@@ -498,7 +498,11 @@ dict for {name entries} [net_pins] {
 # Routing the whole tile globally again instead gave every net new guides,
 # and the tile routed on them read -114.43 ps of setup against -11.69 ps
 # estimated after legalization (runs/eco_4.rst).
-global_route -end_incremental -resistance_aware -congestion_report_file $run/reports/congestion_eco.rpt
+# The congestion iterations are bounded, and the detailed router takes what
+# overflow is left. Unbounded, the maze routing of about 6,700 changed cells'
+# nets ran for over ten minutes on one thread without an end in sight.
+global_route -end_incremental -resistance_aware -congestion_iterations 10 -allow_congestion \
+  -congestion_report_file $run/reports/congestion_eco.rpt
 puts "eco: [llength $rerouted] nets with new guides"
 
 # Take the wires off every other signal net as well, with ECO_ROUTE=full
