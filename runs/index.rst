@@ -326,3 +326,23 @@ Each row is one run of the flow. WNS and TNS are setup slack in the ``func`` mod
      - 0 router violations; DRC and LVS clean
      - 48.0% utilization (13,855 um2)
      - :doc:`eco_5`
+   * - base of the mended RTL, new run of the flow without ECO edits, and its sign-off
+     - f49ac55, finished at 06f7c82 with ``ECO_REPAIR=0``
+     - sign-off (SIGNOFF FAIL)
+     - -85.54 ps (sign-off)
+     - -4.55 ns
+     - -15.63 ps at SS (sign-off)
+     - 0
+     - 0 router violations; DRC and LVS clean
+     - cell area 13,678 um2 (sign-off)
+     - :doc:`mend_1`
+   * - class-of-service revision of the mended RTL, route bounded to five passes, without ECO edits, and its sign-off
+     - f49ac55, finished at 06f7c82 with ``ECO_REPAIR=0``
+     - sign-off (COS_VERDICT_SHORT)
+     - -96.85 ps (sign-off)
+     - -10.59 ns
+     - -21.86 ps at SS (sign-off)
+     - 0
+     - 11 router violations; LVS 2 shorts
+     - COS_AREA
+     - :doc:`mend_1`
