@@ -338,11 +338,11 @@ Each row is one run of the flow. WNS and TNS are setup slack in the ``func`` mod
      - :doc:`mend_1`
    * - class-of-service revision of the mended RTL, route bounded to five passes, without ECO edits, and its sign-off
      - f49ac55, finished at 06f7c82 with ``ECO_REPAIR=0``
-     - sign-off (COS_VERDICT_SHORT)
+     - sign-off (SIGNOFF FAIL)
      - -96.85 ps (sign-off)
      - -10.59 ns
      - -21.86 ps at SS (sign-off)
      - 0
      - 11 router violations; LVS 2 shorts
-     - COS_AREA
+     - cell area 14,150 um2 (sign-off)
      - :doc:`mend_1`

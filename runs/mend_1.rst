@@ -115,3 +115,61 @@ VDD, 0.90% on VSS), the bench, coverage and the mutants (no survivor) pass.
 The clock checks fail on what the ECO's clock passes repair (its clock
 driver steps and skew buffers): 28 clock pins over 60 ps at TT and two port
 registers 63.2 ps from the mean. The record holds this run's figures.
+
+The project's checks of the base tile pass: ``scan-shift`` (16 chains of
+963 or 964 flops, 23,554,737 bits in 2,008 cycles), ``four-state`` (1,148
+cycles), ``check-floorplan`` with the routed items (utilization 48.4%,
+SLVT 3.15%, the band's densest 20 um window 71.1% against 73.5%, 2,375 of
+5,014 M7 tracks over the core free) and ``clock-report`` at every corner
+(at SS, register skew 111.2 ps and port registers up to 63.2 ps from their
+mean).
+
+Sign-off of the revision
+------------------------
+
+``make signoff-cos`` (``-j 4 --record``) ran beside the end of the base's
+sign-off::
+
+   FAIL  routing      4 of 10 items passed, 3177 s
+         fail shorts: 2 shorts: net21122 to u_data_bank.data_macro[9].u_sram.read_data[68] on M2 at 211.329 12.033 um, _028398_ to net14044 on M6 at 109.956 128.272 um
+   FAIL  lvs          6 of 7 items passed, 407 s
+         fail shorts: 2 shorts: _028398_ to net14044, net21122 to u_data_bank.data_macro[9].u_sram.read_data[68]
+   FAIL  slack        29 of 36 items passed, 703 s
+         fail setup/func/SS: -0.096851 ns (at least 0), u_data_bank.u_read_mux.g_row[0].g_channel[1].u_stage.second_select$_DFF_P_/QN to u_net_interface.g_response[1].g_segment[2].stored[4]$_DFF_P_/D; 443 of 37248 endpoints miss, by 10.59 ns in all
+         fail hold/func/SS: -0.021859 ns (at least 0), south_in_flit[78] to u_router.g_link[1].u_input.entry_flit[222]$_DFF_P_/D; 37 of 37243 endpoints miss, by 0.3124 ns in all
+   FAIL  electrical   7 of 13 items passed, 700 s
+         fail slew/func/SS: 210 pins over; worst _090448_/A 0.4242 ns (at most 0.32), _089124_/B2 0.4206 ns (at most 0.32)
+   FAIL  clocks       13 of 16 items passed, 2291 s
+         fail port_skew/func/SS/clk: 0.051848 ns (at most 0.05), position_y[1]$_DFF_P_/CLK at 0.3587, mean 0.4105; 1 of 3227 port registers over
+         fail slew/func/TT: 61.054 ps (at most 60), u_net_interface.g_response[1].g_segment[3].stored[107]$_DFF_P_/CLK; 8 of 15786 pins over
+   FAIL  goals        6 of 7 items passed, 0 s
+         fail plan_utilization_pct/max: 50.049 (at most 50)
+   SIGNOFF FAIL llc_tile_cos (not signed off): 23 passed; failed: routing, lvs, slack, clocks, electrical, goals
+
+It is the revision's first sign-off of a finished tile. DRC (104,338
+markers in the 16 rules that stock blocks break, not judged), the frozen
+check against the base's start, power (242.15 mW), IR drop (0.78%), the
+bench, coverage and mutants pass. The routing and LVS failures are the 11
+violations of the bounded route. Its project checks, run from the same
+commands as ``make signoff-cos`` while its sign-off ran, give
+``scan-shift`` PASS (16 chains of 986 or 987 flops, 24,663,581 bits in
+2,054 cycles), ``four-state`` PASS (1,148 cycles) and ``clock-report`` with
+no failure at SS, TT and FF, and ``check-floorplan`` fails on utilization
+(50.0%, 14,452 of 28,876 um2, against 40 to 50%) and on the band's densest
+window (74.1% at x 288 um, y 118 um, against 73.5%).
+
+``make floorplan-identity`` on the two finished tiles passes: outline,
+22 macros and 1,338 pins, none different.
+
+The pending rows of ``signoff/pending`` were brought to both runs' figures
+after they ended, so the verdicts above are those of the runs, before the
+rows.
+
+Not done
+--------
+
+* The ECO of either tile; the slow incremental global route needs its cause
+  found first.
+* Hand-off views and ``make check-views`` on the new tiles.
+* The revision's tile with more route passes or its ECO, which would remove
+  the 11 violations.

@@ -21,3 +21,26 @@ llc_tile,setup_slack_ns,-0.085537
 llc_tile,synth_cells,64648
 llc_tile,timed_endpoints,74210
 llc_tile,wire_length_um,1.37655e+06
+llc_tile_cos,bench_full_queue_drain_cycles_per_miss,9.7
+llc_tile_cos,bench_hit_interval_cycles,5
+llc_tile_cos,bench_hit_latency_cycles,10
+llc_tile_cos,bench_link_rate_flits_per_cycle,0.6
+llc_tile_cos,bench_pass_latency_cycles,3
+llc_tile_cos,bench_pass_link_rate_flits_per_cycle,0.6
+llc_tile_cos,bench_pass_link_rate_two_vc_flits_per_cycle,0.81
+llc_tile_cos,bench_single_link_hit_interval_cycles,8.3
+llc_tile_cos,bench_vc1_rate_past_stalled_vc0_flits_per_cycle,0.2
+llc_tile_cos,cell_area_um2,14150
+llc_tile_cos,core_area_um2,85955.7
+llc_tile_cos,die_area_um2,88517.9
+llc_tile_cos,excepted_endpoints,232
+llc_tile_cos,exceptions,8
+llc_tile_cos,hold_slack_ns,-0.021859
+llc_tile_cos,max_delays_ns,1
+llc_tile_cos,period_ns,1
+llc_tile_cos,plan_utilization_pct,50.0489
+llc_tile_cos,power_mw,242.149
+llc_tile_cos,setup_slack_ns,-0.096851
+llc_tile_cos,synth_cells,66850
+llc_tile_cos,timed_endpoints,75794
+llc_tile_cos,wire_length_um,1.41816e+06

@@ -2,61 +2,60 @@
 
 `llc_tile` is one of the 64 last-level cache slices of the PERILLA server mesh: 128 KB of data in 8 ways by 256 sets of 64-byte lines, a tag pipeline with an 8-entry miss queue, a segment checker that logs and scrubs SEC-DED errors, a register port on its own clock, and a five-port router (four 152-bit links and the local port) that carries mesh traffic past the slice. It holds 22 SRAM macros (sixteen `fakeram7_256x256`, two `fakeram7_2048x39`, four `fakeram_256x128`) and is built flat in ASAP7 for 1.0 GHz at the SS corner.
 
-![Routed tile after one ECO round, zero routing violations, make signoff at ce288a5](runs/pictures/eco_5_route.png)
+![Routed base tile of the mended RTL, zero routing violations, without ECO edits (runs/mend_1.rst)](runs/pictures/mend_1_base_route.png)
 
 The data macros stand in two rows along the north and south edges, each check-byte strip stands upright at one end of the core across its own data row and most of the logic band, and the four tag macros stand together in the west half of the band, beside the router at its center. The specification is `doc/plan.rst` (with the operations chapter `doc/operations.rst`), the port and register reference is `doc/interface.rst`, and the review table is `doc/design_review.rst`. For chip integration, `doc/integration.rst` gives the pins, the M7 tracks kept for the top, the supply, the port timing of the hand-off views, and the reset and scan protocols. A second revision, `llc_tile_cos`, adds class-of-service way partitioning in the same outline (`doc/cos.rst`); it is built from the frozen design by the patches and scripts in `eco/`.
 
 ## Status
 
-Neither revision is signed off. The RTL is frozen at commit fec4a75, with the outline derived from its placed cell area: 320.922 by 267.84 um, 44.0% for 12,700 um2 of cells. The base's figures come from the sign-off of its tile after one ECO round (`runs/eco_5.rst`): `make signoff THREADS=4 ROUTE_THREADS=12 ECO_ROUNDS=1` at ce288a5, in a build whose stages up to detailed routing had run from a clean checkout of e0f03c9 and were kept, because their inputs have not changed since. The routed tile was clean in seven passes, and the ECO routed it again to zero violations. The verdict is SIGNOFF FAIL. Routing, DRC, LVS, power, IR drop, parasitics, clock skew and clock-pin slew pass, and the project's checks of the tile pass. Setup misses by 46.65 ps and hold by 10.15 ps, 20 pins are over the slew limit at SS, and the record check fails because `runs/signoff.csv` still holds the exception counts of the constraints before the shift mode's exceptions changed. The class-of-service revision was routed to two shorts at the east edge of tag macro 3 in 16 passes (`runs/cos_route_2.rst`) and has no finished tile or sign-off run yet. `runs/index.rst` lists every run with its commit.
+Neither revision is signed off. The outline was derived from the placed cell area of the RTL frozen at fec4a75: 320.922 by 267.84 um, 44.0% for 12,700 um2 of cells. The RTL has since taken the mends of f49ac55, which keep a timed-out memory read's id out of use until its refill arrives and cancel a scrub whose reread cannot be corrected (`doc/design_review.rst`, rows 71 and 72; bench tests `late_refill_wrap` and `scrub_queued_write`). Both revisions were built again from synthesis for them (`runs/mend_1.rst`), and the figures below come from that run: stages 1 to 11 with the scripts of f49ac55, then finish and sign-off at 06f7c82 with `ECO_REPAIR=0`, because neither tile's ECO got past its incremental global route in the working time. The base's route is clean and its verdict is SIGNOFF FAIL, with 26 checks passed, the clock checks failed and slack and slew open. The revision's route was bounded to five passes and left 11 violations, and its verdict is SIGNOFF FAIL, with 23 checks passed and routing, LVS, slack, clocks, slew and the utilization goal failed. Both have their sign-off figures in `runs/signoff.csv` (`--record`).
 
 | target | specification | base, `llc_tile` | class of service, `llc_tile_cos` |
 |---|---|---|---|
-| sustained read hits | at most 5.0 cycles per hit | 5.0 | 5.0 (CI run of eb7949f) |
-| read hit latency, head in to first data flit out | at most 11 cycles | 10 | 10 (CI run of eb7949f) |
-| pass-through latency | at most 4 cycles | 3 | 3 (CI run of eb7949f) |
-| one VC on one link | stated rate (BUFFER_DEPTH-1)/5 | 0.60 flit per cycle | 0.60 flit per cycle (CI run of eb7949f) |
-| main clock at SS, setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | -46.65 ps, 90 of 36,319 endpoints, TNS -0.80 ns; +104.5 ps at TT, +174.2 ps at FF | -31.68 ps at global routing |
-| output budgets | met | met at every corner | not timed after the tree |
-| hold | met at every corner | -9.80 ps at SS, -8.33 ps at TT, -10.15 ps at FF, input port paths | -13.72 ps at global routing (flow, `scan_en` free) |
-| clock skew at port registers | at most 50 ps from the mean | 34.9 ps at SS | not measured |
-| clock pin slew | at most 60 ps at TT | 58.3 ps | not measured |
-| signal slew | at most 0.32 ns | 20 pins over at SS (worst 0.365 ns), 3 at TT, 6 at FF | not measured |
-| static IR drop | at most 3% per rail | 0.79% (5.56 mV) at the workload's power | not measured |
-| power | reported | 241.12 mW at TT on the workload, 216.11 mW in the macros (estimate, typical-only SRAM views) | not measured |
-| routing on M2 to M7, a third of M7 kept | no overflow, clean, 33.3% of M7 tracks | 0 violations, 1,365,667 um; 1,700 of 5,082 M7 tracks kept, no signal wire in them | no overflow at global routing; 2 shorts at tag macro 3 after 16 passes (`runs/cos_route_2.rst`) |
-| DRC and LVS | clean | 0 violations beyond the 16 rule classes that stock blocks break; every pin on its net | not run |
-| densest 20 um window of the band | at most 73.5% (`doc/plan.rst`, Density) | 73.5% | 73.0% at global routing |
-| utilization, the plan's definition | 44% at RTL freeze; near 48% for the revision | 48.0% on the routed tile (13,855 of 28,876 um2) | 49.7% at global routing (14,348 of 28,876 um2), bar 46 to 50% |
-| cells | base about 64,000 planned, ceiling 100,000; revision ceiling 108,000 | 64,206 at synthesis, 82,641 placed | 67,019 at synthesis, 82,353 after detailed placement |
-| SLVT share | at most 25% of cells | 2.85% | not measured |
-| scan | 16 chains, every flop | 16 chains of 957 or 958 flops and 2 lockup latches; shift passes on the routed netlist (23,277,445 bits in 1,996 cycles) | not run on a routed netlist |
-| control outputs after reset | known | no unknown in 1,148 checked cycles after each reset, on the routed netlist | not run on a routed netlist |
-| mutants and coverage | 85% of 30 and 70% of 20; 90% of lines and branches | 100%, 100%; 100% of lines and branches | pass (CI run of eb7949f) |
+| sustained read hits | at most 5.0 cycles per hit | 5.0 | 5.0 |
+| read hit latency, head in to first data flit out | at most 11 cycles | 10 | 10 |
+| pass-through latency | at most 4 cycles | 3 | 3 |
+| one VC on one link | stated rate (BUFFER_DEPTH-1)/5 | 0.60 flit per cycle | 0.60 flit per cycle |
+| main clock at SS, setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | -85.54 ps, 242 of 36,456 endpoints, TNS -4.55 ns | -96.85 ps, 443 of 37,248 endpoints, TNS -10.59 ns |
+| hold | met at every corner | -15.63 ps at SS, -11.31 ps at TT, -12.01 ps at FF, input port paths | -21.86 ps at SS, -16.40 ps at TT, -15.15 ps at FF, input port paths |
+| clock skew at port registers | at most 50 ps from the mean | 63.2 ps at SS, 2 of 3,225 port registers over | 51.8 ps at SS, 1 of 3,227 port registers over |
+| clock pin slew | at most 60 ps at TT | 61.2 ps, 28 of 15,416 pins over | 61.1 ps, 8 of 15,786 pins over |
+| signal slew | at most 0.32 ns | 215 pins over at SS (worst 0.415 ns), 141 at TT, 172 at FF | 210 pins over at SS (worst 0.424 ns), 84 at TT, 90 at FF |
+| static IR drop | at most 3% per rail | 0.91% (6.40 mV) at the workload's power | 0.78% (5.49 mV) at the workload's power |
+| power | reported | 241.14 mW at TT on the workload (estimate, typical-only SRAM views) | 242.15 mW at TT on the workload (estimate, typical-only SRAM views) |
+| routing on M2 to M7, a third of M7 kept | no overflow, clean, 33.3% of M7 tracks | 0 violations after 8 passes, 1,376,546 um | 11 violations after the 5 passes of its bound, 1,418,160 um |
+| DRC and LVS | clean | 0 violations beyond the 16 rule classes that stock blocks break; every pin on its net | DRC: 0 violations beyond the 16 rule classes that stock blocks break; LVS: 2 shorts |
+| densest 20 um window of the band | at most 73.5% (`doc/plan.rst`, Density) | 71.1% | 74.1%, over its budget |
+| utilization, the plan's definition | 44% at RTL freeze; near 48% for the revision | 48.4% on the routed tile (13,980 of 28,876 um2) | 50.0% on the routed tile (14,452 of 28,876 um2), over the bar of 50% |
+| cells | base about 64,000 planned, ceiling 100,000; revision ceiling 108,000 | 64,670 at synthesis | 66,872 at synthesis |
+| SLVT share | at most 25% of cells | 3.15% | 3.68% |
+| scan | 16 chains, every flop | 16 chains of 963 or 964 flops and 2 lockup latches; shift passes on the routed netlist (23,554,737 bits in 2,008 cycles) | 16 chains of 986 or 987 flops; shift passes on the routed netlist (24,663,581 bits in 2,054 cycles) |
+| control outputs after reset | known | no unknown in 1,148 checked cycles after each reset, on the routed netlist | no unknown in 1,148 checked cycles after each reset, on the routed netlist |
+| mutants and coverage | 85% of 30 and 70% of 20; 90% of lines and branches | pass, no survivor in the run of e28aa48 | pass |
 
-The base column comes from the sign-off of `runs/eco_5.rst` and the project's checks of the same finished tile. The class-of-service column comes from `runs/cos_route_1.rst`, `runs/cos_route_2.rst` and `runs/cos_place_2.rst`, and its bench figures from the revision's sign-off of `lock,design,bench,mutants,coverage` in a CI run of eb7949f.
+Both columns come from `make signoff-base` and `make signoff-cos` of `runs/mend_1.rst` and the project's checks of the same finished tiles, and the bench figures from the same sign-offs.
 
 The open items, each with its row in `signoff/pending` where sign-off or a project check reports it:
 
-- Setup at SS is -46.65 ps after one ECO round, on the worst path of the tile before it (`bank_read_set[2]` to `u_tag_pipeline.s2_victim_address[17]`, whose launch is clocked 96 ps after its capture). The ECO estimated -11.69 ps after legalization, but it judges sizing on placement estimates of the resized cells' nets, which read a large net as faster than its routed wire, so most of that gain did not survive the route (`runs/eco_5.rst`). A second round on the round's extracted wires was not run.
-- Hold misses by up to 10.15 ps on input port paths such as `north_in_flit[55]`, where the ECO's repair read +5.03 ps on estimated wires.
-- 20 signal pins are over 0.32 ns at SS (333 before the ECO), the worst on link 3's entry flit registers, and 3 at TT and 6 at FF on clock gate SE pins. The ECO's slew margin of 20% was set when the flow was thought to read the read-mux selects 19% below sign-off; a later reading with the flow's corners gave 0.419 ns there against sign-off's 0.395 ns, so the margin has no measured basis (`doc/design_review.rst`, row 64).
-- Sign-off's record check fails until `signoff run --record` renews `runs/signoff.csv`: its exception figures (10 exceptions, 312 endpoints) come from the constraints of e0f03c9, and the shift mode's exceptions have changed since (8 and 232).
-- The ECO's route took four attempts to work (`runs/eco_2.rst` to `runs/eco_5.rst`). Routed from their old wires, the changed nets held hundreds of markers. With every wire taken off, the route is clean in about 36 to 40 minutes, but only on guides that keep the unchanged nets' layers and give the changed nets resistance-aware ones: the incremental router's plain guides cost -359.24 ps and a global route of the whole tile -114.43 ps.
-- `make signoff` of both revisions does not fit six hours. The ECO stage took 2,938 s for one round of the base. Sign-off's checks beside the revision's ECO route ran the machine out of memory, and the kernel stopped that route (`runs/eco_5.rst`, Memory).
-- The class-of-service revision's detailed route, bounded to 16 passes, leaves two shorts at the east edge of tag macro 3, where the band's rows start 1.1 um from the macro (`runs/cos_route_2.rst`). Its ECO estimated -32.01 ps after legalization and was stopped three times: by hand, out of memory beside the base's sign-off, and, in its third start, by the end of the working time after it had spent 35 minutes in the incremental global route of its changed nets with no output. Its sign-off, floorplan identity on routed databases and views are not yet run.
-- The hand-off views leave the kept M7 tracks open in the abstract, write each mode's SDC resolved by `write_sdc`, and include timing models of the shift mode (`doc/integration.rst`, Hand-off views). On the detail-routed tile of e0f03c9 the abstract leaves all 1,700 kept tracks free, and every part of `make check-views` passes except the clock to output at FF, where both modes' models lie 8.21 ps below the tile at `north_out_flit[14]` against the 8 ps margin. No view has been written from a tile after its ECO.
+- Timing closure. Neither tile of the mended RTL has had its ECO. Routed, the base reads -85.54 ps of setup and the revision -96.85 ps, against -59.52 ps for the base of e0f03c9 before its ECO, whose one ECO round reached -46.65 ps (`runs/eco_5.rst`). The worst paths run from the tag and data macros' read ports, as before, with the capture clock up to 67 ps ahead of the launch.
+- The ECO's incremental global route of its changed nets runs for many minutes on one thread in FastRoute's maze routing, on both tiles of this run, and `-congestion_iterations 10 -allow_congestion` does not bound it (`runs/mend_1.rst`). It took seconds on the tile of `runs/eco_5.rst`. Until it is found, the ECO cannot run in the working time.
+- Hold misses by up to 21.86 ps on input port paths, and hundreds of pins are over the slew limit at every corner, as on the tiles before their ECO.
+- The revision's first route is bounded, so its tile keeps 11 routing violations, and LVS finds 2 shorts, which the ECO's route of the whole tile would have taken out.
+- The revision's finished tile fails two items of `make check-floorplan CHECK_ROUTED=1`: utilization 50.0% (14,452 of 28,876 um2) against the bar of 40 to 50%, and the band's densest 20 um window 74.1% at x 288 um, y 118 um against 73.5%. The mends and the repair after placement added the area; at global routing of the revision of e0f03c9 they read 49.7% and 73.0%.
+- A refill lost to an uncorrectable head keeps its read's id owed until the main reset, so that miss entry stops being allocated after at most 31 further reads of it, and such a fault in every entry stops the slice until the reset (`doc/operations.rst`, Miss timeout). The testbench does not run the scrub case in which an uncorrectable refill lands in a victim way whose scrub is queued; the mend covers it by construction.
+- `make signoff` of both revisions does not fit six hours: the two routes took about an hour each, the ECO at least 50 minutes a round, and sign-off about 80 minutes for each revision at three or four jobs. Sign-off beside a detailed route runs the machine out of memory.
+- The hand-off views leave the kept M7 tracks open in the abstract, write each mode's SDC resolved by `write_sdc`, and include timing models of the shift mode (`doc/integration.rst`, Hand-off views). On the detail-routed tile of e0f03c9 every part of `make check-views` passed except the clock to output at FF, where both modes' models lie 8.21 ps below the tile at `north_out_flit[14]` against the 8 ps margin. No view has been written from a tile of the mended RTL. `make floorplan-identity` passes on the two finished tiles of `runs/mend_1.rst`.
 - The shift mode checks hold on the two lockup-latch hops between `clk` and `cfg_clk` (5,121.12 ps and 5,090.74 ps at SS, since each latch launches at the falling edge) and exempts exactly the 76 D pins of the functional crossings (`make check-shift-crossings`).
 - The review of the revised floorplan and clock plan (`doc/design_review.rst`, rows 43 to 49) leaves open the tag macros' arrival, the enable timing of gate copies clocked one leaf delay before their registers, OCV in the skew budgets, light gate copies and the sizing trim's ladder. The review of the link boxes (rows 50 to 57) leaves open the east box's distance from the allocator, the order of the west pins and the west entry flit registers. The review of the timing ECO (rows 58 to 70) leaves open, among others, the paths out of registers that take useful skew and their scan hops, the port registers' drift from the mean, the margin of the clock-slew threshold and the ECO's area in the band.
 - The timing models are written without derates, so a top that applies only its cell-delay derate reads the tile's input setup up to 47 ps too optimistically at SS, and the models hold no early clock to output.
-- CI aims at 20 minutes. A clean run of eb7949f passed in 15.7 minutes (943 s) on this machine with the sign-off of `runs/signoff_2.rst` beside it.
+- CI aims at 20 minutes. A clean run of 06f7c82 passed in 18.0 minutes (1,082 s) on this machine beside the base's sign-off and the revision's ECO of `runs/mend_1.rst`.
 - The tag-repair hold that ends the livelock on a stuck tag bit adds about 440 flops, and the Murphi pipeline model does not cover the repair path.
 
-Earlier runs to global routing and routing probes (`runs/closure_1.rst`, `runs/closure_2.rst`, `runs/route_probe_1.rst`) decided the designed clock tree in `flow/cts.tcl`, the link register boxes of `flow/link_place.tcl`, the cell padding and the strap pitch; `doc/plan.rst` derives each of them.
+Earlier runs to global routing and routing probes (`runs/closure_1.rst`, `runs/closure_2.rst`, `runs/route_probe_1.rst`) decided the designed clock tree in `flow/cts.tcl`, the link register boxes of `flow/link_place.tcl`, the cell padding and the strap pitch; `doc/plan.rst` derives each of them. The ECO rounds of `runs/eco_2.rst` to `runs/eco_5.rst` decided its route: every signal wire taken off, unchanged nets' guides kept, and resistance-aware guides for the changed nets.
 
 ### Class-of-service revision
 
-`doc/cos.rst` and the class-of-service section of `doc/interface.rst` specify the revision: 16 classes whose mask and occupancy registers load through the register port, the class in head-flit bits 23:20, victim choice restricted to the class's mask, a zero-mask write ignored, and occupancy through fills, evictions and poisoned writebacks. The reference model and the Murphi pipeline model follow it as patches (`eco/cos_model.patch`), and `make model-cos` passes both of its runs (1,841,496 and 940,255 states). The RTL is `eco/cos_rtl.patch` (370 flops more, 67,019 cells at synthesis), and the bench is `eco/cos_tb.patch`, written from the specification: `make cos-bench` passes all twelve runs, the base's runs among them, with 5.0 cycles per hit. The revision is built from the start database of the base's final pins (`make cos-start`) by the base's stage rules (`eco/cos.mk`), and `make signoff` builds it beside the base. Sign-off's frozen check passes on its scan-stitched database and fails on a start with one macro moved; CI does not run that check. Its densest band window is the east input unit's entry flit registers (73.0% at global routing).
+`doc/cos.rst` and the class-of-service section of `doc/interface.rst` specify the revision: 16 classes whose mask and occupancy registers load through the register port, the class in head-flit bits 23:20, victim choice restricted to the class's mask, a zero-mask write ignored, and occupancy through fills, evictions and poisoned writebacks. The reference model and the Murphi pipeline model follow it as patches (`eco/cos_model.patch`), and `make model-cos` passes both of its runs (1,841,496 and 940,255 states). The RTL is `eco/cos_rtl.patch` (370 flops more, 66,872 cells at synthesis with the mends of f49ac55), and the bench is `eco/cos_tb.patch`, written from the specification: `make cos-bench` passes all twelve runs, the base's runs among them, with 5.0 cycles per hit. The revision is built from the start database of the base's final pins (`make cos-start`) by the base's stage rules (`eco/cos.mk`), and `make signoff` builds it beside the base. Sign-off's frozen check passes on its finished tile of `runs/mend_1.rst` and fails on a start with one macro moved; CI does not run that check.
 
 ## Using the repository
 
