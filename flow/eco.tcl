@@ -499,8 +499,9 @@ dict for {name entries} [net_pins] {
 # and the tile routed on them read -114.43 ps of setup against -11.69 ps
 # estimated after legalization (runs/eco_4.rst).
 # The congestion iterations are bounded, and the detailed router takes what
-# overflow is left. Unbounded, the maze routing of about 6,700 changed cells'
-# nets ran for over ten minutes on one thread without an end in sight.
+# overflow is left. On both tiles of f49ac55 the maze routing of this step
+# still ran for eight to ten minutes on one thread without ending, with or
+# without the bound (runs/mend_1.rst).
 global_route -end_incremental -resistance_aware -congestion_iterations 10 -allow_congestion \
   -congestion_report_file $run/reports/congestion_eco.rpt
 puts "eco: [llength $rerouted] nets with new guides"
