@@ -151,7 +151,9 @@ markers in the 16 rules that stock blocks break, not judged), the frozen
 check against the base's start, power (242.15 mW), IR drop (0.78%), the
 bench, coverage and mutants pass. The routing and LVS failures are the 11
 violations of the bounded route. Its project checks, run from the same
-commands as ``make signoff-cos`` while its sign-off ran, give
+commands as ``make signoff-cos`` while its sign-off ran and again by
+``make signoff-cos`` after it (which lists ``cos-signoff`` and
+``cos-check-floorplan`` as failed), give
 ``scan-shift`` PASS (16 chains of 986 or 987 flops, 24,663,581 bits in
 2,054 cycles), ``four-state`` PASS (1,148 cycles) and ``clock-report`` with
 no failure at SS, TT and FF, and ``check-floorplan`` fails on utilization
