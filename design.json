@@ -80,7 +80,7 @@
       "+test=miss",
       "+test=hazards",
       "+test=errors",
-      "+test=tag_hard_error,late_refill_wrap,scrub_queued_write",
+      "+test=tag_hard_error,late_refill_wrap,scrub_queued_write,lost_refill_heads",
       "+test=registers",
       "+test=resets",
       "+test=malformed",

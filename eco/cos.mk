@@ -40,7 +40,7 @@ COS_MACRO_MODELS := sim/fakeram7_256x256.sv sim/fakeram7_2048x39.sv sim/fakeram_
 # the short base tests share runs, each test after a main reset of its own.
 COS_BENCH_RUNS := \
   "+test=workload" \
-  "+test=latency,link_rate,malformed,tag_hard_error,late_refill_wrap,scrub_queued_write" \
+  "+test=latency,link_rate,malformed,tag_hard_error,late_refill_wrap,scrub_queued_write,lost_refill_heads" \
   "+test=miss" \
   "+test=hazards" \
   "+test=errors" \

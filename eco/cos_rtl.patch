@@ -1,6 +1,6 @@
 diff -ruN a/rtl/cfg_registers.sv b/rtl/cfg_registers.sv
---- a/rtl/cfg_registers.sv	2026-12-23 21:39:17.641490768 +0000
-+++ b/rtl/cfg_registers.sv	2026-12-23 21:39:17.636602139 +0000
+--- a/rtl/cfg_registers.sv
++++ b/rtl/cfg_registers.sv
 @@ -20,6 +20,7 @@
    output logic [15:0] miss_timeout,
    output logic [5:0] memory_select,
@@ -89,8 +89,8 @@ diff -ruN a/rtl/cfg_registers.sv b/rtl/cfg_registers.sv
    end
  
 diff -ruN a/rtl/class_counters.sv b/rtl/class_counters.sv
---- a/rtl/class_counters.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/class_counters.sv	2026-12-23 21:39:17.636849042 +0000
+--- a/rtl/class_counters.sv
++++ b/rtl/class_counters.sv
 @@ -0,0 +1,42 @@
 +// Class occupancy counters
 +
@@ -135,8 +135,8 @@ diff -ruN a/rtl/class_counters.sv b/rtl/class_counters.sv
 +
 +endmodule
 diff -ruN a/rtl/llc_pkg.sv b/rtl/llc_pkg.sv
---- a/rtl/llc_pkg.sv	2026-12-23 21:39:17.641921325 +0000
-+++ b/rtl/llc_pkg.sv	2026-12-23 21:39:17.636976040 +0000
+--- a/rtl/llc_pkg.sv
++++ b/rtl/llc_pkg.sv
 @@ -44,6 +44,7 @@
    localparam int NODE_WIDTH = 8;
    localparam int TXN_WIDTH = 8;
@@ -146,8 +146,8 @@ diff -ruN a/rtl/llc_pkg.sv b/rtl/llc_pkg.sv
    // Head flit fields, bit positions in the 144-bit flit
    localparam int HEAD_DEST0_LSB = 0;
 diff -ruN a/rtl/llc_tile.sv b/rtl/llc_tile.sv
---- a/rtl/llc_tile.sv	2026-12-23 21:39:17.641972922 +0000
-+++ b/rtl/llc_tile.sv	2026-12-23 21:39:17.653266694 +0000
+--- a/rtl/llc_tile.sv
++++ b/rtl/llc_tile.sv
 @@ -239,6 +239,7 @@
    logic [15:0] miss_timeout;
    logic [5:0] memory_select;
@@ -156,7 +156,7 @@ diff -ruN a/rtl/llc_tile.sv b/rtl/llc_tile.sv
  
    // Network interface to tag pipeline
    logic request_valid;
-@@ -397,16 +398,19 @@
+@@ -403,16 +404,19 @@
      .head_error_syndrome(head_error_syndrome)
    );
  
@@ -180,7 +180,7 @@ diff -ruN a/rtl/llc_tile.sv b/rtl/llc_tile.sv
      .request_valid(request_valid),
      .request_writeback(request_writeback),
      .request_address(request_address),
-@@ -462,7 +466,11 @@
+@@ -472,7 +476,11 @@
      .tag_error_hard(tag_error_hard),
      .tag_error_way(tag_error_way),
      .tag_error_set(tag_error_set),
@@ -193,7 +193,7 @@ diff -ruN a/rtl/llc_tile.sv b/rtl/llc_tile.sv
    );
  
    // Data bank
-@@ -555,6 +563,7 @@
+@@ -565,6 +573,7 @@
      .miss_timeout(miss_timeout),
      .memory_select(memory_select),
      .memory_node(memory_node),
@@ -201,7 +201,7 @@ diff -ruN a/rtl/llc_tile.sv b/rtl/llc_tile.sv
      .array_error_valid(array_error_valid),
      .array_error_kind(array_error_kind),
      .array_error_segment(array_error_segment),
-@@ -583,7 +592,11 @@
+@@ -593,7 +602,11 @@
      .head_error_address(head_error_address),
      .timeout_valid(timeout_valid),
      .timeout_address(timeout_address),
@@ -215,8 +215,8 @@ diff -ruN a/rtl/llc_tile.sv b/rtl/llc_tile.sv
  
    // Scan outputs stay low until the chains are stitched
 diff -ruN a/rtl/miss_queue.sv b/rtl/miss_queue.sv
---- a/rtl/miss_queue.sv	2026-12-23 21:39:17.642054485 +0000
-+++ b/rtl/miss_queue.sv	2026-12-23 21:39:50.081253317 +0000
+--- a/rtl/miss_queue.sv
++++ b/rtl/miss_queue.sv
 @@ -29,6 +29,7 @@
    output logic [TAG_WIDTH-1:0] read_tag,
    output logic [2:0] read_way,
@@ -225,7 +225,7 @@ diff -ruN a/rtl/miss_queue.sv b/rtl/miss_queue.sv
  
    // Entry write port (end of stage 1)
    input  logic write_valid,
-@@ -297,6 +298,7 @@
+@@ -315,6 +316,7 @@
    assign read_tag = tag[read_index];
    assign read_way = way[read_index];
    assign read_owed = owed_next[read_index];
@@ -234,8 +234,8 @@ diff -ruN a/rtl/miss_queue.sv b/rtl/miss_queue.sv
    // Pick the oldest refilled miss, else the oldest ready entry
    always_comb begin
 diff -ruN a/rtl/tag_pipeline.sv b/rtl/tag_pipeline.sv
---- a/rtl/tag_pipeline.sv	2026-12-23 21:39:17.644148933 +0000
-+++ b/rtl/tag_pipeline.sv	2026-12-23 21:39:50.081999316 +0000
+--- a/rtl/tag_pipeline.sv
++++ b/rtl/tag_pipeline.sv
 @@ -9,8 +9,7 @@
    // Configuration
    input  logic timeout_enable,
@@ -246,7 +246,7 @@ diff -ruN a/rtl/tag_pipeline.sv b/rtl/tag_pipeline.sv
  
    // Requests from the network interface
    input  logic request_valid,
-@@ -86,7 +85,13 @@
+@@ -90,7 +89,13 @@
    output logic tag_error_hard,
    output logic [2:0] tag_error_way,
    output logic [SET_WIDTH-1:0] tag_error_set,
@@ -261,7 +261,7 @@ diff -ruN a/rtl/tag_pipeline.sv b/rtl/tag_pipeline.sv
  );
  
    localparam int MACROS = WAYS / 2;
-@@ -150,11 +155,9 @@
+@@ -154,11 +159,9 @@
    logic [LA_WIDTH-1:0] s1_kept_address;
    logic [NODE_WIDTH-1:0] s1_kept_source;
    logic [TXN_WIDTH-1:0] s1_kept_txn;
@@ -273,7 +273,7 @@ diff -ruN a/rtl/tag_pipeline.sv b/rtl/tag_pipeline.sv
    logic s1_claim;
    logic s1_held;
  
-@@ -192,6 +195,11 @@
+@@ -196,6 +199,11 @@
    logic [TXN_WIDTH-1:0] s2_job_txn;
    logic [LA_WIDTH-1:0] s2_job_read_address;
    logic [TXN_WIDTH-1:0] s2_job_read_txn;
@@ -285,7 +285,7 @@ diff -ruN a/rtl/tag_pipeline.sv b/rtl/tag_pipeline.sv
  
    // Stage 3 registers
    logic s3_read;
-@@ -229,6 +237,7 @@
+@@ -233,6 +241,7 @@
    logic [TAG_WIDTH-1:0] read_tag;
    logic [2:0] read_way;
    logic read_owed;
@@ -293,7 +293,7 @@ diff -ruN a/rtl/tag_pipeline.sv b/rtl/tag_pipeline.sv
    logic write_valid;
    logic [2:0] write_state;
    logic write_new;
-@@ -250,6 +259,7 @@
+@@ -254,6 +263,7 @@
    logic victim_found;
    logic touch;
    logic [2:0] touch_way;
@@ -301,7 +301,7 @@ diff -ruN a/rtl/tag_pipeline.sv b/rtl/tag_pipeline.sv
  
    // Stage 0 issue
    logic tag_port_busy;
-@@ -312,6 +322,11 @@
+@@ -316,6 +326,11 @@
    logic [1:0] buffer_open;
    logic buffer_choice;
    logic [2:0] entry_index;
@@ -313,7 +313,7 @@ diff -ruN a/rtl/tag_pipeline.sv b/rtl/tag_pipeline.sv
  
    // Stage 1 decision
    logic [CODEWORD_WIDTH-1:0] refill_codeword;
-@@ -463,13 +478,11 @@
+@@ -467,13 +482,11 @@
      s1_kept_address <= last_address;
      s1_kept_source <= last_source;
      s1_kept_txn <= last_txn;
@@ -327,7 +327,7 @@ diff -ruN a/rtl/tag_pipeline.sv b/rtl/tag_pipeline.sv
  
    // Read the set in stage 1
    // A stage 1 lookup read its macros before the stage 2 write of the same
-@@ -547,6 +560,7 @@
+@@ -551,6 +564,7 @@
    assign hit_first = hit_ways & ~(hit_ways - WAYS'(1));
    assign hit_macro = MACROS'(1) << hit_way[2:1];
    assign refill_macro = MACROS'(1) << read_way[2:1];
@@ -335,7 +335,7 @@ diff -ruN a/rtl/tag_pipeline.sv b/rtl/tag_pipeline.sv
  
    always_comb begin
      hit_dirty = 1'b0;
-@@ -561,6 +575,18 @@
+@@ -565,6 +579,18 @@
      end
    end
  
@@ -354,7 +354,7 @@ diff -ruN a/rtl/tag_pipeline.sv b/rtl/tag_pipeline.sv
    assign victim_dirty = victim_slot[TAG_VALID_BIT] && victim_slot[TAG_DIRTY_BIT];
    assign victim_address = {victim_slot[TAG_WIDTH-1:SET_LSB], s1_set, victim_slot[SET_LSB-1:0]};
  
-@@ -577,7 +603,6 @@
+@@ -581,7 +607,6 @@
    assign park = line_busy || |(hit_ways & pending_ways) || (!hit && !s1_writeback && (!victim_found || (replay && read_owed)));
    assign refill_match = read_state == MISS_WAIT && read_generation == s1_generation
                          && read_set == s1_set && read_tag == s1_tag;
@@ -362,7 +362,7 @@ diff -ruN a/rtl/tag_pipeline.sv b/rtl/tag_pipeline.sv
  
    // Cancel the scrub's rewrite and verify after a newer write to its line,
    // or when its reread could not be corrected
-@@ -589,8 +614,13 @@
+@@ -593,8 +618,13 @@
    assign buffer_open = buffer_free & ~(s2_load ? (2'b01 << s2_buffer) : 2'b00);
    assign buffer_choice = !buffer_open[0];
  
@@ -378,7 +378,7 @@ diff -ruN a/rtl/tag_pipeline.sv b/rtl/tag_pipeline.sv
  
    // Decide the operation in stage 1 as if no slot had a tag error
    always_comb begin
-@@ -745,6 +775,10 @@
+@@ -749,6 +779,10 @@
    assign touch = normal_touch && !tag_error;
    assign touch_way = normal_touch_way;
  
@@ -389,7 +389,7 @@ diff -ruN a/rtl/tag_pipeline.sv b/rtl/tag_pipeline.sv
    miss_queue u_miss_queue (
      .clk(clk),
      .reset_n(reset_n),
-@@ -766,6 +800,7 @@
+@@ -770,6 +804,7 @@
      .read_tag(read_tag),
      .read_way(read_way),
      .read_owed(read_owed),
@@ -397,7 +397,7 @@ diff -ruN a/rtl/tag_pipeline.sv b/rtl/tag_pipeline.sv
      .write_valid(write_valid),
      .write_repair(tag_error),
      .write_refill(s1_op == OP_REFILL && refill_match),
-@@ -813,7 +848,7 @@
+@@ -821,7 +856,7 @@
      .read_request(!refill_issue && !replay_issue),
      .set(s1_set),
      .clear_set(sweep_set),
@@ -406,7 +406,7 @@ diff -ruN a/rtl/tag_pipeline.sv b/rtl/tag_pipeline.sv
      .victim(victim),
      .victim_select(victim_select),
      .victim_found(victim_found),
-@@ -835,6 +870,8 @@
+@@ -843,6 +878,8 @@
        s2_tag_write <= 1'b0;
        s2_job_valid <= 1'b0;
        s2_repair <= 1'b0;
@@ -415,7 +415,7 @@ diff -ruN a/rtl/tag_pipeline.sv b/rtl/tag_pipeline.sv
        tag_error_valid <= 1'b0;
      end else begin
        s2_read <= n_read;
-@@ -847,6 +884,8 @@
+@@ -855,6 +892,8 @@
        s2_tag_write <= |n_tag_enable;
        s2_job_valid <= n_job_valid;
        s2_repair <= repair;
@@ -424,7 +424,7 @@ diff -ruN a/rtl/tag_pipeline.sv b/rtl/tag_pipeline.sv
        tag_error_valid <= n_tag_error || |slot_hard;
      end
    end
-@@ -880,6 +919,8 @@
+@@ -888,6 +927,8 @@
      end
      s2_held <= s1_held;
      s2_entry <= entry_index;
@@ -433,7 +433,7 @@ diff -ruN a/rtl/tag_pipeline.sv b/rtl/tag_pipeline.sv
    end
  
    // Finish the tag words in stage 2
-@@ -960,6 +1001,22 @@
+@@ -968,6 +1009,22 @@
    assign job_txn = s2_job_txn;
    assign job_read_address = s2_job_read_address;
    assign job_read_txn = s2_job_read_txn;

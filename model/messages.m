@@ -9,13 +9,15 @@ const
   QUEUE_SLOTS: 2;
   TIMEOUT_ENABLED: 0;
   LATE_LIMIT: 2;
+  LOSS_ENABLED: 0;
+  LOSS_LIMIT: 2;
 
 type
   Line: 0..LINE_COUNT-1;
   Value: 0..1;
   Entry: 0..ENTRY_COUNT-1;
   Generation: 0..GENERATION_COUNT-1;
-  OwedCount: 0..GENERATION_COUNT;
+  OwedCount: 0..LATE_LIMIT+LOSS_LIMIT;
   Queue: 0..1;
   Buffer: 0..1;
   ChannelCount: 0..CHANNEL_SLOTS;
@@ -81,6 +83,7 @@ type
     writeback: boolean;
     line: Line;
     generation: Generation;
+    sent: boolean;
   end;
 
   JobKind: enum { NO_JOB, RESPONSE_JOB, EVICT_JOB };
@@ -125,6 +128,8 @@ var
   generation: array [Entry] of Generation;
   owed: array [Entry] of OwedCount;
   owed_generation: array [Entry] of Generation;
+  witness: array [Entry] of array [Entry] of boolean;
+  losses: 0..LOSS_LIMIT;
   older: array [Entry] of array [Entry] of boolean;
   response_buffer: array [Buffer] of ResponseBuffer;
   older_buffer: Buffer;
@@ -229,9 +234,9 @@ begin
   end;
 end;
 
-function OwedReads(): 0..ENTRY_COUNT*GENERATION_COUNT;
+function OwedReads(): 0..ENTRY_COUNT*(LATE_LIMIT+LOSS_LIMIT);
 var
-  count: 0..ENTRY_COUNT*GENERATION_COUNT;
+  count: 0..ENTRY_COUNT*(LATE_LIMIT+LOSS_LIMIT);
 begin
   count := 0;
   for e: Entry do
@@ -270,6 +275,46 @@ begin
     end;
   end;
   return count;
+end;
+
+-- The entry's read has left and its refill was lost on the way
+function ReadLost(e: Entry): boolean;
+begin
+  return entry[e].state = WAIT & entry[e].sent
+    & !exists q: Queue do exists i: QueueSlot do
+        i < local_queue[q].count & local_queue[q].slot[i].kind = MEMORY_READ
+        & local_queue[q].slot[i].entry = e & !local_queue[q].slot[i].late
+      end end
+    & !exists i: ChannelSlot do
+        (i < slice_to_memory.count & slice_to_memory.slot[i].kind = MEMORY_READ
+         & slice_to_memory.slot[i].entry = e & !slice_to_memory.slot[i].late)
+        | (i < memory_to_slice.count & memory_to_slice.slot[i].entry = e
+           & !memory_to_slice.slot[i].late)
+      end;
+end;
+
+-- Note a memory read as it enters a local queue. Its refill will settle
+-- every read that the slice owed when it left, since memory serves the
+-- slice in order and the mesh keeps the order.
+procedure NoteSent(e: Entry);
+begin
+  entry[e].sent := true;
+  for f: Entry do
+    witness[e][f] := owed[f] > 0;
+  end;
+end;
+
+procedure Settle(f: Entry);
+begin
+  for e: Entry do
+    if witness[f][e] & owed[e] > 0 then
+      owed[e] := 0;
+      undefine owed_generation[e];
+      if entry[e].state = PARKED then
+        entry[e].state := READY;
+      end;
+    end;
+  end;
 end;
 
 -- Slice tables
@@ -362,6 +407,7 @@ begin
   undefine entry[e].writeback;
   undefine entry[e].line;
   undefine entry[e].generation;
+  undefine entry[e].sent;
   for f: Entry do
     undefine older[e][f];
     undefine older[f][e];
@@ -482,6 +528,7 @@ begin
     entry[slot].writeback := false;
     entry[slot].line := line;
     undefine entry[slot].generation;
+    entry[slot].sent := false;
     if tag.valid & tag.dirty then
       -- the read's transaction id is fixed here
       generation[slot] := (generation[slot] + 1) % GENERATION_COUNT;
@@ -655,6 +702,7 @@ begin
       tag.line := refill.line;
       tag.value := refill.value;
       target.state := READY;
+      Settle(refill.entry);
       WakeParked();
     else
       assert refill.late & owed[refill.entry] > 0 "refill matches no miss";
@@ -667,6 +715,15 @@ begin
       end;
     end;
   end;
+end;
+
+-- A refill whose head cannot be corrected is dropped on the way
+rule "refill is lost"
+  LOSS_ENABLED = 1 & memory_to_slice.count > 0 & losses < LOSS_LIMIT
+==>
+begin
+  PopRefill();
+  losses := losses + 1;
 end;
 
 -- Slice, VC0 in
@@ -718,12 +775,15 @@ ruleset e: Entry do
     Lookup(entry[e].writeback ? WRITEBACK : READ, entry[e].line, true, e);
   end;
 
-  -- A miss in WAIT times out only while fewer than LATE_LIMIT reads are
-  -- owed in all, which keeps the run short. Two are enough for one entry's
-  -- next read id to come round to an owed one.
+  -- A miss in WAIT times out once its memory read has left, and only while
+  -- fewer than LATE_LIMIT reads are owed in all, which keeps the run short.
+  -- Two are enough for one entry's next read id to come round to an owed
+  -- one. A miss whose refill was lost always times out, and LOSS_LIMIT
+  -- bounds those.
   rule "miss times out"
     TIMEOUT_ENABLED = 1
-    & (entry[e].state = SEND | (entry[e].state = WAIT & OwedReads() < LATE_LIMIT))
+    & (entry[e].state = SEND
+       | (entry[e].state = WAIT & entry[e].sent & (OwedReads() < LATE_LIMIT | ReadLost(e))))
   ==>
   begin
     if entry[e].state = WAIT then
@@ -731,6 +791,9 @@ ruleset e: Entry do
         owed_generation[e] := entry[e].generation;
       end;
       owed[e] := owed[e] + 1;
+      for f: Entry do
+        witness[f][e] := false;
+      end;
       MarkLate(e);
     end;
     entry[e].state := POISON;
@@ -792,6 +855,7 @@ ruleset b: Buffer do
         packet.late := buffer.read_late;
         PushQueue(q, packet);
         NotePacket(q, true);
+        NoteSent(buffer.read_entry);
       end;
       buffer.job := NO_JOB;
       undefine buffer.line;
@@ -827,6 +891,7 @@ ruleset e: Entry do
       PushQueue(q, packet);
       NotePacket(q, true);
       entry[e].state := WAIT;
+      NoteSent(e);
     else
       packet.kind := RESPONSE;
       packet.poison := true;
@@ -868,11 +933,17 @@ begin
     undefine entry[e].writeback;
     undefine entry[e].line;
     undefine entry[e].generation;
+    undefine entry[e].sent;
     generation[e] := 0;
     owed[e] := 0;
     undefine owed_generation[e];
   end;
   undefine older;
+  for e: Entry do
+    for f: Entry do
+      witness[e][f] := false;
+    end;
+  end;
   for b: Buffer do
     response_buffer[b].job := NO_JOB;
     undefine response_buffer[b].line;
@@ -883,6 +954,7 @@ begin
     undefine response_buffer[b].read_late;
   end;
   older_buffer := 0;
+  losses := 0;
   ReleaseWriteback();
 end;
 
@@ -920,8 +992,10 @@ invariant "a clean line in the slice matches memory"
           & slice_to_memory.slot[i].line = tag.line
         end);
 
-invariant "an entry owes exactly its late reads"
-  forall e: Entry do owed[e] = LateReads(e) end;
+invariant "an entry owes at least its late reads, and exactly those while no refill is lost"
+  forall e: Entry do
+    owed[e] >= LateReads(e) & (LOSS_ENABLED = 0 -> owed[e] = LateReads(e))
+  end;
 
 liveness "every core request can be answered"
   forall l: Line do core[l] != READING end;

@@ -29,6 +29,7 @@ model: model-messages model-pipeline
 model-messages:
 	$(call model_check,messages,model/messages.m,,stuttering)
 	$(call model_check,messages_timeout,model/messages.m,TIMEOUT_ENABLED=1,stuttering)
+	$(call model_check,messages_loss,model/messages.m,TIMEOUT_ENABLED=1 LOSS_ENABLED=1 LATE_LIMIT=1,stuttering)
 
 # The pipeline model runs a clock rule in every state, so deadlock is checked
 # by its liveness property instead.

@@ -179,6 +179,18 @@ package llc_pkg;
     end
   endfunction
 
+  // Index of the memory controller that serves a line
+  // The index is an AND-OR over the decoded select, which is static, so that
+  // the address passes a shallow tree and not a six-level shifter.
+  function automatic logic [2:0] memory_index(input logic [LA_WIDTH-1:0] address, input logic [5:0] select);
+    logic [LA_WIDTH+1:0] padded;
+    padded = {2'b00, address};
+    memory_index = '0;
+    for (int position = 0; position < LA_WIDTH; position++) begin
+      memory_index = memory_index | (select == 6'(position) ? padded[position +: 3] : 3'b000);
+    end
+  endfunction
+
   // Majority of the three destination copies
   function automatic logic [7:0] head_destination(input logic [FLIT_WIDTH-1:0] flit);
     logic [7:0] first;

@@ -275,6 +275,9 @@ module llc_tile
   logic [NODE_WIDTH-1:0] send_node;
   logic [TXN_WIDTH-1:0] send_txn;
   logic send_ready;
+  logic read_sent;
+  logic [2:0] read_sent_entry;
+  logic [2:0] read_sent_controller;
 
   // Data bank lines and commands
   logic bank_read_enable;
@@ -384,6 +387,9 @@ module llc_tile
     .send_node(send_node),
     .send_txn(send_txn),
     .send_ready(send_ready),
+    .read_sent(read_sent),
+    .read_sent_entry(read_sent_entry),
+    .read_sent_controller(read_sent_controller),
     .read_line(read_line),
     .write_line(write_line),
     .line_valid(line_valid),
@@ -441,6 +447,10 @@ module llc_tile
     .send_node(send_node),
     .send_txn(send_txn),
     .send_ready(send_ready),
+    .read_sent(read_sent),
+    .read_sent_entry(read_sent_entry),
+    .read_sent_controller(read_sent_controller),
+    .memory_node(memory_node),
     .bank_read_enable(bank_read_enable),
     .bank_read_way(bank_read_way),
     .bank_read_set(bank_read_set),

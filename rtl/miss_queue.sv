@@ -74,6 +74,12 @@ module miss_queue
   output logic [TXN_WIDTH-1:0] send_txn,
   input  logic send_ready,
 
+  // Memory read heads as the network interface writes them
+  input  logic read_sent,
+  input  logic [2:0] read_sent_entry,
+  input  logic [2:0] read_sent_controller,
+  input  logic [63:0] memory_node,
+
   // Timeout event
   output logic timeout_valid,
   output logic [LA_WIDTH-1:0] timeout_address
@@ -103,6 +109,17 @@ module miss_queue
   logic [ENTRIES-1:0] owed_next;
   logic [ENTRIES-1:0] owe;
   logic [ENTRIES-1:0] repaid;
+  logic [ENTRIES-1:0] sent;
+  logic [ENTRIES-1:0][2:0] sent_controller;
+  logic [ENTRIES-1:0][7:0] owed_controllers;
+  logic [ENTRIES-1:0][7:0] owed_kept;
+  logic [ENTRIES-1:0][5:0] owed_rest;
+  logic [ENTRIES-1:0] settled;
+  logic [ENTRIES-1:0] witness [ENTRIES];
+  logic proof_valid;
+  logic [ENTRIES-1:0] proof_entries;
+  logic [2:0] proof_controller;
+  logic [7:0] proof_same;
 
   // Row f, bit e is set when entry f was allocated before entry e
   logic [ENTRIES-1:0] older [ENTRIES];
@@ -204,7 +221,8 @@ module miss_queue
       ready_miss[e] = ready[e] && miss[e];
       sendable[e] = state[e] == MISS_SEND || state[e] == MISS_POISON;
       poisoned[e] = state[e] == MISS_POISON;
-      expired[e] = timeout_enable && pending[e] && waited[e] >= miss_timeout;
+      expired[e] = timeout_enable && pending[e] && waited[e] >= miss_timeout
+                   && (state[e] != MISS_WAIT || sent[e]);
       owed_next[e] = owed_count[e] != '0 && generation[e] + 5'd1 == owed_oldest[e];
       open[e] = free[e] && !owed_next[e];
     end
@@ -408,9 +426,11 @@ module miss_queue
         written = valid && write_target[e];
 
         // Wake parked entries of the sets that stage 1, a timeout or a poisoned send released,
-        // and an entry parked on an owed read id when a late refill of it arrives
+        // and an entry parked on an owed read id when a late refill of it arrives or its
+        // owed reads are settled
         woken = (wake && wake_match[e])
                 || (outcome == 0 && late_valid && late_index == 3'(e))
+                || settled[e]
                 || (timeout_fire && |(timeout_pick & same_set[e]))
                 || (send_free && |(send_select & same_set[e]));
 
@@ -418,6 +438,7 @@ module miss_queue
         // cannot miss the event it parks for
         write_woken = written && new_state == MISS_PARKED
                       && ((wake && write_set == wake_set)
+                          || settled[e]
                           || (timeout_fire && |(timeout_pick & write_match))
                           || (send_free && |(send_select & write_match)));
 
@@ -471,12 +492,28 @@ module miss_queue
     assign generation[e] = stored_generation[e] + 5'(generation_step[e]);
   end
 
+  // Note which memory reads have left, and through which controller
+  // A miss in WAIT retires only after its memory read has left the slice,
+  // so every owed read is ahead of any read that leaves after it timed out.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      sent[e] <= state[e] == MISS_WAIT && (sent[e] || (read_sent && read_sent_entry == 3'(e)));
+      if (read_sent && read_sent_entry == 3'(e)) begin
+        sent_controller[e] <= read_sent_controller;
+      end
+    end
+  end
+
   // Count the reads that timed out and are not yet answered
-  // Memory answers every read, late or not, so the id {generation, entry} of
-  // a timed-out read stays in use until its refill arrives. The generation
-  // of the first one is kept, and the entry sends no read with that id again
-  // until every owed read is answered. Later owed reads follow it in
-  // generation order, so they cannot come round before it.
+  // The id {generation, entry} of a timed-out read stays in use while its
+  // refill can still arrive. The generation of the first one is kept, and
+  // the entry sends no read with that id again until its owed reads are
+  // settled. Later owed reads follow it in generation order, so they cannot
+  // come round before it. An owed read is settled by its late refill, or by
+  // the refill of a read that left after it for the same controller node,
+  // since the controller serves the slice in order and the mesh keeps the
+  // order on VC1. A refill whose head cannot be corrected never arrives, and
+  // only the second way settles its read.
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       owe[e] = timeout_fire && timeout_pick[e] && state[e] == MISS_WAIT;
@@ -484,21 +521,64 @@ module miss_queue
     end
   end
 
+  // Mark, for each read that leaves, the entries whose owed reads are ahead of it
+  always_ff @(posedge clk) begin
+    for (int f = 0; f < ENTRIES; f++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (read_sent && read_sent_entry == 3'(f)) begin
+          witness[f][e] <= owed_count[e] != '0 || owe[e];
+        end else if (owe[e]) begin
+          witness[f][e] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Take the refill of a marked read one cycle late, with its controller
+  // An entry that owes a read in this cycle is left out, since that read
+  // may have left after the refilled one.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      proof_valid <= 1'b0;
+    end else begin
+      proof_valid <= write_refill;
+    end
+    proof_entries <= witness[write_index] & ~owe;
+    proof_controller <= sent_controller[write_index];
+  end
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      proof_same[k] = memory_node[8*k +: 8] == memory_node[8*proof_controller +: 8];
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      owed_kept[e] = owed_controllers[e] & ~(proof_valid && proof_entries[e] ? proof_same : 8'h00);
+      owed_rest[e] = owed_kept[e] == '0 ? '0 : owed_count[e] - 6'(repaid[e]);
+      settled[e] = owed_count[e] != '0 && owed_kept[e] == '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       for (int e = 0; e < ENTRIES; e++) begin
         owed_count[e] <= '0;
+        owed_controllers[e] <= '0;
       end
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
-        owed_count[e] <= owed_count[e] + 6'(owe[e]) - 6'(repaid[e]);
+        owed_count[e] <= owed_rest[e] + 6'(owe[e]);
+        owed_controllers[e] <= (owed_rest[e] == '0 ? 8'h00 : owed_kept[e])
+                               | (owe[e] ? 8'(1) << sent_controller[e] : 8'h00);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
-      if (owe[e] && owed_count[e] == '0) begin
+      if (owe[e] && owed_rest[e] == '0) begin
         owed_oldest[e] <= generation[e];
       end
     end

@@ -73,6 +73,9 @@ module net_interface
   input  logic [NODE_WIDTH-1:0] send_node,
   input  logic [TXN_WIDTH-1:0] send_txn,
   output logic send_ready,
+  output logic read_sent,
+  output logic [2:0] read_sent_entry,
+  output logic [2:0] read_sent_controller,
 
   // Data bank lines
   input  logic [LINE_WIDTH-1:0] read_line,
@@ -178,7 +181,10 @@ module net_interface
     .writeback_line(writeback_line),
     .writeback_poison(writeback_poison),
     .response_done(response_done),
-    .forward_done(forward_done)
+    .forward_done(forward_done),
+    .read_sent(read_sent),
+    .read_sent_entry(read_sent_entry),
+    .read_sent_controller(read_sent_controller)
   );
 
   // Track which response line buffers hold a job

@@ -45,7 +45,12 @@ module net_interface_inject
 
   // Jobs whose last flit is written in this cycle
   output logic [1:0] response_done,
-  output logic forward_done
+  output logic forward_done,
+
+  // Memory read whose head is written in this cycle
+  output logic read_sent,
+  output logic [2:0] read_sent_entry,
+  output logic [2:0] read_sent_controller
 );
 
   typedef enum logic [1:0] {
@@ -54,22 +59,13 @@ module net_interface_inject
     SOURCE_SEND
   } packet_source;
 
-  // Node of the memory controller that serves a line. The index is an
-  // AND-OR over the decoded select, which is static, so that the address
-  // passes a shallow tree and not a six-level shifter.
+  // Node of the memory controller that serves a line
   function automatic logic [NODE_WIDTH-1:0] memory_target(
     input logic [LA_WIDTH-1:0] address,
     input logic [5:0] select,
     input logic [63:0] nodes
   );
-    logic [LA_WIDTH+1:0] padded;
-    logic [2:0] index;
-    padded = {2'b00, address};
-    index = '0;
-    for (int position = 0; position < LA_WIDTH; position++) begin
-      index = index | (select == 6'(position) ? padded[position +: 3] : 3'b000);
-    end
-    memory_target = nodes[NODE_WIDTH*index +: NODE_WIDTH];
+    memory_target = nodes[NODE_WIDTH*memory_index(address, select) +: NODE_WIDTH];
   endfunction
 
   // Head flit with both check bytes
@@ -191,6 +187,10 @@ module net_interface_inject
   assign response_done[0] = finishing && source == SOURCE_BUFFER && !source_buffer;
   assign response_done[1] = finishing && source == SOURCE_BUFFER && source_buffer;
   assign forward_done = finishing && source == SOURCE_FORWARD;
+
+  assign read_sent = inject_valid && inject_head && head_type == TYPE_MEMORY_READ;
+  assign read_sent_entry = head_txn[2:0];
+  assign read_sent_controller = memory_index(head_address, memory_select);
 
   // Build the flit from one-hot selects held in flops, so that no state
   // decoder fans out over the 576 bits of the line buffers

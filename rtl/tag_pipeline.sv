@@ -57,6 +57,10 @@ module tag_pipeline
   output logic [NODE_WIDTH-1:0] send_node,
   output logic [TXN_WIDTH-1:0] send_txn,
   input  logic send_ready,
+  input  logic read_sent,
+  input  logic [2:0] read_sent_entry,
+  input  logic [2:0] read_sent_controller,
+  input  logic [63:0] memory_node,
 
   // Data bank commands
   output logic bank_read_enable,
@@ -800,6 +804,10 @@ module tag_pipeline
     .send_node(send_node),
     .send_txn(send_txn),
     .send_ready(send_ready),
+    .read_sent(read_sent),
+    .read_sent_entry(read_sent_entry),
+    .read_sent_controller(read_sent_controller),
+    .memory_node(memory_node),
     .timeout_valid(timeout_valid),
     .timeout_address(timeout_line)
   );

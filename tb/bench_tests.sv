@@ -104,6 +104,7 @@ package bench_tests;
         "malformed": test_malformed();
         "tag_hard_error": test_tag_hard_error();
         "late_refill_wrap": test_late_refill_wrap();
+        "lost_refill_heads": test_lost_refill_heads();
         "scrub_queued_write": test_scrub_queued_write();
         default: fail($sformatf("no test named %s", name));
       endcase
@@ -3569,6 +3570,293 @@ package bench_tests;
       end
       check_counts({step, ": reads after the late refills"});
       clear_log();
+    endtask
+
+    // ------------------------------------------------------------------
+    // Lost refill heads
+
+    // Eight misses of lines in different sets, sent back to back, take the eight miss entries, and every refill
+    // head arrives with two flips in word 0. Each refill is dropped as fatal and each miss times out with a
+    // poisoned response. New lines are then read one at a time, each when the previous one is answered, with
+    // every 16th read a hit on a line that the slice holds. There are enough of them for every entry to come
+    // round to the generation of its lost read many times over, and bursts of eight misses follow. Every read must
+    // be answered with the line that memory holds, and none may be poisoned.
+    task test_lost_refill_heads();
+      localparam int TIMEOUT = 40;
+      localparam int FOLLOW_UP_READS = 400;
+      localparam int HIT_SPACING = 16;
+      localparam int ANSWER_LIMIT = 2000;
+      localparam int FIRST_SET = 40;
+      localparam int FIRST_TAG = 300;
+      localparam int FOLLOW_UP_TAG = 600;
+      localparam int FLIP_FIRST = HEAD_TXN_LSB + 1;
+      localparam int FLIP_SECOND = HEAD_SOURCE_LSB + 4;
+      lookup_t result;
+      read_expectation lost [MISS_ENTRIES];
+      longint lost_answered [MISS_ENTRIES];
+      address_t lost_lines [MISS_ENTRIES];
+      bit entry_seen [MISS_ENTRIES];
+      int entry_misses [MISS_ENTRIES];
+      read_expectation read;
+      read_expectation late_hit;
+      address_t missed_lines[$];
+      address_t address;
+      logic [TXN_WIDTH-1:0] id;
+      logic [7:0] syndrome;
+      logic [31:0] value;
+      flit_t flips;
+      longint start;
+      longint phase_start;
+      string step;
+      string spread;
+      int poisoned;
+      int sent_reads;
+      int misses;
+      int hits;
+      int recorded;
+      bit expect_hit;
+      bit stopped;
+
+      watchdog_cycles = cycle + 60000;
+      configure_memory_map();
+      write_register(REG_MISS_TIMEOUT, TIMEOUT);
+      clear_log();
+      refill_delay_min = 2;
+      refill_delay_max = 4;
+      strict_memory = 1;
+
+      // Send eight misses back to back on one link, each refill head with two flips in word 0
+      flips = '0;
+      flips[FLIP_FIRST] = 1;
+      flips[FLIP_SECOND] = 1;
+      syndrome = flip_syndrome(FLIP_FIRST) ^ flip_syndrome(FLIP_SECOND);
+      $display("BENCH lost_refill_heads: %0d misses back to back, every refill head with head bits %0d and %0d flipped",
+        MISS_ENTRIES, FLIP_FIRST, FLIP_SECOND);
+      poisoned = reads_poisoned;
+      for (int index = 0; index < MISS_ENTRIES; index++) begin
+        lost_lines[index] = line_address(FIRST_SET + index, FIRST_TAG + index);
+        refill_head_flips.push_back(flips);
+        lost[index] = model_read_start(CORE_EAST, lost_lines[index], result);
+        if (result.outcome != LOOKUP_MISS) begin
+          fail($sformatf("model did not miss line %h of the first eight", lost_lines[index]));
+        end
+        lost[index].poison = POISON_ALWAYS;
+        lost_answered[index] = -1;
+        entry_seen[index] = 0;
+        entry_misses[index] = 0;
+      end
+
+      // Wait for the poisoned response of every miss, none of them before its timeout
+      start = cycle;
+      while (cycle < start + ANSWER_LIMIT) begin
+        wait_cycles(1);
+        recorded = 0;
+        foreach (lost[index]) begin
+          if (lost_answered[index] < 0 && !read_open(lost[index])) lost_answered[index] = cycle;
+          if (lost_answered[index] >= 0) recorded++;
+        end
+        if (recorded == MISS_ENTRIES) break;
+      end
+      foreach (lost[index]) begin
+        if (lost_answered[index] < 0) begin
+          fail($sformatf("read %0d of the first eight (line %h) not answered within %0d cycles", index + 1,
+            lost_lines[index], ANSWER_LIMIT));
+        end else if (lost[index].request.sent_cycle.size() == 0) begin
+          fail($sformatf("read %0d of the first eight answered without entering the tile", index + 1));
+        end else if (lost_answered[index] - lost[index].request.sent_cycle[0] < TIMEOUT) begin
+          fail($sformatf("read %0d of the first eight answered %0d cycles after its head, before the timeout of %0d",
+            index + 1, lost_answered[index] - lost[index].request.sent_cycle[0], TIMEOUT));
+        end
+      end
+      $display("BENCH lost_refill_heads: first eight reads answered %0d to %0d cycles after they were queued",
+        lost_answered.min()[0] - start, lost_answered.max()[0] - start);
+      wait_idle("eight misses with lost refill heads", 2000);
+      check_memory_expected("eight misses with lost refill heads");
+      poisoned = reads_poisoned - poisoned;
+      $display("BENCH lost_refill_heads: %0d of %0d first reads poisoned", poisoned, MISS_ENTRIES);
+      if (poisoned != MISS_ENTRIES) begin
+        fail($sformatf("%0d of the first eight reads poisoned, expected %0d", poisoned, MISS_ENTRIES));
+      end
+      if (refill_head_flips.size() != 0) begin
+        fail($sformatf("%0d refill heads with flips were never sent", refill_head_flips.size()));
+      end
+
+      // Check that each miss took its own entry and sent generation 1
+      foreach (lost_lines[index]) begin
+        if (!memory_read_txn.exists(lost_lines[index])) begin
+          fail($sformatf("no memory read of line %h", lost_lines[index]));
+          continue;
+        end
+        id = memory_read_txn[lost_lines[index]];
+        if (id[TXN_WIDTH-1:3] != 1) begin
+          fail($sformatf("memory read of line %h carries id %02h, not generation 1", lost_lines[index], id));
+        end
+        if (entry_seen[id[2:0]]) begin
+          fail($sformatf("memory read of line %h carries id %02h, whose entry another miss took", lost_lines[index], id));
+        end
+        entry_seen[id[2:0]] = 1;
+        reference.retire(lost_lines[index]);
+      end
+
+      // Check one kind 5 and one kind 6 event per head, with the first dropped head recorded
+      count_event(COUNT_FATAL, 2 * MISS_ENTRIES);
+      check_counts("eight dropped refill heads and their timeouts");
+      read_register(REG_ERROR_COUNTS, value);
+      $display("BENCH lost_refill_heads: counts corrected %0d uncorrected %0d hard %0d fatal %0d", value[7:0],
+        value[15:8], value[23:16], value[31:24]);
+      read_register(REG_ERROR_ADDRESS, value);
+      recorded = -1;
+      foreach (lost_lines[index]) begin
+        if (lost_lines[index][31:0] == value) recorded = index;
+      end
+      if (recorded < 0) begin
+        fail($sformatf("record address %08h names none of the first eight lines", value));
+      end else begin
+        check_record(5, value, 0, 0, -1, syndrome, 4, "first dropped refill head");
+      end
+      expect_register(REG_LINK_STATUS, 32'h10, "uncorrectable refill heads at the local port");
+
+      // Read new lines one at a time, every 16th read a hit on a line that missed eight reads before
+      $display("BENCH lost_refill_heads: %0d follow-up reads one at a time, every %0dth a hit", FOLLOW_UP_READS,
+        HIT_SPACING);
+      misses = 0;
+      hits = 0;
+      stopped = 0;
+      phase_start = cycle;
+      for (int index = 0; index < FOLLOW_UP_READS; index++) begin
+        expect_hit = index % HIT_SPACING == HIT_SPACING - 1;
+        address = expect_hit ? missed_lines[missed_lines.size() - 8] :
+          line_address((index * 37 + 11) % SETS, FOLLOW_UP_TAG + index);
+        step = $sformatf("follow-up read %0d of %0d, a %s of line %h", index + 1, FOLLOW_UP_READS,
+          expect_hit ? "hit" : "miss", address);
+        sent_reads = memory_reads;
+        read = model_read_start(cores[index % cores.size()], address, result);
+        if (result.outcome != (expect_hit ? LOOKUP_HIT : LOOKUP_MISS)) begin
+          fail($sformatf("%s: model outcome %0d", step, result.outcome));
+        end
+
+        // Wait a bounded time for the answer
+        start = cycle;
+        while (read_open(read) && cycle < start + ANSWER_LIMIT) wait_cycles(1);
+        if (read_open(read)) begin
+          fail($sformatf("%s: not answered within %0d cycles, after %0d misses and %0d hits were answered", step,
+            ANSWER_LIMIT, misses, hits));
+          stopped = 1;
+          break;
+        end
+        check_memory_expected(step);
+        if (expect_hit) begin
+          hits++;
+        end else begin
+          model_refill(read);
+          misses++;
+          if (memory_reads != sent_reads + 1) begin
+            fail($sformatf("%s: %0d memory reads, expected 1", step, memory_reads - sent_reads));
+          end else begin
+            entry_misses[memory_read_txn[address][2:0]]++;
+          end
+          missed_lines.push_back(address);
+        end
+        if ((index + 1) % 50 == 0) begin
+          $display("BENCH lost_refill_heads: %0d follow-up reads answered, %0d misses and %0d hits, %0d cycles, %s %02h",
+            index + 1, misses, hits, cycle - phase_start, "last memory read id",
+            memory_read_txn[missed_lines[missed_lines.size() - 1]]);
+        end
+      end
+      spread = "";
+      foreach (entry_misses[entry]) spread = {spread, $sformatf(" %0d", entry_misses[entry])};
+      $display("BENCH lost_refill_heads: follow-up misses answered per miss entry:%s", spread);
+
+      // Send a hit behind a read that was not answered
+      if (stopped) begin
+        $display("BENCH lost_refill_heads: stopped after %0d misses and %0d hits, %0d cycles into the follow-up reads",
+          misses, hits, cycle - phase_start);
+        late_hit = model_read_start(CORE_WEST, missed_lines[missed_lines.size() - 1], result);
+        if (result.outcome != LOOKUP_HIT) fail("model did not hit the line of the last answered miss");
+        start = cycle;
+        while (read_open(late_hit) && cycle < start + ANSWER_LIMIT) wait_cycles(1);
+        if (read_open(late_hit)) begin
+          fail($sformatf("hit on line %h, sent after the unanswered read, not answered within %0d cycles",
+            late_hit.address, ANSWER_LIMIT));
+        end else begin
+          $display("BENCH lost_refill_heads: hit sent after the unanswered read answered after %0d cycles",
+            cycle - start);
+        end
+      end else begin
+        $display("BENCH lost_refill_heads: all %0d follow-up reads answered, %0d misses and %0d hits, in %0d cycles",
+          FOLLOW_UP_READS, misses, hits, cycle - phase_start);
+        wait_idle("follow-up reads", 2000);
+        burst_misses(FOLLOW_UP_READS, FOLLOW_UP_TAG);
+      end
+
+      // Check that the follow-up reads logged no event
+      check_counts("follow-up reads after the lost refill heads");
+      write_register(REG_MISS_TIMEOUT, 32'd4096);
+      strict_memory = 0;
+      refill_delay_min = 20;
+      refill_delay_max = 20;
+    endtask
+
+    // Send bursts of eight misses, which spread over the miss entries, so that every entry comes round past
+    // the generation of its lost read. The timeout goes back to its reset value, because eight refills in a
+    // row can take longer than 40 cycles, and a miss that retires here would be a normal timeout.
+    task burst_misses(input int first_index, input int first_tag);
+      localparam int BURSTS = 40;
+      localparam int ANSWER_LIMIT = 2000;
+      lookup_t result;
+      read_expectation burst [MISS_ENTRIES];
+      address_t address;
+      int entry_misses [MISS_ENTRIES];
+      int index;
+      int answered;
+      longint start;
+      longint phase_start;
+      string spread;
+      bit stopped;
+
+      write_register(REG_MISS_TIMEOUT, 32'd4096);
+      $display("BENCH lost_refill_heads: %0d bursts of %0d misses", BURSTS, MISS_ENTRIES);
+      foreach (entry_misses[entry]) entry_misses[entry] = 0;
+      stopped = 0;
+      phase_start = cycle;
+      for (int round = 0; round < BURSTS && !stopped; round++) begin
+        for (int slot = 0; slot < MISS_ENTRIES; slot++) begin
+          index = first_index + MISS_ENTRIES * round + slot;
+          address = line_address((index * 37 + 11) % SETS, first_tag + index);
+          burst[slot] = model_read_start(cores[slot % cores.size()], address, result);
+          if (result.outcome != LOOKUP_MISS) begin
+            fail($sformatf("model did not miss line %h of burst %0d", address, round + 1));
+          end
+        end
+
+        // Wait a bounded time for every answer of the burst
+        start = cycle;
+        do begin
+          wait_cycles(1);
+          answered = 0;
+          foreach (burst[slot]) if (!read_open(burst[slot])) answered++;
+        end while (answered < MISS_ENTRIES && cycle < start + ANSWER_LIMIT);
+        foreach (burst[slot]) begin
+          if (read_open(burst[slot])) begin
+            fail($sformatf("read %0d of burst %0d, a miss of line %h, not answered within %0d cycles", slot + 1,
+              round + 1, burst[slot].address, ANSWER_LIMIT));
+            stopped = 1;
+          end
+        end
+        if (stopped) break;
+        check_memory_expected($sformatf("burst %0d", round + 1));
+        foreach (burst[slot]) begin
+          model_refill(burst[slot]);
+          entry_misses[memory_read_txn[burst[slot].address][2:0]]++;
+        end
+        if ((round + 1) % 10 == 0) begin
+          $display("BENCH lost_refill_heads: %0d bursts answered, %0d cycles", round + 1, cycle - phase_start);
+        end
+      end
+      spread = "";
+      foreach (entry_misses[entry]) spread = {spread, $sformatf(" %0d", entry_misses[entry])};
+      $display("BENCH lost_refill_heads: burst misses answered per miss entry:%s", spread);
+      if (!stopped) wait_idle("bursts of misses", 2000);
     endtask
 
     // ------------------------------------------------------------------
