@@ -12,7 +12,7 @@ Rows 43 to 49 are the findings of a review of the revised floorplan, power
 grid and clock tree, by a reader who had only the requirements and the plan,
 rows 50 to 57 those of the same kind of review of the link registers'
 placement (Link registers in the plan), and rows 58 to 70 those of a review
-of the timing ECO (Timing ECO and Skew budgets in the plan). Rows 71 and 72
+of the timing ECO (Timing ECO and Skew budgets in the plan). Rows 71 to 73
 are defects of the slice's RTL and their mends.
 A row whose severity is "none" is a case that was worked through and holds.
 Bench runs are named by their ``+test`` value. Flow runs are named by the
@@ -935,11 +935,10 @@ stage at which they are checked.
        replay of such an entry that would miss parks until a late refill of
        the entry wakes it. A read id is therefore never fixed, at the send of
        a clean victim or the evict job of a dirty one, while a read with the
-       same id is outstanding, and a refill is accepted only by the read that
-       it answers. A refill head that cannot be corrected leaves its read
-       owed until the main reset, so its entry stops being allocated after at
-       most 31 further reads.
-     - ``tag_hard_error,late_refill_wrap,scrub_queued_write`` (``late_refill_wrap``)
+       same id can still be answered, and a refill is accepted only by the
+       read that it answers. Row 73 gives how an owed read whose refill is
+       lost is settled.
+     - ``tag_hard_error,late_refill_wrap,scrub_queued_write,lost_refill_heads`` (``late_refill_wrap``)
    * - 72
      - Scrubbing enabled, line A in the slice. A writeback of A with one
        flipped bit is stored as received (kind 4, corrected), and a read of A
@@ -959,7 +958,28 @@ stage at which they are checked.
        as it stands, and a write after the reread cancels the scrub, so a
        hard error means that a line the scrub could correct failed its
        verify read.
-     - ``tag_hard_error,late_refill_wrap,scrub_queued_write`` (``scrub_queued_write``, writeback case only; the refill case is not run)
+     - ``tag_hard_error,late_refill_wrap,scrub_queued_write,lost_refill_heads`` (``scrub_queued_write``, writeback case only; the refill case is not run)
+   * - 73
+     - ``MISS_TIMEOUT`` = 40. Eight reads of new lines miss in the eight
+       entries, and every refill head arrives with two flipped bits in one
+       codeword. Each is dropped as fatal, and each miss times out with a
+       poisoned response (review case 9, eight times). With the mend of row
+       71 each of those reads stayed owed until the main reset. Reads of new
+       lines, one at a time with every 16th a hit, were answered for 248
+       misses, 31 from each entry. Then every entry's next id was owed, and
+       no request issued, hits included.
+     - high
+     - A miss in ``WAIT`` times out only after its memory read has left.
+       Each read that leaves notes the entries that owe reads, and its
+       accepted refill settles their owed reads to every controller with
+       the same node id, because that controller serves the slice in order
+       and VC1 keeps the order between two nodes. An entry whose owed reads
+       are all settled uses its ids again, and a replay parked on it is
+       woken. A lost refill therefore costs its own miss one poisoned
+       response. The slice can still stop if all eight entries owe reads to
+       controllers that answer none of its later reads before each entry
+       comes round (`Miss timeout` in the operations chapter).
+     - ``tag_hard_error,late_refill_wrap,scrub_queued_write,lost_refill_heads`` (``lost_refill_heads``); message model run ``messages_loss``
 
 These were worked through while the specification was written and found
 sound: the pin count of each edge (at most 424 pins, which take 41 um of a

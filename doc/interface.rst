@@ -666,9 +666,10 @@ Where requests meet
      - The refill is dropped, because its miss entry no longer matches its
        transaction id and line address. The requester has already had a
        poisoned response. The slice does not reuse the memory read's
-       transaction id until this refill has arrived, so the refill is never
-       taken for a newer read, even of the same line. A refill whose head
-       cannot be corrected keeps its id out of use until the main reset.
+       transaction id until this refill has arrived, or until the refill of
+       a later read to the same memory controller shows that it will not
+       come, so the refill is never taken for a newer read, even of the same
+       line.
 
 Integration notes
 -----------------

@@ -101,6 +101,9 @@ net_interface
      input  logic [NODE_WIDTH-1:0] send_node,
      input  logic [TXN_WIDTH-1:0] send_txn,
      output logic send_ready,
+     output logic read_sent,
+     output logic [2:0] read_sent_entry,
+     output logic [2:0] read_sent_controller,
 
      // Data bank lines
      input  logic [LINE_WIDTH-1:0] read_line,
@@ -185,6 +188,10 @@ eight ``tag_secded`` decoders are instantiated inside ``tag_pipeline``.
      output logic [NODE_WIDTH-1:0] send_node,
      output logic [TXN_WIDTH-1:0] send_txn,
      input  logic send_ready,
+     input  logic read_sent,
+     input  logic [2:0] read_sent_entry,
+     input  logic [2:0] read_sent_controller,
+     input  logic [63:0] memory_node,
 
      // Data bank commands
      output logic bank_read_enable,
@@ -295,6 +302,12 @@ miss_queue
      output logic [NODE_WIDTH-1:0] send_node,
      output logic [TXN_WIDTH-1:0] send_txn,
      input  logic send_ready,
+
+     // Memory read heads as the network interface writes them
+     input  logic read_sent,
+     input  logic [2:0] read_sent_entry,
+     input  logic [2:0] read_sent_controller,
+     input  logic [63:0] memory_node,
 
      // Timeout event
      output logic timeout_valid,
@@ -602,6 +615,13 @@ way, whatever ``touch`` is. The sweep clears through this port.
        transaction id names. At the end of the cycle that entry's
        ``owed_count`` drops by one unless it is 0, and the entry becomes
        ``READY`` if it is ``PARKED``.
+   * - ``read_sent``, ``read_sent_entry``, ``read_sent_controller``
+     - The network interface writes the head of a memory read into a local
+       queue in this cycle, and the entry and memory controller index of
+       that read (see `Miss timeout`_).
+   * - ``memory_node``
+     - ``{MEMORY_NODE_HIGH, MEMORY_NODE_LOW}``, to find the controller
+       indices that share a node id.
 
 If the write port and a send or a timeout name the same entry in one cycle,
 the write port wins, then the send. The wait count of an entry restarts in
@@ -1118,7 +1138,9 @@ Every miss entry counts the cycles since its allocation while it is in
 ``miss_timeout``, the entry retires at the end of that cycle: it goes to
 ``POISON``, its way is no longer pending, the parked entries of its set are
 woken, and ``timeout_valid`` is high for that cycle with ``timeout_address``
-set to LA[31:0]. A ``POISON`` entry then offers a poisoned response on the send
+set to LA[31:0]. An entry in ``WAIT`` retires only once the head of its memory
+read has been written into a local queue, so an evict job that waits at the
+injector holds back the timeout of its miss. A ``POISON`` entry then offers a poisoned response on the send
 port: the requester's head with the poison bit set and four zero segments. The
 entry is free at the end of the cycle in which the injector takes that send,
 and the head is written in the next cycle. A write of the miss queue in stage
@@ -1132,30 +1154,51 @@ victim and at the evict job for a dirty victim, and not at allocation. Its
 the advanced generation.
 
 A miss that times out in ``WAIT`` leaves its memory read owed, because memory
-still answers it later. Each entry counts its owed reads in ``owed_count`` and
-keeps in ``owed_oldest`` the generation of the first read owed since
-``owed_count`` was last 0. The main reset clears ``owed_count``, since the
-memory controllers drop their outstanding transactions with it. A late refill
-takes one from ``owed_count`` of the entry that its id names, unless it is 0.
-While an entry's ``owed_count`` is not 0 and its next generation
-(generation + 1) equals ``owed_oldest``, its next read id is owed. A ``FREE``
-entry is then not allocated, and ``free_count`` leaves it out, so a new
-request waits when no entry can be allocated. A replay of an entry already
-allocated that would miss, and so fix a read id, parks instead, and the next
-late refill of that entry wakes it. An entry is held back in this way at most
-once in 32 of its reads, and only until its owed reads have all been answered.
+may still answer it later. Each entry counts its owed reads in
+``owed_count``, keeps in ``owed_oldest`` the generation of the first read owed
+since ``owed_count`` was last 0, and marks in ``owed_controllers`` the memory
+controller index of every owed read. While an entry's ``owed_count`` is not 0
+and its next generation (generation + 1) equals ``owed_oldest``, its next
+read id is owed. A ``FREE`` entry is then not allocated, and ``free_count``
+leaves it out, so a new request waits when no entry can be allocated. A
+replay of an entry already allocated that would miss, and so fix a read id,
+parks instead, and it is woken when the entry's owed reads are settled.
+
+An owed read is settled in one of two ways:
+
+* Its late refill arrives. The refill takes one from ``owed_count`` of the
+  entry that its id names, unless it is 0.
+* A later read to the same memory controller is refilled. The network
+  interface reports every memory read head as it writes it into a local
+  queue (``read_sent``), with the read's entry and controller index, and the
+  miss queue notes then which entries owe reads (``witness``). Each of those
+  reads left the slice before this one. When the refill of this read is
+  accepted, every noted entry drops from ``owed_controllers`` each index
+  whose node id equals that of this read's controller. The controller serves
+  the slice's reads in order and VC1 keeps the order between two nodes, so
+  the refills of the earlier reads have arrived or will never come. An entry
+  that owes a new read in the cycle of the refill is left out, because that
+  read may have left after this one.
+
+When an entry's ``owed_controllers`` is empty, all its owed reads are settled
+and ``owed_count`` is 0. The settlement takes effect one cycle after the
+refill. The main reset clears ``owed_count`` and ``owed_controllers``, since
+the memory controllers drop their outstanding transactions with it.
 
 An entry therefore never sends a read id while an earlier read with the same
-id is still outstanding, so a refill is accepted only by the read that it
+id can still be answered, so a refill is accepted only by the read that it
 answers. The later owed reads of an entry follow the first in generation
 order, so the generation comes round to the first before any of them. A
 refill whose head cannot be corrected is dropped as fatal before it reaches
-the tag pipeline and takes nothing from ``owed_count``. Its read stays owed
-until the next main reset, so its entry is no longer allocated once its
-generation comes round, after at most 31 further reads of it. Such a fault in
-every entry stops the slice, hits included, until the main reset. A replay parked
-on such an entry then stays parked until the main reset, and later requests
-to its line wait behind it, so the requesters' own timeouts end them.
+the tag pipeline, and its miss gets one poisoned response. Its read is
+settled by the next refill of a read that leaves after it for the same
+controller, the entry's own reads included. An entry is held back, at most
+once in 32 of its reads, only while it owes a read to a controller that has
+answered none of the slice's later reads. If all eight entries are held back
+that way at once, no read can leave to settle them, and the slice takes no
+request until the main reset. That needs a lost refill in every entry and
+then 31 further reads of each entry with none to those controllers
+answered, which interleaved traffic over the controllers does not produce.
 
 Miss queue
 ----------
@@ -1204,6 +1247,18 @@ parked behind one.
    * - ``owed_oldest``
      - 5
      - Generation of the first owed read since ``owed_count`` was last 0.
+   * - ``owed_controllers``
+     - 8
+     - One bit for each memory controller index with an owed read of this
+       entry that is not settled. Reset to 0.
+   * - ``sent``, ``sent_controller``
+     - 1, 3
+     - The head of the entry's memory read has been written into a local
+       queue, and the read's controller index.
+   * - ``witness``
+     - 8
+     - One bit for every entry, set when that entry owed reads as this
+       entry's memory read left.
    * - age
      - 7
      - One bit for every other entry, set when that entry is older.
@@ -1625,8 +1680,13 @@ register is undefined, so that states differ only in what matters.
      - 3 s
    * - ``messages_timeout``
      - as above, misses may time out, at most 2 reads owed
-     - 10,773,376
-     - 213 s
+     - 9,489,120
+     - 139 s
+   * - ``messages_loss``
+     - as above, at most 1 late read owed, and up to 2 refills lost on the
+       way
+     - 9,849,024
+     - 115 s
    * - ``pipeline``
      - 3 lines, one 2-way set, 2 miss entries, 3 reads outstanding, one
        per line, no scrub
@@ -1658,14 +1718,21 @@ type, or a refill that matches no miss and answers no owed read.
 
 It checks that every read response carries the latest value of its line, that a
 refill is taken only by the read that it answers, that each entry's owed
-count equals its owed reads,
+count is at least its late reads still on their way and equals them while no
+refill is lost,
 that no line is allocated twice, that a clean line in the slice equals memory
 or has a memory writeback on its way, that no state is stuck (Rumur's
 stuttering check), and that from every state all reads can still be answered
 (a liveness property).
 
-It leaves out cycle timing, flits and credits, tag and head errors, poisoned
-refills and writebacks, scrubs, more than one set, the class mask, and other
+A miss in ``WAIT`` times out only after its memory read has entered a local
+queue, and in ``messages_loss`` a refill may be dropped on its way, as a
+refill with an uncorrectable head is. Each read notes the entries that owe
+reads as it enters a local queue, and its accepted refill settles their owed
+reads, since the one memory controller serves the slice in order.
+
+It leaves out cycle timing, flits and credits, tag errors and the head
+errors other than a lost refill, poisoned refills and writebacks, scrubs, more than one set, the class mask, and other
 slices. With one slice it cannot reach the deadlock between two slices that
 an unconditional refill sink prevents, and making the refill wait for a
 response line buffer does not fail at this size. With timeouts the
@@ -1767,6 +1834,14 @@ design was changed, and the run now passes.
        read found it.
      - A scrub reread with an uncorrectable word cancels the rewrite and
        verify.
+   * - M5
+     - Entry 0 and then entry 1 each lost a refill on the way, and each miss
+       timed out, so each entry owed a read until the main reset. Each entry
+       then served one more read, which brought its next id round to the
+       owed one. No entry could be allocated, the core's next read was never
+       taken, and the stuttering check found the deadlock.
+     - A refill of a read that left after an owed read to the same
+       controller settles the owed read (`Miss timeout`_).
 
 One fault was in the model itself. Its first clock rule let stage 0 see the
 miss queue changes of stage 1 in the same cycle, which the hardware cannot do,

@@ -760,12 +760,15 @@ package bench_tests;
       for (int port = 0; port < LINKS; port++) drain_hold[port][1] = 0;
       wait_idle("refills with outputs held", 3000);
 
-      // Move the controller index to other address bits
+      // Move the controller index to every address bit, with all eight indices at each
       $display("BENCH miss: memory controller table");
-      for (int select = 1; select <= 43; select += 7) begin
+      for (int select = 0; select <= LA_WIDTH - 3; select++) begin
         write_register(REG_MEMORY_SELECT, select);
-        for (int tag = 0; tag < 8; tag++) begin
-          void'(issue_read(cores[tag % 6], line_address(80 + select, 300 + 8 * select + tag)));
+        for (int index = 0; index < 8; index++) begin
+          address_t address;
+          address = line_address(80 + select, 300 + 8 * select + index);
+          address[select +: 3] = 3'(index);
+          void'(issue_read(cores[index % 6], address));
         end
         wait_idle("memory table", 3000);
       end

@@ -42,7 +42,7 @@ The open items, each with its row in `signoff/pending` where sign-off or a proje
 - Hold misses by up to 21.86 ps on input port paths, and hundreds of pins are over the slew limit at every corner, as on the tiles before their ECO.
 - The revision's first route is bounded, so its tile keeps 11 routing violations, and LVS finds 2 shorts, which the ECO's route of the whole tile would have taken out.
 - The revision's finished tile fails two items of `make check-floorplan CHECK_ROUTED=1`: utilization 50.0% (14,452 of 28,876 um2) against the bar of 40 to 50%, and the band's densest 20 um window 74.1% at x 288 um, y 118 um against 73.5%. The mends and the repair after placement added the area; at global routing of the revision of e0f03c9 they read 49.7% and 73.0%.
-- A refill lost to an uncorrectable head keeps its read's id owed until the main reset, so that miss entry stops being allocated after at most 31 further reads of it, and such a fault in every entry stops the slice until the reset (`doc/operations.rst`, Miss timeout). The testbench does not run the scrub case in which an uncorrectable refill lands in a victim way whose scrub is queued; the mend covers it by construction.
+- A refill lost to an uncorrectable head is settled by the refill of a later read to the same memory controller (`doc/operations.rst`, Miss timeout; review row 73; bench test `lost_refill_heads`). Its entry is held back, at most once in 32 of its reads, while that controller answers none of the slice's later reads. If all eight entries are held back that way at once, no read can leave to settle them and the slice stops until the main reset; that needs a lost refill in every entry and then 31 further reads of each entry with none to those controllers answered. The testbench does not run the scrub case in which an uncorrectable refill lands in a victim way whose scrub is queued; the mend covers it by construction.
 - `make signoff` of both revisions does not fit six hours: the two routes took about an hour each, the ECO at least 50 minutes a round, and sign-off about 80 minutes for each revision at three or four jobs. Sign-off beside a detailed route runs the machine out of memory.
 - The hand-off views leave the kept M7 tracks open in the abstract, write each mode's SDC resolved by `write_sdc`, and include timing models of the shift mode (`doc/integration.rst`, Hand-off views). On the detail-routed tile of e0f03c9 every part of `make check-views` passed except the clock to output at FF, where both modes' models lie 8.21 ps below the tile at `north_out_flit[14]` against the 8 ps margin. No view has been written from a tile of the mended RTL. `make floorplan-identity` passes on the two finished tiles of `runs/mend_1.rst`.
 - The shift mode checks hold on the two lockup-latch hops between `clk` and `cfg_clk` (5,121.12 ps and 5,090.74 ps at SS, since each latch launches at the falling edge) and exempts exactly the 76 D pins of the functional crossings (`make check-shift-crossings`).
