@@ -499,9 +499,10 @@ dict for {name entries} [net_pins] {
 # and the tile routed on them read -114.43 ps of setup against -11.69 ps
 # estimated after legalization (runs/eco_4.rst).
 # The congestion iterations are bounded, and the detailed router takes what
-# overflow is left. On both tiles of f49ac55 the maze routing of this step
-# still ran for eight to ten minutes on one thread without ending, with or
-# without the bound (runs/mend_1.rst).
+# overflow is left. On the revision's tile of f49ac55 the changed nets alone
+# overflowed nine GCells, and this step took 628 s, and over 700 s without
+# -resistance_aware. It took 110 s on the base's tile, with no overflow
+# (runs/mend_2.rst).
 global_route -end_incremental -resistance_aware -congestion_iterations 10 -allow_congestion \
   -congestion_report_file $run/reports/congestion_eco.rpt
 puts "eco: [llength $rerouted] nets with new guides"
