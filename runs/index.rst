@@ -346,3 +346,23 @@ Each row is one run of the flow. WNS and TNS are setup slack in the ``func`` mod
      - 11 router violations; LVS 2 shorts
      - cell area 14,150 um2 (sign-off)
      - :doc:`mend_1`
+   * - base of 14e8eba (owed reads settled), new run of the flow with one ECO round, and its sign-off
+     - 14e8eba, ECO at 156e9c6
+     - sign-off (SIGNOFF FAIL on two stale pending rows)
+     - -32.35 ps (sign-off)
+     - -1.09 ns
+     - -1.94 ps at FF (sign-off)
+     - 0
+     - 0 router violations; DRC and LVS clean
+     - cell area 13,909 um2 (sign-off), 49.2% utilization
+     - :doc:`mend_2`
+   * - class-of-service revision of 14e8eba, stopped after global routing
+     - 14e8eba
+     - global routing
+     - -86.37 ps (flow)
+     - -3.23 ns
+     - -14.23 ps (flow)
+     - 0
+     - not routed
+     - 50.6% utilization (14,620 um2), over its bar
+     - :doc:`mend_2`

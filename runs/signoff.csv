@@ -8,19 +8,19 @@ llc_tile,bench_pass_link_rate_flits_per_cycle,0.6
 llc_tile,bench_pass_link_rate_two_vc_flits_per_cycle,0.81
 llc_tile,bench_single_link_hit_interval_cycles,8.3
 llc_tile,bench_vc1_rate_past_stalled_vc0_flits_per_cycle,0.2
-llc_tile,cell_area_um2,13677.8
+llc_tile,cell_area_um2,13909.3
 llc_tile,core_area_um2,85955.7
 llc_tile,die_area_um2,88517.9
 llc_tile,excepted_endpoints,232
 llc_tile,exceptions,8
-llc_tile,hold_slack_ns,-0.015627
+llc_tile,hold_slack_ns,-0.001944
 llc_tile,max_delays_ns,1
 llc_tile,period_ns,1
-llc_tile,power_mw,241.139
-llc_tile,setup_slack_ns,-0.085537
-llc_tile,synth_cells,64648
-llc_tile,timed_endpoints,74210
-llc_tile,wire_length_um,1.37655e+06
+llc_tile,power_mw,241.461
+llc_tile,setup_slack_ns,-0.032347
+llc_tile,synth_cells,65337
+llc_tile,timed_endpoints,74906
+llc_tile,wire_length_um,1.3615e+06
 llc_tile_cos,bench_full_queue_drain_cycles_per_miss,9.7
 llc_tile_cos,bench_hit_interval_cycles,5
 llc_tile_cos,bench_hit_latency_cycles,10

@@ -8,54 +8,55 @@ The data macros stand in two rows along the north and south edges, each check-by
 
 ## Status
 
-Neither revision is signed off. The outline was derived from the placed cell area of the RTL frozen at fec4a75: 320.922 by 267.84 um, 44.0% for 12,700 um2 of cells. The RTL has since taken the mends of f49ac55, which keep a timed-out memory read's id out of use until its refill arrives and cancel a scrub whose reread cannot be corrected (`doc/design_review.rst`, rows 71 and 72; bench tests `late_refill_wrap` and `scrub_queued_write`). Both revisions were built again from synthesis for them (`runs/mend_1.rst`), and the figures below come from that run: stages 1 to 11 with the scripts of f49ac55, then finish and sign-off at 06f7c82 with `ECO_REPAIR=0`, because neither tile's ECO got past its incremental global route in the working time. The base's route is clean and its verdict is SIGNOFF FAIL, with 26 checks passed, the clock checks failed and slack and slew open. The revision's route was bounded to five passes and left 11 violations, and its verdict is SIGNOFF FAIL, with 23 checks passed and routing, LVS, slack, clocks, slew and the utilization goal failed. Both have their sign-off figures in `runs/signoff.csv` (`--record`).
+Neither revision is signed off. The outline was derived from the placed cell area of the RTL frozen at fec4a75: 320.922 by 267.84 um, 44.0% for 12,700 um2 of cells. The RTL has since taken the mends of f49ac55, which keep a timed-out memory read's id out of use while its refill can still arrive and cancel a scrub whose reread cannot be corrected (`doc/design_review.rst`, rows 71 and 72), and the mend of 14e8eba, which settles an owed read once a later read to its memory controller is refilled, so that a lost refill no longer takes its miss entry out of use (row 73; bench test `lost_refill_heads`).
 
-| target | specification | base, `llc_tile` | class of service, `llc_tile_cos` |
+The base column comes from the run of `runs/mend_2.rst`: the RTL of 14e8eba built from synthesis with the scripts of 14e8eba, one ECO round (`flow/eco.tcl` of 156e9c6, which changes only a comment), and `make signoff-base` (`-j 4 --record`). Its route is clean and its verdict is SIGNOFF FAIL, with 26 checks passed, slack and slew open, and the clock checks failed only on their two pending rows, which passed and are removed since. The class-of-service column is still the tile of `runs/mend_1.rst`, built from the RTL of f49ac55 without ECO edits. The revision's run of this RTL was stopped after global routing, where `scripts/check_floorplan.tcl` read 50.6% utilization, 60.7% band density and a densest band window of 77.3%, all over their bars, so no tile of the revision's current RTL is routed or signed off.
+
+| target | specification | base, `llc_tile` (14e8eba, `runs/mend_2.rst`) | class of service, `llc_tile_cos` (f49ac55, `runs/mend_1.rst`) |
 |---|---|---|---|
 | sustained read hits | at most 5.0 cycles per hit | 5.0 | 5.0 |
 | read hit latency, head in to first data flit out | at most 11 cycles | 10 | 10 |
 | pass-through latency | at most 4 cycles | 3 | 3 |
 | one VC on one link | stated rate (BUFFER_DEPTH-1)/5 | 0.60 flit per cycle | 0.60 flit per cycle |
-| main clock at SS, setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | -85.54 ps, 242 of 36,456 endpoints, TNS -4.55 ns | -96.85 ps, 443 of 37,248 endpoints, TNS -10.59 ns |
-| hold | met at every corner | -15.63 ps at SS, -11.31 ps at TT, -12.01 ps at FF, input port paths | -21.86 ps at SS, -16.40 ps at TT, -15.15 ps at FF, input port paths |
-| clock skew at port registers | at most 50 ps from the mean | 63.2 ps at SS, 2 of 3,225 port registers over | 51.8 ps at SS, 1 of 3,227 port registers over |
-| clock pin slew | at most 60 ps at TT | 61.2 ps, 28 of 15,416 pins over | 61.1 ps, 8 of 15,786 pins over |
-| signal slew | at most 0.32 ns | 215 pins over at SS (worst 0.415 ns), 141 at TT, 172 at FF | 210 pins over at SS (worst 0.424 ns), 84 at TT, 90 at FF |
-| static IR drop | at most 3% per rail | 0.91% (6.40 mV) at the workload's power | 0.78% (5.49 mV) at the workload's power |
-| power | reported | 241.14 mW at TT on the workload (estimate, typical-only SRAM views) | 242.15 mW at TT on the workload (estimate, typical-only SRAM views) |
-| routing on M2 to M7, a third of M7 kept | no overflow, clean, 33.3% of M7 tracks | 0 violations after 8 passes, 1,376,546 um | 11 violations after the 5 passes of its bound, 1,418,160 um |
+| main clock at SS, setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | -32.35 ps, 167 of 36,804 endpoints, TNS -1.09 ns | -96.85 ps, 443 of 37,248 endpoints, TNS -10.59 ns |
+| hold | met at every corner | met at SS and TT; -1.94 ps at FF, 3 endpoints on input port paths (`north_in_flit[68]`) | -21.86 ps at SS, -16.40 ps at TT, -15.15 ps at FF, input port paths |
+| clock skew at port registers | at most 50 ps from the mean | 36.6 ps at SS, none of 3,225 port registers over | 51.8 ps at SS, 1 of 3,227 port registers over |
+| clock pin slew | at most 60 ps at TT | 58.4 ps, none of 15,588 pins over | 61.1 ps, 8 of 15,786 pins over |
+| signal slew | at most 0.32 ns | 22 pins over at SS (worst 0.370 ns, link 3's entry flit registers), none at TT and FF | 210 pins over at SS (worst 0.424 ns), 84 at TT, 90 at FF |
+| static IR drop | at most 3% per rail | 0.86% (6.02 mV) at the workload's power | 0.78% (5.49 mV) at the workload's power |
+| power | reported | 241.5 mW at TT on the workload (estimate, typical-only SRAM views) | 242.15 mW at TT on the workload (estimate, typical-only SRAM views) |
+| routing on M2 to M7, a third of M7 kept | no overflow, clean, 33.3% of M7 tracks | 0 violations after the ECO's 7 passes, 1,361,500 um | 11 violations after the 5 passes of its bound, 1,418,160 um |
 | DRC and LVS | clean | 0 violations beyond the 16 rule classes that stock blocks break; every pin on its net | DRC: 0 violations beyond the 16 rule classes that stock blocks break; LVS: 2 shorts |
-| densest 20 um window of the band | at most 73.5% (`doc/plan.rst`, Density) | 71.1% | 74.1%, over its budget |
-| utilization, the plan's definition | 44% at RTL freeze; near 48% for the revision | 48.4% on the routed tile (13,980 of 28,876 um2) | 50.0% on the routed tile (14,452 of 28,876 um2), over the bar of 50% |
-| cells | base about 64,000 planned, ceiling 100,000; revision ceiling 108,000 | 64,670 at synthesis | 66,872 at synthesis |
-| SLVT share | at most 25% of cells | 3.15% | 3.68% |
-| scan | 16 chains, every flop | 16 chains of 963 or 964 flops and 2 lockup latches; shift passes on the routed netlist (23,554,737 bits in 2,008 cycles) | 16 chains of 986 or 987 flops; shift passes on the routed netlist (24,663,581 bits in 2,054 cycles) |
+| densest 20 um window of the band | at most 73.5% (`doc/plan.rst`, Density) | 74.3% at x 288 um, y 114 um, over its budget | 74.1%, over its budget |
+| utilization, the plan's definition | 44% at RTL freeze; near 48% for the revision | 49.2% on the routed tile (14,211 of 28,876 um2) | 50.0% on the routed tile (14,452 of 28,876 um2), over the bar of 50% |
+| cells | base about 64,000 planned, ceiling 100,000; revision ceiling 108,000 | 65,359 at synthesis | 66,872 at synthesis |
+| SLVT share | at most 25% of cells | 3.85% | 3.68% |
+| scan | 16 chains, every flop | 16 chains of 974 or 975 flops and 2 lockup latches; shift passes on the routed netlist (24,075,387 bits in 2,030 cycles) | 16 chains of 986 or 987 flops; shift passes on the routed netlist (24,663,581 bits in 2,054 cycles) |
 | control outputs after reset | known | no unknown in 1,148 checked cycles after each reset, on the routed netlist | no unknown in 1,148 checked cycles after each reset, on the routed netlist |
-| mutants and coverage | 85% of 30 and 70% of 20; 90% of lines and branches | pass, no survivor in the run of e28aa48 | pass |
+| mutants and coverage | 85% of 30 and 70% of 20; 90% of lines and branches | pass, no survivor | pass |
 
-Both columns come from `make signoff-base` and `make signoff-cos` of `runs/mend_1.rst` and the project's checks of the same finished tiles, and the bench figures from the same sign-offs.
+The base column comes from `make signoff-base` of `runs/mend_2.rst` and the project's checks of the same finished tile (`scan-shift`, `four-state`, `check-floorplan` with the routed items and `clock-report`, run with the same commands as `make signoff-base` while its sign-off ran), and the class-of-service column from `make signoff-cos` of `runs/mend_1.rst`. The bench figures come from the same sign-offs.
 
 The open items, each with its row in `signoff/pending` where sign-off or a project check reports it:
 
-- Timing closure. Neither tile of the mended RTL has had its ECO. Routed, the base reads -85.54 ps of setup and the revision -96.85 ps, against -59.52 ps for the base of e0f03c9 before its ECO, whose one ECO round reached -46.65 ps (`runs/eco_5.rst`). The worst paths run from the tag and data macros' read ports, as before, with the capture clock up to 67 ps ahead of the launch.
-- The ECO's incremental global route of its changed nets runs for many minutes on one thread in FastRoute's maze routing, on both tiles of this run, and `-congestion_iterations 10 -allow_congestion` does not bound it (`runs/mend_1.rst`). It took seconds on the tile of `runs/eco_5.rst`. Until it is found, the ECO cannot run in the working time.
-- Hold misses by up to 21.86 ps on input port paths, and hundreds of pins are over the slew limit at every corner, as on the tiles before their ECO.
-- The revision's first route is bounded, so its tile keeps 11 routing violations, and LVS finds 2 shorts, which the ECO's route of the whole tile would have taken out.
-- The revision's finished tile fails two items of `make check-floorplan CHECK_ROUTED=1`: utilization 50.0% (14,452 of 28,876 um2) against the bar of 40 to 50%, and the band's densest 20 um window 74.1% at x 288 um, y 118 um against 73.5%. The mends and the repair after placement added the area; at global routing of the revision of e0f03c9 they read 49.7% and 73.0%.
+- Timing closure of the base. After one ECO round the base of 14e8eba reads -32.35 ps of setup at SS over 167 endpoints (TNS -1.09 ns), hold -1.94 ps at FF on 3 input port paths, and 22 pins over the slew limit at SS, all from link 3's entry flit registers (`runs/mend_2.rst`). The figures stated before the mends, for the base of e0f03c9 after one ECO round, were -46.65 ps over 90 endpoints, hold -10.15 ps and 20 slew pins (`runs/eco_5.rst`): the worst setup and hold are better now, while the setup endpoints (167 against 90) and the slew pins (22 against 20) are not. The worst setup path runs from the data bank's read mux to a response segment register of the network interface.
+- The base's densest 20 um window of the band reads 74.3% at x 288 um, y 114 um on the finished tile, over the plan's budget of 73.5% (`check_floorplan_routed.band_window`); the ECO's cells land there, and the tile before its ECO was not measured.
+- The class-of-service revision of 14e8eba is not routed. At global routing its tile read 50.6% utilization (14,620 of 28,876 um2) against the bar of 50%, 60.7% band density against 60%, and a densest band window of 77.3% against 73.5%, and -86.37 ps of setup. Between detailed placement and global routing its cell area grew by 698 um2: clock gate copies 258 um2, clock and repair buffers 206 um2 and hold cells 198 um2 (`runs/mend_2.rst`). The mend added 137 um2 at synthesis. Its tile of f49ac55 (`runs/mend_1.rst`, the column above) also failed utilization (50.05%) and the band window (74.1%), and its route, bounded to five passes, left 11 violations and 2 LVS shorts. Meeting the revision's figures needs less area in the band than this flow leaves, and this is the second run that misses them.
+- The ECO's incremental global route of its changed nets ends: 110 s on the base's tile of f49ac55 and 628 s on the revision's, where the changed nets alone overflow nine GCells (probes in `runs/mend_2.rst`). `runs/mend_1.rst` had stopped both before their end.
 - A refill lost to an uncorrectable head is settled by the refill of a later read to the same memory controller (`doc/operations.rst`, Miss timeout; review row 73; bench test `lost_refill_heads`). Its entry is held back, at most once in 32 of its reads, while that controller answers none of the slice's later reads. If all eight entries are held back that way at once, no read can leave to settle them and the slice stops until the main reset; that needs a lost refill in every entry and then 31 further reads of each entry with none to those controllers answered. The testbench does not run the scrub case in which an uncorrectable refill lands in a victim way whose scrub is queued; the mend covers it by construction.
-- `make signoff` of both revisions does not fit six hours: the two routes took about an hour each, the ECO at least 50 minutes a round, and sign-off about 80 minutes for each revision at three or four jobs. Sign-off beside a detailed route runs the machine out of memory.
+- `make signoff` of both revisions does not fit six hours: in `runs/mend_2.rst` the base's route took 3,326 s, its ECO round 4,775 s with a route of the whole tile, and its sign-off 4,311 s at four jobs, and only one detailed route fits the machine's memory at a time. Sign-off beside a detailed route runs the machine out of memory.
 - The hand-off views leave the kept M7 tracks open in the abstract, write each mode's SDC resolved by `write_sdc`, and include timing models of the shift mode (`doc/integration.rst`, Hand-off views). On the detail-routed tile of e0f03c9 every part of `make check-views` passed except the clock to output at FF, where both modes' models lie 8.21 ps below the tile at `north_out_flit[14]` against the 8 ps margin. No view has been written from a tile of the mended RTL. `make floorplan-identity` passes on the two finished tiles of `runs/mend_1.rst`.
 - The shift mode checks hold on the two lockup-latch hops between `clk` and `cfg_clk` (5,121.12 ps and 5,090.74 ps at SS, since each latch launches at the falling edge) and exempts exactly the 76 D pins of the functional crossings (`make check-shift-crossings`).
 - The review of the revised floorplan and clock plan (`doc/design_review.rst`, rows 43 to 49) leaves open the tag macros' arrival, the enable timing of gate copies clocked one leaf delay before their registers, OCV in the skew budgets, light gate copies and the sizing trim's ladder. The review of the link boxes (rows 50 to 57) leaves open the east box's distance from the allocator, the order of the west pins and the west entry flit registers. The review of the timing ECO (rows 58 to 70) leaves open, among others, the paths out of registers that take useful skew and their scan hops, the port registers' drift from the mean, the margin of the clock-slew threshold and the ECO's area in the band.
 - The timing models are written without derates, so a top that applies only its cell-delay derate reads the tile's input setup up to 47 ps too optimistically at SS, and the models hold no early clock to output.
-- CI aims at 20 minutes. A clean run of 06f7c82 passed in 18.0 minutes (1,082 s) on this machine beside the base's sign-off and the revision's ECO of `runs/mend_1.rst`.
+- CI aims at 20 minutes. A clean run of 156e9c6 passed in 20.6 minutes (1,238 s) on this machine beside the base's global routing and the revision's repair of `runs/mend_2.rst`.
 - The tag-repair hold that ends the livelock on a stuck tag bit adds about 440 flops, and the Murphi pipeline model does not cover the repair path.
 
 Earlier runs to global routing and routing probes (`runs/closure_1.rst`, `runs/closure_2.rst`, `runs/route_probe_1.rst`) decided the designed clock tree in `flow/cts.tcl`, the link register boxes of `flow/link_place.tcl`, the cell padding and the strap pitch; `doc/plan.rst` derives each of them. The ECO rounds of `runs/eco_2.rst` to `runs/eco_5.rst` decided its route: every signal wire taken off, unchanged nets' guides kept, and resistance-aware guides for the changed nets.
 
 ### Class-of-service revision
 
-`doc/cos.rst` and the class-of-service section of `doc/interface.rst` specify the revision: 16 classes whose mask and occupancy registers load through the register port, the class in head-flit bits 23:20, victim choice restricted to the class's mask, a zero-mask write ignored, and occupancy through fills, evictions and poisoned writebacks. The reference model and the Murphi pipeline model follow it as patches (`eco/cos_model.patch`), and `make model-cos` passes both of its runs (1,841,496 and 940,255 states). The RTL is `eco/cos_rtl.patch` (370 flops more, 66,872 cells at synthesis with the mends of f49ac55), and the bench is `eco/cos_tb.patch`, written from the specification: `make cos-bench` passes all twelve runs, the base's runs among them, with 5.0 cycles per hit. The revision is built from the start database of the base's final pins (`make cos-start`) by the base's stage rules (`eco/cos.mk`), and `make signoff` builds it beside the base. Sign-off's frozen check passes on its finished tile of `runs/mend_1.rst` and fails on a start with one macro moved; CI does not run that check.
+`doc/cos.rst` and the class-of-service section of `doc/interface.rst` specify the revision: 16 classes whose mask and occupancy registers load through the register port, the class in head-flit bits 23:20, victim choice restricted to the class's mask, a zero-mask write ignored, and occupancy through fills, evictions and poisoned writebacks. The reference model and the Murphi pipeline model follow it as patches (`eco/cos_model.patch`), and `make model-cos` passes both of its runs (1,841,496 and 940,255 states). The RTL is `eco/cos_rtl.patch` (370 flops more, 67,689 cells at synthesis with the mend of 14e8eba), and the bench is `eco/cos_tb.patch`, written from the specification: `make cos-bench` passes all twelve runs, the base's runs among them, with 5.0 cycles per hit. The revision is built from the start database of the base's final pins (`make cos-start`) by the base's stage rules (`eco/cos.mk`), and `make signoff` builds it beside the base. Sign-off's frozen check passes on its finished tile of `runs/mend_1.rst` and fails on a start with one macro moved; CI does not run that check.
 
 ## Using the repository
 
