@@ -139,6 +139,11 @@ ECO_ROUTE ?= full
 export ROUTE_END_ITER ECO_END_ITER ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CLOCK_SLEW ECO_REPAIR ECO_ROUNDS ECO_ROUTE
 CORNER_SCRIPTS = flow/corners.tcl
 
+# The clock tree stage's script; the class-of-service revision names its own
+# (eco/cos.mk), which runs this one first. Scan stitching keeps a copy of its
+# chain table, which that script reads and puts in clock order.
+CTS_SCRIPT = flow/cts.tcl
+
 # The stages from scan stitching to GDS, for a run folder ($(1)). The
 # class-of-service revision (eco/cos.mk) builds its own folder with the same
 # rules.
@@ -146,10 +151,11 @@ define late_stages
 $(1)/8_scan_stitch.stamp: $(1)/7_detail_place.odb $$(SCRIPTS) $$(SDC_FUNC) flow/scan_stitch.tcl FORCE ; $$(stamp)
 $(1)/8_scan_stitch.odb: $(1)/8_scan_stitch.stamp
 	$$(call stage,8_scan_stitch,$$(MEASURE) $$(OPENROAD) flow/scan_stitch.tcl)
+	cp $(1)/scan_chains.tsv $(1)/scan_chains_stitch.tsv
 
 $(1)/9_cts.stamp: $(1)/8_scan_stitch.odb $$(CORNER_SCRIPTS) $$(SDC_FUNC) flow/cts.tcl FORCE ; $$(stamp)
 $(1)/9_cts.odb: $(1)/9_cts.stamp
-	$$(call stage,9_cts,$$(MEASURE) $$(OPENROAD) flow/cts.tcl)
+	$$(call stage,9_cts,$$(MEASURE) $$(OPENROAD) $$(CTS_SCRIPT))
 
 $(1)/10_global_route.stamp: $(1)/9_cts.odb $$(CORNER_SCRIPTS) $$(SDC_FUNC) flow/global_route.tcl FORCE ; $$(stamp)
 $(1)/10_global_route.odb: $(1)/10_global_route.stamp
@@ -241,7 +247,7 @@ failed=""; \
 signoff run $(2) $(SIGNOFF_ARGS) --out $(3) || failed="$$failed $(4)signoff"; \
 SCAN_SHIFT_WORK=$(1)/scan_shift scripts/scan_shift.sh $(1)/final.v $(1)/scan_chains.tsv || failed="$$failed $(4)scan-shift"; \
 FOUR_STATE_WORK=$(1)/four_state FOUR_STATE_NETLIST=$(1)/final.v scripts/four_state.sh || failed="$$failed $(4)four-state"; \
-RUN=$(1) CHECK_ODB=$(1)/final.odb CHECK_ROUTED=1 $(OPENROAD) scripts/check_floorplan.tcl || failed="$$failed $(4)check-floorplan"; \
+RUN=$(1) CHECK_ODB=$(1)/final.odb CHECK_ROUTED=1 CHECK_REVISION=$(4) $(OPENROAD) scripts/check_floorplan.tcl || failed="$$failed $(4)check-floorplan"; \
 { status=0; for corner in SS TT FF; do \
     RUN=$(1) CLOCK_ODB=$(1)/final.odb CLOCK_CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl || status=1; \
   done; exit $$status; } 2>&1 | tee $(1)/reports/clock_report.txt || failed="$$failed $(4)clock-report"; \
@@ -343,7 +349,7 @@ define ci_placed
 $(call ci_check,$(1),ci_checks_func,CHECK_MODE=func RUN=$(1) THREADS=1 $(OPENROAD_CHECK) flow/ci_checks.tcl) func=$$!; \
 $(call ci_check,$(1),ci_checks_shift,CHECK_MODE=shift RUN=$(1) THREADS=1 $(OPENROAD_CHECK) flow/ci_checks.tcl) shift_mode=$$!; \
 $(call ci_check,$(1),early,signoff run $(2) --early $(1)/5_global_place.odb) early=$$!; \
-$(call ci_check,$(1),check_floorplan,CHECK_ODB=$(1)/5_global_place.odb $(OPENROAD_CHECK) scripts/check_floorplan.tcl) floorplan=$$!; \
+$(call ci_check,$(1),check_floorplan,CHECK_ODB=$(1)/5_global_place.odb CHECK_REVISION=$(3) $(OPENROAD_CHECK) scripts/check_floorplan.tcl) floorplan=$$!; \
 wait $$func || failed="$$failed $(3)ci_checks_func"; \
 wait $$shift_mode || failed="$$failed $(3)ci_checks_shift"; \
 wait $$early || failed="$$failed $(3)early"; \

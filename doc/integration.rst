@@ -771,7 +771,11 @@ timed against ``clk`` with 4 ns budgets in the ``shift`` mode. Hold
 
 Scan stitching writes the order of every chain, with each element's cell,
 clock and polarity, to ``build/llc_tile/scan_chains.tsv``. Take the chain
-lengths and polarities from that file of the delivered netlist.
+lengths and polarities from that file of the delivered netlist. In the
+class-of-service revision the clock tree stage reorders each chain's flops
+between its lockup latches so that the flops behind one clock driver follow
+each other, and writes ``build/cos/llc_tile/scan_chains.tsv`` again. Each
+chain keeps its flops, its length, its polarity and its latches' positions.
 
 .. list-table:: 596ce63, scan chains
    :header-rows: 1

@@ -23,9 +23,13 @@ set m7_share_min [expr {1.0 / 3}]
 
 # Misses that stand in the pending list, a row each: check_floorplan.ITEM and
 # the reason for the placed design, check_floorplan_routed.ITEM for the
-# routed one, since an item can pass at placement and miss after routing
+# routed one, since an item can pass at placement and miss after routing.
+# CHECK_REVISION names the revision's prefix of its rows ("cos-" for the
+# class-of-service revision, empty for the base), since both revisions' tiles
+# are named llc_tile and an item can miss in one and pass in the other.
 set routed_checks [expr {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED) eq "1"}]
-set pending_prefix [expr {$routed_checks ? "check_floorplan_routed" : "check_floorplan"}]
+set revision_prefix [expr {[info exists ::env(CHECK_REVISION)] ? $::env(CHECK_REVISION) : ""}]
+set pending_prefix $revision_prefix[expr {$routed_checks ? "check_floorplan_routed" : "check_floorplan"}]
 set pending {}
 if {[file exists signoff/pending]} {
   set file [open signoff/pending]
