@@ -366,3 +366,23 @@ Each row is one run of the flow. WNS and TNS are setup slack in the ``func`` mod
      - not routed
      - 50.6% utilization (14,620 um2), over its bar
      - :doc:`mend_2`
+   * - base of 14e8eba, second ECO round, and its sign-off
+     - 14e8eba, ECO at 156e9c6 with ``ECO_ROUNDS=2``
+     - sign-off (SIGNOFF OPEN)
+     - -20.91 ps (sign-off)
+     - -0.33 ns
+     - +2.46 ps (sign-off)
+     - 0
+     - 0 router violations; DRC and LVS clean
+     - cell area 13,919 um2 (sign-off), 49.3% utilization
+     - :doc:`mend_3`
+   * - class-of-service revision of 14e8eba with its own clock tree stage, ECO without edits, and its sign-off
+     - 14e8eba, clock tree stage of 0b899ea, ``ECO_REPAIR=0``
+     - sign-off (SIGNOFF FAIL)
+     - -130.32 ps (sign-off)
+     - -44.18 ns
+     - -18.25 ps at SS (sign-off)
+     - 0
+     - 0 router violations; LVS clean
+     - 49.8% utilization (14,368 um2), band window 69.9%
+     - :doc:`mend_3`

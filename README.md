@@ -10,53 +10,56 @@ The data macros stand in two rows along the north and south edges, each check-by
 
 Neither revision is signed off. The outline was derived from the placed cell area of the RTL frozen at fec4a75: 320.922 by 267.84 um, 44.0% for 12,700 um2 of cells. The RTL has since taken the mends of f49ac55, which keep a timed-out memory read's id out of use while its refill can still arrive and cancel a scrub whose reread cannot be corrected (`doc/design_review.rst`, rows 71 and 72), and the mend of 14e8eba, which settles an owed read once a later read to its memory controller is refilled, so that a lost refill no longer takes its miss entry out of use (row 73; bench test `lost_refill_heads`).
 
-The base column comes from the run of `runs/mend_2.rst`: the RTL of 14e8eba built from synthesis with the scripts of 14e8eba, one ECO round (`flow/eco.tcl` of 156e9c6, which changes only a comment), and `make signoff-base` (`-j 4 --record`). Its route is clean and its verdict is SIGNOFF FAIL, with 26 checks passed, slack and slew open, and the clock checks failed only on their two pending rows, which passed and are removed since. The class-of-service column is still the tile of `runs/mend_1.rst`, built from the RTL of f49ac55 without ECO edits. The revision's run of this RTL was stopped after global routing, where `scripts/check_floorplan.tcl` read 50.6% utilization, 60.7% band density and a densest band window of 77.3%, all over their bars, so no tile of the revision's current RTL is routed or signed off.
+The base column comes from the run of `runs/mend_3.rst`: the RTL of 14e8eba built from synthesis with the scripts of 14e8eba (`runs/mend_2.rst`), two ECO rounds (`flow/eco.tcl` of 156e9c6, which changes only a comment; round 2 run with the command that `ECO_ROUNDS=2` gives it), and `make signoff-base THREADS=4 ROUTE_THREADS=12 ECO_ROUNDS=2` (`-j 4 --record`). Its route is clean and its verdict is SIGNOFF OPEN, with 28 checks passed and setup open. The class-of-service column comes from the same record: the RTL of 14e8eba with the revision's clock tree stage of 0b899ea (`eco/cos_cts.tcl`), routed clean, its ECO stage run without edits (`make cos-gds THREADS=4 ROUTE_THREADS=12 ECO_ROUNDS=1 ECO_REPAIR=0`), and `make signoff-cos` with the same counts (`-j 6 --record`). Its route is clean and its verdict is SIGNOFF FAIL, with 26 checks passed, slack and clocks open, and electrical failed on one pin over its load limit, which had no pending row. The later commits of the record change no stage input of either tile.
 
-| target | specification | base, `llc_tile` (14e8eba, `runs/mend_2.rst`) | class of service, `llc_tile_cos` (f49ac55, `runs/mend_1.rst`) |
+Closed on these tiles: every bench, model and mutation check of both revisions; the base's hold at every corner, its signal slew, clock-pin slew and port-register skew within their limits, its routing, DRC, LVS, IR drop and hand-off views; the revision's clean route, LVS, utilization, band density and band window, and both floorplans alike. Open: the rows below and in `signoff/pending`, chiefly setup on both tiles and the revision's timing repair after routing.
+
+| target | specification | base, `llc_tile` (14e8eba, `runs/mend_3.rst`) | class of service, `llc_tile_cos` (14e8eba with 0b899ea, `runs/mend_3.rst`) |
 |---|---|---|---|
 | sustained read hits | at most 5.0 cycles per hit | 5.0 | 5.0 |
 | read hit latency, head in to first data flit out | at most 11 cycles | 10 | 10 |
 | pass-through latency | at most 4 cycles | 3 | 3 |
 | one VC on one link | stated rate (BUFFER_DEPTH-1)/5 | 0.60 flit per cycle | 0.60 flit per cycle |
-| main clock at SS, setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | -32.35 ps, 167 of 36,804 endpoints, TNS -1.09 ns | -96.85 ps, 443 of 37,248 endpoints, TNS -10.59 ns |
-| hold | met at every corner | met at SS and TT; -1.94 ps at FF, 3 endpoints on input port paths (`north_in_flit[68]`) | -21.86 ps at SS, -16.40 ps at TT, -15.15 ps at FF, input port paths |
-| clock skew at port registers | at most 50 ps from the mean | 36.6 ps at SS, none of 3,225 port registers over | 51.8 ps at SS, 1 of 3,227 port registers over |
-| clock pin slew | at most 60 ps at TT | 58.4 ps, none of 15,588 pins over | 61.1 ps, 8 of 15,786 pins over |
-| signal slew | at most 0.32 ns | 22 pins over at SS (worst 0.370 ns, link 3's entry flit registers), none at TT and FF | 210 pins over at SS (worst 0.424 ns), 84 at TT, 90 at FF |
-| static IR drop | at most 3% per rail | 0.86% (6.02 mV) at the workload's power | 0.78% (5.49 mV) at the workload's power |
-| power | reported | 241.5 mW at TT on the workload (estimate, typical-only SRAM views) | 242.15 mW at TT on the workload (estimate, typical-only SRAM views) |
-| routing on M2 to M7, a third of M7 kept | no overflow, clean, 33.3% of M7 tracks | 0 violations after the ECO's 7 passes, 1,361,500 um | 11 violations after the 5 passes of its bound, 1,418,160 um |
-| DRC and LVS | clean | 0 violations beyond the 16 rule classes that stock blocks break; every pin on its net | DRC: 0 violations beyond the 16 rule classes that stock blocks break; LVS: 2 shorts |
-| densest 20 um window of the band | at most 73.5% (`doc/plan.rst`, Density) | 74.3% at x 288 um, y 114 um, over its budget | 74.1%, over its budget |
-| utilization, the plan's definition | 44% at RTL freeze; near 48% for the revision | 49.2% on the routed tile (14,211 of 28,876 um2) | 50.0% on the routed tile (14,452 of 28,876 um2), over the bar of 50% |
-| cells | base about 64,000 planned, ceiling 100,000; revision ceiling 108,000 | 65,359 at synthesis | 66,872 at synthesis |
-| SLVT share | at most 25% of cells | 3.85% | 3.68% |
-| scan | 16 chains, every flop | 16 chains of 974 or 975 flops and 2 lockup latches; shift passes on the routed netlist (24,075,387 bits in 2,030 cycles) | 16 chains of 986 or 987 flops; shift passes on the routed netlist (24,663,581 bits in 2,054 cycles) |
+| main clock at SS, setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | -20.91 ps, 56 of 36,804 endpoints, TNS -0.33 ns | -130.32 ps, 1,060 of 37,442 endpoints, TNS -44.18 ns (no ECO edits) |
+| hold | met at every corner | met at every corner (worst +2.46 ps) | -18.25 ps at SS, -11.63 ps at TT, -11.77 ps at FF, 20, 19 and 30 input port paths (no ECO edits) |
+| clock skew at port registers | at most 50 ps from the mean | 36.8 ps at SS, none of 3,225 port registers over | 44.1 ps at SS, none of 3,225 port registers over |
+| clock pin slew | at most 60 ps at TT | 55.5 ps, none of 15,588 pins over | 69.5 ps, 13 of 15,958 pins over (no ECO edits) |
+| signal slew | at most 0.32 ns | none over at SS, TT and FF | 302 pins over at SS (worst 0.450 ns), 171 at TT, 185 at FF (no ECO edits) |
+| load | Liberty's limits | none over | 1 pin over at every corner: 23.06 fF at SS against 23.04 fF (`_064269_/Y`) |
+| static IR drop | at most 3% per rail | 0.86% (6.03 mV) at the workload's power | 0.80% (5.63 mV) at the workload's power |
+| power | reported | 241.5 mW at TT on the workload (estimate, typical-only SRAM views) | 242.6 mW at TT on the workload (estimate, typical-only SRAM views) |
+| routing on M2 to M7, a third of M7 kept | no overflow, clean, 33.3% of M7 tracks | 0 violations after the second ECO's 5 passes, 1,361,340 um | 0 violations after 7 passes, 1,447,616 um |
+| DRC and LVS | clean | 0 violations beyond the 16 rule classes that stock blocks break; every pin on its net | DRC: passes, 258 rules; LVS: every pin on its net, no short |
+| densest 20 um window of the band | at most 73.5% (`doc/plan.rst`, Density) | 74.3% at x 288 um, y 114 um, over its budget | 69.9% at x 288 um, y 114 um |
+| utilization, the plan's definition | 44% at RTL freeze; near 48% for the revision | 49.3% on the routed tile (14,221 of 28,876 um2) | 49.8% on the routed tile (14,368 of 28,876 um2) |
+| cells | base about 64,000 planned, ceiling 100,000; revision ceiling 108,000 | 65,359 at synthesis | 67,689 at synthesis |
+| SLVT share | at most 25% of cells | 4.01% | 4.37% |
+| scan | 16 chains, every flop | 16 chains of 974 or 975 flops and 2 lockup latches; shift passes on the routed netlist (24,075,387 bits in 2,030 cycles) | 16 chains of 997 or 998 flops and 2 lockup latches, in clock order; shift passes on the routed netlist (25,197,631 bits in 2,076 cycles) |
 | control outputs after reset | known | no unknown in 1,148 checked cycles after each reset, on the routed netlist | no unknown in 1,148 checked cycles after each reset, on the routed netlist |
-| mutants and coverage | 85% of 30 and 70% of 20; 90% of lines and branches | pass, no survivor | pass |
+| mutants and coverage | 85% of 30 and 70% of 20; 90% of lines and branches | pass, no survivor | pass, no survivor |
 
-The base column comes from `make signoff-base` of `runs/mend_2.rst` and the project's checks of the same finished tile (`scan-shift`, `four-state`, `check-floorplan` with the routed items and `clock-report`, run with the same commands as `make signoff-base` while its sign-off ran), and the class-of-service column from `make signoff-cos` of `runs/mend_1.rst`. The bench figures come from the same sign-offs.
+Both columns come from `runs/mend_3.rst`: `make signoff-base` and `make signoff-cos` and the project's checks that those targets run on the same finished tiles (`scan-shift`, `four-state`, `check-floorplan` with the routed items and `clock-report`). The bench figures come from the same sign-offs.
 
 The open items, each with its row in `signoff/pending` where sign-off or a project check reports it:
 
-- Timing closure of the base. After one ECO round the base of 14e8eba reads -32.35 ps of setup at SS over 167 endpoints (TNS -1.09 ns), hold -1.94 ps at FF on 3 input port paths, and 22 pins over the slew limit at SS, all from link 3's entry flit registers (`runs/mend_2.rst`). The figures stated before the mends, for the base of e0f03c9 after one ECO round, were -46.65 ps over 90 endpoints, hold -10.15 ps and 20 slew pins (`runs/eco_5.rst`): the worst setup and hold are better now, while the setup endpoints (167 against 90) and the slew pins (22 against 20) are not. The worst setup path runs from the data bank's read mux to a response segment register of the network interface.
-- The base's densest 20 um window of the band reads 74.3% at x 288 um, y 114 um on the finished tile, over the plan's budget of 73.5% (`check_floorplan_routed.band_window`); the ECO's cells land there, and the tile before its ECO was not measured.
-- The class-of-service revision of 14e8eba is not routed. At global routing its tile read 50.6% utilization (14,620 of 28,876 um2) against the bar of 50%, 60.7% band density against 60%, and a densest band window of 77.3% against 73.5%, and -86.37 ps of setup. Between detailed placement and global routing its cell area grew by 698 um2: clock gate copies 258 um2, clock and repair buffers 206 um2 and hold cells 198 um2 (`runs/mend_2.rst`). The mend added 137 um2 at synthesis. Its tile of f49ac55 (`runs/mend_1.rst`, the column above) also failed utilization (50.05%) and the band window (74.1%), and its route, bounded to five passes, left 11 violations and 2 LVS shorts. Meeting the revision's figures needs less area in the band than this flow leaves, and this is the second run that misses them.
+- Timing closure of the base. After two ECO rounds the base of 14e8eba reads -20.91 ps of setup at SS over 56 endpoints (TNS -0.33 ns); hold is met at every corner and no pin is over the slew limit (`runs/mend_3.rst`). The figures stated before the mends, for the base of e0f03c9 after one ECO round, were -46.65 ps over 90 endpoints, hold -10.15 ps, 20 slew pins, port registers 34.9 ps from their mean and clock pins at most 58.3 ps (`runs/eco_5.rst`). All are better now but the port-register skew: 36.8 ps at SS, within the limit of 50 ps, at `u_router.g_link[1].u_input.entry_flit[247]` behind a clock gate copy; what moved it was not traced. Of the 56 setup endpoints, 25 are the miss queue's owed-controller and state registers and 13 the route registers of the router's input units.
+- The base's densest 20 um window of the band reads 74.3% at x 288 um, y 114 um on the finished tile, over the plan's budget of 73.5% (`check_floorplan_routed.band_window`). The revision's clock tree stage pads the cells of its densest windows and reads 69.9% there; that step has not been given to the base.
+- Timing closure of the class-of-service revision. Its tile of 14e8eba (`runs/mend_3.rst`) is routed clean and passes LVS, utilization (49.8%, 14,368 of 28,876 um2), band density (59.5%) and the band window (69.9%), the figures that two runs before had missed (`runs/mend_1.rst`, `runs/mend_2.rst`). Its clock tree stage (`eco/cos_cts.tcl`) gave back 259 um2 after the base's tree: a clustered tree for the scan enable in place of 661 BUFx16f, chains in clock order with 1,188 delay cells and buffers of the old shift paths removed, 148 small clock gate copies merged into neighbouring ones, and three sites of padding for the cells of band windows above 70%. Its ECO stage ran without edits, since a repair with its route of the whole tile and a second sign-off did not fit the session, so its tile misses setup (-130.32 ps over 1,060 endpoints, TNS -44.18 ns), hold (-18.25 ps at SS on 20 input port paths), signal slew (302 pins at SS, worst 0.450 ns on the read multiplexer's select nets), one load limit (23.06 fF against 23.04 fF at `_064269_/Y`, which has no pending row, so its sign-off fails) and the clock-pin slew (69.5 ps at TT). Whether the ECO's repair fits the 70 um2 left under the utilization bar has not been measured. The chains in clock order and the padding lengthen the wires by 2.5% after the tree.
 - The ECO's incremental global route of its changed nets ends: 110 s on the base's tile of f49ac55 and 628 s on the revision's, where the changed nets alone overflow nine GCells (probes in `runs/mend_2.rst`). `runs/mend_1.rst` had stopped both before their end.
 - A refill lost to an uncorrectable head is settled by the refill of a later read to the same memory controller (`doc/operations.rst`, Miss timeout; review row 73; bench test `lost_refill_heads`). Its entry is held back, at most once in 32 of its reads, while that controller answers none of the slice's later reads. If all eight entries are held back that way at once, no read can leave to settle them and the slice stops until the main reset; that needs a lost refill in every entry and then 31 further reads of each entry with none to those controllers answered. The testbench does not run the scrub case in which an uncorrectable refill lands in a victim way whose scrub is queued; the mend covers it by construction.
-- `make signoff` of both revisions does not fit six hours: in `runs/mend_2.rst` the base's route took 3,326 s, its ECO round 4,775 s with a route of the whole tile, and its sign-off 4,311 s at four jobs, and only one detailed route fits the machine's memory at a time. Sign-off beside a detailed route runs the machine out of memory.
-- The hand-off views leave the kept M7 tracks open in the abstract, write each mode's SDC resolved by `write_sdc`, and include timing models of the shift mode (`doc/integration.rst`, Hand-off views). On the detail-routed tile of e0f03c9 every part of `make check-views` passed except the clock to output at FF, where both modes' models lie 8.21 ps below the tile at `north_out_flit[14]` against the 8 ps margin. No view has been written from a tile of the mended RTL. `make floorplan-identity` passes on the two finished tiles of `runs/mend_1.rst`.
+- `make signoff` of both revisions does not fit six hours: in `runs/mend_2.rst` and `runs/mend_3.rst` the base's route took 3,326 s, its two ECO rounds 4,775 s and 3,867 s, each with a route of the whole tile, and its sign-off 4,668 s at four jobs; the revision's clock tree stage took 4,065 s and its route 3,749 s. Only one detailed route fits the machine's memory at a time (the ECO round took 35.3 GB at its peak), and sign-off beside a detailed route runs the machine out of memory.
+- The hand-off views leave the kept M7 tracks open in the abstract, write each mode's SDC resolved by `write_sdc`, and include timing models of the shift mode (`doc/integration.rst`, Hand-off views). They were written from the base's tile of `runs/mend_3.rst` (`make views`, 986 s), and every part of `make check-views` passed (1,543 s); the clock to output at FF now differs from the tile by at most 7.49 ps (`cfg_ack`) against the margin of 8 ps, where the tile of e0f03c9 had missed it by 0.21 ps. No view has been written from the revision's new tile. `make floorplan-identity` passes on the two finished tiles of `runs/mend_3.rst` (outline, 22 macros and 1,338 pins alike).
 - The shift mode checks hold on the two lockup-latch hops between `clk` and `cfg_clk` (5,121.12 ps and 5,090.74 ps at SS, since each latch launches at the falling edge) and exempts exactly the 76 D pins of the functional crossings (`make check-shift-crossings`).
 - The review of the revised floorplan and clock plan (`doc/design_review.rst`, rows 43 to 49) leaves open the tag macros' arrival, the enable timing of gate copies clocked one leaf delay before their registers, OCV in the skew budgets, light gate copies and the sizing trim's ladder. The review of the link boxes (rows 50 to 57) leaves open the east box's distance from the allocator, the order of the west pins and the west entry flit registers. The review of the timing ECO (rows 58 to 70) leaves open, among others, the paths out of registers that take useful skew and their scan hops, the port registers' drift from the mean, the margin of the clock-slew threshold and the ECO's area in the band.
 - The timing models are written without derates, so a top that applies only its cell-delay derate reads the tile's input setup up to 47 ps too optimistically at SS, and the models hold no early clock to output.
-- CI aims at 20 minutes. A clean run of 156e9c6 passed in 20.6 minutes (1,238 s) on this machine beside the base's global routing and the revision's repair of `runs/mend_2.rst`.
+- CI aims at 20 minutes. A clean run of 0b899ea passed in 15.5 minutes (930 s) on this machine beside the revision's sign-off.
 - The tag-repair hold that ends the livelock on a stuck tag bit adds about 440 flops, and the Murphi pipeline model does not cover the repair path.
 
 Earlier runs to global routing and routing probes (`runs/closure_1.rst`, `runs/closure_2.rst`, `runs/route_probe_1.rst`) decided the designed clock tree in `flow/cts.tcl`, the link register boxes of `flow/link_place.tcl`, the cell padding and the strap pitch; `doc/plan.rst` derives each of them. The ECO rounds of `runs/eco_2.rst` to `runs/eco_5.rst` decided its route: every signal wire taken off, unchanged nets' guides kept, and resistance-aware guides for the changed nets.
 
 ### Class-of-service revision
 
-`doc/cos.rst` and the class-of-service section of `doc/interface.rst` specify the revision: 16 classes whose mask and occupancy registers load through the register port, the class in head-flit bits 23:20, victim choice restricted to the class's mask, a zero-mask write ignored, and occupancy through fills, evictions and poisoned writebacks. The reference model and the Murphi pipeline model follow it as patches (`eco/cos_model.patch`), and `make model-cos` passes both of its runs (1,841,496 and 940,255 states). The RTL is `eco/cos_rtl.patch` (370 flops more, 67,689 cells at synthesis with the mend of 14e8eba), and the bench is `eco/cos_tb.patch`, written from the specification: `make cos-bench` passes all twelve runs, the base's runs among them, with 5.0 cycles per hit. The revision is built from the start database of the base's final pins (`make cos-start`) by the base's stage rules (`eco/cos.mk`), and `make signoff` builds it beside the base. Sign-off's frozen check passes on its finished tile of `runs/mend_1.rst` and fails on a start with one macro moved; CI does not run that check.
+`doc/cos.rst` and the class-of-service section of `doc/interface.rst` specify the revision: 16 classes whose mask and occupancy registers load through the register port, the class in head-flit bits 23:20, victim choice restricted to the class's mask, a zero-mask write ignored, and occupancy through fills, evictions and poisoned writebacks. The reference model and the Murphi pipeline model follow it as patches (`eco/cos_model.patch`), and `make model-cos` passes both of its runs (1,841,496 and 940,255 states). The RTL is `eco/cos_rtl.patch` (370 flops more, 67,689 cells at synthesis with the mend of 14e8eba), and the bench is `eco/cos_tb.patch`, written from the specification: `make cos-bench` passes all twelve runs, the base's runs among them, with 5.0 cycles per hit. The revision is built from the start database of the base's final pins (`make cos-start`) by the base's stage rules (`eco/cos.mk`), with a clock tree script of its own (`eco/cos_cts.tcl`) that runs the base's and then gives back the area and room that its larger netlist takes, and `make signoff` builds it beside the base. Sign-off's frozen check passes on its finished tile of `runs/mend_1.rst` and fails on a start with one macro moved; CI does not run that check.
 
 ## Using the repository
 
