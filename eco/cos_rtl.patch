@@ -156,7 +156,7 @@ diff -ruN a/rtl/llc_tile.sv b/rtl/llc_tile.sv
  
    // Network interface to tag pipeline
    logic request_valid;
-@@ -403,16 +404,19 @@
+@@ -405,16 +406,19 @@
      .head_error_syndrome(head_error_syndrome)
    );
  
@@ -180,7 +180,7 @@ diff -ruN a/rtl/llc_tile.sv b/rtl/llc_tile.sv
      .request_valid(request_valid),
      .request_writeback(request_writeback),
      .request_address(request_address),
-@@ -472,7 +476,11 @@
+@@ -474,7 +478,11 @@
      .tag_error_hard(tag_error_hard),
      .tag_error_way(tag_error_way),
      .tag_error_set(tag_error_set),
@@ -193,7 +193,7 @@ diff -ruN a/rtl/llc_tile.sv b/rtl/llc_tile.sv
    );
  
    // Data bank
-@@ -565,6 +573,7 @@
+@@ -567,6 +575,7 @@
      .miss_timeout(miss_timeout),
      .memory_select(memory_select),
      .memory_node(memory_node),
@@ -201,7 +201,7 @@ diff -ruN a/rtl/llc_tile.sv b/rtl/llc_tile.sv
      .array_error_valid(array_error_valid),
      .array_error_kind(array_error_kind),
      .array_error_segment(array_error_segment),
-@@ -593,7 +602,11 @@
+@@ -595,7 +604,11 @@
      .head_error_address(head_error_address),
      .timeout_valid(timeout_valid),
      .timeout_address(timeout_address),
@@ -217,18 +217,18 @@ diff -ruN a/rtl/llc_tile.sv b/rtl/llc_tile.sv
 diff -ruN a/rtl/miss_queue.sv b/rtl/miss_queue.sv
 --- a/rtl/miss_queue.sv
 +++ b/rtl/miss_queue.sv
-@@ -29,6 +29,7 @@
+@@ -28,6 +28,7 @@
+   output logic [SET_WIDTH-1:0] read_set,
    output logic [TAG_WIDTH-1:0] read_tag,
    output logic [2:0] read_way,
-   output logic read_owed,
 +  output logic [CLASS_WIDTH-1:0] read_class,
  
    // Entry write port (end of stage 1)
    input  logic write_valid,
-@@ -315,6 +316,7 @@
+@@ -305,6 +306,7 @@
+   assign read_set = set[read_index];
    assign read_tag = tag[read_index];
    assign read_way = way[read_index];
-   assign read_owed = owed_next[read_index];
 +  assign read_class = class_of_service[read_index];
  
    // Pick the oldest refilled miss, else the oldest ready entry
@@ -285,15 +285,15 @@ diff -ruN a/rtl/tag_pipeline.sv b/rtl/tag_pipeline.sv
  
    // Stage 3 registers
    logic s3_read;
-@@ -233,6 +241,7 @@
+@@ -232,6 +240,7 @@
+   logic [SET_WIDTH-1:0] read_set;
    logic [TAG_WIDTH-1:0] read_tag;
    logic [2:0] read_way;
-   logic read_owed;
 +  logic [CLASS_WIDTH-1:0] read_class;
    logic write_valid;
    logic [2:0] write_state;
    logic write_new;
-@@ -254,6 +263,7 @@
+@@ -253,6 +262,7 @@
    logic victim_found;
    logic touch;
    logic [2:0] touch_way;
@@ -301,7 +301,7 @@ diff -ruN a/rtl/tag_pipeline.sv b/rtl/tag_pipeline.sv
  
    // Stage 0 issue
    logic tag_port_busy;
-@@ -316,6 +326,11 @@
+@@ -315,6 +325,11 @@
    logic [1:0] buffer_open;
    logic buffer_choice;
    logic [2:0] entry_index;
@@ -313,7 +313,7 @@ diff -ruN a/rtl/tag_pipeline.sv b/rtl/tag_pipeline.sv
  
    // Stage 1 decision
    logic [CODEWORD_WIDTH-1:0] refill_codeword;
-@@ -467,13 +482,11 @@
+@@ -466,13 +481,11 @@
      s1_kept_address <= last_address;
      s1_kept_source <= last_source;
      s1_kept_txn <= last_txn;
@@ -327,7 +327,7 @@ diff -ruN a/rtl/tag_pipeline.sv b/rtl/tag_pipeline.sv
  
    // Read the set in stage 1
    // A stage 1 lookup read its macros before the stage 2 write of the same
-@@ -551,6 +564,7 @@
+@@ -550,6 +563,7 @@
    assign hit_first = hit_ways & ~(hit_ways - WAYS'(1));
    assign hit_macro = MACROS'(1) << hit_way[2:1];
    assign refill_macro = MACROS'(1) << read_way[2:1];
@@ -335,7 +335,7 @@ diff -ruN a/rtl/tag_pipeline.sv b/rtl/tag_pipeline.sv
  
    always_comb begin
      hit_dirty = 1'b0;
-@@ -565,6 +579,18 @@
+@@ -564,6 +578,18 @@
      end
    end
  
@@ -354,15 +354,15 @@ diff -ruN a/rtl/tag_pipeline.sv b/rtl/tag_pipeline.sv
    assign victim_dirty = victim_slot[TAG_VALID_BIT] && victim_slot[TAG_DIRTY_BIT];
    assign victim_address = {victim_slot[TAG_WIDTH-1:SET_LSB], s1_set, victim_slot[SET_LSB-1:0]};
  
-@@ -581,7 +607,6 @@
-   assign park = line_busy || |(hit_ways & pending_ways) || (!hit && !s1_writeback && (!victim_found || (replay && read_owed)));
+@@ -580,7 +606,6 @@
+   assign park = line_busy || |(hit_ways & pending_ways) || (!hit && !s1_writeback && !victim_found);
    assign refill_match = read_state == MISS_WAIT && read_generation == s1_generation
                          && read_set == s1_set && read_tag == s1_tag;
 -  assign lookup_class = last_class;
  
    // Cancel the scrub's rewrite and verify after a newer write to its line,
    // or when its reread could not be corrected
-@@ -593,8 +618,13 @@
+@@ -592,8 +617,13 @@
    assign buffer_open = buffer_free & ~(s2_load ? (2'b01 << s2_buffer) : 2'b00);
    assign buffer_choice = !buffer_open[0];
  
@@ -378,7 +378,7 @@ diff -ruN a/rtl/tag_pipeline.sv b/rtl/tag_pipeline.sv
  
    // Decide the operation in stage 1 as if no slot had a tag error
    always_comb begin
-@@ -749,6 +779,10 @@
+@@ -748,6 +778,10 @@
    assign touch = normal_touch && !tag_error;
    assign touch_way = normal_touch_way;
  
@@ -389,15 +389,15 @@ diff -ruN a/rtl/tag_pipeline.sv b/rtl/tag_pipeline.sv
    miss_queue u_miss_queue (
      .clk(clk),
      .reset_n(reset_n),
-@@ -770,6 +804,7 @@
+@@ -768,6 +802,7 @@
+     .read_set(read_set),
      .read_tag(read_tag),
      .read_way(read_way),
-     .read_owed(read_owed),
 +    .read_class(read_class),
      .write_valid(write_valid),
      .write_repair(tag_error),
      .write_refill(s1_op == OP_REFILL && refill_match),
-@@ -821,7 +856,7 @@
+@@ -820,7 +855,7 @@
      .read_request(!refill_issue && !replay_issue),
      .set(s1_set),
      .clear_set(sweep_set),
@@ -406,7 +406,7 @@ diff -ruN a/rtl/tag_pipeline.sv b/rtl/tag_pipeline.sv
      .victim(victim),
      .victim_select(victim_select),
      .victim_found(victim_found),
-@@ -843,6 +878,8 @@
+@@ -842,6 +877,8 @@
        s2_tag_write <= 1'b0;
        s2_job_valid <= 1'b0;
        s2_repair <= 1'b0;
@@ -415,7 +415,7 @@ diff -ruN a/rtl/tag_pipeline.sv b/rtl/tag_pipeline.sv
        tag_error_valid <= 1'b0;
      end else begin
        s2_read <= n_read;
-@@ -855,6 +892,8 @@
+@@ -854,6 +891,8 @@
        s2_tag_write <= |n_tag_enable;
        s2_job_valid <= n_job_valid;
        s2_repair <= repair;
@@ -424,7 +424,7 @@ diff -ruN a/rtl/tag_pipeline.sv b/rtl/tag_pipeline.sv
        tag_error_valid <= n_tag_error || |slot_hard;
      end
    end
-@@ -888,6 +927,8 @@
+@@ -887,6 +926,8 @@
      end
      s2_held <= s1_held;
      s2_entry <= entry_index;
@@ -433,7 +433,7 @@ diff -ruN a/rtl/tag_pipeline.sv b/rtl/tag_pipeline.sv
    end
  
    // Finish the tag words in stage 2
-@@ -968,6 +1009,22 @@
+@@ -967,6 +1008,22 @@
    assign job_txn = s2_job_txn;
    assign job_read_address = s2_job_read_address;
    assign job_read_txn = s2_job_read_txn;

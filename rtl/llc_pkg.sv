@@ -102,6 +102,7 @@ package llc_pkg;
   localparam logic [2:0] MISS_PARKED = 3'd4;
   localparam logic [2:0] MISS_POISON = 3'd5;
   localparam logic [2:0] MISS_ISSUED = 3'd6;
+  localparam logic [2:0] MISS_SETTLE = 3'd7;
 
   // Register word addresses
   localparam logic [7:0] REG_ID = 8'h00;

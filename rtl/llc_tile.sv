@@ -271,13 +271,14 @@ module llc_tile
   logic [TXN_WIDTH-1:0] job_read_txn;
   logic send_valid;
   logic send_poison;
+  logic send_settle;
   logic [LA_WIDTH-1:0] send_address;
   logic [NODE_WIDTH-1:0] send_node;
   logic [TXN_WIDTH-1:0] send_txn;
   logic send_ready;
   logic read_sent;
   logic [2:0] read_sent_entry;
-  logic [2:0] read_sent_controller;
+  logic [NODE_WIDTH-1:0] read_sent_node;
 
   // Data bank lines and commands
   logic bank_read_enable;
@@ -383,13 +384,14 @@ module llc_tile
     .job_read_txn(job_read_txn),
     .send_valid(send_valid),
     .send_poison(send_poison),
+    .send_settle(send_settle),
     .send_address(send_address),
     .send_node(send_node),
     .send_txn(send_txn),
     .send_ready(send_ready),
     .read_sent(read_sent),
     .read_sent_entry(read_sent_entry),
-    .read_sent_controller(read_sent_controller),
+    .read_sent_node(read_sent_node),
     .read_line(read_line),
     .write_line(write_line),
     .line_valid(line_valid),
@@ -443,14 +445,14 @@ module llc_tile
     .job_read_txn(job_read_txn),
     .send_valid(send_valid),
     .send_poison(send_poison),
+    .send_settle(send_settle),
     .send_address(send_address),
     .send_node(send_node),
     .send_txn(send_txn),
     .send_ready(send_ready),
     .read_sent(read_sent),
     .read_sent_entry(read_sent_entry),
-    .read_sent_controller(read_sent_controller),
-    .memory_node(memory_node),
+    .read_sent_node(read_sent_node),
     .bank_read_enable(bank_read_enable),
     .bank_read_way(bank_read_way),
     .bank_read_set(bank_read_set),

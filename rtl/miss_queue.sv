@@ -28,7 +28,6 @@ module miss_queue
   output logic [SET_WIDTH-1:0] read_set,
   output logic [TAG_WIDTH-1:0] read_tag,
   output logic [2:0] read_way,
-  output logic read_owed,
 
   // Entry write port (end of stage 1)
   input  logic write_valid,
@@ -53,6 +52,7 @@ module miss_queue
   // Refill that matched no entry (end of stage 1)
   input  logic late_valid,
   input  logic [2:0] late_index,
+  input  logic [4:0] late_generation,
 
   // Replay (stage 0)
   output logic replay_valid,
@@ -69,6 +69,7 @@ module miss_queue
   // Sends to the network interface
   output logic send_valid,
   output logic send_poison,
+  output logic send_settle,
   output logic [LA_WIDTH-1:0] send_address,
   output logic [NODE_WIDTH-1:0] send_node,
   output logic [TXN_WIDTH-1:0] send_txn,
@@ -77,8 +78,7 @@ module miss_queue
   // Memory read heads as the network interface writes them
   input  logic read_sent,
   input  logic [2:0] read_sent_entry,
-  input  logic [2:0] read_sent_controller,
-  input  logic [63:0] memory_node,
+  input  logic [NODE_WIDTH-1:0] read_sent_node,
 
   // Timeout event
   output logic timeout_valid,
@@ -104,28 +104,20 @@ module miss_queue
   logic [ENTRIES-1:0][NODE_WIDTH-1:0] source;
   logic [ENTRIES-1:0][TXN_WIDTH-1:0] txn;
   logic [ENTRIES-1:0][CLASS_WIDTH-1:0] class_of_service;
-  logic [ENTRIES-1:0][5:0] owed_count;
-  logic [ENTRIES-1:0][4:0] owed_oldest;
-  logic [ENTRIES-1:0] owed_next;
-  logic [ENTRIES-1:0] owe;
-  logic [ENTRIES-1:0] repaid;
   logic [ENTRIES-1:0] sent;
-  logic [ENTRIES-1:0][2:0] sent_controller;
-  logic [ENTRIES-1:0][7:0] owed_controllers;
-  logic [ENTRIES-1:0][7:0] owed_kept;
-  logic [ENTRIES-1:0][5:0] owed_rest;
-  logic [ENTRIES-1:0] settled;
-  logic [ENTRIES-1:0] witness [ENTRIES];
-  logic proof_valid;
-  logic [ENTRIES-1:0] proof_entries;
-  logic [2:0] proof_controller;
-  logic [7:0] proof_same;
+  logic [ENTRIES-1:0][NODE_WIDTH-1:0] sent_node;
+  logic [ENTRIES-1:0] owe;
+  logic [ENTRIES-1:0][4:0] owed_generation;
+  logic [ENTRIES-1:0] owed;
+  logic [ENTRIES-1:0] settle_offer;
+  logic [ENTRIES-1:0] settle_wait;
+  logic [ENTRIES-1:0] settle_answered;
+  logic [ENTRIES-1:0] settle_again;
 
   // Row f, bit e is set when entry f was allocated before entry e
   logic [ENTRIES-1:0] older [ENTRIES];
 
   logic [ENTRIES-1:0] free;
-  logic [ENTRIES-1:0] open;
   logic [ENTRIES-1:0] pending;
   logic [ENTRIES-1:0] ready;
   logic [ENTRIES-1:0] ready_miss;
@@ -219,12 +211,11 @@ module miss_queue
       pending[e] = (state[e] == MISS_SEND || state[e] == MISS_WAIT) && miss[e];
       ready[e] = state[e] == MISS_READY;
       ready_miss[e] = ready[e] && miss[e];
-      sendable[e] = state[e] == MISS_SEND || state[e] == MISS_POISON;
+      settle_offer[e] = state[e] == MISS_SETTLE && !settle_wait[e];
+      sendable[e] = state[e] == MISS_SEND || state[e] == MISS_POISON || settle_offer[e];
       poisoned[e] = state[e] == MISS_POISON;
       expired[e] = timeout_enable && pending[e] && waited[e] >= miss_timeout
                    && (state[e] != MISS_WAIT || sent[e]);
-      owed_next[e] = owed_count[e] != '0 && generation[e] + 5'd1 == owed_oldest[e];
-      open[e] = free[e] && !owed_next[e];
     end
   end
 
@@ -287,7 +278,7 @@ module miss_queue
       if (pending[e] && search_set_match[e]) begin
         pending_ways[way[e]] = 1'b1;
       end
-      if (!free[e] && state[e] != MISS_POISON
+      if (!free[e] && state[e] != MISS_POISON && state[e] != MISS_SETTLE
           && (!search_replay || (3'(e) != search_index && older[e][search_index]))
           && search_line_match[e]) begin
         line_busy = 1'b1;
@@ -295,17 +286,17 @@ module miss_queue
     end
   end
 
-  // Find a free entry whose next read id is not owed
+  // Find a free entry
   always_comb begin
     free_index = '0;
     for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (open[e]) begin
+      if (free[e]) begin
         free_index = 3'(e);
       end
     end
   end
 
-  assign free_count = 4'($countones(open));
+  assign free_count = 4'($countones(free));
   assign free_generation = generation[free_index];
 
   // Read one entry
@@ -314,7 +305,6 @@ module miss_queue
   assign read_set = set[read_index];
   assign read_tag = tag[read_index];
   assign read_way = way[read_index];
-  assign read_owed = owed_next[read_index];
 
   // Pick the oldest refilled miss, else the oldest ready entry
   always_comb begin
@@ -350,7 +340,7 @@ module miss_queue
   for (genvar e = 0; e < ENTRIES; e++) begin : g_record
     assign address_record[e] = line_address(set[e], tag[e]);
     assign record[e] = {writeback[e], address_record[e], source[e], txn[e], class_of_service[e]};
-    assign send_record[e] = {address_record[e], source[e], txn[e], generation[e]};
+    assign send_record[e] = {address_record[e], settle_offer[e] ? sent_node[e] : source[e], txn[e], generation[e]};
   end
 
   assign {replay_writeback, replay_address, replay_source, replay_txn, replay_class} = select_record(replay_pick, record);
@@ -362,6 +352,7 @@ module miss_queue
   assign send_index = encode(send_select);
   assign send_valid = send_locked || |sendable;
   assign send_poison = |(send_select & poisoned);
+  assign send_settle = |(send_select & settle_offer);
   assign {send_address, send_node, send_txn_poisoned, send_generation} = select_send(send_select, send_record);
   assign send_txn = send_poison ? send_txn_poisoned : {send_generation + 5'd1, send_index};
   assign send_free = send_valid && send_ready && send_poison;
@@ -425,12 +416,8 @@ module miss_queue
         logic [2:0] kept;
         written = valid && write_target[e];
 
-        // Wake parked entries of the sets that stage 1, a timeout or a poisoned send released,
-        // and an entry parked on an owed read id when a late refill of it arrives or its
-        // owed reads are settled
+        // Wake parked entries of the sets that stage 1, a timeout or a poisoned send released
         woken = (wake && wake_match[e])
-                || (outcome == 0 && late_valid && late_index == 3'(e))
-                || settled[e]
                 || (timeout_fire && |(timeout_pick & same_set[e]))
                 || (send_free && |(send_select & same_set[e]));
 
@@ -438,17 +425,20 @@ module miss_queue
         // cannot miss the event it parks for
         write_woken = written && new_state == MISS_PARKED
                       && ((wake && write_set == wake_set)
-                          || settled[e]
                           || (timeout_fire && |(timeout_pick & write_match))
                           || (send_free && |(send_select & write_match)));
 
         kept = state[e];
         if (replay_take && replay_pick[e]) begin
           kept = MISS_ISSUED;
-        end else if (send_taken[e]) begin
-          kept = state[e] == MISS_POISON ? MISS_FREE : MISS_WAIT;
+        end else if (send_taken[e] && state[e] == MISS_SEND) begin
+          kept = MISS_WAIT;
+        end else if (send_taken[e] && state[e] == MISS_POISON) begin
+          kept = owed[e] ? MISS_SETTLE : MISS_FREE;
         end else if (timeout_pick[e] && timeout_fire) begin
           kept = MISS_POISON;
+        end else if (settle_answered[e]) begin
+          kept = MISS_FREE;
         end else if (state[e] == MISS_PARKED && woken) begin
           kept = MISS_READY;
         end
@@ -480,7 +470,7 @@ module miss_queue
 
         // Advance the generation when a memory read's transaction id is fixed
         generation_step[e] <= (write_valid && !write_repair && write_target[e] && write_state == MISS_WAIT && write_miss)
-                              || (send_taken[e] && state[e] == MISS_SEND);
+                              || (send_taken[e] && (state[e] == MISS_SEND || state[e] == MISS_SETTLE));
       end
     end
   end
@@ -492,94 +482,60 @@ module miss_queue
     assign generation[e] = stored_generation[e] + 5'(generation_step[e]);
   end
 
-  // Note which memory reads have left, and through which controller
+  // Note which memory reads have left, and to which node
   // A miss in WAIT retires only after its memory read has left the slice,
-  // so every owed read is ahead of any read that leaves after it timed out.
+  // so the node of its owed read is known at the timeout.
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
       sent[e] <= state[e] == MISS_WAIT && (sent[e] || (read_sent && read_sent_entry == 3'(e)));
       if (read_sent && read_sent_entry == 3'(e)) begin
-        sent_controller[e] <= read_sent_controller;
+        sent_node[e] <= read_sent_node;
       end
     end
   end
 
-  // Count the reads that timed out and are not yet answered
-  // The id {generation, entry} of a timed-out read stays in use while its
-  // refill can still arrive. The generation of the first one is kept, and
-  // the entry sends no read with that id again until its owed reads are
-  // settled. Later owed reads follow it in generation order, so they cannot
-  // come round before it. An owed read is settled by its late refill, or by
-  // the refill of a read that left after it for the same controller node,
-  // since the controller serves the slice in order and the mesh keeps the
-  // order on VC1. A refill whose head cannot be corrected never arrives, and
-  // only the second way settles its read.
+  // Settle the read of a miss that times out in WAIT
+  // Memory may still answer that read, so its id {generation, entry} must
+  // not be sent again until the refill has arrived or never can. After its
+  // poisoned response the entry sends a settle read of the same line to the
+  // same node, and it stays out of use until that read's refill arrives.
+  // The node serves the slice in order and VC1 keeps the order between two
+  // nodes, so the owed refill has then arrived or was lost. A settle read
+  // that waits longer than the timeout is sent again with the next
+  // generation, unless that generation is the owed one.
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       owe[e] = timeout_fire && timeout_pick[e] && state[e] == MISS_WAIT;
-      repaid[e] = late_valid && late_index == 3'(e) && owed_count[e] != '0;
+      settle_answered[e] = settle_wait[e] && late_valid && late_index == 3'(e) && late_generation == generation[e];
+      settle_again[e] = timeout_enable && settle_wait[e] && !settle_answered[e]
+                        && waited[e] >= miss_timeout && generation[e] + 5'd1 != owed_generation[e];
     end
   end
 
-  // Mark, for each read that leaves, the entries whose owed reads are ahead of it
   always_ff @(posedge clk) begin
-    for (int f = 0; f < ENTRIES; f++) begin
+    if (!reset_n) begin
+      owed <= '0;
+      settle_wait <= '0;
+    end else begin
       for (int e = 0; e < ENTRIES; e++) begin
-        if (read_sent && read_sent_entry == 3'(f)) begin
-          witness[f][e] <= owed_count[e] != '0 || owe[e];
-        end else if (owe[e]) begin
-          witness[f][e] <= 1'b0;
+        if (owe[e]) begin
+          owed[e] <= 1'b1;
+        end else if (settle_answered[e]) begin
+          owed[e] <= 1'b0;
+        end
+        if (send_taken[e] && settle_offer[e]) begin
+          settle_wait[e] <= 1'b1;
+        end else if (settle_answered[e] || settle_again[e]) begin
+          settle_wait[e] <= 1'b0;
         end
       end
     end
   end
 
-  // Take the refill of a marked read one cycle late, with its controller
-  // An entry that owes a read in this cycle is left out, since that read
-  // may have left after the refilled one.
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      proof_valid <= 1'b0;
-    end else begin
-      proof_valid <= write_refill;
-    end
-    proof_entries <= witness[write_index] & ~owe;
-    proof_controller <= sent_controller[write_index];
-  end
-
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      proof_same[k] = memory_node[8*k +: 8] == memory_node[8*proof_controller +: 8];
-    end
-  end
-
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      owed_kept[e] = owed_controllers[e] & ~(proof_valid && proof_entries[e] ? proof_same : 8'h00);
-      owed_rest[e] = owed_kept[e] == '0 ? '0 : owed_count[e] - 6'(repaid[e]);
-      settled[e] = owed_count[e] != '0 && owed_kept[e] == '0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      for (int e = 0; e < ENTRIES; e++) begin
-        owed_count[e] <= '0;
-        owed_controllers[e] <= '0;
-      end
-    end else begin
-      for (int e = 0; e < ENTRIES; e++) begin
-        owed_count[e] <= owed_rest[e] + 6'(owe[e]);
-        owed_controllers[e] <= (owed_rest[e] == '0 ? 8'h00 : owed_kept[e])
-                               | (owe[e] ? 8'(1) << sent_controller[e] : 8'h00);
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
-      if (owe[e] && owed_rest[e] == '0) begin
-        owed_oldest[e] <= generation[e];
+      if (owe[e]) begin
+        owed_generation[e] <= generation[e];
       end
     end
   end
@@ -591,7 +547,7 @@ module miss_queue
   // keeps the late stage 1 decision off the 128 count flops.
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
-      if (!pending[e]) begin
+      if (!pending[e] && !settle_wait[e]) begin
         waited[e] <= 16'd1;
       end else if (waited[e] != '1) begin
         waited[e] <= waited[e] + 16'd1;

@@ -69,13 +69,14 @@ module net_interface
   // Miss queue sends from the tag pipeline
   input  logic send_valid,
   input  logic send_poison,
+  input  logic send_settle,
   input  logic [LA_WIDTH-1:0] send_address,
   input  logic [NODE_WIDTH-1:0] send_node,
   input  logic [TXN_WIDTH-1:0] send_txn,
   output logic send_ready,
   output logic read_sent,
   output logic [2:0] read_sent_entry,
-  output logic [2:0] read_sent_controller,
+  output logic [NODE_WIDTH-1:0] read_sent_node,
 
   // Data bank lines
   input  logic [LINE_WIDTH-1:0] read_line,
@@ -173,6 +174,7 @@ module net_interface
     .job_read_txn(job_read_txn),
     .send_valid(send_valid),
     .send_poison(send_poison),
+    .send_settle(send_settle),
     .send_address(send_address),
     .send_node(send_node),
     .send_txn(send_txn),
@@ -184,7 +186,7 @@ module net_interface
     .forward_done(forward_done),
     .read_sent(read_sent),
     .read_sent_entry(read_sent_entry),
-    .read_sent_controller(read_sent_controller)
+    .read_sent_node(read_sent_node)
   );
 
   // Track which response line buffers hold a job

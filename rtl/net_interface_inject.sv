@@ -33,6 +33,7 @@ module net_interface_inject
   // Miss queue sends
   input  logic send_valid,
   input  logic send_poison,
+  input  logic send_settle,
   input  logic [LA_WIDTH-1:0] send_address,
   input  logic [NODE_WIDTH-1:0] send_node,
   input  logic [TXN_WIDTH-1:0] send_txn,
@@ -50,7 +51,7 @@ module net_interface_inject
   // Memory read whose head is written in this cycle
   output logic read_sent,
   output logic [2:0] read_sent_entry,
-  output logic [2:0] read_sent_controller
+  output logic [NODE_WIDTH-1:0] read_sent_node
 );
 
   typedef enum logic [1:0] {
@@ -190,7 +191,7 @@ module net_interface_inject
 
   assign read_sent = inject_valid && inject_head && head_type == TYPE_MEMORY_READ;
   assign read_sent_entry = head_txn[2:0];
-  assign read_sent_controller = memory_index(head_address, memory_select);
+  assign read_sent_node = head_node;
 
   // Build the flit from one-hot selects held in flops, so that no state
   // decoder fans out over the 576 bits of the line buffers
@@ -312,7 +313,7 @@ module net_interface_inject
       picked_txn = job_kind == JOB_EVICT ? '0 : job_txn;
       picked_address = job_address;
     end else begin
-      picked_node = send_poison ? send_node : memory_target(send_address, memory_select, memory_node);
+      picked_node = send_poison || send_settle ? send_node : memory_target(send_address, memory_select, memory_node);
       picked_type = send_poison ? TYPE_RESPONSE : TYPE_MEMORY_READ;
       picked_poison = send_poison;
       picked_txn = send_txn;

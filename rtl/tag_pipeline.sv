@@ -53,14 +53,14 @@ module tag_pipeline
   // Miss queue sends
   output logic send_valid,
   output logic send_poison,
+  output logic send_settle,
   output logic [LA_WIDTH-1:0] send_address,
   output logic [NODE_WIDTH-1:0] send_node,
   output logic [TXN_WIDTH-1:0] send_txn,
   input  logic send_ready,
   input  logic read_sent,
   input  logic [2:0] read_sent_entry,
-  input  logic [2:0] read_sent_controller,
-  input  logic [63:0] memory_node,
+  input  logic [NODE_WIDTH-1:0] read_sent_node,
 
   // Data bank commands
   output logic bank_read_enable,
@@ -232,7 +232,6 @@ module tag_pipeline
   logic [SET_WIDTH-1:0] read_set;
   logic [TAG_WIDTH-1:0] read_tag;
   logic [2:0] read_way;
-  logic read_owed;
   logic write_valid;
   logic [2:0] write_state;
   logic write_new;
@@ -578,7 +577,7 @@ module tag_pipeline
   assign hold_busy = (held_valid && !s1_held) || s2_repair;
   assign repair = tag_error && !hold_busy;
   assign poisoned_writeback = s1_writeback && writeback_poison;
-  assign park = line_busy || |(hit_ways & pending_ways) || (!hit && !s1_writeback && (!victim_found || (replay && read_owed)));
+  assign park = line_busy || |(hit_ways & pending_ways) || (!hit && !s1_writeback && !victim_found);
   assign refill_match = read_state == MISS_WAIT && read_generation == s1_generation
                         && read_set == s1_set && read_tag == s1_tag;
   assign lookup_class = last_class;
@@ -769,7 +768,6 @@ module tag_pipeline
     .read_set(read_set),
     .read_tag(read_tag),
     .read_way(read_way),
-    .read_owed(read_owed),
     .write_valid(write_valid),
     .write_repair(tag_error),
     .write_refill(s1_op == OP_REFILL && refill_match),
@@ -788,6 +786,7 @@ module tag_pipeline
     .wake_set(s1_set),
     .late_valid(s1_op == OP_REFILL && !refill_match),
     .late_index(s1_entry),
+    .late_generation(s1_generation),
     .replay_valid(replay_valid),
     .replay_index(replay_index),
     .replay_writeback(replay_writeback),
@@ -800,14 +799,14 @@ module tag_pipeline
     .first_index(held_entry),
     .send_valid(send_valid),
     .send_poison(send_poison),
+    .send_settle(send_settle),
     .send_address(send_address),
     .send_node(send_node),
     .send_txn(send_txn),
     .send_ready(send_ready),
     .read_sent(read_sent),
     .read_sent_entry(read_sent_entry),
-    .read_sent_controller(read_sent_controller),
-    .memory_node(memory_node),
+    .read_sent_node(read_sent_node),
     .timeout_valid(timeout_valid),
     .timeout_address(timeout_line)
   );
