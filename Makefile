@@ -139,10 +139,10 @@ ECO_ROUTE ?= full
 export ROUTE_END_ITER ECO_END_ITER ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CLOCK_SLEW ECO_REPAIR ECO_ROUNDS ECO_ROUTE
 CORNER_SCRIPTS = flow/corners.tcl
 
-# The clock tree stage's script; the class-of-service revision names its own
-# (eco/cos.mk), which runs this one first. Scan stitching keeps a copy of its
-# chain table, which that script reads and puts in clock order.
-CTS_SCRIPT = flow/cts.tcl
+# The clock tree stage's script, which runs flow/cts.tcl first. Scan
+# stitching keeps a copy of its chain table, which the script reads and puts
+# in clock order.
+CTS_SCRIPT = flow/cts_tidy.tcl
 
 # The stages from scan stitching to GDS, for a run folder ($(1)). The
 # class-of-service revision (eco/cos.mk) builds its own folder with the same
@@ -153,7 +153,7 @@ $(1)/8_scan_stitch.odb: $(1)/8_scan_stitch.stamp
 	$$(call stage,8_scan_stitch,$$(MEASURE) $$(OPENROAD) flow/scan_stitch.tcl)
 	cp $(1)/scan_chains.tsv $(1)/scan_chains_stitch.tsv
 
-$(1)/9_cts.stamp: $(1)/8_scan_stitch.odb $$(CORNER_SCRIPTS) $$(SDC_FUNC) flow/cts.tcl FORCE ; $$(stamp)
+$(1)/9_cts.stamp: $(1)/8_scan_stitch.odb $$(CORNER_SCRIPTS) $$(SDC_FUNC) flow/cts.tcl $$(CTS_SCRIPT) FORCE ; $$(stamp)
 $(1)/9_cts.odb: $(1)/9_cts.stamp
 	$$(call stage,9_cts,$$(MEASURE) $$(OPENROAD) $$(CTS_SCRIPT))
 

@@ -243,12 +243,8 @@ $(COS_RUN)/7_detail_place.stamp: $(COS_RUN)/6_resize.odb flow/kit.tcl $(SDC_FUNC
 $(COS_RUN)/7_detail_place.odb: $(COS_RUN)/7_detail_place.stamp
 	$(call stage,7_detail_place,$(OPENROAD) flow/detail_place.tcl)
 
-# Scan stitching to GDS: the base's rules, with the revision's clock tree
-# script (eco/cos_cts.tcl), which runs the base's and then gives the area and
-# room back that the revision's larger netlist takes
+# Scan stitching to GDS: the base's rules
 $(eval $(call late_stages,$(COS_RUN)))
-$(COS_RUN)/9_cts.stamp: eco/cos_cts.tcl
-$(COS_RUN)/9_cts.odb: CTS_SCRIPT = eco/cos_cts.tcl
 
 # Bound the revision's detailed route
 # Its first route came down to two markers in ten passes, then spent 40

@@ -1,12 +1,12 @@
-# Class-of-service clock tree
-# The base's clock tree stage, then four steps that give the revision's
-# larger netlist back the area and the room that its outline has for it. The
-# revision carries about 440 um2 more logic than the base into the same
-# outline, and with the base's tree it read 50.6% utilization, 60.7% band
-# density and a densest band window of 77.3% at global routing.
+# Clock tree clean-up
+# The clock tree stage's script for both revisions: flow/cts.tcl, then four
+# steps that give back area and room in the band. With flow/cts.tcl alone the
+# class-of-service revision read 50.6% utilization, 60.7% band density and a
+# densest band window of 77.3% at global routing, and the base's routed tile
+# a densest band window of 74.3%.
 #
 # 0. Clock gate copies with few registers join a neighbouring copy of the
-#    same gate where the two still form a leaf group of the base's tree.
+#    same gate where the two still form a leaf group of the tree of flow/cts.tcl.
 # 1. The scan enable gets a tree of its own. Repair of slew and load had
 #    buffered it as a string of 661 BUFx16f, 35 levels deep, about 210 um2,
 #    for a net that sign-off holds constant in both modes, so that only its
@@ -21,11 +21,11 @@
 # 3. Cells in the densest windows of the band get wider padding and are
 #    legalized again, which moves some of them out of those windows.
 #
-# Hold is then repaired again, as in the base's stage, and the stage writes
+# Hold is then repaired again, as in flow/cts.tcl, and the stage writes
 # the clock tree database and its chain table afresh.
-source [file dirname [info script]]/../flow/cts.tcl
+source [file dirname [info script]]/cts.tcl
 
-proc cos_area {} {
+proc tidy_area {} {
   set area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
@@ -35,10 +35,10 @@ proc cos_area {} {
   }
   return [expr {$area / 1e6}]
 }
-proc cos_master {inst} {
+proc tidy_master {inst} {
   return [[$inst getMaster] getName]
 }
-proc cos_driver {net} {
+proc tidy_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       return $iterm
@@ -46,11 +46,11 @@ proc cos_driver {net} {
   }
   return ""
 }
-proc cos_point {inst} {
+proc tidy_point {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-proc cos_remove {inst} {
+proc tidy_remove {inst} {
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
       $iterm disconnect
@@ -58,7 +58,7 @@ proc cos_remove {inst} {
   }
   odb::dbInst_destroy $inst
 }
-puts [format "cos_cts: cell area %.1f um2 after the base's tree" [cos_area]]
+puts [format "cts_tidy: cell area %.1f um2 after the tree of flow/cts.tcl" [tidy_area]]
 
 # 0. Small clock gate copies
 # Halving a gate's registers by place leaves copies with few registers where
@@ -66,7 +66,7 @@ puts [format "cos_cts: cell area %.1f um2 after the base's tree" [cos_area]]
 # gate with which they form the smallest group that is still a leaf group
 # (at most 20 clock pins within 24 um), that copy moves to the middle of its
 # group, and clock cells left without a load go.
-proc cos_sinks {inst} {
+proc tidy_sinks {inst} {
   set items {}
   foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
     if {[$iterm isInputSignal]} {
@@ -75,22 +75,22 @@ proc cos_sinks {inst} {
   }
   return $items
 }
-proc cos_prune {net} {
+proc tidy_prune {net} {
   while {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
-    set driver [cos_driver $net]
+    set driver [tidy_driver $net]
     if {$driver eq ""} {
       return
     }
     set inst [$driver getInst]
-    set input [[$inst findITerm [expr {[string match ICG* [cos_master $inst]] ? "CLK" : "A"}]] getNet]
-    cos_remove $inst
+    set input [[$inst findITerm [expr {[string match ICG* [tidy_master $inst]] ? "CLK" : "A"}]] getNet]
+    tidy_remove $inst
     odb::dbNet_destroy $net
     set net $input
   }
 }
 set families {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [cos_master $inst]]} {
+  if {[string match ICG* [tidy_master $inst]]} {
     dict lappend families [[[$inst findITerm ENA] getNet] getName] $inst
   }
 }
@@ -100,7 +100,7 @@ dict for {enable members} $families {
   incr copies_before [llength $members]
   set sinks {}
   foreach inst $members {
-    dict set sinks $inst [cos_sinks $inst]
+    dict set sinks $inst [tidy_sinks $inst]
   }
   while {1} {
     set small [lsort -integer -index 1 [lmap inst [dict keys $sinks] {list $inst [llength [dict get $sinks $inst]]}]]
@@ -134,9 +134,9 @@ dict for {enable members} $families {
       dict unset sinks $inst
       set clock_net [[$inst findITerm CLK] getNet]
       set gated [[$inst findITerm GCLK] getNet]
-      cos_remove $inst
+      tidy_remove $inst
       odb::dbNet_destroy $gated
-      cos_prune $clock_net
+      tidy_prune $clock_net
       incr merged
       set done 0
       break
@@ -146,7 +146,7 @@ dict for {enable members} $families {
     }
   }
 }
-puts "cos_cts: $merged of $copies_before clock gates and copies merged into a neighbouring copy"
+puts "cts_tidy: $merged of $copies_before clock gates and copies merged into a neighbouring copy"
 
 # 1. Scan enable tree
 # Every buffer that repair put on the scan enable goes; the port buffer that
@@ -155,11 +155,11 @@ puts "cos_cts: $merged of $copies_before clock gates and copies merged into a ne
 # middle of its group, and the drivers of each level are grouped again, by 8
 # within 60 um under a BUFx8 and by 8 within 200 um under a BUFx12f, until
 # at most four drivers hang on the port's net. Slew is then repaired
-# as in the base's stages.
+# as in the other stages.
 set se_top [[$block findBTerm scan_en] getNet]
 set se_port_buffer [$block findInst scan_en_buffer]
 if {$se_port_buffer eq "NULL" || [[[$se_port_buffer findITerm A] getNet] getName] ne [$se_top getName]} {
-  error "cos_cts: scan_en has no port buffer"
+  error "cts_tidy: scan_en has no port buffer"
 }
 set se_sinks {}
 set se_buffers {}
@@ -175,7 +175,7 @@ while {[llength $queue]} {
     if {$inst eq $se_port_buffer} {
       continue
     }
-    if {[string match BUF* [cos_master $inst]]} {
+    if {[string match BUF* [tidy_master $inst]]} {
       lappend se_buffers $inst
       lappend queue [[$inst findITerm Y] getNet]
     } else {
@@ -191,12 +191,12 @@ foreach inst $se_buffers {
   set master [$inst getMaster]
   set se_removed_area [expr {$se_removed_area + [$master getWidth] * [$master getHeight] / 1e6}]
   set out [[$inst findITerm Y] getNet]
-  cos_remove $inst
+  tidy_remove $inst
   if {$out ne $se_top} {
     odb::dbNet_destroy $out
   }
 }
-puts [format "cos_cts: scan enable: %d buffers removed (%.1f um2), %d loads" \
+puts [format "cts_tidy: scan enable: %d buffers removed (%.1f um2), %d loads" \
   [llength $se_buffers] $se_removed_area [llength $se_sinks]]
 
 set se_levels {
@@ -228,7 +228,7 @@ while {[llength $items] > 4} {
     incr se_added
     set se_added_area [expr {$se_added_area + [$master getWidth] * [$master getHeight] / 1e6}]
   }
-  puts "cos_cts: scan enable level $level: $index $name drivers"
+  puts "cts_tidy: scan enable level $level: $index $name drivers"
   set items $drivers
   incr level
 }
@@ -237,7 +237,7 @@ foreach item $items {
 }
 set group_size 20
 set group_span [expr {24 * $dbu}]
-puts [format "cos_cts: scan enable: %d buffers added (%.1f um2) in %d levels" $se_added $se_added_area $level]
+puts [format "cts_tidy: scan enable: %d buffers added (%.1f um2) in %d levels" $se_added $se_added_area $level]
 global_connect
 detailed_placement -max_displacement {60 60}
 
@@ -245,16 +245,16 @@ detailed_placement -max_displacement {60 60}
 # A scan path's source is the net before any delay cell or buffer that serves
 # that path alone; a port buffer stays, and so does a delay cell that a
 # functional path shares. The new paths start at the flops' outputs.
-proc cos_scan_source {pin} {
+proc tidy_scan_source {pin} {
   set cells {}
   set net [$pin getNet]
   while {1} {
-    set driver [cos_driver $net]
+    set driver [tidy_driver $net]
     if {$driver eq "" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} {
       break
     }
     set inst [$driver getInst]
-    if {![regexp {^(HB|BUF)} [cos_master $inst]]} {
+    if {![regexp {^(HB|BUF)} [tidy_master $inst]]} {
       break
     }
     set input [[$inst findITerm A] getNet]
@@ -267,16 +267,16 @@ proc cos_scan_source {pin} {
   return [list $net $cells]
 }
 # The net before every delay cell and buffer on the way back from a net
-proc cos_origin {net} {
+proc tidy_origin {net} {
   while {1} {
-    set driver [cos_driver $net]
-    if {$driver eq "" || ![regexp {^(HB|BUF)} [cos_master [$driver getInst]]]} {
+    set driver [tidy_driver $net]
+    if {$driver eq "" || ![regexp {^(HB|BUF)} [tidy_master [$driver getInst]]]} {
       return $net
     }
     set net [[[$driver getInst] findITerm A] getNet]
   }
 }
-proc cos_leaf_driver {inst} {
+proc tidy_leaf_driver {inst} {
   return [[[$inst findITerm CLK] getNet] getName]
 }
 
@@ -306,9 +306,9 @@ dict for {chain elements} $rows {
     lassign [lindex $elements $index] name clock inverting
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
-      error "cos_cts: $name of chain $chain is not in the database"
+      error "cts_tidy: $name of chain $chain is not in the database"
     }
-    if {[string match DLL* [cos_master $inst]] || $clock ne "clk"} {
+    if {[string match DLL* [tidy_master $inst]] || $clock ne "clk"} {
       lappend units [list fixed [list $inst]]
     } elseif {[string match *first_stage* $name]} {
       set next [$block findInst [lindex $elements [expr {$index + 1}] 0]]
@@ -333,7 +333,7 @@ dict for {chain elements} $rows {
         set exit [[$block findInst "scan_out_gate_$chain"] findITerm A]
       } else {
         set head [lindex $members 0]
-        set exit [$head findITerm [expr {[string match DLL* [cos_master $head]] ? "D" : "SI"}]]
+        set exit [$head findITerm [expr {[string match DLL* [tidy_master $head]] ? "D" : "SI"}]]
       }
       # Leaf drivers in the order of the mean place of their flops on the
       # stretch, and the flops of each from the one nearest the last
@@ -341,7 +341,7 @@ dict for {chain elements} $rows {
       set ranks {}
       set rank 0
       foreach members_here $stretch {
-        set leaf [cos_leaf_driver [lindex $members_here end]]
+        set leaf [tidy_leaf_driver [lindex $members_here end]]
         dict lappend groups $leaf $members_here
         dict lappend ranks $leaf $rank
         incr rank
@@ -351,14 +351,14 @@ dict for {chain elements} $rows {
         lappend keyed [list [expr {[tcl::mathop::+ {*}$ranks_here] / double([llength $ranks_here])}] $leaf]
       }
       set sorted {}
-      set at [cos_point [lindex $stretch 0 0]]
+      set at [tidy_point [lindex $stretch 0 0]]
       foreach pair [lsort -real -index 0 $keyed] {
         set left [dict get $groups [lindex $pair 1]]
         while {[llength $left]} {
           set best 0
           set best_distance -1
           for {set i 0} {$i < [llength $left]} {incr i} {
-            lassign [cos_point [lindex $left $i 0]] x y
+            lassign [tidy_point [lindex $left $i 0]] x y
             set distance [expr {abs($x - [lindex $at 0]) + abs($y - [lindex $at 1])}]
             if {$best_distance < 0 || $distance < $best_distance} {
               set best $i
@@ -367,14 +367,14 @@ dict for {chain elements} $rows {
           }
           set unit [lindex $left $best]
           lappend sorted $unit
-          set at [cos_point [lindex $unit end]]
+          set at [tidy_point [lindex $unit end]]
           set left [lreplace $left $best $best]
         }
       }
       # Count the shift paths that cross leaf drivers, before and after
       foreach list [list $stretch $sorted] counter {crossings_before crossings_after} {
         for {set i 1} {$i < [llength $list]} {incr i} {
-          if {[cos_leaf_driver [lindex $list $i 0]] ne [cos_leaf_driver [lindex $list [expr {$i - 1}] end]]} {
+          if {[tidy_leaf_driver [lindex $list $i 0]] ne [tidy_leaf_driver [lindex $list [expr {$i - 1}] end]]} {
             incr $counter
           }
         }
@@ -382,19 +382,19 @@ dict for {chain elements} $rows {
       # Sources of the stretch's scan inputs and of its exit
       set pins [lmap members_here $stretch {[lindex $members_here 0] findITerm SI}]
       lappend pins $exit
-      lassign [cos_scan_source [lindex $pins 0]] entry cells
+      lassign [tidy_scan_source [lindex $pins 0]] entry cells
       lappend stripped {*}$cells
       foreach pin [lrange $pins 1 end] members_here $stretch {
-        lassign [cos_scan_source $pin] source cells
+        lassign [tidy_scan_source $pin] source cells
         set last [lindex $members_here end]
-        if {[cos_origin $source] ne [[$last findITerm QN] getNet]} {
-          error "cos_cts: the scan path into [[$pin getInst] getName] does not start at [$last getName]"
+        if {[tidy_origin $source] ne [[$last findITerm QN] getNet]} {
+          error "cts_tidy: the scan path into [[$pin getInst] getName] does not start at [$last getName]"
         }
         lappend stripped {*}$cells
       }
       foreach inst $stripped {
         set out [[$inst findITerm Y] getNet]
-        cos_remove $inst
+        tidy_remove $inst
         odb::dbNet_destroy $out
       }
       incr stripped_count [llength $stripped]
@@ -421,23 +421,23 @@ dict for {chain elements} $rows {
   set position 0
   foreach members_here $order {
     foreach inst $members_here {
-      set latch [string match DLL* [cos_master $inst]]
+      set latch [string match DLL* [tidy_master $inst]]
       set clock [dict get $element_clock [$inst getName]]
       lappend table [list $chain $position $inst $clock [expr {$latch ? 0 : 1}]]
       incr position
     }
   }
   if {$position != [llength $elements]} {
-    error "cos_cts: chain $chain has $position elements after ordering, [llength $elements] before"
+    error "cts_tidy: chain $chain has $position elements after ordering, [llength $elements] before"
   }
 }
-puts "cos_cts: chains in clock order: $crossings_before shift paths crossed leaf drivers, $crossings_after now;\
+puts "cts_tidy: chains in clock order: $crossings_before shift paths crossed leaf drivers, $crossings_after now;\
   $stripped_count delay cells and buffers on the old paths removed"
 set file [open $table_path w]
 puts $file $header
 foreach row $table {
   lassign $row chain position inst clock inverting
-  puts $file "$chain\t$position\t[$inst getName]\t[cos_master $inst]\t$clock\t$inverting"
+  puts $file "$chain\t$position\t[$inst getName]\t[tidy_master $inst]\t$clock\t$inverting"
 }
 close $file
 
@@ -458,13 +458,13 @@ detailed_placement -max_displacement {60 60}
 # flops that fill it widen by only a sixth; with three it fell to 70.9%, for
 # 0.5% more wire, and with five to 71.9%, as cells then crowded in from
 # further off.
-proc cos_band {} {
+proc tidy_band {} {
   global block core
   set low [$core yMin]
   set high [$core yMax]
   set middle [expr {($low + $high) / 2}]
   foreach inst [$block getInsts] {
-    if {[cos_master $inst] eq "fakeram7_256x256"} {
+    if {[tidy_master $inst] eq "fakeram7_256x256"} {
       set box [$inst getBBox]
       if {[$box yMin] > $middle} {
         set high [expr {min($high, [$box yMin])}]
@@ -475,9 +475,9 @@ proc cos_band {} {
   }
   return [list $low $high]
 }
-proc cos_dense {limit} {
+proc tidy_dense {limit} {
   global block core dbu
-  lassign [cos_band] band_low band_high
+  lassign [tidy_band] band_low band_high
   set bin [expr {round(2.0 * $dbu)}]
   set span 10
   set row_bins {}
@@ -499,7 +499,7 @@ proc cos_dense {limit} {
     if {[$master isBlock] || [regexp {^(FILLER|DECAP)} [$master getName]]} {
       continue
     }
-    lassign [cos_point $inst] x y
+    lassign [tidy_point $inst] x y
     set key [expr {($y - [$core yMin]) / $bin}],[expr {($x - [$core xMin]) / $bin}]
     dict set cell_bins $key [expr {([dict exists $cell_bins $key] ? [dict get $cell_bins $key] : 0.0) \
       + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
@@ -549,8 +549,8 @@ proc cos_dense {limit} {
 }
 set padded {}
 for {set round 1} {$round <= 3} {incr round} {
-  lassign [cos_dense 70.0] densest cells
-  puts [format "cos_cts: densest band window %.1f%%, %d cells in windows above 70%%" $densest [llength $cells]]
+  lassign [tidy_dense 70.0] densest cells
+  puts [format "cts_tidy: densest band window %.1f%%, %d cells in windows above 70%%" $densest [llength $cells]]
   if {![llength $cells]} {
     break
   }
@@ -562,8 +562,8 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   detailed_placement -max_displacement {30 20}
 }
-lassign [cos_dense 70.0] densest cells
-puts [format "cos_cts: densest band window %.1f%% after %d padded cells were legalized" $densest [dict size $padded]]
+lassign [tidy_dense 70.0] densest cells
+puts [format "cts_tidy: densest band window %.1f%% after %d padded cells were legalized" $densest [dict size $padded]]
 
 # Hold, as in the base's stage, and the database
 # The constraints are read again on the changed tree's wire estimate, since
@@ -575,7 +575,7 @@ detailed_placement -max_displacement {60 60}
 check_placement -verbose
 global_connect
 write_db $run/9_cts.odb
-puts [format "cos_cts: cell area %.1f um2" [cos_area]]
+puts [format "cts_tidy: cell area %.1f um2" [tidy_area]]
 
 estimate_parasitics -placement
 report_worst_slack -max
