@@ -928,16 +928,13 @@ stage at which they are checked.
        the old data V0, and A stayed in the slice with V0 while memory held
        V1. After a poisoned writeback the slice kept a copy without poison.
      - high
-     - A miss that times out in ``WAIT`` leaves its read owed. Each entry
-       counts its owed reads and keeps the generation of the first, and a
-       late refill takes one from the count. A free entry whose next read id
-       is owed is not allocated and is left out of ``free_count``, and a
-       replay of such an entry that would miss parks until a late refill of
-       the entry wakes it. A read id is therefore never fixed, at the send of
-       a clean victim or the evict job of a dirty one, while a read with the
-       same id can still be answered, and a refill is accepted only by the
-       read that it answers. Row 73 gives how an owed read whose refill is
-       lost is settled.
+     - A miss that times out in ``WAIT`` leaves its read owed. After the
+       poisoned response its entry goes to ``SETTLE`` and stays out of use
+       until the owed read is settled by the refill of a settle read, which
+       the entry sends to the same node (row 73). A read id is therefore
+       never fixed, at the send of a clean victim or the evict job of a
+       dirty one, while a read with the same id can still be answered, and
+       a refill is accepted only by the read that it answers.
      - ``tag_hard_error,late_refill_wrap,scrub_queued_write,lost_refill_heads`` (``late_refill_wrap``)
    * - 72
      - Scrubbing enabled, line A in the slice. A writeback of A with one
@@ -967,19 +964,27 @@ stage at which they are checked.
        71 each of those reads stayed owed until the main reset. Reads of new
        lines, one at a time with every 16th a hit, were answered for 248
        misses, 31 from each entry. Then every entry's next id was owed, and
-       no request issued, hits included.
+       no request issued, hits included. Settling an owed read by the
+       refill of a later read to a controller of the same node id stopped
+       the slice in the same way when all later reads went to another node.
+       After the node registers changed, it also let a refill from the new
+       node settle a read owed to the old one, and the old node's late
+       refill then answered a newer read of the line with the data from
+       before a writeback.
      - high
-     - A miss in ``WAIT`` times out only after its memory read has left.
-       Each read that leaves notes the entries that owe reads, and its
-       accepted refill settles their owed reads to every controller with
-       the same node id, because that controller serves the slice in order
-       and VC1 keeps the order between two nodes. An entry whose owed reads
-       are all settled uses its ids again, and a replay parked on it is
-       woken. A lost refill therefore costs its own miss one poisoned
-       response. The slice can still stop if all eight entries owe reads to
-       controllers that answer none of its later reads before each entry
-       comes round (`Miss timeout` in the operations chapter).
-     - ``tag_hard_error,late_refill_wrap,scrub_queued_write,lost_refill_heads`` (``lost_refill_heads``); message model run ``messages_loss``
+     - A miss in ``WAIT`` times out only after its memory read has left, and
+       the entry keeps the destination node of that read's head. After the
+       poisoned response the entry sends a settle read of the same line to
+       that node and is free once the settle read's refill arrives. The
+       settle read leaves behind the owed read, and the node serves the
+       slice in order and VC1 keeps the order between two nodes, so the
+       owed refill has then arrived or will never come. A settle read whose
+       refill does not come within the timeout is sent again with the next
+       generation, up to 31 settle reads in all. A lost refill therefore
+       costs its miss one poisoned response and its entry one round trip to
+       the same node, whatever nodes the later reads go to and whatever the
+       node registers then hold (`Miss timeout` in the operations chapter).
+     - ``tag_hard_error,late_refill_wrap,scrub_queued_write,lost_refill_heads`` (``late_refill_wrap``, ``lost_refill_heads``), ``malformed,lost_refill_one_node,late_refill_node_change,settle_read_resend`` (``lost_refill_one_node``, ``late_refill_node_change``, ``settle_read_resend``); message model run ``messages_loss``
 
 These were worked through while the specification was written and found
 sound: the pin count of each edge (at most 424 pins, which take 41 um of a

@@ -322,12 +322,12 @@ restores the reset values below.
      - 15:0
      - 4096
      - ``clk`` cycles that a miss may wait before it retires with a poisoned
-       response. A miss retires once its wait is at least this value, so a
-       miss that has already waited longer retires at once when you lower
-       the value or set ``timeout_enable`` again. With no contention, the
-       poisoned response head is on the link ``MISS_TIMEOUT`` + 9 cycles
-       after the request head, and 11 cycles after it for a
-       ``MISS_TIMEOUT`` of 0 or 1, whose memory read leaves first.
+       response. A miss retires once its wait is at least this value and its
+       memory read, if it has one, has left the slice, so a miss that has
+       already waited longer retires at once when you lower the value or set
+       ``timeout_enable`` again. With no contention, the poisoned response
+       head is on the link ``MISS_TIMEOUT`` + 9 cycles after the request
+       head, and 12 cycles after it for a ``MISS_TIMEOUT`` below 3.
    * - 0x03
      - ``MEMORY_SELECT``
      - RW
@@ -665,11 +665,19 @@ Where requests meet
    * - A refill arrives after its miss has timed out.
      - The refill is dropped, because its miss entry no longer matches its
        transaction id and line address. The requester has already had a
-       poisoned response. The slice does not reuse the memory read's
-       transaction id until this refill has arrived, or until the refill of
-       a later read to the same memory controller shows that it will not
-       come, so the refill is never taken for a newer read, even of the same
-       line.
+       poisoned response. After that response the slice sends a settle
+       read, a memory read of the same line with a new transaction id, to
+       the node that the timed-out read went to. It does not reuse the
+       timed-out read's transaction id until this refill has arrived, or
+       until the refill of a later read to the same node, the settle read,
+       shows that it will not come. The refill is therefore never taken for
+       a newer read, even of the same line, also after ``MEMORY_NODE_LOW``
+       or ``MEMORY_NODE_HIGH`` has changed. While ``timeout_enable`` is set,
+       a settle read whose refill has not arrived ``MISS_TIMEOUT`` cycles
+       after it was sent is sent again with a new transaction id, up to 31
+       settle reads for one timed-out read. This refill and the refill of
+       a settle read are dropped without an event of their own, but their
+       segments are checked as an incoming line.
 
 Integration notes
 -----------------
@@ -706,7 +714,10 @@ Integration notes
 * Write ``MEMORY_SELECT``, ``MEMORY_NODE_LOW`` and ``MEMORY_NODE_HIGH`` after
   each main reset and before the first request. Until then all misses go
   to node 0. Change them later only while the slice has no miss
-  outstanding.
+  outstanding. A miss that has timed out does not count. The slice can
+  still send settle reads of its line to the node that its memory read went
+  to (see `Where requests meet`_), so that node must go on serving the
+  slice after the change.
 * Choose the home slice of a line from line address bits outside LA[13:6],
   or some sets go unused.
 * Keep ``scan_en`` low in functional operation. In ``shift`` mode drive

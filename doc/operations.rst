@@ -97,13 +97,14 @@ net_interface
      // Miss queue sends from the tag pipeline
      input  logic send_valid,
      input  logic send_poison,
+     input  logic send_settle,
      input  logic [LA_WIDTH-1:0] send_address,
      input  logic [NODE_WIDTH-1:0] send_node,
      input  logic [TXN_WIDTH-1:0] send_txn,
      output logic send_ready,
      output logic read_sent,
      output logic [2:0] read_sent_entry,
-     output logic [2:0] read_sent_controller,
+     output logic [NODE_WIDTH-1:0] read_sent_node,
 
      // Data bank lines
      input  logic [LINE_WIDTH-1:0] read_line,
@@ -184,14 +185,14 @@ eight ``tag_secded`` decoders are instantiated inside ``tag_pipeline``.
      // Miss queue sends
      output logic send_valid,
      output logic send_poison,
+     output logic send_settle,
      output logic [LA_WIDTH-1:0] send_address,
      output logic [NODE_WIDTH-1:0] send_node,
      output logic [TXN_WIDTH-1:0] send_txn,
      input  logic send_ready,
      input  logic read_sent,
      input  logic [2:0] read_sent_entry,
-     input  logic [2:0] read_sent_controller,
-     input  logic [63:0] memory_node,
+     input  logic [NODE_WIDTH-1:0] read_sent_node,
 
      // Data bank commands
      output logic bank_read_enable,
@@ -257,7 +258,6 @@ miss_queue
      output logic [SET_WIDTH-1:0] read_set,
      output logic [TAG_WIDTH-1:0] read_tag,
      output logic [2:0] read_way,
-     output logic read_owed,
 
      // Entry write port (end of stage 1)
      input  logic write_valid,
@@ -282,6 +282,7 @@ miss_queue
      // Refill that matched no entry (end of stage 1)
      input  logic late_valid,
      input  logic [2:0] late_index,
+     input  logic [4:0] late_generation,
 
      // Replay (stage 0)
      output logic replay_valid,
@@ -298,6 +299,7 @@ miss_queue
      // Sends to the network interface
      output logic send_valid,
      output logic send_poison,
+     output logic send_settle,
      output logic [LA_WIDTH-1:0] send_address,
      output logic [NODE_WIDTH-1:0] send_node,
      output logic [TXN_WIDTH-1:0] send_txn,
@@ -306,8 +308,7 @@ miss_queue
      // Memory read heads as the network interface writes them
      input  logic read_sent,
      input  logic [2:0] read_sent_entry,
-     input  logic [2:0] read_sent_controller,
-     input  logic [63:0] memory_node,
+     input  logic [NODE_WIDTH-1:0] read_sent_node,
 
      // Timeout event
      output logic timeout_valid,
@@ -553,18 +554,15 @@ way, whatever ``touch`` is. The sweep clears through this port.
      - One bit for the way of each entry in ``SEND`` or ``WAIT`` with
        ``miss`` set and the same set as the stage 1 lookup.
    * - ``line_busy``
-     - An entry that is not ``FREE`` or ``POISON`` has the same set and tag
-       as the stage 1 lookup.
+     - An entry that is not ``FREE``, ``POISON`` or ``SETTLE`` has the same
+       set and tag as the stage 1 lookup.
        With ``search_replay`` high, entry ``search_index`` itself and entries
        younger than it do not count.
    * - ``free_index``, ``free_count``, ``free_generation``
-     - The lowest entry that can be allocated, the number of such entries
-       and the generation of the entry that ``free_index`` names. An entry
-       can be allocated when it is ``FREE`` and its next read id is not owed
-       (see `Miss timeout`_).
+     - The lowest ``FREE`` entry, the number of ``FREE`` entries and the
+       generation of the entry that ``free_index`` names.
    * - ``read_*``
-     - The fields of entry ``read_index``, combinational. ``read_owed`` is
-       high when that entry's next read id is owed.
+     - The fields of entry ``read_index``, combinational.
    * - ``write_*``
      - With ``write_valid`` high, entry ``write_index`` takes
        ``write_state`` and ``write_way`` at the end of the cycle, and
@@ -593,12 +591,17 @@ way, whatever ``touch`` is. The sweep clears through this port.
      - The entry whose replay the repair hold waits for (see `Repair and
        replay`_).
    * - ``send_*``
-     - The oldest entry in ``SEND`` or ``POISON``. Once offered, the same
-       entry stays offered until it is taken. A send carries
-       {generation + 1, index} and the entry's LA for a memory read, and the
-       requester's node, txn and LA for a poisoned response. On
-       ``send_ready`` a ``SEND`` entry moves to ``WAIT`` with its generation
-       advanced, and a ``POISON`` entry becomes ``FREE``.
+     - The oldest entry in ``SEND`` or ``POISON``, or in ``SETTLE`` without
+       a settle read outstanding. Once offered, the same entry stays offered
+       until it is taken. A send carries {generation + 1, index} and the
+       entry's LA for a memory read, and the requester's node, txn and LA
+       for a poisoned response. ``send_settle`` is high for a settle read,
+       whose ``send_node`` is the entry's ``sent_node``. For other memory
+       reads ``send_node`` is the requester's node, and the NI ignores it.
+       On ``send_ready`` a ``SEND`` entry moves to ``WAIT`` with its
+       generation advanced, a ``POISON`` entry goes to ``SETTLE`` if its
+       ``owed`` bit is set and to ``FREE`` otherwise, and a ``SETTLE`` entry
+       advances its generation and waits for the settle read's refill.
    * - ``timeout_*``
      - See `Miss timeout`_.
    * - ``wake_valid``, ``wake_set``
@@ -606,27 +609,29 @@ way, whatever ``touch`` is. The sweep clears through this port.
        ``READY``. The tag pipeline asserts it in stage 1 whenever it writes an
        entry ``FREE``, accepts a refill, or retires an entry on a poisoned
        refill. A timeout, and the send of a poisoned response, which frees
-       its entry, wake the parked entries of their set inside the miss queue.
+       its entry or moves it to ``SETTLE``, wake the parked entries of their
+       set inside the miss queue.
        An entry that the write port writes ``PARKED`` in a cycle with a
        wake of its set becomes ``READY`` instead, so that it cannot miss the
        event it parks for.
-   * - ``late_valid``, ``late_index``
-     - A refill in stage 1 that matched no entry, and the entry that its
-       transaction id names. At the end of the cycle that entry's
-       ``owed_count`` drops by one unless it is 0, and the entry becomes
-       ``READY`` if it is ``PARKED``.
-   * - ``read_sent``, ``read_sent_entry``, ``read_sent_controller``
+   * - ``late_valid``, ``late_index``, ``late_generation``
+     - A refill in stage 1 that matched no entry, and the entry and
+       generation that its transaction id names. If that entry is in
+       ``SETTLE`` with a settle read outstanding and the generation is the
+       entry's current one, the entry becomes ``FREE`` at the end of the
+       cycle (see `Miss timeout`_). Any other late refill changes nothing in
+       the queue.
+   * - ``read_sent``, ``read_sent_entry``, ``read_sent_node``
      - The network interface writes the head of a memory read into a local
-       queue in this cycle, and the entry and memory controller index of
-       that read (see `Miss timeout`_).
-   * - ``memory_node``
-     - ``{MEMORY_NODE_HIGH, MEMORY_NODE_LOW}``, to find the controller
-       indices that share a node id.
+       queue in this cycle, with the entry that its transaction id names and
+       its destination node (see `Miss timeout`_).
 
 If the write port and a send or a timeout name the same entry in one cycle,
 the write port wins, then the send. The wait count of an entry restarts in
-every cycle in which it is not in ``SEND`` or ``WAIT``, which gives the count
-since allocation, because an entry enters those states only through a write.
+every cycle in which it is neither in ``SEND`` or ``WAIT`` nor waiting for a
+settle read's refill. In ``SEND`` and ``WAIT`` this gives the count since
+allocation, because an entry enters those states only through a write, and
+in ``SETTLE`` it gives the count since the injector took the settle read.
 
 Tag pipeline
 ------------
@@ -756,8 +761,7 @@ its valid bit is set. The decision is taken in this order:
      - Forward job: the network interface sends the writeback line buffer to
        the memory controller as a memory writeback, with the writeback's
        poison bit. No tag, data or pseudo-LRU change.
-   * - read miss, no eligible way, or a replay's read miss whose entry's
-       next read id is owed (``read_owed``)
+   * - read miss, no eligible way
      - Park.
    * - read miss, victim clean or invalid
      - Allocate a miss with the victim way. The entry waits for its memory
@@ -790,10 +794,11 @@ from the refill line buffer, releases that buffer, and makes the entry
 same write, and reports the repair as a lookup does. A refill with the poison
 bit set writes nothing, releases its buffer and retires the entry as a timeout
 does, with a poisoned response. It makes no log record and no count, and no
-timeout event. Its segments are still checked as an incoming line. A refill
-that matches no entry is a late refill. It is dropped and releases its
-buffer, and it settles an owed read of the entry that its id names (see
-`Miss timeout`_).
+timeout event. Its read has been answered, so the entry is ``FREE`` once the
+poisoned response is taken. Its segments are still checked as an incoming
+line. A refill that matches no entry is a late refill. It is dropped and
+releases its buffer. If it answers the settle read of the entry that its id
+names, it frees that entry (see `Miss timeout`_).
 
 Repair and replay
 ~~~~~~~~~~~~~~~~~
@@ -1140,13 +1145,14 @@ Every miss entry counts the cycles since its allocation while it is in
 woken, and ``timeout_valid`` is high for that cycle with ``timeout_address``
 set to LA[31:0]. An entry in ``WAIT`` retires only once the head of its memory
 read has been written into a local queue, so an evict job that waits at the
-injector holds back the timeout of its miss. A ``POISON`` entry then offers a poisoned response on the send
-port: the requester's head with the poison bit set and four zero segments. The
-entry is free at the end of the cycle in which the injector takes that send,
-and the head is written in the next cycle. A write of the miss queue in stage
-1 in the same cycle wins over the timeout, so a refill decided in that cycle is
-taken, and so does a send of the same entry, whose memory read then goes
-out.
+injector holds back the timeout of its miss. A ``POISON`` entry then offers a
+poisoned response on the send port: the requester's head with the poison bit
+set and four zero segments. The head is written in the cycle after the
+injector takes that send. At the end of the cycle of the take, an entry that
+timed out in ``WAIT`` goes to ``SETTLE`` (below), and any other is free. A
+write of the miss queue in stage 1 in the same cycle wins over the timeout,
+so a refill decided in that cycle is taken, and so does a send of the same
+entry, whose memory read then goes out.
 
 An entry fixes the transaction id of its memory read at the send for a clean
 victim and at the evict job for a dirty victim, and not at allocation. Its
@@ -1154,51 +1160,49 @@ victim and at the evict job for a dirty victim, and not at allocation. Its
 the advanced generation.
 
 A miss that times out in ``WAIT`` leaves its memory read owed, because memory
-may still answer it later. Each entry counts its owed reads in
-``owed_count``, keeps in ``owed_oldest`` the generation of the first read owed
-since ``owed_count`` was last 0, and marks in ``owed_controllers`` the memory
-controller index of every owed read. While an entry's ``owed_count`` is not 0
-and its next generation (generation + 1) equals ``owed_oldest``, its next
-read id is owed. A ``FREE`` entry is then not allocated, and ``free_count``
-leaves it out, so a new request waits when no entry can be allocated. A
-replay of an entry already allocated that would miss, and so fix a read id,
-parks instead, and it is woken when the entry's owed reads are settled.
+may still answer it later, and the entry must not send that read id again
+until the refill has arrived or never can. The entry therefore settles the
+read before it is used again:
 
-An owed read is settled in one of two ways:
+1. The timeout sets the entry's ``owed`` bit and keeps the owed read's
+   generation in ``owed_generation``. The entry goes to ``POISON`` and sends
+   its poisoned response as any retired miss does.
+2. When the injector takes the poisoned response, the entry goes to
+   ``SETTLE`` instead of ``FREE``. It then offers a settle read on the send
+   port: a memory read of the same line, with the next generation
+   ({generation + 1, index}), addressed to ``sent_node``, the node id to
+   which the owed read went. ``sent_node`` is taken from the memory read's
+   head as the network interface writes it into a local queue
+   (``read_sent``), so the settle read goes to that node even after
+   ``MEMORY_NODE_LOW`` or ``MEMORY_NODE_HIGH`` has changed.
+3. The entry stays in ``SETTLE``, out of use, until the refill of its settle
+   read arrives. That refill matches no entry and is dropped as a late
+   refill, and its id, the entry's current generation, frees the entry at
+   the end of the cycle in which it reaches stage 1. The settle read left
+   the slice behind the owed read, the node serves the slice's reads in
+   order and VC1 keeps the order between two nodes, so the owed refill has
+   then arrived or will never come. A late refill with any other id of the
+   entry is dropped and changes nothing.
+4. With ``timeout_enable`` set, a settle read whose refill has not come
+   ``miss_timeout`` cycles after the injector took it is given up, and the
+   entry offers a new settle read with the next generation. The refill of a
+   settle read that was given up changes nothing when it arrives. This
+   repeats until the next generation would equal ``owed_generation``, so an
+   entry sends at most 31 settle reads for one owed read, and it then waits
+   for the last of them without limit, as it does with ``timeout_enable``
+   clear. A settle read makes no record and no response.
 
-* Its late refill arrives. The refill takes one from ``owed_count`` of the
-  entry that its id names, unless it is 0.
-* A later read to the same memory controller is refilled. The network
-  interface reports every memory read head as it writes it into a local
-  queue (``read_sent``), with the read's entry and controller index, and the
-  miss queue notes then which entries owe reads (``witness``). Each of those
-  reads left the slice before this one. When the refill of this read is
-  accepted, every noted entry drops from ``owed_controllers`` each index
-  whose node id equals that of this read's controller. The controller serves
-  the slice's reads in order and VC1 keeps the order between two nodes, so
-  the refills of the earlier reads have arrived or will never come. An entry
-  that owes a new read in the cycle of the refill is left out, because that
-  read may have left after this one.
-
-When an entry's ``owed_controllers`` is empty, all its owed reads are settled
-and ``owed_count`` is 0. The settlement takes effect one cycle after the
-refill. The main reset clears ``owed_count`` and ``owed_controllers``, since
-the memory controllers drop their outstanding transactions with it.
-
-An entry therefore never sends a read id while an earlier read with the same
-id can still be answered, so a refill is accepted only by the read that it
-answers. The later owed reads of an entry follow the first in generation
-order, so the generation comes round to the first before any of them. A
-refill whose head cannot be corrected is dropped as fatal before it reaches
-the tag pipeline, and its miss gets one poisoned response. Its read is
-settled by the next refill of a read that leaves after it for the same
-controller, the entry's own reads included. An entry is held back, at most
-once in 32 of its reads, only while it owes a read to a controller that has
-answered none of the slice's later reads. If all eight entries are held back
-that way at once, no read can leave to settle them, and the slice takes no
-request until the main reset. That needs a lost refill in every entry and
-then 31 further reads of each entry with none to those controllers
-answered, which interleaved traffic over the controllers does not produce.
+A refill that arrives while its entry is in ``POISON`` or ``SETTLE`` is
+therefore never accepted, and no read id is sent while an earlier read with
+the same id can still be answered, so a refill is accepted only by the read
+that it answers. A refill whose head cannot be corrected is dropped as fatal
+before it reaches the tag pipeline, and its miss gets one poisoned response.
+The entry's settle read then frees it one round trip later, whatever node the
+slice's later reads go to. An entry in ``SETTLE`` is not pending and does not
+make its line busy, so other requests for its set and line go on. The main
+reset clears ``owed`` and ``settle_wait`` and returns every entry to
+``FREE``, since the memory controllers drop their outstanding transactions
+with it.
 
 Miss queue
 ----------
@@ -1217,7 +1221,7 @@ parked behind one.
    * - ``state``
      - 3
      - ``FREE`` 0, ``SEND`` 1, ``WAIT`` 2, ``READY`` 3, ``PARKED`` 4,
-       ``POISON`` 5, ``ISSUED`` 6
+       ``POISON`` 5, ``ISSUED`` 6, ``SETTLE`` 7
    * - ``miss``
      - 1
      - The entry owns a victim way and a memory read.
@@ -1239,26 +1243,23 @@ parked behind one.
      - Memory reads sent from this entry, modulo 32. Reset to 0.
    * - ``count``
      - 16
-     - Cycles since allocation while in ``SEND`` or ``WAIT``, saturating.
-   * - ``owed_count``
-     - 6
-     - Memory reads of this entry that timed out in ``WAIT`` and have not
-       been answered. Reset to 0.
-   * - ``owed_oldest``
-     - 5
-     - Generation of the first owed read since ``owed_count`` was last 0.
-   * - ``owed_controllers``
-     - 8
-     - One bit for each memory controller index with an owed read of this
-       entry that is not settled. Reset to 0.
-   * - ``sent``, ``sent_controller``
-     - 1, 3
+     - Cycles since allocation while in ``SEND`` or ``WAIT``, and since the
+       settle read was taken while one is outstanding, saturating.
+   * - ``sent``, ``sent_node``
+     - 1, 8
      - The head of the entry's memory read has been written into a local
-       queue, and the read's controller index.
-   * - ``witness``
-     - 8
-     - One bit for every entry, set when that entry owed reads as this
-       entry's memory read left.
+       queue (kept in ``WAIT`` only), and the destination node of the last
+       memory read head of the entry.
+   * - ``owed``
+     - 1
+     - The entry's memory read timed out in ``WAIT`` and is not settled.
+       Reset to 0.
+   * - ``owed_generation``
+     - 5
+     - Generation of the owed read.
+   * - ``settle_wait``
+     - 1
+     - A settle read of the entry is outstanding. Reset to 0.
    * - age
      - 7
      - One bit for every other entry, set when that entry is older.
@@ -1282,6 +1283,10 @@ parked behind one.
      - Retired miss whose poisoned response has not been sent.
    * - ``ISSUED``
      - Its replay is in the pipeline. Stage 1 writes its next state.
+   * - ``SETTLE``
+     - Timed-out miss whose owed read is being settled (see `Miss
+       timeout`_). It offers a settle read and waits for its refill. Its way
+       is not pending and its line is not busy.
 
 Pending ways are not stored. ``pending_ways`` is decoded from the entries in
 ``SEND`` or ``WAIT`` whose set matches, so a way becomes pending at victim
@@ -1289,16 +1294,17 @@ choice and stops being pending when its refill is written, or when its miss
 retires. Victim choice takes pseudo-LRU over the ways that are neither pending
 nor masked by ``way_mask``. ``way_mask`` is all ones in the base revision.
 
-The miss queue is full when no entry can be allocated, which is when every
-entry is in use or owes its next read id. New requests then stop issuing, the
-NI stops taking VC0 packets off its eject FIFO, and VC0 backs up at the local
-port. Replays, refills and scrubs go on, so every entry can still finish.
+The miss queue is full when no entry is ``FREE``, and an entry in ``SETTLE``
+counts as in use. New requests then stop issuing, the NI stops taking VC0
+packets off its eject FIFO, and VC0 backs up at the local port. Replays,
+refills, sends and scrubs go on, so every entry can still finish.
 
 A parked entry becomes ``READY`` at the end of any cycle in which an entry of
-the same set is freed, becomes ``READY`` from ``WAIT`` (its refill was written)
-or retires, and in a cycle in which a late refill names the entry itself. The
-miss queue offers one replay at a time: the entry that the repair hold waits
-for, then the oldest ``READY`` miss, and otherwise the oldest ``READY`` entry.
+the same set is freed by stage 1, becomes ``READY`` from ``WAIT`` (its refill
+was written), retires, or has its poisoned response taken. No entry waits for
+an entry in ``SETTLE``, so its return to ``FREE`` wakes nothing. The miss
+queue offers one replay at a time: the entry that the repair hold waits for,
+then the oldest ``READY`` miss, and otherwise the oldest ``READY`` entry.
 When the replay issues (``replay_take``), the entry goes to ``ISSUED``.
 
 An entry of a set whose ways are all pending or masked can wait only for a
@@ -1545,8 +1551,10 @@ The destination is written into all three copies (``HEAD_DEST0_LSB``,
 two check bytes are computed with ``word_check``. A data segment is sent as it
 came from the line buffer. The memory node is byte i of ``memory_node``, where
 i is LA[``memory_select`` + 2 : ``memory_select``], and LA bits above 45 read
-as 0. ``memory_select`` and ``memory_node`` must be changed only while the
-slice has no miss outstanding.
+as 0. A settle read goes to ``send_node`` instead, the node of its entry's
+timed-out read (see `Miss timeout`_). ``memory_select`` and ``memory_node``
+must be changed only while the slice has no miss outstanding. A miss that
+has timed out does not count, even while its entry settles its read.
 
 Response line buffers
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1812,8 +1820,9 @@ design was changed, and the run now passes.
        The next read of line 0 reused the first id again, took the refill of
        the earlier read of line 0, and kept the old value as a clean line
        while memory held the new one.
-     - An entry whose next id is owed is not allocated (`Miss timeout`_). A
-       refill is checked to be taken only by the read that it answers.
+     - An entry whose read timed out is not used again until that read is
+       settled (`Miss timeout`_). A refill is checked to be taken only by the
+       read that it answers.
    * - M3
      - A miss with a dirty victim timed out before its evict job was sent.
        The victim line was written again, evicted again, and the second evict
@@ -1840,8 +1849,9 @@ design was changed, and the run now passes.
        then served one more read, which brought its next id round to the
        owed one. No entry could be allocated, the core's next read was never
        taken, and the stuttering check found the deadlock.
-     - A refill of a read that left after an owed read to the same
-       controller settles the owed read (`Miss timeout`_).
+     - The entry sends a settle read to the node of its owed read, and the
+       refill of that read, which left after the owed one, settles it
+       (`Miss timeout`_).
 
 One fault was in the model itself. Its first clock rule let stage 0 see the
 miss queue changes of stage 1 in the same cycle, which the hardware cannot do,

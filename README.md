@@ -8,7 +8,7 @@ The data macros stand in two rows along the north and south edges, each check-by
 
 ## Status
 
-Neither revision is signed off. The outline was derived from the placed cell area of the RTL frozen at fec4a75: 320.922 by 267.84 um, 44.0% for 12,700 um2 of cells. The RTL has since taken the mends of f49ac55, which keep a timed-out memory read's id out of use while its refill can still arrive and cancel a scrub whose reread cannot be corrected (`doc/design_review.rst`, rows 71 and 72), and the mend of 14e8eba, which settles an owed read once a later read to its memory controller is refilled, so that a lost refill no longer takes its miss entry out of use (row 73; bench test `lost_refill_heads`).
+Neither revision is signed off. The outline was derived from the placed cell area of the RTL frozen at fec4a75: 320.922 by 267.84 um, 44.0% for 12,700 um2 of cells. The RTL has since taken the mends of f49ac55, which keep a timed-out memory read's id out of use while its refill can still arrive and cancel a scrub whose reread cannot be corrected (`doc/design_review.rst`, rows 71 and 72), and the mend of row 73: the entry of a miss that timed out sends a settle read of its line to the node that its memory read went to, and is free once that read's refill arrives, so that a lost refill costs its entry one round trip, whatever nodes the later reads go to (`doc/operations.rst`, Miss timeout). The tiles below are of 14e8eba, which precedes the settle read.
 
 The base column comes from the run of `runs/mend_3.rst`: the RTL of 14e8eba built from synthesis with the scripts of 14e8eba (`runs/mend_2.rst`), two ECO rounds (`flow/eco.tcl` of 156e9c6, which changes only a comment; round 2 run with the command that `ECO_ROUNDS=2` gives it), and `make signoff-base THREADS=4 ROUTE_THREADS=12 ECO_ROUNDS=2` (`-j 4 --record`). Its route is clean and its verdict is SIGNOFF OPEN, with 28 checks passed and setup open. The class-of-service column comes from the same record: the RTL of 14e8eba with the revision's clock tree stage of 0b899ea (`eco/cos_cts.tcl`), routed clean, its ECO stage run without edits (`make cos-gds THREADS=4 ROUTE_THREADS=12 ECO_ROUNDS=1 ECO_REPAIR=0`), and `make signoff-cos` with the same counts (`-j 6 --record`). Its route is clean and its verdict is SIGNOFF FAIL, with 26 checks passed, slack and clocks open, and electrical failed on one pin over its load limit, which had no pending row. The later commits of the record change no stage input of either tile.
 
@@ -46,7 +46,7 @@ The open items, each with its row in `signoff/pending` where sign-off or a proje
 - The base's densest 20 um window of the band reads 74.3% at x 288 um, y 114 um on the finished tile, over the plan's budget of 73.5% (`check_floorplan_routed.band_window`). The revision's clock tree stage pads the cells of its densest windows and reads 69.9% there; that step has not been given to the base.
 - Timing closure of the class-of-service revision. Its tile of 14e8eba (`runs/mend_3.rst`) is routed clean and passes LVS, utilization (49.8%, 14,368 of 28,876 um2), band density (59.5%) and the band window (69.9%), the figures that two runs before had missed (`runs/mend_1.rst`, `runs/mend_2.rst`). Its clock tree stage (`eco/cos_cts.tcl`) gave back 259 um2 after the base's tree: a clustered tree for the scan enable in place of 661 BUFx16f, chains in clock order with 1,188 delay cells and buffers of the old shift paths removed, 148 small clock gate copies merged into neighbouring ones, and three sites of padding for the cells of band windows above 70%. Its ECO stage ran without edits, since a repair with its route of the whole tile and a second sign-off did not fit the session, so its tile misses setup (-130.32 ps over 1,060 endpoints, TNS -44.18 ns), hold (-18.25 ps at SS on 20 input port paths), signal slew (302 pins at SS, worst 0.450 ns on the read multiplexer's select nets), one load limit (23.06 fF against 23.04 fF at `_064269_/Y`, which has no pending row, so its sign-off fails) and the clock-pin slew (69.5 ps at TT). Whether the ECO's repair fits the 70 um2 left under the utilization bar has not been measured. The chains in clock order and the padding lengthen the wires by 2.5% after the tree.
 - The ECO's incremental global route of its changed nets ends: 110 s on the base's tile of f49ac55 and 628 s on the revision's, where the changed nets alone overflow nine GCells (probes in `runs/mend_2.rst`). `runs/mend_1.rst` had stopped both before their end.
-- A refill lost to an uncorrectable head is settled by the refill of a later read to the same memory controller (`doc/operations.rst`, Miss timeout; review row 73; bench test `lost_refill_heads`). Its entry is held back, at most once in 32 of its reads, while that controller answers none of the slice's later reads. If all eight entries are held back that way at once, no read can leave to settle them and the slice stops until the main reset; that needs a lost refill in every entry and then 31 further reads of each entry with none to those controllers answered. The testbench does not run the scrub case in which an uncorrectable refill lands in a victim way whose scrub is queued; the mend covers it by construction.
+- The testbench does not run the scrub case in which an uncorrectable refill lands in a victim way whose scrub is queued (review row 72); the mend covers it by construction.
 - `make signoff` of both revisions does not fit six hours: in `runs/mend_2.rst` and `runs/mend_3.rst` the base's route took 3,326 s, its two ECO rounds 4,775 s and 3,867 s, each with a route of the whole tile, and its sign-off 4,668 s at four jobs; the revision's clock tree stage took 4,065 s and its route 3,749 s. Only one detailed route fits the machine's memory at a time (the ECO round took 35.3 GB at its peak), and sign-off beside a detailed route runs the machine out of memory.
 - The hand-off views leave the kept M7 tracks open in the abstract, write each mode's SDC resolved by `write_sdc`, and include timing models of the shift mode (`doc/integration.rst`, Hand-off views). They were written from the base's tile of `runs/mend_3.rst` (`make views`, 986 s), and every part of `make check-views` passed (1,543 s); the clock to output at FF now differs from the tile by at most 7.49 ps (`cfg_ack`) against the margin of 8 ps, where the tile of e0f03c9 had missed it by 0.21 ps. No view has been written from the revision's new tile. `make floorplan-identity` passes on the two finished tiles of `runs/mend_3.rst` (outline, 22 macros and 1,338 pins alike).
 - The shift mode checks hold on the two lockup-latch hops between `clk` and `cfg_clk` (5,121.12 ps and 5,090.74 ps at SS, since each latch launches at the falling edge) and exempts exactly the 76 D pins of the functional crossings (`make check-shift-crossings`).
