@@ -83,7 +83,7 @@
       "+test=tag_hard_error,late_refill_wrap,scrub_queued_write,lost_refill_heads",
       "+test=registers",
       "+test=resets",
-      "+test=malformed",
+      "+test=malformed,lost_refill_one_node,late_refill_node_change,settle_read_resend",
       "+test=random +seed=1",
       "+test=random +seed=2 +tile_x=5 +tile_y=2"
     ],

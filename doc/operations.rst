@@ -2138,12 +2138,27 @@ of the design review.
      - ``MISS_TIMEOUT`` = 30. A read of X misses, and the memory controller
        holds its memory read and serves everything behind it in order. X is
        written back with new data, and the read is retried after each
-       poisoned response until 33 reads are held, one more than the entry has
-       ids. The held refills are then answered, the first with the old data.
-       A second round writes X back with the poison bit set.
-     - No held read reuses the id of an earlier held read, every retry gets
-       the written-back data or a poisoned response, and later reads of X
-       return the written-back data, or poison after the poisoned writeback.
+       poisoned response, until every entry has sent its settle reads up to
+       its owed id (256 held reads) and a retry waits. The held refills are
+       then answered, the first with the old data. A second round writes X
+       back with the poison bit set.
+     - No read reuses the id of an earlier read that can still be answered,
+       every retry gets the written-back data or a poisoned response, and
+       later reads of X return the written-back data, or poison after the
+       poisoned writeback.
+   * - design review 73
+     - ``MISS_TIMEOUT`` = 40. Eight misses whose refill heads cannot be
+       corrected, then several hundred reads of new lines one at a time,
+       every 16th a hit, with the later reads at the same controller node
+       (``lost_refill_heads``) or at another node (``lost_refill_one_node``).
+       Also a read whose refill is held at node A while the node registers
+       move every line to node B, then a writeback and a read of the same
+       line (``late_refill_node_change``), and settle reads whose refills
+       are lost or held (``settle_read_resend``).
+     - Every read is answered, each timed-out miss is followed by a settle
+       read to the node of its owed read with the next generation, resends
+       wait at least ``MISS_TIMEOUT`` and never use the owed id, and the read
+       after the writeback returns the written data.
    * - design review 72
      - A writeback of X with one flipped bit and a read of X, which queues a
        scrub, behind two reads whose responses are held so that the scrub

@@ -44,7 +44,7 @@ COS_BENCH_RUNS := \
   "+test=miss" \
   "+test=hazards" \
   "+test=errors" \
-  "+test=registers" \
+  "+test=registers,lost_refill_one_node,late_refill_node_change,settle_read_resend" \
   "+test=resets" \
   "+test=random +seed=1" \
   "+test=random +seed=2 +tile_x=5 +tile_y=2" \

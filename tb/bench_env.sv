@@ -217,7 +217,11 @@ package bench_env;
   // Refills to send first as a head and two segments, as a sender that breaks off a packet would
   int refill_short_count /* verilator public_flat_rw */;
 
-  // Refills of each line that the memory controllers lose next, as a fault in the mesh would
+  // Memory controller nodes that hold every read they receive, and serve them in order once released
+  bit node_hold [node_t];
+
+  // Refills of misses of each line that the memory controllers lose next, as a fault in the mesh would. The
+  // refills of settle reads are not lost.
   int refill_lost [address_t];
 
   // First credit that each link returned after the tile's last reset, and its cycle
@@ -254,6 +258,7 @@ package bench_env;
     refill_line_flips.delete();
     refill_short_count = 0;
     refill_lost.delete();
+    node_hold.delete();
     for (int port = 0; port < LINKS; port++) begin
       for (int vc = 0; vc < VCS; vc++) begin
         drain_hold[port][vc] = 0;

@@ -129,15 +129,38 @@ package bench_scoreboard;
   // ------------------------------------------------------------------
   // Memory side
 
+  // One memory read that the slice sent, with the fate of its refill. A read that timed out in WAIT leaves
+  // its id owed, and its entry follows it with settle reads of the same line to the same node.
+  class sent_read;
+    logic [TXN_WIDTH-1:0] txn;
+    address_t address;
+    node_t node;
+    longint cycle;
+    bit settle;
+    logic [4:0] owed_generation;
+    bit answered;
+    longint refill_cycle;
+
+    function int entry();
+      return int'(txn[2:0]);
+    endfunction
+
+    function logic [4:0] generation();
+      return txn[TXN_WIDTH-1:3];
+    endfunction
+  endclass
+
   class memory_request;
     bit write;
     bit poison;
+    bit settle;
     address_t address;
     logic [TXN_WIDTH-1:0] txn;
     node_t controller;
     line_t line;
     longint cycle;
     int port;
+    sent_read read;
   endclass
 
   memory_request memory_inbox[$];
@@ -153,11 +176,27 @@ package bench_scoreboard;
   line_t memory_contents [address_t];
   bit memory_poison [address_t];
 
-  // Transaction id of the last memory read of each line
+  // Transaction id of the last memory read of each line, settle reads left out
   logic [TXN_WIDTH-1:0] memory_read_txn [address_t];
   int memory_reads;
+  int settle_reads;
   int memory_writebacks;
   int refills_sent;
+
+  // Memory reads since the last main reset, the last one of each miss entry, and those whose refill has
+  // neither entered the tile nor been lost or dropped, so that they can still be answered
+  sent_read read_log[$];
+  sent_read entry_read [MISS_ENTRIES];
+  sent_read reads_unanswered[$];
+
+  // Register shadow for the miss timeout
+  int miss_timeout_value /* verilator public_flat_rw */ = 4096;
+  bit timeout_enabled /* verilator public_flat_rw */ = 1;
+
+  // Cycles by which a refill's entry into the tile may precede its stage 1 decision, and a resent settle read's
+  // link cycle may precede the timeout from its predecessor's
+  localparam int REFILL_ENTRY_CYCLES = 6;
+  localparam int SETTLE_JITTER_CYCLES = 4;
 
   // Exact memory events of a directed step
   bit strict_memory /* verilator public_flat_rw */;
@@ -196,9 +235,9 @@ package bench_scoreboard;
   endfunction
 
   // Name of a memory packet for messages
-  function automatic string memory_packet_name(input bit write, input bit poison);
+  function automatic string memory_packet_name(input bit write, input bit poison, input bit settle = 0);
     string name;
-    name = write ? "writeback" : "read";
+    name = write ? "writeback" : settle ? "settle read" : "read";
     if (poison) name = {"poisoned ", name};
     return name;
   endfunction
@@ -311,10 +350,23 @@ package bench_scoreboard;
       memory_expected.push_back(request);
     endfunction
 
+    // Expect the settle read that a miss timing out in WAIT sends after its poisoned response
+    function void expect_settle(input address_t address);
+      memory_request request;
+      note($sformatf("expect memory settle read of line %h", address));
+      request = new();
+      request.write = 0;
+      request.settle = 1;
+      request.address = address;
+      request.line = '0;
+      memory_expected.push_back(request);
+    endfunction
+
     function void check_memory_expected(input string step);
       foreach (memory_expected[index]) begin
         fail($sformatf("%s: no memory %s of line %h", step,
-          memory_packet_name(memory_expected[index].write, memory_expected[index].poison),
+          memory_packet_name(memory_expected[index].write, memory_expected[index].poison,
+            memory_expected[index].settle),
           memory_expected[index].address));
       end
       memory_expected.delete();
@@ -326,6 +378,7 @@ package bench_scoreboard;
       if (!strict_memory) return;
       foreach (memory_expected[index]) begin
         if (memory_expected[index].write == request.write &&
+            memory_expected[index].settle == request.settle &&
             memory_expected[index].address == request.address &&
             (!request.write || (memory_expected[index].line == request.line &&
                                 memory_expected[index].poison == request.poison))) begin
@@ -340,8 +393,8 @@ package bench_scoreboard;
           return;
         end
       end
-      fail($sformatf("unexpected memory %s of line %h", memory_packet_name(request.write, request.poison),
-        request.address));
+      fail($sformatf("unexpected memory %s of line %h", memory_packet_name(request.write, request.poison,
+        request.settle), request.address));
     endfunction
 
     function void expect_pass(input packet sent, input int in_port, input int out_port);
@@ -526,6 +579,91 @@ package bench_scoreboard;
       return 0;
     endfunction
 
+    // Whether a read follows another of its entry as a settle read does: same line and node, next generation
+    function bit settles(input sent_read last, input sent_read read);
+      return read.address == last.address && read.node == last.node && read.generation() == last.generation() + 5'd1;
+    endfunction
+
+    // Whether a refill that entered the tile reached stage 1 only after its miss had timed out. The miss was
+    // allocated at least REFILL_ENTRY_CYCLES before its read reached the link.
+    function bit refill_late(input sent_read read);
+      return read.answered && timeout_enabled &&
+             read.refill_cycle >= read.cycle + longint'(miss_timeout_value) - REFILL_ENTRY_CYCLES;
+    endfunction
+
+    // Check a memory read against the ids of its miss entry, and note it. An entry's last read that was not
+    // answered, or answered only after its miss timed out, is owed, and the entry's next read must then be its
+    // settle read, or a settle read sent again after the timeout and never with the owed generation.
+    function sent_read note_read(input head_t head, input longint arrival);
+      sent_read read;
+      sent_read last;
+      read = new();
+      read.txn = head.txn;
+      read.address = head.address;
+      read.node = head.destination;
+      read.cycle = arrival;
+      read.refill_cycle = -1;
+
+      // Check that no read with this id can still be answered
+      foreach (reads_unanswered[index]) begin
+        if (reads_unanswered[index].txn == head.txn) begin
+          fail($sformatf("memory read id %02h of line %h sent while the read of line %h with that id, sent in cycle %0d, %s",
+            head.txn, head.address, reads_unanswered[index].address, reads_unanswered[index].cycle,
+            "can still be answered"));
+        end
+      end
+
+      last = entry_read[read.entry()];
+      if (last != null) begin
+        read.settle = !last.answered || (!last.settle && refill_late(last) && settles(last, read));
+      end
+      if (read.settle) begin
+        read.owed_generation = last.settle ? last.owed_generation : last.generation();
+
+        // Take a read that breaks the rule as a new miss, so that the checks after it still hold
+        if (!settles(last, read)) begin
+          fail($sformatf("miss entry %0d sent read %02h of line %h to %02h while its read %02h of line %h to %02h is owed",
+            read.entry(), read.txn, read.address, read.node, last.txn, last.address, last.node));
+          read.settle = 0;
+        end else if (last.settle && read.generation() == last.owed_generation) begin
+          fail($sformatf("miss entry %0d sent settle read %02h of line %h with the generation of its owed read",
+            read.entry(), read.txn, read.address));
+        end else if (last.settle && arrival - last.cycle < longint'(miss_timeout_value) - SETTLE_JITTER_CYCLES) begin
+          fail($sformatf("miss entry %0d sent settle read %02h of line %h again %0d cycles after %02h, the timeout is %0d",
+            read.entry(), read.txn, read.address, arrival - last.cycle, last.txn, miss_timeout_value));
+        end
+      end
+      entry_read[read.entry()] = read;
+      read_log.push_back(read);
+      reads_unanswered.push_back(read);
+      return read;
+    endfunction
+
+    // Close a read whose refill the mesh lost or whose head the tile must drop
+    function void refill_lost_on_way(input sent_read read);
+      if (read == null) return;
+      foreach (reads_unanswered[index]) begin
+        if (reads_unanswered[index] == read) begin
+          reads_unanswered.delete(index);
+          break;
+        end
+      end
+    endfunction
+
+    // Close the read that a refill entering the tile answers
+    function sent_read refill_entered(input head_t head);
+      foreach (reads_unanswered[index]) begin
+        if (reads_unanswered[index].txn == head.txn && reads_unanswered[index].address == head.address) begin
+          refill_entered = reads_unanswered[index];
+          refill_entered.answered = 1;
+          refill_entered.refill_cycle = cycle;
+          reads_unanswered.delete(index);
+          return refill_entered;
+        end
+      end
+      return null;
+    endfunction
+
     function void check_memory_packet(input int port, input packet received, input bit write);
       head_t head;
       memory_request request;
@@ -537,12 +675,16 @@ package bench_scoreboard;
       if (!check_head(port, received, write ? TYPE_MEMORY_WRITEBACK : TYPE_MEMORY_READ, write ? 5 : 1, 1'b1, head)) begin
         return;
       end
+      request = new();
+      if (!write) begin
+        request.read = note_read(head, received.arrival_cycle[0]);
+        request.settle = request.read.settle;
+      end
       controller = memory_node(head.address, memory_select, memory_table);
-      if (head.destination != controller) begin
+      if (head.destination != controller && !request.settle) begin
         fail($sformatf("memory %s of line %h sent to %02h, table gives %02h", memory_packet_name(write, 0),
           head.address, head.destination, controller));
       end
-      request = new();
       request.write = write;
       request.poison = write && head.poison;
       request.address = head.address;
@@ -575,6 +717,8 @@ package bench_scoreboard;
           record.memory_version = found;
         end
         memory_writebacks++;
+      end else if (request.settle) begin
+        settle_reads++;
       end else begin
         if (memory_outstanding.exists(head.address) && memory_outstanding[head.address] > 0 &&
             !retiring(head.address)) begin
@@ -588,8 +732,8 @@ package bench_scoreboard;
         end
         memory_reads++;
       end
-      note($sformatf("memory %s of line %h to %02h on %s", memory_packet_name(write, request.poison), head.address,
-        head.destination, port_name(port)));
+      note($sformatf("memory %s %02h of line %h to %02h on %s", memory_packet_name(write, request.poison, request.settle),
+        head.txn, head.address, head.destination, port_name(port)));
       match_memory_expected(request);
       memory_inbox.push_back(request);
     endfunction
@@ -622,11 +766,18 @@ package bench_scoreboard;
     // Close a refill once its tail is on the link
     function void packet_in(input int port, input packet sent);
       head_t head;
+      sent_read read;
       word_status_e status;
+      bit settle;
       if (sent.no_head) return;
       head = sent.head(status);
       if (head.kind == TYPE_REFILL && head.destination == tile_node) begin
-        if (memory_outstanding.exists(head.address)) begin
+        settle = 0;
+        if (status != WORD_UNCORRECTABLE && sent.flits.size() == 1 + SEGMENTS) begin
+          read = refill_entered(head);
+          if (read != null) settle = read.settle;
+        end
+        if (memory_outstanding.exists(head.address) && !settle) begin
           memory_outstanding[head.address] = 0;
         end
         refills_sent++;
@@ -654,6 +805,9 @@ package bench_scoreboard;
       memory_outstanding.delete();
       memory_expected.delete();
       returned.delete();
+      read_log.delete();
+      reads_unanswered.delete();
+      foreach (entry_read[entry]) entry_read[entry] = null;
     endfunction
 
     function void report_open(input string step);
@@ -715,8 +869,16 @@ package bench_scoreboard;
     checks.expect_memory(write, address, line, poison);
   endfunction
 
+  function automatic void expect_settle(input address_t address);
+    checks.expect_settle(address);
+  endfunction
+
   function automatic void check_memory_expected(input string step);
     checks.check_memory_expected(step);
+  endfunction
+
+  function automatic void refill_lost_on_way(input sent_read read);
+    checks.refill_lost_on_way(read);
   endfunction
 
   function automatic void expect_pass(input packet sent, input int in_port, input int out_port);

@@ -22,6 +22,10 @@ package bench_tests;
   // Memory controllers at the edges, one byte each, controller 0 in the low byte
   localparam logic [63:0] MEMORY_TABLE = 64'h4570_0777_7340_4700;
 
+  // Two controller nodes, east and west of the tile, for the tests that move or split the controllers
+  localparam node_t NODE_A = 8'h47;
+  localparam node_t NODE_B = 8'h40;
+
   class test_suite;
     // ------------------------------------------------------------------
     // Mesh placement
@@ -106,6 +110,9 @@ package bench_tests;
         "late_refill_wrap": test_late_refill_wrap();
         "lost_refill_heads": test_lost_refill_heads();
         "scrub_queued_write": test_scrub_queued_write();
+        "lost_refill_one_node": test_lost_refill_one_node();
+        "late_refill_node_change": test_late_refill_node_change();
+        "settle_read_resend": test_settle_read_resend();
         default: fail($sformatf("no test named %s", name));
       endcase
     endtask
@@ -129,11 +136,16 @@ package bench_tests;
     task write_register(input logic [7:0] address, input logic [31:0] data);
       logic [31:0] ignored;
       bit completed;
+
+      // Take a shorter timeout before the write, since the tile may use it before the access completes
+      if (address == REG_MISS_TIMEOUT && int'(data[15:0]) < miss_timeout_value) miss_timeout_value = int'(data[15:0]);
       register_access(1, address, data, ignored, completed);
       if (!completed) fail($sformatf("register write of %02h did not complete", address));
       if (address == REG_MEMORY_SELECT) memory_select = int'(data[5:0]);
       if (address == REG_MEMORY_NODE_LOW) memory_table[31:0] = data;
       if (address == REG_MEMORY_NODE_HIGH) memory_table[63:32] = data;
+      if (address == REG_MISS_TIMEOUT) miss_timeout_value = int'(data[15:0]);
+      if (address == REG_CONTROL) timeout_enabled = data[1];
     endtask
 
     task read_register(input logic [7:0] address, output logic [31:0] data);
@@ -214,6 +226,8 @@ package bench_tests;
       // The registers return to their reset values
       memory_select = 14;
       memory_table = '0;
+      miss_timeout_value = 4096;
+      timeout_enabled = 1;
     endfunction
 
     task wait_for_sweep();
@@ -2268,9 +2282,11 @@ package bench_tests;
       clear_log();
     endtask
 
-    // Time a miss out with its refill held, change the set, and let a newer miss of another line take the freed
-    // miss entry before the late refill arrives. The late refill must write nothing and answer nobody. In the
-    // first round a writeback hits the way that the miss had chosen, and in the second a new miss takes that way.
+    // Time a miss out with its refill held, change the set, and send a newer miss of another line before the late
+    // refill arrives. The timed-out entry settles its read with a settle read, also held, so the newer miss takes
+    // another entry. The late refill must write nothing and answer nobody, and the settle read's refill frees the
+    // entry for the next miss. In the first round a writeback hits the way that the miss had chosen, and in the
+    // second a new miss takes that way.
     task late_refill_after_set_change();
       localparam int TIMEOUT = 64;
       lookup_t result;
@@ -2280,6 +2296,7 @@ package bench_tests;
       address_t victim;
       address_t other;
       logic [TXN_WIDTH-1:0] first_txn;
+      longint start;
       int set;
       int way;
       int steps;
@@ -2301,9 +2318,15 @@ package bench_tests;
         victim = result.victim_address;
         wait_memory_expected("miss that times out", 500);
         first_txn = memory_read_txn[missing];
-        wait_read(timed_out, "miss that times out", 1000);
-        void'(reference.refill(missing, '0, 1));
+        expect_settle(missing);
+
+        // Lengthen the timeout at the poisoned response, so that the settle read is not sent again
+        start = cycle;
+        while (read_open(timed_out) && cycle < start + 1000) wait_cycles(1);
+        if (read_open(timed_out)) fail("no poisoned response to a miss whose refill is held");
         write_register(REG_MISS_TIMEOUT, 32'd4096);
+        wait_memory_expected("settle read of the timed-out miss", 200);
+        void'(reference.refill(missing, '0, 1));
         count_event(COUNT_FATAL);
 
         // Change the set: write the line still in the chosen way, or steer the next victim to that way
@@ -2318,15 +2341,15 @@ package bench_tests;
           end
         end
 
-        // Miss on another line, which reuses the free miss entry, with its refill held behind the late one
+        // Miss on another line, which must not take the settling entry, with its refill held behind the late one
         other = line_address(set, 21);
         newer = model_read_start(CORE_SOUTH, other, result);
         if (round == 1 && result.way != way) fail("model did not put the newer miss in the released way");
         wait_memory_expected("newer miss", 500);
         $display("BENCH errors: late refill txn %02h, newer miss txn %02h in way %0d", first_txn, memory_read_txn[other],
           result.way);
-        if (memory_read_txn[other][2:0] != first_txn[2:0] || memory_read_txn[other] == first_txn) begin
-          fail("newer miss did not take the timed-out miss entry with a new generation");
+        if (memory_read_txn[other][2:0] == first_txn[2:0]) begin
+          fail("newer miss took the entry of the timed-out miss before its settle read was answered");
         end
         refill_hold = 0;
         wait_idle("late refill after a set change", 3000);
@@ -2337,7 +2360,13 @@ package bench_tests;
         for (int index = 0; index < WAYS; index++) begin
           model_read(cores[index % 4], line_in_way(set, index), "set after a late refill");
         end
+
+        // The settled entry is free again, and takes the next miss with the generation after its settle read
         model_read(CORE_NORTH, missing, "timed-out line after its late refill");
+        if (memory_read_txn[missing] != {first_txn[TXN_WIDTH-1:3] + 5'd2, first_txn[2:0]}) begin
+          fail($sformatf("miss after the settle read's refill sent id %02h, expected %02h in the settled entry",
+            memory_read_txn[missing], {first_txn[TXN_WIDTH-1:3] + 5'd2, first_txn[2:0]}));
+        end
       end
       check_counts("late refills dropped without a count");
       clear_log();
@@ -2371,6 +2400,7 @@ package bench_tests;
       first.poison = POISON_ALWAYS;
       victim = result.victim_address;
       wait_memory_expected("miss whose refill is dropped", 500);
+      expect_settle(missing);
 
       // Park a read of the line, then a read of the victim line in the pending way
       same_line = issue_read(CORE_WEST, missing);
@@ -3378,61 +3408,74 @@ package bench_tests;
       end
     endfunction
 
-    // Generation of each miss entry, as the reads of the test advance it
+    // Generations of the read ids of one miss entry
     localparam int GENERATIONS = 32;
-    int entry_generation [MISS_ENTRIES];
 
-    // Check the id of every held read of a line against the allocation rule. Each retry takes the lowest
-    // entry whose next read id is not owed. An entry therefore sends one read of every generation until its
-    // next generation comes round to its first owed read, and the retries then move on to the next entry.
-    function void check_held_order(input address_t address, input string step);
-      logic [TXN_WIDTH-1:0] expected;
-      int position;
+    // Generation of a miss entry's last memory read, 0 before its first after a main reset
+    function logic [4:0] entry_generation(input int entry);
+      return entry_read[entry] == null ? 5'd0 : entry_read[entry].generation();
+    endfunction
+
+    // Check the held reads of a line entry by entry against the settle rule. An entry whose miss timed out sends
+    // its miss read with its next generation, then settle reads with the generations after it, all to the node
+    // of the miss read, until the next one would carry the owed generation again. That is one read of every
+    // generation, GENERATIONS in all.
+    function void check_settle_order(input address_t address, input logic [4:0] last_generation [MISS_ENTRIES],
+                                     input string step);
+      memory_request request;
+      logic [4:0] next [MISS_ENTRIES];
+      node_t node [MISS_ENTRIES];
+      int count [MISS_ENTRIES];
       int entry;
-      position = 0;
+      foreach (count[index]) begin
+        count[index] = 0;
+        next[index] = last_generation[index] + 5'd1;
+      end
       foreach (memory_waiting[index]) begin
-        if (!memory_waiting[index].write && memory_waiting[index].address == address) begin
-          entry = position / GENERATIONS;
-          if (entry >= MISS_ENTRIES) begin
-            fail($sformatf("%s: memory read %0d of line %h carries id %02h after every id was used", step,
-              position + 1, address, memory_waiting[index].txn));
-            return;
-          end
-          entry_generation[entry] = (entry_generation[entry] + 1) % GENERATIONS;
-          expected = TXN_WIDTH'(entry_generation[entry] * MISS_ENTRIES + entry);
-          if (memory_waiting[index].txn != expected) begin
-            fail($sformatf("%s: memory read %0d of line %h carries id %02h, expected %02h (entry %0d, generation %0d)",
-              step, position + 1, address, memory_waiting[index].txn, expected, entry, entry_generation[entry]));
-          end
-          position++;
+        request = memory_waiting[index];
+        if (request.write || request.address != address) continue;
+        entry = int'(request.txn[2:0]);
+        if (count[entry] == 0) node[entry] = request.controller;
+        if (request.txn[TXN_WIDTH-1:3] != next[entry]) begin
+          fail($sformatf("%s: read %0d of entry %0d held for line %h carries id %02h, expected generation %0d", step,
+            count[entry] + 1, entry, address, request.txn, next[entry]));
+        end
+        if (request.controller != node[entry]) begin
+          fail($sformatf("%s: read %0d of entry %0d held for line %h went to %02h, its miss read to %02h", step,
+            count[entry] + 1, entry, address, request.controller, node[entry]));
+        end
+        next[entry] = request.txn[TXN_WIDTH-1:3] + 5'd1;
+        count[entry]++;
+      end
+      foreach (count[index]) begin
+        if (count[index] != GENERATIONS) begin
+          fail($sformatf("%s: entry %0d sent %0d reads of line %h, expected its miss read and %0d settle reads", step,
+            index, count[index], address, GENERATIONS - 1));
         end
       end
     endfunction
 
-    // Check that a miss took entry 0 with its next generation
-    function void check_entry_zero(input address_t address, input string step);
-      entry_generation[0] = (entry_generation[0] + 1) % GENERATIONS;
-      if (memory_read_txn[address] != TXN_WIDTH'(entry_generation[0] * MISS_ENTRIES)) begin
-        fail($sformatf("%s sent id %02h, expected %02h", step, memory_read_txn[address],
-          TXN_WIDTH'(entry_generation[0] * MISS_ENTRIES)));
+    // Check that a miss took entry 0 with the generation after that entry's last read
+    function void check_entry_zero(input address_t address, input logic [4:0] last_generation, input string step);
+      if (memory_read_txn[address] != {last_generation + 5'd1, 3'd0}) begin
+        fail($sformatf("%s sent id %02h, expected %02h", step, memory_read_txn[address], {last_generation + 5'd1, 3'd0}));
       end
     endfunction
 
-    // A slow memory controller holds the first memory read of a line and everything behind it. The read
-    // times out, the core writes the line back around the slice, and it retries after each poisoned response
-    // until every miss entry has sent one read of each generation. One more read must then wait, because
-    // no entry can be allocated. Memory then answers every read in order, the first with the data from
-    // before the writeback. Each read after the writeback must be poisoned or carry the new data, and the
+    // A slow memory controller holds the first memory read of a line and everything behind it. The read times
+    // out, the core writes the line back around the slice, and it retries after each poisoned response. Each
+    // entry whose miss timed out stays out of use while it settles its read, so each retry takes the next entry,
+    // and the read after the eighth finds none. Each entry resends its settle read after every timeout until it
+    // has sent one read of every generation. Memory then answers every read in order, the first with the data
+    // from before the writeback, and entry 0, free again after its last settle read, takes the waiting read with
+    // the id of its first read. Each read after the writeback must be poisoned or carry the new data, and the
     // slice must never hold the old data. The second round sends the writeback with the poison bit, so that
     // every read behind it must be poisoned.
     task test_late_refill_wrap();
-      watchdog_cycles = cycle + 90000;
+      watchdog_cycles = cycle + 40000;
       configure_memory_map();
       refill_delay_min = 0;
       refill_delay_max = 0;
-
-      // Start from the reset generations, because every test follows a main reset
-      for (int entry = 0; entry < MISS_ENTRIES; entry++) entry_generation[entry] = 0;
       for (int round = 0; round < 2; round++) begin
         late_refill_round(line_address(120 + round, 7), round == 1);
       end
@@ -3443,22 +3486,26 @@ package bench_tests;
     task late_refill_round(input address_t address, input bit poisoned_writeback);
       localparam int TIMEOUT = 30;
       localparam int HELD = MISS_ENTRIES * GENERATIONS;
+      localparam int SETTLE_CYCLES = GENERATIONS * (TIMEOUT + 20) + MISS_ENTRIES * 100;
       localparam int WAITING_CYCLES = 400;
       read_expectation first;
       read_expectation retry;
       read_expectation waiting;
+      logic [4:0] last_generation [MISS_ENTRIES];
       line_t stale;
       line_t line;
       longint start;
       int poisoned;
       int sent_reads;
       int delivered;
+      int report;
       string step;
 
       step = poisoned_writeback ? "late refill after a poisoned writeback" : "late refill after a writeback";
       $display("BENCH late_refill_wrap: %s of line %h", step, address);
       clear_log();
       write_register(REG_MISS_TIMEOUT, TIMEOUT);
+      foreach (last_generation[entry]) last_generation[entry] = entry_generation(entry);
 
       // Time the first read out with its memory read held
       stale = memory_line(address);
@@ -3467,7 +3514,7 @@ package bench_tests;
       first = issue_read(CORE_NORTH, address);
       first.poison = POISON_ALWAYS;
       wait_read(first, "first read with its memory read held", 500);
-      if (held_reads(address) != 1) fail($sformatf("%s: %0d memory reads held, expected 1", step, held_reads(address)));
+      if (held_reads(address) == 0) fail($sformatf("%s: no memory read held", step));
 
       // Write the line back around the slice, behind the held read
       line = new_line_value(address);
@@ -3476,59 +3523,63 @@ package bench_tests;
       while (memory_line(address) != line && cycle < start + 500) wait_cycles(1);
       if (memory_line(address) != line) fail($sformatf("%s: the writeback did not reach memory", step));
 
-      // Retry after each poisoned response, with every memory read held
-      start = cycle;
-      for (int index = 1; index < HELD; index++) begin
+      // Retry after each poisoned response, with every memory read held, until every entry is settling
+      for (int index = 1; index < MISS_ENTRIES; index++) begin
         retry = issue_read(CORE_NORTH, address);
         retry.poison = poisoned_writeback ? POISON_ALWAYS : POISON_EITHER;
         retry.exact = 1;
         retry.exact_line = line;
         wait_read(retry, "retry with its memory read held", 500);
-        if (read_open(retry)) break;
-        if ((index + 1) % GENERATIONS == 0) begin
+      end
+      waiting = issue_read(CORE_NORTH, address);
+      waiting.poison = poisoned_writeback ? POISON_ALWAYS : POISON_EITHER;
+      waiting.exact = 1;
+      waiting.exact_line = line;
+
+      // Wait for the settle reads, until every entry has sent one read of every generation
+      start = cycle;
+      report = (held_reads(address) / GENERATIONS + 1) * GENERATIONS;
+      while (held_reads(address) < HELD && cycle < start + SETTLE_CYCLES) begin
+        wait_cycles(1);
+        if (held_reads(address) >= report) begin
           $display("BENCH late_refill_wrap: %0d memory reads held after %0d cycles, last id %02h", held_reads(address),
-            cycle - start, memory_read_txn[address]);
+            cycle - start, memory_waiting[memory_waiting.size() - 1].txn);
+          report += GENERATIONS;
         end
       end
       if (held_reads(address) != HELD) begin
         fail($sformatf("%s: %0d memory reads held, expected %0d", step, held_reads(address), HELD));
       end
       check_held_ids(address, step);
-      check_held_order(address, step);
+      check_settle_order(address, last_generation, step);
 
-      // Every read sent while memory was held timed out, and the fatal count saturates
+      // Every miss timed out once, and its settle reads logged nothing
       poisoned = reads_poisoned - poisoned;
-      $display("BENCH late_refill_wrap: %0d of %0d held reads poisoned", poisoned, held_reads(address));
-      if (poisoned != HELD) begin
-        fail($sformatf("%s: %0d of %0d reads sent while memory was held were poisoned", step, poisoned, HELD));
+      $display("BENCH late_refill_wrap: %0d reads poisoned, %0d memory reads held", poisoned, held_reads(address));
+      if (poisoned != MISS_ENTRIES) begin
+        fail($sformatf("%s: %0d reads poisoned while memory was held, expected one for each of the %0d entries", step,
+          poisoned, MISS_ENTRIES));
       end
-      count_event(COUNT_FATAL, HELD);
-      check_counts({step, ": one timeout for each held read"});
+      count_event(COUNT_FATAL, MISS_ENTRIES);
+      check_counts({step, ": one timeout for each entry"});
       check_record(6, address[31:0], 0, 0, -1, 8'h0, 0, {step, ": first timeout"});
 
       // Clear the log, so that the counts show any event of a late refill
       clear_log();
 
-      // Read once more, which must wait while every entry's next read id is owed
-      sent_reads = memory_reads;
-      if (read_open(retry)) begin
-        waiting = retry;
-      end else begin
-        waiting = issue_read(CORE_NORTH, address);
-        waiting.poison = poisoned_writeback ? POISON_ALWAYS : POISON_EITHER;
-        waiting.exact = 1;
-        waiting.exact_line = line;
-      end
-
-      // Stop at its first memory read, so that a held refill with the same id would reach it before its timeout
+      // Stop at the first memory read, so that a held refill with a reused id would reach it before its timeout
+      sent_reads = memory_reads + settle_reads;
       start = cycle;
-      while (read_open(waiting) && memory_reads == sent_reads && cycle < start + WAITING_CYCLES) wait_cycles(1);
-      if (!read_open(waiting)) fail($sformatf("%s: a read was answered while every read id was owed", step));
-      if (memory_reads != sent_reads) begin
-        fail($sformatf("%s: a memory read with id %02h left while every read id was owed", step, memory_read_txn[address]));
+      while (read_open(waiting) && memory_reads + settle_reads == sent_reads && cycle < start + WAITING_CYCLES) begin
+        wait_cycles(1);
       end
-      if (read_open(waiting) && memory_reads == sent_reads) begin
-        $display("BENCH late_refill_wrap: read unanswered after %0d cycles with every read id owed, no memory read sent",
+      if (!read_open(waiting)) fail($sformatf("%s: a read was answered while every entry was settling", step));
+      if (memory_reads + settle_reads != sent_reads) begin
+        fail($sformatf("%s: memory read %02h left after every entry had sent its last settle read", step,
+          memory_waiting[memory_waiting.size() - 1].txn));
+      end
+      if (read_open(waiting) && memory_reads + settle_reads == sent_reads) begin
+        $display("BENCH late_refill_wrap: read unanswered after %0d cycles with every entry settling, no memory read sent",
           cycle - start);
       end
 
@@ -3536,40 +3587,43 @@ package bench_tests;
       if (memory_waiting.size() == 0 || memory_waiting[0].line != stale || memory_waiting[0].poison) begin
         fail($sformatf("%s: the first held read does not carry the line from before the writeback", step));
       end
+      foreach (last_generation[entry]) last_generation[entry] = entry_generation(entry);
       poisoned = reads_poisoned;
       delivered = refills_sent;
+      sent_reads = memory_reads;
       start = cycle;
       refill_hold = 0;
-      if (read_open(waiting)) begin
-        wait_read(waiting, "waiting read after the held reads are released", 3000);
-        $display("BENCH late_refill_wrap: waiting read answered %0d cycles after the release, %0s", cycle - start - 20,
-          reads_poisoned > poisoned ? "poisoned" : "with data");
-      end
+      wait_read(waiting, "waiting read after the held reads are released", 3000);
+      $display("BENCH late_refill_wrap: waiting read answered %0d cycles after the release, %0s", cycle - start - 20,
+        reads_poisoned > poisoned ? "poisoned" : "with data");
       poisoned = reads_poisoned - poisoned;
       if (memory_reads != sent_reads + 1) begin
         fail($sformatf("%s: the waiting read sent %0d memory reads, expected 1", step, memory_reads - sent_reads));
       end else begin
-        check_entry_zero(address, {step, ": waiting read"});
+        check_entry_zero(address, last_generation[0], {step, ": waiting read"});
       end
       while ((memory_waiting.size() > 0 || pending_sends() > 0) && cycle < start + 3000) wait_cycles(1);
       if (memory_waiting.size() > 0 || pending_sends() > 0) fail($sformatf("%s: refills still queued", step));
-      wait_cycles(40);
+      wait_cycles(100);
       $display("BENCH late_refill_wrap: %0d refills delivered within %0d cycles of the release", refills_sent - delivered,
         cycle - start);
       count_event(COUNT_FATAL, poisoned);
       check_counts({step, ": no event for a late refill"});
 
-      // Read the line again with a long timeout. It must carry the new data, or the poison from memory.
-      // Every owed read has been answered, so each miss takes entry 0 again.
+      // Read the line again with a long timeout. It must carry the new data, or the poison from memory. Every
+      // entry has settled, so each miss takes entry 0 again.
       write_register(REG_MISS_TIMEOUT, 32'd4096);
       for (int index = 0; index < 3; index++) begin
         sent_reads = memory_reads;
+        last_generation[0] = entry_generation(0);
         retry = issue_read(CORE_NORTH, address);
         retry.poison = poisoned_writeback ? POISON_ALWAYS : POISON_NEVER;
         retry.exact = 1;
         retry.exact_line = line;
         wait_read(retry, {step, ": read after the late refills"}, 1000);
-        if (memory_reads != sent_reads) check_entry_zero(address, {step, ": read after the late refills"});
+        if (memory_reads != sent_reads) begin
+          check_entry_zero(address, last_generation[0], {step, ": read after the late refills"});
+        end
       end
       check_counts({step, ": reads after the late refills"});
       clear_log();
@@ -3580,13 +3634,35 @@ package bench_tests;
 
     // Eight misses of lines in different sets, sent back to back, take the eight miss entries, and every refill
     // head arrives with two flips in word 0. Each refill is dropped as fatal and each miss times out with a
-    // poisoned response. New lines are then read one at a time, each when the previous one is answered, with
-    // every 16th read a hit on a line that the slice holds. There are enough of them for every entry to come
+    // poisoned response, after which each entry sends one settle read of its line to the node of its lost read,
+    // whose refill arrives intact. New lines are then read one at a time, each when the previous one is answered,
+    // with every 16th read a hit on a line that the slice holds. There are enough of them for every entry to come
     // round to the generation of its lost read many times over, and bursts of eight misses follow. Every read must
     // be answered with the line that memory holds, and none may be poisoned.
     task test_lost_refill_heads();
+      lost_refill_run("lost_refill_heads", 0, 400);
+    endtask
+
+    // The same with the controllers split between two nodes: the eight lost reads go to node A, and the 320 reads
+    // that follow go to node B alone, so that no later read goes to the node that the lost reads were owed by.
+    task test_lost_refill_one_node();
+      lost_refill_run("lost_refill_one_node", 1, 320);
+    endtask
+
+    // Give controller indices 0 to 3 one node and 4 to 7 another
+    task configure_two_nodes(input node_t low, input node_t high);
+      write_register(REG_MEMORY_SELECT, 32'd14);
+      write_register(REG_MEMORY_NODE_LOW, {4{low}});
+      write_register(REG_MEMORY_NODE_HIGH, {4{high}});
+    endtask
+
+    // Line in a set whose controller index names node A (0 to 3) or node B (4 to 7) of configure_two_nodes
+    function address_t line_at_node(input int set, input int tag, input bit high);
+      return line_for_controller(set, tag, (high ? 4 : 0) + tag % 4);
+    endfunction
+
+    task lost_refill_run(input string name, input bit one_node, input int follow_up_reads);
       localparam int TIMEOUT = 40;
-      localparam int FOLLOW_UP_READS = 400;
       localparam int HIT_SPACING = 16;
       localparam int ANSWER_LIMIT = 2000;
       localparam int FIRST_SET = 40;
@@ -3619,9 +3695,17 @@ package bench_tests;
       int recorded;
       bit expect_hit;
       bit stopped;
+      sent_read miss_read;
+      sent_read settle_read;
+      int extra_reads;
+      int settled;
 
       watchdog_cycles = cycle + 60000;
-      configure_memory_map();
+      if (one_node) begin
+        configure_two_nodes(NODE_A, NODE_B);
+      end else begin
+        configure_memory_map();
+      end
       write_register(REG_MISS_TIMEOUT, TIMEOUT);
       clear_log();
       refill_delay_min = 2;
@@ -3633,16 +3717,19 @@ package bench_tests;
       flips[FLIP_FIRST] = 1;
       flips[FLIP_SECOND] = 1;
       syndrome = flip_syndrome(FLIP_FIRST) ^ flip_syndrome(FLIP_SECOND);
-      $display("BENCH lost_refill_heads: %0d misses back to back, every refill head with head bits %0d and %0d flipped",
-        MISS_ENTRIES, FLIP_FIRST, FLIP_SECOND);
+      $display("BENCH %s: %0d misses back to back%s, every refill head with head bits %0d and %0d flipped", name,
+        MISS_ENTRIES, one_node ? $sformatf(" to node %02h", NODE_A) : "", FLIP_FIRST, FLIP_SECOND);
       poisoned = reads_poisoned;
+      settled = settle_reads;
       for (int index = 0; index < MISS_ENTRIES; index++) begin
-        lost_lines[index] = line_address(FIRST_SET + index, FIRST_TAG + index);
+        lost_lines[index] = one_node ? line_at_node(FIRST_SET + index, FIRST_TAG + index, 0) :
+          line_address(FIRST_SET + index, FIRST_TAG + index);
         refill_head_flips.push_back(flips);
         lost[index] = model_read_start(CORE_EAST, lost_lines[index], result);
         if (result.outcome != LOOKUP_MISS) begin
           fail($sformatf("model did not miss line %h of the first eight", lost_lines[index]));
         end
+        expect_settle(lost_lines[index]);
         lost[index].poison = POISON_ALWAYS;
         lost_answered[index] = -1;
         entry_seen[index] = 0;
@@ -3671,12 +3758,13 @@ package bench_tests;
             index + 1, lost_answered[index] - lost[index].request.sent_cycle[0], TIMEOUT));
         end
       end
-      $display("BENCH lost_refill_heads: first eight reads answered %0d to %0d cycles after they were queued",
+      $display("BENCH %s: first eight reads answered %0d to %0d cycles after they were queued", name,
         lost_answered.min()[0] - start, lost_answered.max()[0] - start);
       wait_idle("eight misses with lost refill heads", 2000);
       check_memory_expected("eight misses with lost refill heads");
       poisoned = reads_poisoned - poisoned;
-      $display("BENCH lost_refill_heads: %0d of %0d first reads poisoned", poisoned, MISS_ENTRIES);
+      $display("BENCH %s: %0d of %0d first reads poisoned, %0d settle reads", name, poisoned, MISS_ENTRIES,
+        settle_reads - settled);
       if (poisoned != MISS_ENTRIES) begin
         fail($sformatf("%0d of the first eight reads poisoned, expected %0d", poisoned, MISS_ENTRIES));
       end
@@ -3684,13 +3772,28 @@ package bench_tests;
         fail($sformatf("%0d refill heads with flips were never sent", refill_head_flips.size()));
       end
 
-      // Check that each miss took its own entry and sent generation 1
+      // Check that each miss took its own entry and sent generation 1, and that the entry then sent one settle
+      // read of the line with generation 2 to the node of its miss read
       foreach (lost_lines[index]) begin
-        if (!memory_read_txn.exists(lost_lines[index])) begin
+        miss_read = null;
+        settle_read = null;
+        extra_reads = 0;
+        foreach (read_log[position]) begin
+          if (read_log[position].address != lost_lines[index]) continue;
+          if (miss_read == null) begin
+            miss_read = read_log[position];
+          end else if (settle_read == null) begin
+            settle_read = read_log[position];
+          end else begin
+            extra_reads++;
+          end
+        end
+        reference.retire(lost_lines[index]);
+        if (miss_read == null) begin
           fail($sformatf("no memory read of line %h", lost_lines[index]));
           continue;
         end
-        id = memory_read_txn[lost_lines[index]];
+        id = miss_read.txn;
         if (id[TXN_WIDTH-1:3] != 1) begin
           fail($sformatf("memory read of line %h carries id %02h, not generation 1", lost_lines[index], id));
         end
@@ -3698,14 +3801,23 @@ package bench_tests;
           fail($sformatf("memory read of line %h carries id %02h, whose entry another miss took", lost_lines[index], id));
         end
         entry_seen[id[2:0]] = 1;
-        reference.retire(lost_lines[index]);
+        if (one_node && miss_read.node != NODE_A) begin
+          fail($sformatf("memory read of line %h went to %02h, not node %02h", lost_lines[index], miss_read.node, NODE_A));
+        end
+        if (settle_read == null) begin
+          fail($sformatf("no settle read of line %h after its miss timed out", lost_lines[index]));
+        end else if (settle_read.txn != {5'd2, id[2:0]} || settle_read.node != miss_read.node) begin
+          fail($sformatf("settle read of line %h carries id %02h to %02h, expected %02h to %02h", lost_lines[index],
+            settle_read.txn, settle_read.node, {5'd2, id[2:0]}, miss_read.node));
+        end
+        if (extra_reads != 0) fail($sformatf("%0d more memory reads of line %h", extra_reads, lost_lines[index]));
       end
 
       // Check one kind 5 and one kind 6 event per head, with the first dropped head recorded
       count_event(COUNT_FATAL, 2 * MISS_ENTRIES);
       check_counts("eight dropped refill heads and their timeouts");
       read_register(REG_ERROR_COUNTS, value);
-      $display("BENCH lost_refill_heads: counts corrected %0d uncorrected %0d hard %0d fatal %0d", value[7:0],
+      $display("BENCH %s: counts corrected %0d uncorrected %0d hard %0d fatal %0d", name, value[7:0],
         value[15:8], value[23:16], value[31:24]);
       read_register(REG_ERROR_ADDRESS, value);
       recorded = -1;
@@ -3720,17 +3832,22 @@ package bench_tests;
       expect_register(REG_LINK_STATUS, 32'h10, "uncorrectable refill heads at the local port");
 
       // Read new lines one at a time, every 16th read a hit on a line that missed eight reads before
-      $display("BENCH lost_refill_heads: %0d follow-up reads one at a time, every %0dth a hit", FOLLOW_UP_READS,
-        HIT_SPACING);
+      $display("BENCH %s: %0d follow-up reads one at a time%s, every %0dth a hit", name, follow_up_reads,
+        one_node ? $sformatf(" to node %02h", NODE_B) : "", HIT_SPACING);
       misses = 0;
       hits = 0;
       stopped = 0;
       phase_start = cycle;
-      for (int index = 0; index < FOLLOW_UP_READS; index++) begin
+      for (int index = 0; index < follow_up_reads; index++) begin
         expect_hit = index % HIT_SPACING == HIT_SPACING - 1;
-        address = expect_hit ? missed_lines[missed_lines.size() - 8] :
-          line_address((index * 37 + 11) % SETS, FOLLOW_UP_TAG + index);
-        step = $sformatf("follow-up read %0d of %0d, a %s of line %h", index + 1, FOLLOW_UP_READS,
+        if (expect_hit) begin
+          address = missed_lines[missed_lines.size() - 8];
+        end else if (one_node) begin
+          address = line_at_node((index * 37 + 11) % SETS, FOLLOW_UP_TAG + index, 1);
+        end else begin
+          address = line_address((index * 37 + 11) % SETS, FOLLOW_UP_TAG + index);
+        end
+        step = $sformatf("follow-up read %0d of %0d, a %s of line %h", index + 1, follow_up_reads,
           expect_hit ? "hit" : "miss", address);
         sent_reads = memory_reads;
         read = model_read_start(cores[index % cores.size()], address, result);
@@ -3761,18 +3878,18 @@ package bench_tests;
           missed_lines.push_back(address);
         end
         if ((index + 1) % 50 == 0) begin
-          $display("BENCH lost_refill_heads: %0d follow-up reads answered, %0d misses and %0d hits, %0d cycles, %s %02h",
+          $display("BENCH %s: %0d follow-up reads answered, %0d misses and %0d hits, %0d cycles, %s %02h", name,
             index + 1, misses, hits, cycle - phase_start, "last memory read id",
             memory_read_txn[missed_lines[missed_lines.size() - 1]]);
         end
       end
       spread = "";
       foreach (entry_misses[entry]) spread = {spread, $sformatf(" %0d", entry_misses[entry])};
-      $display("BENCH lost_refill_heads: follow-up misses answered per miss entry:%s", spread);
+      $display("BENCH %s: follow-up misses answered per miss entry:%s", name, spread);
 
       // Send a hit behind a read that was not answered
       if (stopped) begin
-        $display("BENCH lost_refill_heads: stopped after %0d misses and %0d hits, %0d cycles into the follow-up reads",
+        $display("BENCH %s: stopped after %0d misses and %0d hits, %0d cycles into the follow-up reads", name,
           misses, hits, cycle - phase_start);
         late_hit = model_read_start(CORE_WEST, missed_lines[missed_lines.size() - 1], result);
         if (result.outcome != LOOKUP_HIT) fail("model did not hit the line of the last answered miss");
@@ -3782,14 +3899,13 @@ package bench_tests;
           fail($sformatf("hit on line %h, sent after the unanswered read, not answered within %0d cycles",
             late_hit.address, ANSWER_LIMIT));
         end else begin
-          $display("BENCH lost_refill_heads: hit sent after the unanswered read answered after %0d cycles",
-            cycle - start);
+          $display("BENCH %s: hit sent after the unanswered read answered after %0d cycles", name, cycle - start);
         end
       end else begin
-        $display("BENCH lost_refill_heads: all %0d follow-up reads answered, %0d misses and %0d hits, in %0d cycles",
-          FOLLOW_UP_READS, misses, hits, cycle - phase_start);
+        $display("BENCH %s: all %0d follow-up reads answered, %0d misses and %0d hits, in %0d cycles", name,
+          follow_up_reads, misses, hits, cycle - phase_start);
         wait_idle("follow-up reads", 2000);
-        burst_misses(FOLLOW_UP_READS, FOLLOW_UP_TAG);
+        if (!one_node) burst_misses(follow_up_reads, FOLLOW_UP_TAG);
       end
 
       // Check that the follow-up reads logged no event
@@ -3860,6 +3976,408 @@ package bench_tests;
       foreach (entry_misses[entry]) spread = {spread, $sformatf(" %0d", entry_misses[entry])};
       $display("BENCH lost_refill_heads: burst misses answered per miss entry:%s", spread);
       if (!stopped) wait_idle("bursts of misses", 2000);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Node registers changed under an owed read
+
+    // Memory reads of a line since the last main reset, in the order they reached their node
+    function void reads_of(input address_t address, output sent_read found[$]);
+      found.delete();
+      foreach (read_log[index]) begin
+        if (read_log[index].address == address) found.push_back(read_log[index]);
+      end
+    endfunction
+
+    // Reads that a node holds unanswered
+    function int held_at(input node_t node);
+      held_at = 0;
+      foreach (memory_waiting[index]) begin
+        if (!memory_waiting[index].write && memory_waiting[index].controller == node) held_at++;
+      end
+    endfunction
+
+    // Check that no read held by a node carries the id of a later read held anywhere
+    function void check_ids_held_by(input node_t node, input string step);
+      for (int earlier = 0; earlier < memory_waiting.size(); earlier++) begin
+        if (memory_waiting[earlier].write || memory_waiting[earlier].controller != node) continue;
+        for (int later = earlier + 1; later < memory_waiting.size(); later++) begin
+          if (!memory_waiting[later].write && memory_waiting[later].txn == memory_waiting[earlier].txn) begin
+            fail($sformatf("%s: read %02h of line %h to %02h sent while %02h holds the read of line %h with that id", step,
+              memory_waiting[later].txn, memory_waiting[later].address, memory_waiting[later].controller, node,
+              memory_waiting[earlier].address));
+          end
+        end
+      end
+    endfunction
+
+    // Every controller index names node A, which holds the memory read of a read of X until the read times out.
+    // Every index is then moved to node B, and 31 reads of new lines, one at a time, are answered by B. X is
+    // written back, which goes around the slice to B, and read again, and A answers all it holds, X as it was
+    // before the writeback, before B answers. No read id may be sent while A holds a read with that id, and every
+    // read of X after the writeback must return the writeback's data.
+    task test_late_refill_node_change();
+      localparam int TIMEOUT = 40;
+      localparam int NEW_LINES = 31;
+      read_expectation first;
+      read_expectation read;
+      read_expectation second;
+      address_t address;
+      address_t other;
+      line_t line;
+      longint start;
+      int sent_reads;
+      string ids;
+
+      watchdog_cycles = cycle + 30000;
+      configure_two_nodes(NODE_A, NODE_A);
+      write_register(REG_MISS_TIMEOUT, TIMEOUT);
+      clear_log();
+      address = line_address(150, 3);
+
+      // Time the read of X out with its memory read held by A
+      $display("BENCH late_refill_node_change: read of line %h, its memory read held by node %02h", address, NODE_A);
+      node_hold[NODE_A] = 1;
+      first = issue_read(CORE_NORTH, address);
+      first.poison = POISON_ALWAYS;
+      wait_read(first, "read held by node A", 500);
+      if (!memory_read_txn.exists(address)) begin
+        fail("no memory read of the line held by node A");
+      end else begin
+        $display("BENCH late_refill_node_change: memory read %02h timed out", memory_read_txn[address]);
+      end
+      count_event(COUNT_FATAL);
+      check_counts("timeout of the read held by node A");
+      check_record(6, address[31:0], 0, 0, -1, 8'h0, 0, "timeout of the read held by node A");
+
+      // Move every controller index to B, and read new lines one at a time
+      $display("BENCH late_refill_node_change: every controller index moved to node %02h, %0d reads of new lines",
+        NODE_B, NEW_LINES);
+      configure_two_nodes(NODE_B, NODE_B);
+      for (int index = 0; index < NEW_LINES; index++) begin
+        other = line_address(151 + index, 3);
+        read = issue_read(cores[index % 4], other);
+        read.exact = 1;
+        read.exact_line = memory_line(other);
+        wait_read(read, $sformatf("read %0d of a new line at node B", index + 1), 1000);
+        if (index % 8 == 7 || index == NEW_LINES - 1) begin
+          $display("BENCH late_refill_node_change: %0d reads answered by node %02h, last id %02h, node %02h holds %0d reads",
+            index + 1, NODE_B, memory_read_txn[other], NODE_A, held_at(NODE_A));
+        end
+      end
+
+      // Lengthen the timeout, so that the read after the writeback waits for B however long A takes
+      write_register(REG_MISS_TIMEOUT, 32'd4096);
+
+      // Write X back, which misses and goes around the slice to B
+      line = new_line_value(address);
+      void'(issue_writeback(CORE_SOUTH, address, line));
+      start = cycle;
+      while (memory_line(address) != line && cycle < start + 500) wait_cycles(1);
+      if (memory_line(address) != line) fail("the writeback of the line did not reach memory");
+
+      // Read X with B holding its reads, and check the ids against those that A holds
+      node_hold[NODE_B] = 1;
+      sent_reads = memory_reads;
+      second = issue_read(CORE_SOUTH, address);
+      second.exact = 1;
+      second.exact_line = line;
+      start = cycle;
+      while (memory_reads == sent_reads && cycle < start + 500) wait_cycles(1);
+      if (memory_reads == sent_reads) begin
+        fail("the read of the line after its writeback sent no memory read");
+      end else begin
+        $display("BENCH late_refill_node_change: read after the writeback sent %02h to %02h", memory_read_txn[address],
+          read_log[read_log.size() - 1].node);
+      end
+      check_ids_held_by(NODE_A, "read after the writeback");
+      ids = "";
+      foreach (memory_waiting[index]) begin
+        if (memory_waiting[index].controller != NODE_A) continue;
+        ids = {ids, $sformatf(" %02h", memory_waiting[index].txn)};
+        if (memory_waiting[index].address != address) begin
+          fail($sformatf("node %02h holds a read of line %h after the node change", NODE_A, memory_waiting[index].address));
+        end
+      end
+      $display("BENCH late_refill_node_change: node %02h holds%s", NODE_A, ids);
+      if (held_at(NODE_A) < 2) fail($sformatf("node %02h holds %0d reads, expected the owed read and a settle read",
+        NODE_A, held_at(NODE_A)));
+
+      // Let A answer all it holds with the line from before the writeback, then let B answer
+      node_hold[NODE_A] = 0;
+      start = cycle;
+      while ((held_at(NODE_A) > 0 || pending_sends() > 0) && cycle < start + 2000) wait_cycles(1);
+      wait_cycles(40);
+      if (held_at(NODE_A) > 0) fail($sformatf("node %02h still holds %0d reads", NODE_A, held_at(NODE_A)));
+      if (!read_open(second)) fail("the read after the writeback was answered before node B answered it");
+      node_hold[NODE_B] = 0;
+      wait_read(second, "read after the writeback", 1000);
+
+      // Later reads of X return the writeback's data too
+      for (int index = 0; index < 2; index++) begin
+        read = issue_read(cores[index], address);
+        read.exact = 1;
+        read.exact_line = line;
+        wait_read(read, "later read of the written-back line", 1000);
+      end
+      wait_idle("reads after the node change", 2000);
+      check_counts("late refills from the old node");
+    endtask
+
+    // ------------------------------------------------------------------
+    // Settle reads sent again
+
+    // Check the reads of a line from one entry against the settle rule from a given one on. Each read carries the
+    // next generation and goes to the node, and each settle read after the first follows the previous one by
+    // the timeout. The gap before a read is not held to the timeout where the timeout was turned off.
+    function void check_settle_reads(input sent_read found[$], input int from, input logic [TXN_WIDTH-1:0] owed,
+                                     input node_t node, input int timeout, input int free_gap, input string step);
+      longint gap;
+      for (int index = from; index < found.size(); index++) begin
+        if (found[index].txn != {owed[TXN_WIDTH-1:3] + 5'(index), owed[2:0]} || found[index].node != node) begin
+          fail($sformatf("%s: read %0d of line %h carries id %02h to %02h, expected %02h to %02h", step, index + 1,
+            found[index].address, found[index].txn, found[index].node, {owed[TXN_WIDTH-1:3] + 5'(index), owed[2:0]},
+            node));
+        end
+        if (index >= 2 && index != free_gap) begin
+          gap = found[index].cycle - found[index - 1].cycle;
+          if (gap < timeout - SETTLE_JITTER_CYCLES || gap > timeout + 30) begin
+            fail($sformatf("%s: settle read %02h sent %0d cycles after %02h, the timeout is %0d", step, found[index].txn,
+              gap, found[index - 1].txn, timeout));
+          end
+        end
+      end
+    endfunction
+
+    // Wait until a line has a given number of memory reads, or a limit passes
+    task wait_reads_of(input address_t address, input int count, input int limit, output sent_read found[$]);
+      longint start;
+      start = cycle;
+      reads_of(address, found);
+      while (found.size() < count && cycle < start + limit) begin
+        wait_cycles(1);
+        reads_of(address, found);
+      end
+    endtask
+
+    // A miss whose refill head and whose settle read's refill head are both dropped: the entry sends its settle
+    // read again after the timeout, and the answer to that one frees it. Then node A holds every read, and a
+    // miss to A times out. Its entry sends settle reads with the following generations, one each timeout, every
+    // one to A although the node registers move every index to B after the first, and none while the timeout is
+    // turned off. After the 31st the entry waits without limit and is not allocated: with B holding its reads too,
+    // eight misses send seven memory reads. Once A answers, the eighth takes the entry with the owed read's id,
+    // and every entry is free again. A main reset while an entry settles leaves every entry free, and each later
+    // timeout sends its settle read at once.
+    task test_settle_read_resend();
+      localparam int TIMEOUT = 60;
+      localparam int OFF_AFTER = 4;
+      localparam int OFF_CYCLES = 4 * TIMEOUT;
+      localparam int FLIP_FIRST = HEAD_LA_LSB + 3;
+      localparam int FLIP_SECOND = HEAD_LA_LSB + 9;
+      read_expectation read;
+      read_expectation crowd [MISS_ENTRIES];
+      sent_read found[$];
+      address_t address;
+      flit_t flips;
+      logic [TXN_WIDTH-1:0] owed;
+      bit entry_used [MISS_ENTRIES];
+      int no_delay [LINKS];
+      longint start;
+      int sent_reads;
+
+      watchdog_cycles = cycle + 40000;
+      configure_two_nodes(NODE_A, NODE_A);
+      write_register(REG_MISS_TIMEOUT, TIMEOUT);
+      clear_log();
+
+      // Drop the refill heads of a miss read and of its settle read
+      address = line_address(170, 2);
+      $display("BENCH settle_read_resend: refill heads of a miss and of its settle read with bits %0d and %0d flipped",
+        FLIP_FIRST, FLIP_SECOND);
+      flips = '0;
+      flips[FLIP_FIRST] = 1;
+      flips[FLIP_SECOND] = 1;
+      refill_head_flips.push_back(flips);
+      refill_head_flips.push_back(flips);
+      owed = {entry_generation(0) + 5'd1, 3'd0};
+      read = issue_read(CORE_WEST, address);
+      read.poison = POISON_ALWAYS;
+      wait_read(read, "miss whose refill head is dropped", 500);
+      wait_reads_of(address, 3, 3 * TIMEOUT, found);
+      $display("BENCH settle_read_resend: %0d reads of line %h from entry %0d", found.size(), address, owed[2:0]);
+      if (found.size() != 3) begin
+        fail($sformatf("%0d memory reads of line %h, expected its miss read, its settle read and the settle read sent again",
+          found.size(), address));
+      end
+      check_settle_reads(found, 0, owed, NODE_A, TIMEOUT, -1, "settle read after a dropped settle refill");
+      wait_idle("settle read sent again", 1000);
+      count_event(COUNT_FATAL, 3);
+      check_counts("two dropped refill heads and a timeout");
+      // Expect the record to name the address as received, with both flipped bits
+      check_record(5, address[31:0] ^ (32'd1 << (FLIP_FIRST - HEAD_LA_LSB)) ^ (32'd1 << (FLIP_SECOND - HEAD_LA_LSB)),
+        0, 1, -1, flip_syndrome(FLIP_FIRST - 64) ^ flip_syndrome(FLIP_SECOND - 64), 4, "dropped refill head of the miss");
+      clear_log();
+
+      // The entry is free, and takes the next miss of the line
+      sent_reads = memory_reads;
+      read = issue_read(CORE_WEST, address);
+      read.exact = 1;
+      read.exact_line = memory_line(address);
+      wait_read(read, "miss after the settle read was answered", 500);
+      if (memory_reads != sent_reads + 1 || memory_read_txn[address] != {owed[TXN_WIDTH-1:3] + 5'd3, 3'd0}) begin
+        fail($sformatf("miss after the settle read was answered sent %0d reads, last id %02h, expected one with %02h",
+          memory_reads - sent_reads, memory_read_txn[address], {owed[TXN_WIDTH-1:3] + 5'd3, 3'd0}));
+      end
+
+      // Time a miss out at A with A holding every read, then move every index to B
+      address = line_address(171, 2);
+      $display("BENCH settle_read_resend: node %02h holds every read, miss of line %h times out", NODE_A, address);
+      node_hold[NODE_A] = 1;
+      owed = {entry_generation(0) + 5'd1, 3'd0};
+      read = issue_read(CORE_WEST, address);
+      read.poison = POISON_ALWAYS;
+      wait_read(read, "miss held by node A", 500);
+      wait_reads_of(address, 2, TIMEOUT, found);
+      configure_two_nodes(NODE_B, NODE_B);
+      count_event(COUNT_FATAL);
+
+      // Turn the timeout off for a while after a few settle reads
+      wait_reads_of(address, OFF_AFTER, OFF_AFTER * (TIMEOUT + 30), found);
+      write_register(REG_CONTROL, 32'h1);
+      wait_cycles(TIMEOUT);
+      reads_of(address, found);
+      sent_reads = found.size();
+      wait_cycles(OFF_CYCLES);
+      reads_of(address, found);
+      if (found.size() != sent_reads) begin
+        fail($sformatf("%0d settle reads sent with the timeout off", found.size() - sent_reads));
+      end
+      $display("BENCH settle_read_resend: no settle read in %0d cycles with the timeout off, %0d reads so far",
+        OFF_CYCLES, found.size());
+      write_register(REG_CONTROL, 32'h3);
+      wait_reads_of(address, sent_reads + 1, TIMEOUT, found);
+      if (found.size() <= sent_reads) fail("no settle read sent once the timeout was turned back on");
+
+      // Collect every settle read up to the generation before the owed one
+      wait_reads_of(address, GENERATIONS, GENERATIONS * (TIMEOUT + 30), found);
+      wait_cycles(3 * TIMEOUT);
+      reads_of(address, found);
+      $display("BENCH settle_read_resend: %0d reads of line %h, the last %02h", found.size(), address,
+        found.size() > 0 ? found[found.size() - 1].txn : 8'h00);
+      if (found.size() != GENERATIONS) begin
+        fail($sformatf("%0d memory reads of line %h, expected the owed read and %0d settle reads", found.size(),
+          address, GENERATIONS - 1));
+      end
+      check_settle_reads(found, 0, owed, NODE_A, TIMEOUT, sent_reads, "settle reads with node A holding them");
+      check_counts("settle reads make no record");
+
+      // With B holding its reads too, eight misses of lines at B take the seven other entries
+      write_register(REG_MISS_TIMEOUT, 32'd4096);
+      node_hold[NODE_B] = 1;
+      sent_reads = memory_reads;
+      foreach (entry_used[entry]) entry_used[entry] = 0;
+      for (int index = 0; index < MISS_ENTRIES; index++) begin
+        crowd[index] = issue_read(CORE_EAST, line_address(180 + index, 2));
+        crowd[index].exact = 1;
+        crowd[index].exact_line = memory_line(crowd[index].address);
+      end
+      wait_cycles(300);
+      foreach (crowd[index]) begin
+        if (memory_read_txn.exists(crowd[index].address)) entry_used[memory_read_txn[crowd[index].address][2:0]] = 1;
+      end
+      $display("BENCH settle_read_resend: %0d memory reads for %0d misses with entry %0d settling", memory_reads - sent_reads,
+        MISS_ENTRIES, owed[2:0]);
+      if (memory_reads - sent_reads != MISS_ENTRIES - 1 || entry_used[owed[2:0]]) begin
+        fail($sformatf("%0d memory reads for %0d misses, expected %0d in the entries other than settling entry %0d",
+          memory_reads - sent_reads, MISS_ENTRIES, MISS_ENTRIES - 1, owed[2:0]));
+      end
+
+      // Let A answer: the last settle read's refill frees the entry, and the eighth miss takes it
+      node_hold[NODE_A] = 0;
+      start = cycle;
+      while (memory_reads - sent_reads < MISS_ENTRIES && cycle < start + 1000) wait_cycles(1);
+      if (memory_reads - sent_reads < MISS_ENTRIES) begin
+        fail("the eighth miss sent no memory read after node A answered");
+      end else if (memory_read_txn[crowd[MISS_ENTRIES - 1].address] != owed) begin
+        fail($sformatf("the eighth miss sent id %02h, expected %02h, the owed read's, in the settled entry",
+          memory_read_txn[crowd[MISS_ENTRIES - 1].address], owed));
+      end else begin
+        $display("BENCH settle_read_resend: eighth miss sent %02h %0d cycles after node %02h answered", owed, cycle - start,
+          NODE_A);
+      end
+      node_hold[NODE_B] = 0;
+      wait_idle("misses after node A answered", 2000);
+
+      // Every entry is free again
+      node_hold[NODE_B] = 1;
+      sent_reads = memory_reads;
+      foreach (entry_used[entry]) entry_used[entry] = 0;
+      for (int index = 0; index < MISS_ENTRIES; index++) begin
+        crowd[index] = issue_read(CORE_EAST, line_address(190 + index, 2));
+        crowd[index].exact = 1;
+        crowd[index].exact_line = memory_line(crowd[index].address);
+      end
+      wait_cycles(300);
+      foreach (crowd[index]) begin
+        if (memory_read_txn.exists(crowd[index].address)) entry_used[memory_read_txn[crowd[index].address][2:0]] = 1;
+      end
+      if (memory_reads - sent_reads != MISS_ENTRIES || entry_used.sum() with (int'(item)) != MISS_ENTRIES) begin
+        fail($sformatf("%0d memory reads for %0d misses once every entry had settled", memory_reads - sent_reads,
+          MISS_ENTRIES));
+      end
+      node_hold[NODE_B] = 0;
+      wait_idle("misses in every entry", 2000);
+      check_counts("settle reads answered");
+
+      // Reset the tile while an entry waits for its settle read
+      address = line_address(172, 2);
+      $display("BENCH settle_read_resend: main reset while a settle read of line %h is held", address);
+      configure_two_nodes(NODE_A, NODE_A);
+      write_register(REG_MISS_TIMEOUT, TIMEOUT);
+      node_hold[NODE_A] = 1;
+      read = issue_read(CORE_WEST, address);
+      read.poison = POISON_ALWAYS;
+      wait_read(read, "miss held by node A before the reset", 500);
+      wait_reads_of(address, 2, TIMEOUT, found);
+      if (found.size() != 2) fail($sformatf("%0d memory reads of line %h before the reset, expected 2", found.size(), address));
+      foreach (no_delay[port]) no_delay[port] = 0;
+      main_reset(60, no_delay);
+      wait_for_sweep();
+      node_hold.delete();
+      clear_log();
+
+      // Every entry is free with generation 0, and each miss that times out sends its settle read at once
+      configure_two_nodes(NODE_A, NODE_A);
+      write_register(REG_MISS_TIMEOUT, TIMEOUT);
+      node_hold[NODE_A] = 1;
+      for (int index = 0; index < MISS_ENTRIES; index++) begin
+        crowd[index] = issue_read(CORE_EAST, line_address(200 + index, 2));
+        crowd[index].poison = POISON_ALWAYS;
+      end
+      start = cycle;
+      while (reads_open() > 0 && cycle < start + 1000) wait_cycles(1);
+      wait_cycles(20);
+      foreach (entry_used[entry]) entry_used[entry] = 0;
+      foreach (crowd[index]) begin
+        reads_of(crowd[index].address, found);
+        if (found.size() < 2 || found[0].txn[TXN_WIDTH-1:3] != 5'd1 || found[1].txn != {5'd2, found[0].txn[2:0]}
+            || found[1].cycle - found[0].cycle > TIMEOUT + 100) begin
+          fail($sformatf("miss %0d after the reset: %0d memory reads, %s", index + 1, found.size(), found.size() < 2 ?
+            "no settle read" : $sformatf("ids %02h and %02h %0d cycles apart", found[0].txn, found[1].txn,
+            found[1].cycle - found[0].cycle)));
+        end else begin
+          entry_used[found[0].txn[2:0]] = 1;
+        end
+      end
+      if (entry_used.sum() with (int'(item)) != MISS_ENTRIES) fail("misses after the reset did not take every entry");
+      count_event(COUNT_FATAL, MISS_ENTRIES);
+      check_counts("timeouts after the reset");
+
+      // Stop the resends before A answers, since eight entries would resend faster than one node answers
+      write_register(REG_MISS_TIMEOUT, 32'd4096);
+      node_hold[NODE_A] = 0;
+      wait_idle("settle reads after the reset", 2000);
+      clear_log();
     endtask
 
     // ------------------------------------------------------------------

@@ -17,13 +17,15 @@ module memory_controllers
   // Build the refill of one memory read and queue it toward the tile
   function automatic void send_refill(input memory_request request);
     head_t head;
+    word_status_e status;
     flit_t flits[$];
     line_t line;
     packet outgoing;
 
-    // Lose the refill of a line that the test names
-    if (refill_lost.exists(request.address) && refill_lost[request.address] > 0) begin
+    // Lose the refill of a miss of a line that the test names
+    if (!request.settle && refill_lost.exists(request.address) && refill_lost[request.address] > 0) begin
       refill_lost[request.address]--;
+      refill_lost_on_way(request.read);
       note($sformatf("refill of %h from %02h lost", request.address, request.controller));
       return;
     end
@@ -38,6 +40,8 @@ module memory_controllers
     flits.push_back(encode_head(head));
     if (refill_head_flips.size() > 0) begin
       flits[0] ^= refill_head_flips.pop_front();
+      void'(decode_head(flits[0], status));
+      if (status == WORD_UNCORRECTABLE) refill_lost_on_way(request.read);
     end
     line = request.line;
     if (refill_line_flips.size() > 0) begin
@@ -92,9 +96,23 @@ module memory_controllers
       end
     end
 
-    // Serve reads in the order they arrived
-    while (!refill_hold && memory_waiting.size() > 0 && memory_waiting[0].cycle <= cycle) begin
-      send_refill(memory_waiting.pop_front());
+    // Serve each node's reads in the order they arrived, past the nodes that hold theirs
+    if (!refill_hold) begin
+      bit blocked [node_t];
+      int index;
+      blocked.delete();
+      index = 0;
+      while (index < memory_waiting.size()) begin
+        request = memory_waiting[index];
+        if (blocked.exists(request.controller) || request.cycle > cycle ||
+            (node_hold.exists(request.controller) && node_hold[request.controller])) begin
+          blocked[request.controller] = 1;
+          index++;
+        end else begin
+          memory_waiting.delete(index);
+          send_refill(request);
+        end
+      end
     end
   end
 

@@ -78,10 +78,14 @@ module net_interface_tb;
   logic [TXN_WIDTH-1:0] job_read_txn;
   logic send_valid;
   logic send_poison;
+  logic send_settle;
   logic [LA_WIDTH-1:0] send_address;
   logic [NODE_WIDTH-1:0] send_node;
   logic [TXN_WIDTH-1:0] send_txn;
   logic send_ready;
+  logic read_sent;
+  logic [2:0] read_sent_entry;
+  logic [NODE_WIDTH-1:0] read_sent_node;
   logic [LINE_WIDTH-1:0] read_line;
   logic [LINE_WIDTH-1:0] write_line;
   logic line_valid;
@@ -149,10 +153,14 @@ module net_interface_tb;
     .job_read_txn(job_read_txn),
     .send_valid(send_valid),
     .send_poison(send_poison),
+    .send_settle(send_settle),
     .send_address(send_address),
     .send_node(send_node),
     .send_txn(send_txn),
     .send_ready(send_ready),
+    .read_sent(read_sent),
+    .read_sent_entry(read_sent_entry),
+    .read_sent_node(read_sent_node),
     .read_line(read_line),
     .write_line(write_line),
     .line_valid(line_valid),
@@ -511,10 +519,17 @@ module net_interface_tb;
     int cycle;
   } head_error_record;
 
+  typedef struct {
+    logic [2:0] entry;
+    logic [7:0] node;
+    int cycle;
+  } read_sent_record;
+
   request_record requests[$];
   refill_record refills[$];
   line_record lines[$];
   head_error_record head_errors[$];
+  read_sent_record reads_sent[$];
   int send_taken_cycle;
   logic [LA_WIDTH-1:0] send_taken_address;
   logic send_taken_poison;
@@ -561,6 +576,13 @@ module net_interface_tb;
         record.syndrome = head_error_syndrome;
         record.cycle = cycle;
         head_errors.push_back(record);
+      end
+      if (read_sent) begin
+        read_sent_record record;
+        record.entry = read_sent_entry;
+        record.node = read_sent_node;
+        record.cycle = cycle;
+        reads_sent.push_back(record);
       end
       if (send_valid && send_ready) begin
         send_taken_cycle = cycle;
@@ -1262,6 +1284,7 @@ module net_interface_tb;
       packet = packets.pop_front();
       check_head(packet, memory_target(read_address), TYPE_MEMORY_READ, 1'b0, 8'h4B, read_address, "memory read");
       if (packet.flits.size() != 1) fail("memory read is not one flit");
+      check_read_sent(packet.head_cycle, 8'h4B, memory_target(read_address), "evict memory read");
       if (packet.queue != writeback_queue) fail("memory read not in the queue of its writeback");
       if (packet.head_cycle != job_cycle + 1 + 1 + SEGMENTS) fail("memory read not right after the writeback");
       if (buffer_rise_cycle[1] != packet.head_cycle + 1) begin
@@ -1352,12 +1375,30 @@ module net_interface_tb;
     wait_cycles(4);
   endtask
 
+  // Check that the memory read head written in a cycle was reported with its entry and node
+  task automatic check_read_sent(input int head_cycle, input logic [7:0] txn, input logic [7:0] node,
+                                 input string what);
+    int found;
+    found = 0;
+    foreach (reads_sent[index]) begin
+      if (reads_sent[index].cycle == head_cycle) begin
+        found++;
+        if (reads_sent[index].entry !== txn[2:0] || reads_sent[index].node !== node) begin
+          fail($sformatf("%s: read_sent entry %0d node %02h, expected entry %0d node %02h", what,
+                         reads_sent[index].entry, reads_sent[index].node, txn[2:0], node));
+        end
+      end
+    end
+    if (found != 1) fail($sformatf("%s: read_sent %0d times in the cycle of the head", what, found));
+  endtask
+
   task automatic test_sends();
     logic [LA_WIDTH-1:0] address [2];
     packet_record packet;
     int offer_cycle;
-    $display("test: memory read and poisoned response sends");
+    $display("test: memory read, settle read and poisoned response sends");
     packets.delete();
+    reads_sent.delete();
     address[0] = random_address();
     address[1] = random_address();
 
@@ -1377,6 +1418,7 @@ module net_interface_tb;
       if (packet.flits.size() != 1) fail("memory read send is not one flit");
       if (send_taken_cycle != offer_cycle) fail("idle injector did not take the send when offered");
       if (packet.head_cycle != offer_cycle + 1) fail("memory read head not written the cycle after the offer");
+      check_read_sent(packet.head_cycle, 8'h2D, memory_target(address[0]), "memory read");
     end
 
     // Poisoned response with zero segments
@@ -1425,6 +1467,24 @@ module net_interface_tb;
       if (packet.head_cycle != send_taken_cycle + 1) fail("taken send not written in the next cycle");
     end
     if (send_taken_count != 3) fail("changed send not taken exactly once");
+
+    // A settle read goes to the node that it names, not to the table's
+    send_valid = 1'b1;
+    send_poison = 1'b0;
+    send_settle = 1'b1;
+    send_address = address[0];
+    send_node = 8'h5A;
+    send_txn = 8'h35;
+    wait_send_taken(40);
+    send_settle = 1'b0;
+    wait_packets(1, 20);
+    if (packets.size() == 1) begin
+      packet = packets.pop_front();
+      check_head(packet, 8'h5A, TYPE_MEMORY_READ, 1'b0, 8'h35, address[0], "settle read");
+      if (packet.flits.size() != 1) fail("settle read is not one flit");
+      check_read_sent(packet.head_cycle, 8'h35, 8'h5A, "settle read");
+    end
+    if (reads_sent.size() != 2) fail($sformatf("read_sent %0d times for two memory reads", reads_sent.size()));
   endtask
 
   // Hand jobs over as buffers come free while the router drains at random,
@@ -1656,6 +1716,7 @@ module net_interface_tb;
     inject_flits = 0;
     send_valid = 1'b0;
     send_poison = 1'b0;
+    send_settle = 1'b0;
     send_address = '0;
     send_node = '0;
     send_txn = '0;

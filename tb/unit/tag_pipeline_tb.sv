@@ -101,10 +101,14 @@ module tag_pipeline_tb;
   logic [TXN_WIDTH-1:0] job_read_txn;
   logic send_valid;
   logic send_poison;
+  logic send_settle;
   logic [LA_WIDTH-1:0] send_address;
   logic [NODE_WIDTH-1:0] send_node;
   logic [TXN_WIDTH-1:0] send_txn;
   logic send_ready;
+  logic read_sent = 1'b0;
+  logic [2:0] read_sent_entry = '0;
+  logic [NODE_WIDTH-1:0] read_sent_node = '0;
   logic bank_read_enable;
   logic [2:0] bank_read_way;
   logic [SET_WIDTH-1:0] bank_read_set;
@@ -164,10 +168,14 @@ module tag_pipeline_tb;
     .job_read_txn(job_read_txn),
     .send_valid(send_valid),
     .send_poison(send_poison),
+    .send_settle(send_settle),
     .send_address(send_address),
     .send_node(send_node),
     .send_txn(send_txn),
     .send_ready(send_ready),
+    .read_sent(read_sent),
+    .read_sent_entry(read_sent_entry),
+    .read_sent_node(read_sent_node),
     .bank_read_enable(bank_read_enable),
     .bank_read_way(bank_read_way),
     .bank_read_set(bank_read_set),
@@ -218,6 +226,11 @@ module tag_pipeline_tb;
 
   function automatic logic [LA_WIDTH-1:0] line_address(input int set, input int index);
     line_address = {32'(index * 40503 + 4097), 8'(set), 6'(index)};
+  endfunction
+
+  // Node of the memory controller that serves a line
+  function automatic logic [NODE_WIDTH-1:0] memory_node(input logic [LA_WIDTH-1:0] address);
+    memory_node = NODE_WIDTH'(8'h40 + 8'(address[16:14]));
   endfunction
 
   function automatic logic [LINE_WIDTH-1:0] initial_line(input logic [LA_WIDTH-1:0] address);
@@ -617,7 +630,8 @@ module tag_pipeline_tb;
         fail("scrub rewrite before the buffer was corrected");
       end
 
-      // Take a send in the cycle its head is written
+      // Take a send, and report a memory read's head in the next cycle, in which it is written
+      read_sent <= 1'b0;
       if (send_ready) begin
         send_ready <= 1'b0;
         if (!send_valid) begin
@@ -625,10 +639,19 @@ module tag_pipeline_tb;
         end else begin
           entry = blank_event();
           entry.flag = send_poison;
+          entry.kind = 2'(send_settle);
           entry.address = send_address;
-          entry.node = send_node;
+          entry.node = send_settle ? send_node : memory_node(send_address);
           entry.txn = send_txn;
           log_send.push_back(entry);
+          if (send_poison && send_settle) begin
+            fail("send marked both poisoned and settle");
+          end
+          if (!send_poison) begin
+            read_sent <= 1'b1;
+            read_sent_entry <= send_txn[2:0];
+            read_sent_node <= entry.node;
+          end
           if (send_poison) begin
             if (!outstanding.exists(send_txn) || outstanding[send_txn].address != send_address
                 || outstanding[send_txn].source != send_node) begin
@@ -644,9 +667,14 @@ module tag_pipeline_tb;
         end
       end
 
-      // Inject one packet at a time
+      // Inject one packet at a time, an evict job's memory read head last
       if (inject_left > 0) begin
         inject_left <= inject_left - 1;
+        if (inject_left == 2 && inject_buffer_job && inject_job.kind == JOB_EVICT) begin
+          read_sent <= 1'b1;
+          read_sent_entry <= inject_job.read_txn[2:0];
+          read_sent_node <= memory_node(inject_job.read_address);
+        end
         if (inject_left == 1) begin
           if (inject_forward) begin
             writeback_busy <= 1'b0;
@@ -1220,6 +1248,7 @@ module tag_pipeline_tb;
   task automatic test_timeout();
     logic [LA_WIDTH-1:0] address;
     logic [LA_WIDTH-1:0] unsent;
+    logic [TXN_WIDTH-1:0] owed;
     int issue;
     int retired;
     $display("test miss timeout");
@@ -1235,11 +1264,20 @@ module tag_pipeline_tb;
       fail($sformatf("timeout not raised 100 cycles after allocation in %0d", issue + 1));
     end
     retired = log_timeout.size() > 0 ? log_timeout[0].cycle - issue - 1 : -1;
-    if (log_send.size() != 2 || !log_send[1].flag || log_send[1].address != address) begin
+    if (log_send.size() < 2 || !log_send[1].flag || log_send[1].address != address) begin
       fail("no poisoned response after the timeout");
     end
 
-    // The late refill is dropped
+    // The settle read follows the poisoned response: the same line, the next generation, the same node
+    if (log_send.size() != 3 || log_send[2].flag || log_send[2].kind != 2'd1 || log_send[2].address != address
+        || log_send[2].txn != {log_send[0].txn[TXN_WIDTH-1:3] + 5'd1, log_send[0].txn[2:0]}
+        || log_send[2].node != log_send[0].node) begin
+      fail("no settle read after the poisoned response");
+    end
+    owed = log_send.size() > 0 ? log_send[0].txn : '0;
+    miss_timeout = 16'd4096;
+
+    // The late refill is dropped, and a new read of the line misses into another entry
     clear_logs();
     release_held(address);
     step(80);
@@ -1249,11 +1287,32 @@ module tag_pipeline_tb;
     end
     push_read(address);
     wait_quiet("after timeout");
-    if (count_reads(address) != 2) begin
+    for (int waited = 0; waited < 1000 && outstanding.size() > 0; waited++) begin
+      step(1);
+    end
+    if (count_reads(address) != 3) begin
       fail("line installed by a late refill");
+    end
+    if (log_send.size() != 1 || log_send[0].txn[2:0] == owed[2:0]) begin
+      fail("new read took the entry that waits for its settle read");
+    end
+
+    // The settle read's refill is dropped too, and frees the entry for the next miss
+    clear_logs();
+    release_held(address);
+    wait_quiet("settle read refill");
+    if (log_refill.size() != 1 || log_write.size() != 0 || log_send.size() != 0) begin
+      fail($sformatf("settle read refill was not dropped: %0d refills, %0d writes, %0d sends", log_refill.size(),
+                     log_write.size(), log_send.size()));
+    end
+    push_read(line_address(60, 4));
+    wait_quiet("miss after the settle read");
+    if (log_send.size() != 1 || log_send[0].txn != {owed[TXN_WIDTH-1:3] + 5'd2, owed[2:0]}) begin
+      fail("entry not free for the next miss after its settle read's refill");
     end
 
     // A miss whose memory read is never taken retires from SEND
+    miss_timeout = 16'd100;
     unsent = line_address(61, 3);
     inject_stall = 1'b1;
     clear_logs();
@@ -1291,7 +1350,7 @@ module tag_pipeline_tb;
       fail("second read did not reach stage 1 in the cycle its miss retired");
     end
     wait_quiet("park meets retirement");
-    if (count_reads(address) != 2) begin
+    if (count_reads(address) != 3) begin
       fail("read parked behind a retiring miss was not woken");
     end
     release_held(address);
