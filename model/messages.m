@@ -6,24 +6,29 @@ const
   GENERATION_COUNT: 2;
   CORE_OUTSTANDING: 2;
   CHANNEL_SLOTS: 2;
+  MEMORY_SLOTS: 1;
   QUEUE_SLOTS: 2;
   TIMEOUT_ENABLED: 0;
   LATE_LIMIT: 2;
   LOSS_ENABLED: 0;
-  LOSS_LIMIT: 2;
+  SPLIT_LINES: 1;
+  MOVE_LIMIT: 1;
 
 type
   Line: 0..LINE_COUNT-1;
   Value: 0..1;
+  Node: 0..1;
   Entry: 0..ENTRY_COUNT-1;
   Generation: 0..GENERATION_COUNT-1;
-  OwedCount: 0..LATE_LIMIT+LOSS_LIMIT;
   Queue: 0..1;
   Buffer: 0..1;
   ChannelCount: 0..CHANNEL_SLOTS;
   ChannelSlot: 0..CHANNEL_SLOTS-1;
+  MemoryCount: 0..MEMORY_SLOTS;
+  MemorySlot: 0..MEMORY_SLOTS-1;
   QueueCount: 0..QUEUE_SLOTS;
   QueueSlot: 0..QUEUE_SLOTS-1;
+  ReadCount: 0..2+2*QUEUE_SLOTS+4*MEMORY_SLOTS;
 
   -- VC0, core to slice
   RequestKind: enum { READ, WRITEBACK };
@@ -40,9 +45,11 @@ type
     line: Line;
     value: Value;
     poison: boolean;
+    node: Node;
     entry: Entry;
     generation: Generation;
     late: boolean;
+    settle: boolean;
   end;
 
   -- VC1, memory to slice
@@ -52,6 +59,7 @@ type
     entry: Entry;
     generation: Generation;
     late: boolean;
+    settle: boolean;
   end;
 
   RequestChannel: record
@@ -64,9 +72,14 @@ type
     slot: array [ChannelSlot] of Packet;
   end;
 
+  MemoryChannel: record
+    count: MemoryCount;
+    slot: array [MemorySlot] of Packet;
+  end;
+
   RefillChannel: record
-    count: ChannelCount;
-    slot: array [ChannelSlot] of Refill;
+    count: MemoryCount;
+    slot: array [MemorySlot] of Refill;
   end;
 
   LocalQueue: record
@@ -76,7 +89,7 @@ type
 
   CoreState: enum { IDLE, READING, CLEAN, MODIFIED };
 
-  EntryState: enum { FREE, SEND, WAIT, READY, PARKED, POISON };
+  EntryState: enum { FREE, SEND, WAIT, READY, PARKED, POISON, SETTLE };
   MissEntry: record
     state: EntryState;
     miss: boolean;
@@ -84,6 +97,10 @@ type
     line: Line;
     generation: Generation;
     sent: boolean;
+    node: Node;
+    owed: boolean;
+    owed_generation: Generation;
+    settle_wait: boolean;
   end;
 
   JobKind: enum { NO_JOB, RESPONSE_JOB, EVICT_JOB };
@@ -115,21 +132,19 @@ type
 var
   core: array [Line] of CoreState;
   latest: array [Line] of Value;
-  memory: array [Line] of Value;
+  line_node: array [Line] of Node;
+  memory: array [Node] of array [Line] of Value;
   core_to_slice: RequestChannel;
   slice_to_core: PacketChannel;
-  slice_to_memory: PacketChannel;
-  memory_to_slice: RefillChannel;
+  slice_to_memory: array [Node] of MemoryChannel;
+  memory_to_slice: array [Node] of RefillChannel;
   local_queue: array [Queue] of LocalQueue;
   last_queue: Queue;
   memory_queue: Queue;
   tag: TagSlot;
   entry: array [Entry] of MissEntry;
   generation: array [Entry] of Generation;
-  owed: array [Entry] of OwedCount;
-  owed_generation: array [Entry] of Generation;
-  witness: array [Entry] of array [Entry] of boolean;
-  losses: 0..LOSS_LIMIT;
+  moves: 0..MOVE_LIMIT;
   older: array [Entry] of array [Entry] of boolean;
   response_buffer: array [Buffer] of ResponseBuffer;
   older_buffer: Buffer;
@@ -158,32 +173,49 @@ begin
   core_to_slice.count := core_to_slice.count + 1;
 end;
 
-procedure PopPacket(var channel: PacketChannel);
+procedure PopResponse();
 begin
   for i: ChannelSlot do
-    if i < channel.count - 1 then
-      channel.slot[i] := channel.slot[i + 1];
+    if i < slice_to_core.count - 1 then
+      slice_to_core.slot[i] := slice_to_core.slot[i + 1];
     end;
   end;
-  undefine channel.slot[channel.count - 1];
-  channel.count := channel.count - 1;
+  undefine slice_to_core.slot[slice_to_core.count - 1];
+  slice_to_core.count := slice_to_core.count - 1;
 end;
 
-procedure PushPacket(var channel: PacketChannel; packet: Packet);
+procedure PushResponse(packet: Packet);
 begin
-  channel.slot[channel.count] := packet;
-  channel.count := channel.count + 1;
+  slice_to_core.slot[slice_to_core.count] := packet;
+  slice_to_core.count := slice_to_core.count + 1;
 end;
 
-procedure PopRefill();
+procedure PopMemory(n: Node);
 begin
-  for i: ChannelSlot do
-    if i < memory_to_slice.count - 1 then
-      memory_to_slice.slot[i] := memory_to_slice.slot[i + 1];
+  for i: MemorySlot do
+    if i < slice_to_memory[n].count - 1 then
+      slice_to_memory[n].slot[i] := slice_to_memory[n].slot[i + 1];
     end;
   end;
-  undefine memory_to_slice.slot[memory_to_slice.count - 1];
-  memory_to_slice.count := memory_to_slice.count - 1;
+  undefine slice_to_memory[n].slot[slice_to_memory[n].count - 1];
+  slice_to_memory[n].count := slice_to_memory[n].count - 1;
+end;
+
+procedure PushMemory(packet: Packet);
+begin
+  slice_to_memory[packet.node].slot[slice_to_memory[packet.node].count] := packet;
+  slice_to_memory[packet.node].count := slice_to_memory[packet.node].count + 1;
+end;
+
+procedure PopRefill(n: Node);
+begin
+  for i: MemorySlot do
+    if i < memory_to_slice[n].count - 1 then
+      memory_to_slice[n].slot[i] := memory_to_slice[n].slot[i + 1];
+    end;
+  end;
+  undefine memory_to_slice[n].slot[memory_to_slice[n].count - 1];
+  memory_to_slice[n].count := memory_to_slice[n].count - 1;
 end;
 
 procedure PopQueue(q: Queue);
@@ -195,6 +227,9 @@ begin
   end;
   undefine local_queue[q].slot[local_queue[q].count - 1];
   local_queue[q].count := local_queue[q].count - 1;
+  if local_queue[q].count = 0 & !isundefined(memory_queue) & memory_queue = q then
+    undefine memory_queue;
+  end;
 end;
 
 procedure PushQueue(q: Queue; packet: Packet);
@@ -203,7 +238,7 @@ begin
   local_queue[q].count := local_queue[q].count + 1;
 end;
 
--- Late reads
+-- Reads on their way
 
 -- Mark every read of the entry that memory has yet to answer. The mark
 -- exists only in the model, to check that a refill is taken only by the
@@ -223,55 +258,53 @@ begin
       end;
     end;
   end;
-  for i: ChannelSlot do
-    if i < slice_to_memory.count & slice_to_memory.slot[i].kind = MEMORY_READ
-       & slice_to_memory.slot[i].entry = e then
-      slice_to_memory.slot[i].late := true;
-    end;
-    if i < memory_to_slice.count & memory_to_slice.slot[i].entry = e then
-      memory_to_slice.slot[i].late := true;
+  for n: Node do
+    for i: MemorySlot do
+      if i < slice_to_memory[n].count & slice_to_memory[n].slot[i].kind = MEMORY_READ
+         & slice_to_memory[n].slot[i].entry = e then
+        slice_to_memory[n].slot[i].late := true;
+      end;
+      if i < memory_to_slice[n].count & memory_to_slice[n].slot[i].entry = e then
+        memory_to_slice[n].slot[i].late := true;
+      end;
     end;
   end;
 end;
 
-function OwedReads(): 0..ENTRY_COUNT*(LATE_LIMIT+LOSS_LIMIT);
+-- Count the reads of an entry from its evict job or local queue to its
+-- refill. With every_generation false, only reads with read id
+-- {g, e} count.
+function ReadsOnWay(e: Entry; g: Generation; every_generation: boolean): ReadCount;
 var
-  count: 0..ENTRY_COUNT*(LATE_LIMIT+LOSS_LIMIT);
-begin
-  count := 0;
-  for e: Entry do
-    count := count + owed[e];
-  end;
-  return count;
-end;
-
-function LateReads(e: Entry): 0..2*CHANNEL_SLOTS+2*QUEUE_SLOTS+2;
-var
-  count: 0..2*CHANNEL_SLOTS+2*QUEUE_SLOTS+2;
+  count: ReadCount;
 begin
   count := 0;
   for b: Buffer do
     if response_buffer[b].job = EVICT_JOB & response_buffer[b].read_entry = e
-       & response_buffer[b].read_late then
+       & (every_generation | response_buffer[b].read_generation = g) then
       count := count + 1;
     end;
   end;
   for q: Queue do
     for i: QueueSlot do
       if i < local_queue[q].count & local_queue[q].slot[i].kind = MEMORY_READ
-         & local_queue[q].slot[i].entry = e & local_queue[q].slot[i].late then
+         & local_queue[q].slot[i].entry = e
+         & (every_generation | local_queue[q].slot[i].generation = g) then
         count := count + 1;
       end;
     end;
   end;
-  for i: ChannelSlot do
-    if i < slice_to_memory.count & slice_to_memory.slot[i].kind = MEMORY_READ
-       & slice_to_memory.slot[i].entry = e & slice_to_memory.slot[i].late then
-      count := count + 1;
-    end;
-    if i < memory_to_slice.count & memory_to_slice.slot[i].entry = e
-       & memory_to_slice.slot[i].late then
-      count := count + 1;
+  for n: Node do
+    for i: MemorySlot do
+      if i < slice_to_memory[n].count & slice_to_memory[n].slot[i].kind = MEMORY_READ
+         & slice_to_memory[n].slot[i].entry = e
+         & (every_generation | slice_to_memory[n].slot[i].generation = g) then
+        count := count + 1;
+      end;
+      if i < memory_to_slice[n].count & memory_to_slice[n].slot[i].entry = e
+         & (every_generation | memory_to_slice[n].slot[i].generation = g) then
+        count := count + 1;
+      end;
     end;
   end;
   return count;
@@ -281,40 +314,27 @@ end;
 function ReadLost(e: Entry): boolean;
 begin
   return entry[e].state = WAIT & entry[e].sent
-    & !exists q: Queue do exists i: QueueSlot do
-        i < local_queue[q].count & local_queue[q].slot[i].kind = MEMORY_READ
-        & local_queue[q].slot[i].entry = e & !local_queue[q].slot[i].late
-      end end
-    & !exists i: ChannelSlot do
-        (i < slice_to_memory.count & slice_to_memory.slot[i].kind = MEMORY_READ
-         & slice_to_memory.slot[i].entry = e & !slice_to_memory.slot[i].late)
-        | (i < memory_to_slice.count & memory_to_slice.slot[i].entry = e
-           & !memory_to_slice.slot[i].late)
-      end;
+    & ReadsOnWay(e, entry[e].generation, false) = 0;
 end;
 
--- Note a memory read as it enters a local queue. Its refill will settle
--- every read that the slice owed when it left, since memory serves the
--- slice in order and the mesh keeps the order.
-procedure NoteSent(e: Entry);
+function OwingEntries(): 0..ENTRY_COUNT;
+var
+  count: 0..ENTRY_COUNT;
 begin
-  entry[e].sent := true;
-  for f: Entry do
-    witness[e][f] := owed[f] > 0;
-  end;
-end;
-
-procedure Settle(f: Entry);
-begin
+  count := 0;
   for e: Entry do
-    if witness[f][e] & owed[e] > 0 then
-      owed[e] := 0;
-      undefine owed_generation[e];
-      if entry[e].state = PARKED then
-        entry[e].state := READY;
-      end;
+    if entry[e].owed then
+      count := count + 1;
     end;
   end;
+  return count;
+end;
+
+-- Note a memory read as it enters a local queue, with the node that it goes to
+procedure NoteSent(e: Entry; n: Node);
+begin
+  entry[e].sent := true;
+  entry[e].node := n;
 end;
 
 -- Slice tables
@@ -323,7 +343,8 @@ end;
 function LineBusy(line: Line; replay: boolean; self: Entry): boolean;
 begin
   return exists f: Entry do
-    entry[f].state != FREE & entry[f].state != POISON & entry[f].line = line
+    entry[f].state != FREE & entry[f].state != POISON & entry[f].state != SETTLE
+    & entry[f].line = line
     & (!replay | (f != self & older[f][self]))
   end;
 end;
@@ -335,15 +356,9 @@ begin
   end;
 end;
 
--- The entry's next read id is still owed to a timed-out read
-function OwedNext(e: Entry): boolean;
-begin
-  return owed[e] != 0 & (generation[e] + 1) % GENERATION_COUNT = owed_generation[e];
-end;
-
 function Allocatable(e: Entry): boolean;
 begin
-  return entry[e].state = FREE & !OwedNext(e);
+  return entry[e].state = FREE;
 end;
 
 function AllocatableEntryExists(): boolean;
@@ -400,7 +415,16 @@ begin
   end;
 end;
 
-procedure FreeEntry(e: Entry);
+-- Drop the age of an entry that no longer replays
+procedure ForgetAge(e: Entry);
+begin
+  for f: Entry do
+    undefine older[e][f];
+    undefine older[f][e];
+  end;
+end;
+
+procedure ClearEntry(e: Entry);
 begin
   entry[e].state := FREE;
   undefine entry[e].miss;
@@ -408,17 +432,23 @@ begin
   undefine entry[e].line;
   undefine entry[e].generation;
   undefine entry[e].sent;
-  for f: Entry do
-    undefine older[e][f];
-    undefine older[f][e];
-  end;
+  undefine entry[e].node;
+  entry[e].owed := false;
+  undefine entry[e].owed_generation;
+  undefine entry[e].settle_wait;
+  ForgetAge(e);
+end;
+
+procedure FreeEntry(e: Entry);
+begin
+  ClearEntry(e);
   WakeParked();
 end;
 
 procedure AllocateEntry(e: Entry);
 begin
   for f: Entry do
-    if f != e & entry[f].state != FREE then
+    if f != e & entry[f].state != FREE & entry[f].state != POISON & entry[f].state != SETTLE then
       older[f][e] := true;
       older[e][f] := false;
     end;
@@ -430,7 +460,9 @@ function TakeBuffer(): Buffer;
 begin
   for b: Buffer do
     if response_buffer[b].job = NO_JOB then
-      older_buffer := response_buffer[1 - b].job = NO_JOB ? b : 1 - b;
+      if response_buffer[1 - b].job != NO_JOB then
+        older_buffer := 1 - b;
+      end;
       return b;
     end;
   end;
@@ -444,6 +476,15 @@ begin
   writeback_buffer.forward := false;
   undefine writeback_buffer.line;
   undefine writeback_buffer.value;
+end;
+
+-- Fix the read id of an entry's next memory read
+procedure AdvanceGeneration(e: Entry);
+begin
+  generation[e] := (generation[e] + 1) % GENERATION_COUNT;
+  assert ReadsOnWay(e, generation[e], false) = 0
+    "read id sent again while a refill with it can still arrive";
+  entry[e].generation := generation[e];
 end;
 
 -- Decide one lookup. The entry e holds the request when replay is true,
@@ -508,8 +549,8 @@ begin
       FreeEntry(slot);
     end;
 
-  elsif WayPending() | OwedNext(slot) then
-    -- no eligible way, or the read id is owed
+  elsif WayPending() then
+    -- no eligible way
     if !replay then
       AllocateEntry(slot);
     end;
@@ -531,8 +572,7 @@ begin
     entry[slot].sent := false;
     if tag.valid & tag.dirty then
       -- the read's transaction id is fixed here
-      generation[slot] := (generation[slot] + 1) % GENERATION_COUNT;
-      entry[slot].generation := generation[slot];
+      AdvanceGeneration(slot);
       chosen := TakeBuffer();
       response_buffer[chosen].job := EVICT_JOB;
       response_buffer[chosen].line := tag.line;
@@ -549,11 +589,11 @@ begin
 end;
 
 -- Local queue choice. A memory packet follows the previous memory packet
--- while that one is still queued, so that packets to one controller keep
--- their order. Everything else alternates.
+-- while that one is still queued, so that packets to one node keep their
+-- order. Everything else alternates.
 function ChooseQueue(to_memory: boolean): Queue;
 begin
-  if to_memory & local_queue[memory_queue].count > 0 then
+  if to_memory & !isundefined(memory_queue) then
     return memory_queue;
   end;
   return 1 - last_queue;
@@ -564,6 +604,71 @@ begin
   last_queue := q;
   if to_memory then
     memory_queue := q;
+  end;
+end;
+
+-- Settle reads
+
+-- With timeouts the entry may send another settle read, since its next
+-- read id is not the owed one
+function SettleCanRepeat(e: Entry): boolean;
+begin
+  return TIMEOUT_ENABLED = 1
+    & (generation[e] + 1) % GENERATION_COUNT != entry[e].owed_generation;
+end;
+
+-- The refill answers the last settle read that its entry can send
+function LastSettleRefill(refill: Refill): boolean;
+begin
+  return refill.settle
+    & entry[refill.entry].state = SETTLE & entry[refill.entry].settle_wait
+    & refill.generation = generation[refill.entry]
+    & !SettleCanRepeat(refill.entry);
+end;
+
+-- Memory writebacks
+
+function WritebackQueued(l: Line): boolean;
+begin
+  return (exists q: Queue do exists i: QueueSlot do
+            i < local_queue[q].count
+            & local_queue[q].slot[i].kind = MEMORY_WRITEBACK
+            & local_queue[q].slot[i].line = l
+          end end)
+    | (exists n: Node do exists i: MemorySlot do
+         i < slice_to_memory[n].count
+         & slice_to_memory[n].slot[i].kind = MEMORY_WRITEBACK
+         & slice_to_memory[n].slot[i].line = l
+       end end);
+end;
+
+function WritebackOnWay(l: Line): boolean;
+begin
+  return WritebackQueued(l)
+    | (writeback_buffer.forward & writeback_buffer.line = l)
+    | exists b: Buffer do response_buffer[b].job = EVICT_JOB & response_buffer[b].line = l end;
+end;
+
+-- Drop the copy that a node keeps of a line that has moved away, once no
+-- read of the line can reach that node
+procedure ForgetMemory();
+begin
+  for n: Node do
+    for l: Line do
+      if line_node[l] != n
+         & !exists q: Queue do exists i: QueueSlot do
+             i < local_queue[q].count & local_queue[q].slot[i].kind = MEMORY_READ
+             & local_queue[q].slot[i].node = n & local_queue[q].slot[i].line = l
+           end end
+         & !exists i: MemorySlot do
+             i < slice_to_memory[n].count & slice_to_memory[n].slot[i].line = l
+           end
+         & !exists e: Entry do
+             entry[e].owed & entry[e].node = n & entry[e].line = l
+           end then
+        undefine memory[n][l];
+      end;
+    end;
   end;
 end;
 
@@ -626,7 +731,7 @@ var
   packet: Packet;
 begin
   packet := slice_to_core.slot[0];
-  PopPacket(slice_to_core);
+  PopResponse();
   assert packet.kind = RESPONSE "core got a packet that is not a response";
   assert core[packet.line] = READING "core got a response it did not ask for";
   if packet.poison then
@@ -637,27 +742,56 @@ begin
   end;
 end;
 
--- Memory controller
+-- Node registers
 
-rule "memory serves oldest packet"
-  slice_to_memory.count > 0
-  & (slice_to_memory.slot[0].kind = MEMORY_WRITEBACK | memory_to_slice.count < CHANNEL_SLOTS)
+-- A write of the node registers moves every line to the other node. It
+-- comes only while no miss is outstanding. Memory moves each line's data
+-- to its new node once every memory writeback has arrived, and the old
+-- node keeps its copy. MOVE_LIMIT bounds the writes, which keeps the run
+-- short.
+rule "node registers change"
+  moves < MOVE_LIMIT
+  & !exists e: Entry do
+      entry[e].state = SEND | entry[e].state = WAIT | entry[e].state = POISON
+    end
+  & !exists l: Line do WritebackOnWay(l) end
 ==>
-var
-  packet: Packet;
 begin
-  packet := slice_to_memory.slot[0];
-  PopPacket(slice_to_memory);
-  assert packet.kind != RESPONSE "memory got a read response";
-  if packet.kind = MEMORY_WRITEBACK then
-    memory[packet.line] := packet.value;
-  else
-    memory_to_slice.slot[memory_to_slice.count].line := packet.line;
-    memory_to_slice.slot[memory_to_slice.count].value := memory[packet.line];
-    memory_to_slice.slot[memory_to_slice.count].entry := packet.entry;
-    memory_to_slice.slot[memory_to_slice.count].generation := packet.generation;
-    memory_to_slice.slot[memory_to_slice.count].late := packet.late;
-    memory_to_slice.count := memory_to_slice.count + 1;
+  for l: Line do
+    memory[1 - line_node[l]][l] := memory[line_node[l]][l];
+    line_node[l] := 1 - line_node[l];
+  end;
+  moves := moves + 1;
+  ForgetMemory();
+end;
+
+-- Memory nodes A (0) and B (1), each serving the slice in order
+
+ruleset n: Node do
+  rule "memory serves oldest packet"
+    slice_to_memory[n].count > 0
+    & (slice_to_memory[n].slot[0].kind = MEMORY_WRITEBACK | memory_to_slice[n].count < MEMORY_SLOTS)
+  ==>
+  var
+    packet: Packet;
+  begin
+    packet := slice_to_memory[n].slot[0];
+    PopMemory(n);
+    assert packet.kind != RESPONSE "memory got a read response";
+    if packet.kind = MEMORY_WRITEBACK then
+      memory[n][packet.line] := packet.value;
+    else
+      alias refill: memory_to_slice[n].slot[memory_to_slice[n].count] do
+        refill.line := packet.line;
+        refill.value := memory[n][packet.line];
+        refill.entry := packet.entry;
+        refill.generation := packet.generation;
+        refill.late := packet.late;
+        refill.settle := packet.settle;
+      end;
+      memory_to_slice[n].count := memory_to_slice[n].count + 1;
+    end;
+    ForgetMemory();
   end;
 end;
 
@@ -668,7 +802,7 @@ ruleset q: Queue do
     local_queue[q].count > 0
     & (local_queue[q].slot[0].kind = RESPONSE
        ? slice_to_core.count < CHANNEL_SLOTS
-       : slice_to_memory.count < CHANNEL_SLOTS)
+       : slice_to_memory[local_queue[q].slot[0].node].count < MEMORY_SLOTS)
   ==>
   var
     packet: Packet;
@@ -676,54 +810,58 @@ ruleset q: Queue do
     packet := local_queue[q].slot[0];
     PopQueue(q);
     if packet.kind = RESPONSE then
-      PushPacket(slice_to_core, packet);
+      PushResponse(packet);
     else
-      PushPacket(slice_to_memory, packet);
+      PushMemory(packet);
     end;
   end;
 end;
 
--- Slice, VC1 in. A refill is taken without any condition.
+-- Slice, VC1 in. A refill is taken without any condition, from either node.
 
-rule "slice takes refill"
-  memory_to_slice.count > 0
-==>
-var
-  refill: Refill;
-begin
-  refill := memory_to_slice.slot[0];
-  PopRefill();
-  alias target: entry[refill.entry] do
-    if target.state = WAIT & target.miss
-       & target.generation = refill.generation & target.line = refill.line then
-      assert !refill.late "refill taken by a read that it does not answer";
-      tag.valid := true;
-      tag.dirty := false;
-      tag.line := refill.line;
-      tag.value := refill.value;
-      target.state := READY;
-      Settle(refill.entry);
-      WakeParked();
-    else
-      assert refill.late & owed[refill.entry] > 0 "refill matches no miss";
-      owed[refill.entry] := owed[refill.entry] - 1;
-      if owed[refill.entry] = 0 then
-        undefine owed_generation[refill.entry];
-      end;
-      if target.state = PARKED then
+ruleset n: Node do
+
+  rule "slice takes refill"
+    memory_to_slice[n].count > 0
+  ==>
+  var
+    refill: Refill;
+  begin
+    refill := memory_to_slice[n].slot[0];
+    PopRefill(n);
+    alias target: entry[refill.entry] do
+      if target.state = WAIT & target.miss
+         & target.generation = refill.generation & target.line = refill.line then
+        assert !refill.late & !refill.settle "refill taken by a read that it does not answer";
+        tag.valid := true;
+        tag.dirty := false;
+        tag.line := refill.line;
+        tag.value := refill.value;
         target.state := READY;
+        undefine target.node;
+        WakeParked();
+      elsif target.state = SETTLE & target.settle_wait
+            & refill.generation = generation[refill.entry] then
+        assert refill.settle "settling entry freed by the refill of another read";
+        ClearEntry(refill.entry);
+        ForgetMemory();
+      else
+        assert refill.late | refill.settle "refill matches no miss";
       end;
     end;
   end;
-end;
 
--- A refill whose head cannot be corrected is dropped on the way
-rule "refill is lost"
-  LOSS_ENABLED = 1 & memory_to_slice.count > 0 & losses < LOSS_LIMIT
-==>
-begin
-  PopRefill();
-  losses := losses + 1;
+  -- A refill whose head cannot be corrected is dropped on the way. Any
+  -- refill may be lost, but a node that still answers the slice answers
+  -- at least the last settle read that an entry can send.
+  rule "refill is lost"
+    LOSS_ENABLED = 1 & memory_to_slice[n].count > 0
+    & !LastSettleRefill(memory_to_slice[n].slot[0])
+  ==>
+  begin
+    PopRefill(n);
+  end;
+
 end;
 
 -- Slice, VC0 in
@@ -764,7 +902,7 @@ begin
   Lookup(WRITEBACK, writeback_buffer.line, false, 0);
 end;
 
--- Slice, replays. A refilled miss goes before a parked read.
+-- Slice, replays and timeouts. A refilled miss goes before a parked read.
 
 ruleset e: Entry do
 
@@ -776,28 +914,29 @@ ruleset e: Entry do
   end;
 
   -- A miss in WAIT times out once its memory read has left, and only while
-  -- fewer than LATE_LIMIT reads are owed in all, which keeps the run short.
-  -- Two are enough for one entry's next read id to come round to an owed
-  -- one. A miss whose refill was lost always times out, and LOSS_LIMIT
-  -- bounds those.
+  -- fewer than LATE_LIMIT entries owe a read, which keeps the run short. A
+  -- miss whose refill was lost always times out.
   rule "miss times out"
     TIMEOUT_ENABLED = 1
     & (entry[e].state = SEND
-       | (entry[e].state = WAIT & entry[e].sent & (OwedReads() < LATE_LIMIT | ReadLost(e))))
+       | (entry[e].state = WAIT & entry[e].sent & (OwingEntries() < LATE_LIMIT | ReadLost(e))))
   ==>
   begin
     if entry[e].state = WAIT then
-      if owed[e] = 0 then
-        owed_generation[e] := entry[e].generation;
-      end;
-      owed[e] := owed[e] + 1;
-      for f: Entry do
-        witness[f][e] := false;
-      end;
+      entry[e].owed := true;
+      entry[e].owed_generation := entry[e].generation;
       MarkLate(e);
     end;
     entry[e].state := POISON;
+    ForgetAge(e);
     WakeParked();
+  end;
+
+  rule "settle read times out"
+    entry[e].state = SETTLE & entry[e].settle_wait & SettleCanRepeat(e)
+  ==>
+  begin
+    entry[e].settle_wait := false;
   end;
 
 end;
@@ -818,6 +957,7 @@ begin
   packet.line := writeback_buffer.line;
   packet.value := writeback_buffer.value;
   packet.poison := false;
+  packet.node := line_node[writeback_buffer.line];
   PushQueue(q, packet);
   NotePacket(q, true);
   ReleaseWriteback();
@@ -827,7 +967,7 @@ ruleset b: Buffer do
   rule "injector writes buffer job"
     !writeback_buffer.forward
     & response_buffer[b].job != NO_JOB
-    & (older_buffer = b | response_buffer[1 - b].job = NO_JOB)
+    & (response_buffer[1 - b].job = NO_JOB | older_buffer = b)
     & local_queue[ChooseQueue(response_buffer[b].job = EVICT_JOB)].count
       + (response_buffer[b].job = EVICT_JOB ? 2 : 1) <= QUEUE_SLOTS
   ==>
@@ -846,18 +986,22 @@ ruleset b: Buffer do
         NotePacket(q, false);
       else
         packet.kind := MEMORY_WRITEBACK;
+        packet.node := line_node[buffer.line];
         PushQueue(q, packet);
         undefine packet.value;
         packet.kind := MEMORY_READ;
         packet.line := buffer.read_line;
+        packet.node := line_node[buffer.read_line];
         packet.entry := buffer.read_entry;
         packet.generation := buffer.read_generation;
         packet.late := buffer.read_late;
+        packet.settle := false;
         PushQueue(q, packet);
         NotePacket(q, true);
-        NoteSent(buffer.read_entry);
+        NoteSent(buffer.read_entry, packet.node);
       end;
       buffer.job := NO_JOB;
+      undefine older_buffer;
       undefine buffer.line;
       undefine buffer.value;
       undefine buffer.read_line;
@@ -868,36 +1012,54 @@ ruleset b: Buffer do
   end;
 end;
 
+-- A miss entry sends its memory read, its poisoned response or a settle
+-- read. The settle read goes to the node of the owed read, wherever the
+-- line is now.
 ruleset e: Entry do
   rule "injector writes miss queue send"
     !writeback_buffer.forward
-    & (entry[e].state = SEND | entry[e].state = POISON)
-    & local_queue[ChooseQueue(entry[e].state = SEND)].count < QUEUE_SLOTS
+    & (entry[e].state = SEND | entry[e].state = POISON
+       | (entry[e].state = SETTLE & !entry[e].settle_wait))
+    & local_queue[ChooseQueue(entry[e].state != POISON)].count < QUEUE_SLOTS
   ==>
   var
     q: Queue;
     packet: Packet;
   begin
-    q := ChooseQueue(entry[e].state = SEND);
+    q := ChooseQueue(entry[e].state != POISON);
     packet.line := entry[e].line;
-    if entry[e].state = SEND then
-      generation[e] := (generation[e] + 1) % GENERATION_COUNT;
-      entry[e].generation := generation[e];
-      packet.kind := MEMORY_READ;
-      packet.poison := false;
-      packet.entry := e;
-      packet.generation := entry[e].generation;
-      packet.late := false;
-      PushQueue(q, packet);
-      NotePacket(q, true);
-      entry[e].state := WAIT;
-      NoteSent(e);
-    else
+    if entry[e].state = POISON then
       packet.kind := RESPONSE;
       packet.poison := true;
       PushQueue(q, packet);
       NotePacket(q, false);
-      FreeEntry(e);
+      if entry[e].owed then
+        entry[e].state := SETTLE;
+        undefine entry[e].miss;
+        undefine entry[e].writeback;
+        undefine entry[e].sent;
+        entry[e].settle_wait := false;
+        WakeParked();
+      else
+        FreeEntry(e);
+      end;
+    else
+      AdvanceGeneration(e);
+      packet.kind := MEMORY_READ;
+      packet.poison := false;
+      packet.node := entry[e].state = SEND ? line_node[entry[e].line] : entry[e].node;
+      packet.entry := e;
+      packet.generation := generation[e];
+      packet.late := false;
+      packet.settle := entry[e].state = SETTLE;
+      PushQueue(q, packet);
+      NotePacket(q, true);
+      if entry[e].state = SEND then
+        entry[e].state := WAIT;
+        NoteSent(e, packet.node);
+      else
+        entry[e].settle_wait := true;
+      end;
     end;
   end;
 end;
@@ -907,43 +1069,37 @@ begin
   for l: Line do
     core[l] := IDLE;
     latest[l] := 0;
-    memory[l] := 0;
+    -- line l at node l mod 2, or every line at node A
+    line_node[l] := SPLIT_LINES = 1 ? l % 2 : 0;
+    for n: Node do
+      memory[n][l] := 0;
+    end;
   end;
   clear core_to_slice;
   undefine core_to_slice.slot;
   clear slice_to_core;
   undefine slice_to_core.slot;
-  clear slice_to_memory;
-  undefine slice_to_memory.slot;
-  clear memory_to_slice;
-  undefine memory_to_slice.slot;
+  for n: Node do
+    slice_to_memory[n].count := 0;
+    undefine slice_to_memory[n].slot;
+    memory_to_slice[n].count := 0;
+    undefine memory_to_slice[n].slot;
+  end;
   for q: Queue do
     local_queue[q].count := 0;
     undefine local_queue[q].slot;
   end;
   last_queue := 1;
-  memory_queue := 0;
+  undefine memory_queue;
   tag.valid := false;
   tag.dirty := false;
   undefine tag.line;
   undefine tag.value;
   for e: Entry do
-    entry[e].state := FREE;
-    undefine entry[e].miss;
-    undefine entry[e].writeback;
-    undefine entry[e].line;
-    undefine entry[e].generation;
-    undefine entry[e].sent;
+    ClearEntry(e);
     generation[e] := 0;
-    owed[e] := 0;
-    undefine owed_generation[e];
   end;
   undefine older;
-  for e: Entry do
-    for f: Entry do
-      witness[e][f] := false;
-    end;
-  end;
   for b: Buffer do
     response_buffer[b].job := NO_JOB;
     undefine response_buffer[b].line;
@@ -953,9 +1109,10 @@ begin
     undefine response_buffer[b].read_generation;
     undefine response_buffer[b].read_late;
   end;
-  older_buffer := 0;
-  losses := 0;
+  undefine older_buffer;
+  moves := 0;
   ReleaseWriteback();
+  ForgetMemory();
 end;
 
 -- Properties
@@ -980,22 +1137,19 @@ invariant "a line is never allocated twice"
 
 invariant "a clean line in the slice matches memory"
   (tag.valid & !tag.dirty & core[tag.line] != MODIFIED)
-  -> (tag.value = memory[tag.line]
-      | exists q: Queue do exists i: QueueSlot do
-          i < local_queue[q].count
-          & local_queue[q].slot[i].kind = MEMORY_WRITEBACK
-          & local_queue[q].slot[i].line = tag.line
-        end end
-      | exists i: ChannelSlot do
-          i < slice_to_memory.count
-          & slice_to_memory.slot[i].kind = MEMORY_WRITEBACK
-          & slice_to_memory.slot[i].line = tag.line
-        end);
+  -> (tag.value = memory[line_node[tag.line]][tag.line] | WritebackQueued(tag.line));
 
-invariant "an entry owes at least its late reads, and exactly those while no refill is lost"
+invariant "a miss entry has reads on their way only while it waits for its read or owes one"
   forall e: Entry do
-    owed[e] >= LateReads(e) & (LOSS_ENABLED = 0 -> owed[e] = LateReads(e))
+    ReadsOnWay(e, 0, true) = 0
+    | (entry[e].state = WAIT & ReadsOnWay(e, 0, true) = 1)
+    | ((entry[e].state = POISON | entry[e].state = SETTLE) & entry[e].owed)
   end;
 
 liveness "every core request can be answered"
   forall l: Line do core[l] != READING end;
+
+-- The loss rule keeps the refill of the last settle read that an entry can
+-- send, so this holds only while the nodes still answer.
+liveness "every settling entry can be freed"
+  forall e: Entry do entry[e].state != SETTLE end;
