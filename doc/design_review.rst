@@ -422,7 +422,8 @@ stage at which they are checked.
        second memory writeback of the same data when it is evicted again.
      - ``errors`` (late refills beside a newer miss of the same line, after
        the set changed, and a refill head that cannot be corrected),
-       ``messages_timeout`` model run
+       ``messages_timeout`` model run (every late refill finds its entry in
+       ``POISON`` or ``SETTLE``)
    * - 38
      - At a ``BUFFER_DEPTH`` of 5 a whole memory writeback fits into one
        local VC1 queue. A memory read of the same line written into the
@@ -984,7 +985,7 @@ stage at which they are checked.
        costs its miss one poisoned response and its entry one round trip to
        the same node, whatever nodes the later reads go to and whatever the
        node registers then hold (`Miss timeout` in the operations chapter).
-     - ``tag_hard_error,late_refill_wrap,scrub_queued_write,lost_refill_heads`` (``late_refill_wrap``, ``lost_refill_heads``), ``malformed,lost_refill_one_node,late_refill_node_change,settle_read_resend`` (``lost_refill_one_node``, ``late_refill_node_change``, ``settle_read_resend``); message model run ``messages_loss``
+     - ``tag_hard_error,late_refill_wrap,scrub_queued_write,lost_refill_heads`` (``late_refill_wrap``, ``lost_refill_heads``), ``malformed,lost_refill_one_node,late_refill_node_change,settle_read_resend`` (``lost_refill_one_node``, ``late_refill_node_change``, ``settle_read_resend``); message model runs ``messages_loss`` (lost refills), ``messages_move`` (node change with a read owed) and ``messages_settle`` (settle reads sent again)
 
 These were worked through while the specification was written and found
 sound: the pin count of each edge (at most 424 pins, which take 41 um of a

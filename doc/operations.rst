@@ -1668,11 +1668,12 @@ Model checking
 
 Two Murphi models check the rules of this chapter before the RTL is written.
 You run them with ``make model``, which generates a checker for each with
-Rumur, compiles it with ``cc -O2 -mcx16`` and runs it with three threads. Each configuration below
-finished inside five minutes on two threads, and the times include the
-liveness proof. Lines are a scalarset in the pipeline
-model, and every field of a free entry, an empty channel slot or an idle
-register is undefined, so that states differ only in what matters.
+Rumur, compiles it with ``cc -O2 -mcx16`` and runs it with three threads.
+Each configuration below finished inside five minutes, and the times include
+the liveness proof. The pipeline runs were timed on two threads and the
+message model runs on three, on a loaded host. Lines are a scalarset in the
+pipeline model, and every field of a free entry, an empty channel slot or an
+idle register is undefined, so that states differ only in what matters.
 
 .. list-table::
    :header-rows: 1
@@ -1683,18 +1684,30 @@ register is undefined, so that states differ only in what matters.
      - states
      - time
    * - ``messages``
-     - 2 lines, one 1-way set, 2 miss entries, no timeout
-     - 169,757
-     - 3 s
+     - 2 lines, one at each of 2 memory nodes, one 1-way set, 2 miss
+       entries, 2 reads outstanding, one node change, no timeout
+     - 375,482
+     - 5 s
    * - ``messages_timeout``
-     - as above, misses may time out, at most 2 reads owed
-     - 9,489,120
-     - 139 s
+     - as ``messages``, misses may time out, 1 read outstanding, no node
+       change
+     - 5,264,682
+     - 111 s
    * - ``messages_loss``
-     - as above, at most 1 late read owed, and up to 2 refills lost on the
-       way
-     - 9,849,024
-     - 115 s
+     - as ``messages``, misses may time out, refills may be lost, 1 entry
+       owing a read at a time unless a refill was lost, no node change
+     - 7,359,906
+     - 154 s
+   * - ``messages_move``
+     - as ``messages``, misses may time out, both lines at node A until the
+       node change, 1 read outstanding, 1 entry owing a read at a time
+     - 6,521,060
+     - 121 s
+   * - ``messages_settle``
+     - as ``messages``, misses may time out, refills may be lost, 1 miss
+       entry, 3 generations, so that a settle read can be sent again
+     - 1,256,724
+     - 24 s
    * - ``pipeline``
      - 3 lines, one 2-way set, 2 miss entries, 3 reads outstanding, one
        per line, no scrub
@@ -1713,41 +1726,72 @@ register is undefined, so that states differ only in what matters.
 Message model
 ~~~~~~~~~~~~~
 
-The message model has one core, one slice and one memory controller. The core
-reads a line, may modify it, and writes it back or drops it, with up to two
-reads outstanding. The slice handles one message at a time as the tag
+The message model has one core, one slice and two memory nodes, A and B. The
+core reads a line, may modify it, and writes it back or drops it, with up to
+two reads outstanding. The slice handles one message at a time as the tag
 pipeline decides it, with its tag, miss queue, response line buffers,
 writeback line buffer, injector and the two local VC1 queues, from which the
-router may send either queue's front packet first. Channels hold two messages
-and keep their order, and the memory controller serves its packets in order.
-A refill is taken in every state. A message that its receiver does not expect
+router may send either queue's front packet first. The channels between the
+core and the slice hold two messages. Each node has a channel of one message
+in each direction and serves its packets in order, a memory read only while
+its refill channel has room. Every channel keeps its order. A refill is taken
+in every state, from either node. A message that its receiver does not expect
 is an error: a response that the core did not ask for, a packet of the wrong
-type, or a refill that matches no miss and answers no owed read.
+type, or a refill that matches no waiting miss and answers neither a late
+read nor a settle read.
 
-It checks that every read response carries the latest value of its line, that a
-refill is taken only by the read that it answers, that each entry's owed
-count is at least its late reads still on their way and equals them while no
-refill is lost,
+Line 0 is at node A and line 1 at node B, except in ``messages_move``, which
+starts with both lines at node A. The injector sends a memory packet to the
+node that its line is at when the packet is written, and a settle read to the
+node of its entry's owed read. A write of the node registers moves every line
+to the other node, and the old node keeps its copy for the reads still
+addressed to it.
+
+With timeouts, a miss in ``SEND`` may time out, and a miss in ``WAIT`` once
+its memory read has entered a local queue. A miss that times out in ``WAIT``
+owes its read, and every read of its entry that is still on its way is marked
+late. The mark exists only in the model, for the checks below. After its
+poisoned response the entry is in ``SETTLE`` and sends a settle read with the
+next read id to the node of the owed read, and the refill of that settle read
+frees the entry. A settle read may be given up, and the entry then sends
+another with the next id, unless that id is the owed one. With two generations
+the first settle read is already the last, so only ``messages_settle`` sends
+one again. In ``messages_loss`` and ``messages_settle`` any refill may be
+dropped on its way, as a refill with an uncorrectable head is, except the
+refill of the last settle read that its entry can send.
+
+It checks that every read response carries the latest value of its line, that
+a refill is taken only by the read that it answers, that a settling entry is
+freed only by the refill of its current settle read, that no read id is sent
+while a refill with that id can still arrive, and that an entry has reads on
+their way only while it waits for its one read or owes one. It also checks
 that no line is allocated twice, that a clean line in the slice equals memory
-or has a memory writeback on its way, that no state is stuck (Rumur's
-stuttering check), and that from every state all reads can still be answered
-(a liveness property).
-
-A miss in ``WAIT`` times out only after its memory read has entered a local
-queue, and in ``messages_loss`` a refill may be dropped on its way, as a
-refill with an uncorrectable head is. Each read notes the entries that owe
-reads as it enters a local queue, and its accepted refill settles their owed
-reads, since the one memory controller serves the slice in order.
+at its node or has a memory writeback on its way, that no state is stuck
+(Rumur's stuttering check), and, as liveness properties, that from every
+state all reads can still be answered and every settling entry can still be
+freed.
 
 It leaves out cycle timing, flits and credits, tag errors and the head
-errors other than a lost refill, poisoned refills and writebacks, scrubs, more than one set, the class mask, and other
-slices. With one slice it cannot reach the deadlock between two slices that
-an unconditional refill sink prevents, and making the refill wait for a
-response line buffer does not fail at this size. With timeouts the
-generation has one bit and at most two reads are owed, which is the smallest
-size at which one entry's id comes round while an earlier read with it is
-owed. An allocation fixes at most one read id at this size, so the park of a
-replay whose next id is owed is never reached.
+errors other than a lost refill, poisoned refills and writebacks, scrubs, more
+than one set, the class mask, and other slices. Timeouts and the giving up of
+a settle read come at any time rather than after ``miss_timeout`` cycles, and
+the injector may take any entry that can send, not only the oldest. With one
+slice the model cannot reach the deadlock between two slices that an
+unconditional refill sink prevents, and making the refill wait for a response
+line buffer does not fail at this size.
+
+The node registers change at most once per run (``MOVE_LIMIT``), and only
+while no entry is in ``SEND``, ``WAIT`` or ``POISON``, although `Transmit`_
+also allows a change while a timed-out miss waits to send its poisoned
+response. The change assumes that no memory writeback is on its way and that
+memory moves each line's data with the line. The refill of the last settle
+read that an entry can send is never lost. Allowing its loss fails the
+liveness check that every settling entry can be freed, because such an entry
+waits in ``SETTLE`` without limit (`Miss timeout`_), and with one entry the
+slice deadlocks. Except in ``messages_settle`` the generation has two values,
+the smallest number at which an entry's first read after its settle read
+reuses the owed id. Resends of a settle read need three values and are
+checked with one entry only.
 
 Pipeline model
 ~~~~~~~~~~~~~~
@@ -1909,14 +1953,40 @@ Each rule was also switched off in turn to see whether the models need it.
      - ``messages``
      - M1.
    * - buffer jobs in order
-     - ``messages_timeout``
-     - M3.
+     - ``messages_timeout``, ``messages_loss``
+     - Not caught by the model. A miss times out only after its evict job
+       is in a local queue, so two evict jobs never wait at once at this
+       size.
    * - generation at the read
+     - ``messages_timeout``, ``messages_loss``
+     - Not caught by the model. An entry that owes a read is not used again
+       until the read is settled, so no late refill meets a newer miss of
+       that entry.
+   * - settle read before the entry is freed
      - ``messages_timeout``
-     - M2.
-   * - owed ids held back
-     - ``messages_timeout``
-     - A refill is taken by a read that it does not answer (M4).
+     - A free entry has a read on its way. Without that check, a read id is
+       sent again while a refill with it can still arrive.
+   * - settle read to the node of the owed read
+     - ``messages_move``
+     - The settle read goes to the line's new node, and its refill frees the
+       entry while the owed read is still on its way to the old node. With
+       each check removed in turn, a read id is sent again while a refill
+       with it can still arrive, and a refill is taken by a read that it does
+       not answer.
+   * - settle read, in place of a later read's refill from the node
+     - ``messages_loss``, ``messages_move``
+     - In ``messages_loss`` the slice deadlocks. In ``messages_move`` a
+       refill from the line's new node settles a read owed to the old one, so
+       a free entry has a read on its way. Without that check, a read id is
+       sent again while a refill with it can still arrive.
+   * - only the current settle read's refill frees the entry
+     - ``messages_loss``
+     - The late refill of the owed read frees the settling entry. Without
+       that check, a free entry has a read on its way.
+   * - no settle read with the owed id
+     - ``messages_settle``
+     - A settle read is sent with the owed read's id while the owed refill
+       can still arrive.
    * - scrub cancel on an uncorrectable reread
      - ``pipeline_shared``
      - A verify read finds an uncorrectable word (P2).
@@ -1937,7 +2007,7 @@ Decisions
 
 The models needed these decisions, which the rest of this chapter follows.
 
-* One core with two reads outstanding stands for the requesters in the
+* One core with up to two reads outstanding stands for the requesters in the
   message model. Ownership is the core's: it writes back only a line that it
   holds. The pipeline model adds concurrent reads of one line, because
   several cores may read a line that one of them is not modifying.
