@@ -770,12 +770,13 @@ timed against ``clk`` with 4 ns budgets in the ``shift`` mode. Hold
   that no chain starts or ends in the ``cfg_clk`` domain.
 
 Scan stitching writes the order of every chain, with each element's cell,
-clock and polarity, to ``build/llc_tile/scan_chains.tsv``. Take the chain
-lengths and polarities from that file of the delivered netlist. In the
-class-of-service revision the clock tree stage reorders each chain's flops
-between its lockup latches so that the flops behind one clock driver follow
-each other, and writes ``build/cos/llc_tile/scan_chains.tsv`` again. Each
+clock and polarity, to ``scan_chains.tsv`` in the run folder
+(``build/llc_tile`` or ``build/cos/llc_tile``). The clock tree stage then
+reorders each chain's flops between its lockup latches so that the flops
+behind one clock driver follow each other, and writes the file again. Each
 chain keeps its flops, its length, its polarity and its latches' positions.
+Take the chain lengths and polarities from that file of the delivered
+netlist.
 
 .. list-table:: 596ce63, scan chains
    :header-rows: 1

@@ -386,3 +386,23 @@ Each row is one run of the flow. WNS and TNS are setup slack in the ``func`` mod
      - 0 router violations; LVS clean
      - 49.8% utilization (14,368 um2), band window 69.9%
      - :doc:`mend_3`
+   * - base of d08518b with the clock tree clean-up, routed, first ECO round
+     - d08518b, scripts of 1cdc971
+     - ECO round 1; round 2 stopped before its route
+     - -405.05 ps after ECO round 1, -119.88 ps before it (flow, extracted)
+     - -9.48 ns after ECO round 1, -8.47 ns before it
+     - -37.12 ps after ECO round 1, -9.47 ps before it
+     - 0
+     - 0 router violations after the route and after ECO round 1
+     - 47.3% utilization (13,672 um2), band window 68.6%
+     - :doc:`mend_4`
+   * - class-of-service revision of d08518b with the clock tree clean-up
+     - d08518b, scripts of 1cdc971
+     - global routing (detailed route running)
+     - -37.68 ps at global routing (flow)
+     - -0.77 ns
+     - -11.10 ps (flow)
+     - 0
+     - not routed yet
+     - 49.4% utilization (14,264 um2), band window 70.2%
+     - :doc:`mend_4`

@@ -8,11 +8,16 @@ The data macros stand in two rows along the north and south edges, each check-by
 
 ## Status
 
-Neither revision is signed off. The outline was derived from the placed cell area of the RTL frozen at fec4a75: 320.922 by 267.84 um, 44.0% for 12,700 um2 of cells. The RTL has since taken the mends of f49ac55, which keep a timed-out memory read's id out of use while its refill can still arrive and cancel a scrub whose reread cannot be corrected (`doc/design_review.rst`, rows 71 and 72), and the mend of row 73: the entry of a miss that timed out sends a settle read of its line to the node that its memory read went to, and is free once that read's refill arrives, so that a lost refill costs its entry one round trip, whatever nodes the later reads go to (`doc/operations.rst`, Miss timeout). The tiles below are of 14e8eba, which precedes the settle read.
+Neither revision is signed off. The outline was derived from the placed cell area of the RTL frozen at fec4a75: 320.922 by 267.84 um, 44.0% for 12,700 um2 of cells. The RTL has since taken the mends of f49ac55, which keep a timed-out memory read's id out of use while its refill can still arrive and cancel a scrub whose reread cannot be corrected (`doc/design_review.rst`, rows 71 and 72), and the settle read of d08518b (row 73): the entry of a miss that timed out sends a settle read of its line to the node that its memory read went to, and is free once that read's refill arrives, so that a lost refill costs its entry one round trip, whatever nodes the later reads go to and after a change of the node registers too (`doc/operations.rst`, Miss timeout; bench tests `lost_refill_heads`, `lost_refill_one_node`, `late_refill_node_change`, `settle_read_resend`; message model runs `messages_loss`, `messages_move`, `messages_settle`).
 
-The base column comes from the run of `runs/mend_3.rst`: the RTL of 14e8eba built from synthesis with the scripts of 14e8eba (`runs/mend_2.rst`), two ECO rounds (`flow/eco.tcl` of 156e9c6, which changes only a comment; round 2 run with the command that `ECO_ROUNDS=2` gives it), and `make signoff-base THREADS=4 ROUTE_THREADS=12 ECO_ROUNDS=2` (`-j 4 --record`). Its route is clean and its verdict is SIGNOFF OPEN, with 28 checks passed and setup open. The class-of-service column comes from the same record: the RTL of 14e8eba with the revision's clock tree stage of 0b899ea (`eco/cos_cts.tcl`), routed clean, its ECO stage run without edits (`make cos-gds THREADS=4 ROUTE_THREADS=12 ECO_ROUNDS=1 ECO_REPAIR=0`), and `make signoff-cos` with the same counts (`-j 6 --record`). Its route is clean and its verdict is SIGNOFF FAIL, with 26 checks passed, slack and clocks open, and electrical failed on one pin over its load limit, which had no pending row. The later commits of the record change no stage input of either tile.
+The RTL of d08518b is laid out in `runs/mend_4.rst`, with the scripts of 1cdc971, which make the clock tree clean-up (`flow/cts_tidy.tcl`) the clock tree stage of both revisions. Neither of its tiles is signed off yet:
 
-Closed on these tiles: every bench, model and mutation check of both revisions; the base's hold at every corner, its signal slew, clock-pin slew and port-register skew within their limits, its routing, DRC, LVS, IR drop and hand-off views; the revision's clean route, LVS, utilization, band density and band window, and both floorplans alike. Open: the rows below and in `signoff/pending`, chiefly setup on both tiles and the revision's timing repair after routing.
+- The base is routed clean in 7 passes (1,391,373 um). At global routing it reads 47.3% utilization, 57.1% band density and a densest band window of 68.6%, and the routed tile passes every floorplan item, the band window with 68.6%. Before the ECO its setup reads -119.88 ps and its hold -9.47 ps (flow, extracted). The ECO's first round read -27.17 ps after legalization but -405.05 ps of setup and -37.12 ps of hold on its own routed and extracted wires, because legalization moved 75 of its new cells over 5 um, a hold buffer among them by 34.3 um to the far end of a 70 um branch into the router's west input registers. A second round, run by hand from the first, again failed to legalize near its nets and read -40.54 ps after legalization; it was stopped before its route, because its cells fall into the same channels and a fix of the ECO's legalization will start again from the route.
+- The class-of-service revision reads 49.4% utilization (14,264 of 28,876 um2), 59.0% band density and a densest band window of 70.2% at global routing, with overflow 0, setup -37.68 ps and hold -11.10 ps (flow). Its detailed route runs after the base's first ECO round (`runs/mend_4.rst`).
+
+The table below, `signoff/pending` and the open items give the last signed-off tiles, those of 14e8eba in `runs/mend_3.rst`, whose RTL precedes the settle read. Their base column comes from the RTL of 14e8eba built from synthesis with the scripts of 14e8eba (`runs/mend_2.rst`), two ECO rounds (`flow/eco.tcl` of 156e9c6; round 2 run with the command that `ECO_ROUNDS=2` gives it), and `make signoff-base THREADS=4 ROUTE_THREADS=12 ECO_ROUNDS=2` (`-j 4 --record`): route clean, SIGNOFF OPEN with 28 checks passed and setup open. The class-of-service column comes from the RTL of 14e8eba with the revision's clock tree stage of 0b899ea (`eco/cos_cts.tcl` there, `flow/cts_tidy.tcl` since), routed clean, its ECO stage run without edits (`make cos-gds THREADS=4 ROUTE_THREADS=12 ECO_ROUNDS=1 ECO_REPAIR=0`), and `make signoff-cos` with the same counts (`-j 6 --record`): route clean, SIGNOFF FAIL with 26 checks passed, slack and clocks open, and electrical failed on one pin over its load limit, which had no pending row.
+
+Closed: every bench, model and mutation check of both revisions at the current commit; on the tiles of 14e8eba, the base's hold at every corner, its signal slew, clock-pin slew and port-register skew within their limits, its routing, DRC, LVS, IR drop and hand-off views, and the revision's clean route, LVS, utilization, band density and band window; on the base tile of d08518b, the band window. Open: the layout and sign-off of d08518b in both revisions, the rows below and in `signoff/pending`, chiefly setup on both tiles and the revision's timing repair after routing.
 
 | target | specification | base, `llc_tile` (14e8eba, `runs/mend_3.rst`) | class of service, `llc_tile_cos` (14e8eba with 0b899ea, `runs/mend_3.rst`) |
 |---|---|---|---|
@@ -42,12 +47,12 @@ Both columns come from `runs/mend_3.rst`: `make signoff-base` and `make signoff-
 
 The open items, each with its row in `signoff/pending` where sign-off or a project check reports it:
 
-- Timing closure of the base. After two ECO rounds the base of 14e8eba reads -20.91 ps of setup at SS over 56 endpoints (TNS -0.33 ns); hold is met at every corner and no pin is over the slew limit (`runs/mend_3.rst`). The figures stated before the mends, for the base of e0f03c9 after one ECO round, were -46.65 ps over 90 endpoints, hold -10.15 ps, 20 slew pins, port registers 34.9 ps from their mean and clock pins at most 58.3 ps (`runs/eco_5.rst`). All are better now but the port-register skew: 36.8 ps at SS, within the limit of 50 ps, at `u_router.g_link[1].u_input.entry_flit[247]` behind a clock gate copy; what moved it was not traced. Of the 56 setup endpoints, 25 are the miss queue's owed-controller and state registers and 13 the route registers of the router's input units.
-- The base's densest 20 um window of the band reads 74.3% at x 288 um, y 114 um on the finished tile, over the plan's budget of 73.5% (`check_floorplan_routed.band_window`). The revision's clock tree stage pads the cells of its densest windows and reads 69.9% there; that step has not been given to the base.
-- Timing closure of the class-of-service revision. Its tile of 14e8eba (`runs/mend_3.rst`) is routed clean and passes LVS, utilization (49.8%, 14,368 of 28,876 um2), band density (59.5%) and the band window (69.9%), the figures that two runs before had missed (`runs/mend_1.rst`, `runs/mend_2.rst`). Its clock tree stage (`eco/cos_cts.tcl`) gave back 259 um2 after the base's tree: a clustered tree for the scan enable in place of 661 BUFx16f, chains in clock order with 1,188 delay cells and buffers of the old shift paths removed, 148 small clock gate copies merged into neighbouring ones, and three sites of padding for the cells of band windows above 70%. Its ECO stage ran without edits, since a repair with its route of the whole tile and a second sign-off did not fit the session, so its tile misses setup (-130.32 ps over 1,060 endpoints, TNS -44.18 ns), hold (-18.25 ps at SS on 20 input port paths), signal slew (302 pins at SS, worst 0.450 ns on the read multiplexer's select nets), one load limit (23.06 fF against 23.04 fF at `_064269_/Y`, which has no pending row, so its sign-off fails) and the clock-pin slew (69.5 ps at TT). Whether the ECO's repair fits the 70 um2 left under the utilization bar has not been measured. The chains in clock order and the padding lengthen the wires by 2.5% after the tree.
+- Timing closure of the base. The ECO of the base tile of d08518b (`runs/mend_4.rst`) is not finished: its first round left -405.05 ps of setup and -37.12 ps of hold, because the hold buffers and wire buffers it inserted were legalized up to 43 um from their places, into the macro channels of the north row, and its new wires there were routed long. Its setup, hold, slew and clock figures are therefore not measured on a finished tile. The issue's figures, stated before the mends for the base of e0f03c9 after one ECO round, are -46.65 ps of setup over 90 endpoints, hold -10.15 ps, 20 slew pins, port registers 34.9 ps from their mean and clock pins at most 58.3 ps (`runs/eco_5.rst`). The signed-off base of 14e8eba after two ECO rounds read -20.91 ps over 56 endpoints (TNS -0.33 ns), hold met at every corner, no slew pin, clock pins at most 55.5 ps and port registers 36.8 ps from their mean at `u_router.g_link[1].u_input.entry_flit[247]` behind a clock gate copy, where what moved it was not traced (`runs/mend_3.rst`).
+- Timing closure of the class-of-service revision. Its tile of d08518b (`runs/mend_4.rst`) passes utilization, band density and the band window at global routing; its route, ECO and sign-off are open. The clock tree clean-up gave back 255 um2 after the tree of `flow/cts.tcl` there (14,495.1 to 14,240.0 um2): a clustered tree for the scan enable in place of 652 buffers, chains in clock order with 1,200 delay cells and buffers of the old shift paths removed, 156 small clock gate copies merged, and three sites of padding for the cells of band windows above 70%, which are also the steps whose room the base's ECO then lacked. Its last signed-off tile, of 14e8eba with its ECO run without edits, missed setup (-130.32 ps over 1,060 endpoints), hold (-18.25 ps at SS on 20 input port paths), signal slew (302 pins at SS), one load limit (23.06 fF against 23.04 fF at `_064269_/Y`) and the clock-pin slew (69.5 ps at TT); those are its rows in `signoff/pending`.
 - The ECO's incremental global route of its changed nets ends: 110 s on the base's tile of f49ac55 and 628 s on the revision's, where the changed nets alone overflow nine GCells (probes in `runs/mend_2.rst`). `runs/mend_1.rst` had stopped both before their end.
 - The testbench does not run the scrub case in which an uncorrectable refill lands in a victim way whose scrub is queued (review row 72); the mend covers it by construction.
-- `make signoff` of both revisions does not fit six hours: in `runs/mend_2.rst` and `runs/mend_3.rst` the base's route took 3,326 s, its two ECO rounds 4,775 s and 3,867 s, each with a route of the whole tile, and its sign-off 4,668 s at four jobs; the revision's clock tree stage took 4,065 s and its route 3,749 s. Only one detailed route fits the machine's memory at a time (the ECO round took 35.3 GB at its peak), and sign-off beside a detailed route runs the machine out of memory.
+- The settle read has three weaknesses that its tests and model show. A settle read whose refill has not come within `MISS_TIMEOUT` is sent again, so a `MISS_TIMEOUT` shorter than the node's round trip sends up to 31 settle reads per timed-out read: a measurement on the RTL of 5c78d53 (a bench test in a scratch copy, not in the repository) counted 21 settle reads in the 40 cycles after the poisoned response at a `MISS_TIMEOUT` of 0, and the bench saw eight entries settling at one backlogged node stay out of use for over 2,000 cycles at a `MISS_TIMEOUT` of 60. An entry whose 31st settle refill is lost, or whose settle refill is lost while `timeout_enable` is clear, waits in `SETTLE` until the main reset, and eight such entries stop the slice; the model holds the last settle refill as never lost. The message model changes the node registers only with no memory writeback on its way, and the integration notes do not yet require it.
+- `make signoff` of both revisions does not fit six hours: the base's route took 4,075 s and its first ECO round 2,995 s of route alone in `runs/mend_4.rst`, and its sign-off 4,668 s at four jobs in `runs/mend_3.rst`; the revision's clock tree stage took 4,977 s beside the base's route. Only one detailed route fits the machine's memory at a time (30.9 GB at the base's route, 35.3 GB at an ECO round in `runs/mend_3.rst`), and sign-off beside a detailed route runs the machine out of memory.
 - The hand-off views leave the kept M7 tracks open in the abstract, write each mode's SDC resolved by `write_sdc`, and include timing models of the shift mode (`doc/integration.rst`, Hand-off views). They were written from the base's tile of `runs/mend_3.rst` (`make views`, 986 s), and every part of `make check-views` passed (1,543 s); the clock to output at FF now differs from the tile by at most 7.49 ps (`cfg_ack`) against the margin of 8 ps, where the tile of e0f03c9 had missed it by 0.21 ps. No view has been written from the revision's new tile. `make floorplan-identity` passes on the two finished tiles of `runs/mend_3.rst` (outline, 22 macros and 1,338 pins alike).
 - The shift mode checks hold on the two lockup-latch hops between `clk` and `cfg_clk` (5,121.12 ps and 5,090.74 ps at SS, since each latch launches at the falling edge) and exempts exactly the 76 D pins of the functional crossings (`make check-shift-crossings`).
 - The review of the revised floorplan and clock plan (`doc/design_review.rst`, rows 43 to 49) leaves open the tag macros' arrival, the enable timing of gate copies clocked one leaf delay before their registers, OCV in the skew budgets, light gate copies and the sizing trim's ladder. The review of the link boxes (rows 50 to 57) leaves open the east box's distance from the allocator, the order of the west pins and the west entry flit registers. The review of the timing ECO (rows 58 to 70) leaves open, among others, the paths out of registers that take useful skew and their scan hops, the port registers' drift from the mean, the margin of the clock-slew threshold and the ECO's area in the band.
@@ -59,7 +64,7 @@ Earlier runs to global routing and routing probes (`runs/closure_1.rst`, `runs/c
 
 ### Class-of-service revision
 
-`doc/cos.rst` and the class-of-service section of `doc/interface.rst` specify the revision: 16 classes whose mask and occupancy registers load through the register port, the class in head-flit bits 23:20, victim choice restricted to the class's mask, a zero-mask write ignored, and occupancy through fills, evictions and poisoned writebacks. The reference model and the Murphi pipeline model follow it as patches (`eco/cos_model.patch`), and `make model-cos` passes both of its runs (1,841,496 and 940,255 states). The RTL is `eco/cos_rtl.patch` (370 flops more, 67,689 cells at synthesis with the mend of 14e8eba), and the bench is `eco/cos_tb.patch`, written from the specification: `make cos-bench` passes all twelve runs, the base's runs among them, with 5.0 cycles per hit. The revision is built from the start database of the base's final pins (`make cos-start`) by the base's stage rules (`eco/cos.mk`), with a clock tree script of its own (`eco/cos_cts.tcl`) that runs the base's and then gives back the area and room that its larger netlist takes, and `make signoff` builds it beside the base. Sign-off's frozen check passes on its finished tile of `runs/mend_1.rst` and fails on a start with one macro moved; CI does not run that check.
+`doc/cos.rst` and the class-of-service section of `doc/interface.rst` specify the revision: 16 classes whose mask and occupancy registers load through the register port, the class in head-flit bits 23:20, victim choice restricted to the class's mask, a zero-mask write ignored, and occupancy through fills, evictions and poisoned writebacks. The reference model and the Murphi pipeline model follow it as patches (`eco/cos_model.patch`), and `make model-cos` passes both of its runs (1,841,496 and 940,255 states). The RTL is `eco/cos_rtl.patch` (67,956 cells at synthesis with the settle read of d08518b, against the base's 64,168), and the bench is `eco/cos_tb.patch`, written from the specification: `make cos-bench` passes all twelve runs, the base's runs among them, with 5.0 cycles per hit. The revision is built from the start database of the base's final pins (`make cos-start`) by the base's stage rules (`eco/cos.mk`), the clock tree clean-up of `flow/cts_tidy.tcl` among them, and `make signoff` builds it beside the base. Sign-off's frozen check passes on its finished tile of `runs/mend_1.rst` and fails on a start with one macro moved; CI does not run that check.
 
 ## Using the repository
 
