@@ -398,11 +398,11 @@ Each row is one run of the flow. WNS and TNS are setup slack in the ``func`` mod
      - :doc:`mend_4`
    * - class-of-service revision of d08518b with the clock tree clean-up
      - d08518b, scripts of 1cdc971
-     - global routing (detailed route running)
-     - -37.68 ps at global routing (flow)
-     - -0.77 ns
-     - -11.10 ps (flow)
+     - detailed routing
+     - -93.57 ps routed (path report), -37.68 ps at global routing (flow)
+     - -11.88 ns routed, -0.77 ns at global routing
+     - -11.10 ps at global routing (flow)
      - 0
-     - not routed yet
+     - 0 router violations
      - 49.4% utilization (14,264 um2), band window 70.2%
      - :doc:`mend_4`

@@ -1,21 +1,22 @@
 The settle read, laid out with the clock tree clean-up in both revisions
-=======================================================================
+========================================================================
 
 The settle read of d08518b replaces the settlement of owed reads by a later
 read to a controller of the same node byte (``doc/operations.rst``, Miss
 timeout), and 1cdc971 makes the class-of-service revision's clock tree
 clean-up (``flow/cts_tidy.tcl``, from ``eco/cos_cts.tcl`` of 0b899ea) the
 clock tree stage of both revisions. This run lays out the RTL of d08518b in
-both revisions from synthesis with the scripts of 1cdc971, and signs off the
-base. The commits after 1cdc971 change the bench, the models and the
+both revisions from synthesis with the scripts of 1cdc971 and routes both
+clean. The base's ECO did not give a usable tile, and neither tile is signed
+off. The commits after 1cdc971 change the bench, the models and the
 documents, and no stage input.
 
 Commands: ``make gds THREADS=4 ROUTE_THREADS=12 ECO_ROUNDS=2`` for the base
 and, once the base's global placement had ended, ``make cos-gds THREADS=4
 ROUTE_THREADS=12 ECO_ROUNDS=2`` for the revision. The revision's make was
 stopped after its global routing, so that its detailed route would not take
-the route lock from the base's ECO in between its rounds, and it goes on from
-there.
+the route lock from the base's ECO in between its rounds; its route ran later
+with ``make cos-detail-route THREADS=4 ROUTE_THREADS=12``.
 
 Synthesis
 ---------
@@ -66,7 +67,8 @@ Stages
    * - detailed routing
      - 4,075 s with extraction, 7 passes to 0 violations (29,687, 4,130,
        2,919, 69, 4, 4, 0), 1,391,373 um, 1,120,735 vias, peak 30.9 GB
-     - not run in this session
+     - 4,099 s with extraction, 7 passes to 0 violations, 1,473,795 um,
+       1,193,083 vias, peak 32.8 GB (below)
 
 The revision's clock tree stage took longer than the base's mainly because
 the base's detailed route, the bench and model checks ran beside it.
@@ -133,8 +135,14 @@ Both rounds show the same cause: the ECO's new cells near the north edge's
 ports and the router's west input have no free sites near their places. The
 clock tree clean-up pads the cells of the densest band windows by three
 sites a side, and the ECO's legalization keeps the global padding of one
-site; whether the padding, the chains in clock order or the placement of the
-port buffers in the macro channels took that room was not measured. The
+site. Cell area does not explain it alone: by cell centers, three windows of
+the north row's channels (x 105 to 132 um and x 175 to 200 um from y 186 um
+up, and x 105 to 200 um at y 190 to 230 um) hold 52.4% to 57.2% of their
+row area at detailed placement, 54.2% to 59.0% after the clock tree stage
+and 54.8% to 59.7% after the first round. Whether the padding, the
+fragments that the channels leave, or the congestion of their routes (the
+ECO's incremental global route reported congestion) took the room was not
+measured. The
 next step is to measure the free sites of those channels on the routed
 database and to give the ECO a legalization that keeps new cells near their
 nets, before another round is routed.
@@ -144,7 +152,25 @@ The revision
 
 The revision's make was stopped once its global routing had ended, and its
 detailed route (``make cos-detail-route THREADS=4 ROUTE_THREADS=12``) ran
-after the base's first ECO round had given up the route lock. It had not ended when this record was written.
+after the base's first ECO round had given up the route lock. It took 4,099 s with its extraction and
+reached 0 violations in 7 passes (31,770, 4,472, 3,022, 99, 3, 3 and 0),
+1,473,795 um of wire and 1,193,083 vias, with a peak of 32.8 GB.
+``scripts/check_floorplan.tcl`` with the routed items and
+``CHECK_REVISION=cos-`` passes every item::
+
+   PASS utilization: 49.4% (14264 of 28876 um2), bar 40 to 50%
+   PASS band_density: 59.0% (12601 of 21357 um2 of rows from y 86.2 to 186.0), budget 60%
+   PASS band_window: 70.2% in the densest 20 um window of the band, at x 288 y 158, budget 73.5%
+   PASS m7_tracks: 2286 of 5014 tracks over the core free (45.6%), 92291 routed nets, 0 nets unrouted
+
+A path report on the routed database with its SPEF (propagated clocks, SS,
+outside the flow) reads -93.57 ps of setup (TNS -11.88 ns), the worst at the
+miss queue's state registers (``u_tag_pipeline.u_miss_queue.state[4]``).
+Its ECO has not been run, since the base's ECO must first keep its new cells
+near their nets.
+
+.. image:: pictures/mend_4_cos_route.png
+   :width: 600
 
 Checks of the RTL, bench and models
 -----------------------------------

@@ -13,7 +13,7 @@ Neither revision is signed off. The outline was derived from the placed cell are
 The RTL of d08518b is laid out in `runs/mend_4.rst`, with the scripts of 1cdc971, which make the clock tree clean-up (`flow/cts_tidy.tcl`) the clock tree stage of both revisions. Neither of its tiles is signed off yet:
 
 - The base is routed clean in 7 passes (1,391,373 um). At global routing it reads 47.3% utilization, 57.1% band density and a densest band window of 68.6%, and the routed tile passes every floorplan item, the band window with 68.6%. Before the ECO its setup reads -119.88 ps and its hold -9.47 ps (flow, extracted). The ECO's first round read -27.17 ps after legalization but -405.05 ps of setup and -37.12 ps of hold on its own routed and extracted wires, because legalization moved 75 of its new cells over 5 um, a hold buffer among them by 34.3 um to the far end of a 70 um branch into the router's west input registers. A second round, run by hand from the first, again failed to legalize near its nets and read -40.54 ps after legalization; it was stopped before its route, because its cells fall into the same channels and a fix of the ECO's legalization will start again from the route.
-- The class-of-service revision reads 49.4% utilization (14,264 of 28,876 um2), 59.0% band density and a densest band window of 70.2% at global routing, with overflow 0, setup -37.68 ps and hold -11.10 ps (flow). Its detailed route runs after the base's first ECO round (`runs/mend_4.rst`).
+- The class-of-service revision reads 49.4% utilization (14,264 of 28,876 um2), 59.0% band density and a densest band window of 70.2% at global routing, with overflow 0, setup -37.68 ps and hold -11.10 ps (flow). Its detailed route reaches 0 violations in 7 passes (1,473,795 um), and the routed tile passes every floorplan item, the routed ones included; its ECO and sign-off have not been run. On its extracted wires, before an ECO, setup reads -93.57 ps (TNS -11.88 ns) at SS, at the miss queue's state registers (a path report outside the flow).
 
 The table below, `signoff/pending` and the open items give the last signed-off tiles, those of 14e8eba in `runs/mend_3.rst`, whose RTL precedes the settle read. Their base column comes from the RTL of 14e8eba built from synthesis with the scripts of 14e8eba (`runs/mend_2.rst`), two ECO rounds (`flow/eco.tcl` of 156e9c6; round 2 run with the command that `ECO_ROUNDS=2` gives it), and `make signoff-base THREADS=4 ROUTE_THREADS=12 ECO_ROUNDS=2` (`-j 4 --record`): route clean, SIGNOFF OPEN with 28 checks passed and setup open. The class-of-service column comes from the RTL of 14e8eba with the revision's clock tree stage of 0b899ea (`eco/cos_cts.tcl` there, `flow/cts_tidy.tcl` since), routed clean, its ECO stage run without edits (`make cos-gds THREADS=4 ROUTE_THREADS=12 ECO_ROUNDS=1 ECO_REPAIR=0`), and `make signoff-cos` with the same counts (`-j 6 --record`): route clean, SIGNOFF FAIL with 26 checks passed, slack and clocks open, and electrical failed on one pin over its load limit, which had no pending row.
 
@@ -48,7 +48,7 @@ Both columns come from `runs/mend_3.rst`: `make signoff-base` and `make signoff-
 The open items, each with its row in `signoff/pending` where sign-off or a project check reports it:
 
 - Timing closure of the base. The ECO of the base tile of d08518b (`runs/mend_4.rst`) is not finished: its first round left -405.05 ps of setup and -37.12 ps of hold, because the hold buffers and wire buffers it inserted were legalized up to 43 um from their places, into the macro channels of the north row, and its new wires there were routed long. Its setup, hold, slew and clock figures are therefore not measured on a finished tile. The issue's figures, stated before the mends for the base of e0f03c9 after one ECO round, are -46.65 ps of setup over 90 endpoints, hold -10.15 ps, 20 slew pins, port registers 34.9 ps from their mean and clock pins at most 58.3 ps (`runs/eco_5.rst`). The signed-off base of 14e8eba after two ECO rounds read -20.91 ps over 56 endpoints (TNS -0.33 ns), hold met at every corner, no slew pin, clock pins at most 55.5 ps and port registers 36.8 ps from their mean at `u_router.g_link[1].u_input.entry_flit[247]` behind a clock gate copy, where what moved it was not traced (`runs/mend_3.rst`).
-- Timing closure of the class-of-service revision. Its tile of d08518b (`runs/mend_4.rst`) passes utilization, band density and the band window at global routing; its route, ECO and sign-off are open. The clock tree clean-up gave back 255 um2 after the tree of `flow/cts.tcl` there (14,495.1 to 14,240.0 um2): a clustered tree for the scan enable in place of 652 buffers, chains in clock order with 1,200 delay cells and buffers of the old shift paths removed, 156 small clock gate copies merged, and three sites of padding for the cells of band windows above 70%, which are also the steps whose room the base's ECO then lacked. Its last signed-off tile, of 14e8eba with its ECO run without edits, missed setup (-130.32 ps over 1,060 endpoints), hold (-18.25 ps at SS on 20 input port paths), signal slew (302 pins at SS), one load limit (23.06 fF against 23.04 fF at `_064269_/Y`) and the clock-pin slew (69.5 ps at TT); those are its rows in `signoff/pending`.
+- Timing closure of the class-of-service revision. Its tile of d08518b (`runs/mend_4.rst`) is routed clean and passes utilization (49.4%), band density (59.0%) and the band window (70.2%); its ECO and sign-off are open. The clock tree clean-up gave back 255 um2 after the tree of `flow/cts.tcl` there (14,495.1 to 14,240.0 um2): a clustered tree for the scan enable in place of 652 buffers, chains in clock order with 1,200 delay cells and buffers of the old shift paths removed, 156 small clock gate copies merged, and three sites of padding for the cells of band windows above 70%, which are also the steps whose room the base's ECO then lacked. Its last signed-off tile, of 14e8eba with its ECO run without edits, missed setup (-130.32 ps over 1,060 endpoints), hold (-18.25 ps at SS on 20 input port paths), signal slew (302 pins at SS), one load limit (23.06 fF against 23.04 fF at `_064269_/Y`) and the clock-pin slew (69.5 ps at TT); those are its rows in `signoff/pending`.
 - The ECO's incremental global route of its changed nets ends: 110 s on the base's tile of f49ac55 and 628 s on the revision's, where the changed nets alone overflow nine GCells (probes in `runs/mend_2.rst`). `runs/mend_1.rst` had stopped both before their end.
 - The testbench does not run the scrub case in which an uncorrectable refill lands in a victim way whose scrub is queued (review row 72); the mend covers it by construction.
 - The settle read has three weaknesses that its tests and model show. A settle read whose refill has not come within `MISS_TIMEOUT` is sent again, so a `MISS_TIMEOUT` shorter than the node's round trip sends up to 31 settle reads per timed-out read: a measurement on the RTL of 5c78d53 (a bench test in a scratch copy, not in the repository) counted 21 settle reads in the 40 cycles after the poisoned response at a `MISS_TIMEOUT` of 0, and the bench saw eight entries settling at one backlogged node stay out of use for over 2,000 cycles at a `MISS_TIMEOUT` of 60. An entry whose 31st settle refill is lost, or whose settle refill is lost while `timeout_enable` is clear, waits in `SETTLE` until the main reset, and eight such entries stop the slice; the model holds the last settle refill as never lost. The message model changes the node registers only with no memory writeback on its way, and the integration notes do not yet require it.
@@ -57,7 +57,7 @@ The open items, each with its row in `signoff/pending` where sign-off or a proje
 - The shift mode checks hold on the two lockup-latch hops between `clk` and `cfg_clk` (5,121.12 ps and 5,090.74 ps at SS, since each latch launches at the falling edge) and exempts exactly the 76 D pins of the functional crossings (`make check-shift-crossings`).
 - The review of the revised floorplan and clock plan (`doc/design_review.rst`, rows 43 to 49) leaves open the tag macros' arrival, the enable timing of gate copies clocked one leaf delay before their registers, OCV in the skew budgets, light gate copies and the sizing trim's ladder. The review of the link boxes (rows 50 to 57) leaves open the east box's distance from the allocator, the order of the west pins and the west entry flit registers. The review of the timing ECO (rows 58 to 70) leaves open, among others, the paths out of registers that take useful skew and their scan hops, the port registers' drift from the mean, the margin of the clock-slew threshold and the ECO's area in the band.
 - The timing models are written without derates, so a top that applies only its cell-delay derate reads the tile's input setup up to 47 ps too optimistically at SS, and the models hold no early clock to output.
-- CI aims at 20 minutes. A clean run of 0b899ea passed in 15.5 minutes (930 s) on this machine beside the revision's sign-off.
+- CI aims at 20 minutes. A clean run of 5fec371 passed in 21.4 minutes (1,286 s) on this machine beside the revision's detailed route at twelve threads, and one of 0b899ea in 15.5 minutes (930 s) beside the revision's sign-off.
 - The tag-repair hold that ends the livelock on a stuck tag bit adds about 440 flops, and the Murphi pipeline model does not cover the repair path.
 
 Earlier runs to global routing and routing probes (`runs/closure_1.rst`, `runs/closure_2.rst`, `runs/route_probe_1.rst`) decided the designed clock tree in `flow/cts.tcl`, the link register boxes of `flow/link_place.tcl`, the cell padding and the strap pitch; `doc/plan.rst` derives each of them. The ECO rounds of `runs/eco_2.rst` to `runs/eco_5.rst` decided its route: every signal wire taken off, unchanged nets' guides kept, and resistance-aware guides for the changed nets.
