@@ -17,7 +17,7 @@ The RTL of d08518b is laid out in `runs/mend_4.rst`, with the scripts of 1cdc971
 
 The table below, `signoff/pending` and the open items give the last signed-off tiles, those of 14e8eba in `runs/mend_3.rst`, whose RTL precedes the settle read. Their base column comes from the RTL of 14e8eba built from synthesis with the scripts of 14e8eba (`runs/mend_2.rst`), two ECO rounds (`flow/eco.tcl` of 156e9c6; round 2 run with the command that `ECO_ROUNDS=2` gives it), and `make signoff-base THREADS=4 ROUTE_THREADS=12 ECO_ROUNDS=2` (`-j 4 --record`): route clean, SIGNOFF OPEN with 28 checks passed and setup open. The class-of-service column comes from the RTL of 14e8eba with the revision's clock tree stage of 0b899ea (`eco/cos_cts.tcl` there, `flow/cts_tidy.tcl` since), routed clean, its ECO stage run without edits (`make cos-gds THREADS=4 ROUTE_THREADS=12 ECO_ROUNDS=1 ECO_REPAIR=0`), and `make signoff-cos` with the same counts (`-j 6 --record`): route clean, SIGNOFF FAIL with 26 checks passed, slack and clocks open, and electrical failed on one pin over its load limit, which had no pending row.
 
-Closed: every bench, model and mutation check of both revisions at the current commit; on the tiles of 14e8eba, the base's hold at every corner, its signal slew, clock-pin slew and port-register skew within their limits, its routing, DRC, LVS, IR drop and hand-off views, and the revision's clean route, LVS, utilization, band density and band window; on the base tile of d08518b, the band window. Open: the layout and sign-off of d08518b in both revisions, the rows below and in `signoff/pending`, chiefly setup on both tiles and the revision's timing repair after routing.
+Closed: every bench and mutation check of both revisions at 5c78d53 and the message model's runs at d54cd67 (`runs/mend_4.rst`; the pipeline models' inputs have not changed since they last passed); on the tiles of 14e8eba, the base's hold at every corner, its signal slew, clock-pin slew and port-register skew within their limits, its routing, DRC, LVS, IR drop and hand-off views, and the revision's clean route, LVS, utilization, band density and band window; on the base tile of d08518b, the band window. Open: the layout and sign-off of d08518b in both revisions, the rows below and in `signoff/pending`, chiefly setup on both tiles and the revision's timing repair after routing.
 
 | target | specification | base, `llc_tile` (14e8eba, `runs/mend_3.rst`) | class of service, `llc_tile_cos` (14e8eba with 0b899ea, `runs/mend_3.rst`) |
 |---|---|---|---|
