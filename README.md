@@ -57,7 +57,7 @@ The open items, each with its row in `signoff/pending` where sign-off or a proje
 - The shift mode checks hold on the two lockup-latch hops between `clk` and `cfg_clk` (5,121.12 ps and 5,090.74 ps at SS, since each latch launches at the falling edge) and exempts exactly the 76 D pins of the functional crossings (`make check-shift-crossings`).
 - The review of the revised floorplan and clock plan (`doc/design_review.rst`, rows 43 to 49) leaves open the tag macros' arrival, the enable timing of gate copies clocked one leaf delay before their registers, OCV in the skew budgets, light gate copies and the sizing trim's ladder. The review of the link boxes (rows 50 to 57) leaves open the east box's distance from the allocator, the order of the west pins and the west entry flit registers. The review of the timing ECO (rows 58 to 70) leaves open, among others, the paths out of registers that take useful skew and their scan hops, the port registers' drift from the mean, the margin of the clock-slew threshold and the ECO's area in the band.
 - The timing models are written without derates, so a top that applies only its cell-delay derate reads the tile's input setup up to 47 ps too optimistically at SS, and the models hold no early clock to output.
-- CI aims at 20 minutes and now misses it: a clean run of 1e257cc passed in 21.1 minutes (1,268 s) with nothing else running, one of 5fec371 in 21.4 minutes (1,286 s) beside the revision's detailed route at twelve threads, and one of 0b899ea in 15.5 minutes (930 s) beside the revision's sign-off. What added the time has not been measured; the bench now runs three more tests and the message model two more runs, which CI does not run.
+- CI aims at 20 minutes and now misses it: a clean run of 1e257cc passed in 21.1 minutes (1,268 s) with nothing else running, one of 5fec371 in 21.4 minutes (1,286 s) beside the revision's detailed route at twelve threads, and one of 0b899ea in 15.5 minutes (930 s) beside the revision's sign-off. What added the time has not been measured; the bench that CI runs has three more tests since 0b899ea.
 - The tag-repair hold that ends the livelock on a stuck tag bit adds about 440 flops, and the Murphi pipeline model does not cover the repair path.
 
 Earlier runs to global routing and routing probes (`runs/closure_1.rst`, `runs/closure_2.rst`, `runs/route_probe_1.rst`) decided the designed clock tree in `flow/cts.tcl`, the link register boxes of `flow/link_place.tcl`, the cell padding and the strap pitch; `doc/plan.rst` derives each of them. The ECO rounds of `runs/eco_2.rst` to `runs/eco_5.rst` decided its route: every signal wire taken off, unchanged nets' guides kept, and resistance-aware guides for the changed nets.
