@@ -209,6 +209,136 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   read_spef -corner ff $source_spef
 }
 
+# Legalize only the new and resized cells
+# Every other cell is locked meanwhile, so that its wires stay valid. Where
+# the rows near an edited cell have no gap left, the unchanged cells in its
+# 3 um square and then in the eight squares around it may move as well, and
+# their nets are routed again. Each step of the list frees the unchanged
+# cells within reach squares of an edited cell (-1 frees none) and bounds the
+# displacement to limit um along and across the rows (no bound when empty);
+# the first step that legalizes every cell ends the search.
+# The nets of every cell that moved take new estimates, since a moved cell's
+# net otherwise keeps the wire of its old place, or the extraction of the
+# route stage.
+proc legalize_edits {steps} {
+  global block cells_before dbu
+  set edited {}
+  set unchanged {}
+  set places {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set places $name [$inst getLocation]
+    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend unchanged $inst
+      }
+    } else {
+      lappend edited $inst
+    }
+  }
+  puts "eco: [llength $edited] new or resized cells"
+  set bin [expr {3 * $dbu}]
+  set near {}
+  foreach inst $edited {
+    set box [$inst getBBox]
+    dict set near [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}] 1
+  }
+  set placed 0
+  foreach {reach limit} $steps {
+    if {$placed} {
+      continue
+    }
+    set freed 0
+    foreach inst $unchanged {
+      set box [$inst getBBox]
+      set x [expr {[$box xMin] / $bin}]
+      set y [expr {[$box yMin] / $bin}]
+      set free 0
+      for {set dx [expr {-$reach}]} {$dx <= $reach && !$free} {incr dx} {
+        for {set dy [expr {-$reach}]} {$dy <= $reach && !$free} {incr dy} {
+          set free [dict exists $near [expr {$x + $dx}],[expr {$y + $dy}]]
+        }
+      }
+      $inst setPlacementStatus [expr {$free ? "PLACED" : "LOCKED"}]
+      incr freed $free
+    }
+    set limit_args [expr {[llength $limit] ? [list -max_displacement $limit] : {}}]
+    puts "eco: legalizing with $freed unchanged cells free to move, displacement limit [expr {[llength $limit] ? $limit : {none}}]"
+    set placed [expr {![catch {detailed_placement {*}$limit_args} message]}]
+    if {!$placed} {
+      puts "eco: $message"
+    }
+  }
+  foreach inst $unchanged {
+    $inst setPlacementStatus PLACED
+  }
+  if {!$placed} {
+    error "eco: the new and resized cells could not be legalized"
+  }
+  set nets {}
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} {
+      continue
+    }
+    incr moved
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] 1
+      }
+    }
+  }
+  foreach name [dict keys $nets] {
+    set net [get_nets -quiet $name]
+    if {[llength $net] != 1} {
+      error "eco: net $name of a moved cell is not found in the timing graph"
+    }
+    est::estimate_parasitic_net $net
+  }
+  puts "eco: $moved cells moved, [dict size $nets] of their nets estimated again"
+}
+
+# Count the new cells whose middle stands off every row
+# Slew repair puts its buffers at points of a net's Steiner tree, and on a
+# net from the core to a pin of the north row's macros or a north port such
+# a point can lie over a macro. In the first ECO of d08518b, legalization
+# moved such buffers up to 43 um after setup and hold repair had judged them
+# where they stood (runs/mend_4.rst). A dry run of this script to its
+# legalization on the same tile counted 88 of the 225 buffers of slew repair
+# off the rows, up to 34 um from one, and a hold buffer on the net of one of
+# them 33 um from one (runs/mend_5.rst).
+set row_boxes {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend row_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc off_row_cells {} {
+  global block cells_before row_boxes
+  set off {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $cells_before [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set inside 0
+    foreach row $row_boxes {
+      lassign $row x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      lappend off $inst
+    }
+  }
+  return $off
+}
+
 # Slew with scan_en free, since sign-off judges the slew of the scan-enable
 # pins in both modes. Sign-off read 0.395 ns at the read mux's A2 pins where
 # this session read 0.320 ns on the same wires (a BUFx10 that drives 186
@@ -221,7 +351,18 @@ set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MA
 # BUFx12f and BUFx16f, and their long new wires cost up to 570 ps.
 set_dont_use [get_lib_cells {*/BUFx12_* */BUFx12f_* */BUFx16f_* */BUFx24_*}]
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $slew_margin -cap_margin 10
+# Buffers that stand off the rows are legalized at once, with every other
+# new or resized cell, so that the next pass of slew repair and the setup and
+# hold repairs judge them where they will stand; three passes at most.
+for {set pass 1} {$pass <= 3} {incr pass} {
+  repair_design -slew_margin $slew_margin -cap_margin 10
+  set off [off_row_cells]
+  puts "eco: slew pass $pass, [llength $off] new cells off the rows"
+  if {![llength $off]} {
+    break
+  }
+  legalize_edits {-1 {} 1 {}}
+}
 func_mode
 
 # Setup by sizing alone
@@ -341,70 +482,63 @@ puts "eco: $skew_buffers clock buffers for useful skew"
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
 repair_mode_hold $hold_margin
 
-# Legalize only the new and resized cells
-# Every other cell is locked meanwhile, so that its wires stay valid. Where
-# the rows near an edited cell have no gap left, the unchanged cells in its
-# 3 um square and then in the eight squares around it may move as well, and
-# their nets are routed again.
-set edited {}
-set unchanged {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      lappend unchanged $inst
+# Take each new cell that stands off the rows to the middle of the pins that
+# it drives, where legalization finds it a place. Hold repair puts a buffer
+# at a point between its driver and its loads: in the first ECO of d08518b a
+# hold buffer between a driver in a west macro channel and three link input
+# registers 73 um east stood over a data macro, and legalization took it
+# 34 um west to the driver, so that it drove a 70 um wire to the registers
+# (runs/mend_4.rst).
+set taken 0
+foreach inst [off_row_cells] {
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
     }
-  } else {
-    lappend edited $inst
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        lassign [$load getAvgXY] found x y
+        if {$found} {
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+    }
+    foreach port [$net getBTerms] {
+      lassign [$port getFirstPinLocation] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
   }
-}
-puts "eco: [llength $edited] new or resized cells"
-set bin [expr {3 * $dbu}]
-set near {}
-foreach inst $edited {
+  if {![llength $xs]} {
+    puts "eco: [$inst getName] stands off the rows and drives no placed pin"
+    continue
+  }
   set box [$inst getBBox]
-  dict set near [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}] 1
+  set x [expr {round(([tcl::mathop::+ {*}$xs] / double([llength $xs])) - ([$box xMax] - [$box xMin]) / 2.0)}]
+  set y [expr {round(([tcl::mathop::+ {*}$ys] / double([llength $ys])) - ([$box yMax] - [$box yMin]) / 2.0)}]
+  $inst setLocation $x $y
+  incr taken
 }
+puts "eco: $taken new cells off the rows taken to the middle of their loads"
+
 # A new or resized cell may move 10 um along its row and 5 um across rows
 # (185 sites and 18 rows) at first. The dry run of this script on the tile of e0f03c9 legalized with
 # every unchanged cell locked and moved a cell 45.2 um, so the unchanged
 # cells nearby are freed before the limit is lifted.
 set edited_places {}
-foreach inst $edited {
-  dict set edited_places [$inst getName] [$inst getLocation]
-}
-set placed 0
-foreach {reach limit} {-1 {10 5} 0 {10 5} 1 {10 5} 1 {}} {
-  if {$placed} {
-    continue
-  }
-  set freed 0
-  foreach inst $unchanged {
-    set box [$inst getBBox]
-    set x [expr {[$box xMin] / $bin}]
-    set y [expr {[$box yMin] / $bin}]
-    set free 0
-    for {set dx [expr {-$reach}]} {$dx <= $reach && !$free} {incr dx} {
-      for {set dy [expr {-$reach}]} {$dy <= $reach && !$free} {incr dy} {
-        set free [dict exists $near [expr {$x + $dx}],[expr {$y + $dy}]]
-      }
-    }
-    $inst setPlacementStatus [expr {$free ? "PLACED" : "LOCKED"}]
-    incr freed $free
-  }
-  set limit_args [expr {[llength $limit] ? [list -max_displacement $limit] : {}}]
-  puts "eco: legalizing with $freed unchanged cells free to move, displacement limit [expr {[llength $limit] ? $limit : {none}}]"
-  set placed [expr {![catch {detailed_placement {*}$limit_args} message]}]
-  if {!$placed} {
-    puts "eco: $message"
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+    dict set edited_places $name [$inst getLocation]
   }
 }
-foreach inst $unchanged {
-  $inst setPlacementStatus PLACED
-}
-if {!$placed} {
-  error "eco: the new and resized cells could not be legalized"
-}
+legalize_edits {-1 {10 5} 0 {10 5} 1 {10 5} 1 {}}
 set far 0
 dict for {name place} $edited_places {
   set inst [$block findInst $name]
