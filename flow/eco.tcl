@@ -647,15 +647,27 @@ puts "eco: [llength $rerouted] nets with new guides"
 # runs/eco_2.rst), where the route stage takes the whole tile from its guides
 # to no marker in about 40 minutes. Every net keeps its guides, so the router
 # starts the whole tile afresh on the old guides and the ECO's new ones.
+# The clock nets whose pins did not change keep their wires, so that the
+# clock arrivals on which the repairs were judged hold after the route. With
+# them routed again, the first round on the base's tile of d08518b moved the
+# clock of the data macros 4 and 6 by +48.8 ps at SS and +38.1 ps at FF, and
+# hold repair's -0.28 ps after legalization read -38.51 ps at their address
+# pins on the routed tile (runs/mend_5.rst).
 set eco_route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "full"}]
 if {$eco_route eq "full" && [llength $rerouted]} {
+  set kept 0
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      if {[$net getSigType] eq "CLOCK"} {
+        incr kept
+        continue
+      }
       odb::dbWire_destroy [$net getWire]
       lappend rerouted [$net getName]
     }
   }
   set rerouted [lsort -unique $rerouted]
+  puts "eco: $kept clock nets keep their wires"
 } elseif {$eco_route ni {full changed}} {
   error "eco: ECO_ROUTE is $eco_route, not full or changed"
 }
