@@ -406,3 +406,36 @@ Each row is one run of the flow. WNS and TNS are setup slack in the ``func`` mod
      - 0 router violations
      - 49.4% utilization (14,264 um2), band window 70.2%
      - :doc:`mend_4`
+   * - base of d08518b, ECO with legalization near the macros, first round
+     - d08518b, scripts of 71f42db
+     - ECO round 1
+     - -109.76 ps after ECO round 1 (flow, extracted), -22.37 ps after its
+       legalization
+     - -2.91 ns after ECO round 1
+     - -38.51 ps after ECO round 1, -0.28 ps after its legalization
+     - 0
+     - 0 router violations after ECO round 1
+     - 47.5% utilization (13,725 um2), band window 68.6%
+     - :doc:`mend_5`
+   * - class-of-service revision of d08518b, first ECO round
+     - d08518b, scripts of 71f42db
+     - ECO round 1, finish and GDS
+     - -64.93 ps after ECO round 1 (flow, extracted), -59.05 ps after its
+       legalization
+     - -3.31 ns after ECO round 1
+     - -5.54 ps after ECO round 1 (flow, extracted)
+     - 0
+     - 0 router violations after ECO round 1
+     - 49.7% utilization (14,341 um2), band window 70.2%
+     - :doc:`mend_5`
+   * - base of d08518b, second ECO round with clock wires kept
+     - d08518b, scripts of 71f42db (round 1) and e6aea98 (round 2)
+     - ECO round 2, finish and GDS
+     - -75.02 ps after ECO round 2 (flow, extracted), -37.37 ps after its
+       legalization
+     - -0.63 ns after ECO round 2
+     - -3.30 ps after ECO round 2, +4.63 ps after its legalization
+     - 0
+     - 0 router violations after ECO round 2
+     - 47.6% utilization (13,736 um2), band window 68.7%
+     - :doc:`mend_5`

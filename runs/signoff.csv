@@ -30,17 +30,17 @@ llc_tile_cos,bench_pass_link_rate_flits_per_cycle,0.6
 llc_tile_cos,bench_pass_link_rate_two_vc_flits_per_cycle,0.81
 llc_tile_cos,bench_single_link_hit_interval_cycles,8.3
 llc_tile_cos,bench_vc1_rate_past_stalled_vc0_flits_per_cycle,0.2
-llc_tile_cos,cell_area_um2,14065.7
+llc_tile_cos,cell_area_um2,14038.9
 llc_tile_cos,core_area_um2,85955.7
 llc_tile_cos,die_area_um2,88517.9
 llc_tile_cos,excepted_endpoints,232
 llc_tile_cos,exceptions,8
-llc_tile_cos,hold_slack_ns,-0.018248
+llc_tile_cos,hold_slack_ns,-0.005536
 llc_tile_cos,max_delays_ns,1
 llc_tile_cos,period_ns,1
-llc_tile_cos,plan_utilization_pct,49.7571
-llc_tile_cos,power_mw,242.554
-llc_tile_cos,setup_slack_ns,-0.130317
-llc_tile_cos,synth_cells,67667
-llc_tile_cos,timed_endpoints,76182
-llc_tile_cos,wire_length_um,1.44762e+06
+llc_tile_cos,plan_utilization_pct,49.6644
+llc_tile_cos,power_mw,242.706
+llc_tile_cos,setup_slack_ns,-0.064927
+llc_tile_cos,synth_cells,67934
+llc_tile_cos,timed_endpoints,75646
+llc_tile_cos,wire_length_um,1.469e+06

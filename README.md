@@ -2,7 +2,7 @@
 
 `llc_tile` is one of the 64 last-level cache slices of the PERILLA server mesh: 128 KB of data in 8 ways by 256 sets of 64-byte lines, a tag pipeline with an 8-entry miss queue, a segment checker that logs and scrubs SEC-DED errors, a register port on its own clock, and a five-port router (four 152-bit links and the local port) that carries mesh traffic past the slice. It holds 22 SRAM macros (sixteen `fakeram7_256x256`, two `fakeram7_2048x39`, four `fakeram_256x128`) and is built flat in ASAP7 for 1.0 GHz at the SS corner.
 
-![Routed base tile of the mended RTL, zero routing violations, without ECO edits (runs/mend_1.rst)](runs/pictures/mend_1_base_route.png)
+![Base tile of d08518b after two ECO rounds, zero routing violations (runs/mend_5.rst)](runs/pictures/mend_5_base_eco2.png)
 
 The data macros stand in two rows along the north and south edges, each check-byte strip stands upright at one end of the core across its own data row and most of the logic band, and the four tag macros stand together in the west half of the band, beside the router at its center. The specification is `doc/plan.rst` (with the operations chapter `doc/operations.rst`), the port and register reference is `doc/interface.rst`, and the review table is `doc/design_review.rst`. For chip integration, `doc/integration.rst` gives the pins, the M7 tracks kept for the top, the supply, the port timing of the hand-off views, and the reset and scan protocols. A second revision, `llc_tile_cos`, adds class-of-service way partitioning in the same outline (`doc/cos.rst`); it is built from the frozen design by the patches and scripts in `eco/`.
 
@@ -10,45 +10,45 @@ The data macros stand in two rows along the north and south edges, each check-by
 
 Neither revision is signed off. The outline was derived from the placed cell area of the RTL frozen at fec4a75: 320.922 by 267.84 um, 44.0% for 12,700 um2 of cells. The RTL has since taken the mends of f49ac55, which keep a timed-out memory read's id out of use while its refill can still arrive and cancel a scrub whose reread cannot be corrected (`doc/design_review.rst`, rows 71 and 72), and the settle read of d08518b (row 73): the entry of a miss that timed out sends a settle read of its line to the node that its memory read went to, and is free once that read's refill arrives, so that a lost refill costs its entry one round trip, whatever nodes the later reads go to and after a change of the node registers too (`doc/operations.rst`, Miss timeout; bench tests `lost_refill_heads`, `lost_refill_one_node`, `late_refill_node_change`, `settle_read_resend`; message model runs `messages_loss`, `messages_move`, `messages_settle`).
 
-The RTL of d08518b is laid out in `runs/mend_4.rst`, with the scripts of 1cdc971, which make the clock tree clean-up (`flow/cts_tidy.tcl`) the clock tree stage of both revisions. Neither of its tiles is signed off yet:
+The RTL of d08518b is laid out in `runs/mend_4.rst` and `runs/mend_5.rst`, with the scripts of 1cdc971, which make the clock tree clean-up (`flow/cts_tidy.tcl`) the clock tree stage of both revisions, and the ECO of 71f42db and e6aea98. 71f42db legalizes the buffers that slew repair puts over the macros before the timing repairs judge them, takes hold buffers that stand off the rows to their loads, and estimates the nets of every moved cell again; e6aea98 keeps the wires of the unchanged clock nets in the ECO's full route. Neither tile of d08518b is signed off yet:
 
-- The base is routed clean in 7 passes (1,391,373 um). At global routing it reads 47.3% utilization, 57.1% band density and a densest band window of 68.6%, and the routed tile passes every floorplan item, the band window with 68.6%. Before the ECO its setup reads -119.88 ps and its hold -9.47 ps (flow, extracted). The ECO's first round read -27.17 ps after legalization but -405.05 ps of setup and -37.12 ps of hold on its own routed and extracted wires, because legalization moved 75 of its new cells over 5 um, a hold buffer among them by 34.3 um to the far end of a 70 um branch into the router's west input registers. A second round, run by hand from the first, again failed to legalize near its nets and read -40.54 ps after legalization; it was stopped before its route, because its cells fall into the same channels and a fix of the ECO's legalization will start again from the route.
-- The class-of-service revision reads 49.4% utilization (14,264 of 28,876 um2), 59.0% band density and a densest band window of 70.2% at global routing, with overflow 0, setup -37.68 ps and hold -11.10 ps (flow). Its detailed route reaches 0 violations in 7 passes (1,473,795 um), and the routed tile passes every floorplan item, the routed ones included; its ECO and sign-off have not been run. On its extracted wires, before an ECO, setup reads -93.57 ps (TNS -11.88 ns) at SS, at the miss queue's state registers (a path report outside the flow).
+- The base after two ECO rounds (the first with the script of 71f42db, the second with e6aea98, run by hand from the first; `runs/mend_5.rst`): routed clean, setup -75.02 ps (TNS -0.63 ns) and hold -3.30 ps on its routed and extracted wires (flow). The routed tile passes every floorplan item (47.6% utilization, 57.4% band density, band window 68.7%); in the project's own checks, clock pins reach 54.2 ps at TT, 10 pins are over the slew limit at SS, and the port registers' clocks reach 60.4 ps under their mean at SS. Its legalization moved 2 new cells over 5 um, against 75 in the first round of `runs/mend_4.rst`. Its sign-off has not been run.
+- The class-of-service revision after one ECO round (script of 71f42db): routed clean, 49.7% utilization (14,341 of 28,876 um2), 59.3% band density and a band window of 70.2%, all within their bars; setup -64.93 ps (TNS -3.31 ns) and hold -5.54 ps (flow). Its sign-off is given below.
 
-The table below, `signoff/pending` and the open items give the last signed-off tiles, those of 14e8eba in `runs/mend_3.rst`, whose RTL precedes the settle read. Their base column comes from the RTL of 14e8eba built from synthesis with the scripts of 14e8eba (`runs/mend_2.rst`), two ECO rounds (`flow/eco.tcl` of 156e9c6; round 2 run with the command that `ECO_ROUNDS=2` gives it), and `make signoff-base THREADS=4 ROUTE_THREADS=12 ECO_ROUNDS=2` (`-j 4 --record`): route clean, SIGNOFF OPEN with 28 checks passed and setup open. The class-of-service column comes from the RTL of 14e8eba with the revision's clock tree stage of 0b899ea (`eco/cos_cts.tcl` there, `flow/cts_tidy.tcl` since), routed clean, its ECO stage run without edits (`make cos-gds THREADS=4 ROUTE_THREADS=12 ECO_ROUNDS=1 ECO_REPAIR=0`), and `make signoff-cos` with the same counts (`-j 6 --record`): route clean, SIGNOFF FAIL with 26 checks passed, slack and clocks open, and electrical failed on one pin over its load limit, which had no pending row.
+The table below gives the last signed-off tiles. Its base column is the base of 14e8eba (`runs/mend_3.rst`): the RTL of 14e8eba built with the scripts of 14e8eba, two ECO rounds (`flow/eco.tcl` of 156e9c6), and `make signoff-base THREADS=4 ROUTE_THREADS=12 ECO_ROUNDS=2` (`-j 4 --record`): SIGNOFF OPEN with 28 checks passed and setup open. Its class-of-service column is the revision of d08518b after one ECO round with the script of 71f42db (`runs/mend_5.rst`), signed off with the commands of `make signoff-cos` run by hand (`-j 6 --record`): SIGNOFF OPEN with 26 checks passed and slack, clocks and electrical open, and every project check passed. `signoff/pending` holds the rows of both tiles of d08518b, the base's from the project's own checks, since its sign-off has not been run.
 
-Closed: every bench and mutation check of both revisions at 5c78d53 and the message model's runs at d54cd67 (`runs/mend_4.rst`; the pipeline models' inputs have not changed since they last passed); on the tiles of 14e8eba, the base's hold at every corner, its signal slew, clock-pin slew and port-register skew within their limits, its routing, DRC, LVS, IR drop and hand-off views, and the revision's clean route, LVS, utilization, band density and band window; on the base tile of d08518b, the band window. Open: the layout and sign-off of d08518b in both revisions, the rows below and in `signoff/pending`, chiefly setup on both tiles and the revision's timing repair after routing.
+Closed: every bench and mutation check of both revisions at 5c78d53 and again in the revision's sign-off, and the message model's runs at d54cd67; on the base of 14e8eba, hold at every corner, signal slew, clock-pin slew, port-register skew, routing, DRC, LVS, IR drop and hand-off views; on the revision of d08518b, its clean route, LVS with no short and no open, DRC, utilization (49.7%), band density (59.3%) and band window (70.2%); on the base of d08518b, the band window (68.7%), hold within the issue's figure (-3.30 ps) and clock-pin slew at TT (54.2 ps, own check). Open: the base's setup (-75.02 ps against the issue's -46.65 ps) and port-register skew, its sign-off, and on the revision setup, hold, clock-pin slew, port-register skew at SS and one slew pin.
 
-| target | specification | base, `llc_tile` (14e8eba, `runs/mend_3.rst`) | class of service, `llc_tile_cos` (14e8eba with 0b899ea, `runs/mend_3.rst`) |
+| target | specification | base, `llc_tile` (14e8eba, `runs/mend_3.rst`) | class of service, `llc_tile_cos` (d08518b, ECO of 71f42db, `runs/mend_5.rst`) |
 |---|---|---|---|
 | sustained read hits | at most 5.0 cycles per hit | 5.0 | 5.0 |
 | read hit latency, head in to first data flit out | at most 11 cycles | 10 | 10 |
 | pass-through latency | at most 4 cycles | 3 | 3 |
 | one VC on one link | stated rate (BUFFER_DEPTH-1)/5 | 0.60 flit per cycle | 0.60 flit per cycle |
-| main clock at SS, setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | -20.91 ps, 56 of 36,804 endpoints, TNS -0.33 ns | -130.32 ps, 1,060 of 37,442 endpoints, TNS -44.18 ns (no ECO edits) |
-| hold | met at every corner | met at every corner (worst +2.46 ps) | -18.25 ps at SS, -11.63 ps at TT, -11.77 ps at FF, 20, 19 and 30 input port paths (no ECO edits) |
-| clock skew at port registers | at most 50 ps from the mean | 36.8 ps at SS, none of 3,225 port registers over | 44.1 ps at SS, none of 3,225 port registers over |
-| clock pin slew | at most 60 ps at TT | 55.5 ps, none of 15,588 pins over | 69.5 ps, 13 of 15,958 pins over (no ECO edits) |
-| signal slew | at most 0.32 ns | none over at SS, TT and FF | 302 pins over at SS (worst 0.450 ns), 171 at TT, 185 at FF (no ECO edits) |
-| load | Liberty's limits | none over | 1 pin over at every corner: 23.06 fF at SS against 23.04 fF (`_064269_/Y`) |
-| static IR drop | at most 3% per rail | 0.86% (6.03 mV) at the workload's power | 0.80% (5.63 mV) at the workload's power |
-| power | reported | 241.5 mW at TT on the workload (estimate, typical-only SRAM views) | 242.6 mW at TT on the workload (estimate, typical-only SRAM views) |
-| routing on M2 to M7, a third of M7 kept | no overflow, clean, 33.3% of M7 tracks | 0 violations after the second ECO's 5 passes, 1,361,340 um | 0 violations after 7 passes, 1,447,616 um |
-| DRC and LVS | clean | 0 violations beyond the 16 rule classes that stock blocks break; every pin on its net | DRC: passes, 258 rules; LVS: every pin on its net, no short |
-| densest 20 um window of the band | at most 73.5% (`doc/plan.rst`, Density) | 74.3% at x 288 um, y 114 um, over its budget | 69.9% at x 288 um, y 114 um |
-| utilization, the plan's definition | 44% at RTL freeze; near 48% for the revision | 49.3% on the routed tile (14,221 of 28,876 um2) | 49.8% on the routed tile (14,368 of 28,876 um2) |
-| cells | base about 64,000 planned, ceiling 100,000; revision ceiling 108,000 | 65,359 at synthesis | 67,689 at synthesis |
-| SLVT share | at most 25% of cells | 4.01% | 4.37% |
-| scan | 16 chains, every flop | 16 chains of 974 or 975 flops and 2 lockup latches; shift passes on the routed netlist (24,075,387 bits in 2,030 cycles) | 16 chains of 997 or 998 flops and 2 lockup latches, in clock order; shift passes on the routed netlist (25,197,631 bits in 2,076 cycles) |
+| main clock at SS, setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | -20.91 ps, 56 of 36,804 endpoints, TNS -0.33 ns | -64.93 ps, 232 of 37,174 endpoints, TNS -3.30 ns |
+| hold | met at every corner | met at every corner (worst +2.46 ps) | -5.54 ps at FF on 10 endpoints; met at TT |
+| clock skew at port registers | at most 50 ps from the mean | 36.8 ps at SS, none of 3,225 port registers over | 62.0 ps at SS, 18 of 3,226 port registers over; within at TT and FF |
+| clock pin slew | at most 60 ps at TT | 55.5 ps, none of 15,588 pins over | 86.5 ps, 124 of 15,826 pins over |
+| signal slew | at most 0.32 ns | none over at SS, TT and FF | 1 pin over at SS (0.348 ns at `output1223/A`), none at TT and FF |
+| load | Liberty's limits | none over | none over |
+| static IR drop | at most 3% per rail | 0.86% (6.03 mV) at the workload's power | 1.03% (7.2 mV) at the workload's power |
+| power | reported | 241.5 mW at TT on the workload (estimate, typical-only SRAM views) | 242.7 mW at TT on the workload (estimate, typical-only SRAM views) |
+| routing on M2 to M7, a third of M7 kept | no overflow, clean, 33.3% of M7 tracks | 0 violations after the second ECO's 5 passes, 1,361,340 um | 0 violations after the ECO's 6 passes, 1,468,999 um |
+| DRC and LVS | clean | 0 violations beyond the 16 rule classes that stock blocks break; every pin on its net | DRC: passes, 258 rules; LVS: no short, none of 92,947 nets open |
+| densest 20 um window of the band | at most 73.5% (`doc/plan.rst`, Density) | 74.3% at x 288 um, y 114 um, over its budget | 70.2% at x 288 um, y 158 um |
+| utilization, the plan's definition | 44% at RTL freeze; near 48% for the revision | 49.3% on the routed tile (14,221 of 28,876 um2) | 49.7% on the routed tile (14,341 of 28,876 um2) |
+| cells | base about 64,000 planned, ceiling 100,000; revision ceiling 108,000 | 65,359 at synthesis | 67,934 at synthesis (sign-off's count) |
+| SLVT share | at most 25% of cells | 4.01% | 4.35% (check_floorplan) |
+| scan | 16 chains, every flop | 16 chains of 974 or 975 flops and 2 lockup latches; shift passes on the routed netlist (24,075,387 bits in 2,030 cycles) | 16 chains of 989 flops and 2 lockup latches, in clock order; shift passes on the routed netlist (24,769,569 bits in 2,058 cycles) |
 | control outputs after reset | known | no unknown in 1,148 checked cycles after each reset, on the routed netlist | no unknown in 1,148 checked cycles after each reset, on the routed netlist |
 | mutants and coverage | 85% of 30 and 70% of 20; 90% of lines and branches | pass, no survivor | pass, no survivor |
 
-Both columns come from `runs/mend_3.rst`: `make signoff-base` and `make signoff-cos` and the project's checks that those targets run on the same finished tiles (`scan-shift`, `four-state`, `check-floorplan` with the routed items and `clock-report`). The bench figures come from the same sign-offs.
+The base column comes from `runs/mend_3.rst` and the class-of-service column from `runs/mend_5.rst`: sign-off and the project's checks that `make signoff-base` and `make signoff-cos` run on the same finished tiles (`scan-shift`, `four-state`, `check-floorplan` with the routed items and `clock-report`). The bench figures come from the same sign-offs.
 
 The open items, each with its row in `signoff/pending` where sign-off or a project check reports it:
 
-- Timing closure of the base. The ECO of the base tile of d08518b (`runs/mend_4.rst`) is not finished: its first round left -405.05 ps of setup and -37.12 ps of hold, because the hold buffers and wire buffers it inserted were legalized up to 43 um from their places, into the macro channels of the north row, and its new wires there were routed long. Its setup, hold, slew and clock figures are therefore not measured on a finished tile. The issue's figures, stated before the mends for the base of e0f03c9 after one ECO round, are -46.65 ps of setup over 90 endpoints, hold -10.15 ps, 20 slew pins, port registers 34.9 ps from their mean and clock pins at most 58.3 ps (`runs/eco_5.rst`). The signed-off base of 14e8eba after two ECO rounds read -20.91 ps over 56 endpoints (TNS -0.33 ns), hold met at every corner, no slew pin, clock pins at most 55.5 ps and port registers 36.8 ps from their mean at `u_router.g_link[1].u_input.entry_flit[247]` behind a clock gate copy, where what moved it was not traced (`runs/mend_3.rst`).
-- Timing closure of the class-of-service revision. Its tile of d08518b (`runs/mend_4.rst`) is routed clean and passes utilization (49.4%), band density (59.0%) and the band window (70.2%); its ECO and sign-off are open. The clock tree clean-up gave back 255 um2 after the tree of `flow/cts.tcl` there (14,495.1 to 14,240.0 um2): a clustered tree for the scan enable in place of 652 buffers, chains in clock order with 1,200 delay cells and buffers of the old shift paths removed, 156 small clock gate copies merged, and three sites of padding for the cells of band windows above 70%, which are also the steps whose room the base's ECO then lacked. Its last signed-off tile, of 14e8eba with its ECO run without edits, missed setup (-130.32 ps over 1,060 endpoints), hold (-18.25 ps at SS on 20 input port paths), signal slew (302 pins at SS), one load limit (23.06 fF against 23.04 fF at `_064269_/Y`) and the clock-pin slew (69.5 ps at TT); those are its rows in `signoff/pending`.
+- Timing closure of the base. The base of d08518b after two ECO rounds (`runs/mend_5.rst`) reads setup -75.02 ps (TNS -0.63 ns), against the issue's figure of -46.65 ps over 90 endpoints (`runs/eco_5.rst`); its worst paths cross the router's middle (west link route registers, `east_out_flit[114]`, `eject_flit[8]`) and reach the data macros' write data bit 205, and their routed loads are several times their placement estimates. Hold (-3.30 ps), slew pins (10 at SS, own check) and clock-pin slew (54.2 ps at TT) are within the issue's figures; its port registers' clocks reach 60.4 ps under their mean at SS in `clock_report.tcl`, against 34.9 ps stated before. Its sign-off has not been run, and `make` from a clean build would run both its rounds with the script of e6aea98, where the first ran with 71f42db.
+- Timing closure of the class-of-service revision. Its tile of d08518b after one ECO round is signed off OPEN (`runs/mend_5.rst`): setup -64.93 ps, hold -5.54 ps at FF, clock pins up to 86.5 ps at TT and port registers 62.0 ps from their mean at SS, because its full route, with the script of 71f42db, routed the clock nets again after the clock repairs; one pin over the slew limit at SS. Its route, LVS, DRC, utilization, band density and band window pass. Its ECO has not been run with e6aea98, which keeps clock wires.
 - The ECO's incremental global route of its changed nets ends: 110 s on the base's tile of f49ac55 and 628 s on the revision's, where the changed nets alone overflow nine GCells (probes in `runs/mend_2.rst`). `runs/mend_1.rst` had stopped both before their end.
 - The testbench does not run the scrub case in which an uncorrectable refill lands in a victim way whose scrub is queued (review row 72); the mend covers it by construction.
 - The settle read has three weaknesses that its tests and model show. A settle read whose refill has not come within `MISS_TIMEOUT` is sent again, so a `MISS_TIMEOUT` shorter than the node's round trip sends up to 31 settle reads per timed-out read: a measurement on the RTL of 5c78d53 (a bench test in a scratch copy, not in the repository) counted 21 settle reads in the 40 cycles after the poisoned response at a `MISS_TIMEOUT` of 0, and the bench saw eight entries settling at one backlogged node stay out of use for over 2,000 cycles at a `MISS_TIMEOUT` of 60. An entry whose 31st settle refill is lost, or whose settle refill is lost while `timeout_enable` is clear, waits in `SETTLE` until the main reset, and eight such entries stop the slice; the model holds the last settle refill as never lost. The message model changes the node registers only with no memory writeback on its way, and the integration notes do not yet require it.
@@ -57,7 +57,7 @@ The open items, each with its row in `signoff/pending` where sign-off or a proje
 - The shift mode checks hold on the two lockup-latch hops between `clk` and `cfg_clk` (5,121.12 ps and 5,090.74 ps at SS, since each latch launches at the falling edge) and exempts exactly the 76 D pins of the functional crossings (`make check-shift-crossings`).
 - The review of the revised floorplan and clock plan (`doc/design_review.rst`, rows 43 to 49) leaves open the tag macros' arrival, the enable timing of gate copies clocked one leaf delay before their registers, OCV in the skew budgets, light gate copies and the sizing trim's ladder. The review of the link boxes (rows 50 to 57) leaves open the east box's distance from the allocator, the order of the west pins and the west entry flit registers. The review of the timing ECO (rows 58 to 70) leaves open, among others, the paths out of registers that take useful skew and their scan hops, the port registers' drift from the mean, the margin of the clock-slew threshold and the ECO's area in the band.
 - The timing models are written without derates, so a top that applies only its cell-delay derate reads the tile's input setup up to 47 ps too optimistically at SS, and the models hold no early clock to output.
-- CI aims at 20 minutes and now misses it: a clean run of 1e257cc passed in 21.1 minutes (1,268 s) with nothing else running, one of 5fec371 in 21.4 minutes (1,286 s) beside the revision's detailed route at twelve threads, and one of 0b899ea in 15.5 minutes (930 s) beside the revision's sign-off. What added the time has not been measured; the bench that CI runs has three more tests since 0b899ea.
+- CI aims at 20 minutes: a clean run of bfb84e6 passed in 18.2 minutes (1,092 s) beside the revision's sign-off, one of 1e257cc in 21.1 minutes (1,268 s) with nothing else running, one of 5fec371 in 21.4 minutes (1,286 s) beside the revision's detailed route at twelve threads, and one of 0b899ea in 15.5 minutes (930 s) beside the revision's sign-off. What added the time has not been measured; the bench that CI runs has three more tests since 0b899ea.
 - The tag-repair hold that ends the livelock on a stuck tag bit adds about 440 flops, and the Murphi pipeline model does not cover the repair path.
 
 Earlier runs to global routing and routing probes (`runs/closure_1.rst`, `runs/closure_2.rst`, `runs/route_probe_1.rst`) decided the designed clock tree in `flow/cts.tcl`, the link register boxes of `flow/link_place.tcl`, the cell padding and the strap pitch; `doc/plan.rst` derives each of them. The ECO rounds of `runs/eco_2.rst` to `runs/eco_5.rst` decided its route: every signal wire taken off, unchanged nets' guides kept, and resistance-aware guides for the changed nets.
