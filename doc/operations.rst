@@ -617,10 +617,9 @@ way, whatever ``touch`` is. The sweep clears through this port.
    * - ``late_valid``, ``late_index``, ``late_generation``
      - A refill in stage 1 that matched no entry, and the entry and
        generation that its transaction id names. If that entry is in
-       ``SETTLE`` with a settle read outstanding and the generation is the
-       entry's current one, the entry becomes ``FREE`` at the end of the
-       cycle (see `Miss timeout`_). Any other late refill changes nothing in
-       the queue.
+       ``SETTLE`` with a settle read outstanding, the refill frees the entry
+       or moves its ``owed_generation`` at the end of the cycle (see `Miss
+       timeout`_). Any other late refill changes nothing in the queue.
    * - ``read_sent``, ``read_sent_entry``, ``read_sent_node``
      - The network interface writes the head of a memory read into a local
        queue in this cycle, with the entry that its transaction id names and
@@ -1175,22 +1174,52 @@ read before it is used again:
    head as the network interface writes it into a local queue
    (``read_sent``), so the settle read goes to that node even after
    ``MEMORY_NODE_LOW`` or ``MEMORY_NODE_HIGH`` has changed.
-3. The entry stays in ``SETTLE``, out of use, until the refill of its settle
-   read arrives. That refill matches no entry and is dropped as a late
-   refill, and its id, the entry's current generation, frees the entry at
-   the end of the cycle in which it reaches stage 1. The settle read left
-   the slice behind the owed read, the node serves the slice's reads in
-   order and VC1 keeps the order between two nodes, so the owed refill has
-   then arrived or will never come. A late refill with any other id of the
-   entry is dropped and changes nothing.
+3. The entry stays in ``SETTLE``, out of use, until no read that it sent
+   can still be answered. The refills of its reads match no entry and are
+   dropped as late refills. The node serves the slice's reads in order and
+   VC1 keeps the order between two nodes, so the refill of any read of the
+   entry shows that every read that the entry sent before that one has been
+   answered or lost. ``owed_generation`` holds the oldest generation that
+   may still be answered, and ``generation`` the last one sent. A late
+   refill of the entry while a settle read is outstanding acts by its
+   generation, as the table below gives, at the end of the cycle in which
+   it reaches stage 1. A late refill at any other time changes nothing.
 4. With ``timeout_enable`` set, a settle read whose refill has not come
    ``miss_timeout`` cycles after the injector took it is given up, and the
-   entry offers a new settle read with the next generation. The refill of a
-   settle read that was given up changes nothing when it arrives. This
-   repeats until the next generation would equal ``owed_generation``, so an
-   entry sends at most 31 settle reads for one owed read, and it then waits
-   for the last of them without limit, as it does with ``timeout_enable``
-   clear. A settle read makes no record and no response.
+   entry offers a new settle read with the next generation. If the next
+   generation equals ``owed_generation``, every generation may still be
+   answered, so the entry sets ``settle_repeat`` and sends the given-up
+   read again with its own generation, after every later timeout too. The
+   first refill of that generation shows every other generation answered
+   or lost. ``owed_generation`` then takes that generation, ``owed_shared``
+   is set because the generation may be answered once more, and the entry
+   offers a settle read with the next generation at once. A settle read
+   makes no record and no response.
+
+.. list-table:: Late refill of an entry with a settle read outstanding
+   :header-rows: 1
+   :widths: 40 60
+
+   * - generation of the refill
+     - effect
+   * - ``generation``, ``settle_repeat`` clear
+     - The entry becomes ``FREE``. This read was sent once, after every
+       other read of the entry.
+   * - ``generation``, ``settle_repeat`` set
+     - ``owed_generation`` takes ``generation``, ``owed_shared`` is set,
+       ``settle_repeat`` is cleared, and the outstanding read is given up.
+   * - ``owed_generation`` with ``owed_shared`` set
+     - None.
+   * - from ``owed_generation`` up to ``generation - 1``, modulo 32
+     - ``owed_generation`` takes the refill's generation + 1, and
+       ``owed_shared`` is cleared.
+   * - any other
+     - None.
+
+An entry in ``SETTLE`` whose node answers again therefore returns to use at
+most ``miss_timeout`` cycles and two round trips after that, whatever
+refills were lost before. With ``timeout_enable`` clear, an entry waits for
+the refill of its last settle read without limit.
 
 A refill that arrives while its entry is in ``POISON`` or ``SETTLE`` is
 therefore never accepted, and no read id is sent while an earlier read with
@@ -1200,8 +1229,8 @@ before it reaches the tag pipeline, and its miss gets one poisoned response.
 The entry's settle read then frees it one round trip later, whatever node the
 slice's later reads go to. An entry in ``SETTLE`` is not pending and does not
 make its line busy, so other requests for its set and line go on. The main
-reset clears ``owed`` and ``settle_wait`` and returns every entry to
-``FREE``, since the memory controllers drop their outstanding transactions
+reset clears ``owed``, ``settle_wait`` and ``settle_repeat`` and returns
+every entry to ``FREE``, since the memory controllers drop their outstanding transactions
 with it.
 
 Miss queue
@@ -1256,10 +1285,18 @@ parked behind one.
        Reset to 0.
    * - ``owed_generation``
      - 5
-     - Generation of the owed read.
+     - Oldest generation of the entry that may still be answered in
+       ``SETTLE``, from the owed read's generation on.
+   * - ``owed_shared``
+     - 1
+     - The generation in ``owed_generation`` may be answered once more.
    * - ``settle_wait``
      - 1
      - A settle read of the entry is outstanding. Reset to 0.
+   * - ``settle_repeat``
+     - 1
+     - Every generation may still be answered, so settle reads repeat the
+       current generation. Reset to 0.
    * - age
      - 7
      - One bit for every other entry, set when that entry is older.

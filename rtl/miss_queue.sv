@@ -87,7 +87,7 @@ module miss_queue
 
   localparam int ENTRIES = MISS_ENTRIES;
   localparam int RECORD_WIDTH = 1 + LA_WIDTH + NODE_WIDTH + TXN_WIDTH + CLASS_WIDTH;
-  localparam int SEND_WIDTH = LA_WIDTH + NODE_WIDTH + TXN_WIDTH + 5;
+  localparam int SEND_WIDTH = LA_WIDTH + NODE_WIDTH + TXN_WIDTH + 6;
   localparam int TAG_PARTS = (TAG_WIDTH + 7) / 8;
 
   // Entry fields
@@ -111,8 +111,13 @@ module miss_queue
   logic [ENTRIES-1:0] owed;
   logic [ENTRIES-1:0] settle_offer;
   logic [ENTRIES-1:0] settle_wait;
+  logic [ENTRIES-1:0] settle_refill;
   logic [ENTRIES-1:0] settle_answered;
+  logic [ENTRIES-1:0] settle_shared;
+  logic [ENTRIES-1:0] settle_advance;
   logic [ENTRIES-1:0] settle_again;
+  logic [ENTRIES-1:0] settle_repeat;
+  logic [ENTRIES-1:0] owed_shared;
 
   // Row f, bit e is set when entry f was allocated before entry e
   logic [ENTRIES-1:0] older [ENTRIES];
@@ -159,6 +164,7 @@ module miss_queue
   logic [2:0] send_index;
   logic [TXN_WIDTH-1:0] send_txn_poisoned;
   logic [4:0] send_generation;
+  logic send_step;
   logic send_free;
   logic timeout_fire;
 
@@ -340,7 +346,8 @@ module miss_queue
   for (genvar e = 0; e < ENTRIES; e++) begin : g_record
     assign address_record[e] = line_address(set[e], tag[e]);
     assign record[e] = {writeback[e], address_record[e], source[e], txn[e], class_of_service[e]};
-    assign send_record[e] = {address_record[e], settle_offer[e] ? sent_node[e] : source[e], txn[e], generation[e]};
+    assign send_record[e] = {address_record[e], settle_offer[e] ? sent_node[e] : source[e], txn[e], generation[e],
+                             !(settle_offer[e] && settle_repeat[e])};
   end
 
   assign {replay_writeback, replay_address, replay_source, replay_txn, replay_class} = select_record(replay_pick, record);
@@ -353,8 +360,8 @@ module miss_queue
   assign send_valid = send_locked || |sendable;
   assign send_poison = |(send_select & poisoned);
   assign send_settle = |(send_select & settle_offer);
-  assign {send_address, send_node, send_txn_poisoned, send_generation} = select_send(send_select, send_record);
-  assign send_txn = send_poison ? send_txn_poisoned : {send_generation + 5'd1, send_index};
+  assign {send_address, send_node, send_txn_poisoned, send_generation, send_step} = select_send(send_select, send_record);
+  assign send_txn = send_poison ? send_txn_poisoned : {send_generation + 5'(send_step), send_index};
   assign send_free = send_valid && send_ready && send_poison;
   assign send_taken = send_valid && send_ready ? send_select : '0;
 
@@ -470,7 +477,7 @@ module miss_queue
 
         // Advance the generation when a memory read's transaction id is fixed
         generation_step[e] <= (write_valid && !write_repair && write_target[e] && write_state == MISS_WAIT && write_miss)
-                              || (send_taken[e] && (state[e] == MISS_SEND || state[e] == MISS_SETTLE));
+                              || (send_taken[e] && (state[e] == MISS_SEND || (state[e] == MISS_SETTLE && !settle_repeat[e])));
       end
     end
   end
@@ -497,18 +504,35 @@ module miss_queue
   // Settle the read of a miss that times out in WAIT
   // Memory may still answer that read, so its id {generation, entry} must
   // not be sent again until the refill has arrived or never can. After its
-  // poisoned response the entry sends a settle read of the same line to the
-  // same node, and it stays out of use until that read's refill arrives.
-  // The node serves the slice in order and VC1 keeps the order between two
-  // nodes, so the owed refill has then arrived or was lost. A settle read
-  // that waits longer than the timeout is sent again with the next
-  // generation, unless that generation is the owed one.
+  // poisoned response the entry sends settle reads of the same line to the
+  // same node, and it stays out of use until no read that it sent can still
+  // be answered. The node serves the slice in order and VC1 keeps the order
+  // between two nodes, so the refill of any of these reads shows that every
+  // read sent before it has been answered or lost.
+  //
+  // owed_generation holds the oldest generation that may still be answered,
+  // and generation the last one sent; a settle read's refill is never taken
+  // as data. A settle read that waits longer than the timeout is given up
+  // and the next one takes the next generation, unless that generation is
+  // the oldest that may still be answered: the read is then sent again with
+  // its own generation (settle_repeat), until a refill of that generation
+  // shows every other generation free. owed_shared marks an oldest
+  // generation that may still be answered a second time. The entry frees
+  // only on the refill of its last generation sent once, after all others.
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
+      logic [4:0] refill_age;
+      logic [4:0] sent_span;
+      refill_age = late_generation - owed_generation[e];
+      sent_span = generation[e] - owed_generation[e];
       owe[e] = timeout_fire && timeout_pick[e] && state[e] == MISS_WAIT;
-      settle_answered[e] = settle_wait[e] && late_valid && late_index == 3'(e) && late_generation == generation[e];
-      settle_again[e] = timeout_enable && settle_wait[e] && !settle_answered[e]
-                        && waited[e] >= miss_timeout && generation[e] + 5'd1 != owed_generation[e];
+      settle_refill[e] = settle_wait[e] && late_valid && late_index == 3'(e);
+      settle_answered[e] = settle_refill[e] && late_generation == generation[e] && !settle_repeat[e];
+      settle_shared[e] = settle_refill[e] && late_generation == generation[e] && settle_repeat[e];
+      settle_advance[e] = settle_refill[e] && late_generation != generation[e] && refill_age <= sent_span
+                          && !(refill_age == '0 && owed_shared[e]);
+      settle_again[e] = timeout_enable && settle_wait[e] && !settle_answered[e] && !settle_shared[e]
+                        && waited[e] >= miss_timeout;
     end
   end
 
@@ -516,6 +540,7 @@ module miss_queue
     if (!reset_n) begin
       owed <= '0;
       settle_wait <= '0;
+      settle_repeat <= '0;
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
         if (owe[e]) begin
@@ -525,8 +550,13 @@ module miss_queue
         end
         if (send_taken[e] && settle_offer[e]) begin
           settle_wait[e] <= 1'b1;
-        end else if (settle_answered[e] || settle_again[e]) begin
+        end else if (settle_answered[e] || settle_shared[e] || settle_again[e]) begin
           settle_wait[e] <= 1'b0;
+        end
+        if (owe[e] || settle_shared[e]) begin
+          settle_repeat[e] <= 1'b0;
+        end else if (settle_again[e] && generation[e] + 5'd1 == owed_generation[e]) begin
+          settle_repeat[e] <= 1'b1;
         end
       end
     end
@@ -536,6 +566,13 @@ module miss_queue
     for (int e = 0; e < ENTRIES; e++) begin
       if (owe[e]) begin
         owed_generation[e] <= generation[e];
+        owed_shared[e] <= 1'b0;
+      end else if (settle_shared[e]) begin
+        owed_generation[e] <= generation[e];
+        owed_shared[e] <= 1'b1;
+      end else if (settle_advance[e]) begin
+        owed_generation[e] <= late_generation + 5'd1;
+        owed_shared[e] <= 1'b0;
       end
     end
   end
