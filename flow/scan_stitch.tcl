@@ -191,10 +191,10 @@ for {set index 0} {$index < $chain_count} {incr index} {
 }
 
 # Find the net that a scan input reaches through its port buffers
-proc input_net {port} {
+proc input_net {port {follow 1}} {
   global block buffer_master dbu
   set net [[$block findBTerm $port] getNet]
-  while {1} {
+  while {$follow} {
     set loads [$net getITerms]
     if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
       set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
@@ -288,7 +288,11 @@ proc port_center {port} {
 }
 
 # Stitch each chain from its scan input to its scan output
-set scan_enable [input_net scan_en]
+# scan_en always takes a port buffer of its own for the scan output gates,
+# because the clock tree clean-up rebuilds every other buffer of its tree
+# from that one. Repair can leave a single wire buffer on the port's net,
+# and following it would leave the port without one.
+set scan_enable [input_net scan_en 0]
 set table_rows {}
 set report {}
 set lockups {}
