@@ -628,9 +628,11 @@ way, whatever ``touch`` is. The sweep clears through this port.
 If the write port and a send or a timeout name the same entry in one cycle,
 the write port wins, then the send. The wait count of an entry restarts in
 every cycle in which it is neither in ``SEND`` or ``WAIT`` nor waiting for a
-settle read's refill. In ``SEND`` and ``WAIT`` this gives the count since
+settle read's refill, and in the cycle after any late refill while it
+waits for one. In ``SEND`` and ``WAIT`` this gives the count since
 allocation, because an entry enters those states only through a write, and
-in ``SETTLE`` it gives the count since the injector took the settle read.
+in ``SETTLE`` it gives the count since the injector took the settle read or
+since the last late refill.
 
 Tag pipeline
 ------------
@@ -1185,15 +1187,20 @@ read before it is used again:
    generation, as the table below gives, at the end of the cycle in which
    it reaches stage 1. A late refill at any other time changes nothing.
 4. With ``timeout_enable`` set, a settle read whose refill has not come
-   ``miss_timeout`` cycles after the injector took it is given up, and the
-   entry offers a new settle read with the next generation. If the next
+   ``miss_timeout`` cycles after the injector took it, or after the last
+   late refill of any entry, whichever is later, is given up, and the
+   entry offers a new settle read with the next generation. The count
+   restarts one cycle after each late refill, because refills arrive in
+   order and a late refill shows that earlier reads are still being
+   answered. A new settle read would only lengthen the queue of refills
+   ahead of the outstanding one. If the next
    generation equals ``owed_generation``, every generation may still be
    answered, so the entry sets ``settle_repeat`` and sends the given-up
    read again with its own generation, after every later timeout too. The
    first refill of that generation shows every other generation answered
    or lost. ``owed_generation`` then takes that generation, ``owed_shared``
-   is set because the generation may be answered once more, and the entry
-   offers a settle read with the next generation at once. A settle read
+   is set because further copies of it may still be answered, and the
+   entry offers a settle read with the next generation at once. A settle read
    makes no record and no response.
 
 .. list-table:: Late refill of an entry with a settle read outstanding
@@ -1216,15 +1223,19 @@ read before it is used again:
    * - any other
      - None.
 
-An entry in ``SETTLE`` whose node answers again therefore returns to use at
-most ``miss_timeout`` cycles and two round trips after that, whatever
-refills were lost before. With ``timeout_enable`` clear, an entry waits for
-the refill of its last settle read without limit.
+Late refills come only from settle reads and from timed-out reads, and no
+settling entry sends while they keep coming, so they end. An entry in
+``SETTLE`` whose node answers again within ``miss_timeout`` therefore
+returns to use at most ``miss_timeout`` cycles and two round trips after
+the last late refill of the slice, whatever refills were lost before. With
+``timeout_enable`` clear, an entry waits for the refill of its last settle
+read without limit.
 
 A refill that arrives while its entry is in ``POISON`` or ``SETTLE`` is
-therefore never accepted, and no read id is sent while an earlier read with
-the same id can still be answered, so a refill is accepted only by the read
-that it answers. A refill whose head cannot be corrected is dropped as fatal
+therefore never accepted, and no memory read of a miss is sent with an id
+that an earlier read can still answer, so a refill is accepted only by the
+read that it answers. Only a repeated settle read shares its id with an
+outstanding read, and its refill is never taken as data. A refill whose head cannot be corrected is dropped as fatal
 before it reaches the tag pipeline, and its miss gets one poisoned response.
 The entry's settle read then frees it one round trip later, whatever node the
 slice's later reads go to. An entry in ``SETTLE`` is not pending and does not
@@ -1273,7 +1284,8 @@ parked behind one.
    * - ``count``
      - 16
      - Cycles since allocation while in ``SEND`` or ``WAIT``, and since the
-       settle read was taken while one is outstanding, saturating.
+       settle read was taken or the last late refill, whichever is later,
+       while one is outstanding, saturating.
    * - ``sent``, ``sent_node``
      - 1, 8
      - The head of the entry's memory read has been written into a local
@@ -1289,7 +1301,8 @@ parked behind one.
        ``SETTLE``, from the owed read's generation on.
    * - ``owed_shared``
      - 1
-     - The generation in ``owed_generation`` may be answered once more.
+     - The generation in ``owed_generation`` may still be answered by
+       further copies of a repeated settle read.
    * - ``settle_wait``
      - 1
      - A settle read of the entry is outstanding. Reset to 0.

@@ -225,7 +225,7 @@ diff -ruN a/rtl/miss_queue.sv b/rtl/miss_queue.sv
  
    // Entry write port (end of stage 1)
    input  logic write_valid,
-@@ -311,6 +312,7 @@
+@@ -312,6 +313,7 @@
    assign read_set = set[read_index];
    assign read_tag = tag[read_index];
    assign read_way = way[read_index];

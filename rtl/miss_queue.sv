@@ -118,6 +118,7 @@ module miss_queue
   logic [ENTRIES-1:0] settle_again;
   logic [ENTRIES-1:0] settle_repeat;
   logic [ENTRIES-1:0] owed_shared;
+  logic late_seen;
 
   // Row f, bit e is set when entry f was allocated before entry e
   logic [ENTRIES-1:0] older [ENTRIES];
@@ -541,7 +542,9 @@ module miss_queue
       owed <= '0;
       settle_wait <= '0;
       settle_repeat <= '0;
+      late_seen <= 1'b0;
     end else begin
+      late_seen <= late_valid;
       for (int e = 0; e < ENTRIES; e++) begin
         if (owe[e]) begin
           owed[e] <= 1'b1;
@@ -582,9 +585,16 @@ module miss_queue
   // pending. Restarting the count in every cycle outside SEND and WAIT
   // therefore gives the same count as restarting it at that write, and it
   // keeps the late stage 1 decision off the 128 count flops.
+  //
+  // A settling entry restarts its count after every late refill, one cycle
+  // late. Refills arrive in order, so while late refills keep coming the
+  // reads sent before the settle read are still being answered, and a new
+  // settle read would only lengthen the queue ahead of it. With eight
+  // entries settling at one node and a timeout shorter than that queue, the
+  // settle reads otherwise arrived faster than the slice took in refills.
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
-      if (!pending[e] && !settle_wait[e]) begin
+      if (!pending[e] && (!settle_wait[e] || late_seen)) begin
         waited[e] <= 16'd1;
       end else if (waited[e] != '1) begin
         waited[e] <= waited[e] + 16'd1;
