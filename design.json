@@ -75,15 +75,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
-      "+test=link_rate",
+      "+test=latency,link_rate",
       "+test=miss",
       "+test=hazards",
       "+test=errors",
       "+test=tag_hard_error,late_refill_wrap,scrub_queued_write,lost_refill_heads",
-      "+test=registers",
+      "+test=settle_refill_fault,settle_slow_node",
+      "+test=registers,settle_late_owed_refill",
       "+test=resets",
-      "+test=malformed,lost_refill_one_node,late_refill_node_change,settle_read_resend",
+      "+test=malformed,lost_refill_one_node,late_refill_node_change,settle_read_resend,settle_refill_fault_one_entry",
       "+test=random +seed=1",
       "+test=random +seed=2 +tile_x=5 +tile_y=2"
     ],

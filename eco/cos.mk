@@ -42,9 +42,9 @@ COS_BENCH_RUNS := \
   "+test=workload" \
   "+test=latency,link_rate,malformed,tag_hard_error,late_refill_wrap,scrub_queued_write,lost_refill_heads" \
   "+test=miss" \
-  "+test=hazards" \
+  "+test=hazards,settle_refill_fault,settle_slow_node" \
   "+test=errors" \
-  "+test=registers,lost_refill_one_node,late_refill_node_change,settle_read_resend" \
+  "+test=registers,lost_refill_one_node,late_refill_node_change,settle_read_resend,settle_refill_fault_one_entry,settle_late_owed_refill" \
   "+test=resets" \
   "+test=random +seed=1" \
   "+test=random +seed=2 +tile_x=5 +tile_y=2" \

@@ -214,6 +214,9 @@ package bench_env;
   flit_t refill_head_flips[$];
   line_t refill_line_flips[$];
 
+  // Flips for the head of each refill that no other flips are named for, as a fault on the refill path makes
+  flit_t refill_head_fault;
+
   // Refills to send first as a head and two segments, as a sender that breaks off a packet would
   int refill_short_count /* verilator public_flat_rw */;
 
@@ -256,6 +259,7 @@ package bench_env;
     refill_hold = 0;
     refill_head_flips.delete();
     refill_line_flips.delete();
+    refill_head_fault = '0;
     refill_short_count = 0;
     refill_lost.delete();
     node_hold.delete();

@@ -130,14 +130,18 @@ package bench_scoreboard;
   // Memory side
 
   // One memory read that the slice sent, with the fate of its refill. A read that timed out in WAIT leaves
-  // its id owed, and its entry follows it with settle reads of the same line to the same node.
+  // its id owed, and its entry follows it with settle reads of the same line to the same node. A settle read
+  // sent again with its predecessor's generation is a repeat.
   class sent_read;
     logic [TXN_WIDTH-1:0] txn;
     address_t address;
     node_t node;
     longint cycle;
     bit settle;
-    logic [4:0] owed_generation;
+    bit repeated;
+    bit settle_after;
+    sent_read previous;
+    int queued;
     bit answered;
     longint refill_cycle;
 
@@ -161,6 +165,8 @@ package bench_scoreboard;
     longint cycle;
     int port;
     sent_read read;
+    bit own_head_flips;
+    flit_t head_flips;
   endclass
 
   memory_request memory_inbox[$];
@@ -182,6 +188,7 @@ package bench_scoreboard;
   int settle_reads;
   int memory_writebacks;
   int refills_sent;
+  int refill_heads_dropped;
 
   // Memory reads since the last main reset, the last one of each miss entry, and those whose refill has
   // neither entered the tile nor been lost or dropped, so that they can still be answered
@@ -189,14 +196,44 @@ package bench_scoreboard;
   sent_read entry_read [MISS_ENTRIES];
   sent_read reads_unanswered[$];
 
-  // Register shadow for the miss timeout
+  // Cycles of the last 1,024 in which a flit that the tile made itself left on a link. Such flits pass the
+  // local port in order, and leave at the pace of their links, so a memory read may have waited behind as many
+  // cycles as the run of them just before it, counting gaps of up to LOCAL_GAP_CYCLES.
+  localparam int LOCAL_HISTORY = 1024;
+  localparam int LOCAL_GAP_CYCLES = 2;
+  bit local_flit [LOCAL_HISTORY];
+  longint local_flit_cycle [LOCAL_HISTORY];
+
+  // Register shadow for the miss timeout, never above the value in the tile, and the cycle from which each value
+  // held since the last main reset
   int miss_timeout_value /* verilator public_flat_rw */ = 4096;
   bit timeout_enabled /* verilator public_flat_rw */ = 1;
+  longint timeout_from[$];
+  int timeout_held[$];
 
-  // Cycles by which a refill's entry into the tile may precede its stage 1 decision, and a resent settle read's
-  // link cycle may precede the timeout from its predecessor's
+  function automatic void set_miss_timeout(input int value);
+    miss_timeout_value = value;
+    timeout_from.push_back(cycle);
+    timeout_held.push_back(value);
+  endfunction
+
+  // Cycles by which a refill's entry into the tile precedes its stage 1 decision, at least and at most.
+  // SETTLE_JITTER_CYCLES also allows for a settle read held up behind other sends.
   localparam int REFILL_ENTRY_CYCLES = 6;
   localparam int SETTLE_JITTER_CYCLES = 4;
+  localparam int REFILL_ENTRY_MOST = REFILL_ENTRY_CYCLES + SETTLE_JITTER_CYCLES;
+
+  // Cycles from the injector's take of a settle read to its link cycle, and from the timeout that gives a settle
+  // read up to the link cycle of the next, with nothing ahead of them at the local port
+  localparam int SETTLE_SEND_CYCLES = 3;
+  localparam int SETTLE_GIVE_UP_CYCLES = 4;
+
+  // Tile entry cycles of the refills that surely reach stage 1 matching no miss entry, oldest first. Each
+  // restarts the wait of every settle read outstanding then.
+  longint late_refills[$];
+
+  // New generations that a settling entry sends after the oldest that may still be answered, before a repeat
+  localparam int SETTLE_STEPS = 31;
 
   // Exact memory events of a directed step
   bit strict_memory /* verilator public_flat_rw */;
@@ -579,9 +616,11 @@ package bench_scoreboard;
       return 0;
     endfunction
 
-    // Whether a read follows another of its entry as a settle read does: same line and node, next generation
-    function bit settles(input sent_read last, input sent_read read);
-      return read.address == last.address && read.node == last.node && read.generation() == last.generation() + 5'd1;
+    // Whether a read follows another of its entry as a settle read does: same line and node, and the next
+    // generation, or the same one where the entry may repeat its settle read
+    function bit settles(input sent_read last, input sent_read read, input bit may_repeat = 0);
+      return read.address == last.address && read.node == last.node &&
+             (read.generation() == last.generation() + 5'd1 || (may_repeat && read.generation() == last.generation()));
     endfunction
 
     // Whether a refill that entered the tile reached stage 1 only after its miss had timed out. The miss was
@@ -591,46 +630,232 @@ package bench_scoreboard;
              read.refill_cycle >= read.cycle + longint'(miss_timeout_value) - REFILL_ENTRY_CYCLES;
     endfunction
 
-    // Check a memory read against the ids of its miss entry, and note it. An entry's last read that was not
-    // answered, or answered only after its miss timed out, is owed, and the entry's next read must then be its
-    // settle read, or a settle read sent again after the timeout and never with the owed generation.
+    // Earliest cycle at which a wait count that starts at a given cycle reaches the timeout then in force
+    function longint timeout_reached(input longint start);
+      longint reached;
+      for (int index = 0; index < timeout_from.size(); index++) begin
+        if (index + 1 < timeout_from.size() && timeout_from[index + 1] <= start) continue;
+        reached = start + timeout_held[index];
+        if (reached < timeout_from[index]) reached = timeout_from[index];
+        if (index + 1 == timeout_from.size() || reached < timeout_from[index + 1]) return reached;
+      end
+      return start + miss_timeout_value;
+    endfunction
+
+    // Earliest stage 1 cycle in which a settle read may be given up, from the refills that entered the tile before
+    // a given cycle. Its wait starts at the injector's take, at most the read's wait at the local port and
+    // SETTLE_SEND_CYCLES before its link cycle, and again one cycle after each late refill in stage 1. A late
+    // refill moves the bound only where it surely reached stage 1 two cycles before the bound found so far.
+    function longint settle_give_up(input sent_read read, input longint cutoff);
+      longint earliest;
+      longint restarted;
+      earliest = timeout_reached(read.cycle - SETTLE_SEND_CYCLES - read.queued);
+      foreach (late_refills[index]) begin
+        if (late_refills[index] >= cutoff || late_refills[index] + REFILL_ENTRY_MOST + 2 > earliest) break;
+        restarted = timeout_reached(late_refills[index] + REFILL_ENTRY_CYCLES + 1);
+        if (restarted > earliest) earliest = restarted;
+      end
+      return earliest;
+    endfunction
+
+    // Whether a settle read's refill may have reached stage 1 only after the read was given up, which leaves its
+    // entry settling
+    function bit settle_refill_late(input sent_read read);
+      return read.answered && timeout_enabled &&
+             read.refill_cycle + REFILL_ENTRY_MOST > settle_give_up(read, read.refill_cycle);
+    endfunction
+
+    // Settle reads with new generations back from an entry's last read, oldest first, after the read where the
+    // walk stops: the owed miss read, or the last repeat of an earlier run, whose generation the entry then
+    // took as the oldest that may still be answered
+    function void settle_window(input sent_read last, output sent_read window[$], output int steps);
+      sent_read read;
+      window.delete();
+      steps = 0;
+      read = last;
+      while (read != null && read.settle && !read.repeated) begin
+        window.push_front(read);
+        steps++;
+        read = read.previous;
+      end
+      if (read != null) window.push_front(read);
+    endfunction
+
+    // The settle read first sent with a repeated generation, and its repeats up to the given one
+    function void repeat_run(input sent_read last, output sent_read run[$]);
+      sent_read read;
+      run.delete();
+      read = last;
+      while (read != null && read.repeated) begin
+        run.push_front(read);
+        read = read.previous;
+      end
+      if (read != null) run.push_front(read);
+    endfunction
+
+    // Whether the refill of reads[index] surely reached stage 1 while a later read of the list was outstanding,
+    // where next is the read sent after the list. In a run of repeats that read must be a repeat, and may be
+    // the answered read itself.
+    function bit refill_seen(input sent_read reads[$], input int index, input sent_read next, input bit run);
+      sent_read waiting;
+      longint following;
+      if (!reads[index].answered) return 0;
+      for (int later = reads.size() - 1; later >= index + (run ? 0 : 1); later--) begin
+        waiting = reads[later];
+        if (waiting.cycle > reads[index].refill_cycle) continue;
+        following = later + 1 < reads.size() ? reads[later + 1].cycle : next.cycle;
+        return waiting.settle && (!run || waiting.repeated) && reads[index].refill_cycle < following &&
+               reads[index].refill_cycle + REFILL_ENTRY_MOST <= settle_give_up(waiting, reads[index].refill_cycle);
+      end
+      return 0;
+    endfunction
+
+    // Check a settle read against the rule of its entry. The entry sends the next generation after each
+    // timeout until that one is the oldest that may still be answered, then repeats its last read after each
+    // timeout until a refill of that generation comes, and then sends the next generation at once. The oldest
+    // generation that may still be answered starts at the owed read, or at the repeated one after such a refill,
+    // and moves past each read whose refill reaches stage 1 while a settle read is outstanding. The entry
+    // therefore repeats exactly SETTLE_STEPS new generations after it. The bench bounds it from below by the
+    // refills that surely came while a settle read was outstanding, and from above by all that came.
+    function void check_settle_read(input sent_read last, input sent_read read);
+      sent_read window[$];
+      sent_read run[$];
+      bit answered;
+      bit at_once;
+      longint refilled;
+      int first;
+      int steps;
+      int oldest_least;
+      int oldest_most;
+      at_once = 0;
+      if (last.repeated) begin
+        repeat_run(last, run);
+        answered = 0;
+        refilled = -1;
+        foreach (run[index]) begin
+          answered |= run[index].answered;
+          if (run[index].answered && run[index].refill_cycle > refilled) refilled = run[index].refill_cycle;
+        end
+        if (!read.repeated && !answered) begin
+          fail($sformatf("miss entry %0d sent settle read %02h of line %h after repeating %02h, before its refill",
+            read.entry(), read.txn, read.address, last.txn));
+        end else if (!read.repeated && read.cycle > refilled + REFILL_ENTRY_MOST + SETTLE_GIVE_UP_CYCLES +
+                     SETTLE_JITTER_CYCLES + read.queued) begin
+          fail($sformatf("miss entry %0d sent settle read %02h of line %h %0d cycles after a refill of %02h, %s",
+            read.entry(), read.txn, read.address, read.cycle - refilled, last.txn, "which lets it go at once"));
+        end
+        at_once = !read.repeated;
+        foreach (run[index]) begin
+          if (read.repeated && refill_seen(run, index, read, 1)) begin
+            fail($sformatf("miss entry %0d repeated settle read %02h of line %h after the refill of its read %s %0d",
+              read.entry(), read.txn, read.address, "sent in cycle", run[index].cycle));
+          end
+        end
+      end else begin
+        settle_window(last, window, steps);
+        first = window[0].repeated ? 1 : 0;
+        oldest_least = 0;
+        oldest_most = 0;
+        for (int index = first; index < steps; index++) begin
+          if (window[index].answered) oldest_most = index + 1;
+          if (refill_seen(window, index, read, 0)) oldest_least = index + 1;
+        end
+        if (read.repeated && steps - SETTLE_STEPS < oldest_least) begin
+          fail($sformatf("miss entry %0d repeated settle read %02h of line %h %0d new generations after %02h, %s",
+            read.entry(), read.txn, read.address, steps - oldest_least, window[oldest_least].txn,
+            "the oldest that may still be answered"));
+        end else if (read.repeated && steps - SETTLE_STEPS > oldest_most) begin
+          fail($sformatf("miss entry %0d repeated settle read %02h of line %h %0d new generations after %02h",
+            read.entry(), read.txn, read.address, steps - oldest_most, window[oldest_most].txn));
+        end else if (!read.repeated && steps - SETTLE_STEPS >= oldest_most) begin
+          fail($sformatf("miss entry %0d sent settle read %02h of line %h with a new generation %0d after %02h, %s",
+            read.entry(), read.txn, read.address, steps - oldest_most, window[oldest_most].txn,
+            "the oldest that may still be answered"));
+        end
+      end
+
+      // Check that the previous settle read was given up, unless a refill of a repeat let this one go at once
+      if (last.settle && !at_once && read.cycle < settle_give_up(last, read.cycle) + SETTLE_GIVE_UP_CYCLES) begin
+        fail($sformatf("miss entry %0d sent settle read %02h of line %h again %0d cycles after %02h, %0d before %s",
+          read.entry(), read.txn, read.address, read.cycle - last.cycle, last.txn,
+          settle_give_up(last, read.cycle) + SETTLE_GIVE_UP_CYCLES - read.cycle,
+          $sformatf("its timeout of %0d from its take or the last late refill", miss_timeout_value)));
+      end
+    endfunction
+
+    // Cycles before a given one in which flits that the tile made itself left, with gaps no longer than
+    // LOCAL_GAP_CYCLES between them
+    function int local_run(input longint arrival);
+      longint earliest;
+      longint gap;
+      earliest = arrival;
+      gap = 0;
+      for (longint at = arrival - 1; at > arrival - LOCAL_HISTORY && at >= 0 && gap <= LOCAL_GAP_CYCLES; at--) begin
+        if (local_flit[at % LOCAL_HISTORY] && local_flit_cycle[at % LOCAL_HISTORY] == at) begin
+          earliest = at;
+          gap = 0;
+        end else begin
+          gap++;
+        end
+      end
+      return int'(arrival - earliest);
+    endfunction
+
+    // Check a memory read against the reads of its miss entry, and note it. An entry whose last read can still
+    // be answered, or whose miss read was answered only after its miss timed out, is settling, and its next
+    // read must then be a settle read. A data read may not reuse an id that can still be answered, nor leave
+    // an entry that another read can still answer.
     function sent_read note_read(input head_t head, input longint arrival);
       sent_read read;
       sent_read last;
+      sent_read run[$];
       read = new();
       read.txn = head.txn;
       read.address = head.address;
       read.node = head.destination;
       read.cycle = arrival;
       read.refill_cycle = -1;
+      read.queued = local_run(arrival);
 
-      // Check that no read with this id can still be answered
+      // Take a read after a repeat as a settle read too, since the first refill of a repeat does not free its
+      // entry, and one that follows a settle read whose refill may have come after the timeout
+      last = entry_read[read.entry()];
+      read.previous = last;
+      if (last != null) begin
+        read.settle = !last.answered || (last.settle && last.repeated) ||
+                      (last.settle && settle_refill_late(last) && settles(last, read, 1)) ||
+                      (!last.settle && refill_late(last) && settles(last, read));
+      end
+      if (read.settle) begin
+        last.settle_after = 1;
+        if (!settles(last, read, 1)) begin
+          // Take a read that breaks the rule as a new miss, so that the checks after it still hold
+          fail($sformatf("miss entry %0d sent read %02h of line %h to %02h while its read %02h of line %h to %02h is owed",
+            read.entry(), read.txn, read.address, read.node, last.txn, last.address, last.node));
+          read.settle = 0;
+        end else begin
+          read.repeated = read.generation() == last.generation();
+          check_settle_read(last, read);
+        end
+      end
+
+      // Check that no read with this id can still be answered, except the reads of a repeat's own run
+      if (read.repeated) repeat_run(last, run);
       foreach (reads_unanswered[index]) begin
-        if (reads_unanswered[index].txn == head.txn) begin
+        if (reads_unanswered[index].txn == head.txn &&
+            !(read.repeated && reads_unanswered[index].cycle >= run[0].cycle)) begin
           fail($sformatf("memory read id %02h of line %h sent while the read of line %h with that id, sent in cycle %0d, %s",
             head.txn, head.address, reads_unanswered[index].address, reads_unanswered[index].cycle,
             "can still be answered"));
         end
       end
 
-      last = entry_read[read.entry()];
-      if (last != null) begin
-        read.settle = !last.answered || (!last.settle && refill_late(last) && settles(last, read));
-      end
-      if (read.settle) begin
-        read.owed_generation = last.settle ? last.owed_generation : last.generation();
-
-        // Take a read that breaks the rule as a new miss, so that the checks after it still hold
-        if (!settles(last, read)) begin
-          fail($sformatf("miss entry %0d sent read %02h of line %h to %02h while its read %02h of line %h to %02h is owed",
-            read.entry(), read.txn, read.address, read.node, last.txn, last.address, last.node));
-          read.settle = 0;
-        end else if (last.settle && read.generation() == last.owed_generation) begin
-          fail($sformatf("miss entry %0d sent settle read %02h of line %h with the generation of its owed read",
-            read.entry(), read.txn, read.address));
-        end else if (last.settle && arrival - last.cycle < longint'(miss_timeout_value) - SETTLE_JITTER_CYCLES) begin
-          fail($sformatf("miss entry %0d sent settle read %02h of line %h again %0d cycles after %02h, the timeout is %0d",
-            read.entry(), read.txn, read.address, arrival - last.cycle, last.txn, miss_timeout_value));
+      // Check that a data read leaves no other read of its entry that can still be answered
+      foreach (reads_unanswered[index]) begin
+        if (!read.settle && reads_unanswered[index].entry() == read.entry() && reads_unanswered[index].txn != head.txn) begin
+          fail($sformatf("miss entry %0d sent read %02h of line %h while its read %02h of line %h, sent in cycle %0d, %s",
+            read.entry(), read.txn, read.address, reads_unanswered[index].txn, reads_unanswered[index].address,
+            reads_unanswered[index].cycle, "can still be answered"));
         end
       end
       entry_read[read.entry()] = read;
@@ -657,6 +882,10 @@ package bench_scoreboard;
           refill_entered = reads_unanswered[index];
           refill_entered.answered = 1;
           refill_entered.refill_cycle = cycle;
+          if (refill_entered.settle || refill_entered.settle_after) late_refills.push_back(cycle);
+
+          // Drop late refills that no 16-bit timeout can reach back to
+          while (late_refills.size() > 0 && late_refills[0] < cycle - 2 * 65536) late_refills.pop_front();
           reads_unanswered.delete(index);
           return refill_entered;
         end
@@ -750,6 +979,12 @@ package bench_scoreboard;
         return;
       end
       head = received.head(status);
+      if (!pass_by_head.exists(received.flits[0])) begin
+        foreach (received.arrival_cycle[index]) begin
+          local_flit[received.arrival_cycle[index] % LOCAL_HISTORY] = 1;
+          local_flit_cycle[received.arrival_cycle[index] % LOCAL_HISTORY] = received.arrival_cycle[index];
+        end
+      end
       if (pass_by_head.exists(received.flits[0])) begin
         check_pass(port, received);
       end else if (head.kind == TYPE_RESPONSE) begin
@@ -807,6 +1042,10 @@ package bench_scoreboard;
       returned.delete();
       read_log.delete();
       reads_unanswered.delete();
+      late_refills.delete();
+      timeout_from.delete();
+      timeout_held.delete();
+      set_miss_timeout(miss_timeout_value);
       foreach (entry_read[entry]) entry_read[entry] = null;
     endfunction
 

@@ -113,6 +113,10 @@ package bench_tests;
         "lost_refill_one_node": test_lost_refill_one_node();
         "late_refill_node_change": test_late_refill_node_change();
         "settle_read_resend": test_settle_read_resend();
+        "settle_refill_fault": test_settle_refill_fault();
+        "settle_slow_node": test_settle_slow_node();
+        "settle_refill_fault_one_entry": test_settle_refill_fault_one_entry();
+        "settle_late_owed_refill": test_settle_late_owed_refill();
         default: fail($sformatf("no test named %s", name));
       endcase
     endtask
@@ -138,13 +142,13 @@ package bench_tests;
       bit completed;
 
       // Take a shorter timeout before the write, since the tile may use it before the access completes
-      if (address == REG_MISS_TIMEOUT && int'(data[15:0]) < miss_timeout_value) miss_timeout_value = int'(data[15:0]);
+      if (address == REG_MISS_TIMEOUT && int'(data[15:0]) < miss_timeout_value) set_miss_timeout(int'(data[15:0]));
       register_access(1, address, data, ignored, completed);
       if (!completed) fail($sformatf("register write of %02h did not complete", address));
       if (address == REG_MEMORY_SELECT) memory_select = int'(data[5:0]);
       if (address == REG_MEMORY_NODE_LOW) memory_table[31:0] = data;
       if (address == REG_MEMORY_NODE_HIGH) memory_table[63:32] = data;
-      if (address == REG_MISS_TIMEOUT) miss_timeout_value = int'(data[15:0]);
+      if (address == REG_MISS_TIMEOUT) set_miss_timeout(int'(data[15:0]));
       if (address == REG_CONTROL) timeout_enabled = data[1];
     endtask
 
@@ -226,7 +230,7 @@ package bench_tests;
       // The registers return to their reset values
       memory_select = 14;
       memory_table = '0;
-      miss_timeout_value = 4096;
+      set_miss_timeout(4096);
       timeout_enabled = 1;
     endfunction
 
@@ -3384,27 +3388,36 @@ package bench_tests;
     // ------------------------------------------------------------------
     // Late refills after a generation wrap
 
-    // Reads of one line that the memory controllers hold unanswered
-    function int held_reads(input address_t address);
+    // Reads of one line that the memory controllers hold unanswered, from one miss entry or from all
+    function int held_reads(input address_t address, input int entry = -1);
       held_reads = 0;
       foreach (memory_waiting[index]) begin
-        if (!memory_waiting[index].write && memory_waiting[index].address == address) held_reads++;
+        if (!memory_waiting[index].write && memory_waiting[index].address == address &&
+            (entry < 0 || int'(memory_waiting[index].txn[2:0]) == entry)) held_reads++;
       end
     endfunction
 
-    // Check that no held read of a line repeats the transaction id of an earlier one that is still held
+    // Check that no held read of a line repeats the transaction id of an earlier one that is still held, unless
+    // it is a settle read that repeats its entry's last one, with no other id of the entry held in between
     function void check_held_ids(input address_t address, input string step);
       memory_request earlier[$];
+      memory_request request;
+      bit repeated;
       foreach (memory_waiting[index]) begin
-        if (!memory_waiting[index].write && memory_waiting[index].address == address) begin
-          foreach (earlier[position]) begin
-            if (earlier[position].txn == memory_waiting[index].txn) begin
-              fail($sformatf("%s: memory read %0d of line %h carries id %02h, which read %0d still awaits", step,
-                earlier.size() + 1, address, memory_waiting[index].txn, position + 1));
-            end
+        request = memory_waiting[index];
+        if (request.write || request.address != address) continue;
+        foreach (earlier[position]) begin
+          if (earlier[position].txn != request.txn) continue;
+          repeated = request.read != null && request.read.repeated;
+          for (int between = position + 1; between < earlier.size(); between++) begin
+            if (earlier[between].txn[2:0] == request.txn[2:0] && earlier[between].txn != request.txn) repeated = 0;
           end
-          earlier.push_back(memory_waiting[index]);
+          if (!repeated) begin
+            fail($sformatf("%s: memory read %0d of line %h carries id %02h, which read %0d still awaits", step,
+              earlier.size() + 1, address, request.txn, position + 1));
+          end
         end
+        earlier.push_back(request);
       end
     endfunction
 
@@ -3418,8 +3431,8 @@ package bench_tests;
 
     // Check the held reads of a line entry by entry against the settle rule. An entry whose miss timed out sends
     // its miss read with its next generation, then settle reads with the generations after it, all to the node
-    // of the miss read, until the next one would carry the owed generation again. That is one read of every
-    // generation, GENERATIONS in all.
+    // of the miss read, until it has sent one read of every generation, GENERATIONS in all. Every generation
+    // may then still be answered, so the entry sends its last settle read again after each timeout.
     function void check_settle_order(input address_t address, input logic [4:0] last_generation [MISS_ENTRIES],
                                      input string step);
       memory_request request;
@@ -3436,6 +3449,7 @@ package bench_tests;
         if (request.write || request.address != address) continue;
         entry = int'(request.txn[2:0]);
         if (count[entry] == 0) node[entry] = request.controller;
+        if (count[entry] == GENERATIONS) next[entry]--;
         if (request.txn[TXN_WIDTH-1:3] != next[entry]) begin
           fail($sformatf("%s: read %0d of entry %0d held for line %h carries id %02h, expected generation %0d", step,
             count[entry] + 1, entry, address, request.txn, next[entry]));
@@ -3444,18 +3458,18 @@ package bench_tests;
           fail($sformatf("%s: read %0d of entry %0d held for line %h went to %02h, its miss read to %02h", step,
             count[entry] + 1, entry, address, request.controller, node[entry]));
         end
-        next[entry] = request.txn[TXN_WIDTH-1:3] + 5'd1;
+        if (count[entry] < GENERATIONS) next[entry] = request.txn[TXN_WIDTH-1:3] + 5'd1;
         count[entry]++;
       end
       foreach (count[index]) begin
-        if (count[index] != GENERATIONS) begin
-          fail($sformatf("%s: entry %0d sent %0d reads of line %h, expected its miss read and %0d settle reads", step,
-            index, count[index], address, GENERATIONS - 1));
+        if (count[index] <= GENERATIONS) begin
+          fail($sformatf("%s: entry %0d sent %0d reads of line %h, expected its miss read, %0d settle reads and a repeat",
+            step, index, count[index], address, GENERATIONS - 1));
         end
       end
     endfunction
 
-    // Check that a miss took entry 0 with the generation after that entry's last read
+    // Check that a miss took entry 0 with the generation after the given one
     function void check_entry_zero(input address_t address, input logic [4:0] last_generation, input string step);
       if (memory_read_txn[address] != {last_generation + 5'd1, 3'd0}) begin
         fail($sformatf("%s sent id %02h, expected %02h", step, memory_read_txn[address], {last_generation + 5'd1, 3'd0}));
@@ -3465,12 +3479,14 @@ package bench_tests;
     // A slow memory controller holds the first memory read of a line and everything behind it. The read times
     // out, the core writes the line back around the slice, and it retries after each poisoned response. Each
     // entry whose miss timed out stays out of use while it settles its read, so each retry takes the next entry,
-    // and the read after the eighth finds none. Each entry resends its settle read after every timeout until it
-    // has sent one read of every generation. Memory then answers every read in order, the first with the data
-    // from before the writeback, and entry 0, free again after its last settle read, takes the waiting read with
-    // the id of its first read. Each read after the writeback must be poisoned or carry the new data, and the
-    // slice must never hold the old data. The second round sends the writeback with the poison bit, so that
-    // every read behind it must be poisoned.
+    // and the read after the eighth finds none. Each entry sends a settle read with the next generation after
+    // every timeout until it has sent one read of every generation, and then repeats its last one after every
+    // timeout, and no data read leaves. Memory then answers every read in order, the first with the data from
+    // before the writeback, with the timeout kept. The late refills restart the wait of every settling entry, so
+    // none resends once they flow. The first refill of its repeated generation lets entry 0 send one more settle
+    // read, whose refill frees it, and it takes the waiting read. Each read after the writeback must be poisoned
+    // or carry the new data, and the slice must never hold the old data. The second round sends the writeback
+    // with the poison bit, so that every read behind it must be poisoned.
     task test_late_refill_wrap();
       watchdog_cycles = cycle + 40000;
       configure_memory_map();
@@ -3485,20 +3501,24 @@ package bench_tests;
 
     task late_refill_round(input address_t address, input bit poisoned_writeback);
       localparam int TIMEOUT = 30;
-      localparam int HELD = MISS_ENTRIES * GENERATIONS;
-      localparam int SETTLE_CYCLES = GENERATIONS * (TIMEOUT + 20) + MISS_ENTRIES * 100;
+      localparam int SETTLE_CYCLES = (GENERATIONS + 1) * (TIMEOUT + 20) + MISS_ENTRIES * 100;
       localparam int WAITING_CYCLES = 400;
+      localparam int RELEASE_CYCLES = 5000;
       read_expectation first;
       read_expectation retry;
       read_expectation waiting;
       logic [4:0] last_generation [MISS_ENTRIES];
+      sent_read found[$];
       line_t stale;
       line_t line;
       longint start;
       int poisoned;
       int sent_reads;
+      int logged;
       int delivered;
       int report;
+      int repeats;
+      bit every_entry;
       string step;
 
       step = poisoned_writeback ? "late refill after a poisoned writeback" : "late refill after a writeback";
@@ -3536,19 +3556,24 @@ package bench_tests;
       waiting.exact = 1;
       waiting.exact_line = line;
 
-      // Wait for the settle reads, until every entry has sent one read of every generation
+      // Wait until every entry has sent one read of every generation and then its last settle read again
       start = cycle;
       report = (held_reads(address) / GENERATIONS + 1) * GENERATIONS;
-      while (held_reads(address) < HELD && cycle < start + SETTLE_CYCLES) begin
+      do begin
         wait_cycles(1);
         if (held_reads(address) >= report) begin
           $display("BENCH late_refill_wrap: %0d memory reads held after %0d cycles, last id %02h", held_reads(address),
             cycle - start, memory_waiting[memory_waiting.size() - 1].txn);
           report += GENERATIONS;
         end
-      end
-      if (held_reads(address) != HELD) begin
-        fail($sformatf("%s: %0d memory reads held, expected %0d", step, held_reads(address), HELD));
+        every_entry = 1;
+        for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
+          if (held_reads(address, entry) <= GENERATIONS) every_entry = 0;
+        end
+      end while (!every_entry && cycle < start + SETTLE_CYCLES);
+      if (!every_entry) begin
+        fail($sformatf("%s: %0d memory reads held after %0d cycles, expected %0d from each entry at least", step,
+          held_reads(address), SETTLE_CYCLES, GENERATIONS + 1));
       end
       check_held_ids(address, step);
       check_settle_order(address, last_generation, step);
@@ -3567,20 +3592,29 @@ package bench_tests;
       // Clear the log, so that the counts show any event of a late refill
       clear_log();
 
-      // Stop at the first memory read, so that a held refill with a reused id would reach it before its timeout
-      sent_reads = memory_reads + settle_reads;
+      // Stop at the first data read, so that a held refill with a reused id would reach it before its timeout.
+      // Meanwhile every entry may only repeat its last settle read.
+      sent_reads = memory_reads;
+      logged = read_log.size();
       start = cycle;
-      while (read_open(waiting) && memory_reads + settle_reads == sent_reads && cycle < start + WAITING_CYCLES) begin
-        wait_cycles(1);
-      end
+      while (read_open(waiting) && memory_reads == sent_reads && cycle < start + WAITING_CYCLES) wait_cycles(1);
       if (!read_open(waiting)) fail($sformatf("%s: a read was answered while every entry was settling", step));
-      if (memory_reads + settle_reads != sent_reads) begin
-        fail($sformatf("%s: memory read %02h left after every entry had sent its last settle read", step,
-          memory_waiting[memory_waiting.size() - 1].txn));
+      if (memory_reads != sent_reads) begin
+        fail($sformatf("%s: memory read %02h left after every entry had sent its last new generation", step,
+          memory_read_txn[address]));
       end
-      if (read_open(waiting) && memory_reads + settle_reads == sent_reads) begin
-        $display("BENCH late_refill_wrap: read unanswered after %0d cycles with every entry settling, no memory read sent",
-          cycle - start);
+      repeats = 0;
+      for (int index = logged; index < read_log.size(); index++) begin
+        if (read_log[index].repeated) begin
+          repeats++;
+        end else begin
+          fail($sformatf("%s: read %02h left after every entry had sent its last new generation", step,
+            read_log[index].txn));
+        end
+      end
+      if (read_open(waiting) && memory_reads == sent_reads) begin
+        $display("BENCH late_refill_wrap: read unanswered after %0d cycles with every entry settling, %0d repeats sent",
+          cycle - start, repeats);
       end
 
       // Answer every read in order, the first with the data from before the writeback
@@ -3591,19 +3625,46 @@ package bench_tests;
       poisoned = reads_poisoned;
       delivered = refills_sent;
       sent_reads = memory_reads;
+      logged = read_log.size();
       start = cycle;
       refill_hold = 0;
-      wait_read(waiting, "waiting read after the held reads are released", 3000);
+      wait_read(waiting, "waiting read after the held reads are released", RELEASE_CYCLES);
       $display("BENCH late_refill_wrap: waiting read answered %0d cycles after the release, %0s", cycle - start - 20,
         reads_poisoned > poisoned ? "poisoned" : "with data");
       poisoned = reads_poisoned - poisoned;
       if (memory_reads != sent_reads + 1) begin
         fail($sformatf("%s: the waiting read sent %0d memory reads, expected 1", step, memory_reads - sent_reads));
       end else begin
-        check_entry_zero(address, last_generation[0], {step, ": waiting read"});
+        check_entry_zero(address, last_generation[0] + 5'd1, {step, ": waiting read"});
       end
-      while ((memory_waiting.size() > 0 || pending_sends() > 0) && cycle < start + 3000) wait_cycles(1);
+
+      // Check that entry 0 sent one settle read with the generation after its repeated one before the waiting
+      // read, after any repeat that it gave up before the first late refill came
+      found.delete();
+      for (int index = logged; index < read_log.size(); index++) begin
+        if (read_log[index].entry() != 0) continue;
+        if (!read_log[index].settle) break;
+        if (!read_log[index].repeated) found.push_back(read_log[index]);
+      end
+      if (found.size() != 1 || found[0].txn != {last_generation[0] + 5'd1, 3'd0}) begin
+        fail($sformatf("%s: entry 0 sent %0d settle reads of a new generation before the waiting read, %s %02h", step,
+          found.size(), "expected one with id", {last_generation[0] + 5'd1, 3'd0}));
+      end
+      while ((memory_waiting.size() > 0 || pending_sends() > 0) && cycle < start + RELEASE_CYCLES) wait_cycles(1);
       if (memory_waiting.size() > 0 || pending_sends() > 0) fail($sformatf("%s: refills still queued", step));
+
+      // Check that no entry repeated a settle read once the late refills flowed
+      repeats = 0;
+      for (int index = logged; index < read_log.size(); index++) begin
+        if (!read_log[index].repeated) continue;
+        repeats++;
+        if (read_log[index].cycle > start + 2 * TIMEOUT) begin
+          fail($sformatf("%s: entry %0d repeated settle read %02h %0d cycles after the release, with late refills flowing",
+            step, read_log[index].entry(), read_log[index].txn, read_log[index].cycle - start));
+        end
+      end
+      $display("BENCH late_refill_wrap: %0d settle reads repeated after the release, none after cycle %0d of it", repeats,
+        2 * TIMEOUT);
       wait_cycles(100);
       $display("BENCH late_refill_wrap: %0d refills delivered within %0d cycles of the release", refills_sent - delivered,
         cycle - start);
@@ -3997,12 +4058,20 @@ package bench_tests;
       end
     endfunction
 
-    // Check that no read held by a node carries the id of a later read held anywhere
+    // Check that no read held by a node carries the id of a later read held anywhere, unless the later one is a
+    // settle read that repeats its entry's last one, with no other id of the entry held in between
     function void check_ids_held_by(input node_t node, input string step);
+      bit repeated;
       for (int earlier = 0; earlier < memory_waiting.size(); earlier++) begin
         if (memory_waiting[earlier].write || memory_waiting[earlier].controller != node) continue;
         for (int later = earlier + 1; later < memory_waiting.size(); later++) begin
-          if (!memory_waiting[later].write && memory_waiting[later].txn == memory_waiting[earlier].txn) begin
+          if (memory_waiting[later].write || memory_waiting[later].txn != memory_waiting[earlier].txn) continue;
+          repeated = memory_waiting[later].read != null && memory_waiting[later].read.repeated;
+          for (int between = earlier + 1; between < later; between++) begin
+            if (!memory_waiting[between].write && memory_waiting[between].txn[2:0] == memory_waiting[later].txn[2:0] &&
+                memory_waiting[between].txn != memory_waiting[later].txn) repeated = 0;
+          end
+          if (!repeated) begin
             fail($sformatf("%s: read %02h of line %h to %02h sent while %02h holds the read of line %h with that id", step,
               memory_waiting[later].txn, memory_waiting[later].address, memory_waiting[later].controller, node,
               memory_waiting[earlier].address));
@@ -4014,8 +4083,9 @@ package bench_tests;
     // Every controller index names node A, which holds the memory read of a read of X until the read times out.
     // Every index is then moved to node B, and 31 reads of new lines, one at a time, are answered by B. X is
     // written back, which goes around the slice to B, and read again, and A answers all it holds, X as it was
-    // before the writeback, before B answers. No read id may be sent while A holds a read with that id, and every
-    // read of X after the writeback must return the writeback's data.
+    // before the writeback, and the settle read that the settling entry sends after the first refill of its
+    // repeated generation, before B answers. No data read may carry an id that A holds, and every read of X
+    // after the writeback must return the writeback's data.
     task test_late_refill_node_change();
       localparam int TIMEOUT = 40;
       localparam int NEW_LINES = 31;
@@ -4027,6 +4097,9 @@ package bench_tests;
       line_t line;
       longint start;
       int sent_reads;
+      int quiet;
+      int owed_entry;
+      sent_read settle_read;
       string ids;
 
       watchdog_cycles = cycle + 30000;
@@ -4041,10 +4114,12 @@ package bench_tests;
       first = issue_read(CORE_NORTH, address);
       first.poison = POISON_ALWAYS;
       wait_read(first, "read held by node A", 500);
+      owed_entry = 0;
       if (!memory_read_txn.exists(address)) begin
         fail("no memory read of the line held by node A");
       end else begin
         $display("BENCH late_refill_node_change: memory read %02h timed out", memory_read_txn[address]);
+        owed_entry = int'(memory_read_txn[address][2:0]);
       end
       count_event(COUNT_FATAL);
       check_counts("timeout of the read held by node A");
@@ -4103,12 +4178,24 @@ package bench_tests;
       if (held_at(NODE_A) < 2) fail($sformatf("node %02h holds %0d reads, expected the owed read and a settle read",
         NODE_A, held_at(NODE_A)));
 
-      // Let A answer all it holds with the line from before the writeback, then let B answer
+      // Let A answer all it holds with the line from before the writeback, and the settle read that follows,
+      // until nothing has been in flight at A for a while, then let B answer
       node_hold[NODE_A] = 0;
       start = cycle;
-      while ((held_at(NODE_A) > 0 || pending_sends() > 0) && cycle < start + 2000) wait_cycles(1);
-      wait_cycles(40);
+      quiet = 0;
+      while (quiet < 60 && cycle < start + 2000) begin
+        wait_cycles(1);
+        quiet = held_at(NODE_A) > 0 || pending_sends() > 0 ? 0 : quiet + 1;
+      end
       if (held_at(NODE_A) > 0) fail($sformatf("node %02h still holds %0d reads", NODE_A, held_at(NODE_A)));
+      settle_read = entry_read[owed_entry];
+      if (settle_read == null || settle_read.address != address || !settle_read.settle || settle_read.repeated ||
+          !settle_read.answered) begin
+        fail("the settling entry did not end with a settle read of a new generation that node A answered");
+      end else begin
+        $display("BENCH late_refill_node_change: settling entry sent %02h to %02h after the refills of node %02h",
+          settle_read.txn, settle_read.node, NODE_A);
+      end
       if (!read_open(second)) fail("the read after the writeback was answered before node B answered it");
       node_hold[NODE_B] = 0;
       wait_read(second, "read after the writeback", 1000);
@@ -4128,16 +4215,18 @@ package bench_tests;
     // Settle reads sent again
 
     // Check the reads of a line from one entry against the settle rule from a given one on. Each read carries the
-    // next generation and goes to the node, and each settle read after the first follows the previous one by
-    // the timeout. The gap before a read is not held to the timeout where the timeout was turned off.
+    // next generation and goes to the node, until the entry has sent one read of every generation, after which
+    // it repeats the last. Each settle read after the first follows the previous one by the timeout. The gap
+    // before a read is not held to the timeout where the timeout was turned off.
     function void check_settle_reads(input sent_read found[$], input int from, input logic [TXN_WIDTH-1:0] owed,
                                      input node_t node, input int timeout, input int free_gap, input string step);
+      logic [TXN_WIDTH-1:0] expected;
       longint gap;
       for (int index = from; index < found.size(); index++) begin
-        if (found[index].txn != {owed[TXN_WIDTH-1:3] + 5'(index), owed[2:0]} || found[index].node != node) begin
+        expected = {owed[TXN_WIDTH-1:3] + 5'(index < GENERATIONS ? index : GENERATIONS - 1), owed[2:0]};
+        if (found[index].txn != expected || found[index].node != node) begin
           fail($sformatf("%s: read %0d of line %h carries id %02h to %02h, expected %02h to %02h", step, index + 1,
-            found[index].address, found[index].txn, found[index].node, {owed[TXN_WIDTH-1:3] + 5'(index), owed[2:0]},
-            node));
+            found[index].address, found[index].txn, found[index].node, expected, node));
         end
         if (index >= 2 && index != free_gap) begin
           gap = found[index].cycle - found[index - 1].cycle;
@@ -4164,10 +4253,11 @@ package bench_tests;
     // read again after the timeout, and the answer to that one frees it. Then node A holds every read, and a
     // miss to A times out. Its entry sends settle reads with the following generations, one each timeout, every
     // one to A although the node registers move every index to B after the first, and none while the timeout is
-    // turned off. After the 31st the entry waits without limit and is not allocated: with B holding its reads too,
-    // eight misses send seven memory reads. Once A answers, the eighth takes the entry with the owed read's id,
-    // and every entry is free again. A main reset while an entry settles leaves every entry free, and each later
-    // timeout sends its settle read at once.
+    // turned off. After the 31st it repeats that one each timeout and is not allocated: with B holding its reads
+    // too, eight misses send seven memory reads. Once A answers, the first refill of the repeated generation
+    // lets the entry send one more settle read to A, with the owed read's id, whose refill frees it. The eighth
+    // miss takes the entry with the id after that, and every entry is free again. A main reset while an entry
+    // settles leaves every entry free, and each later timeout sends its settle read at once.
     task test_settle_read_resend();
       localparam int TIMEOUT = 60;
       localparam int OFF_AFTER = 4;
@@ -4184,6 +4274,7 @@ package bench_tests;
       int no_delay [LINKS];
       longint start;
       int sent_reads;
+      int sent_settle;
 
       watchdog_cycles = cycle + 40000;
       configure_two_nodes(NODE_A, NODE_A);
@@ -4258,15 +4349,15 @@ package bench_tests;
       wait_reads_of(address, sent_reads + 1, TIMEOUT, found);
       if (found.size() <= sent_reads) fail("no settle read sent once the timeout was turned back on");
 
-      // Collect every settle read up to the generation before the owed one
+      // Collect every settle read up to the generation before the owed one, and repeats of the last
       wait_reads_of(address, GENERATIONS, GENERATIONS * (TIMEOUT + 30), found);
       wait_cycles(3 * TIMEOUT);
       reads_of(address, found);
       $display("BENCH settle_read_resend: %0d reads of line %h, the last %02h", found.size(), address,
         found.size() > 0 ? found[found.size() - 1].txn : 8'h00);
-      if (found.size() != GENERATIONS) begin
-        fail($sformatf("%0d memory reads of line %h, expected the owed read and %0d settle reads", found.size(),
-          address, GENERATIONS - 1));
+      if (found.size() < GENERATIONS + 2 || found.size() > GENERATIONS + 3) begin
+        fail($sformatf("%0d memory reads of line %h, expected the owed read, %0d settle reads and two or three repeats",
+          found.size(), address, GENERATIONS - 1));
       end
       check_settle_reads(found, 0, owed, NODE_A, TIMEOUT, sent_reads, "settle reads with node A holding them");
       check_counts("settle reads make no record");
@@ -4292,18 +4383,28 @@ package bench_tests;
           memory_reads - sent_reads, MISS_ENTRIES, MISS_ENTRIES - 1, owed[2:0]));
       end
 
-      // Let A answer: the last settle read's refill frees the entry, and the eighth miss takes it
+      // Let A answer: the first refill of the repeated generation lets the entry send one more settle read, with
+      // the owed read's id, whose refill frees the entry, and the eighth miss takes it
+      reads_of(address, found);
+      sent_settle = found.size();
       node_hold[NODE_A] = 0;
       start = cycle;
       while (memory_reads - sent_reads < MISS_ENTRIES && cycle < start + 1000) wait_cycles(1);
+      reads_of(address, found);
+      if (found.size() != sent_settle + 1 || found[found.size() - 1].txn != owed ||
+          found[found.size() - 1].node != NODE_A) begin
+        fail($sformatf("%0d reads of line %h after node %02h answered, last %02h to %02h, expected one with %02h to %02h",
+          found.size() - sent_settle, address, NODE_A, found[found.size() - 1].txn, found[found.size() - 1].node, owed,
+          NODE_A));
+      end
       if (memory_reads - sent_reads < MISS_ENTRIES) begin
         fail("the eighth miss sent no memory read after node A answered");
-      end else if (memory_read_txn[crowd[MISS_ENTRIES - 1].address] != owed) begin
-        fail($sformatf("the eighth miss sent id %02h, expected %02h, the owed read's, in the settled entry",
-          memory_read_txn[crowd[MISS_ENTRIES - 1].address], owed));
+      end else if (memory_read_txn[crowd[MISS_ENTRIES - 1].address] != {owed[TXN_WIDTH-1:3] + 5'd1, owed[2:0]}) begin
+        fail($sformatf("the eighth miss sent id %02h, expected %02h, after the last settle read's, in the settled entry",
+          memory_read_txn[crowd[MISS_ENTRIES - 1].address], {owed[TXN_WIDTH-1:3] + 5'd1, owed[2:0]}));
       end else begin
-        $display("BENCH settle_read_resend: eighth miss sent %02h %0d cycles after node %02h answered", owed, cycle - start,
-          NODE_A);
+        $display("BENCH settle_read_resend: eighth miss sent %02h %0d cycles after node %02h answered",
+          memory_read_txn[crowd[MISS_ENTRIES - 1].address], cycle - start, NODE_A);
       end
       node_hold[NODE_B] = 0;
       wait_idle("misses after node A answered", 2000);
@@ -4378,6 +4479,504 @@ package bench_tests;
       node_hold[NODE_A] = 0;
       wait_idle("settle reads after the reset", 2000);
       clear_log();
+    endtask
+
+    // ------------------------------------------------------------------
+    // Settle reads whose refills are lost
+
+    // Issue a read that the model decides, with its memory packets left unmatched while settle reads may leave
+    function read_expectation model_read_loose(input node_t requester, input address_t address,
+                                               output lookup_t result);
+      read_expectation expectation;
+      result = reference.read_lookup(address);
+      if (result.outcome == LOOKUP_PARK) fail($sformatf("directed read of line %h would park", address));
+      expectation = issue_read(requester, address);
+      expectation.exact = 1;
+      if (result.outcome == LOOKUP_HIT) begin
+        void'(reference.read_line(address, expectation.exact_line));
+      end else begin
+        expectation.exact_line = memory_line(address);
+        if (memory_poisoned(address)) expectation.poison = POISON_ALWAYS;
+      end
+      return expectation;
+    endfunction
+
+    // Check that eight misses, with every read held and a long timeout, take the eight miss entries, then let
+    // memory answer them
+    task misses_take_every_entry(input string name, input int first_set);
+      localparam int SEND_LIMIT = 300;
+      lookup_t result;
+      read_expectation crowd [MISS_ENTRIES];
+      bit entry_used [MISS_ENTRIES];
+      longint start;
+      int sent_reads;
+
+      write_register(REG_MISS_TIMEOUT, 32'd4096);
+      refill_hold = 1;
+      sent_reads = memory_reads;
+      foreach (crowd[index]) begin
+        crowd[index] = model_read_loose(cores[index % 4], line_address(first_set + index, 900), result);
+        if (result.outcome != LOOKUP_MISS) fail($sformatf("%s: model did not miss line %h", name, crowd[index].address));
+      end
+      start = cycle;
+      while (memory_reads - sent_reads < MISS_ENTRIES && cycle < start + SEND_LIMIT) wait_cycles(1);
+      foreach (entry_used[entry]) entry_used[entry] = 0;
+      foreach (crowd[index]) begin
+        if (memory_read_txn.exists(crowd[index].address)) entry_used[memory_read_txn[crowd[index].address][2:0]] = 1;
+      end
+      $display("BENCH %s: %0d memory reads in %0d entries for %0d misses with every read held", name,
+        memory_reads - sent_reads, entry_used.sum() with (int'(item)), MISS_ENTRIES);
+      if (memory_reads - sent_reads != MISS_ENTRIES || entry_used.sum() with (int'(item)) != MISS_ENTRIES) begin
+        fail($sformatf("%s: %0d memory reads in %0d entries for %0d misses, expected one in each entry", name,
+          memory_reads - sent_reads, entry_used.sum() with (int'(item)), MISS_ENTRIES));
+      end
+      refill_hold = 0;
+      wait_idle({name, ": misses in every entry"}, 2000);
+      foreach (crowd[index]) model_refill(crowd[index]);
+    endtask
+
+    // Reset a slice that has stopped, so that the next test starts on a clean tile
+    task settle_fault_stop(input string name);
+      int no_delay [LINKS];
+      $display("BENCH %s: slice stopped with %0d packets waiting to enter it, main reset", name, pending_sends());
+      foreach (no_delay[port]) no_delay[port] = 0;
+      main_reset(60, no_delay);
+      wait_for_sweep();
+      reset_knobs();
+    endtask
+
+    // Misses of lines in different sets, sent back to back, each take their own entry and time out, and each
+    // entry then settles its read. With a fault on the refill path, every refill head arrives with two flipped
+    // bits in one codeword until every entry has sent its 31st settle read and one timeout more has passed, so
+    // every refill is dropped. For a slow node, the controllers instead hold every read until then, and answer
+    // them in order with the refill of each entry's 31st settle read dropped. Each entry must have repeated its
+    // 31st settle read meanwhile. Once the fault ends or the node has answered, a read of a new line and a hit
+    // must be answered within 2,000 cycles, every entry must end on the refill of a settle read of a new
+    // generation, and eight misses must take the eight entries.
+    task settle_fault_run(input string name, input int misses, input bit slow_node, input int timeout);
+      localparam int ANSWER_LIMIT = 2000;
+      localparam int FIRST_SET = 60;
+      localparam int FIRST_TAG = 700;
+      localparam int FLIP_FIRST = HEAD_TXN_LSB + 1;
+      localparam int FLIP_SECOND = HEAD_SOURCE_LSB + 4;
+      lookup_t result;
+      read_expectation lost[$];
+      longint answered[$];
+      address_t lines[$];
+      address_t held_line;
+      read_expectation read;
+      read_expectation hit;
+      sent_read found[$];
+      sent_read last;
+      flit_t flips;
+      logic [7:0] syndrome;
+      logic [31:0] value;
+      longint start;
+      longint fault_end;
+      longint first_answer;
+      longint last_answer;
+      int poisoned;
+      int dropped;
+      int marked;
+      int recorded;
+      int limit;
+      int repeats;
+      int least_repeats;
+      bit entry_seen [MISS_ENTRIES];
+      bit every_entry;
+
+      watchdog_cycles = cycle + 20000 + GENERATIONS * timeout * 2;
+      configure_memory_map();
+      write_register(REG_MISS_TIMEOUT, timeout);
+      refill_delay_min = 2;
+      refill_delay_max = 4;
+
+      // Fill the line of the later hit
+      held_line = line_address(FIRST_SET + MISS_ENTRIES, FIRST_TAG);
+      strict_memory = 1;
+      model_read(CORE_WEST, held_line, {name, ": line for the later hit"});
+      strict_memory = 0;
+      clear_log();
+
+      // Hold every read, or flip two bits of word 0 of every refill head, neither in a destination copy
+      flips = '0;
+      flips[FLIP_FIRST] = 1;
+      flips[FLIP_SECOND] = 1;
+      syndrome = flip_syndrome(FLIP_FIRST) ^ flip_syndrome(FLIP_SECOND);
+      if (slow_node) begin
+        $display("BENCH %s: %0d misses back to back, the controllers holding every read", name, misses);
+        refill_hold = 1;
+      end else begin
+        $display("BENCH %s: %0d misses back to back, every refill head with head bits %0d and %0d flipped", name,
+          misses, FLIP_FIRST, FLIP_SECOND);
+        refill_head_fault = flips;
+      end
+
+      // Send the misses, each of its own set
+      poisoned = reads_poisoned;
+      dropped = refill_heads_dropped;
+      for (int index = 0; index < misses; index++) begin
+        lines.push_back(line_address(FIRST_SET + index, FIRST_TAG + index));
+        result = reference.read_lookup(lines[index]);
+        if (result.outcome != LOOKUP_MISS) fail($sformatf("%s: model did not miss line %h", name, lines[index]));
+        read = issue_read(CORE_EAST, lines[index]);
+        read.poison = POISON_ALWAYS;
+        lost.push_back(read);
+        answered.push_back(-1);
+      end
+
+      // Wait for the poisoned response of every miss, none of them before its timeout
+      start = cycle;
+      do begin
+        wait_cycles(1);
+        recorded = 0;
+        foreach (lost[index]) begin
+          if (answered[index] < 0 && !read_open(lost[index])) answered[index] = cycle;
+          if (answered[index] >= 0) recorded++;
+        end
+      end while (recorded < misses && cycle < start + ANSWER_LIMIT);
+      first_answer = -1;
+      last_answer = -1;
+      foreach (lost[index]) begin
+        reference.retire(lines[index]);
+        if (answered[index] < 0) begin
+          fail($sformatf("%s: miss %0d (line %h) not answered within %0d cycles", name, index + 1, lines[index],
+            ANSWER_LIMIT));
+        end else if (lost[index].request.sent_cycle.size() == 0) begin
+          fail($sformatf("%s: miss %0d answered without entering the tile", name, index + 1));
+        end else if (answered[index] - lost[index].request.sent_cycle[0] < timeout) begin
+          fail($sformatf("%s: miss %0d answered %0d cycles after its head, before the timeout of %0d", name, index + 1,
+            answered[index] - lost[index].request.sent_cycle[0], timeout));
+        end
+        if (answered[index] >= 0 && (first_answer < 0 || answered[index] < first_answer)) first_answer = answered[index];
+        if (answered[index] > last_answer) last_answer = answered[index];
+      end
+      if (reads_poisoned - poisoned != misses) begin
+        fail($sformatf("%s: %0d of %0d misses poisoned", name, reads_poisoned - poisoned, misses));
+      end
+      $display("BENCH %s: %0d misses timed out and poisoned %0d to %0d cycles after they were queued", name, misses,
+        first_answer - start, last_answer - start);
+
+      // Wait until every entry has sent its 31st settle read
+      start = cycle;
+      do begin
+        wait_cycles(1);
+        every_entry = 1;
+        foreach (lines[index]) begin
+          reads_of(lines[index], found);
+          if (found.size() < GENERATIONS) every_entry = 0;
+        end
+      end while (!every_entry && cycle < start + GENERATIONS * (timeout + 20) + 400);
+
+      // Check that each miss took its own entry, which sent every generation once, the owed read's first, all to
+      // the owed read's node
+      foreach (entry_seen[entry]) entry_seen[entry] = 0;
+      foreach (lines[index]) begin
+        reads_of(lines[index], found);
+        if (found.size() < GENERATIONS) begin
+          fail($sformatf("%s: line %h has %0d memory reads after %0d cycles, expected its miss read and %0d settle reads",
+            name, lines[index], found.size(), cycle - start, GENERATIONS - 1));
+          continue;
+        end
+        if (found[0].settle || entry_seen[found[0].entry()]) begin
+          fail($sformatf("%s: memory read %02h of line %h is not a miss read in an entry of its own", name,
+            found[0].txn, lines[index]));
+        end
+        entry_seen[found[0].entry()] = 1;
+        for (int position = 1; position < GENERATIONS; position++) begin
+          if (found[position].txn != {found[0].generation() + 5'(position), found[0].txn[2:0]} ||
+              found[position].node != found[0].node || !found[position].settle) begin
+            fail($sformatf("%s: read %0d of line %h is %02h to %02h, expected settle read %02h to %02h", name,
+              position + 1, lines[index], found[position].txn, found[position].node,
+              {found[0].generation() + 5'(position), found[0].txn[2:0]}, found[0].node));
+          end
+        end
+        if (index == 0) begin
+          $display("BENCH %s: entry %0d, owed read %02h: settle read %02h %0d cycles after the poisoned response, %s",
+            name, found[0].entry(), found[0].txn, found[1].txn, found[1].cycle - answered[0],
+            $sformatf("the 31st %02h %0d cycles after it", found[GENERATIONS - 1].txn,
+              found[GENERATIONS - 1].cycle - answered[0]));
+        end
+      end
+
+      // Wait one timeout more, in which each entry repeats its 31st settle read, with the refills still dropped or held
+      wait_cycles(timeout + 30);
+      least_repeats = -1;
+      foreach (lines[index]) begin
+        reads_of(lines[index], found);
+        repeats = 0;
+        for (int position = GENERATIONS; position < found.size(); position++) begin
+          if (found[position].repeated) repeats++;
+        end
+        if (least_repeats < 0 || repeats < least_repeats) least_repeats = repeats;
+        if (repeats == 0 || repeats != found.size() - GENERATIONS) begin
+          fail($sformatf("%s: entry %0d sent %0d reads after its 31st settle read, %0d of them repeats, %s", name,
+            found.size() > 0 ? found[0].entry() : -1, found.size() - GENERATIONS, repeats, "expected repeats alone"));
+        end
+      end
+      $display("BENCH %s: each entry repeated its 31st settle read at least %0d times", name, least_repeats);
+
+      // End the fault, or drop the refill of each entry's 31st settle read and answer every held read in order
+      if (slow_node) begin
+        marked = 0;
+        foreach (lines[index]) begin
+          reads_of(lines[index], found);
+          foreach (memory_waiting[position]) begin
+            if (found.size() >= GENERATIONS && memory_waiting[position].read == found[GENERATIONS - 1]) begin
+              memory_waiting[position].own_head_flips = 1;
+              memory_waiting[position].head_flips = flips;
+              marked++;
+            end
+          end
+        end
+        if (marked != misses) fail($sformatf("%s: %0d of %0d 31st settle reads held", name, marked, misses));
+        $display("BENCH %s: %0d held reads answered in order, each 31st settle read's refill head with two flips", name,
+          memory_waiting.size());
+        refill_hold = 0;
+        start = cycle;
+        limit = 16 * memory_waiting.size() + 1000;
+        while ((memory_waiting.size() > 0 || pending_sends() > 0) && cycle < start + limit) wait_cycles(1);
+        if (memory_waiting.size() > 0 || pending_sends() > 0) begin
+          fail($sformatf("%s: %0d reads held and %0d refills queued %0d cycles after the release", name,
+            memory_waiting.size(), pending_sends(), cycle - start));
+          settle_fault_stop(name);
+          return;
+        end
+        $display("BENCH %s: held reads answered in %0d cycles", name, cycle - start);
+      end else begin
+        $display("BENCH %s: fault ends", name);
+        refill_head_fault = '0;
+      end
+      fault_end = cycle;
+
+      // Read a new line, then a line that the slice holds. After a fault on the refill path the new line's refill
+      // may come behind the dropped ones after its timeout.
+      read = model_read_loose(CORE_NORTH, line_address(FIRST_SET + MISS_ENTRIES + 1, FIRST_TAG), result);
+      if (result.outcome != LOOKUP_MISS) fail($sformatf("%s: model did not miss the new line", name));
+      if (!slow_node) read.poison = POISON_EITHER;
+      poisoned = reads_poisoned;
+      hit = model_read_loose(CORE_SOUTH, held_line, result);
+      if (result.outcome != LOOKUP_HIT) fail($sformatf("%s: model did not hit line %h", name, held_line));
+      start = cycle;
+      while ((read_open(read) || read_open(hit)) && cycle < start + ANSWER_LIMIT) wait_cycles(1);
+      if (read_open(read)) begin
+        fail($sformatf("%s: read of new line %h not answered within %0d cycles", name, read.address, ANSWER_LIMIT));
+      end else if (reads_poisoned > poisoned) begin
+        reference.retire(read.address);
+      end else begin
+        model_refill(read);
+      end
+      if (read_open(hit)) begin
+        fail($sformatf("%s: hit on line %h not answered within %0d cycles", name, held_line, ANSWER_LIMIT));
+      end
+      $display("BENCH %s: new line %0s, hit %0s", name, read_open(read) ? "unanswered" :
+        reads_poisoned > poisoned ? "answered poisoned" : "answered", read_open(hit) ? "unanswered" : "answered");
+
+      if (read_open(read) || read_open(hit)) begin
+        settle_fault_stop(name);
+        return;
+      end
+
+      // Wait until each entry, after its repeats, has left SETTLE on the refill of a settle read of a new generation
+      do begin
+        wait_cycles(1);
+        every_entry = 1;
+        foreach (lines[index]) every_entry &= settled(lines[index]);
+      end while (!every_entry && cycle < fault_end + ANSWER_LIMIT);
+      foreach (lines[index]) begin
+        reads_of(lines[index], found);
+        if (found.size() == 0) continue;
+        last = found[found.size() - 1];
+        if (!settled(lines[index])) begin
+          fail($sformatf("%s: entry %0d ended with read %02h of line %h %0d cycles after the fault ended, %s", name,
+            last.entry(), last.txn, lines[index], cycle - fault_end,
+            "expected a settle read of a new generation answered in time"));
+        end
+      end
+      $display("BENCH %s: every entry free %0d cycles after the fault ended", name, cycle - fault_end);
+      wait_idle({name, ": entries after the fault"}, 2000);
+
+      // Check one timeout per miss and one fatal event per dropped head, with the first of them recorded
+      dropped = refill_heads_dropped - dropped;
+      $display("BENCH %s: %0d refill heads dropped", name, dropped);
+      count_event(COUNT_FATAL, misses + dropped);
+      check_counts({name, ": timeouts and dropped refill heads"});
+      read_register(REG_ERROR_ADDRESS, value);
+      if (lines.find_first_index(line) with (line[31:0] == value).size() == 0) begin
+        fail($sformatf("%s: record address %08h names none of the missed lines", name, value));
+      end else if (slow_node) begin
+        check_record(6, value, 0, 0, -1, 8'h0, 0, {name, ": first timeout"});
+      end else begin
+        check_record(5, value, 0, 0, -1, syndrome, 4, {name, ": first dropped refill head"});
+      end
+      expect_register(REG_LINK_STATUS, 32'h10, {name, ": uncorrectable refill heads at the local port"});
+      clear_log();
+
+      // Every entry is in use again
+      misses_take_every_entry(name, FIRST_SET + 16);
+      check_counts({name, ": no event after the fault"});
+      refill_delay_min = 20;
+      refill_delay_max = 20;
+    endtask
+
+    // Eight misses and every refill head dropped until each entry has sent its 31st settle read
+    task test_settle_refill_fault();
+      settle_fault_run("settle_refill_fault", MISS_ENTRIES, 0, 40);
+    endtask
+
+    // A slow node holds every read until then, and the refill of each 31st settle read is dropped
+    task test_settle_slow_node();
+      settle_fault_run("settle_slow_node", MISS_ENTRIES, 1, 40);
+    endtask
+
+    // Input A with one miss, which leaves seven entries free
+    task test_settle_refill_fault_one_entry();
+      settle_fault_run("settle_refill_fault_one_entry", 1, 0, 40);
+    endtask
+
+    // Whether the entry of a line has left SETTLE on the refill of a settle read of a new generation
+    function bit settled(input address_t address);
+      sent_read found[$];
+      reads_of(address, found);
+      return found.size() > 0 && found[found.size() - 1].settle && !found[found.size() - 1].repeated &&
+             found[found.size() - 1].answered && !checks.settle_refill_late(found[found.size() - 1]);
+    endfunction
+
+    // Eight misses of lines at eight nodes, each node holding every read, time out. Once an entry has sent three
+    // to six settle reads, more for the later entries so that the nodes answer one after another, its node
+    // answers all it holds in order, the owed read's refill intact, and every other refill head is dropped from
+    // then on. The owed read's refill comes while a settle read is outstanding, so each entry sends one more new
+    // generation, the owed read's own, before it repeats. When the fault ends every entry must return to use.
+    task test_settle_late_owed_refill();
+      localparam string NAME = "settle_late_owed_refill";
+      localparam int TIMEOUT = 100;
+      localparam int FIRST_SET = 100;
+      localparam int FIRST_TAG = 800;
+      localparam int FLIP_FIRST = HEAD_TXN_LSB + 1;
+      localparam int FLIP_SECOND = HEAD_SOURCE_LSB + 4;
+      read_expectation lost [MISS_ENTRIES];
+      address_t lines [MISS_ENTRIES];
+      node_t nodes [MISS_ENTRIES];
+      bit released [MISS_ENTRIES];
+      sent_read found[$];
+      flit_t flips;
+      longint start;
+      int dropped;
+      int waiting;
+      bit every_entry;
+
+      watchdog_cycles = cycle + 20000 + GENERATIONS * TIMEOUT * 2;
+      configure_memory_map();
+      write_register(REG_MISS_TIMEOUT, TIMEOUT);
+      refill_delay_min = 2;
+      refill_delay_max = 4;
+      clear_log();
+
+      // Hold every read at the node of each line, and drop the head of every refill not named otherwise
+      flips = '0;
+      flips[FLIP_FIRST] = 1;
+      flips[FLIP_SECOND] = 1;
+      foreach (lines[index]) begin
+        lines[index] = line_for_controller(FIRST_SET + index, FIRST_TAG + index, index);
+        nodes[index] = memory_node(lines[index], memory_select, memory_table);
+        node_hold[nodes[index]] = 1;
+        released[index] = 0;
+      end
+      if (node_hold.size() != MISS_ENTRIES) fail($sformatf("%s: the lines name %0d nodes", NAME, node_hold.size()));
+      refill_head_fault = flips;
+      dropped = refill_heads_dropped;
+      $display("BENCH %s: %0d misses back to back, each node holding its reads", NAME, MISS_ENTRIES);
+      foreach (lines[index]) begin
+        lost[index] = issue_read(CORE_EAST, lines[index]);
+        lost[index].poison = POISON_ALWAYS;
+      end
+
+      // Let each node answer once its entry has sent its settle reads, the owed read's refill intact
+      start = cycle;
+      do begin
+        wait_cycles(1);
+        waiting = 0;
+        foreach (lines[index]) begin
+          if (released[index]) continue;
+          reads_of(lines[index], found);
+          if (found.size() < 4 + index / 2) begin
+            waiting++;
+            continue;
+          end
+          foreach (memory_waiting[position]) begin
+            if (memory_waiting[position].read == found[0]) begin
+              memory_waiting[position].own_head_flips = 1;
+              memory_waiting[position].head_flips = '0;
+            end
+          end
+          node_hold[nodes[index]] = 0;
+          released[index] = 1;
+        end
+      end while (waiting > 0 && cycle < start + 8 * (TIMEOUT + 20) + 400);
+      if (waiting > 0) fail($sformatf("%s: %0d entries sent too few settle reads", NAME, waiting));
+      wait_read(lost[MISS_ENTRIES - 1], {NAME, ": misses held"}, 100);
+
+      // Wait until every entry has repeated a settle read
+      start = cycle;
+      do begin
+        wait_cycles(1);
+        every_entry = 1;
+        foreach (lines[index]) begin
+          reads_of(lines[index], found);
+          if (found.size() < GENERATIONS + 2) every_entry = 0;
+        end
+      end while (!every_entry && cycle < start + (GENERATIONS + 2) * (TIMEOUT + 20));
+
+      // Check that each entry stepped to the owed read's generation after its refill, and then repeated it
+      foreach (lines[index]) begin
+        reads_of(lines[index], found);
+        if (found.size() < GENERATIONS + 2) begin
+          fail($sformatf("%s: %0d reads of line %h, expected %0d", NAME, found.size(), lines[index], GENERATIONS + 2));
+          continue;
+        end
+        if (index == 0) begin
+          $display("BENCH %s: entry %0d, owed read %02h answered %0d cycles after settle read 3, reads %0d and %0d %s",
+            NAME, found[0].entry(), found[0].txn, found[0].refill_cycle - found[3].cycle, GENERATIONS + 1,
+            GENERATIONS + 2, $sformatf("%02h and %02h", found[GENERATIONS].txn, found[GENERATIONS + 1].txn));
+        end
+        if (!checks.refill_seen(found, 0, found[found.size() - 1], 0)) begin
+          fail($sformatf("%s: the refill of owed read %02h did not surely come while a settle read was outstanding",
+            NAME, found[0].txn));
+        end
+        if (found[GENERATIONS].txn != found[0].txn || found[GENERATIONS].repeated) begin
+          fail($sformatf("%s: read %0d of line %h is %02h, expected a new generation with the owed read's id %02h",
+            NAME, GENERATIONS + 1, lines[index], found[GENERATIONS].txn, found[0].txn));
+        end
+        if (!found[GENERATIONS + 1].repeated || found[GENERATIONS + 1].txn != found[0].txn) begin
+          fail($sformatf("%s: read %0d of line %h is %02h, expected a repeat of %02h", NAME, GENERATIONS + 2,
+            lines[index], found[GENERATIONS + 1].txn, found[0].txn));
+        end
+      end
+
+      // End the fault, after which every entry must leave SETTLE on a settle read of a new generation
+      $display("BENCH %s: fault ends", NAME);
+      refill_head_fault = '0;
+      start = cycle;
+      do begin
+        wait_cycles(1);
+        every_entry = 1;
+        foreach (lines[index]) every_entry &= settled(lines[index]);
+      end while (!every_entry && cycle < start + 3 * TIMEOUT + 500);
+      foreach (lines[index]) begin
+        if (!settled(lines[index])) begin
+          fail($sformatf("%s: entry of line %h did not end on the refill of a settle read of a new generation", NAME,
+            lines[index]));
+        end
+      end
+      $display("BENCH %s: every entry free %0d cycles after the fault ended", NAME, cycle - start);
+      wait_idle({NAME, ": entries after the fault"}, 2000);
+      count_event(COUNT_FATAL, MISS_ENTRIES + refill_heads_dropped - dropped);
+      check_counts({NAME, ": timeouts and dropped refill heads"});
+      clear_log();
+      misses_take_every_entry(NAME, FIRST_SET + 16);
+      check_counts({NAME, ": no event after the fault"});
+      refill_delay_min = 20;
+      refill_delay_max = 20;
     endtask
 
     // ------------------------------------------------------------------

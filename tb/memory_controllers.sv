@@ -19,6 +19,7 @@ module memory_controllers
     head_t head;
     word_status_e status;
     flit_t flits[$];
+    flit_t flips;
     line_t line;
     packet outgoing;
 
@@ -38,10 +39,24 @@ module memory_controllers
     head.class_of_service = 4'h0;
     head.poison = request.poison;
     flits.push_back(encode_head(head));
-    if (refill_head_flips.size() > 0) begin
-      flits[0] ^= refill_head_flips.pop_front();
+
+    // Flip head bits as the test names them for this read, for the next refills, or for the refill path
+    if (request.own_head_flips) begin
+      flips = request.head_flips;
+    end else if (refill_head_flips.size() > 0) begin
+      // Read the front and then delete it, since Verilator loses the second pop_front of a wide queue here
+      flips = refill_head_flips[0];
+      refill_head_flips.delete(0);
+    end else begin
+      flips = refill_head_fault;
+    end
+    if (flips != '0) begin
+      flits[0] ^= flips;
       void'(decode_head(flits[0], status));
-      if (status == WORD_UNCORRECTABLE) refill_lost_on_way(request.read);
+      if (status == WORD_UNCORRECTABLE) begin
+        refill_lost_on_way(request.read);
+        refill_heads_dropped++;
+      end
     end
     line = request.line;
     if (refill_line_flips.size() > 0) begin
