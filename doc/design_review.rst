@@ -971,7 +971,9 @@ stage at which they are checked.
        After the node registers changed, it also let a refill from the new
        node settle a read owed to the old one, and the old node's late
        refill then answered a newer read of the line with the data from
-       before a writeback.
+       before a writeback. With settle reads sent again up to 31 times, an
+       entry whose 31st settle read lost its refill stayed in ``SETTLE``
+       until the main reset, and eight such entries stopped the slice.
      - high
      - A miss in ``WAIT`` times out only after its memory read has left, and
        the entry keeps the destination node of that read's head. After the
@@ -979,13 +981,25 @@ stage at which they are checked.
        that node and is free once the settle read's refill arrives. The
        settle read leaves behind the owed read, and the node serves the
        slice in order and VC1 keeps the order between two nodes, so the
-       owed refill has then arrived or will never come. A settle read whose
-       refill does not come within the timeout is sent again with the next
-       generation, up to 31 settle reads in all. A lost refill therefore
-       costs its miss one poisoned response and its entry one round trip to
-       the same node, whatever nodes the later reads go to and whatever the
-       node registers then hold (`Miss timeout` in the operations chapter).
-     - ``tag_hard_error,late_refill_wrap,scrub_queued_write,lost_refill_heads`` (``late_refill_wrap``, ``lost_refill_heads``), ``malformed,lost_refill_one_node,late_refill_node_change,settle_read_resend`` (``lost_refill_one_node``, ``late_refill_node_change``, ``settle_read_resend``); message model runs ``messages_loss`` (lost refills), ``messages_move`` (node change with a read owed) and ``messages_settle`` (settle reads sent again)
+       owed refill has then arrived or will never come. The refill of any
+       read of the entry shows the same for every read sent before it, so
+       the entry keeps the oldest generation that may still be answered. A
+       settle read whose refill does not come within the timeout is sent
+       again with the next generation, or with its own once every
+       generation may still be answered, and a refill of that generation
+       frees all the others. The entry frees only on the refill of a
+       generation that it sent once, after all its others. The wait of a
+       settle read restarts after every late refill, since the refills of
+       earlier reads are still arriving. Without that, eight entries
+       settling at one node at ``MISS_TIMEOUT`` = 40 sent settle reads
+       faster than the slice took in refills, and none was freed. A lost
+       refill, a settle read's included, therefore costs its miss one
+       poisoned response and its entry at most one timeout and two round
+       trips to the same node after the last late refill, once that node
+       answers within the timeout, whatever nodes the later reads go to and
+       whatever the node registers then hold (`Miss timeout` in the
+       operations chapter).
+     - ``tag_hard_error,late_refill_wrap,scrub_queued_write,lost_refill_heads`` (``late_refill_wrap``, ``lost_refill_heads``), ``malformed,lost_refill_one_node,late_refill_node_change,settle_read_resend,settle_refill_fault_one_entry`` (``lost_refill_one_node``, ``late_refill_node_change``, ``settle_read_resend``, ``settle_refill_fault_one_entry``), ``settle_refill_fault,settle_slow_node`` (both), ``registers,settle_late_owed_refill`` (``settle_late_owed_refill``); message model runs ``messages_loss`` (lost refills), ``messages_move`` (node change with a read owed) and ``messages_settle`` (settle reads sent again)
 
 These were worked through while the specification was written and found
 sound: the pin count of each edge (at most 424 pins, which take 41 um of a

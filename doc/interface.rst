@@ -674,10 +674,15 @@ Where requests meet
        a newer read, even of the same line, also after ``MEMORY_NODE_LOW``
        or ``MEMORY_NODE_HIGH`` has changed. While ``timeout_enable`` is set,
        a settle read whose refill has not arrived ``MISS_TIMEOUT`` cycles
-       after it was sent is sent again with a new transaction id, up to 31
-       settle reads for one timed-out read. This refill and the refill of
-       a settle read are dropped without an event of their own, but their
-       segments are checked as an incoming line.
+       after it was sent is sent again with a new transaction id. Once
+       every id of the entry may still be answered, it is sent again with
+       its own id, and a refill with that id frees the other ids. A lost
+       refill, a settle read's included, therefore delays the reuse of the
+       entry by at most ``MISS_TIMEOUT`` cycles and two round trips after
+       the refills of the earlier reads, once the node answers within
+       ``MISS_TIMEOUT`` again. This refill and the refill of a settle read are
+       dropped without an event of their own, but their segments are
+       checked as an incoming line.
 
 Integration notes
 -----------------

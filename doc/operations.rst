@@ -1224,7 +1224,7 @@ read before it is used again:
      - None.
 
 Late refills come only from settle reads and from timed-out reads, and no
-settling entry sends while they keep coming, so they end. An entry in
+settling entry gives a settle read up while they keep coming, so they end. An entry in
 ``SETTLE`` whose node answers again within ``miss_timeout`` therefore
 returns to use at most ``miss_timeout`` cycles and two round trips after
 the last late refill of the slice, whatever refills were lost before. With
