@@ -1740,38 +1740,40 @@ idle register is undefined, so that states differ only in what matters.
      - 5 s
    * - ``messages_timeout``
      - as ``messages``, misses may time out, 1 read outstanding, no node
-       change
-     - 5,264,682
-     - 111 s
+       change, a settle read given up only once no read of its entry is on
+       its way
+     - 7,894,218
+     - 216 s
    * - ``messages_loss``
-     - as ``messages``, misses may time out, refills may be lost, 1 entry
-       owing a read at a time unless a refill was lost, no node change
-     - 7,359,906
-     - 154 s
+     - as ``messages_timeout``, any refill may be lost, both lines at node
+       A, 1 entry owing a read at a time unless a refill was lost
+     - 9,026,744
+     - 185 s
    * - ``messages_move``
      - as ``messages``, misses may time out, both lines at node A until the
-       node change, 1 read outstanding, 1 entry owing a read at a time
-     - 6,521,060
-     - 121 s
+       node change, 1 read outstanding, 1 entry owing a read at a time, a
+       settle read given up only once no read of its entry is on its way
+     - 8,356,852
+     - 172 s
    * - ``messages_settle``
-     - as ``messages``, misses may time out, refills may be lost, 1 miss
-       entry, 3 generations, so that a settle read can be sent again
-     - 1,256,724
-     - 24 s
+     - as ``messages``, misses may time out, any refill may be lost, 1 miss
+       entry, 3 generations, a settle read given up at any time
+     - 6,664,656
+     - 159 s
    * - ``pipeline``
      - 3 lines, one 2-way set, 2 miss entries, 3 reads outstanding, one
        per line, no scrub
      - 2,408,833
-     - 66 s
+     - 57 s
    * - ``pipeline_shared``
      - 2 lines, 2 reads of one line at a time, 2 scrubs, uncorrectable
        lines
      - 3,133,624
-     - 54 s
+     - 47 s
    * - ``pipeline_scrub``
      - 3 lines, 1 read outstanding, 1 scrub
      - 5,715,664
-     - 128 s
+     - 117 s
 
 Message model
 ~~~~~~~~~~~~~
@@ -1790,58 +1792,72 @@ is an error: a response that the core did not ask for, a packet of the wrong
 type, or a refill that matches no waiting miss and answers neither a late
 read nor a settle read.
 
-Line 0 is at node A and line 1 at node B, except in ``messages_move``, which
-starts with both lines at node A. The injector sends a memory packet to the
-node that its line is at when the packet is written, and a settle read to the
-node of its entry's owed read. A write of the node registers moves every line
-to the other node, and the old node keeps its copy for the reads still
-addressed to it.
+Line 0 is at node A and line 1 at node B, except in ``messages_loss`` and
+``messages_move``, which start with both lines at node A. The injector sends a
+memory packet to the node that its line is at when the packet is written, and
+a settle read to the node of its entry's owed read. A write of the node
+registers moves every line to the other node, and the old node keeps its copy
+for the reads still addressed to it.
 
 With timeouts, a miss in ``SEND`` may time out, and a miss in ``WAIT`` once
 its memory read has entered a local queue. A miss that times out in ``WAIT``
 owes its read, and every read of its entry that is still on its way is marked
 late. The mark exists only in the model, for the checks below. After its
-poisoned response the entry is in ``SETTLE`` and sends a settle read with the
-next read id to the node of the owed read, and the refill of that settle read
-frees the entry. A settle read may be given up, and the entry then sends
-another with the next id, unless that id is the owed one. With two generations
-the first settle read is already the last, so only ``messages_settle`` sends
-one again. In ``messages_loss`` and ``messages_settle`` any refill may be
-dropped on its way, as a refill with an uncorrectable head is, except the
-refill of the last settle read that its entry can send.
+poisoned response the entry is in ``SETTLE`` and sends settle reads to the
+node of the owed read. It keeps ``owed_generation``, ``owed_shared`` and
+``settle_repeat`` as the miss queue does, and a refill of its reads acts as
+the table in `Miss timeout`_ gives. A settle read may be given up, and the
+entry then sends the next generation, or the same generation again when the
+next one is the oldest that may still be answered. In ``messages_loss`` and
+``messages_settle`` any refill may be dropped on its way, as a refill with an
+uncorrectable head is, the refill of the last settle read included.
 
 It checks that every read response carries the latest value of its line, that
 a refill is taken only by the read that it answers, that a settling entry is
-freed only by the refill of its current settle read, that no read id is sent
-while a refill with that id can still arrive, and that an entry has reads on
-their way only while it waits for its one read or owes one. It also checks
-that no line is allocated twice, that a clean line in the slice equals memory
-at its node or has a memory writeback on its way, that no state is stuck
-(Rumur's stuttering check), and, as liveness properties, that from every
+freed only by the refill of the last read that it sent, which must be a
+settle read, and that every read of a settling entry still on its way has a
+generation from ``owed_generation`` up to the last one sent. It checks that
+no read takes a new generation while a refill with that id can still arrive,
+since only a repeated settle read may share its id, and that an entry has
+reads on their way only while it waits for its one read or owes one. The last
+read that an entry sent is marked in the model only, for these checks. It also
+checks that no line is allocated twice, that a clean line in the slice equals
+memory at its node or has a memory writeback on its way, that no state is
+stuck (Rumur's stuttering check), and, as liveness properties, that from every
 state all reads can still be answered and every settling entry can still be
 freed.
 
-It leaves out cycle timing, flits and credits, tag errors and the head
-errors other than a lost refill, poisoned refills and writebacks, scrubs, more
-than one set, the class mask, and other slices. Timeouts and the giving up of
-a settle read come at any time rather than after ``miss_timeout`` cycles, and
-the injector may take any entry that can send, not only the oldest. With one
-slice the model cannot reach the deadlock between two slices that an
-unconditional refill sink prevents, and making the refill wait for a response
-line buffer does not fail at this size.
+It leaves out cycle timing, flits and credits, tag errors and the head errors
+other than a lost refill, poisoned refills and writebacks, scrubs, more than
+one set, the class mask, and other slices. Timeouts and the giving up of a
+settle read come at any time rather than after ``miss_timeout`` cycles, and
+the injector may take any entry that can send, not only the oldest. A late
+refill and the giving up of a settle read of one entry are separate steps,
+although the miss queue can do both in one cycle. With one slice the model
+cannot reach the deadlock between two slices that an unconditional refill sink
+prevents, and making the refill wait for a response line buffer does not fail
+at this size.
 
 The node registers change at most once per run (``MOVE_LIMIT``), and only
 while no entry is in ``SEND``, ``WAIT`` or ``POISON``, although `Transmit`_
 also allows a change while a timed-out miss waits to send its poisoned
 response. The change assumes that no memory writeback is on its way and that
-memory moves each line's data with the line. The refill of the last settle
-read that an entry can send is never lost. Allowing its loss fails the
-liveness check that every settling entry can be freed, because such an entry
-waits in ``SETTLE`` without limit (`Miss timeout`_), and with one entry the
-slice deadlocks. Except in ``messages_settle`` the generation has two values,
-the smallest number at which an entry's first read after its settle read
-reuses the owed id. Resends of a settle read need three values and are
-checked with one entry only.
+memory moves each line's data with the line. Except in ``messages_settle``
+the generation has two values, the smallest number at which an entry's first
+read after its settle reads reuses the owed id. The first settle read then
+fills the range, so a settle read given up before the owed refill has arrived
+is sent again with its own generation.
+
+With two entries, settle reads given up at any time make the runs too long. In
+``messages_timeout``, ``messages_loss`` and ``messages_move`` a settle read is
+therefore given up only once no read of its entry is on its way
+(``SETTLE_LIMIT`` = 1), that is, once its refill was lost, so the runs without
+loss give none up. A slow node, whose refills arrive after the settle read was
+given up, is checked with one entry only, in ``messages_settle``, where a
+settle read may be given up at any time and sent again as often as the
+channels hold. ``messages_loss`` also keeps both lines at one node and one
+read outstanding, because with either at its ``messages`` value it grew past
+18 million states.
 
 Pipeline model
 ~~~~~~~~~~~~~~
@@ -1943,9 +1959,10 @@ design was changed, and the run now passes.
        then served one more read, which brought its next id round to the
        owed one. No entry could be allocated, the core's next read was never
        taken, and the stuttering check found the deadlock.
-     - The entry sends a settle read to the node of its owed read, and the
-       refill of that read, which left after the owed one, settles it
-       (`Miss timeout`_).
+     - The entry sends settle reads to the node of its owed read and is
+       freed once no read that it sent can still be answered, which the
+       refills of reads that left after the owed one show (`Miss
+       timeout`_).
 
 One fault was in the model itself. Its first clock rule let stage 0 see the
 miss queue changes of stage 1 in the same cycle, which the hardware cannot do,
@@ -2014,8 +2031,10 @@ Each rule was also switched off in turn to see whether the models need it.
        that entry.
    * - settle read before the entry is freed
      - ``messages_timeout``
-     - A free entry has a read on its way. Without that check, a read id is
-       sent again while a refill with it can still arrive.
+     - A free entry has a read on its way. With each check removed in turn,
+       the entry owes a second read and holds the first, still on its way,
+       as answered, and a read id is sent again while a refill with it can
+       still arrive.
    * - settle read to the node of the owed read
      - ``messages_move``
      - The settle read goes to the line's new node, and its refill frees the
@@ -2027,16 +2046,45 @@ Each rule was also switched off in turn to see whether the models need it.
      - ``messages_loss``, ``messages_move``
      - In ``messages_loss`` the slice deadlocks. In ``messages_move`` a
        refill from the line's new node settles a read owed to the old one, so
-       a free entry has a read on its way. Without that check, a read id is
-       sent again while a refill with it can still arrive.
-   * - only the current settle read's refill frees the entry
+       a free entry has a read on its way. Without that check, the entry owes
+       a second read and holds the first, still on its way, as answered.
+   * - only the refill of the current generation frees the entry
      - ``messages_loss``
-     - The late refill of the owed read frees the settling entry. Without
-       that check, a free entry has a read on its way.
-   * - no settle read with the owed id
-     - ``messages_settle``
-     - A settle read is sent with the owed read's id while the owed refill
-       can still arrive.
+     - The late refill of the owed read frees the settling entry. With each
+       check removed in turn, a free entry has a read on its way, the entry
+       owes a second read and holds the first as answered, and a read id is
+       sent again while a refill with it can still arrive.
+   * - no freeing while ``settle_repeat`` is set
+     - ``messages_settle``, ``messages_loss``
+     - In ``messages_settle`` the refill of the first of two settle reads
+       with one generation frees the entry while the second is on its way.
+       Without that check, a free entry has a read on its way. No failure in
+       ``messages_loss``, where a settle read is given up only once no read
+       of its entry is on its way.
+   * - settle read given up when no generation is free
+     - ``messages_settle``, ``messages_loss``
+     - The refill of the last settle read is lost and the entry stays in
+       ``SETTLE``, so the slice deadlocks, with one entry in
+       ``messages_settle`` and both in ``messages_loss``.
+   * - a settle read sent again when no generation is free keeps its
+       generation
+     - ``messages_settle``, ``messages_loss``
+     - In ``messages_settle`` a settle read is sent with the owed read's id
+       while the owed refill can still arrive. No failure in
+       ``messages_loss``, for the reason above.
+   * - a refill of the oldest generation changes nothing while
+       ``owed_shared`` is set
+     - ``messages_settle``, ``messages_loss``
+     - In ``messages_settle`` a settle read is sent three times with one
+       generation. The refill of the first sets ``owed_shared``, and that of
+       the second moves ``owed_generation`` past the generation while the
+       third is still on its way. Without that check, a read id is sent
+       again while a refill with it can still arrive. No failure in
+       ``messages_loss``, for the reason above.
+   * - refills of earlier reads move ``owed_generation``
+     - ``messages_settle``, ``messages_loss``
+     - No failure. The entry is still freed, through ``settle_repeat`` once
+       the range fills.
    * - scrub cancel on an uncorrectable reread
      - ``pipeline_shared``
      - A verify read finds an uncorrectable word (P2).

@@ -13,6 +13,7 @@ const
   LOSS_ENABLED: 0;
   SPLIT_LINES: 1;
   MOVE_LIMIT: 1;
+  SETTLE_LIMIT: 0;
 
 type
   Line: 0..LINE_COUNT-1;
@@ -50,6 +51,7 @@ type
     generation: Generation;
     late: boolean;
     settle: boolean;
+    newest: boolean;
   end;
 
   -- VC1, memory to slice
@@ -60,6 +62,7 @@ type
     generation: Generation;
     late: boolean;
     settle: boolean;
+    newest: boolean;
   end;
 
   RequestChannel: record
@@ -100,7 +103,9 @@ type
     node: Node;
     owed: boolean;
     owed_generation: Generation;
+    owed_shared: boolean;
     settle_wait: boolean;
+    settle_repeat: boolean;
   end;
 
   JobKind: enum { NO_JOB, RESPONSE_JOB, EVICT_JOB };
@@ -435,7 +440,9 @@ begin
   undefine entry[e].node;
   entry[e].owed := false;
   undefine entry[e].owed_generation;
+  undefine entry[e].owed_shared;
   undefine entry[e].settle_wait;
+  undefine entry[e].settle_repeat;
   ForgetAge(e);
 end;
 
@@ -609,21 +616,54 @@ end;
 
 -- Settle reads
 
--- With timeouts the entry may send another settle read, since its next
--- read id is not the owed one
-function SettleCanRepeat(e: Entry): boolean;
+-- owed_generation is the oldest generation of a settling entry that may
+-- still be answered, and generation[e] the last one sent
+function MayBeAnswered(e: Entry; g: Generation): boolean;
 begin
-  return TIMEOUT_ENABLED = 1
-    & (generation[e] + 1) % GENERATION_COUNT != entry[e].owed_generation;
+  return (g + GENERATION_COUNT - entry[e].owed_generation) % GENERATION_COUNT
+    <= (generation[e] + GENERATION_COUNT - entry[e].owed_generation) % GENERATION_COUNT;
 end;
 
--- The refill answers the last settle read that its entry can send
-function LastSettleRefill(refill: Refill): boolean;
+-- Clear the model's newest mark on every read of the entry on its way
+procedure MarkOlder(e: Entry);
 begin
-  return refill.settle
-    & entry[refill.entry].state = SETTLE & entry[refill.entry].settle_wait
-    & refill.generation = generation[refill.entry]
-    & !SettleCanRepeat(refill.entry);
+  for q: Queue do
+    for i: QueueSlot do
+      if i < local_queue[q].count & local_queue[q].slot[i].kind = MEMORY_READ
+         & local_queue[q].slot[i].entry = e then
+        local_queue[q].slot[i].newest := false;
+      end;
+    end;
+  end;
+  for n: Node do
+    for i: MemorySlot do
+      if i < slice_to_memory[n].count & slice_to_memory[n].slot[i].kind = MEMORY_READ
+         & slice_to_memory[n].slot[i].entry = e then
+        slice_to_memory[n].slot[i].newest := false;
+      end;
+      if i < memory_to_slice[n].count & memory_to_slice[n].slot[i].entry = e then
+        memory_to_slice[n].slot[i].newest := false;
+      end;
+    end;
+  end;
+end;
+
+-- A read of a settling entry on its way whose generation the entry holds
+-- as answered or lost
+function ReadOutsideWindow(e: Entry): boolean;
+begin
+  return (exists q: Queue do exists i: QueueSlot do
+            i < local_queue[q].count & local_queue[q].slot[i].kind = MEMORY_READ
+            & local_queue[q].slot[i].entry = e
+            & !MayBeAnswered(e, local_queue[q].slot[i].generation)
+          end end)
+    | (exists n: Node do exists i: MemorySlot do
+         (i < slice_to_memory[n].count & slice_to_memory[n].slot[i].kind = MEMORY_READ
+          & slice_to_memory[n].slot[i].entry = e
+          & !MayBeAnswered(e, slice_to_memory[n].slot[i].generation))
+         | (i < memory_to_slice[n].count & memory_to_slice[n].slot[i].entry = e
+            & !MayBeAnswered(e, memory_to_slice[n].slot[i].generation))
+       end end);
 end;
 
 -- Memory writebacks
@@ -788,6 +828,7 @@ ruleset n: Node do
         refill.generation := packet.generation;
         refill.late := packet.late;
         refill.settle := packet.settle;
+        refill.newest := packet.newest;
       end;
       memory_to_slice[n].count := memory_to_slice[n].count + 1;
     end;
@@ -840,23 +881,35 @@ ruleset n: Node do
         target.state := READY;
         undefine target.node;
         WakeParked();
-      elsif target.state = SETTLE & target.settle_wait
-            & refill.generation = generation[refill.entry] then
-        assert refill.settle "settling entry freed by the refill of another read";
-        ClearEntry(refill.entry);
-        ForgetMemory();
       else
         assert refill.late | refill.settle "refill matches no miss";
+        if target.state = SETTLE & target.settle_wait then
+          if refill.generation = generation[refill.entry] & !target.settle_repeat then
+            -- last read, sent once after every other
+            assert refill.settle & refill.newest
+              "settling entry freed by a refill other than that of its last read";
+            ClearEntry(refill.entry);
+            ForgetMemory();
+          elsif refill.generation = generation[refill.entry] then
+            -- every other generation answered or lost
+            target.owed_generation := generation[refill.entry];
+            target.owed_shared := true;
+            target.settle_repeat := false;
+            target.settle_wait := false;
+          elsif MayBeAnswered(refill.entry, refill.generation)
+                & !(refill.generation = target.owed_generation & target.owed_shared) then
+            -- every read up to this one answered or lost
+            target.owed_generation := (refill.generation + 1) % GENERATION_COUNT;
+            target.owed_shared := false;
+          end;
+        end;
       end;
     end;
   end;
 
-  -- A refill whose head cannot be corrected is dropped on the way. Any
-  -- refill may be lost, but a node that still answers the slice answers
-  -- at least the last settle read that an entry can send.
+  -- Drop a refill whose head cannot be corrected
   rule "refill is lost"
     LOSS_ENABLED = 1 & memory_to_slice[n].count > 0
-    & !LastSettleRefill(memory_to_slice[n].slot[0])
   ==>
   begin
     PopRefill(n);
@@ -925,6 +978,8 @@ ruleset e: Entry do
     if entry[e].state = WAIT then
       entry[e].owed := true;
       entry[e].owed_generation := entry[e].generation;
+      entry[e].owed_shared := false;
+      entry[e].settle_repeat := false;
       MarkLate(e);
     end;
     entry[e].state := POISON;
@@ -932,11 +987,18 @@ ruleset e: Entry do
     WakeParked();
   end;
 
+  -- Give a settle read up. With no generation free, the next one repeats
+  -- it. A SETTLE_LIMIT other than 0 gives it up only while fewer reads of
+  -- the entry are on their way, which keeps the run short.
   rule "settle read times out"
-    entry[e].state = SETTLE & entry[e].settle_wait & SettleCanRepeat(e)
+    TIMEOUT_ENABLED = 1 & entry[e].state = SETTLE & entry[e].settle_wait
+    & (SETTLE_LIMIT = 0 | ReadsOnWay(e, 0, true) < SETTLE_LIMIT)
   ==>
   begin
     entry[e].settle_wait := false;
+    if (generation[e] + 1) % GENERATION_COUNT = entry[e].owed_generation then
+      entry[e].settle_repeat := true;
+    end;
   end;
 
 end;
@@ -996,6 +1058,7 @@ ruleset b: Buffer do
         packet.generation := buffer.read_generation;
         packet.late := buffer.read_late;
         packet.settle := false;
+        packet.newest := false;
         PushQueue(q, packet);
         NotePacket(q, true);
         NoteSent(buffer.read_entry, packet.node);
@@ -1044,7 +1107,9 @@ ruleset e: Entry do
         FreeEntry(e);
       end;
     else
-      AdvanceGeneration(e);
+      if entry[e].state = SEND | !entry[e].settle_repeat then
+        AdvanceGeneration(e);
+      end;
       packet.kind := MEMORY_READ;
       packet.poison := false;
       packet.node := entry[e].state = SEND ? line_node[entry[e].line] : entry[e].node;
@@ -1052,6 +1117,10 @@ ruleset e: Entry do
       packet.generation := generation[e];
       packet.late := false;
       packet.settle := entry[e].state = SETTLE;
+      packet.newest := entry[e].state = SETTLE;
+      if entry[e].state = SETTLE then
+        MarkOlder(e);
+      end;
       PushQueue(q, packet);
       NotePacket(q, true);
       if entry[e].state = SEND then
@@ -1146,10 +1215,13 @@ invariant "a miss entry has reads on their way only while it waits for its read 
     | ((entry[e].state = POISON | entry[e].state = SETTLE) & entry[e].owed)
   end;
 
+invariant "a settling entry holds no read on its way as answered"
+  forall e: Entry do
+    entry[e].owed -> !ReadOutsideWindow(e)
+  end;
+
 liveness "every core request can be answered"
   forall l: Line do core[l] != READING end;
 
--- The loss rule keeps the refill of the last settle read that an entry can
--- send, so this holds only while the nodes still answer.
 liveness "every settling entry can be freed"
   forall e: Entry do entry[e].state != SETTLE end;

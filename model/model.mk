@@ -28,9 +28,9 @@ model: model-messages model-pipeline
 
 model-messages:
 	$(call model_check,messages,model/messages.m,,stuttering)
-	$(call model_check,messages_timeout,model/messages.m,TIMEOUT_ENABLED=1 CORE_OUTSTANDING=1 MOVE_LIMIT=0,stuttering)
-	$(call model_check,messages_loss,model/messages.m,TIMEOUT_ENABLED=1 LOSS_ENABLED=1 LATE_LIMIT=1 MOVE_LIMIT=0,stuttering)
-	$(call model_check,messages_move,model/messages.m,TIMEOUT_ENABLED=1 SPLIT_LINES=0 CORE_OUTSTANDING=1 LATE_LIMIT=1,stuttering)
+	$(call model_check,messages_timeout,model/messages.m,TIMEOUT_ENABLED=1 CORE_OUTSTANDING=1 MOVE_LIMIT=0 SETTLE_LIMIT=1,stuttering)
+	$(call model_check,messages_loss,model/messages.m,TIMEOUT_ENABLED=1 LOSS_ENABLED=1 SPLIT_LINES=0 CORE_OUTSTANDING=1 LATE_LIMIT=1 MOVE_LIMIT=0 SETTLE_LIMIT=1,stuttering)
+	$(call model_check,messages_move,model/messages.m,TIMEOUT_ENABLED=1 SPLIT_LINES=0 CORE_OUTSTANDING=1 LATE_LIMIT=1 SETTLE_LIMIT=1,stuttering)
 	$(call model_check,messages_settle,model/messages.m,TIMEOUT_ENABLED=1 LOSS_ENABLED=1 GENERATION_COUNT=3 ENTRY_COUNT=1,stuttering)
 
 # The pipeline model runs a clock rule in every state, so deadlock is checked

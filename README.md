@@ -8,7 +8,7 @@ The data macros stand in two rows along the north and south edges, each check-by
 
 ## Status
 
-Neither revision is signed off. The outline was derived from the placed cell area of the RTL frozen at fec4a75: 320.922 by 267.84 um, 44.0% for 12,700 um2 of cells. The RTL has since taken the mends of f49ac55, which keep a timed-out memory read's id out of use while its refill can still arrive and cancel a scrub whose reread cannot be corrected (`doc/design_review.rst`, rows 71 and 72), and the settle read of d08518b (row 73): the entry of a miss that timed out sends a settle read of its line to the node that its memory read went to, and is free once that read's refill arrives, so that a lost refill costs its entry one round trip, whatever nodes the later reads go to and after a change of the node registers too (`doc/operations.rst`, Miss timeout; bench tests `lost_refill_heads`, `lost_refill_one_node`, `late_refill_node_change`, `settle_read_resend`; message model runs `messages_loss`, `messages_move`, `messages_settle`).
+Neither revision is signed off. The outline was derived from the placed cell area of the RTL frozen at fec4a75: 320.922 by 267.84 um, 44.0% for 12,700 um2 of cells. The RTL has since taken the mends of f49ac55, which keep a timed-out memory read's id out of use while its refill can still arrive and cancel a scrub whose reread cannot be corrected (`doc/design_review.rst`, rows 71 and 72), and the settle read of d08518b with its mend of 4eb499f and caa0043 (row 73): the entry of a miss that timed out sends settle reads of its line to the node that its memory read went to, and is free once no read that it sent can still be answered. The refill of any of its reads frees the ids sent before it, a settle read that is not answered within `MISS_TIMEOUT` is sent again, with its own id once no id is free, and the wait restarts after every late refill, so that a lost refill, a settle read's included, costs its entry a bounded time once its node answers again, whatever nodes the later reads go to and after a change of the node registers too (`doc/operations.rst`, Miss timeout; bench tests `lost_refill_heads`, `lost_refill_one_node`, `late_refill_node_change`, `settle_read_resend`, `settle_refill_fault`, `settle_slow_node`, `settle_refill_fault_one_entry`, `settle_late_owed_refill`; message model runs `messages_loss`, `messages_move`, `messages_settle`).
 
 The RTL of d08518b is laid out in `runs/mend_4.rst` and `runs/mend_5.rst`, with the scripts of 1cdc971, which make the clock tree clean-up (`flow/cts_tidy.tcl`) the clock tree stage of both revisions, and the ECO of 71f42db and e6aea98. 71f42db legalizes the buffers that slew repair puts over the macros before the timing repairs judge them, takes hold buffers that stand off the rows to their loads, and estimates the nets of every moved cell again; e6aea98 keeps the wires of the unchanged clock nets in the ECO's full route. Neither tile of d08518b is signed off yet:
 
@@ -51,7 +51,7 @@ The open items, each with its row in `signoff/pending` where sign-off or a proje
 - Timing closure of the class-of-service revision. Its tile of d08518b after one ECO round is signed off OPEN (`runs/mend_5.rst`): setup -64.93 ps, hold -5.54 ps at FF, clock pins up to 86.5 ps at TT and port registers 62.0 ps from their mean at SS, because its full route, with the script of 71f42db, routed the clock nets again after the clock repairs; one pin over the slew limit at SS. Its route, LVS, DRC, utilization, band density and band window pass. Its ECO has not been run with e6aea98, which keeps clock wires.
 - The ECO's incremental global route of its changed nets ends: 110 s on the base's tile of f49ac55 and 628 s on the revision's, where the changed nets alone overflow nine GCells (probes in `runs/mend_2.rst`). `runs/mend_1.rst` had stopped both before their end.
 - The testbench does not run the scrub case in which an uncorrectable refill lands in a victim way whose scrub is queued (review row 72); the mend covers it by construction.
-- The settle read has three weaknesses that its tests and model show. A settle read whose refill has not come within `MISS_TIMEOUT` is sent again, so a `MISS_TIMEOUT` shorter than the node's round trip sends up to 31 settle reads per timed-out read: a measurement on the RTL of 5c78d53 (a bench test in a scratch copy, not in the repository) counted 21 settle reads in the 40 cycles after the poisoned response at a `MISS_TIMEOUT` of 0, and the bench saw eight entries settling at one backlogged node stay out of use for over 2,000 cycles at a `MISS_TIMEOUT` of 60. An entry whose 31st settle refill is lost, or whose settle refill is lost while `timeout_enable` is clear, waits in `SETTLE` until the main reset, and eight such entries stop the slice; the model holds the last settle refill as never lost. The message model changes the node registers only with no memory writeback on its way, and the integration notes do not yet require it.
+- The settle read has these weaknesses, which its tests and model show. A settle read whose refill has not come within `MISS_TIMEOUT` of its take or of the last late refill is sent again, so a `MISS_TIMEOUT` shorter than the node's round trip sends many settle reads per timed-out read: a measurement on the RTL of 5c78d53 (a bench test in a scratch copy, not in the repository) counted 21 settle reads in the 40 cycles after the poisoned response at a `MISS_TIMEOUT` of 0. The wait restarts after a late refill of any entry, from any node, so a slow node's refills also hold back the settle reads of entries that wait on another node. A data miss sent behind a queue of late refills can still time out and owe its read, as in `late_refill_wrap`, and in `settle_refill_fault` every entry was free again 1,005 cycles after the fault ended. An entry whose settle refill is lost while `timeout_enable` is clear waits in `SETTLE` until the main reset. The message model changes the node registers only with no memory writeback on its way, and the integration notes do not yet require it. The bench's resend checks rest on the tile's send and local-port timing, measured with no cycle of margin. The message model lets any refill be lost, but to stay within minutes its two-entry runs give a settle read up only after a loss (`SETTLE_LIMIT=1`), `messages_loss` keeps both lines at one node with one read outstanding, and a slow node with several settle reads in flight is checked with one entry only (`messages_settle`); it never gives a settle read up and moves `owed_generation` in one step, as the RTL can, and it found no case that needs the refills of earlier reads to move `owed_generation` (the bench's `settle_late_owed_refill` drives that step).
 - `make signoff` of both revisions does not fit six hours: the base's route took 4,075 s and its first ECO round 2,995 s of route alone in `runs/mend_4.rst`, and its sign-off 4,668 s at four jobs in `runs/mend_3.rst`; the revision's clock tree stage took 4,977 s beside the base's route. Only one detailed route fits the machine's memory at a time (30.9 GB at the base's route, 35.3 GB at an ECO round in `runs/mend_3.rst`), and sign-off beside a detailed route runs the machine out of memory.
 - The hand-off views leave the kept M7 tracks open in the abstract, write each mode's SDC resolved by `write_sdc`, and include timing models of the shift mode (`doc/integration.rst`, Hand-off views). They were written from the base's tile of `runs/mend_3.rst` (`make views`, 986 s), and every part of `make check-views` passed (1,543 s); the clock to output at FF now differs from the tile by at most 7.49 ps (`cfg_ack`) against the margin of 8 ps, where the tile of e0f03c9 had missed it by 0.21 ps. No view has been written from the revision's new tile. `make floorplan-identity` passes on the two finished tiles of `runs/mend_3.rst` (outline, 22 macros and 1,338 pins alike).
 - The shift mode checks hold on the two lockup-latch hops between `clk` and `cfg_clk` (5,121.12 ps and 5,090.74 ps at SS, since each latch launches at the falling edge) and exempts exactly the 76 D pins of the functional crossings (`make check-shift-crossings`).
