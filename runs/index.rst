@@ -439,3 +439,24 @@ Each row is one run of the flow. WNS and TNS are setup slack in the ``func`` mod
      - 0 router violations after ECO round 2
      - 47.6% utilization (13,736 um2), band window 68.7%
      - :doc:`mend_5`
+   * - class-of-service revision of caa0043, to global routing
+     - caa0043, scripts of 9d8f151
+     - global routing
+     - -61.93 ps at global routing (flow estimate)
+     - -2.47 ns at global routing
+     - -11.50 ps at global routing (flow estimate)
+     - 0
+     - not routed
+     - 49.4% utilization (14,252 um2), band window 69.8%
+     - :doc:`mend_6`
+   * - base of caa0043 from a clean build, two ECO rounds
+     - caa0043, scripts of 9d8f151
+     - ECO round 2, finish and GDS
+     - -40.67 ps after ECO round 2 (flow, extracted), -28.21 ps after
+       round 1, -8.00 ps after round 2's legalization
+     - -1.41 ns after ECO round 2
+     - -5.99 ps after ECO round 2, -3.54 ps after round 1
+     - 0
+     - 0 router violations after ECO round 2
+     - 48.4% utilization (13,988 um2), band window 69.2%
+     - :doc:`mend_6`

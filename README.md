@@ -2,7 +2,7 @@
 
 `llc_tile` is one of the 64 last-level cache slices of the PERILLA server mesh: 128 KB of data in 8 ways by 256 sets of 64-byte lines, a tag pipeline with an 8-entry miss queue, a segment checker that logs and scrubs SEC-DED errors, a register port on its own clock, and a five-port router (four 152-bit links and the local port) that carries mesh traffic past the slice. It holds 22 SRAM macros (sixteen `fakeram7_256x256`, two `fakeram7_2048x39`, four `fakeram_256x128`) and is built flat in ASAP7 for 1.0 GHz at the SS corner.
 
-![Base tile of d08518b after two ECO rounds, zero routing violations (runs/mend_5.rst)](runs/pictures/mend_5_base_eco2.png)
+![Base tile of caa0043 after two ECO rounds, zero routing violations (runs/mend_6.rst)](runs/pictures/mend_6_base_eco2.png)
 
 The data macros stand in two rows along the north and south edges, each check-byte strip stands upright at one end of the core across its own data row and most of the logic band, and the four tag macros stand together in the west half of the band, beside the router at its center. The specification is `doc/plan.rst` (with the operations chapter `doc/operations.rst`), the port and register reference is `doc/interface.rst`, and the review table is `doc/design_review.rst`. For chip integration, `doc/integration.rst` gives the pins, the M7 tracks kept for the top, the supply, the port timing of the hand-off views, and the reset and scan protocols. A second revision, `llc_tile_cos`, adds class-of-service way partitioning in the same outline (`doc/cos.rst`); it is built from the frozen design by the patches and scripts in `eco/`.
 
@@ -10,14 +10,14 @@ The data macros stand in two rows along the north and south edges, each check-by
 
 Neither revision is signed off. The outline was derived from the placed cell area of the RTL frozen at fec4a75: 320.922 by 267.84 um, 44.0% for 12,700 um2 of cells. The RTL has since taken the mends of f49ac55, which keep a timed-out memory read's id out of use while its refill can still arrive and cancel a scrub whose reread cannot be corrected (`doc/design_review.rst`, rows 71 and 72), and the settle read of d08518b with its mend of 4eb499f and caa0043 (row 73): the entry of a miss that timed out sends settle reads of its line to the node that its memory read went to, and is free once no read that it sent can still be answered. The refill of any of its reads frees the ids sent before it, a settle read that is not answered within `MISS_TIMEOUT` is sent again, with its own id once no id is free, and the wait restarts after every late refill, so that a lost refill, a settle read's included, costs its entry a bounded time once its node answers again, whatever nodes the later reads go to and after a change of the node registers too (`doc/operations.rst`, Miss timeout; bench tests `lost_refill_heads`, `lost_refill_one_node`, `late_refill_node_change`, `settle_read_resend`, `settle_refill_fault`, `settle_slow_node`, `settle_refill_fault_one_entry`, `settle_late_owed_refill`; message model runs `messages_loss`, `messages_move`, `messages_settle`).
 
-The RTL of d08518b is laid out in `runs/mend_4.rst` and `runs/mend_5.rst`, with the scripts of 1cdc971, which make the clock tree clean-up (`flow/cts_tidy.tcl`) the clock tree stage of both revisions, and the ECO of 71f42db and e6aea98. 71f42db legalizes the buffers that slew repair puts over the macros before the timing repairs judge them, takes hold buffers that stand off the rows to their loads, and estimates the nets of every moved cell again; e6aea98 keeps the wires of the unchanged clock nets in the ECO's full route. Neither tile of d08518b is signed off yet:
+The RTL of caa0043 is laid out in `runs/mend_6.rst` by `make gds THREADS=4 ROUTE_THREADS=12 ECO_ROUNDS=2` from a clean build, with the scripts of 9d8f151 (the clock tree clean-up of 1cdc971, the ECO of 71f42db and e6aea98, and a port buffer of its own for `scan_en` in the scan stitch). Neither tile of caa0043 is signed off:
 
-- The base after two ECO rounds (the first with the script of 71f42db, the second with e6aea98, run by hand from the first; `runs/mend_5.rst`): routed clean, setup -75.02 ps (TNS -0.63 ns) and hold -3.30 ps on its routed and extracted wires (flow). The routed tile passes every floorplan item (47.6% utilization, 57.4% band density, band window 68.7%); in the project's own checks, clock pins reach 54.2 ps at TT, 10 pins are over the slew limit at SS, and the port registers' clocks reach 60.4 ps under their mean at SS. Its legalization moved 2 new cells over 5 um, against 75 in the first round of `runs/mend_4.rst`. Its sign-off has not been run.
-- The class-of-service revision after one ECO round (script of 71f42db): routed clean, 49.7% utilization (14,341 of 28,876 um2), 59.3% band density and a band window of 70.2%, all within their bars; setup -64.93 ps (TNS -3.31 ns) and hold -5.54 ps (flow). Its sign-off is given below.
+- The base after its two ECO rounds: routed clean, setup -40.67 ps over 114 endpoints (TNS -1.41 ns) and hold -5.99 ps over 9 endpoints on its routed and extracted wires, where its first round had read -28.21 ps and -3.54 ps. The routed tile passes every floorplan item (48.4% utilization, 58.1% band density, band window 69.2%). In the project's own checks, no pin is over the slew limit at SS or FF, the port registers' clocks stay within 48.9 ps of the flops' mean at SS, and 52 clock pins under six network-interface clock gate copies are over 60 ps at TT (76.8 ps at worst), three of those gates already the strongest ICG. Its sign-off has not been run.
+- The class-of-service revision is synthesized, placed and globally routed (overflow 0, 49.4% utilization, 59.0% band density, band window 69.8%, setup -61.93 ps at the miss queue's state registers in the flow's estimate). Its detailed route, ECO and sign-off have not been run.
 
 The table below gives the last signed-off tiles. Its base column is the base of 14e8eba (`runs/mend_3.rst`): the RTL of 14e8eba built with the scripts of 14e8eba, two ECO rounds (`flow/eco.tcl` of 156e9c6), and `make signoff-base THREADS=4 ROUTE_THREADS=12 ECO_ROUNDS=2` (`-j 4 --record`): SIGNOFF OPEN with 28 checks passed and setup open. Its class-of-service column is the revision of d08518b after one ECO round with the script of 71f42db (`runs/mend_5.rst`), signed off with the commands of `make signoff-cos` run by hand (`-j 6 --record`): SIGNOFF OPEN with 26 checks passed and slack, clocks and electrical open, and every project check passed. `signoff/pending` holds the rows of both tiles of d08518b, the base's from the project's own checks, since its sign-off has not been run.
 
-Closed: every bench and mutation check of both revisions at 5c78d53 and again in the revision's sign-off, and the message model's runs at d54cd67; on the base of 14e8eba, hold at every corner, signal slew, clock-pin slew, port-register skew, routing, DRC, LVS, IR drop and hand-off views; on the revision of d08518b, its clean route, LVS with no short and no open, DRC, utilization (49.7%), band density (59.3%) and band window (70.2%); on the base of d08518b, the band window (68.7%), hold within the issue's figure (-3.30 ps) and clock-pin slew at TT (54.2 ps, own check). Open: the base's setup (-75.02 ps against the issue's -46.65 ps) and port-register skew, its sign-off, and on the revision setup, hold, clock-pin slew, port-register skew at SS and one slew pin.
+Closed: the settle read's mend (`doc/operations.rst`, Miss timeout) with the issue's inputs in the bench, and every bench, coverage and mutation check of both revisions at 8f17fb8, with the message model's runs; on the base of 14e8eba, hold at every corner, signal slew, clock-pin slew, port-register skew, routing, DRC, LVS, IR drop and hand-off views; on the revision of d08518b, its clean route, LVS with no short and no open, DRC, utilization (49.7%), band density (59.3%) and band window (70.2%); on the base of caa0043, setup (-40.67 ps) and hold (-5.99 ps) within the figures stated before the mends (-46.65 ps and -10.15 ps), no slew pin, port-register skew (48.9 ps at SS) and the band window (69.2%), in the flow and the project's own checks. Open: the base's clock-pin slew at TT and both revisions' sign-off, and the revision's route and ECO.
 
 | target | specification | base, `llc_tile` (14e8eba, `runs/mend_3.rst`) | class of service, `llc_tile_cos` (d08518b, ECO of 71f42db, `runs/mend_5.rst`) |
 |---|---|---|---|
@@ -47,12 +47,12 @@ The base column comes from `runs/mend_3.rst` and the class-of-service column fro
 
 The open items, each with its row in `signoff/pending` where sign-off or a project check reports it:
 
-- Timing closure of the base. The base of d08518b after two ECO rounds (`runs/mend_5.rst`) reads setup -75.02 ps (TNS -0.63 ns), against the issue's figure of -46.65 ps over 90 endpoints (`runs/eco_5.rst`); its worst paths cross the router's middle (west link route registers, `east_out_flit[114]`, `eject_flit[8]`) and reach the data macros' write data bit 205, and their routed loads are several times their placement estimates. Hold (-3.30 ps), slew pins (10 at SS, own check) and clock-pin slew (54.2 ps at TT) are within the issue's figures; its port registers' clocks reach 60.4 ps under their mean at SS in `clock_report.tcl`, against 34.9 ps stated before. Its sign-off has not been run, and `make` from a clean build would run both its rounds with the script of e6aea98, where the first ran with 71f42db.
-- Timing closure of the class-of-service revision. Its tile of d08518b after one ECO round is signed off OPEN (`runs/mend_5.rst`): setup -64.93 ps, hold -5.54 ps at FF, clock pins up to 86.5 ps at TT and port registers 62.0 ps from their mean at SS, because its full route, with the script of 71f42db, routed the clock nets again after the clock repairs; one pin over the slew limit at SS. Its route, LVS, DRC, utilization, band density and band window pass. Its ECO has not been run with e6aea98, which keeps clock wires.
+- Timing closure of the base. The base of caa0043 after two ECO rounds (`runs/mend_6.rst`) reads setup -40.67 ps (TNS -1.41 ns, worst from `eject_flit[114]` to the enable of a writeback clock gate copy and to the scrub queue) and hold -5.99 ps (flow), within the figures stated before the mends; its second round left setup worse than its first (-28.21 ps), since its full route changed the routed loads after a legalized estimate of -8.00 ps, and `flow/eco_rounds.sh` keeps the last round. 52 clock pins are over 60 ps at TT under six gate copies of the network interface's response and receive segments, where the ECO's clock step has no stronger ICG left for three of them and the full route moved their wires after the step. Its sign-off has not been run.
+- Timing closure of the class-of-service revision. Its tile of d08518b after one ECO round is signed off OPEN (`runs/mend_5.rst`): setup -64.93 ps, hold -5.54 ps at FF, clock pins up to 86.5 ps at TT and port registers 62.0 ps from their mean at SS, and one pin over the slew limit at SS. The RTL of caa0043 has been laid out to global routing only (`runs/mend_6.rst`, setup -61.93 ps at the miss queue's state registers in the flow's estimate); its detailed route, ECO and sign-off have not been run.
 - The ECO's incremental global route of its changed nets ends: 110 s on the base's tile of f49ac55 and 628 s on the revision's, where the changed nets alone overflow nine GCells (probes in `runs/mend_2.rst`). `runs/mend_1.rst` had stopped both before their end.
 - The testbench does not run the scrub case in which an uncorrectable refill lands in a victim way whose scrub is queued (review row 72); the mend covers it by construction.
 - The settle read has these weaknesses, which its tests and model show. A settle read whose refill has not come within `MISS_TIMEOUT` of its take or of the last late refill is sent again, so a `MISS_TIMEOUT` shorter than the node's round trip sends many settle reads per timed-out read: a measurement on the RTL of 5c78d53 (a bench test in a scratch copy, not in the repository) counted 21 settle reads in the 40 cycles after the poisoned response at a `MISS_TIMEOUT` of 0. The wait restarts after a late refill of any entry, from any node, so a slow node's refills also hold back the settle reads of entries that wait on another node. A data miss sent behind a queue of late refills can still time out and owe its read, as in `late_refill_wrap`, and in `settle_refill_fault` every entry was free again 1,005 cycles after the fault ended. An entry whose settle refill is lost while `timeout_enable` is clear waits in `SETTLE` until the main reset. The message model changes the node registers only with no memory writeback on its way, and the integration notes do not yet require it. The bench's resend checks rest on the tile's send and local-port timing, measured with no cycle of margin. The message model lets any refill be lost, but to stay within minutes its two-entry runs give a settle read up only after a loss (`SETTLE_LIMIT=1`), `messages_loss` keeps both lines at one node with one read outstanding, and a slow node with several settle reads in flight is checked with one entry only (`messages_settle`); it never gives a settle read up and moves `owed_generation` in one step, as the RTL can, and it found no case that needs the refills of earlier reads to move `owed_generation` (the bench's `settle_late_owed_refill` drives that step).
-- `make signoff` of both revisions does not fit six hours: the base's route took 4,075 s and its first ECO round 2,995 s of route alone in `runs/mend_4.rst`, and its sign-off 4,668 s at four jobs in `runs/mend_3.rst`; the revision's clock tree stage took 4,977 s beside the base's route. Only one detailed route fits the machine's memory at a time (30.9 GB at the base's route, 35.3 GB at an ECO round in `runs/mend_3.rst`), and sign-off beside a detailed route runs the machine out of memory.
+- `make signoff` of both revisions does not fit six hours: in `runs/mend_6.rst` the base's stages took 13,889 s from synthesis to GDS (detailed route 2,443 s, two ECO rounds 7,175 s), and its sign-off took 4,668 s at four jobs in `runs/mend_3.rst`. Only one detailed route fits the machine's memory at a time (31.3 GB at the base's route and 35.6 GB in its ECO stage in `runs/mend_6.rst`), and sign-off beside a detailed route runs the machine out of memory.
 - The hand-off views leave the kept M7 tracks open in the abstract, write each mode's SDC resolved by `write_sdc`, and include timing models of the shift mode (`doc/integration.rst`, Hand-off views). They were written from the base's tile of `runs/mend_3.rst` (`make views`, 986 s), and every part of `make check-views` passed (1,543 s); the clock to output at FF now differs from the tile by at most 7.49 ps (`cfg_ack`) against the margin of 8 ps, where the tile of e0f03c9 had missed it by 0.21 ps. No view has been written from the revision's new tile. `make floorplan-identity` passes on the two finished tiles of `runs/mend_3.rst` (outline, 22 macros and 1,338 pins alike).
 - The shift mode checks hold on the two lockup-latch hops between `clk` and `cfg_clk` (5,121.12 ps and 5,090.74 ps at SS, since each latch launches at the falling edge) and exempts exactly the 76 D pins of the functional crossings (`make check-shift-crossings`).
 - The review of the revised floorplan and clock plan (`doc/design_review.rst`, rows 43 to 49) leaves open the tag macros' arrival, the enable timing of gate copies clocked one leaf delay before their registers, OCV in the skew budgets, light gate copies and the sizing trim's ladder. The review of the link boxes (rows 50 to 57) leaves open the east box's distance from the allocator, the order of the west pins and the west entry flit registers. The review of the timing ECO (rows 58 to 70) leaves open, among others, the paths out of registers that take useful skew and their scan hops, the port registers' drift from the mean, the margin of the clock-slew threshold and the ECO's area in the band.
