@@ -161,8 +161,8 @@ differ from the wires on which it judged its edits. Keeping the better round,
 or routing only the changed nets, is open.
 
 A path report outside the flow on ``final.odb`` with its SPEF (propagated
-clocks, SS and FF) counts 114 setup endpoints and 9 hold endpoints that
-fail. The worst setup paths start at ``eject_flit[114]`` and end at the
+clocks, both corners loaded as in the ECO) counts 114 setup endpoints and 9
+hold endpoints that fail. The worst setup paths start at ``eject_flit[114]`` and end at the
 enable of ``u_net_interface.u_receive.g_segment[3].u_writeback_gate.u_cell_copy_2``
 (-40.67 ps), at ``scrub_drop_count[6]`` and at the scrub queue's entries;
 the worst hold endpoints are write data pins of data macro 11 (-3.06 ps).
@@ -190,6 +190,14 @@ The project's checks on ``final.odb``:
   cell that the ECO's clock step takes. The clock report's slew column
   reads 76.8 ps at TT for the flops.
 - A count of pins over 0.32 ns at either corner finds none.
+
+``signoff run signoff/llc_tile.toml --only slack,clocks,electrical -j 4``
+on the finished tile, with a separate ``--out``, read the same setup
+(-40.673 ps, 114 of 36,438 endpoints, 1.414 ns in all) and hold at FF of
+-3.06 ps on 6 endpoints in each mode, at the write data of data macro 11.
+Its electrical group passed every item but the stale pending row of
+d08518b's slew pin, which it asks to remove; the row is gone. This is not
+the full sign-off.
 
 .. image:: pictures/mend_6_base_eco2.png
    :width: 600

@@ -12,7 +12,7 @@ Neither revision is signed off. The outline was derived from the placed cell are
 
 The RTL of caa0043 is laid out in `runs/mend_6.rst` by `make gds THREADS=4 ROUTE_THREADS=12 ECO_ROUNDS=2` from a clean build, with the scripts of 9d8f151 (the clock tree clean-up of 1cdc971, the ECO of 71f42db and e6aea98, and a port buffer of its own for `scan_en` in the scan stitch). Neither tile of caa0043 is signed off:
 
-- The base after its two ECO rounds: routed clean, setup -40.67 ps over 114 endpoints (TNS -1.41 ns) and hold -5.99 ps over 9 endpoints on its routed and extracted wires, where its first round had read -28.21 ps and -3.54 ps. The routed tile passes every floorplan item (48.4% utilization, 58.1% band density, band window 69.2%). In the project's own checks, no pin is over the slew limit at SS or FF, the port registers' clocks stay within 48.9 ps of the flops' mean at SS, and 52 clock pins under six network-interface clock gate copies are over 60 ps at TT (76.8 ps at worst), three of those gates already the strongest ICG. Its sign-off has not been run.
+- The base after its two ECO rounds: routed clean, setup -40.67 ps over 114 endpoints (TNS -1.41 ns) and hold -5.99 ps over 9 endpoints on its routed and extracted wires (flow), where its first round had read -28.21 ps and -3.54 ps. Sign-off's slack group, run alone on the finished tile, reads the same setup and -3.06 ps of hold at FF on 6 endpoints, and its electrical group finds no pin over a limit. The routed tile passes every floorplan item (48.4% utilization, 58.1% band density, band window 69.2%). In the project's own checks, no pin is over the slew limit at SS or FF, the port registers' clocks stay within 48.9 ps of the flops' mean at SS, and 52 clock pins under six network-interface clock gate copies are over 60 ps at TT (76.8 ps at worst), three of those gates already the strongest ICG. Its sign-off has not been run.
 - The class-of-service revision is synthesized, placed and globally routed (overflow 0, 49.4% utilization, 59.0% band density, band window 69.8%, setup -61.93 ps at the miss queue's state registers in the flow's estimate). Its detailed route, ECO and sign-off have not been run.
 
 The table below gives the last signed-off tiles. Its base column is the base of 14e8eba (`runs/mend_3.rst`): the RTL of 14e8eba built with the scripts of 14e8eba, two ECO rounds (`flow/eco.tcl` of 156e9c6), and `make signoff-base THREADS=4 ROUTE_THREADS=12 ECO_ROUNDS=2` (`-j 4 --record`): SIGNOFF OPEN with 28 checks passed and setup open. Its class-of-service column is the revision of d08518b after one ECO round with the script of 71f42db (`runs/mend_5.rst`), signed off with the commands of `make signoff-cos` run by hand (`-j 6 --record`): SIGNOFF OPEN with 26 checks passed and slack, clocks and electrical open, and every project check passed. `signoff/pending` holds the rows of both tiles of d08518b, the base's from the project's own checks, since its sign-off has not been run.
