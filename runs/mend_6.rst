@@ -196,8 +196,10 @@ on the finished tile, with a separate ``--out``, read the same setup
 (-40.673 ps, 114 of 36,438 endpoints, 1.414 ns in all) and hold at FF of
 -3.06 ps on 6 endpoints in each mode, at the write data of data macro 11.
 Its electrical group passed every item but the stale pending row of
-d08518b's slew pin, which it asks to remove; the row is gone. This is not
-the full sign-off.
+d08518b's slew pin, which it asks to remove, and its clocks group (1,529 s)
+found the same 52 clock pins over 60 ps at TT (76.789 ps at worst) and
+passed the port-register skew, asking to remove the port skew row of
+d08518b. Both rows are gone. This is not the full sign-off.
 
 .. image:: pictures/mend_6_base_eco2.png
    :width: 600
